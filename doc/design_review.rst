@@ -144,8 +144,8 @@ Found during the specification work
    * - F6
      - minor
      - The pin rules accept a bunch clock without termination and a halved PHY clock frequency.
-     - None yet.
-     - Found by the planted-fault table. Open.
+     - Every LVDS input must carry the on-chip termination, and every clock port must have the frequency that the specification gives for it.
+     - ``tests/pinplan/test_pinplan_rules.py``: an unterminated bunch clock and ADC lane, a 62.5 MHz PHY clock and a 40.0 MHz bunch clock are each rejected (the four tests fail on the earlier rules).
    * - F7
      - major
      - nextpnr reports zero delay on the clock side of the divider phase-check path, because it does not model edge-clock and divider insertion delay, so the routed skew bound cannot be checked from its report.

@@ -7,7 +7,7 @@ Package pins, banks, pin functions and DQS groups come from the Trellis database
 
     python3 scripts/pinplan.py
 
-The script stops with an error, and writes nothing, on a pin that is not a user I/O of the package, a port whose standard does not match the supply of its bank or of another port in the bank, an LVDS output that is not on the A/B pair of a bank 2, 3, 6 or 7 site, on-chip termination outside those banks, a complement pin that is not the partner of the true pin, a clock on a pin without the needed function, a port of ``awash_top`` without a pin (or a pin map entry that is not a port), and a pin used twice. ``tests/pinplan/test_pinplan.py`` shows each of these failing.
+The script stops with an error, and writes nothing, on a pin that is not a user I/O of the package, a port whose standard does not match the supply of its bank or of another port in the bank, an LVDS output that is not on the A/B pair of a bank 2, 3, 6 or 7 site, on-chip termination outside those banks, a complement pin that is not the partner of the true pin, a clock on a pin without the needed function, a clock whose frequency differs from the one the specification gives for its port (bunch clock 40.079 MHz, PHY receive clock and oscillator 125 MHz), an LVDS input without the on-chip termination (the board has no termination resistors), a port of ``awash_top`` without a pin (or a pin map entry that is not a port), and a pin used twice. ``tests/pinplan/test_pinplan.py`` and ``tests/pinplan/test_pinplan_rules.py`` show each of these failing.
 
 Differential ports
 ------------------

@@ -26,6 +26,9 @@ CLOCK_FUNCTIONS = {
     "pclk": re.compile(r"^PCLKT\d_\d$"),
 }
 
+# clock ports and their frequencies in MHz from the specification
+PORT_FREQUENCIES = {"bunch_clk_p": 40.079, "rgmii_rxc": 125.0, "osc_125": 125.0}
+
 # nets inside awash_top; nextpnr would derive clk_link from the holdover side of the bridge
 NET_FREQUENCIES = {"clk_proc": "120.24", "clk_link": "120.24"}
 
@@ -143,6 +146,9 @@ def check(rows, pins, ports):
             if bank not in LVDS_OUTPUT_BANKS or site["pio"] != "A":
                 raise PinError(f"{where(row)}: LVDS output on {row['pin']} (bank {bank}, PIO {site['pio']}) "
                                f"is not on an A/B pair of banks 2, 3, 6 or 7")
+        # the board carries no termination resistors, so every LVDS input needs the on-chip one
+        if differential and row["direction"] == "in" and row["termination"] != "100":
+            raise PinError(f"{where(row)}: LVDS input without the on-chip 100 ohm termination")
         if row["termination"]:
             if row["termination"] != "100" or not differential or row["direction"] != "in":
                 raise PinError(f"{where(row)}: termination 100 is only for LVDS inputs")
@@ -157,9 +163,14 @@ def check(rows, pins, ports):
                 raise PinError(f"{where(row)}: clock on {row['pin']} needs a {row['clock']} pin, "
                                f"the pin function is '{site['function'] or 'none'}'")
             try:
-                float(row["frequency_mhz"])
+                freq = float(row["frequency_mhz"])
             except ValueError:
                 raise PinError(f"{where(row)}: clock needs frequency_mhz") from None
+            want = PORT_FREQUENCIES.get(row["port"])
+            if want is None:
+                raise PinError(f"{where(row)}: clock port has no specified frequency")
+            if abs(freq - want) > want * 1e-4:
+                raise PinError(f"{where(row)}: clock frequency {freq} MHz differs from the specified {want} MHz")
         elif row["frequency_mhz"]:
             raise PinError(f"{where(row)}: frequency given for a port that is not a clock")
 

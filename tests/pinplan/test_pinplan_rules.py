@@ -290,3 +290,29 @@ def test_error_writes_nothing(tmp_path, rows):
 def test_missing_database_is_an_error(tmp_path):
     code = pinplan.main(["--iodb", str(tmp_path / "none.json"), "--check-only"])
     assert code == 1
+
+
+def test_rejects_lvds_clock_input_without_termination(rows, pins, ports):
+    row_of(rows, "bunch_clk_p")["termination"] = ""
+    rejects(rows, pins, ports, "without the on-chip 100 ohm termination")
+
+
+def test_rejects_lvds_data_input_without_termination(rows, pins, ports):
+    row_of(rows, "adc_lane_p[7]")["termination"] = ""
+    rejects(rows, pins, ports, "without the on-chip 100 ohm termination")
+
+
+def test_rejects_halved_phy_clock(rows, pins, ports):
+    row_of(rows, "rgmii_rxc")["frequency_mhz"] = "62.5"
+    rejects(rows, pins, ports, "differs from the specified 125.0 MHz")
+
+
+def test_rejects_wrong_bunch_clock(rows, pins, ports):
+    row_of(rows, "bunch_clk_p")["frequency_mhz"] = "40.0"
+    rejects(rows, pins, ports, "differs from the specified 40.079 MHz")
+
+
+def test_rejects_clock_port_without_specified_frequency(rows, pins, ports):
+    row = row_of(rows, "adc_lane_p[0]")
+    row["clock"], row["frequency_mhz"] = "gpll_left", "40.079"
+    rejects(rows, pins, ports, "needs a gpll_left pin|no specified frequency")

@@ -70,7 +70,6 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 - **Saturation in the early case** (review F1, F2). A clipped shower can be placed one crossing early (the single scintillation miss of the efficiency run), and an early-case candidate can take the saturation energy of crossing N+1 while carrying the window saturation of N.
 - **Energy of a deposit late by half a crossing** reads 0.89 to 0.93 of its amplitude. It keeps its crossing and is never vetoed, but the first-order filters lose some energy.
 - **Divider phase-check skew not verified** (review F7). nextpnr gives zero delay on the clock side of that path, so the routed bound cannot be read from its report.
-- **Pin rules** accept a bunch clock without termination and a halved PHY clock frequency (review F6, found by the planted-fault table).
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock time, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** No budget yet for the RGMII pins, the timing-receiver inputs (their registers are not packed into I/O cells) or the LVDS lanes beyond the eye scan.
 - **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. A domain-down answer can hide a write that was in fact performed.
