@@ -23,5 +23,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/clock/clock_supervisor.sv" -match "*_syn
 // busy and the divider resets are asserted asynchronously and released synchronously
 lint_off -rule SYNCASYNCNET -file "*" -match "*rst_proc*"
 lint_off -rule SYNCASYNCNET -file "*" -match "*link_div_rst*"
+lint_off -rule SYNCASYNCNET -file "*" -match "*u_reset__rst_out*"
+// per-unit timing copies: a unit that takes only the slot leaves the rest to be trimmed
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/awash_core.sv" -match "*'tm_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/awash_core.sv" -match "*'pc_*"
 // configuration state is initialized at declaration and never reset by design
 lint_off -rule PROCASSINIT

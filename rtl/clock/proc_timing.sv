@@ -8,6 +8,7 @@ module proc_timing
   input  logic         bcr_pin,
   input  logic         l1a_pin,
   output proc_timing_t tm,
+  output proc_timing_t tm_early,
   input  reg_req_t     reg_req,
   output reg_rsp_t     reg_rsp
 );
@@ -62,6 +63,27 @@ module proc_timing
     tm.slot = slot_q;
   end
 
+  // next value of tm, so that the per-unit copies registered from it line up with tm
+  proc_timing_t tm_d;
+
+  always_comb begin
+    tm_d = tm_q;
+    tm_d.first = slot_valid && slot_proc == 2'd1;
+    if (tm_q.first) begin
+      tm_d.bcid        = new_bcid;
+      tm_d.orbit       = (new_bcid == 12'd0) ? orbit + 1'b1 : orbit;
+      tm_d.xnum        = xnum + 10'd1;
+      tm_d.bcid_locked = bcr_now ? bcr_expected : locked;
+      tm_d.orbit_start = new_bcid == 12'd0;
+      tm_d.l1a         = l1a_now;
+    end
+  end
+
+  always_comb begin
+    tm_early = rst ? '0 : tm_d;
+    tm_early.slot = (slot_proc == 2'd2) ? 2'd0 : slot_proc + 2'd1;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tm_q <= '0;
@@ -76,7 +98,7 @@ module proc_timing
       bcr_miss_count <= '0;
       l1a_count <= '0;
     end else begin
-      tm_q.first <= slot_valid && slot_proc == 2'd1;
+      tm_q <= tm_d;
 
       if (sample_now) begin
         bcr_taken <= bcr_in;
@@ -96,12 +118,6 @@ module proc_timing
         end
         if (l1a_now) l1a_count <= l1a_count + 1'b1;
 
-        tm_q.bcid <= new_bcid;
-        tm_q.orbit <= (new_bcid == 12'd0) ? orbit + 1'b1 : orbit;
-        tm_q.xnum <= xnum + 10'd1;
-        tm_q.bcid_locked <= bcr_now ? bcr_expected : locked;
-        tm_q.orbit_start <= new_bcid == 12'd0;
-        tm_q.l1a <= l1a_now;
         bcr_taken <= 1'b0;
         l1a_taken <= 1'b0;
       end

@@ -1,6 +1,16 @@
 module awash_core
   import awash_pkg::*;
-(
+#(
+  // cycles by which each unit's input data, and so its timing copy, trail the shared tm
+  parameter int TM_DELAY_ADC     = 0,
+  parameter int TM_DELAY_PED     = 0,
+  parameter int TM_DELAY_FILTER  = 0,
+  parameter int TM_DELAY_CALIB   = 0,
+  parameter int TM_DELAY_HALO    = 0,
+  parameter int TM_DELAY_GATHER  = 0,
+  parameter int TM_DELAY_TRIGGER = 0,
+  parameter int TM_DELAY_READOUT = 0
+) (
   input  logic clk_proc,
   input  logic rst_proc,
   input  logic [1:0] slot_proc,
@@ -52,9 +62,15 @@ module awash_core
 
   localparam int NUM_BLOCKS = NUM_PROC_BLOCKS;
 
-  proc_timing_t tm;
-  param_ctl_t   param_ctl;
+  typedef enum int {
+    U_TIMING, U_ADC, U_PED, U_FILTER, U_CALIB, U_HALO, U_GATHER, U_TRIGGER, U_READOUT, U_PARAM, U_DECODE,
+    NUM_UNITS
+  } unit_t;
+
+  proc_timing_t tm, tm_early;
+  param_ctl_t   param_ctl_early;
   logic         copy_done [NUM_BLOCKS];
+  logic         copy_done_q [NUM_BLOCKS];
 
   reg_req_t blk_req [NUM_BLOCKS];
   reg_rsp_t blk_rsp [NUM_BLOCKS];
@@ -66,10 +82,46 @@ module awash_core
     cleaner_locked_sync <= cleaner_locked_meta;
   end
 
+  // reset tree: two stages per unit here and one more inside each unit, so that
+  // every unit leaves reset in the same cycle
+  logic rst_unit [NUM_UNITS];
+
+  for (genvar u = 0; u < NUM_UNITS; u++) begin : g_reset
+    reset_sync #(.STAGES(2)) u_reset (
+      .clk     (clk_proc),
+      .rst_in  (rst_proc),
+      .rst_out (rst_unit[u])
+    );
+  end
+
+  // timing and parameter-set copies, one per unit, each aligned with the unit's input data
+  proc_timing_t tm_adc, tm_ped, tm_filter, tm_calib, tm_halo, tm_gather, tm_trigger, tm_readout;
+  param_ctl_t   pc_adc, pc_ped, pc_filter, pc_calib, pc_halo, pc_gather, pc_trigger, pc_readout;
+
+  timing_copy #(.DELAY(TM_DELAY_ADC)) u_tm_adc (
+    .clk(clk_proc), .rst(rst_unit[U_ADC]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_adc), .param_ctl(pc_adc));
+  timing_copy #(.DELAY(TM_DELAY_PED)) u_tm_ped (
+    .clk(clk_proc), .rst(rst_unit[U_PED]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_ped), .param_ctl(pc_ped));
+  timing_copy #(.DELAY(TM_DELAY_FILTER)) u_tm_filter (
+    .clk(clk_proc), .rst(rst_unit[U_FILTER]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_filter), .param_ctl(pc_filter));
+  timing_copy #(.DELAY(TM_DELAY_CALIB)) u_tm_calib (
+    .clk(clk_proc), .rst(rst_unit[U_CALIB]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_calib), .param_ctl(pc_calib));
+  timing_copy #(.DELAY(TM_DELAY_HALO)) u_tm_halo (
+    .clk(clk_proc), .rst(rst_unit[U_HALO]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_halo), .param_ctl(pc_halo));
+  timing_copy #(.DELAY(TM_DELAY_GATHER)) u_tm_gather (
+    .clk(clk_proc), .rst(rst_unit[U_GATHER]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_gather), .param_ctl(pc_gather));
+  timing_copy #(.DELAY(TM_DELAY_TRIGGER)) u_tm_trigger (
+    .clk(clk_proc), .rst(rst_unit[U_TRIGGER]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_trigger), .param_ctl(pc_trigger));
+  timing_copy #(.DELAY(TM_DELAY_READOUT)) u_tm_readout (
+    .clk(clk_proc), .rst(rst_unit[U_READOUT]), .tm_early(tm_early), .param_ctl_early(param_ctl_early), .tm(tm_readout), .param_ctl(pc_readout));
+
+  // copy-done flags back to the commit logic, one register each
+  always_ff @(posedge clk_proc) copy_done_q <= copy_done;
+
   // register decode
   reg_decode #(.NUM_BLOCKS(NUM_BLOCKS)) u_reg_decode (
     .clk     (clk_proc),
-    .rst     (rst_proc),
+    .rst     (rst_unit[U_DECODE]),
     .req     (reg_req),
     .rsp     (reg_rsp),
     .blk_req (blk_req),
@@ -79,24 +131,26 @@ module awash_core
   // bunch counter, accept and bunch-counter reset sampling
   proc_timing u_proc_timing (
     .clk        (clk_proc),
-    .rst        (rst_proc),
+    .rst        (rst_unit[U_TIMING]),
     .slot_proc  (slot_proc),
     .slot_valid (slot_valid),
     .bcr_pin    (bcr_pin),
     .l1a_pin    (l1a_pin),
     .tm         (tm),
+    .tm_early   (tm_early),
     .reg_req    (blk_req[0]),
     .reg_rsp    (blk_rsp[0])
   );
   assign copy_done[0] = 1'b1;
 
-  // parameter sets, commit and copy
+  // parameter sets, commit and copy, run a cycle ahead on tm_early because every
+  // unit takes a registered copy of the control
   param_commit #(.NUM_BLOCKS(NUM_BLOCKS)) u_param_commit (
     .clk       (clk_proc),
-    .rst       (rst_proc),
-    .tm        (tm),
-    .param_ctl (param_ctl),
-    .copy_done (copy_done),
+    .rst       (rst_unit[U_PARAM]),
+    .tm        (tm_early),
+    .param_ctl (param_ctl_early),
+    .copy_done (copy_done_q),
     .reg_req   (blk_req[9]),
     .reg_rsp   (blk_rsp[9])
   );
@@ -108,9 +162,9 @@ module awash_core
 
   adc_frontend u_adc_frontend (
     .clk            (clk_proc),
-    .rst            (rst_proc),
-    .tm             (tm),
-    .param_ctl      (param_ctl),
+    .rst            (rst_unit[U_ADC]),
+    .tm             (tm_adc),
+    .param_ctl      (pc_adc),
     .cleaner_locked (cleaner_locked_sync),
     .adc_q          (adc_q),
     .dly_loadn      (adc_dly_loadn),
@@ -132,9 +186,9 @@ module awash_core
 
   pedestal_baseline u_pedestal_baseline (
     .clk        (clk_proc),
-    .rst        (rst_proc),
-    .tm         (tm),
-    .param_ctl  (param_ctl),
+    .rst        (rst_unit[U_PED]),
+    .tm         (tm_ped),
+    .param_ctl  (pc_ped),
     .copy_done  (copy_done[2]),
     .adc_code   (adc_code),
     .adc_tag    (adc_tag),
@@ -154,9 +208,9 @@ module awash_core
 
   filter_bank u_filter_bank (
     .clk        (clk_proc),
-    .rst        (rst_proc),
-    .slot       (tm.slot),
-    .param_ctl  (param_ctl),
+    .rst        (rst_unit[U_FILTER]),
+    .slot       (tm_filter.slot),
+    .param_ctl  (pc_filter),
     .copy_done  (copy_done[3]),
     .sample     (sample),
     .sample_sat (sample_sat),
@@ -178,9 +232,9 @@ module awash_core
 
   timing_calib u_timing_calib (
     .clk       (clk_proc),
-    .rst       (rst_proc),
-    .slot      (tm.slot),
-    .param_ctl (param_ctl),
+    .rst       (rst_unit[U_CALIB]),
+    .slot      (tm_calib.slot),
+    .param_ctl (pc_calib),
     .copy_done (copy_done[4]),
     .filt_e    (filt_e),
     .filt_et   (filt_et),
@@ -203,9 +257,9 @@ module awash_core
 
   halo_links u_halo_links (
     .clk             (clk_proc),
-    .rst             (rst_proc),
-    .tm              (tm),
-    .param_ctl       (param_ctl),
+    .rst             (rst_unit[U_HALO]),
+    .tm              (tm_halo),
+    .param_ctl       (pc_halo),
     .copy_done       (copy_done[5]),
     .ecal            (ecal),
     .ecal_tag        (ecal_tag),
@@ -234,9 +288,9 @@ module awash_core
 
   gather_veto u_gather_veto (
     .clk         (clk_proc),
-    .rst         (rst_proc),
-    .slot        (tm.slot),
-    .param_ctl   (param_ctl),
+    .rst         (rst_unit[U_GATHER]),
+    .slot        (tm_gather.slot),
+    .param_ctl   (pc_gather),
     .copy_done   (copy_done[6]),
     .halo_target (halo_target),
     .cand        (cand),
@@ -255,8 +309,8 @@ module awash_core
   // tile sum and trigger links
   trigger_out u_trigger_out (
     .clk             (clk_proc),
-    .rst             (rst_proc),
-    .tm              (tm),
+    .rst             (rst_unit[U_TRIGGER]),
+    .tm              (tm_trigger),
     .adc_aligned     (adc_aligned),
     .result          (result),
     .result_tag      (result_tag),
@@ -275,8 +329,8 @@ module awash_core
   // latency buffer, readout, capture
   readout u_readout (
     .clk        (clk_proc),
-    .rst        (rst_proc),
-    .tm         (tm),
+    .rst        (rst_unit[U_READOUT]),
+    .tm         (tm_readout),
     .adc_code   (adc_code),
     .adc_tag    (adc_tag),
     .sample_sat (sample_sat),

@@ -23,7 +23,7 @@ module param_commit
   logic [15:0] pending_seq = '0;
   logic [31:0] switch_orbit = '0;
   logic [5:0]  drain_count = '0;
-  logic [1:0]  copy_wait = '0;
+  logic [2:0]  copy_wait = '0;
   logic        copy_start = 1'b0;
   logic        load_defaults = 1'b0;
   logic [31:0] commit_count = '0;
@@ -68,9 +68,10 @@ module param_commit
             state      <= COPY;
           end
         end
+      // the copy pulse and the done flags each pass a register per unit
       COPY:
-        if (copy_wait != 2'd3)
-          copy_wait <= copy_wait + 2'd1;
+        if (copy_wait != 3'd7)
+          copy_wait <= copy_wait + 3'd1;
         else if (all_done)
           state <= IDLE;
     endcase

@@ -11,7 +11,9 @@ module reg_decode
   input  reg_rsp_t blk_rsp [NUM_BLOCKS]
 );
 
-  localparam int TIMEOUT = REG_ACK_TIMEOUT - 4;
+  // the request and answer registers toward the blocks take two cycles of the
+  // 32 that the bridge waits before it answers DECODE
+  localparam int TIMEOUT = REG_ACK_TIMEOUT + 4;
 
   logic                          busy;
   logic [$clog2(NUM_BLOCKS)-1:0] sel;
@@ -39,10 +41,15 @@ module reg_decode
       sel <= hit_index;
   end
 
-  always_comb begin
+  // one register per block on the way out and back, because the blocks lie across the die
+  reg_rsp_t blk_rsp_q [NUM_BLOCKS];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_BLOCKS; i++) begin
-      blk_req[i]     = req_q;
-      blk_req[i].req = req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]);
+      blk_req[i]     <= req_q;
+      blk_req[i].req <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]);
+      blk_rsp_q[i]   <= blk_rsp[i];
     end
   end
 
@@ -62,8 +69,8 @@ module reg_decode
       end
     end else begin
       age <= age + 5'd1;
-      if (blk_rsp[sel].ack) begin
-        rsp  <= blk_rsp[sel];
+      if (blk_rsp_q[sel].ack) begin
+        rsp  <= blk_rsp_q[sel];
         busy <= 1'b0;
       end else if (age == 5'(TIMEOUT)) begin
         rsp.ack    <= 1'b1;
