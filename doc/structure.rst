@@ -65,10 +65,17 @@ Crossing-rate buses
 
 A crossing-rate bus is written on the clock edge that starts slot 0, where ``tm.first`` is asserted in the cycle before, and held through slots 0, 1 and 2. Its tag names the crossing of the data. A unit that time-shares hardware over the three slots still presents whole crossings at its ports. Each unit keeps its latency in crossings constant from the release of ``rst_proc``, whatever its inputs and parameters, and states it in the latency table.
 
+Timing and reset distribution
+-----------------------------
+
+``proc_timing`` drives the crossing timing ``tm`` (slot, bunch counter, orbit count, crossing 0 and lock flags) and, one cycle ahead of it, ``tm_early``. No unit reads ``tm`` or ``rst_proc`` directly. Each ``clk_proc`` unit of ``awash_core`` has a ``timing_copy`` of its own, which registers ``tm_early`` and the parameter-set control, so every unit sees ``tm`` in the same cycle as the shared one, from flip-flops placed near it. A unit that needs the timing later sets ``DELAY`` of its copy (the ``TM_DELAY_*`` parameters of ``awash_core``) instead of delaying decodes of its own. Each unit also has its own two-stage reset synchronizer behind ``rst_proc`` (``rst_unit``), so that no reset net spans the die and every unit leaves reset in the same cycle.
+
+The copy of ``tm`` is cleared with its unit's reset, as the shared ``tm`` is, so a unit in reset never holds a stale crossing number or lock flag. The slot field is not cleared and runs on through reset, like the divider it follows. The parameter-set control is not reset.
+
 Register bus
 ------------
 
-The register bus of each domain carries one request at a time. A request is a one-cycle ``req`` with ``we``, a 32-bit byte address and 32-bit write data. The addressed block answers with a one-cycle ``ack``, a 2-bit status and read data, at most 12 cycles after the request. ``reg_decode`` passes a request to the block selected by ``addr[31:16]`` (block ``i`` of ``clk_proc`` sits at ``0x0100 + i``) and answers a decode error itself for an unused block or a block that does not answer in time. ``addr[1:0]`` is ignored.
+The register bus of each domain carries one request at a time. A request is a one-cycle ``req`` with ``we``, a 32-bit byte address and 32-bit write data. The addressed block answers with a one-cycle ``ack``, a 2-bit status and read data, at most 12 cycles after the request. ``reg_decode`` passes a request to the block selected by ``addr[31:16]`` (block ``i`` of ``clk_proc`` sits at ``0x0100 + i``) and answers a decode error itself for an unused block or a block that does not answer in time. ``addr[1:0]`` is ignored. On ``clk_proc``, ``reg_decode`` passes the request through two registers, the second one per block, and each block's answer through a register per block and its own answer register, because the blocks lie across the die. This adds four cycles, so the decoder answers a decode error 20 cycles (``REG_ACK_TIMEOUT`` plus 4) after a request that no block acknowledges.
 
 .. list-table::
    :header-rows: 1
