@@ -1,5 +1,7 @@
 PYTHON ?= python3
 SEEDS ?= 1 2 3 4
+JOBS ?= 4
+FLOORPLAN ?=
 
 RTL_SRC := $(shell ls rtl/pkg/awash_pkg.sv rtl/pkg/awash_defaults_pkg.sv; find rtl -name '*.sv' -not -path 'rtl/pkg/*' -not -path 'rtl/sim/*' | sort)
 
@@ -32,8 +34,9 @@ pack: synth
 	$(PYTHON) scripts/flow.py pack
 
 # full-size place and route, four seeds side by side, run outside CI
+# fails unless seed 1 and one other meet every clock and hold, summary in build/flow/full/summary.md
 full:
-	$(PYTHON) scripts/flow.py pnr --seeds $(SEEDS) --jobs 4
+	$(PYTHON) scripts/flow.py full --seeds $(SEEDS) --committed-seed 1 --jobs $(JOBS) $(if $(FLOORPLAN),--floorplan)
 
 lpf:
 	$(PYTHON) scripts/pinplan.py

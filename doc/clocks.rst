@@ -103,7 +103,7 @@ Divider phase check
 
 A CLKDIVF that starts on the other edge of its edge clock produces the same frequency shifted by one edge-clock period (4.158 ns, two bit periods of the links), which would move the latency. Each side therefore checks its divider against the 40.079 MHz ``CLKOS`` of its own PLL, and the divider is synchronized again until the phase is right. ``divider_check`` (on the divided clock) samples ``CLKOS`` once per cycle. On the right it samples the link and the holdover ``CLKOS`` in two registers and selects between them after the registers, so no logic sits in the sampled path. With the divider started on the right edge, a crossing reads 0, 1, 0 in slots 0, 1 and 2. With the wrong edge it reads 1, 1, 0 and the check raises ``phase_bad``. After 64 crossings without a mismatch it raises ``phase_good``.
 
-``CLKOS`` is one VCO period (2.079 ns, a quarter of a ``clk_proc`` period) later than the bunch clock. The divided clock's rising edges then fall 2.079 ns from every edge of ``CLKOS`` for both divider phases, so no sample is taken near an edge. Without the shift, one of the two phases samples exactly on the edges of ``CLKOS``, both phases can read the same pattern, and the wrong one can be accepted. The testbench shows this (see Verification below). The margin is 2.079 ns on each side, less the setup and hold of the sampling register. The skew between the ``CLKOS`` route to the sampling register and the ``clk_proc`` (or ``clk_link``) insertion delay to the same register must therefore stay within plus or minus 1.5 ns. This bound must be read from the routed design of every release.
+``CLKOS`` is one VCO period (2.079 ns, a quarter of a ``clk_proc`` period) later than the bunch clock. The divided clock's rising edges then fall 2.079 ns from every edge of ``CLKOS`` for both divider phases, so no sample is taken near an edge. Without the shift, one of the two phases samples exactly on the edges of ``CLKOS``, both phases can read the same pattern, and the wrong one can be accepted. The testbench shows this (see Verification below). The margin is 2.079 ns on each side, less the setup and hold of the sampling register. The skew between the ``CLKOS`` route to the sampling register and the ``clk_proc`` (or ``clk_link``) insertion delay to the same register must therefore stay within plus or minus 1.5 ns. The bound is derived below and checked on every routed image by the crossing check.
 
 The sync is run by ``divider_sync`` on ``clk_eth``, one per side, in steps of 8 ``clk_eth`` cycles (64 ns):
 
@@ -114,6 +114,55 @@ The sync is run by ``divider_sync`` on ``clk_eth``, one per side, in steps of 8 
 #. The check runs. ``phase_bad``, or no answer within 4,096 cycles, starts again from step 1.
 
 Which edge the divider starts on depends on when ``STOP`` is released, which is asynchronous to the edge clock, so successive attempts reach both phases. A lock is accepted only when both sides report ``phase_good``. The edge clock stops for three steps (192 ns plus the synchronizers) at each sync.
+
+Skew bound
+~~~~~~~~~~
+
+Both paths start at the PLL, so the skew at the sampling register is
+
+``s = d_data - (d_model + d_cell)``
+
+where ``d_data`` is the routed ``CLKOS`` delay to the register's ``M`` input, ``d_model`` the route delay that nextpnr gives on the clock path (PLL to ECLKSYNCB, edge clock buffer, CLKDIVF, DCC and register), and ``d_cell`` everything that it does not model: the ECLKSYNCB, ECLKBRIDGECS, CLKDIVF and DCCA cells and the primary tree from the DCC to the register. Phase error between ``CLKOP`` and ``CLKOS`` of one PLL is taken as zero. The window is 2.079 ns less 0 ns setup and 0.232 ns hold of the ``M`` input (speed 8, Trellis timing database), and plus or minus 1.5 ns leaves 0.35 ns for PLL jitter.
+
+No figure for ``d_cell`` is available to the flow, because neither nextpnr nor the Trellis database has one and no data sheet is part of the project. It is assumed to lie between 1.5 and 3.5 ns. The skew then stays within 1.5 ns for every ``d_cell`` in that range when
+
+``d_model + 2.0 ns <= d_data <= d_model + 3.0 ns``
+
+which is the window that the crossing check applies, with ``d_model`` read from the routed clock path of each run. The arc delays of the routed image of commit f7d8602 (seed 1) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``CLKOS`` of
+     - ``d_data`` (ns)
+     - ``d_model`` (ns)
+     - Window for ``d_data`` (ns)
+     - ``d_cell`` for which the skew holds (ns)
+     - Result
+   * - ``u_check_proc.sample_main``
+     - ADC PLL
+     - 4.790
+     - 0.400
+     - 2.40 to 3.40
+     - 2.89 to 5.89
+     - not shown
+   * - ``u_check_link.sample_main``
+     - link PLL
+     - 2.836
+     - 0.550
+     - 2.55 to 3.55
+     - 0.79 to 3.79
+     - holds
+   * - ``u_check_link.sample_alt``
+     - holdover PLL
+     - 2.577
+     - 0.550
+     - 2.55 to 3.55
+     - 0.53 to 3.53
+     - holds
+
+``d_model`` is 0.15 ns from ``CLKOP`` to the ECLKSYNCB, 0.10 ns (left) or 0.05 ns through the bridge and 0.20 ns (right) to the edge clock buffers, and 0.15 ns from the CLKDIVF to the DCC. The global net after the DCC is routed with zero delay. On the right, the placer put both sampling registers beside the divider (tiles X120/Y50 and X121/Y47, the CLKDIVF in X126/Y46), and both routes fall inside the window. On the left it put ``sample_main`` in the middle of the die (X68/Y53), 66 columns from the CLKDIVF (X0/Y46) and 41 rows from the ADC PLL (X2/Y94), so the route is 4.790 ns and the skew exceeds 1.5 ns for any ``d_cell`` below 2.89 ns. The same register routed in 2.201 ns in the place and route of the clock structure alone and in 4.117 ns at commit 7f5fd5e. The floorplan places both checks beside their dividers. ``tests/flow/test_divider_sample.py`` routes the left check alone (ADC PLL, ECLKSYNCB, CLKDIVF, DCC and the sampling register, seed 1): placed freely, the register lands in the middle of the die and the route is 5.03 ns, while in the floorplan region it is 2.65 ns, inside the window of that design (2.55 to 3.55 ns). No full-size run with the floorplan has been made, so the bound is not met on the left in any full-size image yet, and it rests on the assumed ``d_cell`` on both sides.
 
 Slots
 -----
@@ -179,7 +228,7 @@ Every crossing is made safe by structure, because nextpnr does not honour false-
      - ``clk_proc``, ``clk_link``
      - divider phase sample
      - phase-defined sampling, no synchronizer
-     - routed skew within plus or minus 1.5 ns (window 2.079 ns)
+     - routed skew within plus or minus 1.5 ns (window 2.079 ns), see Skew bound
    * - ``bcr``, ``l1a`` pins
      - ``clk_proc``
      - timing receiver inputs
@@ -190,6 +239,102 @@ Every crossing is made safe by structure, because nextpnr does not honour false-
      - level
      - two-register synchronizer inside ``awash_core``
      - none
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``scripts/cdc_report.py`` lists every crossing of a routed image from the routed netlist and the arc delays that the flow records after routing (``crossings.md`` in the run folder). It follows every register, block RAM and I/O cell input back through logic to the registers, pins or PLL outputs that launch it. A synchronous set or reset counts as data, and only an ``ASYNC`` reset counts as a reset input. A block RAM whose two ports run on different clocks is a crossing of its contents. What the netlist shows at the first register is the method: a two-register synchronizer (the first register drives only the second), a single register, logic before the first register, an asynchronous reset input, or a control input of an I/O cell.
+
+Each crossing is then matched by destination register and launching clock to one entry of a table in the script, which names the documented structure and its bound. A crossing that matches no entry fails, and so does one whose method does not fit its structure. Handshake data also fails when the two-register synchronizer of its request is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Method accepted
+     - Bound
+     - Where
+   * - two-register synchronizer
+     - two-register synchronizer
+     - none
+     - levels, requests, acknowledges, reset flags
+   * - synchronizer after one gate
+     - one logic level before the first register
+     - none
+     - ``prst_meta``, ``request_meta``, ``int_sync``
+   * - two samples that must agree
+     - single register
+     - none
+     - RGMII in-band status
+   * - Gray-coded FIFO pointer
+     - two-register synchronizer on two or more bits
+     - arrival within one period of the receiving clock
+     - derandomizer, Ethernet receive FIFO
+   * - FIFO memory behind Gray-coded pointers
+     - single register after LUT RAM, or a block RAM with its ports on two clocks
+     - arrival within one period of the receiving clock (LUT RAM only)
+     - derandomizer banks, Ethernet receive FIFO
+   * - handshake, held data
+     - any, with the request synchronizer present
+     - arrival within one period of the receiving clock
+     - register bridge
+   * - held slot transfer
+     - any
+     - arrival within one period less 3.0 ns
+     - halo and trigger words between ``clk_proc`` and ``clk_link``
+   * - reset synchronizer
+     - asynchronous reset input
+     - none
+     - ``reset_sync`` chains and their outputs
+   * - divider phase sample
+     - single register
+     - ``CLKOS`` route within the window of the skew bound
+     - ``u_check_proc``, ``u_check_link``
+   * - gearing reset while the edge clock is stopped
+     - I/O cell control
+     - arrival within 64 ns (one sync step)
+     - ``RST`` of the ADC, halo and trigger gearing
+   * - delay line step
+     - I/O cell control
+     - none, the DELAYF has no clock
+     - ``LOADN`` and ``MOVE`` of the halo inputs
+
+Arrival is the routed delay plus 0.395 ns clock-to-output and 0.180 ns per logic level, the worst speed-8 figures of the Trellis timing database. The 3.0 ns taken from the held slot transfers is an assumed phase between ``clk_proc`` and ``clk_link``. Each divider check holds its clock within 1.5 ns of its own ``CLKOS``, and the two PLLs are taken as in phase, although the bunch clock reaches the ADC PLL on its dedicated input and the link PLL over a global net and neither path to the PLL is checked. The check does not see the protocol around a crossing, such as the data of a handshake being held while the request travels, which the unit documents and testbenches cover.
+
+The routed image of commit f7d8602 (seed 1, static placer, router2, run with ``--timing-allow-fail``) gives 159 crossings of 531 bits, all of them matched. 83 are checked against a bound and one fails, the divider phase sample of the left side (see Skew bound under Divider phase check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Bits
+     - Largest arrival against its bound (ns)
+   * - held slot transfer, ``clk_proc`` to ``clk_link``
+     - 80
+     - 2.81 of 5.32 (``halo_d``, 3 logic levels)
+   * - held slot transfer, ``clk_link`` to ``clk_proc``
+     - 102
+     - 1.77 of 5.32 (halo receiver ``word``)
+   * - handshake, held data, ``clk_proc`` to ``clk_eth``
+     - 73
+     - 4.51 of 8.00 (``eth_rsp``, 5 logic levels)
+   * - handshake, held data, ``clk_eth`` to ``clk_proc``
+     - 69
+     - 1.66 of 8.32 (``proc_addr``)
+   * - Gray-coded FIFO pointers, both FIFOs
+     - 40
+     - 1.36 of 8.32 (derandomizer read pointer)
+   * - gearing reset
+     - 38
+     - 5.69 of 64.00
+
+
+Hold check
+----------
+
+nextpnr-ecp5 0.11.1 checks hold in its final timing analysis, on register inputs only, for launch and capture on the same clock or on two related clocks (clocks reached through logic from one common driver). It uses the minimum clock-to-output and cell delays, the routed data delay and the routed clock arrival, and a violation fails the run unless ``--timing-allow-fail`` is given. Every register clock of this image is a global net routed with zero delay, and no two clocks are related, so the check covers same-clock paths with no skew. ``tests/flow/test_hold_design.py`` routes a small design with a clock delayed through eight LUTs and shows that the check reports a violation between related clocks and fails the run. It also shows that nextpnr flags only one direction of such a pair, so a count of zero is not a margin.
+
+``make full`` reports, for every seed and clock, the violations of that check and the shortest routed arc from a flip-flop to a flip-flop data input of the same clock. That arc plus the minimum clock-to-output of the Trellis timing database (0.33 ns) less the hold time that nextpnr applies to the ``M`` input (0.23 ns) is the margin left for clock skew. In the routed image of commit f7d8602 (seed 1) nextpnr reports no hold violation, and the shortest arc is 0.310 ns in every clock domain, which leaves 0.41 ns for skew on the global nets. Skew of the primary tree, hold between clocks and hold at the I/O registers are not checked by any tool of the flow.
 
 I/O cells
 ---------

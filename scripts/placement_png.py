@@ -8,6 +8,7 @@ drawn in one colour.
 """
 
 import argparse
+import importlib.util
 import json
 import re
 import struct
@@ -72,6 +73,30 @@ def from_json(path, scale):
     return image
 
 
+def region_colour(prefixes):
+    for prefix, rgb in UNITS:
+        if any(p.startswith(prefix) for p in prefixes):
+            return rgb
+    return OTHER
+
+
+def draw_regions(image, path, scale):
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    floorplan = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(floorplan)
+    height, width, _ = image.shape
+    for _, prefixes, (x0, y0, x1, y1), _ in floorplan.REGIONS:
+        colour = region_colour(prefixes)
+        left, top = x0 * scale, y0 * scale
+        right, bottom = min(width, (x1 + 1) * scale) - 1, min(height, (y1 + 1) * scale) - 1
+        # two-pixel outline, so that overlapping regions stay readable
+        for edge in range(2):
+            image[top + edge, left:right + 1] = colour
+            image[bottom - edge, left:right + 1] = colour
+            image[top:bottom + 1, left + edge] = colour
+            image[top:bottom + 1, right - edge] = colour
+
+
 def from_svg(path, width):
     text = open(path).read()
     view = re.search(r'viewBox="0 0 ([\d.]+) ([\d.]+)"', text)
@@ -98,11 +123,14 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--scale", type=int, default=5)
     parser.add_argument("--width", type=int, default=256)
+    parser.add_argument("--regions", help="floorplan script whose REGIONS are outlined (routed JSON only)")
     args = parser.parse_args()
     if args.source.endswith(".svg"):
         image = from_svg(args.source, args.width)
     else:
         image = from_json(args.source, args.scale)
+        if args.regions:
+            draw_regions(image, args.regions, args.scale)
     write_png(args.out, image)
 
 
