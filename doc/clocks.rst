@@ -176,6 +176,42 @@ Holdover
 
 While the bunch clock is absent, the bridge selects the holdover PLL, so ``clk_link`` keeps running at 120.19 MHz and the link gearboxes keep sending idle. Each switch stops the edge clock and repeats the right-side divider sync. The switch to holdover happens on every loss (see the reset document for the sequence), and the switch back happens after the ADC and link PLLs have relocked, just before both divider checks.
 
+Lock time-out and retry
+-----------------------
+
+After the PLL reset of a recovery, the supervisor waits for the ADC PLL, the link PLL and the jitter cleaner to report lock (see the reset document for the whole sequence). The wait is bounded by the lock time-out, ``LOCK_TIMEOUT_US`` (20 ms), counted from the release of the PLL reset. The time-out exceeds the assumed 15 ms maximum lock time of the PLLs, so a PLL that locks within its data-sheet time is never reset while it is locking.
+
+When the time-out is reached, the lock time-out bit of ``STATUS`` is set and the outcome depends on what is missing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the time-out
+     - Action
+     - State afterwards
+   * - ADC or link PLL unlocked, fewer than ``PLL_RETRIES`` (3) retries made
+     - The PLL reset is asserted again for ``PLL_RESET_US`` (2 us) and a new wait of 20 ms starts. The retry is counted in ``PLL_RETRY_COUNT`` and in the retry field of ``STATUS``.
+     - PLL reset (2), then PLL wait (3)
+   * - ADC or link PLL unlocked, ``PLL_RETRIES`` retries made
+     - No further PLL reset. The lock-failed bit of ``STATUS`` is set.
+     - lock failed (7)
+   * - Both PLLs locked, jitter cleaner unlocked
+     - None, because a PLL reset cannot help the cleaner. The wait goes on without a limit.
+     - PLL wait (3)
+
+In the lock-failed state the PLL reset stays released and the supervisor keeps waiting for lock, with ``clk_proc`` logic in reset and the link on the holdover PLL. It leaves the state when the ADC PLL, the link PLL and the cleaner report lock (the recovery then goes on with the divider syncs), when the bunch clock is lost again (the next return starts a recovery with a fresh count of retries), or on the restart command. No host action is needed for the first two.
+
+The host reads the outcome in ``STATUS``: the state, the lock time-out bit, the lock-failed bit and the retry field. Both bits are cleared when a recovery passes the lock wait or starts again after a loss. The retry field keeps the retries of the last recovery until the next one starts, and ``PLL_RETRY_COUNT`` counts every retry since the Ethernet PLL locked.
+
+The recovery budget of 300 orbits (26.68 ms, see the reset document) holds only for a recovery whose PLLs lock at their first attempt. Each retry adds the time-out and the PLL reset, so with the assumed 15 ms lock time the release of ``rst_proc`` comes at most 1 ms + n x 20.002 ms + 15 ms + 0.2 ms after the clock returns, n being the retries made. That is 36.2 ms for one retry and 76.2 ms for three, and aligned output follows 5.2 ms later with the allowances of ``awash_core`` (41.4 ms or 465 orbits for one retry). A retry would fit into 300 orbits only with a time-out below 5.3 ms, far below the lock time of a PLL that locks normally. The retry therefore recovers, without host action, a PLL that missed its data-sheet lock time, and such a recovery exceeds the 300-orbit bound.
+
+Supervisor register block
+-------------------------
+
+The board block (0x0000) is answered by the supervisor on ``clk_eth`` through four register stages: the request, the decode with a first read stage of four entries chosen by the low address bits, a second read stage, and the answer. Each of the four first-stage groups has its own copy of the low address bits. No ``clk_eth`` path therefore runs from the register master through the supervisor's decode in one cycle, and the answer leaves from registers. The acknowledge comes four cycles after the request, well inside the register master's limit of 16 cycles. A ``COMMAND`` write takes effect two cycles after the request.
+
+Out of context (``python3 scripts/flow.py ooc --top clock_supervisor``, 160 MHz, seed 1) the supervisor reaches 186.9 MHz, with its worst path in the recovery state machine. The previous revision, which decoded and answered in one cycle after the request register, reached 135.2 MHz in the same run, with its worst path from the registered address through the read decode to the answer.
+
 Clock crossings
 ---------------
 
@@ -209,10 +245,10 @@ Every crossing is made safe by structure, because nextpnr does not honour false-
      - ``rst_proc``, check reset
      - ``reset_sync``, asserted at once, released after three ``clk_proc`` edges
      - none
-   * - ``clk_eth`` and PLL lock
+   * - ``clk_eth``
      - ``clk_link``
      - ``rst_link``, check reset
-     - ``reset_sync``
+     - ``reset_sync`` fed by a supervisor register, which follows the synchronized lock of the selected PLL
      - none
    * - ``clk_eth``
      - ``clk_link``
@@ -426,6 +462,9 @@ Verification
    * - ``tests/clock/tb_clock_recovery.sv``
      - the whole ``clock_tree`` on scaled times, loss and return of the bunch clock, late and missing cleaner lock, reset commands, ``clk_link`` watched for gaps and short pulses
      - see the reset document
+   * - ``tests/clock/tb_lock_retry.sv``
+     - the supervisor alone on scaled times (20 us stable, 200 us time-out, 30 us PLL lock): a first PLL attempt that does not lock, PLLs that never lock, a late lock in the lock-failed state, a new loss from that state, a missing cleaner alone, and ``rst_link`` against the lock of each PLL. Every reset output must change only at a ``clk_eth`` edge, and every register answer must come four cycles after its request.
+     - pass in both simulators. The supervisor of the previous revision fails it with 23 errors in Icarus (one PLL reset instead of two and four, ``rst_link`` changing between ``clk_eth`` edges, answers after two cycles), and a supervisor that gives up one retry early fails it with 4 errors.
    * - ``tests/clock/tb_ecp5_io.sv``
      - ODDRX2F, DELAYF and IDDRX2F models in a loop
      - pass in both simulators

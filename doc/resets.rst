@@ -1,7 +1,34 @@
 Resets
 ======
 
-Each clock domain has its own reset, asserted asynchronously and released on its own clock by ``reset_sync`` (three registers). The clock supervisor (``clock_supervisor``, on ``clk_eth``) owns the sources of ``rst_proc`` and ``rst_link`` and runs the recovery after a loss of the bunch clock without host action. Configuration registers and both parameter sets are never reset by ``rst_proc``. They take their defaults at device configuration and keep their values through every reset of any domain.
+Each clock domain has its own reset, asserted asynchronously and released on its own clock. ``rst_proc``, ``rst_link`` and ``rst_eth`` leave a ``reset_sync`` of three registers, and ``rst_rx`` is made inside ``eth_port``. The clock supervisor (``clock_supervisor``, on ``clk_eth``) owns the sources of ``rst_proc``, ``rst_link`` and ``rst_eth`` and runs the recovery after a loss of the bunch clock without host action. Every one of these sources is a supervisor register computed from synchronized inputs, so no combinational path reaches a reset synchronizer and a reset cannot carry a glitch. The one exception is the inversion of the Ethernet PLL lock in front of the supervisor's own synchronizer, which has a single input.
+
+Only control state is reset. Datapath registers carry no reset, and they hold stale values until new data has passed through them, which the crossing tags mark as invalid. Configuration registers and both parameter sets are never reset. They take their defaults at device configuration and keep their values through every reset of any domain.
+
+Reset tree of clk_proc
+----------------------
+
+``rst_proc`` leaves ``reset_sync`` in ``clock_tree`` (three registers on ``clk_proc``). ``awash_core`` gives each of its eleven units its own ``reset_sync`` of two registers, whose output ``rst_unit`` drives that unit alone. ``rst_unit`` rises together with ``rst_proc``, without a clock edge, and falls at the second ``clk_proc`` edge after ``rst_proc`` has fallen, so every unit leaves reset in the same cycle. The units take ``rst_unit`` without a further register stage. Their control registers clear at the first ``clk_proc`` edge after it rises, except those of ``proc_timing`` and of the timing copies, which have an asynchronous reset and clear at once. While ``clk_proc`` is stopped, ``rst_unit`` is already asserted and the synchronous registers clear on the first edge after the clock returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Placed in
+     - Loads
+   * - ``rst_proc``
+     - last of three ``reset_sync`` registers
+     - ``clock_tree``
+     - the eleven unit synchronizers, the ``clk_proc`` half of the register bridge, its synchronizer into ``clk_eth``
+   * - ``rst_unit``
+     - last of two ``reset_sync`` registers, one synchronizer per unit
+     - ``awash_core``
+     - the unit's control registers and its timing copy
+
+The units are ``proc_timing``, ``adc_frontend``, ``pedestal_baseline``, ``filter_bank``, ``timing_calib``, ``halo_links``, ``gather_veto``, ``trigger_out``, ``readout``, ``param_commit`` and ``reg_decode``. Inside a unit, ``readout`` delays the reset of its accept queue and event builder by one register (``path_rst``), and the link sides of ``halo_links`` and ``trigger_out`` synchronize the unit's ``rst_unit`` into ``clk_link`` with two registers. No unit adds a register stage per group of loads, so ``rst_unit`` reaches every group of its unit directly.
+
+The ``clk_proc`` half of the register bridge leaves reset with ``rst_proc``, two cycles before the units. It masks its request output while ``rst_proc`` is high and then stays quiet for 32 cycles, so no request reaches a unit that is still in reset.
 
 Domains
 -------
@@ -12,24 +39,209 @@ Domains
    * - Domain
      - Reset sources
      - What the reset alone does to the other domains
-   * - ``clk_eth``
-     - Ethernet PLL not locked (includes power-on), register command bit 2
-     - The register master, MAC and the ``clk_eth`` side of ``awash_core`` restart, and a request in flight is lost. The command does not reset the supervisor, so ``clk_proc`` and ``clk_link`` keep running and stay out of reset. An unlock of the Ethernet PLL also resets the supervisor, which then runs the whole recovery sequence from the start, with ``clk_proc`` held in reset and the link on holdover until it completes.
-   * - ``clk_rx``
-     - inside ``eth_port`` (PHY link down, RXC absent, ``clk_eth`` reset)
-     - described with ``eth_port``
    * - ``clk_proc``
-     - supervisor: start-up, loss of the bunch clock, unlock of the ADC or link PLL, a divider phase mismatch, register command bit 3 (restart), and register command bit 0 (clk_proc logic only)
-     - Processing and readout restart. ``clk_link`` logic is not reset, so the link gearboxes keep sending idle. The ``clk_eth`` side is not reset. Requests through the register bridge are answered with the domain-down status while ``rst_proc`` is asserted.
+     - supervisor: start-up, loss of the bunch clock, unlock of the ADC or link PLL, a divider phase mismatch, ``COMMAND`` bit 3 (restart), ``COMMAND`` bit 0 (``clk_proc`` logic only)
+     - ``clk_link`` logic is not reset, and the link gearboxes send idle. The ``clk_eth`` side is not reset. The bridge answers domain down, and the readout stream marks the event in progress as truncated.
    * - ``clk_link``
-     - lock of the PLL that the bridge selects (link or holdover), register command bit 1
-     - Link gearboxes restart. ``clk_proc`` logic is not reset. Link words to and from ``clk_proc`` are not taken while either side is in reset.
+     - loss of lock of the PLL that the bridge selects (link or holdover), ``COMMAND`` bit 1
+     - ``clk_proc`` logic is not reset. The halo receivers on ``clk_proc`` see the link words stop and realign.
+   * - ``clk_eth``
+     - Ethernet PLL not locked (includes power-on), ``COMMAND`` bit 2
+     - The command leaves the supervisor running, so ``clk_proc`` and ``clk_link`` stay out of reset. Both halves of the register bridge and of the readout derandomizer restart together. An unlock of the Ethernet PLL also resets the supervisor, which then runs the whole recovery sequence with ``clk_proc`` in reset and the link on holdover.
+   * - ``clk_rx``
+     - ``rst_eth``, the link down (RXC absent or the PHY in-band status down)
+     - Both sides of the receive FIFO restart together. Nothing else.
 
-No port accepts a transfer while the logic behind it is in reset. ``proc_timing`` neither acknowledges nor stores a register write while ``rst_proc`` is asserted, and the register decoder answers for it. The board block (0x0000) runs on the supervisor's own reset, which follows only the Ethernet PLL lock, so it answers whenever ``clk_eth`` runs.
+No port accepts a transfer while the logic behind it is in reset. The tables below give, for each domain, the outcome at every port during its reset and in the first cycle after it ends.
 
-``rst_link`` follows only the lock of the PLL selected by the bridge. A switch between two locked PLLs does not reset ``clk_link`` logic, although the edge clock stops for about 0.2 us during the switch and the right divider is synchronized again.
+clk_proc reset
+--------------
 
-The reset commands are written to ``COMMAND`` in the board block. Each command is stretched to 16 ``clk_eth`` cycles before it reaches the reset synchronizer. The ``clk_proc`` command acts only while the supervisor is in its running state, so it never shortens a recovery. The answer to the ``clk_eth`` command can be lost, because the port that sends it is being reset. The host reads ``STATUS`` afterwards instead of repeating the command.
+The supervisor register ``proc_reset`` starts it. ``rst_proc`` and every ``rst_unit`` rise at once, asynchronously to ``clk_proc``, and the units clear their control state at the next ``clk_proc`` edge. ``rst_proc`` falls at the third ``clk_proc`` edge after ``proc_reset`` has fallen, and the units leave reset two edges after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Length of ``proc_reset``
+   * - ``COMMAND`` bit 0, while the supervisor is running
+     - 16 ``clk_eth`` cycles (128 ns), so at least 15 ``clk_proc`` cycles at the units
+   * - ``COMMAND`` bit 3
+     - a whole recovery sequence, about 16 ms with the assumed PLL lock time
+   * - loss of the bunch clock, PLL unlock, divider mismatch
+     - until the recovery sequence ends, 16.2 ms after the clock returns at most with one PLL attempt
+
+The latency of every unit is the same after each reset, because every unit restarts from the same crossing marker and the tags restart invalid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reset
+     - Kept
+   * - ``proc_timing``
+     - bunch counter, orbit count, crossing number, bunch-counter lock, sampled pins, bunch-counter reset, miss and accept counts, every field of ``tm`` except the slot
+     - ``BCR_OFFSET``, ``SAMPLE_SLOT``, the slot, which follows the divider
+   * - ``reg_decode``
+     - busy flag and time-out
+     - nothing else
+   * - ``param_commit``
+     - nothing
+     - active set, sequence numbers, commit state and counts. A commit armed before the reset switches at the first end of an orbit after it.
+   * - ``adc_frontend``
+     - alignment sequencer (idle, ``aligned`` low), DELAYF controls, frame-lane tap counts, crossing tags, alignment, failure, realignment, lock-loss and frame-error counts
+     - reference offset, lane tap offsets and delays. The DELAYF cells keep their taps until the sequencer loads them again.
+   * - ``pedestal_baseline``
+     - learning pipeline, sample tag, control of the orbit sums (count, orbit, complete and seen flags), table reads
+     - parameter sets, learn enable, table channel, baseline tables, a clear sweep in progress, the sum accumulators. The first sum latched after a reset is flagged incomplete.
+   * - ``filter_bank``
+     - window and output tags
+     - coefficient sets and images
+   * - ``timing_calib``
+     - register pipeline, tags, energy and candidate outputs, early-case history
+     - gains, timing-bin ratios, scalars
+   * - ``halo_links``
+     - crossing reference, counter requests, register pipeline, receivers (alignment and handshake)
+     - link enables, delay target, half width, thresholds, error counts
+   * - ``gather_veto``
+     - halo delay pointers and fill count, tags, register pipeline
+     - thresholds and tables, tag mismatch count
+   * - ``trigger_out``
+     - running and marker flags, output word (idle), register pipeline
+     - enable, start, stop, veto, late and saturation counts
+   * - ``readout``
+     - crossing and fresh-row counts, accept pipeline, derandomizer handshake, queues and builder, event, lost, dropped, too-old, record, flushed and peak counts, busy (set)
+     - accept latency, busy thresholds, capture mask, sequence and arming, latency buffer and capture memory contents
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During the reset
+     - First cycle after it
+   * - register bus, blocks 0x0100 to 0x0109
+     - The bridge answers DOWN from the second ``clk_eth`` cycle after ``rst_proc`` rises and passes no request. A request that the bridge passed in the three cycles before ``rst_proc`` rose can still be in the request registers of ``reg_decode`` and reach its unit in the reset. It is executed or not, and the order is free. Its answer is DOWN in either case, so the host reads the register back.
+     - No request arrives. The ``clk_proc`` half of the bridge stays quiet for 32 cycles and the ``clk_eth`` half answers DOWN until both halves are out of reset (37 ``clk_eth`` cycles in the bridge testbench). The first request after that is executed normally.
+   * - ADC lanes (``adc_q``) and DELAYF controls
+     - Words are sampled and dropped, no move or load is issued.
+     - The sequencer is idle and waits for the cleaner lock. ADC words carry invalid tags until the lanes are aligned again (5 ms allowance).
+   * - bunch-counter reset and accept pins
+     - Sampled and dropped. An accept is neither counted nor read out.
+     - The bunch counter is unlocked until the next bunch-counter reset. An accept becomes a lost record until the latency buffer holds the accept latency plus the window of valid rows.
+   * - ``busy`` pin
+     - high, from ``rst`` of ``readout`` without a clock edge
+     - high until the derandomizer handshake has ended and the latency buffer has refilled
+   * - readout stream to ``clk_eth``
+     - The event being sent keeps its length, its words not yet sent are replaced by ``0xFFFF`` and it is counted as truncated. Both pointers are held by the handshake.
+     - No event until the handshake has ended. Events restart with event number 0.
+   * - trigger and halo words to ``clk_link``
+     - The link sides send idle within three ``clk_link`` cycles.
+     - Idle and orbit markers. Trigger data starts at an orbit boundary once the lanes are aligned and the bunch counter is locked, halo data after the handshake with each neighbour.
+   * - halo words from ``clk_link``
+     - ignored by the receivers
+     - Each receiver realigns and repeats the handshake.
+
+clk_link reset
+--------------
+
+The supervisor register ``link_reset`` is set while the PLL that the bridge selects reports no lock, and for 16 ``clk_eth`` cycles after ``COMMAND`` bit 1. The locks are synchronized in ``clk_eth`` first, so a lock loss reaches ``rst_link`` within three ``clk_eth`` cycles (24 ns). ``rst_link`` rises at once and falls three ``clk_link`` edges after ``link_reset``. On a loss of the bunch clock the link PLL unlocks, and the reset lasts until the supervisor has switched the bridge to the locked holdover PLL, about 0.2 us. A switch between two locked PLLs does not reset ``clk_link`` logic, although the edge clock stops for about 0.2 us during the switch and the right divider is synchronized again.
+
+The reset clears the slot counter, the idle flag and the output words of the halo and trigger transmitters in ``halo_links`` and ``trigger_out``. The received bit history, the word offsets and the configuration are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During the reset
+     - First cycle after it
+   * - halo and trigger output pins
+     - all-zero bits (see Deviations below)
+     - idle words, the slot counter restarting from ``slot_link``
+   * - words from ``clk_proc``
+     - not taken
+     - taken from the next link slot 0, idle while ``clk_proc`` is in reset or on holdover
+   * - halo input pins, words to ``clk_proc``
+     - passed on unframed in every cycle, because the receive path has no reset and the slot is held at 0
+     - unchanged
+
+clk_eth reset
+-------------
+
+``rst_eth`` follows the supervisor register ``eth_reset``, which is set while the supervisor is in reset (Ethernet PLL not locked) and for 16 ``clk_eth`` cycles after ``COMMAND`` bit 2. It rises at once and falls three ``clk_eth`` edges after ``eth_reset``, so the command holds ``clk_eth`` logic in reset for about 20 cycles (160 ns). The command does not reset the supervisor, its counters or the board block (0x0000), which run on the supervisor's own reset. What ``eth_port`` resets and keeps is given in the Ethernet port document (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During the reset
+     - First cycle after it
+   * - host register requests (UDP)
+     - Not received. The answer to the ``COMMAND`` write that caused the reset is lost, so the host reads ``STATUS`` instead of repeating the command.
+     - A request whose preamble starts in this cycle is received and answered.
+   * - board block (0x0000)
+     - answers, but the register master is in reset and sends no request
+     - served normally
+   * - register bridge
+     - Both halves restart together, and a request in flight is lost.
+     - Requests to ``clk_proc`` blocks are answered DOWN until both halves are out of reset.
+   * - readout stream from ``clk_proc``
+     - Events held in the port are lost. Both pointers of the derandomizer are held at zero by its handshake.
+     - No word until the handshake has ended. The records after the reset are exact.
+   * - RGMII transmit
+     - A frame in progress is cut and leaves the PHY as a short frame with a bad FCS.
+     - idle until the next frame
+
+clk_rx reset
+------------
+
+``rst_rx`` is asserted at once from ``clk_eth`` while ``rst_eth`` is high or the link is down, and released on ``clk_rx`` two edges after its cause ends. The ``clk_eth`` side of the receive FIFO is held until it has seen ``rst_rx`` asserted and released, so both pointers restart together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During the reset
+     - First cycle after it
+   * - RGMII receive
+     - Frames are dropped.
+     - The receive path has left reset within the preamble, so a frame that starts here is received.
+   * - receive FIFO to ``clk_eth``
+     - empty on both sides
+     - empty, filled by the next frame
+
+Clock units
+-----------
+
+The clock units are reset by the Ethernet PLL lock alone, through ``reset_sync`` on ``clk_eth`` (``rst_eth_base``), except the two divider checks, which the divider syncs hold in reset during every sync.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reset by
+     - Reset
+     - Not reset
+   * - ``clock_supervisor``
+     - ``rst_eth_base``
+     - bunch-clock presence, recovery state (start), timer, retry count, lock time-out and lock-failed flags, every counter, ``LAST_RECOVERY``, command timers, the three reset registers (asserted), PLL reset (asserted), request and answer valid bits
+     - input synchronizers, address and data of a request, both read stages
+   * - ``divider_sync`` (left and right)
+     - ``rst_eth_base``
+     - step state (idle), edge clock running, divider and check in reset, bridge on the holdover PLL
+     - nothing else
+   * - ``divider_check`` (left and right)
+     - ``rst_proc_check``, ``rst_link_check`` from ``check_rst`` of the divider sync
+     - slot, acquired flag, crossing count, ``phase_good``, ``phase_bad``
+     - the sampling registers
+   * - bunch toggle in ``clock_tree``
+     - never
+     - nothing
+     - the toggle, whose value does not matter because only its changes are counted
+
+Reset commands
+--------------
+
+The reset commands are written to ``COMMAND`` in the board block. Each command is stretched to 16 ``clk_eth`` cycles in a supervisor register before it reaches the reset synchronizer. The ``clk_proc`` command acts only while the supervisor is in its running state, so it never shortens a recovery.
 
 Recovery sequence
 -----------------
@@ -40,11 +252,11 @@ The supervisor watches a toggle register clocked by the bunch clock. No change f
 #. The right divider sync runs with the bridge switched to the holdover PLL, so ``clk_link`` runs again within about 0.2 us.
 #. The bunch clock must toggle without a gap for 1 ms.
 #. The PLL reset ends after a further 2 us.
-#. The supervisor waits until the ADC PLL, the link PLL and the jitter cleaner report lock. After 20 ms without lock it sets the lock time-out flag, counts it, and keeps waiting.
+#. The supervisor waits until the ADC PLL, the link PLL and the jitter cleaner report lock. A lock time-out after 20 ms leads to a bounded number of PLL resets, as given in the clocks document (Lock time-out and retry).
 #. Both divider syncs run, the right one switching the bridge back to the link PLL. Both checks must pass.
 #. ``rst_proc`` is released. The time from the start of step 3 to here is kept in ``LAST_RECOVERY``.
 
-If the bunch clock is lost again during steps 3 to 6, the sequence returns to step 3 (from step 6 it restarts at step 1). ``proc_timing`` then waits for the next bunch-counter reset, and ``awash_core`` aligns the ADC lanes and the halo links and enables the trigger output at an orbit boundary.
+If the bunch clock is lost again during steps 3 to 5, the sequence returns to step 3 (from step 6 it restarts at step 1). ``proc_timing`` then waits for the next bunch-counter reset, and ``awash_core`` aligns the ADC lanes and the halo links and enables the trigger output at an orbit boundary.
 
 Recovery budget
 ---------------
@@ -91,7 +303,12 @@ The aligned output must resume within 300 orbits of the clock's return, which is
      - 26.68 ms
      - 300 orbits
 
-The supervisor's part (first six rows) is 16.2 ms. ``tests/clock/tb_recovery_budget.sv`` runs the supervisor at its real times with PLL locks that rise 15 ms after the PLL reset and divider checks that fail at random before they pass.
+The supervisor's part (first six rows) is 16.2 ms. The budget holds for a recovery in which the PLLs lock at their first attempt. A recovery that needs a PLL retry is bounded in the clocks document (Lock time-out and retry) and exceeds 300 orbits.
+
+Verification
+------------
+
+``tests/clock/tb_recovery_budget.sv`` runs the supervisor at its real times with PLL locks that rise 15 ms after the PLL reset and divider checks that fail at random before they pass.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +319,43 @@ The supervisor's part (first six rows) is 16.2 ms. ``tests/clock/tb_recovery_bud
      - 16.005 ms
    * - Cleaner locks 16 ms after the return (end of its allowance)
      - 16.007 ms
+   * - First PLL attempt does not lock, the retry locks
+     - 36.014 ms (bound 36.2 ms)
    * - Cleaner never locks
-     - ``rst_proc`` stays asserted, lock time-out flagged and counted
+     - ``rst_proc`` stays asserted, lock time-out flagged and counted, no PLL retry
 
-``tests/clock/tb_clock_recovery.sv`` runs the whole ``clock_tree`` with the ECP5 models on scaled times (20 us stable, 30 us PLL lock, 200 us time-out). It stops the bunch clock for 100 us and checks that ``rst_proc`` rises, that the bridge selects the holdover PLL, and that ``clk_link`` never stops for more than 250 ns nor produces a pulse shorter than 1.5 ns through the losses, the returns and the switches. The largest ``clk_link`` period seen was 219 ns, at a bridge switch. It also runs a cleaner lock 60 us after the return, a cleaner that stays unlocked past the time-out (the lock time-out bit and count are read over the register port), and both single-domain reset commands. Both testbenches pass in Verilator and in Icarus (``tests/clock/run.sh``). The figures in the table are from the Verilator run. The Icarus run draws other random check failures and gave 16.009 ms for the first case.
+``tests/clock/tb_clock_recovery.sv`` runs the whole ``clock_tree`` with the ECP5 models on scaled times (20 us stable, 30 us PLL lock, 200 us time-out). It stops the bunch clock for 100 us and checks that ``rst_proc`` rises, that the bridge selects the holdover PLL, and that ``clk_link`` never stops for more than 250 ns nor produces a pulse shorter than 1.5 ns through the losses, the returns and the switches. The largest ``clk_link`` period seen was 219 ns, at a bridge switch. It also runs a cleaner lock 60 us after the return, a cleaner that stays unlocked past the time-out (the lock time-out bit and count are read over the register port), and both single-domain reset commands. ``tests/clock/tb_lock_retry.sv`` checks the retry, its bound and the lock-failed state, and that every reset output of the supervisor changes only at a ``clk_eth`` edge. All three testbenches pass in Verilator and in Icarus (``tests/clock/run.sh``). The figures in the table are from the Verilator run.
 
-What is not yet covered: the trigger pins carrying control words throughout a loss, which needs ``awash_core`` with the link gearboxes in the top-level testbench, and the recovery of the ADC lanes and halo links inside the 5 ms allowance.
+The top-level test ``clock_stop`` (``python3 tests/tb/run.py --short``) runs the whole image through a stop of the bunch clock with the shortened waits of the short runs (20 us stable clock, PLL model lock 20 us). The trigger pins carried 1,899 control words in the 1,900 slots of the stop, trigger data came back 3.14 orbits and halo data 5.14 orbits after the clock returned, and every word after that matched the model.
+
+What is not yet covered: the recovery of the ADC lanes and halo links at the real waits (the long run has not been made), and the reset of each domain alone in mid-traffic with an access in the first cycle after it ends at the top level (the ``domain_resets`` test, a known miss until the top-level testbench has a register path). The port outcomes above for ``clk_eth`` and ``clk_rx`` are shown by the Ethernet port testbench. Those for ``clk_proc`` and ``clk_link`` are read from the RTL and not yet shown by a test. The PLL retry is shown only in the supervisor testbenches, because the top-level PLL model locks at every attempt.
+
+Deviations
+----------
+
+The RTL differs from the rules above in these places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Behaviour
+     - Expected
+   * - ``adc_frontend`` (``do_write``), ``pedestal_baseline`` (``do_write``, ``clear_request``), ``filter_bank`` (``reg_write``)
+     - A write whose request reached the unit in the last cycle before its reset is performed in the first reset cycle, without an answer.
+     - no write while in reset
+   * - ``reg_decode`` (``req_q``)
+     - A request is passed to a block in the first reset cycle, because the forwarded request is not gated by the reset.
+     - no request passed while in reset
+   * - ``param_commit`` (register process)
+     - Answers and accepts a commit during a ``clk_proc`` reset, because it has no reset term.
+     - no transfer accepted while the rest of ``clk_proc`` is in reset
+   * - ``adc_frontend`` (frame-lane tap count)
+     - The tap count of a frame lane reads 0 from the reset until the sequencer loads the DELAYF again, while the cell keeps its old tap.
+     - the tap of the cell
+   * - ``halo_links`` and ``trigger_out`` link sides
+     - The output words are cleared to zero by ``rst_link``, so the pins carry a legal data word of zero energy, not idle.
+     - idle words
+   * - ``halo_links``
+     - The receivers on ``clk_proc`` are not told of a ``clk_link`` reset and take the words sampled during it.
+     - words ignored during the reset

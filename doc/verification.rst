@@ -147,7 +147,7 @@ Tests
      - access answered correctly or with the domain-down status, words before and after
      - R2, resets
 
-The waits of the clock supervisor are parameters of ``awash_top`` (``STABLE_US``, ``PLL_RESET_US``, ``LOCK_TIMEOUT_US``) with the real values as defaults, and ``run.py`` sets them on the Verilator command line (``-G``). The short runs shorten the wait for a stable bunch clock from 1 ms to 20 us, because at the real value start-up and every recovery spend 11 orbits counting, which is most of the simulated time and tests nothing that ``tests/clock`` does not test at the real times. The PLL reset (2 us) and the lock time-out (20 ms, which only raises a flag) keep their real values. The PLL model locks after its default 20 us in CI. With these waits the board leaves holdover after 2,490 crossings and sends its first data at the third orbit boundary, so the short tests start with 6 orbits of start-up and the ADC inputs stay exactly at the pedestal until 5 orbits. The long run keeps every real wait, starts with 14 orbits, and sets the PLL lock time to 15 ms (``+ecp5_pll_lock_ns=15000000``), the assumed figure of the recovery budget.
+The waits of the clock supervisor are parameters of ``awash_top`` (``STABLE_US``, ``PLL_RESET_US``, ``LOCK_TIMEOUT_US``) with the real values as defaults, and ``run.py`` sets them on the Verilator command line (``-G``). The short runs shorten the wait for a stable bunch clock from 1 ms to 20 us, because at the real value start-up and every recovery spend 11 orbits counting, which is most of the simulated time and tests nothing that ``tests/clock`` does not test at the real times. The PLL reset (2 us) and the lock time-out (20 ms, after which the supervisor resets the PLLs again, at most three times) keep their real values. The top-level PLL model locks at every attempt, so a retry is exercised only in ``tests/clock``. The PLL model locks after its default 20 us in CI. With these waits the board leaves holdover after 2,490 crossings and sends its first data at the third orbit boundary, so the short tests start with 6 orbits of start-up and the ADC inputs stay exactly at the pedestal until 5 orbits. The long run keeps every real wait, starts with 14 orbits, and sets the PLL lock time to 15 ms (``+ecp5_pll_lock_ns=15000000``), the assumed figure of the recovery budget.
 
 Results
 -------

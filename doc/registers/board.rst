@@ -1,7 +1,7 @@
 Board and clock supervisor (block 0x0000)
 -----------------------------------------
 
-Block 0x0000 is served by ``clock_supervisor`` on ``clk_eth``. It has no parameter set and no configuration register. Its counters and status are cleared only when the Ethernet PLL loses lock (which includes power-on), never by a register command. Counters saturate at 0xFFFFFFFF and never clear on read. The acknowledge comes two cycles after the request. An address not listed, a write to a read-only register and a read of ``COMMAND`` are answered with a decode error. Reads of a counter while it counts return the value before or after the increment, and the order is free.
+Block 0x0000 is served by ``clock_supervisor`` on ``clk_eth``. It has no parameter set and no configuration register. Its counters and status are cleared only when the Ethernet PLL loses lock (which includes power-on), never by a register command. Counters saturate at 0xFFFFFFFF and never clear on read. The acknowledge comes four cycles after the request. An address not listed, a write to a read-only register and a read of ``COMMAND`` are answered with a decode error. Reads of a counter while it counts return the value before or after the increment, and the order is free.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ Block 0x0000 is served by ``clock_supervisor`` on ``clk_eth``. It has no paramet
      - RO
      - status
      - 0
-     - Bits 2 to 0: recovery state (0 start, 1 waiting for a stable bunch clock, 2 PLL reset, 3 waiting for PLL and cleaner lock, 4 switching back, 5 divider syncs, 6 running). Bit 4: bunch clock present. Bits 5, 6, 7: ADC, link and holdover PLL locked. Bit 8: jitter cleaner locked. Bit 9: bridge on the holdover PLL. Bit 10: left divider sync done. Bit 11: right divider sync done. Bit 12: ``clk_proc`` logic out of reset. Bit 13: ADC lanes aligned. Bit 14: trigger output running. Bit 15: lock time-out, set while the PLLs or the cleaner have not locked 20 ms after the PLL reset.
+     - Bits 2 to 0: recovery state (0 start, 1 waiting for a stable bunch clock, 2 PLL reset, 3 waiting for PLL and cleaner lock, 4 switching back, 5 divider syncs, 6 running, 7 lock failed). Bit 4: bunch clock present. Bits 5, 6, 7: ADC, link and holdover PLL locked. Bit 8: jitter cleaner locked. Bit 9: bridge on the holdover PLL. Bit 10: left divider sync done. Bit 11: right divider sync done. Bit 12: ``clk_proc`` logic out of reset. Bit 13: ADC lanes aligned. Bit 14: trigger output running. Bit 15: lock time-out, set when the PLLs or the cleaner have not locked 20 ms after a PLL reset, cleared when they have. Bit 16: lock failed, set when the PLLs are still unlocked after the last retry. Bits 18 and 17: PLL retries made in the current or last recovery.
    * - 0x00C
      - ``BUNCH_LOSS_COUNT``
      - RO
@@ -83,4 +83,10 @@ Block 0x0000 is served by ``clock_supervisor`` on ``clk_eth``. It has no paramet
      - WO
      - command
      - 0
-     - Bit 0: reset ``clk_proc`` logic (ignored unless running). Bit 1: reset ``clk_link`` logic. Bit 2: reset ``clk_eth`` logic except the supervisor. Bit 3: restart the recovery sequence. Several bits may be set together. A repeated write repeats the reset, which leaves the same state.
+     - Bit 0: reset ``clk_proc`` logic (ignored unless running). Bit 1: reset ``clk_link`` logic. Bit 2: reset ``clk_eth`` logic except the supervisor. Bit 3: restart the recovery sequence (ignored unless running or in the lock-failed state). Several bits may be set together. A repeated write repeats the reset, which leaves the same state.
+   * - 0x030
+     - ``PLL_RETRY_COUNT``
+     - RO
+     - counter
+     - 0
+     - PLL resets repeated after a lock time-out.

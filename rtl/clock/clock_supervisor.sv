@@ -5,6 +5,7 @@ module clock_supervisor
   parameter int STABLE_US = 1000,
   parameter int PLL_RESET_US = 2,
   parameter int LOCK_TIMEOUT_US = 20000,
+  parameter int PLL_RETRIES = 3,
   parameter int LOSS_CYCLES = 32,
   parameter int COMMAND_CYCLES = 16,
   parameter int STEP_CYCLES = 8,
@@ -54,6 +55,11 @@ module clock_supervisor
   localparam int PLL_RESET_CYCLES = PLL_RESET_US * CYCLES_PER_US;
   localparam int LOCK_TIMEOUT_CYCLES = LOCK_TIMEOUT_US * CYCLES_PER_US;
   localparam int TIMER_BITS = $clog2(STABLE_CYCLES + LOCK_TIMEOUT_CYCLES + 2);
+
+  // the retry count and its STATUS field are two bits wide
+  if (PLL_RETRIES < 0 || PLL_RETRIES > 3) begin : g_retries_check
+    $error("PLL_RETRIES must be 0 to 3");
+  end
 
   // synchronizers
   logic toggle_sync, toggle_prev;
@@ -129,23 +135,33 @@ module clock_supervisor
   );
 
   // recovery sequence
-  typedef enum logic [2:0] {START, WAIT_BUNCH, PLL_RESET, PLL_WAIT, SWITCH_BACK, SYNC, RUN} state_t;
+  typedef enum logic [2:0] {START, WAIT_BUNCH, PLL_RESET, PLL_WAIT, SWITCH_BACK, SYNC, RUN, LOCK_FAILED} state_t;
   state_t state;
   logic [TIMER_BITS-1:0] timer;
+  logic timer_done;
+  logic [1:0] pll_retries;
+  logic pll_retry;
   logic [31:0] recovery_cycles;
   logic [31:0] last_recovery_cycles;
   logic lock_timeout;
+  logic lock_failed;
   logic fault;
+  logic plls_locked;
   logic restart_command;
   logic proc_hold;
 
-  assign fault = !bunch_present || !adc_lock_sync || !link_lock_sync
+  assign plls_locked = adc_lock_sync && link_lock_sync;
+  assign fault = !bunch_present || !plls_locked
               || (proc_sync_done && proc_bad_sync) || (link_sync_done && link_bad_sync && !bridge_holdover);
 
+  // The timer counts down and sets timer_done once it has run out, so the state
+  // machine sees one register instead of a wide compare.
   always_ff @(posedge clk_eth or posedge rst_eth) begin
     if (rst_eth) begin
       state <= START;
       timer <= '0;
+      timer_done <= 1'b0;
+      pll_retries <= '0;
       pll_reset <= 1'b1;
       proc_hold <= 1'b1;
       proc_sync_start <= 1'b0;
@@ -154,10 +170,14 @@ module clock_supervisor
       recovery_cycles <= '0;
       last_recovery_cycles <= '0;
       lock_timeout <= 1'b0;
+      lock_failed <= 1'b0;
+      pll_retry <= 1'b0;
     end else begin
       proc_sync_start <= 1'b0;
       link_sync_start <= 1'b0;
-      timer <= timer + 1'b1;
+      pll_retry <= 1'b0;
+      if (!timer_done) timer <= timer - 1'b1;
+      timer_done <= timer_done || timer == TIMER_BITS'(1);
       if (recovery_cycles != '1) recovery_cycles <= recovery_cycles + 1'b1;
 
       case (state)
@@ -166,54 +186,93 @@ module clock_supervisor
           link_sync_start <= 1'b1;
           link_sync_select <= 1'b1;
           state <= WAIT_BUNCH;
-          timer <= '0;
+          timer <= TIMER_BITS'(STABLE_CYCLES);
+          timer_done <= 1'b0;
         end
 
         WAIT_BUNCH: begin
           pll_reset <= 1'b1;
           proc_hold <= 1'b1;
+          pll_retries <= '0;
+          lock_timeout <= 1'b0;
+          lock_failed <= 1'b0;
           recovery_cycles <= '0;
-          if (!bunch_present) timer <= '0;
-          else if (timer == TIMER_BITS'(STABLE_CYCLES)) begin
+          if (!bunch_present) begin
+            timer <= TIMER_BITS'(STABLE_CYCLES);
+            timer_done <= 1'b0;
+          end else if (timer_done) begin
             state <= PLL_RESET;
-            timer <= '0;
+            timer <= TIMER_BITS'(PLL_RESET_CYCLES);
+            timer_done <= 1'b0;
           end
         end
 
         PLL_RESET:
           if (!bunch_present) begin
             state <= WAIT_BUNCH;
-            timer <= '0;
-          end else if (timer == TIMER_BITS'(PLL_RESET_CYCLES)) begin
+            timer <= TIMER_BITS'(STABLE_CYCLES);
+            timer_done <= 1'b0;
+          end else if (timer_done) begin
             pll_reset <= 1'b0;
             state <= PLL_WAIT;
-            timer <= '0;
+            timer <= TIMER_BITS'(LOCK_TIMEOUT_CYCLES);
+            timer_done <= 1'b0;
           end
 
-        // the jitter cleaner and the ADC serializers relock in this time too
+        // the jitter cleaner and the ADC serializers relock in this time too.
+        // A PLL still unlocked at the time-out is reset again, a bounded number
+        // of times. A missing cleaner lock alone is only flagged, because a PLL
+        // reset cannot help it.
         PLL_WAIT:
           if (!bunch_present) begin
             state <= WAIT_BUNCH;
-            timer <= '0;
-          end else if (adc_lock_sync && link_lock_sync && cleaner_lock_sync) begin
+            timer <= TIMER_BITS'(STABLE_CYCLES);
+            timer_done <= 1'b0;
+          end else if (plls_locked && cleaner_lock_sync) begin
             state <= SWITCH_BACK;
-          end else if (timer == TIMER_BITS'(LOCK_TIMEOUT_CYCLES)) begin
+          end else if (timer_done) begin
             lock_timeout <= 1'b1;
+            if (!plls_locked && pll_retries == 2'(PLL_RETRIES)) begin
+              lock_failed <= 1'b1;
+              state <= LOCK_FAILED;
+            end else if (!plls_locked) begin
+              pll_retries <= pll_retries + 1'b1;
+              pll_retry <= 1'b1;
+              pll_reset <= 1'b1;
+              state <= PLL_RESET;
+              timer <= TIMER_BITS'(PLL_RESET_CYCLES);
+              timer_done <= 1'b0;
+            end
+          end
+
+        // no more PLL resets until the bunch clock returns again or a restart
+        LOCK_FAILED:
+          if (!bunch_present) begin
+            state <= WAIT_BUNCH;
+            timer <= TIMER_BITS'(STABLE_CYCLES);
+            timer_done <= 1'b0;
+          end else if (restart_command) begin
+            pll_reset <= 1'b1;
+            state <= START;
+          end else if (plls_locked && cleaner_lock_sync) begin
+            state <= SWITCH_BACK;
           end
 
         SWITCH_BACK: begin
           lock_timeout <= 1'b0;
+          lock_failed <= 1'b0;
           proc_sync_start <= 1'b1;
           link_sync_start <= 1'b1;
           link_sync_select <= 1'b0;
           state <= SYNC;
-          timer <= '0;
+          timer <= TIMER_BITS'(STEP_CYCLES + 1);
+          timer_done <= 1'b0;
         end
 
         SYNC:
-          if (!bunch_present || !adc_lock_sync || !link_lock_sync) begin
+          if (!bunch_present || !plls_locked) begin
             state <= START;
-          end else if (proc_sync_done && link_sync_done && timer > TIMER_BITS'(STEP_CYCLES)) begin
+          end else if (proc_sync_done && link_sync_done && timer_done) begin
             proc_hold <= 1'b0;
             last_recovery_cycles <= recovery_cycles;
             state <= RUN;
@@ -225,8 +284,6 @@ module clock_supervisor
             pll_reset <= 1'b1;
             state <= START;
           end
-
-        default: state <= START;
       endcase
     end
   end
@@ -234,7 +291,7 @@ module clock_supervisor
   // loss and unlock counters
   logic bunch_prev, adc_prev, link_prev, hold_prev, cleaner_prev;
   logic [31:0] bunch_loss_count, adc_unlock_count, link_unlock_count, hold_unlock_count;
-  logic [31:0] cleaner_unlock_count, divider_retry_count, lock_timeout_count;
+  logic [31:0] cleaner_unlock_count, divider_retry_count, lock_timeout_count, pll_retry_count;
   logic lock_timeout_prev;
 
   function automatic logic [31:0] saturating_increment(logic [31:0] value);
@@ -251,6 +308,7 @@ module clock_supervisor
       cleaner_unlock_count <= '0;
       divider_retry_count <= '0;
       lock_timeout_count <= '0;
+      pll_retry_count <= '0;
     end else begin
       {bunch_prev, adc_prev, link_prev, hold_prev, cleaner_prev, lock_timeout_prev} <=
         {bunch_present, adc_lock_sync, link_lock_sync, hold_lock_sync, cleaner_lock_sync, lock_timeout};
@@ -261,6 +319,7 @@ module clock_supervisor
       if (cleaner_prev && !cleaner_lock_sync) cleaner_unlock_count <= saturating_increment(cleaner_unlock_count);
       if (proc_sync_retry || link_sync_retry) divider_retry_count <= saturating_increment(divider_retry_count);
       if (lock_timeout && !lock_timeout_prev) lock_timeout_count <= saturating_increment(lock_timeout_count);
+      if (pll_retry) pll_retry_count <= saturating_increment(pll_retry_count);
     end
   end
 
@@ -289,27 +348,31 @@ module clock_supervisor
   assign eth_command = eth_command_timer != '0;
   assign restart_command = command_pulse[3];
 
-  // the clk_proc command acts only while the domain runs, so it never shortens a recovery.
-  // Registered, because it drives an asynchronous reset.
+  // Every reset leaves a register here. rst_link follows the synchronized lock of
+  // the selected PLL, so no select of two asynchronous locks can glitch a reset.
+  // The clk_proc command acts only while running, so it never shortens a recovery.
   always_ff @(posedge clk_eth or posedge rst_eth) begin
-    if (rst_eth) proc_reset <= 1'b1;
-    else         proc_reset <= proc_hold | (proc_command & state == RUN);
+    if (rst_eth) begin
+      proc_reset <= 1'b1;
+      link_reset <= 1'b1;
+      eth_reset <= 1'b1;
+    end else begin
+      proc_reset <= proc_hold | (proc_command & state == RUN);
+      link_reset <= !(bridge_holdover ? hold_lock_sync : link_lock_sync) | link_command;
+      eth_reset <= eth_command;
+    end
   end
-
-  // clk_link: reset only from the lock of the selected PLL, or by command
-  logic selected_lock;
-  assign selected_lock = bridge_holdover ? hold_lock : link_lock;
 
   // register block
   logic [31:0] status;
-  assign status = {16'd0,
+  assign status = {13'd0, pll_retries, lock_failed,
                    lock_timeout, trig_running_sync, adc_aligned_sync, !proc_reset,
                    link_sync_done, proc_sync_done, bridge_holdover, cleaner_lock_sync,
                    hold_lock_sync, link_lock_sync, adc_lock_sync, bunch_present,
                    1'b0, state};
 
-  // the request is registered before the decode, to keep the read multiplexer off the
-  // register master's address
+  // Request, decode, read and answer each take a register stage, so the answer
+  // leaves from flip-flops and no decode sits on the register master's paths.
   logic        request;
   logic        request_we;
   logic [13:0] request_word;
@@ -329,41 +392,79 @@ module clock_supervisor
     request_data <= reg_req.wdata[3:0];
   end
 
+  // one copy of the low address bits per read group, to split their fanout
+  logic [1:0] request_low [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_low
+    (* keep *) always_ff @(posedge clk_eth) request_low[g] <= reg_req.addr[3:2];
+  end
+
+  // decode, and the first read stage by the low address bits
+  logic [31:0] entry [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) entry[i] = '0;
+    entry[4'h0] = BOARD_ID;
+    entry[4'h1] = VERSION;
+    entry[4'h2] = status;
+    entry[4'h3] = bunch_loss_count;
+    entry[4'h4] = adc_unlock_count;
+    entry[4'h5] = link_unlock_count;
+    entry[4'h6] = hold_unlock_count;
+    entry[4'h7] = cleaner_unlock_count;
+    entry[4'h8] = divider_retry_count;
+    entry[4'h9] = lock_timeout_count;
+    entry[4'hA] = last_recovery_cycles;
+    entry[4'hC] = pll_retry_count;
+  end
+
+  logic        decoded;
+  logic        decoded_we;
+  logic        decoded_ok;
+  logic [1:0]  decoded_group;
+  logic [31:0] group_value [4];
+
   always_ff @(posedge clk_eth or posedge rst_eth) begin
     if (rst_eth) begin
-      reg_rsp <= '0;
+      decoded <= 1'b0;
       command_pulse <= '0;
     end else begin
-      reg_rsp <= '0;
-      command_pulse <= '0;
-      if (request) begin
-        reg_rsp.ack <= 1'b1;
-        reg_rsp.status <= REG_OK;
-        if (request_we) begin
-          if (request_word == 14'h0B) command_pulse <= request_data;
-          else reg_rsp.status <= REG_DECODE;
-        end else begin
-          case (request_word)
-            14'h00: reg_rsp.rdata <= BOARD_ID;
-            14'h01: reg_rsp.rdata <= VERSION;
-            14'h02: reg_rsp.rdata <= status;
-            14'h03: reg_rsp.rdata <= bunch_loss_count;
-            14'h04: reg_rsp.rdata <= adc_unlock_count;
-            14'h05: reg_rsp.rdata <= link_unlock_count;
-            14'h06: reg_rsp.rdata <= hold_unlock_count;
-            14'h07: reg_rsp.rdata <= cleaner_unlock_count;
-            14'h08: reg_rsp.rdata <= divider_retry_count;
-            14'h09: reg_rsp.rdata <= lock_timeout_count;
-            14'h0A: reg_rsp.rdata <= last_recovery_cycles;
-            14'h0B: reg_rsp.status <= REG_DECODE;
-            default: reg_rsp.status <= REG_DECODE;
-          endcase
-        end
-      end
+      decoded <= request;
+      command_pulse <= (request && request_we && request_word == 14'h0B) ? request_data : 4'd0;
     end
   end
 
-  assign link_reset = !selected_lock | link_command;
-  assign eth_reset = eth_command;
+  always_ff @(posedge clk_eth) begin
+    decoded_we    <= request_we;
+    decoded_group <= request_word[3:2];
+    decoded_ok    <= request_we ? request_word == 14'h0B : request_word <= 14'h0C && request_word != 14'h0B;
+    for (int g = 0; g < 4; g++) group_value[g] <= entry[{2'(g), request_low[g]}];
+  end
+
+  // second read stage
+  logic        answer;
+  logic [1:0]  answer_status;
+  logic [31:0] answer_rdata;
+
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth) answer <= 1'b0;
+    else         answer <= decoded;
+  end
+
+  always_ff @(posedge clk_eth) begin
+    answer_status <= decoded_ok ? REG_OK : REG_DECODE;
+    answer_rdata  <= (decoded_ok && !decoded_we) ? group_value[decoded_group] : '0;
+  end
+
+  // answer
+  always_ff @(posedge clk_eth or posedge rst_eth) begin
+    if (rst_eth) begin
+      reg_rsp <= '0;
+    end else begin
+      reg_rsp.ack <= answer;
+      reg_rsp.status <= answer_status;
+      reg_rsp.rdata <= answer_rdata;
+    end
+  end
 
 endmodule

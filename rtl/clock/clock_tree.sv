@@ -115,8 +115,9 @@ module clock_tree
   logic rst_eth_base, rst_proc_check, rst_link_check;
   logic proc_reset, link_reset, eth_reset;
 
+  // eth_reset is a supervisor register, set while the supervisor itself is in reset
   reset_sync u_rst_eth_base (.clk(clk_eth), .rst_in(!eth_lock), .rst_out(rst_eth_base));
-  reset_sync u_rst_eth (.clk(clk_eth), .rst_in(!eth_lock || eth_reset), .rst_out(rst_eth));
+  reset_sync u_rst_eth (.clk(clk_eth), .rst_in(eth_reset), .rst_out(rst_eth));
   reset_sync u_rst_proc (.clk(clk_proc), .rst_in(proc_reset), .rst_out(rst_proc));
   reset_sync u_rst_link (.clk(clk_link), .rst_in(link_reset), .rst_out(rst_link));
   reset_sync u_rst_proc_check (.clk(clk_proc), .rst_in(proc_check_rst), .rst_out(rst_proc_check));

@@ -15,12 +15,13 @@ sources[tb_divider_phase]="$clock $models"
 plusargs[tb_divider_phase]="+ecp5_pll_lock_ns=5000"
 sources[tb_proc_timing]="$rtl/pkg/awash_pkg.sv $rtl/clock/proc_timing.sv"
 sources[tb_recovery_budget]="$clock $rtl/clock/clock_supervisor.sv"
+sources[tb_lock_retry]="$clock $rtl/clock/clock_supervisor.sv"
 sources[tb_clock_recovery]="$clock $rtl/clock/clock_supervisor.sv $rtl/clock/clock_tree.sv $models"
 plusargs[tb_clock_recovery]="+ecp5_pll_lock_ns=30000"
 
 passed=0
 failed=0
-for tb in tb_ecp5_io tb_delayf_taps tb_divider_phase tb_proc_timing tb_recovery_budget tb_clock_recovery; do
+for tb in tb_ecp5_io tb_delayf_taps tb_divider_phase tb_proc_timing tb_recovery_budget tb_lock_retry tb_clock_recovery; do
   src="${sources[$tb]} $root/tests/clock/$tb.sv"
   args=${plusargs[$tb]:-}
 

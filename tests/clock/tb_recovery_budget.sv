@@ -6,6 +6,7 @@ module tb_recovery_budget;
   // assumed figures of the budget
   localparam real PLL_LOCK_MS = 15.0;
   localparam real SUPERVISOR_BUDGET_MS = 16.2;
+  localparam real RETRY_BOUND_MS = 36.2;
 
   logic clk_eth = 1'b0;
   logic rst_eth = 1'b1;
@@ -43,9 +44,15 @@ module tb_recovery_budget;
     adc_lock <= 1'b0;
     link_lock <= 1'b0;
   end
+  int stuck_attempts = 0;
+  int pll_releases = 0;
+  always @(negedge pll_reset) pll_releases++;
+
   always @(negedge pll_reset) begin
     #(PLL_LOCK_MS * 1.0e6);
-    if (!pll_reset && bunch_enable) begin
+    if (!pll_reset && bunch_enable && stuck_attempts > 0) begin
+      stuck_attempts--;
+    end else if (!pll_reset && bunch_enable) begin
       adc_lock <= 1'b1;
       link_lock <= 1'b1;
     end
@@ -101,7 +108,7 @@ module tb_recovery_budget;
   endtask
 
   initial begin
-    #200ms;
+    #250ms;
     $display("FAIL tb_recovery_budget, simulation time limit reached");
     $finish;
   end
@@ -122,8 +129,16 @@ module tb_recovery_budget;
     $display("recovery, cleaner late at %0.1f ms: %0.3f ms (budget %0.1f ms)", 1.0 + PLL_LOCK_MS, took, SUPERVISOR_BUDGET_MS);
     if (proc_reset || took > SUPERVISOR_BUDGET_MS) begin errors++; $display("FAIL late cleaner recovery over budget"); end
 
-    // cleaner never locks: clk_proc stays in reset, the time-out is reported
+    // the first pll attempt stays unlocked, the retry after the lock time-out locks
+    stuck_attempts = 1;
+    loss_and_return(1.0, 45.0, took);
+    $display("recovery, first pll attempt stuck: %0.3f ms (bound %0.1f ms)", took, RETRY_BOUND_MS);
+    if (proc_reset || took > RETRY_BOUND_MS) begin errors++; $display("FAIL recovery with one pll retry over its bound"); end
+
+    // cleaner never locks: clk_proc stays in reset, the time-out is reported, no pll retry
+    pll_releases = 0;
     loss_and_return(-1.0, 40.0, took);
+    if (pll_releases != 1) begin errors++; $display("FAIL %0d pll resets without cleaner lock", pll_releases); end
     if (!proc_reset) begin errors++; $display("FAIL rst_proc released without cleaner lock"); end
     if (!dut.lock_timeout || dut.lock_timeout_count == 0) begin errors++; $display("FAIL lock time-out not reported"); end
     else $display("cleaner never locked: rst_proc held, lock time-out reported");
