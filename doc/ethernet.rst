@@ -146,7 +146,7 @@ Receive
 
 ``eth_rx_mac`` accepts a frame that starts with up to seven preamble bytes ``0x55`` and the SFD ``0xD5``. A frame whose first byte is anything else, or that starts while ``RX_ER`` is set, is ignored until ``RX_DV`` falls. Every byte after the SFD, the FCS included, is written to the receive FIFO. The last entry of a frame carries two flags: FCS error (the CRC over data and FCS differs from the residue ``0xDEBB20E3``) and frame error (``RX_ER`` during the frame, fewer than 64 or more than 1522 bytes, or a byte lost to a full FIFO). The FIFO is read in every cycle in which it is not empty, so it never fills while both sides run.
 
-``eth_rx_parser`` checks each frame as its bytes arrive and decides at its last byte. Frames are used as follows. Every other good frame is counted in ``RX_DROPPED``.
+``eth_rx_parser`` checks each frame as its bytes arrive and decides at its last byte. The position of a byte in the frame is kept both as a count and as a one-hot register of 64 bits, so the per-byte checks select their bytes without a decode of the count. The byte of ``BOARD_MAC`` or ``BOARD_IP`` that the next position must carry is picked into a register one cycle ahead, and the checks are registered before the frame state uses them. Frames are used as follows. Every other good frame is counted in ``RX_DROPPED``.
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +230,12 @@ The response goes to the source MAC, IP address and port of the request, from th
      - the target refused the write for now (a parameter set during a commit, a new MDIO command during a transfer)
    * - 3
      - DOWN
-     - ``clk_proc`` is in reset, its clock is absent, or the bridge is resynchronizing after a reset
+     - not performed: ``clk_proc`` is in reset, its clock is absent, or the bridge is resynchronizing after a reset, and the operation never left the ``clk_eth`` half of the bridge
+   * - 4
+     - UNKNOWN
+     - the operation had been handed to the ``clk_proc`` half of the bridge, and ``clk_proc`` was reset, its clock stopped or no answer came within the bridge time-out, so a write may or may not have been performed and a read carries no data
 
-Operations are executed one at a time in request order. A later operation starts only after the earlier one has been answered, so a read after a write to the same register returns the written value. An operation answered DOWN may or may not have been performed.
+Operations are executed one at a time in request order. A later operation starts only after the earlier one has been answered, so a read after a write to the same register returns the written value. After DOWN the host repeats the operation once ``clk_proc`` answers again. After UNKNOWN it reads the register back or repeats the write, because the bridge cannot tell whether the target acted before the domain went down. At most one operation of a request can get UNKNOWN from one reset or stop of ``clk_proc``, and later operations get DOWN until the bridge is back.
 
 The port keeps nothing between requests. The host must therefore treat a request without a response after its time-out as lost and send it again unchanged. Because every register access is idempotent, the repeated request gives the same response as the first one would have. A host time-out of 1 ms covers the largest request, which was answered 47.9 us after it was queued in the testbench with every operation going to ``clk_proc``. Only one request is executed at a time, so a host that sends several requests at once must expect all but one to be dropped.
 
@@ -241,11 +244,11 @@ The port keeps nothing between requests. The host must therefore treat a request
 Register master and bridge
 --------------------------
 
-``eth_reg_master`` issues each operation as a one-cycle ``req`` and holds address, data and ``we`` stable until the answer. Addresses ``0x0000_xxxx`` go to ``board_req``, which must answer within 16 cycles, ``0x0001_xxxx`` to the own block (described in the Ethernet port registers document), and ``0x01xx_xxxx`` to the bridge.
+``eth_reg_master`` issues each operation as a one-cycle ``req`` and holds address, data and ``we`` stable until the answer. Each target has its own ``req`` flip-flop. Addresses ``0x0000_xxxx`` go to ``board_req``, which must answer within 16 cycles, ``0x0001_xxxx`` to the own block (described in the Ethernet port registers document), and ``0x01xx_xxxx`` to the bridge. The answer of block ``0x0000`` comes from the clock supervisor and is registered on arrival before the master uses it. The own block registers its block decode with the request, so no decode of the shared address lies in front of its read multiplexers.
 
-The bridge has a half on each clock. The ``clk_eth`` half latches address, data, ``we`` and a 4-bit tag into crossing registers and raises ``req`` one cycle later. The ``clk_proc`` half synchronizes ``req`` through two flip-flops, copies the crossing registers, issues a one-cycle ``proc_req``, and waits for ``proc_rsp.ack``. It then sets status, read data and the tag of the request into its own crossing registers and raises ``ack`` one cycle later. The ``clk_eth`` half takes the answer when the synchronized ``ack`` is high and its tag is the tag of the request, and lowers ``req``. The ``clk_proc`` half lowers ``ack`` when it sees ``req`` low. A new request is latched only when the synchronized ``ack`` is low and ``req`` has been low for 8 cycles, so the ``clk_proc`` half never copies registers that are changing.
+The bridge has a half on each clock. The ``clk_eth`` half latches address, data, ``we`` and a 4-bit tag into crossing registers and raises ``req`` one cycle later. The ``clk_proc`` half synchronizes ``req`` through two flip-flops, copies the crossing registers, issues a one-cycle ``proc_req``, and waits for ``proc_rsp.ack``. It then sets status, read data and the tag of the request into its own crossing registers and raises ``ack`` one cycle later. The ``clk_eth`` half takes the answer when the synchronized ``ack`` is high and its tag is the tag of the request, and lowers ``req``. The tag comparison is registered in every cycle. The answer tag is stable from a cycle before ``ack`` rises, so the registered comparison has settled by the time ``ack`` has passed its two flip-flops. The ``clk_proc`` half lowers ``ack`` when it sees ``req`` low. A new request is latched only when the synchronized ``ack`` is low and ``req`` has been low for 8 cycles, so the ``clk_proc`` half never copies registers that are changing.
 
-The ``clk_eth`` half answers DOWN at once while it sees ``rst_proc`` (synchronized on ``clk_eth``) or the ``clk_proc`` half in reset. It answers DOWN 128 ``clk_eth`` cycles (1.02 us) after a request if no answer has come, and then resets both halves as after a ``clk_proc`` reset, so that a request still held on the ``clk_proc`` side is discarded. While ``clk_proc`` stays absent, every later request is therefore answered DOWN at once, and no request waits longer than 128 cycles. An acknowledge whose tag differs from the request is dropped and the request is sent again with a new tag. If the ``clk_proc`` half gets no ``proc_rsp.ack`` within 32 cycles it answers DECODE, as the ``clk_proc`` decoder does for a silent block.
+The ``clk_eth`` half answers DOWN at once while it sees ``rst_proc`` (synchronized on ``clk_eth``) or the ``clk_proc`` half in reset. It answers 128 ``clk_eth`` cycles (1.02 us) after a request if no answer has come, and then resets both halves as after a ``clk_proc`` reset, so that a request still held on the ``clk_proc`` side is discarded. A flag is set when ``req`` rises for the operation, and any such answer to an operation with the flag set is UNKNOWN instead of DOWN, because from that cycle the ``clk_proc`` half may perform it. The flag is cleared when the master hands over the next operation. While ``clk_proc`` stays absent, every later request is therefore answered DOWN at once, and no request waits longer than 128 cycles. An acknowledge whose tag differs from the request is dropped and the request is sent again with a new tag. If the ``clk_proc`` half gets no ``proc_rsp.ack`` within 32 cycles it answers DECODE, as the ``clk_proc`` decoder does for a silent block. The last cycle of that wait is decoded a cycle ahead, so that the time-out counter does not drive the answer registers through its comparison. In the bridge testbench a silent block was answered 48 ``clk_eth`` cycles after the request.
 
 In the bridge testbench an access to ``clk_proc`` took 30 ``clk_eth`` cycles with the target answering within 12 ``clk_proc`` cycles.
 
@@ -261,7 +264,7 @@ A readout packet starts only while the link is up and readout is enabled. Regist
 Transmit
 --------
 
-``eth_tx_builder`` chooses the next frame in the order ARP reply, register response, readout packet. It copies the addresses and ports of that frame into its own registers and forms the IPv4 header checksum in eight cycles. It then generates one byte per cycle into a 16-entry byte FIFO in ``eth_tx_mac``. ``eth_tx_mac`` starts a frame as soon as the FIFO holds a byte. The eight preamble and SFD bytes give the builder its lead, and the builder never pauses within a frame. Frames shorter than 60 bytes are padded with zeros before the FCS, and at least 12 idle byte times separate frames.
+``eth_tx_builder`` chooses the next frame in the order ARP reply, register response, readout packet. In the next cycle it copies the addresses and ports of that frame into its own registers, with the registered choice as the only enable, and it then forms the IPv4 header checksum in eight cycles. It then generates one byte per cycle into a 16-entry byte FIFO in ``eth_tx_mac``. ``eth_tx_mac`` starts a frame as soon as the FIFO holds a byte. The eight preamble and SFD bytes give the builder its lead, and the builder never pauses within a frame. Frames shorter than 60 bytes are padded with zeros before the FCS, and at least 12 idle byte times separate frames.
 
 Management
 ----------
@@ -287,13 +290,13 @@ The two bridge halves are reset together. The ``clk_eth`` half resets on ``rst_e
    * - ``rst_eth``
      - Lost, with no response. An operation that had passed the bridge may have been performed. The host repeats the request.
      - A frame in transmission is cut, the PHY sends a short frame with a bad FCS, and the host drops it. Events held in the port are lost. A frame in reception is lost.
-     - Configuration registers and the PHY keep their state; counters restart at zero. The receive path leaves reset within the preamble, so a frame whose preamble starts in the first cycle after release is received and answered (``tb_eth_port``). The bridge answers DOWN until both halves are out of reset, 37 cycles after release in the bridge testbench.
+     - Configuration registers and the PHY keep their state; counters restart at zero. The receive path leaves reset within the preamble, so a frame whose preamble starts in the first cycle after release is received and answered (``tb_eth_port``). The bridge answers DOWN until both halves are out of reset, 38 cycles after release in the bridge testbench.
    * - ``rst_rx`` (RXC stops, link down)
      - A request still in reception is lost. A request already received is executed and answered.
      - A frame in reception is lost and the tail that arrives after RXC returns is ignored. Transmission goes on, but no new readout packet starts while the link is down.
      - Reception resumes with the first frame that starts after the receive path has left reset.
    * - ``rst_proc``
-     - Operations to ``0x01xx_xxxx`` are answered DOWN from the cycle the reset is seen until 34 cycles after its release (bridge testbench). Other operations of the same request are executed normally.
+     - An operation to ``0x01xx_xxxx`` that the ``clk_proc`` half holds when the reset is seen is answered UNKNOWN. Later ones are answered DOWN until 34 cycles after the release (bridge testbench). Other operations of the same request are executed normally.
      - None on the port side. The readout stream is on ``clk_eth``; the readout unit marks an event cut by its reset as truncated.
      - The first operation after the ``clk_proc`` half has left reset is executed normally.
 
@@ -339,7 +342,7 @@ The data registers of the bridge and the FIFO pointers are the paths whose route
 Resources and timing
 --------------------
 
-``tests/unit/eth/timing.sh`` synthesizes ``eth_port`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160`` on seeds 1, 2 and 3. nextpnr cannot place I/O cells without pins, so for this run only the ``IDDRX1F`` and ``ODDRX1F`` cells are replaced by fabric flip-flops (``tests/unit/eth/ooc_ddr.v``).
+``tests/unit/eth/timing.sh`` synthesizes ``eth_port`` alone with ``synth_ecp5 -nowidelut`` and places and routes it out of context with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`` on seeds 1, 2 and 3, two at a time. nextpnr cannot place I/O cells without pins, so for this run only the ``IDDRX1F`` and ``ODDRX1F`` cells are replaced by fabric flip-flops (``tests/unit/eth/ooc_ddr.v``). The clock targets are set in ``tests/unit/eth/ooc_clocks.py``: 166.7 MHz for ``clk_eth``, ``clk_eth90`` and ``rgmii_rxc``, a third above their 125 MHz, because routes in the full image are longer, and 160 MHz for ``clk_proc``, as for every ``clk_proc`` unit. A seed passes when nextpnr meets every target and finishes without error.
 
 .. list-table:: Maximum frequency, out of context, ``tests/unit/eth/timing.sh``
    :header-rows: 1
@@ -352,22 +355,44 @@ Resources and timing
      - Seed 3
    * - ``clk_eth``
      - 125 MHz
-     - 160 MHz
-     - 169.7 MHz
-     - 175.4 MHz
-     - 176.9 MHz
+     - 166.7 MHz
+     - 175.3 MHz
+     - 168.1 MHz
+     - 168.3 MHz
    * - ``rgmii_rxc`` (``clk_rx``)
      - 125 MHz
-     - 160 MHz
-     - 234.7 MHz
-     - 240.6 MHz
-     - 226.2 MHz
+     - 166.7 MHz
+     - 246.1 MHz
+     - 221.1 MHz
+     - 232.7 MHz
    * - ``clk_proc``
      - 120.24 MHz
      - 160 MHz
-     - 226.1 MHz
-     - 219.4 MHz
-     - 223.2 MHz
+     - 205.1 MHz
+     - 260.7 MHz
+     - 224.7 MHz
+
+Every seed meets every target. The worst ``clk_eth`` paths of the three seeds (5.7 to 5.9 ns) lie in different units: from the receive FIFO's valid flag to the address byte that ``eth_rx_parser`` prepares, from the index register of ``eth_regs`` to the enable of a configuration register, and inside ``eth_tx_mac``.
+
+In the routed full image of the landed code, the worst ``clk_eth`` path (8.23 ns, 121.5 MHz) ran from the address register of the own block through a decode that synthesis shared with the read multiplexer of the clock supervisor into the answer of the board block. The own block now registers its decode with the request, and the master registers the board answer on arrival, so the supervisor's answer is a path of its own from its answer register to that input register. The other ``clk_eth`` paths of the port above 7 ns in that run are registered too: the choice of the next frame in ``eth_tx_builder`` no longer drives the enables of the frame fields (7.88 ns), the request header is loaded from a registered commit (7.74 ns), each target of the master has its own request flip-flop, and the bridge registers its tag comparison (4.9 ns across the clock crossing, now about 2 ns to a flip-flop). These paths are checked here only out of context, not in a full place and route.
+
+Out of context with these targets, three more paths came up in turn and were cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - Change
+   * - ``clk_proc`` half of the bridge, time-out counter to the answer registers
+     - 161.0 MHz on seed 2
+     - last cycle of the wait decoded a cycle ahead
+   * - ``eth_rx_parser``, byte position through its range decodes to the registered checks
+     - 166.7 MHz on seed 1, 0.05 MHz short of the target
+     - one-hot position register
+   * - ``eth_rx_parser``, byte position through the select of the board's address byte
+     - 165.6 MHz on seed 1
+     - the byte for the next position is picked into a register by the one-hot position
 
 .. list-table:: Resources against the unit table row "Ethernet register and readout port, monitors, capture"
    :header-rows: 1
@@ -376,10 +401,10 @@ Resources and timing
      - ``eth_port``
      - Row budget
    * - LUT4 (nextpnr ``TRELLIS_COMB``: logic, carry and distributed RAM)
-     - 3,922
+     - 3,968
      - 6,000
    * - Flip-flops
-     - 3,397
+     - 3,756
      - 
    * - DP16KD block RAM
      - 4
@@ -388,15 +413,17 @@ Resources and timing
      - 6
      - 
 
-Yosys reports 2,668 ``LUT4``, 464 ``CCU2C``, 6 ``TRELLIS_DPR16X4`` and 3,397 ``TRELLIS_FF``. The counters and the header fields of the transmitter account for most of the flip-flops. The block RAMs are the request buffer (two) and the event buffers (two). The routed cross-domain paths are at most 1.4 ns from ``clk_eth`` to ``clk_proc``, 4.9 ns from ``clk_proc`` to ``clk_eth`` (answer tag to the response register, used only while the answer is held), 1.2 ns from ``clk_rx`` to ``clk_eth`` and 1.1 ns from ``clk_eth`` to ``clk_rx``.
+Yosys reports 2,812 ``LUT4``, 437 ``CCU2C``, 6 ``TRELLIS_DPR16X4`` and 3,756 ``TRELLIS_FF``, against 2,668, 464, 6 and 3,397 before the registers above were added. The counters and the header fields of the transmitter account for most of the flip-flops. The block RAMs are the request buffer (two) and the event buffers (two). The worst routed cross-domain paths over the three seeds are 1.4 ns from ``clk_eth`` to ``clk_proc``, 2.1 ns from ``clk_proc`` to ``clk_eth`` (answer tag to the registered comparison), 1.2 ns from ``clk_rx`` to ``clk_eth`` and 1.4 ns from ``clk_eth`` to ``clk_rx``.
 
 Verification
 ------------
 
 ``tests/unit/eth/run_tb.sh`` builds and runs two Verilator testbenches and decodes the frame log of the first with ``model/regproto.py``. ``tests/unit/eth/test_regproto.py`` tests the reference encoder and decoder.
 
-``tb_eth_port`` drives the RGMII pins from a frame-level PHY model, with RXC 100 ppm slow and the I/O cells modelled by ``rtl/sim/ecp5``. It checks ARP replies, a write and read back in every target domain, a repeated request with the same response, a 120-operation request, frames with a bad FCS, a malformed payload and an unknown port (not answered, counted), requests to ``clk_proc`` in reset and with its clock stopped (DOWN), a ``clk_proc`` reset in the middle of a 120-operation request, a request whose preamble starts in the first cycle after ``rst_eth``, RXC stopping in the middle of a request and a request queued in the cycle in which ``link_up`` returns, readout events of 1 to 800 words with random stalls of the stream, register requests during heavy readout, the link going down during readout (no word taken while down, every event delivered once and in order), and an MDIO command repeated with the same sequence number.
+``tb_eth_port`` drives the RGMII pins from a frame-level PHY model, with RXC 100 ppm slow and the I/O cells modelled by ``rtl/sim/ecp5``. It checks ARP replies, a write and read back in every target domain, a repeated request with the same response, a 120-operation request, frames with a bad FCS, a malformed payload and an unknown port (not answered, counted), requests to ``clk_proc`` in reset (DOWN) and with its clock stopped (UNKNOWN for the operation held, then DOWN for a write that must not be performed), a ``clk_proc`` reset in the middle of a 120-operation request, a request whose preamble starts in the first cycle after ``rst_eth``, RXC stopping in the middle of a request and a request queued in the cycle in which ``link_up`` returns, readout events of 1 to 800 words with random stalls of the stream, register requests during heavy readout, the link going down during readout (no word taken while down, every event delivered once and in order), and an MDIO command repeated with the same sequence number.
 
-``tb_eth_reg_bridge`` tests the bridge alone: an access in each of the first 80 cycles after a ``rst_proc`` and after a ``rst_eth``, ``rst_proc`` at 40 points of a write (the register holds the old or the new value), ``rst_eth`` at 40 points of a read, ``clk_proc`` stopping at 30 points of a read while a second request is pending when it returns (no stale answer is taken), and ``clk_proc`` stopping with a request held while 20 more requests arrive (all answered DOWN, the next one after the clock returns is right).
+``tb_eth_reg_bridge`` tests the bridge alone: a write and a read to a block that never answers (DECODE, no data, the next access served), an access in each of the first 80 cycles after a ``rst_proc`` and after a ``rst_eth``, ``rst_proc`` at 40 points of a write and ``clk_proc`` stopping at 30 points of a write, where OK must leave the new value, DOWN the old one, and only UNKNOWN either (OK 24, DOWN 10, UNKNOWN 36 in the last run, and every answer must occur at least once), ``rst_eth`` at 40 points of a read, ``clk_proc`` stopping at 30 points of a read while a second request is pending when it returns (no stale answer is taken), and ``clk_proc`` stopping with a request held while 20 more requests arrive (all answered DOWN, the next one after the clock returns is right).
+
+A copy of the bridge that answers DOWN for every operation it gives up on, whether or not it had handed it over, fails ``tb_eth_reg_bridge`` with 12 writes that were answered DOWN and performed. A copy whose ``clk_proc`` half never gives up on a silent block fails it on the three silent-block checks.
 
 Not covered: a request in the first cycle after ``rst_proc`` through the Ethernet path (covered in ``tb_eth_reg_bridge`` only), the in-band status path with ``use_inband`` set, MDIO read data from a PHY model, an overflow of the receive FIFO, and the PHY and board timing of the RGMII pins.

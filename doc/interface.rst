@@ -32,7 +32,7 @@ Device ports
    * - ``l1a``
      - in
      - LVCMOS25
-     - Level-1 accept, high for one crossing, a fixed number of crossings after its crossing (default 500)
+     - Level-1 accept, high for one crossing, ``ACCEPT_LATENCY`` crossings (default 500) after the crossing that it accepts, sampled like ``bcr``
    * - ``cleaner_lock``
      - in
      - LVCMOS25
@@ -64,10 +64,12 @@ Device ports
 
 The package pin, bank and termination of every port are in the pin chapter. Link alignment, handshake and control words are in the halo and trigger chapters. Inputs from the timing receiver are sampled in ``clk_proc`` at the slot set in ``SAMPLE_SLOT`` (block 0x0100), so their budget is one ``clk_proc`` period less the board skew between the bunch clock and the signal.
 
+A crossing at the pins starts at the rising edge of the bunch clock. An ``l1a`` level driven during pin crossing ``c + L``, with ``L`` the value of ``ACCEPT_LATENCY``, accepts crossing ``c``: the event carries the ADC samples of crossings ``c - 2`` to ``c + 2`` and the crossing number and orbit count of ``c``, the numbers that the bunch counter gives to the ADC words of ``c``. This holds for ``SAMPLE_SLOT`` 0, where the level of a pin crossing is registered at the bunch clock edge that ends it. With ``SAMPLE_SLOT`` 1 or 2 the level is taken within its own crossing, one crossing earlier in the pipeline, and ``ACCEPT_LATENCY`` must be written as ``L - 1``. The readout chapter gives the path in cycles.
+
 Register map
 ------------
 
-Addresses are 32-bit byte addresses of 32-bit registers. Bits 31 to 16 select a block. Blocks 0x0000 and 0x0001 run on ``clk_eth`` and answer whether or not the processing clock runs. Blocks 0x0100 to 0x0109 run on ``clk_proc`` and are reached through the bridge, which answers domain down while ``clk_proc`` logic is in reset or its clock is absent. An address in an unused block is answered with a decode error.
+Addresses are 32-bit byte addresses of 32-bit registers. Bits 31 to 16 select a block. Blocks 0x0000 and 0x0001 run on ``clk_eth`` and answer whether or not the processing clock runs. Blocks 0x0100 to 0x0109 run on ``clk_proc`` and are reached through the bridge, which answers domain down while ``clk_proc`` logic is in reset or its clock is absent, and outcome unknown when the domain went down while it held the operation. An address in an unused block is answered with a decode error.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +115,8 @@ Addresses are 32-bit byte addresses of 32-bit registers. Bits 31 to 16 select a 
      - parameter sets and commit
 
 Every access is idempotent, so a host may repeat any request after a time-out. No register clears on read, and a command register acts only when its value changes or is documented to repeat the same action.
+
+Every operation is answered with one status (the register protocol in the Ethernet chapter gives the codes). OK means the operation was performed. Decode error and retry mean that the target refused it. Domain down means that the operation never left the ``clk_eth`` half of the bridge, so it was not performed. Outcome unknown is given only for an operation on a ``clk_proc`` block that reached the ``clk_proc`` half of the bridge before that domain was reset or its clock stopped, or that got no answer within the bridge time-out. Such a write may or may not have been performed. The host reads the register back or repeats the write once the domain answers again, and both are safe because every access is idempotent. A read answered outcome unknown carries no data.
 
 Parameter sets and commit
 -------------------------

@@ -53,3 +53,38 @@ What keeps the latency fixed
 - Each halo receiver measures the arrival of the orbit marker and sets its delay line to the target. An arrival later than the target is refused and reported, and never accepted with another latency.
 - The trigger links start data at an orbit boundary, and the bunch counter is aligned by the bunch-counter reset.
 - Parameters and configuration survive a reset of ``clk_proc``, so the latency after a recovery is the same as before it.
+
+Readout
+-------
+
+The readout is a sink of the pipeline and adds nothing to the latency above. Its own latencies are counted from the pins as well: an accept on the ``l1a`` pin ``ACCEPT_LATENCY`` crossings after a crossing reads the samples of that crossing, and the two crossings that the accept needs from the pin to ``tm.l1a`` are taken off inside the unit (``ACCEPT_DELAY``). The taps of the readout may arrive at any cycle of their crossing, because the latency buffer writes them by their tags.
+
+The readout takes ``tm`` from its timing copy with ``TM_DELAY_READOUT`` 0. Any other value moves ``tm.first``, ``tm.l1a`` and the crossing numbers together and leaves the accepted crossing unchanged, so the unit needs no particular delay. The pipeline registers added to the readout for timing lie off the trigger path and are counted here against the limits of the readout chapter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Limit that covers it
+   * - arrival and pipeline registers of the ADC, sample and result taps
+     - 2 ``clk_proc``
+     - rows are written by tag; results may arrive 1 to 31 crossings after their saturation flags
+   * - comparison of the result with its saturation entry (``result_q``)
+     - 1 ``clk_proc``
+     - the same
+   * - arrival register of ``tm``
+     - 1 ``clk_proc``
+     - the accept is taken at ``tm_in.first``; the deadline counts whole crossings
+   * - word select in two steps and the write register of the builder
+     - 3 ``clk_proc``
+     - ``READ_SPAN`` (last row at most 90 and 153 cycles after the age check against 105 and 177)
+   * - write pipeline of the derandomizer
+     - 1 ``clk_proc``
+     - none, a committed event reaches the read side one cycle later
+   * - bank select in two steps on the read side
+     - 1 ``clk_eth``
+     - none, the read side runs ahead of the gigabit link
+   * - busy flip-flop
+     - 1 ``clk_proc``
+     - busy rises in the cycle after ``rst``

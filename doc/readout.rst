@@ -20,6 +20,8 @@ The ``readout`` unit keeps the raw samples and flags of every crossing in a late
      - detection of flagged pulses, capture memory
    * - ``readout_queue``
      - accept queue and lost-record queue in distributed memory
+   * - ``readout_ram``
+     - one DP16KD of 1024 x 18 with its output register, or a behavioral model outside synthesis
 
 Ports
 -----
@@ -35,7 +37,7 @@ Ports
      - processing clock and its reset
    * - ``tm``
      - ``clk_proc``
-     - slot, ``first``, ``bcid``, ``orbit``, ``xnum`` and ``l1a``
+     - ``first``, ``bcid``, ``orbit``, ``xnum`` and ``l1a``, aligned with the bunch counter
    * - ``adc_code``, ``adc_tag``
      - ``clk_proc``
      - raw codes, written into the sample row ``adc_tag.xnum``
@@ -46,8 +48,8 @@ Ports
      - ``clk_proc``
      - ``sel``, ``veto``, ``late`` and energy of the crossing ``result_tag``
    * - ``busy``
-     - none
-     - busy line, asserted without a clock edge while ``rst`` is asserted
+     - ``clk_proc``
+     - busy line from a flip-flop, asserted from the cycle after ``rst`` rises
    * - ``clk_eth``, ``rst_eth``
      - ``clk_eth``
      - Ethernet clock and its reset
@@ -57,6 +59,36 @@ Ports
    * - ``reg_req``, ``reg_rsp``
      - ``clk_proc``
      - register block ``0x0108``, answered three cycles after the request
+
+Besides ``WINDOW``, ``PRE`` and ``DERAND_BANKS`` (15), the unit has the parameter ``ACCEPT_DELAY`` (2), the crossings from the pin crossing of an accept to the crossing in which ``tm.l1a`` is high (see Accepts below). Its default matches ``proc_timing``, and ``awash_core`` keeps it.
+
+Inputs and timing
+-----------------
+
+Every input has an arrival register. The three data taps come from units across the die, so each passes a second register (``adc_code_pipe``, ``sample_sat_pipe``, ``result_pipe`` and their tags) before it is used. These registers have no reset. The timing bus passes one arrival register (``tm_in``), and the slot is regenerated in three counters (``slot_top``, ``slot_buffer``, ``slot_capture``), each loaded by ``tm_in.first`` and kept as its own flip-flops.
+
+A tap may arrive any number of cycles after the crossing boundary of its data, because nothing depends on that cycle. Every bus holds for three cycles, so the latency buffer takes it once per crossing in a fixed slot and writes it to the row that its tag names, and the capture takes the result bus at the end of slot 2 and works on that copy. The tags are the only link between a tap and its crossing. The testbench runs with the taps on time and with the ADC, sample and result taps 3, 2 and 6 cycles late.
+
+.. list-table:: Delay of the taps in the readout, from the port to the register that uses them
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - Used by
+   * - ``adc_code``, ``adc_tag``
+     - arrival, pipe, sample row (3 cycles)
+     - sample write in the slot after slot 0
+   * - ``sample_sat``, ``sample_tag``
+     - arrival, pipe, hold entry (3 cycles)
+     - saturation hold
+   * - ``result``, ``result_tag``
+     - arrival, pipe, ``result_q`` with its hold entry, flag row (4 cycles)
+     - flag write, capture
+   * - ``tm``
+     - arrival (1 cycle)
+     - accept path, slot counters, crossing count
+
+``rst`` passes one registered stage per group of loads: ``rst_accept`` (crossing count, accept path, queues, counters and busy), ``rst_derand`` (derandomizer on ``clk_proc``), ``rst_capture`` (capture) and ``rst_regs`` (register slave). With the two stages in ``awash_core`` every group sees the reset three cycles after its source. The latency buffer, the tap registers and the row and word registers have no reset. ``busy`` is taken from ``rst`` through its own register.
 
 Latency buffer
 --------------
@@ -76,18 +108,20 @@ Both memories have ``LATENCY_BUFFER_DEPTH`` (1,024) rows addressed by ``xnum``. 
      - 80 flag bits and 10 stamp bits
      - 5
 
-Sample rows are written in slot 1 of every crossing with a valid ``adc_tag``. The saturation flags arrive with ``sample_tag`` but ``sel``, ``veto`` and ``late`` arrive many crossings later with ``result_tag``, so the saturation flags wait in a 32-entry distributed memory indexed by ``xnum[4:0]`` and stamped with their ``bcid``. When a valid result arrives, the entry of its ``xnum`` is read. If its stamp equals ``result_tag.bcid`` the flag row is written with the flags and ``bcid[11:2]``, and otherwise with the flags, saturation cleared, and the stamp ``0x3FF``, which no crossing number produces. The flag row is formed in slot 1 and written in slot 2. This requires that the results of a crossing arrive 1 to 31 crossings after its saturation flags.
+Sample rows are taken in slot 0 of ``slot_buffer`` from a valid ``adc_tag`` and written in the next cycle. The saturation flags arrive with ``sample_tag`` but ``sel``, ``veto`` and ``late`` arrive many crossings later with ``result_tag``, so the saturation flags wait in a 32-entry distributed memory indexed by ``xnum[4:0]`` and stamped with their ``bcid``, written from slot 0 as well. The entry of the result's ``xnum`` is read in every cycle into a register beside a copy of the result bus (``result_q``), and compared in the next cycle. If its stamp equals the result's ``bcid`` the flag row is written with the flags and ``bcid[11:2]``, and otherwise with the flags, saturation cleared, and the stamp ``0x3FF``, which no crossing number produces. The flag row is taken in slot 0 and written in the next cycle. This requires that the results of a crossing arrive 1 to 31 crossings after its saturation flags.
 
-The read port is shared on a fixed schedule: the event builder may read in slots 0 and 1, the capture in slot 2. A row is read for the builder two cycles after the grant and for the capture three cycles after it. The reads never meet a write of the same row (the age check below keeps builder reads ahead of the overwrite, and capture reads rows that are at least two crossings old), so read-during-write behaviour of the memories is declared free.
+The read port is shared on a fixed schedule: the event builder may read in slots 0 and 1, the capture in slot 2. The grant registers the read address once for each memory (``read_addr_sample``, ``read_addr_flag``), the block reads in the next cycle, and its output register holds the row from the cycle after that. The builder loads its row register and the capture its word three cycles after the grant. A block reads only on a grant. The granted reads never meet a write of the same row (the age check below keeps builder reads ahead of the overwrite, and capture reads rows that are at least two crossings old), so read-during-write behaviour of the memories is declared free.
 
 Accepts
 -------
 
-An accept belongs to the crossing in which ``tm.l1a`` is high in any cycle. It is taken in the cycle with ``tm.first``, so one crossing gives at most one accept. With the accept latency ``L`` (register ``ACCEPT_LATENCY``) the accepted crossing is ``L`` crossings earlier: its row is ``tm.xnum - L`` modulo 1,024, its crossing number is ``tm.bcid - L`` modulo 3,564, and its orbit count is ``tm.orbit``, less one when the subtraction borrowed. The event number counts every accept taken after the release of ``rst``, starting at zero.
+The accepted crossing is defined at the pins. The ``l1a`` pin is high for one crossing, ``L`` crossings after the crossing that it accepts, where ``L`` is the register ``ACCEPT_LATENCY`` (default 500, the specification's figure) and a crossing at the pins starts at the rising edge of the bunch clock. The pin is sampled as described for ``SAMPLE_SLOT`` in the ``proc_timing`` registers. With the default ``SAMPLE_SLOT`` 0, the level of pin crossing ``P`` is registered at the edge that starts crossing ``P + 1``, taken in its slot 0, and shown on ``tm.l1a`` during crossing ``P + 2``, which is ``ACCEPT_DELAY``. The accept of pin crossing ``c + L`` therefore reads the samples of crossing ``c``, the crossing whose ADC words are tagged with ``xnum`` and ``bcid`` of ``c``. With ``SAMPLE_SLOT`` 1 or 2 the same level reaches ``tm.l1a`` one crossing earlier, so ``ACCEPT_LATENCY`` must then be written as ``L - 1`` (shown for ``SAMPLE_SLOT`` 1 by the ``slot_accept`` test).
 
-Two cycles after ``tm.first`` the accept is placed. It goes into the accept queue (16 entries) and reserves ``E = 8 + 20 * WINDOW`` words of the derandomizer when all of these hold:
+Inside the unit, an accept belongs to the crossing ``A`` in which ``tm_in.l1a`` is high in any cycle, and is taken in the cycle with ``tm_in.first``, so one crossing gives at most one accept. The accepted crossing is ``L + ACCEPT_DELAY`` crossings earlier: its row is ``xnum - L - ACCEPT_DELAY`` modulo 1,024, its crossing number ``bcid - L - ACCEPT_DELAY`` modulo 3,564, and its orbit count is ``orbit``, less one when the subtraction borrowed. ``L + ACCEPT_DELAY``, its complement to 3,564, the deadline offset and the hold count ``L + ACCEPT_DELAY + WINDOW`` are stored beside ``ACCEPT_LATENCY`` in the cycle in which it is written, so the accept path adds no sum of configuration values. The event number counts every accept taken after the release of ``rst``, starting at zero.
 
-- the buffer holds valid data, that is, the last ``L + WINDOW`` crossings all had a valid ``adc_tag`` and a valid ``result_tag`` (count ``fresh``, cleared by ``rst`` and by any crossing without both),
+Two cycles after ``tm_in.first`` the accept is placed. It goes into the accept queue (16 entries) and reserves ``E = 8 + 20 * WINDOW`` words of the derandomizer when all of these hold:
+
+- the buffer holds valid data, that is, the last ``L + ACCEPT_DELAY + WINDOW`` crossings all had a valid ``adc_tag`` and a valid ``result_tag`` as the latency buffer took them (count ``fresh``, cleared by ``rst`` and by any crossing without both),
 - the derandomizer is out of its reset handshake,
 - the accept queue is not full,
 - at least ``E + 8`` words are free.
@@ -99,9 +133,9 @@ Event builder
 
 The builder takes the head of the accept queue whenever it is idle, and a lost record only when the accept queue is empty and 8 words are free. It never waits for space, because an accepted event brought its reservation with it.
 
-Each accept carries a deadline, ``A + 1024 - L - PRE - READ_SPAN`` in crossings, where ``A`` is the crossing of the accept and ``READ_SPAN = (3 + 24 * (WINDOW - 1) + 2) / 3 + 2`` bounds the crossings from the check to the last row read (35 for five samples, 59 for eight). The deadline is the last crossing at which reading can start before the oldest row, crossing ``A - L - PRE``, is overwritten. An accept taken at or after its deadline gives a header-only record with the too-old status.
+Each accept carries a deadline, ``A + 1024 - L - ACCEPT_DELAY - PRE - READ_SPAN`` in crossings, where ``A`` is the crossing of the accept and ``READ_SPAN = (3 + 24 * (WINDOW - 1) + 2) / 3 + 2`` bounds the crossings from the check to the last row read (35 for five samples, 59 for eight). The deadline is the last crossing at which reading can start before the oldest row, crossing ``A - L - ACCEPT_DELAY - PRE``, is overwritten. An accept taken at or after its deadline gives a header-only record with the too-old status.
 
-Otherwise the builder reads the rows ``xnum - PRE`` to ``xnum - PRE + WINDOW - 1`` of the accepted crossing in order. Row ``k`` gives 20 words, which are written to the event at word ``8 + WINDOW * c + k`` for crystal ``c``, so the event is transposed into crystal order as it is written. The read of the next row is issued while the last two words of the current row are written, so a row takes 20 or 21 cycles. The stamps of every row are compared with the crossing number that the row must hold. A mismatch (a row not written since a gap in the data, a row overwritten, or saturation flags that never arrived) turns the event into a header-only record with the too-old status, because the row of the accepted crossing is not in the buffer. The header is written last, when its status is known, and the event is then committed.
+Otherwise the builder reads the rows ``xnum - PRE`` to ``xnum - PRE + WINDOW - 1`` of the accepted crossing in order. Row ``k`` gives 20 words, which are written to the event at word ``8 + WINDOW * c + k`` for crystal ``c``, so the event is transposed into crystal order as it is written. A word is selected from the row register in two registered steps, five crystals per group and then the four groups, because the row register spreads with the block RAMs. Writes and the commit leave the builder through one more register. The read of the next row is issued while the last four words of the current row are selected, so a row takes 20 to 22 cycles. The stamps of every row are compared with the crossing number that the row must hold. A mismatch (a row not written since a gap in the data, a row overwritten, or saturation flags that never arrived) turns the event into a header-only record with the too-old status, because the row of the accepted crossing is not in the buffer. The header is written last, when its status is known, and the event is then committed.
 
 .. list-table::
    :header-rows: 1
@@ -127,14 +161,14 @@ Otherwise the builder reads the rows ``xnum - PRE`` to ``xnum - PRE + WINDOW - 1
      - 13 when word 1 is still unsent
      - ``clk_proc`` reset while the event is being sent
 
-Measured in the ``burst`` test with a monitor on the builder, a full event takes 119 cycles from the check to the commit for five samples and 182 cycles for eight, and consecutive full events commit 120 and 183 cycles apart. The last row read came at most 86 and 149 cycles after the check, within ``READ_SPAN`` (105 and 177 cycles).
+Measured by the monitors of the testbench on the builder, a full event takes at most 122 cycles from the check to the commit for five samples and 185 cycles for eight, and consecutive full events commit 120 and 183 cycles apart. The last row came at most 90 and 153 cycles after the check, within ``READ_SPAN`` (105 and 177 cycles), which the checker requires.
 
 Derandomizer
 ------------
 
 The event memory is ``DERAND_BANKS`` (15) blocks of 1024 x 16, one ring of ``C = 15 * 1024 = 15,360`` words. It is written on ``clk_proc`` and read on ``clk_eth``. Pointers count modulo ``2C``. Because ``C`` is not a power of two, a pointer ``p`` is sent across as the reflected Gray code of ``p + 1024``. These are the middle ``2C`` codes of the 15-bit code, and the last of them differs from the first in the top bit only, so every step changes one bit, wrap included.
 
-A commit moves the write pointer by a whole event at once. The pointer that crosses to ``clk_eth`` follows it one word per cycle, so that its Gray code never changes by more than one bit per cycle. On ``clk_eth`` the read side reads one word per cycle when the output FIFO (8 words) has room. A word spends four cycles between the read pointer and the FIFO, because the block outputs are registered before the bank is selected. The read pointer, which crosses back to ``clk_proc``, frees the word when it is read.
+The builder's writes pass a pipeline register with the bank already decoded (``bank_we_pipe``, ``wr_addr_pipe``, ``wr_data_pipe``), because the 15 blocks spread over the width of the die, and the commit passes the same register. A commit moves the write pointer by a whole event at once. The pointer that crosses to ``clk_eth`` follows it one word per cycle, so that its Gray code never changes by more than one bit per cycle. On ``clk_eth`` the read side reads one word per cycle when the output FIFO (8 words) has room. A word spends four cycles between the read pointer and the FIFO, because the output register of each block holds the word before the bank is selected. The read pointer, which crosses back to ``clk_proc``, frees the word when it is read.
 
 The free-space count on ``clk_proc`` starts at ``C``, drops by each reservation two cycles after it is made, and rises by the unused part of a reservation (a header-only record uses 8 of ``E`` words) and by the words read, a few cycles late. Lateness in the rise is harmless. Lateness in the drop is covered by the 8-word margin of accepts, which see the count a cycle later still, and by holding lost records off for three cycles from each accept decision. Lost records are taken at most once in ten cycles and accepts at most once in three, so at most one reservation is ever unseen.
 
@@ -151,7 +185,7 @@ Both pointers are reset together by a four-phase handshake, whichever domain is 
    * - Reset
      - Effect
    * - ``rst`` alone
-     - Latency buffer contents are kept. Queues, builder, event number and the ``clk_proc`` counters restart, ``SENT`` and ``TRUNCATED`` are kept. Busy is asserted at once and stays asserted until the handshake ends and ``fresh`` reaches ``L + WINDOW``. Events in the derandomizer are discarded, and the event being sent is completed as described below.
+     - Latency buffer contents are kept. Queues, builder, event number and the ``clk_proc`` counters restart, ``SENT`` and ``TRUNCATED`` are kept. Busy is asserted from the next cycle and stays asserted until the handshake ends and ``fresh`` reaches ``L + ACCEPT_DELAY + WINDOW``. Events in the derandomizer are discarded, and the event being sent is completed as described below.
    * - ``rst_eth`` alone
      - Events in the derandomizer, the queued accepts and the event in the builder are discarded. The discarded accepts are counted in ``FLUSHED``, the discarded committed events show as ``RECORDS`` less the events received. Lost records queued on ``clk_proc`` are kept. ``SENT`` and ``TRUNCATED`` restart. No word is offered while ``rst_eth`` is asserted.
 
@@ -160,12 +194,14 @@ An event is in progress on ``clk_eth`` from the transfer of its word 0 until the
 Busy
 ----
 
-Busy is the OR of ``rst``, taken without a clock edge, and a registered term that is set while the derandomizer is in its reset handshake, while ``fresh`` is below ``L + WINDOW``, or while the free space is low. The free-space term rises when fewer than ``BUSY_ON`` words are free and falls when at least ``BUSY_OFF`` words are free.
+Busy is a flip-flop that takes the OR of ``rst`` and a registered term, so it rises in the cycle after ``rst``. The term is set while the derandomizer is in its reset handshake, while ``fresh`` is below ``L + ACCEPT_DELAY + WINDOW``, or while the free space is low. The free-space term rises when fewer than ``BUSY_ON`` words are free and falls when at least ``BUSY_OFF`` words are free.
+
+``fresh`` counts a crossing only when the sample and the result buses both carry valid tags, and results trail their samples by the latency of the filter and trigger units. After a reset busy therefore falls ``L + ACCEPT_DELAY + WINDOW`` crossings after the first valid result, which is later than the first valid row by that latency. An accept that reaches the unit before ``fresh`` has reached that count becomes a lost record, so no event holds rows from before the reset.
 
 Capture
 -------
 
-The capture watches the result bus. In every crossing it forms the set of selected crystals that are vetoed, late or saturated, each class enabled by a bit of ``CAPTURE_MASK``. The saturation used here is the sample flag of the candidate's own crossing. The lowest-numbered crystal of the set is taken when the capture is armed, not full and idle, and every other crystal of the set is counted in ``CAPTURE_MISSED``. After ``WINDOW + 2`` crossings, when all rows of its window have their samples and flags, the capture reads the ``WINDOW`` rows through slot 2 of the latency buffer, checks their stamps and writes an 8-word record.
+The capture takes the result bus, with the saturation flags that the latency buffer found for it, at the end of slot 2 of ``slot_capture`` and works on that copy through the next crossing. In every crossing it forms the set of selected crystals that are vetoed, late or saturated, each class enabled by a bit of ``CAPTURE_MASK``. The saturation used here is the sample flag of the candidate's own crossing. The lowest-numbered crystal of the set is taken when the capture is armed, not full and idle, and every other crystal of the set is counted in ``CAPTURE_MISSED``. After ``WINDOW + 2`` crossings, when all rows of its window have their samples and flags, the capture reads the ``WINDOW`` rows through slot 2 of the latency buffer, checks their stamps and writes an 8-word record.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +219,7 @@ The capture watches the result bus. In every crossing it forms the set of select
    * - 7
      - bits 9 to 0 ``xnum`` of the crossing
 
-The memory is one DP16KD of 512 x 32 and holds 64 records. Writing a new value to ``CAPTURE_ARM`` clears the record count and the missed count and arms the capture, which stops when 64 records are stored. Capture state and records are kept through ``rst``.
+The memory is two DP16KD of 1024 x 18 with their output registers, of which 512 rows of 32 bits are used, and it holds 64 records. A register read reaches the blocks with its request and leaves their output registers two cycles later. Writing a new value to ``CAPTURE_ARM`` clears the record count and the missed count and arms the capture, which stops when 64 records are stored. Capture state and records are kept through ``rst``.
 
 Sizes and rates
 ---------------
@@ -215,31 +251,33 @@ Sizes and rates
    * - Derandomizer at 100 kHz with the link stalled, until full
      - 1.42 ms
      - 0.91 ms
-   * - Wait allowed before the deadline, ``1024 - L - PRE - READ_SPAN`` at ``L = 500``
-     - 487 crossings
-     - 463 crossings
+   * - Wait allowed before the deadline, ``1024 - L - ACCEPT_DELAY - PRE - READ_SPAN`` at ``L = 500``
+     - 485 crossings
+     - 461 crossings
    * - Accepts on consecutive crossings served in full
      - 13
      - 8
 
 The sustained rate is set by the gigabit link at 443 kHz and 311 kHz, four and three times the average accept rate of 100 kHz, while the builder and the read side are faster. The deadline limits bursts: accept ``k`` of a run on consecutive crossings waits ``k`` builder times less ``k`` crossings, ``39 k`` crossings for five samples and ``60 k`` for eight, so accepts 0 to 12 (0 to 7) are built in full and later ones become too-old records until the queue catches up. The accept queue holds 16 entries, and accepts beyond it in such a run become lost records. The burst testbench shows exactly this pattern, 13 (8) full events, 4 (9) too-old records and 7 lost records in every run of 24.
 
-The defaults of ``BUSY_ON`` and ``BUSY_OFF`` are 16 and 32 events of free space, ``min(16 E, C / 4)`` and ``min(32 E, C / 2)``, which is 1,728 and 3,456 words for five samples and 2,688 and 5,376 for eight. ``ACCEPT_LATENCY`` is clamped to 64 and ``1024 - PRE - READ_SPAN - 16`` (971 for five samples, 947 for eight), so the deadline always lies ahead of the accept and the results of the newest row of a window have arrived when it is read.
+The defaults of ``BUSY_ON`` and ``BUSY_OFF`` are 16 and 32 events of free space, ``min(16 E, C / 4)`` and ``min(32 E, C / 2)``, which is 1,728 and 3,456 words for five samples and 2,688 and 5,376 for eight. ``ACCEPT_LATENCY`` is clamped to 64 and ``1024 - ACCEPT_DELAY - PRE - READ_SPAN - 16`` (969 for five samples, 945 for eight), so the deadline always lies ahead of the accept and the results of the newest row of a window have arrived when it is read.
 
 Interface assumptions
 ---------------------
 
 - ``tm.bcid``, ``tm.orbit`` and ``tm.xnum`` name the current crossing in every cycle of it, and ``xnum`` and ``bcid`` advance together by one per crossing.
 - A tag names the crossing of its data with the same ``xnum`` and ``bcid`` as ``tm`` had in that crossing, and the samples of a crossing are not written before that crossing (a sample delay of at least zero).
+- Every tap holds each crossing for exactly three cycles and changes its data and its tag on the same edge. The cycle of that edge within the crossing is free.
 - Results of a crossing arrive 1 to 31 crossings after its saturation flags.
-- The slot of ``tm`` counts 0, 1, 2 with ``tm.first`` in slot 2.
+- ``tm.first`` is high in the last cycle of every crossing while ``rst`` is low. The timing copy clears ``tm`` during ``rst``, so the slot counters run on by themselves and are reloaded by the first ``tm.first`` after it.
+- ``tm.l1a`` shows the accept of pin crossing ``P`` during crossing ``P + ACCEPT_DELAY``.
 
 A step in ``bcid`` against ``xnum`` (a bunch-counter realignment) makes the stamps of older rows disagree, and accepts whose window spans the step give too-old records.
 
 Resources and timing
 --------------------
 
-Out of context, ``tests/unit/readout/ooc.sh SEED WINDOW`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160``. The unit table of the specification allows 4,500 LUTs and 34 blocks for the latency buffer, builder, derandomizer and busy. The capture memory is counted with the Ethernet and monitor unit. The LUT figure is nextpnr's total LUT4 count before packing (logic, carry and distributed-memory LUTs), and it includes the capture logic.
+Out of context, ``tests/unit/readout/ooc.sh SEED WINDOW`` runs ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`` with the clock targets of ``tests/unit/readout/ooc_clocks.py``: 160 MHz for ``clk_proc``, as for every ``clk_proc`` unit, and 166.7 MHz for ``clk_eth``, a third above its 125 MHz, because routes in the full image are longer. The unit table of the specification allows 4,500 LUTs and 34 blocks for the latency buffer, builder, derandomizer and busy. The capture memory is counted with the Ethernet and monitor unit. The LUT figure is nextpnr's total LUT4 count before packing (logic, carry and distributed-memory LUTs), and it includes the capture logic.
 
 .. list-table::
    :header-rows: 1
@@ -248,26 +286,28 @@ Out of context, ``tests/unit/readout/ooc.sh SEED WINDOW`` runs ``synth_ecp5 -now
      - Five samples, seed 1
      - Eight samples, seed 1
    * - LUT4 (logic, carry, RAM, RAMW)
-     - 4,222 (2,572, 1,212, 292, 146)
-     - 4,212 (2,578, 1,196, 292, 146)
+     - 4,369 (2,747, 1,184, 292, 146)
+     - 4,333 (2,725, 1,170, 292, 146)
    * - ``TRELLIS_COMB`` after packing
-     - 4,552
-     - 4,542
+     - 4,699
+     - 4,663
    * - Flip-flops
-     - 2,960
-     - 2,959
+     - 5,112
+     - 5,110
    * - DP16KD, latency buffer and derandomizer
      - 34 (14 + 5 + 15)
      - 34 (14 + 5 + 15)
    * - DP16KD, capture memory
-     - 1
-     - 1
+     - 2
+     - 2
    * - Fmax ``clk_proc``
-     - 162.26 MHz
-     - 164.18 MHz
+     - 184.37 MHz
+     - 183.05 MHz
    * - Fmax ``clk_eth``
-     - 173.34 MHz
-     - 177.40 MHz
+     - 229.73 MHz
+     - 218.72 MHz
+
+The arrival, pipeline and ``result_q`` registers of the three taps account for about 1,600 of the flip-flops. They have no reset and take no LUTs.
 
 Every seed of the same netlist, with the same command:
 
@@ -277,34 +317,42 @@ Every seed of the same netlist, with the same command:
    * - Window, seed
      - Fmax ``clk_proc``
      - Fmax ``clk_eth``
-     - Result at 160 MHz
+     - Result
    * - 5, seed 1
-     - 162.26 MHz
-     - 173.34 MHz
+     - 184.37 MHz
+     - 229.73 MHz
      - met
    * - 5, seed 2
-     - 167.98 MHz
-     - 179.50 MHz
+     - 172.56 MHz
+     - 213.40 MHz
      - met
    * - 5, seed 3
-     - 162.65 MHz
-     - 183.22 MHz
+     - 177.71 MHz
+     - 207.56 MHz
      - met
    * - 8, seed 1
-     - 164.18 MHz
-     - 177.40 MHz
+     - 183.05 MHz
+     - 218.72 MHz
      - met
    * - 8, seed 2
-     - 154.92 MHz
-     - 167.31 MHz
-     - missed on ``clk_proc``, a block output routed 2.19 ns to ``build_row``
+     - 185.32 MHz
+     - 218.10 MHz
+     - met
+   * - 8, seed 3
+     - 182.12 MHz
+     - 218.05 MHz
+     - met
 
-The block outputs are not registered inside the DP16KD, and their clock-to-output time of 4.26 ns leaves about 2 ns of routing to the next flip-flop at 160 MHz. Every block output therefore goes straight into a flip-flop (for example ``capture_samples`` and ``bank_r``), and these paths stay near 6.1 ns in every run. The logic paths between flip-flops vary by several hundred picoseconds from seed to seed.
+Before the last two changes the same runs for five samples gave 159.24, 175.62 and 163.03 MHz on ``clk_proc`` and 162.76, 180.44 and 172.98 MHz on ``clk_eth``, with seed 1 missing both targets. The ``clk_proc`` path ran from ``latency`` through the crossing-number subtraction and its borrow into the 32-bit orbit subtraction (6.28 ns). The sums with the latency are now stored when it is written, the orbit less one is formed beside the orbit, and the borrow only selects. The ``clk_eth`` path ran from the read pointer through the 16-bit pointer difference into ``avail_many`` (6.14 ns). The read side now keeps the successor of its read pointer in a register and compares both with the write pointer for equality.
+
+The block outputs of the latency buffer, the derandomizer and the capture memory are registered inside the DP16KD (``REGMODE`` ``OUTREG``), so a read takes the address register and the output register of the block. The routed cross-domain paths are at most 1.93 ns from ``clk_proc`` to ``clk_eth`` and 1.20 ns back. The logic paths between flip-flops vary by several hundred picoseconds from seed to seed.
 
 Verification
 ------------
 
-``tests/unit/readout/run.sh`` builds the testbench ``tb_readout`` with Verilator for five and eight samples and for a derandomizer of 15 and of 3 banks, runs five tests on each and checks every log with ``check_events.py``, which computes every expected word from the data formats document and the stimulus functions it shares with the testbench. ``tests/unit/readout/selftest.sh`` shows that the checker rejects a changed sample, a changed crossing number, a missing event, a run cut short and an unknown log line.
+``tests/unit/readout/run.sh`` builds the testbench ``tb_readout`` with Verilator for five and eight samples and for a derandomizer of 15 and of 3 banks, runs eight tests on each and checks every log with ``check_events.py``, which computes every expected word from the data formats document and the stimulus functions it shares with the testbench. The runs with 15 banks have the taps on time, those with 3 banks have the ADC, sample and result taps 3, 2 and 6 cycles late. A seventh build defines ``SYNTHESIS``, so that the DP16KD instances of ``readout_ram`` run on the model in ``rtl/sim/ecp5``, and runs three tests with the taps 1, 3 and 4 cycles late.
+
+The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself, takes ``tm.l1a`` from an instance of ``proc_timing`` at its default ``SAMPLE_SLOT``, and logs each accept with the pin crossing in which it drove the pin. The checker expects the samples of the pin crossing less ``ACCEPT_LATENCY``, so every test checks the accepted crossing as the pins define it. Monitors on the builder log the cycles from the age check to the last row, which the checker holds against ``3 READ_SPAN``, and the builder figures quoted above. In every test the checker requires busy to be high in every cycle of ``rst`` after the first, and to fall at the earliest ``L + ACCEPT_DELAY + WINDOW`` and at the latest 34 crossings later, counted from the first crossing after each reset whose rows are valid. The 34 crossings cover the result latency (12 crossings in the testbench, up to 31 allowed) and the registers of the count. ``tests/unit/readout/selftest.sh`` shows that the checker rejects a changed sample, a changed crossing number, a missing event, a run cut short and an unknown log line.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +365,7 @@ Verification
      - every word of every event
    * - ``burst``
      - six runs of 24 accepts on consecutive crossings, receiver stalled in half of them, then 400 accepts during a stall longer than the derandomizer lasts
-     - every record full and exact, or lost or too old with a correct header; word 7 against the gaps; records, dropped and flushed add up to the accepts; derandomizer empty at the end
+     - every record full and exact, or lost or too old with a correct header, and each kind present; word 7 against the gaps; records, dropped and flushed add up to the accepts; derandomizer empty at the end
    * - ``reset``
      - ``rst`` while an event is on its way out, with accepts on the six crossings after the release; a second ``rst`` with accepts on the first two crossings after it; ``xnum`` restarts at zero after each reset
      - truncated event well formed, accepts in the hold are lost records, no full event holds samples of another crossing, busy high during ``rst``
@@ -327,5 +375,36 @@ Verification
    * - ``registers``
      - reads and writes of the registers, capture armed twice with one value
      - defaults, clamping, decode errors, every captured record against the stimulus
+   * - ``pin_accept``
+     - accepts on eight consecutive pin crossings whose accepted crossings span an orbit boundary
+     - crossing number, orbit count and samples of every event
+   * - ``slot_accept``
+     - ``SAMPLE_SLOT`` 1 and ``ACCEPT_LATENCY`` 499, accepts on eight consecutive pin crossings across an orbit boundary and 20 more
+     - every event carries the crossing 500 before its pin crossing, as with ``SAMPLE_SLOT`` 0 and 500
+   * - ``late_rows``
+     - ``ACCEPT_LATENCY`` written above its limit, so the deadline is 16 crossings after the accept; accepts at the builder rate against a stalled receiver until the derandomizer is full and 20 more, 24 accepts on consecutive crossings while it is full, then 24 on consecutive crossings after it has drained, which wait in the accept queue until their rows have left the buffer
+     - stored limit read back; every record full and exact, or header-only with a correct header, and each of full, lost and too-old records present; counters add up and the derandomizer ends empty
 
-A copy of the unit with the ``fresh`` hold and the stamp check removed fails the ``reset`` test with full events that hold samples of other crossings.
+Faults planted one at a time in a copy of the unit or its testbench, each run on the build for five samples and 15 banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - Result
+   * - accepted crossing taken as ``L`` crossings before ``tm.l1a``, without ``ACCEPT_DELAY``
+     - ``format``, ``pin_accept``
+     - every event two crossings late (crossing 116 for an accept of crossing 114)
+   * - ``SAMPLE_SLOT`` left at 0 in ``slot_accept``, with ``ACCEPT_LATENCY`` 499
+     - ``slot_accept``
+     - every event one crossing late (crossing 3561 for an accept of crossing 3560)
+   * - ``fresh`` hold removed
+     - ``reset``
+     - busy falls in the first crossings after each reset, accepts in the hold give too-old records
+   * - age check and row stamp check removed
+     - ``late_rows``, ``burst``
+     - full events with samples of other crossings, no too-old record
+   * - busy without the ``rst`` term
+     - ``reset``
+     - busy low during ``rst``

@@ -26,7 +26,7 @@ Reset tree of clk_proc
      - ``awash_core``
      - the unit's control registers and its timing copy
 
-The units are ``proc_timing``, ``adc_frontend``, ``pedestal_baseline``, ``filter_bank``, ``timing_calib``, ``halo_links``, ``gather_veto``, ``trigger_out``, ``readout``, ``param_commit`` and ``reg_decode``. Inside a unit, ``readout`` delays the reset of its accept queue and event builder by one register (``path_rst``), and the link sides of ``halo_links`` and ``trigger_out`` synchronize the unit's ``rst_unit`` into ``clk_link`` with two registers. No unit adds a register stage per group of loads, so ``rst_unit`` reaches every group of its unit directly.
+The units are ``proc_timing``, ``adc_frontend``, ``pedestal_baseline``, ``filter_bank``, ``timing_calib``, ``halo_links``, ``gather_veto``, ``trigger_out``, ``readout``, ``param_commit`` and ``reg_decode``. Inside a unit, ``readout`` passes its reset through one more register for each of four groups (accept path and counters, derandomizer, capture, register slave), and the link sides of ``halo_links`` and ``trigger_out`` synchronize the unit's ``rst_unit`` into ``clk_link`` with two registers. No unit adds a register stage per group of loads, so ``rst_unit`` reaches every group of its unit directly.
 
 The ``clk_proc`` half of the register bridge leaves reset with ``rst_proc``, two cycles before the units. It masks its request output while ``rst_proc`` is high and then stays quiet for 32 cycles, so no request reaches a unit that is still in reset.
 
@@ -41,7 +41,7 @@ Domains
      - What the reset alone does to the other domains
    * - ``clk_proc``
      - supervisor: start-up, loss of the bunch clock, unlock of the ADC or link PLL, a divider phase mismatch, ``COMMAND`` bit 3 (restart), ``COMMAND`` bit 0 (``clk_proc`` logic only)
-     - ``clk_link`` logic is not reset, and the link gearboxes send idle. The ``clk_eth`` side is not reset. The bridge answers domain down, and the readout stream marks the event in progress as truncated.
+     - ``clk_link`` logic is not reset, and the link gearboxes send idle. The ``clk_eth`` side is not reset. The bridge answers domain down, except for the request that its ``clk_proc`` half held when the reset came, which is answered outcome unknown, and the readout stream marks the event in progress as truncated.
    * - ``clk_link``
      - loss of lock of the PLL that the bridge selects (link or holdover), ``COMMAND`` bit 1
      - ``clk_proc`` logic is not reset. The halo receivers on ``clk_proc`` see the link words stop and realign.

@@ -20,7 +20,11 @@ STATUS_OK = 0
 STATUS_DECODE = 1
 STATUS_RETRY = 2
 STATUS_DOWN = 3
-STATUS_NAMES = {STATUS_OK: "ok", STATUS_DECODE: "decode", STATUS_RETRY: "retry", STATUS_DOWN: "down"}
+STATUS_UNKNOWN = 4
+STATUS_NAMES = {STATUS_OK: "ok", STATUS_DECODE: "decode", STATUS_RETRY: "retry", STATUS_DOWN: "down",
+                STATUS_UNKNOWN: "unknown"}
+# statuses after which the operation is known not to have been performed
+NOT_PERFORMED = (STATUS_DECODE, STATUS_RETRY, STATUS_DOWN)
 
 ETHERTYPE_IPV4 = 0x0800
 ETHERTYPE_ARP = 0x0806
@@ -94,7 +98,7 @@ def decode_response(payload):
     tag, fields = _split(payload, TYPE_RESPONSE)
     results = []
     for flags, status, reserved, addr, data in fields:
-        if flags & ~1 or status > STATUS_DOWN or reserved:
+        if flags & ~1 or status not in STATUS_NAMES or reserved:
             raise ProtocolError("reserved bits set in a result")
         results.append(Result(bool(flags & 1), status, addr, data))
     return tag, results

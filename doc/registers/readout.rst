@@ -17,7 +17,7 @@ Block ``0x0108`` on ``clk_proc``. Every request is answered three cycles after i
      - RW
      - config
      - 500
-     - bits 9 to 0: crossings from the accepted crossing to its accept. A write below 64 stores 64, a write above ``1024 - PRE - READ_SPAN - 16`` (971 for five samples, 947 for eight) stores that limit, and the read returns the stored value.
+     - bits 9 to 0: crossings from the accepted crossing to the pin crossing of its accept, as defined in the readout chapter (section Accepts). A write below 64 stores 64, a write above ``1024 - ACCEPT_DELAY - PRE - READ_SPAN - 16`` (969 for five samples, 945 for eight) stores that limit, and the read returns the stored value.
    * - ``0x0004``
      - ``BUSY_ON``
      - RW
@@ -35,7 +35,7 @@ Block ``0x0108`` on ``clk_proc``. Every request is answered three cycles after i
      - RO
      - none
      - 
-     - bit 0 busy line; bit 1 busy from free space; bit 2 buffer without ``L + WINDOW`` valid rows; bit 3 derandomizer in its reset handshake; bits 12 to 8 accept-queue entries; bits 19 to 16 lost-record-queue entries
+     - bit 0 busy line; bit 1 busy from free space; bit 2 buffer without ``L + ACCEPT_DELAY + WINDOW`` valid rows; bit 3 derandomizer in its reset handshake; bits 12 to 8 accept-queue entries; bits 19 to 16 lost-record-queue entries
    * - ``0x0010``
      - ``FILL``
      - RO
@@ -148,7 +148,7 @@ Meeting requests
    * - Case
      - Outcome
    * - Write of ``ACCEPT_LATENCY`` while accepts are queued
-     - An accept uses the value stored when its row, crossing number and deadline are computed, one cycle after its ``tm.first``, and keeps them while it is queued. The hold on ``fresh`` is compared with the new value from the next cycle.
+     - An accept uses the value stored when its row, crossing number and deadline are computed, one cycle after its ``tm_in.first``, and keeps them while it is queued. The hold on ``fresh`` is compared with the new value from the next cycle.
    * - Write of ``BUSY_ON`` or ``BUSY_OFF`` while the busy term changes
      - The comparison of the next cycle uses the new value. ``BUSY_OFF`` below ``BUSY_ON`` lets busy from free space follow ``BUSY_ON`` alone.
    * - Read of a counter while it counts
@@ -160,7 +160,7 @@ Meeting requests
    * - Write of ``CAPTURE_ARM`` while a record is being written
      - The record in progress is abandoned and the count restarts at zero.
    * - Read of ``CAPTURE_DATA`` while that record is being written
-     - The word returned is the old or the new one. A record is complete once ``CAPTURE_STATUS`` counts it.
+     - The word returned is the old or the new one, and it is not defined when the block reads the word in the cycle in which the other port writes it. A record is complete once ``CAPTURE_STATUS`` counts it.
    * - Write of ``CAPTURE_MASK`` during a crossing
      - Takes effect from the next crossing that the capture examines.
    * - Request while ``rst`` is asserted

@@ -36,7 +36,7 @@ module reg_decode
 
   always_ff @(posedge clk) begin
     req_q     <= req;
-    req_q.req <= req.req && hit && !busy;
+    req_q.req <= req.req && hit && !busy && !rst;
     if (req.req && hit && !busy)
       sel <= hit_index;
   end
@@ -47,9 +47,10 @@ module reg_decode
   (* keep *)
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_BLOCKS; i++) begin
-      blk_req[i]     <= req_q;
-      blk_req[i].req <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]);
-      blk_rsp_q[i]   <= blk_rsp[i];
+      blk_req[i]       <= req_q;
+      blk_req[i].req   <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]) && !rst;
+      blk_rsp_q[i]     <= blk_rsp[i];
+      blk_rsp_q[i].ack <= blk_rsp[i].ack && !rst;
     end
   end
 

@@ -54,11 +54,15 @@ package eth_pkg;
     logic [31:0] board_ip;
   } arp_header_t;
 
+  // status of an operation in the response: the register bus status, or UNKNOWN for an
+  // operation that reached clk_proc and got no answer, so that it may have been performed
+  localparam logic [2:0] OP_UNKNOWN = 3'd4;
+
   // request buffer entry
   typedef struct packed {
     logic        we;
     logic [31:0] addr;
-    logic [1:0]  status;
+    logic [2:0]  status;
     logic [31:0] data;
   } op_entry_t;
 

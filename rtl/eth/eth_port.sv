@@ -169,6 +169,7 @@ module eth_port
   // request execution
   reg_req_t                 mst_req;
   reg_rsp_t                 mst_rsp;
+  logic                     mst_unknown;
   logic                     rsp_ready;
   req_header_t              rsp_header;
   logic                     rsp_start, rsp_done;
@@ -186,6 +187,7 @@ module eth_port
     .req_header_in (req_header),
     .mst_req       (mst_req),
     .mst_rsp       (mst_rsp),
+    .mst_unknown   (mst_unknown),
     .rsp_ready     (rsp_ready),
     .rsp_header    (rsp_header),
     .rsp_start     (rsp_start),
@@ -196,18 +198,21 @@ module eth_port
 
   reg_req_t local_req, bridge_req;
   reg_rsp_t local_rsp, bridge_rsp;
+  logic     bridge_unknown;
 
   eth_reg_master u_reg_master (
     .clk        (clk_eth),
     .rst        (rst_eth),
     .req        (mst_req),
     .rsp        (mst_rsp),
+    .rsp_unknown (mst_unknown),
     .board_req  (board_req),
     .board_rsp  (board_rsp),
     .local_req  (local_req),
     .local_rsp  (local_rsp),
     .bridge_req (bridge_req),
-    .bridge_rsp (bridge_rsp)
+    .bridge_rsp (bridge_rsp),
+    .bridge_unknown (bridge_unknown)
   );
 
   eth_reg_bridge u_reg_bridge (
@@ -215,6 +220,7 @@ module eth_port
     .rst_eth  (rst_eth),
     .eth_req  (bridge_req),
     .eth_rsp  (bridge_rsp),
+    .eth_unknown (bridge_unknown),
     .clk_proc (clk_proc),
     .rst_proc (rst_proc),
     .proc_req (proc_req),

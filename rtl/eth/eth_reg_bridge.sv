@@ -8,6 +8,7 @@ module eth_reg_bridge
   input  logic     rst_eth,
   input  reg_req_t eth_req,
   output reg_rsp_t eth_rsp,
+  output logic     eth_unknown,
 
   input  logic     clk_proc,
   input  logic     rst_proc,
@@ -45,6 +46,13 @@ module eth_reg_bridge
   logic        proc_down;
   logic        request_we;
   logic [31:0] request_addr, request_wdata;
+  logic        sent;
+  logic        tag_match;
+
+  // the answer tag is stable from a cycle before ack rises, so its comparison is
+  // registered here and is settled by the time ack has passed the synchronizer
+  always_ff @(posedge clk_eth)
+    tag_match <= answer_tag == cross_tag;
 
   always_ff @(posedge clk_eth) begin
     ack_meta      <= answer_ack;
@@ -58,7 +66,8 @@ module eth_reg_bridge
   assign proc_down = prst_sync || rst_proc_sync;
 
   always_ff @(posedge clk_eth) begin
-    eth_rsp <= '0;
+    eth_rsp     <= '0;
+    eth_unknown <= 1'b0;
 
     if (cross_req)
       guard <= '0;
@@ -78,6 +87,7 @@ module eth_reg_bridge
       request_addr  <= eth_req.addr;
       request_wdata <= eth_req.wdata;
       pending <= 1'b1;
+      sent    <= 1'b0;
       age     <= '0;
     end
 
@@ -86,6 +96,7 @@ module eth_reg_bridge
       cross_req     <= 1'b0;
       cross_eth_rst <= 1'b1;
       pending       <= 1'b0;
+      sent          <= 1'b0;
     end else begin
       case (e_state)
         // hold the eth half until the proc half has been seen in reset
@@ -119,8 +130,10 @@ module eth_reg_bridge
             e_state     <= E_ARM;
           end
         end
+        // from here the clk_proc half may perform the request
         E_ARM: begin
           cross_req <= 1'b1;
+          sent      <= 1'b1;
           e_state   <= E_BUSY;
         end
         E_BUSY: begin
@@ -129,7 +142,7 @@ module eth_reg_bridge
             e_state   <= E_RESET;
           end else if (ack_sync) begin
             cross_req <= 1'b0;
-            if (answer_tag == cross_tag) begin
+            if (tag_match) begin
               eth_rsp.ack    <= 1'b1;
               eth_rsp.status <= answer_status;
               eth_rsp.rdata  <= answer_rdata;
@@ -143,11 +156,13 @@ module eth_reg_bridge
       endcase
 
       // domain down or no answer in time; a time-out also resets the proc
-      // half, so that a request it still holds can never answer a later one
+      // half, so that a request it still holds can never answer a later one.
+      // A request that was handed to the proc half may have been performed.
       if (pending && (e_state == E_RESET || e_state == E_RELEASE || age == 8'(TIMEOUT - 1)) &&
-          !(e_state == E_BUSY && ack_sync && answer_tag == cross_tag && !proc_down)) begin
+          !(e_state == E_BUSY && ack_sync && tag_match && !proc_down)) begin
         eth_rsp.ack    <= 1'b1;
         eth_rsp.status <= REG_DOWN;
+        eth_unknown    <= sent;
         pending        <= 1'b0;
         if (e_state != E_RESET && e_state != E_RELEASE) begin
           cross_req <= 1'b0;
@@ -168,6 +183,7 @@ module eth_reg_bridge
   logic        erst_meta, erst_sync;
   logic [5:0]  quiet = 6'(QUIET);
   logic [4:0]  wait_count;
+  logic        wait_end;
 
   always_ff @(posedge clk_proc) begin
     req_meta  <= cross_req;
@@ -216,15 +232,18 @@ module eth_reg_bridge
         P_ISSUE: begin
           proc_issue   <= 1'b1;
           wait_count   <= '0;
+          wait_end     <= 1'b0;
           p_state      <= P_WAIT;
         end
+        // the last cycle of the wait is decoded a cycle ahead
         P_WAIT: begin
           wait_count <= wait_count + 5'd1;
+          wait_end   <= wait_count == 5'h1E;
           if (proc_rsp.ack) begin
             answer_status <= proc_rsp.status;
             answer_rdata  <= proc_rsp.rdata;
             p_state       <= P_ACKED;
-          end else if (wait_count == 5'h1F) begin
+          end else if (wait_end) begin
             answer_status <= REG_DECODE;
             answer_rdata  <= '0;
             p_state       <= P_ACKED;

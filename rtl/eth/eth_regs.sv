@@ -127,7 +127,8 @@ module eth_regs
   // access: request, read multiplexers in two stages, answer
   localparam int COUNTER_GROUPS = (NUM_COUNTERS + 3) / 4;
 
-  reg_req_t    held;
+  logic        held_req, held_we;
+  logic [31:0] held_wdata;
   logic [3:0]  index;
   logic        in_config, in_counters;
   logic        pick_req, pick_we, pick_config, pick_counter;
@@ -141,12 +142,16 @@ module eth_regs
   logic [31:0] counter_group [COUNTER_GROUPS];
   logic [31:0] config_value, counter_value;
 
-  always_ff @(posedge clk)
-    held <= req;
-
-  assign index       = held.addr[5:2];
-  assign in_config   = held.addr[15:6] == 10'd0;
-  assign in_counters = held.addr[15:6] == 10'd1 && index < 4'(NUM_COUNTERS);
+  // the block decode is registered with the request, so that no decode of the shared
+  // address reaches the read multiplexers
+  (* keep *) always_ff @(posedge clk) begin
+    held_req    <= req.req;
+    held_we     <= req.we;
+    held_wdata  <= req.wdata;
+    index       <= req.addr[5:2];
+    in_config   <= req.addr[15:6] == 10'd0 && req.addr[5:2] <= 4'hD;
+    in_counters <= req.addr[15:6] == 10'd1 && req.addr[5:2] < 4'(NUM_COUNTERS);
+  end
 
   always_comb begin
     config_entry = '{default: '0};
@@ -168,11 +173,11 @@ module eth_regs
 
   // groups of four by index[1:0], then the group by index[3:2] one cycle later
   always_ff @(posedge clk) begin
-    pick_req     <= held.req;
-    pick_we      <= held.we;
-    pick_wdata   <= held.wdata;
+    pick_req     <= held_req;
+    pick_we      <= held_we;
+    pick_wdata   <= held_wdata;
     pick_index   <= index;
-    pick_config  <= in_config && index <= 4'hD;
+    pick_config  <= in_config;
     pick_counter <= in_counters;
     for (int g = 0; g < 4; g++)
       config_group[g] <= config_entry[{2'(g), index[1:0]}];

@@ -16,6 +16,7 @@ module eth_req_exec
   // register master
   output reg_req_t mst_req,
   input  reg_rsp_t mst_rsp,
+  input  logic     mst_unknown,
 
   // to the transmitter
   output logic                     rsp_ready,
@@ -61,10 +62,20 @@ module eth_req_exec
       wr_en           = mst_rsp.ack;
       wr_addr         = index;
       wr_entry        = entry;
-      wr_entry.status = mst_rsp.status;
+      wr_entry.status = mst_unknown ? OP_UNKNOWN : {1'b0, mst_rsp.status};
       if (!entry.we)
         wr_entry.data = mst_rsp.rdata;
     end
+  end
+
+  // the header is taken a cycle after the commit, from a register, to keep the commit
+  // decode of the parser off the enables of the header; the parser holds it while busy
+  logic header_load;
+
+  always_ff @(posedge clk) begin
+    header_load <= req_commit && state == FREE && !rst;
+    if (header_load)
+      rsp_header <= req_header_in;
   end
 
   // one operation at a time, in request order
@@ -78,10 +89,8 @@ module eth_req_exec
       case (state)
         FREE: begin
           index <= '0;
-          if (req_commit) begin
-            rsp_header <= req_header_in;
-            state      <= FETCH;
-          end
+          if (req_commit)
+            state <= FETCH;
         end
         FETCH: state <= ISSUE;
         ISSUE: begin

@@ -55,10 +55,6 @@ module eth_rx_parser
     endcase
   endfunction
 
-  function automatic logic in_range(logic [5:0] p, logic [5:0] lo, logic [5:0] hi);
-    return p >= lo && p <= hi;
-  endfunction
-
   // first stage: position and per-byte checks, registered so that the frame
   // state below sees only decoded strobes
   typedef struct packed {
@@ -117,7 +113,9 @@ module eth_rx_parser
   logic                   op_in_range;
   logic [55:0]            op_word;
 
+  // byte position, also kept one-hot so that the checks below need no decode of it
   logic [5:0]  pos;
+  logic [63:0] at;
   logic [10:0] length;
   logic [7:0]  in_data;
   strobe_t     strobe, s;
@@ -126,44 +124,64 @@ module eth_rx_parser
 
   assign in_data = in_entry.data;
 
+  // the board's own address bytes for the next position, picked by the one-hot position
+  logic        restart, advance;
+  logic [63:0] at_next;
+  logic [7:0]  mac_expect, ip_expect;
+
+  assign restart = rst || fifo_rst || (in_valid && in_entry.last);
+  assign advance = in_valid && !at[63];
+  assign at_next = restart ? 64'd1 : advance ? at << 1 : at;
+
+  always_ff @(posedge clk) begin
+    mac_expect <= '0;
+    for (int k = 0; k < 6; k++)
+      if (at_next[k])
+        mac_expect <= mac_byte(board_mac, 3'(k));
+    ip_expect <= '0;
+    for (int k = 0; k < 4; k++)
+      if (at_next[30 + k] || at_next[38 + k])
+        ip_expect <= ip_byte(board_ip, 2'(k));
+  end
+
   always_comb begin
-    strobe.first         = pos == 6'd0;
-    strobe.dst_mac       = in_range(pos, 6'd0, 6'd5);
-    strobe.mac_mismatch  = in_data != mac_byte(board_mac, pos[2:0]);
+    strobe.first         = at[0];
+    strobe.dst_mac       = |at[5:0];
+    strobe.mac_mismatch  = in_data != mac_expect;
     strobe.not_broadcast = in_data != 8'hFF;
-    strobe.src_mac       = in_range(pos, 6'd6, 6'd11);
-    strobe.ethertype     = in_range(pos, 6'd12, 6'd13);
-    strobe.ip_bad        = (pos == 6'd14 && in_data != 8'h45) ||
-                           (pos == 6'd20 && in_data[5:0] != 6'd0) ||
-                           (pos == 6'd21 && in_data != 8'd0) ||
-                           (pos == 6'd23 && in_data != 8'd17) ||
-                           (in_range(pos, 6'd30, 6'd33) && in_data != ip_byte(board_ip, pos[1:0] - 2'd2));
-    strobe.arp_bad       = (pos == 6'd14 && in_data != 8'h00) || (pos == 6'd15 && in_data != 8'h01) ||
-                           (pos == 6'd16 && in_data != 8'h08) || (pos == 6'd17 && in_data != 8'h00) ||
-                           (pos == 6'd18 && in_data != 8'h06) || (pos == 6'd19 && in_data != 8'h04) ||
-                           (pos == 6'd20 && in_data != 8'h00) || (pos == 6'd21 && in_data != 8'h01) ||
-                           (in_range(pos, 6'd38, 6'd41) && in_data != ip_byte(board_ip, pos[1:0] - 2'd2));
-    strobe.port_bad      = (pos == 6'd36 && in_data != reg_port[15:8]) ||
-                           (pos == 6'd37 && in_data != reg_port[7:0]);
-    strobe.payload_bad   = (pos == 6'd42 && in_data != REG_MAGIC[15:8]) ||
-                           (pos == 6'd43 && in_data != REG_MAGIC[7:0]) ||
-                           (pos == 6'd44 && in_data != REG_TYPE_REQUEST) ||
-                           (pos == 6'd45 && (in_data == 8'd0 || in_data > 8'(MAX_OPS)));
-    strobe.ip_length     = in_range(pos, 6'd16, 6'd17);
-    strobe.ip_needed     = pos == 6'd18;
-    strobe.sum_high      = in_range(pos, 6'd14, 6'd33) && !pos[0];
-    strobe.sum_add       = in_range(pos, 6'd14, 6'd33) && pos[0];
-    strobe.fold          = pos == 6'd34;
-    strobe.fold_check    = pos == 6'd35;
-    strobe.src_ip_ip     = in_range(pos, 6'd26, 6'd29);
-    strobe.src_ip_arp    = in_range(pos, 6'd28, 6'd31);
-    strobe.src_port      = in_range(pos, 6'd34, 6'd35);
-    strobe.udp_length    = in_range(pos, 6'd38, 6'd39);
-    strobe.count         = pos == 6'd45;
-    strobe.udp_expected  = pos == 6'd46;
-    strobe.length_check  = pos == 6'd47;
-    strobe.tag           = in_range(pos, 6'd46, 6'd49);
-    strobe.ops           = pos >= 6'd50;
+    strobe.src_mac       = |at[11:6];
+    strobe.ethertype     = |at[13:12];
+    strobe.ip_bad        = (at[14] && in_data != 8'h45) ||
+                           (at[20] && in_data[5:0] != 6'd0) ||
+                           (at[21] && in_data != 8'd0) ||
+                           (at[23] && in_data != 8'd17) ||
+                           ((|at[33:30]) && in_data != ip_expect);
+    strobe.arp_bad       = (at[14] && in_data != 8'h00) || (at[15] && in_data != 8'h01) ||
+                           (at[16] && in_data != 8'h08) || (at[17] && in_data != 8'h00) ||
+                           (at[18] && in_data != 8'h06) || (at[19] && in_data != 8'h04) ||
+                           (at[20] && in_data != 8'h00) || (at[21] && in_data != 8'h01) ||
+                           ((|at[41:38]) && in_data != ip_expect);
+    strobe.port_bad      = (at[36] && in_data != reg_port[15:8]) ||
+                           (at[37] && in_data != reg_port[7:0]);
+    strobe.payload_bad   = (at[42] && in_data != REG_MAGIC[15:8]) ||
+                           (at[43] && in_data != REG_MAGIC[7:0]) ||
+                           (at[44] && in_data != REG_TYPE_REQUEST) ||
+                           (at[45] && (in_data == 8'd0 || in_data > 8'(MAX_OPS)));
+    strobe.ip_length     = |at[17:16];
+    strobe.ip_needed     = at[18];
+    strobe.sum_high      = (|at[33:14]) && !pos[0];
+    strobe.sum_add       = (|at[33:14]) && pos[0];
+    strobe.fold          = at[34];
+    strobe.fold_check    = at[35];
+    strobe.src_ip_ip     = |at[29:26];
+    strobe.src_ip_arp    = |at[31:28];
+    strobe.src_port      = |at[35:34];
+    strobe.udp_length    = |at[39:38];
+    strobe.count         = at[45];
+    strobe.udp_expected  = at[46];
+    strobe.length_check  = at[47];
+    strobe.tag           = |at[49:46];
+    strobe.ops           = |at[63:50];
     strobe.long_enough   = {5'd0, length} >= ip_needed;
   end
 
@@ -175,11 +193,12 @@ module eth_rx_parser
     s_crc_error   <= in_entry.crc_error;
     s_frame_error <= in_entry.frame_error;
 
-    if (rst || fifo_rst || (in_valid && in_entry.last)) begin
+    at <= at_next;
+    if (restart) begin
       pos    <= '0;
       length <= '0;
     end else if (in_valid) begin
-      if (pos != 6'd63)
+      if (advance)
         pos <= pos + 6'd1;
       if (length != 11'h7FF)
         length <= length + 11'd1;

@@ -45,6 +45,7 @@ module eth_tx_builder
 
   state_t state;
   kind_t  kind;
+  logic   loading;
 
   // frame fields, held for the whole frame
   logic [47:0] dst_mac, src_mac;
@@ -175,7 +176,7 @@ module eth_tx_builder
   always_comb begin
     case (op_byte)
       4'd0:    op_value = {7'd0, entry.we};
-      4'd1:    op_value = {6'd0, entry.status};
+      4'd1:    op_value = {5'd0, entry.status};
       4'd4:    op_value = entry.addr[31:24];
       4'd5:    op_value = entry.addr[23:16];
       4'd6:    op_value = entry.addr[15:8];
@@ -227,6 +228,40 @@ module eth_tx_builder
     endcase
   end
 
+  // frame fields, loaded in the cycle after the choice
+  always_ff @(posedge clk)
+    if (loading)
+      case (kind)
+        KIND_ARP: begin
+          dst_mac <= arp_header.host_mac;
+          dst_ip  <= arp_header.host_ip;
+          src_mac <= arp_header.board_mac;
+          src_ip  <= arp_header.board_ip;
+        end
+        KIND_REG: begin
+          dst_mac    <= rsp_header.host_mac;
+          dst_ip     <= rsp_header.host_ip;
+          dst_port   <= rsp_header.host_port;
+          src_mac    <= rsp_header.board_mac;
+          src_ip     <= rsp_header.board_ip;
+          src_port   <= rsp_header.board_port;
+          udp_length <= rsp_header.udp_length;
+          ip_length  <= rsp_header.udp_length + 16'd20;
+          op_final   <= OP_INDEX_BITS'(rsp_header.count - 8'd1);
+        end
+        default: begin
+          dst_mac    <= ro_dst_mac;
+          dst_ip     <= ro_dst_ip;
+          dst_port   <= ro_dst_port;
+          src_mac    <= board_mac;
+          src_ip     <= board_ip;
+          src_port   <= ro_src_port;
+          udp_length <= {5'd0, packet_words, 1'b0} + 16'd8;
+          ip_length  <= {5'd0, packet_words, 1'b0} + 16'd28;
+          word_final <= packet_words - 1'b1;
+        end
+      endcase
+
   // frame sequence
   always_ff @(posedge clk) begin
     arp_taken       <= 1'b0;
@@ -238,9 +273,12 @@ module eth_tx_builder
     if (rst) begin
       state   <= IDLE;
       fetched <= 1'b0;
+      loading <= 1'b0;
     end else begin
       case (state)
-        // arp first, then register responses, then readout
+        // arp first, then register responses, then readout; the kind is chosen in one
+        // cycle and the frame fields are loaded by it in the next, so that the choice
+        // does not drive the enables of the fields
         IDLE: begin
           pos        <= '0;
           op_byte    <= '0;
@@ -250,39 +288,22 @@ module eth_tx_builder
           step        <= '0;
           fetched     <= 1'b0;
           header_done <= 1'b0;
-          if (arp_pending) begin
-            kind      <= KIND_ARP;
-            dst_mac   <= arp_header.host_mac;
-            dst_ip    <= arp_header.host_ip;
-            src_mac   <= arp_header.board_mac;
-            src_ip    <= arp_header.board_ip;
-            arp_taken <= 1'b1;
+          loading     <= 1'b0;
+          if (!loading) begin
+            if (arp_pending) begin
+              kind    <= KIND_ARP;
+              loading <= 1'b1;
+            end else if (rsp_ready) begin
+              kind    <= KIND_REG;
+              loading <= 1'b1;
+            end else if (packet_ready && ro_allowed) begin
+              kind    <= KIND_RO;
+              loading <= 1'b1;
+            end
+          end else begin
             state     <= PREP;
-          end else if (rsp_ready) begin
-            kind       <= KIND_REG;
-            dst_mac    <= rsp_header.host_mac;
-            dst_ip     <= rsp_header.host_ip;
-            dst_port   <= rsp_header.host_port;
-            src_mac    <= rsp_header.board_mac;
-            src_ip     <= rsp_header.board_ip;
-            src_port   <= rsp_header.board_port;
-            udp_length <= rsp_header.udp_length;
-            ip_length  <= rsp_header.udp_length + 16'd20;
-            op_final   <= OP_INDEX_BITS'(rsp_header.count - 8'd1);
-            rsp_start  <= 1'b1;
-            state      <= PREP;
-          end else if (packet_ready && ro_allowed) begin
-            kind       <= KIND_RO;
-            dst_mac    <= ro_dst_mac;
-            dst_ip     <= ro_dst_ip;
-            dst_port   <= ro_dst_port;
-            src_mac    <= board_mac;
-            src_ip     <= board_ip;
-            src_port   <= ro_src_port;
-            udp_length <= {5'd0, packet_words, 1'b0} + 16'd8;
-            ip_length  <= {5'd0, packet_words, 1'b0} + 16'd28;
-            word_final <= packet_words - 1'b1;
-            state      <= PREP;
+            arp_taken <= kind == KIND_ARP;
+            rsp_start <= kind == KIND_REG;
           end
         end
 

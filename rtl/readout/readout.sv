@@ -3,7 +3,10 @@ module readout
 #(
   parameter int WINDOW       = READOUT_WINDOW,
   parameter int PRE          = READOUT_PRE,
-  parameter int DERAND_BANKS = 15
+  parameter int DERAND_BANKS = 15,
+  // crossings from the crossing in which the l1a pin carries an accept to the crossing in
+  // which tm.l1a is high, two with the input registers of proc_timing at SAMPLE_SLOT 0
+  parameter int ACCEPT_DELAY = 2
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -40,7 +43,7 @@ module readout
   localparam int READ_SPAN    = (3 + (WINDOW - 1) * ROW_CYCLES + 2) / 3 + 2;
 
   localparam int LATENCY_MIN  = 64;
-  localparam int LATENCY_MAX  = LATENCY_BUFFER_DEPTH - PRE - READ_SPAN - 16;
+  localparam int LATENCY_MAX  = LATENCY_BUFFER_DEPTH - PRE - READ_SPAN - 16 - ACCEPT_DELAY;
   localparam int DEF_LATENCY  = 500;
   localparam int DEF_BUSY_ON  = 16 * EVENT_WORDS < CAPACITY / 4 ? 16 * EVENT_WORDS : CAPACITY / 4;
   localparam int DEF_BUSY_OFF = 32 * EVENT_WORDS < CAPACITY / 2 ? 32 * EVENT_WORDS : CAPACITY / 2;
@@ -50,40 +53,93 @@ module readout
 
   // configuration, kept through rst
   logic [9:0]          latency      = 10'(DEF_LATENCY);
+  // values derived from the latency, written with it
+  logic [10:0]         back         = 11'(DEF_LATENCY + ACCEPT_DELAY);
+  logic [11:0]         back_wrap    = 12'(CROSSINGS_PER_ORBIT - DEF_LATENCY - ACCEPT_DELAY);
+  logic [15:0]         deadline_add = 16'(LATENCY_BUFFER_DEPTH - PRE - READ_SPAN - ACCEPT_DELAY - DEF_LATENCY);
+  logic [10:0]         hold_rows    = 11'(DEF_LATENCY + ACCEPT_DELAY + WINDOW);
   logic [PTR_BITS-1:0] busy_on      = PTR_BITS'(DEF_BUSY_ON);
   logic [PTR_BITS-1:0] busy_off     = PTR_BITS'(DEF_BUSY_OFF);
   logic [2:0]          capture_mask = 3'b111;
   logic [7:0]          capture_seq  = '0;
   logic                capture_arm;
 
+  // timing, one arrival register, then slot counters per group loaded from first
+  proc_timing_t tm_in;
+  logic [1:0]   slot_top = 2'd0, slot_buffer = 2'd0, slot_capture = 2'd0;
+
+  always_ff @(posedge clk)
+    tm_in <= tm;
+
+  (* keep *) always_ff @(posedge clk) slot_top     <= tm_in.first || slot_top == 2'd2 ? 2'd0 : slot_top + 2'd1;
+  (* keep *) always_ff @(posedge clk) slot_buffer  <= tm_in.first || slot_buffer == 2'd2 ? 2'd0 : slot_buffer + 2'd1;
+  (* keep *) always_ff @(posedge clk) slot_capture <= tm_in.first || slot_capture == 2'd2 ? 2'd0 : slot_capture + 2'd1;
+
   logic unused_timing;
-  assign unused_timing = &{1'b0, tm.bcid_locked, tm.orbit_start};
+  assign unused_timing = &{1'b0, tm_in.slot, tm_in.bcid_locked, tm_in.orbit_start};
+
+  // reset, one registered stage per group
+  logic rst_accept = 1'b1, rst_derand = 1'b1, rst_capture = 1'b1, rst_regs = 1'b1;
+
+  (* keep *) always_ff @(posedge clk) rst_accept  <= rst;
+  (* keep *) always_ff @(posedge clk) rst_derand  <= rst;
+  (* keep *) always_ff @(posedge clk) rst_capture <= rst;
+  (* keep *) always_ff @(posedge clk) rst_regs    <= rst;
+
+  // taps: arrival register, then a pipeline register for the way across the die
+  adc_code_t               adc_code_in [NUM_CHANNELS], adc_code_pipe [NUM_CHANNELS];
+  xtag_t                   adc_tag_in, adc_tag_pipe;
+  logic [NUM_CHANNELS-1:0] sample_sat_in, sample_sat_pipe;
+  xtag_t                   sample_tag_in, sample_tag_pipe;
+  crystal_result_t         result_in [NUM_CHANNELS], result_pipe [NUM_CHANNELS];
+  xtag_t                   result_tag_in, result_tag_pipe;
+
+  always_ff @(posedge clk) begin
+    adc_code_in     <= adc_code;
+    adc_tag_in      <= adc_tag;
+    adc_code_pipe   <= adc_code_in;
+    adc_tag_pipe    <= adc_tag_in;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      sample_sat_in[c] <= sample_sat[c];
+    sample_tag_in   <= sample_tag;
+    sample_sat_pipe <= sample_sat_in;
+    sample_tag_pipe <= sample_tag_in;
+    result_in       <= result;
+    result_tag_in   <= result_tag;
+    result_pipe     <= result_in;
+    result_tag_pipe <= result_tag_in;
+  end
 
   // crossing count
   logic [15:0] xcount;
   logic        l1a_seen;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_accept) begin
       xcount   <= '0;
       l1a_seen <= 1'b0;
-    end else if (tm.first) begin
+    end else if (tm_in.first) begin
       xcount   <= xcount + 16'd1;
       l1a_seen <= 1'b0;
-    end else if (tm.l1a) begin
+    end else if (tm_in.l1a) begin
       l1a_seen <= 1'b1;
     end
   end
 
-  // rows written since the last gap in the data
+  // crossings with valid data since the last gap, counted on the tags as the buffer takes them
   logic [10:0] fresh;
   logic        data_ready = 1'b0;
+  logic        tags_valid;
+
+  always_ff @(posedge clk)
+    if (slot_top == 2'd0)
+      tags_valid <= adc_tag_pipe.valid && result_tag_pipe.valid;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_accept)
       fresh <= '0;
-    else if (tm.first) begin
-      if (!(adc_tag.valid && result_tag.valid))
+    else if (tm_in.first) begin
+      if (!tags_valid)
         fresh <= '0;
       else if (fresh != 11'h7FF)
         fresh <= fresh + 11'd1;
@@ -91,33 +147,39 @@ module readout
   end
 
   always_ff @(posedge clk)
-    data_ready <= !rst && fresh >= 11'(latency) + 11'(WINDOW);
+    data_ready <= !rst_accept && fresh >= hold_rows;
 
   // accept pipeline
   logic        acc_a, acc_b, acc_c, acc_d;
   logic [11:0] acc_a_bcid, acc_b_bcid;
-  logic [31:0] acc_a_orbit, acc_b_orbit;
+  logic [31:0] acc_a_orbit, acc_a_orbit_before, acc_b_orbit;
   logic [9:0]  acc_a_xnum, acc_b_xnum;
   logic [15:0] acc_a_xcount, acc_b_deadline;
   logic [12:0] bcid_back;
+  logic [11:0] bcid_wrapped;
 
-  assign bcid_back = {1'b0, acc_a_bcid} - {3'b0, latency};
+  // the accepted crossing lies the accept latency and the crossings of the accept input
+  // before the crossing in which tm.l1a is seen; both outcomes of the borrow are formed
+  // side by side
+  assign bcid_back    = {1'b0, acc_a_bcid} - {2'b0, back};
+  assign bcid_wrapped = acc_a_bcid + back_wrap;
 
   always_ff @(posedge clk) begin
-    acc_a <= !rst && tm.first && (tm.l1a || l1a_seen);
-    acc_b <= !rst && acc_a;
-    acc_c <= !rst && acc_b;
-    acc_d <= !rst && acc_c;
-    if (tm.first) begin
-      acc_a_bcid   <= tm.bcid;
-      acc_a_orbit  <= tm.orbit;
-      acc_a_xnum   <= tm.xnum;
+    acc_a <= !rst_accept && tm_in.first && (tm_in.l1a || l1a_seen);
+    acc_b <= !rst_accept && acc_a;
+    acc_c <= !rst_accept && acc_b;
+    acc_d <= !rst_accept && acc_c;
+    if (tm_in.first) begin
+      acc_a_bcid   <= tm_in.bcid;
+      acc_a_orbit  <= tm_in.orbit;
+      acc_a_orbit_before <= tm_in.orbit - 32'd1;
+      acc_a_xnum   <= tm_in.xnum;
       acc_a_xcount <= xcount;
     end
-    acc_b_bcid     <= bcid_back[12] ? 12'(bcid_back + 13'(CROSSINGS_PER_ORBIT)) : bcid_back[11:0];
-    acc_b_orbit    <= acc_a_orbit - 32'(bcid_back[12]);
-    acc_b_xnum     <= acc_a_xnum - latency;
-    acc_b_deadline <= acc_a_xcount + 16'(LATENCY_BUFFER_DEPTH - PRE - READ_SPAN) - 16'(latency);
+    acc_b_bcid     <= bcid_back[12] ? bcid_wrapped : bcid_back[11:0];
+    acc_b_orbit    <= bcid_back[12] ? acc_a_orbit_before : acc_a_orbit;
+    acc_b_xnum     <= acc_a_xnum - back[9:0];
+    acc_b_deadline <= acc_a_xcount + deadline_add;
   end
 
   // queues
@@ -155,7 +217,7 @@ module readout
   assign side_push = acc_b && !to_main && !side_full;
   // builder and accept queue leave reset a cycle after the derandomizer
   always_ff @(posedge clk)
-    path_rst <= rst || !run;
+    path_rst <= rst_accept || !run;
 
   readout_queue #(.WIDTH(118), .DEPTH(MAIN_DEPTH)) u_main_queue (
     .clk       (clk),
@@ -171,7 +233,7 @@ module readout
 
   readout_queue #(.WIDTH(92), .DEPTH(SIDE_DEPTH)) u_side_queue (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (rst_accept),
     .push      (side_push),
     .push_data ({event_count, acc_b_bcid, acc_b_orbit, lost_next}),
     .pop       (side_pop),
@@ -203,16 +265,20 @@ module readout
   logic [11:0]                capture_sample_stamp;
   logic [9:0]                 capture_flag_stamp;
   logic [NUM_CHANNELS-1:0]    result_sat;
+  crystal_result_t            result_q [NUM_CHANNELS];
+  xtag_t                      result_tag_q;
 
   readout_latency_buffer u_latency_buffer (
     .clk                  (clk),
-    .slot                 (tm.slot),
-    .adc_code             (adc_code),
-    .adc_tag              (adc_tag),
-    .sample_sat           (sample_sat),
-    .sample_tag           (sample_tag),
-    .result               (result),
-    .result_tag           (result_tag),
+    .slot                 (slot_buffer),
+    .adc_code             (adc_code_pipe),
+    .adc_tag              (adc_tag_pipe),
+    .sample_sat           (sample_sat_pipe),
+    .sample_tag           (sample_tag_pipe),
+    .result               (result_pipe),
+    .result_tag           (result_tag_pipe),
+    .result_q             (result_q),
+    .result_tag_q         (result_tag_q),
     .result_sat           (result_sat),
     .build_req            (build_req),
     .build_addr           (build_addr),
@@ -289,7 +355,7 @@ module readout
   // derandomizer
   readout_derandomizer #(.BANKS(DERAND_BANKS)) u_derandomizer (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_derand),
     .wr_en           (wr_en),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
@@ -320,13 +386,13 @@ module readout
 
   readout_capture #(.WINDOW(WINDOW), .PRE(PRE)) u_capture (
     .clk           (clk),
-    .rst           (rst),
-    .slot          (tm.slot),
+    .rst           (rst_capture),
+    .slot          (slot_capture),
     .xcount        (xcount),
-    .tm_bcid       (tm.bcid),
-    .tm_orbit      (tm.orbit),
-    .result        (result),
-    .result_tag    (result_tag),
+    .tm_bcid       (tm_in.bcid),
+    .tm_orbit      (tm_in.orbit),
+    .result        (result_q),
+    .result_tag    (result_tag_q),
     .result_sat    (result_sat),
     .mask          (capture_mask),
     .arm           (capture_arm),
@@ -342,6 +408,7 @@ module readout
     .word          (capture_word),
     .sample_stamp  (capture_sample_stamp),
     .flag_stamp    (capture_flag_stamp),
+    .mem_read      (reg_req.req),
     .mem_addr      (capture_mem_addr),
     .mem_data      (capture_mem_data)
   );
@@ -356,7 +423,7 @@ module readout
     held <= PTR_BITS'(CAPACITY) - free_words;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_accept) begin
       event_count   <= '0;
       lost_count    <= '0;
       lost_total    <= '0;
@@ -398,8 +465,9 @@ module readout
     end
   end
 
-  // busy rises with rst without waiting for a clock edge
-  assign busy = rst || busy_q;
+  // busy is driven from a flip-flop and rises in the cycle after rst
+  always_ff @(posedge clk)
+    busy <= rst || busy_q;
 
   // register slave, answers three cycles after the request
   logic        req_q, req_q2, we_q, window_q;
@@ -411,16 +479,18 @@ module readout
   assign capture_mem_addr = reg_req.addr[10:2];
 
   always_ff @(posedge clk) begin
-    req_q       <= reg_req.req && !rst;
-    req_q2      <= req_q && !rst;
+    req_q       <= reg_req.req && !rst_regs;
+    req_q2      <= req_q && !rst_regs;
     if (reg_req.req) begin
       we_q     <= reg_req.we;
       index_q  <= reg_req.addr[15:2];
       wdata_q  <= reg_req.wdata;
       window_q <= reg_req.addr[15:11] == 5'b00010;
     end
-    window_data <= capture_mem_data;
   end
+
+  // the capture memory registers the word in its blocks
+  assign window_data = capture_mem_data;
 
   // register values, selected in two steps: eight by index_q[2:0], then the group
   localparam int NUM_REGS = 20;
@@ -498,9 +568,14 @@ module readout
       reg_rsp.status <= decode_error ? REG_DECODE : REG_OK;
     end
 
-    if (!rst) begin
-      if (write_q[0])
-        latency <= latency_write;
+    if (!rst_regs) begin
+      if (write_q[0]) begin
+        latency      <= latency_write;
+        back         <= 11'(latency_write) + 11'(ACCEPT_DELAY);
+        back_wrap    <= 12'(CROSSINGS_PER_ORBIT - ACCEPT_DELAY) - 12'(latency_write);
+        deadline_add <= 16'(LATENCY_BUFFER_DEPTH - PRE - READ_SPAN - ACCEPT_DELAY) - 16'(latency_write);
+        hold_rows    <= 11'(latency_write) + 11'(ACCEPT_DELAY + WINDOW);
+      end
       if (write_q[1])
         busy_on <= wdata_q[PTR_BITS-1:0];
       if (write_q[2])

@@ -95,18 +95,52 @@ module readout_builder
   // the next read may start once the row register is free two cycles later
   assign row_req  = in_rows && rows_left && !read_pending && !row_valid && word_late;
 
-  // word of the current row, one-hot select to keep the multiplexer shallow
-  logic [NUM_CHANNELS-1:0] word_select;
+  // Word of the current row, selected one-hot in two registered steps: five crystals per
+  // group next to their part of the row register, then the four groups. The row register
+  // spreads with the block rams, and a single step needed a long route.
+  localparam int GROUPS = 4;
+  localparam int GROUP_SIZE = NUM_CHANNELS / GROUPS;
+
+  logic [NUM_CHANNELS-1:0] code_select, flag_select;
+  logic [15:0]             group_word [GROUPS];
   logic [15:0]             row_word;
+
+  // one select copy for the code bits and one for the flag bits, which come from other blocks
+  (* keep *) always_ff @(posedge clk) code_select <= row_next ? NUM_CHANNELS'(1) : code_select << 1;
+  (* keep *) always_ff @(posedge clk) flag_select <= row_next ? NUM_CHANNELS'(1) : flag_select << 1;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      group_word[g] <= '0;
+      for (int i = 0; i < GROUP_SIZE; i++) begin
+        if (code_select[g * GROUP_SIZE + i])
+          group_word[g][11:0] <= row_data[(g * GROUP_SIZE + i) * 16 +: 12];
+        if (flag_select[g * GROUP_SIZE + i])
+          group_word[g][15:12] <= row_data[(g * GROUP_SIZE + i) * 16 + 12 +: 4];
+      end
+    end
 
   always_comb begin
     row_word = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++)
-      row_word |= row_data[c*16 +: 16] & {16{word_select[c]}};
+    for (int g = 0; g < GROUPS; g++)
+      row_word |= group_word[g];
   end
 
-  always_ff @(posedge clk)
-    word_select <= row_next ? NUM_CHANNELS'(1) : word_select << 1;
+  // writes and commit leave through one more register, where the row words join
+  logic                 stage_en, stage_row, stage_commit, stage_too_old;
+  logic [ADDR_BITS-1:0] stage_addr;
+  logic [15:0]          stage_data;
+  logic [7:0]           stage_length, stage_unused;
+
+  always_ff @(posedge clk) begin
+    wr_en         <= stage_en;
+    wr_addr       <= stage_addr;
+    wr_data       <= stage_row ? row_word : stage_data;
+    commit        <= stage_commit;
+    commit_length <= stage_length;
+    commit_unused <= stage_unused;
+    too_old       <= stage_too_old;
+  end
 
   // header words
   logic [15:0] header_word;
@@ -125,9 +159,10 @@ module readout_builder
   end
 
   always_ff @(posedge clk) begin
-    wr_en   <= 1'b0;
-    commit  <= 1'b0;
-    too_old <= 1'b0;
+    stage_en      <= 1'b0;
+    stage_row     <= 1'b0;
+    stage_commit  <= 1'b0;
+    stage_too_old <= 1'b0;
 
     if (rst) begin
       in_rows      <= 1'b0;
@@ -193,18 +228,18 @@ module readout_builder
             if (row_sample_stamp != expect_bcid || row_flag_stamp != expect_bcid[11:2])
               stale <= 1'b1;
             expect_bcid <= expect_bcid == 12'(CROSSINGS_PER_ORBIT - 1) ? 12'd0 : expect_bcid + 12'd1;
-            wr_en       <= 1'b1;
-            wr_addr     <= row_start;
-            wr_data     <= row_word;
+            stage_en    <= 1'b1;
+            stage_row   <= 1'b1;
+            stage_addr  <= row_start;
             word_addr   <= wrap_add(row_start, 8'(WINDOW));
             row_start   <= wrap_add(row_start, 8'd1);
             word_index  <= 5'd1;
             word_late   <= 1'b0;
           end else if (word_index != 5'd20) begin
-            word_late  <= word_index >= 5'd17;
-            wr_en      <= 1'b1;
-            wr_addr    <= word_addr;
-            wr_data    <= row_word;
+            word_late  <= word_index >= 5'd15;
+            stage_en   <= 1'b1;
+            stage_row  <= 1'b1;
+            stage_addr <= word_addr;
             word_addr  <= wrap_add(word_addr, 8'(WINDOW));
             word_index <= word_index == 5'(NUM_CHANNELS - 1) ? 5'd20 : word_index + 5'd1;
           end else if (rows_loaded == 4'(WINDOW)) begin
@@ -219,19 +254,19 @@ module readout_builder
           header_addr  <= wrap_add(base, 8'(header_index));
           header_index <= header_index + 4'd1;
           if (header_index != 4'd0) begin
-            wr_en   <= 1'b1;
-            wr_addr <= header_addr;
-            wr_data <= header_q;
+            stage_en   <= 1'b1;
+            stage_addr <= header_addr;
+            stage_data <= header_q;
           end
           if (header_index == 4'd8)
             state <= COMMIT;
         end
 
         COMMIT: begin
-          commit        <= 1'b1;
-          commit_length <= length;
-          commit_unused <= is_main ? 8'(EVENT_WORDS) - length : 8'd0;
-          too_old       <= is_main && (old || stale);
+          stage_commit  <= 1'b1;
+          stage_length  <= length;
+          stage_unused  <= is_main ? 8'(EVENT_WORDS) - length : 8'd0;
+          stage_too_old <= is_main && (old || stale);
           base          <= wrap_add(base, length);
           state         <= IDLE;
         end

@@ -31,6 +31,7 @@ module readout_capture
   input  logic [11:0]              sample_stamp,
   input  logic [9:0]               flag_stamp,
 
+  input  logic                     mem_read,
   input  logic [8:0]               mem_addr,
   output logic [31:0]              mem_data
 );
@@ -72,14 +73,24 @@ module readout_capture
   logic [4:0]  missed_add;
   logic        took, counted, take;
 
-  (* no_rw_check *)
-  logic [31:0] mem [RECORDS * 8];
   logic        mem_we;
   logic [8:0]  mem_waddr;
   logic [31:0] mem_wdata;
 
-  // the result bus holds for the whole crossing, so a pulse is found in three steps:
-  // matches in slot 0, the lowest match in slot 1, its fields in slot 2
+  // the result bus is taken at the end of slot 2 and held for a crossing, whatever the cycle
+  // in which it changed; a pulse is then found in three steps: matches in slot 0, the
+  // lowest match in slot 1, its fields in slot 2
+  crystal_result_t         snap [NUM_CHANNELS];
+  xtag_t                   snap_tag;
+  logic [NUM_CHANNELS-1:0] snap_sat;
+
+  always_ff @(posedge clk)
+    if (slot == 2'd2) begin
+      snap     <= result;
+      snap_tag <= result_tag;
+      snap_sat <= result_sat;
+    end
+
   logic [NUM_CHANNELS-1:0] match_q, lowest_q;
   logic [4:0]              count_q;
   logic                    earlier_orbit;
@@ -88,9 +99,9 @@ module readout_capture
 
   always_comb
     for (int c = 0; c < NUM_CHANNELS; c++)
-      match[c] = result_tag.valid && result[c].sel
-                 && ((mask[0] && result[c].veto) || (mask[1] && result[c].late)
-                     || (mask[2] && result_sat[c]));
+      match[c] = snap_tag.valid && snap[c].sel
+                 && ((mask[0] && snap[c].veto) || (mask[1] && snap[c].late)
+                     || (mask[2] && snap_sat[c]));
 
   // popcount in groups of five, summed a cycle later
   logic [2:0] group_count [4];
@@ -109,7 +120,7 @@ module readout_capture
     lowest_q      <= match_q & (~match_q + 1'b1);
     group_q       <= group_count;
     count_q       <= 5'(group_q[0]) + 5'(group_q[1]) + 5'(group_q[2]) + 5'(group_q[3]);
-    earlier_orbit <= result_tag.bcid > tm_bcid;
+    earlier_orbit <= snap_tag.bcid > tm_bcid;
   end
 
   always_comb begin
@@ -118,15 +129,21 @@ module readout_capture
     lowest_energy = '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       lowest_match  |= 5'(c) & {5{lowest_q[c]}};
-      lowest_flags  |= {result_sat[c], result[c].sel, result[c].veto, result[c].late} & {4{lowest_q[c]}};
-      lowest_energy |= result[c].energy & {12{lowest_q[c]}};
+      lowest_flags  |= {snap_sat[c], snap[c].sel, snap[c].veto, snap[c].late} & {4{lowest_q[c]}};
+      lowest_energy |= snap[c].energy & {12{lowest_q[c]}};
     end
   end
 
   logic unused_set;
-  assign unused_set = &{1'b0, result_tag.set};
+  assign unused_set = &{1'b0, snap_tag.set};
+
+  // the wait is compared a cycle late, which the crossing-rate count allows
+  logic wait_done;
 
   assign waited  = xcount - start;
+
+  always_ff @(posedge clk)
+    wait_done <= state == WAIT && waited >= 16'(DELAY);
   assign req     = state == READ && issued != 4'(WINDOW) && !pending;
 
   always_ff @(posedge clk) begin
@@ -153,15 +170,8 @@ module readout_capture
       take <= slot == 2'd1 && armed && !full && state == IDLE && match_q != '0;
       if (slot == 2'd2 && armed && !full) begin
         if (take) begin
-          crystal    <= lowest_match;
-          flags      <= lowest_flags;
-          energy     <= lowest_energy;
-          bcid       <= result_tag.bcid;
-          orbit      <= earlier_orbit ? tm_orbit - 32'd1 : tm_orbit;
-          xnum       <= result_tag.xnum;
-          start      <= xcount;
-          took       <= 1'b1;
-          state      <= WAIT;
+          took  <= 1'b1;
+          state <= WAIT;
         end
         counted <= 1'b1;
       end
@@ -175,7 +185,7 @@ module readout_capture
           expect_bcid <= bcid >= 12'(PRE) ? bcid - 12'(PRE) : bcid + 12'(CROSSINGS_PER_ORBIT - PRE);
           for (int k = 0; k < 8; k++)
             samples[k] <= '0;
-          if (waited >= 16'(DELAY))
+          if (wait_done)
             state <= READ;
         end
 
@@ -226,10 +236,33 @@ module readout_capture
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mem_we)
-      mem[mem_waddr] <= mem_wdata;
-    mem_data <= mem[mem_addr];
+  // the fields of a take are loaded with take alone as the enable; take is set in slot 1
+  // only while armed, not full and idle
+  always_ff @(posedge clk)
+    if (take) begin
+      crystal <= lowest_match;
+      flags   <= lowest_flags;
+      energy  <= lowest_energy;
+      bcid    <= snap_tag.bcid;
+      orbit   <= earlier_orbit ? tm_orbit - 32'd1 : tm_orbit;
+      xnum    <= snap_tag.xnum;
+      start   <= xcount;
+    end
+
+  // record memory, two blocks of 1024 x 18 with half of their rows used; a read
+  // leaves the output register of the blocks two cycles after its request
+  for (genvar h = 0; h < 2; h++) begin : g_memory
+    readout_ram #(.WIDTH(16)) u_ram (
+      .write_clk   (clk),
+      .write_en    (mem_we),
+      .write_addr  ({1'b0, mem_waddr}),
+      .write_data  (mem_wdata[h*16 +: 16]),
+      .read_clk    (clk),
+      .read_addr   ({1'b0, mem_addr}),
+      .read_strobe (mem_read),
+      .read_enable (1'b1),
+      .read_data   (mem_data[h*16 +: 16])
+    );
   end
 
 endmodule

@@ -74,23 +74,41 @@ module readout_derandomizer #(
   logic sent_toggle = 1'b0;
   logic truncated_toggle = 1'b0;
 
-  // event memory, one block per bank
-  logic [15:0] bank_q [BANKS];
+  // event memory, one block per bank; the writes pass a pipeline register with the bank
+  // decoded, because the blocks spread over the width of the die, and the commit follows
+  // them by the same cycle
+  logic [15:0]          bank_r [BANKS];
   logic [ADDR_BITS-1:0] rd_addr;
-  logic issue;
+  logic                 issue;
+  logic                 read_q;
+  logic [BANKS-1:0]     bank_we_pipe;
+  logic [9:0]           wr_addr_pipe;
+  logic [15:0]          wr_data_pipe;
+  logic                 commit_pipe;
+  logic [7:0]           commit_length_pipe;
 
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++)
+      bank_we_pipe[b] <= wr_en && wr_addr[ADDR_BITS-1:10] == (ADDR_BITS-10)'(b);
+    wr_addr_pipe       <= wr_addr[9:0];
+    wr_data_pipe       <= wr_data;
+    commit_pipe        <= commit;
+    commit_length_pipe <= commit_length;
+  end
+
+  // the output register of each block takes the word in the cycle after the read
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [15:0] mem [1024];
-    logic [15:0] q;
-
-    always_ff @(posedge clk)
-      if (wr_en && wr_addr[ADDR_BITS-1:10] == (ADDR_BITS-10)'(b))
-        mem[wr_addr[9:0]] <= wr_data;
-
-    always_ff @(posedge clk_eth)
-      q <= mem[rd_addr[9:0]];
-
-    assign bank_q[b] = q;
+    readout_ram #(.WIDTH(16)) u_ram (
+      .write_clk   (clk),
+      .write_en    (bank_we_pipe[b]),
+      .write_addr  (wr_addr_pipe),
+      .write_data  (wr_data_pipe),
+      .read_clk    (clk_eth),
+      .read_addr   (rd_addr[9:0]),
+      .read_strobe (1'b1),
+      .read_enable (read_q),
+      .read_data   (bank_r[b])
+    );
   end
 
   // reset handshake, clk_proc side
@@ -151,8 +169,8 @@ module readout_derandomizer #(
       free_words <= PTR_BITS'(CAPACITY);
       used_words <= '0;
     end else begin
-      if (commit)
-        wr_commit <= ptr_add(wr_commit, commit_length);
+      if (commit_pipe)
+        wr_commit <= ptr_add(wr_commit, commit_length_pipe);
       if (wr_pub != wr_commit)
         wr_pub <= wr_pub == PTR_BITS'(PTR_SPAN - 1) ? '0 : wr_pub + 1'b1;
       wr_gray <= to_gray(wr_pub);
@@ -215,13 +233,18 @@ module readout_derandomizer #(
 
   // read side
   logic [PTR_BITS-1:0] wr_gray_meta, wr_gray_sync, wr_raw_eth, wr_bin_eth;
-  logic [PTR_BITS-1:0] rd_ptr;
+  logic [PTR_BITS-1:0] rd_ptr, rd_next;
   logic [ADDR_BITS-10-1:0] bank_sel;
   logic [BANKS-1:0]        bank_select;
   logic [15:0]             bank_word;
-  logic        read_q, read_q2, data_v;
-  logic [15:0] bank_r [BANKS];
+  logic        read_q2, read_q3, data_v;
   logic [15:0] data_q;
+
+  // the bank is selected in two registered steps, four banks per group and then the groups,
+  // because the blocks spread over the die
+  localparam int BANK_GROUPS = (BANKS + 3) / 4;
+
+  logic [15:0] group_word [BANK_GROUPS];
 
   always_ff @(posedge clk_eth) begin
     wr_gray_meta <= wr_gray;
@@ -242,8 +265,14 @@ module readout_derandomizer #(
   logic [7:0]  left;
   logic        transfer;
 
-  // words available, counted a cycle late, less the word issued in that cycle
+  // words available, counted a cycle late, less the word issued in that cycle; the read
+  // pointer and its successor are compared with the write pointer for equality, which
+  // needs no carry chain
   logic                avail_many, avail_one;
+  logic                lead_none, lead_one;
+
+  assign lead_none = wr_bin_eth == rd_ptr;
+  assign lead_one  = wr_bin_eth == rd_next;
   logic                issued_q;
   logic [3:0]          claimed;
 
@@ -258,16 +287,24 @@ module readout_derandomizer #(
   assign transfer = ro_valid && ro_ready;
   assign out_pop  = transfer && !fill;
 
+  always_ff @(posedge clk_eth)
+    for (int g = 0; g < BANK_GROUPS; g++) begin
+      group_word[g] <= '0;
+      for (int i = 0; i < 4; i++)
+        if (4 * g + i < BANKS && bank_select[(4 * g + i) % BANKS])
+          group_word[g] <= bank_r[(4 * g + i) % BANKS];
+    end
+
   always_comb begin
     bank_word = '0;
-    for (int b = 0; b < BANKS; b++)
-      bank_word |= bank_r[b] & {16{bank_select[b]}};
+    for (int g = 0; g < BANK_GROUPS; g++)
+      bank_word |= group_word[g];
   end
 
-  // block ram outputs are registered before the bank select
   always_ff @(posedge clk_eth) begin
     if (eth_hold) begin
       rd_ptr   <= '0;
+      rd_next  <= PTR_BITS'(1);
       rd_addr  <= '0;
       rd_gray  <= to_gray('0);
       avail_many <= 1'b0;
@@ -276,30 +313,30 @@ module readout_derandomizer #(
       claimed  <= '0;
       read_q   <= 1'b0;
       read_q2 <= 1'b0;
+      read_q3 <= 1'b0;
       data_v  <= 1'b0;
     end else begin
       if (issue) begin
-        rd_ptr  <= rd_ptr == PTR_BITS'(PTR_SPAN - 1) ? '0 : rd_ptr + 1'b1;
+        rd_ptr  <= rd_next;
+        rd_next <= rd_next == PTR_BITS'(PTR_SPAN - 1) ? '0 : rd_next + 1'b1;
         rd_addr <= rd_addr == ADDR_BITS'(CAPACITY - 1) ? '0 : rd_addr + 1'b1;
       end
       rd_gray  <= to_gray(rd_ptr);
-      avail_many <= ptr_diff(wr_bin_eth, rd_ptr) > PTR_BITS'(1);
-      avail_one  <= ptr_diff(wr_bin_eth, rd_ptr) == PTR_BITS'(1);
+      avail_many <= !lead_none && !lead_one;
+      avail_one  <= lead_one;
       issued_q   <= issue;
       claimed  <= claimed + 4'(issue) - 4'(out_pop);
       read_q   <= issue;
       read_q2 <= read_q;
-      data_v  <= read_q2;
+      read_q3 <= read_q2;
+      data_v  <= read_q3;
     end
     if (issue)
       bank_sel <= rd_addr[ADDR_BITS-1:10];
-    if (read_q) begin
+    if (read_q)
       for (int b = 0; b < BANKS; b++)
         bank_select[b] <= bank_sel == (ADDR_BITS-10)'(b);
-      for (int b = 0; b < BANKS; b++)
-        bank_r[b] <= bank_q[b];
-    end
-    if (read_q2)
+    if (read_q3)
       data_q <= bank_word;
   end
 

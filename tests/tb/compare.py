@@ -142,6 +142,46 @@ def strict(slot, ranges):
     return any(a <= slot < b for a, b in ranges)
 
 
+def reset_windows(config, segments, end, output):
+    """(first, last, restart) slots of each reset of the run. Words in them are not
+    compared. A restart window lasts until data begins again, which must then be at
+    an orbit boundary; in the others the data may go on where it left off."""
+    windows = []
+    for reset in config.get("resets", []):
+        if output not in reset.get("outputs", ["trigger", "halo"]):
+            continue
+        first, last = reset["window"]
+        restart = reset.get("restart")
+        # "any": data may go on through the window, or stop in it and begin again later
+        if restart == "any":
+            restart = not any(a <= last <= b for a, b in segments)
+        if restart:
+            later = [s for s, _ in segments if s >= last]
+            last = later[0] if later else end
+        windows.append((first, last, bool(restart)))
+    return windows
+
+
+def window_of(slot, windows):
+    return next((w for w in windows if w[0] <= slot < w[1]), None)
+
+
+def check_resets(report, name, config, kinds, segments, latency, end, output):
+    """Only control words while a reset is asserted, and data again after each restart."""
+    for quiet in config.get("quiet", []):
+        if output not in quiet.get("outputs", ["trigger", "halo"]):
+            continue
+        first, last = quiet["window"]
+        data = [s for s in range(first, min(last, end)) if kinds.get(s) == "data"]
+        if data:
+            report.fail(f"{name}: {len(data)} data words while {quiet['name']} was asserted (slots {first} to "
+                        f"{last}), first at slot {data[0]}")
+    for reset in config.get("resets", []):
+        if reset.get("restart") is True and output in reset.get("outputs", ["trigger", "halo"]):
+            check_recovery(report, f"{name} after {reset['name']}", segments, latency, reset["window"][1],
+                           config.get("recover_orbits", 300), end)
+
+
 def check_trigger(report, run_dir, config, expected, valid_range):
     latency = config["trig_latency"]
     links = [read_link(run_dir / f"trig{k}.txt", TRIG_CONTROL[k], report, f"trigger link {k}") for k in range(3)]
@@ -165,12 +205,18 @@ def check_trigger(report, run_dir, config, expected, valid_range):
         kinds[slot] = "control" if word in (TRIG_IDLE, TRIG_MARKER) else "data"
     segments = data_segments(kinds)
     ranges = lead_in(segments)
+    windows = reset_windows(config, segments, end, "trigger")
 
     state = "control"
     compared = mismatches = shown = missing = 0
     for slot in range(begin, end):
         crossing = slot - latency
         kind = kinds[slot]
+        window = window_of(slot, windows)
+        if window:
+            if window[2]:
+                state = "control"
+            continue
         if kind == "missing":
             if strict(slot, ranges):
                 missing += 1
@@ -226,8 +272,15 @@ def check_trigger(report, run_dir, config, expected, valid_range):
     report.note(f"trigger: first data at {where(first - latency)}, slot {first}")
     if first > config.get("first_data_by", end):
         report.fail(f"trigger: first data only at slot {first}, limit {config['first_data_by']}")
-    if stop:
+    if stop and config.get("expect_no_recovery"):
+        after = [s for s, _ in segments if s >= stop[0]]
+        if after:
+            report.fail(f"trigger: data again at slot {after[0]}, but the board must stay idle after this stop")
+        else:
+            report.note(f"trigger: only control words from the stop at slot {stop[0]} to the end of the run")
+    elif stop:
         check_recovery(report, "trigger", segments, latency, stop[1], config.get("recover_orbits", 300), end)
+    check_resets(report, "trigger", config, kinds, segments, latency, end, "trigger")
     if mismatches:
         diagnose_offset(report, links, expected, latency, valid_range)
 
@@ -256,9 +309,16 @@ def check_halo(report, run_dir, config, expected, valid_range):
     end = config["crossings"] - 2
     dead = config.get("dead")
     stop = config.get("stop")
+    # The board's link clock switches to holdover at a stop and the neighbor reads
+    # rotated words at its old offset until it realigns, which can take longer than
+    # REALIGN_LOOKBACK. Halo words from just before the stop to the end of its grace
+    # are therefore not judged.
+    blind = (stop[0] - 4, stop[0] + config.get("stop_grace", 0)) if stop else None
     for link in range(6):
         name = f"halo link {link}"
         words = read_link(run_dir / f"halo_rx{link}.txt", set(HALO_CONTROL), report, name)
+        if blind:
+            words = {slot: word for slot, word in words.items() if not in_window(slot, blind)}
         if not words:
             report.fail(f"{name}: the neighbor never found a word boundary")
             continue
@@ -268,12 +328,20 @@ def check_halo(report, run_dir, config, expected, valid_range):
                 kinds[slot] = "missing"
             else:
                 kinds[slot] = "control" if words[slot] >> 9 == 7 else "data"
-        ranges = lead_in(data_segments(kinds))
         state = "control"
+        ranges = lead_in(data_segments(kinds))
+        windows = reset_windows(config, data_segments(kinds), end, "halo")
         compared = mismatches = shown = 0
         for slot in range(min(words), end):
             crossing = slot - latency
+            window = window_of(slot, windows)
+            if window:
+                if window[2]:
+                    state = "control"
+                continue
             if slot not in words:
+                if blind and in_window(slot, blind):
+                    state = "control"
                 continue
             word = words[slot]
             if word >> 9 == 7:
@@ -307,6 +375,7 @@ def check_halo(report, run_dir, config, expected, valid_range):
             report.fail(f"{name}: no data word was compared")
             continue
         report.note(f"{name}: data segments (slots) {segments}")
+        check_resets(report, name, config, kinds, segments, latency, end, "halo")
         if dead and link in dead["links"]:
             check_recovery(report, name, segments, latency, dead["window"][1],
                            config.get("recover_orbits", 300), end)
@@ -317,7 +386,10 @@ def check_halo(report, run_dir, config, expected, valid_range):
                 report.fail(f"{name}: the neighbor end never returned to data after its restart")
             else:
                 report.note(f"{name}: neighbor end in data again at slot {again[0]}")
-        if stop:
+        if stop and config.get("expect_no_recovery"):
+            if any(s >= stop[0] for s, _ in segments):
+                report.fail(f"{name}: data again after the stop, but the board must stay idle")
+        elif stop:
             check_recovery(report, name, segments, latency, stop[1], config.get("recover_orbits", 300), end)
 
 

@@ -60,9 +60,10 @@ def learn_mask(run_dir, n_cross):
     return mask
 
 
-def expected(adc, halo_codes, halo_valid, learn):
+def expected(adc, halo_codes, halo_valid, learn, params=None, commits=()):
     import awash_model
-    result = awash_model.run(adc, halo_codes=halo_codes, halo_valid=halo_valid, learn=learn)
+    result = awash_model.run(adc, params=params, commits=commits, halo_codes=halo_codes, halo_valid=halo_valid,
+                             learn=learn)
     return result.trigger_word.astype(np.uint64), result.halo_words, result.valid
 
 

@@ -21,20 +21,26 @@ ROOT = HERE.parents[1]
 BUILD = ROOT / "build" / "tb"
 sys.path.insert(0, str(HERE))
 
+import host  # noqa: E402
+import host_tests  # noqa: E402
+import readout_run  # noqa: E402
+import readout_selftest  # noqa: E402
 import stimulus  # noqa: E402
 from expect import expected, halo_inputs, learn_mask, write_expected  # noqa: E402
 
 ORBIT = 3564
 # Waits of the clock supervisor in microseconds. The short runs wait 20 us for a
 # stable bunch clock instead of 1 ms, so that start-up and recovery do not spend
-# most of the simulated time counting. The long run keeps the real values.
-WAITS = {"short": dict(STABLE_US=20, LOCK_TIMEOUT_US=20000),
+# most of the simulated time counting, and flag a lock time-out after 200 us
+# instead of 20 ms, well after the 53 us that the slowest short recovery needs.
+# The long run keeps the real values.
+WAITS = {"short": dict(STABLE_US=20, LOCK_TIMEOUT_US=200),
          "long": dict(STABLE_US=1000, LOCK_TIMEOUT_US=20000)}
 # crossings before the ADC inputs leave the pedestal; set by main() from the mode
 STARTUP_ORBITS = {"short": 6, "long": 14}
 STARTUP = STARTUP_ORBITS["short"] * ORBIT
 CROSSING_NS = 1e3 / 40.079
-TB_FILES = ["tb_pkg.sv", "tb_link_rx.sv", "tb_neighbor.sv"]
+TB_FILES = ["tb_pkg.sv", "tb_link_rx.sv", "tb_neighbor.sv", "tb_host.sv"]
 VERILATOR_FLAGS = ["--binary", "--timing", "-j", "3", "--timescale", "1ns/1ps",
                    "-Wno-fatal", "-Wno-WIDTH", "-Wno-DECLFILENAME", "-Wno-UNUSED",
                    "--x-assign", "unique", "--x-initial", "unique", "-O3"]
@@ -93,23 +99,44 @@ def tests(long_run, selftest):
     stop_short = 2000         # crossings, 50 us; the pll lock stays at the model's 20 us in ci
     stop_long = 400_790       # 10 ms
     base = STARTUP // ORBIT
+    clock_stop = (STARTUP + int(1.3 * ORBIT), stop_long if long_run else stop_short)
+    # the board answers from clk_proc and sends data this much later with the real stable-clock wait
+    late = 39_300 if long_run else 0
+    recovery_stop = (STARTUP + int(1.3 * ORBIT), stop_short)
+    never_stop = (STARTUP + int(1.3 * ORBIT), stop_short)
     table = [
         dict(name="basic", orbits=base + (40 if long_run else 3),
-             covers="data path, bunch-counter reset, accepts, drift"),
+             covers="data path, bunch-counter reset, accepts, drift, monitor counters",
+             host=host_tests.monitors_script),
         # the board rescans its receiver (about 2,900 crossings), waits for a marker and
         # an orbit of ready, so the handshake takes about four orbits after the link returns
         dict(name="halo_dropout", orbits=base + (12 if long_run else 9), covers="R1",
              dead=dict(links=[0, 4], at=STARTUP + int(1.5 * ORBIT), length=3000)),
-        dict(name="clock_stop", covers="R7 R8",
+        dict(name="clock_stop", covers="R7 R8, register port during the stop",
              orbits=base + (stop_long // ORBIT + 40 if long_run else 18),
-             stop=(STARTUP + int(1.3 * ORBIT), stop_long if long_run else stop_short),
-             cleaner_relock=int(0.6 * ORBIT)),
+             stop=clock_stop, cleaner_relock=int(0.6 * ORBIT),
+             host=lambda script, ctx: host_tests.poll_script(
+                 script, ctx, clock_stop, 250_000 if long_run else 5_000,
+                 clock_stop[0] + clock_stop[1] + (500_000 if long_run else 5 * ORBIT))),
         dict(name="cable_sweep_a", orbits=base + 3, covers="halo fine phase", cable=(1000, 173)),
-        dict(name="cable_sweep_b", orbits=base + 3, covers="halo fine phase", cable=(2040, 173),
-             extra_crossing=True),
-        dict(name="cleaner_never", orbits=base + 4, covers="R8",
-             stop=(STARTUP + int(1.3 * ORBIT), stop_short), cleaner_never=True, expect_no_recovery=True),
-        dict(name="domain_resets", orbits=base + 3, covers="R2, resets", needs_register_path=True),
+        dict(name="cable_sweep_b", host_only=True, orbits=base + 3, covers="halo fine phase, halo target 5 from the host",
+             cable=(2040, 173), extra_crossing=True, host=host_tests.target_script),
+        dict(name="cleaner_never", covers="R8, lock time-out read back",
+             orbits=(never_stop[0] + never_stop[1]) // ORBIT + (240 if long_run else 4),
+             stop=never_stop, cleaner_never=True, expect_no_recovery=True,
+             host=lambda script, ctx: host_tests.cleaner_never_script(
+                 script, ctx, ctx.n_cross - int(0.4 * ORBIT))),
+        dict(name="registers", host_only=True, orbits=base + 5, covers="register map, defaults, Ethernet errors, MDIO",
+             host=host_tests.registers_script),
+        dict(name="param_sets", host_only=True, orbits=late // ORBIT + 15, quiet_orbits=2.5 + late / ORBIT,
+             covers="R3 S4, commits compared with the model", host=host_tests.param_sets_script),
+        dict(name="recovery_params", host_only=True, orbits=base + 8, quiet_orbits=2.5 + late / ORBIT,
+             covers="S3, non-default values through a clock stop", stop=recovery_stop,
+             cleaner_relock=int(0.6 * ORBIT),
+             host=lambda script, ctx: host_tests.recovery_params_script(
+                 script, ctx, recovery_stop, ctx.n_cross - int(0.5 * ORBIT))),
+        dict(name="domain_resets", host_only=True, orbits=base + 8, covers="R2, reset of each clock domain alone",
+             host=host_tests.domain_resets_script),
     ]
     if long_run:
         table[2]["pll_lock_ns"] = 15_000_000
@@ -119,7 +146,7 @@ def tests(long_run, selftest):
 def make_config(test, latencies, n_cross):
     config = dict(crossings=n_cross, trig_latency=latencies[0], halo_latency=latencies[1],
                   first_data_by=STARTUP + ORBIT, recover_orbits=300, stop_grace=100,
-                  valid_range=[8, n_cross - 8])
+                  valid_range=[8, n_cross - 8], expect_no_recovery=bool(test.get("expect_no_recovery")))
     if "stop" in test:
         at, length = test["stop"]
         config["stop"] = [at, at + length]
@@ -169,7 +196,8 @@ def run_test(test, binary, latencies, selftest, timeout):
     rng = np.random.default_rng(test["seed"])
 
     # stimulus
-    adc, pulses = stimulus.adc_codes(rng, n_cross, quiet_until=int(1.2 * ORBIT) if selftest else STARTUP - ORBIT)
+    quiet = int(test["quiet_orbits"] * ORBIT) if "quiet_orbits" in test else STARTUP - ORBIT
+    adc, pulses = stimulus.adc_codes(rng, n_cross, quiet_until=int(1.2 * ORBIT) if selftest else quiet)
     halo = stimulus.halo_words(rng, n_cross)
     if "stop" in test:
         # quiet inputs while the clock is away, the board is in reset then
@@ -177,7 +205,7 @@ def run_test(test, binary, latencies, selftest, timeout):
         adc[at:at + length] = adc[at - 1]
         halo[at:at + length] = 0
     stimulus.write_stimulus(run_dir / "stim.txt", adc, halo)
-    accepted = stimulus.accepts(rng, n_cross, ORBIT, n_cross - 600)
+    accepted = test["accepts"] if "accepts" in test else stimulus.accepts(rng, n_cross, ORBIT, n_cross - 600)
     (run_dir / "accepts.txt").write_text("".join(f"{c}\n" for c in accepted))
     config = make_config(test, latencies, n_cross)
     (run_dir / "config.json").write_text(json.dumps(config, indent=1))
@@ -190,28 +218,67 @@ def run_test(test, binary, latencies, selftest, timeout):
         words = (codes[..., 0] << 9) | (codes[..., 1] << 6) | (codes[..., 2] << 3) | codes[..., 3]
         write_expected(run_dir, trig, words)
 
+    # host script
+    script = check = None
+    ctx = host_tests.Context(run_dir, n_cross, LONG, STARTUP)
+    if LONG:
+        ctx.ready += 39_300
+        ctx.data = 14 * ORBIT
+    extra = []
+    if "host" in test:
+        script = host.Script()
+        try:
+            check = test["host"](script, ctx)
+        except (ValueError, KeyError, IndexError) as exc:
+            return False, f"host script could not be written: {exc!r}", None, []
+        script.write_file(run_dir / "host_script.txt")
+        extra.append(f"+host_script={run_dir / 'host_script.txt'}")
+
     # simulation
-    cmd = [str(binary), *plusargs(test, run_dir, latencies, n_cross, selftest)]
+    extra += test.get("plusargs", [])
+    cmd = [str(binary), *plusargs(test, run_dir, latencies, n_cross, selftest), *extra]
     (run_dir / "command.txt").write_text(" ".join(cmd) + "\n")
     start = time.time()
     try:
         with open(run_dir / "sim.log", "w") as log:
             result = subprocess.run(cmd, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
-        return False, f"simulation timed out after {timeout} s", None
+        return False, f"simulation timed out after {timeout} s", None, []
     wall = time.time() - start
     run_info = run_dir / "run.txt"
     if result.returncode != 0 or not run_info.exists():
         tail = (run_dir / "sim.log").read_text(errors="replace").splitlines()[-10:]
-        return False, f"simulation failed (exit {result.returncode}): " + " | ".join(tail), wall
+        return False, f"simulation failed (exit {result.returncode}): " + " | ".join(tail), wall, []
     simulated = int(dict(line.split() for line in run_info.read_text().splitlines())["simulated_ps"])
+
+    # what the host got back
+    host_failures = []
+    verdict = host_tests.Verdict()
+    try:
+        outcome = host.Outcome(run_dir, script.cuts if script else ())
+        if script is not None:
+            outcome.check(script)
+            verdict = check(outcome, ctx)
+        host_failures = outcome.failures + verdict.failures
+        host_lines = outcome.notes + verdict.notes
+    except (OSError, ValueError, KeyError, IndexError) as exc:
+        host_failures = [f"host check could not run: {exc!r}"]
+        host_lines = []
+    (run_dir / "host.txt").write_text("\n".join(host_lines + [f"FAIL host: {f}" for f in host_failures]) + "\n")
+    if verdict.extra_latency or verdict.resets or verdict.quiet:
+        config["trig_latency"] += verdict.extra_latency
+        config["resets"], config["quiet"] = verdict.resets, verdict.quiet
+        (run_dir / "config.json").write_text(json.dumps(config, indent=1))
 
     # expected words
     if not selftest:
         codes, valid = halo_inputs(run_dir, n_cross, latencies[1])
         learn = learn_mask(run_dir, n_cross)
-        trig, halo_out, _ = expected(adc, codes, valid, learn)
+        trig, halo_out, _ = expected(adc, codes, valid, learn, params=verdict.params, commits=verdict.commits)
         write_expected(run_dir, trig, halo_out)
+        if verdict.commits:
+            (run_dir / "commits.json").write_text(json.dumps(
+                [[crossing, params.to_dict()] for crossing, params in verdict.commits]))
 
     # compare
     result = subprocess.run([sys.executable, str(HERE / "compare.py"), str(run_dir)],
@@ -219,10 +286,44 @@ def run_test(test, binary, latencies, selftest, timeout):
     (run_dir / "compare.log").write_text(result.stdout + result.stderr)
     timing = f"{simulated / 1e9:.3f} ms simulated ({simulated / 1e12 / (ORBIT * CROSSING_NS * 1e-9):.1f} orbits), " \
              f"{wall:.0f} s wall, {pulses} pulses, {len(accepted)} accepts"
+    failures = [f"FAIL host: {f}" for f in host_failures]
+    planted = []
+    if script is not None:
+        try:
+            planted = host_tests.plant_checks(run_dir, script, check, ctx)
+        except (OSError, ValueError, KeyError, IndexError, StopIteration) as exc:
+            planted = [("planted faults", False, f"could not run: {exc!r}")]
+    if verdict.commits and not selftest:
+        planted.append(schedule_shift_check(run_dir, adc, codes, valid, learn, verdict))
+    if not selftest:
+        try:
+            changes = host.power_up_changes(run_dir)
+            planted.append(("power_up", not changes, "; ".join(changes) or "no configuration change before the "
+                            "Ethernet clock runs"))
+        except (OSError, ValueError) as exc:
+            planted.append(("power_up", False, f"config_log.txt could not be read: {exc!r}"))
     if result.returncode != 0:
-        failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
-        return False, timing + "\n      " + "\n      ".join(failures[:12] or [result.stderr[-500:]]), wall
-    return True, timing, wall
+        failures += [line for line in result.stdout.splitlines() if line.startswith("FAIL")] or [result.stderr[-500:]]
+    if failures:
+        return False, timing + "\n      " + "\n      ".join(failures[:16]), wall, planted
+    return True, timing, wall, planted
+
+
+def schedule_shift_check(run_dir, adc, codes, valid, learn, verdict):
+    """Every parameter switch one crossing late in the model must fail the compare."""
+    path = run_dir / "expect_trig.txt"
+    backup = path.read_text()
+    halo_backup = (run_dir / "expect_halo.txt").read_text()
+    shifted = [(crossing + 1, params) for crossing, params in verdict.commits]
+    trig, halo_out, _ = expected(adc, codes, valid, learn, params=verdict.params, commits=shifted)
+    write_expected(run_dir, trig, halo_out)
+    result = subprocess.run([sys.executable, str(HERE / "compare.py"), str(run_dir)], capture_output=True, text=True)
+    path.write_text(backup)
+    (run_dir / "expect_halo.txt").write_text(halo_backup)
+    subprocess.run([sys.executable, str(HERE / "compare.py"), str(run_dir)], capture_output=True)
+    hit = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
+    return ("parameter switches one crossing late in the model", result.returncode != 0,
+            hit[0] if hit else "compare passed")
 
 
 def bad_input_check(run_dir):
@@ -259,8 +360,11 @@ def known_misses():
     return listed
 
 
+LONG = False
+
+
 def main():
-    global BUILD, RTL, STARTUP
+    global BUILD, RTL, STARTUP, LONG
     parser = argparse.ArgumentParser()
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--short", action="store_true")
@@ -269,12 +373,13 @@ def main():
                         help="replay stand-in instead of the design, checks the testbench itself")
     parser.add_argument("--only", nargs="*", help="test names to run")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=4, help="tests run side by side")
+    parser.add_argument("--jobs", type=int, default=6, help="tests run side by side")
     parser.add_argument("--timeout", type=int, default=None)
     parser.add_argument("--latency", type=int, nargs=2, metavar=("TRIG", "HALO"),
                         help="latencies to try while awash_pkg has none; the run still fails")
-    parser.add_argument("--build-dir", type=pathlib.Path, default=BUILD,
+    parser.add_argument("--build", "--build-dir", dest="build_dir", type=pathlib.Path, default=BUILD,
                         help="build products and run folders (default build/tb)")
+    parser.add_argument("--reuse", action="store_true", help="run the binary of the last build without building")
     parser.add_argument("--rtl-dir", type=pathlib.Path, default=RTL,
                         help="a copy of rtl/ to build instead of the working tree")
     args = parser.parse_args()
@@ -282,15 +387,16 @@ def main():
     RTL = args.rtl_dir.resolve()
     mode = "long" if args.long else "short"
     STARTUP = STARTUP_ORBITS[mode] * ORBIT
+    LONG = args.long
 
     passed = failed = 0
     misses = []
     known = known_misses()
     timeout = args.timeout or (7200 if args.long else 1800)
 
-    def record(name, ok, text):
+    def record(name, ok, text, base=None):
         nonlocal passed, failed
-        base = name.split(" ")[0]
+        base = base or name.split(" ")[0]
         if base in known and not ok:
             misses.append(base)
             print(f"KNOWN MISS {name}: {text} [listed: {known[base]}]", flush=True)
@@ -321,10 +427,15 @@ def main():
             print(f"trying latencies {latencies} from the command line")
 
     binary = None
-    try:
-        binary = build(args.selftest, mode)
-    except RuntimeError as exc:
-        record("build", False, str(exc))
+    reused = BUILD / f"obj_{'selftest' if args.selftest else 'design_' + mode}" / "tb_top"
+    if args.reuse and reused.exists():
+        binary = reused
+        print(f"build: not run, reusing {binary}")
+    else:
+        try:
+            binary = build(args.selftest, mode)
+        except RuntimeError as exc:
+            record("build", False, str(exc))
 
     jobs = []
     for index, test in enumerate(tests(args.long, args.selftest)):
@@ -332,34 +443,58 @@ def main():
             continue
         test["seed"] = args.seed * 100 + index
         label = f"{test['name']} ({test['covers']})"
-        if test.get("needs_register_path") and not (ROOT / "model" / "regproto.py").exists():
-            record(label, False, "not run: the register path over RGMII (model/regproto.py and the PHY model) "
-                   "does not exist yet")
-            continue
-        if test.get("needs_register_path"):
-            record(label, False, "not run: the reset sequence over RGMII is not written yet")
-            continue
         if binary is None or None in latencies:
             record(label, False, "not run: no simulation binary or no documented latency")
             continue
-        if test.get("expect_no_recovery") and not args.selftest:
-            record(label, False, "not run: the check of the reported error needs the register path")
+        if args.selftest and (test.get("host_only") or test.get("expect_no_recovery")):
+            print(f"not run in the self-test, the stand-in has no Ethernet port: {label}")
             continue
-        if test.get("expect_no_recovery"):
-            continue
+        if args.selftest:
+            test.pop("host", None)
         jobs.append((label, test))
 
-    # the tests share one binary and run side by side in folders of their own
+    # readout tests on the same binary, short mode only, the accept offset judged apart
+    readout_tests = [] if args.selftest or args.long or binary is None or None in latencies else \
+        [test for test in readout_run.SHORT if not args.only or test["name"] in args.only]
+
+    power_up = []
+    # the tests share one binary and run side by side in folders of their own, longest first
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [(label, test, pool.submit(run_test, test, binary, latencies, args.selftest, timeout))
-                   for label, test in jobs]
+        started = {id(test): pool.submit(run_test, test, binary, latencies, args.selftest, timeout)
+                   for _, test in sorted(jobs, key=lambda job: -job[1]["orbits"])}
+        futures = [(label, test, started[id(test)]) for label, test in jobs]
+        readout = readout_run.run_tests(pool, readout_tests, binary, latencies, BUILD, args.seed, timeout)
         for label, test, future in futures:
-            ok, text, _ = future.result()
+            ok, text, _, planted = future.result()
             record(label, ok, text)
+            for name, caught, detail in planted:
+                if name == "power_up":
+                    power_up.append((test["name"], caught, detail))
+                    continue
+                # a planted fault that cannot be judged because its test fails shares the test's listing
+                listed = test["name"] if not ok and not caught and test["name"] in known else None
+                record(f"bad input is caught ({test['name']}, {name})", caught, detail, base=listed)
             if test["name"] == "basic":
                 caught, detail = bad_input_check(BUILD / (("selftest-" if args.selftest else "") + test["name"]))
                 record("bad input is caught", caught, detail)
 
+        for future in readout:
+            for label, ok, text in future.result():
+                record(label, ok, text)
+    if readout_tests:
+        sources = {test["name"] for test in readout_tests}
+        for caught, detail in readout_selftest.plant_all(BUILD, args.jobs, sources):
+            record(f"bad input is caught (readout, {detail.split(':')[0]})", caught, detail)
+
+    if power_up:
+        changed = [f"{name}: {detail}" for name, clean, detail in power_up if not clean]
+        text = f"{len(power_up) - len(changed)} of {len(power_up)} runs without a change; " + " | ".join(changed)
+        # judged on the whole table only, because the power-up values differ from seed to seed
+        if args.only:
+            print(f"power_up not judged with --only: {text}")
+        else:
+            record("power_up (configuration registers keep their defaults until the host writes them)",
+                   not changed, text)
     if misses:
         print(f"{len(misses)} known misses, listed in tests/tb/known_misses.txt: {', '.join(misses)}")
     print(f"{passed} passed, {failed} failed")

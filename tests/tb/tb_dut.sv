@@ -22,13 +22,14 @@ module tb_dut #(
   output logic        rgmii_txc,
   output logic        rgmii_tx_ctl,
   output logic [3:0]  rgmii_txd,
+  output logic        mdc,
+  inout  wire         mdio,
+  output logic        phy_reset_n,
+  input  logic        phy_int_n,
   output logic        probe_learning,
   output logic [11:0] probe_bcid,
   output logic [31:0] probe_status
 );
-
-  wire mdio;
-  logic mdc, phy_reset_n;
 
   awash_top #(
     .STABLE_US       (STABLE_US),
@@ -52,7 +53,7 @@ module tb_dut #(
     .mdc          (mdc),
     .mdio         (mdio),
     .phy_reset_n  (phy_reset_n),
-    .phy_int_n    (1'b1),
+    .phy_int_n    (phy_int_n),
     .osc_125      (osc_clk)
   );
 
@@ -65,6 +66,46 @@ module tb_dut #(
                          u_top.u_core.u_halo_links.status[5][2:0], u_top.u_core.u_halo_links.status[4][2:0],
                          u_top.u_core.u_halo_links.status[3][2:0], u_top.u_core.u_halo_links.status[2][2:0],
                          u_top.u_core.u_halo_links.status[1][2:0], u_top.u_core.u_halo_links.status[0][2:0]};
+
+  // register writes on the clk_proc bus, logged only, to show where a commit landed
+  int write_fd = 0;
+  initial begin
+    string dir;
+    if ($value$plusargs("out=%s", dir)) write_fd = $fopen({dir, "/proc_writes.txt"}, "w");
+  end
+
+  always @(posedge u_top.clk_proc)
+    if (write_fd != 0 && u_top.proc_req.req && u_top.proc_req.we)
+      $fdisplay(write_fd, "%0d %08x %08x %0d %0d %0d", $time, u_top.proc_req.addr, u_top.proc_req.wdata,
+                u_top.u_core.tm.bcid, u_top.u_core.tm.slot, u_top.u_core.tm.orbit);
+
+  // configuration that the host relies on, logged at every change to tell a power-up
+  // corruption from a fault of the port
+  int config_fd = 0;
+  initial begin
+    string dir;
+    if ($value$plusargs("out=%s", dir)) config_fd = $fopen({dir, "/config_log.txt"}, "w");
+  end
+
+  always @(u_top.u_eth.u_regs.board_mac or u_top.u_eth.u_regs.board_ip or u_top.u_eth.u_regs.reg_port or
+           u_top.u_core.u_halo_links.enable or u_top.u_core.u_halo_links.target or
+           u_top.u_core.u_proc_timing.bcr_offset or u_top.u_core.u_proc_timing.sample_slot)
+    if (config_fd != 0)
+      $fdisplay(config_fd, "%0d board_mac %012x board_ip %08x reg_port %0d halo_enable %02x halo_target %0d bcr_offset %0d sample_slot %0d",
+                $time, u_top.u_eth.u_regs.board_mac, u_top.u_eth.u_regs.board_ip, u_top.u_eth.u_regs.reg_port,
+                u_top.u_core.u_halo_links.enable, u_top.u_core.u_halo_links.target,
+                u_top.u_core.u_proc_timing.bcr_offset, u_top.u_core.u_proc_timing.sample_slot);
+
+  // domain resets, logged at every change
+  int reset_fd = 0;
+  initial begin
+    string dir;
+    if ($value$plusargs("out=%s", dir)) reset_fd = $fopen({dir, "/reset_log.txt"}, "w");
+    if (reset_fd != 0) $fdisplay(reset_fd, "# time_ps rst_eth rst_proc rst_link");
+  end
+
+  always @(u_top.rst_eth or u_top.rst_proc or u_top.rst_link)
+    if (reset_fd != 0) $fdisplay(reset_fd, "%0d %b %b %b", $time, u_top.rst_eth, u_top.rst_proc, u_top.rst_link);
 
   // optional dump of the ADC codes as the board assigned them, from orbit
   // +dump_adc_orbit on for +dump_adc_count valid crossings

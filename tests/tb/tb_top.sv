@@ -25,7 +25,6 @@ module tb_top
   longint halo_phase_ps = 5000;
   int     halo_latency = 0;
   int     osc_ppm = 30;
-  int     rxc_ppm = -40;
   int     accept_latency = 500;
 
   initial begin
@@ -52,14 +51,13 @@ module tb_top
     void'($value$plusargs("halo_phase_ps=%d", halo_phase_ps));
     void'($value$plusargs("halo_latency=%d", halo_latency));
     void'($value$plusargs("osc_ppm=%d", osc_ppm));
-    void'($value$plusargs("rxc_ppm=%d", rxc_ppm));
     void'($value$plusargs("accept_latency=%d", accept_latency));
   end
 
   // pins
   logic        bunch_clk = 1'b0;
   logic        osc_clk = 1'b0;
-  logic        rgmii_rxc = 1'b0;
+  logic        rgmii_rxc;
   logic [22:0] adc_lane = '0;
   logic        bcr = 1'b0;
   logic        l1a = 1'b0;
@@ -68,10 +66,12 @@ module tb_top
   logic [5:0]  halo_in;
   logic [5:0]  halo_out;
   logic [2:0]  trig_out;
-  logic        rgmii_rx_ctl = 1'b0;
-  logic [3:0]  rgmii_rxd = '0;
+  logic        rgmii_rx_ctl;
+  logic [3:0]  rgmii_rxd;
   logic        rgmii_txc, rgmii_tx_ctl;
   logic [3:0]  rgmii_txd;
+  logic        mdc, phy_reset_n, phy_int_n;
+  wire         mdio;
   logic        probe_learning;
   logic [11:0] probe_bcid;
   logic [31:0] probe_status;
@@ -96,6 +96,10 @@ module tb_top
     .rgmii_txc    (rgmii_txc),
     .rgmii_tx_ctl (rgmii_tx_ctl),
     .rgmii_txd    (rgmii_txd),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .phy_reset_n  (phy_reset_n),
+    .phy_int_n    (phy_int_n),
     .probe_learning (probe_learning),
     .probe_bcid     (probe_bcid),
     .probe_status   (probe_status)
@@ -249,15 +253,20 @@ module tb_top
     end
   end
 
-  initial begin
-    real half;
-    half = 4000.0 * (1.0 - real'(rxc_ppm) * 1.0e-6);
-    #(1234);
-    forever begin
-      #(half * 1.0ps);
-      rgmii_rxc = !rgmii_rxc;
-    end
-  end
+  // host and phy on the ethernet pins, with their own drifting receive clock
+  tb_host u_host (
+    .slot        (slot),
+    .rxc         (rgmii_rxc),
+    .rx_ctl      (rgmii_rx_ctl),
+    .rxd         (rgmii_rxd),
+    .txc         (rgmii_txc),
+    .tx_ctl      (rgmii_tx_ctl),
+    .txd         (rgmii_txd),
+    .mdc         (mdc),
+    .mdio        (mdio),
+    .phy_reset_n (phy_reset_n),
+    .phy_int_n   (phy_int_n)
+  );
 
   // adc lanes, MSB first, frame word on lanes 20 to 22
   for (genvar lane = 0; lane < 23; lane++) begin : g_lane

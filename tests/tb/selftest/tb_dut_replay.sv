@@ -24,6 +24,10 @@ module tb_dut
   output logic        rgmii_txc,
   output logic        rgmii_tx_ctl,
   output logic [3:0]  rgmii_txd,
+  output logic        mdc,
+  inout  wire         mdio,
+  output logic        phy_reset_n,
+  input  logic        phy_int_n,
   output logic        probe_learning,
   output logic [11:0] probe_bcid,
   output logic [31:0] probe_status
@@ -44,6 +48,8 @@ module tb_dut
 
   assign busy = 1'b0;
   assign {rgmii_txc, rgmii_tx_ctl, rgmii_txd} = '0;
+  assign {mdc, phy_reset_n} = 2'b01;
+  assign mdio = 1'bz;
 
   initial begin
     int fd;

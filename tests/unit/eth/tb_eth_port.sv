@@ -2,6 +2,7 @@
 
 module tb_eth_port;
   import awash_pkg::*;
+  import eth_pkg::*;
 
   typedef byte unsigned frame_t[$];
 
@@ -13,7 +14,7 @@ module tb_eth_port;
 
   typedef struct {
     bit          we;
-    logic [1:0]  status;
+    logic [2:0]  status;
     logic [31:0] addr;
     logic [31:0] data;
   } result_t;
@@ -403,7 +404,8 @@ module tb_eth_port;
               result_t r;
               int base = 50 + 12 * i;
               r.we     = f[base][0];
-              r.status = f[base+1][1:0];
+              r.status = f[base+1][2:0];
+              check(f[base+1][7:3] == 5'd0, "status byte");
               r.addr   = get32(f, base + 4);
               r.data   = get32(f, base + 8);
               check(r.we == ops[i].we && r.addr == ops[i].addr, "response echoes the operation");
@@ -672,7 +674,12 @@ module tb_eth_port;
     proc_run = 0;
     transact(32'h0000_0301, '{rd(32'h0100_0010), rd(32'h0000_0020)}, results, payload);
     if (results.size() == 2)
-      check(results[0].status == REG_DOWN && results[1].status == REG_OK, "absent clk_proc times out");
+      check(results[0].status == OP_UNKNOWN && results[1].status == REG_OK,
+            "absent clk_proc times out with the outcome unknown");
+    transact(32'h0000_0304, '{wr(32'h0100_0010, 32'h2222_2222), rd(32'h0000_0020)}, results, payload);
+    if (results.size() == 2)
+      check(results[0].status == REG_DOWN && results[1].status == REG_OK,
+            "with clk_proc still absent a write is refused as not performed");
     proc_run = 1;
     wait_eth(200);
     transact(32'h0000_0302, '{rd(32'h0100_0010)}, results, payload);
@@ -694,13 +701,16 @@ module tb_eth_port;
       end
     join
     if (results.size() == 120) begin
-      int down = 0, bad = 0;
+      int down = 0, unknown = 0, bad = 0;
       foreach (results[i])
         if (results[i].status == REG_DOWN)
           down++;
+        else if (results[i].status == OP_UNKNOWN)
+          unknown++;
         else if (results[i].status != REG_OK || results[i].data != 32'hDEAD_BEEF)
           bad++;
-      check(down > 0 && bad == 0, $sformatf("clk_proc reset mid-request, %0d down, %0d wrong", down, bad));
+      check(down > 0 && unknown <= 1 && bad == 0,
+            $sformatf("clk_proc reset mid-request, %0d down, %0d unknown, %0d wrong", down, unknown, bad));
       check(results[119].status == REG_OK, "last operation after the clk_proc reset");
     end
     check(proc_req_in_reset == 0, "no clk_proc request during its reset");

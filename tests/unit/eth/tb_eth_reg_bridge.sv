@@ -26,12 +26,14 @@ module tb_eth_reg_bridge;
   logic     rst_eth = 1'b1, rst_proc = 1'b1;
   reg_req_t eth_req = '0, proc_req;
   reg_rsp_t eth_rsp, proc_rsp;
+  logic     eth_unknown;
 
   eth_reg_bridge dut (
     .clk_eth  (clk_eth),
     .rst_eth  (rst_eth),
     .eth_req  (eth_req),
     .eth_rsp  (eth_rsp),
+    .eth_unknown (eth_unknown),
     .clk_proc (clk_proc),
     .rst_proc (rst_proc),
     .proc_req (proc_req),
@@ -54,7 +56,8 @@ module tb_eth_reg_bridge;
     end else if (proc_req.req) begin
       proc_requests++;
       held  = proc_req;
-      delay = $urandom_range(12, 1);
+      // address bit 12 selects a block that never answers
+      delay = proc_req.addr[12] ? 0 : $urandom_range(12, 1);
     end else if (delay > 0) begin
       delay--;
       if (delay == 0) begin
@@ -69,6 +72,8 @@ module tb_eth_reg_bridge;
 
   // eth master; every request must be answered within the time-out
   localparam int ANSWER_LIMIT = 160;
+
+  bit unknown;
 
   task automatic access(input bit we, input logic [31:0] addr, input logic [31:0] wdata,
                         output logic [1:0] status, output logic [31:0] rdata, output int latency);
@@ -88,6 +93,8 @@ module tb_eth_reg_bridge;
         answered = 1;
         status   = eth_rsp.status;
         rdata    = eth_rsp.rdata;
+        unknown  = eth_unknown;
+        check(!eth_unknown || eth_rsp.status == REG_DOWN, "outcome unknown only with domain down");
       end else begin
         @(negedge clk_eth);
         latency++;
@@ -105,6 +112,8 @@ module tb_eth_reg_bridge;
   int          latency;
   int          first_ok_proc = -1, first_ok_eth = -1;
   int          max_latency = 0;
+  int          silent_latency = -1;
+  int          outcome [3] = '{0, 0, 0};
 
   initial begin
     for (int i = 0; i < 256; i++)
@@ -125,6 +134,16 @@ module tb_eth_reg_bridge;
       if (latency > max_latency)
         max_latency = latency;
     end
+
+    // a silent block is answered with a decode error by the clk_proc half, and the next
+    // access is served
+    access(1'b1, 32'h0100_1004, 32'hD000_0000, status, rdata, latency);
+    check(status == REG_DECODE && !unknown, "write to a silent block gives a decode error");
+    silent_latency = latency;
+    access(1'b0, 32'h0100_1008, 0, status, rdata, latency);
+    check(status == REG_DECODE && !unknown && rdata == '0, "read of a silent block gives a decode error and no data");
+    access(1'b0, addr_of(3), 0, status, rdata, latency);
+    check(status == REG_OK && rdata == 32'hA000_0003, "access after a silent block");
 
     // an access in each cycle after a clk_proc reset ends
     for (int offset = 0; offset < 80; offset++) begin
@@ -159,9 +178,12 @@ module tb_eth_reg_bridge;
     end
     check(first_ok_eth >= 0, "bridge returns after a clk_eth reset");
 
-    // clk_proc reset in the middle of a write: old or new value, never another
+    // clk_proc reset in the middle of a write: OK means written, domain down means not
+    // written, and only the outcome-unknown answer leaves either value
     for (int k = 0; k < 40; k++) begin
-      int index;
+      int         index;
+      logic [1:0] write_status;
+      bit         write_unknown;
       index = 60 + k;
       fork
         access(1'b1, addr_of(index), 32'hB000_0000 + k, status, rdata, latency);
@@ -172,12 +194,47 @@ module tb_eth_reg_bridge;
           rst_proc = 1'b0;
         end
       join
+      write_status  = status;
+      write_unknown = unknown;
       check(status == REG_OK || status == REG_DOWN, "write answered across a clk_proc reset");
       repeat (100) @(posedge clk_eth);
       access(1'b0, addr_of(index), 0, status, rdata, latency);
       check(status == REG_OK && (rdata == addr_of(index) || rdata == 32'hB000_0000 + k),
             $sformatf("value after clk_proc reset at %0d: %0d %h", k, status, rdata));
+      if (write_status == REG_OK)
+        check(rdata == 32'hB000_0000 + k, $sformatf("write answered OK at %0d not performed", k));
+      else if (!write_unknown)
+        check(rdata == addr_of(index), $sformatf("write answered domain down at %0d was performed", k));
+      outcome[write_status == REG_OK ? 0 : write_unknown ? 2 : 1]++;
     end
+
+    // clk_proc stops during a write, the same rule
+    for (int k = 0; k < 30; k++) begin
+      int         index;
+      logic [1:0] write_status;
+      bit         write_unknown;
+      index = 110 + k;
+      fork
+        access(1'b1, addr_of(index), 32'hC000_0000 + k, status, rdata, latency);
+        begin
+          repeat (k) @(posedge clk_proc);
+          proc_run = 0;
+        end
+      join
+      write_status  = status;
+      write_unknown = unknown;
+      proc_run = 1;
+      repeat (200) @(posedge clk_eth);
+      access(1'b0, addr_of(index), 0, status, rdata, latency);
+      check(status == REG_OK && (rdata == addr_of(index) || rdata == 32'hC000_0000 + k),
+            $sformatf("value after clk_proc stop at %0d: %0d %h", k, status, rdata));
+      if (write_status == REG_OK)
+        check(rdata == 32'hC000_0000 + k, $sformatf("write answered OK as clk_proc stops at %0d not performed", k));
+      else if (!write_unknown)
+        check(rdata == addr_of(index), $sformatf("write answered domain down as clk_proc stops at %0d was performed", k));
+      outcome[write_status == REG_OK ? 0 : write_unknown ? 2 : 1]++;
+    end
+    check(outcome[0] != 0 && outcome[1] != 0 && outcome[2] != 0, "writes across resets and stops give every answer");
 
     // clk_eth reset in the middle of a read: no answer expected, the next one is right
     for (int k = 0; k < 40; k++) begin
@@ -243,8 +300,10 @@ module tb_eth_reg_bridge;
     end
 
     check(req_in_reset == 0, "no clk_proc request while in reset");
-    $display("tb_eth_reg_bridge: %0d checks, %0d errors, plain latency %0d clk_eth cycles, first answer %0d cycles after clk_proc reset, %0d after clk_eth reset",
-             checks, errors, max_latency, first_ok_proc, first_ok_eth);
+    $display("tb_eth_reg_bridge: %0d checks, %0d errors, plain latency %0d clk_eth cycles, silent block %0d, first answer %0d cycles after clk_proc reset, %0d after clk_eth reset",
+             checks, errors, max_latency, silent_latency, first_ok_proc, first_ok_eth);
+    $display("tb_eth_reg_bridge: writes across a clk_proc reset or stop answered OK %0d, domain down %0d, outcome unknown %0d",
+             outcome[0], outcome[1], outcome[2]);
     if (errors == 0)
       $display("PASS");
     else

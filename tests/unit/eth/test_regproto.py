@@ -27,6 +27,18 @@ def test_response_round_trip():
     assert regproto.decode_response(payload) == (7, results)
 
 
+def test_unknown_status_decodes_and_others_are_refused():
+    results = [Result(True, regproto.STATUS_UNKNOWN, 0x01000004, 3)]
+    payload = regproto.encode_response(9, results)
+    assert payload[8 + 1] == 4
+    assert regproto.decode_response(payload) == (9, results)
+    assert regproto.STATUS_UNKNOWN not in regproto.NOT_PERFORMED
+    damaged = bytearray(payload)
+    damaged[8 + 1] = 5
+    with pytest.raises(regproto.ProtocolError):
+        regproto.decode_response(bytes(damaged))
+
+
 def test_expected_response_echoes_write_data():
     memory = {}
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# out-of-context synthesis, place and route of eth_port at 160 MHz
+# out-of-context synthesis, place and route of eth_port; clock targets in ooc_clocks.py
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/eth/timing
@@ -16,10 +16,17 @@ yosys -q -l $out/synth.log -p "
   synth_ecp5 -nowidelut -top eth_port -json $out/eth_port.json
   tee -o $out/utilization.txt stat"
 
+# two seeds at a time
+running=0
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-    --freq 160 --seed $seed --json $out/eth_port.json \
+    --pre-pack tests/unit/eth/ooc_clocks.py --seed $seed --json $out/eth_port.json \
     --report $out/report_$seed.json -l $out/pnr_$seed.log > /dev/null 2>&1 &
+  running=$((running + 1))
+  if [ $running -eq 2 ]; then
+    wait
+    running=0
+  fi
 done
 wait
 

@@ -4,6 +4,8 @@ import sys
 
 CROSSINGS = 3564
 CHANNELS = 20
+# crossings from an l1a pin crossing to tm.l1a, proc_timing at SAMPLE_SLOT 0
+ACCEPT_DELAY = 2
 
 
 def code_of(x, c):
@@ -34,6 +36,7 @@ class Checker:
         self.resets = {}
         self.valid_from = {}
         self.partial = []
+        self.busy_release = {}
         self.stats = {"full": 0, "lost": 0, "too_old": 0, "truncated": 0}
 
     def error(self, text):
@@ -62,6 +65,8 @@ class Checker:
                     self.resets[int(fields[1])] = int(fields[2])
                 elif kind == "V":
                     self.valid_from[int(fields[1])] = int(fields[2])
+                elif kind == "B":
+                    self.busy_release[int(fields[1])] = int(fields[2])
                 elif kind == "X":
                     self.partial.append((int(fields[1]), int(fields[2])))
                 elif kind == "C":
@@ -189,6 +194,36 @@ class Checker:
             if c["fill"] != 0 or c["held"] != 0:
                 self.error(f"derandomizer not empty at the end: fill {c['fill']} held {c['held']}")
 
+    def check_busy(self):
+        # busy holds from a reset until L + ACCEPT_DELAY + WINDOW crossings have valid samples
+        # and results, and results trail their samples by up to 32 crossings
+        latency = self.params["latency"]
+        window = self.params["window"]
+        for epoch, start in self.valid_from.items():
+            release = self.busy_release.get(epoch)
+            if release is None:
+                if epoch != max(self.valid_from):
+                    self.error(f"epoch {epoch}: busy never fell after the reset")
+                continue
+            low = start + latency + ACCEPT_DELAY + window
+            if not low <= release <= low + 34:
+                self.error(f"epoch {epoch}: busy fell in crossing {release}, expected {low} to {low + 34}")
+
+    def check_outcomes(self):
+        # the tests that drive rows out of the buffer must show every kind of record
+        test = self.params.get("test")
+        if test in ("burst", "late_rows"):
+            for kind in ("full", "lost", "too_old"):
+                if self.stats[kind] == 0:
+                    self.error(f"{test}: no {kind} record")
+        if test == "late_rows":
+            window = self.params["window"]
+            span = (3 + 24 * (window - 1) + 2) // 3 + 2
+            limit = 1024 - ACCEPT_DELAY - self.params["pre"] - span - 16
+            if self.general.get("latency_high") != [0, limit]:
+                self.error(f"latency write above the limit read {self.general.get('latency_high')}, "
+                           f"expected [0, {limit}]")
+
     def check_capture(self):
         if not self.capture:
             return
@@ -229,6 +264,15 @@ class Checker:
             "write_read_only": [1],
             "unknown": [1],
         }
+        span = g.get("read_span_cycles")
+        if span is None:
+            self.error("no read span measured")
+        elif span[0] > span[1]:
+            self.error(f"last row read {span[0]} cycles after the age check, bound {span[1]}")
+        self.stats["span"] = span[0] if span else None
+        builder = g.get("builder_cycles")
+        if builder and builder[0]:
+            self.stats["build"] = f"{builder[0]}/{builder[1]}"
         for key, value in expect.items():
             if key in g and g[key] != value:
                 self.error(f"register check {key}: {g[key]}, expected {value}")
@@ -248,6 +292,8 @@ def main():
         checker.check_events()
         checker.check_capture()
         checker.check_registers()
+        checker.check_busy()
+        checker.check_outcomes()
         if checker.params.get("test") != "registers" and not checker.events:
             checker.error("no events received")
     summary = " ".join(f"{k}={v}" for k, v in checker.stats.items())

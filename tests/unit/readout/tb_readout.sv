@@ -18,7 +18,7 @@ module tb_readout
   always #4158 clk = !clk;
   always #4000 clk_eth = !clk_eth;
 
-  proc_timing_t    tm;
+  proc_timing_t    tm, tm_dut;
   adc_code_t       adc_code [NUM_CHANNELS];
   xtag_t           adc_tag, sample_tag, result_tag;
   logic            sample_sat [NUM_CHANNELS];
@@ -32,7 +32,7 @@ module tb_readout
   readout #(.WINDOW(WINDOW), .DERAND_BANKS(BANKS)) dut (
     .clk        (clk),
     .rst        (rst),
-    .tm         (tm),
+    .tm         (tm_dut),
     .adc_code   (adc_code),
     .adc_tag    (adc_tag),
     .sample_sat (sample_sat),
@@ -49,6 +49,73 @@ module tb_readout
     .reg_req    (reg_req),
     .reg_rsp    (reg_rsp)
   );
+
+  // The accept reaches the unit from the l1a pin through proc_timing at its default
+  // SAMPLE_SLOT, so every test checks the accepted crossing as the pins define it.
+  logic         l1a_pin = 1'b0;
+  proc_timing_t pin_tm;
+  reg_req_t     pin_req = '0;
+  reg_rsp_t     pin_rsp;
+
+  proc_timing u_proc_timing (
+    .clk        (clk),
+    .rst        (rst),
+    .slot_proc  (tm.slot),
+    .slot_valid (1'b1),
+    .bcr_pin    (1'b0),
+    .l1a_pin    (l1a_pin),
+    .tm         (pin_tm),
+    .reg_req    (pin_req),
+    .reg_rsp    (pin_rsp)
+  );
+
+  // the timing copy of the core clears tm while the unit is in reset, all but the slot
+  always_comb begin
+    tm_dut     = rst ? '0 : tm;
+    tm_dut.slot = tm.slot;
+    tm_dut.l1a = pin_tm.l1a;
+  end
+
+  // every tap reaches the unit a set number of cycles after its crossing boundary
+  localparam int MAX_EXTRA = 8;
+
+  typedef struct packed {
+    logic [NUM_CHANNELS-1:0][ADC_BITS-1:0] code;
+    xtag_t                                 tag;
+  } adc_bus_t;
+
+  typedef struct packed {
+    logic [NUM_CHANNELS-1:0] sat;
+    xtag_t                   tag;
+  } sat_bus_t;
+
+  typedef struct packed {
+    crystal_result_t [NUM_CHANNELS-1:0] result;
+    xtag_t                              tag;
+  } result_bus_t;
+
+  int          extra_adc = 0, extra_sample = 0, extra_result = 0;
+  adc_bus_t    adc_line [MAX_EXTRA + 1];
+  sat_bus_t    sat_line [MAX_EXTRA + 1];
+  result_bus_t result_line [MAX_EXTRA + 1];
+
+  always @(posedge clk)
+    for (int i = 1; i <= MAX_EXTRA; i++) begin
+      adc_line[i]    <= adc_line[i-1];
+      sat_line[i]    <= sat_line[i-1];
+      result_line[i] <= result_line[i-1];
+    end
+
+  always_comb begin
+    adc_tag    = adc_line[extra_adc].tag;
+    sample_tag = sat_line[extra_sample].tag;
+    result_tag = result_line[extra_result].tag;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      adc_code[c]   = adc_line[extra_adc].code[c];
+      sample_sat[c] = sat_line[extra_sample].sat[c];
+      result[c]     = result_line[extra_result].result[c];
+    end
+  end
 
   // stimulus, same functions as check_events.py
   function automatic logic [11:0] code_of(longint x, int c);
@@ -70,8 +137,8 @@ module tb_readout
   longint valid_from = 0;
   int     slot = 0;
   int     epoch = 0;
-  int     l1a_slot = -1;
   longint l1a_at [$];
+  longint l1a_driven [$];
   bit     l1a_ok = 1'b0;
   int     log_fd;
 
@@ -87,22 +154,22 @@ module tb_readout
   task automatic drive_crossing(longint x);
     longint y;
     y = x - D_ADC;
-    adc_tag <= tag_of(y);
+    adc_line[0].tag <= tag_of(y);
     for (int c = 0; c < NUM_CHANNELS; c++)
-      adc_code[c] <= code_of(y, c);
+      adc_line[0].code[c] <= code_of(y, c);
     y = x - D_SAMPLE;
-    sample_tag <= tag_of(y);
+    sat_line[0].tag <= tag_of(y);
     for (int c = 0; c < NUM_CHANNELS; c++)
-      sample_sat[c] <= flags_of(y, c)[3];
+      sat_line[0].sat[c] <= flags_of(y, c)[3];
     y = x - D_RESULT;
-    result_tag <= tag_of(y);
+    result_line[0].tag <= tag_of(y);
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       logic [3:0] f;
       f = flags_of(y, c);
-      result[c].sel    <= f[2];
-      result[c].veto   <= f[1];
-      result[c].late   <= f[0];
-      result[c].energy <= 12'((y * 3 + c) & 4095);
+      result_line[0].result[c].sel    <= f[2];
+      result_line[0].result[c].veto   <= f[1];
+      result_line[0].result[c].late   <= f[0];
+      result_line[0].result[c].energy <= 12'((y * 3 + c) & 4095);
     end
     tm.bcid  <= 12'(x % CROSSINGS_PER_ORBIT);
     tm.orbit <= 32'(x / CROSSINGS_PER_ORBIT);
@@ -114,23 +181,38 @@ module tb_readout
     drive_crossing(0);
   end
 
+  // The l1a pin is high for the whole pin crossing x of an accept and changes just after the
+  // clock edge that starts it. The unit takes an accept in the first cycle of the crossing
+  // after the one in which tm.l1a is high, and the log names its pin crossing, found by
+  // order among the accepts driven in the last few crossings. Accepts that a reset swallowed
+  // are older than that and are dropped from the list.
   always @(posedge clk) begin
     int next_slot;
     next_slot = slot == 2 ? 0 : slot + 1;
     if (slot == 2) begin
-      // the accept test mirrors the sampling in readout
-      if ((tm.l1a || l1a_ok) && !rst)
-        $fdisplay(log_fd, "A %0d %0d", epoch, abs_x);
+      if ((tm_dut.l1a || l1a_ok) && !rst) begin
+        while (l1a_driven.size() != 0 && l1a_driven[0] < abs_x - 4)
+          void'(l1a_driven.pop_front());
+        if (l1a_driven.size() == 0) begin
+          $display("FAIL accept without a pin accept in crossing %0d", abs_x);
+          $fdisplay(log_fd, "F accept_without_pin %0d", abs_x);
+        end else begin
+          $fdisplay(log_fd, "A %0d %0d", epoch, l1a_driven[0]);
+          void'(l1a_driven.pop_front());
+        end
+      end
       l1a_ok = 1'b0;
       abs_x = abs_x + 1;
       drive_crossing(abs_x);
-      l1a_slot = -1;
-      if (l1a_at.size() != 0 && l1a_at[0] <= abs_x) begin
-        if (l1a_at[0] == abs_x)
-          l1a_slot = int'(abs_x % 3);
+      l1a_pin <= 1'b0;
+      while (l1a_at.size() != 0 && l1a_at[0] < abs_x)
+        void'(l1a_at.pop_front());
+      if (l1a_at.size() != 0 && l1a_at[0] == abs_x) begin
+        l1a_pin <= 1'b1;
+        l1a_driven.push_back(abs_x);
         void'(l1a_at.pop_front());
       end
-    end else if (tm.l1a && !rst) begin
+    end else if (tm_dut.l1a && !rst) begin
       l1a_ok = 1'b1;
     end
     if (rst)
@@ -138,7 +220,6 @@ module tb_readout
     slot = next_slot;
     tm.slot  <= 2'(next_slot);
     tm.first <= next_slot == 2;
-    tm.l1a   <= next_slot == l1a_slot;
   end
 
   // readout sink
@@ -211,6 +292,25 @@ module tb_readout
     reg_access(1'b1, offset, value, unused, status);
   endtask
 
+  // write to the proc_timing registers
+  task automatic pin_write(input logic [15:0] offset, input logic [31:0] value);
+    int waited;
+    @(posedge clk);
+    pin_req.req   <= 1'b1;
+    pin_req.we    <= 1'b1;
+    pin_req.addr  <= {BLK_PROC, offset};
+    pin_req.wdata <= value;
+    @(posedge clk);
+    pin_req.req <= 1'b0;
+    waited = 0;
+    while (!pin_rsp.ack && waited < 4) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!pin_rsp.ack || pin_rsp.status != REG_OK)
+      $fdisplay(log_fd, "F pin_write %04x", offset);
+  endtask
+
   task automatic dump_counters();
     logic [31:0] v;
     string names [10] = '{"status", "fill", "held", "peak", "accepts", "lost", "dropped",
@@ -247,12 +347,63 @@ module tb_readout
     $fdisplay(log_fd, "V %0d %0d", epoch, valid_from);
   endtask
 
-  // busy must follow rst at once
+  // busy must follow rst from the cycle after it rises
+  logic rst_last = 1'b1;
+
+  always @(posedge clk)
+    rst_last <= rst;
+
   always @(negedge clk)
-    if (rst && !busy) begin
+    if (rst && rst_last && !busy) begin
       $display("FAIL busy low during rst");
       $fdisplay(log_fd, "F busy");
     end
+
+  // crossing in which busy falls after each reset
+  bit busy_wait = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst)
+      busy_wait = 1'b1;
+    else if (busy_wait && !busy) begin
+      $fdisplay(log_fd, "B %0d %0d", epoch, abs_x);
+      busy_wait = 1'b0;
+    end
+  end
+
+  // cycles from the age check of an event to its last row, against the bound of the deadline
+  int span_cycles = -1, span_max = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_builder.state == 3'd1)
+      span_cycles = 0;
+    else if (span_cycles >= 0)
+      span_cycles++;
+    if (dut.build_valid && span_cycles > span_max)
+      span_max = span_cycles;
+    if (dut.u_builder.state == 3'd3)
+      span_cycles = -1;
+  end
+
+  // builder figures: cycles from the age check to the commit of a full event, and the
+  // closest commits of two full events
+  longint cycle_count = 0, check_at = 0, commit_at = -1;
+  int     check_to_commit = 0, commit_spacing = 1 << 30;
+
+  always @(posedge clk) begin
+    cycle_count++;
+    if (dut.u_builder.state == 3'd1)
+      check_at = cycle_count;
+    if (dut.commit && dut.commit_length == 8'(8 + NUM_CHANNELS * WINDOW)) begin
+      if (cycle_count - check_at > check_to_commit)
+        check_to_commit = int'(cycle_count - check_at);
+      if (commit_at >= 0 && cycle_count - commit_at < commit_spacing)
+        commit_spacing = int'(cycle_count - commit_at);
+      commit_at = cycle_count;
+    end else if (dut.commit) begin
+      commit_at = -1;
+    end
+  end
 
   string test;
   int    seed;
@@ -269,9 +420,15 @@ module tb_readout
       seed = 1;
     if (!$value$plusargs("log=%s", log_name))
       log_name = "readout_events.log";
+    void'($value$plusargs("extra_adc=%d", extra_adc));
+    void'($value$plusargs("extra_sample=%d", extra_sample));
+    void'($value$plusargs("extra_result=%d", extra_result));
+    if (extra_adc > MAX_EXTRA || extra_sample > MAX_EXTRA || extra_result > MAX_EXTRA)
+      $fatal(1, "tb: a tap delay above %0d cycles", MAX_EXTRA);
     void'($urandom(seed));
     log_fd = $fopen(log_name, "w");
-    $fdisplay(log_fd, "P window %0d pre %0d capacity %0d latency 500 test %s", WINDOW, PRE, BANKS * 1024, test);
+    $fdisplay(log_fd, "P window %0d pre %0d capacity %0d latency 500 test %s extra %0d.%0d.%0d",
+              WINDOW, PRE, BANKS * 1024, test, extra_adc, extra_sample, extra_result);
 
     reg_req = '0;
     ro_ready = 1'b0;
@@ -390,12 +547,63 @@ module tb_readout
         $fdisplay(log_fd, "G capture_base %0d", abs_x);
       end
 
+      "late_rows": begin
+        // the shortest deadline, then accepts against a full derandomizer and a burst
+        // that waits in the accept queue until its rows have left the latency buffer
+        reg_write(16'h00, 32'd2000, st);
+        reg_read(16'h00, v);
+        $fdisplay(log_fd, "G latency_high %0d %0d", st, v);
+        $fdisplay(log_fd, "P latency %0d", v);
+        crossings(int'(v) + 100);
+        stall = 1'b1;
+        x0 = abs_x + 5;
+        for (int i = 0; i < 20 + BANKS * 1024 / (8 + NUM_CHANNELS * WINDOW); i++)
+          accept_at(x0 + i * (4 + 10 * WINDOW));
+        crossings((20 + BANKS * 1024 / (8 + NUM_CHANNELS * WINDOW)) * (4 + 10 * WINDOW) + 50);
+        x0 = abs_x + 5;
+        for (int i = 0; i < 24; i++)
+          accept_at(x0 + i);
+        crossings(100);
+        stall = 1'b0;
+        crossings(3000);
+        x0 = abs_x + 5;
+        for (int i = 0; i < 24; i++)
+          accept_at(x0 + i);
+        crossings(2000);
+      end
+
+      "slot_accept": begin
+        // SAMPLE_SLOT 1 takes the pin level within its own crossing, a crossing earlier,
+        // so ACCEPT_LATENCY is written as L - 1 for the same accepted crossing
+        pin_write(16'h08, 32'd1);
+        reg_write(16'h00, 32'd499, st);
+        crossings(600);
+        for (longint c = CROSSINGS_PER_ORBIT - 4; c < CROSSINGS_PER_ORBIT + 4; c++)
+          accept_at(c + 500);
+        wait (abs_x > CROSSINGS_PER_ORBIT + 600);
+        x0 = abs_x + 5;
+        for (int i = 0; i < 20; i++)
+          accept_at(x0 + i * (4 + 10 * WINDOW) + (i % 3));
+        crossings(20 * (4 + 10 * WINDOW) + 300);
+      end
+
+      "pin_accept": begin
+        // accepted crossings on both sides of an orbit boundary, on consecutive crossings
+        crossings(600);
+        for (longint c = CROSSINGS_PER_ORBIT - 4; c < CROSSINGS_PER_ORBIT + 4; c++)
+          accept_at(c + 500);
+        wait (abs_x > CROSSINGS_PER_ORBIT + 600);
+        crossings(200);
+      end
+
       default: $fdisplay(log_fd, "F unknown_test %s", test);
     endcase
 
     stall = 1'b0;
     ready_percent = 100;
     crossings(300);
+    $fdisplay(log_fd, "G read_span_cycles %0d %0d", span_max, 3 * dut.READ_SPAN);
+    $fdisplay(log_fd, "G builder_cycles %0d %0d", check_to_commit, commit_spacing);
     dump_counters();
     $fdisplay(log_fd, "Z %0d", abs_x);
     $fclose(log_fd);
