@@ -119,13 +119,13 @@ Found during the specification work
    * - F1
      - minor
      - A clipped shower of 5,905 counts is placed one crossing early through the early case, because its flat top makes ``E(N) < E(N+1)``.
-     - None yet. Excluding samples at the saturation code from the early case would fix it and is not yet run on the efficiency sets.
-     - Listed as the single scintillation miss of the efficiency run.
+     - None. Barring the early case when the window or the centre sample of ``N+1`` is saturated keeps this deposit, but on the efficiency sets it moves 98 of 4,428 clipped deposits late by 12.5 to 14.5 ns to the next crossing (2,173 of 2,261 kept at 13.5 to 14.5 ns).
+     - Listed as the single scintillation miss of the efficiency run, and as a model test marked as an expected failure.
    * - F2
      - minor
      - In the early case a candidate takes ``Ec(N+1)``, which may be the saturation energy, while it carries ``satw(N)`` clear, so it gets the shape test on clipped data.
-     - None yet. The candidate should carry the window saturation of the crossing whose energy it takes.
-     - A model test fixes the current wording. Open.
+     - A candidate carries the window saturation of the crossing whose energy it takes, ``satw(N+1)`` in the early case, in the veto and in the late flag.
+     - Model test of selection, two limit cases of the trigger unit testbench, and the model check of the trigger unit on clipped late pulses.
    * - F3
      - major
      - The halo path needs a delay target of 6 crossings, not the 3 of the plan's latency table, which leaves no margin to the 20-crossing limit.

@@ -130,7 +130,7 @@ Crossing selection
 - crossing ``N-1`` was not selected through its early case,
 - the selected energy is at least ``cand_threshold``.
 
-The selected energy is ``Ec(N+1)`` in the early case and ``Ec(N)`` otherwise, so a deposit late by half a crossing keeps its full value on its own crossing. Each candidate carries ``bin(N)``, ``spike(N)`` and ``satw(N)``.
+The selected energy is ``Ec(N+1)`` in the early case and ``Ec(N)`` otherwise, so a deposit late by half a crossing keeps its full value on its own crossing. Each candidate carries ``bin(N)``, ``spike(N)`` and the saturation ``sat`` of the window whose energy it takes, which is ``satw(N+1)`` in the early case and ``satw(N)`` otherwise. A candidate that takes the saturation energy of ``N+1`` is therefore always a saturated candidate.
 
 Veto and trigger energy
 -----------------------
@@ -138,8 +138,8 @@ Veto and trigger energy
 The neighbor energy ``En`` of a crystal is ``Ec`` of the crystal on the tile, or, for a halo crystal, ``halo_value[code]`` at the same crossing. A halo crystal whose link is disabled or not in data mode reads zero. For a candidate ``i`` at crossing ``N``:
 
 - ``isolated = 16 * sum(En of the four edge neighbors) <= iso_ratio * energy``, with ``iso_ratio`` in Q0.4,
-- ``veto = sel and energy >= veto_threshold and (spike or satw) and isolated``,
-- ``late = sel and not spike and not satw and bin(N) >= late_bin``.
+- ``veto = sel and energy >= veto_threshold and (spike or sat) and isolated``,
+- ``late = sel and not spike and not sat and bin(N) >= late_bin``.
 
 A saturated candidate takes ``sat_energy`` and skips the shape test, because clipped samples make ``Ed`` meaningless. It is vetoed only when it is isolated, since a saturating electromagnetic shower always spreads energy into its neighbors. A late candidate is never vetoed, because ``late`` requires the scintillation shape.
 

@@ -8,7 +8,7 @@ The unit has four parts. ``halo_encode`` forms the codes and link words on ``clk
 Transmit
 --------
 
-In slot 0 of the crossing in which ``ecal`` of crossing N is on the bus, 48 comparators compare the eight crystals of word positions 0 and 1 (crystals 0, 1, 4, 5, 9, 15, 16 and 19) with ``halo_threshold[1..6]`` of the set named by ``ecal_tag.set``. In slot 1, 36 of them compare the other six edge crystals (2, 3, 10, 14, 17 and 18). The comparison results are registered and counted in the following slot. The mode of each link is taken at the end of slot 0:
+``ecal`` and ``ecal_tag`` come from the calibration groups, which are spread over the die, so both pass a pipeline register (``ecal_pipe``, ``tag_pipe``) on arrival, and the energies a second register before the encoder. Encoding therefore runs one crossing later than the bus. Thirty comparators compare five edge crystals at a time with ``halo_threshold[1..6]`` of the set named by the tag, whose six values are selected a cycle ahead. In the last slot of the crossing of the data they take the crystals of codes 0, 4, 5, 9 and 1, in slot 0 of the next crossing codes 6, 10, 12, 2 and 7, and in slot 1 codes 11, 13, 3 and 8. The comparison results are registered per code and counted when the word is written. The mode of each link is taken at the end of the crossing of the data:
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +24,12 @@ In slot 0 of the crossing in which ``ecal`` of crossing N is on the bus, 48 comp
 
 Data starts with the word of crossing 0 that follows a whole orbit of ready received from the partner, and a data word from the partner counts as ready. A word without a valid ``ecal_tag`` is sent as idle without the marker.
 
-Bits 11 to 8 of each word (the head) are written at the end of slot 1 and bits 7 to 0 (the tail) at the end of slot 2, and each is held for a whole crossing. The link side takes the head at the end of link slot 2 and the tail at the end of link slot 0, each one slot after it was written, and drives ``halo_d`` with bits 11 to 8 in link slot 0, bits 7 to 4 in slot 1 and bits 3 to 0 in slot 2, ``halo_d[l][0]`` first. While ``link_holdover`` or ``rst_proc`` is high (each through a two-register synchronizer), ``slot_link_valid`` is low or ``slot_link`` disagrees with the link-side slot count, the link side sends idle and never reads the proc words. The choice is made when the head is taken and holds for the whole word.
+Bits 11 to 8 of each word (the head) are written at the end of slot 1 of the next crossing and bits 7 to 0 (the tail) at the end of slot 2, and each is held for a whole crossing. The eight codes of word positions 0 and 1 have been compared by then, so the head can leave, and the tail codes a slot later. The link side takes the head at the end of link slot 2 and the tail at the end of link slot 0, each one slot after it was written, and drives ``halo_d`` with bits 11 to 8 in link slot 0, bits 7 to 4 in slot 1 and bits 3 to 0 in slot 2, ``halo_d[l][0]`` first. While ``link_holdover`` or ``rst_proc`` is high (each through a two-register synchronizer), ``slot_link_valid`` is low or ``slot_link`` disagrees with the link-side slot count, the link side sends idle and never reads the proc words. The choice is made when the head is taken and holds for the whole word.
 
 Receive
 -------
 
-The link side keeps the last 23 bits of ``halo_q`` (``halo_q[l][0]`` earliest). At the end of link slot 0 it takes the 12 bits at the receiver's word offset and the first offset at which the 23 bits hold a control word, and holds both for a whole crossing. The receiver samples them at the end of proc slot 1 and acts on them at the crossing edge that follows. Offset 11 is the newest whole word, so no word waits a crossing in the aligner. The offset reaches ``clk_link`` through a two-register synchronizer. It changes only when a receiver enters the marker state, which ignores the words of the next two crossings.
+The link side keeps the last 23 bits of ``halo_q`` (``halo_q[l][0]`` earliest). At the end of link slot 0 it takes the 12 bits at the receiver's word offset, the first offset at which the 23 bits hold a control word, and whether the line changed level in the 12 bits since the last such point, and holds them for a whole crossing. The search runs in two steps so that it fits one link cycle: in link slot 2 the bits that each offset takes from the older nibbles are compared with the control pattern and registered, and in slot 0 only the bits of the newest nibble are compared. The receiver samples the results at the end of proc slot 1 and acts on them at the crossing edge that follows. Offset 11 is the newest whole word, so no word waits a crossing in the aligner. The offset reaches ``clk_link`` through a two-register synchronizer. It changes only when a receiver enters the marker state, which ignores the words of the next two crossings.
 
 The receiver works through these states:
 
@@ -68,14 +68,21 @@ An edge of the eye is a change of the offset between two good taps. Its position
 
 The slip checks exist because a partner that returns to idle while the sampling point has moved by a bit delivers rotated idle words, some of which read as data. On links 1 and 3 a nonzero value in an unused code position is a code error and reveals them at once. On the other links only the offset of the control words shows them, after four crossings. A drop in data mode restarts the receiver, so its transmitter sends plain idle. The partner's receiver then sees control words in data mode and drops as well, and both ends run the handshake again without host action. Any failure outside data mode also restarts the receiver.
 
+Line loss
+---------
+
+A receiver counts the crossings in which its line did not change level. After 1,024 such crossings in a row the line is taken as lost: ``STATUS`` bit 30 is set, ``LOSSES`` counts the event, and every word that arrives without a transition enters the delay line as not valid, so its codes read zero with ``halo_valid`` low and are counted in ``INVALID``, as for a link in training. The first word with a transition clears the loss and is valid again. The state of the receiver and of its transmitter does not change, because a line that dies in one direction leaves the partner receiving. A partner that restarts sends idle when it returns, which ends data mode through the usual drop.
+
+A line held high reads as code 7 and drops the link at once. A line held low reads as data words of zero codes, which a neighbor also sends while all its edge crystals stay below ``halo_threshold[1]``, since data words carry no framing. Such a neighbor is taken as lost after 1,024 crossings as well, its zero codes are then flagged not valid and contribute zero energy instead of ``halo_value[0]``, and its first word with a nonzero code is valid again. The two cases cannot be told apart from the line, so ``LOSSES`` counts both. With ``halo_value[0]`` at its default of zero the trigger word is the same either way.
+
 Crossing timing
 ---------------
 
-``ecal-time(N)`` is the local crossing in which ``ecal`` of crossing N is on the bus. The receiver counts crossings from the last ``ecal_tag.bcid`` of 0 (saturating at 63) and records the count ``m`` of the crossing in which the marker word is found. Codes of crossing N then leave on the crossing-rate bus at
+``ecal-time(N)`` is the local crossing in which ``ecal`` of crossing N is on the bus. The receiver counts crossings from the last ``ecal_tag.bcid`` of 0 (saturating at 63, taken from ``tag_pipe``) and records the count ``m`` of the crossing in which the marker word is found. Codes of crossing N then leave on the crossing-rate bus at
 
 ``ecal-time(N) + halo_target``
 
-through a 16-entry delay line of ``d = halo_target - m - 1`` crossings, with ``halo_tag`` equal to ``ecal_tag`` delayed by ``halo_target`` crossings (``ecal_tag`` itself for a target of 0). ``gather_veto`` relies on this relation. A write to ``TARGET`` is taken at the end of the next slot 0 and takes effect at the crossing edge that follows, where the ``halo_target`` port, ``halo_tag`` and the codes change together, so the relation holds in every crossing. An arrival with ``m >= halo_target`` would need a negative delay, and it is refused, flagged in ``STATUS`` and counted. Codes of a link that is not in data mode or is disabled read zero with ``halo_valid`` low, and the crossing is counted in ``INVALID``.
+through a 16-entry delay line of ``d = halo_target - m - 1`` crossings, with ``halo_tag`` equal to ``ecal_tag`` delayed by ``halo_target`` crossings. A target of 0 gives a tag that is never valid, because the tag leaves from a register. ``gather_veto`` relies on this relation. A write to ``TARGET`` is taken at the end of the next slot 0 and takes effect at the crossing edge that follows, where the ``halo_target`` port, ``halo_tag`` and the codes change together, so the relation holds in every crossing. An arrival with ``m >= halo_target`` would need a negative delay, and it is refused, flagged in ``STATUS`` and counted. Codes of a link that is not in data mode or is disabled read zero with ``halo_valid`` low, and the crossing is counted in ``INVALID``.
 
 Latency
 -------
@@ -88,9 +95,12 @@ Every stage below runs on the slot counts of its own clock, which the divider ph
    * - Stage
      - Slots
      - Note
-   * - compare, count, write the head
+   * - pipeline and input registers
      - 2
-     - comparisons of positions 0 and 1 in slot 0, counted and written at the end of slot 1
+     - ``ecal_pipe`` and ``ecal_in``, loaded in every cycle
+   * - compare, count, write the head
+     - 3
+     - head codes compared in slot 2 and slot 0, counted and written at the end of slot 1
    * - ``clk_proc`` to ``clk_link``
      - 1
      - head taken into ``halo_d`` one slot after it was written
@@ -119,9 +129,12 @@ Every stage below runs on the slot counts of its own clock, which the divider ph
      - 3 ``d``
      - ``d = halo_target - m - 1``
 
-From ``ecal`` on the bus to the first bit at the ``halo_d`` port takes 3 slots (one crossing). Encoding, both clock crossings and decoding take 5 slots, the gearing cells and the word itself at least 4.5 more, and the last stage must end on a crossing edge. The path therefore needs at least 12 slots, or 4 crossings, which is one crossing more than the 3 crossings that the architecture's latency table gives the halo path. The extra crossing comes out of the table's margin, which shrinks from 4 to 3 crossings, so the total stays within the specification's 20. Each crossing of target above 4 takes one more crossing of that margin, so a target of up to 7 fits.
+From ``ecal`` on the bus to the first bit at the ``halo_d`` port takes 6 slots (two crossings). Encoding, both clock crossings and decoding take 8 slots, the gearing cells and the word itself at least 4.5 more, and the last stage must end on a crossing edge. The path therefore needs at least 15 slots, or 5 crossings. The architecture's latency table gives the halo path 3 crossings, so the path takes 2 crossings of the table's margin of 4, and the total stays within the specification's 20 (see the latency chapter).
 
-In the two-board testbench the arrival ``m`` is 3 on every link for a cable of zero length, so the smallest target is 4, and that is the default. The arrival grows by one crossing for every 25 ns of cable, and in the testbench it first steps at 1.7 ns on some links (see Results). A board-to-board phase of the bunch clock moves it in the same way. The cable is excluded from the latency limit, and a longer cable is absorbed by a larger target set by the host in ``TARGET``. A target that no link accepts shows as bit 3 of ``STATUS`` and in ``DELAY_ERRORS``.
+Delay target
+------------
+
+The arrival ``m`` of a neighbor that runs the same design is the whole number of crossings from ``ecal-time(0)`` to the crossing in which the receiver acts on the marker. The encoder's pipeline sends the word of crossing N in the crossing after ``ecal-time(N) + 1``, and the receiver acts on it at the crossing edge that follows its arrival, which gives ``m = 4`` on every link for a cable of zero length in the two-board testbench. The arrival grows by one crossing for every 25 ns of cable, and in the testbench it first steps to 5 at 1.7 ns on some links (see Results). A board-to-board phase of the bunch clock moves it in the same way. The delay line needs ``d = halo_target - m - 1 >= 0``, so the smallest target for a zero-length cable is 5, and that is the default. It covers cables up to 1.6 ns with the margin of the testbench, and each further crossing of target adds about 25 ns of cable and one crossing to the latency of every board. A cable up to 26.6 ns needs 6, which the host writes to ``TARGET``. A target that no link accepts shows as bit 3 of ``STATUS`` and in ``DELAY_ERRORS``. ``gather_veto`` can meet a target of 4 or more, so the design's own least target lies below what a link can deliver.
 
 Ports
 -----
@@ -172,7 +185,7 @@ Clock crossings
    * - ``rst_proc``, ``link_holdover``
      - into ``clk_link``
      - two-register synchronizers
-   * - received word and control-word search
+   * - received word, control-word search and line-change flag
      - ``clk_link`` to ``clk_proc``
      - written at the end of link slot 0, held a crossing, taken at the end of proc slot 1
 
@@ -181,7 +194,7 @@ Each held transfer tolerates a phase offset between the two clocks of less than 
 Resets
 ------
 
-``rst_proc`` returns every receiver to the off state and then to a scan, clears the delayed tag for 16 crossings and makes the link side send idle. It keeps the registers, sets and counters. ``rst_link`` restarts the link-side slot count and drives ``halo_d`` low. It does not touch the proc side, which keeps its words, and the receivers see idle or garbage and rescan as needed.
+``rst_proc`` returns every receiver to the off state and then to a scan, clears the delayed tag for 16 crossings, the loss count of every line and the pending counter events, and makes the link side send idle. It keeps the registers, sets and counters. Each receiver and the common logic take ``rst`` through a register of their own, and the register port takes it directly, so a request in the first cycle after ``rst`` is answered. ``rst_link`` restarts the link-side slot count and drives ``halo_d`` low. It does not touch the proc side, which keeps its words, and the receivers see idle or garbage and rescan as needed.
 
 Verification
 ------------
@@ -195,37 +208,42 @@ Verification
      - Target
      - Expected
    * - cable of zero length
-     - default (4)
+     - default (5)
      - pass
    * - cable of zero length
-     - 3
+     - 4
      - every link refuses
    * - cable sweep from 0 to 2.6 ns in 100 ps steps
-     - 5
+     - 6
      - pass
    * - data edges on the partner's sampling edges at tap 0 (2,064 ps and 15 ps, no skew)
-     - 5
+     - 6
      - pass
    * - cables of 5 ns and 30 ns
-     - 5 and 6
+     - 6 and 7
      - pass
-   * - ``TARGET`` written from 4 to 6 in data mode, 400 ps cable
-     - 4, then 6
+   * - ``TARGET`` written from 5 to 7 in data mode, 400 ps cable
+     - 5, then 7
      - pass
    * - drop-out of board B with holdover, ``rst_proc`` and a 0.9 ns phase move, 700 ps cable
-     - 5
+     - 6
+     - pass
+   * - lines into links 0 and 3 of board A held low for 1,500 crossings in data mode, 500 ps cable
+     - default (5)
      - pass
    * - wrong threshold set in the reference
-     - 4
+     - 5
      - fail
    * - with ``--full``, the cable and drop-out runs over a full orbit
-     - 5
+     - 6
      - pass
+
+In the run with held lines, every code of those links must read zero from 4 + ``halo_target`` crossings into the hold, and any valid code after the first 1,024 + 4 + ``halo_target`` crossings of the hold is a mismatch. At the end of the hold, bit 30 of ``STATUS`` and ``LOSSES`` must read 1 on exactly the held links, and after the lines return every link must be in data mode again with all codes valid for 1,000 crossings within 2,000 crossings.
 
 Results
 -------
 
-Out of context (``synth_ecp5 -nowidelut -top halo_links``, then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160`` with seeds 1 to 4), the unit meets 160 MHz on both clocks on all four seeds:
+Out of context (``tests/unit/trigger/ooc.sh halo_links <seed>``, which runs ``synth_ecp5 -nowidelut -top halo_links`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160``), the unit with its arrival registers and line-loss detection meets 160 MHz on both clocks on the three seeds run:
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +252,18 @@ Out of context (``synth_ecp5 -nowidelut -top halo_links``, then ``nextpnr-ecp5 -
      - ``clk`` (MHz)
      - ``clk_link`` (MHz)
    * - 1
-     - 173.2
-     - 186.2
+     - 168.8
+     - 182.1
    * - 2
-     - 170.2
-     - 188.3
+     - 169.1
+     - 207.6
    * - 3
-     - 167.4
-     - 183.2
-   * - 4
-     - 170.6
-     - 187.0
+     - 164.4
+     - 197.3
 
-It uses 5,005 LUTs (``TRELLIS_COMB``, comparators and LUT RAM included), 1,724 flip-flops and 48 LUT RAM write ports. The unit table of the specification estimates 4,200 LUTs for the 12 links, so the estimate is not met. In the synthesis of each part alone, the six receivers (scan, centre, handshake and delay line) take about 300 LUTs each, the encoder about 860 of which its 48 threshold comparators take 576, and the link side about 690, most of it word alignment and control-word search. The rest, about 1,000, is the registers, threshold sets, counters and delayed tag of ``halo_links``, and the count after placement is about 630 higher than the LUT and carry cells of the synthesis. The slowest paths left in ``clk`` run from the receiver state into the reset of its scan counters, at 5.8 to 6.0 ns.
+Seed 4 was not run for this version. On seed 1 the worst ``clk`` path (5.9 ns) runs inside one receiver, from its word offset through the slip and observation compares into the reset of its scan counter, as in the version before. The unit uses 4,972 LUTs (``TRELLIS_COMB``, comparators and LUT RAM included), 2,371 flip-flops and 48 LUT RAM write ports. The unit table of the specification estimates 4,200 LUTs for the 12 links, so the estimate is not met. In an earlier synthesis of each part alone, the six receivers (scan, centre, handshake and delay line) took about 300 LUTs each, the encoder about 860 of which its threshold comparators took 576, and the link side about 690, most of it word alignment and control-word search. The encoder now compares five codes at a time on 30 comparators, and the flip-flop count grew with the arrival registers and the slot and reset copies.
 
-The two-board testbench (``python3 tests/unit/halo/run.py``) gave these arrivals:
+The two-board testbench (``python3 tests/unit/halo/run.py``, the cases without ``--full``) gave these arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -258,12 +273,12 @@ The two-board testbench (``python3 tests/unit/halo/run.py``) gave these arrivals
      - Target
      - Result
    * - 0 to 1.6 ns
-     - 3 on every link
-     - 4 or 5
+     - 4 on every link
+     - 5 or 6
      - pass
    * - 1.7 to 2.6 ns
-     - 3 or 4, by link
-     - 5
+     - 4 or 5, by link
+     - 6
      - pass
 
-The runs with 5 ns and 30 ns cables had not finished when these results were taken, so the targets of 5 and 6 that they use are unconfirmed. A target of 3 was refused on every link, the target change from 4 to 6 kept every code valid and correct, board B returned to data mode 5,399 crossings after its drop-out, both edge-on-edge runs passed, and the run against the wrong reference failed as it must. The runs with ``--full`` were not made for this version.
+A target of 4 was refused on every link, the target change from 5 to 7 kept every code valid and correct, board B returned to data mode 5,399 crossings after its drop-out, both edge-on-edge runs passed, and the run against the wrong reference failed as it must. With lines 0 and 3 of board A held low, both links were taken as lost, counted once each, their codes were flagged not valid, and all 18 codes were valid again 2 crossings after the lines returned. That check was seen to fail on three planted faults: with held words still accepted as valid (a valid code on a held line), with the loss event not raised (``LOSSES`` read 0 on both held links), and with a lost line giving code 1 instead of zero (a nonzero code on a held line). The 5 ns cable passed with a target of 6 (arrival 4 or 5, by link) and the 30 ns cable with a target of 7 (arrival 5 or 6), each run alone with ``--only``. The runs with ``--full`` were not made for this version.

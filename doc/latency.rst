@@ -3,7 +3,7 @@ Latency
 
 The latency from the ADC pins to the trigger pins is a fixed number of crossings. Every stage works on whole crossings, and no stage's delay depends on its alignment or reset history: the ADC receiver assigns words to crossings by a configured reference offset, the halo receivers delay each link to a configured target, and slot 0 of both processing clocks is tied to the bunch clock edge by the divider phase check.
 
-A crossing ``c`` starts at the rising edge of the bunch clock at the FPGA pin. The table gives the delay of each stage in crossings from the crossing-rate bus at its input to the one at its output, for the default reference offset (0) and lane delay (0) and the default halo delay target (4, a zero-length cable).
+A crossing ``c`` starts at the rising edge of the bunch clock at the FPGA pin. The table gives the delay of each stage in crossings from the crossing-rate bus at its input to the one at its output, for the default reference offset (0) and lane delay (0) and the default halo delay target (5, cables up to 1.6 ns).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ A crossing ``c`` starts at the rising edge of the bunch clock at the FPGA pin. T
      - 2
    * - Halo encode, transmit, receive, align and decode
      - ``halo_links``
-     - 4 (the delay target)
+     - 5 (the delay target)
    * - Gather and veto
      - ``gather_veto``
      - 2
@@ -36,14 +36,49 @@ A crossing ``c`` starts at the rising edge of the bunch clock at the FPGA pin. T
      - ``trigger_out``
      - 1 and one slot
 
-The ADC word of crossing ``c`` reaches the IDDRX2F outputs at bit time 8 or 9 of local crossing ``c`` when its first bit starts up to 7 ns after the bunch clock edge, and ``ecal`` of crossing ``c`` is on its bus during crossing ``c + 10``. Crossing selection runs in parallel with the halo path and its candidates wait in ``gather_veto`` for the halo codes of the same crossing. The trigger word of crossing ``c`` starts on ``trig_d`` in slot 1 of crossing ``c + 17`` and its first bit leaves the pin 20.8 ns into that crossing. The halo word of crossing ``c`` starts on ``halo_d`` in slot 0 of crossing ``c + 11``. These are the constants ``TRIG_LATENCY`` (17) and ``HALO_TX_LATENCY`` (11) of the package, against which the top-level testbench checks every word.
+The ADC word of crossing ``c`` reaches the IDDRX2F outputs at bit time 8 or 9 of local crossing ``c`` when its first bit starts up to 7 ns after the bunch clock edge, and ``ecal`` of crossing ``c`` is on its bus during crossing ``c + 10``. Crossing selection runs in parallel with the halo path and its candidates wait in ``gather_veto`` for the halo codes of the same crossing. The trigger word of crossing ``c`` starts on ``trig_d`` in slot 1 of crossing ``c + 18`` and its first bit leaves the pin 20.8 ns into that crossing. The halo word of crossing ``c`` starts on ``halo_d`` in slot 0 of crossing ``c + 12``, because the halo encoder registers ``ecal`` twice on arrival and compares over the following three slots. These are the constants ``TRIG_LATENCY`` (18) and ``HALO_TX_LATENCY`` (12) of the package, against which the top-level testbench checks every word.
 
-From the first bit of an ADC word to the first bit of its trigger word the latency is therefore 17 crossings plus 20.8 ns less the phase of the ADC word, between 16.9 and 17.9 crossings for a word whose first bit falls within the crossing after the edge. The specification's limit of 20 crossings leaves a margin of 2.1 crossings.
+From the first bit of an ADC word to the first bit of its trigger word the latency is therefore 18 crossings plus 20.8 ns less the phase of the ADC word, between 17.9 and 18.9 crossings for a word whose first bit falls within the crossing after the edge. The specification's limit of 20 crossings leaves a margin of 1.1 crossings.
+
+Registers of the trigger units
+------------------------------
+
+Every signal between the trigger units leaves from a register and is registered again on arrival. Where a unit had a cycle to spare inside the crossing, the registers fit in it, and its crossing-rate bus keeps its crossing. The table counts the ``clk_proc`` cycles that each unit adds from its input bus to its output, against the structure without these registers. Every added stage is a whole crossing, so the slot phase of the data never moves, and each unit runs on a timing copy without delay (``TM_DELAY_CALIB``, ``TM_DELAY_HALO``, ``TM_DELAY_GATHER`` and ``TM_DELAY_TRIGGER`` are 0 in ``awash_core``). The units make their own slot copies from ``tm.slot`` (``slot``) a cycle ahead of use. A delay of 3 would give the same slots and would only move ``tm.bcid_locked`` in ``trigger_out`` by a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``TM_DELAY``
+     - Cycles added
+     - Registers on arrival
+   * - ``timing_calib``
+     - 0
+     - 0 (``ecal`` 2 crossings, ``cand`` 4)
+     - ``filt_*`` and the set in every group, the table write ports in every group, ``param_ctl``, ``rst``
+   * - ``halo_links``, transmit
+     - 0
+     - 3 (``ecal`` to ``halo_d``, 1 to 2 crossings)
+     - ``ecal`` and ``ecal_tag`` through ``ecal_pipe`` and ``tag_pipe``, ``ecal`` again before the encoder, the thresholds of the set
+   * - ``halo_links``, receive
+     - 0
+     - 3 (through the default target, 4 to 5)
+     - ``tm.slot``, ``param_ctl``, ``rst``, the crossing reference in every receiver
+   * - ``gather_veto``
+     - 0
+     - 0 (halo codes to ``result`` 2 crossings)
+     - ``ecal``, ``cand`` and the tag through ``_pipe`` registers, the halo bus in every veto unit, ``halo_tag``, ``halo_target``, ``param_ctl``, ``rst``
+   * - ``trigger_out``
+     - 0
+     - 0 (``result`` to the word 1 crossing)
+     - ``result``, ``result_tag``, ``adc_aligned``, ``tm.bcid_locked``, ``rst``
+
+The path from ``filt_*`` to ``trig_d`` grows by 3 cycles, one crossing, because the default target grows from 4 to 5 with the halo transmit path, and the path from ``filt_*`` to ``halo_d`` by the same crossing. ``gather_veto`` needs a target of at least 4 instead of 3, which the default meets. Both hand-offs to ``clk_link`` stay in the same slots.
 
 Cable and lane settings
 -----------------------
 
-The halo cable is excluded from the limit. A longer cable needs a larger delay target, set by the host in whole crossings, and each crossing of target adds one crossing to the latency of every board. A lane delay (0 to 3 crossings) compensates an ADC lane that arrives earlier than the others and adds its value to that lane only. A reference offset of 10 or more moves the crossing boundary of the ADC words and adds one crossing per 12 bit times (see the front-end chapter).
+The halo cable is excluded from the limit. The default target of 5 receives cables up to 1.6 ns (see the halo chapter). A longer cable needs a larger delay target, set by the host in whole crossings, and each crossing of target adds one crossing to the latency of every board and about 25 ns of cable. A target of 6 stays within the limit, at 19.9 crossings for the latest ADC phase, and 7 would exceed it. A lane delay (0 to 3 crossings) compensates an ADC lane that arrives earlier than the others and adds its value to that lane only. A reference offset of 10 or more moves the crossing boundary of the ADC words and adds one crossing per 12 bit times (see the front-end chapter).
 
 What keeps the latency fixed
 ----------------------------

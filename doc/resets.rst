@@ -243,6 +243,32 @@ Reset commands
 
 The reset commands are written to ``COMMAND`` in the board block. Each command is stretched to 16 ``clk_eth`` cycles in a supervisor register before it reaches the reset synchronizer. The ``clk_proc`` command acts only while the supervisor is in its running state, so it never shortens a recovery.
 
+Reset inside the trigger units
+------------------------------
+
+Each trigger unit takes ``rst`` through one register per group of loads (``rst_q`` in the unit, one copy in every calibration group and every halo receiver, each marked ``keep``), so its control state leaves reset one cycle after its ``rst`` port, the same in every unit. The register ports take ``rst`` directly, so a request in the first cycle after ``rst`` ends is answered. Data path registers have no reset. Their contents in the crossings after a reset are covered by tags that the reset cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers reset through its own copy
+     - Registers reset by ``rst`` directly
+   * - ``timing_calib``
+     - the two tag delay lines (``ecal_tag``, ``cand_tag``), and in each group the early-case history of crossing selection
+     - register request pipeline
+   * - ``halo_links``
+     - crossing reference (``zero_seen``, age, pointer), delayed ``halo_tag`` and its fill count, pending counter events, transmit modes and link words of ``halo_encode``, and in each receiver the state, offset, arrival, delay error, handshake flags, the loss count and the codes and ``halo_valid``
+     - register request pipeline, and ``rst_proc`` into ``clk_link`` through a two-register synchronizer
+   * - ``gather_veto``
+     - crossing fill count, ring buffer pointers of the six parts, tag delay line (``result_tag``)
+     - register request pipeline
+   * - ``trigger_out``
+     - ``running``, ``marked``, the kind of the held word (data, marker or idle)
+     - register request pipeline, and ``rst_proc`` into ``clk_link`` through a two-register synchronizer
+
+Parameter sets, configuration registers and counters of these units are not reset, as for every unit.
+
 Recovery sequence
 -----------------
 

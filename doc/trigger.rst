@@ -8,15 +8,17 @@ All three units work on ``clk_proc``. A crossing is three cycles, and in this ch
 Timing and calibration
 ----------------------
 
-Seven groups serve the 20 channels. Group ``g`` takes channel ``3g + s`` in slot ``s``, and group 6 serves channels 18 and 19 and idles in slot 2. Each group has two MULT18X18D, one for ``g * E`` and one for ``r[bin] * E``, so the unit uses 14 multipliers. The pipeline of a group advances every cycle and holds the three channels one behind the other.
+Seven groups serve the 20 channels. Each group registers ``filt_*`` of its three channels and ``filt_tag.set`` on arrival, in every cycle, and takes channel ``3g + s`` from those registers in the cycle after slot ``s``. Group 6 serves channels 18 and 19 and idles in its third phase. Each group has two MULT18X18D, one for ``g * E`` and one for ``r[bin] * E``, so the unit uses 14 multipliers. The pipeline of a group advances every cycle and holds the three channels one behind the other.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
+   * - 0
+     - input registers of the three channels and the set
    * - 1
-     - select the channel of the slot, its gain from the group table at ``{tag.set, slot}``, gain and ``E`` into the input registers of the gain multiplier
+     - select the channel of the phase, its gain from the group table at ``{set, phase}``, gain and ``E`` into the input registers of the gain multiplier
    * - 2
      - ``g * E`` in the output register of the gain multiplier (unsigned gain times the positive part of ``E``), ``abs(Et)``
    * - 3
@@ -36,18 +38,20 @@ Both multipliers are MULT18X18D instances with their input and output registers 
 
 The bin uses a restoring division of ``8 * abs(Et)`` by ``E``. The overflow test gives ``q = 7`` when ``abs(Et) >= E``. Otherwise three compare-and-subtract steps produce the quotient bits from the most significant down, each step doubling the remainder and subtracting ``E`` when it fits. No multiplier is used. ``Ec`` is zero when ``E`` is not positive, because the gain is never negative and a negative product clamps to zero.
 
-Crossing selection for crossing ``N`` runs in stage 6 while crossing ``N + 1`` of the same channel is there. ``E(N)``, ``Ec(N)``, ``bin(N)`` and ``satw(N)`` come from a delay line of three cycles, ``E(N-1)`` and the early flag of ``N - 1`` from six and three cycles back, and ``spike(N)`` is the output of stage 8 in that cycle. The comparisons are registered one cycle ahead. All selection parameters (``cand_threshold``, ``early_bin``, ``late_bin``) are those of the set of crossing ``N``. A candidate that is not selected is all zero. A selected one carries ``spike``, ``sat`` (``satw``), ``late`` as defined for the veto, ``bin(N)`` and the selected energy.
+The input registers take the cycle that the crossing-rate bus had to spare, so the third channel of a group reaches ``Ec`` and its selection in the last cycle of the crossing. ``ecal`` and ``cand`` take it from the input of its stage register, and the two other channels from their registers.
+
+Crossing selection for crossing ``N`` runs in stage 6 while crossing ``N + 1`` of the same channel is there. ``E(N)``, ``Ec(N)``, ``bin(N)`` and ``satw(N)`` come from a delay line of three cycles, ``E(N-1)`` and the early flag of ``N - 1`` from six and three cycles back, and ``spike(N)`` is the output of stage 8 in that cycle. The comparisons are registered one cycle ahead. All selection parameters (``cand_threshold``, ``early_bin``, ``late_bin``) are those of the set of crossing ``N``. A candidate that is not selected is all zero. A selected one carries ``spike``, ``sat``, ``late`` as defined for the veto, ``bin(N)`` and the selected energy. ``sat`` is ``satw(N+1)``, taken from stage 5 beside ``Ec(N+1)``, in the early case and ``satw(N)`` otherwise, and ``late`` uses the same ``sat``.
 
 The gains and the ratio table are held in LUT RAM, one copy per group addressed by ``{tag.set, slot}`` and ``{tag.set, bin}``, beside the copy that registers read. Register writes reach every copy in the same access, and the copies are refilled after a copy or a load of defaults as described for block 0x0104. The four scalars are held in registers for both sets. Every group handles the same crossing in the same cycle, so ``timing_calib`` picks the scalars of the set of the data once, from a set delay line that matches the group stages, and all groups share them.
 
 Gather crossbar and veto
 ------------------------
 
-Own data is kept in three LUT RAM ring buffers of 16 crossings: ``Ec`` of the 20 crystals with its tag, and the candidates reduced to 15 bits (``sel``, ``spike or sat``, ``late``, energy). ``Ec`` of crossing ``N`` is written at its arrival and the candidate of ``N`` two crossings later into the same entry. The entry of crossing ``N`` is read one crossing before the halo codes of ``N`` arrive.
+Own data comes from the calibration groups, which are spread over the die, so ``ecal``, ``cand`` and ``ecal_tag`` pass a pipeline register (``ecal_pipe``, ``cand_pipe``, ``tag_pipe``) and an input register on arrival, both loaded in every cycle. Own data is kept in three LUT RAM ring buffers of 16 crossings: ``Ec`` of the 20 crystals with its tag, and the candidates reduced to 15 bits (``sel``, ``spike or sat``, ``late``, energy). ``Ec`` of crossing ``N`` is written in the last slot of its crossing on the bus and the candidate of ``N`` two crossings later into the same entry. The entry of crossing ``N`` is read into registers one crossing before the halo codes of ``N`` arrive.
 
-The halo receiver and this unit share one timing rule. If ``ecal`` carries crossing ``N`` (``ecal_tag`` names ``N``) during local crossing ``T``, then ``halo_code``, ``halo_valid`` and ``halo_tag`` carry crossing ``N`` during local crossing ``T + halo_target``. The delay must be at least 3, because the candidate of ``N`` reaches this unit in crossing ``T + 2``. At exactly 3 the candidate is taken from the input register instead of the buffer. A smaller ``halo_target`` is raised to 3 and flagged in the status register. The unit compares ``halo_tag.xnum`` with the own tag in every crossing and counts differences.
+The halo receiver and this unit share one timing rule. If ``ecal`` carries crossing ``N`` (``ecal_tag`` names ``N``) during local crossing ``T``, then ``halo_code``, ``halo_valid`` and ``halo_tag`` carry crossing ``N`` during local crossing ``T + halo_target``. The delay must be at least 4, because the candidate of ``N`` is written at the end of crossing ``T + 2`` and read from the start of crossing ``T + 3``. A smaller ``halo_target`` is raised to 4 and flagged in the status register. No halo link can meet a target below 5 (see the halo chapter), so the limit never binds in use. The unit registers ``halo_tag`` and compares its ``xnum`` with the own tag in every crossing and counts differences.
 
-The halo codes are registered on arrival, and in the second cycle of the crossing each code is turned into its energy ``halo_value[code]`` of the set of the crossing, or zero when ``halo_valid`` is low. Unit ``u`` handles crystal ``3u + s`` in phase ``s``. Its own part starts one crossing before the halo codes and its halo part one cycle after the lookup.
+Each veto unit registers, on arrival and with ``keep`` so that copies in neighboring units survive, the own data of its three crystals (candidate and tile neighbor energies) and the halo codes and valid flags of their halo neighbors, which it takes straight from the ``halo_code`` bus. Unit ``u`` handles crystal ``3u + s`` in phase ``s``. Its own part starts one crossing before the halo codes, its halo part one cycle after they arrive. ``veto_threshold`` and ``iso_ratio`` of the set of the crossing are loaded at the end of crossing ``T - 1`` and ``halo_value`` at the end of slot 0 of ``T``, each from the tag read from the buffer, so both stay stable while the three phases use them.
 
 .. list-table::
    :header-rows: 1
@@ -56,30 +60,27 @@ The halo codes are registered on arrival, and in the second cycle of the crossin
      - Cycle (crossing ``T`` holds the halo codes)
      - Work
    * - 1
-     - ``3T - 2 + s``
-     - candidate and tile neighbor energies of the crystal (zero for halo positions)
-   * - 2
      - ``3T - 1 + s``
+     - candidate and tile neighbor energies of the crystal from the input registers (zero for halo positions)
+   * - 2
+     - ``3T + s``
      - neighbor pair sums, ``iso_ratio * energy`` as two shift-and-add pairs, ``energy >= veto_threshold``
    * - 3
-     - ``3T + s``
-     - tile neighbor sum, the limit ``iso_ratio * energy``
-   * - 4
      - ``3T + 1 + s``
-     - wait for the halo energies
-   * - 5
+     - tile neighbor sum, the limit ``iso_ratio * energy``, and the one or two halo codes to ``halo_value[code]``, zero when not valid or 7
+   * - 4
      - ``3T + 2 + s``
-     - add the one or two halo neighbor energies
-   * - 6
+     - room ``floor(limit / 16) - tile sum`` and the sum of the halo energies
+   * - 5
      - ``3T + 3 + s``
-     - ``16 * sum <= limit``, veto, result
+     - halo sum at most the room, veto, result
 
-The result of crossing ``N`` is loaded at the end of cycle ``3T + 5`` and is valid in crossing ``T + 2``. Each crystal's result carries ``sel``, ``veto``, ``late`` and the selected energy, whether or not it is vetoed. The halo codes of the neighbors are ``c`` (north, column ``c``), ``5 + c`` (south), ``10 + r`` (west, row ``r``) and ``14 + r`` (east). The veto units use no multiplier.
+The isolation test ``16 * sum <= limit`` holds exactly when the neighbor sum is at most ``floor(limit / 16)``, because the sum is an integer, so the halo energies can be compared with what the tile neighbors leave without a further adder after them. The result of crossing ``N`` is loaded at the end of cycle ``3T + 5`` and is valid in crossing ``T + 2``. Each crystal's result carries ``sel``, ``veto``, ``late`` and the selected energy, whether or not it is vetoed. The halo codes of the neighbors are ``c`` (north, column ``c``), ``5 + c`` (south), ``10 + r`` (west, row ``r``) and ``14 + r`` (east). The veto units use no multiplier.
 
 Trigger word and links
 ----------------------
 
-The tile sum is built in three cycles from the result bus: sums of four crystals, two partial sums and the total, which saturates at 32767. The word is loaded at the end of the crossing and held for the next one.
+The result bus, its tag, ``adc_aligned`` and ``tm.bcid_locked`` are registered on arrival. The tile sum is then built in two cycles: sums of four crystals, and the total of the five as a balanced tree, which saturates at 32767 and is loaded with the word at the end of the crossing. The word is held for the next crossing.
 
 The word is a control word until data mode begins. Data mode begins with the word of a result whose tag has ``bcid`` 0 while ``CONTROL.enable``, ``adc_aligned``, ``tm.bcid_locked`` and the tag valid bit all hold, and it ends as soon as one of them drops or ``rst_proc`` is asserted. Outside data mode the word is the orbit marker at every crossing 0 while the bunch counter is locked, whether or not the result tag is valid, and idle otherwise. Data mode starts only after at least one marker has been sent since the bunch counter locked, so a receiver always sees a marker before the first data word. ``running`` is high in data mode.
 
@@ -116,7 +117,7 @@ Verification
 - random pulses with random ``Et`` and ``Ed``, 3% of full-range values, ``Et`` of -131072 and 2% saturated windows,
 - halo codes with each link out of data mode in 10% of the crossings,
 - the isolation test, the spike test and the tile energy saturation exactly at their limits and one step beyond,
-- with the default set, one count below, at and above each limit: ``veto_threshold``, ``cand_threshold`` in the normal and in the early case, ``early_bin``, ``late_bin``, and the isolation limit reached through each ``halo_value`` from 1 to 6 on a north and on a west halo neighbor, plus a halo code that is ignored because its link is out of data mode (34 cases, each checked against its expected outcome in the model before the run),
+- with the default set, one count below, at and above each limit: ``veto_threshold``, ``cand_threshold`` in the normal and in the early case, ``early_bin``, ``late_bin``, and the isolation limit reached through each ``halo_value`` from 1 to 6 on a north and on a west halo neighbor, plus a halo code that is ignored because its link is out of data mode, and an early-case candidate whose window saturation is set at ``N + 1`` only (vetoed) or at ``N`` only (not vetoed, late) (37 cases, each checked against its expected outcome in the model before the run),
 - a second parameter set written through the registers, read back, refused with retry while pending, switched in at crossing 2000, copied and then overwritten by a load of defaults,
 - data mode from the first orbit boundary, a ``rst_proc`` of 40 cycles in data mode with a read of every block in the first cycle after it, data mode again from the next boundary, a holdover window in data mode, and a loss of ADC alignment over the third boundary (orbit marker),
 - the start, stop, veto, late and saturation counters read at the end and compared with the data words seen.
@@ -130,7 +131,7 @@ Outputs from two crossings before the reset to ``halo_target`` + 24 crossings af
      - Result
    * - ``run.py --seed 1`` (``halo_target`` 5, link lag 3 ns)
      - pass
-   * - ``run.py --seed 2 --target 3 --link-phase 7000``
+   * - ``run.py --seed 2 --target 4 --link-phase 7000``
      - pass
    * - ``run.py --seed 3 --target 4 --link-phase 0``
      - pass
@@ -141,11 +142,11 @@ Outputs from two crossings before the reset to ``halo_target`` + 24 crossings af
    * - ``run.py --seed 6 --target 6 --link-phase 6000``
      - pass
 
-The checks were seen to fail on planted faults, each run as ``run.py --seed 1`` on a copy of the unit with one change: ``<`` for ``<=`` in the isolation test (2 mismatches), ``>=`` for ``>`` in the spike test (359), ``>=`` for ``>`` in the rising test of crossing selection (1,263), a saturation limit of 32766 (1, the saturation counter) and a link word mux without the idle override (27). With the parameter limit cases, ``>`` for ``>=`` in the veto threshold test of ``gv_unit`` gives 5 mismatches, where the stimulus without those cases passed. ``>`` for ``>=`` in the candidate threshold test of the normal case (153) and of the early case (90), ``<=`` for ``<`` in the early-bin test (2,894) and ``>`` for ``>=`` in the late-bin test (971) fail as well, and were also caught without the limit cases.
+On the version before the arrival registers, the checks were seen to fail on planted faults, each run as ``run.py --seed 1`` on a copy of the unit with one change: ``<`` for ``<=`` in the isolation test (2 mismatches), ``>=`` for ``>`` in the spike test (359), ``>=`` for ``>`` in the rising test of crossing selection (1,263), a saturation limit of 32766 (1, the saturation counter) and a link word mux without the idle override (27). With the parameter limit cases, ``>`` for ``>=`` in the veto threshold test of ``gv_unit`` gives 5 mismatches, where the stimulus without those cases passed. ``>`` for ``>=`` in the candidate threshold test of the normal case (153) and of the early case (90), ``<=`` for ``<`` in the early-bin test (2,894) and ``>`` for ``>=`` in the late-bin test (971) fail as well, and were also caught without the limit cases. On the present version, a candidate that carries ``satw(N)`` in the early case as well gives 368 mismatches.
 
 ``run.py --synthesis-branch`` builds the testbench with ``SYNTHESIS`` defined and ``tests/unit/trigger/MULT18X18D.v``, a behavioral model of the cell with input and output registers, so that the instances of ``tc_group`` are simulated as synthesized. It passes on seed 1. With the output register left out of the model it fails (28,708 mismatches), which shows that the testbench sees one cycle of multiplier latency. The model is written from the parameters of the cell and is not a vendor model.
 
-``tests/unit/trigger/model_check.py`` compares ``trigger_model.py`` with the project model on 3,000 crossings of pulses made from ADC codes, with halo codes and links out of data mode. ``ecal``, bin, spike, selection, veto, late and the trigger word agree on every crossing.
+``tests/unit/trigger/model_check.py`` compares ``trigger_model.py`` with the project model on 3,000 crossings of pulses made from ADC codes, with halo codes and links out of data mode. ``ecal``, bin, spike, selection, veto, late and the trigger word agree on every crossing. A third of the pulses have a late shape with a clipped sample three crossings after their centre, so that some early-case candidates see the window saturation of ``N + 1`` only. The check fails when that count is zero, and with ``trigger_model.py`` carrying ``satw(N)`` in the early case it fails on one veto, one late flag and one trigger word.
 
 Not covered: a reset of ``clk_link`` alone, a register write during the refill after a load of defaults, a commit that follows a load of defaults within the refill, ``slot_link_valid`` low, and a ``clk_link`` that leads ``clk_proc``.
 
@@ -165,29 +166,29 @@ Each unit was synthesized and placed alone by ``tests/unit/trigger/ooc.sh <unit>
      - DP16KD (budget)
      - MULT18X18D (budget)
    * - ``timing_calib``
-     - 170.0 (1), 168.3 (2), 173.1 (3)
-     - 4,937 (5,000)
-     - 4,926
+     - 176.8 (1), 174.1 (2), 178.1 (3)
+     - 4,999 (5,000)
+     - 5,991
      - 135 DPR16X4
      - 0 (4)
      - 14 (14)
    * - ``gather_veto``
-     - 177.0 (1), 185.6 (2)
-     - 5,079 (7,000)
-     - 4,239
+     - 200.5 (1), 219.9 (2)
+     - 4,447 (7,000)
+     - 5,537
      - 141 DPR16X4
      - 0 (0)
      - 0 (0)
    * - ``trigger_out``
-     - ``clk`` 181.6, ``clk_link`` 304.6 (1); ``clk`` 173.0, ``clk_link`` 265.3 (2)
-     - 1,085 (2,500)
-     - 433
+     - ``clk`` 182.9, ``clk_link`` 257.5 (1); ``clk`` 181.9, ``clk_link`` 239.5 (2)
+     - 840 (2,500)
+     - 703
      - none
      - 0 (2)
      - 0 (0)
 
-Fmax is the routed figure of nextpnr in MHz, with the seed in parentheses.
+Fmax is the routed figure of nextpnr in MHz, with the seed in parentheses. These runs are of the units with their arrival registers and with the candidate saturation of the early case. On seed 1 the worst path of ``timing_calib`` (5.66 ns) is in the refill control of the ratio table, from a default mark to its own next value, and that of ``gather_veto`` (4.99 ns) runs from the registered ``halo_tag`` into the enable of the mismatch counter. ``timing_calib`` is 1 LUT under its budget, so a further change to the groups can exceed it. Seed 3 was run for ``timing_calib`` only, and seed 4 for none of them.
 
-An earlier ``timing_calib`` reached 162.2, 156.5 and 155.3 MHz on seeds 1 to 3 with 5,196 LUTs and 5,507 FFs, and 158.3 MHz with 5,222 LUTs on seed 1 when run again from the present tree. Its critical path ran from a fabric register through a multiplier used without its internal registers (3.07 ns inside the MULT18X18D and about 3 ns of routing). Both multipliers now use their input and output registers, which also takes their operand registers out of the fabric, and the latency is unchanged. The LUT count came below the budget when the strict greater-than compares of the group pipeline (spike test, rising test, positive ``E``) were written as less-than with swapped operands. Yosys maps ``a > b`` onto a carry chain plus an equality test of every bit, 21 LUTs more than ``b < a`` for 24 bits, and the less-than onto the carry chain alone. The worst paths are now the last division step into the early-bin compare (seeds 1 and 3) and the write address of the group gain tables (seed 2). The netlist holds 14 MULT18X18D, each with ``REG_INPUTA_CLK``, ``REG_INPUTB_CLK`` and ``REG_OUTPUT_CLK`` set to ``CLK0``.
+An earlier ``timing_calib`` reached 162.2, 156.5 and 155.3 MHz on seeds 1 to 3 with 5,196 LUTs and 5,507 FFs, and 158.3 MHz with 5,222 LUTs on seed 1 when run again from the present tree. Its critical path ran from a fabric register through a multiplier used without its internal registers (3.07 ns inside the MULT18X18D and about 3 ns of routing). Both multipliers now use their input and output registers, which also takes their operand registers out of the fabric, and the latency is unchanged. The LUT count came below the budget when the strict greater-than compares of the group pipeline (spike test, rising test, positive ``E``) were written as less-than with swapped operands. Yosys maps ``a > b`` onto a carry chain plus an equality test of every bit, 21 LUTs more than ``b < a`` for 24 bits, and the less-than onto the carry chain alone. That version reached 170.0, 168.3 and 173.1 MHz on seeds 1 to 3 with 4,937 LUTs, its worst paths being the last division step into the early-bin compare and the write address of the group gain tables, which the group now registers on arrival. The netlist holds 14 MULT18X18D, each with ``REG_INPUTA_CLK``, ``REG_INPUTB_CLK`` and ``REG_OUTPUT_CLK`` set to ``CLK0``.
 
 The transfer of ``word`` from ``clk_proc`` to ``clk_link`` is timed by nextpnr as a path of about 2 ns in the out-of-context run; its bound in the placed image must still be checked against one ``clk_proc`` period less the phase lag.

@@ -1,7 +1,7 @@
 Trigger word and links (block 0x0107)
 -------------------------------------
 
-Block 0x0107 controls the trigger word builder and the three trigger links. It has no parameter set, so ``copy_done`` is tied high in the core. The counters are 32 bits, wrap, and are kept through ``rst_proc``. A read of a counter returns its value at the cycle of the request, so a read during an increment returns the value before or after it. A write to any register other than ``CONTROL`` is answered with a decode error. The acknowledge comes two cycles after the request.
+Block 0x0107 controls the trigger word builder and the three trigger links. It has no parameter set, so ``copy_done`` is tied high in the core. The counters are 32 bits, wrap, and are kept through ``rst_proc``. A read of a counter returns its value at the cycle of the request, so a read during an increment returns the value before or after it. A write to any register other than ``CONTROL`` is answered with a decode error. The acknowledge comes three cycles after the request.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,7 @@ Block 0x0106 holds the parameter set of the gather crossbar and veto and its sta
      - RO
      - config
      - 0
-     - Bit 0: ``halo_target`` is below 3, the least delay that the own data can meet, and 3 is used.
+     - Bit 0: ``halo_target`` is below 4, the least delay that the own data can meet, and 4 is used.
    * - 0x44
      - ``TAG_MISMATCH``
      - RO

@@ -223,6 +223,8 @@ def run(adc, params=None, commits=(), halo_codes=None, halo_valid=None, link_ena
     ecal = ecal_x[cur]
     spike = spike_x[cur]
     satw = satw_x[cur]
+    # a candidate carries the window saturation of the crossing whose energy it takes
+    cand_sat = np.where(early, satw_x[nxt], satw)
     bins = bin_x[cur]
 
     # halo codes out
@@ -243,8 +245,8 @@ def run(adc, params=None, commits=(), halo_codes=None, halo_valid=None, link_ena
     neighbor_energy = np.concatenate([ecal, halo_energy], axis=1)
     neighbor_sum = np.sum(neighbor_energy[:, NEIGHBORS], axis=-1)
     isolated = 16 * neighbor_sum <= per_crossing("iso_ratio")[:, None] * energy
-    veto = sel & (energy >= per_crossing("veto_threshold")[:, None]) & (spike | satw) & isolated
-    late = sel & ~spike & ~satw & (bins >= per_crossing("late_bin")[:, None])
+    veto = sel & (energy >= per_crossing("veto_threshold")[:, None]) & (spike | cand_sat) & isolated
+    late = sel & ~spike & ~cand_sat & (bins >= per_crossing("late_bin")[:, None])
 
     # trigger word
     trig_energy = np.where(sel & ~veto, energy, 0)

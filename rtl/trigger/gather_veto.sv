@@ -30,7 +30,7 @@ module gather_veto
   localparam int ISO_RATIO      = 1;
   localparam int HALO_VALUE     = 2;
   localparam int CAND_AFTER_ECAL = 2;
-  localparam logic [3:0] MIN_TARGET = 4'd3;
+  localparam logic [3:0] MIN_TARGET = 4'd4;
   localparam int OWN_BITS = NUM_CHANNELS * ECAL_BITS;
   localparam int CAND_BITS = NUM_CHANNELS * 15;
 
@@ -75,6 +75,18 @@ module gather_veto
     return value;
   endfunction
 
+  // parameter control, reset and target, registered on arrival
+  param_ctl_t ctl;
+  logic       rst_q;
+  logic [3:0] target_in;
+
+  always_ff @(posedge clk) begin
+    ctl       <= param_ctl;
+    target_in <= halo_target;
+  end
+
+  (* keep *) always_ff @(posedge clk) rst_q <= rst;
+
   // parameter sets
   logic [11:0] front [ENTRIES];
   logic [11:0] back [ENTRIES];
@@ -90,7 +102,7 @@ module gather_veto
     .MASK     (masks())
   ) u_bank (
     .clk         (clk),
-    .param_ctl   (param_ctl),
+    .param_ctl   (ctl),
     .write       (bank_write),
     .write_index (bank_index),
     .write_data  (bank_data),
@@ -102,91 +114,116 @@ module gather_veto
   assign copy_done = 1'b1;
 
   // slot copies, loaded a cycle ahead from the slot, which counts without a break through rst.
-  // The stores, the halo lookup and the control each have their own copy.
+  // The parameters, the control and every part of the stores have their own copy.
   function automatic logic [1:0] slot_after(logic [1:0] value);
     return (value == 2'd2) ? 2'd0 : value + 2'd1;
   endfunction
 
-  logic [1:0] slot_control, slot_store, slot_cand, slot_halo;
+  logic [1:0] slot_control, slot_param;
 
   (* keep *) always_ff @(posedge clk) begin
     slot_control <= slot_after(slot);
-    slot_store   <= slot_after(slot);
-    slot_cand    <= slot_after(slot);
-    slot_halo    <= slot_after(slot);
+    slot_param   <= slot_after(slot);
   end
 
-  // crossing counter and delay
-  logic [3:0] write_ptr;
+  // delay, with the least target the own data can meet
   logic [3:0] delay;
   logic       target_low;
-  logic [3:0] read_ptr;
 
-  // entries written before rst ended are not trusted
+  always_ff @(posedge clk) begin
+    target_low <= target_in < MIN_TARGET;
+    delay      <= (target_in < MIN_TARGET) ? MIN_TARGET : target_in;
+  end
+
+  // crossing counter; entries written before rst ended are not trusted
   logic [3:0] filled;
   logic       trusted;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr <= '0;
-      read_ptr  <= 4'd1 - delay;
-      filled    <= '0;
-    end else if (slot_control == 2'd2) begin
-      write_ptr <= write_ptr + 4'd1;
-      // one crossing ahead of the halo codes
-      read_ptr  <= write_ptr + 4'd2 - delay;
-      if (filled != 4'd15)
-        filled <= filled + 4'd1;
-    end
-    trusted    <= filled >= delay;
-    target_low <= halo_target < MIN_TARGET;
-    delay      <= (halo_target < MIN_TARGET) ? MIN_TARGET : halo_target;
+    if (rst_q)
+      filled <= '0;
+    else if (slot_control == 2'd2 && filled != 4'd15)
+      filled <= filled + 4'd1;
+    trusted <= filled >= delay;
   end
 
-  // own data by crossing, written in slot 1 from the input registers
-  logic [OWN_BITS-1:0]  ecal_in;
+  // Own data crosses from the calibration groups through a pipeline register
+  // and an input register, and is written in slot 2 of its crossing.
+  logic [OWN_BITS-1:0]  ecal_pipe, ecal_in;
+  cand_t                cand_pipe [NUM_CHANNELS];
   logic [CAND_BITS-1:0] cand_in;
-  xtag_t                tag_in;
+  xtag_t                tag_pipe, tag_in;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_CHANNELS; i++) begin
-      ecal_in[i*ECAL_BITS +: ECAL_BITS] <= ecal[i];
-      cand_in[i*15 +: 15] <= {cand[i].sel, cand[i].spike || cand[i].sat, cand[i].late, cand[i].energy};
-    end
-    tag_in <= ecal_tag;
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      ecal_pipe[i*ECAL_BITS +: ECAL_BITS] <= ecal[i];
+    cand_pipe <= cand;
+    tag_pipe  <= ecal_tag;
+    ecal_in   <= ecal_pipe;
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      cand_in[i*15 +: 15] <= {cand_pipe[i].sel, cand_pipe[i].spike || cand_pipe[i].sat, cand_pipe[i].late,
+                              cand_pipe[i].energy};
+    tag_in <= tag_pipe;
   end
 
-  logic [OWN_BITS-1:0]  ecal_store [16];
-  logic [CAND_BITS-1:0] cand_store [16];
-  xtag_t                tag_store [16];
-
-  always_ff @(posedge clk) begin
-    if (slot_store == 2'd1) begin
-      ecal_store[write_ptr] <= ecal_in;
-      tag_store[write_ptr]  <= tag_in;
-    end
-    if (slot_cand == 2'd1)
-      cand_store[write_ptr - 4'(CAND_AFTER_ECAL)] <= cand_in;
-  end
+  // Ring buffers in five parts of four crystals and one for the tag. Each
+  // part has its own copies of the pointers and the write slot, so no
+  // address net reaches more than a part of the buffer.
+  localparam int PARTS = 5;
 
   logic [OWN_BITS-1:0]  ecal_own;
-  logic [CAND_BITS-1:0] cand_stored;
   logic [CAND_BITS-1:0] cand_own;
   xtag_t                tag_own;
-  logic                 bypass;
 
-  always_ff @(posedge clk) begin
-    ecal_own    <= ecal_store[read_ptr];
-    cand_stored <= cand_store[read_ptr];
-    tag_own       <= tag_store[read_ptr];
-    tag_own.valid <= tag_store[read_ptr].valid && trusted;
-    bypass      <= delay == MIN_TARGET;
+  for (genvar k = 0; k <= PARTS; k++) begin : g_part
+    logic [3:0] write_ptr, read_ptr;
+    logic [1:0] slot_part;
+
+    (* keep *) always_ff @(posedge clk) begin
+      slot_part <= slot_after(slot);
+      if (rst_q) begin
+        write_ptr <= '0;
+        read_ptr  <= 4'd1 - delay;
+      end else if (slot_part == 2'd2) begin
+        write_ptr <= write_ptr + 4'd1;
+        // one crossing ahead of the halo codes
+        read_ptr  <= write_ptr + 4'd2 - delay;
+      end
+    end
+
+    if (k < PARTS) begin : g_data
+      localparam int E0 = 4 * ECAL_BITS * k;
+      localparam int C0 = 4 * 15 * k;
+
+      logic [4*ECAL_BITS-1:0] ecal_store [16];
+      logic [4*15-1:0]        cand_store [16];
+
+      always_ff @(posedge clk)
+        if (slot_part == 2'd2) begin
+          ecal_store[write_ptr] <= ecal_in[E0 +: 4*ECAL_BITS];
+          cand_store[write_ptr - 4'(CAND_AFTER_ECAL)] <= cand_in[C0 +: 4*15];
+        end
+
+      always_ff @(posedge clk) begin
+        ecal_own[E0 +: 4*ECAL_BITS] <= ecal_store[read_ptr];
+        cand_own[C0 +: 4*15]        <= cand_store[read_ptr];
+      end
+    end else begin : g_tag
+      xtag_t tag_store [16];
+
+      always_ff @(posedge clk)
+        if (slot_part == 2'd2)
+          tag_store[write_ptr] <= tag_in;
+
+      always_ff @(posedge clk) begin
+        tag_own       <= tag_store[read_ptr];
+        tag_own.valid <= tag_store[read_ptr].valid && trusted;
+      end
+    end
   end
 
-  // at the minimum delay the candidate arrives in the crossing it is needed
-  assign cand_own = bypass ? cand_in : cand_stored;
-
-  // parameters of the crossing in the units
+  // Parameters of the crossing in the units: the own part reads them in the
+  // crossing before the halo codes, the halo part one crossing later.
   ecal_t       veto_threshold;
   logic [3:0]  iso_ratio;
   ecal_t       halo_value [7];
@@ -195,31 +232,13 @@ module gather_veto
   assign role = tag_own.set != front_set;
 
   always_ff @(posedge clk) begin
-    veto_threshold <= role ? back[VETO_THRESHOLD] : front[VETO_THRESHOLD];
-    iso_ratio      <= role ? back[ISO_RATIO][3:0] : front[ISO_RATIO][3:0];
-    for (int i = 0; i < 7; i++)
-      halo_value[i] <= role ? back[HALO_VALUE+i] : front[HALO_VALUE+i];
-  end
-
-  // halo codes to energies, looked up once per crossing in slot 1
-  halo_code_t halo_code_in [NUM_HALO_CODES];
-  logic       halo_valid_in [NUM_HALO_CODES];
-  ecal_t      halo_energy [NUM_HALO_CODES];
-
-  always_ff @(posedge clk) begin
-    halo_code_in  <= halo_code;
-    halo_valid_in <= halo_valid;
-    if (slot_halo == 2'd1)
-      for (int h = 0; h < NUM_HALO_CODES; h++)
-        halo_energy[h] <= (halo_valid_in[h] && halo_code_in[h] != 3'd7) ? halo_value[halo_code_in[h]] : '0;
-  end
-
-  // unit phases
-  logic [1:0] slot_line [2];
-
-  always_ff @(posedge clk) begin
-    slot_line[0] <= slot;
-    slot_line[1] <= slot_line[0];
+    if (slot_param == 2'd2) begin
+      veto_threshold <= role ? back[VETO_THRESHOLD] : front[VETO_THRESHOLD];
+      iso_ratio      <= role ? back[ISO_RATIO][3:0] : front[ISO_RATIO][3:0];
+    end
+    if (slot_param == 2'd0)
+      for (int i = 0; i < 7; i++)
+        halo_value[i] <= role ? back[HALO_VALUE+i] : front[HALO_VALUE+i];
   end
 
   // crossbar and veto units, unit u serves crystal 3u+s in phase s
@@ -229,13 +248,15 @@ module gather_veto
     logic            unit_late [3];
     ecal_t           unit_energy [3];
     ecal_t           unit_tile [3][4];
-    ecal_t           unit_halo [3][2];
+    halo_code_t      unit_code [3][2];
+    logic            unit_valid [3][2];
     crystal_result_t unit_result [3];
     logic [1:0]      phase_own, phase_halo;
 
-    always_ff @(posedge clk) begin
-      phase_own  <= slot;
-      phase_halo <= slot_line[0];
+    // own phase copies: phase_own leads the slot by one, phase_halo trails it by one
+    (* keep *) always_ff @(posedge clk) begin
+      phase_own  <= slot_after(slot_after(slot));
+      phase_halo <= slot;
     end
 
     for (genvar s = 0; s < 3; s++) begin : g_slot
@@ -261,17 +282,17 @@ module gather_veto
       for (genvar k = 0; k < 2; k++) begin : g_halo
         localparam int CODE = halo_neighbor(CRYSTAL, k);
         if (CODE >= 0) begin : g_used
-          assign unit_halo[s][k] = halo_energy[CODE];
+          assign unit_code[s][k]  = halo_code[CODE];
+          assign unit_valid[s][k] = halo_valid[CODE];
         end else begin : g_none
-          assign unit_halo[s][k] = '0;
+          assign unit_code[s][k]  = '0;
+          assign unit_valid[s][k] = 1'b0;
         end
       end
     end
 
     gv_unit u_unit (
       .clk            (clk),
-      .rst            (rst),
-      .slot           (slot),
       .phase_own      (phase_own),
       .phase_halo     (phase_halo),
       .sel            (unit_sel),
@@ -281,7 +302,9 @@ module gather_veto
       .tile_energy    (unit_tile),
       .veto_threshold (veto_threshold),
       .iso_ratio      (iso_ratio),
-      .halo_energy    (unit_halo),
+      .halo_code      (unit_code),
+      .halo_valid     (unit_valid),
+      .halo_value     (halo_value),
       .result         (unit_result)
     );
   end
@@ -290,7 +313,7 @@ module gather_veto
   xtag_t tag_line [3];
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst_q)
       tag_line <= '{default: '0};
     else if (slot_control == 2'd2) begin
       tag_line[0] <= tag_own;
@@ -302,10 +325,13 @@ module gather_veto
 
   // halo tag check
   logic [31:0] mismatch_count = '0;
+  xtag_t       halo_tag_in;
 
-  always_ff @(posedge clk)
-    if (slot_control == 2'd1 && halo_tag.valid && tag_line[0].valid && halo_tag.xnum != tag_line[0].xnum)
+  always_ff @(posedge clk) begin
+    halo_tag_in <= halo_tag;
+    if (slot_control == 2'd1 && halo_tag_in.valid && tag_line[0].valid && halo_tag_in.xnum != tag_line[0].xnum)
       mismatch_count <= mismatch_count + 32'd1;
+  end
 
   // registers: latch, decode, access, answer
   logic        request, decoded, answer;
@@ -362,13 +388,13 @@ module gather_veto
       bank_data      <= request_data;
     end
 
-  assign bank_write = decoded && decoded_write && decoded_set && !param_ctl.pending;
+  assign bank_write = decoded && decoded_write && decoded_set && !ctl.pending;
 
   always_ff @(posedge clk) begin
     answer_status <= REG_OK;
     if (!decoded_set && !(decoded_status && !decoded_write))
       answer_status <= REG_DECODE;
-    else if (decoded_write && param_ctl.pending)
+    else if (decoded_write && ctl.pending)
       answer_status <= REG_RETRY;
     if (decoded_status)
       answer_data <= decoded_count ? mismatch_count : {31'd0, target_low};
@@ -377,7 +403,7 @@ module gather_veto
   end
 
   logic unused;
-  assign unused = ^{cand_tag, halo_tag.set, halo_tag.bcid};
+  assign unused = ^{cand_tag, halo_tag_in.set, halo_tag_in.bcid};
 
   assign reg_rsp.ack    = answer;
   assign reg_rsp.status = answer_status;

@@ -2,12 +2,10 @@ module gv_unit
   import awash_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst,
-  input  logic [1:0]  slot,
   input  logic [1:0]  phase_own,
   input  logic [1:0]  phase_halo,
 
-  // own data of the three crystals, stable while phase_own runs 0 to 2
+  // own data of the three crystals, read from the stores one crossing ahead
   input  logic        sel [3],
   input  logic        shape [3],
   input  logic        late [3],
@@ -16,11 +14,35 @@ module gv_unit
   input  ecal_t       veto_threshold,
   input  logic [3:0]  iso_ratio,
 
-  // halo neighbors, stable while phase_halo runs 0 to 2
-  input  ecal_t       halo_energy [3][2],
+  // halo neighbors straight from the halo bus, absent ones tied low
+  input  halo_code_t  halo_code [3][2],
+  input  logic        halo_valid [3][2],
+  input  ecal_t       halo_value [7],
 
   output crystal_result_t result [3]
 );
+
+  // input registers; keep stops the copies of one energy in the
+  // neighboring units from being merged
+  logic  sel_in [3];
+  logic  shape_in [3];
+  logic  late_in [3];
+  ecal_t energy_in [3];
+  ecal_t tile_in [3][4];
+  halo_code_t code_in [3][2];
+  logic  valid_in [3][2];
+
+  (* keep *) always_ff @(posedge clk) begin
+    sel_in    <= sel;
+    shape_in  <= shape;
+    late_in   <= late;
+    energy_in <= energy;
+    tile_in   <= tile_energy;
+    code_in   <= halo_code;
+    for (int s = 0; s < 3; s++)
+      for (int k = 0; k < 2; k++)
+        valid_in[s][k] <= halo_valid[s][k] && halo_code[s][k] != 3'd7;
+  end
 
   // candidate and tile neighbors
   logic  sel1, shape1, late1;
@@ -28,11 +50,11 @@ module gv_unit
   ecal_t neighbor1 [4];
 
   always_ff @(posedge clk) begin
-    sel1      <= sel[phase_own];
-    shape1    <= shape[phase_own];
-    late1     <= late[phase_own];
-    energy1   <= energy[phase_own];
-    neighbor1 <= tile_energy[phase_own];
+    sel1      <= sel_in[phase_own];
+    shape1    <= shape_in[phase_own];
+    late1     <= late_in[phase_own];
+    energy1   <= energy_in[phase_own];
+    neighbor1 <= tile_in[phase_own];
   end
 
   // pair sums, ratio terms by shift and add
@@ -47,7 +69,7 @@ module gv_unit
     pair_b2     <= 13'(neighbor1[2]) + 13'(neighbor1[3]);
     ratio_low2  <= (iso_ratio[0] ? 15'(energy1) : 15'd0) + (iso_ratio[1] ? 15'({energy1, 1'b0}) : 15'd0);
     ratio_high2 <= (iso_ratio[2] ? 16'({energy1, 2'b0}) : 16'd0) + (iso_ratio[3] ? 16'({energy1, 3'b0}) : 16'd0);
-    above2      <= energy1 >= veto_threshold;
+    above2      <= !(energy1 < veto_threshold);
     sel2        <= sel1;
     shape2      <= shape1;
     late2       <= late1;
@@ -68,42 +90,39 @@ module gv_unit
     energy3   <= energy2;
   end
 
-  // wait for the halo values of the same crossing
-  logic        sel4, late4, armed4;
-  ecal_t       energy4;
-  logic [13:0] tile_sum4;
-  logic [15:0] limit4;
+  // room left for the halo neighbors: 16 * (tile + halo) <= limit holds
+  // exactly when halo <= floor(limit / 16) - tile
+  logic               sel4, late4, armed4;
+  ecal_t              energy4;
+  logic signed [15:0] room4;
 
   always_ff @(posedge clk) begin
-    tile_sum4 <= tile_sum3;
-    limit4    <= limit3;
-    armed4    <= armed3;
-    sel4      <= sel3;
-    late4     <= late3;
-    energy4   <= energy3;
+    room4   <= signed'(16'(limit3[15:4])) - signed'(16'(tile_sum3));
+    armed4  <= armed3;
+    sel4    <= sel3;
+    late4   <= late3;
+    energy4 <= energy3;
   end
 
-  // add halo neighbors
-  logic        sel5, late5, armed5;
-  ecal_t       energy5;
-  logic [13:0] sum5;
-  logic [15:0] limit5;
+  logic unused;
+  assign unused = ^limit3[3:0];
+
+  // halo codes to energies, then their sum
+  ecal_t       halo_a, halo_b;
+  logic [12:0] halo_sum;
 
   always_ff @(posedge clk) begin
-    sum5    <= tile_sum4 + 14'(halo_energy[phase_halo][0]) + 14'(halo_energy[phase_halo][1]);
-    limit5  <= limit4;
-    armed5  <= armed4;
-    sel5    <= sel4;
-    late5   <= late4;
-    energy5 <= energy4;
+    halo_a   <= valid_in[phase_halo][0] ? halo_value[code_in[phase_halo][0]] : '0;
+    halo_b   <= valid_in[phase_halo][1] ? halo_value[code_in[phase_halo][1]] : '0;
+    halo_sum <= 13'(halo_a) + 13'(halo_b);
   end
 
   // isolation and veto
   crystal_result_t decided;
   crystal_result_t decided_line [2];
 
-  assign decided = '{sel: sel5, veto: armed5 && {sum5, 4'd0} <= 18'(limit5), late: late5,
-                     energy: energy5};
+  assign decided = '{sel: sel4, veto: armed4 && !(room4 < signed'({3'd0, halo_sum})), late: late4,
+                     energy: energy4};
 
   always_ff @(posedge clk) begin
     decided_line[0] <= decided;
@@ -113,12 +132,10 @@ module gv_unit
   // own slot copy for the result load, a cycle ahead; the slot counts through rst
   logic result_now;
 
-  (* keep *) always_ff @(posedge clk) result_now <= slot == 2'd1;
+  (* keep *) always_ff @(posedge clk) result_now <= phase_own == 2'd2;
 
   always_ff @(posedge clk)
-    if (rst)
-      result <= '{default: '0};
-    else if (result_now)
+    if (result_now)
       result <= '{decided_line[1], decided_line[0], decided};
 
 endmodule

@@ -5,6 +5,7 @@ module halo_encode
   input  logic         rst,
   input  logic [1:0]   slot,
 
+  // energies registered twice on arrival, the tag once
   input  ecal_t        ecal [NUM_CHANNELS],
   input  logic         tag_valid,
   input  logic         tag_set,
@@ -18,41 +19,48 @@ module halo_encode
   output logic [7:0]   tx_tail [NUM_HALO_LINKS]
 );
 
-  // Code c is edge crystal EDGE_CRYSTAL[c]. The eight codes of word positions
-  // 0 and 1 are compared in slot 0, so bits 11 to 8 of every word can leave
-  // at the end of slot 1; the other six are compared in slot 1.
+  // Code c is edge crystal EDGE_CRYSTAL[c]. The 14 codes are compared five
+  // at a time in the order of ORDER, from slot 2 of the crossing of the tag
+  // to slot 1 of the next, so the eight codes of word positions 0 and 1 are
+  // ready for the head at the end of that slot 1 and the tail follows a slot
+  // later.
   localparam int EDGE_CODES = 14;
-  localparam int HEAD_CODES = 8;
-  localparam int TAIL_CODES = 6;
+  localparam int LANES      = 5;
   localparam int EDGE_CRYSTAL [EDGE_CODES] = '{0, 1, 2, 3, 4, 15, 16, 17, 18, 19, 5, 10, 9, 14};
-  localparam int HEAD_CODE [HEAD_CODES] = '{0, 4, 5, 9, 1, 6, 10, 12};
-  localparam int TAIL_CODE [TAIL_CODES] = '{2, 7, 11, 13, 3, 8};
+  localparam int ORDER [3 * LANES] = '{0, 4, 5, 9, 1, 6, 10, 12, 2, 7, 11, 13, 3, 8, 0};
 
-  ecal_t      energy [HEAD_CODES];
+  // thresholds of the set of the data, one cycle ahead of the comparisons
+  ecal_t thresh [6];
+
+  always_ff @(posedge clk)
+    thresh <= threshold[tag_set];
+
+  // step 0 in slot 2, step 1 in slot 0, step 2 in slot 1
+  logic [1:0] step;
+
+  assign step = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+
+  ecal_t      energy [LANES];
+  logic [5:0] above [LANES];
 
   always_comb
-    for (int k = 0; k < HEAD_CODES; k++)
-      energy[k] = (k < TAIL_CODES && slot == 2'd1) ? ecal[EDGE_CRYSTAL[TAIL_CODE[k]]]
-                                                   : ecal[EDGE_CRYSTAL[HEAD_CODE[k]]];
-
-  // comparisons are registered and counted in the next slot, still before the
-  // word is written
-  logic [5:0] above [HEAD_CODES];
-  logic [5:0] head_above [HEAD_CODES];
-  logic [5:0] tail_above [TAIL_CODES];
-
-  always_comb
-    for (int k = 0; k < HEAD_CODES; k++)
+    for (int k = 0; k < LANES; k++) begin
+      case (step)
+        2'd0:    energy[k] = ecal[EDGE_CRYSTAL[ORDER[k]]];
+        2'd1:    energy[k] = ecal[EDGE_CRYSTAL[ORDER[LANES + k]]];
+        default: energy[k] = ecal[EDGE_CRYSTAL[ORDER[2 * LANES + k]]];
+      endcase
       for (int t = 0; t < 6; t++)
-        above[k][t] = energy[k] >= threshold[tag_set][t];
+        above[k][t] = !(energy[k] < thresh[t]);
+    end
 
-  always_ff @(posedge clk) begin
-    if (slot == 2'd0)
-      head_above <= above;
-    if (slot == 2'd1)
-      for (int k = 0; k < TAIL_CODES; k++)
-        tail_above[k] <= above[k];
-  end
+  logic [5:0] code_above [EDGE_CODES];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < LANES; k++)
+      for (int s = 0; s < 3; s++)
+        if (step == 2'(s) && s * LANES + k < EDGE_CODES)
+          code_above[ORDER[s * LANES + k]] <= above[k];
 
   // number of thresholds reached, as two full adders and their sum
   function automatic halo_code_t count(logic [5:0] bits);
@@ -64,12 +72,9 @@ module halo_encode
 
   halo_code_t code [EDGE_CODES];
 
-  always_comb begin
-    for (int k = 0; k < HEAD_CODES; k++)
-      code[HEAD_CODE[k]] = count(head_above[k]);
-    for (int k = 0; k < TAIL_CODES; k++)
-      code[TAIL_CODE[k]] = count(tail_above[k]);
-  end
+  always_comb
+    for (int c = 0; c < EDGE_CODES; c++)
+      code[c] = count(code_above[c]);
 
   // link words
   logic [11:0] data_word [NUM_HALO_LINKS];
@@ -89,13 +94,13 @@ module halo_encode
       control_word[l] = (mode_marker ? HALO_MARKER : HALO_IDLE) | {11'd0, mode_ready[l]};
   end
 
-  // mode of the word, taken once per crossing
+  // mode of the word, taken once per crossing in slot 2 of the crossing of the tag
   always_ff @(posedge clk) begin
     if (rst) begin
       mode_data   <= '0;
       mode_ready  <= '0;
       mode_marker <= 1'b0;
-    end else if (slot == 2'd0) begin
+    end else if (slot == 2'd2) begin
       mode_data   <= send_data & {NUM_HALO_LINKS{tag_valid}};
       mode_ready  <= send_ready;
       mode_marker <= marker;

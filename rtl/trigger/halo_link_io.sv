@@ -18,6 +18,7 @@ module halo_link_io
   output logic [11:0] rx_word [NUM_HALO_LINKS],
   output logic        rx_found [NUM_HALO_LINKS],
   output logic [3:0]  rx_found_offset [NUM_HALO_LINKS],
+  output logic        rx_moved [NUM_HALO_LINKS],
 
   input  logic [3:0]  halo_q [NUM_HALO_LINKS],
   output logic [3:0]  halo_d [NUM_HALO_LINKS]
@@ -107,28 +108,64 @@ module halo_link_io
     return offset[0] ? by2[11:0] : by2[12:1];
   endfunction
 
-  function automatic logic is_control(logic [11:0] value);
-    return (value & 12'hEFE) == 12'hE54;
+  // Control-word search in two steps: the bits a word offset takes from the
+  // older nibbles are matched in link slot 2 and registered, and only the
+  // bits of the newest nibble are matched in slot 0. The pattern is that of
+  // is_control: 0xE54 with bit 8 and bit 0 free.
+  localparam logic [11:0] PATTERN = 12'hE54;
+  localparam logic [11:0] CARE    = 12'hEFE;
+
+  // word bit b at offset o sits at window index 11 - o + b in slot 0, and at
+  // index 7 - o + b of the window of slot 2 when that index is not negative
+  function automatic logic [11:0] older_match(logic [22:0] window);
+    logic [11:0] hit;
+    for (int o = 0; o < 12; o++) begin
+      hit[o] = 1'b1;
+      for (int b = 0; b < 12; b++)
+        if (CARE[b] && 11 - o + b >= 4 && window[7 - o + b] != PATTERN[b])
+          hit[o] = 1'b0;
+    end
+    return hit;
   endfunction
 
-  // receive: the last 23 bits, oldest first, taken at the end of link slot 0
+  function automatic logic [11:0] newest_match(logic [3:0] nibble);
+    logic [11:0] hit;
+    for (int o = 0; o < 12; o++) begin
+      hit[o] = 1'b1;
+      for (int b = 0; b < 12; b++)
+        if (CARE[b] && 11 - o + b < 4 && nibble[11 - o + b] != PATTERN[b])
+          hit[o] = 1'b0;
+    end
+    return hit;
+  endfunction
+
+  // receive: the last 23 bits, oldest first, taken at the end of link slot 0,
+  // and whether the line changed level in the 12 bits since the last word
   logic [19:0] history [NUM_HALO_LINKS];
+  logic        moving [NUM_HALO_LINKS];
+  logic [11:0] older [NUM_HALO_LINKS];
 
   always_ff @(posedge clk_link) begin
     for (int l = 0; l < NUM_HALO_LINKS; l++) begin
       logic [3:0]  nibble;
       logic [22:0] window;
-      nibble = {halo_q[l][0], halo_q[l][1], halo_q[l][2], halo_q[l][3]};
-      window = {history[l][18:0], nibble};
+      logic        changed;
+      logic [11:0] hit;
+      nibble  = {halo_q[l][0], halo_q[l][1], halo_q[l][2], halo_q[l][3]};
+      window  = {history[l][18:0], nibble};
+      changed = window[4:0] != '0 && window[4:0] != '1;
+      hit     = older[l] & newest_match(nibble);
       history[l] <= {history[l][15:0], nibble};
+      moving[l]  <= at_slot[0] ? 1'b0 : moving[l] || changed;
+      if (at_slot[2])
+        older[l] <= older_match(window);
       if (at_slot[0]) begin
+        rx_moved[l] <= moving[l] || changed;
         rx_word[l]  <= align(window, offset_sync[l]);
-        rx_found[l] <= 1'b0;
+        rx_found[l] <= |hit;
         for (int o = 11; o >= 0; o--)
-          if (is_control(window[22 - o -: 12])) begin
-            rx_found[l]        <= 1'b1;
+          if (hit[o])
             rx_found_offset[l] <= 4'(o);
-          end
       end
     end
   end

@@ -32,7 +32,7 @@ module halo_links
   output reg_rsp_t     reg_rsp
 );
 
-  localparam logic [3:0] DEFAULT_TARGET     = 4'd4;
+  localparam logic [3:0] DEFAULT_TARGET     = 4'd5;
   localparam logic [6:0] DEFAULT_HALF_WIDTH = 7'd42;
 
   // configuration, never reset by rst
@@ -42,7 +42,39 @@ module halo_links
   ecal_t       threshold [2][6] = '{DEF_HALO_THRESHOLD, DEF_HALO_THRESHOLD};
 
   logic unused_timing;
-  assign unused_timing = ^{tm.bcid, tm.orbit, tm.xnum, tm.bcid_locked, tm.orbit_start, tm.l1a};
+  assign unused_timing = ^{tm.first, tm.bcid, tm.orbit, tm.xnum, tm.bcid_locked, tm.orbit_start, tm.l1a};
+
+  // Inputs registered on arrival. The energies and the tag pass a pipeline
+  // register, the energies a second register before the encoder.
+  param_ctl_t  ctl;
+  ecal_t       ecal_pipe [NUM_CHANNELS];
+  ecal_t       ecal_in [NUM_CHANNELS];
+  xtag_t       tag_pipe;
+  logic [1:0]  slot_in;
+
+  always_ff @(posedge clk) begin
+    ctl       <= param_ctl;
+    ecal_pipe <= ecal;
+    ecal_in   <= ecal_pipe;
+    tag_pipe  <= ecal_tag;
+    slot_in   <= tm.slot;
+  end
+
+  // slot and reset copies of the common logic; slot_local follows the slot
+  // with slot_in one cycle behind it
+  function automatic logic [1:0] slot_after(logic [1:0] value);
+    return (value == 2'd2) ? 2'd0 : value + 2'd1;
+  endfunction
+
+  logic [1:0] slot_local;
+  logic       first_local;
+  logic       rst_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    slot_local  <= slot_after(slot_after(slot_in));
+    first_local <= slot_in == 2'd0;
+    rst_q       <= rst;
+  end
 
   // local crossing reference, crossings since ecal of crossing 0
   logic       zero_now;
@@ -51,15 +83,15 @@ module halo_links
   logic [5:0] age;
   logic [3:0] ptr;
 
-  assign zero_now = ecal_tag.valid && ecal_tag.bcid == '0;
+  assign zero_now = tag_pipe.valid && tag_pipe.bcid == '0;
   assign age      = zero_now ? 6'd0 : age_last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       zero_seen <= 1'b0;
       age_last  <= '1;
       ptr       <= '0;
-    end else if (tm.first) begin
+    end else if (first_local) begin
       if (zero_now)
         zero_seen <= 1'b1;
       age_last <= (age == '1) ? age : age + 6'd1;
@@ -74,37 +106,37 @@ module halo_links
   logic [3:0] target_now   = DEFAULT_TARGET;
 
   always_ff @(posedge clk) begin
-    if (tm.slot == 2'd0)
+    if (slot_local == 2'd0)
       target_taken <= target;
-    if (tm.first)
+    if (first_local)
       target_now <= target_taken;
   end
 
   assign halo_target = target_now;
 
-  // tag delayed by the target
+  // tag delayed by the target; a target of 0 gives no valid tag, because
+  // the tag must leave from a register
   xtag_t      tag_line [16];
   xtag_t      tag_late;
-  xtag_t      tag_out;
   logic [3:0] filled;
 
   always_ff @(posedge clk)
-    if (tm.slot == 2'd0)
-      tag_line[ptr] <= ecal_tag;
+    if (first_local)
+      tag_line[ptr] <= tag_pipe;
 
   logic [3:0] tag_index;
   logic       tag_filled;
 
   always_ff @(posedge clk) begin
     tag_index  <= ptr - target_taken + 4'd1;
-    tag_filled <= filled >= target_taken;
+    tag_filled <= filled >= target_taken && target_taken != '0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       tag_late <= '0;
       filled   <= '0;
-    end else if (tm.first) begin
+    end else if (first_local) begin
       tag_late       <= tag_line[tag_index];
       tag_late.valid <= tag_line[tag_index].valid && tag_filled;
       if (filled != 4'd15)
@@ -112,9 +144,7 @@ module halo_links
     end
   end
 
-  // a target of 0 passes the tag through, no link can meet it
-  assign tag_out  = (target_now == '0) ? ecal_tag : tag_late;
-  assign halo_tag = tag_out;
+  assign halo_tag = tag_late;
 
   // link side
   logic [3:0]  tx_head [NUM_HALO_LINKS];
@@ -123,6 +153,7 @@ module halo_links
   logic [11:0] rx_word [NUM_HALO_LINKS];
   logic        rx_found [NUM_HALO_LINKS];
   logic [3:0]  rx_found_offset [NUM_HALO_LINKS];
+  logic        rx_moved [NUM_HALO_LINKS];
 
   halo_link_io u_link_io (
     .clk_link        (clk_link),
@@ -137,6 +168,7 @@ module halo_links
     .rx_word         (rx_word),
     .rx_found        (rx_found),
     .rx_found_offset (rx_found_offset),
+    .rx_moved        (rx_moved),
     .halo_q          (halo_q),
     .halo_d          (halo_d)
   );
@@ -147,11 +179,11 @@ module halo_links
 
   halo_encode u_encode (
     .clk        (clk),
-    .rst        (rst),
-    .slot       (tm.slot),
-    .ecal       (ecal),
-    .tag_valid  (ecal_tag.valid),
-    .tag_set    (ecal_tag.set),
+    .rst        (rst_q),
+    .slot       (slot_local),
+    .ecal       (ecal_in),
+    .tag_valid  (tag_pipe.valid),
+    .tag_set    (tag_pipe.set),
     .marker     (zero_now),
     .threshold  (threshold),
     .send_ready (send_ready),
@@ -164,7 +196,7 @@ module halo_links
   localparam int FIRST_CODE [NUM_HALO_LINKS] = '{0, 4, 5, 9, 10, 14};
 
   logic [31:0] status [NUM_HALO_LINKS];
-  logic [3:0]  events [NUM_HALO_LINKS];
+  logic [4:0]  events [NUM_HALO_LINKS];
   logic [NUM_HALO_LINKS-1:0] link_valid;
 
   for (genvar l = 0; l < NUM_HALO_LINKS; l++) begin : g_rx
@@ -172,11 +204,22 @@ module halo_links
 
     halo_code_t code [CODES];
 
+    // slot, crossing edge and reset copies of the receiver
+    logic [1:0] rx_slot;
+    logic       rx_first;
+    logic       rx_rst;
+
+    (* keep *) always_ff @(posedge clk) begin
+      rx_slot  <= slot_after(slot_after(slot_in));
+      rx_first <= slot_in == 2'd0;
+      rx_rst   <= rst;
+    end
+
     halo_receiver #(.CODES(CODES)) u_receiver (
       .clk           (clk),
-      .rst           (rst),
-      .slot          (tm.slot),
-      .first         (tm.first),
+      .rst           (rx_rst),
+      .slot          (rx_slot),
+      .first         (rx_first),
       .age           (age),
       .zero_now      (zero_now),
       .zero_seen     (zero_seen),
@@ -187,6 +230,7 @@ module halo_links
       .rx_word         (rx_word[l]),
       .rx_found        (rx_found[l]),
       .rx_found_offset (rx_found_offset[l]),
+      .rx_moved        (rx_moved[l]),
       .offset        (rx_offset[l]),
       .dly_loadn     (dly_loadn[l]),
       .dly_move      (dly_move[l]),
@@ -227,7 +271,7 @@ module halo_links
     invalid_counts[invalid_visit] <= invalid_sum;
     for (int l = 0; l < NUM_HALO_LINKS; l++) begin
       logic missed;
-      missed = tm.slot == 2'd0 && tag_out.valid && !link_valid[l];
+      missed = slot_local == 2'd0 && tag_late.valid && !link_valid[l];
       if (3'(l) == invalid_visit)
         invalid_waiting[l] <= {1'b0, missed};
       else
@@ -255,18 +299,21 @@ module halo_links
   assign link      = index[2:0];
   assign write_set = index >= 14'h4 && index <= 14'h9;
 
-  // event counters in a small memory, index {kind, link}, visited in turn
+  // Event counters in a small memory, index {kind, link}, visited in turn.
+  // Link losses use the unused link numbers 6 and 7 of the other kinds.
+  function automatic logic [4:0] loss_index(logic [2:0] number);
+    return {number[2:1], 2'b11, number[0]};
+  endfunction
+
   logic [15:0] counts [32];
   logic [31:0] pending;
   logic [31:0] raised;
   logic [4:0]  visit = '0;
-  logic [4:0]  pick_index;
-  logic        pick;
   logic [4:0]  bump_index;
   logic [15:0] bump_value;
   logic        bump;
+  logic [4:0]  count_index;
   logic [15:0] count_read;
-  logic        counter_request;
 
   initial
     for (int i = 0; i < 32; i++)
@@ -274,34 +321,34 @@ module halo_links
 
   always_comb begin
     raised = '0;
-    for (int l = 0; l < NUM_HALO_LINKS; l++)
+    for (int l = 0; l < NUM_HALO_LINKS; l++) begin
       for (int k = 0; k < 4; k++)
         raised[8 * k + l] = events[l][k];
+      raised[loss_index(3'(l))] = events[l][4];
+    end
   end
 
-  // a counter read keeps the memory port free in the cycle after the request
-  assign counter_request = reg_req.req && reg_req.addr[15:8] == '0 && reg_req.addr[7];
+  // the sequencer reads and bumps one counter per cycle, except in the cycle
+  // in which a register request reads the memory
+  assign count_index = request ? (index[6] ? loss_index(link) : index[4:0]) : visit;
+  assign count_read  = counts[count_index];
 
   always_ff @(posedge clk) begin
     logic [31:0] taken;
     taken = '0;
-    pick  <= 1'b0;
+    bump  <= 1'b0;
     visit <= visit + 5'd1;
-    if (pending[visit] && !counter_request && !pick && !bump) begin
+    if (pending[visit] && !request) begin
       taken[visit] = 1'b1;
-      pick_index <= visit;
-      pick       <= 1'b1;
+      bump       <= 1'b1;
+      bump_index <= visit;
+      bump_value <= count_read;
     end
-    bump       <= pick;
-    bump_index <= pick_index;
-    bump_value <= count_read;
-    if (rst)
+    if (rst_q)
       pending <= '0;
     else
       pending <= (pending & ~taken) | raised;
   end
-
-  assign count_read = counts[pick ? pick_index : index[4:0]];
 
   always_ff @(posedge clk)
     if (bump && bump_value != 16'hFFFF)
@@ -311,7 +358,7 @@ module halo_links
   logic shadow;
   logic copied = 1'b1;
 
-  assign shadow    = !param_ctl.active;
+  assign shadow    = !ctl.active;
   assign copy_done = copied;
 
   // decode
@@ -326,7 +373,7 @@ module halo_links
     case (index[13:3])
       11'h0: read_hit = index[2:0] != 3'd3;
       11'h1: read_hit = index[2:1] == 2'd0;
-      11'h2, 11'h3, 11'h4, 11'h5, 11'h6, 11'h7: begin
+      11'h2, 11'h3, 11'h4, 11'h5, 11'h6, 11'h7, 11'h8: begin
         read_only = 1'b1;
         read_link = 1'b1;
         read_hit  = link < 3'(NUM_HALO_LINKS);
@@ -369,7 +416,7 @@ module halo_links
     answer_status   <= REG_OK;
     if (!read_hit || (request_write && read_only))
       answer_status <= REG_DECODE;
-    else if (request_write && write_set && param_ctl.pending)
+    else if (request_write && write_set && ctl.pending)
       answer_status <= REG_RETRY;
     else if (request && request_write && !rst) begin
       write_config    <= !write_set;
@@ -409,10 +456,10 @@ module halo_links
   // A write lands with its answer. The bus carries one request at a time, so
   // no commit or load of defaults can fall between the decision and the write.
   always_ff @(posedge clk) begin
-    copied <= !param_ctl.copy_start;
-    if (param_ctl.copy_start)
-      threshold[shadow] <= threshold[param_ctl.active];
-    else if (param_ctl.load_defaults)
+    copied <= !ctl.copy_start;
+    if (ctl.copy_start)
+      threshold[shadow] <= threshold[ctl.active];
+    else if (ctl.load_defaults)
       threshold[shadow] <= DEF_HALO_THRESHOLD;
     else if (write_threshold)
       threshold[shadow][write_index] <= write_data;

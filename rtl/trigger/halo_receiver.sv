@@ -23,6 +23,7 @@ module halo_receiver
   input  logic [11:0]  rx_word,
   input  logic         rx_found,
   input  logic [3:0]   rx_found_offset,
+  input  logic         rx_moved,
   output logic [3:0]   offset,
   output logic         dly_loadn,
   output logic         dly_move,
@@ -39,11 +40,12 @@ module halo_receiver
 
   // status and counters
   output logic [31:0]  status,
-  output logic [3:0]   events
+  output logic [4:0]   events
 );
 
   localparam int SETTLE  = 6;
   localparam int OBSERVE = 16;
+  localparam int STILL   = 1024;
 
   typedef enum logic [2:0] {OFF, SCAN, CENTRE, LOCK, MARKER, READY, DATA, RESTART} state_t;
 
@@ -53,13 +55,39 @@ module halo_receiver
   logic [11:0] word;
   logic        det_any;
   logic [3:0]  det_offset;
+  logic        moved;
 
   always_ff @(posedge clk)
     if (slot == 2'd1) begin
       word       <= rx_word;
       det_any    <= rx_found;
       det_offset <= rx_found_offset;
+      moved      <= rx_moved;
     end
+
+  // A line without a transition for STILL crossings is taken as lost. Data
+  // words of zero codes carry no transition either, so a neighbor whose edge
+  // crystals all stay below the first threshold that long is taken as lost
+  // as well; its codes are zero in both cases.
+  logic [$clog2(STILL)-1:0] still;
+  logic                     lost, lost_last;
+
+  always_ff @(posedge clk)
+    if (rst || !enable) begin
+      still <= '0;
+      lost  <= 1'b0;
+    end else if (first) begin
+      if (moved) begin
+        still <= '0;
+        lost  <= 1'b0;
+      end else if (still != '1)
+        still <= still + 1'b1;
+      else
+        lost <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    lost_last <= lost;
 
   function automatic logic is_control(logic [11:0] value);
     return (value & 12'hEFE) == 12'hE54;
@@ -142,6 +170,17 @@ module halo_receiver
   // the cycles between.
   logic at_settle, observing, at_end, count_zero, marker_wait, tap_top, tap_centre;
 
+  // the crossing reference arrives from the tag register of halo_links and is
+  // registered here before the state machine uses it
+  logic [5:0] age_r;
+  logic       zero_r, age_below;
+
+  always_ff @(posedge clk) begin
+    age_r     <= age;
+    zero_r    <= zero_now;
+    age_below <= age < {2'd0, target};
+  end
+
   always_ff @(posedge clk) begin
     at_settle   <= count == 5'(SETTLE);
     observing   <= count > 5'(SETTLE) && count < 5'(SETTLE + OBSERVE);
@@ -159,7 +198,7 @@ module halo_receiver
 
   assign aligned       = state == READY || state == DATA;
   assign send_ready    = aligned;
-  assign send_data     = aligned && (data_sent || (zero_now && ready_full));
+  assign send_data     = aligned && (data_sent || (zero_r && ready_full));
   assign dly_direction = 1'b0;
 
   logic ev_drop, ev_align_fail, ev_delay_error, ev_data_entry;
@@ -195,7 +234,7 @@ module halo_receiver
       ready_full  <= 1'b0;
       data_sent   <= 1'b0;
     end else if (first) begin
-      if (aligned && zero_now && ready_full)
+      if (aligned && zero_r && ready_full)
         data_sent <= 1'b1;
 
       slipped <= (state == DATA && det_any && det_offset != offset) ? slipped + 2'd1 : 2'd0;
@@ -286,8 +325,8 @@ module halo_receiver
             ev_align_fail <= 1'b1;
             start_scan();
           end else if (word_marker && zero_seen) begin
-            arrival <= age;
-            if (age < {2'd0, target}) begin
+            arrival <= age_r;
+            if (age_below) begin
               delay_error <= 1'b0;
               ready_armed <= 1'b0;
               ready_full  <= 1'b0;
@@ -359,7 +398,7 @@ module halo_receiver
   logic [WIDTH:0] line_out;
   logic           pass;
 
-  assign accept   = word_data && (state == DATA || (state == READY && marker_due));
+  assign accept   = word_data && (state == DATA || (state == READY && marker_due)) && !(lost && !moved);
   assign line_in  = {accept, word[11 -: WIDTH]};
   assign line_out = no_delay ? line_in : line[read_index];
   assign pass     = line_out[WIDTH] && state == DATA && enable;
@@ -380,8 +419,8 @@ module halo_receiver
     end
   end
 
-  assign events        = {ev_data_entry, ev_delay_error, ev_align_fail, ev_drop};
+  assign events        = {lost && !lost_last, ev_data_entry, ev_delay_error, ev_align_fail, ev_drop};
 
-  assign status = {2'd0, delay, arrival, offset, 1'b0, tap, 3'd0, cflag_sync[1], delay_error, state};
+  assign status = {1'b0, lost, delay, arrival, offset, 1'b0, tap, 3'd0, cflag_sync[1], delay_error, state};
 
 endmodule

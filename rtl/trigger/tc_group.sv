@@ -42,30 +42,69 @@ module tc_group
     for (int i = 0; i < 8; i++)
       gain_table[i] = GAIN_INIT;
 
-  always_ff @(posedge clk)
-    if (gain_write)
-      gain_table[gain_index] <= gain_data;
+  // both table write ports are registered in the group, a cycle after the
+  // shared registers, because the groups are spread over the die
+  logic        gain_write_in = 1'b0;
+  logic [2:0]  gain_index_in;
+  logic [17:0] gain_data_in;
+  logic        ratio_write_in = 1'b0;
+  logic [4:0]  ratio_index_in;
+  coef_t       ratio_data_in;
 
-  // own copies of the slot, loaded a cycle ahead; the slot counts through rst
+  always_ff @(posedge clk) begin
+    gain_write_in  <= gain_write;
+    gain_index_in  <= gain_index;
+    gain_data_in   <= gain_data;
+    ratio_write_in <= ratio_write;
+    ratio_index_in <= ratio_index;
+    ratio_data_in  <= ratio_data;
+  end
+
+  always_ff @(posedge clk)
+    if (gain_write_in)
+      gain_table[gain_index_in] <= gain_data_in;
+
+  // input registers, then the slot pick one cycle later
+  filter_t filt_e_in [3];
+  filter_t filt_et_in [3];
+  filter_t filt_ed_in [3];
+  logic    filt_satw_in [3];
+  logic    set_in;
+
+  always_ff @(posedge clk) begin
+    filt_e_in    <= filt_e;
+    filt_et_in   <= filt_et;
+    filt_ed_in   <= filt_ed;
+    filt_satw_in <= filt_satw;
+    set_in       <= filt_set;
+  end
+
+  // own copies of the slot; slot_pick trails it by one cycle, slot_out is
+  // loaded a cycle ahead, and the slot counts through rst
   logic [1:0] slot_pick, slot_out;
 
   (* keep *) always_ff @(posedge clk) begin
-    slot_pick <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+    slot_pick <= slot;
     slot_out  <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   end
 
-  // input select, channel 3g+s in slot s
+  // reset copy of the group
+  logic rst_q;
+
+  (* keep *) always_ff @(posedge clk) rst_q <= rst;
+
+  // input select, channel 3g+s one cycle after slot s
   filter_t     e_pick, et_pick, ed_pick;
   logic [17:0] gain_pick;
   logic        satw_pick;
 
   always_comb
     if (slot_pick < 2'(CHANNELS)) begin
-      e_pick    = filt_e[slot_pick];
-      et_pick   = filt_et[slot_pick];
-      ed_pick   = filt_ed[slot_pick];
-      satw_pick = filt_satw[slot_pick];
-      gain_pick = gain_table[{filt_set, slot_pick}];
+      e_pick    = filt_e_in[slot_pick];
+      et_pick   = filt_et_in[slot_pick];
+      ed_pick   = filt_ed_in[slot_pick];
+      satw_pick = filt_satw_in[slot_pick];
+      gain_pick = gain_table[{set_in, slot_pick}];
     end else begin
       e_pick    = '0;
       et_pick   = '0;
@@ -82,7 +121,7 @@ module tc_group
     et1   <= et_pick;
     ed1   <= ed_pick;
     satw1 <= satw_pick;
-    set1  <= filt_set;
+    set1  <= set_in;
   end
 
   // gain product, magnitude of Et
@@ -103,19 +142,22 @@ module tc_group
 
   // calibrated energy, zero unless E is positive
   logic [22:0] scaled;
-  ecal_t ec3;
+  ecal_t ec3, ec_next;
 
   assign scaled = gain_product[34:12];
 
-  always_ff @(posedge clk)
+  always_comb
     if (satw2)
-      ec3 <= sat_energy;
+      ec_next = sat_energy;
     else if (!positive2)
-      ec3 <= '0;
+      ec_next = '0;
     else if (|scaled[22:12])
-      ec3 <= 12'd4095;
+      ec_next = 12'd4095;
     else
-      ec3 <= scaled[11:0];
+      ec_next = scaled[11:0];
+
+  always_ff @(posedge clk)
+    ec3 <= ec_next;
 
   // timing bin, restoring division of 8 |Et| by E, one quotient bit per cycle
   logic signed [18:0] divisor2;
@@ -200,8 +242,8 @@ module tc_group
       ratio_table[i] = RATIO_INIT[i*FILTER_BITS +: FILTER_BITS];
 
   always_ff @(posedge clk)
-    if (ratio_write)
-      ratio_table[ratio_index] <= ratio_data;
+    if (ratio_write_in)
+      ratio_table[ratio_index_in] <= ratio_data_in;
 
   coef_t   ratio_pick;
   filter_t ed6;
@@ -314,53 +356,51 @@ module tc_group
 
   // crossing selection for the crossing before the one in stage 5
   ecal_t energy;
-  logic  early_case, select_now, late_now;
+  logic  early_case, select_now, late_now, cand_sat;
 
+  // an early candidate takes Ec(N+1) and with it the window saturation of N+1
   assign early_case = !falling && early_next;
   assign energy     = early_case ? ec5 : ec_hist[2];
+  assign cand_sat   = early_case ? satw5 : satw_hist[2];
   assign select_now = rising && (falling || early_case) && !early_hist[2]
                       && (early_case ? above_next : above_this);
-  assign late_now   = !spike8 && !satw_hist[2] && late_bin_hit;
+  assign late_now   = !spike8 && !cand_sat && late_bin_hit;
 
-  cand_t cand_line [3];
+  cand_t cand_next;
+  cand_t cand_line [2];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  assign cand_next = select_now ? '{sel: 1'b1, spike: spike8, sat: cand_sat, late: late_now,
+                                    bin: bin_hist[2], energy: energy} : '0;
+
+  always_ff @(posedge clk)
+    if (rst_q)
       early_hist <= '{default: 1'b0};
-      cand_line  <= '{default: '0};
-    end else begin
+    else begin
       early_hist[0] <= select_now && early_case;
       early_hist[1] <= early_hist[0];
       early_hist[2] <= early_hist[1];
-      if (select_now)
-        cand_line[0] <= '{sel: 1'b1, spike: spike8, sat: satw_hist[2], late: late_now,
-                          bin: bin_hist[2], energy: energy};
-      else
-        cand_line[0] <= '0;
-      cand_line[1] <= cand_line[0];
-      cand_line[2] <= cand_line[1];
     end
+
+  always_ff @(posedge clk) begin
+    cand_line[0] <= cand_next;
+    cand_line[1] <= cand_line[0];
   end
 
   logic unused;
   assign unused = ^{trial_a[17:0], trial_b[17], trial_c[17], trial_d[17:0], gain_product[11:0], ratio_product[11:0]};
 
-  // crossing-rate outputs, loaded in slot 2
-  ecal_t ec_line [2];
+  // Crossing-rate outputs, loaded in slot 2. The last channel of the group is
+  // taken from the input of its own stage register, because the input
+  // registers use up the cycle that the bus had to spare.
+  ecal_t ec_line;
 
-  always_ff @(posedge clk) begin
-    ec_line[0] <= ec3;
-    ec_line[1] <= ec_line[0];
-  end
+  always_ff @(posedge clk)
+    ec_line <= ec3;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ecal <= '{default: '0};
-      cand <= '{default: '0};
-    end else if (slot_out == 2'd2) begin
-      ecal <= '{ec_line[1], ec_line[0], ec3};
-      cand <= '{cand_line[2], cand_line[1], cand_line[0]};
+  always_ff @(posedge clk)
+    if (slot_out == 2'd2) begin
+      ecal <= '{ec_line, ec3, ec_next};
+      cand <= '{cand_line[1], cand_line[0], cand_next};
     end
-  end
 
 endmodule

@@ -40,12 +40,30 @@ module timing_calib
     return value;
   endfunction
 
-  // group and slot of a gain entry, as a table rather than a divider
-  function automatic logic [4:0] place(logic [4:0] entry);
+  // slot of a gain entry within its group, as a table rather than a divider
+  function automatic logic [1:0] place(logic [4:0] entry);
     for (int g = 0; g < GROUPS; g++)
       for (int s = 0; s < 3; s++)
         if (entry == 5'(3 * g + s))
-          return {3'(g), 2'(s)};
+          return 2'(s);
+    return '0;
+  endfunction
+
+  // parameter control and reset, registered on arrival
+  param_ctl_t ctl;
+  logic       rst_q;
+
+  always_ff @(posedge clk)
+    ctl <= param_ctl;
+
+  (* keep *) always_ff @(posedge clk) rst_q <= rst;
+
+  // write strobe of the group that holds a gain entry
+  function automatic logic [GROUPS-1:0] one_group(logic [4:0] entry);
+    for (int g = 0; g < GROUPS; g++)
+      for (int s = 0; s < 3; s++)
+        if (entry == 5'(3 * g + s))
+          return GROUPS'(1) << g;
     return '0;
   endfunction
 
@@ -64,7 +82,7 @@ module timing_calib
     .MASK     (SCALAR_MASKS)
   ) u_bank (
     .clk         (clk),
-    .param_ctl   (param_ctl),
+    .param_ctl   (ctl),
     .write       (bank_write),
     .write_index (bank_index),
     .write_data  (bank_data),
@@ -89,7 +107,8 @@ module timing_calib
   logic        gain_write = 1'b0;
   logic        ratio_write = 1'b0;
   logic [5:0]  gain_index;
-  logic [4:0]  gain_place;
+  logic [1:0]  gain_place;
+  logic [GROUPS-1:0] group_write = '0;
   logic [4:0]  ratio_index;
   logic [17:0] gain_data;
   coef_t       ratio_data;
@@ -106,7 +125,6 @@ module timing_calib
   end
 
   assign gain_value  = gain_store[gain_read];
-  assign gain_place  = place(gain_index[4:0]);
   assign ratio_value = ratio_store[ratio_read];
 
   // register access: latch, decode and read, write and answer
@@ -122,6 +140,8 @@ module timing_calib
   logic [1:0]  answer_status;
   logic [31:0] answer_data;
 
+  // the request registers take rst itself, so that a request in the first
+  // cycle after rst is answered
   always_ff @(posedge clk) begin
     if (rst) begin
       request <= 1'b0;
@@ -161,13 +181,13 @@ module timing_calib
     ratio_default = '0;
   end
 
-  assign register_busy = reg_req.req || request || decoded || answer;
+  assign register_busy = request || decoded || answer;
 
   always_ff @(posedge clk) begin
     fill_read <= 1'b0;
     if (request) begin
-      gain_read      <= {!param_ctl.active, 5'(request_index)};
-      ratio_read     <= {!param_ctl.active, request_index[3:0]};
+      gain_read      <= {!ctl.active, 5'(request_index)};
+      ratio_read     <= {!ctl.active, request_index[3:0]};
       decoded_write  <= request_write;
       decoded_gain   <= is_gain;
       decoded_ratio  <= is_ratio;
@@ -175,10 +195,10 @@ module timing_calib
       decoded_entry  <= entry;
       decoded_data   <= request_data;
     end
-    if (param_ctl.copy_start || param_ctl.load_defaults) begin
+    if (ctl.copy_start || ctl.load_defaults) begin
       fill_busy  <= 1'b1;
-      fill_copy  <= param_ctl.copy_start;
-      fill_bank  <= !param_ctl.active;
+      fill_copy  <= ctl.copy_start;
+      fill_bank  <= !ctl.active;
       fill_entry <= '0;
     end else if (fill_busy && !register_busy) begin
       gain_read  <= {!fill_bank, fill_entry};
@@ -193,7 +213,7 @@ module timing_calib
 
   logic register_ok;
 
-  assign register_ok = decoded && decoded_write && !param_ctl.pending;
+  assign register_ok = decoded && decoded_write && !ctl.pending;
   assign bank_write  = register_ok && decoded_scalar;
   assign bank_index  = decoded_entry[1:0];
   assign bank_data   = decoded_data[11:0];
@@ -201,27 +221,32 @@ module timing_calib
   always_ff @(posedge clk) begin
     gain_write  <= 1'b0;
     ratio_write <= 1'b0;
-    if (param_ctl.load_defaults) begin
+    group_write <= '0;
+    if (ctl.load_defaults) begin
       gain_default  <= '1;
       ratio_default <= '1;
-    end else if (param_ctl.copy_start) begin
+    end else if (ctl.copy_start) begin
       gain_default  <= '0;
       ratio_default <= '0;
     end
     if (register_ok && decoded_gain) begin
       gain_write   <= 1'b1;
-      gain_index   <= {!param_ctl.active, decoded_entry};
+      gain_index   <= {!ctl.active, decoded_entry};
+      gain_place   <= place(decoded_entry);
+      group_write  <= one_group(decoded_entry);
       gain_data    <= decoded_data;
       gain_default[decoded_entry] <= 1'b0;
     end else if (fill_read && (fill_copy || gain_default[fill_step])) begin
       gain_write   <= 1'b1;
       gain_index   <= {fill_bank, fill_step};
+      gain_place   <= place(fill_step);
+      group_write  <= one_group(fill_step);
       gain_data    <= fill_copy ? gain_value : DEF_GAIN;
       gain_default[fill_step] <= 1'b0;
     end
     if (register_ok && decoded_ratio) begin
       ratio_write  <= 1'b1;
-      ratio_index  <= {!param_ctl.active, decoded_entry[3:0]};
+      ratio_index  <= {!ctl.active, decoded_entry[3:0]};
       ratio_data   <= decoded_data;
       ratio_default[decoded_entry[3:0]] <= 1'b0;
     end else if (fill_read && fill_step < 5'd16 && (fill_copy || ratio_default[fill_step[3:0]])) begin
@@ -232,15 +257,16 @@ module timing_calib
     end
   end
 
-  assign copy_done = !(fill_busy || fill_read || gain_write || ratio_write)
-                     && !param_ctl.copy_start && !param_ctl.load_defaults;
+  always_ff @(posedge clk)
+    copy_done <= !(fill_busy || fill_read || gain_write || ratio_write)
+                 && !ctl.copy_start && !ctl.load_defaults;
 
   // an entry still waiting for its default reads as the default
   always_ff @(posedge clk) begin
     answer_status <= REG_OK;
     if (!decoded_gain && !decoded_ratio && !decoded_scalar)
       answer_status <= REG_DECODE;
-    else if (decoded_write && param_ctl.pending)
+    else if (decoded_write && ctl.pending)
       answer_status <= REG_RETRY;
     if (decoded_gain)
       answer_data <= {14'd0, gain_default[decoded_entry] ? DEF_GAIN : gain_value};
@@ -255,20 +281,21 @@ module timing_calib
   assign reg_rsp.rdata  = answer_data;
 
   // Every group works on the same crossing in the same cycle, so the scalars
-  // of its set are chosen here once: set_line[i] is the set of group stage i + 1.
-  logic  set_line [7];
+  // of its set are chosen here once: set_line[i] is the set of group stage i,
+  // stage 1 being the pick that follows the input registers.
+  logic  set_line [8];
   logic  front_at_2, front_at_7;
   ecal_t sat_energy, cand_threshold;
   bin_t  early_bin, late_bin;
 
   always_ff @(posedge clk) begin
     set_line[0] <= filt_tag.set;
-    for (int i = 1; i < 7; i++)
+    for (int i = 1; i < 8; i++)
       set_line[i] <= set_line[i-1];
   end
 
-  assign front_at_2     = set_line[1] == front_set;
-  assign front_at_7     = set_line[6] == front_set;
+  assign front_at_2     = set_line[2] == front_set;
+  assign front_at_7     = set_line[7] == front_set;
   assign sat_energy     = front_at_2 ? front[SAT_ENERGY] : back[SAT_ENERGY];
   assign cand_threshold = front_at_7 ? front[CAND_THRESHOLD] : back[CAND_THRESHOLD];
   assign early_bin      = front_at_7 ? front[EARLY_BIN][3:0] : back[EARLY_BIN][3:0];
@@ -314,8 +341,8 @@ module timing_calib
       .filt_ed        (group_ed),
       .filt_satw      (group_satw),
       .filt_set       (filt_tag.set),
-      .gain_write     (gain_write && gain_place[4:2] == 3'(g)),
-      .gain_index     ({gain_index[5], gain_place[1:0]}),
+      .gain_write     (group_write[g]),
+      .gain_index     ({gain_index[5], gain_place}),
       .gain_data      (gain_data),
       .sat_energy     (sat_energy),
       .cand_threshold (cand_threshold),
@@ -330,12 +357,16 @@ module timing_calib
   end
 
   // tags, two crossings to ecal and two more to cand
-  xtag_t tag_line [4];
+  xtag_t      tag_line [4];
+  logic [1:0] slot_tag;
+
+  (* keep *) always_ff @(posedge clk)
+    slot_tag <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst_q)
       tag_line <= '{default: '0};
-    else if (slot == 2'd2) begin
+    else if (slot_tag == 2'd2) begin
       tag_line[0] <= filt_tag;
       for (int i = 1; i < 4; i++)
         tag_line[i] <= tag_line[i-1];

@@ -23,79 +23,108 @@ module trigger_out
   // configuration, kept through rst
   logic enable = 1'b1;
 
-  // trigger energies in groups of four
-  logic [13:0] group_sum [5];
-  logic [13:0] group_next [5];
+  // Inputs registered on arrival. A crystal that is not selected has zero
+  // energy, so the trigger energy register clears on the veto bit alone and
+  // needs no logic in front of it.
+  ecal_t      energy_in [NUM_CHANNELS];
+  logic       veto_in [NUM_CHANNELS];
+  logic       late_in [NUM_CHANNELS];
+  xtag_t      tag_in;
+  logic       aligned_in, locked_in;
+  logic [1:0] slot_word;
+  logic       rst_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_CHANNELS; i++) begin
+      energy_in[i] <= result[i].veto ? '0 : result[i].energy;
+      veto_in[i]   <= result[i].veto;
+      late_in[i]   <= result[i].late;
+    end
+    tag_in     <= result_tag;
+    aligned_in <= adc_aligned;
+    locked_in  <= tm.bcid_locked;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    slot_word <= (tm.slot == 2'd2) ? 2'd0 : tm.slot + 2'd1;
+    rst_q     <= rst;
+  end
+
+  // trigger energies in four groups of five
+  logic [14:0] group_sum [4];
   logic [19:0] veto0;
   logic        late0;
 
-  always_comb
-    for (int g = 0; g < 5; g++) begin
-      group_next[g] = '0;
-      for (int k = 0; k < 4; k++)
-        if (result[4*g+k].sel && !result[4*g+k].veto)
-          group_next[g] = group_next[g] + 14'(result[4*g+k].energy);
-    end
-
   always_ff @(posedge clk) begin
-    group_sum <= group_next;
-    late0     <= 1'b0;
+    for (int g = 0; g < 4; g++)
+      group_sum[g] <= (15'(energy_in[5*g]) + 15'(energy_in[5*g+1]))
+                      + (15'(energy_in[5*g+2]) + 15'(energy_in[5*g+3])) + 15'(energy_in[5*g+4]);
+    late0 <= 1'b0;
     for (int i = 0; i < NUM_CHANNELS; i++) begin
-      veto0[i] <= result[i].veto;
-      if (result[i].late && !result[i].veto)
+      veto0[i] <= veto_in[i];
+      if (late_in[i] && !veto_in[i])
         late0 <= 1'b1;
     end
   end
 
-  logic [15:0] part_a1;
-  logic [14:0] part_b1;
-  logic [19:0] veto1;
-  logic        late1;
-
-  always_ff @(posedge clk) begin
-    part_a1 <= 16'(group_sum[0]) + 16'(group_sum[1]) + 16'(group_sum[2]);
-    part_b1 <= 15'(group_sum[3]) + 15'(group_sum[4]);
-    veto1   <= veto0;
-    late1   <= late0;
-  end
-
+  // tile sum, loaded with the word
   logic [16:0] total;
   logic        saturated;
   logic [35:0] data_word;
 
-  assign total     = 17'(part_a1) + 17'(part_b1);
-  assign saturated = total > 17'd32767;
-  assign data_word = {late1, veto1, saturated ? 15'd32767 : total[14:0]};
+  assign total     = (17'(group_sum[0]) + 17'(group_sum[1])) + (17'(group_sum[2]) + 17'(group_sum[3]));
+  assign saturated = |total[16:15];
+  assign data_word = {late0, veto0, saturated ? 15'd32767 : total[14:0]};
 
   // data from an orbit boundary once the board is aligned and has sent a
   // marker since the bunch counter locked, so a receiver can align first
   logic ready, at_zero, start_now, send_data, marked;
 
-  assign ready     = enable && adc_aligned && tm.bcid_locked && result_tag.valid;
-  assign at_zero   = result_tag.valid && result_tag.bcid == '0;
+  assign ready     = enable && aligned_in && locked_in && tag_in.valid;
+  assign at_zero   = tag_in.valid && tag_in.bcid == '0;
   assign send_data = ready && (running || (at_zero && marked));
   assign start_now = send_data && !running;
 
+  // The data word and the kind of word are held apart and the control words
+  // are put in on the way to the link, which keeps the word mux out of the
+  // tile sum.
   logic [35:0] word;
+  logic [35:0] word_data;
+  logic        word_is_data, word_is_marker;
+  logic [19:0] veto1;
+  logic        late1, saturated1;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      running <= 1'b0;
-      marked  <= 1'b0;
-      word    <= TRIG_IDLE;
-    end else if (tm.slot == 2'd2) begin
+    if (slot_word == 2'd2)
+      word_data <= data_word;
+
+  always_ff @(posedge clk)
+    if (rst_q) begin
+      running        <= 1'b0;
+      marked         <= 1'b0;
+      word_is_data   <= 1'b0;
+      word_is_marker <= 1'b0;
+    end else if (slot_word == 2'd2) begin
       running <= send_data;
-      if (!tm.bcid_locked)
+      if (!locked_in)
         marked <= 1'b0;
-      else if (!send_data && result_tag.bcid == '0)
+      else if (!send_data && tag_in.bcid == '0)
         marked <= 1'b1;
-      if (send_data)
-        word <= data_word;
-      else if (result_tag.bcid == '0 && tm.bcid_locked)
-        word <= TRIG_MARKER;
-      else
-        word <= TRIG_IDLE;
+      word_is_data   <= send_data;
+      word_is_marker <= !send_data && tag_in.bcid == '0 && locked_in;
     end
+
+  assign word = word_is_data ? word_data : (word_is_marker ? TRIG_MARKER : TRIG_IDLE);
+
+  // counted from the word stage
+  logic counted;
+
+  always_ff @(posedge clk) begin
+    counted    <= !rst_q && slot_word == 2'd2 && send_data;
+    veto1      <= veto0;
+    late1      <= late0;
+    saturated1 <= saturated;
+  end
 
   // counters, kept through rst
   logic [31:0] start_count = '0;
@@ -111,19 +140,25 @@ module trigger_out
       start_count <= start_count + 32'd1;
     if (!running && running_last)
       stop_count <= stop_count + 32'd1;
-    if (!rst && tm.slot == 2'd2 && send_data) begin
+    if (counted) begin
       if (veto1 != '0)
         veto_count <= veto_count + 32'd1;
       if (late1)
         late_count <= late_count + 32'd1;
-      if (saturated)
+      if (saturated1)
         saturation_count <= saturation_count + 32'd1;
     end
   end
 
+  logic [NUM_CHANNELS-1:0] selected;
+
+  always_comb
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      selected[i] = result[i].sel;
+
   logic unused;
-  assign unused = ^{start_now, tm.orbit, tm.xnum, tm.bcid, tm.first, tm.orbit_start, tm.l1a,
-                    result_tag.set, result_tag.xnum};
+  assign unused = ^{selected, start_now, tm.orbit, tm.xnum, tm.bcid, tm.first, tm.orbit_start, tm.l1a,
+                    tag_in.set, tag_in.xnum};
 
   // link side, word held by clk_proc for a whole crossing and taken in link slot 0
   logic [1:0] proc_reset_sync = '1;
@@ -165,11 +200,14 @@ module trigger_out
         rest[k] <= {rest[k][3:0], 4'd0};
       end
 
-  // registers
+  // registers: latch, decode, answer
   logic        request = 1'b0;
+  logic        decoded;
   logic        request_write;
   logic [13:0] request_index;
   logic        request_data;
+  logic [6:0]  pick;
+  logic        refused;
   logic        answer;
   logic [1:0]  answer_status;
   logic [31:0] answer_data;
@@ -177,10 +215,12 @@ module trigger_out
   always_ff @(posedge clk) begin
     if (rst) begin
       request <= 1'b0;
+      decoded <= 1'b0;
       answer  <= 1'b0;
     end else begin
       request <= reg_req.req;
-      answer  <= request;
+      decoded <= request;
+      answer  <= decoded;
     end
     if (reg_req.req) begin
       request_write <= reg_req.we;
@@ -192,21 +232,18 @@ module trigger_out
   always_ff @(posedge clk) begin
     if (request && request_write && request_index == 14'h0)
       enable <= request_data;
+    for (int k = 0; k < 7; k++)
+      pick[k] <= request_index == 14'(k);
+    refused <= request_index > 14'h6 || (request_write && request_index != 14'h0);
 
-    answer_status <= REG_OK;
-    answer_data   <= '0;
-    case (request_index)
-      14'h0: answer_data <= {31'd0, enable};
-      14'h1: answer_data <= {28'd0, result_tag.valid, tm.bcid_locked, adc_aligned, running};
-      14'h2: answer_data <= start_count;
-      14'h3: answer_data <= stop_count;
-      14'h4: answer_data <= veto_count;
-      14'h5: answer_data <= late_count;
-      14'h6: answer_data <= saturation_count;
-      default: answer_status <= REG_DECODE;
-    endcase
-    if (request_write && request_index != 14'h0)
-      answer_status <= REG_DECODE;
+    answer_status <= refused ? REG_DECODE : REG_OK;
+    answer_data   <= ({32{pick[0]}} & {31'd0, enable})
+                   | ({32{pick[1]}} & {28'd0, tag_in.valid, locked_in, aligned_in, running})
+                   | ({32{pick[2]}} & start_count)
+                   | ({32{pick[3]}} & stop_count)
+                   | ({32{pick[4]}} & veto_count)
+                   | ({32{pick[5]}} & late_count)
+                   | ({32{pick[6]}} & saturation_count);
   end
 
   assign reg_rsp.ack    = answer;

@@ -122,7 +122,8 @@ def tile(adc, sets, set_of, halo_codes, halo_valid, start_bcid, start_orbit, tab
             energy = selected_energy[n, i]
             nsum = sum(out["ecal"][n][j] if kind == "tile" else out["halo_energy"][n][j] for kind, j in neighbors(i))
             sel = out["sel"][n][i]
-            spike, satw = out["spike"][n][i], out["satw"][n][i]
+            spike = out["spike"][n][i]
+            satw = stages[n + 1][i]["satw"] if out["early"][n][i] else out["satw"][n][i]
             isolated = 16 * nsum <= p["iso_ratio"] * energy
             veto = sel and energy >= p["veto_threshold"] and (spike or satw) and isolated
             late = sel and not spike and not satw and out["bin"][n][i] >= p["late_bin"]

@@ -1,3 +1,4 @@
+import pytest
 import numpy as np
 
 from tilecase import codes, plain, run
@@ -112,9 +113,9 @@ def test_channels_select_independently():
     assert not result.sel[:, 2:].any()
 
 
-def test_candidate_keeps_window_saturation_of_n_in_the_early_case():
+def test_early_candidate_carries_window_saturation_of_n_plus_1():
     # only the window of N+1 reaches the clipped sample at N+3, so the candidate takes
-    # sat_energy through Ec(N+1) but carries satw(N) clear
+    # sat_energy through Ec(N+1) and with it satw(N+1), which makes it a veto candidate
     adc = codes(14, {(4, 0): 10, (5, 0): 30, (7, 0): 2900})
     params = plain(sat_code=3000, sat_energy=500, early_bin=EARLY, late_bin=8, veto_threshold=80,
                    coef_ed=[0, 0, 0, 0, 0])
@@ -122,7 +123,18 @@ def test_candidate_keeps_window_saturation_of_n_in_the_early_case():
     assert result.satw[:, 0].tolist() == [5 <= n <= 9 for n in range(14)]
     assert result.sel[4, 0] and result.early[4, 0]
     assert result.cand_energy[4, 0] == 500
-    assert not result.veto[4, 0] and result.late[4, 0]
+    assert result.veto[4, 0] and not result.late[4, 0]
+
+
+@pytest.mark.xfail(strict=True, reason="known miss: a clipped flat top rises into N+1 with an early bin "
+                   "and is placed one crossing early; barring the early case on a clipped window "
+                   "loses deposits late by half a crossing")
+def test_clipped_shower_keeps_its_crossing():
+    adc = codes(14, {(4, 0): 200, (5, 0): 3000, (6, 0): 3000, (7, 0): 3000, (8, 0): 200})
+    params = plain(sat_code=3000, sat_energy=500, early_bin=EARLY)
+    result = run(adc, params)
+    assert result.satw[5:9, 0].all()
+    assert not result.early[:, 0].any()
 
 
 def test_early_case_needs_a_strict_rise_to_n_plus_1():

@@ -30,6 +30,8 @@ COUNTER_ADDR = {name: ETH | offset for name, offset in zip(
 SAME_VALUE = {"BOARD_MAC_HIGH", "BOARD_MAC_LOW", "BOARD_IP", "REG_PORT", "LINK_CONTROL", "MDIO_COMMAND"}
 # the commit register has its own tests
 NOT_WRITTEN = {"COMMIT"}
+# halo delay target after reset
+DEFAULT_TARGET = 5
 # a target below the accepted arrival would refuse the links that are aligning
 RANGES = {"REF_OFFSET": (0, 35), "ACCEPT_LATENCY": (64, 971), "SAMPLE_SLOT": (0, 2), "TARGET": (5, 15)}
 
@@ -526,12 +528,12 @@ def initialize(script, ctx, overrides=None, sets=(), commit=0x4001):
 
 # halo delay target set by the host
 
-def target_script(script, ctx, target=5):
+def target_script(script, ctx, target=DEFAULT_TARGET + 1):
     initialize(script, ctx, {HALO | 0x04: target})
     script.request([read(HALO | 0x04)], "halo target", expect=[(OK, target)])
 
     def check(outcome, ctx):
-        verdict = Verdict(extra_latency=target - 4)
+        verdict = Verdict(extra_latency=target - DEFAULT_TARGET)
         return verdict
 
     return check
@@ -603,10 +605,13 @@ def poll_script(script, ctx, stop, every_ns, until, recovered=True):
 
 # recovery from a clock stop with non-default parameters and configuration
 
+RECOVERY_TARGET = DEFAULT_TARGET + 1
+
+
 def recovery_params_script(script, ctx, stop, until):
     a = params_a()
     ops = set_writes(a, ["pedestal", "gain", "cand_threshold", "veto_threshold", "iso_ratio", "halo_threshold"])
-    config = [write(HALO | 0x04, 5), write(ADC | 0x04, 3)] + \
+    config = [write(HALO | 0x04, RECOVERY_TARGET), write(ADC | 0x04, 3)] + \
         [write(ADC | 0x100 + 4 * i, ((i % 3) - 1) & 0xFF) for i in range(20)]
     initialize(script, ctx, {op.addr: op.data for op in config}, sets=ops, commit=1)
     script.at(ctx.data - 1500)
@@ -622,7 +627,7 @@ def recovery_params_script(script, ctx, stop, until):
     def check(outcome, ctx):
         verdict = polls(outcome, ctx)
         verdict.params = a
-        verdict.extra_latency = 1
+        verdict.extra_latency = RECOVERY_TARGET - DEFAULT_TARGET
         answer = outcome.result(script, "set active before data")
         if answer is not None and answer.slot > ctx.data:
             verdict.failures.append(f"the commit was confirmed only at crossing {answer.slot}, after data began")

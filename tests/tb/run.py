@@ -119,7 +119,7 @@ def tests(long_run, selftest):
                  script, ctx, clock_stop, 250_000 if long_run else 5_000,
                  clock_stop[0] + clock_stop[1] + (500_000 if long_run else 5 * ORBIT))),
         dict(name="cable_sweep_a", orbits=base + 3, covers="halo fine phase", cable=(1000, 173)),
-        dict(name="cable_sweep_b", host_only=True, orbits=base + 3, covers="halo fine phase, halo target 5 from the host",
+        dict(name="cable_sweep_b", host_only=True, orbits=base + 3, covers="halo fine phase, halo target 6 from the host",
              cable=(2040, 173), extra_crossing=True, host=host_tests.target_script),
         dict(name="cleaner_never", covers="R8, lock time-out read back",
              orbits=(never_stop[0] + never_stop[1]) // ORBIT + (240 if long_run else 4),

@@ -17,6 +17,8 @@ module halo_pair_tb
   int  wrong_set = 0;
   int  expect_delay_error = 0;
   int  retarget = -1;
+  int  dead = 0;
+  int  dead_crossings = 1500;
   int  failures = 0;
   real cable_ns [2][NUM_HALO_LINKS];
 
@@ -25,6 +27,10 @@ module halo_pair_tb
   logic holdover_b = 1'b0;
   logic out_a [NUM_HALO_LINKS], out_b [NUM_HALO_LINKS];
   logic in_a [NUM_HALO_LINKS], in_b [NUM_HALO_LINKS];
+
+  // receive lines of board a held low, mask by link of board a
+  logic [NUM_HALO_LINKS-1:0] dead_mask = '0;
+  int   dead_from = -1;
 
   logic       clk_a, clk_b;
   logic [1:0] slot_a, slot_b;
@@ -60,7 +66,7 @@ module halo_pair_tb
       always @(ba[k]) ba[k + 1] <= #(cable_ns[1][l] / SECTIONS) ba[k];
     end
     assign in_b[PARTNER[l]] = ab[SECTIONS];
-    assign in_a[PARTNER[l]] = ba[SECTIONS];
+    assign in_a[PARTNER[l]] = dead_mask[PARTNER[l]] ? 1'b0 : ba[SECTIONS];
   end
 
   // scan results, for the eye-centre check
@@ -108,6 +114,13 @@ module halo_pair_tb
     end
   endtask
 
+  function automatic int link_of(int h);
+    for (int l = 0; l < NUM_HALO_LINKS; l++)
+      if (h >= FIRST_CODE[l] && h < FIRST_CODE[l + 1])
+        return l;
+    return 0;
+  endfunction
+
   // every valid code against the partner's energies
   int checked [2] = '{0, 0};
   int mismatches [2] = '{0, 0};
@@ -128,6 +141,22 @@ module halo_pair_tb
       mismatches[board]++;
     end
     for (int h = 0; h < NUM_HALO_CODES; h++) begin
+      // a held line gives zero codes, and it is taken as lost within 1,024
+      // crossings, after which its codes must be flagged not valid
+      if (board == 0 && dead_from >= 0 && dead_mask[link_of(h)]) begin
+        all_valid = 1'b0;
+        if (crossing - dead_from > 4 + target_now && code[h] != '0) begin
+          if (mismatches[board] < 10)
+            $display("MISMATCH board 0 crossing %0d code %0d nonzero on a held line", crossing, h);
+          mismatches[board]++;
+        end
+        if (crossing - dead_from > 1024 + 4 + target_now && valid[h]) begin
+          if (mismatches[board] < 10)
+            $display("MISMATCH board 0 crossing %0d code %0d valid on a held line", crossing, h);
+          mismatches[board]++;
+        end
+        continue;
+      end
       if (!valid[h]) begin
         all_valid = 1'b0;
         if (code[h] != '0) begin
@@ -263,6 +292,7 @@ module halo_pair_tb
     void'($value$plusargs("wrong_set=%d", wrong_set));
     void'($value$plusargs("expect_delay_error=%d", expect_delay_error));
     void'($value$plusargs("retarget=%d", retarget));
+    void'($value$plusargs("dead=%d", dead));
     set_cables(0);
 
     repeat (30) @(posedge clk_a);
@@ -323,6 +353,34 @@ module halo_pair_tb
         failures++;
       end
       $display("DATA kept through the target change to %0d", retarget);
+    end
+
+    // lines held low in data mode: lost, counted, and data again on their return
+    if (dead != 0) begin
+      logic [31:0] status, losses;
+      dead_from = crossing_a;
+      dead_mask = NUM_HALO_LINKS'(dead);
+      repeat (3 * dead_crossings) @(posedge clk_a);
+      for (int l = 0; l < NUM_HALO_LINKS; l++) begin
+        read_reg(0, 16'h040 + 16'(4 * l), status);
+        read_reg(0, 16'h100 + 16'(4 * l), losses);
+        if (status[30] != dead_mask[l] || losses != 32'(dead_mask[l])) begin
+          $display("ERROR board 0 link %0d held %0d: lost %0d, losses %0d", l, dead_mask[l], status[30], losses);
+          failures++;
+        end
+      end
+      dead_mask = '0;
+      @(posedge clk_a);
+      dead_from = -1;
+      wait_all_valid("dead link", 2 * clean_crossings, recovered);
+      for (int l = 0; l < NUM_HALO_LINKS; l++) begin
+        read_reg(0, 16'h040 + 16'(4 * l), status);
+        if (status[30] || status[2:0] != 3'd6) begin
+          $display("ERROR board 0 link %0d state %0d lost %0d after the line returned", l, status[2:0], status[30]);
+          failures++;
+        end
+      end
+      $display("DATA again %0d crossings after the lines returned", recovered);
     end
 
     if (dropout != 0) begin

@@ -38,28 +38,30 @@ def cases(full):
     # the default target on a cable of zero length, and one crossing less refused
     out = [
         (short, "cable 0 ps default target", ["+cable_ps=0", orbit], "PASS"),
-        (short, "target 3 refused", ["+cable_ps=0", "+target=3", "+expect_delay_error=1", orbit], "PASS"),
+        (short, "target 4 refused", ["+cable_ps=0", "+target=4", "+expect_delay_error=1", orbit], "PASS"),
     ]
     # cable sweep over more than one bit period (2,079 ps), one crossing of target added
-    out += [(short, f"cable {ps} ps", [f"+cable_ps={ps}", "+target=5", orbit], "PASS")
+    out += [(short, f"cable {ps} ps", [f"+cable_ps={ps}", "+target=6", orbit], "PASS")
             for ps in range(0, 2700, 100)]
     # every data edge on the partner's sampling edge at tap 0
     out += [
-        (short, "edge on edge a to b", ["+cable_ps=2064", "+skew_ps=0", "+target=5", orbit], "PASS"),
-        (short, "edge on edge b to a", ["+cable_ps=15", "+skew_ps=0", "+target=5", orbit], "PASS"),
+        (short, "edge on edge a to b", ["+cable_ps=2064", "+skew_ps=0", "+target=6", orbit], "PASS"),
+        (short, "edge on edge b to a", ["+cable_ps=15", "+skew_ps=0", "+target=6", orbit], "PASS"),
     ]
     # longer cables
     out += [(long, f"cable {ps} ps", [f"+cable_ps={ps}", f"+target={target}", orbit], "PASS")
-            for ps, target in ((5000, 5), (30000, 6))]
+            for ps, target in ((5000, 6), (30000, 7))]
     # a target write in mid-traffic
-    out.append((short, "target change", ["+cable_ps=400", "+retarget=6", orbit], "PASS"))
+    out.append((short, "target change", ["+cable_ps=400", "+retarget=7", orbit], "PASS"))
     # drop-out of board b with a phase change
-    out.append((short, "drop-out", ["+cable_ps=700", "+dropout=1", "+shift_ps=900", "+target=5", orbit], "PASS"))
+    out.append((short, "drop-out", ["+cable_ps=700", "+dropout=1", "+shift_ps=900", "+target=6", orbit], "PASS"))
+    # two lines into board a held low in data mode, then back
+    out.append((short, "dead link", ["+cable_ps=500", "+dead=9", orbit], "PASS"))
     # the checker itself, with the wrong thresholds in the reference
     out.append((short, "checker on a bad reference", ["+cable_ps=300", "+wrong_set=1", orbit], "FAIL"))
     if full:
-        out.append((short, "full orbit", ["+cable_ps=1000", "+target=5"], "PASS"))
-        out.append((short, "full orbit drop-out", ["+cable_ps=1300", "+dropout=1", "+shift_ps=1100", "+target=5"], "PASS"))
+        out.append((short, "full orbit", ["+cable_ps=1000", "+target=6"], "PASS"))
+        out.append((short, "full orbit drop-out", ["+cable_ps=1300", "+dropout=1", "+shift_ps=1100", "+target=6"], "PASS"))
     return out
 
 

@@ -18,10 +18,13 @@ adc = np.clip(200 + rng.normal(0, 3, (n, 20)).astype(np.int64), 0, 4095)
 for c in range(20):
     for k in rng.choice(np.arange(3, n - 3), 150, replace=False):
         amp = int(np.exp(rng.uniform(2, 8.3)))
-        shape = rng.choice([0, 1])
-        pulse = [0.1, 0.6, 1.0, 0.7, 0.4] if shape == 0 else [0, 0, 1.0, 0.05, 0]
+        shape = rng.choice([0, 1, 2])
+        pulse = ([0.1, 0.6, 1.0, 0.7, 0.4], [0, 0, 1.0, 0.05, 0], [0.05, 0.35, 0.9, 1.0, 0.55])[shape]
         for j, f in enumerate(pulse):
             adc[k - 2 + j, c] = min(4095, adc[k - 2 + j, c] + int(f * amp))
+        # a late pulse with a clipped sample after it, which only the window of N+1 reaches
+        if shape == 2:
+            adc[k + 3, c] = 4095
 p = Params()
 p.gain = rng.integers(2000, 9000, 20)
 codes = rng.integers(0, 7, (n, 18))
@@ -44,7 +47,10 @@ for name, a, b in [("ecal", ecal, r.ecal), ("bin", bins, r.bin), ("spike", spike
     bad = int(np.sum(a[inner] != b[inner]))
     failed |= bad > 0
     print(name, "mismatches", bad, "of", a[inner].size)
-print("selected", int(r.sel.sum()), "vetoed", int(r.veto.sum()), "late", int(r.late.sum()))
-if failed or r.sel.sum() == 0 or r.veto.sum() == 0 or r.late.sum() == 0:
+# early candidates whose window saturation differs between N and N+1
+satw_next = np.concatenate([r.satw[1:], np.zeros((1, 20), dtype=bool)])
+split = int(np.sum(r.sel & r.early & (r.satw != satw_next)))
+print("selected", int(r.sel.sum()), "vetoed", int(r.veto.sum()), "late", int(r.late.sum()), "early split saturation", split)
+if failed or r.sel.sum() == 0 or r.veto.sum() == 0 or r.late.sum() == 0 or split == 0:
     sys.exit("FAIL")
 print("PASS")

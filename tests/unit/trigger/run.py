@@ -130,6 +130,14 @@ def limit_cases(e, et, ed, satw, code, valid, p):
         at = case(7, "late", delta >= 0)
         e[at, 7] = 800
         et[at, 7] = 100 * (p["late_bin"] + delta - 8)
+    # an early candidate carries the window saturation of N+1, not that of N
+    for sat_next in (0, 1):
+        at = case(7, "veto", sat_next == 1)
+        e[at, 7], e[at + 1, 7] = 400, 800
+        et[at, 7], et[at + 1, 7] = 50 * (p["late_bin"] - 8), -800
+        satw[at, 7], satw[at + 1, 7] = 1 - sat_next, sat_next
+        if not sat_next:
+            cases.append((at, 7, "late", True))
     # every halo value at the isolation limit, north (code 0) and west (code 10) of crystal 0
     for value_code in range(1, 7):
         limit = 16 * int(p["halo_value"][value_code]) // int(p["iso_ratio"])
@@ -427,7 +435,7 @@ def main():
         sys.exit(f"FAIL: directed limit cases do not reach their limits {limits}")
     outputs = {"sel": cand["sel"], "late": cand["late"], "veto": vetoed}
     missed = [(k, i, name) for k, i, name, want in cases if bool(outputs[name][k, i]) != want]
-    if missed or len(cases) != 34:
+    if missed or len(cases) != 37:
         sys.exit(f"FAIL: parameter limit cases do not reach their limits {missed}, {len(cases)} cases")
 
     work = BUILD / f"tb-seed{args.seed}-t{args.target}-p{args.link_phase}"

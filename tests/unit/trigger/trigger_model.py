@@ -49,13 +49,15 @@ def select(e, ecal, bins, spike, satw, p):
     bin_next = np.concatenate([bins[1:], zero + 8])
     early = (e < e_next) & (bin_next < p["early_bin"][:, None])
     energy = np.where(early, ec_next, ecal)
+    satw_next = np.concatenate([satw[1:], zero])
+    cand_sat = np.where(early, satw_next, satw).astype(bool)
     base = (e > e_prev) & ((e >= e_next) | early) & (energy >= p["cand_threshold"][:, None])
     sel = base.copy()
     for k in range(1, n):
         sel[k] &= ~(sel[k - 1] & early[k - 1])
-    late = sel & ~spike & ~satw & (bins >= p["late_bin"][:, None])
+    late = sel & ~spike & ~cand_sat & (bins >= p["late_bin"][:, None])
     cand = {
-        "sel": sel, "spike": sel & spike, "sat": sel & satw, "late": late,
+        "sel": sel, "spike": sel & spike, "sat": sel & cand_sat, "late": late,
         "bin": np.where(sel, bins, 0), "energy": np.where(sel, energy, 0),
     }
     return cand

@@ -1,6 +1,6 @@
 # Efficiency run
 
-The veto and keep efficiencies of the default parameter set were measured with the bit-exact model on eight seeded pulse sets of 4,000 events each. Both targets are met: 99.74% of the isolated spikes above threshold late by 0 to 12.5 ns are vetoed (target 95%), and 26,913 of 26,914 scintillation deposits late by 0 to 12.5 ns are kept (target 99%).
+The veto and keep efficiencies of the default parameter set were measured with the bit-exact model on eight seeded pulse sets of 4,000 events each. The run was repeated after an early-case candidate was made to carry the window saturation of crossing N+1, whose energy it takes, and gave the same figures and the same `efficiency.csv` to the last count. Both targets are met: 99.74% of the isolated spikes above threshold late by 0 to 12.5 ns are vetoed (target 95%), and 26,913 of 26,914 scintillation deposits late by 0 to 12.5 ns are kept (target 99%).
 
 Command, from the repository root (about one minute):
 
@@ -97,7 +97,18 @@ Every spike above threshold that was not vetoed, and every counted scintillation
 
 The 19 spike misses are all spikes whose noise-free energy is 80 to 82 counts, within 2 counts of the veto threshold, and that were measured 1 to 3 counts below it with noise (sigma of E is 1.73 counts). They are the threshold's own resolution and not a failure of the shape or isolation test. No spike above threshold was lost to the shape test or to isolation.
 
-The one scintillation miss is a shower of 5,905 counts in crystal 19 whose samples at crossings n and n+1 clip at code 4095. Clipping flattens the top, so `Et/E` of crossing n reads more than 4.7 ns early and the early case of crossing n-1 holds (E is 3,365 at n-1 and 4,338 at n). The candidate is placed on n-1 with the saturation energy of crossing n, is not vetoed, and crossing n is suppressed. The noise-free copy does the same, so the miss is systematic for clipped pulses at this phase. No parameter fixes it, because the timing of a clipped pulse is meaningless. The fix proposed for the specification is to require, in `early_case(N)`, that the sample of crossing N+1 is not saturated.
+The one scintillation miss is a shower of 5,905 counts in crystal 19 whose samples at crossings n and n+1 clip at code 4095. Clipping flattens the top, so `Et/E` of crossing n reads more than 4.7 ns early and the early case of crossing n-1 holds (E is 3,365 at n-1 and 4,338 at n). The candidate is placed on n-1 with the saturation energy and the window saturation of crossing n, is not vetoed because the shower is not isolated, and crossing n is suppressed. The noise-free copy does the same, so the miss is systematic for clipped pulses at this phase. No parameter fixes it, because the timing of a clipped pulse is meaningless.
+
+Two ways of barring the early case on clipped data were tried in a copy of the model, with the same command: no early case when the window of N+1 is saturated, and no early case when the centre sample of N+1 is saturated. Both gave the same figures. They keep the deposit above and every other deposit late by 0 to 12.5 ns (26,914 of 26,914), but move clipped deposits late by more than half a crossing to crossing n+1:
+
+| Delay (ns) | Kept, model as run | Kept, early case barred on clipping |
+|---|---|---|
+| 0 to 12.5 | 26913/26914 | 26914/26914 |
+| 12.5 to 13.5 | 2167/2167 | 2157/2167 |
+| 13.5 to 14.5 | 2261/2261 | 2173/2261 (96.1%) |
+| 10.5 to 14.5 | 8880/8880 | 8782/8880 (98.90%) |
+
+The project holds the group at 12.5 plus or minus 2 ns to 99% as well, so the change was not taken into the model, and the miss stays listed.
 
 ## Not covered
 
