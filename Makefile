@@ -5,7 +5,7 @@ FLOORPLAN ?=
 
 RTL_SRC := $(shell ls rtl/pkg/awash_pkg.sv rtl/pkg/awash_defaults_pkg.sv; find rtl -name '*.sv' -not -path 'rtl/pkg/*' -not -path 'rtl/sim/*' | sort)
 
-.PHONY: test lint model-test unit-test tb tb-long synth pack full lpf defaults efficiency mutants
+.PHONY: test lint model-test unit-test tb tb-long synth pack full lpf defaults efficiency mutants coverage mutants-units
 
 # the test command of CI
 test: lint model-test unit-test tb synth pack mutants
@@ -50,3 +50,11 @@ efficiency:
 # planted faults, every row of tests/mutants/table.csv must be caught
 mutants:
 	$(PYTHON) scripts/mutants.py run
+
+# line coverage of the rtl over every testbench, table in build/coverage/summary.md, outside CI
+coverage:
+	$(PYTHON) tests/coverage/run.py
+
+# planted faults, one row per rtl file in tests/mutants/units.csv, outside CI
+mutants-units:
+	$(PYTHON) scripts/mutants.py --table tests/mutants/units.csv run --per-file

@@ -9,6 +9,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -22,22 +23,50 @@ COLUMNS = ["id", "seed", "file", "line", "original", "operator", "mutated", "che
 STATUSES = {"open", "caught", "missed", "equivalent", "removed"}
 RUNNABLE = {"open", "caught", "missed"}
 
-# eligible files by area, and the check that exercises each
-AREAS = {
-    "constraints": ["constraints/pinmap.csv", "constraints/awash_top.lpf", "scripts/flow.py"],
-    "rtl": ["rtl/trigger/timing_calib.sv", "rtl/trigger/gather_veto.sv", "rtl/trigger/gv_unit.sv",
-            "rtl/trigger/tc_group.sv", "rtl/trigger/trigger_out.sv"],
-    "model": ["model/awash_model/core.py"],
-}
+# eligible files by area; the rtl area is every file of rtl/ outside the simulation models
+# and the generated defaults, so a unit that is added or split is drawn from at once
+CONSTRAINT_FILES = ["constraints/pinmap.csv", "constraints/awash_top.lpf", "scripts/flow.py"]
+MODEL_FILES = ["model/awash_model/core.py"]
 AREA_ORDER = ("constraints", "rtl", "model")
+RTL_LEFT_OUT = ("rtl/sim/", "rtl/pkg/awash_defaults_pkg.sv")
 CHECK_OF_FILE = {
     "constraints/pinmap.csv": "pinmap",
     "constraints/awash_top.lpf": "pinplan",
     "scripts/flow.py": "flow",
     "model/awash_model/core.py": "model",
 }
-for _name in AREAS["rtl"]:
-    CHECK_OF_FILE[_name] = "trigger"
+
+# the testbench that judges each rtl file, first match wins
+CHECK_OF_RTL = [
+    ("rtl/clock/", "clock"),
+    ("rtl/frontend/", "frontend"),
+    ("rtl/trigger/halo_", "halo"),
+    ("rtl/trigger/", "trigger"),
+    ("rtl/readout/", "readout"),
+    ("rtl/eth/", "eth"),
+    ("rtl/core/", "top"),
+    ("rtl/top/", "top"),
+    ("rtl/pkg/", "top"),
+]
+# checks that simulate the SYNTHESIS branch of a file, or the check that does it for them
+SYNTHESIS_BRANCH = {"frontend": "frontend", "trigger": "trigger_cells"}
+# a draw by count feeds the table that CI runs, so its rtl rows take only the short checks
+SHORT_RTL_CHECKS = {"trigger", "trigger_cells"}
+
+
+def rtl_files(root=None):
+    root = root or ROOT
+    names = sorted(p.relative_to(root).as_posix() for p in (root / "rtl").rglob("*.sv"))
+    return [n for n in names if not n.startswith(RTL_LEFT_OUT)]
+
+
+def area_files(area, root=None):
+    return {"constraints": CONSTRAINT_FILES, "rtl": rtl_files(root), "model": MODEL_FILES}[area]
+
+
+def rtl_check(name):
+    return next((check for prefix, check in CHECK_OF_RTL if name.startswith(prefix)), None)
+
 
 OPERATORS = [
     "relational", "equality", "arithmetic", "logic", "constant", "bit_index", "invert_condition",
@@ -64,10 +93,21 @@ def pytest_step(path):
     return {"cmd": PYTEST + ["-rfE", path], "kind": "pytest"}
 
 
+TRIGGER_RUN = ["python3", "tests/unit/trigger/run.py", "--seed", "1", "--target", "5", "--link-phase", "3000"]
+# the known misses of the top-level testbench are left out, they cannot judge a fault
+TOP_TESTS = ["basic", "halo_dropout", "clock_stop", "cable_sweep_a"]
+
 CHECKS = {
     "model": {"steps": [pytest_step("tests/model")], "timeout": 900},
-    "trigger": {"steps": [{"cmd": ["python3", "tests/unit/trigger/run.py", "--seed", "1", "--target", "5",
-                                   "--link-phase", "3000"], "kind": "trigger"}], "timeout": 900},
+    "trigger": {"steps": [{"cmd": TRIGGER_RUN, "kind": "trigger"}], "timeout": 900},
+    "trigger_cells": {"steps": [{"cmd": TRIGGER_RUN + ["--synthesis-branch"], "kind": "trigger"}], "timeout": 900},
+    "clock": {"steps": [{"cmd": ["bash", "tests/clock/run.sh"], "kind": "clock"}], "timeout": 1800},
+    "frontend": {"steps": [{"cmd": ["sh", "tests/unit/frontend/run.sh"], "kind": "frontend"}], "timeout": 1800},
+    "halo": {"steps": [{"cmd": ["python3", "tests/unit/halo/run.py", "--jobs", "2"], "kind": "halo"}], "timeout": 3600},
+    "readout": {"steps": [{"cmd": ["sh", "tests/unit/readout/run.sh", "5"], "kind": "readout"}], "timeout": 1800},
+    "eth": {"steps": [{"cmd": ["sh", "tests/unit/eth/run_tb.sh"], "kind": "eth"}], "timeout": 1800},
+    "top": {"steps": [{"cmd": ["python3", "tests/tb/run.py", "--short", "--jobs", "2", "--only"] + TOP_TESTS,
+                       "kind": "top"}], "timeout": 3600},
     "pinplan": {"steps": [pytest_step("tests/pinplan")], "timeout": 300},
     # a pin-map edit lands together with its regenerated LPF and pin table, as make lpf writes them
     "pinmap": {"steps": [{"cmd": ["python3", "scripts/pinplan.py"], "kind": "pinplan"},
@@ -245,12 +285,28 @@ def code_sites(line, tokens, lang):
     # lint sinks carry no function, so every fault there would be equivalent
     if lang == "sv" and re.match(r"\s*assign\s+unused\w*\s*=", line):
         return sites
+    # parameter defaults are set again by the instances
+    if lang == "sv" and first == "parameter":
+        return sites
     assigned_at = None
     indexed = set()
+    # packed dimensions after a type word, also in port lists, function headers and casts
+    typed = set()
+    if lang == "sv":
+        after_type = False
+        for k, tok in enumerate(tokens):
+            if tok.text == "[" and k and (tokens[k - 1].text in ("logic", "bit", "reg", "wire", "signed", "unsigned")
+                                          or tokens[k - 1].text.endswith("_t") or after_type):
+                close = matching(tokens, k, "[", "]")
+                if close is not None:
+                    typed.update(range(k, close + 1))
+                    after_type = close + 1 < len(tokens) and tokens[close + 1].text == "["
+                    continue
+            after_type = after_type and tok.text == "["
     for k, tok in enumerate(tokens):
         prev = tokens[k - 1] if k else None
         nxt = tokens[k + 1] if k + 1 < len(tokens) else None
-        in_dimension = declaration and assigned_at is None and (tok.bracket > 0 or tok.text == "[")
+        in_dimension = (declaration and assigned_at is None and (tok.bracket > 0 or tok.text == "[")) or k in typed
         text = tok.text
 
         if lang == "sv" and tok.depth == 0 and text in ("=", "<=") and assigned_at is None:
@@ -424,6 +480,56 @@ def line_sites(root, name):
     raise TableError(f"no operators for {name}")
 
 
+def sv_branches(text):
+    """Per line, whether it is compiled with SYNTHESIS defined, without it, with both or never.
+
+    No testbench defines any other macro, so code under another one counts as never compiled.
+    """
+    result = []
+    stack = []
+    for line in text.split("\n"):
+        directive = re.match(r"\s*`(ifdef|ifndef|elsif|else|endif)\b\s*(\w*)", line)
+        if directive:
+            word, macro = directive.groups()
+            if word in ("ifdef", "ifndef"):
+                stack.append([macro, word == "ifdef"])
+            elif word == "else" and stack:
+                stack[-1][1] = not stack[-1][1]
+            elif word == "elsif" and stack:
+                stack[-1] = [macro, True]
+            elif word == "endif" and stack:
+                stack.pop()
+            result.append("never")
+            continue
+        states = {"synthesis", "plain"}
+        for macro, defined in stack:
+            if macro == "SYNTHESIS":
+                states &= {"synthesis"} if defined else {"plain"}
+            elif defined:
+                states = set()
+        result.append("both" if len(states) == 2 else states.pop() if states else "never")
+    return result
+
+
+def line_checks(root, name):
+    """Per line of one eligible file, the check that judges a fault there, or None."""
+    text = (root / name).read_text()
+    if name in CHECK_OF_FILE:
+        return [CHECK_OF_FILE[name]] * len(text.split("\n"))
+    check = rtl_check(name)
+    if check is None:
+        raise TableError(f"no check judges {name}, add it to CHECK_OF_RTL")
+    out = []
+    for branch in sv_branches(text):
+        if branch == "synthesis":
+            out.append(SYNTHESIS_BRANCH.get(check))
+        elif branch == "never":
+            out.append(None)
+        else:
+            out.append(check)
+    return out
+
+
 def apply_site(line, site):
     """The mutated text of a line; None removes the line."""
     _, start, end, replacement = site
@@ -478,29 +584,56 @@ def next_id(rows, prefix):
     return f"{prefix}{max(used, default=0) + 1:03d}"
 
 
+def eligible_lines(area, root=None):
+    """Every (file, line, sites, check) of one area where an operator applies and a check judges it."""
+    root = root or ROOT
+    pool = []
+    for name in area_files(area, root):
+        if not (root / name).exists():
+            raise TableError(f"eligible file {name} not found")
+        checks = line_checks(root, name)
+        for number, sites in enumerate(line_sites(root, name), start=1):
+            if sites and checks[number - 1]:
+                pool.append((name, number, sites, checks[number - 1]))
+    return pool
+
+
+def eligible(args):
+    """Per rtl file, the checks that judge it and the number of eligible lines."""
+    pool = eligible_lines("rtl")
+    print("file,check,eligible_lines")
+    for name in rtl_files():
+        lines = [entry for entry in pool if entry[0] == name]
+        checks = " ".join(sorted({entry[3] for entry in lines})) or "-"
+        print(f"{name},{checks},{len(lines)}")
+    return 0
+
+
 def draw(args):
     path = Path(args.table)
     rows = read_table(path) if path.exists() else []
+    if args.per_file == (args.count is not None):
+        raise TableError("give either --count or --per-file")
     rng = random.Random(args.seed)
     taken = {(r["file"], r["line"], r["operator"], r["mutated"]) for r in rows}
-    candidates = {}
-    for area, names in AREAS.items():
-        pool = []
-        for name in names:
-            if not (ROOT / name).exists():
-                raise TableError(f"eligible file {name} not found")
-            for number, sites in enumerate(line_sites(ROOT, name), start=1):
-                if sites:
-                    pool.append((name, number, sites))
-        candidates[area] = pool
+    candidates = {area: eligible_lines(area) for area in AREA_ORDER}
+
+    # one row for every rtl file that holds no row still to be run
+    if args.per_file:
+        held = {r["file"] for r in rows if r["status"] in RUNNABLE}
+        plan = [("rtl", name) for name in sorted({entry[0] for entry in candidates["rtl"]} - held)]
+    else:
+        candidates["rtl"] = [entry for entry in candidates["rtl"] if entry[3] in SHORT_RTL_CHECKS]
+        plan = [(AREA_ORDER[(len(rows) + k) % len(AREA_ORDER)] if args.area == "any" else args.area, None)
+                for k in range(args.count)]
+
     added = []
-    for k in range(args.count):
-        area = AREA_ORDER[(len(rows) + k) % len(AREA_ORDER)] if args.area == "any" else args.area
-        pool = candidates[area]
+    for area, only in plan:
+        pool = [entry for entry in candidates[area] if only is None or entry[0] == only]
         if not pool:
             raise TableError(f"no eligible line in area {area}")
         for _ in range(1000):
-            name, number, sites = rng.choice(pool)
+            name, number, sites, check = rng.choice(pool)
             operator = rng.choice(sorted({s[0] for s in sites}))
             site = rng.choice([s for s in sites if s[0] == operator])
             original = (ROOT / name).read_text().split("\n")[number - 1]
@@ -513,7 +646,7 @@ def draw(args):
         taken.add(key)
         row = {"id": next_id(rows + added, args.prefix), "seed": str(args.seed), "file": name,
                "line": str(number), "original": original, "operator": operator,
-               "mutated": "" if mutated is None else mutated, "check": CHECK_OF_FILE[name],
+               "mutated": "" if mutated is None else mutated, "check": check,
                "status": "open", "reason": ""}
         added.append(row)
         print(f"{row['id']} {name}:{number} {operator} ({row['check']})")
@@ -536,7 +669,7 @@ def history_problems(path):
         return [f"git log of {rel} failed: {res.stderr.strip()}"], None
     commits = res.stdout.split()[::-1]
     if not commits:
-        return [], f"{rel} not committed yet, append-only rule not checked"
+        return [f"{rel} is not committed, commit the table before a run"], None
     versions = []
     for commit in commits:
         show = subprocess.run(["git", "show", f"{commit}:{rel}"], cwd=ROOT, capture_output=True, text=True)
@@ -545,6 +678,11 @@ def history_problems(path):
     versions.append(("working tree", read_table(path)))
     fixed = ("id", "seed", "file", "line", "original", "operator", "mutated", "check")
     problems = []
+    # a row is run only after it is committed
+    committed = {r["id"] for r in versions[-2][1]} if len(versions) > 1 else set()
+    for row in versions[-1][1]:
+        if row["id"] not in committed:
+            problems.append(f"row {row['id']} is not committed, commit the table before a run")
     for (older_name, older), (newer_name, newer) in zip(versions, versions[1:]):
         later = {r["id"]: r for r in newer}
         for row in older:
@@ -610,24 +748,37 @@ def plant(copy, row):
 def builds(copy, row):
     """None when the mutated copy builds, else the error."""
     name = row["file"]
-    if name.endswith(".sv"):
-        cmd = ["verilator", "--lint-only", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "tb_trigger"] + TRIGGER_SOURCES
+    lint = ["verilator", "--lint-only", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style"]
+    if name.endswith(".sv") and row["check"] == "trigger":
+        commands = [lint + ["--top-module", "tb_trigger"] + TRIGGER_SOURCES]
+    elif name.endswith(".sv") and row["check"] == "trigger_cells":
+        commands = [lint + ["+define+SYNTHESIS", "--top-module", "tb_trigger", "tests/unit/trigger/MULT18X18D.v"]
+                    + TRIGGER_SOURCES]
+    elif name.endswith(".sv"):
+        # the whole image, on both branches of the cell instances
+        sources = ["rtl/pkg/awash_pkg.sv", "rtl/pkg/awash_defaults_pkg.sv"]
+        sources += [n for n in rtl_files(copy) if not n.startswith("rtl/pkg/")]
+        sources += sorted(p.relative_to(copy).as_posix() for p in (copy / "rtl" / "sim" / "ecp5").glob("*.v"))
+        top = lint + ["--timescale", "1ns/1ps", "--top-module", "awash_top"]
+        commands = [top + sources, top + ["+define+SYNTHESIS"] + sources]
     elif name.startswith("model/"):
-        cmd = ["python3", "-c", "import sys; sys.path.insert(0, 'model'); import awash_model"]
+        commands = [["python3", "-c", "import sys; sys.path.insert(0, 'model'); import awash_model"]]
     elif name.endswith(".py"):
-        cmd = ["python3", "-m", "py_compile", name]
+        commands = [["python3", "-m", "py_compile", name]]
     else:
         return None
-    try:
-        res = subprocess.run(cmd, cwd=copy, capture_output=True, text=True, timeout=300, env=check_env(copy))
-    except (OSError, subprocess.TimeoutExpired) as error:
-        raise CheckError(f"build step could not run: {error}") from error
-    (copy / "build.log").write_text(f"$ {' '.join(cmd)}\n{res.stdout}{res.stderr}\n[exit {res.returncode}]\n")
-    if res.returncode != 0:
-        out = (res.stdout + res.stderr).strip().splitlines()
-        first = next((l for l in out if l.startswith("%Error")), out[-1] if out else "failed")
-        return first[:200]
+    log = []
+    for cmd in commands:
+        try:
+            res = subprocess.run(cmd, cwd=copy, capture_output=True, text=True, timeout=300, env=check_env(copy))
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise CheckError(f"build step could not run: {error}") from error
+        log.append(f"$ {' '.join(cmd)}\n{res.stdout}{res.stderr}\n[exit {res.returncode}]\n")
+        (copy / "build.log").write_text("".join(log))
+        if res.returncode != 0:
+            out = (res.stdout + res.stderr).strip().splitlines()
+            first = next((l for l in out if l.startswith("%Error")), out[-1] if out else "failed")
+            return first[:200]
     return None
 
 
@@ -664,7 +815,40 @@ def judge_step(step, code, out):
         if code == 0:
             return "passed"
         return "failed" if re.search(r"^(flow: .* failed|seed \d+: failed)", out, re.M) else "error"
+    if "Traceback" in out:
+        return "error"
+    # unit and top-level testbenches: a testbench that does not build cannot judge a fault
+    verdicts = {
+        "clock": (r"^\d+ passed, 0 failed$", r"^FAIL tb_\w+ (verilator|icarus)", None),
+        "frontend": (r"^\w+: PASS \(", r"^\w+: FAIL \(", r"^\w+: build failed"),
+        "readout": (r"^PASS \S+: ", r"^FAIL (?!build )", r"^FAIL build "),
+        "halo": (r"^halo tb: (\d+) of \1 as expected$", r"^MISS ", r"^halo tb: build failed"),
+        "eth": (r"^PASS$", r"\bFAIL\b", None),
+        "top": (r"^[1-9]\d* passed, 0 failed$", r"^FAIL (?!build:)", r"^FAIL build:"),
+    }
+    if kind not in verdicts:
+        return "error"
+    passing, failing, broken = verdicts[kind]
+    if broken and re.search(broken, out, re.M):
+        return "error"
+    if code == 0 and re.search(passing, out, re.M) and not re.search(failing, out, re.M):
+        return "passed"
+    if code != 0 and re.search(failing, out, re.M):
+        return "failed"
     return "error"
+
+
+def run_step(cmd, copy, timeout):
+    """Exit code and output of one step; the code is None after a time-out, which ends the whole group."""
+    proc = subprocess.Popen(cmd, cwd=copy, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            env=check_env(copy), start_new_session=True)
+    try:
+        out, _ = proc.communicate(timeout=timeout)
+        return proc.returncode, out
+    except subprocess.TimeoutExpired:
+        os.killpg(proc.pid, signal.SIGKILL)
+        out, _ = proc.communicate()
+        return None, out
 
 
 def run_check(copy, name, log, deselect=(), first_failure=True):
@@ -680,15 +864,18 @@ def run_check(copy, name, log, deselect=(), first_failure=True):
             handle.write(f"$ {' '.join(cmd)}\n")
             handle.flush()
             try:
-                res = subprocess.run(cmd, cwd=copy, capture_output=True, text=True, env=check_env(copy),
-                                     timeout=max(1.0, deadline - time.monotonic()))
-            except subprocess.TimeoutExpired:
-                return "error", f"time-out after {check['timeout']} s in {' '.join(cmd[:4])}", failing, step["kind"]
+                code, out = run_step(cmd, copy, max(1.0, deadline - time.monotonic()))
             except OSError as error:
                 return "error", f"cannot run {cmd[0]}: {error}", failing, step["kind"]
-            out = res.stdout + res.stderr
-            handle.write(out + f"\n[exit {res.returncode}]\n")
-            verdict = judge_step(step, res.returncode, out)
+            handle.write(out + f"\n[exit {code}]\n")
+            if code is None:
+                # a testbench that had already reported a failure before the time-out has caught the fault
+                if judge_step(step, 1, out) == "failed":
+                    lines = [l for l in out.splitlines() if re.match(r"(FAIL|MISS)\b", l)]
+                    return "failed", f"time-out after {check['timeout']} s, {lines[0][:150] if lines else ''}", \
+                        failing, step["kind"]
+                return "error", f"time-out after {check['timeout']} s in {' '.join(cmd[:4])}", failing, step["kind"]
+            verdict = judge_step(step, code, out)
             failing += re.findall(r"^(?:FAILED|ERROR) (\S+::\S+)", out, re.M)
             if verdict != "passed":
                 lines = out.strip().splitlines()
@@ -813,14 +1000,20 @@ def run(args):
     for _, result, _, _ in results:
         count[result] = count.get(result, 0) + 1
     judged = [(row, result) for row, result, _, _ in results if result in ("caught", "missed")]
-    constraint_rows = [row for row, _ in judged if row["file"] in AREAS["constraints"]]
+    constraint_rows = [row for row, _ in judged if row["file"] in CONSTRAINT_FILES]
     for row, result, detail, _ in results:
         if result in ("missed", "error"):
             failures.append(f"{row['id']} {result}")
-    if len(judged) < 3:
-        failures.append(f"only {len(judged)} rows run to a verdict, at least 3 are needed")
-    if not constraint_rows:
-        failures.append("no constraint or flow-setting row run to a verdict")
+    if args.per_file and not args.only:
+        # every rtl file with an eligible line needs a row run to a verdict
+        judged_files = {row["file"] for row, _ in judged}
+        for name in sorted({entry[0] for entry in eligible_lines("rtl", snapshot)} - judged_files):
+            failures.append(f"no row of {name} run to a verdict, draw one with draw --per-file")
+    elif not args.per_file:
+        if len(judged) < 3:
+            failures.append(f"only {len(judged)} rows run to a verdict, at least 3 are needed")
+        if not constraint_rows:
+            failures.append("no constraint or flow-setting row run to a verdict")
 
     if args.record and path.exists():
         by_id = {row["id"]: result for row, result, _, _ in results if result in ("caught", "missed")}
@@ -869,7 +1062,9 @@ def main(argv=None):
     parser.add_argument("--table", default=str(TABLE))
     sub = parser.add_subparsers(dest="command", required=True)
     p_draw = sub.add_parser("draw")
-    p_draw.add_argument("--count", type=int, required=True)
+    p_draw.add_argument("--count", type=int)
+    p_draw.add_argument("--per-file", action="store_true",
+                        help="one rtl row for every eligible rtl file without a row still to be run")
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.add_argument("--area", choices=("any",) + AREA_ORDER, default="any")
     p_draw.add_argument("--prefix", default="M")
@@ -878,6 +1073,9 @@ def main(argv=None):
     p_run.add_argument("--jobs", type=int, default=2)
     p_run.add_argument("--record", action="store_true", help="write caught or missed into the status column")
     p_run.add_argument("--untracked", action="store_true", help="copy untracked files that git does not ignore")
+    p_run.add_argument("--per-file", action="store_true",
+                       help="a table drawn per rtl file: every eligible rtl file needs a row run to a verdict")
+    sub.add_parser("eligible")
     p_mark = sub.add_parser("mark")
     p_mark.add_argument("id")
     p_mark.add_argument("status", choices=("equivalent", "removed"))
@@ -885,7 +1083,7 @@ def main(argv=None):
     p_mark.add_argument("--untracked", action="store_true")
     args = parser.parse_args(argv)
     try:
-        return {"draw": draw, "run": run, "mark": mark}[args.command](args)
+        return {"draw": draw, "run": run, "mark": mark, "eligible": eligible}[args.command](args)
     except TableError as error:
         print(f"mutants: {error}", file=sys.stderr)
         return 1

@@ -1,18 +1,47 @@
 # Planted faults
 
-Each row of `table.csv` plants one fault in a copy of the repository, and the check named in the row must fail on that copy. `scripts/mutants.py` draws the rows and runs them. CI runs `make mutants`, which fails unless every row that still applies is caught.
+Each row of a table plants one fault in a copy of the repository, and the check named in the row must fail on that copy. `scripts/mutants.py` draws the rows and runs them. There are two tables with the same columns and rules:
+
+| Table | Rows | Run by |
+|---|---|---|
+| `table.csv` | a few rows over constraints, flow settings, RTL judged by the trigger testbench, and the model | `make mutants`, in CI |
+| `units.csv` | one RTL row for every file of `rtl/` that has an eligible line, each judged by the testbench of its unit | `make mutants-units`, outside CI |
+
+CI runs only the rows of `table.csv`, because the checks of `units.csv` include the top-level testbench and every unit testbench, which take far longer than a CI run allows. Both targets fail unless every row that still applies is caught.
 
 ## Drawing
 
-`python3 scripts/mutants.py draw --count N --seed S` appends N rows. The eligible files fall into three areas:
+`python3 scripts/mutants.py draw --count N --seed S` appends N rows to `table.csv`. The eligible files fall into three areas:
 
 | Area | Files | Check |
 |---|---|---|
 | constraints | `constraints/pinmap.csv`, `constraints/awash_top.lpf`, the tool options of `scripts/flow.py` | `pinmap`, `pinplan`, `flow` |
-| rtl | `rtl/trigger/` `timing_calib.sv`, `gather_veto.sv`, `gv_unit.sv`, `tc_group.sv`, `trigger_out.sv` | `trigger` |
+| rtl | every `.sv` file of `rtl/` except the primitive models in `rtl/sim` and the generated `awash_defaults_pkg.sv` | the testbench of the unit, see below |
 | model | `model/awash_model/core.py` | `model` |
 
-RTL is drawn only from files that a unit testbench exercises. Successive rows of the table take the areas in turn (constraints, rtl, model), counted from the first row of the table, so any three rows drawn in a row cover every area. Within its area a row takes a line uniformly from all lines where at least one operator applies, then an operator uniformly from those that apply to the line, then one site of that operator on the line. The random generator is Python's `random.Random(S)`, so the same seed on the same files draws the same rows. A draw never repeats a fault that the table already holds. `--area` restricts a draw to one area, which is used only to replace a removed row by one of its own area.
+The rtl area is listed from `rtl/` at the time of the draw, so a file that is added or renamed is eligible at once. Each file is judged by the unit testbench that simulates it, and a unit without one by the top-level testbench:
+
+| Files | Check |
+|---|---|
+| `rtl/clock/` | `clock` |
+| `rtl/frontend/` | `frontend` |
+| `rtl/trigger/halo_*` | `halo` |
+| the rest of `rtl/trigger/` | `trigger`, or `trigger_cells` for lines under `` `ifdef SYNTHESIS `` |
+| `rtl/readout/` | `readout` |
+| `rtl/eth/` | `eth` |
+| `rtl/core/`, `rtl/top/`, `rtl/pkg/awash_pkg.sv` | `top` |
+
+A draw by `--count` takes rtl lines only from files judged by `trigger` or `trigger_cells`, whose testbench builds and runs in about half a minute, so that the CI table stays short. `python3 scripts/mutants.py eligible` lists every file of `rtl/` with its check and its number of eligible lines. A line that the judging testbench never compiles is not drawn. The frontend testbenches simulate both branches of `` `ifdef SYNTHESIS ``, the trigger testbench simulates the cell branch only with `--synthesis-branch` (check `trigger_cells`), and no testbench defines any other macro.
+
+Successive rows of the table take the areas in turn (constraints, rtl, model), counted from the first row of the table, so any three rows drawn in a row cover every area. Within its area a row takes a line uniformly from all lines where at least one operator applies, then an operator uniformly from those that apply to the line, then one site of that operator on the line. The random generator is Python's `random.Random(S)`, so the same seed on the same files draws the same rows. A draw never repeats a fault that the table already holds. `--area` restricts a draw to one area, which is used only to replace a removed row by one of its own area.
+
+The rows of `units.csv` are drawn with one command:
+
+```
+python3 scripts/mutants.py --table tests/mutants/units.csv draw --per-file --seed 1
+```
+
+It appends one row for every file of `rtl/` with an eligible line that holds no row with status `open`, `caught` or `missed`, with the line drawn uniformly from the eligible lines of that file. A file whose row was set to `equivalent` or `removed`, or that was added since the last draw, therefore gets a new row from the next such draw, and a draw with nothing to replace adds no row. The table is then committed, and `make mutants-units` runs it. A later draw uses a new seed. A file where no operator applies has no row (at present `rtl/clock/bit_sync.sv`, whose only statements are the two register assignments of the synchronizer).
 
 ## Operators
 
@@ -32,17 +61,26 @@ RTL is drawn only from files that a unit testbench exercises. Successive rows of
 | `termination` | pin map, LPF | the 100 ohm differential termination removed |
 | `flow_setting` | `scripts/flow.py` | device, package or speed grade changed, placer or router changed, `-nowidelut` dropped, the LPF or a report option dropped, thread count or default frequency changed |
 
-Comments, declarations of widths and ranges, and lint sinks (`assign unused = ...`) are never drawn.
+Comments, preprocessor lines, declarations of widths and ranges (also the packed dimensions of ports, function arguments and return types), parameter defaults, which the instances set again, and lint sinks (`assign unused = ...`) are never drawn.
 
 ## Checks
 
 | Check | Commands, run in the copy |
 |---|---|
 | `trigger` | `python3 tests/unit/trigger/run.py --seed 1 --target 5 --link-phase 3000` |
+| `trigger_cells` | the same with `--synthesis-branch` |
+| `clock` | `bash tests/clock/run.sh` |
+| `frontend` | `sh tests/unit/frontend/run.sh` |
+| `halo` | `python3 tests/unit/halo/run.py --jobs 2` |
+| `readout` | `sh tests/unit/readout/run.sh 5` |
+| `eth` | `sh tests/unit/eth/run_tb.sh` |
+| `top` | `python3 tests/tb/run.py --short --jobs 2 --only basic halo_dropout clock_stop cable_sweep_a` |
 | `model` | `python3 -m pytest -q tests/model`, with `AWASH_MODEL_DIR` pointing at the copy's model |
 | `pinplan` | `python3 -m pytest -q tests/pinplan` |
 | `pinmap` | `python3 scripts/pinplan.py`, then `python3 -m pytest -q tests/pinplan` |
 | `flow` | `python3 scripts/flow.py pack` |
+
+The `top` check leaves out the top-level tests that are listed as known misses, because a test that fails without a fault cannot judge one. The `readout` check runs the window of five samples that the image is built with.
 
 A pin map row is checked after the LPF and the pin table have been written again from the faulty map, as `make lpf` does before a pin map change is committed. Otherwise the comparison of the committed LPF with the generator's output would catch every pin map fault, whatever the pin rules say.
 
@@ -56,13 +94,13 @@ A row is then judged as follows:
 
 | Result | Condition | Fails the run |
 |---|---|---|
-| caught | the check fails in the expected way (failed tests, `FAIL:` from the testbench, `pinplan: error`) | no |
+| caught | the check fails in the expected way (failed tests, a `FAIL` or `MISS` line of the testbench, `pinplan: error`), also when it then times out | no |
 | missed | the check passes | yes |
-| error | a tool is missing, a step crashes or times out, or the check fails without a fault in a step other than pytest | yes |
+| error | a tool is missing, a step crashes, a step times out before any failure is printed, a testbench does not build, or the check fails without a fault in a step other than pytest | yes |
 | gone | the recorded line no longer reads as the `original` text | no |
-| no-build | the copy does not build (Verilator lint of the testbench sources, or import of the model) | no |
+| no-build | the copy does not build (Verilator lint of the trigger testbench sources for `trigger` and `trigger_cells` rows, of `awash_top` with and without `SYNTHESIS` for other rtl rows, or import of the model) | no |
 
-Rows with status `equivalent` or `removed` are listed and not run. The run also fails when fewer than three rows reach caught or missed, or when none of them is a constraint row. It ends with a line `N passed, N failed`, where caught rows pass and every missed row, error and broken rule counts as a failure. `--record` writes caught or missed into the status column.
+Rows with status `equivalent` or `removed` are listed and not run. A run of `table.csv` also fails when fewer than three rows reach caught or missed, or when none of them is a constraint row. A run of `units.csv` (`run --per-file`) instead fails when a file of `rtl/` with an eligible line has no row that reached caught or missed. It ends with a line `N passed, N failed`, where caught rows pass and every missed row, error and broken rule counts as a failure. `--record` writes caught or missed into the status column.
 
 ## Table rules
 
@@ -76,8 +114,23 @@ Rows with status `equivalent` or `removed` are listed and not run. The run also 
 | `check` | check that must catch the fault |
 | `status`, `reason` | `open`, `caught`, `missed`, `equivalent` or `removed`, with the reason for the last two |
 
-The table is committed before its rows are run, and a draw only appends rows. A row is set to `removed` only when its copy does not build or its line is gone, and `python3 scripts/mutants.py mark ID removed REASON` refuses to do so otherwise. A fault that is shown to be equivalent is set to `equivalent` with the argument as its reason, stays in the table, and a new row is drawn. A missed row that is not equivalent stays in the table, and fails every run, until its check is improved. Every run compares the table with each of its committed versions and fails when a row has disappeared, has changed in any column other than status and reason, or has left `equivalent` or `removed`.
+The table is committed before its rows are run, and a run fails on a row that is not in the last commit of the table. A draw only appends rows. A row is set to `removed` only when its copy does not build or its line is gone, and `python3 scripts/mutants.py mark ID removed REASON` refuses to do so otherwise (with `--table tests/mutants/units.csv` before `mark` for a row of that table). A fault that is shown to be equivalent is set to `equivalent` with the argument as its reason, stays in the table, and a new row is drawn. A missed row that is not equivalent stays in the table, and fails every run, until its check is improved. Every run compares the table with each of its committed versions and fails when a row has disappeared, has changed in any column other than status and reason, or has left `equivalent` or `removed`.
 
 ## Run time
 
-`python3 scripts/mutants.py run --untracked` ran the six rows that apply in 151 s with the default two jobs and in 280 s with `--jobs 1`, including about 65 s for the model check and 27 s for the trigger testbench without a fault. The trigger testbench spends most of its 25 s in the Verilator build, which uses three processes. A `flow` row would add a synthesis of the whole image and is far outside this time.
+`make mutants` runs the rows of `table.csv` only. On the files of commit f7d8602, `python3 scripts/mutants.py run` judged M001, M003, M006 and M008 to M010 as caught and found the lines of M005 and M007 gone (`timing_calib.sv` gained two lines above them), in 177 s with the default two jobs, including 70 s for the model check and 32 s for the trigger testbench without a fault. M005 and M007 are to be set to `removed` and replaced by a draw with `--area rtl`. A `flow` row would add a synthesis of the whole image and is far outside this time.
+
+`units.csv` is not drawn yet. Its generator and checks were tried on a scratch table of eight hand-picked rows, one for each check except `halo`, with `python3 scripts/mutants.py --table build/mtrial/trial2.csv run --jobs 2` (2,226 s):
+
+| Row | File and line | Check | Fault | Result | Time |
+|---|---|---|---|---|---|
+| T001 | `rtl/trigger/trigger_out.sv:86` | `trigger` | `2'd2` to `2'd3` | caught | 32 s |
+| T002 | `rtl/trigger/gather_veto.sv:308` | `trigger` | mismatch counter steps by 2 | missed | 31 s |
+| T003 | `rtl/trigger/tc_group.sv:249` | `trigger_cells` | multiplier input bit 2 from bit 1 | caught | 28 s |
+| T004 | `rtl/clock/divider_sync.sv:92` | `clock` | `==` to `!=` | caught | 633 s |
+| T005 | `rtl/frontend/filter_bank.sv:368` | `frontend` | coefficient sequence steps by 2 | missed | 424 s |
+| T007 | `rtl/readout/readout_queue.sv:60` | `readout` | `!=` to `==` | caught | 973 s |
+| T008 | `rtl/eth/eth_req_exec.sv:51` | `eth` | `==` to `!=` | caught | 59 s |
+| T009 | `rtl/core/reg_decode.sv:76` | `top` | acknowledge of a request time-out cleared | missed | 380 s |
+
+The checks took 465 s (`clock`), 41 s (`eth`), 325 s (`frontend`), 36 s (`readout`), 367 s (`top`), 29 s (`trigger`) and 26 s (`trigger_cells`) without a fault. The three missed rows are gaps of the testbenches: no testbench reaches the mismatch counter of `gather_veto` (the line is not covered), the frontend testbench passes with a coefficient sequence of `filter_bank` that skips every other entry, and the top-level testbench sends no register request. T007 hangs the readout testbench, which then fails on its own time-outs. A check that times out after its testbench has already printed a failure is judged caught, and every process of a timed-out step is ended. The halo testbench took 1,875 s with coverage on, so the `halo` check is allowed an hour. With one row per file the full table holds 46 rows (14 `eth`, 6 `clock`, 6 `readout`, 6 `top`, 4 `frontend`, 4 `halo`, 6 `trigger`), which takes roughly three hours at two jobs from these figures, most of it in the `halo` and `clock` rows.
