@@ -129,8 +129,8 @@ Found during the specification work
    * - F3
      - major
      - The halo path needs a delay target of 6 crossings, not the 3 of the plan's latency table, which leaves no margin to the 20-crossing limit.
-     - Encode and decode shortened by three slots, so a zero-length cable needs a target of 4. The halo path still takes one crossing more than the plan, out of its margin.
-     - Top-level testbench: every word checked at the documented latency of 17 crossings.
+     - Encode and decode shortened by three slots, so a zero-length cable needed a target of 4. The arrival registers added to the encoder for timing closure raise it to 5, so the halo path takes two crossings more than the plan, out of its margin.
+     - Top-level testbench: every word checked at the documented latency (``TRIG_LATENCY``, 19 crossings since the pipeline registers for timing closure, with the default target 5).
    * - F4
      - minor
      - The trigger unit testbench did not put a candidate exactly at the veto threshold, so ``>=`` changed to ``>`` was not caught.

@@ -3,6 +3,10 @@ Front end
 
 The front end turns the 20 serial ADC lanes into filtered energies. Three units run in a chain on ``clk_proc``: ``adc_frontend`` deserializes and aligns the lanes and assigns every word to a crossing, ``pedestal_baseline`` subtracts the pedestal and the per-crossing baseline and flags saturation, and ``filter_bank`` forms ``E``, ``Et`` and ``Ed`` for every channel. The arithmetic is the one given in the data formats. Every unit passes the crossing tag along with its data and delays it by exactly its own latency.
 
+Every output port of the three units is driven by a flip-flop, and every input is registered in the receiving unit before any logic, or goes straight into a register of the block it feeds. Slot decodes come from one-hot slot rings, one per group of four channels and one for the control logic of a unit. ``filter_bank`` has a ring per channel as well, for its window shift, operand selects and output enables, which keeps each ring net to about 150 loads. A ring is reloaded from a marker decoded out of the registered ``tm.slot`` (or ``slot``) at every crossing and steps on its own in between. ``tm.slot`` counts through ``rst_proc``, so the rings need no reset. The copies of each group are kept apart with ``keep`` on their processes, and ``tests/unit/frontend/copies_check.py`` checks in the synthesized netlists that they stay separate flip-flops.
+
+Each unit takes ``rst`` through one register of its own and resets only its control state: sequencer states, counters, handshakes, pending write flags and the ``valid`` bits of the crossing tags. The data path, the slot rings, the input registers, the configuration, both parameter sets and the baseline tables have no reset. The registers are listed in the reset chapter.
+
 .. list-table:: Latency
    :header-rows: 1
 
@@ -13,7 +17,7 @@ The front end turns the 20 serial ADC lanes into filtered energies. Three units 
      - ``L = 1 + ceil((ref + 15) / 12)``, 3 for ``ref`` 0 to 9, plus the lane delay
      - local crossing ``k`` to the crossing in which the bus carries tag ``k``
    * - ``pedestal_baseline``
-     - 1
+     - 2
      - ``adc_tag`` to ``sample_tag``
    * - ``filter_bank``
      - 4 (2 for the window after the centre sample, 2 for multiply and sum)
@@ -112,11 +116,29 @@ Ports
 Pedestal, baseline and saturation
 ---------------------------------
 
-Per channel the unit computes ``a - p`` and ``a >= sat_code`` in slot 0 with the set of the input tag, reads the baseline entry of the input ``bcid`` in slot 0 and registers it in slot 1, and writes ``s`` and ``sat`` at the end of slot 2. The sample uses the entry as read before the update, as the formats require.
+The unit takes two crossings from ``adc_tag`` to ``sample_tag``. ``adc_code`` and ``adc_tag`` are registered at the end of slot 0 of their crossing ``T``. In slot 1 the unit computes ``a - p`` and ``a >= sat_code`` with the set of the input tag, and loads the crossing's ``bcid``, which was registered on arrival once per group of four channels, into the read address register of each channel. The blocks take the address at the end of slot 2 and give the entry at the end of slot 0 of ``T + 1``. The entry passes one more register (``table_pipe``), because the block outputs sit in the block RAM rows, and ``s`` and ``sat`` are written at the end of slot 2 of ``T + 1``. The sample uses the entry as read before the update, as the formats require.
 
-Each channel has its own baseline table of 4,096 x 18 bits in four DP16KD (2K x 9 each), of which entries 0 to 3563 are used. Two blocks hold bits 8 to 0 and 17 to 9 of entries 0 to 2047, the other two those of entries 2048 to 4095. Port A reads, port B writes. The blocks are instantiated directly in synthesis with the output register of port A enabled (``REGMODE_A`` ``OUTREG``), which is the register of slot 1, so the read keeps its two cycles. Address bit 11 follows the read through two registers and selects the half after the blocks. Yosys never sets this register on an inferred memory, and the 4.3 ns clock-to-output of the block without it limited the unit to 149 MHz. Simulation without ``SYNTHESIS`` uses a behavioral memory with the same two cycles. The table contents are zero at device configuration and are never touched by ``rst_proc``.
+.. list-table:: Read pipeline
+   :header-rows: 1
 
-The update ``B + ((((a - p) << 10) - B) >>> k)``, saturated to 18 bits, runs in seven shared units after the sample is formed. Unit ``u`` serves channels ``u``, ``u + 7`` and ``u + 14`` in slots 0, 1 and 2 of the following crossing, in four register stages (difference, shift, sum with saturation, result). The shift ``k`` of the crossing is registered once per unit in the cycle of the difference, so the shifter select stays local. Channel group ``g`` (channels ``7 g`` to ``7 g + 6``) is therefore written in slot ``g`` of the second crossing after the one whose sample was formed. The next read of an entry comes one orbit later. A crossing is learned when learning is enabled, ``tm.bcid_locked`` is high and the input tag is valid, all evaluated in slot 2 of the crossing. ``rst_proc`` clears the pending write flags, so a crossing whose update has not been written when ``rst_proc`` rises is not learned.
+   * - Edge at the end of
+     - Register
+   * - slot 0 of ``T``
+     - input registers of codes and tag
+   * - slot 1 of ``T``
+     - ``a - p``, saturation flag, channel read address
+   * - slot 2 of ``T``
+     - block address register
+   * - slot 0 of ``T + 1``
+     - block output register
+   * - slot 1 of ``T + 1``
+     - ``table_pipe``
+   * - slot 2 of ``T + 1``
+     - ``sample``, ``sample_sat``, ``sample_tag``
+
+Each channel has its own baseline table of 4,096 x 18 bits in four DP16KD (2K x 9 each), of which entries 0 to 3563 are used. Two blocks hold bits 8 to 0 and 17 to 9 of entries 0 to 2047, the other two those of entries 2048 to 4095. Port A reads, port B writes. The read and write addresses pass a register per group of four channels and then one per channel, so no address net reaches more than four blocks. The blocks are instantiated directly in synthesis with the output register of port A enabled (``REGMODE_A`` ``OUTREG``), so a read takes two cycles from the channel address register. Address bit 11 follows the read through two registers and selects the half after the blocks. Yosys never sets this register on an inferred memory, and the 4.3 ns clock-to-output of the block without it limited the unit to 149 MHz. Simulation without ``SYNTHESIS`` uses a behavioral memory with the same two cycles. The table contents are zero at device configuration and are never touched by ``rst_proc``.
+
+The update ``B + ((((a - p) << 10) - B) >>> k)``, saturated to 18 bits, runs in seven shared units after the sample is formed. Unit ``u`` serves channels ``u``, ``u + 7`` and ``u + 14`` in slots 0, 1 and 2 of the following crossing, in four register stages (difference, shift, sum with saturation, result). The shift ``k`` of the crossing is registered once per unit in the cycle of the difference, so the shifter select stays local. Channel group ``g`` (channels ``7 g`` to ``7 g + 6``) is therefore written in slot ``g`` of crossing ``T + 3``. The write address passes the group and channel registers in the two cycles before the write, and the write enable of each channel is registered in the cycle before it. The next read of an entry comes one orbit later. A crossing is learned when learning is enabled, ``tm.bcid_locked`` is high and the input tag is valid, all evaluated in slot 2 of the crossing. The internal reset clears the pending write flags, so a crossing whose write enable has not been registered when the reset arrives is not learned.
 
 The clear command writes zeros to entries 0 to 3563 of every table, one entry per cycle, and suspends learning for its 3,564 cycles.
 
@@ -139,16 +161,16 @@ The orbit sums add the raw code of every valid crossing to a 24-bit accumulator 
      - crossing-rate bus from ``adc_frontend``
    * - ``sample[20]``, ``sample_sat[20]``, ``sample_tag``
      - out
-     - corrected samples and saturation flags, one crossing later
+     - corrected samples and saturation flags, two crossings later
 
 Matched filter bank
 -------------------
 
-Each channel has five MULT18X18D, one per tap, shared over the three slots: ``E`` in slot 0, ``Et`` in slot 1 and ``Ed`` in slot 2 of the crossing in which ``s(N+2)`` is on the input bus. Samples ``s(N-2)`` to ``s(N+1)`` come from a four-deep history, ``s(N+2)`` from the bus. The multipliers register both operands and the product inside the block. Taps 0 to 3 load their operands one cycle ahead of their slot. The newest sample is only on the bus from slot 0, so tap 4 multiplies one cycle later, which its place in the sum absorbs: the four older products are added in pairs while the tap-4 product is formed, and the two pair sums and the tap-4 product are reduced to a registered carry-save pair in the next cycle. The tap-4 multiplier can be placed far from the logic of its channel, so its route (up to 3 ns) gets that cycle alone. In the cycle after, the pair is added and ``sat_s(sum >>> 12, 18)`` is taken in the same cycle. Five products of an 18-bit coefficient and a 14-bit sample stay below 2^33 in magnitude, so bits 33 to 29 of the sum are added apart from the chain below them, and the range check picks its case by that chain's carry. ``E`` and ``Et`` are held, and ``filt_e``, ``filt_et``, ``filt_ed``, ``filt_satw`` and ``filt_tag`` are written together at the end of slot 2 of the following crossing. The latency stays at 4 crossings.
+Each channel has five MULT18X18D, one per tap, shared over the three slots: ``E`` in slot 0, ``Et`` in slot 1 and ``Ed`` in slot 2 of the crossing in which ``s(N+2)`` is on the input bus. Samples ``s(N-2)`` to ``s(N+1)`` come from a four-deep history, ``s(N+2)`` from the bus. The multipliers register both operands and the product inside the block. The input bus is registered in the unit, and the newest sample also goes straight into the operand register of its tap-4 multiplier, so the unit adds no cycle for its input register. Taps 0 to 3 load their operands one cycle ahead of their slot, from the window and the input register. The newest sample is only on the bus from slot 0, so tap 4 multiplies one cycle later, which its place in the sum absorbs: the four older products are added in pairs while the tap-4 product is formed, and the two pair sums and the tap-4 product are reduced to a registered carry-save pair in the next cycle. The tap-4 multiplier can be placed far from the logic of its channel, so its route (up to 3 ns) gets that cycle alone. In the cycle after, the pair is added and ``sat_s(sum >>> 12, 18)`` is taken in the same cycle. Five products of an 18-bit coefficient and a 14-bit sample stay below 2^33 in magnitude, so bits 33 to 29 of the sum are added apart from the chain below them, and the range check picks its case by that chain's carry. ``E`` and ``Et`` are held, and ``filt_e``, ``filt_et``, ``filt_ed``, ``filt_satw`` and ``filt_tag`` are written together at the end of slot 2 of the following crossing. The latency stays at 4 crossings.
 
 The coefficients of crossing ``N`` are those of the set in the tag of ``N``. ``filt_tag`` is the tag of ``N`` with ``valid`` set only when all five samples of the window were valid. ``filt_satw`` is the OR of ``sample_sat`` over the window.
 
-Every channel and tap keeps its coefficients of both sets and all three filters in an 8 x 18 LUT RAM, addressed by set and filter and read asynchronously into the multiplier's operand register. A 1,024 x 18 block RAM image of both sets serves register reads, the copy of the active set into the shadow set after a commit, and nothing else. Writes go to both.
+Every channel and tap keeps its coefficients of both sets and all three filters in an 8 x 18 LUT RAM, addressed by set and filter and read asynchronously into the multiplier's operand register. The read addresses and the write address and data of the LUT RAMs are registered once per group of four channels. A 1,024 x 18 block RAM image of both sets serves register reads, the copy of the active set into the shadow set after a commit, and nothing else. Writes go to both.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -172,7 +194,13 @@ Every channel and tap keeps its coefficients of both sets and all three filters 
 Resources and timing
 --------------------
 
-Each unit is synthesized alone and placed and routed out of context at 160 MHz, about a third above ``clk_proc``:
+Each unit is synthesized alone and placed and routed out of context at 160 MHz, about a third above ``clk_proc``, in two ways. The first takes the synthesis script of the image and its place-and-route settings (``router2``):
+
+.. code-block:: sh
+
+   python3 scripts/flow.py ooc --top <unit> --seeds 1
+
+The static placer does not converge on the 80 block RAMs of ``pedestal_baseline`` (the RAM overlap stays at 25 to 32% for thousands of iterations), so that unit is run with ``AWASH_PLACER=heap``. The second is a plain synthesis and the default router:
 
 .. code-block:: sh
 
@@ -181,70 +209,74 @@ Each unit is synthesized alone and placed and routed out of context at 160 MHz, 
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
        --freq 160 --seed <seed> --json <unit>.json
 
-The files are ``rtl/frontend/<unit>.sv``, with ``rtl/frontend/filter_multiplier.sv`` for ``filter_bank`` and ``rtl/sim/ecp5/DP16KD.v`` for ``pedestal_baseline``. The yosys cell library declares DP16KD only in a file that ``read_slang`` cannot parse, so the model is read for its port and parameter list, which its ``blackbox`` attribute limits it to. LUTs are the LUT4s before packing (logic, carry and distributed RAM together) as nextpnr reports them. The figures below come from the commands above on the committed RTL.
+The files are ``rtl/frontend/<unit>.sv``, with ``rtl/frontend/filter_multiplier.sv`` for ``filter_bank`` and ``rtl/sim/ecp5/DP16KD.v`` for ``pedestal_baseline``. The yosys cell library declares DP16KD only in a file that ``read_slang`` cannot parse, so the model is read for its port and parameter list, which its ``blackbox`` attribute limits it to. The cell counts are those of the ``flow.py`` runs as nextpnr reports them (TRELLIS_COMB holds logic, carry and distributed RAM). All figures are for seed 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Fmax seed 1 (MHz)
-     - Fmax seed 2 (MHz)
-     - Fmax seed 3 (MHz)
-     - LUT4
-     - FF
+     - Fmax, ``flow.py`` (MHz)
+     - Fmax, plain synthesis (MHz)
+     - TRELLIS_COMB
+     - TRELLIS_FF
      - DP16KD
      - MULT18X18D
      - Budget (LUT4, DP16KD, MULT18X18D)
    * - ``adc_frontend``
-     - 167.6
-     - 171.0
-     - 167.0
-     - 3,537
-     - 3,075
+     - 162.7
+     - 182.2
+     - 3,683
+     - 3,275
      - 0
      - 0
      - 5,000, 0, 0
    * - ``pedestal_baseline``
-     - 170.9
-     - 167.8
-     - 175.4
-     - 5,671
-     - 4,099
+     - 141.5 (heap placer)
+     - not converged (static placer)
+     - 6,300
+     - 5,867
      - 80
      - 0
      - 6,000, 80, 0
    * - ``filter_bank``
-     - 166.2
-     - 166.3
-     - 161.6
-     - 8,339
-     - 6,111
+     - 145.4
+     - 172.4
+     - 8,627
+     - 6,604
      - 1
      - 100
      - 12,000, 8, 100
 
-Every unit closes at ``clk_proc`` (120.24 MHz) and meets the 160 MHz target on every seed run. The worst paths left are the sum with saturation of the baseline update units, the table read and the register decode in ``pedestal_baseline``. In ``filter_bank`` the worst path on seed 3 is the route of a tap 0 to 3 product (4.0 ns) into its pair adder, which has the least margin of the units (161.6 MHz). The ``filter_bank`` LUT4 count includes 2,000 LUTs of distributed RAM and 1,000 of their write ports (500 TRELLIS_DPR16X4 holding the coefficients).
+Every unit closes at ``clk_proc`` (120.24 MHz). ``adc_frontend`` meets the 160 MHz target in both runs and ``filter_bank`` in the plain one. ``pedestal_baseline`` misses it at 141.5 MHz, and ``filter_bank`` at 145.4 MHz with the ``flow.py`` settings. Both worst paths are sums with saturation that are more than three quarters routing: in ``pedestal_baseline`` the baseline update (``base_q2 + step_q``, saturated to 18 bits, into ``unit_result``, 1.80 ns logic and 5.27 ns routing), in ``filter_bank`` the split sum and range check into ``e_hold`` (1.62 ns logic and 5.26 ns routing). The ``pedestal_baseline`` count is 300 above its budget line. The largest single addition is the read address select of every channel between the crossing and the register read address (240 LUTs). The ``filter_bank`` count includes 2,000 LUTs of distributed RAM and 1,000 of their write ports (500 TRELLIS_DPR16X4 holding the coefficients).
 
 .. list-table:: Closure of the 160 MHz target
    :header-rows: 1
 
    * - Unit
      - Worst path before
-     - Fmax before, seeds 1 and 2 (MHz)
+     - Fmax before (MHz)
      - Change
    * - ``pedestal_baseline``
      - DP16KD read without output register (4.26 ns) and 2 ns of routing to the slot-1 register
-     - 153.6, 148.8
+     - 153.6, 148.8 (seeds 1 and 2, plain synthesis)
      - DP16KD instantiated with ``OUTREG``; shift select registered per update unit; ``COMMAND`` strobe taken without the decode tree
    * - ``filter_bank``
      - tap-4 product over 3 ns of routing into the carry-save sum and the 35-bit adder
-     - 164.4, 154.4
+     - 164.4, 154.4 (seeds 1 and 2, plain synthesis)
      - carry-save pair registered; sum split at bit 29 with the range check beside the lower chain
+   * - ``filter_bank``
+     - split sum and range check into ``e_hold``, with one slot ring per group of four channels (about 600 loads per ring bit)
+     - 132.4 (``flow.py``)
+     - one slot ring per channel for the window shift, operand selects and output enables
+   * - ``adc_frontend``
+     - register read of a data lane, a 20 to 1 select of 10 bits from the registered word (6.55 ns routing)
+     - 127.4 (``flow.py``)
+     - lane selected within its group of four and then by group, one register each; the answer comes a cycle later
 
 Verification
 ------------
 
-The testbenches in ``tests/unit/frontend`` check each unit alone against a model written into the testbench, on every output word. ``tests/unit/frontend/run.sh`` builds and runs them with Verilator. ``tb_pedestal_baseline``, ``tb_filter_bank`` and ``tb_filter_multiplier`` run twice: on the behavioral branches, and with ``SYNTHESIS`` defined on the DP16KD and MULT18X18D models of ``rtl/sim/ecp5``, so the primitive instances and their wiring are simulated too (runs ending in ``_cells``). The models follow the documented register stages of the cells, and their assumptions are stated in their files. ``tests/unit/frontend/mutants.sh`` plants one fault at a time in a copy of the RTL and requires ``run.sh`` to fail on each. ``tests/unit/frontend/filter_sum_check.sh`` proves with the yosys SAT solver that the carry-save stage and the split sum of ``filter_bank`` equal ``sat_s(sum >>> 12, 18)`` for any five products that the multipliers can give, and requires a counterexample for a copy with a faulty range check. The proof runs on a copy of those lines in ``filter_sum_check.sv``, which must be kept equal to ``filter_bank``.
+The testbenches in ``tests/unit/frontend`` check each unit alone against a model written into the testbench, on every output word. ``tests/unit/frontend/run.sh`` builds and runs them with Verilator, with every register that has no power-up value starting at a random value, so a write or a request that could fire before the first reset edge is seen. ``tb_pedestal_baseline``, ``tb_filter_bank`` and ``tb_filter_multiplier`` run twice: on the behavioral branches, and with ``SYNTHESIS`` defined on the DP16KD and MULT18X18D models of ``rtl/sim/ecp5``, so the primitive instances and their wiring are simulated too (runs ending in ``_cells``). The models follow the documented register stages of the cells, and their assumptions are stated in their files. ``tests/unit/frontend/mutants.sh`` plants one fault at a time in a copy of the RTL and requires ``run.sh`` to fail on each. ``tests/unit/frontend/filter_sum_check.sh`` proves with the yosys SAT solver that the carry-save stage and the split sum of ``filter_bank`` equal ``sat_s(sum >>> 12, 18)`` for any five products that the multipliers can give, and requires a counterexample for a copy with a faulty range check. The proof runs on a copy of those lines in ``filter_sum_check.sv``, which must be kept equal to ``filter_bank``. ``tests/unit/frontend/copies_check.py`` synthesizes each unit with ``scripts/flow.py synth`` and fails unless every group copy of the slot rings, table and coefficient addresses, set selects, update shifts and reset stages is driven by flip-flops of its own. With ``--image`` it checks the same copies in the flattened netlist of ``awash_top``.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +313,16 @@ The testbenches in ``tests/unit/frontend`` check each unit alone against a model
      - detected by the ``_cells`` run of ``tb_pedestal_baseline``
    * - word captured one crossing late for late positions
      - detected by ``tb_adc_frontend``
+   * - baseline read address loaded a slot late
+     - detected by ``tb_pedestal_baseline``
+   * - table register read taken one cycle early
+     - detected by ``tb_pedestal_baseline``
+   * - taps 0 to 3 take the shifted window one slot early
+     - detected by ``tb_filter_bank``
+   * - capture strobe of a lane group one cycle late
+     - detected by ``tb_adc_frontend``
+   * - internal reset stage of ``pedestal_baseline`` without its power-up value
+     - detected by ``tb_pedestal_baseline``, whose registers start at random values
    * - tag taken from the wrong crossing
      - detected by ``tb_adc_frontend``
 

@@ -16,7 +16,7 @@ A crossing ``c`` starts at the rising edge of the bunch clock at the FPGA pin. T
      - 3
    * - Pedestal, baseline, saturation
      - ``pedestal_baseline``
-     - 1
+     - 2
    * - Filter window after the centre sample
      - ``filter_bank``
      - 2
@@ -36,9 +36,30 @@ A crossing ``c`` starts at the rising edge of the bunch clock at the FPGA pin. T
      - ``trigger_out``
      - 1 and one slot
 
-The ADC word of crossing ``c`` reaches the IDDRX2F outputs at bit time 8 or 9 of local crossing ``c`` when its first bit starts up to 7 ns after the bunch clock edge, and ``ecal`` of crossing ``c`` is on its bus during crossing ``c + 10``. Crossing selection runs in parallel with the halo path and its candidates wait in ``gather_veto`` for the halo codes of the same crossing. The trigger word of crossing ``c`` starts on ``trig_d`` in slot 1 of crossing ``c + 18`` and its first bit leaves the pin 20.8 ns into that crossing. The halo word of crossing ``c`` starts on ``halo_d`` in slot 0 of crossing ``c + 12``, because the halo encoder registers ``ecal`` twice on arrival and compares over the following three slots. These are the constants ``TRIG_LATENCY`` (18) and ``HALO_TX_LATENCY`` (12) of the package, against which the top-level testbench checks every word.
+The ADC word of crossing ``c`` reaches the IDDRX2F outputs at bit time 8 or 9 of local crossing ``c`` when its first bit starts up to 7 ns after the bunch clock edge, and ``ecal`` of crossing ``c`` is on its bus during crossing ``c + 11``. Crossing selection runs in parallel with the halo path and its candidates wait in ``gather_veto`` for the halo codes of the same crossing. The trigger word of crossing ``c`` starts on ``trig_d`` in slot 1 of crossing ``c + 19`` and its first bit leaves the pin 20.8 ns into that crossing. The halo word of crossing ``c`` starts on ``halo_d`` in slot 0 of crossing ``c + 13``, because the halo encoder registers ``ecal`` twice on arrival and compares over the following three slots. These are the constants ``TRIG_LATENCY`` (19) and ``HALO_TX_LATENCY`` (13) of the package, against which the top-level testbench checks every word.
 
-From the first bit of an ADC word to the first bit of its trigger word the latency is therefore 18 crossings plus 20.8 ns less the phase of the ADC word, between 17.9 and 18.9 crossings for a word whose first bit falls within the crossing after the edge. The specification's limit of 20 crossings leaves a margin of 1.1 crossings.
+From the first bit of an ADC word to the first bit of its trigger word the latency is therefore 19 crossings plus 20.8 ns less the phase of the ADC word, between 18.9 and 19.9 crossings for a word whose first bit falls within the crossing after the edge. Measured from the bunch clock edge it is 494.9 ns against the limit of 20 crossings (499.0 ns), a margin of 4.1 ns.
+
+Front-end pipeline
+------------------
+
+Every front-end unit registers its inputs on arrival and drives its outputs from flip-flops. Its slot decodes come from slot rings reloaded from its own copy of ``tm``, which needs no extra delay in any of them, so ``TM_DELAY_ADC``, ``TM_DELAY_PED`` and ``TM_DELAY_FILTER`` of ``awash_core`` are 0. The whole front end spends one crossing (three ``clk_proc`` cycles) on these registers, all of it in ``pedestal_baseline``. ``timing_calib`` receives the filter outputs a whole crossing later in the same slot, so ``TM_DELAY_CALIB`` stays 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers for the pipeline rules
+     - Cycles added
+   * - ``adc_frontend``
+     - input registers of ``tm``, ``param_ctl``, ``cleaner_locked``, ``dly_cflag`` and the register request, which the slot rings and the word path absorb in the same slots
+     - 0
+   * - ``pedestal_baseline``
+     - input registers of the codes and the tag (slot 0), a wait stage for ``a - p`` and ``sat``, and ``table_pipe`` after the block RAM output register
+     - 3
+   * - ``filter_bank``
+     - input registers of the samples and the tag; the newest sample goes straight into the operand register of its tap-4 multiplier, so the window keeps its slots
+     - 0
 
 Registers of the trigger units
 ------------------------------
@@ -78,7 +99,7 @@ The path from ``filt_*`` to ``trig_d`` grows by 3 cycles, one crossing, because 
 Cable and lane settings
 -----------------------
 
-The halo cable is excluded from the limit. The default target of 5 receives cables up to 1.6 ns (see the halo chapter). A longer cable needs a larger delay target, set by the host in whole crossings, and each crossing of target adds one crossing to the latency of every board and about 25 ns of cable. A target of 6 stays within the limit, at 19.9 crossings for the latest ADC phase, and 7 would exceed it. A lane delay (0 to 3 crossings) compensates an ADC lane that arrives earlier than the others and adds its value to that lane only. A reference offset of 10 or more moves the crossing boundary of the ADC words and adds one crossing per 12 bit times (see the front-end chapter).
+The halo cable is excluded from the limit. The default target of 5 receives cables up to 1.6 ns (see the halo chapter). A longer cable needs a larger delay target, set by the host in whole crossings, and each crossing of target adds one crossing to the latency of every board and about 25 ns of cable. With the default target the latency is 19.9 crossings for the latest ADC phase, so a target of 6 gives 20.9 crossings and exceeds the limit by the crossing of cable delay that it takes up. The limit therefore holds for halo cables up to 1.6 ns, and it holds for longer ones only if the crossing of target that a cable takes up is counted as cable. This is listed as an open point. A lane delay (0 to 3 crossings) compensates an ADC lane that arrives earlier than the others and adds its value to that lane only. A reference offset of 10 or more moves the crossing boundary of the ADC words and adds one crossing per 12 bit times (see the front-end chapter).
 
 What keeps the latency fixed
 ----------------------------

@@ -269,6 +269,25 @@ Each trigger unit takes ``rst`` through one register per group of loads (``rst_q
 
 Parameter sets, configuration registers and counters of these units are not reset, as for every unit.
 
+Front end
+---------
+
+``adc_frontend``, ``pedestal_baseline`` and ``filter_bank`` take ``rst`` through one register of their own and reset their control state synchronously from it. That register powers up asserted, as the synchronizer ahead of it does, so no table write or register request can act in the first cycle after configuration. Data path registers, the slot rings, the input registers, configuration, both parameter sets and the baseline tables are never reset. A register request that arrives in the first cycle after ``rst`` falls is accepted, because the request passes an input register of the same depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reset registers
+   * - ``adc_frontend``
+     - alignment sequencer (state, crossing and step counters, centre step, move and load pulses), ``aligned``, eye scan (run and best lengths and starts, run phase, observed phase and stability, centre, phase, locked frame match), frame-lane tap counters, delay-line ``LOADN`` and ``MOVE`` registers (own reset copy), alignment, failure, realignment and lock-loss counters, frame error counters and buckets, realign request, ``valid`` of the tag history and of ``adc_tag``, register request and answer
+   * - ``pedestal_baseline``
+     - ``valid`` of the internal tag and of ``sample_tag``, pending learn and write flags, write enables of learning writes, orbit-sum latch flag, crossing count, orbit and flags, table read sequencer, register request and answer
+   * - ``filter_bank``
+     - ``valid`` of the window tags, of the centre tag and of ``filt_tag``, register request and answer
+   * - ``filter_multiplier``
+     - none
+
 Recovery sequence
 -----------------
 

@@ -1,7 +1,7 @@
 ADC lane receiver (block 0x0101)
 --------------------------------
 
-Block 0x0101 has no parameter set. Its configuration registers take effect when written and keep their values through every ``rst_proc``, and its counters and status are cleared by ``rst_proc``. Unused bits are ignored on write and read as zero. An address not listed, and a write to a read-only register, is answered with a decode error. The acknowledge comes three cycles after the request.
+Block 0x0101 has no parameter set. Its configuration registers take effect when written and keep their values through every ``rst_proc``, and its counters and status are cleared by ``rst_proc``. Unused bits are ignored on write and read as zero. An address not listed, and a write to a read-only register, is answered with a decode error. The acknowledge comes six cycles after the request.
 
 .. list-table::
    :header-rows: 1

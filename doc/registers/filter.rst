@@ -1,7 +1,7 @@
 Matched filters (block 0x0103)
 ------------------------------
 
-Block 0x0103 holds the filter coefficients of the 20 channels, all in the parameter set. A write reaches the shadow set and a read returns it. A write while a commit is pending, or while the unit loads defaults, is answered with retry and changes nothing. Bits 31 to 18 are ignored on write, and a read returns the coefficient sign-extended to 32 bits. An address not listed is answered with a decode error. The acknowledge comes two cycles after a write and four cycles after a read.
+Block 0x0103 holds the filter coefficients of the 20 channels, all in the parameter set. A write reaches the shadow set and a read returns it. A write while a commit is pending, or while the unit loads defaults, is answered with retry and changes nothing. Bits 31 to 18 are ignored on write, and a read returns the coefficient sign-extended to 32 bits. An address not listed is answered with a decode error. The acknowledge comes three cycles after a write and five cycles after a read.
 
 .. list-table::
    :header-rows: 1

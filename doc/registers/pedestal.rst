@@ -1,7 +1,7 @@
 Pedestal and baseline (block 0x0102)
 ------------------------------------
 
-Block 0x0102 holds the pedestals, the saturation code and the averaging shift in the parameter set, and the learning switch, the clear command and the table window as configuration. Set registers are written and read in the shadow set, and a write while a commit is pending is answered with retry and changes nothing. Neither the sets, the configuration nor the baseline tables are touched by ``rst_proc``. Unused bits are ignored on write and read as zero. An address not listed, and a write to a read-only register, is answered with a decode error. The acknowledge comes four cycles after the request, and at most eight cycles after it for the table window.
+Block 0x0102 holds the pedestals, the saturation code and the averaging shift in the parameter set, and the learning switch, the clear command and the table window as configuration. Set registers are written and read in the shadow set, and a write while a commit is pending is answered with retry and changes nothing. Neither the sets, the configuration nor the baseline tables are touched by ``rst_proc``. Unused bits are ignored on write and read as zero. An address not listed, and a write to a read-only register, is answered with a decode error. The acknowledge comes five cycles after the request, and 11 or 12 cycles after it for the table window.
 
 .. list-table::
    :header-rows: 1

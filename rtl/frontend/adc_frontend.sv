@@ -58,8 +58,47 @@ module adc_frontend
     end
   end
 
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = NUM_CHANNELS / GROUP_SIZE;
+
+  // input registers
+  logic [1:0]  slot_in;
+  logic [11:0] bcid_in;
+  logic [9:0]  xnum_in;
+  logic        active_in;
+  logic        cleaner_in;
+  logic [LANES-1:0] cflag_in;
+  reg_req_t    req_in = '0;
+
+  always_ff @(posedge clk) begin
+    slot_in    <= tm.slot;
+    bcid_in    <= tm.bcid;
+    xnum_in    <= tm.xnum;
+    active_in  <= param_ctl.active;
+    cleaner_in <= cleaner_locked;
+    cflag_in   <= dly_cflag;
+    req_in     <= reg_req;
+  end
+
+  // The slot runs through rst, so the marker and the slot rings below need no reset. A ring is
+  // one-hot on the current slot of tm and is reloaded at every crossing from the marker.
+  logic       slot_mark;
+  logic [2:0] ring_control;
+
+  always_ff @(posedge clk) slot_mark <= slot_in == 2'd0;
+
+  (* keep *) always_ff @(posedge clk) ring_control <= slot_mark ? 3'b001 : {ring_control[1:0], ring_control[2]};
+
   logic crossing_end;
-  assign crossing_end = tm.first;
+  assign crossing_end = ring_control[2];
+
+  // One reset stage inside the unit, one copy for the sequencer and one for the lane controls.
+  // Both are asserted at power-up like the synchronizer before them.
+  logic rst_q = 1'b1;
+  logic rst_lane = 1'b1;
+
+  (* keep *) always_ff @(posedge clk) rst_q    <= rst;
+  (* keep *) always_ff @(posedge clk) rst_lane <= rst;
 
   // input register and raw bit history
   logic [3:0] q1 [LANES];
@@ -104,7 +143,7 @@ module adc_frontend
   logic [11:0] frame_match_q [FRAMES];
 
   always_ff @(posedge clk) begin
-    match_strobe <= crossing_end && !rst;
+    match_strobe <= crossing_end && !rst_q;
     if (crossing_end) frame_match_q <= frame_match;
   end
 
@@ -169,7 +208,7 @@ module adc_frontend
   assign observing = state == ST_SCAN_OBSERVE || state == ST_PHASE_OBSERVE;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       state               <= ST_IDLE;
       crossing_count      <= '0;
       step_count          <= '0;
@@ -203,7 +242,7 @@ module adc_frontend
         end
       end
 
-      if (!cleaner_locked && state != ST_IDLE) begin
+      if (!cleaner_in && state != ST_IDLE) begin
         if (state == ST_LOCKED) lock_loss_count <= lock_loss_count + 16'd1;
         state   <= ST_IDLE;
         aligned <= 1'b0;
@@ -213,7 +252,7 @@ module adc_frontend
       end else begin
         case (state)
           ST_IDLE: begin
-            if (cleaner_locked) begin
+            if (cleaner_in) begin
               state       <= ST_LOAD;
               step_count  <= '0;
               loadn_pulse <= 1'b1;
@@ -357,7 +396,7 @@ module adc_frontend
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < FRAMES; f++) begin
-      if (rst || state == ST_LOAD) begin
+      if (rst_q || state == ST_LOAD) begin
         run_length[f]  <= '0;
         run_start[f]   <= '0;
         run_phase[f]   <= '0;
@@ -391,7 +430,7 @@ module adc_frontend
   // delay lines are only moved up from tap 0, every lane stops at its own target
   for (genvar l = 0; l < LANES; l++) begin : g_lane_delay
     logic wanted;
-    logic load_q;
+    logic loadn_q;
     logic move_q;
 
     if (l >= NUM_CHANNELS) begin : g_frame
@@ -399,7 +438,7 @@ module adc_frontend
                    || (state == ST_CENTRE_MOVE && centre_step < centre[l - NUM_CHANNELS]);
 
       always_ff @(posedge clk) begin
-        if (rst || loadn_pulse) frame_tap[l - NUM_CHANNELS] <= '0;
+        if (rst_q || loadn_pulse) frame_tap[l - NUM_CHANNELS] <= '0;
         else if (move_q) frame_tap[l - NUM_CHANNELS] <= frame_tap[l - NUM_CHANNELS] + 7'd1;
       end
     end else begin : g_data
@@ -408,16 +447,16 @@ module adc_frontend
 
     // a move issued in ST_SCAN_BEST lands while the sequencer is in ST_SCAN_SETTLE
     always_ff @(posedge clk) begin
-      if (rst) begin
-        load_q <= 1'b0;
-        move_q <= 1'b0;
+      if (rst_lane) begin
+        loadn_q <= 1'b1;
+        move_q  <= 1'b0;
       end else begin
-        load_q <= loadn_pulse;
-        move_q <= move_pulse && wanted;
+        loadn_q <= !loadn_pulse;
+        move_q  <= move_pulse && wanted;
       end
     end
 
-    assign dly_loadn[l]     = !load_q;
+    assign dly_loadn[l]     = loadn_q;
     assign dly_move[l]      = move_q;
     assign dly_direction[l] = 1'b0;
   end
@@ -471,36 +510,59 @@ module adc_frontend
   xtag_t tag_now;
   xtag_t tag_history [5];
 
+  // only the valid bits are reset, the rest of a tag is data
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tag_now <= '0;
-      for (int i = 0; i < 5; i++) tag_history[i] <= '0;
-    end else begin
-      if (tm.slot == 2'd1) begin
-        tag_now.valid <= 1'b1;
-        tag_now.set   <= param_ctl.active;
-        tag_now.bcid  <= tm.bcid;
-        tag_now.xnum  <= tm.xnum;
-      end
-      if (crossing_end) begin
-        tag_history[0] <= tag_now;
-        for (int i = 1; i < 5; i++) tag_history[i] <= tag_history[i-1];
-      end
+    if (ring_control[1]) begin
+      tag_now.valid <= 1'b1;
+      tag_now.set   <= active_in;
+      tag_now.bcid  <= bcid_in;
+      tag_now.xnum  <= xnum_in;
+    end
+    if (crossing_end) begin
+      tag_history[0] <= tag_now;
+      for (int i = 1; i < 5; i++) tag_history[i] <= tag_history[i-1];
+    end
+    if (rst_q) begin
+      tag_now.valid <= 1'b0;
+      for (int i = 0; i < 5; i++) tag_history[i].valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      adc_tag <= '0;
-    end else if (crossing_end) begin
+    if (crossing_end) begin
       adc_tag       <= tag_history[latency_minus_one - 3'd1];
       adc_tag.valid <= tag_history[latency_minus_one - 3'd1].valid && aligned;
     end
+    if (rst_q) adc_tag.valid <= 1'b0;
+  end
+
+  // Slot rings of the data lanes, one per group of four lanes. The capture strobe is decoded a
+  // cycle ahead from the next state of the ring.
+  logic [2:0] ring [GROUPS];
+  logic       capture_group [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_ring
+    localparam int CHIP = int'(chip_of(g * GROUP_SIZE));
+
+    logic [2:0] ring_group;
+    logic [2:0] ring_next;
+    logic       capture_now;
+
+    assign ring_next = slot_mark ? 3'b001 : {ring_group[1:0], ring_group[2]};
+
+    (* keep *) always_ff @(posedge clk) begin
+      ring_group  <= ring_next;
+      capture_now <= ring_next[capture_slot[CHIP]];
+    end
+
+    assign ring[g]          = ring_group;
+    assign capture_group[g] = capture_now;
   end
 
   // data lanes: bit slip, word capture once per crossing, whole-crossing delay
   for (genvar l = 0; l < NUM_CHANNELS; l++) begin : g_data
     localparam int CHIP = int'(chip_of(l));
+    localparam int GROUP = l / GROUP_SIZE;
 
     logic [7:0]  pair;
     logic [3:0]  slipped;
@@ -511,7 +573,6 @@ module adc_frontend
     logic [11:0] word_history [4];
     logic        capture;
     logic [2:0]  depth;
-    logic [1:0]  lane_slot;
 
     assign pair = {q1[l], q2[l]};
 
@@ -524,10 +585,7 @@ module adc_frontend
       end
     end
 
-    // own slot copy, loaded a cycle ahead; the slot counts through rst
-    (* keep *) always_ff @(posedge clk) lane_slot <= (tm.slot == 2'd2) ? 2'd0 : tm.slot + 2'd1;
-
-    assign capture       = lane_slot == capture_slot[CHIP];
+    assign capture       = capture_group[GROUP];
     assign word_transfer = capture ? word_now : word_capture;
     assign depth         = 3'(lane_delay[l]) + 3'(capture_early[CHIP]);
 
@@ -535,7 +593,7 @@ module adc_frontend
       nibble_history[0] <= slipped;
       nibble_history[1] <= nibble_history[0];
       if (capture) word_capture <= word_now;
-      if (crossing_end) begin
+      if (ring[GROUP][2]) begin
         word_history[0] <= word_transfer;
         for (int i = 1; i < 4; i++) word_history[i] <= word_history[i-1];
         case (depth)
@@ -559,7 +617,7 @@ module adc_frontend
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       for (int f = 0; f < FRAMES; f++) begin
         frame_errors[f] <= '0;
         error_bucket[f] <= '0;
@@ -581,125 +639,187 @@ module adc_frontend
   always_ff @(posedge clk) begin
     error_realign <= 1'b0;
     for (int f = 0; f < FRAMES; f++)
-      if (error_bucket[f] == 8'd255 && !rst) error_realign <= 1'b1;
+      if (error_bucket[f] == 8'd255 && !rst_q) error_realign <= 1'b1;
   end
 
-  // register interface
+  // register interface, decoded straight from the input register
   logic        req_q;
-  logic        data_lane_in_range, lane_in_range, chip_in_range;
   logic        we_q;
   logic [13:0] word_q;
   logic [9:0]  wdata_q;
+  logic        is_lane_config, is_lane_tap, is_chip_status, is_frame_errors;
 
   always_ff @(posedge clk) begin
-    req_q   <= reg_req.req && !rst;
-    we_q    <= reg_req.we;
-    word_q  <= reg_req.addr[15:2];
-    data_lane_in_range <= reg_req.addr[6:2] < 5'(NUM_CHANNELS);
-    lane_in_range      <= reg_req.addr[6:2] < 5'(LANES);
-    chip_in_range      <= reg_req.addr[3:2] < 2'(FRAMES);
-    wdata_q <= reg_req.wdata[9:0];
+    req_q   <= req_in.req && !rst_q;
+    we_q    <= req_in.we;
+    word_q  <= req_in.addr[15:2];
+    wdata_q <= req_in.wdata[9:0];
+    is_lane_config  <= req_in.addr[15:7] == 9'h002 && req_in.addr[6:2] < 5'(NUM_CHANNELS);
+    is_lane_tap     <= req_in.addr[15:7] == 9'h004 && req_in.addr[6:2] < 5'(LANES);
+    is_chip_status  <= req_in.addr[15:4] == 12'h002 && req_in.addr[3:2] < 2'(FRAMES);
+    is_frame_errors <= req_in.addr[15:4] == 12'h003 && req_in.addr[3:2] < 2'(FRAMES);
   end
 
-  logic [4:0]  lane_index;
-  logic        is_lane_config, is_lane_tap, is_chip_status, is_frame_errors;
-  logic [1:0]  chip_index;
+  logic [4:0] lane_index;
+  logic       is_word [6];
 
-  assign lane_index      = word_q[4:0];
-  assign chip_index      = word_q[1:0];
-  assign is_lane_config  = word_q[13:5] == 9'h002 && data_lane_in_range;
-  assign is_lane_tap     = word_q[13:5] == 9'h004 && lane_in_range;
-  assign is_chip_status  = word_q[13:2] == 12'h002 && chip_in_range;
-  assign is_frame_errors = word_q[13:2] == 12'h003 && chip_in_range;
+  assign lane_index = word_q[4:0];
 
-  logic        decode_ok;
-  logic        writable;
-  logic [31:0] read_value;
-  logic [6:0]  lane_tap;
-  logic signed [8:0] lane_tap_sum;
+  always_comb
+    for (int w = 0; w < 6; w++) is_word[w] = word_q == 14'(w);
+
+  logic decode_ok;
+  logic writable;
+  logic do_write;
+
+  assign decode_ok = is_lane_config || is_lane_tap || is_chip_status || is_frame_errors
+                  || is_word[0] || is_word[1] || is_word[2] || is_word[3] || is_word[4] || is_word[5];
+  assign writable  = is_lane_config || is_word[0] || is_word[1];
+  assign do_write  = req_q && we_q && writable;
+
+  // writes land one cycle after the decode, from per-lane strobes
+  logic                    write_ref;
+  logic [NUM_CHANNELS-1:0] write_lane;
+  logic [9:0]              write_value;
+
+  always_ff @(posedge clk) begin
+    write_ref   <= do_write && is_word[1];
+    write_value <= wdata_q;
+    for (int l = 0; l < NUM_CHANNELS; l++) write_lane[l] <= do_write && is_lane_config && lane_index == 5'(l);
+  end
+
+  initial begin
+    write_ref  = 1'b0;
+    write_lane = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) realign_request <= 1'b0;
+    else     realign_request <= do_write && is_word[0] && wdata_q[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_ref)
+      ref_offset <= (write_value[5:0] > 6'(MAX_REF)) ? 6'(MAX_REF) : write_value[5:0];
+    for (int l = 0; l < NUM_CHANNELS; l++) begin
+      if (write_lane[l]) begin
+        tap_offset[l] <= write_value[7:0];
+        lane_delay[l] <= write_value[9:8];
+      end
+    end
+  end
+
+  // Reads select a lane in its group of four in one cycle and the group in the next, and the
+  // other sources from a registered copy of the word in that second cycle. The answer follows.
+  localparam int FLAG_GROUPS = (LANES + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  logic [GROUP_SIZE*FLAG_GROUPS-1:0] cflag_padded;
+  logic [9:0]  lane_pick  [GROUPS];
+  logic        cflag_pick [FLAG_GROUPS];
+  logic [2:0]  lane_group;
+  logic [6:0]  centre_pick;
+  logic [6:0]  frame_tap_pick;
+  logic        lane_is_frame;
+  logic [13:0] word_late;
+  logic [2:0]  read_source, source_late;
+  logic [1:0]  read_status, status_late;
+  logic        read_first, read_second, read_third;
+
+  assign cflag_padded = (GROUP_SIZE*FLAG_GROUPS)'(cflag_in);
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++)
+      lane_pick[g] <= {lane_delay[GROUP_SIZE * g + int'(lane_index[1:0])],
+                       tap_offset[GROUP_SIZE * g + int'(lane_index[1:0])]};
+    for (int g = 0; g < FLAG_GROUPS; g++)
+      cflag_pick[g] <= cflag_padded[GROUP_SIZE * g + int'(lane_index[1:0])];
+    lane_group     <= lane_index[4:2];
+    centre_pick    <= centre[chip_of(int'(lane_index))];
+    frame_tap_pick <= frame_tap[2'(lane_index - 5'(NUM_CHANNELS))];
+    lane_is_frame  <= lane_index >= 5'(NUM_CHANNELS);
+    word_late      <= word_q;
+
+    if (we_q)                 read_source <= 3'd0;
+    else if (is_lane_config)  read_source <= 3'd1;
+    else if (is_lane_tap)     read_source <= 3'd2;
+    else if (is_chip_status)  read_source <= 3'd3;
+    else if (is_frame_errors) read_source <= 3'd4;
+    else                      read_source <= 3'd5;
+
+    read_first  <= !rst_q && req_q;
+    read_status <= (!decode_ok || (we_q && !writable)) ? REG_DECODE : REG_OK;
+  end
+
+  logic [9:0]  lane_value;
+  logic        cflag_value;
+  logic [26:0] chip_value;
+  logic [31:0] errors_value;
+  logic [31:0] misc_value;
   logic [6:0]  tap_centre_q;
   logic signed [7:0] tap_offset_q;
   logic [6:0]  frame_tap_q;
   logic        lane_is_frame_q;
+  logic [1:0]  chip_late;
 
-  // reads take one more cycle, the data lane tap is summed from registered operands
+  assign chip_late    = word_late[1:0];
+  assign tap_offset_q = lane_value[7:0];
+
   always_ff @(posedge clk) begin
-    tap_centre_q    <= centre[chip_of(int'(lane_index))];
-    tap_offset_q    <= tap_offset[lane_index < 5'(NUM_CHANNELS) ? lane_index : 5'd0];
-    frame_tap_q     <= frame_tap[2'(lane_index - 5'(NUM_CHANNELS))];
-    lane_is_frame_q <= lane_index >= 5'(NUM_CHANNELS);
+    lane_value      <= lane_pick[lane_group < 3'(GROUPS) ? lane_group : 3'd0];
+    cflag_value     <= cflag_pick[lane_group < 3'(FLAG_GROUPS) ? lane_group : 3'd0];
+    tap_centre_q    <= centre_pick;
+    frame_tap_q     <= frame_tap_pick;
+    lane_is_frame_q <= lane_is_frame;
+    chip_value      <= {margin[chip_late], word_start[chip_late], phase[chip_late],
+                        best_length[chip_late], 1'b0, centre[chip_late]};
+    errors_value    <= frame_errors[chip_late];
+    misc_value      <= '0;
+    case (word_late)
+      14'h001: misc_value[5:0] <= ref_offset;
+      14'h002: misc_value[8:0] <= {margin[2], margin[1], margin[0], cleaner_in, state, aligned};
+      14'h003: misc_value[2:0] <= latency_minus_one + 3'd1;
+      14'h004: misc_value      <= {fail_count, align_count};
+      14'h005: misc_value      <= {lock_loss_count, error_realign_count};
+      default: ;
+    endcase
+    source_late <= read_source;
+    status_late <= read_status;
+    read_second <= !rst_q && read_first;
   end
+
+  logic [6:0] lane_tap;
+  logic signed [8:0] lane_tap_sum;
 
   always_comb begin
     lane_tap_sum = $signed({2'b00, tap_centre_q}) + 9'(tap_offset_q);
-    if (lane_is_frame_q)       lane_tap = frame_tap_q;
-    else if (lane_tap_sum < 0) lane_tap = '0;
+    if (lane_is_frame_q)             lane_tap = frame_tap_q;
+    else if (lane_tap_sum < 0)       lane_tap = '0;
     else if (lane_tap_sum > 9'sd127) lane_tap = 7'(MAX_TAP);
-    else                       lane_tap = lane_tap_sum[6:0];
+    else                             lane_tap = lane_tap_sum[6:0];
   end
 
-  always_comb begin
-    decode_ok  = 1'b1;
-    writable   = 1'b0;
-    read_value = '0;
-    if (is_lane_config) begin
-      writable = 1'b1;
-      read_value[9:0] = {lane_delay[lane_index], tap_offset[lane_index]};
-    end else if (is_lane_tap) begin
-      read_value[7] = dly_cflag[lane_index];
-    end else if (is_chip_status) begin
-      read_value[26:0] = {margin[chip_index], word_start[chip_index], phase[chip_index],
-                          best_length[chip_index], 1'b0, centre[chip_index]};
-    end else if (is_frame_errors) begin
-      read_value = frame_errors[chip_index];
-    end else begin
-      case (word_q)
-        14'h000: writable = 1'b1;
-        14'h001: begin writable = 1'b1; read_value[5:0] = ref_offset; end
-        14'h002: read_value[8:0] = {margin[2], margin[1], margin[0], cleaner_locked, state, aligned};
-        14'h003: read_value[2:0] = latency_minus_one + 3'd1;
-        14'h004: read_value = {fail_count, align_count};
-        14'h005: read_value = {lock_loss_count, error_realign_count};
-        default: decode_ok = 1'b0;
-      endcase
-    end
-  end
-
-  logic do_write;
-  assign do_write = req_q && we_q && decode_ok && writable;
-
-  always_ff @(posedge clk) begin
-    if (rst) realign_request <= 1'b0;
-    else     realign_request <= do_write && word_q == 14'h000 && wdata_q[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (do_write && word_q == 14'h001)
-      ref_offset <= (wdata_q[5:0] > 6'(MAX_REF)) ? 6'(MAX_REF) : wdata_q[5:0];
-    if (do_write && is_lane_config) begin
-      tap_offset[lane_index] <= wdata_q[7:0];
-      lane_delay[lane_index] <= wdata_q[9:8];
-    end
-  end
-
-  logic        read_pending;
-  logic [1:0]  read_status;
   logic [31:0] read_hold;
-  logic        read_tap;
+  logic [1:0]  answer_status;
 
   always_ff @(posedge clk) begin
-    read_pending <= !rst && req_q;
-    read_status  <= (!decode_ok || (we_q && !writable)) ? REG_DECODE : REG_OK;
-    read_hold    <= we_q ? 32'd0 : read_value;
-    read_tap     <= !we_q && is_lane_tap;
+    answer_status <= status_late;
+    read_third    <= !rst_q && read_second;
+    case (source_late)
+      3'd1:    read_hold <= 32'(lane_value);
+      3'd2:    read_hold <= {24'd0, cflag_value, lane_tap};
+      3'd3:    read_hold <= 32'(chip_value);
+      3'd4:    read_hold <= errors_value;
+      3'd5:    read_hold <= misc_value;
+      default: read_hold <= '0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     reg_rsp <= '0;
-    if (!rst && read_pending) begin
+    if (!rst_q && read_third) begin
       reg_rsp.ack    <= 1'b1;
-      reg_rsp.status <= read_status;
-      reg_rsp.rdata  <= read_tap ? {read_hold[31:7], lane_tap} : read_hold;
+      reg_rsp.status <= answer_status;
+      reg_rsp.rdata  <= read_hold;
     end
   end
 

@@ -32,15 +32,65 @@ module filter_bank
     else                       return '0;
   endfunction
 
-  // slot copies, loaded a cycle ahead from the slot, which counts without a break through rst.
-  // Every channel has its own, to keep the window shift and operand select off one decode.
-  function automatic logic [1:0] slot_after(logic [1:0] value);
-    return (value == 2'd2) ? 2'd0 : value + 2'd1;
-  endfunction
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = NUM_CHANNELS / GROUP_SIZE;
+
+  // Input registers. The newest sample also goes straight to the operand register of its tap-4
+  // multiplier, which is its only other load.
+  sample_t    sample_q [NUM_CHANNELS];
+  logic       sat_in [NUM_CHANNELS];
+  xtag_t      tag_in;
+  logic [1:0] slot_in;
+  param_ctl_t param_in = '0;
+  reg_req_t   req_in = '0;
+
+  always_ff @(posedge clk) begin
+    sample_q <= sample;
+    sat_in   <= sample_sat;
+    tag_in   <= sample_tag;
+    slot_in  <= slot;
+    param_in <= param_ctl;
+    req_in   <= reg_req;
+  end
+
+  // The slot runs through rst, so the marker and the slot rings below need no reset. A ring is
+  // one-hot on the current slot and is reloaded at every crossing from the marker.
+  logic slot_mark;
+
+  always_ff @(posedge clk) slot_mark <= slot_in == 2'd0;
+
+  logic [2:0] ring_control;
+  logic [2:0] ring [GROUPS];
+
+  (* keep *) always_ff @(posedge clk) ring_control <= slot_mark ? 3'b001 : {ring_control[1:0], ring_control[2]};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_ring
+    logic [2:0] ring_group;
+
+    (* keep *) always_ff @(posedge clk) ring_group <= slot_mark ? 3'b001 : {ring_group[1:0], ring_group[2]};
+
+    assign ring[g] = ring_group;
+  end
+
+  // The window shift, the operand selects and the output enables take a ring per channel, which
+  // keeps each ring net to about 150 loads.
+  logic [2:0] channel_ring [NUM_CHANNELS];
+
+  for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel_ring
+    logic [2:0] ring_channel;
+
+    (* keep *) always_ff @(posedge clk) ring_channel <= slot_mark ? 3'b001 : {ring_channel[1:0], ring_channel[2]};
+
+    assign channel_ring[ch] = ring_channel;
+  end
 
   logic last_slot;
+  assign last_slot = ring_control[2];
 
-  (* keep *) always_ff @(posedge clk) last_slot <= slot == 2'd1;
+  // one reset stage inside the unit, asserted at power-up like the synchronizer before it
+  logic rst_q = 1'b1;
+
+  always_ff @(posedge clk) rst_q <= rst;
 
   // sample window, index 4 is the newest
   sample_t history     [TAPS-1][NUM_CHANNELS];
@@ -56,19 +106,15 @@ module filter_bank
       window_sat[k] = history_sat[k];
       window_tag[k] = history_tag[k];
     end
-    window[TAPS-1]     = sample;
-    window_sat[TAPS-1] = sample_sat;
-    window_tag[TAPS-1] = sample_tag;
+    window[TAPS-1]     = sample_q;
+    window_sat[TAPS-1] = sat_in;
+    window_tag[TAPS-1] = tag_in;
   end
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_history
-    logic shift_now;
-
-    (* keep *) always_ff @(posedge clk) shift_now <= slot == 2'd1;
-
     for (genvar k = 0; k < TAPS - 1; k++) begin : g_tap
       always_ff @(posedge clk) begin
-        if (shift_now) begin
+        if (channel_ring[ch][2]) begin
           history[k][ch]     <= window[k+1][ch];
           history_sat[k][ch] <= window_sat[k+1][ch];
         end
@@ -77,11 +123,10 @@ module filter_bank
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k < TAPS - 1; k++) history_tag[k] <= '0;
-    end else if (last_slot) begin
+    if (last_slot)
       for (int k = 0; k < TAPS - 1; k++) history_tag[k] <= window_tag[k+1];
-    end
+    if (rst_q)
+      for (int k = 0; k < TAPS - 1; k++) history_tag[k].valid <= 1'b0;
   end
 
   // centre crossing tag and window saturation
@@ -95,11 +140,11 @@ module filter_bank
   end
 
   always_ff @(posedge clk) begin
-    if (rst) centre_tag <= '0;
-    else if (last_slot) begin
+    if (last_slot) begin
       centre_tag       <= window_tag[2];
       centre_tag.valid <= window_valid;
     end
+    if (rst_q) centre_tag.valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -111,22 +156,30 @@ module filter_bank
     end
   end
 
-  // coefficient read addresses, registered a cycle early: taps 0 to 3 read for the next slot,
-  // tap 4 for the current one
-  logic [2:0] coef_raddr_next;
-  logic [2:0] coef_raddr_late_next;
+  // coefficient read addresses per group, for the slot after the current one: taps 0 to 3 read
+  // for the next slot, tap 4 for the current one
+  logic [2:0] coef_raddr      [GROUPS];
+  logic [2:0] coef_raddr_late [GROUPS];
 
-  always_comb begin
-    case (slot)
-      2'd0:    coef_raddr_next = {window_tag[2].set, 2'd2};
-      2'd1:    coef_raddr_next = {window_tag[3].set, 2'd0};
-      default: coef_raddr_next = {window_tag[3].set, 2'd1};
-    endcase
-    case (slot)
-      2'd0:    coef_raddr_late_next = {window_tag[2].set, 2'd1};
-      2'd1:    coef_raddr_late_next = {window_tag[2].set, 2'd2};
-      default: coef_raddr_late_next = {window_tag[3].set, 2'd0};
-    endcase
+  for (genvar g = 0; g < GROUPS; g++) begin : g_coef_address
+    logic [2:0] raddr_group;
+    logic [2:0] raddr_late_group;
+
+    (* keep *) always_ff @(posedge clk) begin
+      case (1'b1)
+        ring[g][0]: raddr_group <= {window_tag[2].set, 2'd2};
+        ring[g][1]: raddr_group <= {window_tag[3].set, 2'd0};
+        default:    raddr_group <= {window_tag[3].set, 2'd1};
+      endcase
+      case (1'b1)
+        ring[g][0]: raddr_late_group <= {window_tag[2].set, 2'd1};
+        ring[g][1]: raddr_late_group <= {window_tag[2].set, 2'd2};
+        default:    raddr_late_group <= {window_tag[3].set, 2'd0};
+      endcase
+    end
+
+    assign coef_raddr[g]      = raddr_group;
+    assign coef_raddr_late[g] = raddr_late_group;
   end
 
   // coefficient writes from registers, copy and defaults
@@ -138,8 +191,8 @@ module filter_bank
   logic [1:0]  coef_wfilter;
   logic        coef_we_tap [NUM_CHANNELS][TAPS];
   logic        lut_we;
-  logic [2:0]  lut_waddr;
-  coef_t       lut_wdata;
+  logic [2:0]  lut_waddr [GROUPS];
+  coef_t       lut_wdata [GROUPS];
 
   always_comb begin
     coef_wfilter = 2'd0;
@@ -152,17 +205,7 @@ module filter_bank
 
   // per-channel multiply and accumulate
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel
-    // one copy of the read addresses per channel, to keep their fanout local
-    (* keep *) logic [2:0] coef_raddr;
-    (* keep *) logic [2:0] coef_raddr_late;
-    logic [1:0]            slot_channel;
-
-    (* keep *) always_ff @(posedge clk) slot_channel <= slot_after(slot);
-
-    always_ff @(posedge clk) begin
-      coef_raddr      <= coef_raddr_next;
-      coef_raddr_late <= coef_raddr_late_next;
-    end
+    localparam int GROUP = ch / GROUP_SIZE;
 
     logic signed [31:0] multiplier_out [TAPS];
     logic signed [32:0] pair01, pair23;
@@ -181,25 +224,25 @@ module filter_bank
 
       always_ff @(posedge clk) begin
         if (coef_we_tap[ch][k])
-          coef_mem[lut_waddr] <= lut_wdata;
+          coef_mem[lut_waddr[GROUP]] <= lut_wdata[GROUP];
       end
 
       // the newest sample only arrives with slot 0, so tap 4 multiplies one cycle later
       if (k == TAPS - 1) begin : g_newest
-        assign operand = window[k][ch];
+        assign operand = sample[ch];
 
         filter_multiplier u_multiplier (
           .clk     (clk),
-          .a       (coef_mem[coef_raddr_late]),
+          .a       (coef_mem[coef_raddr_late[GROUP]]),
           .b       (18'(operand)),
           .product (multiplier_out[k])
         );
       end else begin : g_older
-        assign operand = (slot_channel == 2'd2) ? window[k+1][ch] : window[k][ch];
+        assign operand = channel_ring[ch][2] ? window[k+1][ch] : window[k][ch];
 
         filter_multiplier u_multiplier (
           .clk     (clk),
-          .a       (coef_mem[coef_raddr]),
+          .a       (coef_mem[coef_raddr[GROUP]]),
           .b       (18'(operand)),
           .product (multiplier_out[k])
         );
@@ -247,23 +290,20 @@ module filter_bank
 
     // the carry-save pair holds E in slot 0, Et in slot 1 and Ed in slot 2
     always_ff @(posedge clk) begin
-      case (slot_channel)
-        2'd0: e_hold  <= result;
-        2'd1: et_hold <= result;
-        2'd2: begin
-          filt_e[ch]    <= e_hold;
-          filt_et[ch]   <= et_hold;
-          filt_ed[ch]   <= result;
-          filt_satw[ch] <= centre_satw[ch];
-        end
-        default: ;
-      endcase
+      if (channel_ring[ch][0]) e_hold  <= result;
+      if (channel_ring[ch][1]) et_hold <= result;
+      if (channel_ring[ch][2]) begin
+        filt_e[ch]    <= e_hold;
+        filt_et[ch]   <= et_hold;
+        filt_ed[ch]   <= result;
+        filt_satw[ch] <= centre_satw[ch];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) filt_tag <= '0;
-    else if (last_slot) filt_tag <= centre_tag;
+    if (last_slot) filt_tag <= centre_tag;
+    if (rst_q) filt_tag.valid <= 1'b0;
   end
 
   // coefficient image for register reads and the bank copy
@@ -295,11 +335,11 @@ module filter_bank
   logic [17:0] wdata_q;
 
   always_ff @(posedge clk) begin
-    req_q   <= reg_req.req && !rst;
-    we_q    <= reg_req.we;
-    word_q  <= reg_req.addr[15:2];
-    coef_in_range <= reg_req.addr[10:6] < 5'(NUM_CHANNELS) && reg_req.addr[5:2] < 4'(COEFS_PER_CHANNEL);
-    wdata_q <= reg_req.wdata[17:0];
+    req_q   <= req_in.req && !rst_q;
+    we_q    <= req_in.we;
+    word_q  <= req_in.addr[15:2];
+    coef_in_range <= req_in.addr[10:6] < 5'(NUM_CHANNELS) && req_in.addr[5:2] < 4'(COEFS_PER_CHANNEL);
+    wdata_q <= req_in.wdata[17:0];
   end
 
   logic       shadow;
@@ -307,7 +347,7 @@ module filter_bank
   logic [3:0] reg_index;
   logic       is_coef;
 
-  assign shadow      = !param_ctl.active;
+  assign shadow      = !param_in.active;
   assign reg_channel = word_q[8:4];
   assign reg_index   = word_q[3:0];
   assign is_coef     = word_q[13:9] == 5'b00010 && coef_in_range;
@@ -349,14 +389,14 @@ module filter_bank
     reg_read_wait <= reg_read;
     reg_read_done <= reg_read_wait;
 
-    if (param_ctl.copy_start) begin
+    if (param_in.copy_start) begin
       seq_state   <= SEQ_COPY;
-      seq_source  <= param_ctl.active;
+      seq_source  <= param_in.active;
       seq_channel <= '0;
       seq_index   <= '0;
-    end else if (param_ctl.load_defaults && seq_state == SEQ_IDLE) begin
+    end else if (param_in.load_defaults && seq_state == SEQ_IDLE) begin
       seq_state   <= SEQ_DEFAULTS;
-      seq_source  <= !param_ctl.active;
+      seq_source  <= !param_in.active;
       seq_channel <= '0;
       seq_index   <= '0;
     end else if (seq_state != SEQ_IDLE && (seq_state == SEQ_DEFAULTS || copy_read)) begin
@@ -372,12 +412,15 @@ module filter_bank
 
   initial seq_state = SEQ_IDLE;
 
-  assign copy_done = seq_state != SEQ_COPY && !copy_rpending && !copy_wpending && !coef_we
-                  && !lut_we && !param_ctl.copy_start;
+  always_ff @(posedge clk)
+    copy_done <= seq_state != SEQ_COPY && !copy_rpending && !copy_wpending && !coef_we
+              && !lut_we && !param_in.copy_start;
+
+  initial copy_done = 1'b1;
 
   logic reg_write;
-  assign reg_write = req_q && we_q && is_coef && !param_ctl.pending && seq_state == SEQ_IDLE
-                  && !param_ctl.load_defaults;
+  assign reg_write = req_q && we_q && is_coef && !param_in.pending && seq_state == SEQ_IDLE
+                  && !param_in.load_defaults;
 
   // the write bus is registered because it fans out to every coefficient memory
   logic        write_next;
@@ -426,10 +469,22 @@ module filter_bank
     else if (coef_windex >= 4'(TAPS)) coef_wtap = 3'(coef_windex - 4'(TAPS));
   end
 
+  // the write bus has one copy per group, each reaching 100 LUT RAMs
+  for (genvar g = 0; g < GROUPS; g++) begin : g_lut_write
+    logic [2:0] waddr_group;
+    coef_t      wdata_group;
+
+    (* keep *) always_ff @(posedge clk) begin
+      waddr_group <= {coef_wbank, coef_wfilter};
+      wdata_group <= coef_wdata;
+    end
+
+    assign lut_waddr[g] = waddr_group;
+    assign lut_wdata[g] = wdata_group;
+  end
+
   always_ff @(posedge clk) begin
     lut_we    <= coef_we;
-    lut_waddr <= {coef_wbank, coef_wfilter};
-    lut_wdata <= coef_wdata;
     for (int ch = 0; ch < NUM_CHANNELS; ch++)
       for (int k = 0; k < TAPS; k++)
         coef_we_tap[ch][k] <= coef_we && coef_wchannel == 5'(ch) && coef_wtap == 3'(k);
@@ -444,7 +499,7 @@ module filter_bank
 
   always_ff @(posedge clk) begin
     reg_rsp <= '0;
-    if (rst) begin
+    if (rst_q) begin
       reg_rsp <= '0;
     end else if (reg_read_done) begin
       reg_rsp.ack   <= 1'b1;
@@ -453,7 +508,7 @@ module filter_bank
       reg_rsp.ack <= 1'b1;
       if (!is_coef)
         reg_rsp.status <= REG_DECODE;
-      else if (param_ctl.pending || seq_state != SEQ_IDLE || param_ctl.load_defaults)
+      else if (param_in.pending || seq_state != SEQ_IDLE || param_in.load_defaults)
         reg_rsp.status <= REG_RETRY;
       else
         reg_rsp.status <= REG_OK;

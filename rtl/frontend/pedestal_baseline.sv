@@ -21,6 +21,8 @@ module pedestal_baseline
 
   localparam int TABLE_DEPTH = 4096;
   localparam logic [11:0] LAST_BCID = 12'(CROSSINGS_PER_ORBIT - 1);
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = NUM_CHANNELS / GROUP_SIZE;
 
   // parameter sets, two banks each
   logic [11:0] pedestal [2][NUM_CHANNELS];
@@ -44,12 +46,66 @@ module pedestal_baseline
     table_channel = '0;
   end
 
-  logic       slot0, slot2;
-  assign slot0 = tm.slot == 2'd0;
-  assign slot2 = tm.first;
+  // input registers
+  adc_code_t   code_in [NUM_CHANNELS];
+  xtag_t       tag_in;
+  logic        set_in [GROUPS];
+  logic [1:0]  slot_in;
+  logic [11:0] bcid_in;
+  logic [31:0] orbit_in;
+  logic        locked_in;
+  param_ctl_t  param_in = '0;
+  reg_req_t    req_in = '0;
 
-  logic       set_now;
-  assign set_now = adc_tag.set;
+  always_ff @(posedge clk) begin
+    code_in   <= adc_code;
+    tag_in    <= adc_tag;
+    slot_in   <= tm.slot;
+    bcid_in   <= tm.bcid;
+    orbit_in  <= tm.orbit;
+    locked_in <= tm.bcid_locked;
+    param_in  <= param_ctl;
+    req_in    <= reg_req;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_set_in
+    logic set_group;
+
+    (* keep *) always_ff @(posedge clk) set_group <= adc_tag.set;
+
+    assign set_in[g] = set_group;
+  end
+
+  // The slot runs through rst, so the marker and the slot rings below need no reset. A ring is
+  // one-hot on the current slot of tm and is reloaded at every crossing from the marker.
+  logic slot_mark;
+
+  always_ff @(posedge clk) slot_mark <= slot_in == 2'd0;
+
+  logic [2:0] ring_control;
+  logic [2:0] ring_update;
+  logic [2:0] ring [GROUPS];
+
+  (* keep *) always_ff @(posedge clk) ring_control <= slot_mark ? 3'b001 : {ring_control[1:0], ring_control[2]};
+  (* keep *) always_ff @(posedge clk) ring_update  <= slot_mark ? 3'b001 : {ring_update[1:0], ring_update[2]};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_ring
+    logic [2:0] ring_group;
+
+    (* keep *) always_ff @(posedge clk) ring_group <= slot_mark ? 3'b001 : {ring_group[1:0], ring_group[2]};
+
+    assign ring[g] = ring_group;
+  end
+
+  logic slot0, slot2;
+  assign slot0 = ring_control[0];
+  assign slot2 = ring_control[2];
+
+  // One reset stage inside the unit. It powers up asserted, as the synchronizer before it does,
+  // so that no table write can fire in the first cycle after configuration.
+  logic rst_q = 1'b1;
+
+  always_ff @(posedge clk) rst_q <= rst;
 
   // baseline clear sweep
   logic        clearing;
@@ -71,62 +127,68 @@ module pedestal_baseline
     end
   end
 
+  // the clear writes two cycles behind its counter, when the unit results have been forced to zero
+  logic clear_hold;
+
+  initial clear_hold = 1'b0;
+
+  always_ff @(posedge clk) clear_hold <= clearing;
+
   logic learning;
-  assign learning = learn_enable && tm.bcid_locked && adc_tag.valid && !clearing;
+  assign learning = learn_enable && locked_in && tag_in.valid && !clearing;
 
-  // table read port shared with register reads outside slot 0
-  logic        table_read_pending;
+  // crossing pipeline: tag_in holds crossing T from slot 1 of T, tag_wait through T + 1, and the
+  // sample of T is written at the end of slot 2 of T + 1
+  xtag_t tag_wait;
+  logic  learn_wait;
+
+  always_ff @(posedge clk) begin
+    if (slot2) tag_wait <= tag_in;
+    if (rst_q) begin
+      tag_wait.valid <= 1'b0;
+      sample_tag.valid <= 1'b0;
+    end else if (slot2) begin
+      tag_wait.valid   <= tag_in.valid;
+      sample_tag.valid <= tag_wait.valid;
+    end
+    if (slot2) begin
+      sample_tag.set  <= tag_wait.set;
+      sample_tag.bcid <= tag_wait.bcid;
+      sample_tag.xnum <= tag_wait.xnum;
+    end
+  end
+
+  // table read port shared with register reads, which use the cycles outside slot 2
   logic [11:0] table_read_addr;
-  logic        table_read_issue;
-  logic [11:0] table_raddr;
-
-  // a read that met slot 0 goes out in the next cycle even if the slot counter has stopped
-  logic table_read_aged;
-  assign table_read_issue = table_read_pending && (!slot0 || table_read_aged);
-  assign table_raddr      = table_read_issue ? table_read_addr : adc_tag.bcid;
-
 
   // table updates run in seven shared units, each serving channels u, u+7 and u+14 in slots 0, 1
-  // and 2 of the next crossing. A unit takes four stages, so a group-g channel is written in slot g
-  // of the crossing after that.
+  // and 2 of the crossing after the sample. A unit takes four stages, so a group-g channel is
+  // written in slot g of the crossing after that.
   localparam int UNITS = 7;
 
   logic [11:0] write_addr1, write_addr2;
   logic        write_learn1, write_learn2;
   logic [3:0]  write_shift1;
-  logic [11:0] table_waddr;
 
   always_ff @(posedge clk) begin
     if (slot2) begin
-      write_addr1  <= adc_tag.bcid;
-      write_shift1 <= shift[set_now];
+      write_addr1  <= tag_wait.bcid;
+      write_shift1 <= shift[tag_wait.set];
       write_addr2  <= write_addr1;
     end
-    if (rst) begin
+    if (rst_q) begin
+      learn_wait   <= 1'b0;
       write_learn1 <= 1'b0;
       write_learn2 <= 1'b0;
     end else if (slot2) begin
-      write_learn1 <= learning;
+      learn_wait   <= learning;
+      write_learn1 <= learn_wait;
       write_learn2 <= write_learn1;
     end
   end
 
-  // the clear writes one cycle behind its counter, when the unit results have been forced to zero
-  logic        clear_write;
-  logic [11:0] clear_write_addr;
-
-  always_ff @(posedge clk) begin
-    clear_write      <= clearing;
-    clear_write_addr <= clear_addr;
-  end
-
-  initial clear_write = 1'b0;
-
-  assign table_waddr = clear_write ? clear_write_addr : write_addr2;
-
   logic signed [17:0] table_rdata_q [NUM_CHANNELS];
-  logic signed [12:0] ap_q      [NUM_CHANNELS];
-  logic               sat_q     [NUM_CHANNELS];
+  logic signed [17:0] table_pipe    [NUM_CHANNELS];
   logic signed [12:0] ap_hold   [NUM_CHANNELS];
   logic signed [17:0] base_hold [NUM_CHANNELS];
   logic signed [17:0] unit_result [UNITS];
@@ -137,17 +199,17 @@ module pedestal_baseline
     logic signed [23:0] diff_q;
     logic signed [17:0] base_q1, base_q2;
     logic signed [23:0] step_q;
-    (* keep *) logic [3:0] step_shift;
+    logic [3:0]         step_shift;
     logic signed [24:0] updated;
     logic signed [17:0] result;
 
     always_comb begin
       ap_pick   = ap_hold[u];
       base_pick = base_hold[u];
-      if (tm.slot == 2'd1) begin
+      if (ring_update[1]) begin
         ap_pick   = ap_hold[u + UNITS];
         base_pick = base_hold[u + UNITS];
-      end else if (tm.slot == 2'd2 && u + 2 * UNITS < NUM_CHANNELS) begin
+      end else if (ring_update[2] && u + 2 * UNITS < NUM_CHANNELS) begin
         ap_pick   = ap_hold[(u + 2 * UNITS) % NUM_CHANNELS];
         base_pick = base_hold[(u + 2 * UNITS) % NUM_CHANNELS];
       end
@@ -155,7 +217,7 @@ module pedestal_baseline
 
     // write_shift1 one cycle late is the shift of the crossing picked in the previous slot, also
     // for group 2 in slot 0 after write_shift1 has moved on. One copy per unit keeps it local.
-    always_ff @(posedge clk) step_shift <= write_shift1;
+    (* keep *) always_ff @(posedge clk) step_shift <= write_shift1;
 
     always_ff @(posedge clk) begin
       diff_q  <= (24'(ap_pick) <<< 10) - 24'(base_pick);
@@ -168,7 +230,7 @@ module pedestal_baseline
 
     // saturation from the top bits, which is shorter than two magnitude compares
     always_comb begin
-      if (clearing)                                result = '0;
+      if (clearing || clear_hold)                  result = '0;
       else if (updated[24:17] == {8{updated[24]}}) result = updated[17:0];
       else if (updated[24])                        result = -18'sd131072;
       else                                         result = 18'sd131071;
@@ -177,13 +239,50 @@ module pedestal_baseline
     always_ff @(posedge clk) unit_result[u] <= result;
   end
 
+  // Table addresses pass a register per group of four channels and then one per channel, so
+  // no address net reaches more than four blocks. The group copies of the crossing are input
+  // registers, which keeps the read at two cycles from the group register. Write addresses are
+  // known a crossing ahead and take both stages in the cycles before the write.
+  logic [11:0] bcid_group  [GROUPS];
+  logic [11:0] read_group  [GROUPS];
+  logic [11:0] waddr_group [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_address
+    logic [11:0] bcid_copy;
+    logic [11:0] read_copy;
+    logic [11:0] waddr_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      bcid_copy  <= adc_tag.bcid;
+      read_copy  <= table_read_addr;
+      waddr_copy <= clearing ? clear_addr : ring[g][0] ? write_addr2 : write_addr1;
+    end
+
+    assign bcid_group[g]  = bcid_copy;
+    assign read_group[g]  = read_copy;
+    assign waddr_group[g] = waddr_copy;
+  end
+
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel
-    localparam int GROUP = ch / UNITS;
-    localparam logic [1:0] WRITE_SLOT = 2'(GROUP);
+    localparam int GROUP = ch / GROUP_SIZE;
+    localparam int WRITE_GROUP = ch / UNITS;
+    localparam int WRITE_SLOT = WRITE_GROUP;
+    localparam int SLOT_BEFORE = (WRITE_SLOT + 2) % 3;
 
-    logic table_we;
+    logic        table_we;
+    logic [11:0] table_raddr;
+    logic [11:0] table_waddr;
 
-    assign table_we = clear_write || (!rst && tm.slot == WRITE_SLOT && write_learn2);
+    always_ff @(posedge clk)
+      table_we <= clear_hold
+               || (!rst_q && ring[GROUP][SLOT_BEFORE] && (ring[GROUP][2] ? write_learn1 : write_learn2));
+
+    initial table_we = 1'b0;
+
+    (* keep *) always_ff @(posedge clk) begin
+      table_raddr <= ring[GROUP][1] ? bcid_group[GROUP] : read_group[GROUP];
+      table_waddr <= waddr_group[GROUP];
+    end
 
 `ifdef SYNTHESIS
     // four DP16KD of 2K x 9, two halves by address bit 11. The output register of the block
@@ -214,9 +313,10 @@ module pedestal_baseline
           .CLKA (clk), .CEA (1'b1), .OCEA (1'b1), .WEA (1'b0), .RSTA (1'b0),
           .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
           .ADA0 (1'b0), .ADA1 (1'b0), .ADA2 (1'b0),
-          .ADA3 (table_raddr[0]), .ADA4 (table_raddr[1]), .ADA5 (table_raddr[2]), .ADA6 (table_raddr[3]),
-          .ADA7 (table_raddr[4]), .ADA8 (table_raddr[5]), .ADA9 (table_raddr[6]), .ADA10 (table_raddr[7]),
-          .ADA11 (table_raddr[8]), .ADA12 (table_raddr[9]), .ADA13 (table_raddr[10]),
+          .ADA3 (table_raddr[0]), .ADA4 (table_raddr[1]), .ADA5 (table_raddr[2]),
+          .ADA6 (table_raddr[3]), .ADA7 (table_raddr[4]), .ADA8 (table_raddr[5]),
+          .ADA9 (table_raddr[6]), .ADA10 (table_raddr[7]), .ADA11 (table_raddr[8]),
+          .ADA12 (table_raddr[9]), .ADA13 (table_raddr[10]),
           .DIA0 (1'b0), .DIA1 (1'b0), .DIA2 (1'b0), .DIA3 (1'b0), .DIA4 (1'b0), .DIA5 (1'b0),
           .DIA6 (1'b0), .DIA7 (1'b0), .DIA8 (1'b0), .DIA9 (1'b0), .DIA10 (1'b0), .DIA11 (1'b0),
           .DIA12 (1'b0), .DIA13 (1'b0), .DIA14 (1'b0), .DIA15 (1'b0), .DIA16 (1'b0), .DIA17 (1'b0),
@@ -227,9 +327,10 @@ module pedestal_baseline
           .CLKB (clk), .CEB (1'b1), .OCEB (1'b1), .WEB (table_half_we), .RSTB (1'b0),
           .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
           .ADB0 (1'b0), .ADB1 (1'b0), .ADB2 (1'b0),
-          .ADB3 (table_waddr[0]), .ADB4 (table_waddr[1]), .ADB5 (table_waddr[2]), .ADB6 (table_waddr[3]),
-          .ADB7 (table_waddr[4]), .ADB8 (table_waddr[5]), .ADB9 (table_waddr[6]), .ADB10 (table_waddr[7]),
-          .ADB11 (table_waddr[8]), .ADB12 (table_waddr[9]), .ADB13 (table_waddr[10]),
+          .ADB3 (table_waddr[0]), .ADB4 (table_waddr[1]), .ADB5 (table_waddr[2]),
+          .ADB6 (table_waddr[3]), .ADB7 (table_waddr[4]), .ADB8 (table_waddr[5]),
+          .ADB9 (table_waddr[6]), .ADB10 (table_waddr[7]), .ADB11 (table_waddr[8]),
+          .ADB12 (table_waddr[9]), .ADB13 (table_waddr[10]),
           .DIB0 (table_din[0]), .DIB1 (table_din[1]), .DIB2 (table_din[2]), .DIB3 (table_din[3]),
           .DIB4 (table_din[4]), .DIB5 (table_din[5]), .DIB6 (table_din[6]), .DIB7 (table_din[7]),
           .DIB8 (table_din[8]), .DIB9 (1'b0), .DIB10 (1'b0), .DIB11 (1'b0), .DIB12 (1'b0), .DIB13 (1'b0),
@@ -260,23 +361,27 @@ module pedestal_baseline
     always_ff @(posedge clk) table_rdata_q[ch] <= table_rdata;
 `endif
 
+    // The block outputs sit in the block RAM rows, so their data takes one more register before
+    // the subtraction. That cycle is part of the crossing that the unit adds.
+    always_ff @(posedge clk) table_pipe[ch] <= table_rdata_q[ch];
+
+    logic signed [12:0] ap_q, ap_wait;
+    logic               sat_q, sat_wait;
+
     always_ff @(posedge clk) begin
-      if (slot0) begin
-        ap_q[ch]  <= $signed({1'b0, adc_code[ch]}) - $signed({1'b0, pedestal[set_now][ch]});
-        sat_q[ch] <= adc_code[ch] >= sat_code[set_now];
+      if (ring[GROUP][1]) begin
+        ap_q  <= $signed({1'b0, code_in[ch]}) - $signed({1'b0, pedestal[set_in[GROUP]][ch]});
+        sat_q <= code_in[ch] >= sat_code[set_in[GROUP]];
       end
-      if (slot2) begin
-        ap_hold[ch]    <= ap_q[ch];
-        base_hold[ch]  <= table_rdata_q[ch];
-        sample[ch]     <= 14'(ap_q[ch]) - 14'(table_rdata_q[ch] >>> 10);
-        sample_sat[ch] <= sat_q[ch];
+      if (ring[GROUP][2]) begin
+        ap_wait        <= ap_q;
+        sat_wait       <= sat_q;
+        ap_hold[ch]    <= ap_wait;
+        base_hold[ch]  <= table_pipe[ch];
+        sample[ch]     <= 14'(ap_wait) - 14'(table_pipe[ch] >>> 10);
+        sample_sat[ch] <= sat_wait;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) sample_tag <= '0;
-    else if (slot2) sample_tag <= adc_tag;
   end
 
   // per-orbit adc sums
@@ -288,24 +393,26 @@ module pedestal_baseline
   logic [31:0] data_orbit;
 
   // the orbit counter has already moved on when the last crossing of an orbit arrives here
-  assign data_orbit = (tm.bcid < adc_tag.bcid) ? tm.orbit - 32'd1 : tm.orbit;
+  assign data_orbit = (bcid_in < tag_in.bcid) ? orbit_in - 32'd1 : orbit_in;
 
   // the sums restart with a synchronous clear in the slot 0 after the last crossing of an orbit
   logic latch_pending;
 
   always_ff @(posedge clk) begin
-    if (rst) latch_pending <= 1'b0;
-    else if (slot2) latch_pending <= adc_tag.bcid == LAST_BCID;
+    if (rst_q) latch_pending <= 1'b0;
+    else if (slot2) latch_pending <= tag_in.bcid == LAST_BCID;
     else if (slot0) latch_pending <= 1'b0;
   end
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_sum
+    localparam int GROUP = ch / GROUP_SIZE;
+
     always_ff @(posedge clk) begin
-      if (slot0 && latch_pending) begin
+      if (ring[GROUP][0] && latch_pending) begin
         sum_latch[ch] <= sum_acc[ch];
         sum_acc[ch]   <= '0;
-      end else if (slot2 && adc_tag.valid) begin
-        sum_acc[ch] <= sum_acc[ch] + 24'(adc_code[ch]);
+      end else if (ring[GROUP][2] && tag_in.valid) begin
+        sum_acc[ch] <= sum_acc[ch] + 24'(code_in[ch]);
       end
     end
   end
@@ -317,7 +424,7 @@ module pedestal_baseline
   logic        complete_pending;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       sum_count    <= '0;
       sum_orbit    <= '0;
       sum_complete <= 1'b0;
@@ -328,19 +435,12 @@ module pedestal_baseline
       sum_complete <= complete_pending;
       sum_seen     <= 1'b1;
     end else if (slot2) begin
-      if (adc_tag.valid && sum_count != '1) sum_count <= sum_count + 13'd1;
+      if (tag_in.valid && sum_count != '1) sum_count <= sum_count + 13'd1;
       orbit_pending    <= data_orbit;
-      complete_pending <= adc_tag.valid && sum_count == 13'(LAST_BCID);
+      complete_pending <= tag_in.valid && sum_count == 13'(LAST_BCID);
     end
   end
 
-  // every bank copies in one cycle
-  logic copy_idle;
-
-  initial copy_idle = 1'b1;
-
-  always_ff @(posedge clk) copy_idle <= !param_ctl.copy_start;
-  assign copy_done = copy_idle && !param_ctl.copy_start;
 
   // register interface
   logic        req_q = 1'b0;
@@ -351,16 +451,16 @@ module pedestal_baseline
   logic [11:0] wdata_q;
 
   always_ff @(posedge clk) begin
-    req_q   <= reg_req.req && !rst;
-    we_q    <= reg_req.we;
-    word_q  <= reg_req.addr[15:2];
-    channel_in_range <= reg_req.addr[6:2] < 5'(NUM_CHANNELS);
-    entry_in_range   <= reg_req.addr[13:2] <= LAST_BCID;
-    wdata_q <= reg_req.wdata[11:0];
+    req_q   <= req_in.req && !rst_q;
+    we_q    <= req_in.we;
+    word_q  <= req_in.addr[15:2];
+    channel_in_range <= req_in.addr[6:2] < 5'(NUM_CHANNELS);
+    entry_in_range   <= req_in.addr[13:2] <= LAST_BCID;
+    wdata_q <= req_in.wdata[11:0];
   end
 
   logic shadow;
-  assign shadow = !param_ctl.active;
+  assign shadow = !param_in.active;
 
   logic        is_pedestal, is_sum, is_table;
   logic [4:0]  reg_channel;
@@ -402,87 +502,112 @@ module pedestal_baseline
   end
 
   logic do_write;
-  assign do_write = req_q && we_q && decode_ok && writable && !(is_set && param_ctl.pending);
+  assign do_write = req_q && we_q && decode_ok && writable && !(is_set && param_in.pending);
 
   // COMMAND is writable in every state, so its strobe skips the decode tree
   assign clear_request = req_q && we_q && word_q == 14'h001 && wdata_q[0];
 
-  // set writes land one cycle after the request is decoded, to keep the decode off the enables
-  logic        write_pedestal, write_sat, write_shift;
-  logic        write_bank;
-  logic [4:0]  write_channel;
+  // Set writes land one cycle after the request is decoded, and the bank copy and the defaults
+  // one cycle after their strobe, all from registered enables per bank and channel.
+  logic        copy_into [2];
+  logic        defaults_into [2];
+  logic        sat_into [2];
+  logic        shift_into [2];
+  logic        pedestal_into [2][NUM_CHANNELS];
   logic [11:0] write_value;
 
   always_ff @(posedge clk) begin
-    write_pedestal <= do_write && is_pedestal;
-    write_sat      <= do_write && word_q == 14'h004;
-    write_shift    <= do_write && word_q == 14'h005;
-    write_bank     <= shadow;
-    write_channel  <= reg_channel;
-    write_value    <= wdata_q;
+    for (int b = 0; b < 2; b++) begin
+      copy_into[b]     <= param_in.copy_start && param_in.active != 1'(b);
+      defaults_into[b] <= !param_in.copy_start && param_in.load_defaults && shadow == 1'(b);
+      sat_into[b]      <= do_write && word_q == 14'h004 && shadow == 1'(b);
+      shift_into[b]    <= do_write && word_q == 14'h005 && shadow == 1'(b);
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        pedestal_into[b][c] <= do_write && is_pedestal && shadow == 1'(b) && reg_channel == 5'(c);
+    end
+    write_value <= wdata_q;
   end
 
   initial begin
-    write_pedestal = 1'b0;
-    write_sat      = 1'b0;
-    write_shift    = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      copy_into[b]     = 1'b0;
+      defaults_into[b] = 1'b0;
+      sat_into[b]      = 1'b0;
+      shift_into[b]    = 1'b0;
+      for (int c = 0; c < NUM_CHANNELS; c++) pedestal_into[b][c] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (param_ctl.copy_start) begin
-      pedestal[!param_ctl.active] <= pedestal[param_ctl.active];
-      sat_code[!param_ctl.active] <= sat_code[param_ctl.active];
-      shift[!param_ctl.active]    <= shift[param_ctl.active];
-    end else if (param_ctl.load_defaults) begin
-      for (int c = 0; c < NUM_CHANNELS; c++) pedestal[shadow][c] <= DEF_PEDESTAL;
-      sat_code[shadow] <= DEF_SAT_CODE;
-      shift[shadow]    <= 4'(DEF_BASELINE_SHIFT);
-    end else begin
-      if (write_pedestal) pedestal[write_bank][write_channel] <= write_value;
-      if (write_sat)      sat_code[write_bank] <= write_value;
-      if (write_shift)    shift[write_bank]    <= write_value[3:0];
+    for (int b = 0; b < 2; b++) begin
+      if (copy_into[b]) begin
+        pedestal[b] <= pedestal[1 - b];
+        sat_code[b] <= sat_code[1 - b];
+        shift[b]    <= shift[1 - b];
+      end else if (defaults_into[b]) begin
+        for (int c = 0; c < NUM_CHANNELS; c++) pedestal[b][c] <= DEF_PEDESTAL;
+        sat_code[b] <= DEF_SAT_CODE;
+        shift[b]    <= 4'(DEF_BASELINE_SHIFT);
+      end else begin
+        for (int c = 0; c < NUM_CHANNELS; c++)
+          if (pedestal_into[b][c]) pedestal[b][c] <= write_value;
+        if (sat_into[b])   sat_code[b] <= write_value;
+        if (shift_into[b]) shift[b]    <= write_value[3:0];
+      end
     end
+  end
+
+  // every bank copies in one cycle, one cycle after copy_start has been registered
+  initial copy_done = 1'b1;
+
+  always_ff @(posedge clk) copy_done <= !param_in.copy_start && !copy_into[0] && !copy_into[1];
+
+  always_ff @(posedge clk) begin
     if (do_write && word_q == 14'h000) learn_enable  <= wdata_q[0];
     if (do_write && word_q == 14'h003) table_channel <= wdata_q[4:0];
   end
 
-  // table reads wait for a cycle outside slot 0, then one more for the data
-  logic table_read_wait;
-  logic table_read_done;
-  logic table_read_late;
+  // A table read loads its address, which reaches the block address registers through the group
+  // and channel registers in every cycle outside slot 2 and comes out of table_pipe three cycles
+  // later. Six cycles after the load, table_pipe holds the entry in every slot except slot 2.
+  logic       table_read_active;
+  logic [2:0] table_read_count;
+  logic       table_read_take;
+  logic       table_read_late;
+  logic       table_read_final;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      table_read_pending <= 1'b0;
-      table_read_aged    <= 1'b0;
-      table_read_wait    <= 1'b0;
-      table_read_done    <= 1'b0;
-      table_read_late    <= 1'b0;
+    if (rst_q) begin
+      table_read_active <= 1'b0;
+      table_read_take   <= 1'b0;
+      table_read_late   <= 1'b0;
+      table_read_final  <= 1'b0;
     end else begin
-      table_read_aged <= table_read_pending && !table_read_issue;
-      table_read_wait <= table_read_issue;
-      table_read_done <= table_read_wait;
-      table_read_late <= table_read_done;
+      table_read_take  <= 1'b0;
+      table_read_late  <= table_read_take;
+      table_read_final <= table_read_late;
       if (req_q && !we_q && is_table) begin
-        table_read_pending <= 1'b1;
-        table_read_addr    <= word_q[11:0];
-      end else if (table_read_issue) begin
-        table_read_pending <= 1'b0;
+        table_read_active <= 1'b1;
+        table_read_count  <= 3'd1;
+        table_read_addr   <= word_q[11:0];
+      end else if (table_read_active) begin
+        if (table_read_count != 3'd7) table_read_count <= table_read_count + 3'd1;
+        if (table_read_count >= 3'd5 && !ring_control[1]) begin
+          table_read_active <= 1'b0;
+          table_read_take   <= 1'b1;
+        end
       end
     end
   end
 
   // the channel arrays are read through groups of four, one register stage each
-  localparam int GROUPS = (NUM_CHANNELS + 3) / 4;
-
   logic signed [17:0] table_group [GROUPS];
   logic signed [17:0] table_value;
-  logic               table_read_final;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) table_group[g] <= table_rdata_q[4 * g + int'(table_channel[1:0])];
+    if (table_read_take)
+      for (int g = 0; g < GROUPS; g++) table_group[g] <= table_pipe[4 * g + int'(table_channel[1:0])];
     if (table_read_late) table_value <= table_group[table_channel[4:2]];
-    table_read_final <= table_read_late && !rst;
   end
 
   // register reads are answered one cycle later, the channel arrays are muxed in that cycle
@@ -499,11 +624,11 @@ module pedestal_baseline
   logic [23:0] sum_group [GROUPS];
 
   always_ff @(posedge clk) begin
-    answer_wait    <= !rst && req_q && !(is_table && !we_q);
-    answer_pending <= !rst && answer_wait;
+    answer_wait    <= !rst_q && req_q && !(is_table && !we_q);
+    answer_pending <= !rst_q && answer_wait;
     if (req_q) begin
       if (!decode_ok || (we_q && !writable))      answer_status <= REG_DECODE;
-      else if (we_q && is_set && param_ctl.pending) answer_status <= REG_RETRY;
+      else if (we_q && is_set && param_in.pending)  answer_status <= REG_RETRY;
       else                                          answer_status <= REG_OK;
       answer_source  <= we_q ? 2'd0 : is_pedestal ? 2'd1 : is_sum ? 2'd2 : 2'd0;
       answer_misc    <= we_q ? 32'd0 : read_value;
@@ -521,7 +646,7 @@ module pedestal_baseline
 
   always_ff @(posedge clk) begin
     reg_rsp <= '0;
-    if (rst) begin
+    if (rst_q) begin
       reg_rsp <= '0;
     end else if (table_read_final) begin
       reg_rsp.ack   <= 1'b1;

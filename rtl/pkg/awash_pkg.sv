@@ -29,12 +29,12 @@ package awash_pkg;
   // pin latencies in crossings, for the default reference offset (0) and halo target (5).
   // A crossing starts at the bunch clock edge, and a word counts in the crossing in which
   // its first bit leaves the pin. The ADC word of crossing c reaches adc_q at bit time 8 or 9
-  // of local crossing c. adc_code + 3, sample + 1, filter + 4, ecal + 2: ecal of c in c + 10.
-  // Halo encode + 2: halo word on halo_d from slot 0 of c + 12, first bit at the pin 12.48 ns
+  // of local crossing c. adc_code + 3, sample + 2, filter + 4, ecal + 2: ecal of c in c + 11.
+  // Halo encode + 2: halo word on halo_d from slot 0 of c + 13, first bit at the pin 12.48 ns
   // later (ODDRX2F). Halo codes + 5, result + 2, trigger word + 1: on trig_d from slot 1 of
-  // c + 18, first bit at the pin 20.8 ns into c + 18.
-  localparam int HALO_TX_LATENCY = 12;
-  localparam int TRIG_LATENCY    = 18;
+  // c + 19, first bit at the pin 20.8 ns into c + 19.
+  localparam int HALO_TX_LATENCY = 13;
+  localparam int TRIG_LATENCY    = 19;
 
   // readout window (five samples, eight after the window change)
   localparam int READOUT_WINDOW = 5;

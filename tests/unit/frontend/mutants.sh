@@ -45,13 +45,18 @@ queue() {
 }
 
 queue filter_rounding filter_bank.sv ">> COEF_FRAC);" ">> (COEF_FRAC - 1));"
-queue filter_set_select filter_bank.sv "coef_raddr_late_next = {window_tag[2].set, 2'd1};" "coef_raddr_late_next = {!window_tag[2].set, 2'd1};"
+queue filter_set_select filter_bank.sv "ring[g][0]: raddr_late_group <= {window_tag[2].set, 2'd1};" "ring[g][0]: raddr_late_group <= {!window_tag[2].set, 2'd1};"
 queue filter_range filter_bank.sv "(high_sum == 5'd30 || high_sum == 5'd31)" "(high_sum == 5'd31)"
 queue multiplier_sign filter_multiplier.sv ".SIGNEDB(1'b1)," ".SIGNEDB(1'b0),"
-queue baseline_shift pedestal_baseline.sv "table_rdata_q[ch] >>> 10" "table_rdata_q[ch] >>> 9"
-queue baseline_group_slot pedestal_baseline.sv "WRITE_SLOT = 2'(GROUP);" "WRITE_SLOT = 2'((GROUP + 1) % 3);"
+queue baseline_shift pedestal_baseline.sv "table_pipe[ch] >>> 10" "table_pipe[ch] >>> 9"
+queue baseline_group_slot pedestal_baseline.sv "WRITE_SLOT = WRITE_GROUP;" "WRITE_SLOT = (WRITE_GROUP + 1) % 3;"
 queue baseline_half_select pedestal_baseline.sv "table_half <= {table_half[0], table_raddr[11]};" "table_half <= {table_raddr[11], table_raddr[11]};"
 queue adc_capture adc_frontend.sv "position[4:2] >= 3'd5" "position[4:2] >= 3'd6"
+queue baseline_read_slot pedestal_baseline.sv "table_raddr <= ring[GROUP][1] ? bcid_group[GROUP]" "table_raddr <= ring[GROUP][2] ? bcid_group[GROUP]"
+queue baseline_table_wait pedestal_baseline.sv "table_read_count >= 3'd5" "table_read_count >= 3'd4"
+queue filter_window_shift filter_bank.sv "assign operand = channel_ring[ch][2] ? window[k+1][ch]" "assign operand = channel_ring[ch][1] ? window[k+1][ch]"
+queue adc_capture_ring adc_frontend.sv "capture_now <= ring_next[capture_slot[CHIP]];" "capture_now <= ring_group[capture_slot[CHIP]];"
+queue baseline_powerup_reset pedestal_baseline.sv "logic rst_q = 1'b1;" "logic rst_q;"
 queue adc_tag_age adc_frontend.sv "tag_history[latency_minus_one - 3'd1];" "tag_history[latency_minus_one - 3'd2];"
 wait
 

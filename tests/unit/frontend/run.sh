@@ -4,6 +4,8 @@
 # Each unit with a primitive instance runs twice: once on its behavioral branch and once
 # with SYNTHESIS defined, on the DP16KD and MULT18X18D models of rtl/sim/ecp5.
 # FRONTEND_BUILD names the build directory (default build/frontend).
+# Registers without a power-up value start at random values, so a write or a request that
+# could fire before the first reset edge shows up as a mismatch.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -25,7 +27,7 @@ for run in pedestal_baseline filter_bank adc_frontend filter_multiplier \
     filter_bank:cells|filter_multiplier:cells)
       defines="-DSYNTHESIS"; sources="$models/MULT18X18D.v $sources" ;;
   esac
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $defines \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique $defines \
     --top-module tb_$unit -I"$root/tests/unit/frontend" -Mdir "$out/$name" \
     "$root/rtl/pkg/awash_pkg.sv" "$root/rtl/pkg/awash_defaults_pkg.sv" $sources \
     "$root/tests/unit/frontend/tb_$unit.sv" > "$out/$name.build.log" 2>&1
@@ -34,7 +36,7 @@ for run in pedestal_baseline filter_bank adc_frontend filter_multiplier \
     status=1
     continue
   fi
-  "$out/$name/Vtb_$unit" > "$out/$name.log" 2>&1
+  "$out/$name/Vtb_$unit" +verilator+rand+reset+2 +verilator+seed+1 > "$out/$name.log" 2>&1
   result=$(grep -E '^(PASS|FAIL)$' "$out/$name.log" | tail -1)
   summary=$(grep -E "^$unit:" "$out/$name.log" | tail -1)
   if [ "$result" = PASS ]; then

@@ -249,10 +249,11 @@ module tb_adc_frontend;
     check_enable = 0;
     rst <= 1'b1;
     repeat (5) @(posedge clk);
+    // the delay lines keep no known tap through rst, the unit must load them again
+    for (int l = 0; l < NUM_ADC_LANES; l++) tap[l] = $urandom_range(127);
     rst <= 1'b0;
     reg_read(BASE + 32'h100 + 4 * 3, value);
     check(value[9:8] == 2'd2, "lane delay kept through reset");
-    for (int l = 0; l < NUM_ADC_LANES; l++) tap[l] = $urandom_range(127);
     wait_aligned(8000);
     show_chips();
     check_assignment(0);

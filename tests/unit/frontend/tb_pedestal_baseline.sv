@@ -71,9 +71,10 @@ module tb_pedestal_baseline;
   end
 
   // upstream source: a new crossing at every slot 0, model evaluated on the same data.
-  // The table update of a crossing reaches the table 7, 8 or 9 edges after the edge that
-  // presents it (channel groups 0 to 6, 7 to 13, 14 to 19), and is dropped when rst is high
-  // at any edge from the end of its crossing in the unit up to its write.
+  // The table update of a crossing reaches the table 10, 11 or 12 edges after the edge that
+  // presents it (channel groups 0 to 6, 7 to 13, 14 to 19). It is dropped when rst is high at
+  // any edge from the second after it is presented up to the one before the write enable is
+  // registered, because the unit takes rst through one register of its own.
   typedef struct {
     int bcid;
     int base [NUM_CHANNELS];
@@ -87,13 +88,13 @@ module tb_pedestal_baseline;
     for (int i = 0; i < updates.size(); i++) begin
       updates[i].edges++;
       for (int g = 0; g < 3; g++)
-        if (rst && updates[i].edges >= 3 && updates[i].edges <= 7 + g) updates[i].drop[g] = 1;
+        if (rst && updates[i].edges >= 2 && updates[i].edges <= 8 + g) updates[i].drop[g] = 1;
       for (int g = 0; g < 3; g++)
-        if (updates[i].edges == 7 + g && updates[i].learn && !updates[i].drop[g])
+        if (updates[i].edges == 10 + g && updates[i].learn && !updates[i].drop[g])
           for (int c = 7 * g; c < NUM_CHANNELS && c < 7 * g + 7; c++)
             model_base[c][updates[i].bcid] = updates[i].base[c];
     end
-    while (updates.size() > 0 && updates[0].edges >= 9) void'(updates.pop_front());
+    while (updates.size() > 0 && updates[0].edges >= 12) void'(updates.pop_front());
 
     if (slot == 2'd2) begin
       xtag_t tag;
@@ -133,15 +134,18 @@ module tb_pedestal_baseline;
     end
   end
 
-  // outputs of crossing N appear one crossing later
-  xtag_t check_tag;
-  int    check_sample [NUM_CHANNELS];
-  bit    check_sat [NUM_CHANNELS];
+  // outputs of crossing N appear two crossings later
+  xtag_t wait_tag, check_tag;
+  int    wait_sample [NUM_CHANNELS], check_sample [NUM_CHANNELS];
+  bit    wait_sat [NUM_CHANNELS], check_sat [NUM_CHANNELS];
   always @(posedge clk) begin
     if (slot == 2'd2) begin
-      check_tag    <= expect_tag;
-      check_sample <= expect_sample;
-      check_sat    <= expect_sat;
+      wait_tag     <= expect_tag;
+      wait_sample  <= expect_sample;
+      wait_sat     <= expect_sat;
+      check_tag    <= wait_tag;
+      check_sample <= wait_sample;
+      check_sat    <= wait_sat;
     end
     if (slot == 2'd1 && compare_enable && !rst && check_tag.valid && expect_ready) begin
       check(sample_tag == check_tag, $sformatf("tag %h expected %h", sample_tag, check_tag));
@@ -255,7 +259,7 @@ module tb_pedestal_baseline;
     check(!value[0], "clear finished");
     for (int c = 0; c < NUM_CHANNELS; c++)
       for (int e = 0; e < 3564; e++) model_base[c][e] = 0;
-    wait_crossings(2);
+    wait_crossings(3);
     compare_enable = 1;
     reg_read(BASE + 32'h4000 + 4 * 1234, value);
     check(value == 32'd0, "table cleared");
