@@ -385,6 +385,8 @@ The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself
      - ``ACCEPT_LATENCY`` written above its limit, so the deadline is 16 crossings after the accept; accepts at the builder rate against a stalled receiver until the derandomizer is full and 20 more, 24 accepts on consecutive crossings while it is full, then 24 on consecutive crossings after it has drained, which wait in the accept queue until their rows have left the buffer
      - stored limit read back; every record full and exact, or header-only with a correct header, and each of full, lost and too-old records present; counters add up and the derandomizer ends empty
 
+At the top level the readout tests of the Verification chapter (Readout tests) run the whole image with accepts on the accept pin and the host on the RGMII pins, and check every captured record, busy and the counters against the readout model. ``ro_events`` covers the event words, bursts and orbit edges, ``ro_stall`` busy from free space with the readout disabled and the link cut, ``ro_overrun`` accepts past a full derandomizer, ``ro_reset`` a ``clk_proc`` reset with a truncated event, and ``ro_eth_reset`` a ``clk_eth`` reset. Each also reports ``ro_accept_offset``, the crossing that every record names against its accept pin crossing. ``ro_overrun`` and ``ro_eth_reset`` are known misses, listed with their cause in ``tests/tb/known_misses.txt``.
+
 Faults planted one at a time in a copy of the unit or its testbench, each run on the build for five samples and 15 banks:
 
 .. list-table::

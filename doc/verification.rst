@@ -9,7 +9,7 @@ The top-level testbench runs ``awash_top`` in Verilator with the behavioral ECP5
    python3 tests/tb/run.py --long       # full-length runs, outside CI
    python3 tests/tb/run.py --short --selftest
 
-A test that cannot pass yet is listed with its reason in ``tests/tb/known_misses.txt``. It still runs, is reported as a known miss with that reason and is counted on a line of its own, and a listed test that passes fails the run until it is taken off the list. The command exits non-zero on any other failure and on anything that could not run: a missing tool, source, model, latency constant or output file counts as a failure, never as a skip. Build products and run folders go to ``build/tb/``, or to the folder given with ``--build-dir``. ``--rtl-dir`` builds a copy of ``rtl/`` instead of the working tree, ``--only`` selects tests, and ``--reuse`` runs the binary of the last build without building again. Each run folder keeps the exact simulator command (``command.txt``), the captured words, the expected words, the compare report (``compare.txt``) and a log of the board's state (``status.txt``).
+A test that cannot pass yet is listed with its reason in ``tests/tb/known_misses.txt``. It still runs, is reported as a known miss with that reason and is counted on a line of its own, and a listed test that passes fails the run until it is taken off the list. The command exits non-zero on any other failure and on anything that could not run: a missing tool, source, model, latency constant or output file counts as a failure, never as a skip. Build products and run folders go to ``build/tb/``, or to the folder given with ``--build-dir``. ``--rtl-dir`` builds a copy of ``rtl/`` instead of the working tree, ``--only`` selects tests, ``--with-moved`` adds to a short run the tests that CI leaves to the long run, and ``--reuse`` runs the binary of the last build without building again. Each run folder keeps the exact simulator command (``command.txt``), the captured words, the expected words, the compare report (``compare.txt``) and a log of the board's state (``status.txt``).
 
 Testbench
 ---------
@@ -59,9 +59,9 @@ Crossing ``k`` of the testbench starts at the rising edge of the bunch clock, ``
    * - ``adc_lane_p[19:0]``
      - ADC code of crossing ``k``, MSB first, 12 bits at 481 Mb/s, first bit at ``k`` plus the lane phase
    * - ``adc_lane_p[22:20]``
-     - frame word ``111111000000`` with the same phase as the data lanes
+     - frame word ``111111000000`` with the same phase as the data lanes, optionally with one bit inverted in chosen crossings (``+frame_error_mask``, ``+frame_error_at``, ``+frame_error_step``, ``+frame_error_count``)
    * - ``bcr``
-     - high for the crossing whose number is 3562, changing 2 ns after the bunch clock edge
+     - high for the crossing whose number is 3562, changing 2 ns after the bunch clock edge, and optionally in one more crossing (``+bcr_extra_at``)
    * - ``l1a``
      - high for crossing ``c + 500`` for every accepted crossing ``c``
    * - ``cleaner_lock``
@@ -73,7 +73,7 @@ Crossing ``k`` of the testbench starts at the rising edge of the bunch clock, ``
 
 The lane phase is 7 ns, plus a fixed skew of up to 160 ps per lane, plus a slow triangular drift of 600 ps peak over six orbits. The drift moves the sampling point by 0.29 of a bit period, so an aligner that chooses its delay tap once must keep the eye through it. The first bit of the word of crossing ``k`` is taken at the fourth or fifth edge-clock edge after the bunch clock edge, by the tap that the aligner chooses, so it reaches ``adc_q`` at bit time 8 or 9 of local crossing ``k``. With the default reference offset of 0 the word therefore belongs to crossing ``k`` (window 0 to 11) and is clear of both margin positions.
 
-The bunch-counter reset is driven two crossings early because of the way ``proc_timing`` takes it. With the defaults (``SAMPLE_SLOT`` 0, ``BCR_OFFSET`` 0) the pin is registered at the edge that starts the next crossing, taken in its slot 0, and loads 0 into the crossing after that. Driven in crossing 3562, it makes the board number crossing ``k`` as ``k mod 3564``, which is the numbering of the model. Driven in crossing 0, it numbers every crossing two lower, and markers and data start two crossings late. The accept pin follows the requirement (500 crossings after the accepted crossing) and goes through the same two registers, so with ``ACCEPT_LATENCY`` at its default of 500 the readout would take the row of crossing ``c + 2``. Readout events are not compared yet, so no test shows this.
+The bunch-counter reset is driven two crossings early because of the way ``proc_timing`` takes it. With the defaults (``SAMPLE_SLOT`` 0, ``BCR_OFFSET`` 0) the pin is registered at the edge that starts the next crossing, taken in its slot 0, and loads 0 into the crossing after that. Driven in crossing 3562, it makes the board number crossing ``k`` as ``k mod 3564``, which is the numbering of the model. Driven in crossing 0, it numbers every crossing two lower, and markers and data start two crossings late. The accept pin follows the requirement (500 crossings after the accepted crossing) and goes through the same two registers, and ``ACCEPT_DELAY`` in the readout takes those two crossings back, so with ``ACCEPT_LATENCY`` at its default of 500 every record names crossing ``c``. The readout tests measure this offset on every record (``ro_accept_offset``).
 
 The trigger pins are sampled by a phase tracker that follows the edges of each pin and coasts through runs without edges. Data words on the trigger and halo links are mostly zero, so a pin can stay still for more than an orbit, and the period has to be known to far better than 0.1 ps. The tracker therefore divides the time from an anchor edge, 5,000 to 10,000 bits back, by the number of bits sampled since. The anchor moves on and is set again at a phase jump, so the 370 ppm of the holdover clock leave the estimate. The word boundary is taken from four idle words in a row at one bit offset. On trigger link 0 the marker is the idle word moved by one bit, so only idle words align there. A word belongs to the slot in which its first bit is sampled.
 
@@ -160,12 +160,12 @@ Tests
      - 9 orbits (54 long), showers, spikes and saturating pulses at 0 to 12.5 ns delay, bunch-train baseline, accepts at 100 kHz with bursts of 2 to 8 consecutive accepts every 1,500 crossings, lane drift; the monitor counters read twice, each after a read of ``BCID``
      - every trigger and halo word, marker positions, start at an orbit boundary; the growth of ``VETO_COUNT``, ``LATE_COUNT``, ``SATURATION_COUNT``, ``BCR_COUNT`` and ``L1A_COUNT`` against the words on the pins and the inputs driven between the two reads, and no growth of the start, stop, miss, frame error and tag mismatch counts
      - data path, bunch-counter reset, accepts, monitors, R5 and R6 at the pins
-   * - ``halo_dropout``
+   * - ``halo_dropout`` (long run)
      - north link 0 and west link 4 dead for 3,000 crossings from 1.5 orbits after start-up (15 orbits, 26 long)
      - both ends back in data without any register access, within 300 orbits, every word before and after
      - R1
-   * - ``clock_stop``
-     - bunch clock stopped from 1.3 orbits after start-up for 2,000 crossings (50 us) in CI and 400,790 crossings (10 ms) in the long run, cleaner lock back 0.6 orbit after the clock (24 orbits, 166 long); the host reads the board block and a ``clk_proc`` register every 200 crossings
+   * - ``clock_stop`` (long run)
+     - bunch clock stopped from 1.3 orbits after start-up for 2,000 crossings (50 us) with ``--with-moved`` and 400,790 crossings (10 ms) in the long run, cleaner lock back 0.6 orbit after the clock (24 orbits, 166 long); the host reads the board block and a ``clk_proc`` register every 200 crossings
      - trigger pins carry only control words during the stop, aligned data again within 300 orbits, halo links handshake again; the register port answers throughout, ``clk_proc`` with the domain-down status while stopped
      - R7, R8
    * - ``cable_sweep_a``, ``cable_sweep_b``
@@ -192,11 +192,183 @@ Tests
      - readout enabled, then ``COMMAND`` bit 2 (``clk_eth``), the link cut in the middle of a request (``clk_rx``), bit 1 (``clk_link``) and bit 0 (``clk_proc``) with 118 reads in the same request, about 0.4 to 1.7 orbits apart (14 orbits)
      - each reset seen alone (``reset_log.txt``); configuration and a shadow set entry kept; ``TX_FRAMES`` and ``LINK_LOSSES`` restarted; the reads through the ``clk_proc`` reset answered ok, domain down, then ok with the right value; busy high and trigger and halo pins idle while ``rst_proc`` is asserted, trigger pins idle while ``rst_link`` is; every trigger word at the same latency before and after, data again at an orbit boundary
      - R2, resets
+   * - ``monitor_faults``
+     - as ``basic``, with one bit of the frame word inverted on ADC chips 0 and 2 in 7 crossings 997 apart between the two monitor reads; then ``ORBIT``, ``SUM_ORBIT``, ``SUM_STATUS`` and the 20 ``ORBIT_SUM`` read in mid-orbit, and a bunch-counter reset in crossing 2,790 of the last orbit with ``TIMING_STATUS``, ``BCR_COUNT`` and ``BCR_MISS_COUNT`` read before and after it (9 orbits)
+     - ``FRAME_ERRORS`` of chips 0 and 2 grow by exactly 7 and that of chip 1 not at all, every other monitor as in ``basic``; every orbit sum equal to the sum of the stimulus codes over the orbit before, tagged with ``SUM_ORBIT``, which is one less than ``ORBIT``, and flagged complete; across the wrong bunch-counter reset ``BCR_COUNT`` and ``BCR_MISS_COUNT`` grow by one and ``bcid_locked`` clears; every word up to that reset
+     - frame-lane monitor, per-orbit ADC sums, bunch-counter lock
+
+``clock_stop`` and ``halo_dropout`` run only in the long run, to keep CI near its 20 minutes. The short table still stops the bunch clock in ``recovery_params`` and ``cleaner_never``, whose compare applies the same rules to the stop. ``python3 tests/tb/run.py --short --with-moved`` runs both at their short length as well. The fault tests inject only what the compare can still judge word by word: an inverted frame bit never reaches the data path, and words after the wrong bunch-counter reset are not compared, because the board numbers the crossings anew from it.
+
+Readout tests
+~~~~~~~~~~~~~
+
+The readout tests (``tests/tb/readout_run.py``) use the same binary and run in the same command. Each drives accept patterns on the accept pin, ``ACCEPT_LATENCY`` crossings after the accepted crossing, plays a host script that enables the readout, stops it, cuts the link or sends a reset command, and reads the readout counters at the end. ``readout_check.py`` decodes every readout packet that the host captured on the RGMII pins and holds it against the readout model (``awash_model.readout``), which runs the accept path, the derandomizer and busy from the same accepts and the reset and link times of the run. The short run takes every test below. ``ro_rates`` (120 orbits at 100 kHz, ``python3 tests/tb/readout_run.py --rates``) is left out of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives
+     - Covers
+   * - ``ro_events``
+     - Poisson accepts at 100 kHz, four short bursts, accepts at the orbit edges and one run of 24 on consecutive crossings (8.5 orbits)
+     - event words, headers, lost and too-old records of a burst, R4 burst
+   * - ``ro_stall``
+     - readout disabled until busy rises, enabled again, then the link cut while the derandomizer drains; the accepts honour busy with a reaction of 200 crossings, and the host polls the counters (15.5 orbits)
+     - busy from free space, no lost record while busy is honoured
+   * - ``ro_overrun``
+     - readout disabled, accepts past a full derandomizer, pairs on consecutive crossings at the last free space (10 orbits)
+     - R4, lost records and counted gaps
+   * - ``ro_reset``
+     - ``COMMAND`` bit 0 in mid-traffic with accepts around and after it and a backlog in the port (7.5 orbits)
+     - S5, truncated event, lost records after the reset
+   * - ``ro_eth_reset``
+     - ``COMMAND`` bit 2 in mid-traffic with events in the derandomizer and in the port (7.5 orbits)
+     - ``clk_eth`` reset, flushed accepts
+
+The checks, each a line of ``readout_check.txt`` in the run folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - run files, captured frames, checker ran
+     - a log is missing or unparsed, a frame has a bad preamble, length or FCS outside the start-up and a ``clk_eth`` reset, or the checker stops on an exception
+   * - register writes answered
+     - a readout enable or disable has no answer
+   * - record headers, record status against the model
+     - a length, window, version, orbit count or status differs from the model, allowing the statuses that the model gives with the register and link changes taken at either end of their time
+   * - event words against the model
+     - a sample or flag word of a full event, or a word sent before the filler of a truncated one, differs from the model
+   * - lost counts, every accept has a record or a counted gap
+     - word 7 does not grow with the lost records and the gaps, or an accept has neither a record nor a reason
+   * - accept offset (reported as ``ro_accept_offset``)
+     - a record names any crossing but the one ``ACCEPT_LATENCY`` before its accept pin crossing
+   * - busy from free space, busy fall against the captured records
+     - a busy span starts or ends outside the model's range (2 crossings for a rise with the reader stopped and the derandomizer empty, else 100 crossings plus 5 % of the span), or a quiet fall of busy comes more than 300 crossings before the record whose read freed ``BUSY_OFF`` words reaches the host
+   * - readout counters
+     - ``ACCEPTS``, ``LOST``, ``DROPPED``, ``TOO_OLD``, ``RECORDS``, ``SENT``, ``TRUNCATED``, ``RO_PACKETS``, ``FILL`` or ``HELD`` differ from the captured records, ``ACCEPTS`` is not ``RECORDS + FLUSHED + DROPPED``, or ``HELD_PEAK`` is outside the model's range
+   * - accepts just after a reset give lost records, a reset truncated an event in progress, no lost record while the trigger honours busy, clk_eth reset seen
+     - the test's own condition is not met
+
+The accept offset is reported on a line of its own for each test. Where a test fails so that no record carries a locked crossing number, the offset cannot be judged and the line is reported under the test's known miss, or fails with it. The busy of the start-up and of each reset is left to the unit testbench and to ``domain_resets``, so the busy checks here judge only the spans after the data are valid.
+
+Each readout check is shown to fail on a planted fault in a copy of a finished run folder (``readout_selftest.py``, run by ``run.py`` after the tests): the check must pass on the untouched copy and fail on the planted one. A plant whose check cannot pass on the untouched run of a listed test, or that cannot be placed there, is reported under that test's known miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Run
+     - Check that must fail
+   * - ``busy.txt`` deleted, a frame with a bad FCS, an unparsed capture line, ``readout.json`` unreadable
+     - ``ro_events``
+     - run files, captured frames, checker ran
+   * - a sample word and a flag bit changed, the orbit count changed, a lost record made too old, word 7 changed, a record deleted, the answer to the readout enable deleted
+     - ``ro_events``
+     - the matching check above
+   * - ``ACCEPTS``, ``HELD_PEAK`` and ``FILL`` changed in the counter answer
+     - ``ro_events``
+     - readout counters
+   * - accepts two crossings later
+     - ``ro_events``
+     - accept offset
+   * - a full record made lost
+     - ``ro_stall``
+     - no lost record while the trigger honours busy
+   * - the first busy fall from free space 200 crossings early, 1,500 crossings early, its rise 6 crossings late
+     - ``ro_stall``
+     - busy fall against the captured records, busy from free space (twice)
+   * - a lost record after the reset made full, a word of the truncated event, its length word, the truncated event deleted, ``TRUNCATED`` changed
+     - ``ro_reset``
+     - the matching check above
+   * - the frame cut by the ``clk_eth`` reset moved 500 crossings later, the reset removed from ``reset_log.txt``
+     - ``ro_eth_reset``
+     - captured frames, clk_eth reset seen
 
 The waits of the clock supervisor are parameters of ``awash_top`` (``STABLE_US``, ``PLL_RESET_US``, ``LOCK_TIMEOUT_US``) with the real values as defaults, and ``run.py`` sets them on the Verilator command line (``-G``). The short runs shorten the wait for a stable bunch clock from 1 ms to 20 us, because at the real value start-up and every recovery spend 11 orbits counting, which is most of the simulated time and tests nothing that ``tests/clock`` does not test at the real times. The PLL reset (2 us) keeps its real value. The lock time-out is cut from 20 ms to 200 us, well after the 53 us that the slowest short recovery needs, so that ``cleaner_never`` can read the flag. A missing cleaner lock alone raises the flag and never resets the PLLs again. The top-level PLL model locks at every attempt, so a PLL retry is exercised only in ``tests/clock``. The PLL model locks after its default 20 us in CI. With these waits the board leaves holdover after 2,490 crossings and sends its first data at the third orbit boundary, so the short tests start with 6 orbits of start-up and the ADC inputs stay exactly at the pedestal until 5 orbits. The long run keeps every real wait, starts with 14 orbits, and sets the PLL lock time to 15 ms (``+ecp5_pll_lock_ns=15000000``), the assumed figure of the recovery budget.
 
 Results
 -------
+
+Short run with the readout and fault tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The short table of this chapter was run as ``python3 tests/tb/run.py --short --jobs 6`` from an empty ``build/tb`` on the working tree at commit c7edd75 with the testbench changes of this chapter, on a shared machine with a load average of 14 to 28. The build took 336 s and the whole command 13 minutes 56 seconds, and it ended with 66 passed, no failure and 6 known misses. A run of the same table a little earlier, with the binary reused and a load average near 8, took 6 minutes 51 seconds with the same outcome. The same command on the unchanged table at c7edd75, with ``clock_stop`` and ``halo_dropout`` still in it and no ``monitor_faults``, took 14 minutes 13 seconds including a build of 284 s at a load average near 16, and ended with 61 passed and 6 failed, the five readout plants and ``ro_accept_offset`` of ``ro_eth_reset`` below. Wall times below are from the run from an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Wall time
+     - Compared
+     - Result
+   * - ``basic``
+     - 154 s
+     - 21,364 trigger words
+     - pass
+   * - ``cable_sweep_a``
+     - 184 s
+     - 21,364 trigger words
+     - pass
+   * - ``cable_sweep_b``
+     - 194 s
+     - 21,364 trigger words, 593 wrong
+     - known miss, no request answered after ``BOARD_MAC_HIGH`` changed at power-up
+   * - ``cleaner_never``
+     - 161 s
+     - 15,302 trigger words
+     - pass
+   * - ``registers``
+     - 165 s
+     - 28,492 trigger words
+     - pass
+   * - ``param_sets``
+     - 250 s
+     - 42,748 trigger words
+     - pass
+   * - ``recovery_params``
+     - 223 s
+     - 25,972 trigger words
+     - pass
+   * - ``domain_resets``
+     - 220 s
+     - 28,745 trigger words
+     - known miss, 5 data words while ``rst_link`` was asserted, every other check met
+   * - ``monitor_faults``
+     - 141 s
+     - 20,590 trigger words
+     - pass, ``FRAME_ERRORS`` +7, +0 and +7 for 7 inverted bits on chips 0 and 2; the 20 orbit sums of crossings 24,948 to 28,511 (board orbit 7) equal to the stimulus, ``SUM_STATUS`` 0x3; across the bunch-counter reset at crossing 31,302 ``BCR_COUNT`` +1, ``BCR_MISS_COUNT`` +1, ``bcid_locked`` 1 then 0; trigger data ended at slot 31,304
+   * - ``ro_events``
+     - 131 s
+     - 92 records, 80 full
+     - pass, accept offset 0 on 92 records, ``LOST`` 9, ``DROPPED`` 1, ``TOO_OLD`` 4
+   * - ``ro_stall``
+     - 249 s
+     - 226 records, all full
+     - pass, accept offset 0 on 226 records, busy from 18,219 to 21,647 and 32,899 to 37,941, peak occupancy 14,248 words (model 14,256)
+   * - ``ro_overrun``
+     - 182 s
+     - 53 records
+     - known miss, ``HELD_PEAK`` 17,828 of 15,360 words
+   * - ``ro_reset``
+     - 100 s
+     - 116 records, 42 full, 1 truncated
+     - pass, accept offset 0 on 35 records
+   * - ``ro_eth_reset``
+     - 96 s
+     - 81 records, 67 full
+     - known miss, the accept at pin crossing 14,291 leaves no record, ``HELD`` stays at 108 words; accept offset 0 on 81 records
+
+The 51 planted faults of the host tests, the compare and the readout (26 of them) were caught. The changed answer of ``cable_sweep_b`` could not be planted, because the board answered no request there, and is reported under that test's known miss. ``power_up`` is a known miss with a change in 3 of the 14 runs (``cable_sweep_b``, ``cleaner_never``, ``domain_resets``). The self-test (``python3 tests/tb/run.py --short --selftest``) passed ``basic``, ``halo_dropout``, ``clock_stop`` and ``cable_sweep_a`` and caught the flipped bit, with the pin drivers of this chapter built in.
+
+In the run on the unchanged table the three busy plants moved the busy of the start-up, which the free-space checks leave alone, because busy now rises with the reset at start-up as the readout chapter (Busy) specifies. The plants now move the first span after it. The two ``clk_eth`` plants and the accept offset of ``ro_eth_reset`` could not run because that test hit the ``power_up`` fault: under simulator seed 115 ``REG_PORT`` changed to 22110 at 28 ns and the board answered no request, so the readout was never enabled and no reset was sent. The test now runs with seed 116, reaches its own listed fault, and the plants are caught. A check that cannot run in a listed test is now reported under that test's known miss. ``domain_resets`` also reported busy low in the first slot of the ``clk_proc`` reset. Busy is a flip-flop that rises at the first ``clk_proc`` edge after the reset (readout chapter, Busy), and the reset rose 3.2 ns before the end of that slot, less than a ``clk_proc`` cycle, so the check now starts at the second slot. A copy of the run with busy rising two slots later still fails it.
+
+The checks of ``monitor_faults`` were shown to fail on its run folder with 6 frame errors expected instead of 7, with errors expected on chip 1 as well, with ``BCR_COUNT``, ``BCR_MISS_COUNT`` and ``TIMING_STATUS`` in the answer after the wrong bunch-counter reset each raised by one, and with ``ORBIT_SUM[3]``, ``SUM_ORBIT`` raised by one and ``SUM_STATUS`` lowered by one. The first version of the test read the sums 300 crossings before the wrong bunch-counter reset and failed, because a request of 23 ``clk_proc`` reads takes about 420 crossings and its answer came after that reset. The reset was moved to crossing 2,790.
+
+Earlier runs
+~~~~~~~~~~~~
 
 The design was run as ``python3 tests/tb/run.py --short --build-dir build/integ/tb --rtl-dir build/integ/rtl`` on a copy of ``rtl/`` at the last commit with the latency constants, the top-level parameters and the ``trigger_out`` changes below, and with three power-up values added to ``filter_bank`` (see Open faults). The build took 205 s. ``halo_dropout`` was run again alone with its present length (``--only halo_dropout``), because the whole run used 12 orbits, which the handshake does not fit.
 
@@ -339,12 +511,16 @@ Open faults
 
 ``eth_regs`` gives its request stage (``held``, ``pick_req``, ``stage_req`` and their fields) no power-up value and acts on ``stage_req`` whatever its ``rst``. With random initial values the first ``clk_eth`` edges can write a configuration register. A testbench of ``eth_regs`` alone with ``rst`` held high and no request, built with ``--x-initial unique`` and run with ``+verilator+rand+reset+2``, changed ``BOARD_MAC_HIGH`` with seed 22, ``RO_CONTROL`` with seed 35 and ``REG_PORT`` with seed 49 of 60. In the top-level runs the first ``clk_proc`` edges wrote ``LINK_ENABLE`` (0x21) in ``cleaner_never`` and the halo ``TARGET`` (15) in ``domain_resets``, both at 62.3 us, through a register request of the ``clk_proc`` path that has no power-up value either (``reg_decode`` stages or the request register of ``halo_links``, not separated). ``config_log.txt`` shows each change, and the ``power_up`` line fails on it.
 
+In ``ro_overrun``, with one event space left, an accept on the crossing after the one that took it does not see that reservation, so the free-space count wraps (``HELD_PEAK`` reads 17,828 of 15,360 words) and later events overwrite unread ones.
+
+In ``ro_eth_reset``, an accept taken in the crossing in which the derandomizer handshake after the ``clk_eth`` reset returns to ``RUN`` reserves an event's space but leaves no record and no count (accept pin crossing 14,291, ``ACCEPTS`` 113 against ``RECORDS + FLUSHED + DROPPED`` 112, ``HELD`` stays at 108 words).
+
 While ``rst_link`` is asserted by the ``clk_link`` reset command (150 ns), the trigger pins carry all-zero words in the six slots where the trigger chapter specifies the idle word. Trigger data resumes in the next slot at the same latency without a realignment, so only those slots differ.
 
 Not run yet
 -----------
 
-R4 (readout against a stalled receiver), R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench yet. No test injects ADC bit errors, a slipped frame lane, halo code errors, a bunch-counter reset at the wrong crossing or bad frames on the lanes, so the error counters behind them are read only at zero. The reset tests reach the first access after a reset only at the granularity of one register operation (``clk_proc``) or one frame (``clk_eth``, ``clk_rx``), and the access in the first cycle after the release is left to the bridge and port testbenches of the Ethernet chapter. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. Readout events are not captured or compared. The long run (``--long``) was not run.
+R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``, the second a known miss. No test injects bit errors on the ADC data lanes, a slipped frame lane (which drops alignment and stops the data), halo code errors or bad frames on the halo links, so those counters and the realignment after them are read only at zero. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. The per-orbit ADC sums are compared for one orbit only, the capture of flagged pulses is not armed and read back through the host, the link alignment status (whole crossings and fine phase) of the ADC lanes and the halo links is not read back, and no test drives a disagreement between the crossing numbers of the ADC, halo and timing paths. The reset tests reach the first access after a reset only at the granularity of one register operation (``clk_proc``) or one frame (``clk_eth``, ``clk_rx``), and the access in the first cycle after the release is left to the bridge and port testbenches of the Ethernet chapter. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` and the long run (``--long``) were not run.
 
 Simulator notes
 ~~~~~~~~~~~~~~~

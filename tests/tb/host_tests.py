@@ -887,8 +887,10 @@ def domain_resets_script(script, ctx):
             if len(seen[name]) != 1 or seen[name][0][0] < at:
                 verdict.failures.append(f"{name} reset: expected one reset after crossing {at}, seen {seen[name]}")
         levels = busy_levels(ctx.run_dir)
+        # busy is a flip-flop that rises at the first clk_proc edge after rst, which can fall in
+        # the next slot, so it is judged from the second slot of the reset
         for a, b in seen["clk_proc"]:
-            low = [s for s in range(a, b) if level_at(levels, s) is False]
+            low = [s for s in range(a + 1, b) if level_at(levels, s) is False]
             if low:
                 verdict.failures.append(f"busy low at slot {low[0]} while rst_proc was asserted ({a} to {b})")
         # from the second slot of each reset, for the synchronizer and the serializer; the halo
@@ -916,7 +918,10 @@ MONITORS = [("START_COUNT", TRIGGER | 0x08), ("STOP_COUNT", TRIGGER | 0x0C), ("V
 EVENT_SLACK = 3
 
 
-def monitors_script(script, ctx):
+def monitors_script(script, ctx, injected=None):
+    """Monitor counters read twice; injected maps a counter to the crossings of the faults that
+    the testbench drove for it, and every other counter of the list must not grow."""
+    injected = injected or {}
     sends = [ctx.data + ORBIT // 2, ctx.n_cross - ORBIT // 2]
     # each counter read follows a read of BCID, which places it within a crossing
     ops = [op for _, addr in MONITORS for op in (read(PROC | 0x10), read(addr))]
@@ -946,6 +951,8 @@ def monitors_script(script, ctx):
             "BCR_COUNT": [s + EVENT_SLACK for s in range(ctx.n_cross) if s % ORBIT == ORBIT - 2],
             "L1A_COUNT": [s + EVENT_SLACK for s in accepted],
         }
+        for name, slots in injected.items():
+            events[name] = events.get(name, []) + [s + FAULT_SLACK for s in slots]
         def read_slot(answer, send, index):
             bcid = answer.results[2 * index].data
             slots = [s for s in range(send, answer.slot + 1) if s % ORBIT == bcid]
@@ -976,3 +983,99 @@ def monitors_script(script, ctx):
         return verdict
 
     return check
+
+
+# faults driven on the pins and the counters that must show them
+
+FAULT_SLACK = 8
+FRAME_FAULTS = dict(mask=0b101, at=14000, step=997, count=7)
+# The host reads, in this order, the monitors (answered at about 30,714), the bunch counter, the orbit
+# sums of the orbit before (23 reads, answered at about 31,232), and the bunch counter again after a
+# bunch-counter reset at a wrong crossing, 2790 of the last orbit. A clk_proc read takes about 18 crossings.
+SUMS_AT = 8 * ORBIT + 2300
+WRONG_BCR_AT = 8 * ORBIT + 2790
+AFTER_WRONG_BCR = 8 * ORBIT + 2900
+
+
+def fault_plusargs():
+    frames = FRAME_FAULTS
+    return [f"+frame_error_mask={frames['mask']}", f"+frame_error_at={frames['at']}",
+            f"+frame_error_step={frames['step']}", f"+frame_error_count={frames['count']}",
+            f"+bcr_extra_at={WRONG_BCR_AT}"]
+
+
+def monitor_faults_script(script, ctx):
+    """Frame-lane bit errors between the two monitor reads, each counted once in FRAME_ERRORS of its
+    ADC chip, and a bunch-counter reset at a wrong crossing after them: BCR_COUNT and BCR_MISS_COUNT
+    grow by one and bcid_locked clears."""
+    frames = FRAME_FAULTS
+    crossings = [frames["at"] + i * frames["step"] for i in range(frames["count"])]
+    injected = {f"FRAME_ERRORS[{chip}]": crossings for chip in range(3) if frames["mask"] >> chip & 1}
+    monitors = monitors_script(script, ctx, injected)
+    if not ctx.n_cross - ORBIT // 2 < WRONG_BCR_AT < AFTER_WRONG_BCR < ctx.n_cross - 300:
+        raise ValueError(f"the wrong bunch-counter reset at {WRONG_BCR_AT} does not fit a run of {ctx.n_cross}")
+    ops = [read(PROC | 0x00), read(PROC | 0x14), read(PROC | 0x18)]
+    script.at(ctx.n_cross - ORBIT // 2 + 200)
+    script.request(ops, "bunch counter before", tries=2, timeout_us=100, expect=[(OK, None)] * 3)
+    sums = [read(PROC | 0x0C), read(PEDESTAL | 0x18), read(PEDESTAL | 0x1C)] + \
+        [read(PEDESTAL | 0x200 + 4 * i) for i in range(20)]
+    script.at(SUMS_AT)
+    script.request(sums, "orbit sums", tries=2, timeout_us=100, expect=[(OK, None)] * len(sums))
+    script.at(AFTER_WRONG_BCR)
+    script.request(ops, "bunch counter after", tries=2, timeout_us=100, expect=[(OK, None)] * 3)
+
+    def check(outcome, ctx):
+        verdict = monitors(outcome, ctx)
+        answers = [outcome.result(script, f"bunch counter {when}") for when in ("before", "after")]
+        if None in answers:
+            verdict.failures.append("wrong bunch-counter reset: a read around it was not answered")
+            return verdict
+        before, after = ([r.data for r in answer.results] for answer in answers)
+        if not answers[0].slot < WRONG_BCR_AT < answers[1].slot - FAULT_SLACK:
+            verdict.failures.append(f"wrong bunch-counter reset at crossing {WRONG_BCR_AT} is not between the "
+                                    f"answers at crossings {answers[0].slot} and {answers[1].slot}")
+        found = dict(locked_before=before[0] & 1, locked_after=after[0] & 1,
+                     bcr_count=(after[1] - before[1]) & 0xFFFFFFFF, bcr_miss=(after[2] - before[2]) & 0xFFFFFFFF)
+        wanted = dict(locked_before=1, locked_after=0, bcr_count=1, bcr_miss=1)
+        wrong = {k: v for k, v in found.items() if v != wanted[k]}
+        if wrong:
+            verdict.failures.append(f"wrong bunch-counter reset at crossing {WRONG_BCR_AT}: {wrong}, expected "
+                                    f"{ {k: wanted[k] for k in wrong} }")
+        verdict.notes.append(f"wrong bunch-counter reset at crossing {WRONG_BCR_AT}: {found}")
+        orbit_sums_check(outcome.result(script, "orbit sums"), ctx, verdict)
+        # the board numbers the crossings anew from it, so words are not compared after it
+        verdict.resets = [dict(name="bunch-counter reset at a wrong crossing", window=[WRONG_BCR_AT - 2, ctx.n_cross],
+                               restart=False)]
+        return verdict
+
+    return check
+
+
+def orbit_sums_check(answer, ctx, verdict):
+    """ORBIT_SUM of every channel against the raw codes of the stimulus over the last whole orbit."""
+    import stimulus
+    if answer is None:
+        verdict.failures.append("orbit sums: no answer")
+        return
+    if not SUMS_AT <= answer.slot < WRONG_BCR_AT:
+        verdict.failures.append(f"orbit sums: answered at crossing {answer.slot}, outside {SUMS_AT} to {WRONG_BCR_AT}")
+        return
+    board_orbit, sum_orbit, status, *sums = (r.data for r in answer.results)
+    adc, _ = stimulus.read_stimulus(ctx.run_dir / "stim.txt")
+    adc = np.asarray(adc[:ctx.n_cross], dtype=np.int64)
+    # the testbench numbers crossing k as the board does, k mod 3564, so the last whole orbit is known
+    orbit = SUMS_AT // ORBIT - 1
+    expected = adc[orbit * ORBIT:(orbit + 1) * ORBIT].sum(axis=0) & 0xFFFFFF
+    failures = []
+    if status & 3 != 3:
+        failures.append(f"SUM_STATUS {status:#x}, expected complete and latched (0x3)")
+    if sum_orbit != (board_orbit - 1) & 0xFFFFFFFF:
+        failures.append(f"SUM_ORBIT {sum_orbit} with ORBIT {board_orbit}, expected the orbit before")
+    for channel, (value, want) in enumerate(zip(sums, expected)):
+        if value >> 24 != sum_orbit & 0xFF or value & 0xFFFFFF != int(want):
+            failures.append(f"ORBIT_SUM[{channel}] {value:#010x}, expected {(sum_orbit & 0xFF) << 24 | int(want):#010x} "
+                            f"(crossings {orbit * ORBIT} to {(orbit + 1) * ORBIT - 1})")
+    verdict.failures += [f"orbit sums: {f}" for f in failures]
+    verdict.notes.append(f"orbit sums of crossings {orbit * ORBIT} to {(orbit + 1) * ORBIT - 1} (board orbit {sum_orbit}): "
+                         f"{len(sums) - sum(1 for f in failures if f.startswith('ORBIT_SUM'))} of 20 channels equal "
+                         f"to the stimulus, SUM_STATUS {status:#x}")

@@ -44,6 +44,7 @@ QUIET_BEFORE_FALL = 2000
 FALL_ARRIVAL = 300
 # crossing by which the Ethernet PLL of the testbench has locked
 PORT_UP = 1000
+NO_OFFSET = "no record with a locked crossing number"
 
 
 class Report:
@@ -497,7 +498,7 @@ def check_run(run_dir, config, report):
         report.check("no lost record while the trigger honours busy", lossy)
 
     measured = ", ".join(f"{k:+d} crossings: {v}" for k, v in sorted(offsets.items()))
-    report.figure("accept offset", measured or "no record with a locked crossing number")
+    report.figure("accept offset", measured or NO_OFFSET)
     offset_failures = [] if offsets and set(offsets) == {0} else \
         [f"records name crossing (accept pin - {latency}) {measured or 'none'}; "
          f"the specification gives the crossing {latency} before the accept"]

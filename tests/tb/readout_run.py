@@ -18,6 +18,7 @@ ROOT = HERE.parents[1]
 sys.path.insert(0, str(HERE))
 
 import accepts  # noqa: E402
+import host  # noqa: E402
 import run as tb  # noqa: E402
 import stimulus  # noqa: E402
 from readout_host import Script  # noqa: E402
@@ -37,6 +38,7 @@ FILL_SPACING = 40
 # the accept offset is judged on its own, so that a listed miss of it hides no other check
 OFFSET_CHECK = "accept offset"
 OFFSET_TEST = "ro_accept_offset"
+NO_OFFSET = "no record with a locked crossing number"
 
 
 def events_test(rng, n_cross):
@@ -162,10 +164,10 @@ SHORT = [
     dict(name="ro_stall", orbits=3.5 + 12, make=stall_test, covers="busy, readout disabled, link down"),
     dict(name="ro_overrun", orbits=3.5 + 6.5, make=overrun_test, covers="R4, accepts past a full derandomizer"),
     dict(name="ro_reset", orbits=3.5 + 4, make=reset_test, covers="S5, clk_proc reset in mid-traffic, truncated event"),
-    # simulator seed 105 leaves the board address registers with a random power-up value, the listed fault
-    # of cable_sweep_b, and no request is answered
+    # the listed power_up fault gives the board address registers a random power-up value under some
+    # simulator seeds (105 and 115 with this RTL), and then no request is answered; 116 keeps the defaults
     dict(name="ro_eth_reset", orbits=3.5 + 4, make=eth_reset_test, covers="clk_eth reset in mid-traffic",
-         seed_shift=10),
+         seed_shift=11),
 ]
 RATES = [
     dict(name="ro_rates", orbits=3.5 + 120, make=rates_test, covers="100 kHz, 22 MB/s, fill and drain"),
@@ -210,28 +212,39 @@ def run_one(test, binary, latencies, build_dir, seed, timeout):
         return test, None, f"simulation failed (exit {result.returncode}): " + " | ".join(tail), wall
     check = subprocess.run([sys.executable, str(HERE / "readout_check.py"), str(run_dir)],
                            capture_output=True, text=True)
-    return test, check.stdout + check.stderr, f"{n_cross} crossings, {pulses} pulses, " \
-        f"{len((run_dir / 'accepts.txt').read_text().split())} accepts", wall
+    summary = f"{n_cross} crossings, {pulses} pulses, {len((run_dir / 'accepts.txt').read_text().split())} accepts"
+    try:
+        changes = host.power_up_changes(run_dir)
+    except (OSError, ValueError) as exc:
+        changes = [f"config_log.txt could not be read: {exc!r}"]
+    if changes:
+        summary += f", configuration changed before the host's first frame (power_up): {'; '.join(changes)}"
+    return test, check.stdout + check.stderr, summary, wall
 
 
 def verdicts(test, output, summary, wall):
-    """(label, passed, text) for the test and for its accept offset."""
+    """(label, passed, text, listing) for the test and for its accept offset; listing names the known
+    miss under which a line is reported when it is not its own."""
     label = f"{test['name']} ({test['covers']})"
     if output is None:
-        return [(label, False, summary)]
+        return [(label, False, summary, None)]
     lines = output.splitlines()
     failed = [line[5:] for line in lines if line.startswith("FAIL ") and not line[5:].startswith(OFFSET_CHECK)]
     offset = [line for line in lines if line[5:].startswith(OFFSET_CHECK) and line[:5] in ("PASS ", "FAIL ")]
     detail = "\n      ".join([f"{summary}, {wall:.0f} s wall"] + [line.strip() for line in lines
                                                                if not line.startswith("PASS ")])
-    out = [(label, not failed, detail)]
-    if offset:
-        figure = [line.split(": ", 1)[1] for line in lines if line.startswith(f"figure {OFFSET_CHECK}:")]
-        out.append((f"{OFFSET_TEST} ({test['name']})", offset[0].startswith("PASS"),
+    out = [(label, not failed, detail, None)]
+    name = f"{OFFSET_TEST} ({test['name']})"
+    figure = [line.split(": ", 1)[1] for line in lines if line.startswith(f"figure {OFFSET_CHECK}:")]
+    if offset and figure and figure[0] == NO_OFFSET and failed:
+        # nothing to judge because the test itself failed, so the line goes under the test's listing
+        out.append((name, False, f"cannot run, {NO_OFFSET}, because {test['name']} failed", test["name"]))
+    elif offset:
+        out.append((name, offset[0].startswith("PASS"),
                     "records name the accepted crossing " + (figure[0] if figure else "") +
-                    " (offset of the crossing number against accept pin less ACCEPT_LATENCY)"))
+                    " (offset of the crossing number against accept pin less ACCEPT_LATENCY)", None))
     else:
-        out.append((f"{OFFSET_TEST} ({test['name']})", False, "the checker gave no accept offset"))
+        out.append((name, False, "the checker gave no accept offset", test["name"] if failed else None))
     return out
 
 
@@ -275,8 +288,8 @@ def main():
     failed = misses = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for future in run_tests(pool, tests, binary, latencies, build_dir, args.seed, timeout):
-            for label, ok, text in future.result():
-                base = label.split(" ")[0]
+            for label, ok, text, listed in future.result():
+                base = listed or label.split(" ")[0]
                 if base in known:
                     misses += not ok
                     failed += ok

@@ -140,8 +140,11 @@ def edit_counter(run_dir, name, delta):
 
 
 def shift_busy(run_dir, pick, delta, fall=0):
+    """Moves a rise or fall of busy from free space. The first span of the log is the busy of
+    the start-up reset, which the free-space checks leave alone, so it is never picked."""
     lines = (run_dir / "busy.txt").read_text().split("\n")
-    rises = [i for i, line in enumerate(lines) if line.endswith(" 1")]
+    first_fall = next(i for i, line in enumerate(lines) if line.endswith(" 0"))
+    rises = [i for i, line in enumerate(lines) if line.endswith(" 1") and i > first_fall]
     index = rises[pick] + (1 if fall else 0)
     slot, value = lines[index].split()
     lines[index] = f"{int(slot) + (fall or delta)} {value}"
@@ -215,25 +218,29 @@ def plant(build_dir, plant_row):
     name, source, check, fault, expect = plant_row
     src = build_dir / source
     if not (src / "readout.json").exists():
-        return False, f"{name}: no finished run {source} to plant in"
+        return False, f"{name}: no finished run {source} to plant in", source, False
     with tempfile.TemporaryDirectory(dir=build_dir) as temp:
         copy = pathlib.Path(temp) / source
         shutil.copytree(src, copy, ignore=shutil.ignore_patterns("*.log", "trig*.txt", "halo_rx*.txt"))
         clean, _ = outcome(copy, check)
         try:
             fault(copy)
-        except (IndexError, ValueError, OSError) as exc:
-            return False, f"{name}: cannot plant ({type(exc).__name__}: {exc})"
+        except (IndexError, ValueError, OSError, StopIteration) as exc:
+            return False, f"{name}: cannot plant ({type(exc).__name__}: {exc})", source, False
         planted, line = outcome(copy, check)
     if expect == "flip":
         ok = {clean, planted} == {"PASS", "FAIL"}
     else:
         ok = (clean, planted) == ("PASS", "FAIL")
-    return ok, f"{name}: '{check}' {clean.lower()} untouched, {planted.lower()} planted" + ("" if ok else f" | {line}")
+    judged = expect == "flip" or clean == "PASS"
+    return ok, f"{name}: '{check}' {clean.lower()} untouched, {planted.lower()} planted" + \
+        ("" if ok else f" | {line}"), source, judged
 
 
 def plant_all(build_dir, jobs=4, sources=None):
-    """(caught, text) for every row of PLANTS, or for the rows planted in the named runs."""
+    """(caught, text, source run, judged) for every row of PLANTS, or for the rows planted in the
+    named runs; judged is false where the check already failed on the untouched run or the fault
+    could not be planted."""
     rows = [row for row in PLANTS if sources is None or row[1] in sources]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         return list(pool.map(lambda row: plant(pathlib.Path(build_dir), row), rows))
@@ -247,7 +254,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     failed = 0
     results = plant_all(args.build_dir.resolve(), args.jobs)
-    for ok, text in results:
+    for ok, text, _, _ in results:
         failed += not ok
         print(f"{'PASS' if ok else 'FAIL'} planted {text}")
     print(f"{len(results) - failed} of {len(results)} planted faults caught")

@@ -110,9 +110,9 @@ def tests(long_run, selftest):
              host=host_tests.monitors_script),
         # the board rescans its receiver (about 2,900 crossings), waits for a marker and
         # an orbit of ready, so the handshake takes about four orbits after the link returns
-        dict(name="halo_dropout", orbits=base + (12 if long_run else 9), covers="R1",
+        dict(name="halo_dropout", orbits=base + (12 if long_run else 9), covers="R1", ci=False,
              dead=dict(links=[0, 4], at=STARTUP + int(1.5 * ORBIT), length=3000)),
-        dict(name="clock_stop", covers="R7 R8, register port during the stop",
+        dict(name="clock_stop", covers="R7 R8, register port during the stop", ci=False,
              orbits=base + (stop_long // ORBIT + 40 if long_run else 18),
              stop=clock_stop, cleaner_relock=int(0.6 * ORBIT),
              host=lambda script, ctx: host_tests.poll_script(
@@ -137,6 +137,9 @@ def tests(long_run, selftest):
                  script, ctx, recovery_stop, ctx.n_cross - int(0.5 * ORBIT))),
         dict(name="domain_resets", host_only=True, orbits=base + 8, covers="R2, reset of each clock domain alone",
              host=host_tests.domain_resets_script),
+        dict(name="monitor_faults", host_only=True, orbits=base + 3,
+             covers="frame-lane bit errors, bunch-counter reset at a wrong crossing, monitor counters",
+             plusargs=host_tests.fault_plusargs(), host=host_tests.monitor_faults_script),
     ]
     if long_run:
         table[2]["pll_lock_ns"] = 15_000_000
@@ -372,6 +375,8 @@ def main():
     parser.add_argument("--selftest", action="store_true",
                         help="replay stand-in instead of the design, checks the testbench itself")
     parser.add_argument("--only", nargs="*", help="test names to run")
+    parser.add_argument("--with-moved", action="store_true",
+                        help="with --short, also the tests that CI leaves to the long run, at their short length")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=6, help="tests run side by side")
     parser.add_argument("--timeout", type=int, default=None)
@@ -446,6 +451,9 @@ def main():
         if binary is None or None in latencies:
             record(label, False, "not run: no simulation binary or no documented latency")
             continue
+        if not args.long and not args.selftest and not test.get("ci", True) and not args.with_moved:
+            print(f"not run, moved to the long run to keep CI short (--with-moved runs it here): {label}")
+            continue
         if args.selftest and (test.get("host_only") or test.get("expect_no_recovery")):
             print(f"not run in the self-test, the stand-in has no Ethernet port: {label}")
             continue
@@ -460,10 +468,16 @@ def main():
     power_up = []
     # the tests share one binary and run side by side in folders of their own, longest first
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        started = {id(test): pool.submit(run_test, test, binary, latencies, args.selftest, timeout)
-                   for _, test in sorted(jobs, key=lambda job: -job[1]["orbits"])}
+        started = {}
+        queue = [(test, False) for _, test in jobs] + [(test, True) for test in readout_tests]
+        for test, is_readout in sorted(queue, key=lambda item: -item[0]["orbits"]):
+            if is_readout:
+                started[id(test)] = readout_run.run_tests(pool, [test], binary, latencies, BUILD, args.seed,
+                                                          timeout)[0]
+            else:
+                started[id(test)] = pool.submit(run_test, test, binary, latencies, args.selftest, timeout)
         futures = [(label, test, started[id(test)]) for label, test in jobs]
-        readout = readout_run.run_tests(pool, readout_tests, binary, latencies, BUILD, args.seed, timeout)
+        readout = [started[id(test)] for test in readout_tests]
         for label, test, future in futures:
             ok, text, _, planted = future.result()
             record(label, ok, text)
@@ -479,12 +493,20 @@ def main():
                 record("bad input is caught", caught, detail)
 
         for future in readout:
-            for label, ok, text in future.result():
-                record(label, ok, text)
+            for label, ok, text, listed in future.result():
+                record(label, ok, text, base=listed)
+        for test in readout_tests:
+            try:
+                changes = host.power_up_changes(BUILD / test["name"])
+                power_up.append((test["name"], not changes, "; ".join(changes)))
+            except (OSError, ValueError) as exc:
+                power_up.append((test["name"], False, f"config_log.txt could not be read: {exc!r}"))
     if readout_tests:
         sources = {test["name"] for test in readout_tests}
-        for caught, detail in readout_selftest.plant_all(BUILD, args.jobs, sources):
-            record(f"bad input is caught (readout, {detail.split(':')[0]})", caught, detail)
+        for caught, detail, source, judged in readout_selftest.plant_all(BUILD, args.jobs, sources):
+            # a plant whose check cannot pass on the untouched run of a listed test shares its listing
+            record(f"bad input is caught (readout, {detail.split(':')[0]})", caught, detail,
+                   base=source if not caught and not judged and source in known else None)
 
     if power_up:
         changed = [f"{name}: {detail}" for name, clean, detail in power_up if not clean]

@@ -26,6 +26,10 @@ module tb_top
   int     halo_latency = 0;
   int     osc_ppm = 30;
   int     accept_latency = 500;
+  int     frame_error_mask = 0;
+  longint frame_error_at = -1, frame_error_step = 1;
+  int     frame_error_count = 0;
+  longint bcr_extra_at = -1;
 
   initial begin
     void'($value$plusargs("stim=%s", stim_path));
@@ -52,6 +56,11 @@ module tb_top
     void'($value$plusargs("halo_latency=%d", halo_latency));
     void'($value$plusargs("osc_ppm=%d", osc_ppm));
     void'($value$plusargs("accept_latency=%d", accept_latency));
+    void'($value$plusargs("frame_error_mask=%d", frame_error_mask));
+    void'($value$plusargs("frame_error_at=%d", frame_error_at));
+    void'($value$plusargs("frame_error_step=%d", frame_error_step));
+    void'($value$plusargs("frame_error_count=%d", frame_error_count));
+    void'($value$plusargs("bcr_extra_at=%d", bcr_extra_at));
   end
 
   // pins
@@ -205,7 +214,7 @@ module tb_top
 
       t = crossing_start(k) + timing_delay_ps;
       if (t > $time) #(t - $time);
-      bcr = (k % ORBIT) == bcr_bcid;
+      bcr = (k % ORBIT) == bcr_bcid || k == bcr_extra_at;
       l1a = accept_at.exists(k);
 
       t = crossing_start(k) + longint'(CROSSING_PS / 2.0);
@@ -283,8 +292,15 @@ module tb_top
           drift = adc_drift_ps * (offset < adc_drift_orbits * ORBIT / 2 ? offset : adc_drift_orbits * ORBIT - offset)
                   / (adc_drift_orbits * ORBIT / 2);
         end
-        if (lane >= 20) value = 12'hFC0;
-        else value = adc_ring[(k - adc_latency) % RING][lane];
+        if (lane >= 20) begin
+          value = 12'hFC0;
+          // one inverted bit, kept off the word edges
+          if (frame_error_mask[lane >= 20 ? lane - 20 : 0] && frame_error_at >= 0 && k >= frame_error_at &&
+              (k - frame_error_at) % frame_error_step == 0 && (k - frame_error_at) / frame_error_step < frame_error_count)
+            value[2 + ((k - frame_error_at) / frame_error_step) % 8] ^= 1'b1;
+        end else begin
+          value = adc_ring[(k - adc_latency) % RING][lane];
+        end
         for (int i = 0; i < 12; i++) begin
           if (adc_lane[lane] != value[11 - i]) begin
             t = crossing_start(k) + adc_phase_ps + skew + drift + longint'(real'(i) * BIT_PS);
