@@ -113,7 +113,7 @@ What keeps the latency fixed
 Readout
 -------
 
-The readout is a sink of the pipeline and adds nothing to the latency above. Its own latencies are counted from the pins as well: an accept on the ``l1a`` pin ``ACCEPT_LATENCY`` crossings after a crossing reads the samples of that crossing, and the two crossings that the accept needs from the pin to ``tm.l1a`` are taken off inside the unit (``ACCEPT_DELAY``). The taps of the readout may arrive at any cycle of their crossing, because the latency buffer writes them by their tags.
+The readout is a sink of the pipeline and adds nothing to the latency above. Its own latencies are counted from the pins as well: an accept on the ``l1a`` pin ``ACCEPT_LATENCY`` crossings after a crossing reads the samples of that crossing, and the three crossings that the accept needs from the pin to ``tm.l1a`` are taken off inside the unit (``ACCEPT_DELAY``). The taps of the readout may arrive at any cycle of their crossing, because the latency buffer writes them by their tags.
 
 The readout takes ``tm`` from its timing copy with ``TM_DELAY_READOUT`` 0. Any other value moves ``tm.first``, ``tm.l1a`` and the crossing numbers together and leaves the accepted crossing unchanged, so the unit needs no particular delay. The pipeline registers added to the readout for timing lie off the trigger path and are counted here against the limits of the readout chapter:
 

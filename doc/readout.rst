@@ -60,7 +60,7 @@ Ports
      - ``clk_proc``
      - register block ``0x0108``, answered three cycles after the request
 
-Besides ``WINDOW``, ``PRE`` and ``DERAND_BANKS`` (15), the unit has the parameter ``ACCEPT_DELAY`` (2), the crossings from the pin crossing of an accept to the crossing in which ``tm.l1a`` is high (see Accepts below). Its default matches ``proc_timing``, and ``awash_core`` keeps it.
+Besides ``WINDOW``, ``PRE`` and ``DERAND_BANKS`` (15), the unit has the parameter ``ACCEPT_DELAY`` (3), the crossings from the pin crossing of an accept to the crossing in which ``tm.l1a`` is high (see Accepts below). Its default matches ``proc_timing``, and ``awash_core`` keeps it.
 
 Inputs and timing
 -----------------

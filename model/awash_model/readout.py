@@ -73,10 +73,11 @@ class Timing:
     """Cycle figures of the readout and the Ethernet port, in clk_proc cycles unless named.
 
     pin_delay is the number of crossings from the crossing in which the accept pin is
-    high to the crossing in which the readout takes the accept (two input registers
-    and the crossing start).
+    high to the crossing in which the readout takes the accept (ACCEPT_DELAY of the
+    readout: the pin register, the sample taken into the crossing after next, and the
+    crossing start).
     """
-    pin_delay: int = 2
+    pin_delay: int = 3
     place_cycles: int = 4
     full_cycles: int = 0
     old_cycles: int = 12

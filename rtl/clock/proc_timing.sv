@@ -30,98 +30,97 @@ module proc_timing
   assign sample_now = slot_valid && slot_proc == ((sample_slot == 2'd3) ? 2'd2 : sample_slot);
 
   // crossing counters
-  logic [11:0] bcid;
-  logic [31:0] orbit;
-  logic [9:0]  xnum;
-  logic        locked;
   logic        running;
-  logic [11:0] next_bcid, new_bcid;
-  logic        bcr_now, l1a_now, bcr_expected;
+  logic [11:0] next_bcid, offset_next;
+  logic        next_is_zero, offset_next_is_zero;
+  logic        bcr_prev, l1a_prev, bcr_expected;
   logic [31:0] bcr_count, bcr_miss_count, l1a_count;
 
-  // bcid changes once a crossing, so the next value is prepared a cycle ahead
+  // A pin taken in crossing N acts on crossing N + 2, so that the early timing below is a
+  // register whatever SAMPLE_SLOT is. The count is unchanged, because N + 2 gets the
+  // offset plus one, as it would have counted from an offset loaded into N + 1.
   always_ff @(posedge clk) begin
-    next_bcid <= (bcid == 12'(CROSSINGS_PER_ORBIT - 1)) ? 12'd0 : bcid + 12'd1;
-    bcr_expected <= running && ((bcid == 12'(CROSSINGS_PER_ORBIT - 1)) ? 12'd0 : bcid + 12'd1) == bcr_offset;
+    offset_next         <= (bcr_offset == 12'(CROSSINGS_PER_ORBIT - 1)) ? 12'd0 : bcr_offset + 12'd1;
+    offset_next_is_zero <= bcr_offset == 12'(CROSSINGS_PER_ORBIT - 1);
   end
 
-  assign bcr_now = sample_now ? bcr_in : bcr_taken;
-  assign l1a_now = sample_now ? l1a_in : l1a_taken;
-  assign new_bcid = bcr_now ? bcr_offset : next_bcid;
+  // early timing, one cycle ahead of tm, every field from a register
+  proc_timing_t tm_e;
+  logic [1:0]   slot_e, slot_q;
 
-  // The slot runs through rst, like the divider it follows, so that a unit can keep its own
-  // copy of the slot one cycle ahead of tm without a decode on the shared net.
-  proc_timing_t tm_q;
-  logic [1:0]   slot_q;
-
-  initial slot_q = 2'd0;
-
-  always_ff @(posedge clk) slot_q <= (slot_proc == 2'd2) ? 2'd0 : slot_proc + 2'd1;
-
-  always_comb begin
-    tm = tm_q;
-    tm.slot = slot_q;
+  initial begin
+    slot_e = 2'd0;
+    slot_q = 2'd0;
   end
 
-  // next value of tm, so that the per-unit copies registered from it line up with tm
-  proc_timing_t tm_d;
-
-  always_comb begin
-    tm_d = tm_q;
-    tm_d.first = slot_valid && slot_proc == 2'd1;
-    if (tm_q.first) begin
-      tm_d.bcid        = new_bcid;
-      tm_d.orbit       = (new_bcid == 12'd0) ? orbit + 1'b1 : orbit;
-      tm_d.xnum        = xnum + 10'd1;
-      tm_d.bcid_locked = bcr_now ? bcr_expected : locked;
-      tm_d.orbit_start = new_bcid == 12'd0;
-      tm_d.l1a         = l1a_now;
-    end
+  // the slot runs through rst, like the divider it follows
+  always_ff @(posedge clk) begin
+    slot_e <= (slot_proc == 2'd0) ? 2'd2 : slot_proc - 2'd1;
+    slot_q <= slot_e;
   end
 
-  always_comb begin
-    tm_early = rst ? '0 : tm_d;
-    tm_early.slot = (slot_proc == 2'd2) ? 2'd0 : slot_proc + 2'd1;
+  // the crossing after the current one, prepared while tm_e holds the current one
+  always_ff @(posedge clk) begin
+    next_bcid    <= (tm_e.bcid == 12'(CROSSINGS_PER_ORBIT - 1)) ? 12'd0 : tm_e.bcid + 12'd1;
+    next_is_zero <= tm_e.bcid == 12'(CROSSINGS_PER_ORBIT - 1);
+    bcr_expected <= running && tm_e.bcid == bcr_offset;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      tm_q <= '0;
-      bcid <= 12'd0;
-      orbit <= '0;
-      xnum <= '0;
-      locked <= 1'b0;
+      tm_e <= '0;
       running <= 1'b0;
       bcr_taken <= 1'b0;
       l1a_taken <= 1'b0;
+      bcr_prev <= 1'b0;
+      l1a_prev <= 1'b0;
       bcr_count <= '0;
       bcr_miss_count <= '0;
       l1a_count <= '0;
     end else begin
-      tm_q <= tm_d;
+      tm_e.first <= slot_valid && slot_proc == 2'd0;
 
-      if (sample_now) begin
+      // new crossing on the edge before the one that starts slot 0
+      if (tm_e.first) begin
+        running <= 1'b1;
+        tm_e.bcid        <= bcr_prev ? offset_next : next_bcid;
+        tm_e.orbit       <= (bcr_prev ? offset_next_is_zero : next_is_zero) ? tm_e.orbit + 1'b1 : tm_e.orbit;
+        tm_e.orbit_start <= bcr_prev ? offset_next_is_zero : next_is_zero;
+        tm_e.xnum        <= tm_e.xnum + 10'd1;
+        tm_e.l1a         <= l1a_prev;
+        if (bcr_prev) begin
+          tm_e.bcid_locked <= bcr_expected;
+          bcr_count <= bcr_count + 1'b1;
+          if (!bcr_expected && tm_e.bcid_locked && bcr_miss_count != '1)
+            bcr_miss_count <= bcr_miss_count + 1'b1;
+        end
+        if (l1a_prev) l1a_count <= l1a_count + 1'b1;
+      end
+
+      // pins of this crossing, passed on at its last slot
+      if (slot_valid && slot_proc == 2'd2) begin
+        bcr_prev  <= sample_now ? bcr_in : bcr_taken;
+        l1a_prev  <= sample_now ? l1a_in : l1a_taken;
+        bcr_taken <= 1'b0;
+        l1a_taken <= 1'b0;
+      end else if (sample_now) begin
         bcr_taken <= bcr_in;
         l1a_taken <= l1a_in;
       end
-
-      // new crossing on the edge that starts slot 0
-      if (tm.first) begin
-        running <= 1'b1;
-        bcid <= new_bcid;
-        xnum <= xnum + 10'd1;
-        if (new_bcid == 12'd0) orbit <= orbit + 1'b1;
-        if (bcr_now) begin
-          locked <= bcr_expected;
-          bcr_count <= bcr_count + 1'b1;
-          if (!bcr_expected && locked && bcr_miss_count != '1) bcr_miss_count <= bcr_miss_count + 1'b1;
-        end
-        if (l1a_now) l1a_count <= l1a_count + 1'b1;
-
-        bcr_taken <= 1'b0;
-        l1a_taken <= 1'b0;
-      end
     end
+  end
+
+  proc_timing_t tm_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tm_q <= '0;
+    else     tm_q <= tm_e;
+
+  always_comb begin
+    tm = tm_q;
+    tm.slot = slot_q;
+    tm_early = tm_e;
+    tm_early.slot = slot_e;
   end
 
   // register block

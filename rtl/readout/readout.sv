@@ -6,7 +6,7 @@ module readout
   parameter int DERAND_BANKS = 15,
   // crossings from the crossing in which the l1a pin carries an accept to the crossing in
   // which tm.l1a is high, two with the input registers of proc_timing at SAMPLE_SLOT 0
-  parameter int ACCEPT_DELAY = 2
+  parameter int ACCEPT_DELAY = 3
 ) (
   input  logic            clk,
   input  logic            rst,

@@ -42,11 +42,19 @@ module tb_proc_timing;
   int crossing = 0;
   always @(posedge clk) if (slot == 2'd2 && slot_valid) crossing <= crossing + 1;
 
+  // returns in slot 0 of the crossing after next, the first one that the pin acts on
+  logic [11:0] bcid_driven, bcid_after;
+
   task automatic pulse_pin(input bit which, input int at_crossing);
     wait (crossing == at_crossing && slot == 2'd0);
+    #0.2 bcid_driven = tm.bcid;
     if (which) l1a_pin <= 1'b1; else bcr_pin <= 1'b1;
     repeat (3) @(posedge clk);
     if (which) l1a_pin <= 1'b0; else bcr_pin <= 1'b0;
+    #0.2 bcid_after = tm.bcid;
+    if (bcid_after != ((bcid_driven == 12'(CROSSINGS_PER_ORBIT - 1)) ? 12'd0 : bcid_driven + 12'd1))
+      fail($sformatf("crossing after the pin has bcid %0d, expected it to count on from %0d", bcid_after, bcid_driven));
+    repeat (3) @(posedge clk);
   endtask
 
   // first marks slot 2
@@ -70,22 +78,24 @@ module tb_proc_timing;
     @(posedge clk);
     slot_valid <= 1'b1;
 
-    // first bunch-counter reset loads the offset, not yet locked
+    // first bunch-counter reset: the crossing after next counts on from the offset, not yet locked
     pulse_pin(1'b0, 10);
     #1;
-    if (tm.bcid != 12'd100) fail($sformatf("bcid %0d after the first reset, expected 100", tm.bcid));
+    if (tm.bcid != 12'd101) fail($sformatf("bcid %0d after the first reset, expected 101", tm.bcid));
     if (tm.bcid_locked) fail("locked after one reset");
 
     // a reset one orbit later is expected and locks
     pulse_pin(1'b0, 10 + CROSSINGS_PER_ORBIT);
     #1;
-    if (tm.bcid != 12'd100) fail("bcid after the second reset");
+    if (tm.bcid != 12'd101) fail("bcid after the second reset");
     if (!tm.bcid_locked) fail("not locked after the expected reset");
 
     // an accept is flagged for one crossing
     pulse_pin(1'b1, 20 + CROSSINGS_PER_ORBIT);
     repeat (12) @(posedge clk);
     if (l1a_seen != 1) fail($sformatf("%0d accepts flagged, expected 1", l1a_seen));
+    if (l1a_bcid != bcid_driven + 12'd2)
+      fail($sformatf("accept flagged at bcid %0d, expected two crossings after %0d", l1a_bcid, bcid_driven));
 
     // orbit counts when bcid wraps
     orbit_before = tm.orbit;

@@ -5,7 +5,7 @@ import sys
 CROSSINGS = 3564
 CHANNELS = 20
 # crossings from an l1a pin crossing to tm.l1a, proc_timing at SAMPLE_SLOT 0
-ACCEPT_DELAY = 2
+ACCEPT_DELAY = 3
 
 
 def code_of(x, c):
