@@ -239,12 +239,12 @@ module pedestal_baseline
     always_ff @(posedge clk) unit_result[u] <= result;
   end
 
-  // Table addresses pass a register per group of four channels and then one per channel, so
-  // no address net reaches more than four blocks. The group copies of the crossing are input
-  // registers, which keeps the read at two cycles from the group register. Write addresses are
-  // known a crossing ahead and take both stages in the cycles before the write.
-  logic [11:0] bcid_group  [GROUPS];
-  logic [11:0] read_group  [GROUPS];
+  // Table addresses pass two registers per group of four channels, so no address net reaches
+  // more than the 16 blocks of its group. A second stage per channel stalls the static placer.
+  // The group copies of the crossing are input registers, which keeps the read at two cycles
+  // from the first group register. Write addresses are known a crossing ahead and take both
+  // stages in the cycles before the write.
+  logic [11:0] raddr_group [GROUPS];
   logic [11:0] waddr_group [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_address
@@ -258,9 +258,16 @@ module pedestal_baseline
       waddr_copy <= clearing ? clear_addr : ring[g][0] ? write_addr2 : write_addr1;
     end
 
-    assign bcid_group[g]  = bcid_copy;
-    assign read_group[g]  = read_copy;
-    assign waddr_group[g] = waddr_copy;
+    // second stage, shared by the four channels of the group
+    logic [11:0] raddr_copy, waddr2_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      raddr_copy  <= ring[g][1] ? bcid_copy : read_copy;
+      waddr2_copy <= waddr_copy;
+    end
+
+    assign raddr_group[g] = raddr_copy;
+    assign waddr_group[g] = waddr2_copy;
   end
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel
@@ -279,10 +286,8 @@ module pedestal_baseline
 
     initial table_we = 1'b0;
 
-    (* keep *) always_ff @(posedge clk) begin
-      table_raddr <= ring[GROUP][1] ? bcid_group[GROUP] : read_group[GROUP];
-      table_waddr <= waddr_group[GROUP];
-    end
+    assign table_raddr = raddr_group[GROUP];
+    assign table_waddr = waddr_group[GROUP];
 
 `ifdef SYNTHESIS
     // four DP16KD of 2K x 9, two halves by address bit 11. The output register of the block

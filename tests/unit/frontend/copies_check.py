@@ -26,8 +26,8 @@ FAMILIES = {
         "crossing input copy": (r"g_address\[\d+\]\.bcid_copy", 5),
         "register read address": (r"g_address\[\d+\]\.read_copy", 5),
         "group write address": (r"g_address\[\d+\]\.waddr_copy", 5),
-        "channel read address": (r"g_channel\[\d+\]\.table_raddr", 20),
-        "channel write address": (r"g_channel\[\d+\]\.table_waddr", 20),
+        "group table read address": (r"g_address\[\d+\]\.raddr_copy", 5),
+        "group table write address": (r"g_address\[\d+\]\.waddr2_copy", 5),
         "update shift": (r"g_unit\[\d+\]\.step_shift", 7),
     },
     "filter_bank": {
