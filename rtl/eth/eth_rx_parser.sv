@@ -119,7 +119,7 @@ module eth_rx_parser
   logic [10:0] length;
   logic [7:0]  in_data;
   strobe_t     strobe, s;
-  logic        s_valid, s_last, s_crc_error, s_frame_error;
+  logic        s_valid, s_last, s_crc_error, s_frame_error, s_clear;
   logic [7:0]  data;
 
   assign in_data = in_entry.data;
@@ -187,6 +187,7 @@ module eth_rx_parser
 
   always_ff @(posedge clk) begin
     s_valid       <= in_valid && !fifo_rst && !rst;
+    s_clear       <= rst || fifo_rst || (in_valid && in_entry.last);
     s             <= strobe;
     data          <= in_data;
     s_last        <= in_entry.last;
@@ -213,7 +214,8 @@ module eth_rx_parser
   always_ff @(posedge clk) begin
     buf_we <= 1'b0;
 
-    if (rst || fifo_rst || (s_valid && s_last)) begin
+    // s_clear is the registered frame end or reset, so that rst does not reach every enable
+    if (s_clear) begin
       unicast_ok   <= 1'b1;
       broadcast_ok <= 1'b1;
       ip_ok        <= 1'b1;
