@@ -290,7 +290,7 @@ The two bridge halves are reset together. The ``clk_eth`` half resets on ``rst_e
    * - ``rst_eth``
      - Lost, with no response. An operation that had passed the bridge may have been performed. The host repeats the request.
      - A frame in transmission is cut, the PHY sends a short frame with a bad FCS, and the host drops it. Events held in the port are lost. A frame in reception is lost.
-     - Configuration registers and the PHY keep their state; counters restart at zero. The receive path leaves reset within the preamble, so a frame whose preamble starts in the first cycle after release is received and answered (``tb_eth_port``). The bridge answers DOWN until both halves are out of reset, 38 cycles after release in the bridge testbench.
+     - Configuration registers and the PHY keep their state; counters restart at zero. ``eth_regs`` takes no request while ``rst_eth`` is asserted, and its request stages start cleared at device configuration, so no write comes from the first clock edges. The receive path leaves reset within the preamble, so a frame whose preamble starts in the first cycle after release is received and answered (``tb_eth_port``). The bridge answers DOWN until both halves are out of reset, 38 cycles after release in the bridge testbench.
    * - ``rst_rx`` (RXC stops, link down)
      - A request still in reception is lost. A request already received is executed and answered.
      - A frame in reception is lost and the tail that arrives after RXC returns is ignored. Transmission goes on, but no new readout packet starts while the link is down.
@@ -372,7 +372,7 @@ Resources and timing
      - 260.7 MHz
      - 224.7 MHz
 
-Every seed meets every target. The worst ``clk_eth`` paths of the three seeds (5.7 to 5.9 ns) lie in different units: from the receive FIFO's valid flag to the address byte that ``eth_rx_parser`` prepares, from the index register of ``eth_regs`` to the enable of a configuration register, and inside ``eth_tx_mac``.
+Every seed meets every target. With the power-up values and ``rst`` terms of the request stages of ``eth_regs``, seed 1 was run again and gave 178.7 MHz on ``clk_eth``, 249.9 MHz on ``rgmii_rxc`` and 222.6 MHz on ``clk_proc``, with 2,831 LUT4 and 3,756 flip-flops. Seeds 2 and 3 were not run again. The worst ``clk_eth`` paths of the three seeds of the version before (5.7 to 5.9 ns) lie in different units: from the receive FIFO's valid flag to the address byte that ``eth_rx_parser`` prepares, from the index register of ``eth_regs`` to the enable of a configuration register, and inside ``eth_tx_mac``.
 
 In the routed full image of the landed code, the worst ``clk_eth`` path (8.23 ns, 121.5 MHz) ran from the address register of the own block through a decode that synthesis shared with the read multiplexer of the clock supervisor into the answer of the board block. The own block now registers its decode with the request, and the master registers the board answer on arrival, so the supervisor's answer is a path of its own from its answer register to that input register. The other ``clk_eth`` paths of the port above 7 ns in that run are registered too: the choice of the next frame in ``eth_tx_builder`` no longer drives the enables of the frame fields (7.88 ns), the request header is loaded from a registered commit (7.74 ns), each target of the master has its own request flip-flop, and the bridge registers its tag comparison (4.9 ns across the clock crossing, now about 2 ns to a flip-flop). These paths are checked here only out of context, not in a full place and route.
 
@@ -423,6 +423,8 @@ Verification
 ``tb_eth_port`` drives the RGMII pins from a frame-level PHY model, with RXC 100 ppm slow and the I/O cells modelled by ``rtl/sim/ecp5``. It checks ARP replies, a write and read back in every target domain, a repeated request with the same response, a 120-operation request, frames with a bad FCS, a malformed payload and an unknown port (not answered, counted), requests to ``clk_proc`` in reset (DOWN) and with its clock stopped (UNKNOWN for the operation held, then DOWN for a write that must not be performed), a ``clk_proc`` reset in the middle of a 120-operation request, a request whose preamble starts in the first cycle after ``rst_eth``, RXC stopping in the middle of a request and a request queued in the cycle in which ``link_up`` returns, readout events of 1 to 800 words with random stalls of the stream, register requests during heavy readout, the link going down during readout (no word taken while down, every event delivered once and in order), and an MDIO command repeated with the same sequence number.
 
 ``tb_eth_reg_bridge`` tests the bridge alone: a write and a read to a block that never answers (DECODE, no data, the next access served), an access in each of the first 80 cycles after a ``rst_proc`` and after a ``rst_eth``, ``rst_proc`` at 40 points of a write and ``clk_proc`` stopping at 30 points of a write, where OK must leave the new value, DOWN the old one, and only UNKNOWN either (OK 24, DOWN 10, UNKNOWN 36 in the last run, and every answer must occur at least once), ``rst_eth`` at 40 points of a read, ``clk_proc`` stopping at 30 points of a read while a second request is pending when it returns (no stale answer is taken), and ``clk_proc`` stopping with a request held while 20 more requests arrive (all answered DOWN, the next one after the clock returns is right).
+
+``tests/unit/eth/power_up.sh`` builds ``tb_eth_regs_power`` with ``--x-initial unique`` and runs it with ``+verilator+rand+reset+2`` for seeds 1 to 60. ``eth_regs`` starts from random values in every register without a power-up value, a write to ``BOARD_MAC_HIGH`` and one to ``BOARD_IP`` arrive while ``rst`` is asserted, and a write to ``BOARD_IP`` arrives in the first cycle after ``rst``. Every configuration register must keep its default, no answer may come during ``rst``, and the first write after it must be answered OK and performed. The version without power-up values and without the ``rst`` terms in the request stages failed on all 60 seeds (a changed ``BOARD_MAC_HIGH`` or an answer during ``rst``).
 
 A copy of the bridge that answers DOWN for every operation it gives up on, whether or not it had handed it over, fails ``tb_eth_reg_bridge`` with 12 writes that were answered DOWN and performed. A copy whose ``clk_proc`` half never gives up on a silent block fails it on the three silent-block checks.
 

@@ -24,7 +24,7 @@ Transmit
 
 Data starts with the word of crossing 0 that follows a whole orbit of ready received from the partner, and a data word from the partner counts as ready. A word without a valid ``ecal_tag`` is sent as idle without the marker.
 
-Bits 11 to 8 of each word (the head) are written at the end of slot 1 of the next crossing and bits 7 to 0 (the tail) at the end of slot 2, and each is held for a whole crossing. The eight codes of word positions 0 and 1 have been compared by then, so the head can leave, and the tail codes a slot later. The link side takes the head at the end of link slot 2 and the tail at the end of link slot 0, each one slot after it was written, and drives ``halo_d`` with bits 11 to 8 in link slot 0, bits 7 to 4 in slot 1 and bits 3 to 0 in slot 2, ``halo_d[l][0]`` first. While ``link_holdover`` or ``rst_proc`` is high (each through a two-register synchronizer), ``slot_link_valid`` is low or ``slot_link`` disagrees with the link-side slot count, the link side sends idle and never reads the proc words. The choice is made when the head is taken and holds for the whole word.
+Bits 11 to 8 of each word (the head) are written at the end of slot 1 of the next crossing and bits 7 to 0 (the tail) at the end of slot 2, and each is held for a whole crossing. The eight codes of word positions 0 and 1 have been compared by then, so the head can leave, and the tail codes a slot later. The link side takes the head at the end of link slot 2 and the tail at the end of link slot 0, each one slot after it was written, and drives ``halo_d`` with bits 11 to 8 in link slot 0, bits 7 to 4 in slot 1 and bits 3 to 0 in slot 2, ``halo_d[l][0]`` first. While ``link_holdover`` or ``rst_proc`` is high (each through a two-register synchronizer), ``rst_link`` is high, ``slot_link_valid`` is low or ``slot_link`` disagrees with the link-side slot count, the link side sends idle and never reads the proc words. The choice is made when the head is taken and holds for the whole word.
 
 Receive
 -------
@@ -194,10 +194,12 @@ Each held transfer tolerates a phase offset between the two clocks of less than 
 Resets
 ------
 
-``rst_proc`` returns every receiver to the off state and then to a scan, clears the delayed tag for 16 crossings, the loss count of every line and the pending counter events, and makes the link side send idle. It keeps the registers, sets and counters. Each receiver and the common logic take ``rst`` through a register of their own, and the register port takes it directly, so a request in the first cycle after ``rst`` is answered. ``rst_link`` restarts the link-side slot count and drives ``halo_d`` low. It does not touch the proc side, which keeps its words, and the receivers see idle or garbage and rescan as needed.
+``rst_proc`` returns every receiver to the off state and then to a scan, clears the delayed tag for 16 crossings, the loss count of every line and the pending counter events, and makes the link side send idle. It keeps the registers, sets and counters. Each receiver and the common logic take ``rst`` through a register of their own, and the register port takes it directly, so a request in the first cycle after ``rst`` is answered. While ``rst_link`` is asserted the link side sends idle words, chosen when each head is taken, so the word in flight is completed. The slot count and the output registers are not reset by it, so the idle words keep their framing. ``rst_link`` does not touch the proc side, which keeps its words, and the receivers see idle or garbage and rescan as needed.
 
 Verification
 ------------
+
+``tests/unit/halo/power_up.sh`` builds ``reg_decode`` and ``halo_links`` with ``--x-initial unique`` and runs them with ``+verilator+rand+reset+2`` for seeds 1 to 60. Writes to ``TARGET`` and ``LINK_ENABLE`` arrive through the decoder while ``rst`` is asserted, and a write to ``LINK_ENABLE`` in the first cycle after it. ``LINK_ENABLE``, ``TARGET`` and ``HALF_WIDTH`` must keep their defaults until that write, no answer may come during ``rst``, and the write must be answered OK and performed. The version whose write flags had no power-up value and were not masked by ``rst`` failed on 10 of the 60 seeds (``TARGET`` changed at the first edges).
 
 ``tests/unit/halo/run.py`` builds a testbench with Verilator in which two boards, each with the behavioral DELAYF, IDDRX2F, ODDRX2F and CLKDIVF models, are looped through their six link pairs (north to south, west to east). Board B runs 8.3 ns behind board A, and the proc clocks sit 2.0 ns behind and 3.1 ns ahead of the link clocks. Every valid code of both boards is compared with the code computed from the partner's energies and the threshold set of its tag, the tag is checked against the crossing, the ``halo_target`` port may change only where a crossing starts, and the run passes only when all 18 codes of both boards have been valid for 1,000 crossings without a mismatch and every sampling point lies at least 35 taps from every edge the scan saw. The sweep runs use an orbit of 600 crossings to save time. The receiver uses only the crossing 0 events, not the orbit length. Verilator evaluates the right-hand side of an intra-assignment delay when the delay ends, so a delay longer than one bit loses bits. The testbench cables are therefore chains of sections shorter than one bit, and the DELAYF model keeps a queue of edges, which ``tests/clock/tb_delayf_taps.sv`` shows exact to 0.5 ps at every tap in Verilator and Icarus.
 
@@ -261,7 +263,7 @@ Out of context (``tests/unit/trigger/ooc.sh halo_links <seed>``, which runs ``sy
      - 164.4
      - 197.3
 
-Seed 4 was not run for this version. On seed 1 the worst ``clk`` path (5.9 ns) runs inside one receiver, from its word offset through the slip and observation compares into the reset of its scan counter, as in the version before. The unit uses 4,972 LUTs (``TRELLIS_COMB``, comparators and LUT RAM included), 2,371 flip-flops and 48 LUT RAM write ports. The unit table of the specification estimates 4,200 LUTs for the 12 links, so the estimate is not met. In an earlier synthesis of each part alone, the six receivers (scan, centre, handshake and delay line) took about 300 LUTs each, the encoder about 860 of which its threshold comparators took 576, and the link side about 690, most of it word alignment and control-word search. The encoder now compares five codes at a time on 30 comparators, and the flip-flop count grew with the arrival registers and the slot and reset copies.
+With the power-up values of the register slave and the ``rst_link`` change of the link side, seed 1 gave 161.0 MHz on ``clk`` and 185.9 MHz on ``clk_link`` (4,967 LUTs, 2,371 flip-flops), and seeds 2 and 3 were not run again. Its worst ``clk`` path (6.2 ns) runs inside receiver 2, from its state through the end-of-scan decode into the reset of its edge count, which neither change touched. Seed 4 was not run for this version. On seed 1 the worst ``clk`` path (5.9 ns) runs inside one receiver, from its word offset through the slip and observation compares into the reset of its scan counter, as in the version before. The unit uses 4,972 LUTs (``TRELLIS_COMB``, comparators and LUT RAM included), 2,371 flip-flops and 48 LUT RAM write ports. The unit table of the specification estimates 4,200 LUTs for the 12 links, so the estimate is not met. In an earlier synthesis of each part alone, the six receivers (scan, centre, handshake and delay line) took about 300 LUTs each, the encoder about 860 of which its threshold comparators took 576, and the link side about 690, most of it word alignment and control-word search. The encoder now compares five codes at a time on 30 comparators, and the flip-flop count grew with the arrival registers and the slot and reset copies.
 
 The two-board testbench (``python3 tests/unit/halo/run.py``, the cases without ``--full``) gave these arrivals:
 

@@ -49,7 +49,7 @@ Ports
      - ``sel``, ``veto``, ``late`` and energy of the crossing ``result_tag``
    * - ``busy``
      - ``clk_proc``
-     - busy line from a flip-flop, asserted from the cycle after ``rst`` rises
+     - busy line, asserted with ``rst``
    * - ``clk_eth``, ``rst_eth``
      - ``clk_eth``
      - Ethernet clock and its reset
@@ -88,7 +88,7 @@ A tap may arrive any number of cycles after the crossing boundary of its data, b
      - arrival (1 cycle)
      - accept path, slot counters, crossing count
 
-``rst`` passes one registered stage per group of loads: ``rst_accept`` (crossing count, accept path, queues, counters and busy), ``rst_derand`` (derandomizer on ``clk_proc``), ``rst_capture`` (capture) and ``rst_regs`` (register slave). With the two stages in ``awash_core`` every group sees the reset three cycles after its source. The latency buffer, the tap registers and the row and word registers have no reset. ``busy`` is taken from ``rst`` through its own register.
+``rst`` passes one registered stage per group of loads: ``rst_accept`` (crossing count, accept path, queues, counters and busy), ``rst_derand`` (derandomizer on ``clk_proc``), ``rst_capture`` (capture) and ``rst_regs`` (register slave). With the two stages in ``awash_core`` every group sees the reset three cycles after its source. The latency buffer, the tap registers and the row and word registers have no reset. ``busy`` takes ``rst`` directly and through its own register.
 
 Latency buffer
 --------------
@@ -124,9 +124,9 @@ Two cycles after ``tm_in.first`` the accept is placed. It goes into the accept q
 - the buffer holds valid data, that is, the last ``L + ACCEPT_DELAY + WINDOW`` crossings all had a valid ``adc_tag`` and a valid ``result_tag`` as the latency buffer took them (count ``fresh``, cleared by ``rst`` and by any crossing without both),
 - the derandomizer is out of its reset handshake,
 - the accept queue is not full,
-- at least ``E + 8`` words are free.
+- at least ``E + 8`` words are free, or ``2E + 8`` when an accept was placed in the three cycles before.
 
-The extra 8 words cover a lost record whose reservation is still on its way into the free-space count. Any other accept becomes a lost record: it goes into the lost-record queue (8 entries) and needs no rows. When that queue is full as well, the accept leaves no record and only the counters show it. Word 7 of every record is the number of lost accepts (records and dropped) from the release of ``rst`` up to and including its own accept, saturating at 65,535. A gap in the event numbers between two records therefore equals the growth of word 7, unless a ``clk_eth`` reset discarded events.
+The reason for both sums is given under Derandomizer below. The accept queue leaves its reset one cycle after the handshake returns to ``RUN``, so an accept decided in that cycle becomes a lost record as well. Any other accept becomes a lost record: it goes into the lost-record queue (8 entries) and needs no rows. When that queue is full as well, the accept leaves no record and only the counters show it. Word 7 of every record is the number of lost accepts (records and dropped) from the release of ``rst`` up to and including its own accept, saturating at 65,535. A gap in the event numbers between two records therefore equals the growth of word 7, unless a ``clk_eth`` reset discarded events.
 
 Event builder
 -------------
@@ -170,7 +170,7 @@ The event memory is ``DERAND_BANKS`` (15) blocks of 1024 x 16, one ring of ``C =
 
 The builder's writes pass a pipeline register with the bank already decoded (``bank_we_pipe``, ``wr_addr_pipe``, ``wr_data_pipe``), because the 15 blocks spread over the width of the die, and the commit passes the same register. A commit moves the write pointer by a whole event at once. The pointer that crosses to ``clk_eth`` follows it one word per cycle, so that its Gray code never changes by more than one bit per cycle. On ``clk_eth`` the read side reads one word per cycle when the output FIFO (8 words) has room. A word spends four cycles between the read pointer and the FIFO, because the output register of each block holds the word before the bank is selected. The read pointer, which crosses back to ``clk_proc``, frees the word when it is read.
 
-The free-space count on ``clk_proc`` starts at ``C``, drops by each reservation two cycles after it is made, and rises by the unused part of a reservation (a header-only record uses 8 of ``E`` words) and by the words read, a few cycles late. Lateness in the rise is harmless. Lateness in the drop is covered by the 8-word margin of accepts, which see the count a cycle later still, and by holding lost records off for three cycles from each accept decision. Lost records are taken at most once in ten cycles and accepts at most once in three, so at most one reservation is ever unseen.
+The free-space count on ``clk_proc`` starts at ``C``, drops by each reservation two cycles after it is made, and rises by the unused part of a reservation (a header-only record uses 8 of ``E`` words) and by the words read, a few cycles late. Lateness in the rise is harmless. The drop must be allowed for, because the placement decision registers its comparison of the count and then the decision itself, so a reservation made in the three cycles before a decision is missing from the count that it sees. An accept is placed at most once per crossing, so at most one event of ``E`` words can be missing, and an accept placed in the three cycles before raises the requirement from ``E + 8`` to ``2E + 8`` free words. A lost record takes 8 words, is taken at most once in ten cycles and never in the three cycles from an accept decision, so at most one lost record can be missing as well, and the 8-word margin covers it. The margin alone would not cover a missing event. With one event space left, two accepts on consecutive crossings would then both be placed, the count would wrap and later events would overwrite unread ones (the ``overrun`` test).
 
 On ``clk_eth``, the first word of each event is its length. The read side counts the words that leave and raises ``ro_last`` with the last one.
 
@@ -194,7 +194,7 @@ An event is in progress on ``clk_eth`` from the transfer of its word 0 until the
 Busy
 ----
 
-Busy is a flip-flop that takes the OR of ``rst`` and a registered term, so it rises in the cycle after ``rst``. The term is set while the derandomizer is in its reset handshake, while ``fresh`` is below ``L + ACCEPT_DELAY + WINDOW``, or while the free space is low. The free-space term rises when fewer than ``BUSY_ON`` words are free and falls when at least ``BUSY_OFF`` words are free.
+Busy is the OR of ``rst`` and a flip-flop that takes the OR of ``rst`` and a registered term. ``rst`` is asserted asynchronously from ``rst_proc``, so busy rises with it, in the crossing in which the reset starts, and the flip-flop holds busy from the next edge. The path from ``rst`` to the pin passes one LUT. The term is set while the derandomizer is in its reset handshake, while ``fresh`` is below ``L + ACCEPT_DELAY + WINDOW``, or while the free space is low. The free-space term rises when fewer than ``BUSY_ON`` words are free and falls when at least ``BUSY_OFF`` words are free.
 
 ``fresh`` counts a crossing only when the sample and the result buses both carry valid tags, and results trail their samples by the latency of the filter and trigger units. After a reset busy therefore falls ``L + ACCEPT_DELAY + WINDOW`` crossings after the first valid result, which is later than the first valid row by that latency. An accept that reaches the unit before ``fresh`` has reached that count becomes a lost record, so no event holds rows from before the reset.
 
@@ -343,6 +343,8 @@ Every seed of the same netlist, with the same command:
      - 218.05 MHz
      - met
 
+With the placement check that allows for an unseen accept and with ``rst`` on busy, seed 1 for five samples gave 195.24 MHz on ``clk_proc`` and 211.42 MHz on ``clk_eth`` with 4,357 LUT4 and 5,115 flip-flops. The other rows of the table were not run again.
+
 Before the last two changes the same runs for five samples gave 159.24, 175.62 and 163.03 MHz on ``clk_proc`` and 162.76, 180.44 and 172.98 MHz on ``clk_eth``, with seed 1 missing both targets. The ``clk_proc`` path ran from ``latency`` through the crossing-number subtraction and its borrow into the 32-bit orbit subtraction (6.28 ns). The sums with the latency are now stored when it is written, the orbit less one is formed beside the orbit, and the borrow only selects. The ``clk_eth`` path ran from the read pointer through the 16-bit pointer difference into ``avail_many`` (6.14 ns). The read side now keeps the successor of its read pointer in a register and compares both with the write pointer for equality.
 
 The block outputs of the latency buffer, the derandomizer and the capture memory are registered inside the DP16KD (``REGMODE`` ``OUTREG``), so a read takes the address register and the output register of the block. The routed cross-domain paths are at most 1.93 ns from ``clk_proc`` to ``clk_eth`` and 1.20 ns back. The logic paths between flip-flops vary by several hundred picoseconds from seed to seed.
@@ -350,9 +352,9 @@ The block outputs of the latency buffer, the derandomizer and the capture memory
 Verification
 ------------
 
-``tests/unit/readout/run.sh`` builds the testbench ``tb_readout`` with Verilator for five and eight samples and for a derandomizer of 15 and of 3 banks, runs eight tests on each and checks every log with ``check_events.py``, which computes every expected word from the data formats document and the stimulus functions it shares with the testbench. The runs with 15 banks have the taps on time, those with 3 banks have the ADC, sample and result taps 3, 2 and 6 cycles late. A seventh build defines ``SYNTHESIS``, so that the DP16KD instances of ``readout_ram`` run on the model in ``rtl/sim/ecp5``, and runs three tests with the taps 1, 3 and 4 cycles late.
+``tests/unit/readout/run.sh`` builds the testbench ``tb_readout`` with Verilator for five and eight samples and for a derandomizer of 15 and of 3 banks, runs ten tests on each and checks every log with ``check_events.py``, which computes every expected word from the data formats document and the stimulus functions it shares with the testbench. The runs with 15 banks have the taps on time, those with 3 banks have the ADC, sample and result taps 3, 2 and 6 cycles late. A seventh build defines ``SYNTHESIS``, so that the DP16KD instances of ``readout_ram`` run on the model in ``rtl/sim/ecp5``, and runs three tests with the taps 1, 3 and 4 cycles late.
 
-The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself, takes ``tm.l1a`` from an instance of ``proc_timing`` at its default ``SAMPLE_SLOT``, and logs each accept with the pin crossing in which it drove the pin. The checker expects the samples of the pin crossing less ``ACCEPT_LATENCY``, so every test checks the accepted crossing as the pins define it. Monitors on the builder log the cycles from the age check to the last row, which the checker holds against ``3 READ_SPAN``, and the builder figures quoted above. In every test the checker requires busy to be high in every cycle of ``rst`` after the first, and to fall at the earliest ``L + ACCEPT_DELAY + WINDOW`` and at the latest 34 crossings later, counted from the first crossing after each reset whose rows are valid. The 34 crossings cover the result latency (12 crossings in the testbench, up to 31 allowed) and the registers of the count. ``tests/unit/readout/selftest.sh`` shows that the checker rejects a changed sample, a changed crossing number, a missing event, a run cut short and an unknown log line.
+The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself, takes ``tm.l1a`` from an instance of ``proc_timing`` at its default ``SAMPLE_SLOT``, and logs each accept with the pin crossing in which it drove the pin. The checker expects the samples of the pin crossing less ``ACCEPT_LATENCY``, so every test checks the accepted crossing as the pins define it. Monitors on the builder log the cycles from the age check to the last row, which the checker holds against ``3 READ_SPAN``, and the builder figures quoted above. In every test the checker requires busy to be high in every cycle of ``rst``, and to fall at the earliest ``L + ACCEPT_DELAY + WINDOW`` and at the latest 34 crossings later, counted from the first crossing after each reset whose rows are valid. The 34 crossings cover the result latency (12 crossings in the testbench, up to 31 allowed) and the registers of the count. ``tests/unit/readout/selftest.sh`` shows that the checker rejects a changed sample, a changed crossing number, a missing event, a run cut short and an unknown log line.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +374,12 @@ The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself
    * - ``eth_reset``
      - ``rst_eth`` while an event is being received
      - records after the reset exact, counters consistent
+   * - ``overrun``
+     - receiver stalled, accepts at the builder rate until one event space is left, then 14 pairs on consecutive crossings, then the receiver released
+     - only the first accept of the first pair gives a full event, the others give lost records or are dropped; ``HELD_PEAK`` never above ``C``; every record exact, counters add up, derandomizer empty at the end
+   * - ``eth_edge``
+     - 16 ``rst_eth`` pulses of 3 to 18 cycles, each with accepts on 14 consecutive crossings from its start
+     - at least one accept in the cycle in which the handshake returns to ``RUN`` (a monitor on the unit); records, dropped and flushed add up to the accepts, derandomizer empty at the end
    * - ``registers``
      - reads and writes of the registers, capture armed twice with one value
      - defaults, clamping, decode errors, every captured record against the stimulus

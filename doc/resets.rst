@@ -83,7 +83,7 @@ The latency of every unit is the same after each reset, because every unit resta
      - bunch counter, orbit count, crossing number, bunch-counter lock, sampled pins, bunch-counter reset, miss and accept counts, every field of ``tm`` except the slot
      - ``BCR_OFFSET``, ``SAMPLE_SLOT``, the slot, which follows the divider
    * - ``reg_decode``
-     - busy flag and time-out
+     - busy flag and time-out, request and answer flags (which also start cleared at device configuration)
      - nothing else
    * - ``param_commit``
      - nothing
@@ -146,7 +146,7 @@ clk_link reset
 
 The supervisor register ``link_reset`` is set while the PLL that the bridge selects reports no lock, and for 16 ``clk_eth`` cycles after ``COMMAND`` bit 1. The locks are synchronized in ``clk_eth`` first, so a lock loss reaches ``rst_link`` within three ``clk_eth`` cycles (24 ns). ``rst_link`` rises at once and falls three ``clk_link`` edges after ``link_reset``. On a loss of the bunch clock the link PLL unlocks, and the reset lasts until the supervisor has switched the bridge to the locked holdover PLL, about 0.2 us. A switch between two locked PLLs does not reset ``clk_link`` logic, although the edge clock stops for about 0.2 us during the switch and the right divider is synchronized again.
 
-The reset clears the slot counter, the idle flag and the output words of the halo and trigger transmitters in ``halo_links`` and ``trigger_out``. The received bit history, the word offsets and the configuration are kept.
+The halo and trigger transmitters in ``halo_links`` and ``trigger_out`` send idle words while ``rst_link`` is asserted. The choice is made when a word is taken, so the word in flight when ``rst_link`` rises is completed, and the next word after the reset is taken from ``clk_proc`` as usual. The slot counts and the output shift registers are not reset, so the idle words keep their framing, and they have power-up values that give idle words from device configuration. The received bit history, the word offsets and the configuration are kept.
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +398,6 @@ The RTL differs from the rules above in these places.
    * - ``adc_frontend`` (frame-lane tap count)
      - The tap count of a frame lane reads 0 from the reset until the sequencer loads the DELAYF again, while the cell keeps its old tap.
      - the tap of the cell
-   * - ``halo_links`` and ``trigger_out`` link sides
-     - The output words are cleared to zero by ``rst_link``, so the pins carry a legal data word of zero energy, not idle.
-     - idle words
    * - ``halo_links``
      - The receivers on ``clk_proc`` are not told of a ``clk_link`` reset and take the words sampled during it.
      - words ignored during the reset

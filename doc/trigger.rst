@@ -84,7 +84,7 @@ The result bus, its tag, ``adc_aligned`` and ``tm.bcid_locked`` are registered o
 
 The word is a control word until data mode begins. Data mode begins with the word of a result whose tag has ``bcid`` 0 while ``CONTROL.enable``, ``adc_aligned``, ``tm.bcid_locked`` and the tag valid bit all hold, and it ends as soon as one of them drops or ``rst_proc`` is asserted. Outside data mode the word is the orbit marker at every crossing 0 while the bunch counter is locked, whether or not the result tag is valid, and idle otherwise. Data mode starts only after at least one marker has been sent since the bunch counter locked, so a receiver always sees a marker before the first data word. ``running`` is high in data mode.
 
-On ``clk_link`` the held word is taken in link slot 0 and sent at once, four bits per cycle. ``trig_d[k]`` carries bits ``12k + 11`` to ``12k + 8`` in the link cycle of slot 1, the next four in slot 2 and the last four in slot 0 of the next crossing, with the earlier bit of each group in ``trig_d[k][0]``. The word is stable from one ``clk_proc`` edge to the next but two, so the transfer tolerates a lag of ``clk_link`` behind ``clk_proc`` of up to one ``clk_proc`` period. While ``link_holdover``, a synchronized ``rst_proc`` or ``rst_link`` is high, or ``slot_link_valid`` is low, the word mux selects the constant idle word and reads nothing from ``clk_proc``. Without a valid link slot the link side counts slots itself.
+On ``clk_link`` the held word is taken in link slot 0 and sent at once, four bits per cycle. ``trig_d[k]`` carries bits ``12k + 11`` to ``12k + 8`` in the link cycle of slot 1, the next four in slot 2 and the last four in slot 0 of the next crossing, with the earlier bit of each group in ``trig_d[k][0]``. The word is stable from one ``clk_proc`` edge to the next but two, so the transfer tolerates a lag of ``clk_link`` behind ``clk_proc`` of up to one ``clk_proc`` period. While ``link_holdover``, a synchronized ``rst_proc`` or ``rst_link`` is high, or ``slot_link_valid`` is low, the word mux selects the constant idle word and reads nothing from ``clk_proc``. The word mux acts when a word is taken, so a word in flight when ``rst_link`` rises is completed. Without a valid link slot the link side counts slots itself. Neither that count nor the shift register is reset by ``rst_link``, so the idle words of a ``clk_link`` reset keep their framing.
 
 Latency
 -------
@@ -120,9 +120,10 @@ Verification
 - with the default set, one count below, at and above each limit: ``veto_threshold``, ``cand_threshold`` in the normal and in the early case, ``early_bin``, ``late_bin``, and the isolation limit reached through each ``halo_value`` from 1 to 6 on a north and on a west halo neighbor, plus a halo code that is ignored because its link is out of data mode, and an early-case candidate whose window saturation is set at ``N + 1`` only (vetoed) or at ``N`` only (not vetoed, late) (37 cases, each checked against its expected outcome in the model before the run),
 - a second parameter set written through the registers, read back, refused with retry while pending, switched in at crossing 2000, copied and then overwritten by a load of defaults,
 - data mode from the first orbit boundary, a ``rst_proc`` of 40 cycles in data mode with a read of every block in the first cycle after it, data mode again from the next boundary, a holdover window in data mode, and a loss of ADC alignment over the third boundary (orbit marker),
+- a ``rst_link`` of 18 link cycles (150 ns) at crossing 6000 in data mode, with the link slot running on as it does for a ``clk_link`` reset alone, in which every word taken while ``rst_link`` is high must be the idle word and every other word must match the model,
 - the start, stop, veto, late and saturation counters read at the end and compared with the data words seen.
 
-Outputs from two crossings before the reset to ``halo_target`` + 24 crossings after its start are not compared with the model, except that the link words must be idle while the reset lasts.
+Outputs from two crossings before the ``rst_proc`` to ``halo_target`` + 24 crossings after its start are not compared with the model, except that the link words must be idle while the reset lasts. The version of ``trigger_out`` that cleared its shift register on ``rst_link`` fails the ``rst_link`` check with 7 mismatches (six all-zero words and the word in flight cut to zero).
 
 .. list-table::
    :header-rows: 1
@@ -180,14 +181,14 @@ Each unit was synthesized and placed alone by ``tests/unit/trigger/ooc.sh <unit>
      - 0 (0)
      - 0 (0)
    * - ``trigger_out``
-     - ``clk`` 182.9, ``clk_link`` 257.5 (1); ``clk`` 181.9, ``clk_link`` 239.5 (2)
-     - 840 (2,500)
+     - ``clk`` 189.6, ``clk_link`` 246.7 (1)
+     - 832 (2,500)
      - 703
      - none
      - 0 (2)
      - 0 (0)
 
-Fmax is the routed figure of nextpnr in MHz, with the seed in parentheses. These runs are of the units with their arrival registers and with the candidate saturation of the early case. On seed 1 the worst path of ``timing_calib`` (5.66 ns) is in the refill control of the ratio table, from a default mark to its own next value, and that of ``gather_veto`` (4.99 ns) runs from the registered ``halo_tag`` into the enable of the mismatch counter. ``timing_calib`` is 1 LUT under its budget, so a further change to the groups can exceed it. Seed 3 was run for ``timing_calib`` only, and seed 4 for none of them.
+Fmax is the routed figure of nextpnr in MHz, with the seed in parentheses. These runs are of the units with their arrival registers and with the candidate saturation of the early case. On seed 1 the worst path of ``timing_calib`` (5.66 ns) is in the refill control of the ratio table, from a default mark to its own next value, and that of ``gather_veto`` (4.99 ns) runs from the registered ``halo_tag`` into the enable of the mismatch counter. ``timing_calib`` is 1 LUT under its budget, so a further change to the groups can exceed it. Seed 3 was run for ``timing_calib`` only, and seed 4 for none of them. The ``trigger_out`` row is of the version whose link side sends idle through ``rst_link``, on seed 1 only. The version before reached ``clk`` 182.9 and ``clk_link`` 257.5 MHz on seed 1 and 181.9 and 239.5 MHz on seed 2 with 840 LUTs.
 
 An earlier ``timing_calib`` reached 162.2, 156.5 and 155.3 MHz on seeds 1 to 3 with 5,196 LUTs and 5,507 FFs, and 158.3 MHz with 5,222 LUTs on seed 1 when run again from the present tree. Its critical path ran from a fabric register through a multiplier used without its internal registers (3.07 ns inside the MULT18X18D and about 3 ns of routing). Both multipliers now use their input and output registers, which also takes their operand registers out of the fabric, and the latency is unchanged. The LUT count came below the budget when the strict greater-than compares of the group pipeline (spike test, rising test, positive ``E``) were written as less-than with swapped operands. Yosys maps ``a > b`` onto a carry chain plus an equality test of every bit, 21 LUTs more than ``b < a`` for 24 bits, and the less-than onto the carry chain alone. That version reached 170.0, 168.3 and 173.1 MHz on seeds 1 to 3 with 4,937 LUTs, its worst paths being the last division step into the early-bin compare and the write address of the group gain tables, which the group now registers on arrival. The netlist holds 14 MULT18X18D, each with ``REG_INPUTA_CLK``, ``REG_INPUTB_CLK`` and ``REG_OUTPUT_CLK`` set to ``CLK0``.
 

@@ -15,12 +15,19 @@ module reg_decode
   // 32 that the bridge waits before it answers DECODE
   localparam int TIMEOUT = REG_ACK_TIMEOUT + 4;
 
-  logic                          busy;
+  logic                          busy = 1'b0;
   logic [$clog2(NUM_BLOCKS)-1:0] sel;
   logic [4:0]                    age;
   logic                          hit;
   logic [$clog2(NUM_BLOCKS)-1:0] hit_index;
-  reg_req_t                      req_q;
+  reg_req_t                      req_q = '0;
+  reg_req_t                      blk_req_q [NUM_BLOCKS] = '{default: '0};
+  reg_rsp_t                      rsp_q = '0;
+
+  // every request and answer register has a power-up value and is cleared by rst, so
+  // that the first clock edges carry no request to a block
+  assign blk_req = blk_req_q;
+  assign rsp     = rsp_q;
 
   // block select
   always_comb begin
@@ -47,8 +54,8 @@ module reg_decode
   (* keep *)
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_BLOCKS; i++) begin
-      blk_req[i]       <= req_q;
-      blk_req[i].req   <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]) && !rst;
+      blk_req_q[i]     <= req_q;
+      blk_req_q[i].req <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]) && !rst;
       blk_rsp_q[i]     <= blk_rsp[i];
       blk_rsp_q[i].ack <= blk_rsp[i].ack && !rst;
     end
@@ -56,14 +63,14 @@ module reg_decode
 
   // answer, or a decode error on a miss or a time-out
   always_ff @(posedge clk) begin
-    rsp <= '0;
+    rsp_q <= '0;
     if (rst) begin
       busy <= 1'b0;
       age  <= '0;
     end else if (!busy) begin
       if (req.req && !hit) begin
-        rsp.ack    <= 1'b1;
-        rsp.status <= REG_DECODE;
+        rsp_q.ack    <= 1'b1;
+        rsp_q.status <= REG_DECODE;
       end else if (req.req) begin
         busy <= 1'b1;
         age  <= '0;
@@ -71,11 +78,11 @@ module reg_decode
     end else begin
       age <= age + 5'd1;
       if (blk_rsp_q[sel].ack) begin
-        rsp  <= blk_rsp_q[sel];
+        rsp_q <= blk_rsp_q[sel];
         busy <= 1'b0;
       end else if (age == 5'(TIMEOUT)) begin
-        rsp.ack    <= 1'b1;
-        rsp.status <= REG_DECODE;
+        rsp_q.ack    <= 1'b1;
+        rsp_q.status <= REG_DECODE;
         busy       <= 1'b0;
       end
     end

@@ -127,14 +127,14 @@ module eth_regs
   // access: request, read multiplexers in two stages, answer
   localparam int COUNTER_GROUPS = (NUM_COUNTERS + 3) / 4;
 
-  logic        held_req, held_we;
+  logic        held_req = 1'b0, held_we;
   logic [31:0] held_wdata;
   logic [3:0]  index;
   logic        in_config, in_counters;
-  logic        pick_req, pick_we, pick_config, pick_counter;
+  logic        pick_req = 1'b0, pick_we, pick_config, pick_counter;
   logic [3:0]  pick_index;
   logic [31:0] pick_wdata;
-  logic        stage_req, stage_we, stage_config, stage_counter;
+  logic        stage_req = 1'b0, stage_we, stage_config, stage_counter;
   logic [3:0]  stage_index;
   logic [31:0] stage_wdata;
   logic [31:0] config_entry [16];
@@ -143,9 +143,10 @@ module eth_regs
   logic [31:0] config_value, counter_value;
 
   // the block decode is registered with the request, so that no decode of the shared
-  // address reaches the read multiplexers
+  // address reaches the read multiplexers; every request stage has a power-up value and
+  // is cleared by rst, so that no write is taken in reset or from the first clock edges
   (* keep *) always_ff @(posedge clk) begin
-    held_req    <= req.req;
+    held_req    <= req.req && !rst;
     held_we     <= req.we;
     held_wdata  <= req.wdata;
     index       <= req.addr[5:2];
@@ -173,7 +174,7 @@ module eth_regs
 
   // groups of four by index[1:0], then the group by index[3:2] one cycle later
   always_ff @(posedge clk) begin
-    pick_req     <= held_req;
+    pick_req     <= held_req && !rst;
     pick_we      <= held_we;
     pick_wdata   <= held_wdata;
     pick_index   <= index;
@@ -186,7 +187,7 @@ module eth_regs
   end
 
   always_ff @(posedge clk) begin
-    stage_req     <= pick_req;
+    stage_req     <= pick_req && !rst;
     stage_we      <= pick_we;
     stage_wdata   <= pick_wdata;
     stage_index   <= pick_index;
@@ -199,7 +200,7 @@ module eth_regs
   always_ff @(posedge clk) begin
     rsp        <= '0;
     mdio_start <= 1'b0;
-    if (stage_req) begin
+    if (stage_req && !rst) begin
       rsp.ack <= 1'b1;
       if (!stage_we) begin
         rsp.rdata <= stage_counter ? counter_value : config_value;

@@ -201,9 +201,19 @@ module readout
 
   assign lost_next = lost_count == 16'hFFFF ? lost_count : lost_count + 16'd1;
 
-  // free space is counted late, so an accept also leaves room for one lost record
-  always_ff @(posedge clk)
-    space_ok <= free_words >= PTR_BITS'(EVENT_WORDS + HEADER_WORDS);
+  // The free-space count takes a reservation two cycles after its push, and place_ok sees
+  // the count two cycles later still, so a push in the last three cycles is not in it yet.
+  // Such a push must find room for a second event. The extra 8 words cover one lost record.
+  logic space_one, space_two, push_q1, push_q2;
+
+  always_ff @(posedge clk) begin
+    space_one <= free_words >= PTR_BITS'(EVENT_WORDS + HEADER_WORDS);
+    space_two <= free_words >= PTR_BITS'(2 * EVENT_WORDS + HEADER_WORDS);
+    push_q1   <= main_push;
+    push_q2   <= push_q1;
+  end
+
+  assign space_ok = main_push || push_q1 || push_q2 ? space_two : space_one;
 
   // placement conditions are registered, run is taken directly so that nothing is
   // pushed into a queue that is being flushed
@@ -212,7 +222,9 @@ module readout
   always_ff @(posedge clk)
     place_ok <= data_ready && !main_full && space_ok;
 
-  assign to_main   = run && place_ok;
+  // the accept queue leaves its reset a cycle after run rises, and an accept in that
+  // cycle becomes a lost record, because a push would reserve space and leave no entry
+  assign to_main   = run && !path_rst && place_ok;
   assign main_push = acc_b && to_main;
   assign side_push = acc_b && !to_main && !side_full;
   // builder and accept queue leave reset a cycle after the derandomizer
@@ -465,9 +477,14 @@ module readout
     end
   end
 
-  // busy is driven from a flip-flop and rises in the cycle after rst
+  // busy rises with rst, which is asserted asynchronously, so that it is high in the
+  // crossing in which the reset starts; the flip-flop holds it from the next edge on
+  logic busy_hold = 1'b1;
+
   always_ff @(posedge clk)
-    busy <= rst || busy_q;
+    busy_hold <= rst || busy_q;
+
+  assign busy = rst || busy_hold;
 
   // register slave, answers three cycles after the request
   logic        req_q, req_q2, we_q, window_q;

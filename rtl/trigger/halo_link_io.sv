@@ -35,47 +35,41 @@ module halo_link_io
 
   // slot count, following slot_link and running free without it; the logic
   // uses the registered count, so slot_link fans out to two registers only
-  logic [1:0] slot_count;
+  logic [1:0] slot_count = '0;
   logic [1:0] slot_next;
-  logic [2:0] at_slot;
+  logic [2:0] at_slot = 3'b001;
   logic       quiet = 1'b1;
 
   assign slot_next = ((slot_link_valid ? slot_link : slot_count) == 2'd2) ? 2'd0
                      : (slot_link_valid ? slot_link : slot_count) + 2'd1;
 
+  // the count runs through rst_link, so that the idle words sent in it keep their framing
   always_ff @(posedge clk_link) begin
-    if (rst_link) begin
-      slot_count <= '0;
-      at_slot    <= 3'b001;
-    end else begin
-      slot_count <= slot_next;
-      at_slot    <= 3'b001 << slot_next;
-    end
-    quiet <= holdover_sync[1] || proc_reset_sync[1] || !slot_link_valid || slot_link != slot_count;
+    slot_count <= slot_next;
+    at_slot    <= 3'b001 << slot_next;
+    quiet      <= holdover_sync[1] || proc_reset_sync[1] || !slot_link_valid || slot_link != slot_count;
   end
 
   // transmit: the head is taken at the end of link slot 2 and the tail at the
   // end of slot 0, each one slot after the proc side wrote it
-  logic [3:0] tx_last [NUM_HALO_LINKS];
-  logic       idle_word;
+  // rst_link makes the next words idle and lets the word in flight complete
+  logic [3:0] tx_last [NUM_HALO_LINKS] = '{default: HALO_IDLE[3:0]};
+  logic       idle_word = 1'b1;
+  logic       head_idle;
 
-  always_ff @(posedge clk_link) begin
-    if (rst_link)
-      idle_word <= 1'b1;
-    else if (at_slot[2])
-      idle_word <= quiet;
-  end
+  assign head_idle = quiet || rst_link;
+
+  always_ff @(posedge clk_link)
+    if (at_slot[2])
+      idle_word <= head_idle;
 
   always_ff @(posedge clk_link) begin
     for (int l = 0; l < NUM_HALO_LINKS; l++) begin
       logic [3:0]  head;
       logic [7:0]  tail;
-      head = quiet ? HALO_IDLE[11:8] : tx_head[l];
+      head = head_idle ? HALO_IDLE[11:8] : tx_head[l];
       tail = idle_word ? HALO_IDLE[7:0] : tx_tail[l];
-      if (rst_link) begin
-        halo_d[l]  <= '0;
-        tx_last[l] <= '0;
-      end else if (at_slot[2]) begin
+      if (at_slot[2]) begin
         halo_d[l]  <= {head[0], head[1], head[2], head[3]};
       end else if (at_slot[0]) begin
         halo_d[l]  <= {tail[4], tail[5], tail[6], tail[7]};

@@ -279,8 +279,9 @@ module halo_links
     end
   end
 
-  // register request, held until the next one
-  logic        request;
+  // register request, held until the next one; the request, answer and write flags
+  // start cleared and are masked by rst, so that no write comes from power-up or reset
+  logic        request = 1'b0;
   logic        request_write;
   logic [13:0] index;
   logic [11:0] request_data;
@@ -397,15 +398,15 @@ module halo_links
     endcase
   end
 
-  logic        answer;
+  logic        answer = 1'b0;
   logic [1:0]  answer_status;
   logic [1:0]  answer_source;
   logic [11:0] answer_local;
   logic [31:0] answer_status_word;
   logic [31:0] answer_invalid;
   logic [15:0] answer_count;
-  logic        write_config;
-  logic        write_threshold;
+  logic        write_config = 1'b0;
+  logic        write_threshold = 1'b0;
   logic [2:0]  write_index;
   logic [11:0] write_data;
 
@@ -461,10 +462,10 @@ module halo_links
       threshold[shadow] <= threshold[ctl.active];
     else if (ctl.load_defaults)
       threshold[shadow] <= DEF_HALO_THRESHOLD;
-    else if (write_threshold)
+    else if (write_threshold && !rst)
       threshold[shadow][write_index] <= write_data;
 
-    if (write_config) begin
+    if (write_config && !rst) begin
       case (write_index)
         3'd0: enable     <= write_data[NUM_HALO_LINKS-1:0];
         3'd1: target     <= write_data[3:0];

@@ -162,7 +162,7 @@ module trigger_out
 
   // link side, word held by clk_proc for a whole crossing and taken in link slot 0
   logic [1:0] proc_reset_sync = '1;
-  logic [1:0] free_slot;
+  logic [1:0] free_slot = '0;
   logic [1:0] link_slot;
   logic       quiet;
 
@@ -170,27 +170,23 @@ module trigger_out
     proc_reset_sync <= {proc_reset_sync[0], rst};
 
   // while clk_proc may be absent the word mux selects the constant idle
-  assign quiet     = link_holdover || proc_reset_sync[1] || !slot_link_valid;
+  assign quiet     = link_holdover || proc_reset_sync[1] || !slot_link_valid || rst_link;
   assign link_slot = slot_link_valid ? slot_link : free_slot;
 
+  // the free count runs through rst_link, so that idle words keep their framing
   always_ff @(posedge clk_link)
-    if (rst_link)
-      free_slot <= '0;
-    else
-      free_slot <= (link_slot == 2'd2) ? 2'd0 : link_slot + 2'd1;
+    free_slot <= (link_slot == 2'd2) ? 2'd0 : link_slot + 2'd1;
 
   logic [35:0] link_word;
-  logic [7:0]  rest [NUM_TRIG_LINKS];
+  logic [7:0]  rest [NUM_TRIG_LINKS] = '{TRIG_IDLE[7:0], TRIG_IDLE[19:12], TRIG_IDLE[31:24]};
 
   assign link_word = quiet ? TRIG_IDLE : word;
 
-  // link k sends bits 12k+11 down to 12k, first bit in trig_d[k][0]
+  // link k sends bits 12k+11 down to 12k, first bit in trig_d[k][0]; rst_link only makes
+  // the next words idle, so the word in flight is completed and the framing is kept
   always_ff @(posedge clk_link)
     for (int k = 0; k < NUM_TRIG_LINKS; k++)
-      if (rst_link) begin
-        trig_d[k] <= '0;
-        rest[k]   <= '0;
-      end else if (link_slot == 2'd0) begin
+      if (link_slot == 2'd0) begin
         for (int j = 0; j < 4; j++)
           trig_d[k][j] <= link_word[12*k + 11 - j];
         rest[k] <= link_word[12*k +: 8];

@@ -188,11 +188,15 @@ class Checker:
                 self.error(f"epoch {last}: {c['records']} records + {c['dropped']} dropped + "
                            f"{c['flushed']} flushed != {c['accepts']} accepts")
             # a clk_eth reset also discards what the derandomizer holds
-            eth_reset = self.params.get("test") == "eth_reset"
+            eth_reset = self.params.get("test") in ("eth_reset", "eth_edge")
             if got > c["records"] or (got != c["records"] and not eth_reset):
                 self.error(f"epoch {last}: {got} records received, {c['records']} built")
             if c["fill"] != 0 or c["held"] != 0:
                 self.error(f"derandomizer not empty at the end: fill {c['fill']} held {c['held']}")
+        capacity = self.params["capacity"]
+        for epoch, c in self.counters.items():
+            if c.get("peak", 0) > capacity:
+                self.error(f"epoch {epoch}: held peak {c['peak']} above the capacity {capacity}")
 
     def check_busy(self):
         # busy holds from a reset until L + ACCEPT_DELAY + WINDOW crossings have valid samples
@@ -216,6 +220,15 @@ class Checker:
             for kind in ("full", "lost", "too_old"):
                 if self.stats[kind] == 0:
                     self.error(f"{test}: no {kind} record")
+        if test == "overrun":
+            for kind in ("full", "lost"):
+                if self.stats[kind] == 0:
+                    self.error(f"{test}: no {kind} record")
+        if test == "eth_edge":
+            edge = self.general.get("run_edge_accepts", [0])[0]
+            if edge == 0:
+                self.error("eth_edge: no accept in the cycle of the return to RUN")
+            self.stats["edge"] = edge
         if test == "late_rows":
             window = self.params["window"]
             span = (3 + 24 * (window - 1) + 2) // 3 + 2

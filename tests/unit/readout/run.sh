@@ -22,7 +22,7 @@ for window in $windows; do
       "$root/rtl/pkg/awash_pkg.sv" "$root"/rtl/readout/*.sv "$root/rtl/clock/proc_timing.sv" \
       "$root/tests/unit/readout/tb_readout.sv" -j 3 > "$dir.build.log" 2>&1 || {
         echo "FAIL build window $window banks $banks"; status=1; continue; }
-    for test in format burst reset eth_reset registers pin_accept slot_accept late_rows; do
+    for test in format burst reset eth_reset registers pin_accept slot_accept late_rows overrun eth_edge; do
       log=$dir/$test.log
       rm -f "$log"
       timeout 900 "$dir/Vtb_readout" +test=$test +seed=$window$banks +log="$log" $extra > "$dir/$test.out" 2>&1 || {

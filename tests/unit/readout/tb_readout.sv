@@ -334,8 +334,10 @@ module tb_readout
     l1a_at.push_back(x);
   endtask
 
+  // rst rises between clock edges, as the asynchronous assertion of the core does
   task automatic proc_reset(int cycles);
     @(posedge clk);
+    #1000;
     rst <= 1'b1;
     epoch++;
     $fdisplay(log_fd, "R %0d %0d", epoch, abs_x);
@@ -347,14 +349,9 @@ module tb_readout
     $fdisplay(log_fd, "V %0d %0d", epoch, valid_from);
   endtask
 
-  // busy must follow rst from the cycle after it rises
-  logic rst_last = 1'b1;
-
-  always @(posedge clk)
-    rst_last <= rst;
-
+  // busy must follow rst from the cycle in which it rises
   always @(negedge clk)
-    if (rst && rst_last && !busy) begin
+    if (rst && !busy) begin
       $display("FAIL busy low during rst");
       $fdisplay(log_fd, "F busy");
     end
@@ -404,6 +401,13 @@ module tb_readout
       commit_at = -1;
     end
   end
+
+  // accepts placed in the cycle in which the derandomizer returns to RUN
+  int run_edge_accepts = 0;
+
+  always @(posedge clk)
+    if (dut.acc_b && dut.run && dut.path_rst)
+      run_edge_accepts++;
 
   string test;
   int    seed;
@@ -476,6 +480,11 @@ module tb_readout
 
       "reset": begin
         crossings(600);
+        // a reset while busy is low, which busy must follow from its first cycle
+        if (busy)
+          $fdisplay(log_fd, "F busy_high_before_reset");
+        proc_reset(3);
+        crossings(600);
         ready_percent = 25;
         x0 = abs_x + 5;
         for (int i = 0; i < 40; i++)
@@ -516,6 +525,42 @@ module tb_readout
         rst_eth <= 1'b0;
         crossings(60 * 15 + 1000);
         ready_percent = 100;
+        crossings(500);
+      end
+
+      "overrun": begin
+        // fill the derandomizer against a stalled receiver to one event space, then pairs
+        // on consecutive crossings, of which only the first fits
+        crossings(600);
+        stall = 1'b1;
+        x0 = abs_x + 5;
+        for (int i = 0; i < (BANKS * 1024 - 8) / (8 + NUM_CHANNELS * WINDOW) - 1; i++)
+          accept_at(x0 + i * (4 + 10 * WINDOW));
+        crossings(((BANKS * 1024 - 8) / (8 + NUM_CHANNELS * WINDOW)) * (4 + 10 * WINDOW) + 50);
+        x0 = abs_x + 5;
+        for (int k = 0; k < 14; k++) begin
+          accept_at(x0 + 30 * k);
+          accept_at(x0 + 30 * k + 1);
+        end
+        crossings(14 * 30 + 100);
+        stall = 1'b0;
+        crossings(8000);
+      end
+
+      "eth_edge": begin
+        // clk_eth resets of varied length, each with accepts on consecutive crossings
+        // until after the handshake returns to RUN
+        crossings(600);
+        for (int r = 0; r < 16; r++) begin
+          x0 = abs_x + 1;
+          for (int i = 0; i < 14; i++)
+            accept_at(x0 + i);
+          @(posedge clk_eth);
+          rst_eth <= 1'b1;
+          repeat (3 + r) @(posedge clk_eth);
+          rst_eth <= 1'b0;
+          crossings(400);
+        end
         crossings(500);
       end
 
@@ -604,6 +649,7 @@ module tb_readout
     crossings(300);
     $fdisplay(log_fd, "G read_span_cycles %0d %0d", span_max, 3 * dut.READ_SPAN);
     $fdisplay(log_fd, "G builder_cycles %0d %0d", check_to_commit, commit_spacing);
+    $fdisplay(log_fd, "G run_edge_accepts %0d", run_edge_accepts);
     dump_counters();
     $fdisplay(log_fd, "Z %0d", abs_x);
     $fclose(log_fd);

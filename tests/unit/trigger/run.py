@@ -25,6 +25,7 @@ HOLDOVER = range(5000, 5030)
 UNALIGNED = list(range(0, 50)) + list(range(7150, 7250))
 RESET_AT = 3000
 RESET_CROSSINGS = range(RESET_AT, RESET_AT + 13)
+LINK_RESET_AT = 6000
 DEFAULT_RATIO = None
 
 
@@ -386,7 +387,11 @@ def check(out, model, target, n, old, raw_sum):
             got |= value << (12 * k)
         if any(abs(c - h) <= 1 for h in (HOLDOVER.start, HOLDOVER.stop)):
             continue
-        if c in RESET_CROSSINGS and c - 2 in RESET_CROSSINGS:
+        # a word taken while rst_link is asserted is idle, the word in flight is completed
+        if i > 0 and link[i - 1][1] == 0 and link[i - 1][5]:
+            expect = tm.TRIG_IDLE
+            checked["link_reset_idle"] = checked.get("link_reset_idle", 0) + 1
+        elif c in RESET_CROSSINGS and c - 2 in RESET_CROSSINGS:
             expect = tm.TRIG_IDLE
             checked["reset_idle"] = checked.get("reset_idle", 0) + 1
         elif c in quiet:
@@ -454,7 +459,8 @@ def main():
 
     binary = BUILD / "obj_tb" / "Vtb_trigger" if args.no_build else build(args.synthesis_branch)
     res = subprocess.run([str(binary), f"+target={args.target}", f"+link_phase={args.link_phase}",
-                          f"+stim={work / 'stim.txt'}", f"+reset_at={RESET_AT}", f"+regs={work / 'regs.txt'}",
+                          f"+stim={work / 'stim.txt'}", f"+reset_at={RESET_AT}", f"+link_reset_at={LINK_RESET_AT}",
+                          f"+regs={work / 'regs.txt'}",
                           f"+out={work / 'out.txt'}"], capture_output=True, text=True, timeout=600)
     if res.returncode != 0:
         print(res.stdout[-2000:], res.stderr[-2000:])

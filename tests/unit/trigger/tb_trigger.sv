@@ -14,7 +14,13 @@ module tb_trigger;
   int   reset_cycles = 40;
 
   assign rst = init_rst || mid_rst;
-  logic rst_link = 1'b1;
+  logic init_link = 1'b1;
+  logic mid_link = 1'b0;
+  logic rst_link;
+  int   link_reset_at = -1;
+
+  // a clk_link reset alone keeps the link slot, which comes from the divider check
+  assign rst_link = init_link || mid_link;
 
   int link_phase_ps = 3000;
   int target_in = 5;
@@ -150,7 +156,7 @@ module tb_trigger;
 
   // link slot counter, same phase of the bunch clock as slot
   always_ff @(posedge clk_link)
-    if (rst_link)
+    if (init_link)
       slot_link <= 2'd0;
     else
       slot_link <= (slot_link == 2'd2) ? 2'd0 : slot_link + 2'd1;
@@ -229,7 +235,7 @@ module tb_trigger;
     fo = $fopen(out_file, "w");
     repeat (10) @(posedge clk);
     init_rst <= 1'b0;
-    rst_link <= 1'b0;
+    init_link <= 1'b0;
     // register script: when unit we addr data status rdata(-1 ignores)
     fd = $fopen(regs_file, "r");
     if (fd == 0) $fatal(1, "no register script %s", regs_file);
@@ -320,7 +326,22 @@ module tb_trigger;
     end
 
   always_ff @(posedge clk_link)
-    if (!rst_link && fo != 0)
-      $fdisplay(fo, "L %0d %0d %0d %0d %0d", crossing, slot_link, trig_d[0], trig_d[1], trig_d[2]);
+    if (!init_link && fo != 0)
+      $fdisplay(fo, "L %0d %0d %0d %0d %0d %0d", crossing, slot_link, trig_d[0], trig_d[1], trig_d[2], rst_link);
+
+  // clk_link reset in mid traffic, 18 link cycles as the reset command gives
+  int link_reset_count = 0;
+
+  initial void'($value$plusargs("link_reset_at=%d", link_reset_at));
+
+  always_ff @(posedge clk_link)
+    if (crossing == link_reset_at && slot_link == 2'd1 && link_reset_count == 0) begin
+      mid_link         <= 1'b1;
+      link_reset_count <= 1;
+    end else if (mid_link) begin
+      link_reset_count <= link_reset_count + 1;
+      if (link_reset_count == 18)
+        mid_link <= 1'b0;
+    end
 
 endmodule
