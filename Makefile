@@ -1,7 +1,9 @@
 PYTHON ?= python3
 SEEDS ?= 1 2 3 4
 JOBS ?= 4
-FLOORPLAN ?=
+, := ,
+# regions of flow/floorplan.py: checks (the divider phase checks beside their dividers), all, or none
+FLOORPLAN ?= checks
 
 RTL_SRC := $(shell ls rtl/pkg/awash_pkg.sv rtl/pkg/awash_defaults_pkg.sv; find rtl -name '*.sv' -not -path 'rtl/pkg/*' -not -path 'rtl/sim/*' | sort)
 
@@ -36,7 +38,7 @@ pack: synth
 # full-size place and route, four seeds side by side, run outside CI
 # fails unless seed 1 and one other meet every clock and hold, summary in build/flow/full/summary.md
 full:
-	$(PYTHON) scripts/flow.py full --seeds $(SEEDS) --committed-seed 1 --jobs $(JOBS) $(if $(FLOORPLAN),--floorplan)
+	$(if $(filter checks,$(FLOORPLAN)),AWASH_REGIONS=proc_check$(,)link_check) $(PYTHON) scripts/flow.py full --seeds $(SEEDS) --committed-seed 1 --jobs $(JOBS) $(if $(filter none,$(FLOORPLAN)),,--floorplan)
 
 lpf:
 	$(PYTHON) scripts/pinplan.py

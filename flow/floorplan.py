@@ -104,7 +104,9 @@ def regions(spans):
     ]
 
 
-REGIONS = regions(pin_spans())
+# AWASH_REGIONS names the regions to apply, comma separated; all of them when unset
+SELECTED = [name for name in os.environ.get("AWASH_REGIONS", "").split(",") if name]
+REGIONS = [region for region in regions(pin_spans()) if not SELECTED or region[0] in SELECTED]
 
 
 def region_of(name):

@@ -60,7 +60,7 @@ CATALOG = [
     (r"^u_eth\.u_reg_bridge\.prst_meta$", r"^clk_proc$", "synchronizer after one gate", None, None),
     (r"^u_eth\.u_reg_bridge\.(proc_addr|proc_wdata|proc_we|answer_tag)$", r"^clk_eth$", "handshake, held data",
      ("period",), r"^u_eth\.u_reg_bridge\.req_meta$"),
-    (r"^u_eth\.u_reg_bridge\.(cross_req|e_state|eth_rsp|pending)$", r"^clk_proc$", "handshake, held data",
+    (r"^u_eth\.u_reg_bridge\.(cross_req|e_state|eth_rsp|pending|tag_match)$", r"^clk_proc$", "handshake, held data",
      ("period",), r"^u_eth\.u_reg_bridge\.ack_meta$"),
     # readout derandomizer
     (r"^u_core\.u_readout\.u_derandomizer\.(echo_meta|eth_reset_meta|sent_sync|truncated_sync)$", r"^clk_eth$",
@@ -81,7 +81,7 @@ CATALOG = [
     # halo and trigger links
     (r"^u_core\.u_halo_links\.g_rx\[\d+\]\.u_receiver\.cflag_sync$", r"^clk_link$", "two-register synchronizer",
      None, None),
-    (r"^u_core\.u_halo_links\.g_rx\[\d+\]\.u_receiver\.(det_any|det_offset|word)$", r"^clk_link$",
+    (r"^u_core\.u_halo_links\.g_rx\[\d+\]\.u_receiver\.(det_any|det_offset|word|moved)$", r"^clk_link$",
      "held slot transfer", ("held",), None),
     (r"^u_core\.u_halo_links\.u_link_io\.(offset_meta\[\d+\]|holdover_sync|proc_reset_sync)$", r".",
      "two-register synchronizer", None, None),
