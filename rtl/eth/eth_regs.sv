@@ -135,6 +135,7 @@ module eth_regs
   logic [3:0]  pick_index;
   logic [31:0] pick_wdata;
   logic        stage_req = 1'b0, stage_we, stage_config, stage_counter;
+  logic [10:0] stage_write = '0;
   logic [3:0]  stage_index;
   logic [31:0] stage_wdata;
   logic [31:0] config_entry [16];
@@ -188,6 +189,9 @@ module eth_regs
 
   always_ff @(posedge clk) begin
     stage_req     <= pick_req && !rst;
+    // one write strobe per configuration register, so that no index decode sits on the enables
+    for (int i = 0; i < 11; i++)
+      stage_write[i] <= pick_req && !rst && pick_we && pick_config && pick_index == 4'(i);
     stage_we      <= pick_we;
     stage_wdata   <= pick_wdata;
     stage_index   <= pick_index;
@@ -210,17 +214,7 @@ module eth_regs
         rsp.status <= REG_DECODE;
       end else begin
         case (stage_index)
-          4'h0: board_mac_q[47:32]  <= stage_wdata[15:0];
-          4'h1: board_mac_q[31:0]   <= stage_wdata;
-          4'h2: board_ip_q          <= stage_wdata;
-          4'h3: reg_port_q          <= stage_wdata[15:0];
-          4'h4: ro_src_port_q       <= stage_wdata[15:0];
-          4'h5: ro_dst_mac_q[47:32] <= stage_wdata[15:0];
-          4'h6: ro_dst_mac_q[31:0]  <= stage_wdata;
-          4'h7: ro_dst_ip_q         <= stage_wdata;
-          4'h8: ro_dst_port_q       <= stage_wdata[15:0];
-          4'h9: ro_enable_q         <= stage_wdata[0];
-          4'hA: {phy_reset_q, use_inband_q} <= stage_wdata[1:0];
+          4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA: ;
           default: begin
             // a new sequence number starts a transfer, the same one is a repeat
             if (stage_wdata[31:28] != mdio_command[31:28]) begin
@@ -234,6 +228,22 @@ module eth_regs
           end
         endcase
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (stage_write[4'h0]) board_mac_q[47:32]  <= stage_wdata[15:0];
+      if (stage_write[4'h1]) board_mac_q[31:0]   <= stage_wdata;
+      if (stage_write[4'h2]) board_ip_q          <= stage_wdata;
+      if (stage_write[4'h3]) reg_port_q          <= stage_wdata[15:0];
+      if (stage_write[4'h4]) ro_src_port_q       <= stage_wdata[15:0];
+      if (stage_write[4'h5]) ro_dst_mac_q[47:32] <= stage_wdata[15:0];
+      if (stage_write[4'h6]) ro_dst_mac_q[31:0]  <= stage_wdata;
+      if (stage_write[4'h7]) ro_dst_ip_q         <= stage_wdata;
+      if (stage_write[4'h8]) ro_dst_port_q       <= stage_wdata[15:0];
+      if (stage_write[4'h9]) ro_enable_q         <= stage_wdata[0];
+      if (stage_write[4'hA]) {phy_reset_q, use_inband_q} <= stage_wdata[1:0];
     end
   end
 

@@ -154,7 +154,7 @@ module gather_veto
   logic [CAND_BITS-1:0] cand_in;
   xtag_t                tag_pipe, tag_in;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_CHANNELS; i++)
       ecal_pipe[i*ECAL_BITS +: ECAL_BITS] <= ecal[i];
     cand_pipe <= cand;

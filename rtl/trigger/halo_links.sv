@@ -52,7 +52,8 @@ module halo_links
   xtag_t       tag_pipe;
   logic [1:0]  slot_in;
 
-  always_ff @(posedge clk) begin
+  // keep: gather_veto registers the same inputs, and a merged copy would sit in either unit
+  (* keep *) always_ff @(posedge clk) begin
     ctl       <= param_ctl;
     ecal_pipe <= ecal;
     ecal_in   <= ecal_pipe;
