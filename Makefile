@@ -2,8 +2,9 @@ PYTHON ?= python3
 SEEDS ?= 1 2 3 4
 JOBS ?= 4
 , := ,
-# regions of flow/floorplan.py: checks (the divider phase checks beside their dividers), all, or none
-FLOORPLAN ?= checks
+# regions of flow/floorplan.py: none, checks (the divider phase checks beside their dividers) or all;
+# both region sets stall the static placer's legalisation on some seeds (runs/pnr-08-732b033)
+FLOORPLAN ?= none
 
 RTL_SRC := $(shell ls rtl/pkg/awash_pkg.sv rtl/pkg/awash_defaults_pkg.sv; find rtl -name '*.sv' -not -path 'rtl/pkg/*' -not -path 'rtl/sim/*' | sort)
 

@@ -73,7 +73,7 @@ Crossing ``k`` of the testbench starts at the rising edge of the bunch clock, ``
 
 The lane phase is 7 ns, plus a fixed skew of up to 160 ps per lane, plus a slow triangular drift of 600 ps peak over six orbits. The drift moves the sampling point by 0.29 of a bit period, so an aligner that chooses its delay tap once must keep the eye through it. The first bit of the word of crossing ``k`` is taken at the fourth or fifth edge-clock edge after the bunch clock edge, by the tap that the aligner chooses, so it reaches ``adc_q`` at bit time 8 or 9 of local crossing ``k``. With the default reference offset of 0 the word therefore belongs to crossing ``k`` (window 0 to 11) and is clear of both margin positions.
 
-The bunch-counter reset is driven two crossings early because of the way ``proc_timing`` takes it. With the defaults (``SAMPLE_SLOT`` 0, ``BCR_OFFSET`` 0) the pin is registered at the edge that starts the next crossing, taken in its slot 0, and loads 0 into the crossing after that. Driven in crossing 3562, it makes the board number crossing ``k`` as ``k mod 3564``, which is the numbering of the model. Driven in crossing 0, it numbers every crossing two lower, and markers and data start two crossings late. The accept pin follows the requirement (500 crossings after the accepted crossing) and goes through the same two registers, and ``ACCEPT_DELAY`` in the readout takes those two crossings back, so with ``ACCEPT_LATENCY`` at its default of 500 every record names crossing ``c``. The readout tests measure this offset on every record (``ro_accept_offset``).
+The bunch-counter reset is driven two crossings early because of the way ``proc_timing`` takes it. With the defaults (``SAMPLE_SLOT`` 0, ``BCR_OFFSET`` 0) the pin is registered at the edge that starts the next crossing and taken in its slot 0, and the crossing after next carries ``BCR_OFFSET`` plus one, which is the count that the crossing after the pin would have started from 0. Driven in crossing 3562, it makes the board number crossing ``k`` as ``k mod 3564``, which is the numbering of the model. Driven in crossing 0, it numbers every crossing two lower, and markers and data start two crossings late. The accept pin follows the requirement (500 crossings after the accepted crossing) and is taken in the same way, and ``ACCEPT_DELAY`` in the readout takes its three crossings back, so with ``ACCEPT_LATENCY`` at its default of 500 every record names crossing ``c``. The readout tests measure this offset on every record (``ro_accept_offset``).
 
 The trigger pins are sampled by a phase tracker that follows the edges of each pin and coasts through runs without edges. Data words on the trigger and halo links are mostly zero, so a pin can stay still for more than an orbit, and the period has to be known to far better than 0.1 ps. The tracker therefore divides the time from an anchor edge, 5,000 to 10,000 bits back, by the number of bits sampled since. The anchor moves on and is set again at a phase jump, so the 370 ppm of the holdover clock leave the estimate. The word boundary is taken from four idle words in a row at one bit offset. On trigger link 0 the marker is the idle word moved by one bit, so only idle words align there. A word belongs to the slot in which its first bit is sampled.
 
@@ -185,7 +185,7 @@ Tests
      - retry while pending, the first set kept by the partial update, ``SWITCH_ORBIT`` at exactly one crossing 0, every trigger word against the model switched at that crossing; the model with every switch one crossing late must fail
      - R3, S4
    * - ``recovery_params``
-     - non-default pedestals, gains, thresholds, halo target 5, ADC reference offset and lane configuration, committed before data, then a bunch-clock stop (14 orbits)
+     - non-default pedestals, gains, thresholds, halo target 6, ADC reference offset and lane configuration, committed before data, then a bunch-clock stop (14 orbits)
      - every value read back before and after, the set still active, every trigger word against the model with that set at ``TRIG_LATENCY`` + 1 after the recovery, with no host action
      - S3
    * - ``domain_resets``
@@ -287,15 +287,15 @@ Each readout check is shown to fail on a planted fault in a copy of a finished r
      - ``ro_eth_reset``
      - captured frames, clk_eth reset seen
 
-The waits of the clock supervisor are parameters of ``awash_top`` (``STABLE_US``, ``PLL_RESET_US``, ``LOCK_TIMEOUT_US``) with the real values as defaults, and ``run.py`` sets them on the Verilator command line (``-G``). The short runs shorten the wait for a stable bunch clock from 1 ms to 20 us, because at the real value start-up and every recovery spend 11 orbits counting, which is most of the simulated time and tests nothing that ``tests/clock`` does not test at the real times. The PLL reset (2 us) keeps its real value. The lock time-out is cut from 20 ms to 200 us, well after the 53 us that the slowest short recovery needs, so that ``cleaner_never`` can read the flag. A missing cleaner lock alone raises the flag and never resets the PLLs again. The top-level PLL model locks at every attempt, so a PLL retry is exercised only in ``tests/clock``. The PLL model locks after its default 20 us in CI. With these waits the board leaves holdover after 2,490 crossings and sends its first data at the third orbit boundary, so the short tests start with 6 orbits of start-up and the ADC inputs stay exactly at the pedestal until 5 orbits. The long run keeps every real wait, starts with 14 orbits, and sets the PLL lock time to 15 ms (``+ecp5_pll_lock_ns=15000000``), the assumed figure of the recovery budget.
+The waits of the clock supervisor are parameters of ``awash_top`` (``STABLE_US``, ``PLL_RESET_US``, ``LOCK_TIMEOUT_US``) with the real values as defaults, and ``run.py`` sets them on the Verilator command line (``-G``). The short runs shorten the wait for a stable bunch clock from 1 ms to 20 us, because at the real value start-up and every recovery spend 11 orbits counting, which is most of the simulated time and tests nothing that ``tests/clock`` does not test at the real times. The PLL reset (2 us) keeps its real value. The lock time-out is cut from 20 ms to 200 us, well after the 53 us that the slowest short recovery needs, so that ``cleaner_never`` can read the flag. A missing cleaner lock alone raises the flag and never resets the PLLs again. The top-level PLL model locks at every attempt, so a PLL retry is exercised only in ``tests/clock``. The PLL model locks after its default 20 us in CI. With these waits the board leaves holdover after 2,490 crossings and sends its first data at the third orbit boundary, so the short tests start with 6 orbits of start-up and the ADC inputs stay exactly at the pedestal until 5 orbits. The long run keeps every real wait, starts with 14 orbits, and sets the time of every PLL lock after the first to 15 ms (``+ecp5_pll_relock_ns=15000000``), the assumed figure of the recovery budget. The first lock after power-up keeps the model's 20 us, because the Ethernet and holdover PLLs lock only once, from the oscillator, and with 15 ms the register port would stay down for the whole run.
 
 Results
 -------
 
-Short run with the readout and fault tests
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Short run
+~~~~~~~~~
 
-The short table of this chapter was run as ``python3 tests/tb/run.py --short --jobs 6`` from an empty ``build/tb`` on the working tree at commit c7edd75 with the testbench changes of this chapter, on a shared machine with a load average of 14 to 28. The build took 336 s and the whole command 13 minutes 56 seconds, and it ended with 66 passed, no failure and 6 known misses. A run of the same table a little earlier, with the binary reused and a load average near 8, took 6 minutes 51 seconds with the same outcome. The same command on the unchanged table at c7edd75, with ``clock_stop`` and ``halo_dropout`` still in it and no ``monitor_faults``, took 14 minutes 13 seconds including a build of 284 s at a load average near 16, and ended with 61 passed and 6 failed, the five readout plants and ``ro_accept_offset`` of ``ro_eth_reset`` below. Wall times below are from the run from an empty folder.
+The short table was run as ``python3 tests/tb/run.py --short --jobs 5`` from an empty build folder on a copy of ``rtl/`` equal to that of commit 732b033, on a shared machine with other runs. The build took 364 s and the whole command 14 minutes 17 seconds. Every test passed, and ``tests/tb/known_misses.txt`` lists none: 74 lines passed, among them the 54 planted faults of the host tests, the compare and the readout checker, each caught in the same run. ``clock_stop`` and ``halo_dropout`` belong to the long run since this change and were not part of it.
 
 .. list-table::
    :header-rows: 1
@@ -305,127 +305,72 @@ The short table of this chapter was run as ``python3 tests/tb/run.py --short --j
      - Compared
      - Result
    * - ``basic``
-     - 154 s
-     - 21,364 trigger words
+     - 108 s
+     - 21,363 trigger, 64,062 halo words
      - pass
    * - ``cable_sweep_a``
-     - 184 s
-     - 21,364 trigger words
+     - 141 s
+     - 21,363 trigger, 64,062 halo words
      - pass
    * - ``cable_sweep_b``
-     - 194 s
-     - 21,364 trigger words, 593 wrong
-     - known miss, no request answered after ``BOARD_MAC_HIGH`` changed at power-up
+     - 144 s
+     - 21,362 trigger, 64,056 halo words
+     - pass, halo target 6 written by the host, every word at ``TRIG_LATENCY`` + 1
    * - ``cleaner_never``
-     - 161 s
-     - 15,302 trigger words
+     - 132 s
+     - 15,300 trigger, 27,684 halo words
      - pass
    * - ``registers``
-     - 165 s
-     - 28,492 trigger words
+     - 140 s
+     - 28,491 trigger, 106,830 halo words
      - pass
    * - ``param_sets``
-     - 250 s
-     - 42,748 trigger words
+     - 192 s
+     - 42,747 trigger, 192,366 halo words
      - pass
    * - ``recovery_params``
-     - 223 s
-     - 25,972 trigger words
+     - 181 s
+     - 25,969 trigger, 48,978 halo words
      - pass
    * - ``domain_resets``
-     - 220 s
-     - 28,745 trigger words
-     - known miss, 5 data words while ``rst_link`` was asserted, every other check met
+     - 172 s
+     - 28,743 trigger, 49,230 halo words
+     - pass, idle on the trigger pins during ``rst_link``, busy high during ``rst_proc``
    * - ``monitor_faults``
-     - 141 s
-     - 20,590 trigger words
-     - pass, ``FRAME_ERRORS`` +7, +0 and +7 for 7 inverted bits on chips 0 and 2; the 20 orbit sums of crossings 24,948 to 28,511 (board orbit 7) equal to the stimulus, ``SUM_STATUS`` 0x3; across the bunch-counter reset at crossing 31,302 ``BCR_COUNT`` +1, ``BCR_MISS_COUNT`` +1, ``bcid_locked`` 1 then 0; trigger data ended at slot 31,304
-   * - ``ro_events``
-     - 131 s
-     - 92 records, 80 full
-     - pass, accept offset 0 on 92 records, ``LOST`` 9, ``DROPPED`` 1, ``TOO_OLD`` 4
-   * - ``ro_stall``
-     - 249 s
-     - 226 records, all full
-     - pass, accept offset 0 on 226 records, busy from 18,219 to 21,647 and 32,899 to 37,941, peak occupancy 14,248 words (model 14,256)
-   * - ``ro_overrun``
-     - 182 s
-     - 53 records
-     - known miss, ``HELD_PEAK`` 17,828 of 15,360 words
-   * - ``ro_reset``
-     - 100 s
-     - 116 records, 42 full, 1 truncated
-     - pass, accept offset 0 on 35 records
-   * - ``ro_eth_reset``
-     - 96 s
-     - 81 records, 67 full
-     - known miss, the accept at pin crossing 14,291 leaves no record, ``HELD`` stays at 108 words; accept offset 0 on 81 records
-
-The 51 planted faults of the host tests, the compare and the readout (26 of them) were caught. The changed answer of ``cable_sweep_b`` could not be planted, because the board answered no request there, and is reported under that test's known miss. ``power_up`` is a known miss with a change in 3 of the 14 runs (``cable_sweep_b``, ``cleaner_never``, ``domain_resets``). The self-test (``python3 tests/tb/run.py --short --selftest``) passed ``basic``, ``halo_dropout``, ``clock_stop`` and ``cable_sweep_a`` and caught the flipped bit, with the pin drivers of this chapter built in.
-
-In the run on the unchanged table the three busy plants moved the busy of the start-up, which the free-space checks leave alone, because busy now rises with the reset at start-up as the readout chapter (Busy) specifies. The plants now move the first span after it. The two ``clk_eth`` plants and the accept offset of ``ro_eth_reset`` could not run because that test hit the ``power_up`` fault: under simulator seed 115 ``REG_PORT`` changed to 22110 at 28 ns and the board answered no request, so the readout was never enabled and no reset was sent. The test now runs with seed 116, reaches its own listed fault, and the plants are caught. A check that cannot run in a listed test is now reported under that test's known miss. ``domain_resets`` also reported busy low in the first slot of the ``clk_proc`` reset. Busy is a flip-flop that rises at the first ``clk_proc`` edge after the reset (readout chapter, Busy), and the reset rose 3.2 ns before the end of that slot, less than a ``clk_proc`` cycle, so the check now starts at the second slot. A copy of the run with busy rising two slots later still fails it.
-
-The checks of ``monitor_faults`` were shown to fail on its run folder with 6 frame errors expected instead of 7, with errors expected on chip 1 as well, with ``BCR_COUNT``, ``BCR_MISS_COUNT`` and ``TIMING_STATUS`` in the answer after the wrong bunch-counter reset each raised by one, and with ``ORBIT_SUM[3]``, ``SUM_ORBIT`` raised by one and ``SUM_STATUS`` lowered by one. The first version of the test read the sums 300 crossings before the wrong bunch-counter reset and failed, because a request of 23 ``clk_proc`` reads takes about 420 crossings and its answer came after that reset. The reset was moved to crossing 2,790.
-
-Earlier runs
-~~~~~~~~~~~~
-
-The design was run as ``python3 tests/tb/run.py --short --build-dir build/integ/tb --rtl-dir build/integ/rtl`` on a copy of ``rtl/`` at the last commit with the latency constants, the top-level parameters and the ``trigger_out`` changes below, and with three power-up values added to ``filter_bank`` (see Open faults). The build took 205 s. ``halo_dropout`` was run again alone with its present length (``--only halo_dropout``), because the whole run used 12 orbits, which the handshake does not fit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Test
-     - Simulated
-     - Wall time
-     - Words compared
-     - Result
-   * - ``basic``
-     - 0.800 ms (9 orbits)
-     - 70 s
-     - 21,365 trigger, 10,679 halo per link
-     - pass, no mismatch, first data at crossing 10,692 (orbit 3, crossing number 0)
-   * - bad input (one expected bit flipped)
-     -
-     -
-     -
-     - compare fails at the flipped crossing, as it must
-   * - ``halo_dropout``
-     - 1.334 ms (15 orbits)
-     - 106 s
-     - 42,749 trigger, 12,454 halo on links 0 and 4, 32,063 on the others
-     - pass, board in data again 4.66 orbits and neighbor 3.66 orbits after the link returns
-   * - ``clock_stop``
-     - 2.134 ms (24 orbits)
-     - 144 s
-     - 61,616 trigger, 43,819 halo per link
-     - pass, 1,899 control words in the 1,900 checked slots of the stop, trigger data again 3.14 orbits and halo data 5.14 orbits after the clock
-   * - ``cable_sweep_a``
-     - 0.800 ms (9 orbits)
-     - 68 s
-     - 21,365 trigger, 10,679 halo per link
+     - 110 s
+     - 20,589 trigger, 59,418 halo words
      - pass
-   * - ``cable_sweep_b``
-     - 0.800 ms (9 orbits)
-     - 70 s
-     - 21,365 trigger, no halo word
-     - fails: every receiver refuses the arrival, so no halo link reaches data
-   * - ``cleaner_never``, ``domain_resets``
-     -
-     -
-     -
-     - fail, not run
+   * - ``ro_events``
+     - 112 s
+     - 92 records, 80 full events
+     - pass, accept offset 0 on 92 records
+   * - ``ro_stall``
+     - 187 s
+     - 226 records, 226 full events
+     - pass, peak occupancy 14,248 words (model 14,256)
+   * - ``ro_overrun``
+     - 127 s
+     - 154 records, 142 full events
+     - pass, peak occupancy 15,360 of 15,360 words
+   * - ``ro_reset``
+     - 97 s
+     - 116 records, 42 full events
+     - pass
+   * - ``ro_eth_reset``
+     - 97 s
+     - 81 records, 67 full events
+     - pass
+   * - ``power_up``
+     - 
+     - 14 runs
+     - pass, no configuration register changed before the host's first frame
 
-``cable_sweep_b`` adds one crossing of cable. The default halo target of 4 accepts an arrival of at most 3 crossings, which holds only for cables up to about 1.7 ns, and a longer cable needs a larger ``TARGET`` written by the host. The testbench has no register path yet, and ``TRIG_LATENCY`` would grow by one crossing with the target, so this test stays failing until both exist. Its 21,365 trigger words match the model, with the halo energies at zero.
-
-The board leaves holdover at crossing 2,490, releases ``rst_proc`` at 2,569, locks the bunch counter at 7,128, aligns the ADC lanes at 7,398 and sends its first trigger data at 10,692. The halo links reach data at crossing 21,384 (orbit 6). About 7 s of wall time go into each simulated orbit.
-
-The testbench itself was checked again with the replay stand-in after the changes above (``python3 tests/tb/run.py --short --selftest --build-dir build/integ/tb``). The stand-in replays random expected words on the trigger pins with a latency of 14 crossings and runs the same handshake as the neighbors on its halo ends, so this run covers the serializers, the bit recovery, the handshake, the latency alignment and the compare, not the design. ``basic``, ``halo_dropout``, ``clock_stop`` and both cable sweeps pass, with 28,496, 49,880, 75,884, 28,496 and 28,496 trigger words and 24,937, 33,840, 72,331, 24,937 and 24,937 halo words on link 0, no mismatch, and the flipped bit is caught. The build took 19 s and the five tests 18 s to 44 s of wall time each, about 2 s per orbit.
+In total 225,927 trigger words and 676,686 halo words were compared with the model without a mismatch, and 669 readout records were matched to their accepts, of which 557 full events were compared word for word.
 
 Host tests
 ~~~~~~~~~~
 
-The host tests were run with the whole short table as ``python3 tests/tb/run.py --short --jobs 2`` on the working tree at commit f7d8602 with the testbench changes of this chapter. The run took 19 minutes 15 seconds of wall time with two tests side by side on a shared machine, readout tests included, and ended with 60 passed, no failure and 9 known misses.
+The host tests were first run with the whole short table as ``python3 tests/tb/run.py --short --jobs 2`` on the working tree at commit f7d8602 with the testbench changes of this chapter. The two known misses of that run were fixed in the design afterwards (see Open faults), and the run above passes both. The run took 19 minutes 15 seconds of wall time with two tests side by side on a shared machine, readout tests included, and ended with 60 passed, no failure and 9 known misses.
 
 .. list-table::
    :header-rows: 1
@@ -507,20 +452,12 @@ Runs that led here
 Open faults
 ~~~~~~~~~~~
 
-``filter_bank`` gives ``req_q``, ``copy_rpending`` and ``copy_wpending`` no power-up value, and none of them is reset before the first clock edge. With random initial values (``--x-initial unique``) the first edges write a random coefficient into a random channel. In ``halo_dropout`` (seed 101) this was the ``Et`` coefficient of channel 0, whose ``Et`` then read -77 to -126 where the model gives -5 to 6, so noise candidates at the threshold took the early case one crossing early (for example, crossing 18,444 got energy 9 where the model selects 18,445 with the late flag). Starting the three registers at 0 removed every mismatch in the runs above. Without them (the last commit with only the changes of this chapter, ``--build-dir build/integ/tb2 --rtl-dir build/integ/rtl2``, 14 minutes), ``basic``, ``clock_stop`` and ``cable_sweep_a`` still pass, ``halo_dropout`` fails with 67 of 42,749 trigger words wrong, nearly all from channel 0, and ``cable_sweep_b`` has 38 of 21,365 wrong besides its halo failure. ``pedestal_baseline`` has the same pattern (``req_q`` and the write decodes), and the learning probe hides it from this testbench. A device that clears its flip-flops at configuration does not show the fault, but the RTL does not state that it relies on it.
-
-``eth_regs`` gives its request stage (``held``, ``pick_req``, ``stage_req`` and their fields) no power-up value and acts on ``stage_req`` whatever its ``rst``. With random initial values the first ``clk_eth`` edges can write a configuration register. A testbench of ``eth_regs`` alone with ``rst`` held high and no request, built with ``--x-initial unique`` and run with ``+verilator+rand+reset+2``, changed ``BOARD_MAC_HIGH`` with seed 22, ``RO_CONTROL`` with seed 35 and ``REG_PORT`` with seed 49 of 60. In the top-level runs the first ``clk_proc`` edges wrote ``LINK_ENABLE`` (0x21) in ``cleaner_never`` and the halo ``TARGET`` (15) in ``domain_resets``, both at 62.3 us, through a register request of the ``clk_proc`` path that has no power-up value either (``reg_decode`` stages or the request register of ``halo_links``, not separated). ``config_log.txt`` shows each change, and the ``power_up`` line fails on it.
-
-In ``ro_overrun``, with one event space left, an accept on the crossing after the one that took it does not see that reservation, so the free-space count wraps (``HELD_PEAK`` reads 17,828 of 15,360 words) and later events overwrite unread ones.
-
-In ``ro_eth_reset``, an accept taken in the crossing in which the derandomizer handshake after the ``clk_eth`` reset returns to ``RUN`` reserves an event's space but leaves no record and no count (accept pin crossing 14,291, ``ACCEPTS`` 113 against ``RECORDS + FLUSHED + DROPPED`` 112, ``HELD`` stays at 108 words).
-
-While ``rst_link`` is asserted by the ``clk_link`` reset command (150 ns), the trigger pins carry all-zero words in the six slots where the trigger chapter specifies the idle word. Trigger data resumes in the next slot at the same latency without a realignment, so only those slots differ.
+No test of the short table fails. The faults that these tests found were fixed in the design, each with a unit test that failed before the fix: request registers without a power-up value in ``eth_regs``, ``halo_links`` and ``filter_bank``, which could write a random configuration register at the first clock edges; all-zero words instead of idle on the trigger and halo links during ``rst_link``; an overfill of the derandomizer when an accept followed the one that took the last event space (``ro_overrun``, review R4); an accept lost in the cycle in which the accept queue left its reset after a ``clk_eth`` reset (``ro_eth_reset``); and the two-crossing offset of the accepted crossing.
 
 Not run yet
 -----------
 
-R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``, the second a known miss. No test injects bit errors on the ADC data lanes, a slipped frame lane (which drops alignment and stops the data), halo code errors or bad frames on the halo links, so those counters and the realignment after them are read only at zero. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. The per-orbit ADC sums are compared for one orbit only, the capture of flagged pulses is not armed and read back through the host, the link alignment status (whole crossings and fine phase) of the ADC lanes and the halo links is not read back, and no test drives a disagreement between the crossing numbers of the ADC, halo and timing paths. The reset tests reach the first access after a reset only at the granularity of one register operation (``clk_proc``) or one frame (``clk_eth``, ``clk_rx``), and the access in the first cycle after the release is left to the bridge and port testbenches of the Ethernet chapter. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` and the long run (``--long``) were not run.
+R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``. No test injects bit errors on the ADC data lanes, a slipped frame lane (which drops alignment and stops the data), halo code errors or bad frames on the halo links, so those counters and the realignment after them are read only at zero. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. The per-orbit ADC sums are compared for one orbit only, the capture of flagged pulses is not armed and read back through the host, the link alignment status (whole crossings and fine phase) of the ADC lanes and the halo links is not read back, and no test drives a disagreement between the crossing numbers of the ADC, halo and timing paths. The reset tests reach the first access after a reset only at the granularity of one register operation (``clk_proc``) or one frame (``clk_eth``, ``clk_rx``), and the access in the first cycle after the release is left to the bridge and port testbenches of the Ethernet chapter. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` was run once, on the design of commit f7d8602 (``runs/tb-readout-rates``). Of the long run (``--long``) only ``clock_stop`` was run (see the README).
 
 Simulator notes
 ~~~~~~~~~~~~~~~

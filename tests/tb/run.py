@@ -183,7 +183,7 @@ def plusargs(test, run_dir, latencies, n_cross, selftest):
             base += int(CROSSING_NS * 1000)
         args += [f"+cable_ps={base}", f"+cable_step_ps={step}"]
     if "pll_lock_ns" in test:
-        args.append(f"+ecp5_pll_lock_ns={test['pll_lock_ns']}")
+        args.append(f"+ecp5_pll_relock_ns={test['pll_lock_ns']}")
     if selftest:
         args += [f"+expect_trig={run_dir / 'expect_trig.txt'}", f"+expect_halo={run_dir / 'expect_halo.txt'}",
                  f"+trig_latency={latencies[0]}", "+replay_start_orbit=1"]

@@ -4,7 +4,8 @@
 // reference edge, so CLKOP rises on that edge. Output phase follows
 // CPHASE - (DIV - 1) + FPHASE / 8 VCO periods, relative to CLKOP.
 // LOCK rises after a lock time of steady reference (plusarg
-// +ecp5_pll_lock_ns=N, default 20000 ns) and falls when the reference period
+// +ecp5_pll_lock_ns=N, default 20000 ns; +ecp5_pll_relock_ns=N for every lock
+// after the first, default the same) and falls when the reference period
 // moves by more than 0.5 % or two reference periods pass without an edge. The
 // VCO then keeps running at its last period, as a real VCO would drift on.
 // RST stops every output and clears LOCK.
@@ -80,12 +81,17 @@ module EHXPLLL (
   localparam integer OS2_STEPS = FINE * (CLKOS2_CPHASE - CLKOS2_DIV + 1) + CLKOS2_FPHASE * FINE / 8 - OP_STEPS;
   localparam integer OS3_STEPS = FINE * (CLKOS3_CPHASE - CLKOS3_DIV + 1) + CLKOS3_FPHASE * FINE / 8 - OP_STEPS;
 
-  longint lock_ps;
-  integer lock_ns;
+  longint lock_ps, first_lock_ps, relock_ps;
+  integer lock_ns, relock_ns;
+  bit     locked_once = 1'b0;
   initial begin
     lock_ns = 20000;
     if ($value$plusargs("ecp5_pll_lock_ns=%d", lock_ns)) ;
-    lock_ps = longint'(lock_ns) * 1000;
+    relock_ns = lock_ns;
+    if ($value$plusargs("ecp5_pll_relock_ns=%d", relock_ns)) ;
+    first_lock_ps = longint'(lock_ns) * 1000;
+    relock_ps = longint'(relock_ns) * 1000;
+    lock_ps = first_lock_ps;
   end
 
 
@@ -124,6 +130,8 @@ module EHXPLLL (
           lock_reg = 1'b0;
         end else if (now_ps() - steady_since >= lock_ps) begin
           lock_reg = 1'b1;
+          locked_once = 1'b1;
+          lock_ps = relock_ps;
         end
         align_period = elapsed;
       end
