@@ -281,7 +281,13 @@ def crossings(netlist):
                 use = DATA_PORTS_FF.get(port, "data") if kind == "TRELLIS_FF" else kind
                 if use == "reset" and info.get("parameters", {}).get("SRMODE", "LSR_OVER_CE").strip() != "ASYNC":
                     use = "data"
-                key = (source, destination, base_name(cell) if kind == "TRELLIS_FF" else cell, use)
+                register = base_name(cell) if kind == "TRELLIS_FF" else cell
+                # yosys may name a reset_sync stage after a merged net, so its chain input names it
+                if kind == "TRELLIS_FF" and use == "reset":
+                    chain = re.match(r"^(.*\.u_rst_\w+\.chain)\[\d+\]$", netlist.net(cell, "M") or "")
+                    if chain:
+                        register = chain.group(1)
+                key = (source, destination, register, use)
                 add(key, delay + arc, depth, origin, cell, port)
     for (source, destination, register, use), record in records.items():
         record["method"] = method(netlist, record, use, destination)
