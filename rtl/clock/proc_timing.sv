@@ -53,10 +53,16 @@ module proc_timing
     slot_q = 2'd0;
   end
 
-  // the slot runs through rst, like the divider it follows
+  // the slot and the crossing start run through rst, like the divider they follow, so that
+  // tm.first marks slot 2 from the first cycle after rst
+  logic first_e;
+
+  initial first_e = 1'b0;
+
   always_ff @(posedge clk) begin
-    slot_e <= (slot_proc == 2'd0) ? 2'd2 : slot_proc - 2'd1;
-    slot_q <= slot_e;
+    slot_e  <= (slot_proc == 2'd0) ? 2'd2 : slot_proc - 2'd1;
+    slot_q  <= slot_e;
+    first_e <= slot_valid && slot_proc == 2'd0;
   end
 
   // the crossing after the current one, prepared while tm_e holds the current one
@@ -78,10 +84,8 @@ module proc_timing
       bcr_miss_count <= '0;
       l1a_count <= '0;
     end else begin
-      tm_e.first <= slot_valid && slot_proc == 2'd0;
-
       // new crossing on the edge before the one that starts slot 0
-      if (tm_e.first) begin
+      if (first_e) begin
         running <= 1'b1;
         tm_e.bcid        <= bcr_prev ? offset_next : next_bcid;
         tm_e.orbit       <= (bcr_prev ? offset_next_is_zero : next_is_zero) ? tm_e.orbit + 1'b1 : tm_e.orbit;
@@ -112,15 +116,19 @@ module proc_timing
 
   proc_timing_t tm_q;
 
+  always_comb begin
+    tm_early = tm_e;
+    tm_early.first = first_e;
+    tm_early.slot = slot_e;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) tm_q <= '0;
-    else     tm_q <= tm_e;
+    else     tm_q <= tm_early;
 
   always_comb begin
     tm = tm_q;
     tm.slot = slot_q;
-    tm_early = tm_e;
-    tm_early.slot = slot_e;
   end
 
   // register block
