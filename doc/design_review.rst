@@ -24,17 +24,17 @@ Review of the plan
      - major
      - A ``clk_proc`` reset returns the readout write pointer to 0 while the ``clk_eth`` reader stays at 650 and sends stale RAM. The bridge halves go out of step.
      - Every two-domain FIFO and bridge is reset on both sides, ``clk_eth`` first. Bridge requests carry a tag. The event being sent is completed and marked truncated.
-     - Bridge testbench (``tests/unit/eth``): stale acknowledge dropped, domain down during ``rst_proc``, first cycle after each reset. Readout testbench (``tests/unit/readout``): ``clk_proc`` and ``clk_eth`` reset in mid-event. The top-level reset-per-domain test is not run yet.
+     - Bridge testbench (``tests/unit/eth``): stale acknowledge dropped, domain down during ``rst_proc``, first cycle after each reset. Readout testbench (``tests/unit/readout``): ``clk_proc`` and ``clk_eth`` reset in mid-event, and an accept on the cycle in which the accept queue leaves its reset (``eth_edge``). Top-level tests ``domain_resets`` (a reset of each of ``clk_proc``, ``clk_link``, ``clk_eth`` and ``clk_rx`` alone in mid-traffic, every port's outcome during and after it), ``ro_reset`` and ``ro_eth_reset``, all passing in the short run of the design of commit 732b033 (``doc/verification.rst``).
    * - R3
      - major
      - The shadow set went live at every crossing 0, so a long update ran for 32,000 crossings with mixed coefficients.
      - Writes fill the shadow set. A commit with a new sequence number switches the whole set at the next crossing 0, and the set select travels with the data.
-     - Model commit tests (``tests/model/test_commit.py``), trigger unit testbench with a set switch. A top-level commit in the last crossing of an orbit is not run yet.
+     - Model commit tests (``tests/model/test_commit.py``), trigger unit testbench with a set switch, and top-level ``param_sets``: commits through the register port on both sides of the point where a commit is taken, each switching at exactly one crossing 0, with every trigger word equal to the model switched there.
    * - R4
      - major
      - With the derandomizer full the builder waits, and a queued accept is read after its rows were overwritten, under a correct header.
      - Space reserved at queueing, lost records through a side queue, age check of every accept, readout held while the link is down.
-     - Readout testbench: bursts against a stalled reader and a long stall, every event exact or marked lost or too old.
+     - Readout testbench: bursts against a stalled reader, a long stall, the shortest deadline (``late_rows``) and an accept after the one that took the last event space (``overrun``), every event exact or marked lost or too old. Top-level ``ro_events``, ``ro_stall`` and ``ro_overrun``, every record compared with the model.
    * - R5
      - major
      - A deposit late by half a crossing peaks at ``N+1``, where ``Et/E`` reads early, so the late flag stays clear and showers split.
@@ -49,12 +49,12 @@ Review of the plan
      - critical
      - The right PLL loses lock when the bunch clock stops and ``clk_link`` was reset with ``clk_proc``, so the trigger links send no idle during a loss.
      - A holdover PLL on the oscillator, selected through the right edge-clock bridge. ``clk_link`` is reset only from the lock of the selected PLL.
-     - Clock testbench ``tb_clock_recovery``: switch to holdover and back with ``clk_link`` stopped at most 219 ns. Top-level test ``clock_stop``: 1,899 control words in the 1,900 slots of the stop and trigger data again 3.14 orbits after the clock returns. The full place and route accepts the PLL, bridge and edge-clock routes (``runs/pnr-01-first-full``). The 10 ms stop of the long run has not been run.
+     - Clock testbench ``tb_clock_recovery``: switch to holdover and back with ``clk_link`` stopped at most 219 ns. Top-level ``clock_stop`` (long run, ``runs/tb-long-clock-stop``): control words in 400,541 of the 400,690 slots of a 10 ms stop with the real supervisor waits, every register poll answered; the return of aligned data within 300 orbits is not shown, because the run ends 38 orbits after the stop and the recovery takes about 180. The short form (``--with-moved``) shows trigger data 3.14 orbits after a 50 us stop with shortened waits. The full place and route accepts the PLL, bridge and edge-clock routes.
    * - R8
      - major
      - The recovery budget ignored the jitter cleaner and the ADC serializer, which must relock before lane alignment.
      - A cleaner lock input gates ADC alignment. Its lock time is an assumed figure of the budget.
-     - Clock testbench ``tb_recovery_budget``: 16.0 ms from clock return to release with the cleaner late, time-out flagged when it never locks.
+     - Clock testbenches ``tb_recovery_budget`` (16.0 ms from clock return to release with the cleaner late, 36.0 ms with one PLL retry) and ``tb_lock_retry`` (bounded retry and give-up). Top-level ``cleaner_never``: the lock time-out read back through the register port.
    * - R9
      - major
      - The right divider has the same two-edge ambiguity as the left one and moved the trigger pins by 4.16 ns on half of all relocks.
@@ -64,7 +64,7 @@ Review of the plan
      - minor
      - Per-channel timing units would use 20 multipliers, and some RAM counts do not divide by 20.
      - Seven calibration groups with two multipliers each. Shared coefficient memories.
-     - Utilization of the full image against the unit table (``runs/``).
+     - Utilization of the full image against the unit table: 44,382 LUT4 and carry, 121 DP16KD and 114 MULT18X18D against 52,200, 142 and 114 (``runs/pnr-09-590a546``).
 
 Second review of the plan
 -------------------------
@@ -87,22 +87,22 @@ Second review of the plan
      - major
      - The divider phase check sampled the 40.079 MHz output on its edges, so both divider phases could read the same pattern.
      - The sampled output is shifted by a quarter of a ``clk_proc`` period, so both phases sample 2.08 ns from any edge.
-     - ``tb_divider_phase``: with the shift every wrong phase is rejected, without it none is. The routed skew bound is not checked (F7).
+     - ``tb_divider_phase``: with the shift every wrong phase is rejected, without it none is. The routed skew is checked on every full run by the crossing check against the bound derived in the clock chapter (F7).
    * - S3
      - major
      - A bunch-clock loss reset the configuration and the set select, so output resumed with old parameters.
      - Parameter sets, configuration registers, the set select and the commit number are never reset by ``rst_proc``.
-     - By construction in every unit. Unit testbenches keep counters and sets through ``rst_proc``. A top-level recovery with non-default values is not run yet.
+     - By construction in every unit. Top-level ``recovery_params``: non-default pedestals, gains, thresholds, halo target, ADC reference offset and lane configuration committed through the register port, then a bunch-clock stop; after the recovery every trigger word matches the model with those values, at the same latency, with no host action.
    * - S4
      - major
      - A partial update after a switch brought back old values from the other set, and a write between commit and switch entered the committed set.
      - After each switch the active set is copied into the shadow set. From the commit until the copy ends, parameter writes are answered with retry.
-     - ``param_commit`` and every parameter store. The trigger unit testbench switches, copies and loads defaults. A directed partial-update test through the register port is not written yet.
+     - ``param_commit`` and every parameter store. Top-level ``param_sets``: a partial update across two commits keeps the first commit's values, and a write between a commit and its crossing 0 is answered retry.
    * - S5
      - major
      - Accepts just after a ``clk_proc`` reset read rows written before it and sent old samples under a valid header.
      - Busy is asserted during the reset and held until a full accept latency plus window of rows is written again. Earlier rows give lost records.
-     - Readout testbench reset test: an accept in the first crossings after the reset gives a lost record.
+     - Readout testbench reset test, and top-level ``ro_reset``: an accept in the first crossings after a ``clk_proc`` reset gives a lost record, and busy is high during the reset.
 
 Found during the specification work
 -----------------------------------
@@ -149,5 +149,5 @@ Found during the specification work
    * - F7
      - major
      - nextpnr reports zero delay on the clock side of the divider phase-check path, because it does not model edge-clock and divider insertion delay, so the routed skew bound cannot be checked from its report.
-     - None yet.
-     - Open.
+     - The bound is derived by hand from the routed data and clock delays with an assumed figure for the unmodelled cells, and the sampling registers can be placed beside their dividers by region (``FLOORPLAN=checks``).
+     - Bound derived in the clock chapter (Skew bound) from the routed delays, with an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, and checked on every routed seed by ``scripts/cdc_report.py``. With the two check regions both samples were inside their windows (``runs/pnr-08-732b033``, seed 3), but the regions stall the placer on some seeds and are off by default; without them the left or the holdover sample falls outside its window on two of three routed seeds (``runs/pnr-09-590a546``). Open.
