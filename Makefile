@@ -8,10 +8,10 @@ FLOORPLAN ?= none
 
 RTL_SRC := $(shell ls rtl/pkg/awash_pkg.sv rtl/pkg/awash_defaults_pkg.sv; find rtl -name '*.sv' -not -path 'rtl/pkg/*' -not -path 'rtl/sim/*' | sort)
 
-.PHONY: test lint model-test unit-test tb tb-long synth pack full lpf defaults efficiency mutants coverage mutants-units
+.PHONY: test lint model-test flow-test unit-test tb tb-long synth pack full lpf defaults efficiency mutants coverage mutants-units
 
 # the test command of CI
-test: lint model-test unit-test tb synth pack mutants
+test: lint model-test flow-test unit-test tb synth pack mutants
 
 lint:
 	mkdir -p build
@@ -19,6 +19,10 @@ lint:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model tests/pinplan
+
+# the flow's own checks: hold on a small design, crossing and route reports, floorplan, summary
+flow-test:
+	$(PYTHON) -m pytest -q tests/flow
 
 unit-test:
 	bash tests/clock/run.sh

@@ -13,7 +13,8 @@ The reference manual is in `doc/` (reStructuredText, entry `doc/index.rst`): dat
 | `constraints/` | port-to-pin table and the LPF generated from it |
 | `model/` | bit-exact Python model, defaults generator, efficiency run, register protocol codec |
 | `tests/` | model and pin-plan tests, unit testbenches, top-level testbench, planted faults, pulse-set generators in `tests/cases/` |
-| `scripts/` | flow, pin plan, planted faults |
+| `scripts/` | flow, pin plan, crossing and route reports, planted faults |
+| `flow/` | lint waivers and the floorplan regions |
 | `runs/` | records of the runs that decided something |
 
 ## Build and test
@@ -26,15 +27,19 @@ The test command, which CI runs through `.ci/run`:
 make -k -j4 -O test
 ```
 
-It lints all RTL with Verilator, runs the model and pin-plan tests, the clock and trigger unit testbenches, the short top-level testbench, synthesizes the whole image with `synth_ecp5` and packs it for the device, and runs the planted-fault table. Other targets:
+It lints all RTL with Verilator, runs the model and pin-plan tests and the flow's own checks (`tests/flow`: nextpnr's hold check on a small design that must fail, the crossing, route and summary reports, the floorplan), the clock and trigger unit testbenches, the short top-level testbench (an RGMII host on its own drifting clock, every register block, parameter commits, the readout compared with the model, a reset of each clock domain, injected frame and bunch-counter faults), synthesizes the whole image with `synth_ecp5` and packs it for the device, and runs the planted-fault table. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make full` | full-size place and route, four seeds side by side (outside CI) |
-| `make tb-long` | the long top-level testbench run |
+| `make full` | full-size place and route, four seeds side by side, no allow-fail option; one summary with every clock, hold per clock, utilization, the worst paths by cause, the clock-crossing check and a placement picture per seed (`build/flow/full/summary.md`); fails unless seed 1 and one other meet every clock. `FLOORPLAN=checks` or `all` adds regions |
+| `make tb-long` | the long top-level runs: real supervisor waits, the 10 ms bunch-clock stop, the halo drop-out |
+| `make coverage` | Verilator line coverage of every RTL file over the top-level and unit testbenches (`build/coverage/summary.md`) |
+| `make mutants-units` | one planted fault per RTL file (`tests/mutants/units.csv`), each judged by its own testbench |
 | `make efficiency` | veto and keep efficiencies of the model on the seeded pulse sets |
 | `make lpf` | regenerate the LPF and the pin table from `constraints/pinmap.csv` |
 | `make defaults` | regenerate the default parameters from the model's noise study |
+
+Unit testbenches outside `make test` are run by their own scripts: `tests/unit/frontend/run.sh`, `tests/unit/readout/run.sh`, `tests/unit/eth/run_tb.sh`, `python3 tests/unit/halo/run.py`, and the power-up checks `tests/unit/eth/power_up.sh` and `tests/unit/halo/power_up.sh`.
 
 Stages of the flow are keyed on the hash of their inputs under `build/flow/`, so an unchanged stage is not run again.
 
@@ -44,36 +49,95 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 
 | Requirement | State | Figure | Source |
 |---|---|---|---|
-| Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; the full place and route accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks on dedicated routing | `python3 scripts/pinplan.py`, `runs/pnr-01-first-full` |
-| RTL equal to the bit-exact model on every testbench word | met on the runs made | 147,095 trigger words and 544,222 halo words compared with no mismatch in the four passing top-level tests; three tests are listed known misses | `python3 tests/tb/run.py --short` in the CI run of commit 7f5fd5e, see `doc/verification.rst` |
-| At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, commit 284a23f |
-| At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency` |
-| Latency at most 20 crossings, fixed | met in simulation | 17 crossings plus 20.8 ns less the ADC word phase, 16.9 to 17.9 crossings | `doc/latency.rst`, top-level testbench |
-| Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation | 1,899 control words in 1,900 slots of a stop; trigger data back 3.14 orbits after the clock returns with shortened supervisor waits; 16.0 ms recovery with the real waits | top-level `clock_stop`, `tests/clock` |
-| Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | open | one seed, only with `--timing-allow-fail`: `clk_proc` 68.3 MHz, `clk_eth` 121.5 MHz, `clk_link` 123.5 MHz, `rgmii_rxc` 201.9 MHz; hold not reported | `runs/pnr-03-landed`, commit 7f5fd5e |
-| 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,751 LUTs, 120 DP16KD, 114 MULT18X18D after packing | `make pack` in the CI run of commit 7f5fd5e |
-| Readout event words compared with the model | open | events are built and checked in the readout unit testbench only | `tests/unit/readout` |
-| Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh 5 8` |
-| Release checks: 90% line coverage, gate-level smoke test, four-state Icarus run, interface timing budgets, four seeds | open | not run | |
+| Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-09-590a546` |
+| RTL equal to the bit-exact model on every testbench word | met on the runs made | 225,927 trigger words, 676,686 halo words and 557 full readout events compared with no mismatch; 74 result lines passed, none listed as a miss | short top-level run on the RTL of commit 732b033, `doc/verification.rst` (Results) |
+| At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
+| At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
+| Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
+| Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | idle met in simulation, return open at the real waits | control words in 400,541 of 400,690 slots of a 10 ms stop with the real waits; data not yet back when that run ends; 16.0 ms (180 orbits) from clock return to release in `tests/clock`; data 3.14 orbits after a 50 us stop with shortened waits | `runs/tb-long-clock-stop` (RTL of commit 590a546), `tests/clock`, short `clock_stop` on the RTL of commit 186eb9d |
+| Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | open | best seed 1: `clk_proc` 110.57 MHz (slack -0.73 ns), `clk_eth` 127.45, `clk_link` 145.60, `rgmii_rxc` 203.21 MHz, met; seeds 2 and 3: `clk_proc` 84.68 and 109.29 MHz; seed 4 stopped in routing. nextpnr's hold check: no violation on the routed seeds, 0.41 ns left for unmodelled skew | `make full`, `runs/pnr-09-590a546` |
+| 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,382 LUT4 and carry, 40,220 flip-flops, 121 DP16KD, 114 MULT18X18D | `runs/pnr-09-590a546` |
+| Readout event words compared with the model | met in simulation | 669 records matched to their accepts, 557 full events compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets | short top-level run on the RTL of commit 732b033 |
+| Readout at 100 kHz, about 22 MB/s | met in simulation on an earlier design | 881 of 881 events exact at 96.5 kHz of accepts with three stalls; 20.49 MB/s at 94.8 kHz (21.6 MB/s at 100 kHz); peak derandomizer occupancy 13,708 words; no lost event | `runs/tb-readout-rates`, RTL of commit f7d8602 |
+| Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
+| 90% line coverage | met overall, 3 files below | 4,248 of 4,363 lines (97.4%), 43 of 46 files at the bar; table below | `make coverage` on the RTL of commit 732b033 |
+| Planted faults on every RTL unit | drawn, not run | 47 rows, one per RTL file, committed before any run; the CI table's rows are run in every CI run | `tests/mutants/units.csv`, `make mutants-units` |
+| Release checks: gate-level smoke test, four-state Icarus run, interface timing budgets | open | not run | |
 
+### Line coverage per RTL file
+
+Verilator line coverage of the top-level testbench and every unit testbench, merged (`make coverage`, RTL of commit 732b033, 28 minutes). Packages have no instrumented line. In that run `tb_proc_timing` of the clock suite failed in Verilator on a fault fixed since (commit 0225808); its coverage data was still merged.
+
+| File | Lines | Covered | Coverage |
+|---|---|---|---|
+| `clock/bit_sync.sv` | 5 | 5 | 100.0 % |
+| `clock/clock_supervisor.sv` | 213 | 200 | 93.9 % |
+| `clock/clock_tree.sv` | 2 | 2 | 100.0 % |
+| `clock/divider_check.sv` | 24 | 24 | 100.0 % |
+| `clock/divider_sync.sv` | 52 | 52 | 100.0 % |
+| `clock/proc_timing.sv` | 85 | 85 | 100.0 % |
+| `clock/reset_sync.sv` | 4 | 4 | 100.0 % |
+| `core/awash_core.sv` | 4 | 4 | 100.0 % |
+| `core/param_commit.sv` | 71 | 68 | 95.8 % |
+| `core/reg_decode.sv` | 43 | 40 | 93.0 % |
+| `core/timing_copy.sv` | 16 | 14 | 87.5 %, below the bar |
+| `eth/eth_async_fifo.sv` | 29 | 29 | 100.0 % |
+| `eth/eth_link.sv` | 72 | 69 | 95.8 % |
+| `eth/eth_mdio.sv` | 35 | 35 | 100.0 % |
+| `eth/eth_port.sv` | 5 | 5 | 100.0 % |
+| `eth/eth_reg_bridge.sv` | 138 | 136 | 98.6 % |
+| `eth/eth_reg_master.sv` | 52 | 49 | 94.2 % |
+| `eth/eth_regs.sv` | 110 | 109 | 99.1 % |
+| `eth/eth_req_exec.sv` | 46 | 45 | 97.8 % |
+| `eth/eth_ro_buffer.sv` | 27 | 27 | 100.0 % |
+| `eth/eth_rx_mac.sv` | 69 | 60 | 87.0 %, below the bar |
+| `eth/eth_rx_parser.sv` | 200 | 190 | 95.0 % |
+| `eth/eth_tx_builder.sv` | 223 | 223 | 100.0 % |
+| `eth/eth_tx_mac.sv` | 79 | 79 | 100.0 % |
+| `frontend/adc_frontend.sv` | 393 | 377 | 95.9 % |
+| `frontend/filter_bank.sv` | 204 | 200 | 98.0 % |
+| `frontend/filter_multiplier.sv` | 4 | 4 | 100.0 % |
+| `frontend/pedestal_baseline.sv` | 263 | 263 | 100.0 % |
+| `readout/readout.sv` | 203 | 203 | 100.0 % |
+| `readout/readout_builder.sv` | 135 | 133 | 98.5 % |
+| `readout/readout_capture.sv` | 111 | 111 | 100.0 % |
+| `readout/readout_derandomizer.sv` | 194 | 193 | 99.5 % |
+| `readout/readout_latency_buffer.sv` | 73 | 73 | 100.0 % |
+| `readout/readout_queue.sv` | 28 | 28 | 100.0 % |
+| `readout/readout_ram.sv` | 8 | 8 | 100.0 % |
+| `top/awash_top.sv` | 1 | 1 | 100.0 % |
+| `trigger/gather_veto.sv` | 143 | 113 | 79.0 %, below the bar |
+| `trigger/gv_unit.sv` | 50 | 50 | 100.0 % |
+| `trigger/halo_encode.sv` | 51 | 51 | 100.0 % |
+| `trigger/halo_link_io.sv` | 81 | 81 | 100.0 % |
+| `trigger/halo_links.sv` | 174 | 173 | 99.4 % |
+| `trigger/halo_receiver.sv` | 217 | 214 | 98.6 % |
+| `trigger/tc_group.sv` | 154 | 154 | 100.0 % |
+| `trigger/timing_calib.sv` | 144 | 137 | 95.1 % |
+| `trigger/trig_param_bank.sv` | 20 | 19 | 95.0 % |
+| `trigger/trigger_out.sv` | 108 | 108 | 100.0 % |
 
 ## Known issues
 
-- **Timing is not closed.** The full image routes, but `clk_proc` reaches only 68.3 MHz of 120.24 MHz and `clk_eth` 121.5 MHz of 125 MHz on one seed (`runs/pnr-03-landed`, commit 7f5fd5e); `clk_link` meets 120.24 MHz with 2.7% margin. The worst `clk_proc` path is the one baseline-table read address that drives 80 block RAMs across the die. Each unit meets about 160 MHz out of context. In the full image, high-fanout crossing-slot decodes and block RAM addresses spread over the die; the causes found so far and the fixes made are in the run records. Yosys merges equal registers that carry `keep` only on their declaration, so the per-channel copies in the filter and pedestal units are probably merged into one; `keep` on the process keeps them.
-- **Top-level tests that cannot pass yet** (listed in `tests/tb/known_misses.txt`, run and reported in every CI run): `cable_sweep_b` (a cable one crossing longer needs the halo delay target 5, set by the host, and the testbench has no register path over RGMII yet); `cleaner_never` (needs a register read of the lock time-out); `domain_resets` (the reset of each clock domain alone in mid-traffic, with an access in the first cycle after it ends, needs register commands over RGMII).
-- **Directed tests through the register port are not written yet**: a recovery from a bunch-clock loss with non-default parameters (review S3), a partial parameter update across two commits and a commit in the last crossing of an orbit (S4, R3). The fixes are in the design and in the unit testbenches; the top-level testbench has no register path over RGMII yet. The long top-level run (`make tb-long`, with the 10 ms clock stop) has not been run.
-- **Hold is not checked.** nextpnr-ecp5 0.11.1 prints no hold analysis for these runs, so no hold figure exists.
-- **Readout events are not compared at the top level.** The accept input passes the same two registers as the bunch-counter reset, so with `ACCEPT_LATENCY` at 500 the readout reads the crossing two after the accepted one; no test shows it yet.
-- **Halo path latency.** The halo path needs 4 crossings, one more than the plan's table, leaving a margin of 2.1 crossings to the limit. The default delay target of 4 receives cables up to about 1.6 ns; a longer cable needs a larger target from the host.
-- **A dead halo link stays in data mode** while its line is held still and reads zero codes as valid. The energies are zero either way, but the loss is not detected.
-- **Size against the unit table.** The halo links take 5,005 LUTs against 4,200, and the readout 4,552 against 4,500. The whole image is under the table's total.
-- **Saturation in the early case** (review F1, F2). A clipped shower can be placed one crossing early (the single scintillation miss of the efficiency run), and an early-case candidate can take the saturation energy of crossing N+1 while carrying the window saturation of N.
-- **Energy of a deposit late by half a crossing** reads 0.89 to 0.93 of its amplitude. It keeps its crossing and is never vetoed, but the first-order filters lose some energy.
-- **Divider phase-check skew not verified** (review F7). nextpnr gives zero delay on the clock side of that path, so the routed bound cannot be read from its report.
-- **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock time, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
-- **Interface timing.** No budget yet for the RGMII pins, the timing-receiver inputs (their registers are not packed into I/O cells) or the LVDS lanes beyond the eye scan.
-- **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. A domain-down answer can hide a write that was in fact performed.
-- **Supervisor.** After a lock time-out it keeps waiting and never resets the PLLs again; `rst_link` is a LUT select of two asynchronous lock signals.
+- **`clk_proc` is not closed.** The best of four seeds reaches 110.57 MHz against 120.24 MHz (`runs/pnr-09-590a546`, seed 1), after five full-size attempts each aimed at the cause that the previous report named. Every other clock is met on that seed. The limit is now the pedestal unit: the placer spreads its 80 block RAMs over the die, so one table address of a group of four channels crosses up to 60 columns (8.48 ns of route). The spread between seeds (84.7 to 110.6 MHz) comes from the placement of this unit. A second address register per channel stalls the static placer, and the heap placer gives worse results (`runs/pnr-07-59cb28b`).
+- **Floorplan.** The full floorplan does not legalize under either placer, and the two small regions for the divider phase checks stall the static placer's legalisation on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`). `make full` therefore places without regions.
+- **Divider phase-check skew (F7) open.** The bound of the clock chapter rests on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model. Without regions, the left or the holdover sample is routed outside its window on two of the three routed seeds of commit 590a546.
+- **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link`, and block RAM crossings have no delay bound.
+- **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives 20.9 crossings. The limit then holds only if that crossing counts as cable.
+- **Recovery after a PLL retry.** After a lock time-out the supervisor resets the PLLs again, at most three times. A recovery that needs one retry takes 41.4 ms (465 orbits) to aligned output, more than 300 orbits. After the last retry it waits without further PLL resets until the bunch clock is lost and found again or the host restarts it. A missing jitter-cleaner lock alone only raises a flag. The top-level PLL model locks at every attempt, so the retry is shown only in `tests/clock`.
+- **Long run.** `make tb-long` has been run for `clock_stop` only, and that test fails: the run ends 38 orbits after the 10 ms stop, before the 16 ms recovery with the real waits ends (`runs/tb-long-clock-stop`). Its length must cover the recovery. The long `basic`, `halo_dropout` and `cleaner_never` have not been run.
+- **Quiet halo neighbours.** A halo line without transitions for 1,024 crossings is flagged absent and counted in `LOSSES`. A neighbour whose edge crystals all stay below the first halo threshold that long sends the same all-zero words and is counted too, so `LOSSES` is unreliable in quiet running, and a line held low reads as valid zero codes for its first 1,024 crossings.
+- **Saturation in the early case (F1).** A clipped shower can be placed one crossing early (the single scintillation miss of the efficiency run). Barring the early case on a clipped crossing keeps it, but moves 98 clipped deposits late by 12.5 to 14.5 ns to the next crossing (8,782 of 8,880 in the plus or minus 2 ns band), so it was not applied. F2 is fixed.
+- **Energy of a deposit late by half a crossing** reads 0.89 to 0.93 of its amplitude. It keeps its crossing and is never vetoed.
+- **Out-of-context figures below the aim of 160 MHz.** `pedestal_baseline` reaches 148.2 MHz, `filter_bank` 145.4 MHz, and `halo_links` 161.0 MHz with 1 MHz to spare, each on one seed.
+- **Size against the unit table.** `halo_links` takes about 4,970 LUTs against 4,200 and `pedestal_baseline` 6,300 against 6,000; the readout packs to 4,699 against 4,500. The whole image is under the table's total.
+- **Register commit at the end of an orbit.** A commit that reaches the `clk_proc` bus in the last slots of crossing 3562 or in crossing 3563 takes effect one orbit later than the parameter-set section implies. It always switches at exactly one crossing 0, and `param_sets` accepts either orbit; the specification must say which.
+- **Top-level testbench limits.** No test injects bit errors on the ADC data lanes, a slipped frame lane, halo code errors, or a disagreement between the crossing numbers of the ADC, halo and timing paths, and capture and the link alignment status are not read back through the host. The first access after a reset is reached one register operation or frame after it, not in its first cycle. The reset windows of the compare come from reset signals inside the design. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
+- **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. A capture read during its write returns an undefined word on the device. The 100 kHz run was made on the design of commit f7d8602, before the accept-offset and overfill fixes.
+- **Coverage.** `gather_veto` (79.0%), `eth_rx_mac` (87.0%) and `timing_copy` (87.5%) are below the bar of 90%. Functions evaluated only at elaboration count as uncovered, which accounts for 29 lines of `gather_veto`. Continuous assignments and instances are not counted.
+- **Planted faults.** The per-file table (47 rows) has not been run; one row of it takes up to an hour for the halo testbench. Three rows of the CI table report their lines as gone since the trigger files changed.
+- **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
+- **Interface timing.** No budget yet for the RGMII pins, the timing-receiver inputs (their registers are not packed into I/O cells) or the LVDS lanes beyond the eye scan. The busy pin now passes one LUT after `rst`.
+- **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request.
 - **Capture** records one crystal per crossing and counts the others as missed.
-- **CI time** was 10 minutes 42 seconds for a run of `.ci/run` in a fresh clone with an empty HOME (commit 7f5fd5e), with four jobs; synthesis alone takes about six minutes. The planted-fault table judged 6 rows, all caught; two older rows are reported as gone because their lines moved.
-
+- **CI time** was CI_TIME for a run of `.ci/run` in a fresh clone with an empty HOME (commit CI_COMMIT), with four jobs; the short top-level run took 14 minutes of it on a loaded machine.
