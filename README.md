@@ -50,7 +50,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Requirement | State | Figure | Source |
 |---|---|---|---|
 | Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-09-590a546` |
-| RTL equal to the bit-exact model on every testbench word | met on the runs made | 225,927 trigger words, 676,686 halo words and 557 full readout events compared with no mismatch; 74 result lines passed, none listed as a miss | short top-level run on the RTL of commit 732b033, `doc/verification.rst` (Results) |
+| RTL equal to the bit-exact model on every testbench word | met on the runs made | 225,927 trigger words, 676,686 halo words and 557 full readout events compared with no mismatch; 74 result lines passed, none listed as a miss | short top-level run on the RTL of commit 732b033, `doc/verification.rst` (Results); 74 passed again in the CI run of commit 0225808 |
 | At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
 | At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
 | Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
@@ -135,9 +135,9 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Top-level testbench limits.** No test injects bit errors on the ADC data lanes, a slipped frame lane, halo code errors, or a disagreement between the crossing numbers of the ADC, halo and timing paths, and capture and the link alignment status are not read back through the host. The first access after a reset is reached one register operation or frame after it, not in its first cycle. The reset windows of the compare come from reset signals inside the design. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
 - **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. A capture read during its write returns an undefined word on the device. The 100 kHz run was made on the design of commit f7d8602, before the accept-offset and overfill fixes.
 - **Coverage.** `gather_veto` (79.0%), `eth_rx_mac` (87.0%) and `timing_copy` (87.5%) are below the bar of 90%. Functions evaluated only at elaboration count as uncovered, which accounts for 29 lines of `gather_veto`. Continuous assignments and instances are not counted.
-- **Planted faults.** The per-file table (47 rows) has not been run; one row of it takes up to an hour for the halo testbench. Three rows of the CI table report their lines as gone since the trigger files changed.
+- **Planted faults.** The per-file table (47 rows) has not been run to the end; one row of it takes up to an hour for the halo testbench. In the CI table five rows were retired because their lines are gone and one because it does not build, each replaced by a row of the same area that is caught.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** No budget yet for the RGMII pins, the timing-receiver inputs (their registers are not packed into I/O cells) or the LVDS lanes beyond the eye scan. The busy pin now passes one LUT after `rst`.
 - **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request.
 - **Capture** records one crystal per crossing and counts the others as missed.
-- **CI time** was CI_TIME for a run of `.ci/run` in a fresh clone with an empty HOME (commit CI_COMMIT), with four jobs; the short top-level run took 14 minutes of it on a loaded machine.
+- **CI time** was 18 minutes 48 seconds for a run of `.ci/run` in a fresh clone with an empty HOME (commit 0225808), with four jobs, on a machine shared with other runs. The flow checks (two minutes alone) and the new rows of the planted-fault table were added to the test command after that run and were run alone: 47 flow tests passed, and 8 of 8 new or remaining rows were caught.
