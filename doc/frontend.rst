@@ -200,7 +200,7 @@ Each unit is synthesized alone and placed and routed out of context at 160 MHz, 
 
    python3 scripts/flow.py ooc --top <unit> --seeds 1
 
-The static placer does not converge on the 80 block RAMs of ``pedestal_baseline`` (the RAM overlap stays at 25 to 32% for thousands of iterations), so that unit is run with ``AWASH_PLACER=heap``. The second is a plain synthesis and the default router:
+With a second table address register per channel, the static placer did not converge on the 80 block RAMs of ``pedestal_baseline`` (the RAM overlap stayed at 25 to 32% for thousands of iterations) and the unit was run with ``AWASH_PLACER=heap``; with the second register per group it converges in 479 iterations. The second is a plain synthesis and the default router:
 
 .. code-block:: sh
 
@@ -231,8 +231,8 @@ The files are ``rtl/frontend/<unit>.sv``, with ``rtl/frontend/filter_multiplier.
      - 0
      - 5,000, 0, 0
    * - ``pedestal_baseline``
-     - 141.5 (heap placer)
-     - not converged (static placer)
+     - 148.2 (second address register per group, static placer); 141.5 (per channel, heap placer)
+     - not converged (per channel, static placer), not run (per group)
      - 6,300
      - 5,867
      - 80
