@@ -141,6 +141,6 @@ The readout takes ``tm`` from its timing copy with ``TM_DELAY_READOUT`` 0. Any o
    * - bank select in two steps on the read side
      - 1 ``clk_eth``
      - none, the read side runs ahead of the gigabit link
-   * - busy flip-flop
+   * - busy flip-flop for the free-space and refill terms
      - 1 ``clk_proc``
-     - busy rises in the cycle after ``rst``
+     - none, ``rst`` raises busy at once, past the flip-flop
