@@ -61,7 +61,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Readout at 100 kHz, about 22 MB/s | met in simulation on an earlier design | 881 of 881 events exact at 96.5 kHz of accepts with three stalls; 20.49 MB/s at 94.8 kHz (21.6 MB/s at 100 kHz); peak derandomizer occupancy 13,708 words; no lost event | `runs/tb-readout-rates`, RTL of commit f7d8602 |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
 | 90% line coverage | met overall, 3 files below | 4,248 of 4,363 lines (97.4%), 43 of 46 files at the bar; table below | `make coverage` on the RTL of commit 732b033 |
-| Planted faults on every RTL unit | drawn, not run | 47 rows, one per RTL file, committed before any run; the CI table's rows are run in every CI run | `tests/mutants/units.csv`, `make mutants-units` |
+| Planted faults on every RTL unit | drawn, not run | 47 rows, one per RTL file, committed before any run; the CI table's rows are run in every CI run. One start of `make mutants-units` was stopped after 15 minutes, before it had judged a row, while it still ran the unmutated clock and halo testbenches that each row is compared with | `tests/mutants/units.csv`, `make mutants-units` |
 | Release checks: gate-level smoke test, four-state Icarus run, interface timing budgets | open | not run | |
 
 ### Line coverage per RTL file
