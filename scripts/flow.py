@@ -19,6 +19,7 @@ import time
 import cdc_report
 import pnr_results
 import route_report
+import sdf_slack
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "flow"
@@ -197,7 +198,7 @@ def ooc_run(out):
 
 def report_run(out):
     """Clock, hold, cause, crossing and placement reports of one run; missing lists those not made."""
-    made = {"result": None, "missing": [], "causes": None, "crossings": None}
+    made = {"result": None, "missing": [], "causes": None, "crossings": None, "slack": None}
     try:
         result = pnr_results.run_result(out)
     except pnr_results.ResultError as exc:
@@ -229,6 +230,10 @@ def report_run(out):
             made["crossings"] = json.loads((out / "crossings.json").read_text())
         else:
             made["missing"].append("crossing report")
+        if slack_run(out) == 0:
+            made["slack"] = json.loads((out / "slack.json").read_text())
+        else:
+            made["missing"].append("endpoint slack report")
     picture = [sys.executable, str(ROOT / "scripts" / "placement_png.py"), str(out / "routed.json"),
                str(out / "placement.png")]
     if str(FLOORPLAN) in (out / "command").read_text():
@@ -236,6 +241,25 @@ def report_run(out):
     if subprocess.run(picture).returncode != 0:
         made["missing"].append("placement picture")
     return made
+
+
+def slack_run(out):
+    """Setup slack of every endpoint (scripts/sdf_slack.py) from the SDF of the routed design.
+
+    nextpnr reloads the routed netlist without placing or routing it and writes the SDF of
+    its own delays; the report is checked against nextpnr's critical paths."""
+    sdf = out / "routed.sdf"
+    if not sdf.exists():
+        cmd = ["nextpnr-ecp5", *DEVICE, "--json", str(out / "routed.json"), "--lpf", str(LPF),
+               "--no-pack", "--no-place", "--no-route", "--sdf", str(sdf) + ".tmp"]
+        with open(out / "sdf.log", "w") as handle:
+            if subprocess.run(cmd, stdout=handle, stderr=subprocess.STDOUT, cwd=out).returncode != 0:
+                print(f"  endpoint slack: nextpnr did not write the SDF, see {out / 'sdf.log'}")
+                return 1
+        (out / "routed.sdf.tmp").rename(sdf)
+    return sdf_slack.main(["--sdf", str(sdf), "--arcs", str(out / "arcs.json"), "--report", str(out / "report.json"),
+                           "--out-md", str(out / "slack.md"), "--out-json", str(out / "slack.json"),
+                           "--title", f"`{out.name}`"])
 
 
 def slack(value):
@@ -285,7 +309,7 @@ def full(top, seeds, jobs, floorplan, committed):
         print(f"seed {seed}: {out}")
         reports[seed] = report_run(out)
         for name, copy in (("placement.png", f"placement-seed{seed}.png"), ("causes.md", f"causes-seed{seed}.md"),
-                           ("crossings.md", f"crossings-seed{seed}.md")):
+                           ("crossings.md", f"crossings-seed{seed}.md"), ("slack.md", f"slack-seed{seed}.md")):
             if (out / name).exists():
                 shutil.copy(out / name, target / copy)
     passed = {seed: seed_passes(made) for seed, made in reports.items()}
@@ -397,6 +421,18 @@ def summary(reports, results, passed, committed, floorplan, ok):
             continue
         lines.append(f"| {seed} | {crossings['crossings']} | {crossings['bits']} | {crossings['bounded']} "
                      f"| {crossings['failures']} |")
+    lines += ["", "Endpoints with negative setup slack in each clock, from the SDF of the routed design "
+              "(`scripts/sdf_slack.py`, checked against nextpnr's critical paths; the worst paths grouped by "
+              "start and end register are in `slack-seed<N>.md`).", "",
+              "| Seed | Timed endpoints | Failing endpoints by clock | Groups within the margin |", "|---|---|---|---|"]
+    for seed in seeds:
+        made = reports[seed].get("slack")
+        if made is None:
+            lines.append(f"| {seed} | - | no endpoint slack report | - |")
+            continue
+        failing = ", ".join(f"`{clock}` {count}" for clock, count in sorted(made["failing"].items())) or "none"
+        groups = len({(r["clock"], sdf_slack.base_name(r["start"]), sdf_slack.base_name(r["end"])) for r in made["records"]})
+        lines.append(f"| {seed} | {made['endpoints']:,} | {failing} | {groups} |")
     lines += ["", "Placement of each seed, one colour per unit: `placement-seed<N>.png`."]
     return lines
 
