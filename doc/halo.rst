@@ -8,7 +8,7 @@ The unit has four parts. ``halo_encode`` forms the codes and link words on ``clk
 Transmit
 --------
 
-``ecal`` and ``ecal_tag`` come from the calibration groups, which are spread over the die, so both pass a pipeline register (``ecal_pipe``, ``tag_pipe``) on arrival, and the energies a second register before the encoder. Encoding therefore runs one crossing later than the bus. Thirty comparators compare five edge crystals at a time with ``halo_threshold[1..6]`` of the set named by the tag, whose six values are selected a cycle ahead. In the last slot of the crossing of the data they take the crystals of codes 0, 4, 5, 9 and 1, in slot 0 of the next crossing codes 6, 10, 12, 2 and 7, and in slot 1 codes 11, 13, 3 and 8. The comparison results are registered per code and counted when the word is written. The mode of each link is taken at the end of the crossing of the data:
+``ecal`` and ``ecal_tag`` come from the calibration groups, which are spread over the die, so both pass a pipeline register (``ecal_pipe``, ``tag_pipe``) on arrival, and the energies a second register before the encoder. Channels ``3g + 2``, which the groups load a cycle after the others, take only the second register. Encoding therefore runs one crossing later than the bus. Thirty comparators compare five edge crystals at a time with ``halo_threshold[1..6]`` of the set named by the tag, whose six values are selected a cycle ahead. In the last slot of the crossing of the data they take the crystals of codes 0, 4, 5, 9 and 1, in slot 0 of the next crossing codes 6, 10, 12, 2 and 7, and in slot 1 codes 11, 13, 3 and 8. Each group of five comparators and the code registers have their own one-hot copy of the step, loaded from the slot a cycle ahead, so no slot decode lies before the comparators. The comparison results are registered per code and counted when the word is written. The mode of each link is taken at the end of the crossing of the data:
 
 .. list-table::
    :header-rows: 1

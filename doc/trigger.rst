@@ -38,7 +38,7 @@ Both multipliers are MULT18X18D instances with their input and output registers 
 
 The bin uses a restoring division of ``8 * abs(Et)`` by ``E``. The overflow test gives ``q = 7`` when ``abs(Et) >= E``. Otherwise three compare-and-subtract steps produce the quotient bits from the most significant down, each step doubling the remainder and subtracting ``E`` when it fits. No multiplier is used. ``Ec`` is zero when ``E`` is not positive, because the gain is never negative and a negative product clamps to zero.
 
-The input registers take the cycle that the crossing-rate bus had to spare, so the third channel of a group reaches ``Ec`` and its selection in the last cycle of the crossing. ``ecal`` and ``cand`` take it from the input of its stage register, and the two other channels from their registers.
+The input registers take the cycle that the crossing-rate bus had to spare, so the third channel of a group reaches ``Ec`` and its selection in the last cycle of the crossing. ``ecal`` and ``cand`` of the first two channels of a group are loaded at the end of that cycle from their stage registers, and those of the third channel (``3g + 2``) a cycle later from its own stage register, so that no output is loaded from the gain product or the selection logic. ``ecal[3g + 2]`` and ``cand[3g + 2]`` therefore hold each crossing from one cycle later than the other channels. Their users, the halo encoder and the gather unit, register them once on arrival where the other channels pass a pipeline register and an input register, so the input registers of all channels change in the same cycle and hold the same crossing.
 
 Crossing selection for crossing ``N`` runs in stage 6 while crossing ``N + 1`` of the same channel is there. ``E(N)``, ``Ec(N)``, ``bin(N)`` and ``satw(N)`` come from a delay line of three cycles, ``E(N-1)`` and the early flag of ``N - 1`` from six and three cycles back, and ``spike(N)`` is the output of stage 8 in that cycle. The comparisons are registered one cycle ahead. All selection parameters (``cand_threshold``, ``early_bin``, ``late_bin``) are those of the set of crossing ``N``. A candidate that is not selected is all zero. A selected one carries ``spike``, ``sat``, ``late`` as defined for the veto, ``bin(N)`` and the selected energy. ``sat`` is ``satw(N+1)``, taken from stage 5 beside ``Ec(N+1)``, in the early case and ``satw(N)`` otherwise, and ``late`` uses the same ``sat``.
 
@@ -47,11 +47,11 @@ The gains and the ratio table are held in LUT RAM, one copy per group addressed 
 Gather crossbar and veto
 ------------------------
 
-Own data comes from the calibration groups, which are spread over the die, so ``ecal``, ``cand`` and ``ecal_tag`` pass a pipeline register (``ecal_pipe``, ``cand_pipe``, ``tag_pipe``) and an input register on arrival, both loaded in every cycle. Own data is kept in three LUT RAM ring buffers of 16 crossings: ``Ec`` of the 20 crystals with its tag, and the candidates reduced to 15 bits (``sel``, ``spike or sat``, ``late``, energy). ``Ec`` of crossing ``N`` is written in the last slot of its crossing on the bus and the candidate of ``N`` two crossings later into the same entry. The entry of crossing ``N`` is read into registers one crossing before the halo codes of ``N`` arrive.
+Own data comes from the calibration groups, which are spread over the die, so ``ecal``, ``cand`` and ``ecal_tag`` pass a pipeline register (``ecal_pipe``, ``cand_pipe``, ``tag_pipe``) and an input register on arrival, both loaded in every cycle. Channels ``3g + 2``, which the groups load a cycle later, go straight to the input register. Own data is kept in three LUT RAM ring buffers of 16 crossings: ``Ec`` of the 20 crystals with its tag, and the candidates reduced to 15 bits (``sel``, ``spike or sat``, ``late``, energy). ``Ec`` of crossing ``N`` is written in the last slot of its crossing on the bus and the candidate of ``N`` two crossings later into the same entry. The entry of crossing ``N`` is read into registers one crossing before the halo codes of ``N`` arrive.
 
 The halo receiver and this unit share one timing rule. If ``ecal`` carries crossing ``N`` (``ecal_tag`` names ``N``) during local crossing ``T``, then ``halo_code``, ``halo_valid`` and ``halo_tag`` carry crossing ``N`` during local crossing ``T + halo_target``. The delay must be at least 4, because the candidate of ``N`` is written at the end of crossing ``T + 2`` and read from the start of crossing ``T + 3``. A smaller ``halo_target`` is raised to 4 and flagged in the status register. No halo link can meet a target below 5 (see the halo chapter), so the limit never binds in use. The unit registers ``halo_tag`` and compares its ``xnum`` with the own tag in every crossing and counts differences.
 
-Each veto unit registers, on arrival and with ``keep`` so that copies in neighboring units survive, the own data of its three crystals (candidate and tile neighbor energies) and the halo codes and valid flags of their halo neighbors, which it takes straight from the ``halo_code`` bus. Unit ``u`` handles crystal ``3u + s`` in phase ``s``. Its own part starts one crossing before the halo codes, its halo part one cycle after they arrive. ``veto_threshold`` and ``iso_ratio`` of the set of the crossing are loaded at the end of crossing ``T - 1`` and ``halo_value`` at the end of slot 0 of ``T``, each from the tag read from the buffer, so both stay stable while the three phases use them.
+Each veto unit registers, on arrival and with ``keep`` so that copies in neighboring units survive, the own data of its three crystals (candidate and tile neighbor energies) and the halo codes and valid flags of the halo neighbors of the crystal of the next phase, which it selects from the ``halo_code`` bus on arrival, so that only the lookup of ``halo_value`` lies between these registers and the halo energies. Unit ``u`` handles crystal ``3u + s`` in phase ``s``. Its own part starts one crossing before the halo codes, its halo part one cycle after they arrive. ``veto_threshold`` and ``iso_ratio`` of the set of the crossing are loaded at the end of crossing ``T - 1`` and ``halo_value`` at the end of slot 0 of ``T``, each from the tag read from the buffer, so both stay stable while the three phases use them.
 
 .. list-table::
    :header-rows: 1

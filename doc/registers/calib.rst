@@ -1,7 +1,7 @@
 Timing and calibration (block 0x0104)
 -------------------------------------
 
-Block 0x0104 holds the parameter set of timing and calibration. Every register belongs to the set, so a write reaches the shadow set and a read returns it. A write while a commit is pending is answered with retry and changes nothing. Unused bits are ignored on write. An address not listed, including 0x050 to 0x07C, is answered with a decode error. The acknowledge comes three cycles after the request.
+Block 0x0104 holds the parameter set of timing and calibration. Every register belongs to the set, so a write reaches the shadow set and a read returns it. A write while a commit is pending is answered with retry and changes nothing. Unused bits are ignored on write. An address not listed, including 0x050 to 0x07C, is answered with a decode error. The acknowledge comes four cycles after the request: the table reads and the default flags are registered before the answer multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ Block 0x0104 holds the parameter set of timing and calibration. Every register b
 Outcomes of colliding requests
 ------------------------------
 
-Gains and ratios of both sets are held in LUT RAM, and every channel group keeps its own copy of its three gains and of the ratio table for the data path. A register write reaches every copy in the same access. After ``copy_start`` the shadow copies are refilled from the active set, one gain and one ratio in each cycle that is free of register traffic, 20 such cycles in all, and ``copy_done`` stays low until the last entry is written. Each register access pauses the refill for three cycles.
+Gains and ratios of both sets are held in LUT RAM, and every channel group keeps its own copy of its three gains and of the ratio table for the data path. A register write reaches every copy in the same access. After ``copy_start`` the shadow copies are refilled from the active set, one gain and one ratio in each cycle that is free of register traffic, 20 such cycles in all, and ``copy_done`` stays low until the last entry is written. Each register access pauses the refill for four cycles.
 
 A load-defaults command sets the four scalars at once and marks every gain and ratio of the shadow set as waiting for its default. A read of a marked entry returns the default. A register write to a marked entry clears the mark and is kept, and the refill writes the default only into entries that are still marked.
 

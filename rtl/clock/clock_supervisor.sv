@@ -394,17 +394,22 @@ module clock_supervisor
     end
   end
 
-  always_ff @(posedge clk_eth) begin
-    request_we   <= reg_req.we;
-    request_word <= reg_req.addr[15:2];
-    request_data <= reg_req.wdata[3:0];
-  end
+  // The request is latched only with req. The Ethernet register block registers the same
+  // address bits in every cycle, and without the enable synthesis merges the two copies
+  // into one register, whose loads lie in both blocks.
+  always_ff @(posedge clk_eth)
+    if (reg_req.req) begin
+      request_we   <= reg_req.we;
+      request_word <= reg_req.addr[15:2];
+      request_data <= reg_req.wdata[3:0];
+    end
 
   // one copy of the low address bits per read group, to split their fanout
   logic [1:0] request_low [4];
 
   for (genvar g = 0; g < 4; g++) begin : g_low
-    (* keep *) always_ff @(posedge clk_eth) request_low[g] <= reg_req.addr[3:2];
+    (* keep *) always_ff @(posedge clk_eth)
+      if (reg_req.req) request_low[g] <= reg_req.addr[3:2];
   end
 
   // decode, and the first read stage by the low address bits

@@ -159,7 +159,7 @@ module adc_frontend
   typedef enum logic [3:0] {
     ST_IDLE, ST_LOAD, ST_SCAN_SETTLE, ST_SCAN_OBSERVE, ST_SCAN_STEP, ST_SCAN_BEST, ST_SCAN_DONE,
     ST_CENTRE_LOAD, ST_CENTRE_MOVE, ST_PHASE_SETTLE, ST_PHASE_OBSERVE, ST_PHASE_CHECK, ST_FLUSH,
-    ST_LOCKED, ST_RETRY
+    ST_LOCKED, ST_RETRY, ST_SCAN_WAIT
   } align_state_t;
 
   align_state_t state;
@@ -187,13 +187,19 @@ module adc_frontend
   logic        eye_ok;
   logic        phase_ok;
 
+  // the eye check is registered; ST_SCAN_WAIT gives it the cycle after the last update of
+  // best_length
+  always_ff @(posedge clk) begin
+    eye_ok <= 1'b1;
+    for (int f = 0; f < FRAMES; f++)
+      if (best_length[f] < 8'(MIN_EYE_TAPS))
+        eye_ok <= 1'b0;
+  end
+
   always_comb begin
-    eye_ok   = 1'b1;
     phase_ok = 1'b1;
-    for (int f = 0; f < FRAMES; f++) begin
-      eye_ok   &= best_length[f] >= 8'(MIN_EYE_TAPS);
+    for (int f = 0; f < FRAMES; f++)
       phase_ok &= observe_stable[f];
-    end
   end
 
   // frame phase of the observed word start, p = (position + 8) mod 12
@@ -302,12 +308,14 @@ module adc_frontend
           ST_SCAN_BEST: begin
             step_count <= '0;
             if (frame_tap[0] == 7'(MAX_TAP)) begin
-              state <= ST_SCAN_DONE;
+              state <= ST_SCAN_WAIT;
             end else begin
               move_pulse <= 1'b1;
               state      <= ST_SCAN_SETTLE;
             end
           end
+
+          ST_SCAN_WAIT: state <= ST_SCAN_DONE;
 
           ST_SCAN_DONE: begin
             for (int f = 0; f < FRAMES; f++)

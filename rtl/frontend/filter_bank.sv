@@ -195,7 +195,7 @@ module filter_bank
   coef_t       coef_wdata;
   logic [1:0]  coef_wfilter;
   logic        coef_we_late [NUM_CHANNELS][TAPS];
-  logic        lut_we, lut_we_late;
+  logic        lut_we, lut_we_mid, lut_we_late;
   logic [2:0]  lut_waddr [GROUPS];
   coef_t       lut_wdata [GROUPS];
 
@@ -212,13 +212,16 @@ module filter_bank
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel
     localparam int GROUP = ch / GROUP_SIZE;
 
-    // write bus copy of the channel, one cycle behind the group copy, as its write strobes are
-    logic [2:0] waddr_channel;
-    coef_t      wdata_channel;
+    // write bus copies of the channel, two cycles behind the group copy, as its write strobes
+    // are; the first copy halves the wire from the group copy to the multiplier rows
+    logic [2:0] waddr_mid, waddr_channel;
+    coef_t      wdata_mid, wdata_channel;
 
     (* keep *) always_ff @(posedge clk) begin
-      waddr_channel <= lut_waddr[GROUP];
-      wdata_channel <= lut_wdata[GROUP];
+      waddr_mid     <= lut_waddr[GROUP];
+      wdata_mid     <= lut_wdata[GROUP];
+      waddr_channel <= waddr_mid;
+      wdata_channel <= wdata_mid;
     end
 
     logic signed [31:0] multiplier_out [TAPS];
@@ -428,7 +431,7 @@ module filter_bank
 
   always_ff @(posedge clk)
     copy_done <= seq_state != SEQ_COPY && !copy_rpending && !copy_wpending && !coef_we
-              && !lut_we && !lut_we_late && !param_in.copy_start;
+              && !lut_we && !lut_we_mid && !lut_we_late && !param_in.copy_start;
 
   initial copy_done = 1'b1;
 
@@ -506,24 +509,31 @@ module filter_bank
 
   always_ff @(posedge clk) begin
     lut_we      <= coef_we;
-    lut_we_late <= lut_we;
+    lut_we_mid  <= lut_we;
+    lut_we_late <= lut_we_mid;
   end
 
   initial begin
     coef_we     = 1'b0;
     lut_we      = 1'b0;
+    lut_we_mid  = 1'b0;
     lut_we_late = 1'b0;
   end
 
   // the write strobe is decoded in two steps, the channel centrally and the tap in the channel,
-  // so that no decode spans the multiplier rows
+  // so that no decode spans the multiplier rows; a register halfway, one per channel, splits
+  // the wire from the central registers to the rows
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_write_strobe
+    logic       we_mid = 1'b0;
+    logic [2:0] tap_mid;
     logic       we_channel = 1'b0;
     logic [2:0] tap_channel;
 
     (* keep *) always_ff @(posedge clk) begin
-      we_channel  <= coef_wchannel_hot[ch];
-      tap_channel <= coef_wtap_q;
+      we_mid      <= coef_wchannel_hot[ch];
+      tap_mid     <= coef_wtap_q;
+      we_channel  <= we_mid;
+      tap_channel <= tap_mid;
     end
 
     for (genvar k = 0; k < TAPS; k++) begin : g_tap

@@ -397,7 +397,10 @@ module pedestal_baseline
 
     always_ff @(posedge clk) begin
       if (channel_ring[ch][1]) begin
-        ap_q  <= $signed({1'b0, code_in[ch]}) - $signed({1'b0, pedestal[set_in[GROUP]][ch]});
+        // both sets by constant index, so that synthesis builds no shared read of the
+        // pedestal array, which would take one group's set copy for every channel
+        ap_q  <= $signed({1'b0, code_in[ch]})
+                 - $signed({1'b0, set_in[GROUP] ? pedestal[1][ch] : pedestal[0][ch]});
         sat_q <= code_in[ch] >= sat_code_group[GROUP][set_in[GROUP]];
       end
       if (channel_ring[ch][2]) begin

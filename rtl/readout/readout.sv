@@ -94,9 +94,15 @@ module readout
   crystal_result_t         result_in [NUM_CHANNELS], result_pipe [NUM_CHANNELS];
   xtag_t                   result_tag_in, result_tag_pipe;
 
+  // The ADC taps are the same signals that the pedestal unit registers on arrival; keep
+  // stops synthesis from merging the two arrival registers into one in either unit.
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_adc_tap
+    (* keep *) always_ff @(posedge clk) adc_code_in[c] <= adc_code[c];
+  end
+
+  (* keep *) always_ff @(posedge clk) adc_tag_in <= adc_tag;
+
   always_ff @(posedge clk) begin
-    adc_code_in     <= adc_code;
-    adc_tag_in      <= adc_tag;
     adc_code_pipe   <= adc_code_in;
     adc_tag_pipe    <= adc_tag_in;
     for (int c = 0; c < NUM_CHANNELS; c++)
@@ -428,11 +434,20 @@ module readout
   // counters and busy
   logic [31:0] lost_total, dropped, too_old_count, records, flushed;
   logic [5:0]  flush_add;
+  logic        flush_q;
+  logic [4:0]  flush_count_q;
+  logic        flush_push_q, flush_holds_q;
   logic [PTR_BITS-1:0] held, peak;
   logic space_busy, busy_q;
 
   always_ff @(posedge clk)
     held <= PTR_BITS'(CAPACITY) - free_words;
+
+  always_ff @(posedge clk) begin
+    flush_count_q <= main_count;
+    flush_push_q  <= main_push;
+    flush_holds_q <= holds_main;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_accept) begin
@@ -444,6 +459,7 @@ module readout
       records       <= '0;
       flushed       <= '0;
       flush_add     <= '0;
+      flush_q       <= 1'b0;
       peak          <= '0;
       space_busy    <= 1'b0;
       busy_q        <= 1'b1;
@@ -463,7 +479,9 @@ module readout
         too_old_count <= too_old_count + 32'd1;
       if (commit && run)
         records <= records + 32'd1;
-      flush_add <= eth_flush ? 6'(main_count) + 6'(main_push) + 6'(holds_main) : 6'd0;
+      // the flush terms are registered before their sum, which is counted two cycles later
+      flush_q   <= eth_flush;
+      flush_add <= flush_q ? 6'(flush_count_q) + 6'(flush_push_q) + 6'(flush_holds_q) : 6'd0;
       flushed   <= flushed + 32'(flush_add);
       if (held > peak)
         peak <= held;

@@ -154,15 +154,22 @@ module gather_veto
   logic [CAND_BITS-1:0] cand_in;
   xtag_t                tag_pipe, tag_in;
 
+  // ecal[3g+2] and cand[3g+2] are loaded a cycle after the other channels and skip the
+  // pipeline register, so that the input registers hold every channel in the same cycles
   (* keep *) always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_CHANNELS; i++)
       ecal_pipe[i*ECAL_BITS +: ECAL_BITS] <= ecal[i];
     cand_pipe <= cand;
     tag_pipe  <= ecal_tag;
-    ecal_in   <= ecal_pipe;
     for (int i = 0; i < NUM_CHANNELS; i++)
-      cand_in[i*15 +: 15] <= {cand_pipe[i].sel, cand_pipe[i].spike || cand_pipe[i].sat, cand_pipe[i].late,
-                              cand_pipe[i].energy};
+      if (i % 3 == 2) begin
+        ecal_in[i*ECAL_BITS +: ECAL_BITS] <= ecal[i];
+        cand_in[i*15 +: 15] <= {cand[i].sel, cand[i].spike || cand[i].sat, cand[i].late, cand[i].energy};
+      end else begin
+        ecal_in[i*ECAL_BITS +: ECAL_BITS] <= ecal_pipe[i*ECAL_BITS +: ECAL_BITS];
+        cand_in[i*15 +: 15] <= {cand_pipe[i].sel, cand_pipe[i].spike || cand_pipe[i].sat, cand_pipe[i].late,
+                                cand_pipe[i].energy};
+      end
     tag_in <= tag_pipe;
   end
 
@@ -251,12 +258,14 @@ module gather_veto
     halo_code_t      unit_code [3][2];
     logic            unit_valid [3][2];
     crystal_result_t unit_result [3];
-    logic [1:0]      phase_own, phase_halo;
+    logic [1:0]      phase_own, phase_pick;
 
-    // own phase copies: phase_own leads the slot by one, phase_halo trails it by one
+    // own phase copies: phase_own leads the slot by one, phase_pick equals it; the halo
+    // codes picked by phase_pick are used a cycle later, in the phase that trails the slot
+    // by one
     (* keep *) always_ff @(posedge clk) begin
       phase_own  <= slot_after(slot_after(slot));
-      phase_halo <= slot;
+      phase_pick <= slot_after(slot);
     end
 
     for (genvar s = 0; s < 3; s++) begin : g_slot
@@ -294,7 +303,7 @@ module gather_veto
     gv_unit u_unit (
       .clk            (clk),
       .phase_own      (phase_own),
-      .phase_halo     (phase_halo),
+      .phase_pick     (phase_pick),
       .sel            (unit_sel),
       .shape          (unit_shape),
       .late           (unit_late),

@@ -3,7 +3,7 @@ module gv_unit
 (
   input  logic        clk,
   input  logic [1:0]  phase_own,
-  input  logic [1:0]  phase_halo,
+  input  logic [1:0]  phase_pick,
 
   // own data of the three crystals, read from the stores one crossing ahead
   input  logic        sel [3],
@@ -23,14 +23,16 @@ module gv_unit
 );
 
   // input registers; keep stops the copies of one energy in the
-  // neighboring units from being merged
+  // neighboring units from being merged. The halo codes of the crystal in
+  // turn are picked on arrival, by phase_pick, so that only the energy
+  // lookup lies between these registers and halo_a and halo_b.
   logic  sel_in [3];
   logic  shape_in [3];
   logic  late_in [3];
   ecal_t energy_in [3];
   ecal_t tile_in [3][4];
-  halo_code_t code_in [3][2];
-  logic  valid_in [3][2];
+  halo_code_t code_pick [2];
+  logic  valid_pick [2];
 
   (* keep *) always_ff @(posedge clk) begin
     sel_in    <= sel;
@@ -38,10 +40,10 @@ module gv_unit
     late_in   <= late;
     energy_in <= energy;
     tile_in   <= tile_energy;
-    code_in   <= halo_code;
-    for (int s = 0; s < 3; s++)
-      for (int k = 0; k < 2; k++)
-        valid_in[s][k] <= halo_valid[s][k] && halo_code[s][k] != 3'd7;
+    for (int k = 0; k < 2; k++) begin
+      code_pick[k]  <= halo_code[phase_pick][k];
+      valid_pick[k] <= halo_valid[phase_pick][k] && halo_code[phase_pick][k] != 3'd7;
+    end
   end
 
   // candidate and tile neighbors
@@ -112,8 +114,8 @@ module gv_unit
   logic [12:0] halo_sum;
 
   always_ff @(posedge clk) begin
-    halo_a   <= valid_in[phase_halo][0] ? halo_value[code_in[phase_halo][0]] : '0;
-    halo_b   <= valid_in[phase_halo][1] ? halo_value[code_in[phase_halo][1]] : '0;
+    halo_a   <= valid_pick[0] ? halo_value[code_pick[0]] : '0;
+    halo_b   <= valid_pick[1] ? halo_value[code_pick[1]] : '0;
     halo_sum <= 13'(halo_a) + 13'(halo_b);
   end
 

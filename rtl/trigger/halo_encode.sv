@@ -35,31 +35,44 @@ module halo_encode
   always_ff @(posedge clk)
     thresh <= threshold[tag_set];
 
-  // step 0 in slot 2, step 1 in slot 0, step 2 in slot 1
-  logic [1:0] step;
-
-  assign step = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  // step 0 in slot 2, step 1 in slot 0, step 2 in slot 1; every lane and the code
+  // registers have their own one-hot copy of the step, loaded from the slot a
+  // cycle ahead, so that no slot decode lies before the comparators
+  function automatic logic [2:0] step_hot(logic [1:0] value);
+    // the step of the cycle after the one whose slot is value
+    case (value)
+      2'd0:    return 3'b100;  // slot 1 follows, step 2
+      2'd1:    return 3'b001;  // slot 2 follows, step 0
+      default: return 3'b010;  // slot 0 follows, step 1
+    endcase
+  endfunction
 
   ecal_t      energy [LANES];
   logic [5:0] above [LANES];
+  logic [2:0] step_code;
 
-  always_comb
-    for (int k = 0; k < LANES; k++) begin
-      case (step)
-        2'd0:    energy[k] = ecal[EDGE_CRYSTAL[ORDER[k]]];
-        2'd1:    energy[k] = ecal[EDGE_CRYSTAL[ORDER[LANES + k]]];
-        default: energy[k] = ecal[EDGE_CRYSTAL[ORDER[2 * LANES + k]]];
-      endcase
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [2:0] step_lane;
+
+    (* keep *) always_ff @(posedge clk) step_lane <= step_hot(slot);
+
+    always_comb begin
+      energy[k] = (step_lane[0] ? ecal[EDGE_CRYSTAL[ORDER[k]]] : '0)
+                | (step_lane[1] ? ecal[EDGE_CRYSTAL[ORDER[LANES + k]]] : '0)
+                | (step_lane[2] ? ecal[EDGE_CRYSTAL[ORDER[2 * LANES + k]]] : '0);
       for (int t = 0; t < 6; t++)
         above[k][t] = !(energy[k] < thresh[t]);
     end
+  end
+
+  (* keep *) always_ff @(posedge clk) step_code <= step_hot(slot);
 
   logic [5:0] code_above [EDGE_CODES];
 
   always_ff @(posedge clk)
     for (int k = 0; k < LANES; k++)
       for (int s = 0; s < 3; s++)
-        if (step == 2'(s) && s * LANES + k < EDGE_CODES)
+        if (step_code[s] && s * LANES + k < EDGE_CODES)
           code_above[ORDER[s * LANES + k]] <= above[k];
 
   // number of thresholds reached, as two full adders and their sum

@@ -53,13 +53,16 @@ module halo_links
   logic        zero_pipe;
   logic [1:0]  slot_in;
 
-  // keep: gather_veto registers the same inputs, and a merged copy would sit in either unit
+  // keep: gather_veto registers the same inputs, and a merged copy would sit in either unit.
+  // ecal[3g+2] is loaded a cycle after the other channels and skips ecal_pipe, so that
+  // ecal_in holds every channel in the same cycles.
   (* keep *) always_ff @(posedge clk) begin
     ctl       <= param_ctl;
     ecal_pipe <= ecal;
-    ecal_in   <= ecal_pipe;
     tag_pipe  <= ecal_tag;
     slot_in   <= tm.slot;
+    for (int i = 0; i < NUM_CHANNELS; i++)
+      ecal_in[i] <= (i % 3 == 2) ? ecal[i] : ecal_pipe[i];
   end
 
   // the crossing-0 decode of the tag is registered beside it, because it fans out to the six

@@ -389,18 +389,27 @@ module tc_group
   logic unused;
   assign unused = ^{trial_a[17:0], trial_b[17], trial_c[17], trial_d[17:0], gain_product[11:0], ratio_product[11:0]};
 
-  // Crossing-rate outputs, loaded in slot 2. The last channel of the group is
-  // taken from the input of its own stage register, because the input
-  // registers use up the cycle that the bus had to spare.
+  // Crossing-rate outputs. The first two channels of the group are loaded in
+  // slot 2, the last one a cycle later from its own stage register, so that
+  // no output is loaded from the product or the selection logic; the users
+  // take ecal[3g+2] and cand[3g+2] without their first arrival register
+  // (the calibration chapter, output bus).
   ecal_t ec_line;
 
   always_ff @(posedge clk)
     ec_line <= ec3;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (slot_out == 2'd2) begin
-      ecal <= '{ec_line, ec3, ec_next};
-      cand <= '{cand_line[1], cand_line[0], cand_next};
+      ecal[0] <= ec_line;
+      ecal[1] <= ec3;
+      cand[0] <= cand_line[1];
+      cand[1] <= cand_line[0];
     end
+    if (slot_out == 2'd0) begin
+      ecal[2] <= ec3;
+      cand[2] <= cand_line[0];
+    end
+  end
 
 endmodule

@@ -128,7 +128,7 @@ module timing_calib
   assign ratio_value = ratio_store[ratio_read];
 
   // register access: latch, decode and read, write and answer
-  logic        request, decoded, answer;
+  logic        request, decoded, picked, answer;
   logic        request_write;
   logic [13:0] request_index;
   logic [17:0] request_data;
@@ -136,6 +136,8 @@ module timing_calib
   logic [4:0]  entry;
   logic        decoded_write, decoded_gain, decoded_ratio, decoded_scalar;
   logic [4:0]  decoded_entry;
+  logic [1:0]  decoded_place;
+  logic [GROUPS-1:0] decoded_group;
   logic [17:0] decoded_data;
   logic [1:0]  answer_status;
   logic [31:0] answer_data;
@@ -146,11 +148,13 @@ module timing_calib
     if (rst) begin
       request <= 1'b0;
       decoded <= 1'b0;
+      picked  <= 1'b0;
       answer  <= 1'b0;
     end else begin
       request <= reg_req.req;
       decoded <= request;
-      answer  <= decoded;
+      picked  <= decoded;
+      answer  <= picked;
     end
     if (reg_req.req) begin
       request_write <= reg_req.we;
@@ -181,7 +185,7 @@ module timing_calib
     ratio_default = '0;
   end
 
-  assign register_busy = request || decoded || answer;
+  assign register_busy = request || decoded || picked || answer;
 
   always_ff @(posedge clk) begin
     fill_read <= 1'b0;
@@ -193,6 +197,8 @@ module timing_calib
       decoded_ratio  <= is_ratio;
       decoded_scalar <= is_scalar;
       decoded_entry  <= entry;
+      decoded_place  <= place(entry);
+      decoded_group  <= one_group(entry);
       decoded_data   <= request_data;
     end
     if (ctl.copy_start || ctl.load_defaults) begin
@@ -232,8 +238,8 @@ module timing_calib
     if (register_ok && decoded_gain) begin
       gain_write   <= 1'b1;
       gain_index   <= {!ctl.active, decoded_entry};
-      gain_place   <= place(decoded_entry);
-      group_write  <= one_group(decoded_entry);
+      gain_place   <= decoded_place;
+      group_write  <= decoded_group;
       gain_data    <= decoded_data;
       gain_default[decoded_entry] <= 1'b0;
     end else if (fill_read && (fill_copy || gain_default[fill_step])) begin
@@ -261,19 +267,39 @@ module timing_calib
     copy_done <= !(fill_busy || fill_read || gain_write || ratio_write)
                  && !ctl.copy_start && !ctl.load_defaults;
 
-  // an entry still waiting for its default reads as the default
+  // an entry still waiting for its default reads as the default; the table reads, the
+  // default flags and the scalar are registered before the answer multiplexer
+  logic [1:0]  picked_status;
+  logic        picked_gain, picked_ratio;
+  logic        picked_gain_default, picked_ratio_default;
+  logic [17:0] picked_gain_value;
+  coef_t       picked_ratio_value, picked_ratio_const;
+  logic [11:0] picked_scalar;
+
   always_ff @(posedge clk) begin
-    answer_status <= REG_OK;
+    picked_status <= REG_OK;
     if (!decoded_gain && !decoded_ratio && !decoded_scalar)
-      answer_status <= REG_DECODE;
+      picked_status <= REG_DECODE;
     else if (decoded_write && ctl.pending)
-      answer_status <= REG_RETRY;
-    if (decoded_gain)
-      answer_data <= {14'd0, gain_default[decoded_entry] ? DEF_GAIN : gain_value};
-    else if (decoded_ratio)
-      answer_data <= 32'($signed(ratio_default[decoded_entry[3:0]] ? DEF_SHAPE_RATIO[decoded_entry[3:0]] : ratio_value));
+      picked_status <= REG_RETRY;
+    picked_gain          <= decoded_gain;
+    picked_ratio         <= decoded_ratio;
+    picked_gain_default  <= gain_default[decoded_entry];
+    picked_ratio_default <= ratio_default[decoded_entry[3:0]];
+    picked_gain_value    <= gain_value;
+    picked_ratio_value   <= ratio_value;
+    picked_ratio_const   <= DEF_SHAPE_RATIO[decoded_entry[3:0]];
+    picked_scalar        <= back[decoded_entry[1:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    answer_status <= picked_status;
+    if (picked_gain)
+      answer_data <= {14'd0, picked_gain_default ? DEF_GAIN : picked_gain_value};
+    else if (picked_ratio)
+      answer_data <= 32'($signed(picked_ratio_default ? picked_ratio_const : picked_ratio_value));
     else
-      answer_data <= {20'd0, back[decoded_entry[1:0]]};
+      answer_data <= {20'd0, picked_scalar};
   end
 
   assign reg_rsp.ack    = answer;

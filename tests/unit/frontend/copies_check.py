@@ -2,7 +2,10 @@
 """Checks that the per-group register copies of the front-end units survive synthesis as
 separate flip-flops, in each unit synthesized alone or in the netlist of the whole image, and
 with --image also the timing and register request copies of the core.
-A copy that shares a flip-flop with another copy of its family was merged."""
+A copy that shares a flip-flop with another copy of its family was merged. A copy of a family
+of equal copies that drives no load, or more than twice the loads of another copy of its
+family, has had its loads taken over by another register of the same function, which
+synthesis may do across units; that fails too."""
 
 import argparse
 import json
@@ -13,25 +16,29 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 
-# family: (netname pattern, expected number of copies)
+# family: (netname pattern, expected number of copies[, UNEQUAL]); the copies of a family
+# are meant to carry equal loads unless it is marked UNEQUAL (units of two and three
+# channels, resets and timing copies of different units, register blocks of different size)
+UNEQUAL = "unequal"
+
 FAMILIES = {
     "adc_frontend": {
         "lane slot ring": (r"g_ring\[\d+\]\.ring_group", 5),
         "capture strobe": (r"g_ring\[\d+\]\.capture_now", 5),
-        "reset stage": (r"rst_q|rst_lane|rst_monitor|rst_regs", 4),
+        "reset stage": (r"rst_q|rst_lane|rst_monitor|rst_regs", 4, UNEQUAL),
     },
     "pedestal_baseline": {
         "group slot ring": (r"g_ring\[\d+\]\.ring_group", 4),
         "channel slot ring": (r"g_channel_ring\[\d+\]\.ring_channel", 20),
-        "update unit slot ring": (r"g_unit\[\d+\]\.ring_unit", 8),
-        "control ring": (r"ring_control", 1),
+        "update unit slot ring": (r"g_unit\[\d+\]\.ring_unit", 8, UNEQUAL),
+        "control ring": (r"ring_control", 1, UNEQUAL),
         "set select": (r"g_set_in\[\d+\]\.set_group", 4),
         "crossing input copy": (r"g_address\[\d+\]\.bcid_copy", 4),
         "register read address": (r"g_address\[\d+\]\.read_copy", 4),
         "group write address": (r"g_address\[\d+\]\.waddr_copy", 4),
         "group table read address": (r"g_address\[\d+\]\.raddr_copy", 4),
         "group table write address": (r"g_address\[\d+\]\.waddr2_copy", 4),
-        "update shift": (r"g_unit\[\d+\]\.step_shift", 8),
+        "update shift": (r"g_unit\[\d+\]\.step_shift", 8, UNEQUAL),
         "group pedestal write": (r"g_pedestal_write\[\d+\]\.write_group", 4),
         "group pedestal copy": (r"g_pedestal_write\[\d+\]\.copy_group", 4),
         "group saturation code": (r"g_sat_code\[\d+\]\.sat_code_copy", 4),
@@ -52,8 +59,8 @@ FAMILIES = {
 IMAGE_FAMILIES = {
     "awash_core": {
         # the readout takes no slot from its copy
-        "timing copy slot": (r"u_tm_[a-z]+\.g_stage\[\d+\]\.slot_q", 7),
-        "register request per block": (r"u_reg_decode\.g_block\[\d+\]\.request", 10),
+        "timing copy slot": (r"u_tm_[a-z]+\.g_stage\[\d+\]\.slot_q", 7, UNEQUAL),
+        "register request per block": (r"u_reg_decode\.g_block\[\d+\]\.request", 10, UNEQUAL),
     },
 }
 
@@ -94,8 +101,17 @@ def check(top, netlist, image=False):
                 for bit in bits:
                     drivers[bit] = (cell["type"], name)
 
+    loads = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input":
+                for bit in bits:
+                    loads[bit] = loads.get(bit, 0) + 1
+
     ok = True
-    for family, (pattern, expected) in {**FAMILIES, **IMAGE_FAMILIES}[top].items():
+    for family, rule in {**FAMILIES, **IMAGE_FAMILIES}[top].items():
+        pattern, expected = rule[0], rule[1]
+        equal = UNEQUAL not in rule[2:]
         copies = {name: net["bits"] for name, net in module["netnames"].items()
                   if re.fullmatch(prefix + f"(?:{pattern})", name)}
         owner = {}
@@ -118,13 +134,23 @@ def check(top, netlist, image=False):
                 if first != name:
                     merged.add((first, name))
         cells = {owner_cell for owner_cell in owner}
-        if len(live) != expected or bad or merged:
+        load = {name: sum(loads.get(bit, 0) for bit in copies[name] if not isinstance(bit, str))
+                for name in live}
+        uneven = []
+        if equal and load:
+            low, high = min(load.values()), max(load.values())
+            if low == 0 or high > 2 * low:
+                uneven = [f"loads per copy from {low} to {high}: "
+                          + ", ".join(f"{name} {count}" for name, count in sorted(load.items(), key=lambda x: -x[1])[:3])]
+        if len(live) != expected or bad or merged or uneven:
             ok = False
             detail = [f"{len(live)} copies with flip-flops found, {expected} expected"] + bad[:3]
             detail += [f"{a} and {b} share a flip-flop" for a, b in sorted(merged)[:3]]
+            detail += uneven
             print(f"FAIL {top} {family}: " + "; ".join(detail))
         else:
-            print(f"ok   {top} {family}: {expected} copies, {len(cells)} flip-flops"
+            spread = f", {min(load.values())} to {max(load.values())} loads each" if load else ""
+            print(f"ok   {top} {family}: {expected} copies, {len(cells)} flip-flops{spread}"
                   + (f", {removed} unused bits removed" if removed else ""))
     return ok
 

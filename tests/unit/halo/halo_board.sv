@@ -82,12 +82,18 @@ module halo_board
       tm.bcid  <= 12'((crossing + 1) % orbit_length);
       tm.xnum  <= 10'(crossing + 1);
       for (int c = 0; c < NUM_CHANNELS; c++)
-        ecal[c] <= 12'(ecal_value(BOARD, crossing + 1, c));
+        if (c % 3 != 2)
+          ecal[c] <= 12'(ecal_value(BOARD, crossing + 1, c));
       ecal_tag.valid <= !rst_proc;
       ecal_tag.set   <= set_of(crossing + 1);
       ecal_tag.bcid  <= 12'((crossing + 1) % orbit_length);
       ecal_tag.xnum  <= 10'(crossing + 1);
     end
+    // the last channel of each calibration group is loaded a cycle later, as on the bus
+    if (tm.slot == 2'd0)
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        if (c % 3 == 2)
+          ecal[c] <= 12'(ecal_value(BOARD, crossing, c));
   end
 
   // unit under test
