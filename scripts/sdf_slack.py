@@ -13,7 +13,8 @@ analysis over the routed delays that nextpnr itself back-annotates:
     of the check (the first value, which is what nextpnr's own report uses);
   * the carry from FCI to FCO of the second half of a slice counts zero,
     as in nextpnr's own analysis (its SDF gives it a delay);
-  * every delay is the maximum of the SDF triple, as in nextpnr's report;
+  * every delay is the largest of the rise and fall triples of the SDF
+    (min:typ:max), as in nextpnr's report;
   * the period of each clock is the constraint in nextpnr's report;
   * the clock of a launch or capture pin is the clock net on that pin,
     read from the routed arcs file that scripts/nextpnr_arcs.py writes, the
@@ -23,9 +24,22 @@ analysis over the routed delays that nextpnr itself back-annotates:
 Only paths launched and captured by the same clock are checked; crossings
 between clocks are checked by scripts/cdc_report.py.
 
-The analysis is checked against nextpnr: the worst path of each clock must
-come out equal to the critical path in nextpnr's report within 1 ps, or the
-script fails (exit 1) rather than report figures of its own.
+The analysis is checked against nextpnr: the worst path of each clock that
+has an endpoint must come out equal to the critical path of that clock in
+nextpnr's report within 1 ps, or the script fails (exit 1) rather than
+report figures of its own. A line of the SDF that it does not read, a
+negative-edge check among them, and a combinational loop fail it as well.
+
+nextpnr writes the SDF when it reloads the routed netlist (scripts/flow.py
+does this after the run). For the second half of a carry slice that SDF
+gives 35 ps more from FCI to F than nextpnr's analysis in the routed run,
+so an endpoint behind such a cell is reported up to 35 ps worse per cell;
+the worst path of each clock is still held to nextpnr's figure by the check.
+
+Outputs: slack.md, the endpoints per clock, the failing ones, and the
+endpoints with less slack than the margin grouped by start and end
+register; slack.json, one record per endpoint within the margin with its
+worst path (delay includes the setup), figures rounded to 1 ps.
 
 Usage: sdf_slack.py --sdf routed.sdf --arcs arcs.json --report report.json
                     --out-md slack.md --out-json slack.json [--margin 0.3]
@@ -39,8 +53,11 @@ import sys
 
 
 RE_CELL_INST = re.compile(r"^\s*\(INSTANCE\s*(.*?)\)\s*$")
-RE_IOPATH = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+\((\d+):(\d+):(\d+)\)")
-RE_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+\((\d+):(\d+):(\d+)\)")
+RE_IOPATH = re.compile(r"^\s*\(IOPATH\s+(\S+)\s+(\S+)\s+\((\d+):(\d+):(\d+)\)\s+\((\d+):(\d+):(\d+)\)\)\s*$")
+RE_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+\((\d+):(\d+):(\d+)\)\s+\((\d+):(\d+):(\d+)\)\)\s*$")
+# lines that carry no delay and need no reading
+STRUCTURE = ("(DELAYFILE", "(SDFVERSION", "(DESIGN", "(VENDOR", "(PROGRAM", "(DIVIDER", "(TIMESCALE", "(CELL",
+             "(CELLTYPE", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK")
 RE_SETUP = re.compile(r"^\s*\(SETUPHOLD\s+\((posedge|negedge)\s+(\S+)\)\s+\(posedge\s+(\S+)\)\s+\((\d+):(\d+):(\d+)\)")
 
 
@@ -81,13 +98,15 @@ def parse_sdf(path):
                     raise SystemExit(f"sdf_slack: unparsed line: {line.strip()[:200]}")
                 drv_cell, drv_port = split_pin(match.group(1))
                 load_cell, load_port = split_pin(match.group(2))
-                nets.append((drv_cell, drv_port, load_cell, load_port, int(match.group(5)) / 1000.0))
+                delay = max(int(match.group(5)), int(match.group(8))) / 1000.0
+                nets.append((drv_cell, drv_port, load_cell, load_port, delay))
                 continue
             if "(IOPATH" in line:
                 match = RE_IOPATH.match(line)
                 if not match:
                     raise SystemExit(f"sdf_slack: unparsed line: {line.strip()[:200]}")
-                iopaths.append((cell, match.group(1), match.group(2), int(match.group(5)) / 1000.0))
+                delay = max(int(match.group(5)), int(match.group(8))) / 1000.0
+                iopaths.append((cell, match.group(1), match.group(2), delay))
                 continue
             if "(SETUPHOLD" in line:
                 match = RE_SETUP.match(line)
@@ -98,6 +117,10 @@ def parse_sdf(path):
                     continue
                 seen_checks.add(key)
                 checks.append((cell, match.group(2), match.group(3), int(match.group(6)) / 1000.0))
+                continue
+            text = line.strip()
+            if text and text != ")" and not text.startswith(STRUCTURE):
+                raise SystemExit(f"sdf_slack: unparsed line: {text[:200]}")
     return iopaths, nets, checks
 
 
@@ -226,6 +249,17 @@ def base_name(cell):
 
 
 def main(argv=None):
+    try:
+        return report_slack(argv)
+    except SystemExit as exc:
+        # an unparsed line or a loop is a failed report, never an exit from the caller
+        if exc.code not in (None, 0):
+            print(exc.code if isinstance(exc.code, str) else f"sdf_slack: exit {exc.code}", file=sys.stderr)
+            return 1
+        return 0
+
+
+def report_slack(argv):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--arcs", required=True)
@@ -248,16 +282,20 @@ def main(argv=None):
             worst[clock] = time
     checked = 0
     problems = []
+    reported = set()
     for path in report["critical_paths"]:
         src = clock_name(path["from"].split(" ", 1)[-1])
         dst = clock_name(path["to"].split(" ", 1)[-1])
         if src != dst or src not in period_ns:
             continue
+        reported.add(src)
         total = sum(step["delay"] for step in path["path"])
         mine = worst.get(src)
         if mine is None or abs(mine - total) > 0.001:
             problems.append(f"{src}: nextpnr {total:.3f} ns, this analysis {mine}")
         checked += 1
+    for clock in sorted(set(worst) - reported):
+        problems.append(f"{clock}: endpoints found but no critical path in nextpnr's report")
     if problems or checked == 0:
         print("sdf_slack: the analysis does not match nextpnr's report:", "; ".join(problems) or "no same-clock path in the report", file=sys.stderr)
         return 1
@@ -287,7 +325,7 @@ def main(argv=None):
 
     lines = [f"Generated by `scripts/sdf_slack.py`{' from ' + args.title if args.title else ''}: setup slack of every "
              f"same-clock endpoint from nextpnr's SDF of the routed design. The worst path of every clock equals "
-             f"nextpnr's critical path within 1 ps ({checked} clocks compared).", ""]
+             f"nextpnr's critical path within 1 ps ({checked} clocks with endpoints, each compared).", ""]
     lines.append("| Clock | Endpoints | Failing | Within the margin |")
     lines.append("|---|---|---|---|")
     totals = collections.Counter(e[1] for e in endpoints)
