@@ -172,7 +172,7 @@ Each channel has five MULT18X18D, one per tap, shared over the three slots: ``E`
 
 The coefficients of crossing ``N`` are those of the set in the tag of ``N``. ``filt_tag`` is the tag of ``N`` with ``valid`` set only when all five samples of the window were valid. ``filt_satw`` is the OR of ``sample_sat`` over the window.
 
-Every channel and tap keeps its coefficients of both sets and all three filters in an 8 x 18 LUT RAM, addressed by set and filter and read asynchronously into the multiplier's operand register. The read addresses of the LUT RAMs are registered once per channel, from the channel's own slot ring and its own copy of the set bits of ``window_tag[2]`` and ``window_tag[3]``. That copy shifts in the last slot from a register that follows ``tag_in.set`` one cycle later, which holds the same set then because ``tag_in`` is loaded a cycle before the last slot. The write address and data are registered once per group and twice per channel, and the write strobe leaves the centre as a one-hot channel register and a registered tap, passes a register per channel halfway and is decoded by tap in the channel, so that a write lands three cycles after the image write. The halfway registers split the longest route of the write bus, which ran from the central tap register to the farthest channel in 8.8 ns in one placement of the whole image (``runs/pnr-15``). With the channels spread along the multiplier rows, every signal that crosses the die to them goes from a register to a register. A 1,024 x 18 block RAM image of both sets serves register reads, the copy of the active set into the shadow set after a commit, and nothing else. Writes go to both.
+Every channel and tap keeps its coefficients of both sets and all three filters in an 8 x 18 LUT RAM, addressed by set and filter and read asynchronously into the multiplier's operand register. The read addresses of the LUT RAMs are registered once per channel, from the channel's own slot ring and its own copy of the set bits of ``window_tag[2]`` and ``window_tag[3]``. That copy shifts in the last slot from a register that follows ``tag_in.set`` one cycle later, which holds the same set then because ``tag_in`` is loaded a cycle before the last slot. The write address and data are registered once per group and twice per channel, and the write strobe leaves the centre as a one-hot channel register and a registered tap, passes a register per channel halfway and is decoded by tap in the channel, so that a write lands three cycles after the image write. The halfway registers split the longest route of the write bus, which ran from the central tap register to the farthest channel in 8.8 ns on seed 4 of the full-size run of commit ec5d295 (``runs/pnr-14-ec5d295``). With the channels spread along the multiplier rows, every signal that crosses the die to them goes from a register to a register. A 1,024 x 18 block RAM image of both sets serves register reads, the copy of the active set into the shadow set after a commit, and nothing else. Writes go to both.
 
 .. list-table:: Ports
    :header-rows: 1
