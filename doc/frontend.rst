@@ -191,7 +191,7 @@ Every channel and tap keeps its coefficients of both sets and all three filters 
      - crossing-rate bus from ``pedestal_baseline``
    * - ``filt_e[20]``, ``filt_et[20]``, ``filt_ed[20]``, ``filt_satw[20]``, ``filt_tag``
      - out
-     - filter outputs for centre crossing ``N``
+     - filter outputs for centre crossing ``N``; ``filt_ed`` is loaded a cycle after the others, from a register of its own, and holds each crossing from one cycle later
 
 Resources and timing
 --------------------

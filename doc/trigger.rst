@@ -8,7 +8,7 @@ All three units work on ``clk_proc``. A crossing is three cycles, and in this ch
 Timing and calibration
 ----------------------
 
-Seven groups serve the 20 channels. Each group registers ``filt_*`` of its three channels and ``filt_tag.set`` on arrival, in every cycle, and takes channel ``3g + s`` from those registers in the cycle after slot ``s``. Group 6 serves channels 18 and 19 and idles in its third phase. Each group has two MULT18X18D, one for ``g * E`` and one for ``r[bin] * E``, so the unit uses 14 multipliers. The pipeline of a group advances every cycle and holds the three channels one behind the other.
+Seven groups serve the 20 channels. Each group registers ``filt_*`` of its three channels and ``filt_tag.set`` on arrival, in every cycle, and takes channel ``3g + s`` from those registers in the cycle after slot ``s``, and ``Ed``, which the filter loads a cycle after ``E`` and ``Et``, a cycle later, straight into stage 2. Group 6 serves channels 18 and 19 and idles in its third phase. Each group has two MULT18X18D, one for ``g * E`` and one for ``r[bin] * E``, so the unit uses 14 multipliers. The pipeline of a group advances every cycle and holds the three channels one behind the other.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Gather and veto (block 0x0106)
 ------------------------------
 
-Block 0x0106 holds the parameter set of the gather crossbar and veto and its status. Writes and reads of set registers go to the shadow set. A write to the set while a commit is pending is answered with retry, a write to a read-only register or an unlisted address with a decode error. ``copy_start`` and the load-defaults command complete in the cycle they arrive, so ``copy_done`` of this block is always high. The acknowledge comes three cycles after the request.
+Block 0x0106 holds the parameter set of the gather crossbar and veto and its status. Writes and reads of set registers go to the shadow set. A write to the set while a commit is pending is answered with retry, a write to a read-only register or an unlisted address with a decode error. ``copy_start`` and the load-defaults command complete in the cycle they arrive, so ``copy_done`` of this block is always high. The acknowledge comes four cycles after the request.
 
 .. list-table::
    :header-rows: 1

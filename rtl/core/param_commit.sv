@@ -54,9 +54,27 @@ module param_commit
                         && reg_req.wdata[15:0] != active_seq;
   assign switch_point = tm.first && tm.bcid == 12'(CROSSINGS_PER_ORBIT - 1) && all_done;
 
+  // The switch itself acts in its cycle on the set select and the state. The sequence
+  // number, the switch orbit and the commit count follow a cycle later from registers,
+  // so that the switch decode drives few enables; no register access can fall in between,
+  // because one access takes several cycles of the bus.
+  logic        switched = 1'b0;
+  logic [15:0] switched_seq;
+  logic [31:0] orbit_q;
+
+  always_ff @(posedge clk) begin
+    orbit_q <= tm.orbit;
+    if (switched) begin
+      active_seq   <= switched_seq;
+      switch_orbit <= orbit_q + 32'd1;
+      commit_count <= commit_count + 32'd1;
+    end
+  end
+
   // commit sequence
   always_ff @(posedge clk) begin
     copy_start <= 1'b0;
+    switched   <= 1'b0;
     if (commit_write)
       pending_seq <= reg_req.wdata[15:0];
 
@@ -64,9 +82,8 @@ module param_commit
       IDLE:
         if (commit_write && switch_point) begin
           active       <= !active;
-          active_seq   <= reg_req.wdata[15:0];
-          switch_orbit <= tm.orbit + 32'd1;
-          commit_count <= commit_count + 32'd1;
+          switched     <= 1'b1;
+          switched_seq <= reg_req.wdata[15:0];
           drain_count  <= '0;
           state        <= DRAIN;
         end else if (commit_write) begin
@@ -76,9 +93,8 @@ module param_commit
       ARMED:
         if (switch_point) begin
           active       <= !active;
-          active_seq   <= pending_seq;
-          switch_orbit <= tm.orbit + 32'd1;
-          commit_count <= commit_count + 32'd1;
+          switched     <= 1'b1;
+          switched_seq <= pending_seq;
           drain_count  <= '0;
           state        <= DRAIN;
         end

@@ -11,9 +11,9 @@ module reg_decode
   input  reg_rsp_t blk_rsp [NUM_BLOCKS]
 );
 
-  // the request and answer registers toward the blocks take two cycles of the
-  // 32 that the bridge waits before it answers DECODE
-  localparam int TIMEOUT = REG_ACK_TIMEOUT + 4;
+  // the request and answer registers toward the blocks and the answer select take
+  // three cycles of the 32 that the bridge waits before it answers DECODE
+  localparam int TIMEOUT = REG_ACK_TIMEOUT + 5;
 
   logic                          busy = 1'b0;
   logic [$clog2(NUM_BLOCKS)-1:0] sel;
@@ -69,6 +69,14 @@ module reg_decode
     assign blk_req_q[i] = request;
   end
 
+  // the answer of the selected block, registered before the answer register
+  reg_rsp_t pick_q = '0;
+
+  always_ff @(posedge clk) begin
+    pick_q     <= blk_rsp_q[sel];
+    pick_q.ack <= blk_rsp_q[sel].ack && busy && !rst;
+  end
+
   // answer, or a decode error on a miss or a time-out
   always_ff @(posedge clk) begin
     rsp_q <= '0;
@@ -85,8 +93,8 @@ module reg_decode
       end
     end else begin
       age <= age + 5'd1;
-      if (blk_rsp_q[sel].ack) begin
-        rsp_q <= blk_rsp_q[sel];
+      if (pick_q.ack) begin
+        rsp_q <= pick_q;
         busy <= 1'b0;
       end else if (age == 5'(TIMEOUT)) begin
         rsp_q.ack    <= 1'b1;

@@ -218,6 +218,10 @@ module adc_frontend
   logic [31:0] frame_errors [FRAMES];
   logic [7:0]  error_bucket [FRAMES];
 
+  // monitor_on equals state == ST_LOCKED, as aligned does, in a register of the frame
+  // monitor's own, so that no state decode drives the error buckets
+  logic monitor_on;
+
   logic observing;
   assign observing = state == ST_SCAN_OBSERVE || state == ST_PHASE_OBSERVE;
 
@@ -228,6 +232,7 @@ module adc_frontend
       step_count          <= '0;
       centre_step         <= '0;
       aligned             <= 1'b0;
+      monitor_on          <= 1'b0;
       move_pulse          <= 1'b0;
       loadn_pulse         <= 1'b0;
       align_count         <= '0;
@@ -260,9 +265,11 @@ module adc_frontend
         if (state == ST_LOCKED) lock_loss_count <= lock_loss_count + 16'd1;
         state   <= ST_IDLE;
         aligned <= 1'b0;
+        monitor_on <= 1'b0;
       end else if (realign_request && state != ST_IDLE) begin
         state   <= ST_IDLE;
         aligned <= 1'b0;
+        monitor_on <= 1'b0;
       end else begin
         case (state)
           ST_IDLE: begin
@@ -376,6 +383,7 @@ module adc_frontend
               if (crossing_count == 11'(FLUSH_CROSSINGS)) begin
                 state       <= ST_LOCKED;
                 aligned     <= 1'b1;
+                monitor_on  <= 1'b1;
                 align_count <= align_count + 16'd1;
               end
             end
@@ -385,6 +393,7 @@ module adc_frontend
             if (error_realign) begin
               error_realign_count <= error_realign_count + 16'd1;
               aligned <= 1'b0;
+              monitor_on <= 1'b0;
               state   <= ST_IDLE;
             end
           end
@@ -640,7 +649,7 @@ module adc_frontend
       end
     end else if (monitor_strobe) begin
       for (int f = 0; f < FRAMES; f++) begin
-        if (state != ST_LOCKED) begin
+        if (!monitor_on) begin
           error_bucket[f] <= '0;
         end else if (frame_mismatch[f]) begin
           frame_errors[f] <= frame_errors[f] + 32'd1;

@@ -305,16 +305,21 @@ module filter_bank
     assign result   = in_range ? {high_sum[0] ^ low_carry, low_sum[16:0]} :
                       high_sum[4] ? -18'sd131072 : 18'sd131071;
 
-    // the carry-save pair holds E in slot 0, Et in slot 1 and Ed in slot 2
+    // The carry-save pair holds E in slot 0, Et in slot 1 and Ed in slot 2. Ed leaves a
+    // cycle after E and Et, from a register of its own, so that no output is loaded from
+    // the adder; the calibration groups take Ed a cycle later (the filter chapter).
+    filter_t ed_hold;
+
     always_ff @(posedge clk) begin
       if (channel_ring[ch][0]) e_hold  <= result;
       if (channel_ring[ch][1]) et_hold <= result;
       if (channel_ring[ch][2]) begin
+        ed_hold       <= result;
         filt_e[ch]    <= e_hold;
         filt_et[ch]   <= et_hold;
-        filt_ed[ch]   <= result;
         filt_satw[ch] <= centre_satw[ch];
       end
+      if (channel_ring[ch][0]) filt_ed[ch] <= ed_hold;
     end
   end
 

@@ -342,8 +342,8 @@ module gather_veto
       mismatch_count <= mismatch_count + 32'd1;
   end
 
-  // registers: latch, decode, access, answer
-  logic        request, decoded, answer;
+  // registers: latch, decode, read, answer
+  logic        request, decoded, picked, answer;
   logic        request_write;
   logic [13:0] request_index;
   logic [11:0] request_data;
@@ -357,11 +357,13 @@ module gather_veto
     if (rst) begin
       request <= 1'b0;
       decoded <= 1'b0;
+      picked  <= 1'b0;
       answer  <= 1'b0;
     end else begin
       request <= reg_req.req;
       decoded <= request;
-      answer  <= decoded;
+      picked  <= decoded;
+      answer  <= picked;
     end
     if (reg_req.req) begin
       request_write <= reg_req.we;
@@ -399,16 +401,23 @@ module gather_veto
 
   assign bank_write = decoded && decoded_write && decoded_set && !ctl.pending;
 
+  // the set register and the status word are read into registers before the answer
+  logic [1:0]  picked_status;
+  logic        picked_from_status;
+  logic [31:0] picked_word;
+  logic [11:0] picked_set;
+
   always_ff @(posedge clk) begin
-    answer_status <= REG_OK;
+    picked_status <= REG_OK;
     if (!decoded_set && !(decoded_status && !decoded_write))
-      answer_status <= REG_DECODE;
+      picked_status <= REG_DECODE;
     else if (decoded_write && ctl.pending)
-      answer_status <= REG_RETRY;
-    if (decoded_status)
-      answer_data <= decoded_count ? mismatch_count : {31'd0, target_low};
-    else
-      answer_data <= {20'd0, back[bank_index]};
+      picked_status <= REG_RETRY;
+    picked_from_status <= decoded_status;
+    picked_word        <= decoded_count ? mismatch_count : {31'd0, target_low};
+    picked_set         <= back[bank_index];
+    answer_status      <= picked_status;
+    answer_data        <= picked_from_status ? picked_word : {20'd0, picked_set};
   end
 
   logic unused;

@@ -79,12 +79,13 @@ module tc_group
     set_in       <= filt_set;
   end
 
-  // own copies of the slot; slot_pick trails it by one cycle, slot_out is
-  // loaded a cycle ahead, and the slot counts through rst
-  logic [1:0] slot_pick, slot_out;
+  // own copies of the slot; slot_pick trails it by one cycle, slot_late by
+  // two, slot_out is loaded a cycle ahead, and the slot counts through rst
+  logic [1:0] slot_pick, slot_late, slot_out;
 
   (* keep *) always_ff @(posedge clk) begin
     slot_pick <= slot;
+    slot_late <= slot_pick;
     slot_out  <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   end
 
@@ -94,7 +95,7 @@ module tc_group
   (* keep *) always_ff @(posedge clk) rst_q <= rst;
 
   // input select, channel 3g+s one cycle after slot s
-  filter_t     e_pick, et_pick, ed_pick;
+  filter_t     e_pick, et_pick;
   logic [17:0] gain_pick;
   logic        satw_pick;
 
@@ -102,24 +103,21 @@ module tc_group
     if (slot_pick < 2'(CHANNELS)) begin
       e_pick    = filt_e_in[slot_pick];
       et_pick   = filt_et_in[slot_pick];
-      ed_pick   = filt_ed_in[slot_pick];
       satw_pick = filt_satw_in[slot_pick];
       gain_pick = gain_table[{set_in, slot_pick}];
     end else begin
       e_pick    = '0;
       et_pick   = '0;
-      ed_pick   = '0;
       satw_pick = 1'b0;
       gain_pick = '0;
     end
 
-  filter_t e1, et1, ed1;
+  filter_t e1, et1;
   logic    satw1, set1;
 
   always_ff @(posedge clk) begin
     e1    <= e_pick;
     et1   <= et_pick;
-    ed1   <= ed_pick;
     satw1 <= satw_pick;
     set1  <= set_in;
   end
@@ -135,7 +133,8 @@ module tc_group
     negative2    <= et1[17];
     positive2    <= !e1[17] && e1 != '0;
     e2           <= e1;
-    ed2          <= ed1;
+    // Ed arrives a cycle after E and Et and is picked a cycle later
+    ed2          <= (slot_late < 2'(CHANNELS)) ? filt_ed_in[slot_late] : '0;
     satw2        <= satw1;
     set2         <= set1;
   end

@@ -180,6 +180,12 @@ module tb_trigger;
     return (k >= switch_at) ? 1 : 0;
   endfunction
 
+  // Ed leaves the filter a cycle after E and Et
+  always_ff @(posedge clk)
+    if (!init_rst && slot == 2'd0)
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        filt_ed[c] <= (crossing >= 0 && crossing < crossings) ? 18'(ed_in[crossing][c]) : '0;
+
   always_ff @(posedge clk)
     if (!init_rst && slot == 2'd2) begin
       int k, h;
@@ -188,7 +194,6 @@ module tb_trigger;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
         filt_e[c]    <= (k < crossings) ? 18'(e_in[k][c]) : '0;
         filt_et[c]   <= (k < crossings) ? 18'(et_in[k][c]) : '0;
-        filt_ed[c]   <= (k < crossings) ? 18'(ed_in[k][c]) : '0;
         filt_satw[c] <= (k < crossings) ? 1'(satw_in[k][c]) : 1'b0;
       end
       filt_tag <= tag_of((k < crossings) ? k : -1, set_of(k));
