@@ -276,7 +276,7 @@ Management
 Resets
 ------
 
-``rst_eth`` is synchronous to ``clk_eth``. ``eth_port`` registers it on arrival, in one register per unit, so the reset net from the clock block ends at these registers and every unit but the readout buffer enters and leaves reset one cycle after ``rst_eth``. The readout buffer and the register of ``ro_allowed`` take ``rst_eth`` itself, so ``ro_ready`` is low from the first cycle of the reset. The receive domain has its own reset, ``rst_rx``, which is asserted at once from ``clk_eth`` and released on ``clk_rx`` after two cycles, so it takes effect while RXC is absent. ``rst_rx`` is asserted while ``rst_eth`` is high or the link is down. The ``clk_eth`` side of the receive FIFO is held in reset until it has seen ``rst_rx`` asserted and then released, so both pointers restart together.
+``rst_eth`` is synchronous to ``clk_eth``. ``eth_port`` registers it on arrival, in one register per unit, so the reset net from the clock block ends at these registers and every unit enters and leaves reset one cycle after ``rst_eth``. The readout buffer and the register of ``ro_allowed`` share a copy, and the ``clk_eth`` side of the readout derandomizer has its own copy with the same delay, so ``ro_ready`` is low from the first cycle in which that side sees the reset. The receive domain has its own reset, ``rst_rx``, which is asserted at once from ``clk_eth`` and released on ``clk_rx`` after two cycles, so it takes effect while RXC is absent. ``rst_rx`` is asserted while ``rst_eth`` is high or the link is down. The ``clk_eth`` side of the receive FIFO is held in reset until it has seen ``rst_rx`` asserted and then released, so both pointers restart together.
 
 The two bridge halves are reset together. The ``clk_eth`` half resets on ``rst_eth``, holds its reset flag high for at least 4 cycles and until the ``clk_proc`` half reports reset, and then waits for the ``clk_proc`` half to leave reset. The ``clk_proc`` half is in reset while ``rst_proc`` or the synchronized ``clk_eth`` flag is high, and for 32 further cycles, so that a late answer to an older request has passed. A ``clk_proc`` reset seen by the ``clk_eth`` half starts the same sequence on the ``clk_eth`` side. ``proc_req`` is masked by ``rst_proc`` directly, so no request reaches the ``clk_proc`` bus in a cycle in which ``rst_proc`` is high.
 
@@ -389,7 +389,7 @@ In the routed full images of commit 590a546, ``clk_eth`` failed on seeds 2 and 3
      - Change
      - LUT levels before, after
    * - ``rst_eth`` to every unit of the port
-     - registered on arrival, one register per unit, except the readout buffer and ``ro_allowed`` (see Resets)
+     - registered on arrival, one register per unit, the readout buffer and ``ro_allowed`` sharing one (see Resets)
      - 6 (into the readout buffer) and 5 (parser), 2 (readout buffer, whose write enables no longer take ``rst``)
    * - ``eth_rx_parser``, reset and byte position through the select of the expected ``BOARD_IP`` and ``BOARD_MAC`` bytes
      - shift registers of the board's addresses, a restart from a registered reset, and the address compare registered as a strobe of its own

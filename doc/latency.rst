@@ -76,11 +76,11 @@ Every signal between the trigger units leaves from a register and is registered 
    * - ``timing_calib``
      - 0
      - 0 (``ecal`` 2 crossings, ``cand`` 4)
-     - ``filt_*`` and the set in every group, the table write ports in every group, ``param_ctl``, ``rst``
+     - ``filt_*`` and the set in every group (``filt_ed`` a cycle later, as the filter loads it), the table write ports in every group, ``param_ctl``, ``rst``; ``ecal`` and ``cand`` of channel ``3g + 2`` leave a cycle after the others
    * - ``halo_links``, transmit
      - 0
      - 3 (``ecal`` to ``halo_d``, 1 to 2 crossings)
-     - ``ecal`` and ``ecal_tag`` through ``ecal_pipe`` and ``tag_pipe``, ``ecal`` again before the encoder, the thresholds of the set
+     - ``ecal`` and ``ecal_tag`` through ``ecal_pipe`` and ``tag_pipe`` (``ecal[3g + 2]`` without it), ``ecal`` again before the encoder, the thresholds of the set
    * - ``halo_links``, receive
      - 0
      - 3 (through the default target, 4 to 5)
@@ -88,7 +88,7 @@ Every signal between the trigger units leaves from a register and is registered 
    * - ``gather_veto``
      - 0
      - 0 (halo codes to ``result`` 2 crossings)
-     - ``ecal``, ``cand`` and the tag through ``_pipe`` registers, the halo bus in every veto unit, ``halo_tag``, ``halo_target``, ``param_ctl``, ``rst``
+     - ``ecal``, ``cand`` and the tag through ``_pipe`` registers (channels ``3g + 2`` without them), the halo bus in every veto unit, ``halo_tag``, ``halo_target``, ``param_ctl``, ``rst``
    * - ``trigger_out``
      - 0
      - 0 (``result`` to the word 1 crossing)

@@ -167,7 +167,7 @@ The halo and trigger transmitters in ``halo_links`` and ``trigger_out`` send idl
 clk_eth reset
 -------------
 
-``rst_eth`` follows the supervisor register ``eth_reset``, which is set while the supervisor is in reset (Ethernet PLL not locked) and for 16 ``clk_eth`` cycles after ``COMMAND`` bit 2. It rises at once and falls three ``clk_eth`` edges after ``eth_reset``, so the command holds ``clk_eth`` logic in reset for about 20 cycles (160 ns). The command does not reset the supervisor, its counters or the board block (0x0000), which run on the supervisor's own reset. ``eth_port`` registers ``rst_eth`` once on arrival, so its units other than the readout buffer follow it one cycle later. What ``eth_port`` resets and keeps is given in the Ethernet port document (Resets).
+``rst_eth`` follows the supervisor register ``eth_reset``, which is set while the supervisor is in reset (Ethernet PLL not locked) and for 16 ``clk_eth`` cycles after ``COMMAND`` bit 2. It rises at once and falls three ``clk_eth`` edges after ``eth_reset``, so the command holds ``clk_eth`` logic in reset for about 20 cycles (160 ns). The command does not reset the supervisor, its counters or the board block (0x0000), which run on the supervisor's own reset. ``eth_port`` registers ``rst_eth`` once on arrival, so its units follow it one cycle later; the readout buffer has a copy of its own, and the ``clk_eth`` side of the readout derandomizer another, so that both see the reset from the same cycle. What ``eth_port`` resets and keeps is given in the Ethernet port document (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +280,7 @@ Front end
    * - Unit
      - Reset registers
    * - ``adc_frontend``
-     - alignment sequencer (state, crossing and step counters, centre step, move and load pulses), ``aligned``, eye scan (run and best lengths and starts, run phase, observed phase and stability, centre, phase, locked frame match), frame-lane tap counters, delay-line ``LOADN`` and ``MOVE`` registers (own reset copy), alignment, failure, realignment and lock-loss counters, frame error counters and buckets, realign request, ``valid`` of the tag history and of ``adc_tag``, register request and answer
+     - alignment sequencer (state, crossing and step counters, centre step, move and load pulses), ``aligned`` and the frame monitor's copy of it, eye scan (run and best lengths and starts, run phase, observed phase and stability, centre, phase, locked frame match), frame-lane tap counters, delay-line ``LOADN`` and ``MOVE`` registers (own reset copy), alignment, failure, realignment and lock-loss counters, frame error counters and buckets, realign request, ``valid`` of the tag history and of ``adc_tag``, register request and answer
    * - ``pedestal_baseline``
      - ``valid`` of the internal tag and of ``sample_tag``, pending learn and write flags, write enables of learning writes, orbit-sum latch flag, crossing count, orbit and flags, table read sequencer, register request and answer
    * - ``filter_bank``

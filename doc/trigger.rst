@@ -42,7 +42,7 @@ The input registers take the cycle that the crossing-rate bus had to spare, so t
 
 Crossing selection for crossing ``N`` runs in stage 6 while crossing ``N + 1`` of the same channel is there. ``E(N)``, ``Ec(N)``, ``bin(N)`` and ``satw(N)`` come from a delay line of three cycles, ``E(N-1)`` and the early flag of ``N - 1`` from six and three cycles back, and ``spike(N)`` is the output of stage 8 in that cycle. The comparisons are registered one cycle ahead. All selection parameters (``cand_threshold``, ``early_bin``, ``late_bin``) are those of the set of crossing ``N``. A candidate that is not selected is all zero. A selected one carries ``spike``, ``sat``, ``late`` as defined for the veto, ``bin(N)`` and the selected energy. ``sat`` is ``satw(N+1)``, taken from stage 5 beside ``Ec(N+1)``, in the early case and ``satw(N)`` otherwise, and ``late`` uses the same ``sat``.
 
-The gains and the ratio table are held in LUT RAM, one copy per group addressed by ``{tag.set, slot}`` and ``{tag.set, bin}``, beside the copy that registers read. Register writes reach every copy in the same access, and the copies are refilled after a copy or a load of defaults as described for block 0x0104. The four scalars are held in registers for both sets. Every group handles the same crossing in the same cycle, so ``timing_calib`` picks the scalars of the set of the data once, from a set delay line that matches the group stages, and all groups share them.
+The gains and the ratio table are held in LUT RAM, one copy per group addressed by ``{tag.set, slot}`` and ``{tag.set, bin}``, beside the copy that registers read. Register writes reach every copy in the same access, and the copies are refilled after a copy or a load of defaults as described for block 0x0104. The four scalars are held in registers for both sets. Every group handles the same crossing in the same cycle, so ``timing_calib`` picks the scalars of the set of the data once, from a set delay line that matches the group stages, a cycle ahead of their use, and every group registers them. The value of a set does not change when front and back swap, and a set that the data uses is never written, so the registered value is the one of the cycle of use. The refill after a copy or a load of defaults takes its write decisions (default flag, group and place of the gain, default ratio) with the read of each entry, a cycle before the write.
 
 Gather crossbar and veto
 ------------------------

@@ -64,10 +64,13 @@ def apply(context):
         index = (channel % GROUP_SIZE) * TABLES_PER_CHANNEL + half * 2 + lane
         context.bindBel(rows[row][index], cell, STRENGTH_USER)
         fixed += 1
+    # the image has both units; a unit alone has all of its own cells and none of the other's
     expected = len(PEDESTAL_ROWS) * GROUP_SIZE * TABLES_PER_CHANNEL
-    if fixed != expected:
+    if fixed != expected and (image or fixed != 0):
         sys.exit(f"sites: {fixed} pedestal tables found, {expected} expected")
-    print(f"sites: {fixed} pedestal tables fixed in block RAM rows {', '.join(map(str, PEDESTAL_ROWS))}")
+    tables = fixed
+    if fixed:
+        print(f"sites: {fixed} pedestal tables fixed in block RAM rows {', '.join(map(str, PEDESTAL_ROWS))}")
 
     # the five multipliers of a channel side by side, the channels of a row spread evenly over it
     multiplier_rows = site_rows(context, "MULT18X18D")
@@ -85,8 +88,10 @@ def apply(context):
         y, first = start[channel]
         context.bindBel(multiplier_rows[y][first + tap], cell, STRENGTH_USER)
         fixed += 1
-    if fixed != (TAPS * len(start) if image else 0):
-        sys.exit(f"sites: {fixed} filter multipliers found, {TAPS * len(start) if image else 0} expected")
+    if fixed != TAPS * len(start) and (image or fixed != 0):
+        sys.exit(f"sites: {fixed} filter multipliers found, {TAPS * len(start)} expected")
+    if not (tables or fixed):
+        sys.exit("sites: neither pedestal tables nor filter multipliers found")
     if fixed:
         print(f"sites: {fixed} filter multipliers fixed in multiplier rows {', '.join(map(str, FILTER_ROWS))}")
 

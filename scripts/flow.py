@@ -28,8 +28,8 @@ LPF = ROOT / "constraints" / "awash_top.lpf"
 PLACER = os.environ.get("AWASH_PLACER", "static")
 FLOORPLAN = ROOT / "flow" / "floorplan.py"
 SITES = ROOT / "flow" / "sites.py"
-# units whose block RAM sites are fixed by flow/sites.py
-SITED_TOPS = ("awash_top", "pedestal_baseline")
+# units whose block RAM or multiplier sites are fixed by flow/sites.py, alone as in the image
+SITED_TOPS = ("awash_top", "pedestal_baseline", "filter_bank")
 ARC_SCRIPT = ROOT / "scripts" / "nextpnr_arcs.py"
 PLACED_SCRIPT = ROOT / "scripts" / "nextpnr_placed.py"
 

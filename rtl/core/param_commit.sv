@@ -62,8 +62,10 @@ module param_commit
   logic [15:0] switched_seq;
   logic [31:0] orbit_q;
 
+  // the sequence number of a switch in this cycle, loaded in every cycle without an enable
   always_ff @(posedge clk) begin
-    orbit_q <= tm.orbit;
+    orbit_q      <= tm.orbit;
+    switched_seq <= (state == ARMED) ? pending_seq : reg_req.wdata[15:0];
     if (switched) begin
       active_seq   <= switched_seq;
       switch_orbit <= orbit_q + 32'd1;
@@ -83,7 +85,6 @@ module param_commit
         if (commit_write && switch_point) begin
           active       <= !active;
           switched     <= 1'b1;
-          switched_seq <= reg_req.wdata[15:0];
           drain_count  <= '0;
           state        <= DRAIN;
         end else if (commit_write) begin
@@ -94,7 +95,6 @@ module param_commit
         if (switch_point) begin
           active       <= !active;
           switched     <= 1'b1;
-          switched_seq <= pending_seq;
           drain_count  <= '0;
           state        <= DRAIN;
         end

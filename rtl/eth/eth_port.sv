@@ -43,6 +43,7 @@ module eth_port
 
   logic clk_rx;
   logic reset_link = 1'b1, reset_parser = 1'b1, reset_exec = 1'b1, reset_master = 1'b1, reset_bridge = 1'b1, reset_regs = 1'b1, reset_tx = 1'b1;
+  logic reset_ro = 1'b1;
   assign clk_rx = rgmii_rxc;
 
   // receive cells
@@ -261,11 +262,11 @@ module eth_port
   logic [15:0]             read_data;
 
   always_ff @(posedge clk_eth)
-    ro_allowed <= link_up && ro_enable && !rst_eth;
+    ro_allowed <= link_up && ro_enable && !reset_ro;
 
   eth_ro_buffer u_ro_buffer (
     .clk              (clk_eth),
-    .rst              (rst_eth),
+    .rst              (reset_ro),
     .enable           (ro_allowed),
     .ro_data          (ro_data),
     .ro_valid         (ro_valid),
@@ -343,9 +344,12 @@ module eth_port
 
   // rst_eth is registered on arrival, one copy per unit and one for the transmitter,
   // so that the reset net from the clock block ends at these registers. The readout
-  // buffer and ro_allowed take rst_eth itself, because ro_ready must be low from the
-  // first cycle of the reset.
+  // buffer and ro_allowed take a copy of their own, as the clk_eth side of the
+  // derandomizer does, so that ro_ready is low from the first cycle in which that side
+  // sees the reset.
   (* keep *) always_ff @(posedge clk_eth)
     {reset_link, reset_parser, reset_exec, reset_master, reset_bridge, reset_regs, reset_tx} <= {7{rst_eth}};
+
+  (* keep *) always_ff @(posedge clk_eth) reset_ro <= rst_eth;
 
 endmodule

@@ -173,7 +173,8 @@ module eth_regs
     config_entry[4'hD] = {mdio_busy, 11'd0, mdio_done_sequence, mdio_rdata};
   end
 
-  // groups of four by index[1:0], then the group by index[3:2] one cycle later
+  // groups of four by index[1:0], then the group by index[3:2] one cycle later; every
+  // group of the first stage has its own copy of index[1:0], loaded with index
   always_ff @(posedge clk) begin
     pick_req     <= held_req && !rst;
     pick_we      <= held_we;
@@ -181,10 +182,23 @@ module eth_regs
     pick_index   <= index;
     pick_config  <= in_config;
     pick_counter <= in_counters;
-    for (int g = 0; g < 4; g++)
-      config_group[g] <= config_entry[{2'(g), index[1:0]}];
-    for (int g = 0; g < COUNTER_GROUPS; g++)
-      counter_group[g] <= (4 * g + int'(index[1:0]) < NUM_COUNTERS) ? counter[4 * g + int'(index[1:0])] : '0;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_config_group
+    logic [1:0] low;
+
+    (* keep *) always_ff @(posedge clk) low <= req.addr[3:2];
+
+    always_ff @(posedge clk) config_group[g] <= config_entry[{2'(g), low}];
+  end
+
+  for (genvar g = 0; g < COUNTER_GROUPS; g++) begin : g_counter_group
+    logic [1:0] low;
+
+    (* keep *) always_ff @(posedge clk) low <= req.addr[3:2];
+
+    always_ff @(posedge clk)
+      counter_group[g] <= (4 * g + int'(low) < NUM_COUNTERS) ? counter[4 * g + int'(low)] : '0;
   end
 
   always_ff @(posedge clk) begin

@@ -30,6 +30,12 @@ module readout_derandomizer #(
   input  logic                 ro_ready
 );
 
+  // the clk_eth side takes rst_eth through a register of its own, as the readout buffer
+  // of the Ethernet port does, so that both see the reset from the same cycle
+  logic rst_ro = 1'b1;
+
+  (* keep *) always_ff @(posedge clk_eth) rst_ro <= rst_eth;
+
   // Pointers count modulo 2 * CAPACITY. CAPACITY need not be a power of two, so the
   // pointers use the middle 2 * CAPACITY codes of a reflected Gray code, which still
   // differ in one bit from the last code back to the first.
@@ -219,17 +225,17 @@ module readout_derandomizer #(
   end
 
   always_ff @(posedge clk_eth) begin
-    if (rst_eth)
+    if (rst_ro)
       eth_reset_flag <= 1'b1;
     else if (request_sync)
       eth_reset_flag <= 1'b0;
-    eth_reset <= rst_eth || eth_reset_flag;
-    eth_echo  <= request_sync && !rst_eth && eth_hold;
+    eth_reset <= rst_ro || eth_reset_flag;
+    eth_echo  <= request_sync && !rst_ro && eth_hold;
   end
 
-  // registered hold; rst_eth and the request also gate the output directly
+  // registered hold; rst_ro and the request also gate the output directly
   always_ff @(posedge clk_eth)
-    eth_hold <= rst_eth || eth_reset_flag || request_sync;
+    eth_hold <= rst_ro || eth_reset_flag || request_sync;
 
   // read side
   logic [PTR_BITS-1:0] wr_gray_meta, wr_gray_sync, wr_raw_eth, wr_bin_eth;
@@ -279,9 +285,9 @@ module readout_derandomizer #(
   assign issue = !eth_hold && !request_sync && !fill && !claimed[3]
                  && (avail_many || (avail_one && !issued_q));
 
-  assign flush_start = request_sync && !request_seen && !rst_eth;
+  assign flush_start = request_sync && !request_seen && !rst_ro;
 
-  assign ro_valid = fill || (out_count != 4'd0 && !eth_hold && !rst_eth && !request_sync);
+  assign ro_valid = fill || (out_count != 4'd0 && !eth_hold && !rst_ro && !request_sync);
   assign ro_data  = fill ? 16'hFFFF : out_fifo[out_rd];
   assign ro_last  = in_event && left == 8'd1;
   assign transfer = ro_valid && ro_ready;
@@ -362,7 +368,7 @@ module readout_derandomizer #(
   always_ff @(posedge clk_eth) begin
     ended      <= 1'b0;
     ended_fill <= 1'b0;
-    if (rst_eth) begin
+    if (rst_ro) begin
       in_event      <= 1'b0;
       fill          <= 1'b0;
       left          <= '0;

@@ -20,11 +20,12 @@ module tc_group
   input  logic [2:0]  gain_index,
   input  logic [17:0] gain_data,
 
-  // scalars of the set in stage 2 (sat_energy) and in the selection stage (others)
-  input  ecal_t       sat_energy,
-  input  ecal_t       cand_threshold,
-  input  bin_t        early_bin,
-  input  bin_t        late_bin,
+  // scalars of the set, a cycle ahead of stage 2 (sat_energy) and of the
+  // selection stage (others), registered in the group
+  input  ecal_t       sat_energy_in,
+  input  ecal_t       cand_threshold_in,
+  input  bin_t        early_bin_in,
+  input  bin_t        late_bin_in,
 
   // ratio table write port, address {set, bin}
   input  logic        ratio_write,
@@ -93,6 +94,17 @@ module tc_group
   logic rst_q;
 
   (* keep *) always_ff @(posedge clk) rst_q <= rst;
+
+  // the group's registers of the scalars
+  ecal_t sat_energy, cand_threshold;
+  bin_t  early_bin, late_bin;
+
+  (* keep *) always_ff @(posedge clk) begin
+    sat_energy     <= sat_energy_in;
+    cand_threshold <= cand_threshold_in;
+    early_bin      <= early_bin_in;
+    late_bin       <= late_bin_in;
+  end
 
   // input select, channel 3g+s one cycle after slot s
   filter_t     e_pick, et_pick;

@@ -171,6 +171,10 @@ module timing_calib
   // table fill after a copy or a load of defaults, one gain and one ratio per free cycle
   logic        fill_busy, fill_read, fill_copy, fill_bank;
   logic [4:0]  fill_entry, fill_step;
+  logic        fill_gain_due, fill_ratio_due;
+  logic [1:0]  fill_place;
+  logic [GROUPS-1:0] fill_group;
+  coef_t       fill_ratio_default;
   logic [19:0] gain_default;
   logic [15:0] ratio_default;
   logic        register_busy;
@@ -211,6 +215,14 @@ module timing_calib
       ratio_read <= {!fill_bank, fill_entry[3:0]};
       fill_read  <= 1'b1;
       fill_step  <= fill_entry;
+      // the decisions of the write are taken with the read; nothing else changes the
+      // default flags of this entry in between (no register access is in flight, and a
+      // copy or load of defaults takes the branch above)
+      fill_gain_due      <= fill_copy || gain_default[fill_entry];
+      fill_ratio_due     <= fill_entry < 5'd16 && (fill_copy || ratio_default[fill_entry[3:0]]);
+      fill_place         <= place(fill_entry);
+      fill_group         <= one_group(fill_entry);
+      fill_ratio_default <= DEF_SHAPE_RATIO[fill_entry[3:0]];
       fill_entry <= fill_entry + 5'd1;
       if (fill_entry == 5'd19)
         fill_busy <= 1'b0;
@@ -242,11 +254,11 @@ module timing_calib
       group_write  <= decoded_group;
       gain_data    <= decoded_data;
       gain_default[decoded_entry] <= 1'b0;
-    end else if (fill_read && (fill_copy || gain_default[fill_step])) begin
+    end else if (fill_read && fill_gain_due) begin
       gain_write   <= 1'b1;
       gain_index   <= {fill_bank, fill_step};
-      gain_place   <= place(fill_step);
-      group_write  <= one_group(fill_step);
+      gain_place   <= fill_place;
+      group_write  <= fill_group;
       gain_data    <= fill_copy ? gain_value : DEF_GAIN;
       gain_default[fill_step] <= 1'b0;
     end
@@ -255,10 +267,10 @@ module timing_calib
       ratio_index  <= {!ctl.active, decoded_entry[3:0]};
       ratio_data   <= decoded_data;
       ratio_default[decoded_entry[3:0]] <= 1'b0;
-    end else if (fill_read && fill_step < 5'd16 && (fill_copy || ratio_default[fill_step[3:0]])) begin
+    end else if (fill_read && fill_ratio_due) begin
       ratio_write  <= 1'b1;
       ratio_index  <= {fill_bank, fill_step[3:0]};
-      ratio_data   <= fill_copy ? ratio_value : DEF_SHAPE_RATIO[fill_step[3:0]];
+      ratio_data   <= fill_copy ? ratio_value : fill_ratio_default;
       ratio_default[fill_step[3:0]] <= 1'b0;
     end
   end
@@ -308,9 +320,12 @@ module timing_calib
 
   // Every group works on the same crossing in the same cycle, so the scalars
   // of its set are chosen here once: set_line[i] is the set of group stage i,
-  // stage 1 being the pick that follows the input registers.
+  // stage 1 being the pick that follows the input registers. They are chosen a
+  // cycle ahead, and every group registers them. The value of a set does not
+  // change at a swap of front and back, and a set in use by the data is never
+  // written, so the registered value equals the one chosen in the cycle of use.
   logic  set_line [8];
-  logic  front_at_2, front_at_7;
+  logic  front_at_1, front_at_6;
   ecal_t sat_energy, cand_threshold;
   bin_t  early_bin, late_bin;
 
@@ -320,12 +335,12 @@ module timing_calib
       set_line[i] <= set_line[i-1];
   end
 
-  assign front_at_2     = set_line[2] == front_set;
-  assign front_at_7     = set_line[7] == front_set;
-  assign sat_energy     = front_at_2 ? front[SAT_ENERGY] : back[SAT_ENERGY];
-  assign cand_threshold = front_at_7 ? front[CAND_THRESHOLD] : back[CAND_THRESHOLD];
-  assign early_bin      = front_at_7 ? front[EARLY_BIN][3:0] : back[EARLY_BIN][3:0];
-  assign late_bin       = front_at_7 ? front[LATE_BIN][3:0] : back[LATE_BIN][3:0];
+  assign front_at_1     = set_line[1] == front_set;
+  assign front_at_6     = set_line[6] == front_set;
+  assign sat_energy     = front_at_1 ? front[SAT_ENERGY] : back[SAT_ENERGY];
+  assign cand_threshold = front_at_6 ? front[CAND_THRESHOLD] : back[CAND_THRESHOLD];
+  assign early_bin      = front_at_6 ? front[EARLY_BIN][3:0] : back[EARLY_BIN][3:0];
+  assign late_bin       = front_at_6 ? front[LATE_BIN][3:0] : back[LATE_BIN][3:0];
 
   // groups of three channels
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -370,10 +385,10 @@ module timing_calib
       .gain_write     (group_write[g]),
       .gain_index     ({gain_index[5], gain_place}),
       .gain_data      (gain_data),
-      .sat_energy     (sat_energy),
-      .cand_threshold (cand_threshold),
-      .early_bin      (early_bin),
-      .late_bin       (late_bin),
+      .sat_energy_in     (sat_energy),
+      .cand_threshold_in (cand_threshold),
+      .early_bin_in      (early_bin),
+      .late_bin_in       (late_bin),
       .ratio_write    (ratio_write),
       .ratio_index    (ratio_index),
       .ratio_data     (ratio_data),
