@@ -96,6 +96,8 @@ Block 0x0101 has no parameter set. Its configuration registers take effect when 
      - aligned
    * - 14
      - waiting 1,024 crossings after a failed alignment
+   * - 15
+     - scan: one cycle after the last step, for the registered eye check
 
 Outcomes of colliding requests
 ------------------------------

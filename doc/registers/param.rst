@@ -52,4 +52,4 @@ The set switches at the end of crossing 3563, and the first crossing that carrie
    * - in crossing 3563
      - crossing 0 of the orbit after the next
 
-The decoder and the block's input register take two cycles, and a commit that reaches ``param_commit`` in the cycle of the switch is taken at once, so slot 2 of crossing 3562 is the last slot that reaches the next crossing 0. The switch also waits while any parameter store has not finished a copy or a load of defaults (``copy_done`` low), and then moves to the first crossing 0 after the store has finished. ``SWITCH_ORBIT`` tells the host which crossing 0 it was. The active sequence number, ``SWITCH_ORBIT`` and ``COMMIT_COUNT`` take their new values one cycle after the switch, from registers loaded at the switch, which no register access can fall between. The old set stays untouched for 32 crossings, longer than any crossing stays in the pipeline, and then every block copies the new active set into its shadow set. Until that copy ends the pending bit stays set and writes to any parameter-set register are answered with retry, so a host that updates part of a set always starts from the values in use. The commit state and both sets are kept through a ``clk_proc`` reset. A commit written during a reset of ``clk_proc`` cannot arrive, because the bridge answers domain down.
+The decoder and the block's input register take two cycles, and a commit that reaches ``param_commit`` in the cycle of the switch is taken at once, so slot 2 of crossing 3562 is the last slot that reaches the next crossing 0. The switch also waits while any parameter store has not finished a copy or a load of defaults (``copy_done`` low), and then moves to the first crossing 0 after the store has finished. ``SWITCH_ORBIT`` tells the host which crossing 0 it was. The active sequence number, ``SWITCH_ORBIT`` and ``COMMIT_COUNT`` take their new values one cycle after the switch, from registers loaded at the switch; a read in that cycle is answered with the new values, so every read after the switch sees them. The old set stays untouched for 32 crossings, longer than any crossing stays in the pipeline, and then every block copies the new active set into its shadow set. Until that copy ends the pending bit stays set and writes to any parameter-set register are answered with retry, so a host that updates part of a set always starts from the values in use. The commit state and both sets are kept through a ``clk_proc`` reset. A commit written during a reset of ``clk_proc`` cannot arrive, because the bridge answers domain down.

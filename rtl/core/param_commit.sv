@@ -56,8 +56,8 @@ module param_commit
 
   // The switch itself acts in its cycle on the set select and the state. The sequence
   // number, the switch orbit and the commit count follow a cycle later from registers,
-  // so that the switch decode drives few enables; no register access can fall in between,
-  // because one access takes several cycles of the bus.
+  // so that the switch decode drives few enables; a read in that cycle is answered with
+  // the values that the switch loads.
   logic        switched = 1'b0;
   logic [15:0] switched_seq;
   logic [31:0] orbit_q;
@@ -128,9 +128,10 @@ module param_commit
             reg_rsp.status <= REG_RETRY;
           reg_rsp.rdata <= {16'd0, pending ? pending_seq : active_seq};
         end
+        // in the cycle after a switch these three read the values that the switch loads
         14'h1: begin
           if (reg_req.we) reg_rsp.status <= REG_DECODE;
-          reg_rsp.rdata <= {16'd0, active_seq};
+          reg_rsp.rdata <= {16'd0, switched ? switched_seq : active_seq};
         end
         14'h2: begin
           if (reg_req.we) reg_rsp.status <= REG_DECODE;
@@ -138,11 +139,11 @@ module param_commit
         end
         14'h3: begin
           if (reg_req.we) reg_rsp.status <= REG_DECODE;
-          reg_rsp.rdata <= switch_orbit;
+          reg_rsp.rdata <= switched ? orbit_q + 32'd1 : switch_orbit;
         end
         14'h4: begin
           if (reg_req.we) reg_rsp.status <= REG_DECODE;
-          reg_rsp.rdata <= commit_count;
+          reg_rsp.rdata <= switched ? commit_count + 32'd1 : commit_count;
         end
         14'h5: begin
           if (!reg_req.we)
