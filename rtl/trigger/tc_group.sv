@@ -95,12 +95,12 @@ module tc_group
 
   (* keep *) always_ff @(posedge clk) rst_q <= rst;
 
-  // the group's registers of the scalars
-  ecal_t sat_energy, cand_threshold;
+  // the group's registers of the scalars; sat_energy is registered with the
+  // saturation flag in stage 2
+  ecal_t cand_threshold;
   bin_t  early_bin, late_bin;
 
   (* keep *) always_ff @(posedge clk) begin
-    sat_energy     <= sat_energy_in;
     cand_threshold <= cand_threshold_in;
     early_bin      <= early_bin_in;
     late_bin       <= late_bin_in;
@@ -151,21 +151,25 @@ module tc_group
     set2         <= set1;
   end
 
-  // calibrated energy, zero unless E is positive
+  // Calibrated energy, zero unless E is positive: sat_energy when the window
+  // saturates, else the product clamped to 4095. The choice between the cases
+  // is registered with the product, so that the product passes three LUT
+  // levels: the wide or of its high bits, that or with the pass flag, and one
+  // LUT per bit.
   logic [22:0] scaled;
   ecal_t ec3, ec_next;
+  logic  pass2, clamp2;
+  ecal_t sat_value2;
 
   assign scaled = gain_product[34:12];
 
-  always_comb
-    if (satw2)
-      ec_next = sat_energy;
-    else if (!positive2)
-      ec_next = '0;
-    else if (|scaled[22:12])
-      ec_next = 12'd4095;
-    else
-      ec_next = scaled[11:0];
+  always_ff @(posedge clk) begin
+    pass2      <= !satw1 && !e1[17] && e1 != '0;
+    sat_value2 <= satw1 ? sat_energy_in : '0;
+  end
+
+  assign clamp2  = pass2 && |scaled[22:12];
+  assign ec_next = sat_value2 | {12{clamp2}} | ({12{pass2}} & scaled[11:0]);
 
   always_ff @(posedge clk)
     ec3 <= ec_next;
