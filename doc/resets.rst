@@ -347,9 +347,6 @@ The RTL differs from the rules above in these places.
    * - ``adc_frontend`` (``do_write``), ``pedestal_baseline`` (``do_write``, ``clear_request``), ``filter_bank`` (``reg_write``)
      - A write whose request reached the unit in the last cycle before its reset is performed in the first reset cycle, without an answer.
      - no write while in reset
-   * - ``reg_decode`` (``req_q``)
-     - A request is passed to a block in the first reset cycle, because the forwarded request is not gated by the reset.
-     - no request passed while in reset
    * - ``param_commit`` (register process)
      - Answers and accepts a commit during a ``clk_proc`` reset, because it has no reset term.
      - no transfer accepted while the rest of ``clk_proc`` is in reset

@@ -714,6 +714,93 @@ On the RTL of commit 732b033 three files were below the bar. Each got tests writ
 
 ``tests/unit/core/run.sh`` builds and runs ``tb_timing_copy``. It runs three copies, with ``DELAY`` 0 (the value of every ``TM_DELAY_*`` in ``awash_core``), 1 and 3, on random timing words for 20,000 cycles, with 136 pulses of ``rst`` of one to six cycles that are asserted between clock edges. After every clock edge ``tm`` must equal ``tm_early`` as sampled ``DELAY`` edges earlier, so a copy with ``DELAY`` 0 follows ``tm_early`` by one cycle. Every field but the slot must read zero from the moment ``rst`` is asserted until every stage has been loaded after it, and the slot must follow ``tm_early`` through the reset. ``param_ctl`` must equal ``param_ctl_early`` of the edge before, outside ``rst``. A copy with one stage too few, one with a synchronous reset and one that drops ``copy_start`` each fail it. ``make test`` runs it, and the trigger testbench at ``halo_target`` 3 after the run at 5.
 
+The same script builds and runs ``tb_reg_decode`` and ``tb_param_commit``, which were written from the register bus section of the structure chapter and from the parameter-set register chapter. Each testbench prints one line per case, ``ok`` or ``MISS`` with the first check that failed. The script passes only when the failing cases are exactly those listed in ``tests/unit/core/known_misses.txt``, each with the same first message, so a listed case that passes or fails in another way fails the script, as does a testbench that does not build or does not reach its end. ``RTL_DIR`` selects a copy of ``rtl/``.
+
+``tb_reg_decode`` models every block as answering a set number of cycles after the cycle in which it sees its request. One request is in flight at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - ``blocks``
+     - every block at ``0x0100 + i``, answering 1 to 12 cycles after its request, with a random status
+     - the request on that block alone, 2 cycles after it reached the decoder, and its answer 5 cycles after the block's
+   * - ``byte_address``
+     - ``addr[1:0]`` not zero
+     - as ``blocks``
+   * - ``back_to_back``
+     - 200 random requests, each in the cycle after the last answer
+     - as ``blocks``
+   * - ``unused_block``
+     - 11 block numbers outside 0x0100 to 0x0109, among them 0x0000, 0x0200 and 0xFFFF
+     - one decode error, no request to any block
+   * - ``time_out``
+     - a block that never answers, and answers 17 to 38 cycles after the block's request
+     - one decode error, 21 cycles after the request
+   * - ``late_answer``
+     - a block that answers 20 to 30 cycles after its request, then a request to another block in the cycle after the decode error
+     - the late answer is not taken for the next request
+   * - ``limit``
+     - answers 13 to 16 cycles after the block's request
+     - one answer, either the block's or the decode error at 21 cycles
+   * - ``reset_mid_request``
+     - ``rst`` of 1 to 3 cycles, 1 to 19 cycles after a request, then a request in the first cycle after it
+     - no answer from the cycle in which ``rst`` rises, and the next request answered as in ``blocks``
+   * - ``request_in_reset``, ``request_before_reset``
+     - a request while ``rst`` is asserted, and one in the cycle before it rises
+     - no request to a block and no answer during ``rst``
+   * - ``after_reset``
+     - a request to each block in the first cycle after ``rst``
+     - as ``blocks``
+
+``tb_param_commit`` drives ``tm`` as ``proc_timing`` drives ``tm_early``, the input of ``param_commit`` in ``awash_core``, with the full orbit of 3,564 crossings. ``rst`` clears every field but the slot and the crossing start, and the bunch counter then counts from crossing 0 of orbit 0. A write that the chapter places on the ``clk_proc`` bus in crossing ``c`` and slot ``s`` is put on the port of the block 2 cycles later, where ``tm`` shows slot ``s`` of crossing ``c + 1``. The parameter stores drop ``copy_done`` 3 cycles after ``copy_start`` or ``load_defaults`` (the timing copy, the store's register and ``copy_done_q``), for 2, 304, 24 and 6 cycles in blocks 2 to 5. The first three are the figures of the pedestal, filter and calibration chapters, the halo chapter gives none, and the other blocks tie it high as in ``awash_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - ``power_up``
+     - none
+     - ``param_ctl`` zero from the first clock edge, every register at its default
+   * - ``cut_off``
+     - a commit in each slot of bus crossings 3559 to 3563, 0 and 1
+     - ``param_ctl.active`` toggles in slot 0 of crossing 0 of the next orbit, or of the orbit after it for crossing 3563, ``copy_start`` for one cycle 96 cycles later, pending until every ``copy_done`` is high again and cleared within 3 cycles of it, then every register with its new value
+   * - ``read_around_switch``
+     - a read of ``ACTIVE_SEQ``, ``SWITCH_ORBIT``, ``COMMIT_COUNT``, ``STATUS`` and ``COMMIT`` in each of the 4 cycles before the last cycle of crossing 3563, in that cycle, and in each of the 4 after it
+     - the old values up to the last cycle of crossing 3563 and the new ones from the next cycle, and the active bit of ``STATUS`` equal to ``param_ctl.active`` in the cycle of the read
+   * - ``copy_state``
+     - reads of ``STATUS`` while draining, 3 cycles before to 3 cycles after ``copy_start``, and while copying
+     - state 2 while draining and 3 while copying, pending set
+   * - ``equal_number``
+     - a commit of the active number, also with bits 31 to 16 set
+     - answered OK, no pending flag and no switch in the next two orbits
+   * - ``retry``
+     - while waiting, draining and copying, a commit of the pending number, of another number and of the active number, and a load of defaults
+     - OK, retry, retry, retry, no ``load_defaults``, ``COMMIT`` reads the pending number, one switch
+   * - ``load_defaults``
+     - three loads of defaults while idle
+     - answered OK, ``load_defaults`` raised each time
+   * - ``wait_for_load``
+     - a commit while one store loads defaults past the end of the orbit, one whose load ends before it, and one while a store holds ``copy_done`` low across two orbit ends
+     - the switch at the first crossing 0 after every ``copy_done`` is high
+   * - ``decode_error``
+     - writes to the four read-only registers, reads and writes of unused offsets
+     - decode error, no register changed
+   * - ``reset_idle``, ``reset_waiting``, ``reset_draining``, ``reset_copying``
+     - ``rst`` of 3 to 5 cycles in each commit state, a read of ``STATUS`` in the first cycle after it
+     - ``param_ctl`` and the commit state kept, a waiting commit switched at the first end of an orbit after the reset, ``copy_start`` 96 cycles after the switch
+   * - ``request_in_reset``
+     - a commit written while ``rst`` is asserted
+     - no answer and no commit
+
+Run on the working tree of commit 3c8e242 with these testbenches, the script passed with two listed misses. ``tb_reg_decode`` ran 14,183 cycles with 162,045 checks. It answered a silent block with a decode error 23 cycles after the request instead of 21, and took the answer of a block that came 17 or 18 cycles after the block's request (``time_out``). The time-out constant of ``reg_decode`` was then corrected to give the 21 cycles of the structure chapter, and with it the script passes with ``request_in_reset`` as its only listed miss. Blocks that answered 13 to 16 cycles after their request were answered at 18 to 21 cycles, and an unused block got its decode error 1 cycle after the request. ``tb_param_commit`` ran 1,093,785 cycles with 83 switches and 1,097,253 checks in under 3 s. The Verilator builds took 36 s and 64 s on the shared machine at a load of about 20, and the whole script 1 minute 53 seconds. ``param_commit`` answers and performs a commit written during ``rst`` (``request_in_reset``), as the table of deviations in the reset chapter states. It raises ``load_defaults`` for one cycle per write, answers a read of ``LOAD_DEFAULTS`` with a decode error and a write of 0 to it with OK and no load, and shows state 3 from the cycle of ``copy_start``.
+
+Each of these faults, planted in a copy of ``rtl/``, failed the script: a read of ``ACTIVE_SEQ`` without the select of the values loaded at the switch (``read_around_switch``, at the cycle after the switch), a commit in the cycle of the switch not taken at once (``cut_off``, bus crossing 3562 slot 2), a drain one crossing short, ``copy_done`` taken from the cycle of ``copy_start`` on, ``copy_start`` high at power-up (``power_up``), a switch that does not wait for ``copy_done`` (``wait_for_load``), a decoder time-out one cycle shorter (``time_out`` failed with 22 cycles instead of the listed 23), a request passed to every block, a request passed during ``rst`` (``request_before_reset``), and an answer taken while the decoder is not waiting for one (``late_answer``). A decoder time-out two cycles shorter meets the 21 cycles of the structure chapter, and the script then failed because the listed miss passed.
+
 The one line of ``eth_rx_mac`` that no test reaches is the ``default`` branch of its frame state, which the state register cannot take.
 
 Coverage run

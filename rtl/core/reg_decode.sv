@@ -12,8 +12,10 @@ module reg_decode
 );
 
   // the request and answer registers toward the blocks and the answer select take
-  // three cycles of the 32 that the bridge waits before it answers DECODE
-  localparam int TIMEOUT = REG_ACK_TIMEOUT + 5;
+  // five cycles of the 32 that the bridge waits before it answers DECODE; the
+  // time-out answer leaves TIMEOUT plus two cycles after the request, that is
+  // REG_ACK_TIMEOUT plus 5
+  localparam int TIMEOUT = REG_ACK_TIMEOUT + 3;
 
   logic                          busy = 1'b0;
   logic [$clog2(NUM_BLOCKS)-1:0] sel;

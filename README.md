@@ -27,7 +27,7 @@ The test command, which CI runs through `.ci/run`:
 make -k -j4 -O test
 ```
 
-It lints all RTL with Verilator, runs the model and pin-plan tests and the flow's own checks (`tests/flow`: nextpnr's hold check on a small design that must fail, the crossing, route, endpoint slack and summary reports, the floorplan), the clock, timing-copy and trigger unit testbenches (the trigger one at `halo_target` 5 and 3), the short top-level testbench (an RGMII host on its own drifting clock, every register block, parameter commits, the readout compared with the model, a reset of each clock domain, injected frame and bunch-counter faults), synthesizes the whole image with `synth_ecp5` and packs it for the device, runs a four-state run of the RTL in Icarus from power-up through every domain reset, and runs the planted-fault table. Other targets:
+It lints all RTL with Verilator, runs the model and pin-plan tests and the flow's own checks (`tests/flow`: nextpnr's hold check on a small design that must fail, the crossing, route, endpoint slack and summary reports, the floorplan), the clock, timing-copy, register-decoder, parameter-commit and trigger unit testbenches (the trigger one at `halo_target` 5 and 3), the short top-level testbench (an RGMII host on its own drifting clock, every register block, parameter commits, the readout compared with the model, a reset of each clock domain, injected frame and bunch-counter faults), synthesizes the whole image with `synth_ecp5` and packs it for the device, runs a four-state run of the RTL in Icarus from power-up through every domain reset, and runs the planted-fault table. Other targets:
 
 | Target | What it does |
 |---|---|
