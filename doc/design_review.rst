@@ -182,3 +182,32 @@ Four changes that followed the first landing were reviewed the same way: the hal
      - The chapters now give the budget's figures.
      - Recomputed budget: 21.204 ms to the release of ``rst_proc``, 22.382 ms (251.7 orbits) to aligned output with one retry; two retries 42.4 ms (477 orbits), listed in the README.
 
+Review of the path changes of the closing runs
+----------------------------------------------
+
+The RTL changes of commits b6f78cf and 7c6a710, which took the failing path groups out of the full-size runs without changing the latency in crossings, were reviewed by working each one through cycle by cycle and by runs of the unit and top-level testbenches, with the changes planted back in copies. The output of the third channel of each calibration group one cycle later and its users without their first arrival register, ``filt_ed`` one cycle later and picked a cycle later, the registered answer select of ``reg_decode``, the ADC monitor's own locked flag with the registered eye check, the register answer stages of the calibration and veto units, the deeper filter write path, the halo encoder's step copies, the veto units' halo code pick, the supervisor's request latch and the readout flush count each give the same values in the same cycles as before. The old and the new ``reg_decode`` were run side by side with a block answering 18 and 19 cycles after its request, and took and timed out the same answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - C4
+     - minor
+     - A commit armed before the end of an orbit switches at crossing 3563 in cycle S. A read of ``ACTIVE_SEQ``, ``SWITCH_ORBIT`` or ``COMMIT_COUNT`` that reaches ``param_commit`` in cycle S + 1 returned the values from before the switch, while ``STATUS`` in the same cycle showed the new set. A host poll can fall there, because an armed switch happens at the orbit end whatever the bus does.
+     - A read in the cycle after a switch takes the values that the switch loads (commit 3c8e242).
+     - Shown in a bench that ran the old and the new ``param_commit`` side by side (0, 0 and 0 read where the earlier version read 7, 42 and 1).
+   * - C5
+     - note
+     - In ``halo_links`` the bypass of ``ecal_pipe`` for channels ``3g + 2`` is not needed: the encoder reads those edge crystals only in slots 0 and 1 of the next crossing, inside the window with or without the pipeline register, and the halo testbench passes either way.
+     - None. The bypass is kept so that both users of ``ecal`` follow one rule; it leaves a register-to-register route across the die without the pipeline register, which no run has shown near its limit.
+     - Halo case ``cable 0 ps default target`` with the bypass removed.
+   * - C6
+     - note
+     - Two testbench gaps: the frontend testbench does not check the frame error counters after a loss of cleaner lock, and no eye in it reaches the last tap, so the wait state before the registered eye check is not exercised. A ``monitor_on`` that is not cleared on cleaner loss passes it.
+     - Open; listed in the README.
+     - A check bound to the frontend testbench found ``monitor_on`` equal to the locked state in all 78,569 cycles.
