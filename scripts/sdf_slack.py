@@ -32,9 +32,12 @@ negative-edge check among them, and a combinational loop fail it as well.
 
 nextpnr writes the SDF when it reloads the routed netlist (scripts/flow.py
 does this after the run). For the second half of a carry slice that SDF
-gives 35 ps more from FCI to F than nextpnr's analysis in the routed run,
-so an endpoint behind such a cell is reported up to 35 ps worse per cell;
-the worst path of each clock is still held to nextpnr's figure by the check.
+gives the delay from FCI to F of the first half (FCI to F0 of the slice),
+where nextpnr's analysis in the routed run uses FCI to F1 of the slice less
+the carry through the first half (FCI to FCO). Both figures are read from
+the device's cell timing in the Trellis database (SCCU2C of the speed grade,
+--cell-timing), and the arc is corrected to the routed run's figure; an arc
+of the second half that has neither figure fails the script.
 
 Outputs: slack.md, the endpoints per clock, the failing ones, and the
 endpoints with less slack than the margin grouped by start and end
@@ -43,6 +46,7 @@ worst path (delay includes the setup), figures rounded to 1 ps.
 
 Usage: sdf_slack.py --sdf routed.sdf --arcs arcs.json --report report.json
                     --out-md slack.md --out-json slack.json [--margin 0.3]
+                    [--cell-timing cells.json]
 """
 
 import argparse
@@ -58,6 +62,8 @@ RE_INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s+\((\d+):(\d+
 # lines that carry no delay and need no reading
 STRUCTURE = ("(DELAYFILE", "(SDFVERSION", "(DESIGN", "(VENDOR", "(PROGRAM", "(DIVIDER", "(TIMESCALE", "(CELL",
              "(CELLTYPE", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK")
+# cell timing of the device's speed grade 8, which the flow uses
+DEFAULT_CELL_TIMING = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 RE_SETUP = re.compile(r"^\s*\(SETUPHOLD\s+\((posedge|negedge)\s+(\S+)\)\s+\(posedge\s+(\S+)\)\s+\((\d+):(\d+):(\d+)\)")
 
 
@@ -130,7 +136,26 @@ def periods_of(report):
             if value.get("constraint")}
 
 
-def analyse(sdf, arcs_path, period_ns):
+def carry_figures(path):
+    """Largest delays in ns of the carry slice SCCU2C: FCI to F0, FCI to F1 and FCI to FCO."""
+    try:
+        with open(path) as handle:
+            cells = json.load(handle)
+    except OSError as exc:
+        raise SystemExit(f"sdf_slack: cell timing not readable: {exc}")
+    found = {}
+    for entry in cells.get("SCCU2C", []):
+        if entry.get("type") == "IOPath" and entry.get("from_pin") == "FCI":
+            found[entry["to_pin"]] = max(entry["rising"][2], entry["falling"][2]) / 1000.0
+    if not {"F0", "F1", "FCO"} <= set(found):
+        raise SystemExit(f"sdf_slack: {path} has no FCI arcs of SCCU2C")
+    return found["F0"], found["F1"], found["FCO"]
+
+
+def analyse(sdf, arcs_path, period_ns, cell_timing=DEFAULT_CELL_TIMING):
+    carry_f0, carry_f1, carry_fco = carry_figures(cell_timing)
+    # FCI to F of the second half as nextpnr times it in the routed run
+    second_half_f = round(carry_f1 - carry_fco, 3)
     iopaths, nets, checks = parse_sdf(sdf)
     with open(arcs_path) as handle:
         arcs = json.load(handle)
@@ -174,6 +199,15 @@ def analyse(sdf, arcs_path, period_ns):
                 # nextpnr times the carry through a slice on its first half
                 # only; its SDF still gives the second half a delay
                 delay = 0.0
+            elif cell.endswith("$CCU2_COMB1") and src == "FCI" and dst == "F":
+                # the reloaded SDF gives the first half's figure, the routed run's SDF
+                # the slice's FCI to F1 less the first half's carry; anything else is
+                # a timing model that this analysis does not know
+                if abs(delay - carry_f0) < 0.0005 or abs(delay - second_half_f) < 0.0005:
+                    delay = second_half_f
+                else:
+                    raise SystemExit(f"sdf_slack: {cell} FCI to F is {delay:.3f} ns, neither the first half's "
+                                     f"{carry_f0:.3f} ns nor the second half's {second_half_f:.3f} ns")
             a, b = node(cell, src), node(cell, dst)
             fanout[a].append((b, delay, "logic"))
             indegree[b] += 1
@@ -268,12 +302,14 @@ def report_slack(argv):
     parser.add_argument("--out-md", required=True)
     parser.add_argument("--out-json", required=True)
     parser.add_argument("--title", default="")
+    parser.add_argument("--cell-timing", default=DEFAULT_CELL_TIMING,
+                        help="cell timing of the speed grade in the Trellis database (cells.json)")
     args = parser.parse_args(argv)
 
     with open(args.report) as handle:
         report = json.load(handle)
     period_ns = periods_of(report)
-    names, arrival, endpoints = analyse(args.sdf, args.arcs, period_ns)
+    names, arrival, endpoints = analyse(args.sdf, args.arcs, period_ns, args.cell_timing)
 
     # cross-check against nextpnr's critical paths of the same clock
     worst = {}

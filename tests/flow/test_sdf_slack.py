@@ -235,6 +235,37 @@ def test_carry_of_the_second_half_counts_zero(tmp_path):
     assert records[("sum_TRELLIS_FF_Q", "DI")]["slack"] == near(10.0 - (SUM + 100) / 1000.0)
 
 
+def test_second_half_sum_of_the_reloaded_sdf_is_corrected(tmp_path):
+    # the reloaded SDF gives the second half FCI to F0 of the slice (179:253:328); the
+    # routed run's figure is FCI to F1 less the first half's carry (349 - 56 = 293)
+    design = pipeline()
+    design.cell("add_1$CCU2_COMB1", "TRELLIS_COMB", [("FCI", "F", (179, 253, 328))])
+    code, records = run(tmp_path, design, report())
+    assert code == 0
+    assert records[("sum_TRELLIS_FF_Q", "DI")]["slack"] == near(10.0 - SUM / 1000.0)
+
+
+@pytest.mark.parametrize("figure", [(207, 250, 292), (179, 253, 329), (0, 0, 0)])
+def test_unknown_second_half_sum_fails(tmp_path, figure):
+    design = pipeline()
+    design.cell("add_1$CCU2_COMB1", "TRELLIS_COMB", [("FCI", "F", figure)])
+    assert run(tmp_path, design, report())[0] != 0
+
+
+def test_missing_cell_timing_fails(tmp_path):
+    design = pipeline()
+    (tmp_path / "routed.sdf").write_text(design.sdf())
+    (tmp_path / "arcs.json").write_text(json.dumps(design.arcs()))
+    (tmp_path / "report.json").write_text(json.dumps(report()))
+    argv = ["--sdf", str(tmp_path / "routed.sdf"), "--arcs", str(tmp_path / "arcs.json"),
+            "--report", str(tmp_path / "report.json"), "--out-md", str(tmp_path / "slack.md"),
+            "--out-json", str(tmp_path / "slack.json")]
+    assert sdf_slack.main(argv + ["--cell-timing", str(tmp_path / "none.json")]) != 0
+    (tmp_path / "cells.json").write_text(json.dumps({"SLOGICB": []}))
+    assert sdf_slack.main(argv + ["--cell-timing", str(tmp_path / "cells.json")]) != 0
+    assert sdf_slack.main(argv) == 0
+
+
 def test_setup_is_added(tmp_path):
     # the setup triple comes first, the hold triple second
     code, records = run(tmp_path, pipeline(setup=(30, 40, 50)), report(setup=50))
@@ -462,7 +493,7 @@ def test_routed_design_agrees_with_nextpnr(routed, sdf):
         assert mine["slack"] == pytest.approx(period - path_delay(path), abs=0.001)
 
 
-@pytest.mark.xfail(strict=True, reason="on reload nextpnr gives the second half of a carry slice 56 ps from FCI to "
-                                       "FCO and 35 ps more from FCI to F, and only the first is corrected")
 def test_reloaded_sdf_gives_the_same_figures(routed):
+    # on reload nextpnr gives the second half of a carry slice the first half's figures
+    # (56 ps from FCI to FCO, 35 ps more from FCI to F); both are corrected
     assert analyse_routed(routed, "reloaded") == analyse_routed(routed, "routed")
