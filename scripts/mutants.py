@@ -818,7 +818,7 @@ VERDICTS = {
     "clock": (r"^\d+ passed, 0 failed$", r"^FAIL tb_\w+ (verilator|icarus)", None),
     "frontend": (r"^\w+: PASS \(", r"^\w+: FAIL \(", r"^\w+: build failed"),
     "readout": (r"^PASS \S+: ", r"^FAIL (?!build )", r"^FAIL build "),
-    "halo": (r"^halo tb: (\d+) of \1 as expected$", r"^MISS ", r"^halo tb: build failed"),
+    "halo": (r"^halo tb: (\d+) of \1 as expected, \d+ listed misses$", r"^MISS ", r"^halo tb: build failed"),
     "eth": (r"^PASS$", r"\bFAIL\b", None),
     "top": (r"^[1-9]\d* passed, 0 failed$", r"^FAIL (?!build:)", r"^FAIL build:"),
 }

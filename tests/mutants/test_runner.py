@@ -23,7 +23,8 @@ if mode in ("pass", "inner_timeout", "inner_timeout_and_fail") and sys.argv[1:] 
     if mode == "inner_timeout_and_fail":
         print("MISS cable 100 ps     expected PASS got FAIL")
     failed = {"pass": 0, "inner_timeout": 1, "inner_timeout_and_fail": 2}[mode]
-    print(f"halo tb: {3 - failed} of 3 as expected")
+    print("LIST steady edge pattern    expected PASS got FAIL      listed miss: known gap")
+    print(f"halo tb: {3 - failed} of 3 as expected, 1 listed misses")
     sys.exit(1 if failed else 0)
 if mode == "pass":
     print("PASS")
