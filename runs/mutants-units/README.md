@@ -159,3 +159,51 @@ The Makefile line `mutants-units` was given `--jobs $(JOBS)` before start 1, and
 - No row was stopped by its time-out. The halo testbench ran its long-cable cases within minutes of its own limit of 1,800 s, so on a busier machine a `halo` row can end as not judged.
 - The equivalence of M034, M045, M010 and M055 rests on the arguments above, and that of M040 on the Yosys proof. M008 and M033 look harmless but were not shown equivalent and stay missed.
 - The same checks judge each row as in `make mutants-units`, with no row run shorter. A faster `clock` row would run only the testbenches that compile the mutated file, since the others simulate the same sources as the baseline, but `tests/clock/run.sh` has no option to select testbenches.
+
+## Rows run on the files of commit 1beb18e
+
+After the closing commits the 21 open rows (M048, M049, M051, M053 and the per-file draw M057 to M073) were run on a copy of commit 1beb18e with the committed table, four jobs, on a machine shared with `make full` and a CI run:
+
+```
+python3 scripts/mutants.py --table tests/mutants/units.csv run --only M048 M049 M051 M053 M057 ... M073 --jobs 4 --record
+```
+
+Every baseline passed without a fault (`top` 1,009 s, `clock` 910 s, `frontend` 490 s, `readout` 81 s, `eth` 63 s, `trigger` 46 s, `trigger_cells` 27 s) except `halo`, whose 38 cases all ended as expected after 2,064 s but whose summary line (`halo tb: 38 of 38 as expected, 2 listed misses`) the runner did not read, because the pattern predated the suite's listed misses. The four `halo` rows were therefore not judged. The pattern was corrected in commit 1d02542, and the four rows ran again after a new baseline of 1,859 s. M058 and M059 were set to `removed`, and M074 and M075 were drawn for `reg_decode.sv` and `timing_copy.sv` with seed 6 and run the same way.
+
+| Row | File and line | Operator | Check | Result | Time |
+|---|---|---|---|---|---|
+| M048 | `trigger/halo_encode.sv:30` | constant | `halo` | caught | 167 s |
+| M049 | `eth/eth_regs.sv:155` | relational | `eth` | missed | 103 s |
+| M051 | `readout/readout_latency_buffer.sv:155` | constant | `readout` | caught | 54 s |
+| M053 | `clock/proc_timing.sv:88` | invert_condition | `clock` | missed | 937 s |
+| M057 | `clock/clock_supervisor.sv:265` | logic | `clock` | caught | 744 s |
+| M058 | `core/reg_decode.sv:84` | constant | `top` | gone, removed | 0 s |
+| M059 | `core/timing_copy.sv:24` | constant | `top` | does not build, removed | 2 s |
+| M060 | `eth/eth_port.sv:265` | logic | `eth` | caught | 65 s |
+| M061 | `eth/eth_tx_builder.sv:348` | invert_condition | `eth` | caught | 91 s |
+| M062 | `frontend/adc_frontend.sv:41` | constant | `frontend` | caught | 227 s |
+| M063 | `frontend/pedestal_baseline.sv:343` | bit_index | `frontend` | caught | 322 s |
+| M064 | `readout/readout.sv:151` | arithmetic | `readout` | caught | 56 s |
+| M065 | `readout/readout_capture.sv:265` | constant | `readout` | caught | 59 s |
+| M066 | `readout/readout_derandomizer.sv:76` | constant | `readout` | missed | 100 s |
+| M067 | `trigger/gather_veto.sv:114` | constant | `trigger` | missed | 55 s |
+| M068 | `trigger/gv_unit.sv:73` | bit_index | `trigger` | caught | 54 s |
+| M069 | `trigger/halo_link_io.sv:68` | constant | `halo` | caught | 176 s |
+| M070 | `trigger/halo_links.sv:429` | invert_condition | `halo` | caught | 193 s |
+| M071 | `trigger/halo_receiver.sv:276` | invert_condition | `halo` | caught | 195 s |
+| M072 | `trigger/tc_group.sv:322` | constant | `trigger_cells` | missed | 31 s |
+| M073 | `trigger/timing_calib.sv:167` | constant | `trigger` | caught | 53 s |
+| M074 | `core/reg_decode.sv:104` | constant | `top` | missed | 785 s |
+| M075 | `core/timing_copy.sv:28` | arithmetic | `top` | missed, then shown equivalent | 753 s |
+
+New misses:
+
+| Row | Fault | Why the testbench passes |
+|---|---|---|
+| M066 | power-up value of `eth_echo` in the derandomizer high | the register is loaded at every `clk_eth` edge, so the value can matter only in the first cycle, before any request. Not shown equivalent |
+| M067 | `copy_done` of `gather_veto` held low | only a parameter commit waits for the copies, and the trigger unit testbench commits no set |
+| M072 | `CLK1` of a calibration multiplier tied high | the multiplier's registers all take `CLK0`, and the behavioural model of `MULT18X18D` ignores `CLK1`. Not shown equivalent on the device |
+| M074 | `busy` of `reg_decode` left set after a time-out | none of the four tests of the `top` check reads an address whose block does not answer. `tb_reg_decode` fails on it (3 cases, `tests/unit/core/run.sh` run by hand on a copy with the fault), but it is not the row's check |
+| M075 | stage `i + 1` instead of `i - 1` in `timing_copy` | equivalent, as M010 and M055: the line lies in the branch for stages 1 and up, and every instance has `DELAY` 0. M076 was drawn with seed 7 in its place |
+
+After these runs the table holds 76 rows: 33 caught, 13 missed, 4 equivalent, 25 removed and M076 open. Every eligible RTL file but `timing_copy.sv` has a row with a verdict of caught or missed.
