@@ -264,7 +264,9 @@ A readout packet starts only while the link is up and readout is enabled. Regist
 Transmit
 --------
 
-``eth_tx_builder`` chooses the next frame in the order ARP reply, register response, readout packet. In the next cycle it copies the addresses and ports of that frame into its own registers, with the registered choice as the only enable, and it then forms the IPv4 header checksum in eight cycles. The five header words that vary are added one per cycle from a registered operand into a 20-bit sum, and the end-around carries are folded in two further cycles, each into a register of its own, so no adder has a select in front of it. It then generates one byte per cycle into a 16-entry byte FIFO in ``eth_tx_mac``. ``eth_tx_mac`` starts a frame as soon as the FIFO holds a byte. The eight preamble and SFD bytes give the builder its lead, and the builder never pauses within a frame. Frames shorter than 60 bytes are padded with zeros before the FCS, and at least 12 idle byte times separate frames.
+``eth_tx_builder`` chooses the next frame in the order ARP reply, register response, readout packet. In the next cycle it copies the addresses, ports and lengths of that frame into its own registers. Each group of these fields (each MAC address, each IP address, the ports, the lengths) is loaded by its own one-hot copy of the registered choice, so no select net spans all the fields. ``tests/unit/frontend/copies_check.py`` checks that the copies stay separate flip-flops, in ``eth_port`` synthesized alone and, with ``--image``, in the image. The builder then forms the IPv4 header checksum in eight cycles. The five header words that vary are added one per cycle from a registered operand into a 20-bit sum, and the end-around carries are folded in two further cycles, each into a register of its own, so no adder has a select in front of it. It then generates one byte per cycle into a 16-entry byte FIFO in ``eth_tx_mac``. ``eth_tx_mac`` starts a frame as soon as the FIFO holds a byte. The eight preamble and SFD bytes give the builder its lead, and the builder never pauses within a frame. Frames shorter than 60 bytes are padded with zeros before the FCS, and at least 12 idle byte times separate frames.
+
+The payload is read one request-buffer entry or event word ahead, so the next one is addressed while the current one is sent. An entry is loaded into a 12-byte shift register and sent from its first byte, so the byte sent needs no select. The loads of the entry, the word and the next index are enabled by ``ready`` and by registered decodes of the sequence (last PREP cycle, last byte of an entry, low byte of a word), and the frame ends on the same decodes. The flags that mark the final entry and the final word are compared in every cycle and lag their index by one cycle. This is in time because each is read only with the last byte of its entry or word, at least one byte after the index changed.
 
 Management
 ----------
@@ -419,6 +421,29 @@ Out of context with these targets, three more paths came up in turn and were cut
    * - ``eth_rx_parser``, byte position through the select of the board's address byte
      - 165.6 MHz on seed 1
      - the byte for the next position picked into a register by the one-hot position, since replaced by the shift registers above
+
+In the full-size runs of commit 7e392c5, ``clk_eth`` failed on seeds 2 and 4 by up to 1.9 ns, and every failing endpoint was in ``eth_tx_builder`` or next to it. The paths were changed as below. Every output of ``eth_tx_builder`` and ``eth_ro_buffer`` is unchanged in every cycle, so the latency of the port is unchanged too. The worst-path notes above predate this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Change
+     - LUT levels before, after
+   * - ``eth_tx_builder``, state through the send decode, ``ready``, ``header_done``, the kind, the ``op_byte`` compare and the index add-and-compare into the loads of the entry, the word, the indices and the final flags
+     - a one-hot send flag and registered decodes of the last PREP cycle, the last header byte, the last byte of an entry and the low byte of a word. The index is kept plus one in its own register, and the final flags are compared in every cycle.
+     - 5, 1 (enables of entry and word); 5, 3 (final flags, without enable)
+   * - ``eth_tx_builder``, kind registers to the frame fields, one net to all fields with an arc of 6.0 to 6.8 ns
+     - a one-hot copy of the choice per field group, kept through synthesis, each reaching only its group
+     - 2, 2 (from one of six copies)
+   * - ``eth_tx_builder``, ``op_byte`` through the byte select of the entry into ``payload_byte``
+     - entry held in a byte shift register
+     - 5, 2
+   * - ``eth_ro_buffer``, ``full`` through the select of the write slot into ``ro_ready`` and ``take``
+     - free state of the next write slot registered from the next values of ``full`` and ``write_slot``
+     - 2, 1 (``ro_ready``)
+
+The LUT levels are counted in the synthesized netlist of ``eth_port``, as above. With ``SEEDS=1 sh tests/unit/eth/timing.sh``, ``clk_eth`` went from 168.89 to 181.69 MHz. Yosys reports 2,800 ``LUT4``, 388 ``CCU2C`` and 4,260 ``TRELLIS_FF`` after the change, against 2,835, 397 and 4,210 before, and nextpnr 3,834 ``TRELLIS_COMB`` against 3,895. The flip-flops added are the shift register, the decodes and the copies of the choice. In the routed delays of that run, the worst ``clk_eth`` paths of the builder are the request buffer's block RAM, read without its output register, through the load select of the shift register (one LUT, 0.49 ns of slack at 166.7 MHz), and the final-word flag into the done strobes (1.5 ns of slack). The path from the readout buffer into ``claimed`` of the derandomizer now starts at the registered free state, one LUT before ``ro_ready``, and the rest of it lies in the derandomizer. The full-size runs have not been repeated with this change.
 
 .. list-table:: Resources against the unit table row "Ethernet register and readout port, monitors, capture"
    :header-rows: 1

@@ -3,7 +3,7 @@ Front end
 
 The front end turns the 20 serial ADC lanes into filtered energies. Three units run in a chain on ``clk_proc``: ``adc_frontend`` deserializes and aligns the lanes and assigns every word to a crossing, ``pedestal_baseline`` subtracts the pedestal and the per-crossing baseline and flags saturation, and ``filter_bank`` forms ``E``, ``Et`` and ``Ed`` for every channel. The arithmetic is the one given in the data formats. Every unit passes the crossing tag along with its data and delays it by exactly its own latency.
 
-Every output port of the three units is driven by a flip-flop, and every input is registered in the receiving unit before any logic, or goes straight into a register of the block it feeds. Slot decodes come from one-hot slot rings, one per group of channels (four in ``adc_frontend``, five in ``pedestal_baseline``) and one for the control logic of a unit. ``pedestal_baseline`` also has a ring per channel and per update unit, so that no ring net runs along a block RAM row. ``filter_bank`` has a ring per channel instead, for its window shift, operand selects, coefficient read addresses and output enables, which keeps each ring net to about 150 loads. A ring is reloaded from a marker decoded out of the registered ``tm.slot`` (or ``slot``) at every crossing and steps on its own in between. ``tm.slot`` counts through ``rst_proc``, so the rings need no reset. The copies of each group are kept apart with ``keep`` on their processes. Yosys drops ``keep`` on a process that writes an unpacked array in a loop and then merges equal copies, so every copy is written by a process of its own. ``tests/unit/frontend/copies_check.py`` checks in the synthesized netlists that the copies stay separate flip-flops, and with ``--image`` (part of ``make test``) also the per-unit timing copies and the per-block register requests of the core.
+Every output port of the three units is driven by a flip-flop, and every input is registered in the receiving unit before any logic, or goes straight into a register of the block it feeds. Slot decodes come from one-hot slot rings, one per group of channels (four in ``adc_frontend``, five in ``pedestal_baseline``) and one for the control logic of a unit. ``pedestal_baseline`` also has a ring per channel and per update unit, so that no ring net runs along a block RAM row. ``filter_bank`` has a ring per channel instead, for its window shift, operand selects, coefficient read addresses and output enables, which keeps each ring net to about 150 loads. A ring is reloaded from a marker decoded out of the registered ``tm.slot`` (or ``slot``) at every crossing and steps on its own in between. ``tm.slot`` counts through ``rst_proc``, so the rings need no reset. The copies of each group are kept apart with ``keep`` on their processes. Yosys drops ``keep`` on a process that writes an unpacked array in a loop and then merges equal copies, so every copy is written by a process of its own. ``tests/unit/frontend/copies_check.py`` checks in the synthesized netlists that the copies stay separate flip-flops, and with ``--image`` (part of ``make test``) also the per-unit timing copies and the per-block register requests of the core. It checks the set lines of the calibration groups and the word selects of the readout builder as well (trigger and readout chapters).
 
 Each unit takes ``rst`` through one register of its own and resets only its control state: sequencer states, counters, handshakes, pending write flags and the ``valid`` bits of the crossing tags. The data path, the slot rings, the input registers, the configuration, both parameter sets and the baseline tables have no reset. The registers are listed in the reset chapter.
 

@@ -135,7 +135,7 @@ The builder takes the head of the accept queue whenever it is idle, and a lost r
 
 Each accept carries a deadline, ``A + 1024 - L - ACCEPT_DELAY - PRE - READ_SPAN`` in crossings, where ``A`` is the crossing of the accept and ``READ_SPAN = (3 + 24 * (WINDOW - 1) + 2) / 3 + 2`` bounds the crossings from the check to the last row read (35 for five samples, 59 for eight). The deadline is the last crossing at which reading can start before the oldest row, crossing ``A - L - ACCEPT_DELAY - PRE``, is overwritten. An accept taken at or after its deadline gives a header-only record with the too-old status.
 
-Otherwise the builder reads the rows ``xnum - PRE`` to ``xnum - PRE + WINDOW - 1`` of the accepted crossing in order. Row ``k`` gives 20 words, which are written to the event at word ``8 + WINDOW * c + k`` for crystal ``c``, so the event is transposed into crystal order as it is written. A word is selected from the row register in two registered steps, five crystals per group and then the four groups, because the row register spreads with the block RAMs. Writes and the commit leave the builder through one more register. The read of the next row is issued while the last four words of the current row are selected, so a row takes 20 to 22 cycles. The stamps of every row are compared with the crossing number that the row must hold. A mismatch (a row not written since a gap in the data, a row overwritten, or saturation flags that never arrived) turns the event into a header-only record with the too-old status, because the row of the accepted crossing is not in the buffer. The header is written last, when its status is known, and the event is then committed.
+Otherwise the builder reads the rows ``xnum - PRE`` to ``xnum - PRE + WINDOW - 1`` of the accepted crossing in order. Row ``k`` gives 20 words, which are written to the event at word ``8 + WINDOW * c + k`` for crystal ``c``, so the event is transposed into crystal order as it is written. A word is selected from the row register in two registered steps, five crystals per group and then the four groups, because the row register spreads with the block RAMs. Each group has its own one-hot select rings, one for the code bits and one for the flag bits, with a bit for every crystal up to the last of the group. They are reloaded by ``build_next``, so that only that strobe crosses to the groups, and ``tests/unit/frontend/copies_check.py`` checks that synthesis keeps the eight rings apart. Writes and the commit leave the builder through one more register. The read of the next row is issued while the last four words of the current row are selected, so a row takes 20 to 22 cycles. The stamps of every row are compared with the crossing number that the row must hold, in two registered steps, and a mismatch marks the event two cycles after the row. A mismatch (a row not written since a gap in the data, a row overwritten, or saturation flags that never arrived) turns the event into a header-only record with the too-old status, because the row of the accepted crossing is not in the buffer. The header is written last, when its status is known, and the event is then committed.
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,8 @@ Crossing selection for crossing ``N`` runs in stage 6 while crossing ``N + 1`` o
 
 The gains and the ratio table are held in LUT RAM, one copy per group addressed by ``{tag.set, slot}`` and ``{tag.set, bin}``, beside the copy that registers read. Register writes reach every copy in the same access, and the copies are refilled after a copy or a load of defaults as described for block 0x0104. The four scalars are held in registers for both sets. Every group handles the same crossing in the same cycle, so ``timing_calib`` picks the scalars of the set of the data once, from a set delay line that matches the group stages, a cycle ahead of their use, and every group registers them. The value of a set does not change when front and back swap, and a set that the data uses is never written, so the registered value is the one of the cycle of use. The refill after a copy or a load of defaults takes its write decisions (default flag, group and place of the gain, default ratio) with the read of each entry, a cycle before the write.
 
+Each group carries the set of its data through its stages in a set line of its own, which starts from a register with ``keep``. Synthesis folds the set register of the ratio read (``set5``) into the read port of the LUT RAM and builds it again without ``keep``, and only its own input keeps that register apart from those of the other groups, which are spread over the die. The set delay line of the scalars in ``timing_calib`` is kept too, because its first register has the same input as the first register of every group. ``tests/unit/frontend/copies_check.py`` checks in the synthesized netlists that the first registers of these lines are separate flip-flops and that no flip-flop reaches the ratio operands of two groups through LUTs. The read address of the gain table is registered from inputs that all groups share (``tag.set`` and ``slot``), so synthesis leaves one flip-flop per address bit for all seven gain tables.
+
 Gather crossbar and veto
 ------------------------
 

@@ -26,11 +26,11 @@ module eth_ro_buffer
   logic                    write_slot, read_slot;
   logic [RO_WORD_BITS-1:0] write_count;
   logic                    overlength;
-  logic                    take;
+  logic                    take, slot_free = 1'b1;
 
   // take leaves rst out of the write enables; rst clears the counts first in any case
-  assign ro_ready = enable && !full[write_slot] && !rst;
-  assign take     = ro_valid && enable && !full[write_slot];
+  assign ro_ready = enable && slot_free && !rst;
+  assign take     = ro_valid && enable && slot_free;
 
   always_ff @(posedge clk) begin
     if (take && write_count != RO_WORD_BITS'(RO_MAX_WORDS))
@@ -73,5 +73,15 @@ module eth_ro_buffer
       end
     end
   end
+
+  // The state of the slot written next is registered from the next values of full and
+  // write_slot, so that ro_ready and take have no select of full in front of them.
+  always_ff @(posedge clk)
+    if (rst)
+      slot_free <= 1'b1;
+    else if (take && ro_last)
+      slot_free <= !full[!write_slot] || packet_done && read_slot != write_slot;
+    else
+      slot_free <= !full[write_slot] || packet_done && read_slot == write_slot;
 
 endmodule

@@ -49,6 +49,10 @@ module eth_tx_builder
   logic   kind_arp, kind_reg;
   logic   loading;
 
+  // decodes of the sequence, registered from the next state
+  logic   sending, prep_last;
+  logic   header_last, op_phase, op_last, word_last;
+
   // frame fields, held for the whole frame
   logic [47:0] dst_mac, src_mac;
   logic [31:0] dst_ip, src_ip;
@@ -61,27 +65,25 @@ module eth_tx_builder
   // payload position
   logic [5:0]                 pos;
   logic [3:0]                 op_byte;
-  logic [OP_INDEX_BITS-1:0]   op_index;
-  logic [OP_INDEX_BITS-1:0]   op_final;
+  logic [OP_INDEX_BITS-1:0]   op_next, op_count;
   logic                       high;
-  logic [RO_WORD_BITS-1:0]    word_index;
-  logic [RO_WORD_BITS-1:0]    word_final;
+  logic [RO_WORD_BITS-1:0]    word_next, word_count;
   logic                       fetched;
   logic                       header_done;
   logic                       op_at_final;
   logic                       word_at_final;
-  op_entry_t                  entry;
+  logic [95:0]                op_bytes;
   logic [15:0]                word;
 
   // the next entry or word is read while the current one is sent
-  assign rsp_addr  = fetched ? op_index + 1'b1 : '0;
-  assign read_addr = fetched ? word_index + 1'b1 : '0;
+  assign rsp_addr  = fetched ? op_next : '0;
+  assign read_addr = fetched ? word_next : '0;
 
   logic       pull;
   logic [7:0] frame_byte;
-  logic       frame_last;
+  logic       frame_last, frame_end;
 
-  assign pull = state == SEND && ready;
+  assign pull = sending && ready;
 
   // header bytes
   function automatic logic [7:0] header_byte(logic [5:0] index);
@@ -172,25 +174,6 @@ module eth_tx_builder
     return value;
   endfunction
 
-  // payload bytes
-  logic [7:0] op_value;
-
-  always_comb begin
-    case (op_byte)
-      4'd0:    op_value = {7'd0, entry.we};
-      4'd1:    op_value = {5'd0, entry.status};
-      4'd4:    op_value = entry.addr[31:24];
-      4'd5:    op_value = entry.addr[23:16];
-      4'd6:    op_value = entry.addr[15:8];
-      4'd7:    op_value = entry.addr[7:0];
-      4'd8:    op_value = entry.data[31:24];
-      4'd9:    op_value = entry.data[23:16];
-      4'd10:   op_value = entry.data[15:8];
-      4'd11:   op_value = entry.data[7:0];
-      default: op_value = 8'h00;
-    endcase
-  end
-
   logic in_header, in_ops;
 
   assign in_header = !header_done;
@@ -216,7 +199,7 @@ module eth_tx_builder
       header_group[j] <= header_table[{pos[5:3], 3'(j)}];
     header_select <= pos[2:0];
     header_phase  <= in_header;
-    payload_byte  <= in_ops ? op_value : (high ? word[15:8] : word[7:0]);
+    payload_byte  <= in_ops ? op_bytes[95:88] : (high ? word[15:8] : word[7:0]);
     stage_valid   <= pull && !rst;
     stage_last    <= frame_last;
   end
@@ -229,6 +212,10 @@ module eth_tx_builder
     push_last  <= stage_last;
   end
 
+  // The sequence ends the frame on the registered decodes, which hold only while sending.
+  // push_last keeps the full decode, which also holds outside SEND.
+  assign frame_end = header_last && kind_arp || op_last && op_at_final || word_last && word_at_final;
+
   always_comb begin
     case (kind)
       KIND_ARP: frame_last = pos == 6'd41;
@@ -237,39 +224,90 @@ module eth_tx_builder
     endcase
   end
 
-  // frame fields, loaded in the cycle after the choice
-  always_ff @(posedge clk)
-    if (loading)
-      case (kind)
-        KIND_ARP: begin
-          dst_mac <= arp_header.host_mac;
-          dst_ip  <= arp_header.host_ip;
-          src_mac <= arp_header.board_mac;
-          src_ip  <= arp_header.board_ip;
-        end
-        KIND_REG: begin
-          dst_mac    <= rsp_header.host_mac;
-          dst_ip     <= rsp_header.host_ip;
-          dst_port   <= rsp_header.host_port;
-          src_mac    <= rsp_header.board_mac;
-          src_ip     <= rsp_header.board_ip;
-          src_port   <= rsp_header.board_port;
-          udp_length <= rsp_header.udp_length;
-          ip_length  <= rsp_header.udp_length + 16'd20;
-          op_final   <= OP_INDEX_BITS'(rsp_header.count - 8'd1);
-        end
-        default: begin
-          dst_mac    <= ro_dst_mac;
-          dst_ip     <= ro_dst_ip;
-          dst_port   <= ro_dst_port;
-          src_mac    <= board_mac;
-          src_ip     <= board_ip;
-          src_port   <= ro_src_port;
-          udp_length <= {5'd0, packet_words, 1'b0} + 16'd8;
-          ip_length  <= {5'd0, packet_words, 1'b0} + 16'd28;
-          word_final <= packet_words - 1'b1;
-        end
-      endcase
+  // frame choice, arp first, then register responses, then readout
+  logic       choose;
+  kind_t      choice;
+  logic [2:0] source;
+
+  assign choose = state == IDLE && !loading && !rst && (arp_pending || rsp_ready || packet_ready && ro_allowed);
+  assign choice = arp_pending ? KIND_ARP : rsp_ready ? KIND_REG : KIND_RO;
+  assign source = choose ? 3'b001 << choice : 3'b000;
+
+  // Each group of frame fields takes its own one-hot copy of the choice, high in the
+  // loading cycle only, so that no select net spans all the fields. keep stops synthesis
+  // from merging the copies.
+  logic [2:0] load_dst_mac, load_src_mac, load_dst_ip, load_src_ip;
+  logic [2:1] load_ports, load_lengths;
+
+  (* keep *) always_ff @(posedge clk) begin
+    {load_dst_mac, load_src_mac, load_dst_ip, load_src_ip} <= {4{source}};
+    {load_ports, load_lengths} <= {2{source[2:1]}};
+  end
+
+  // frame fields
+  always_ff @(posedge clk) begin
+    if (load_dst_mac[KIND_ARP]) dst_mac <= arp_header.host_mac;
+    if (load_dst_mac[KIND_REG]) dst_mac <= rsp_header.host_mac;
+    if (load_dst_mac[KIND_RO])  dst_mac <= ro_dst_mac;
+
+    if (load_src_mac[KIND_ARP]) src_mac <= arp_header.board_mac;
+    if (load_src_mac[KIND_REG]) src_mac <= rsp_header.board_mac;
+    if (load_src_mac[KIND_RO])  src_mac <= board_mac;
+
+    if (load_dst_ip[KIND_ARP]) dst_ip <= arp_header.host_ip;
+    if (load_dst_ip[KIND_REG]) dst_ip <= rsp_header.host_ip;
+    if (load_dst_ip[KIND_RO])  dst_ip <= ro_dst_ip;
+
+    if (load_src_ip[KIND_ARP]) src_ip <= arp_header.board_ip;
+    if (load_src_ip[KIND_REG]) src_ip <= rsp_header.board_ip;
+    if (load_src_ip[KIND_RO])  src_ip <= board_ip;
+
+    if (load_ports[KIND_REG]) begin
+      dst_port <= rsp_header.host_port;
+      src_port <= rsp_header.board_port;
+    end
+    if (load_ports[KIND_RO]) begin
+      dst_port <= ro_dst_port;
+      src_port <= ro_src_port;
+    end
+
+    if (load_lengths[KIND_REG]) begin
+      udp_length <= rsp_header.udp_length;
+      ip_length  <= rsp_header.udp_length + 16'd20;
+      op_count   <= OP_INDEX_BITS'(rsp_header.count);
+    end
+    if (load_lengths[KIND_RO]) begin
+      udp_length <= {5'd0, packet_words, 1'b0} + 16'd8;
+      ip_length  <= {5'd0, packet_words, 1'b0} + 16'd28;
+      word_count <= packet_words;
+    end
+  end
+
+  // entry, word and index loads
+  always_ff @(posedge clk) begin
+    if (!rst && (prep_last || ready && op_phase)) begin
+      if (prep_last || op_last)
+        op_bytes <= {7'd0, rsp_entry.we, 5'd0, rsp_entry.status, 16'd0, rsp_entry.addr, rsp_entry.data};
+      else
+        op_bytes <= op_bytes << 8;
+    end
+
+    if (!rst && (prep_last || ready && op_last))
+      op_next <= prep_last ? OP_INDEX_BITS'(1) : op_next + 1'b1;
+
+    if (!rst && (prep_last || ready && word_last)) begin
+      word      <= read_data;
+      word_next <= prep_last ? RO_WORD_BITS'(1) : word_next + 1'b1;
+    end
+  end
+
+  // The final-entry and final-word flags are compared in every cycle and lag the index
+  // by one. Each is read only with the last byte of its entry or word, which comes at
+  // least one pull after the index changed.
+  always_ff @(posedge clk) begin
+    op_at_final   <= op_next == op_count;
+    word_at_final <= word_next == word_count;
+  end
 
   // frame sequence
   always_ff @(posedge clk) begin
@@ -280,101 +318,89 @@ module eth_tx_builder
     count_ro_packet <= 1'b0;
 
     if (rst) begin
-      state   <= IDLE;
-      fetched <= 1'b0;
-      loading <= 1'b0;
+      state       <= IDLE;
+      sending     <= 1'b0;
+      prep_last   <= 1'b0;
+      header_last <= 1'b0;
+      op_phase    <= 1'b0;
+      op_last     <= 1'b0;
+      word_last   <= 1'b0;
+      fetched     <= 1'b0;
+      loading     <= 1'b0;
     end else begin
       case (state)
-        // arp first, then register responses, then readout; the kind is chosen in one
-        // cycle and the frame fields are loaded by it in the next, so that the choice
-        // does not drive the enables of the fields
+        // the kind is chosen in one cycle and the frame fields are loaded in the next
         IDLE: begin
-          pos        <= '0;
-          op_byte    <= '0;
-          op_index   <= '0;
-          word_index <= '0;
-          high       <= 1'b1;
+          pos         <= '0;
+          op_byte     <= '0;
+          high        <= 1'b1;
           step        <= '0;
           fetched     <= 1'b0;
           header_done <= 1'b0;
           loading     <= 1'b0;
-          if (!loading) begin
-            if (arp_pending) begin
-              kind     <= KIND_ARP;
-              kind_arp <= 1'b1;
-              kind_reg <= 1'b0;
-              loading  <= 1'b1;
-            end else if (rsp_ready) begin
-              kind     <= KIND_REG;
-              kind_arp <= 1'b0;
-              kind_reg <= 1'b1;
-              loading  <= 1'b1;
-            end else if (packet_ready && ro_allowed) begin
-              kind     <= KIND_RO;
-              kind_arp <= 1'b0;
-              kind_reg <= 1'b0;
-              loading  <= 1'b1;
-            end
-          end else begin
+          if (loading) begin
             state     <= PREP;
             arp_taken <= kind_arp;
             rsp_start <= kind_reg;
+          end else if (choose) begin
+            kind     <= choice;
+            kind_arp <= choice == KIND_ARP;
+            kind_reg <= choice == KIND_REG;
+            loading  <= 1'b1;
           end
         end
 
         // first entry or word, while the header checksum is summed below
         PREP: begin
-          step <= step + 3'd1;
-          if (step == 3'd7) begin
-            entry         <= rsp_entry;
-            word          <= read_data;
-            fetched       <= 1'b1;
-            op_at_final   <= op_index == op_final;
-            word_at_final <= word_index == word_final;
-            state         <= SEND;
+          step      <= step + 3'd1;
+          prep_last <= step == 3'd6;
+          if (prep_last) begin
+            fetched <= 1'b1;
+            state   <= SEND;
+            sending <= 1'b1;
           end
         end
 
         // one cycle for the source to release its frame
         DONE: state <= IDLE;
 
-        default: begin
-          if (pull) begin
-            if (in_header) begin
-              pos <= pos + 6'd1;
-              if (pos == (kind_reg ? 6'd49 : 6'd41))
-                header_done <= 1'b1;
-            end
-            else if (in_ops) begin
-              op_byte <= op_byte == 4'd11 ? 4'd0 : op_byte + 4'd1;
-              if (op_byte == 4'd11) begin
-                op_index    <= op_index + 1'b1;
-                op_at_final <= op_index + 1'b1 == op_final;
-                entry       <= rsp_entry;
-              end
-            end else begin
-              high <= !high;
-              if (!high) begin
-                word_index    <= word_index + 1'b1;
-                word_at_final <= word_index + 1'b1 == word_final;
-                word          <= read_data;
-              end
-            end
-
-            if (frame_last) begin
-              state <= DONE;
-              case (kind)
-                KIND_REG: rsp_done <= 1'b1;
-                KIND_RO: begin
-                  packet_done     <= 1'b1;
-                  count_ro_packet <= 1'b1;
-                end
-                default: ;
-              endcase
-            end
-          end
-        end
+        default: ;
       endcase
+
+      // one byte per pull
+      if (pull) begin
+        if (in_header) begin
+          pos         <= pos + 6'd1;
+          header_last <= pos == (kind_reg ? 6'd48 : 6'd40);
+          if (header_last) begin
+            header_done <= 1'b1;
+            op_phase    <= kind_reg;
+          end
+        end else if (op_phase) begin
+          op_byte <= op_last ? 4'd0 : op_byte + 4'd1;
+          op_last <= op_byte == 4'd10;
+        end else begin
+          high      <= !high;
+          word_last <= high;
+        end
+
+        if (frame_end) begin
+          state       <= DONE;
+          sending     <= 1'b0;
+          header_last <= 1'b0;
+          op_phase    <= 1'b0;
+          op_last     <= 1'b0;
+          word_last   <= 1'b0;
+          case (kind)
+            KIND_REG: rsp_done <= 1'b1;
+            KIND_RO: begin
+              packet_done     <= 1'b1;
+              count_ro_packet <= 1'b1;
+            end
+            default: ;
+          endcase
+        end
+      end
     end
   end
 

@@ -349,30 +349,34 @@ module filter_bank
 
   always_ff @(posedge clk) image_rdata_q <= image_rdata;
 
-  // register interface
+  // register interface, decoded on arrival
   logic        req_q = 1'b0;
-  logic        coef_in_range;
+  logic        reg_read = 1'b0;
+  logic        is_coef;
   logic        we_q;
-  logic [13:0] word_q;
+  logic [8:0]  word_q;
   logic [17:0] wdata_q;
+  logic        coef_next;
+
+  assign coef_next = req_in.addr[15:11] == 5'b00010 && req_in.addr[10:6] < 5'(NUM_CHANNELS)
+                     && req_in.addr[5:2] < 4'(COEFS_PER_CHANNEL);
 
   always_ff @(posedge clk) begin
-    req_q   <= req_in.req && !rst_q;
-    we_q    <= req_in.we;
-    word_q  <= req_in.addr[15:2];
-    coef_in_range <= req_in.addr[10:6] < 5'(NUM_CHANNELS) && req_in.addr[5:2] < 4'(COEFS_PER_CHANNEL);
-    wdata_q <= req_in.wdata[17:0];
+    req_q    <= req_in.req && !rst_q;
+    reg_read <= req_in.req && !rst_q && !req_in.we && coef_next;
+    is_coef  <= coef_next;
+    we_q     <= req_in.we;
+    word_q   <= req_in.addr[10:2];
+    wdata_q  <= req_in.wdata[17:0];
   end
 
   logic       shadow;
   logic [4:0] reg_channel;
   logic [3:0] reg_index;
-  logic       is_coef;
 
   assign shadow      = !param_in.active;
   assign reg_channel = word_q[8:4];
   assign reg_index   = word_q[3:0];
-  assign is_coef     = word_q[13:9] == 5'b00010 && coef_in_range;
 
   // bank copy and defaults sequencer
   typedef enum logic [1:0] {SEQ_IDLE, SEQ_COPY, SEQ_DEFAULTS} seq_state_t;
@@ -385,10 +389,8 @@ module filter_bank
   logic       copy_wpending = 1'b0;
   logic [4:0] copy_wchannel;
   logic [3:0] copy_windex;
-  logic       reg_read;
   logic       reg_read_done;
 
-  assign reg_read  = req_q && !we_q && is_coef;
   assign copy_read = seq_state == SEQ_COPY && !reg_read;
   assign seq_last  = seq_channel == 5'(NUM_CHANNELS - 1) && seq_index == 4'(COEFS_PER_CHANNEL - 1);
 

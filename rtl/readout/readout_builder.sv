@@ -65,6 +65,8 @@ module readout_builder
   logic [ADDR_BITS-1:0] base, row_start, word_addr;
   logic [3:0]           rows_issued, rows_loaded;
   logic                 in_rows, rows_left, word_late;
+  logic                 row_checked, stamp_miss;
+  logic [21:0]          stamp_diff;
   logic                 read_pending;
   logic [4:0]           word_index;
   logic [11:0]          expect_bcid;
@@ -101,16 +103,21 @@ module readout_builder
   localparam int GROUPS = 4;
   localparam int GROUP_SIZE = NUM_CHANNELS / GROUPS;
 
-  logic [NUM_CHANNELS-1:0] code_select, flag_select;
-  logic [15:0]             group_word [GROUPS];
-  logic [15:0]             row_word;
+  logic [15:0] group_word [GROUPS];
+  logic [15:0] row_word;
 
-  // one select copy for the code bits and one for the flag bits, which come from other blocks
-  (* keep *) always_ff @(posedge clk) code_select <= row_next ? NUM_CHANNELS'(1) : code_select << 1;
-  (* keep *) always_ff @(posedge clk) flag_select <= row_next ? NUM_CHANNELS'(1) : flag_select << 1;
+  // Every group runs its own select rings, one for the code bits and one for the flag
+  // bits, which come from other blocks. A ring is as long as the crystals up to the end of
+  // its group, so only row_next crosses to the groups.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    localparam int LENGTH = (g + 1) * GROUP_SIZE;
 
-  always_ff @(posedge clk)
-    for (int g = 0; g < GROUPS; g++) begin
+    logic [LENGTH-1:0] code_select, flag_select;
+
+    (* keep *) always_ff @(posedge clk) code_select <= row_next ? LENGTH'(1) : code_select << 1;
+    (* keep *) always_ff @(posedge clk) flag_select <= row_next ? LENGTH'(1) : flag_select << 1;
+
+    always_ff @(posedge clk) begin
       group_word[g] <= '0;
       for (int i = 0; i < GROUP_SIZE; i++) begin
         if (code_select[g * GROUP_SIZE + i])
@@ -119,6 +126,7 @@ module readout_builder
           group_word[g][15:12] <= row_data[(g * GROUP_SIZE + i) * 16 + 12 +: 4];
       end
     end
+  end
 
   always_comb begin
     row_word = '0;
@@ -163,6 +171,12 @@ module readout_builder
     stage_row     <= 1'b0;
     stage_commit  <= 1'b0;
     stage_too_old <= 1'b0;
+
+    // Row stamp check in two steps, the bitwise difference and then its reduction, because
+    // the stamps come from other blocks. in_rows is high exactly in ROWS.
+    row_checked <= in_rows && row_valid;
+    stamp_diff  <= {row_sample_stamp ^ expect_bcid, row_flag_stamp ^ expect_bcid[11:2]};
+    stamp_miss  <= row_checked && stamp_diff != '0;
 
     if (rst) begin
       in_rows      <= 1'b0;
@@ -222,11 +236,13 @@ module readout_builder
             row_addr     <= row_addr + 10'd1;
           end
 
+          // the stamp check of a row lands two cycles after it, long before the header
+          if (stamp_miss)
+            stale <= 1'b1;
+
           if (row_valid) begin
             read_pending <= 1'b0;
             rows_loaded  <= rows_loaded + 4'd1;
-            if (row_sample_stamp != expect_bcid || row_flag_stamp != expect_bcid[11:2])
-              stale <= 1'b1;
             expect_bcid <= expect_bcid == 12'(CROSSINGS_PER_ORBIT - 1) ? 12'd0 : expect_bcid + 12'd1;
             stage_en    <= 1'b1;
             stage_row   <= 1'b1;

@@ -294,8 +294,17 @@ module halo_links
   logic        request_write;
   logic [13:0] index;
   logic [11:0] request_data;
+  logic [8:0]  local_pick;
   logic [2:0]  link;
   logic        write_set;
+
+  // one-hot pick of a local read: ENABLE, TARGET, HALF_WIDTH, then the six thresholds
+  function automatic logic [8:0] local_decode(logic [3:0] offset);
+    logic [8:0] hot;
+    for (int k = 0; k < 9; k++)
+      hot[k] = offset == 4'(k < 3 ? k : k + 1);
+    return hot;
+  endfunction
 
   always_ff @(posedge clk) begin
     request <= reg_req.req && !rst;
@@ -303,6 +312,7 @@ module halo_links
       request_write <= reg_req.we;
       index         <= reg_req.addr[15:2];
       request_data  <= reg_req.wdata[11:0];
+      local_pick    <= local_decode(reg_req.addr[5:2]);
     end
   end
 
@@ -392,19 +402,18 @@ module halo_links
     endcase
   end
 
-  // read candidates and write decisions, one cycle after the request
+  // read candidates and write decisions, one cycle after the request; the local
+  // read is an and-or over the pick decoded on arrival
   logic [2:0]  set_index;
   logic [11:0] local_data;
 
   assign set_index = index[2:0] - 3'd4;
 
   always_comb begin
-    case (index[3:0])
-      4'd0:    local_data = {6'd0, enable};
-      4'd1:    local_data = {8'd0, target};
-      4'd2:    local_data = {5'd0, half_width};
-      default: local_data = threshold[shadow][set_index];
-    endcase
+    local_data = {6'd0, enable} & {12{local_pick[0]}} | {8'd0, target} & {12{local_pick[1]}}
+                 | {5'd0, half_width} & {12{local_pick[2]}};
+    for (int k = 0; k < 6; k++)
+      local_data |= threshold[shadow][k] & {12{local_pick[3 + k]}};
   end
 
   logic        answer = 1'b0;

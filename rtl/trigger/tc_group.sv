@@ -77,8 +77,12 @@ module tc_group
     filt_et_in   <= filt_et;
     filt_ed_in   <= filt_ed;
     filt_satw_in <= filt_satw;
-    set_in       <= filt_set;
   end
+
+  // The set line of the group starts from a kept register, so that set5 has an
+  // input of its own. Synthesis folds set5 into the ratio table's read port and
+  // builds it again without keep, and only that input keeps it apart.
+  (* keep *) always_ff @(posedge clk) set_in <= filt_set;
 
   // own copies of the slot; slot_pick trails it by one cycle, slot_late by
   // two, slot_out is loaded a cycle ahead, and the slot counts through rst

@@ -324,16 +324,14 @@ module timing_calib
   // cycle ahead, and every group registers them. The value of a set does not
   // change at a swap of front and back, and a set in use by the data is never
   // written, so the registered value equals the one chosen in the cycle of use.
-  logic  set_line [8];
-  logic  front_at_1, front_at_6;
-  ecal_t sat_energy, cand_threshold;
-  bin_t  early_bin, late_bin;
+  // The line is kept apart from the set lines of the groups, which start alike.
+  logic [6:0] set_line;
+  logic       front_at_1, front_at_6;
+  ecal_t      sat_energy, cand_threshold;
+  bin_t       early_bin, late_bin;
 
-  always_ff @(posedge clk) begin
-    set_line[0] <= filt_tag.set;
-    for (int i = 1; i < 8; i++)
-      set_line[i] <= set_line[i-1];
-  end
+  (* keep *) always_ff @(posedge clk)
+    set_line <= {set_line[5:0], filt_tag.set};
 
   assign front_at_1     = set_line[1] == front_set;
   assign front_at_6     = set_line[6] == front_set;

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Checks that the per-group register copies of the front-end units survive synthesis as
-separate flip-flops, in each unit synthesized alone or in the netlist of the whole image, and
-with --image also the timing and register request copies of the core.
+"""Checks that the per-group register copies of the front-end units, the calibration groups, the
+readout builder and the Ethernet port survive synthesis as separate flip-flops, in each unit
+synthesized alone or in the netlist of the whole image, and with --image also the timing and
+register request copies
+of the core.
 A copy that shares a flip-flop with another copy of its family was merged. A copy of a family
 of equal copies that drives no load, or more than twice the loads of another copy of its
 family, has had its loads taken over by another register of the same function, which
-synthesis may do across units; that fails too."""
+synthesis may do across units; that fails too.
+Some copies have no name in the netlist, because synthesis folds them into the read port of a
+LUT RAM and builds them again. For those, every flip-flop that reaches the operand pins of one
+cell of a family through LUTs alone must reach no other cell of that family."""
 
 import argparse
 import json
@@ -53,6 +58,27 @@ FAMILIES = {
         "channel coefficient write address": (r"g_channel\[\d+\]\.waddr_channel", 20),
         "channel coefficient write data": (r"g_channel\[\d+\]\.wdata_channel", 20),
     },
+    "eth_port": {
+        # the frame choice, one copy per group of frame fields of the transmitter
+        "frame field load": (r"u_tx_builder\.load_(?:dst_mac|src_mac|dst_ip|src_ip|ports|lengths)", 6, UNEQUAL),
+    },
+    "timing_calib": {
+        # the set lines of the groups and of the scalars start from the same input; the gain
+        # tables' address copy of set_in is rebuilt from that input and merged into one of them
+        "set line start": (r"g_group\[\d+\]\.u_group\.set_in|set_line", 8, UNEQUAL),
+    },
+    "readout": {
+        # one code and one flag ring per group, each as long as the crystals up to its group
+        "builder word select": (r"u_builder\.g_select\[\d+\]\.(?:code|flag)_select", 8, UNEQUAL),
+    },
+}
+
+# family: (cell pattern, operand pin pattern, expected number of cells); no flip-flop may reach
+# the operand pins of two cells of a family through LUTs alone
+OPERAND_FAMILIES = {
+    "timing_calib": {
+        "ratio operand of each group": (r"g_group\[\d+\]\.u_group\.g_mult\[1\]\.u_mult", r"A\d+", 7),
+    },
 }
 
 # copies in the core around the units, checked in the netlist of the whole image only
@@ -84,8 +110,56 @@ INSTANCES = {
     "adc_frontend": "u_core.u_adc_frontend.",
     "pedestal_baseline": "u_core.u_pedestal_baseline.",
     "filter_bank": "u_core.u_filter_bank.",
+    "timing_calib": "u_core.u_timing_calib.",
+    "readout": "u_core.u_readout.",
+    "eth_port": "u_eth.",
     "awash_core": "u_core.",
 }
+
+
+def operand_sources(module, drivers, pins):
+    """Flip-flops that reach the given operand pins through LUT4 cells alone."""
+    found = set()
+    seen = set()
+    todo = [bit for pin in pins for bit in pin if not isinstance(bit, str)]
+    while todo:
+        bit = todo.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        driver = drivers.get(bit)
+        if driver is None:
+            continue
+        kind, name = driver
+        if kind == "TRELLIS_FF":
+            found.add(name)
+        elif kind == "LUT4":
+            for port in "ABCD":
+                todo += [b for b in module["cells"][name]["connections"].get(port, []) if not isinstance(b, str)]
+    return found
+
+
+def check_operands(top, module, drivers, prefix):
+    ok = True
+    for family, (cell_pattern, pin_pattern, expected) in OPERAND_FAMILIES.get(top, {}).items():
+        sources = {}
+        for name, cell in module["cells"].items():
+            if re.fullmatch(prefix + f"(?:{cell_pattern})", name):
+                pins = [bits for port, bits in cell["connections"].items() if re.fullmatch(pin_pattern, port)]
+                sources[name] = operand_sources(module, drivers, pins)
+        reach = {}
+        for name, flops in sources.items():
+            for flop in flops:
+                reach.setdefault(flop, []).append(name)
+        shared = sorted((flop, cells) for flop, cells in reach.items() if len(cells) > 1)
+        if len(sources) != expected or shared:
+            ok = False
+            detail = [f"{len(sources)} cells found, {expected} expected"]
+            detail += [f"{flop} reaches {len(cells)} cells" for flop, cells in shared[:3]]
+            print(f"FAIL {top} {family}: " + "; ".join(detail))
+        else:
+            print(f"ok   {top} {family}: {expected} cells, {len(reach)} flip-flops, none shared")
+    return ok
 
 
 def check(top, netlist, image=False):
@@ -152,7 +226,7 @@ def check(top, netlist, image=False):
             spread = f", {min(load.values())} to {max(load.values())} loads each" if load else ""
             print(f"ok   {top} {family}: {expected} copies, {len(cells)} flip-flops{spread}"
                   + (f", {removed} unused bits removed" if removed else ""))
-    return ok
+    return check_operands(top, module, drivers, prefix) and ok
 
 
 def main():
