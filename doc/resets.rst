@@ -8,7 +8,7 @@ Only control state is reset. Datapath registers carry no reset, and they hold st
 Reset tree of clk_proc
 ----------------------
 
-``rst_proc`` leaves ``reset_sync`` in ``clock_tree`` (three registers on ``clk_proc``). ``awash_core`` gives each of its eleven units its own ``reset_sync`` of two registers, whose output ``rst_unit`` drives that unit alone. ``rst_unit`` rises together with ``rst_proc``, without a clock edge, and falls at the second ``clk_proc`` edge after ``rst_proc`` has fallen, so every unit leaves reset in the same cycle. The units take ``rst_unit`` without a further register stage. Their control registers clear at the first ``clk_proc`` edge after it rises, except those of ``proc_timing`` and of the timing copies, which have an asynchronous reset and clear at once. While ``clk_proc`` is stopped, ``rst_unit`` is already asserted and the synchronous registers clear on the first edge after the clock returns.
+``rst_proc`` leaves ``reset_sync`` in ``clock_tree`` (three registers on ``clk_proc``). ``awash_core`` gives each of its eleven units its own ``reset_sync`` of two registers, whose output ``rst_unit`` drives that unit alone. The synchronizers all start from ``rst_proc``, so synthesis would merge them into one register with several hundred loads across the die. Each therefore keeps its process (``keep``), and ``tests/unit/frontend/copies_check.py --image`` checks that they stay apart. ``rst_unit`` rises together with ``rst_proc``, without a clock edge, and falls at the second ``clk_proc`` edge after ``rst_proc`` has fallen, so every unit leaves reset in the same cycle. The units take ``rst_unit`` without a further register stage. Their control registers clear at the first ``clk_proc`` edge after it rises, except those of ``proc_timing`` and of the timing copies, which have an asynchronous reset and clear at once. While ``clk_proc`` is stopped, ``rst_unit`` is already asserted and the synchronous registers clear on the first edge after the clock returns.
 
 .. list-table::
    :header-rows: 1

@@ -8,8 +8,9 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
 
-  // asserted at once, released on the clock
-  always_ff @(posedge clk or posedge rst_in) begin
+  // asserted at once, released on the clock; keep stops synthesis from merging the
+  // synchronizers of a reset tree, which all start from the same reset
+  (* keep *) always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) chain <= '1;
     else        chain <= {chain[STAGES-2:0], 1'b0};
   end

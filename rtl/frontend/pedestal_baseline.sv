@@ -592,26 +592,27 @@ module pedestal_baseline
   logic group_busy [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_pedestal_write
-    logic        copy_group [2];
-    logic        defaults_group [2];
-    logic        write_group;
-    logic        bank_group;
-    logic [2:0]  member_group;
-    logic [11:0] value_group;
+    logic                              copy_group [2];
+    logic                              defaults_group [2];
+    logic [2*GROUP_SIZE-1:0]           write_group;
+    logic [11:0]                       value_group;
 
+    // the write is decoded to bank and member here, so that each pedestal register
+    // takes one registered strobe
     (* keep *) always_ff @(posedge clk) begin
       copy_group     <= copy_into;
       defaults_group <= defaults_into;
-      write_group    <= pedestal_write && pedestal_group_sel == 2'(g);
-      bank_group     <= pedestal_bank;
-      member_group   <= pedestal_member;
+      for (int b = 0; b < 2; b++)
+        for (int m = 0; m < GROUP_SIZE; m++)
+          write_group[b * GROUP_SIZE + m] <= pedestal_write && pedestal_group_sel == 2'(g)
+                                             && pedestal_bank == 1'(b) && pedestal_member == 3'(m);
       value_group    <= write_value;
     end
 
     initial begin
       copy_group     = '{1'b0, 1'b0};
       defaults_group = '{1'b0, 1'b0};
-      write_group    = 1'b0;
+      write_group    = '0;
     end
 
     assign group_busy[g] = copy_group[0] || copy_group[1] || defaults_group[0] || defaults_group[1];
@@ -625,7 +626,7 @@ module pedestal_baseline
             pedestal[b][CH] <= pedestal[1 - b][CH];
           else if (defaults_group[b])
             pedestal[b][CH] <= DEF_PEDESTAL;
-          else if (write_group && bank_group == 1'(b) && member_group == 3'(m))
+          else if (write_group[b * GROUP_SIZE + m])
             pedestal[b][CH] <= value_group;
         end
       end
