@@ -87,8 +87,9 @@ IMAGE_FAMILIES = {
         # the readout takes no slot from its copy
         "timing copy slot": (r"u_tm_[a-z]+\.g_stage\[\d+\]\.slot_q", 7, UNEQUAL),
         "register request per block": (r"u_reg_decode\.g_block\[\d+\]\.request", 10, UNEQUAL),
-        # the reset tree, one synchronizer per unit of the core
-        "unit reset synchronizer": (r"g_reset\[\d+\]\.u_reset\.rst_out", 11, UNEQUAL),
+        # the reset tree, one synchronizer per unit of the core; param_commit uses no
+        # reset, so its synchronizer is removed and ten of the eleven remain
+        "unit reset synchronizer": (r"g_reset\[\d+\]\.u_reset\.rst_out", 10, UNEQUAL),
     },
 }
 
