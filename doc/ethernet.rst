@@ -443,7 +443,7 @@ In the full-size runs of commit 7e392c5, ``clk_eth`` failed on seeds 2 and 4 by 
      - free state of the next write slot registered from the next values of ``full`` and ``write_slot``
      - 2, 1 (``ro_ready``)
 
-The LUT levels are counted in the synthesized netlist of ``eth_port``, as above. With ``SEEDS=1 sh tests/unit/eth/timing.sh``, ``clk_eth`` went from 168.89 to 181.69 MHz. Yosys reports 2,800 ``LUT4``, 388 ``CCU2C`` and 4,260 ``TRELLIS_FF`` after the change, against 2,835, 397 and 4,210 before, and nextpnr 3,834 ``TRELLIS_COMB`` against 3,895. The flip-flops added are the shift register, the decodes and the copies of the choice. In the routed delays of that run, the worst ``clk_eth`` paths of the builder are the request buffer's block RAM, read without its output register, through the load select of the shift register (one LUT, 0.49 ns of slack at 166.7 MHz), and the final-word flag into the done strobes (1.5 ns of slack). The path from the readout buffer into ``claimed`` of the derandomizer now starts at the registered free state, one LUT before ``ro_ready``, and the rest of it lies in the derandomizer. The full-size runs have not been repeated with this change.
+The LUT levels are counted in the synthesized netlist of ``eth_port``, as above. With ``SEEDS=1 sh tests/unit/eth/timing.sh``, ``clk_eth`` went from 168.89 to 181.69 MHz. Yosys reports 2,800 ``LUT4``, 388 ``CCU2C`` and 4,260 ``TRELLIS_FF`` after the change, against 2,835, 397 and 4,210 before, and nextpnr 3,834 ``TRELLIS_COMB`` against 3,895. The flip-flops added are the shift register, the decodes and the copies of the choice. In the routed delays of that run, the worst ``clk_eth`` paths of the builder are the request buffer's block RAM, read without its output register, through the load select of the shift register (one LUT, 0.49 ns of slack at 166.7 MHz), and the final-word flag into the done strobes (1.5 ns of slack). The path from the readout buffer into ``claimed`` of the derandomizer now starts at the registered free state, one LUT before ``ro_ready``, and the rest of it lies in the derandomizer. In the full-size run of commit a042d6b, which holds this change, ``clk_eth`` is met on all four seeds with 0.44 to 1.21 ns to spare.
 
 .. list-table:: Resources against the unit table row "Ethernet register and readout port, monitors, capture"
    :header-rows: 1

@@ -403,7 +403,7 @@ The short table was run as ``python3 tests/tb/run.py --short --jobs 5`` from an 
 
 In total 225,927 trigger words and 676,686 halo words were compared with the model without a mismatch, and 669 readout records were matched to their accepts, of which 557 full events were compared word for word.
 
-The same table ran again in the CI run of commit 1beb18e (``make test``), whose RTL is that of the landed image, on a machine shared with a full place-and-route run. The build took 715 s. Every test passed (74 lines, none listed as a miss), with 225,927 trigger words and 675,818 halo words compared with the model without a mismatch and 588 readout records named by their accepted crossing.
+The same table ran again in ``make test`` of commit c417500, whose RTL is that of the landed image, on a machine shared with a full place-and-route run. The build took 704 s. Every test passed (74 lines, none listed as a miss), with 225,927 trigger words and 675,818 halo words compared with the model without a mismatch and 588 readout records named by their accepted crossing.
 
 Fault tests
 ~~~~~~~~~~~

@@ -51,20 +51,20 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 
 | Requirement | State | Figure | Source |
 |---|---|---|---|
-| Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-18-7e392c5` |
-| RTL equal to the bit-exact model on every testbench word | met on the runs made | 225,927 trigger words and 675,818 halo words compared with no mismatch, 588 readout records matched to their accepts with the accepted crossing; 74 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in the CI run of commit 1beb18e, whose RTL is that of the landed commit; `doc/verification.rst` (Results) |
+| Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-20-a042d6b` |
+| RTL equal to the bit-exact model on every testbench word | met on the runs made | 225,927 trigger words and 675,818 halo words compared with no mismatch, 588 readout records matched to their accepts with the accepted crossing; 74 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in `make test` of commit c417500, whose RTL is that of the landed commit; `doc/verification.rst` (Results) |
 | At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
 | At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
 | Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
 | Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation for one PLL retry, open for two | long `clock_stop` (10 ms stop, real waits, PLL relock at 15 ms, so one PLL retry): control words in 400,541 of 400,690 slots during the stop (the others are single slots 2,690 apart, where the holdover clock runs 372 ppm slow), the register port answered every poll, trigger data back 238.25 orbits and halo data 241.25 orbits after the clock returned, 296,835 trigger words and 281,541 words per halo link then equal to the model at the same latency. `tests/clock`: 21.0 ms to the release with one retry (249.6 orbits to aligned output), two retries 477 orbits | `runs/tb-long-clock-stop` (RTL of commit a78eb0e), `tests/clock` (`tb_recovery_budget`) |
-| Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on the committed seed 1 and on seed 3, not on seeds 2 and 4 | seeds 1, 2, 3 and 4: `clk_proc` 124.46, 109.06, 120.61 and 117.97 MHz, `clk_eth` 137.93, 100.89, 129.63 and 101.75 MHz (125.00 asked), `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds; `make full` exits 0 | `make full` of commit 7e392c5 (RTL of commit 1beb18e), `runs/pnr-18-7e392c5` |
-| 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,103 LUT4 and carry, 43,891 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-18-7e392c5` |
+| Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on the committed seed 1 and on seed 3, not on seeds 2 and 4 | seeds 1, 2, 3 and 4: `clk_proc` 120.35, 115.83, 122.59 and 114.56 MHz (seed 1 with 7 ps of slack), `clk_eth` 132.31, 145.73, 147.28 and 137.21 MHz, `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds; `make full` exits 0 | `make full` of commit a042d6b, `runs/pnr-20-a042d6b` |
+| 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,056 LUT4 and carry, 44,159 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-20-a042d6b` |
 | Readout event words compared with the model | met in simulation | 669 records matched to their accepts, 557 full events compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets | short top-level run on the RTL of commit 732b033 |
 | Readout at 100 kHz, about 22 MB/s | met in simulation by scaling | 881 of 881 events exact; 20.49 MB/s of event data at 93.0 kHz of accepts before the first stall (21.6 MB/s at 100 kHz), 17.92 MB/s over the whole run with 14% of the accepts withheld by busy in three planned stalls; highest derandomizer occupancy 13,708 of 15,360 words, busy fraction 0.150, no lost, dropped or too-old event | `runs/tb-readout-rates`, RTL of commit 7119a6a |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
 | 90% line coverage | met on the lines that are not waived | 4,268 of 4,372 lines (97.6%), 98.4% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 79.7%). Two halo cases timed out in the full run and passed when that suite was run again | `make coverage` on the RTL of commit 7119a6a (78 minutes), `--suites halo` and `--report-only` |
 | Planted faults on every RTL unit | run, 13 misses listed | 76 rows in the per-file table: 33 caught, 13 missed, 4 shown equivalent, 25 removed (line moved or no build) and 1 open; 46 of the 47 eligible RTL files have a caught or missed row, and `timing_copy.sv` has only equivalent or removed rows and M076 open. The CI table: 8 of 8 caught | `runs/mutants-units` (rows M001 to M047 on the files of commit 7119a6a, M048 to M075 on those of commit 1beb18e), CI run of commit 1beb18e |
-| Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in the CI run of commit 1beb18e, `doc/verification.rst` (Four-state run) |
+| Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit c417500, `doc/verification.rst` (Four-state run) |
 | Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of the working tree of commit 7119a6a, `runs/gate` |
 | Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table; most device and board figures are assumed, and the hold of `bcr` and `l1a` with `SAMPLE_SLOT` 0 fails with the assumed figures | `doc/interface_timing.rst` |
 
@@ -123,9 +123,9 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 
 ## Known issues
 
-- **Closure holds on two of four placements.** `make full` of commit 7e392c5 meets every clock on the committed seed 1 (`clk_proc` 124.46 MHz) and on seed 3 (120.61 MHz, 25 ps of slack), which is the release condition of the flow, but not on seeds 2 and 4 (`runs/pnr-18-7e392c5`). On those two the Ethernet frame builder misses `clk_eth` by up to 1.91 ns, because its send-state enables pass six LUT levels before `entry`, `word` and `op_at_final` and its frame-kind registers reach every header field over one arc of about 6 ns. `clk_proc` misses by up to 0.85 ns in the readout builder (one 5.2 ns arc from `code_select`), in the calibration line select to the multipliers of groups 0 to 2 and in two register-path decodes of the filter and halo units. Over the five full runs of the closing series the seeds meeting every clock were none, none, none, 1 and 4, then 1 and 3 (`runs/pnr-14-ec5d295` to `runs/pnr-18-7e392c5`), and every run moved the failing paths to other units rather than leaving margin on every placement. A commit that changes the RTL can therefore fail on the committed seed and needs its own `make full`.
+- **Closure holds on two of four placements.** `make full` of commit a042d6b meets every clock on the committed seed 1 and on seed 3, which is the release condition of the flow, but the committed seed meets `clk_proc` by 7 ps only (120.35 MHz), and seeds 2 and 4 miss it by 0.32 and 0.41 ns (`runs/pnr-20-a042d6b`). Every seed is now limited by the rise and fall test of calibration group 2: the energy history compared through carry chains into `falling` and `early_next` (16 to 19 levels), and from those into the candidate line over one arc of 4.4 to 5.0 ns. `clk_eth` is met on all four seeds since the frame builder changes of commit 0f871fe. Over the seven full runs of the closing series the seeds meeting every clock were none, none, none, 1 and 4, 1 and 3, 3 and 4, then 1 and 3 (`runs/pnr-14-ec5d295` to `runs/pnr-20-a042d6b`), and each change moved the limit to another unit rather than leaving margin on every placement. A commit that changes the RTL can therefore fail on the committed seed and needs its own `make full`.
 - **Floorplan.** The flow fixes the 80 pedestal tables, the 100 filter multipliers and the three divider phase samples at sites before placement (`flow/sites.py`, structure chapter, Floorplan); all other cells are placed freely. The region constraints of `flow/floorplan.py` do not legalize under either placer as a full set, and the two small regions stalled the static placer on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`), so `make full` uses none of them. The fixed filter rows spread the channels along the whole width of the die, so every signal to them must go from a register to a register across it.
-- **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66 to 2.86 ns on the four seeds of commit 7e392c5, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-18-7e392c5`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
+- **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit a042d6b, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-20-a042d6b`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
 - **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link`, and block RAM crossings have no delay bound.
 - **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives 20.9 crossings. The limit then holds only if that crossing counts as cable.
 - **Recovery after two PLL retries.** The first lock wait of a recovery is 5 ms, a quarter of the lock time-out, and every retry waits the full 20 ms. With the assumed PLL lock time of 15 ms (the family data sheet's figure, not checked against a copy of it), a recovery that needs one retry releases `rst_proc` 21.0 ms after the clock returns and reaches aligned output after 249.6 orbits (`tests/clock`, `tb_recovery_budget`). Two retries take 42.4 ms (477 orbits), which no choice of waits can bring under 300 orbits with two full lock times. A PLL that locks between 5 and 15 ms always takes one retry. After the last retry the supervisor waits without further PLL resets until the bunch clock is lost and found again or the host restarts it. The top-level PLL model locks at every attempt, so retries are shown only in `tests/clock`.
@@ -133,23 +133,23 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Halo line held at one level.** Halo data words carry code positions 1 to 3 inverted, so every word has both levels and a quiet neighbour is never counted lost. A line held at either level is a code error from its first word and is flagged lost within 20 crossings, but it then needs a rescan and a new handshake, 3,459 crossings in the two-board testbench. The inverted format has been worked through by a review of the changes of this release (design review table); it has not been run against a neighbouring board's firmware other than the testbench's model.
 - **Saturation in the early case (F1).** A clipped shower can be placed one crossing early (the single scintillation miss of the efficiency run). Barring the early case on a clipped crossing keeps it, but moves 98 clipped deposits late by 12.5 to 14.5 ns to the next crossing (8,782 of 8,880 in the plus or minus 2 ns band), so it was not applied. F2 is fixed.
 - **Energy of a deposit late by half a crossing** reads 0.89 to 0.93 of its amplitude. It keeps its crossing and is never vetoed.
-- **Out-of-context figures below the aim of 160 MHz.** `filter_bank` reaches 141.44 and 152.23 MHz alone with its multipliers at the image's sites (seeds 1 and 2, `runs/ooc-closing`). Its worst path is the final adder, range check and saturation of each filter output, mostly route between the slices of a channel, and splitting it would move the filter outputs by a cycle, for which the latency has no margin. In the full image that path had more than 0.3 ns of slack on every seed of commits 7c6a710 and a95bf84. `pedestal_baseline` was last run alone at 148.2 MHz, before its regrouping, and not again. The other units changed for closure meet the aim on seed 1: `timing_calib` 179.40, `gather_veto` 211.69, `halo_links` 172.06 (`clk_link` 187.65), `adc_frontend` 174.67, `readout` 193.69 (`clk_eth` 221.34) and `eth_port` 168.89 MHz on `clk_eth` against 166.72 asked. Each is one seed.
+- **Out-of-context figures below the aim of 160 MHz.** `filter_bank` reaches 141.44 and 152.23 MHz alone with its multipliers at the image's sites (seeds 1 and 2, `runs/ooc-closing`). Its worst path is the final adder, range check and saturation of each filter output, mostly route between the slices of a channel, and splitting it would move the filter outputs by a cycle, for which the latency has no margin. In the full image that path had more than 0.3 ns of slack on every seed of commits 7c6a710 and a95bf84. `pedestal_baseline` was last run alone at 148.2 MHz, before its regrouping, and not again. The other units changed for closure meet the aim on seed 1: `timing_calib` 181.69, `gather_veto` 211.69, `halo_links` 172.06 (`clk_link` 187.65), `adc_frontend` 174.67, `readout` 194.10 (`clk_eth` 221.34 before the last builder change) and `eth_port` 181.69 MHz on `clk_eth` against 166.72 asked (`runs/ooc-closing`). Each is one seed, and a second routing of one `eth_port` netlist differed by about 10 MHz. `halo_links`, `pedestal_baseline` and `filter_bank` were not run alone after their last register-path changes.
 - **Size against the unit table.** `halo_links` takes about 4,970 LUTs against 4,200 and `pedestal_baseline` 6,300 against 6,000; the readout packs to 4,699 against 4,500. The whole image is under the table's total.
 - **Halo link dropped by a steady edge pattern.** A neighbour whose four edge crystals stay at codes 2, 2, 0 and 2 for four crossings sends a word that repeats a control pattern at another bit offset, and the slip check of the receiver's data state restarts the link (two to three orbits with its codes invalid). 40 legal steady words do this with the inverted code positions, 24 of them with a zero code; the earlier format had 16 (design review C1). The case is in the halo testbench as a listed miss (`steady edge pattern`).
 - **Halo loss count under register polling.** The sequencer of `halo_links` skips the pending loss counter when a register request takes its memory, so a second loss within one visit is merged: 300 losses read as 272 while the host polled at random gaps (design review C2, listed miss `losses under polling`).
 - **Halo recovery.** After a retraining the board's halo transmitter starts data one orbit after the neighbour model, at the crossing 0 after the one in which the neighbour's first data arrives. The halo chapter does not say whether the orbit of ready runs from marker to marker. A slipped ADC frame lane takes every halo link down for the realignment, because words without a valid crossing tag go out as idle: halo data returns 4.53 orbits after the slip, trigger data 1.53 (`adc_faults`).
 - **Crossing-number checks.** A neighbour one crossing late is refused at delay target 5 and never enters data mode, a neighbour one crossing early is taken up by the delay line, and an ADC chip or frame lane one whole crossing late is not seen, because the frame word repeats every crossing; the host must set the lane delays (`halo_faults`, `adc_crossing`). `TAG_MISMATCH` cannot be raised from the pins. Bit errors on the ADC data lanes are counted nowhere, as specified, and pass into the trigger words and orbit sums.
 - **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. The first access after a reset is reached one register operation or frame after it, not in its first cycle. The reset windows of the compare come from reset signals inside the design. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
-- **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. A capture read during its write returns an undefined word on the device. The 100 kHz run was made on the design of commit f7d8602, before the accept-offset and overfill fixes.
+- **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The row stamp check of the builder is not exercised by the readout testbench on its own (with the check removed, all its tests pass), so its two-step form of commit 0f871fe rests on a lockstep simulation against the earlier builder outside the repository. Likewise the halo testbench reads back only threshold 6 of the local halo registers, and the one-hot read pick of that commit was compared with the earlier unit only in such a simulation. A capture read during its write returns an undefined word on the device. The 100 kHz run was made on the design of commit f7d8602, before the accept-offset and overfill fixes.
 - **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (79.7% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine, so `make coverage` failed on them and the suite had to be run again alone. Continuous assignments and instances are not counted.
 - **Planted faults.** 13 rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): among them no parameter commit in the `top` and trigger checks (M007, M067), no write of the readout busy thresholds, `tb_proc_timing` passing with the crossing advanced in the wrong slots (M053), an EHXPLLL model that ignores `STDBY` (M002) and a multiplier model that ignores `CLK1` (M072). Two rows of `rtl/core` are judged by the `top` check although the unit testbenches of `tests/unit/core` see them: M074 fails `tb_reg_decode` when that is run by hand on the fault, and M008, a power-up value of `param_commit`, was not tried there. `timing_copy.sv` has no row with a caught or missed verdict, because every mutation of its later stages is equivalent with `DELAY` 0, and M076 was drawn in place of M075. Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the commit of its run only. The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine. In the CI table eight rows were retired because their lines are gone and two because they do not build, and the eight rows in use were all caught in the CI run of commit 1beb18e.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. With the default `SAMPLE_SLOT` 0, `bcr` and `l1a` are registered at the bunch clock edge at which the timing receiver changes them. Hold then rests on the receiver's clock-to-output exceeding the clock insertion delay (2.0 to 5.0 ns assumed), and it fails by up to 5.0 ns with the assumed figures. `SAMPLE_SLOT` 1 leaves 4.3 ns of setup and 11.6 ns of hold. Their input registers are in the I/O cells on the three routed seeds of commit 590a546. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
 - **Four-state run.** Icarus cannot read the sources, so the run simulates the RTL as yosys-slang elaborates it, with each `if` and `case` multiplexer written to take the else branch on an unknown select (`runs/fourstate`). It covers power-up and the first reset of each domain only, without register access or traffic on the Ethernet port, and it took 4 to 15 minutes of wall time on the shared machine, by load.
 - **Netlist smoke test.** It runs outside CI, because the Verilator build of the netlist took 19 to 51 minutes on the shared machine, by load, and the whole command 24 minutes. It runs `basic` only, and its probes read the learning window and the crossing number through wire names that synthesis keeps, so a change of those names stops its build. The run printed 364 reads of a block RAM word that the other port wrote on the same edge (word 0 of the baseline tables, words 0 and 16 of the first derandomizer bank, and the entry memory of `eth_req_exec`), which the RTL runs on record do not print. The device does not define that read, and the cause was not traced. The netlist's DP16KD model (`tests/gate/DP16KD.v`) adds the 36-bit and asynchronous reset modes that synthesis infers for five memories, and it was checked only by writing and reading back 512 words in the 36-bit mode.
-- **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request. The readout buffer and the `clk_eth` side of the derandomizer take `rst_eth` through a register of their own, but the derandomizer's `ro_valid` still reaches the buffer's write enables through logic, and about 40 registers of `eth_port` were found four or five LUT levels from local registers in an earlier image.
+- **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request. The readout buffer and the `clk_eth` side of the derandomizer take `rst_eth` through a register of their own, but the derandomizer's `ro_valid` still reaches the buffer's write enables through logic. The frame builder's changes of commit 0f871fe were checked cycle by cycle against the earlier builder only in a lockstep simulation that is not part of the repository (16 million cycles with random inputs, no difference). Its final-entry and final-word flags lag their index by one cycle, which is in time because each is read with the last byte of its entry or word, an argument without an assertion.
 - **Capture** records one crystal per crossing and counts the others as missed.
-- **Register copies behind LUT-RAM read ports.** Synthesis folds the read-address register of a LUT RAM into its read port and creates it again without `keep`, so equal copies are merged. In the image of commit a95bf84 the read-address register of one calibration group drove the gain tables of all seven groups (`runs/pnr-16-7c6a710`), at a cost of one 6 ns route on one seed. It was left as it is.
+- **Register copies behind LUT-RAM read ports.** Synthesis folds the read-address register of a LUT RAM into its read port and creates it again without `keep`, so equal copies are merged. The set register of each calibration group's ratio read is kept apart since commit 0f871fe by giving its line a kept input of its own, which the copy check verifies. The read address of the gain tables is registered from inputs that all groups share, so one flip-flop per address bit still drives all seven gain tables (`runs/pnr-16-7c6a710` showed one 6 ns route from it on one seed).
 - **Halo edge crystals without the pipeline register.** In `halo_links` the edge crystals of channels `3g + 2` bypass `ecal_pipe`, which the encoder does not need, because it reads them only in slots 0 and 1 of the next crossing. The bypass is kept so that both users of `ecal` follow one rule, and it leaves a route across the die from register to register without the pipeline register. No run has shown that route near its limit (design review table, C5).
 - **Frontend testbench gaps.** The frontend testbench does not check the frame error counters after a loss of cleaner lock, and no eye in it reaches the last tap, so the wait state before the registered eye check is not exercised. A `monitor_on` that is not cleared on cleaner loss passes it (design review table, C6).
 - **Commit written during reset.** `param_commit` has no reset term on its request path, so it answers and performs a commit written while `rst` is asserted. The unit testbench lists this as its one miss (`request_in_reset`, `tests/unit/core/known_misses.txt`), as the table of deviations of the reset chapter states.

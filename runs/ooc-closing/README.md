@@ -12,6 +12,11 @@ Each unit changed by the closing commits was placed and routed alone at 160 MHz 
 | `filter_bank` | 7c6a710, multipliers placed freely | 128.50 (seed 1), 128.80 (seed 2) | | not met | the same before `flow/sites.py` took the filter alone |
 | `eth_port` | a95bf84 | | `clk_eth` 168.89 (166.72 asked), `clk_proc` 245.52, `rgmii_rxc` 236.91 | met | `SEEDS=1 sh tests/unit/eth/timing.sh` |
 | `readout` | a95bf84 | 193.69 | `clk_eth` 221.34 | met | `sh tests/unit/readout/ooc.sh 1` |
+| `timing_calib` | 0f871fe | 181.69 (seed 1), 178.76 (seed 2), 179.44 (seed 3) | | met | `sh tests/unit/trigger/ooc.sh timing_calib 1` and seeds 2, 3 |
+| `readout` | 0f871fe | 194.10 (seed 1), 200.88, 193.95, 194.78, 202.39 (seeds 2 to 5) | | met | `sh tests/unit/readout/ooc.sh 1` and seeds 2 to 5 on the same netlist |
+| `eth_port` | 0f871fe | | `clk_eth` 181.69 (166.72 asked), `clk_proc` 260.55, `rgmii_rxc` 215.10 | met | `SEEDS=1 sh tests/unit/eth/timing.sh` |
+
+The rows of commit 0f871fe are of the frame builder, readout builder and calibration changes of that commit; the same netlist of `eth_port` gave 171.56 and 181.46 MHz on two routings of an intermediate version, so a single figure carries about 10 MHz of noise. `filter_bank`, `halo_links` and `pedestal_baseline` were not run alone after their register-path changes of commits 0f871fe and c417500.
 
 `param_commit` and `reg_decode` are part of `awash_core` and have no run of their own. `pedestal_baseline` was not changed by these commits except for its constant-index pedestal read; it was not run again (148.2 MHz before the regrouping of the earlier release).
 
