@@ -63,7 +63,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Readout at 100 kHz, about 22 MB/s | met in simulation by scaling | 881 of 881 events exact; 20.49 MB/s of event data at 93.0 kHz of accepts before the first stall (21.6 MB/s at 100 kHz), 17.92 MB/s over the whole run with 14% of the accepts withheld by busy in three planned stalls; highest derandomizer occupancy 13,708 of 15,360 words, busy fraction 0.150, no lost, dropped or too-old event | `runs/tb-readout-rates`, RTL of commit 7119a6a |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
 | 90% line coverage | met on the lines that are not waived | 4,268 of 4,372 lines (97.6%), 98.4% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 79.7%). Two halo cases timed out in the full run and passed when that suite was run again | `make coverage` on the RTL of commit 7119a6a (78 minutes), `--suites halo` and `--report-only` |
-| Planted faults on every RTL unit | run, 13 misses listed | 76 rows in the per-file table: 33 caught, 13 missed, 4 shown equivalent, 25 removed (line moved or no build) and 1 open; 46 of the 47 eligible RTL files have a caught or missed row, and `timing_copy.sv` has only equivalent or removed rows and M076 open. The CI table: 8 of 8 caught | `runs/mutants-units` (rows M001 to M047 on the files of commit 7119a6a, M048 to M075 on those of commit 1beb18e), CI run of commit 1beb18e |
+| Planted faults on every RTL unit | run, 11 misses listed | 81 rows in the per-file table: 36 caught, 11 missed, 2 shown equivalent, 32 removed (line moved, no build, or lines of the earlier shown-equivalent rows gone); each of the 47 eligible RTL files has a caught or missed row. The CI table: 8 of 8 caught | `runs/mutants-units` (rows M001 to M047 on the files of commit 7119a6a, M048 to M076 on those of commit 1beb18e, M077 to M081 on those of commit c2df51f), CI run of commit 77c32cc |
 | Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit c417500, `doc/verification.rst` (Four-state run) |
 | Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of the working tree of commit 7119a6a, `runs/gate` |
 | Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table; most device and board figures are assumed, and the hold of `bcr` and `l1a` with `SAMPLE_SLOT` 0 fails with the assumed figures | `doc/interface_timing.rst` |
@@ -142,7 +142,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. The first access after a reset is reached one register operation or frame after it, not in its first cycle. The reset windows of the compare come from reset signals inside the design. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
 - **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The row stamp check of the builder is not exercised by the readout testbench on its own (with the check removed, all its tests pass), so its two-step form of commit 0f871fe rests on a lockstep simulation against the earlier builder outside the repository. Likewise the halo testbench reads back only threshold 6 of the local halo registers, and the one-hot read pick of that commit was compared with the earlier unit only in such a simulation. A capture read during its write returns an undefined word on the device. The 100 kHz run was made on the design of commit f7d8602, before the accept-offset and overfill fixes.
 - **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (79.7% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine, so `make coverage` failed on them and the suite had to be run again alone. Continuous assignments and instances are not counted.
-- **Planted faults.** 13 rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): among them no parameter commit in the `top` and trigger checks (M007, M067), no write of the readout busy thresholds, `tb_proc_timing` passing with the crossing advanced in the wrong slots (M053), an EHXPLLL model that ignores `STDBY` (M002) and a multiplier model that ignores `CLK1` (M072). Two rows of `rtl/core` are judged by the `top` check although the unit testbenches of `tests/unit/core` see them: M074 fails `tb_reg_decode` when that is run by hand on the fault, and M008, a power-up value of `param_commit`, was not tried there. `timing_copy.sv` has no row with a caught or missed verdict, because every mutation of its later stages is equivalent with `DELAY` 0, and M076 was drawn in place of M075. Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the commit of its run only. The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine. In the CI table eight rows were retired because their lines are gone and two because they do not build, and the eight rows in use were all caught in the CI run of commit 1beb18e.
+- **Planted faults.** 11 rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): among them no parameter commit in the `top` and trigger checks (M007, M067), `tb_proc_timing` passing with the crossing advanced in the wrong slots (M053) and an EHXPLLL model that ignores `STDBY` (M002). Two rows of `rtl/core` are judged by the `top` check although the unit testbenches of `tests/unit/core` see them: M074 fails `tb_reg_decode` when that is run by hand on the fault, and M008, a power-up value of `param_commit`, was not tried there. Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the files of its run, and 32 of the 81 rows are removed. The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine. In the CI table ten rows were retired because their lines are gone and two because they do not build, and the eight rows in use were all caught in the CI run of commit 77c32cc.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. With the default `SAMPLE_SLOT` 0, `bcr` and `l1a` are registered at the bunch clock edge at which the timing receiver changes them. Hold then rests on the receiver's clock-to-output exceeding the clock insertion delay (2.0 to 5.0 ns assumed), and it fails by up to 5.0 ns with the assumed figures. `SAMPLE_SLOT` 1 leaves 4.3 ns of setup and 11.6 ns of hold. Their input registers are in the I/O cells on the three routed seeds of commit 590a546. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
 - **Four-state run.** Icarus cannot read the sources, so the run simulates the RTL as yosys-slang elaborates it, with each `if` and `case` multiplexer written to take the else branch on an unknown select (`runs/fourstate`). It covers power-up and the first reset of each domain only, without register access or traffic on the Ethernet port, and it took 4 to 15 minutes of wall time on the shared machine, by load.
@@ -154,4 +154,4 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Frontend testbench gaps.** The frontend testbench does not check the frame error counters after a loss of cleaner lock, and no eye in it reaches the last tap, so the wait state before the registered eye check is not exercised. A `monitor_on` that is not cleared on cleaner loss passes it (design review table, C6).
 - **Commit written during reset.** `param_commit` has no reset term on its request path, so it answers and performs a commit written while `rst` is asserted. The unit testbench lists this as its one miss (`request_in_reset`, `tests/unit/core/known_misses.txt`), as the table of deviations of the reset chapter states.
 - **Register decoder window.** `reg_decode` takes a block's answer up to 16 cycles after the block's request and answers a silent block with a decode error after 21 cycles, as the structure chapter gives. The chapter does not bound a block's own answer time, and an answer later than 16 cycles is lost behind the decode error (`tb_reg_decode`).
-- **CI time** was 24 minutes 13 seconds for a run of `.ci/run` in a fresh clone of commit 1beb18e with an empty HOME, four jobs, on a machine shared with `make full` and a planted-fault run, so over the aim of 20 minutes under that load; it passed. The earlier figure, 14 minutes 43 seconds for commit ec5d295 beside one long simulation, is the better measure of an unloaded run. The commits after 1beb18e change the flow's report scripts, documents and run records only.
+- **CI time** was 20 minutes 25 seconds for a run of `.ci/run` in a fresh clone of commit 77c32cc with an empty HOME, four jobs, on a machine shared with a planted-fault run of four jobs, so 25 s over the aim of 20 minutes under that load; it passed, with the copy check of the ten reset synchronizers and the CI table of planted faults (8 of 8 caught, M019 and M020 among them). An earlier run of commit ec5d295 beside one long simulation took 14 minutes 43 seconds. The commits after 77c32cc change the status columns of the planted-fault tables, run records and documents only.

@@ -207,3 +207,19 @@ New misses:
 | M075 | stage `i + 1` instead of `i - 1` in `timing_copy` | equivalent, as M010 and M055: the line lies in the branch for stages 1 and up, and every instance has `DELAY` 0. M076 was drawn with seed 7 in its place |
 
 After these runs the table holds 76 rows: 33 caught, 13 missed, 4 equivalent, 25 removed and M076 open. Every eligible RTL file but `timing_copy.sv` has a row with a verdict of caught or missed.
+
+M076 (`timing_copy.sv:20`, the stage loop started at 1, `top` check) was then run on the same files and caught in 658 s.
+
+## Rows after the closing changes
+
+The frame builder, readout builder, calibration, halo read and reset changes of commits 0f871fe and c417500 moved the lines of M006, M031, M045, M061, M070 and M072, and the line of M040 had gone with an earlier change of `halo_encode`. Each was set to `removed` with `mark`, and `draw --per-file --seed 8` drew M077 to M081 for the files left without a judged row. They were run on the files of commit c2df51f, whose RTL is the landed one, with `--only M077 M078 M079 M080 M081 --jobs 4 --record`, after new baselines (`halo` 1,918 s, `clock` 1,026 s, `readout` 101 s, `eth` 74 s, `trigger` 59 s).
+
+| Row | File and line | Operator | Check | Result | Time |
+|---|---|---|---|---|---|
+| M077 | `clock/reset_sync.sv:14` | invert_condition | `clock` | caught | 1,275 s |
+| M078 | `eth/eth_tx_builder.sv:125` | bit_index | `eth` | caught | 74 s |
+| M079 | `readout/readout_builder.sv:95` | equality | `readout` | caught | 61 s |
+| M080 | `trigger/halo_links.sv:467` | constant | `halo` | caught | 217 s |
+| M081 | `trigger/tc_group.sv:395` | invert_condition | `trigger` | caught | 63 s |
+
+The table now holds 81 rows: 36 caught, 11 missed, 2 equivalent and 32 removed, and each of the 47 eligible RTL files has a caught or missed row. The misses M006 (reset synchronizer one stage early) and M072 (multiplier `CLK1`) left with their lines, so those two gaps are no longer judged by any row.
