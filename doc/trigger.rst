@@ -40,11 +40,11 @@ The bin uses a restoring division of ``8 * abs(Et)`` by ``E``. The overflow test
 
 The input registers take the cycle that the crossing-rate bus had to spare, so the third channel of a group reaches ``Ec`` and its selection in the last cycle of the crossing. ``ecal`` and ``cand`` of the first two channels of a group are loaded at the end of that cycle from their stage registers, and those of the third channel (``3g + 2``) a cycle later from its own stage register, so that no output is loaded from the gain product or the selection logic. ``ecal[3g + 2]`` and ``cand[3g + 2]`` therefore hold each crossing from one cycle later than the other channels. Their users, the halo encoder and the gather unit, register them once on arrival where the other channels pass a pipeline register and an input register, so the input registers of all channels change in the same cycle and hold the same crossing.
 
-Crossing selection for crossing ``N`` runs in stage 6 while crossing ``N + 1`` of the same channel is there. ``E(N)``, ``Ec(N)``, ``bin(N)`` and ``satw(N)`` come from a delay line of three cycles, ``E(N-1)`` and the early flag of ``N - 1`` from six and three cycles back, and ``spike(N)`` is the output of stage 8 in that cycle. The comparisons are registered one cycle ahead. All selection parameters (``cand_threshold``, ``early_bin``, ``late_bin``) are those of the set of crossing ``N``. A candidate that is not selected is all zero. A selected one carries ``spike``, ``sat``, ``late`` as defined for the veto, ``bin(N)`` and the selected energy. ``sat`` is ``satw(N+1)``, taken from stage 5 beside ``Ec(N+1)``, in the early case and ``satw(N)`` otherwise, and ``late`` uses the same ``sat``.
+Crossing selection for crossing ``N`` runs in stage 6 while crossing ``N + 1`` of the same channel is there. ``E(N)``, ``Ec(N)``, ``bin(N)`` and ``satw(N)`` come from a delay line of three cycles, ``E(N-1)`` and the early flag of ``N - 1`` from six and three cycles back, and ``spike(N)`` is the output of stage 8 in that cycle. The comparisons are registered one cycle ahead, and those that do not need the last quotient bit earlier still. The falling test ``E(N) >= E(N+1)`` is made in two halves of nine bits three cycles ahead and the rising test ``E(N-1) < E(N)`` two cycles ahead, each half registered before the halves are combined. A candidate is taken early exactly when the energy is not falling, so the falling test of the cycle ahead also chooses the energy, the saturation flag and the threshold test, which reach the selection stage as registers. Only the early-bin test waits for the last division step, and both of its outcomes are decoded from the stage registers beside the subtraction, so the carry out meets one multiplexer before the flip-flop. The candidate line holds the fields of every candidate with ``sel`` beside them, and each load from the line clears the fields of a candidate without ``sel``, so the selection drives one flip-flop. All selection parameters (``cand_threshold``, ``early_bin``, ``late_bin``) are those of the set of crossing ``N``. A candidate that is not selected is all zero. A selected one carries ``spike``, ``sat``, ``late`` as defined for the veto, ``bin(N)`` and the selected energy. ``sat`` is ``satw(N+1)``, taken from stage 5 beside ``Ec(N+1)``, in the early case and ``satw(N)`` otherwise, and ``late`` uses the same ``sat``.
 
 The gains and the ratio table are held in LUT RAM, one copy per group addressed by ``{tag.set, slot}`` and ``{tag.set, bin}``, beside the copy that registers read. Register writes reach every copy in the same access, and the copies are refilled after a copy or a load of defaults as described for block 0x0104. The four scalars are held in registers for both sets. Every group handles the same crossing in the same cycle, so ``timing_calib`` picks the scalars of the set of the data once, from a set delay line that matches the group stages, a cycle ahead of their use, and every group registers them. The value of a set does not change when front and back swap, and a set that the data uses is never written, so the registered value is the one of the cycle of use. The refill after a copy or a load of defaults takes its write decisions (default flag, group and place of the gain, default ratio) with the read of each entry, a cycle before the write.
 
-Each group carries the set of its data through its stages in a set line of its own, which starts from a register with ``keep``. Synthesis folds the set register of the ratio read (``set5``) into the read port of the LUT RAM and builds it again without ``keep``, and only its own input keeps that register apart from those of the other groups, which are spread over the die. The set delay line of the scalars in ``timing_calib`` is kept too, because its first register has the same input as the first register of every group. ``tests/unit/frontend/copies_check.py`` checks in the synthesized netlists that the first registers of these lines are separate flip-flops and that no flip-flop reaches the ratio operands of two groups through LUTs. The read address of the gain table is registered from inputs that all groups share (``tag.set`` and ``slot``), so synthesis leaves one flip-flop per address bit for all seven gain tables.
+Each group carries the set of its data through its stages in a set line of its own, which starts from a register with ``keep``. Synthesis folds the set register of the ratio read (``set5``) into the read port of the LUT RAM and builds it again without ``keep``, and only its own input keeps that register apart from those of the other groups, which are spread over the die. The set delay line of the scalars in ``timing_calib`` is kept too, because its first register has the same input as the first register of every group. ``tests/unit/frontend/copies_check.py`` checks in the synthesized netlists that the first registers of these lines are separate flip-flops and that no flip-flop reaches the ratio operands of two groups through LUTs. The slot bits of the gain table's read address are decoded from the group's own ``slot_out`` through a LUT. A read address taken straight from flip-flops is folded into the read port and built again from the inputs that all groups share (``tag.set`` and ``slot``), which left one flip-flop per address bit for all seven gain tables. The copy check also requires that no flip-flop reaches the gain read addresses of two groups through LUTs.
 
 Gather crossbar and veto
 ------------------------

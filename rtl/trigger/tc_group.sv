@@ -110,17 +110,23 @@ module tc_group
     late_bin       <= late_bin_in;
   end
 
-  // input select, channel 3g+s one cycle after slot s
+  // The gain read address is decoded from the group's own slot_out through a
+  // LUT. Synthesis folds a read address that comes straight from flip-flops
+  // into the read port and builds it again from the shared slot and set
+  // inputs, so all groups would share one address register.
+  logic [1:0]  slot_gain;
   filter_t     e_pick, et_pick;
   logic [17:0] gain_pick;
   logic        satw_pick;
+
+  assign slot_gain = (slot_out == 2'd0) ? 2'd2 : slot_out - 2'd1;
 
   always_comb
     if (slot_pick < 2'(CHANNELS)) begin
       e_pick    = filt_e_in[slot_pick];
       et_pick   = filt_et_in[slot_pick];
       satw_pick = filt_satw_in[slot_pick];
-      gain_pick = gain_table[{set_in, slot_pick}];
+      gain_pick = gain_table[{set_in, slot_gain}];
     end else begin
       e_pick    = '0;
       et_pick   = '0;
@@ -224,24 +230,33 @@ module tc_group
   end
 
   logic signed [18:0] trial_d;
-  logic [2:0]  quotient;
   filter_t     e5, ed5;
   ecal_t       ec5;
   bin_t        bin5;
   logic        satw5, set5, positive5;
 
   assign trial_d  = 19'({rest4, 1'b0}) - 19'(e4);
-  assign quotient = overflow4 ? 3'd7 : {quotient4, !trial_d[18]};
 
-  bin_t bin_next;
-
-  always_comb
-    if (!positive4)
-      bin_next = 4'd8;
-    else if (negative4)
-      bin_next = 4'd7 - 4'(quotient);
+  // Both candidates of the last quotient bit are decoded from the stage
+  // registers, so that the subtraction's carry out meets only one mux on its
+  // way to bin5 and early_next.
+  function automatic bin_t bin_of(input logic [2:0] q, input logic positive, input logic negative);
+    if (!positive)
+      return 4'd8;
+    else if (negative)
+      return 4'd7 - 4'(q);
     else
-      bin_next = 4'd8 + 4'(quotient);
+      return 4'd8 + 4'(q);
+  endfunction
+
+  bin_t bin_low0, bin_low1, bin_next;
+  logic early_low0, early_low1;
+
+  assign bin_low0   = bin_of(overflow4 ? 3'd7 : {quotient4, 1'b0}, positive4, negative4);
+  assign bin_low1   = bin_of(overflow4 ? 3'd7 : {quotient4, 1'b1}, positive4, negative4);
+  assign early_low0 = bin_low0 < early_bin;
+  assign early_low1 = bin_low1 < early_bin;
+  assign bin_next   = trial_d[18] ? bin_low0 : bin_low1;
 
   always_ff @(posedge clk) begin
     bin5      <= bin_next;
@@ -341,10 +356,10 @@ module tc_group
 `endif
 
   // history of the same channel, one and two crossings back
-  filter_t e_hist [6];
-  ecal_t   ec_hist [3];
+  filter_t e_hist [4];
+  ecal_t   ec_hist [2];
   bin_t    bin_hist [3];
-  logic    satw_hist [3];
+  logic    satw_hist [2];
   logic    early_hist [3];
 
   always_ff @(posedge clk) begin
@@ -352,57 +367,79 @@ module tc_group
     ec_hist[0]   <= ec5;
     bin_hist[0]  <= bin5;
     satw_hist[0] <= satw5;
-    for (int i = 1; i < 6; i++)
+    for (int i = 1; i < 4; i++)
       e_hist[i] <= e_hist[i-1];
-    for (int i = 1; i < 3; i++) begin
-      ec_hist[i]   <= ec_hist[i-1];
-      bin_hist[i]  <= bin_hist[i-1];
-      satw_hist[i] <= satw_hist[i-1];
-    end
+    ec_hist[1]   <= ec_hist[0];
+    satw_hist[1] <= satw_hist[0];
+    for (int i = 1; i < 3; i++)
+      bin_hist[i] <= bin_hist[i-1];
   end
 
-  // comparisons for the selection stage, one cycle ahead
-  logic rising, falling, early_next, above_next, above_this, late_bin_hit;
+  // The energy tests are registered ahead of the selection stage, so that
+  // only early_next, which needs the last quotient bit, reaches the candidate
+  // line through logic. falling is compared in two halves three cycles ahead,
+  // rising in two halves two cycles ahead.
+  logic fall_high_gt, fall_high_eq, fall_low_ge, fall_ahead;
+  logic rise_high_lt, rise_high_eq, rise_low_lt;
+  logic rising, falling, early_next, late_bin_hit;
 
   always_ff @(posedge clk) begin
-    rising       <= e_hist[4] < e_hist[1];
-    falling      <= e_hist[1] >= e4;
-    early_next   <= bin_next < early_bin;
-    above_next   <= ec4 >= cand_threshold;
-    above_this   <= ec_hist[1] >= cand_threshold;
+    fall_high_gt <= signed'(e2[17:9]) < signed'(e5[17:9]);
+    fall_high_eq <= e5[17:9] == e2[17:9];
+    fall_low_ge  <= unsigned'(e5[8:0]) >= unsigned'(e2[8:0]);
+    fall_ahead   <= fall_high_gt || (fall_high_eq && fall_low_ge);
+    falling      <= fall_ahead;
+    rise_high_lt <= signed'(e_hist[3][17:9]) < signed'(e_hist[0][17:9]);
+    rise_high_eq <= e_hist[3][17:9] == e_hist[0][17:9];
+    rise_low_lt  <= unsigned'(e_hist[3][8:0]) < unsigned'(e_hist[0][8:0]);
+    rising       <= rise_high_lt || (rise_high_eq && rise_low_lt);
+    early_next   <= trial_d[18] ? early_low0 : early_low1;
     late_bin_hit <= bin_hist[1] >= late_bin;
   end
 
-  // crossing selection for the crossing before the one in stage 5
+  // A candidate is taken early exactly when the energy is not falling, so
+  // the energy, the saturation flag and the threshold test are chosen by the
+  // falling test a cycle ahead.
   ecal_t energy;
-  logic  early_case, select_now, late_now, cand_sat;
+  logic  cand_sat, above;
 
-  // an early candidate takes Ec(N+1) and with it the window saturation of N+1
-  assign early_case = !falling && early_next;
-  assign energy     = early_case ? ec5 : ec_hist[2];
-  assign cand_sat   = early_case ? satw5 : satw_hist[2];
-  assign select_now = rising && (falling || early_case) && !early_hist[2]
-                      && (early_case ? above_next : above_this);
+  always_ff @(posedge clk) begin
+    energy   <= fall_ahead ? ec_hist[1] : ec4;
+    cand_sat <= fall_ahead ? satw_hist[1] : satw4;
+    above    <= fall_ahead ? ec_hist[1] >= cand_threshold : ec4 >= cand_threshold;
+  end
+
+  // crossing selection for the crossing before the one in stage 5
+  logic select_now, late_now;
+
+  assign select_now = rising && (falling || early_next) && !early_hist[2] && above;
   assign late_now   = !spike8 && !cand_sat && late_bin_hit;
 
+  // The line holds the candidate's fields whether or not it is selected, and
+  // each load from it keeps them only with sel set, so that select_now drives
+  // one flip-flop.
   cand_t cand_next;
   cand_t cand_line [2];
 
-  assign cand_next = select_now ? '{sel: 1'b1, spike: spike8, sat: cand_sat, late: late_now,
-                                    bin: bin_hist[2], energy: energy} : '0;
+  assign cand_next = '{sel: select_now, spike: spike8, sat: cand_sat, late: late_now,
+                       bin: bin_hist[2], energy: energy};
+
+  function automatic cand_t selected(input cand_t c);
+    return c.sel ? c : '0;
+  endfunction
 
   always_ff @(posedge clk)
     if (rst_q)
       early_hist <= '{default: 1'b0};
     else begin
-      early_hist[0] <= select_now && early_case;
+      early_hist[0] <= select_now && !falling;
       early_hist[1] <= early_hist[0];
       early_hist[2] <= early_hist[1];
     end
 
   always_ff @(posedge clk) begin
     cand_line[0] <= cand_next;
-    cand_line[1] <= cand_line[0];
+    cand_line[1] <= selected(cand_line[0]);
   end
 
   logic unused;
@@ -423,11 +460,11 @@ module tc_group
       ecal[0] <= ec_line;
       ecal[1] <= ec3;
       cand[0] <= cand_line[1];
-      cand[1] <= cand_line[0];
+      cand[1] <= selected(cand_line[0]);
     end
     if (slot_out == 2'd0) begin
       ecal[2] <= ec3;
-      cand[2] <= cand_line[0];
+      cand[2] <= selected(cand_line[0]);
     end
   end
 

@@ -63,8 +63,7 @@ FAMILIES = {
         "frame field load": (r"u_tx_builder\.load_(?:dst_mac|src_mac|dst_ip|src_ip|ports|lengths)", 6, UNEQUAL),
     },
     "timing_calib": {
-        # the set lines of the groups and of the scalars start from the same input; the gain
-        # tables' address copy of set_in is rebuilt from that input and merged into one of them
+        # the set lines of the groups and of the scalars start from the same input
         "set line start": (r"g_group\[\d+\]\.u_group\.set_in|set_line", 8, UNEQUAL),
     },
     "readout": {
@@ -73,11 +72,13 @@ FAMILIES = {
     },
 }
 
-# family: (cell pattern, operand pin pattern, expected number of cells); no flip-flop may reach
-# the operand pins of two cells of a family through LUTs alone
+# family: (cell pattern, operand pin pattern, expected number of owners); the first group of
+# the cell pattern names the owner of a cell, and no flip-flop may reach the operand pins of
+# cells of two owners through LUTs alone
 OPERAND_FAMILIES = {
     "timing_calib": {
-        "ratio operand of each group": (r"g_group\[\d+\]\.u_group\.g_mult\[1\]\.u_mult", r"A\d+", 7),
+        "ratio operand of each group": (r"(g_group\[\d+\]\.u_group\.g_mult\[1\]\.u_mult)", r"A\d+", 7),
+        "gain table read address of each group": (r"(g_group\[\d+\])\.u_group\.gain_table\..*", r"RAD", 7),
     },
 }
 
@@ -147,9 +148,10 @@ def check_operands(top, module, drivers, prefix):
     for family, (cell_pattern, pin_pattern, expected) in OPERAND_FAMILIES.get(top, {}).items():
         sources = {}
         for name, cell in module["cells"].items():
-            if re.fullmatch(prefix + f"(?:{cell_pattern})", name):
+            match = re.fullmatch(prefix + f"(?:{cell_pattern})", name)
+            if match:
                 pins = [bits for port, bits in cell["connections"].items() if re.fullmatch(pin_pattern, port)]
-                sources[name] = operand_sources(module, drivers, pins)
+                sources.setdefault(match.group(1), set()).update(operand_sources(module, drivers, pins))
         reach = {}
         for name, flops in sources.items():
             for flop in flops:
@@ -157,11 +159,11 @@ def check_operands(top, module, drivers, prefix):
         shared = sorted((flop, cells) for flop, cells in reach.items() if len(cells) > 1)
         if len(sources) != expected or shared:
             ok = False
-            detail = [f"{len(sources)} cells found, {expected} expected"]
-            detail += [f"{flop} reaches {len(cells)} cells" for flop, cells in shared[:3]]
+            detail = [f"{len(sources)} owners found, {expected} expected"]
+            detail += [f"{flop} reaches {len(cells)} owners" for flop, cells in shared[:3]]
             print(f"FAIL {top} {family}: " + "; ".join(detail))
         else:
-            print(f"ok   {top} {family}: {expected} cells, {len(reach)} flip-flops, none shared")
+            print(f"ok   {top} {family}: {expected} owners, {len(reach)} flip-flops, none shared")
     return ok
 
 
