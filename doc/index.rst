@@ -19,6 +19,7 @@ The image runs on an LFE5U-85F, speed grade 8, in the CABGA756 package, with pro
    clocks
    resets
    pins
+   floorplan
    interface
    interface_timing
    model

@@ -1,13 +1,67 @@
 Pins and banks
 ==============
 
-The pin plan places the ADC lanes and the timing receiver on the left side (banks 6 and 7), the halo and trigger links on the right side (banks 2 and 3) and the Ethernet PHY and the oscillator on the top (banks 0 and 1). Banks 0, 1, 2, 3, 6 and 7 run at 2.5 V. Banks 4 and 8 carry no user pin.
+The pin plan places the ADC lanes and the timing receiver on the left side (banks 6 and 7), the halo and trigger links on the right side (banks 2 and 3) and the Ethernet PHY and the oscillator on the top (banks 0 and 1).
 
 Package pins, banks, pin functions and DQS groups come from the Trellis database of the LFE5U-85F (``iodb.json``, package CABGA756). The port-to-pin table is ``constraints/pinmap.csv``. ``scripts/pinplan.py`` checks it against the database and against the port list of ``awash_top``, and writes ``constraints/awash_top.lpf`` and the pin table below (``doc/pins_table.rst``). Both outputs are generated and are never edited by hand::
 
     python3 scripts/pinplan.py
 
 The script stops with an error, and writes nothing, on a pin that is not a user I/O of the package, a port whose standard does not match the supply of its bank or of another port in the bank, an LVDS output that is not on the A/B pair of a bank 2, 3, 6 or 7 site, on-chip termination outside those banks, a complement pin that is not the partner of the true pin, a clock on a pin without the needed function, a clock whose frequency differs from the one the specification gives for its port (bunch clock 40.079 MHz, PHY receive clock and oscillator 125 MHz), an LVDS input without the on-chip termination (the board has no termination resistors), a port of ``awash_top`` without a pin (or a pin map entry that is not a port), and a pin used twice. ``tests/pinplan/test_pinplan.py`` and ``tests/pinplan/test_pinplan_rules.py`` show each of these failing.
+
+Banks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Edge
+     - VCCIO
+     - Pins used, of the package pins of the bank
+     - Content
+   * - 0
+     - top
+     - 2.5 V
+     - 1 of 56
+     - 125 MHz oscillator
+   * - 1
+     - top
+     - 2.5 V
+     - 16 of 48
+     - RGMII, MDC, MDIO, PHY reset and interrupt
+   * - 2
+     - right
+     - 2.5 V
+     - 12 of 48
+     - halo links 0 to 2
+   * - 3
+     - right
+     - 2.5 V
+     - 18 of 64
+     - halo links 3 to 5, trigger links
+   * - 4
+     - bottom
+     - not set by the image
+     - 0 of 24
+     - none
+   * - 6
+     - left
+     - 2.5 V
+     - 38 of 64
+     - ADC chips 0 and 1, bunch clock
+   * - 7
+     - left
+     - 2.5 V
+     - 14 of 48
+     - ADC chip 2, bunch-counter reset, Level-1 accept, cleaner lock, busy
+   * - 8
+     - 
+     - not set by the image
+     - 0 of 13
+     - configuration pins only
+
+The package has no bank 5. The image places no pin in banks 4 and 8, so their supplies are chosen by the board. The LPF sets the I/O standard of every port and the termination of every LVDS input. It sets no drive strength, slew rate or pull mode, so every pin has the default of the Trellis flow for its standard.
 
 Differential ports
 ------------------

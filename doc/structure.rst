@@ -108,23 +108,4 @@ Configuration registers (lane delays, reference offsets, link enables, delay tar
 Floorplan
 ---------
 
-The flow fixes three kinds of sites before placement (``flow/sites.py``), because the placer cannot be relied on to keep them together and region constraints stall the static placer's legalisation on some seeds (see the run records).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Sites
-     - Reason
-   * - 80 pedestal tables
-     - block RAM rows 46, 70, 82 and 22 for groups 0 to 3, sites 0 to 19 of the row, the four blocks of a channel side by side
-     - the group's address registers reach only their own row; the rows are those nearest the ADC pins of each group
-   * - 100 filter multipliers
-     - multiplier rows 34 (channels 0 to 4, 12, 13), 58 (5 to 11, 14) and 10 (15 to 19), the five taps of a channel side by side, channels spread evenly over the row
-     - next to the block RAM row of the channel's pedestal group, at most 40 of 52 sites per row, since a full row could not be routed
-   * - divider phase samples
-     - ``X2/Y45`` beside the left CLKDIVF, ``X124/Y45`` beside the right one
-     - the ``CLKOS`` route must stay inside the window of the skew bound (clocks chapter, divider phase check)
-
-The 14 calibration multipliers, the other 41 block RAMs and all logic are placed freely. ``flow/floorplan.py`` holds region constraints per unit for experiments (``make full FLOORPLAN=all``). They are not used in the committed flow.
-
+The fixed sites of the flow, the regions tried and the placement of every unit are given in the floorplan chapter.
