@@ -56,7 +56,7 @@ Banks
      - 14 of 48
      - ADC chip 2, bunch-counter reset, Level-1 accept, cleaner lock, busy
    * - 8
-     - 
+     -
      - not set by the image
      - 0 of 13
      - configuration pins only
