@@ -745,7 +745,8 @@ module adc_frontend
   logic [6:0]  centre_pick;
   logic [6:0]  frame_tap_pick;
   logic        lane_is_frame;
-  logic [13:0] word_late;
+  logic [1:0]  word_late;
+  logic [4:0]  misc_pick;
   logic [2:0]  read_source, source_late;
   logic [1:0]  read_status, status_late;
   logic        read_first, read_second, read_third;
@@ -762,7 +763,9 @@ module adc_frontend
     centre_pick    <= centre[chip_of(int'(lane_index))];
     frame_tap_pick <= frame_tap[2'(lane_index - 5'(NUM_CHANNELS))];
     lane_is_frame  <= lane_index >= 5'(NUM_CHANNELS);
-    word_late      <= word_q;
+    word_late      <= word_q[1:0];
+    for (int i = 0; i < 5; i++)
+      misc_pick[i] <= word_q == 14'(i + 1);
 
     if (we_q)                 read_source <= 3'd0;
     else if (is_lane_config)  read_source <= 3'd1;
@@ -786,7 +789,7 @@ module adc_frontend
   logic        lane_is_frame_q;
   logic [1:0]  chip_late;
 
-  assign chip_late    = word_late[1:0];
+  assign chip_late    = word_late;
   assign tap_offset_q = lane_value[7:0];
 
   always_ff @(posedge clk) begin
@@ -798,15 +801,12 @@ module adc_frontend
     chip_value      <= {margin[chip_late], word_start[chip_late], phase[chip_late],
                         best_length[chip_late], 1'b0, centre[chip_late]};
     errors_value    <= frame_errors[chip_late];
-    misc_value      <= '0;
-    case (word_late)
-      14'h001: misc_value[5:0] <= ref_offset;
-      14'h002: misc_value[8:0] <= {margin[2], margin[1], margin[0], cleaner_in, state, aligned};
-      14'h003: misc_value[2:0] <= latency_minus_one + 3'd1;
-      14'h004: misc_value      <= {fail_count, align_count};
-      14'h005: misc_value      <= {lock_loss_count, error_realign_count};
-      default: ;
-    endcase
+    // the word is decoded a cycle ahead, so the counters meet one and-or level
+    misc_value      <= ({32{misc_pick[0]}} & 32'(ref_offset))
+                     | ({32{misc_pick[1]}} & 32'({margin[2], margin[1], margin[0], cleaner_in, state, aligned}))
+                     | ({32{misc_pick[2]}} & 32'(latency_minus_one + 3'd1))
+                     | ({32{misc_pick[3]}} & {fail_count, align_count})
+                     | ({32{misc_pick[4]}} & {lock_loss_count, error_realign_count});
     source_late <= read_source;
     status_late <= read_status;
     read_second <= !rst_regs && read_first;

@@ -64,13 +64,21 @@ module filter_bank
   (* keep *) always_ff @(posedge clk) ring_control <= slot_mark ? 3'b001 : {ring_control[1:0], ring_control[2]};
 
   // The window shift, the operand selects and the output enables take a ring per channel, which
-  // keeps each ring net to about 150 loads.
+  // keeps each ring net to about 150 loads. Each channel reloads its ring from a marker copy of
+  // its own, taken a cycle ahead from the slot port, so the marker crosses the die from register
+  // to register.
   logic [2:0] channel_ring [NUM_CHANNELS];
+  logic       mark_ahead;
+
+  always_ff @(posedge clk) mark_ahead <= slot == 2'd0;
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel_ring
     logic [2:0] ring_channel;
+    logic       mark_channel;
 
-    (* keep *) always_ff @(posedge clk) ring_channel <= slot_mark ? 3'b001 : {ring_channel[1:0], ring_channel[2]};
+    (* keep *) always_ff @(posedge clk) mark_channel <= mark_ahead;
+
+    (* keep *) always_ff @(posedge clk) ring_channel <= mark_channel ? 3'b001 : {ring_channel[1:0], ring_channel[2]};
 
     assign channel_ring[ch] = ring_channel;
   end

@@ -230,19 +230,14 @@ module gather_veto
   end
 
   // Parameters of the crossing in the units: the own part reads them in the
-  // crossing before the halo codes, the halo part one crossing later.
-  ecal_t       veto_threshold;
-  logic [3:0]  iso_ratio;
+  // crossing before the halo codes, the halo part one crossing later. The
+  // threshold and ratio feed adders in every cycle, so each unit loads its own.
   ecal_t       halo_value [7];
   logic        role;
 
   assign role = tag_own.set != front_set;
 
   always_ff @(posedge clk) begin
-    if (slot_param == 2'd2) begin
-      veto_threshold <= role ? back[VETO_THRESHOLD] : front[VETO_THRESHOLD];
-      iso_ratio      <= role ? back[ISO_RATIO][3:0] : front[ISO_RATIO][3:0];
-    end
     if (slot_param == 2'd0)
       for (int i = 0; i < 7; i++)
         halo_value[i] <= role ? back[HALO_VALUE+i] : front[HALO_VALUE+i];
@@ -259,6 +254,14 @@ module gather_veto
     logic            unit_valid [3][2];
     crystal_result_t unit_result [3];
     logic [1:0]      phase_own, phase_pick;
+    ecal_t           veto_threshold;
+    logic [3:0]      iso_ratio;
+
+    (* keep *) always_ff @(posedge clk)
+      if (slot_param == 2'd2) begin
+        veto_threshold <= role ? back[VETO_THRESHOLD] : front[VETO_THRESHOLD];
+        iso_ratio      <= role ? back[ISO_RATIO][3:0] : front[ISO_RATIO][3:0];
+      end
 
     // own phase copies: phase_own leads the slot by one, phase_pick equals it; the halo
     // codes picked by phase_pick are used a cycle later, in the phase that trails the slot

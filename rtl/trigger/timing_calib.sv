@@ -173,7 +173,8 @@ module timing_calib
   logic [4:0]  fill_entry, fill_step;
   logic        fill_gain_due, fill_ratio_due;
   logic [1:0]  fill_place;
-  logic [GROUPS-1:0] fill_group;
+  logic [GROUPS-1:0] fill_group, fill_group_now;
+  logic [1:0]  fill_place_now;
   coef_t       fill_ratio_default;
   logic [19:0] gain_default;
   logic [15:0] ratio_default;
@@ -185,6 +186,8 @@ module timing_calib
     fill_copy     = 1'b0;
     fill_bank     = 1'b0;
     fill_entry    = '0;
+    fill_place_now = '0;
+    fill_group_now = GROUPS'(1);
     gain_default  = '0;
     ratio_default = '0;
   end
@@ -210,6 +213,8 @@ module timing_calib
       fill_copy  <= ctl.copy_start;
       fill_bank  <= !ctl.active;
       fill_entry <= '0;
+      fill_place_now <= '0;
+      fill_group_now <= GROUPS'(1);
     end else if (fill_busy && !register_busy) begin
       gain_read  <= {!fill_bank, fill_entry};
       ratio_read <= {!fill_bank, fill_entry[3:0]};
@@ -220,10 +225,14 @@ module timing_calib
       // copy or load of defaults takes the branch above)
       fill_gain_due      <= fill_copy || gain_default[fill_entry];
       fill_ratio_due     <= fill_entry < 5'd16 && (fill_copy || ratio_default[fill_entry[3:0]]);
-      fill_place         <= place(fill_entry);
-      fill_group         <= one_group(fill_entry);
+      fill_place         <= fill_place_now;
+      fill_group         <= fill_group_now;
       fill_ratio_default <= DEF_SHAPE_RATIO[fill_entry[3:0]];
       fill_entry <= fill_entry + 5'd1;
+      // place and group of the entry follow it as counters, not as decodes of it
+      fill_place_now <= (fill_place_now == 2'd2) ? 2'd0 : fill_place_now + 2'd1;
+      if (fill_place_now == 2'd2)
+        fill_group_now <= fill_group_now << 1;
       if (fill_entry == 5'd19)
         fill_busy <= 1'b0;
     end
