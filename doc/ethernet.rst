@@ -271,7 +271,7 @@ The payload is read one request-buffer entry or event word ahead, so the next on
 Management
 ----------
 
-``MDIO_COMMAND`` starts a clause 22 MDIO transfer: 32 preamble bits, start, operation, PHY address, register, turnaround and 16 data bits, at MDC = ``clk_eth`` / 64 = 1.95 MHz. ``mdio_o`` changes after the falling edge of MDC and ``mdio_i`` is sampled just before the rising edge. A command is started only by a new sequence number, so a repeated register request does not repeat a transfer. ``MDIO_STATUS`` shows when it is done.
+``MDIO_COMMAND`` starts a clause 22 MDIO transfer: 32 preamble bits, start, operation, PHY address, register, turnaround and 16 data bits, at MDC = ``clk_eth`` / 64 = 1.95 MHz. ``mdio_o`` changes after the falling edge of MDC and ``mdio_i`` is sampled just before the rising edge. A command is started only by a new sequence number, so a repeated register request does not repeat a transfer. ``MDIO_STATUS`` shows when it is done. While no transfer runs, ``mdc`` is low and ``mdio`` is released. ``rst_eth`` cuts a transfer in progress, holds ``mdc`` low and ``mdio`` released from its second cycle, and the transfer does not resume.
 
 ``phy_reset_n`` is low for 2^21 cycles (16.8 ms) after device configuration and while ``LINK_CONTROL.phy_reset`` is set. ``rst_eth`` does not reset the PHY, because that would drop the link for the whole auto-negotiation.
 
@@ -469,11 +469,13 @@ Yosys reports 2,692 ``LUT4``, 397 ``CCU2C``, 6 ``TRELLIS_DPR16X4`` and 3,876 ``T
 Verification
 ------------
 
-``tests/unit/eth/run_tb.sh`` builds and runs three Verilator testbenches and decodes the frame log of the first with ``model/regproto.py``. ``tests/unit/eth/test_regproto.py`` tests the reference encoder and decoder.
+``tests/unit/eth/run_tb.sh`` builds and runs five Verilator testbenches and decodes the frame log of the first with ``model/regproto.py``. ``tests/unit/eth/test_regproto.py`` tests the reference encoder and decoder.
 
-``tb_eth_port`` drives the RGMII pins from a frame-level PHY model, with RXC 100 ppm slow and the I/O cells modelled by ``rtl/sim/ecp5``. It checks ARP replies, a write and read back in every target domain, a repeated request with the same response, a 120-operation request, frames with a bad FCS, a malformed payload and an unknown port (not answered, counted), requests to ``clk_proc`` in reset (DOWN) and with its clock stopped (UNKNOWN for the operation held, then DOWN for a write that must not be performed), a ``clk_proc`` reset in the middle of a 120-operation request, a request whose preamble starts in the first cycle after ``rst_eth``, RXC stopping in the middle of a request and a request queued in the cycle in which ``link_up`` returns, readout events of 1 to 800 words with random stalls of the stream, register requests during heavy readout, the link going down during readout (no word taken while down, every event delivered once and in order), and an MDIO command repeated with the same sequence number.
+``tb_eth_port`` drives the RGMII pins from a frame-level PHY model, with RXC 100 ppm slow and the I/O cells modelled by ``rtl/sim/ecp5``. It checks ARP replies, a write and read back in every target domain, a repeated request with the same response, a 120-operation request, frames with a bad FCS, a malformed payload and an unknown port (not answered, counted), requests to ``clk_proc`` in reset (DOWN) and with its clock stopped (UNKNOWN for the operation held, then DOWN for a write that must not be performed), a ``clk_proc`` reset in the middle of a 120-operation request, a request whose preamble starts in the first cycle after ``rst_eth``, RXC stopping in the middle of a request and a request queued in the cycle in which ``link_up`` returns, readout events of 1 to 800 words with random stalls of the stream, register requests during heavy readout, the link going down during readout (no word taken while down, every event delivered once and in order), an MDIO command repeated with the same sequence number, an MDIO transfer cut by ``rst_eth`` (``mdc`` low and ``mdio`` released from the third cycle of every ``rst_eth``, no MDC edge afterwards), and reads of the last counter and of the unused offsets after it (``0x6C``, ``0x70``, ``0x7C``, DECODE) and a write to ``0x6C`` (DECODE).
 
-``tb_eth_reg_bridge`` tests the bridge alone: a write and a read to a block that never answers (DECODE, no data, the next access served), an access in each of the first 80 cycles after a ``rst_proc`` and after a ``rst_eth``, ``rst_proc`` at 40 points of a write and ``clk_proc`` stopping at 30 points of a write, where OK must leave the new value, DOWN the old one, and only UNKNOWN either (OK 24, DOWN 10, UNKNOWN 36 in the last run, and every answer must occur at least once), ``rst_eth`` at 40 points of a read, ``clk_proc`` stopping at 30 points of a read while a second request is pending when it returns (no stale answer is taken), and ``clk_proc`` stopping with a request held while 20 more requests arrive (all answered DOWN, the next one after the clock returns is right).
+At every pull of the last byte of an entry or of an event word, ``tb_eth_port`` also checks that the final-entry or final-word flag of ``eth_tx_builder``, which lags its index by one cycle, already equals the comparison of the index with the count (296 entries and 12,797 words in the last run). A copy whose final-word flag lags by two cycles fails it at the last word of every readout packet, and a copy whose final-entry flag is also set one entry early fails it and the frame checks. A final-entry flag two cycles late still passes, because the index of an entry changes 12 bytes before its last byte is read.
+
+``tb_eth_reg_bridge`` tests the bridge alone: a write and a read to a block that never answers (DECODE, no data, the next access served), an access in each of the first 80 cycles after a ``rst_proc`` and after a ``rst_eth``, a write in the first cycle after a ``rst_eth`` (DOWN, not performed), an acknowledge on ``proc_rsp`` that no request asked for in the first cycle after a ``rst_proc`` (not taken, the waiting read answered DOWN), no ``proc_req`` in the 32 cycles after any ``rst_proc``, ``rst_proc`` at 40 points of a write and ``clk_proc`` stopping at 30 points of a write, where OK must leave the new value, DOWN the old one, and only UNKNOWN either (OK 24, DOWN 11, UNKNOWN 35 in the last run, and every answer must occur at least once), ``rst_eth`` at 40 points of a read, ``clk_proc`` stopping at 30 points of a read while a second request is pending when it returns (no stale answer is taken), and ``clk_proc`` stopping with a request held while 20 more requests arrive (all answered DOWN, the next one after the clock returns is right).
 
 ``tests/unit/eth/power_up.sh`` builds ``tb_eth_regs_power`` with ``--x-initial unique`` and runs it with ``+verilator+rand+reset+2`` for seeds 1 to 60. ``eth_regs`` starts from random values in every register without a power-up value, a write to ``BOARD_MAC_HIGH`` and one to ``BOARD_IP`` arrive while ``rst`` is asserted, and a write to ``BOARD_IP`` arrives in the first cycle after ``rst``. Every configuration register must keep its default, no answer may come during ``rst``, and the first write after it must be answered OK and performed. The version without power-up values and without the ``rst`` terms in the request stages failed on all 60 seeds (a changed ``BOARD_MAC_HIGH`` or an answer during ``rst``).
 
@@ -521,6 +523,12 @@ Verification
 
 No FIFO write may occur while ``rst_rx`` is asserted. Copies of ``eth_rx_mac`` with ``>=`` for ``>`` in the test against 1522 bytes, without ``RX_ER`` in the preamble test, and without the lost-byte term in the frame error each fail it. The ``default`` branch of the frame state cannot be reached, because the state register only takes the five named values.
 
+``tb_eth_link`` drives ``eth_link`` alone with RXC running and the in-band status enabled. After each of 24 resets it takes the in-band status down 0 to 23 RXC cycles after ``rst_eth`` falls, so the link is lost in every state of the receive reset handshake, and it checks that ``rst_rx`` is high in every cycle in which ``link_up`` is low, and that the receive path leaves reset when the link returns. A copy that does not assert the reset request when the link is lost in the release state fails it.
+
+``tb_eth_async_fifo`` drives the two-domain FIFO alone with its write side on a clock 100 ppm slow, resets both sides as ``eth_port`` does with 0 to 16 words inside, writes from the first write cycle after ``rst_rx`` and reads from the first read cycle after ``rx_fifo_rst``. The read side must be empty during its reset and in its first cycle, and every word written after the reset must be read once and in order. A copy whose read side keeps its synchronized write pointer through the reset fails it.
+
+A copy of the bridge whose ``clk_proc`` half waits 2 cycles instead of 32 after its reset fails ``tb_eth_reg_bridge``, because the reads around the first cycle after ``rst_proc`` are answered before the quiet time ends and requests reach the ``clk_proc`` bus within it.
+
 A copy of the bridge that answers DOWN for every operation it gives up on, whether or not it had handed it over, fails ``tb_eth_reg_bridge`` with 12 writes that were answered DOWN and performed. A copy whose ``clk_proc`` half never gives up on a silent block fails it on the three silent-block checks.
 
-Not covered: a request in the first cycle after ``rst_proc`` through the Ethernet path (covered in ``tb_eth_reg_bridge`` only), the in-band status path with ``use_inband`` set, MDIO read data from a PHY model, an overflow of the receive FIFO in the whole port (``tb_eth_rx_mac`` covers the MAC side of it), and the PHY and board timing of the RGMII pins.
+Not covered: a request in the first cycle after ``rst_proc`` through the Ethernet path (covered in ``tb_eth_reg_bridge`` only), the in-band status path with ``use_inband`` set in the whole port (``tb_eth_link`` covers ``eth_link`` alone), MDIO read data from a PHY model, an overflow of the receive FIFO in the whole port (``tb_eth_rx_mac`` covers the MAC side of it), and the PHY and board timing of the RGMII pins.

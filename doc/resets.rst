@@ -80,13 +80,13 @@ The latency of every unit is the same after each reset, because every unit resta
      - Reset
      - Kept
    * - ``proc_timing``
-     - bunch counter, orbit count, crossing number, bunch-counter lock, sampled pins, bunch-counter reset, miss and accept counts, every field of ``tm`` except the slot
-     - ``BCR_OFFSET``, ``SAMPLE_SLOT``, the slot, which follows the divider
+     - bunch counter, orbit count, crossing number, bunch-counter lock, the taken and held pin levels, bunch-counter reset, miss and accept counts, every field of ``tm`` except the slot
+     - ``BCR_OFFSET``, ``SAMPLE_SLOT``, the slot, which follows the divider, and the I/O registers of ``bcr`` and ``l1a``, which take the pins at every edge
    * - ``reg_decode``
      - busy flag and time-out, request and answer flags (which also start cleared at device configuration)
      - nothing else
    * - ``param_commit``
-     - nothing
+     - nothing. A register request that arrives while ``rst`` is asserted is neither answered nor performed.
      - active set, sequence numbers, commit state and counts. A commit armed before the reset switches at the first end of an orbit after it.
    * - ``adc_frontend``
      - alignment sequencer (idle, ``aligned`` low), DELAYF controls, frame-lane tap counts, crossing tags, alignment, failure, realignment, lock-loss and frame-error counts
@@ -190,6 +190,9 @@ clk_eth reset
    * - RGMII transmit
      - A frame in progress is cut and leaves the PHY as a short frame with a bad FCS.
      - idle until the next frame
+   * - MDIO (``mdc``, ``mdio``)
+     - A transfer in progress is cut. ``mdc`` is low and ``mdio`` is released from the second ``clk_eth`` edge of the reset.
+     - idle until a command with a new sequence number
 
 clk_rx reset
 ------------
@@ -331,6 +334,77 @@ Verification
 
 The top-level test ``clock_stop`` (``python3 tests/tb/run.py --short``) runs the whole image through a stop of the bunch clock with the shortened waits of the short runs (20 us stable clock, PLL model lock 20 us). The trigger pins carried 1,899 control words in the 1,900 slots of the stop, trigger data came back 3.14 orbits and halo data 5.14 orbits after the clock returned, and every word after that matched the model.
 
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbenches of the register path and the Ethernet port drive an access in the first cycle after a reset ends, that is in the cycle whose closing edge is the first to sample the reset low, and check the outcome given in the tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Reset
+     - Access in the first cycle
+     - Outcome checked
+     - Test
+   * - register bridge, ``clk_eth`` half
+     - ``rst_eth``, 4 to 11 cycles
+     - a write
+     - answered DOWN without outcome unknown, no request on the ``clk_proc`` bus, the register keeps its value
+     - ``tb_eth_reg_bridge``, write in the first cycle after a ``clk_eth`` reset
+   * - register bridge, ``clk_eth`` half
+     - ``rst_proc``
+     - a read in the first ``clk_eth`` cycle and in each of the 79 after it
+     - DOWN until both halves are out of reset, then the stored value
+     - ``tb_eth_reg_bridge``, read in each cycle after a ``clk_proc`` reset
+   * - register bridge, ``clk_proc`` half
+     - ``rst_proc``
+     - an acknowledge on ``proc_rsp`` that no request asked for, while a read waits on the ``clk_eth`` side
+     - the acknowledge is not taken, the read is answered DOWN and the next read returns its own value; no ``proc_req`` in the 32 cycles after any ``rst_proc``
+     - ``tb_eth_reg_bridge``, stray answer in the first cycle after a ``clk_proc`` reset
+   * - receive FIFO (``eth_async_fifo``), write side
+     - ``rst_rx``
+     - a write in the first cycle and the two after it
+     - not full, every word read once and in order
+     - ``tb_eth_async_fifo``
+   * - receive FIFO, read side
+     - ``rx_fifo_rst``, released 1 to 7 read cycles after three words were written behind ``rst_rx``, with 0 to 16 words left from before the reset
+     - a read in the first cycle
+     - empty in that cycle, then exactly the words written after the reset
+     - ``tb_eth_async_fifo``
+   * - RGMII receive (``eth_rx_mac``)
+     - ``rst_rx``
+     - a preamble that starts in the first cycle
+     - the frame is received whole with a good FCS
+     - ``tb_eth_rx_mac``, frame in the first cycle after ``rst_rx``
+   * - host register requests (``eth_rx_mac``, ``eth_rx_parser``)
+     - ``rst_eth``
+     - a request frame queued at the edge that ends the reset, whose preamble starts within two RXC cycles while ``rst_rx`` is still asserted
+     - received and answered
+     - ``tb_eth_port``, request starting in the first cycle after a ``clk_eth`` reset
+   * - receive reset handshake (``eth_link``)
+     - ``rst_eth``, then the link lost 0 to 23 RXC cycles after it, in every state of the handshake
+     - none
+     - ``rst_rx`` is high in every cycle in which ``link_up`` is low
+     - ``tb_eth_link``
+   * - MDIO
+     - ``rst_eth`` in the middle of a read transfer
+     - none
+     - ``mdc`` low and ``mdio`` released from the third cycle of every ``rst_eth``, no MDC edge in the 2,000 cycles after the reset
+     - ``tb_eth_port``, MDIO transfer cut by ``rst_eth``
+   * - ``clk_proc`` register bus (``reg_decode``)
+     - ``rst`` of the unit, 2 cycles
+     - a request to each block
+     - passed to that block alone and answered
+     - ``tb_reg_decode``, ``after_reset``
+   * - ``param_commit``
+     - ``rst`` of the unit
+     - a status read in the first cycle, after resets in each commit state
+     - answered with the state held through the reset
+     - ``tb_param_commit``, ``reset_idle``, ``reset_waiting``, ``reset_draining``, ``reset_copying``
+
+The top-level testbench reaches the first access after a reset only one register operation or frame after it.
+
 What is not yet covered: the recovery of the ADC lanes and halo links at the real waits (the long run has not been made), and the reset of each domain alone in mid-traffic with an access in the first cycle after it ends at the top level (the ``domain_resets`` test, a known miss until the top-level testbench has a register path). The port outcomes above for ``clk_eth`` and ``clk_rx`` are shown by the Ethernet port testbench. Those for ``clk_proc`` and ``clk_link`` are read from the RTL and not yet shown by a test. The PLL retry is shown only in the supervisor testbenches, because the top-level PLL model locks at every attempt.
 
 Deviations
@@ -347,9 +421,6 @@ The RTL differs from the rules above in these places.
    * - ``adc_frontend`` (``do_write``), ``pedestal_baseline`` (``do_write``, ``clear_request``), ``filter_bank`` (``reg_write``)
      - A write whose request reached the unit in the last cycle before its reset is performed in the first reset cycle, without an answer.
      - no write while in reset
-   * - ``param_commit`` (register process)
-     - Answers and accepts a commit during a ``clk_proc`` reset, because it has no reset term.
-     - no transfer accepted while the rest of ``clk_proc`` is in reset
    * - ``adc_frontend`` (frame-lane tap count)
      - The tap count of a frame lane reads 0 from the reset until the sequencer loads the DELAYF again, while the cell keeps its old tap.
      - the tap of the cell

@@ -98,6 +98,61 @@ The register bus of each domain carries one request at a time. A request is a on
      - 3
      - given by the bridge when ``clk_proc`` is in reset or absent
 
+Answer bounds
+~~~~~~~~~~~~~
+
+``reg_decode`` takes a block's answer if its ``ack`` is high at most 16 cycles (``REG_ACK_TIMEOUT``) after the cycle in which the block's ``req`` is high. An answer that comes later is lost behind the decode error of the time-out. Every ``clk_proc`` block therefore answers after a fixed number of register stages, and the table gives the worst case of each, counted from the cycle of its ``req`` to the cycle of its ``ack`` and read from its answer path in the RTL. The longest is the baseline table read of ``pedestal_baseline`` with 12 cycles, which leaves 4 cycles to the decoder's limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Unit
+     - Answer path
+     - Bound
+   * - ``0x0100``
+     - ``proc_timing``
+     - answer register
+     - 1
+   * - ``0x0101``
+     - ``adc_frontend``
+     - input register, request register, three read stages, answer register (1 + 1 + 3 + 1)
+     - 6
+   * - ``0x0102``
+     - ``pedestal_baseline``
+     - Registers and sums take the input register, the request register, three answer stages and the answer register (6). A baseline table read takes the input and request registers (2), the start of the read (1), the count to 5 (4), one more cycle when that count falls in slot 1 of the control ring (1), then the take, late and final stages and the answer register (4), so 2 + 1 + 4 + 1 + 4.
+     - 12
+   * - ``0x0103``
+     - ``filter_bank``
+     - Writes and other registers take the input, request and answer registers (3). A coefficient read takes the input register, the read address, the image memory, its output register and the answer register (5).
+     - 5
+   * - ``0x0104``
+     - ``timing_calib``
+     - request, decode, pick, answer (the answer register drives ``ack``)
+     - 4
+   * - ``0x0105``
+     - ``halo_links``
+     - request, answer, answer register. The counter sequencer yields the memory to the request, so the read never waits.
+     - 3
+   * - ``0x0106``
+     - ``gather_veto``
+     - request, decode, pick, answer (the answer register drives ``ack``)
+     - 4
+   * - ``0x0107``
+     - ``trigger_out``
+     - request, decode, answer (the answer register drives ``ack``)
+     - 3
+   * - ``0x0108``
+     - ``readout``
+     - two request registers and the answer register. The capture memory is read with the request and registered in its blocks.
+     - 3
+   * - ``0x0109``
+     - ``param_commit``
+     - answer register
+     - 1
+
+The top-level testbench binds a checker to ``reg_decode`` (``reg_answer_check`` in ``tests/tb/tb_dut.sv``) that stops the run when a block answers later than its bound, and the ``block_bounds`` case of ``tb_reg_decode`` runs each block at every delay up to its bound under the same check. A change that lengthens an answer path must update this table and both checkers.
+
 Parameter sets
 --------------
 

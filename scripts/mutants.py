@@ -47,6 +47,9 @@ CHECK_OF_RTL = [
     ("rtl/trigger/", "trigger"),
     ("rtl/readout/", "readout"),
     ("rtl/eth/", "eth"),
+    ("rtl/core/param_commit", "core"),
+    ("rtl/core/reg_decode", "core"),
+    ("rtl/core/timing_copy", "core"),
     ("rtl/core/", "top"),
     ("rtl/top/", "top"),
     ("rtl/pkg/", "top"),
@@ -109,6 +112,7 @@ CHECKS = {
     "halo": {"steps": [{"cmd": ["python3", "tests/unit/halo/run.py", "--jobs", "2"], "kind": "halo"}], "timeout": 3600,
              "cores": 2},
     "readout": {"steps": [{"cmd": ["sh", "tests/unit/readout/run.sh", "5"], "kind": "readout"}], "timeout": 1800},
+    "core": {"steps": [{"cmd": ["sh", "tests/unit/core/run.sh"], "kind": "core"}], "timeout": 900},
     # run_tb.sh shows only the last lines of each testbench log, so the verdict lines are shown after it
     "eth": {"steps": [{"cmd": ["sh", "-c", "sh tests/unit/eth/run_tb.sh; status=$?; "
                                "grep -H -E '\\bFAIL\\b|^PASS' build/eth/sim/tb_*.log; exit $status"],
@@ -125,10 +129,10 @@ CHECKS = {
 
 # baselines start longest first; rows of the short checks go first, so that their misses are known
 # within minutes, then the long checks, longest first
-CHECK_ORDER = ["halo", "top", "clock", "frontend", "flow", "readout", "model", "eth", "trigger_cells", "trigger",
-               "pinmap", "pinplan"]
-ROW_ORDER = ["trigger", "trigger_cells", "eth", "readout", "model", "pinplan", "pinmap", "frontend", "halo", "top",
-             "clock", "flow"]
+CHECK_ORDER = ["halo", "top", "clock", "frontend", "flow", "readout", "model", "eth", "core", "trigger_cells",
+               "trigger", "pinmap", "pinplan"]
+ROW_ORDER = ["trigger", "trigger_cells", "core", "eth", "readout", "model", "pinplan", "pinmap", "frontend", "halo",
+             "top", "clock", "flow"]
 
 # files that no check reads, so a change there keeps the cached baselines and rows; no check calls
 # make, and of doc/ the checks read only the register chapters and the pin table
@@ -697,7 +701,8 @@ def history_problems(path):
         if show.returncode == 0:
             versions.append((commit[:10], list(csv.DictReader(io.StringIO(show.stdout)))))
     versions.append(("working tree", read_table(path)))
-    fixed = ("id", "seed", "file", "line", "original", "operator", "mutated", "check")
+    # the check may move to the testbench that sees the fault, with the move in the reason
+    fixed = ("id", "seed", "file", "line", "original", "operator", "mutated")
     problems = []
     # a row is run only after it is committed
     committed = {r["id"] for r in versions[-2][1]} if len(versions) > 1 else set()
@@ -712,8 +717,14 @@ def history_problems(path):
                 problems.append(f"row {row['id']} of {older_name} is missing in {newer_name}")
             elif any(row.get(c) != other.get(c) for c in fixed):
                 problems.append(f"row {row['id']} changed between {older_name} and {newer_name}")
-            elif row.get("status") in ("equivalent", "removed") and other["status"] != row["status"]:
-                problems.append(f"row {row['id']} left status {row['status']} in {newer_name}")
+            elif row.get("check") != other.get("check") and \
+                    f"moved from the {row.get('check')} check" not in other.get("reason", ""):
+                problems.append(f"row {row['id']} changed its check between {older_name} and {newer_name} "
+                                f"without 'moved from the {row.get('check')} check' in its reason")
+            elif row.get("status") == "removed" and other["status"] != "removed":
+                problems.append(f"row {row['id']} left status removed in {newer_name}")
+            elif row.get("status") == "equivalent" and other["status"] not in ("equivalent", "removed"):
+                problems.append(f"row {row['id']} left status equivalent in {newer_name}")
     return problems, f"append-only rule checked over {len(versions) - 1} committed versions"
 
 
@@ -820,6 +831,7 @@ VERDICTS = {
     "readout": (r"^PASS \S+: ", r"^FAIL (?!build )", r"^FAIL build "),
     "halo": (r"^halo tb: (\d+) of \1 as expected, \d+ listed misses$", r"^MISS ", r"^halo tb: build failed"),
     "eth": (r"^PASS$", r"\bFAIL\b", None),
+    "core": (r"^PASS tb_param_commit$", r"^FAIL ", r"^FAIL \S+: build failed"),
     "top": (r"^[1-9]\d* passed, 0 failed$", r"^FAIL (?!build:)", r"^FAIL build:"),
 }
 # a failure that is only a time-out of the testbench's own judges nothing, like a time-out of the row

@@ -50,7 +50,7 @@ module param_commit
   logic commit_write;
   logic switch_point;
 
-  assign commit_write = reg_req.req && reg_req.we && reg_req.addr[15:2] == 14'h0 && state == IDLE
+  assign commit_write = reg_req.req && !rst && reg_req.we && reg_req.addr[15:2] == 14'h0 && state == IDLE
                         && reg_req.wdata[15:0] != active_seq;
   assign switch_point = tm.first && tm.bcid == 12'(CROSSINGS_PER_ORBIT - 1) && all_done;
 
@@ -116,11 +116,14 @@ module param_commit
     endcase
   end
 
-  // registers
+  // registers; a request during rst is neither answered nor performed, while the
+  // commit state above runs on through the reset
   always_ff @(posedge clk) begin
     reg_rsp       <= '0;
     load_defaults <= 1'b0;
-    if (reg_req.req) begin
+    if (rst) begin
+      reg_rsp <= '0;
+    end else if (reg_req.req) begin
       reg_rsp.ack <= 1'b1;
       case (reg_req.addr[15:2])
         14'h0: begin

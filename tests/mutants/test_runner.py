@@ -242,3 +242,29 @@ def test_results_written_as_rows_end(repo):
     mutants.end_session(proc.pid)
     assert left == []
     assert "| M001 |" in (mutants.WORK / "table-results.md").read_text()
+
+
+def test_history_rule(repo):
+    table = repo / "table.csv"
+    rows = [table_row("M001", "fail"), table_row("M002", "fail")]
+    rows[1]["status"], rows[1]["reason"] = "equivalent", "same output"
+    mutants.write_table(table, rows)
+    subprocess.run(["git", "add", "table.csv"], cwd=repo, check=True)
+    subprocess.run(["git", "-c", "user.name=ci", "-c", "user.email=ci@localhost", "commit", "-q", "-m", "table"],
+                   cwd=repo, check=True)
+    assert mutants.history_problems(table)[0] == []
+
+    # a moved check needs the move in its reason; an equivalent row may only go to removed
+    rows[0]["check"] = "fake2"
+    mutants.write_table(table, rows)
+    assert any("changed its check" in p for p in mutants.history_problems(table)[0])
+    rows[0]["reason"] = "moved from the fake check to the testbench that sees the fault"
+    rows[1]["status"] = "removed"
+    mutants.write_table(table, rows)
+    assert mutants.history_problems(table)[0] == []
+    rows[1]["status"] = "open"
+    rows[0]["mutated"] = "pass"
+    mutants.write_table(table, rows)
+    problems = mutants.history_problems(table)[0]
+    assert any("left status equivalent" in p for p in problems)
+    assert any("M001 changed between" in p for p in problems)

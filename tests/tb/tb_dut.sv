@@ -57,6 +57,14 @@ module tb_dut #(
     .osc_125      (osc_clk)
   );
 
+  // answer bound of every clk_proc block behind the register decoder
+  bind reg_decode reg_answer_check #(.NUM_BLOCKS(NUM_BLOCKS)) u_answer_check (
+    .clk     (clk),
+    .rst     (rst),
+    .blk_req (blk_req),
+    .blk_rsp (blk_rsp)
+  );
+
   assign probe_learning = u_top.u_core.u_pedestal_baseline.learning;
   assign probe_bcid = u_top.u_core.adc_tag.bcid;
 
@@ -143,6 +151,47 @@ module tb_dut #(
       $fwrite(dump_fd, "\nr %0d %0d", u_top.u_core.result_tag.bcid, u_top.u_core.result_tag.valid);
       for (int i = 0; i < 20; i++) $fwrite(dump_fd, " %0d", u_top.u_core.result[i].sel ? u_top.u_core.result[i].energy : 0);
       $fwrite(dump_fd, "\n");
+    end
+
+endmodule
+
+// Stops the run when a block answers later than its bound, given in cycles from the cycle of
+// its request to the cycle of its answer (design structure chapter, Answer bounds). The bounds
+// are in block order and each lies within the 16 cycles that reg_decode waits.
+module reg_answer_check
+  import awash_pkg::*;
+#(
+  parameter int NUM_BLOCKS = NUM_PROC_BLOCKS,
+  parameter int BOUND [NUM_PROC_BLOCKS] = '{1, 6, 12, 5, 4, 3, 4, 3, 3, 1}
+) (
+  input logic     clk,
+  input logic     rst,
+  input reg_req_t blk_req [NUM_BLOCKS],
+  input reg_rsp_t blk_rsp [NUM_BLOCKS]
+);
+
+  int age [NUM_BLOCKS];
+
+  initial
+    for (int b = 0; b < NUM_BLOCKS; b++)
+      age[b] = -1;
+
+  always @(posedge clk)
+    for (int b = 0; b < NUM_BLOCKS; b++) begin
+      if (rst) begin
+        age[b] = -1;
+      end else begin
+        if (age[b] >= 0)
+          age[b]++;
+        if (age[b] >= 0 && blk_rsp[b].ack) begin
+          age[b] = -1;
+        end else if (age[b] >= BOUND[b]) begin
+          $fatal(1, "register block %0d gave no answer within its bound of %0d cycles", b, BOUND[b]);
+          age[b] = -1;
+        end
+        if (blk_req[b].req)
+          age[b] = 0;
+      end
     end
 
 endmodule

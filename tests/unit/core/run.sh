@@ -7,10 +7,11 @@ rtl=${RTL_DIR:-rtl}
 mkdir -p $out
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --Mdir $out/obj_tb_timing_copy \
   --top-module tb_timing_copy rtl/pkg/awash_pkg.sv $rtl/core/timing_copy.sv tests/unit/core/tb_timing_copy.sv \
-  > $out/build_tb_timing_copy.log 2>&1
+  > $out/build_tb_timing_copy.log 2>&1 || { echo "FAIL tb_timing_copy: build failed, see $out/build_tb_timing_copy.log"; exit 1; }
 timeout 600 $out/obj_tb_timing_copy/Vtb_timing_copy "$@" > $out/tb_timing_copy.log 2>&1 || true
 tail -n 3 $out/tb_timing_copy.log
-grep -q "^PASS" $out/tb_timing_copy.log
+grep -q "^PASS" $out/tb_timing_copy.log || { echo "FAIL tb_timing_copy"; exit 1; }
+echo "PASS tb_timing_copy"
 
 # every failing case must be listed with its first message in known_misses.txt, and every
 # listed case must fail with that message

@@ -97,6 +97,34 @@ module tb_reg_decode;
       end
     end
 
+  // Answer bound of each block of the image in cycles from its request (design structure chapter,
+  // Answer bounds). While bound_check is set, a block that answers later fails the case.
+  int BOUND [BLOCKS] = '{1, 6, 12, 5, 4, 3, 4, 3, 3, 1};
+  bit bound_check = 1'b0;
+  int age [BLOCKS];
+
+  initial
+    for (int b = 0; b < BLOCKS; b++)
+      age[b] = -1;
+
+  always @(posedge clk)
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (rst || !bound_check) begin
+        age[b] = -1;
+      end else begin
+        if (age[b] >= 0)
+          age[b]++;
+        if (age[b] >= 0 && blk_rsp[b].ack) begin
+          age[b] = -1;
+        end else if (age[b] >= BOUND[b]) begin
+          check(1'b0, $sformatf("block %0d gave no answer within its bound of %0d cycles", b, BOUND[b]));
+          age[b] = -1;
+        end
+        if (blk_req[b].req)
+          age[b] = 0;
+      end
+    end
+
   // every request passed to a block and every answer, by cycle
   int passed_cycle [$];
   int passed_block [$];
@@ -245,6 +273,16 @@ module tb_reg_decode;
       for (int d = 1; d <= 12; d++)
         access_block(b, d, 16'(4 * $urandom_range(255, 0)), 1'($urandom), $urandom);
 
+    // each block at its bound, which the decoder must take
+    start_case("block_bounds");
+    bound_check = 1'b1;
+    for (int b = 0; b < BLOCKS; b++) begin
+      check(BOUND[b] <= REG_ACK_TIMEOUT, $sformatf("bound %0d of block %0d past the decoder's wait", BOUND[b], b));
+      for (int d = 1; d <= BOUND[b]; d++)
+        access_block(b, d, 16'(4 * $urandom_range(255, 0)), 1'($urandom), $urandom);
+    end
+    bound_check = 1'b0;
+
     // addr[1:0] is ignored by the blocks and may be anything
     start_case("byte_address");
     for (int b = 0; b < BLOCKS; b++)
@@ -301,6 +339,7 @@ module tb_reg_decode;
     start_case("limit");
     for (int d = 13; d <= REG_ACK_TIMEOUT; d++) begin
       delay[5] = d;
+      answer_status[5] = REG_OK;
       clear_logs();
       issue(1'b0, block_addr(5, 16'h0004), 32'h0);
       idle(ERROR_DELAY + d);

@@ -530,6 +530,37 @@ module tb_eth_port;
     end
   endtask
 
+  // The final-entry and final-word flags of the frame builder lag their index by a cycle. At
+  // every pull of the last byte of an entry or word, each must already match its index.
+  int final_entry_reads = 0, final_word_reads = 0;
+
+  always @(posedge clk_eth)
+    if (!rst_eth && dut.u_tx_builder.pull && dut.u_tx_builder.header_done) begin
+      if (dut.u_tx_builder.kind == 2'd1 && dut.u_tx_builder.op_byte == 4'd11) begin
+        final_entry_reads++;
+        check(dut.u_tx_builder.op_at_final === (dut.u_tx_builder.op_next == dut.u_tx_builder.op_count),
+              $sformatf("final-entry flag %b at the last byte of entry %0d of %0d", dut.u_tx_builder.op_at_final,
+                        dut.u_tx_builder.op_next, dut.u_tx_builder.op_count));
+      end
+      if (dut.u_tx_builder.kind == 2'd2 && !dut.u_tx_builder.high) begin
+        final_word_reads++;
+        check(dut.u_tx_builder.word_at_final === (dut.u_tx_builder.word_next == dut.u_tx_builder.word_count),
+              $sformatf("final-word flag %b at the last byte of word %0d of %0d", dut.u_tx_builder.word_at_final,
+                        dut.u_tx_builder.word_next, dut.u_tx_builder.word_count));
+      end
+    end
+
+  // MDC low and MDIO released from the third cycle of rst_eth, as the port registers it and
+  // eth_regs registers it again
+  int eth_reset_cycles = 0;
+  int mdio_in_reset = 0;
+
+  always @(posedge clk_eth) begin
+    eth_reset_cycles <= rst_eth ? eth_reset_cycles + 1 : 0;
+    if (rst_eth && eth_reset_cycles >= 2 && (mdc !== 1'b0 || mdio_oe !== 1'b0))
+      mdio_in_reset++;
+  end
+
   // tests
   result_t results[$], again[$];
   frame_t  payload, payload_again;
@@ -784,7 +815,44 @@ module tb_eth_port;
       check(results[1].data[31] == 1'b0 && results[1].data[19:16] == 4'h1 && results[1].data[15:0] == 16'hFFFF,
             "mdio read status");
 
+    // an MDIO transfer cut by rst_eth does not resume after it
+    transact(32'h0000_0703, '{wr(32'h0001_0030, 32'h3022_0000)}, results, payload);
+    for (int t = 0; t < 200 && !mdio_oe; t++)
+      @(posedge clk_eth);
+    check(mdio_oe, "mdio transfer started before the reset");
+    wait_eth(300);
+    @(negedge clk_eth);
+    rst_eth = 1'b1;
+    wait_eth(20);
+    @(negedge clk_eth);
+    rst_eth = 1'b0;
+    begin
+      int mdc_edges = 0;
+      logic mdc_last = 1'b0;
+      for (int t = 0; t < 2000; t++) begin
+        @(posedge clk_eth);
+        mdc_edges += mdc && !mdc_last;
+        mdc_last = mdc;
+      end
+      check(mdc_edges == 0 && !mdio_oe, $sformatf("mdio transfer resumed after rst_eth: %0d mdc edges", mdc_edges));
+    end
+    check(mdio_in_reset == 0, $sformatf("mdc or mdio driven in %0d cycles of rst_eth", mdio_in_reset));
+    wait_link();
+
+    // offsets past the last counter are unused
+    transact(32'h0000_0704, '{rd(32'h0001_0068), rd(32'h0001_006C), rd(32'h0001_0070), rd(32'h0001_007C),
+                              wr(32'h0001_006C, 32'h1)}, results, payload);
+    if (results.size() == 5)
+      check(results[0].status == REG_OK && results[1].status == REG_DECODE && results[2].status == REG_DECODE &&
+            results[3].status == REG_DECODE && results[4].status == REG_DECODE,
+            $sformatf("last counter and unused offsets after it answered %0d %0d %0d %0d %0d", results[0].status,
+                      results[1].status, results[2].status, results[3].status, results[4].status));
+
     check(tx_bad == 0, "every transmitted frame has a good crc");
+    check(final_entry_reads > 0 && final_word_reads > 0,
+          $sformatf("final flags read %0d times for entries and %0d for words", final_entry_reads, final_word_reads));
+    $display("tb_eth_port: final-entry flag checked at %0d entries, final-word flag at %0d words", final_entry_reads,
+             final_word_reads);
     if (frame_log != 0)
       $fclose(frame_log);
     $display("tb_eth_port: %0d checks, %0d errors, %0d retries, %0d readout packets checked",

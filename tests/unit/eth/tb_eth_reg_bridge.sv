@@ -25,8 +25,13 @@ module tb_eth_reg_bridge;
 
   logic     rst_eth = 1'b1, rst_proc = 1'b1;
   reg_req_t eth_req = '0, proc_req;
-  reg_rsp_t eth_rsp, proc_rsp;
+  reg_rsp_t eth_rsp, proc_rsp, proc_rsp_in;
   logic     eth_unknown;
+
+  // an answer on the clk_proc bus that no request asked for
+  bit       stray = 1'b0;
+
+  assign proc_rsp_in = stray ? '{ack: 1'b1, status: REG_OK, rdata: 32'hBAD0_0000} : proc_rsp;
 
   eth_reg_bridge dut (
     .clk_eth  (clk_eth),
@@ -37,7 +42,7 @@ module tb_eth_reg_bridge;
     .clk_proc (clk_proc),
     .rst_proc (rst_proc),
     .proc_req (proc_req),
-    .proc_rsp (proc_rsp)
+    .proc_rsp (proc_rsp_in)
   );
 
   // clk_proc target; a read returns the stored word, which starts as its address
@@ -70,6 +75,16 @@ module tb_eth_reg_bridge;
     end
   end
 
+  // no request on the clk_proc bus in the 32 cycles after rst_proc falls
+  int since_proc_reset = 0;
+  int quiet_requests = 0;
+
+  always @(posedge clk_proc) begin
+    since_proc_reset <= rst_proc ? 0 : since_proc_reset + 1;
+    if (!rst_proc && proc_req.req && since_proc_reset < 32)
+      quiet_requests++;
+  end
+
   // eth master; every request must be answered within the time-out
   localparam int ANSWER_LIMIT = 160;
 
@@ -77,8 +92,14 @@ module tb_eth_reg_bridge;
 
   task automatic access(input bit we, input logic [31:0] addr, input logic [31:0] wdata,
                         output logic [1:0] status, output logic [31:0] rdata, output int latency);
-    bit answered = 0;
     @(negedge clk_eth);
+    access_now(we, addr, wdata, status, rdata, latency);
+  endtask
+
+  // the request in the current cycle, called at a falling edge
+  task automatic access_now(input bit we, input logic [31:0] addr, input logic [31:0] wdata,
+                            output logic [1:0] status, output logic [31:0] rdata, output int latency);
+    bit answered = 0;
     eth_req.req   = 1'b1;
     eth_req.we    = we;
     eth_req.addr  = addr;
@@ -177,6 +198,53 @@ module tb_eth_reg_bridge;
         first_ok_eth = offset;
     end
     check(first_ok_eth >= 0, "bridge returns after a clk_eth reset");
+
+    // a write in the first clk_eth cycle after a clk_eth reset is answered DOWN and not performed,
+    // the next access after both halves are out of reset is performed
+    for (int k = 0; k < 8; k++) begin
+      int requests;
+      @(negedge clk_eth);
+      rst_eth = 1'b1;
+      repeat (4 + k) @(negedge clk_eth);
+      requests = proc_requests;
+      rst_eth = 1'b0;
+      access_now(1'b1, addr_of(k), 32'hE000_0000 + k, status, rdata, latency);
+      check(status == REG_DOWN && !unknown && proc_requests == requests,
+            $sformatf("write in the first cycle after a clk_eth reset of %0d cycles: status %0d, unknown %0d, %0d requests passed",
+                      4 + k, status, unknown, proc_requests - requests));
+      repeat (100) @(posedge clk_eth);
+      access(1'b0, addr_of(k), 0, status, rdata, latency);
+      check(status == REG_OK && rdata == 32'hA000_0000 + k,
+            $sformatf("write in the first cycle after a clk_eth reset performed: %0d %h", status, rdata));
+    end
+
+    // an answer on the clk_proc bus in the first clk_proc cycle after rst_proc falls, while a
+    // request waits on the clk_eth side: it is not taken, the request is answered DOWN
+    for (int k = 0; k < 8; k++) begin
+      @(negedge clk_proc);
+      rst_proc = 1'b1;
+      repeat (20) @(negedge clk_proc);
+      fork
+        begin
+          repeat (k) @(negedge clk_eth);
+          access(1'b0, addr_of(k), 0, status, rdata, latency);
+        end
+        begin
+          @(negedge clk_proc);
+          rst_proc = 1'b0;
+          stray = 1'b1;
+          @(negedge clk_proc);
+          stray = 1'b0;
+        end
+      join
+      check(status == REG_DOWN && !unknown,
+            $sformatf("read around the first cycle after a clk_proc reset: status %0d %h, unknown %0d", status, rdata,
+                      unknown));
+      repeat (100) @(posedge clk_eth);
+      access(1'b0, addr_of(k + 1), 0, status, rdata, latency);
+      check(status == REG_OK && rdata == 32'hA000_0000 + k + 1,
+            $sformatf("read after a stray answer in the first cycle after a clk_proc reset: %0d %h", status, rdata));
+    end
 
     // clk_proc reset in the middle of a write: OK means written, domain down means not
     // written, and only the outcome-unknown answer leaves either value
@@ -300,6 +368,7 @@ module tb_eth_reg_bridge;
     end
 
     check(req_in_reset == 0, "no clk_proc request while in reset");
+    check(quiet_requests == 0, $sformatf("%0d clk_proc requests within 32 cycles after rst_proc fell", quiet_requests));
     $display("tb_eth_reg_bridge: %0d checks, %0d errors, plain latency %0d clk_eth cycles, silent block %0d, first answer %0d cycles after clk_proc reset, %0d after clk_eth reset",
              checks, errors, max_latency, silent_latency, first_ok_proc, first_ok_eth);
     $display("tb_eth_reg_bridge: writes across a clk_proc reset or stop answered OK %0d, domain down %0d, outcome unknown %0d",

@@ -50,6 +50,7 @@ FAMILIES = {
     },
     "filter_bank": {
         "channel slot ring": (r"g_channel_ring\[\d+\]\.ring_channel", 20),
+        "channel slot marker": (r"g_channel_ring\[\d+\]\.mark_channel", 20),
         "coefficient read address": (r"g_coef_address\[\d+\]\.raddr_channel", 20),
         "tap-4 coefficient read address": (r"g_coef_address\[\d+\]\.raddr_late_channel", 20),
         "channel write strobe": (r"g_write_strobe\[\d+\]\.we_channel", 20),
@@ -65,6 +66,11 @@ FAMILIES = {
     "timing_calib": {
         # the set lines of the groups and of the scalars start from the same input
         "set line start": (r"g_group\[\d+\]\.u_group\.set_in|set_line", 8, UNEQUAL),
+    },
+    "gather_veto": {
+        # the threshold and ratio of the crossing, one copy per veto unit
+        "unit veto threshold": (r"g_unit\[\d+\]\.veto_threshold", 7),
+        "unit isolation ratio": (r"g_unit\[\d+\]\.iso_ratio", 7),
     },
     "readout": {
         # one code and one flag ring per group, each as long as the crystals up to its group
@@ -88,9 +94,8 @@ IMAGE_FAMILIES = {
         # the readout takes no slot from its copy
         "timing copy slot": (r"u_tm_[a-z]+\.g_stage\[\d+\]\.slot_q", 7, UNEQUAL),
         "register request per block": (r"u_reg_decode\.g_block\[\d+\]\.request", 10, UNEQUAL),
-        # the reset tree, one synchronizer per unit of the core; param_commit uses no
-        # reset, so its synchronizer is removed and ten of the eleven remain
-        "unit reset synchronizer": (r"g_reset\[\d+\]\.u_reset\.rst_out", 10, UNEQUAL),
+        # the reset tree, one synchronizer per unit of the core
+        "unit reset synchronizer": (r"g_reset\[\d+\]\.u_reset\.rst_out", 11, UNEQUAL),
     },
 }
 
@@ -115,6 +120,7 @@ INSTANCES = {
     "pedestal_baseline": "u_core.u_pedestal_baseline.",
     "filter_bank": "u_core.u_filter_bank.",
     "timing_calib": "u_core.u_timing_calib.",
+    "gather_veto": "u_core.u_gather_veto.",
     "readout": "u_core.u_readout.",
     "eth_port": "u_eth.",
     "awash_core": "u_core.",

@@ -29,7 +29,8 @@ The rtl area is listed from `rtl/` at the time of the draw, so a file that is ad
 | the rest of `rtl/trigger/` | `trigger`, or `trigger_cells` for lines under `` `ifdef SYNTHESIS `` |
 | `rtl/readout/` | `readout` |
 | `rtl/eth/` | `eth` |
-| `rtl/core/`, `rtl/top/`, `rtl/pkg/awash_pkg.sv` | `top` |
+| `rtl/core/param_commit.sv`, `rtl/core/reg_decode.sv`, `rtl/core/timing_copy.sv` | `core` |
+| the rest of `rtl/core/`, `rtl/top/`, `rtl/pkg/awash_pkg.sv` | `top` |
 
 A draw by `--count` takes rtl lines only from files judged by `trigger` or `trigger_cells`, whose testbench builds and runs in about half a minute, so that the CI table stays short. `python3 scripts/mutants.py eligible` lists every file of `rtl/` with its check and its number of eligible lines. A line that the judging testbench never compiles is not drawn. The frontend testbenches simulate both branches of `` `ifdef SYNTHESIS ``, the trigger testbench simulates the cell branch only with `--synthesis-branch` (check `trigger_cells`), and no testbench defines any other macro.
 
@@ -127,7 +128,7 @@ Rows with status `equivalent` or `removed` are listed and not run. A run of `tab
 | `check` | check that must catch the fault |
 | `status`, `reason` | `open`, `caught`, `missed`, `equivalent` or `removed`, with the reason for the last two |
 
-The table is committed before its rows are run, and a run fails on a row that is not in the last commit of the table. A draw only appends rows. A row is set to `removed` only when its copy does not build or its line is gone, and `python3 scripts/mutants.py mark ID removed REASON` refuses to do so otherwise (with `--table tests/mutants/units.csv` before `mark` for a row of that table). A fault that is shown to be equivalent is set to `equivalent` with the argument as its reason, stays in the table, and a new row is drawn. A missed row that is not equivalent stays in the table, and fails every run, until its check is improved. Every run compares the table with each of its committed versions and fails when a row has disappeared, has changed in any column other than status and reason, or has left `equivalent` or `removed`.
+The table is committed before its rows are run, and a run fails on a row that is not in the last commit of the table. A draw only appends rows. A row is set to `removed` only when its copy does not build or its line is gone, and `python3 scripts/mutants.py mark ID removed REASON` refuses to do so otherwise (with `--table tests/mutants/units.csv` before `mark` for a row of that table). A fault that is shown to be equivalent is set to `equivalent` with the argument as its reason, stays in the table, and a new row is drawn. A missed row that is not equivalent stays in the table, and fails every run, until its check is improved. A row's check may be moved to the testbench that sees its fault, and its reason then says `moved from the <check> check`. An equivalent row whose line is gone is set to `removed` and stays listed. Every run compares the table with each of its committed versions and fails when a row has disappeared, has changed in any column other than check, status and reason, has changed its check without that reason, or has left `removed`, or `equivalent` for anything but `removed`.
 
 ## Run time
 
