@@ -46,7 +46,7 @@ Every clock of the image comes from one of the four EHXPLLL of the LFE5U-85F. Th
 PLLs
 ----
 
-The feedback of every PLL is ``CLKOP`` (``FEEDBK_PATH = "CLKOP"``), so ``CLKOP`` is in phase with the reference. An output's phase is ``CPHASE - (DIV - 1) + FPHASE / 8`` VCO periods after ``CLKOP``. The placement is fixed by a ``BEL`` attribute on each instance.
+The feedback of every PLL is ``CLKOP`` (``FEEDBK_PATH = "CLKOP"``), so ``CLKOP`` at the ``CLKFB`` input is in phase with the reference at ``CLKI``, and ``CLKOP`` leaves the PLL earlier than the reference arrives by its feedback route. An output's phase is ``CPHASE - (DIV - 1) + FPHASE / 8`` VCO periods after ``CLKOP``. The placement is fixed by a ``BEL`` attribute on each instance. Each instance also carries the loop filter attributes that the Trellis PLL generator (``ecppll``) writes for every configuration (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8, ``MFG_ENABLE_FILTEROPAMP`` 1, ``MFG_GMCREF_SEL`` 2), because nextpnr writes zero into these words without them. The ADC and link PLLs, whose ``RST`` the supervisor drives, set ``PLLRST_ENA``, as the generators of Trellis and of the vendor do for a used reset port. Neither setting has been compared with the device.
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +331,8 @@ Every crossing is made safe by structure, because nextpnr does not honour false-
    * - ``bcr``, ``l1a`` pins
      - ``clk_proc``
      - timing receiver inputs
-     - one register every cycle, value taken at the configured slot (``proc_timing``)
-     - an input interface budget, not yet made
+     - I/O cell register every cycle, the sample of the edge that ``SAMPLE_SLOT`` selects (``proc_timing``)
+     - input budget of the interface timing chapter (Timing receiver)
    * - ``cleaner_lock`` pin
      - ``clk_proc``
      - level
@@ -398,7 +398,7 @@ Each crossing is then matched by destination register and launching clock to one
      - none, the DELAYF has no clock
      - ``LOADN`` and ``MOVE`` of the halo inputs
 
-Arrival is the routed delay plus 0.395 ns clock-to-output and 0.180 ns per logic level, the worst speed-8 figures of the Trellis timing database. The 3.0 ns taken from the held slot transfers is an assumed phase between ``clk_proc`` and ``clk_link``. Each divider check holds its clock within 1.5 ns of its own ``CLKOS``, and the two PLLs are taken as in phase, although the bunch clock reaches the ADC PLL on its dedicated input and the link PLL over a global net and neither path to the PLL is checked. The check does not see the protocol around a crossing, such as the data of a handshake being held while the request travels, which the unit documents and testbenches cover.
+Arrival is the routed delay plus 0.395 ns clock-to-output and 0.180 ns per logic level, the worst speed-8 figures of the Trellis timing database. The 3.0 ns taken from the held slot transfers is an assumed phase between ``clk_proc`` and ``clk_link``. The routed clock paths give a lag of ``clk_link`` of about 5.6 ns instead (see Phase of clk_link below), which leaves the transfers from ``clk_link`` to ``clk_proc`` less than the check allows. The check does not see the protocol around a crossing, such as the data of a handshake being held while the request travels, which the unit documents and testbenches cover.
 
 The routed image of commit f7d8602 (seed 1, static placer, router2, run with ``--timing-allow-fail``) gives 159 crossings of 531 bits, all of them matched. 83 are checked against a bound and one fails, the divider phase sample of the left side (see Skew bound under Divider phase check).
 
@@ -428,12 +428,102 @@ The routed image of commit f7d8602 (seed 1, static placer, router2, run with ``-
      - 5.69 of 64.00
 
 
+Phase of clk_link
+~~~~~~~~~~~~~~~~~
+
+The two crossing-rate clocks come from two PLLs on one reference, and nothing in the design aligns them with each other. Each PLL puts ``CLKOP`` at its ``CLKFB`` input in phase with the bunch clock at its ``CLKI`` input, and each divider check puts its slot 0 on the ``CLKOS`` edge of its own PLL, which carries the same shift. The phase of ``clk_link`` against ``clk_proc`` at their registers is therefore
+
+``lag = (r_link - f_link) - (r_adc - f_adc) + (m_link - m_adc) + (c_link - c_adc) + (p_link - p_adc)``
+
+with ``r`` the route from the bunch clock buffer to ``CLKI``, ``f`` the feedback route from ``CLKOP`` to ``CLKFB``, ``m`` the modelled path from ``CLKOP`` to the register (``d_model`` of the skew bound), ``c`` the cell and tree delays that nextpnr does not model (``d_cell``) and ``p`` the static phase error of the PLL. The routed images of commit 7e392c5 (``runs/pnr-18-7e392c5``) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ADC PLL, ``clk_proc`` (ns)
+     - Link PLL, ``clk_link`` (ns)
+     - Source
+   * - ``r``, reference route
+     - 0.250, dedicated input
+     - 5.552 to 5.782 (seeds 2, 4, 1, 3), general routing across the die
+     - routed arcs
+   * - ``f``, feedback route
+     - 0.718
+     - 0.651
+     - routed arcs, every seed
+   * - ``CLKOP`` after the bunch clock buffer, ``r - f``
+     - -0.468
+     - 4.901 to 5.131
+     -
+   * - ``m``
+     - 0.40
+     - 0.55, through the bridge
+     - routed arcs (Skew bound)
+   * - ``c``
+     - 1.5 to 3.5
+     - 1.5 to 3.5, with the ECLKBRIDGECS in addition
+     - assumed
+   * - ``p``
+     - not known
+     - not known
+     - assumed equal
+
+With equal ``c`` and ``p`` on both sides, ``clk_link`` lags ``clk_proc`` by 5.52 to 5.75 ns. The reference of the link PLL is not promoted to a global net in these images, so ``r_link`` is whatever the router gives a net from the left edge to the right PLL, and it moves with placement and routing. The bridge cell on the right adds to ``c_link`` only, so the lag is more likely larger than smaller. The 3.0 ns of the crossing check is therefore not derived and is kept as an assumption, which this derivation does not support.
+
+What the lag breaks:
+
+- The transfers from ``clk_link`` to ``clk_proc`` (the halo receivers' word, offset and detection results, launched at the end of link slot 0 and taken at the end of proc slot 1) have one ``clk_proc`` period less the lag, 8.317 - 5.75 = 2.57 ns at the largest modelled lag, before ``c``, ``p`` and jitter. The largest arrivals of ``make full`` of commit a042d6b are 2.15, 1.61, 1.94 and 2.07 ns on seeds 1 to 4 (``det_any``, ``det_offset``, ``word`` of one receiver), which leaves 0.42 to 0.96 ns for the cell, phase error and jitter terms. The crossing check accepts up to 5.32 ns. A lag beyond one period less the arrival takes a word in change or the word of the crossing before.
+- The transfers from ``clk_proc`` to ``clk_link`` (trigger word, halo link words) tolerate a lag of up to one ``clk_proc`` period (see the trigger chapter), so the derived lag is within their bound and the 5.32 ns that the check applies to them is conservative for a lagging ``clk_link``.
+- A ``clk_link`` that leads ``clk_proc`` is covered by no bound. With the routes above it would need ``c_adc`` to exceed ``c_link`` by more than 5.5 ns.
+
+Two changes would remove the dependence: a link reference that reaches the PLL with a known delay, or a link PLL whose ``CLKOP`` is advanced by whole VCO periods against its feedback, which needs a feedback output other than ``CLKOP``. Neither has been made. Until then the crossing check should apply one ``clk_proc`` period less the largest routed lag and an allowance for ``c`` and ``p`` to the transfers from ``clk_link`` to ``clk_proc``.
+
+Unchecked paths
+~~~~~~~~~~~~~~~
+
+No tool of the flow checks the paths below. Each is bounded elsewhere, by structure, by an assumed figure or by a check of the routed arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Why no tool checks it
+     - Where it is bounded
+   * - hold and setup between ``clk_proc``, ``clk_link`` and ``clk_eth``
+     - the clocks are unrelated for nextpnr, and it has no false-path or multicycle constraint
+     - by structure and the arrival bounds of the crossing check (Crossing check), with the phase of ``clk_link`` assumed (Phase of clk_link)
+   * - phase of ``clk_link`` against ``clk_proc``
+     - nextpnr does not model clock insertion, PLL compensation or the bridge
+     - derived above from routed arcs, cell delays assumed
+   * - ``bcr`` and ``l1a`` at their I/O registers
+     - the LPF has no input delay constraints
+     - interface timing chapter (Timing receiver), with the I/O register placement read from the routed arcs
+   * - ADC, halo and trigger lanes, RGMII, MDIO, ``busy`` at the pins
+     - as above
+     - interface timing chapter, run-time eye scans for the serial lanes
+   * - divider phase sample (``CLKOS`` into the check registers)
+     - the launching clock is a PLL output that nextpnr does not relate to the divided clock
+     - Skew bound, applied by the crossing check to the routed ``CLKOS`` route, ``d_cell`` assumed
+   * - skew of the primary and edge clock trees inside one domain
+     - routed with zero delay
+     - the shortest same-clock arc leaves 0.41 ns (Hold check), not compared with a tree skew figure
+   * - ``STOP``, CLKDIVF ``RST`` and bridge ``SEL`` from ``clk_eth``
+     - control inputs of clock cells
+     - sync steps of 64 ns, crossing check (gearing reset)
+   * - ``bunch_toggle``, clocked by the bunch clock over general routing (6.6 to 7.1 ns)
+     - a fabric register on the reference net
+     - only its changes are counted, through a two-register synchronizer on ``clk_eth``
+   * - PLL configuration (loop filter, reset enable, lock time)
+     - no tool relates the settings to the device
+     - settings of the Trellis PLL generator, lock time assumed (Recovery budget)
+
 Hold check
 ----------
 
 nextpnr-ecp5 0.11.1 checks hold in its final timing analysis, on register inputs only, for launch and capture on the same clock or on two related clocks (clocks reached through logic from one common driver). It uses the minimum clock-to-output and cell delays, the routed data delay and the routed clock arrival, and a violation fails the run unless ``--timing-allow-fail`` is given. Every register clock of this image is a global net routed with zero delay, and no two clocks are related, so the check covers same-clock paths with no skew. ``tests/flow/test_hold_design.py`` routes a small design with a clock delayed through eight LUTs and shows that the check reports a violation between related clocks and fails the run. It also shows that nextpnr flags only one direction of such a pair, so a count of zero is not a margin.
 
-``make full`` reports, for every seed and clock, the violations of that check and the shortest routed arc from a flip-flop to a flip-flop data input of the same clock. That arc plus the minimum clock-to-output of the Trellis timing database (0.33 ns) less the hold time that nextpnr applies to the ``M`` input (0.23 ns) is the margin left for clock skew. In the routed image of commit f7d8602 (seed 1) nextpnr reports no hold violation, and the shortest arc is 0.310 ns in every clock domain, which leaves 0.41 ns for skew on the global nets. Skew of the primary tree, hold between clocks and hold at the I/O registers are not checked by any tool of the flow.
+``make full`` reports, for every seed and clock, the violations of that check and the shortest routed arc from a flip-flop to a flip-flop data input of the same clock. That arc plus the minimum clock-to-output of the Trellis timing database (0.33 ns) less the hold time that nextpnr applies to the ``M`` input (0.23 ns) is the margin left for clock skew. In the routed image of commit f7d8602 (seed 1) nextpnr reports no hold violation, and the shortest arc is 0.310 ns in every clock domain, which leaves 0.41 ns for skew on the global nets. Skew of the primary tree, hold between clocks and hold at the I/O registers are not checked by any tool of the flow (see Unchecked paths).
 
 I/O cells
 ---------
@@ -459,7 +549,7 @@ Simulation models
    * - IDDRX1F, ODDRX1F
      - ``Q0`` is the bit of the rising ``SCLK`` edge and ``Q1`` the bit of the following falling edge, both presented on the next rising edge. ``D0`` is sent while ``SCLK`` is high and ``D1`` while it is low, one period after they are taken.
    * - EHXPLLL
-     - Measures the reference period over ``CLKI_DIV`` reference periods and runs ``CLKFB_DIV`` x ``CLKOP_DIV`` VCO periods in that time, re-timed at every such reference edge, with the output dividers and phases of the parameters (``FPHASE`` in eighths of a VCO period). ``LOCK`` rises after 20 us of steady reference (plusarg ``+ecp5_pll_lock_ns=N``) and falls when the reference period moves by more than 0.5 % or two periods pass without an edge. The VCO then runs on at its last period. ``RST`` stops the outputs and clears ``LOCK``. Feedback is assumed to be ``CLKOP``, and the dynamic phase ports are ignored.
+     - Measures the reference period over ``CLKI_DIV`` reference periods and runs ``CLKFB_DIV`` x ``CLKOP_DIV`` VCO periods in that time, re-timed at every such reference edge, with the output dividers and phases of the parameters (``FPHASE`` in eighths of a VCO period). ``LOCK`` rises after 20 us of steady reference (plusarg ``+ecp5_pll_lock_ns=N``) and falls when the reference period moves by more than 0.5 % or two periods pass without an edge. The VCO then runs on at its last period. ``RST`` stops the outputs and clears ``LOCK`` only with ``PLLRST_ENA = "ENABLED"``, and ``STDBY`` does the same whatever ``STDBY_ENABLE`` says (assumed, so that a design depends on neither reading of the two enables). Both restart at the next reference edge after release and lock again after the lock time. Feedback is assumed to be ``CLKOP``, and the dynamic phase ports are ignored.
    * - ECLKSYNCB
      - ``STOP`` is taken on the falling ``ECLKI`` edge, so ``ECLKO`` stops and starts low.
    * - ECLKBRIDGECS
@@ -479,7 +569,7 @@ The clock structure was placed and routed with the real ``eth_port`` and with ``
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json awash_top_clocks.json \
         --lpf constraints/awash_top.lpf --placer static --seed 1 --post-route tests/clock/clock_skew.py \
         --textcfg awash_top_clocks.config --report report.json
- The run finished normally. The four PLLs sit in the ``PLL0_LL``, ``PLL0_UL``, ``PLL0_LR`` and ``PLL0_UR`` tiles. The left edge clocks were promoted to ECLK0 of banks 6 and 7, the bridge output to ECLK0 of banks 2 and 3 through ``BRGECLKSYNC0``, and every edge clock source was routed on dedicated wires. The bunch clock reached the ADC PLL from its dedicated pin and the link PLL and the toggle register over a global net, and the oscillator reached both oscillator PLLs.
+ The run finished normally. The four PLLs sit in the ``PLL0_LL``, ``PLL0_UL``, ``PLL0_LR`` and ``PLL0_UR`` tiles. The left edge clocks were promoted to ECLK0 of banks 6 and 7, the bridge output to ECLK0 of banks 2 and 3 through ``BRGECLKSYNC0``, and every edge clock source was routed on dedicated wires. The bunch clock reached the ADC PLL from its dedicated pin and the link PLL and the toggle register over a global net, and the oscillator reached both oscillator PLLs. In the full images of commit 7e392c5 the bunch clock net to the link PLL and the toggle register is not a global net but general routing (see Phase of clk_link).
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +613,11 @@ Verification
      - ``CLKOS`` without the quarter-period shift
      - fails as intended: the wrong edge is accepted (Icarus, 24 wrong-edge starts, 0 rejected)
    * - ``tests/clock/tb_clock_recovery.sv``
-     - the whole ``clock_tree`` on scaled times, loss and return of the bunch clock, late and missing cleaner lock, reset commands, ``clk_link`` watched for gaps and short pulses
-     - see the reset document
+     - the whole ``clock_tree`` on scaled times, loss and return of the bunch clock, late and missing cleaner lock, reset commands, ``clk_link`` watched for gaps and short pulses, and a stop of the oscillator for 20 us, during which ``rst_eth`` and ``rst_proc`` must be asserted and neither slot valid, followed by a recovery without a command
+     - see the reset document. It fails with ``STDBY`` of the Ethernet PLL tied high (no ``clk_eth``) and with the check reset of ``divider_sync`` cleared in reset (slots stay valid while the oscillator is stopped)
+   * - ``tests/clock/tb_proc_timing.sv``
+     - ``proc_timing`` alone: bunch-counter resets, lock and mismatch count, accepts, orbit count, register block, and for every ``SAMPLE_SLOT`` the pins driven 4.5 ns before and 3.5 ns after the ``clk_proc`` edge that starts their crossing. The crossing number and the accept must act in the same crossing for both, three crossings after the pin crossing at 0 and two at 1 to 3. The crossing fields may change only where a crossing starts, with ``xnum`` one higher.
+     - pass in both simulators. The capture that sampled at the edge ending the pin crossing fails it (bunch-counter reset and accept a crossing early with the pins 4.5 ns early), and so does a crossing start taken in the wrong cycles
    * - ``tests/clock/tb_lock_retry.sv``
      - the supervisor alone on scaled times (20 us stable, 50 us first wait, 200 us time-out, 30 us PLL lock): a first PLL attempt that does not lock, PLLs that never lock, a late lock in the lock-failed state, a new loss from that state, a missing cleaner alone, and ``rst_link`` against the lock of each PLL. Every reset output must change only at a ``clk_eth`` edge, and every register answer must come four cycles after its request.
      - pass in both simulators. The supervisor of the previous revision fails it with 23 errors in Icarus (one PLL reset instead of two and four, ``rst_link`` changing between ``clk_eth`` edges, answers after two cycles), and a supervisor that gives up one retry early fails it with 4 errors.

@@ -64,7 +64,7 @@ Device ports
 
 The package pin, bank and termination of every port are in the pin chapter. Link alignment, handshake and control words are in the halo and trigger chapters. Inputs from the timing receiver are sampled in ``clk_proc`` at the slot set in ``SAMPLE_SLOT`` (block 0x0100). The interface timing chapter gives their budget and that of every other interface.
 
-A crossing at the pins starts at the rising edge of the bunch clock. An ``l1a`` level driven during pin crossing ``c + L``, with ``L`` the value of ``ACCEPT_LATENCY``, accepts crossing ``c``: the event carries the ADC samples of crossings ``c - 2`` to ``c + 2`` and the crossing number and orbit count of ``c``, the numbers that the bunch counter gives to the ADC words of ``c``. This holds for ``SAMPLE_SLOT`` 0, where the level of a pin crossing is registered at the bunch clock edge that ends it. With ``SAMPLE_SLOT`` 1 or 2 the level is taken within its own crossing, one crossing earlier in the pipeline, and ``ACCEPT_LATENCY`` must be written as ``L - 1``. The readout chapter gives the path in cycles.
+A crossing at the pins starts at the rising edge of the bunch clock. An ``l1a`` level driven during pin crossing ``c + L``, with ``L`` the value of ``ACCEPT_LATENCY``, accepts crossing ``c``: the event carries the ADC samples of crossings ``c - 2`` to ``c + 2`` and the crossing number and orbit count of ``c``, the numbers that the bunch counter gives to the ADC words of ``c``. This holds for ``SAMPLE_SLOT`` 0, where the level of a pin crossing is sampled 8.32 ns into it and held for one crossing, so it acts as a sample at the edge that ends the pin crossing would. With ``SAMPLE_SLOT`` 1 or 2 the level is taken within its own crossing, one crossing earlier in the pipeline, and ``ACCEPT_LATENCY`` must be written as ``L - 1``. The readout chapter gives the path in cycles.
 
 Register map
 ------------

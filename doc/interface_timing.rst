@@ -29,8 +29,8 @@ Summary
      - ODDRX2F on ``eclk_link``, no clock forwarded
      - 1.66 ns of eye at the pin, the far end aligns
    * - ``bcr``, ``l1a``
-     - input register in the I/O cell, ``clk_proc`` at ``SAMPLE_SLOT``
-     - with ``SAMPLE_SLOT`` 0, hold rests on the timing receiver's clock-to-output (see below), and with 1 there are 4.3 ns of setup and 11.6 ns of hold
+     - input register in the I/O cell, ``clk_proc`` edge chosen by ``SAMPLE_SLOT``
+     - 2.84 ns of setup and 13.28 ns of hold at the default ``SAMPLE_SLOT`` 0 (and 1), 11.16 ns and 4.97 ns at 2, most figures assumed
    * - ``cleaner_lock``, ``phy_int_n``, ``mdio`` in
      - two-register synchronizer
      - none needed
@@ -143,7 +143,13 @@ The nine outputs are ODDRX2F cells on ``eclk_link`` and ``clk_link``, all in ban
 Timing receiver
 ---------------
 
-``bcr`` and ``l1a`` are LVCMOS25 inputs. Their first register sits in the I/O cell (``INFF`` in all three routed seeds of commit 590a546) and runs on ``clk_proc``. The register is clocked at every ``clk_proc`` edge, and ``SAMPLE_SLOT`` picks which of the three samples of a crossing is used. A ``clk_proc`` edge reaches the register a delay ``D`` after the bunch clock edge at its pin: the input buffer and route to the ADC PLL, the edge clock, the CLKDIVF and the primary tree. ``D`` is taken as 2.0 to 5.0 ns (assumed), the 1.5 to 3.5 ns of cell delay that the clock chapter assumes plus 0.5 to 1.5 ns from the pin to the PLL.
+``bcr`` and ``l1a`` are LVCMOS25 inputs. Their first register sits in the I/O cell and runs on ``clk_proc``, so it takes the pin at every ``clk_proc`` edge, three times per crossing. ``SAMPLE_SLOT`` selects which of these samples is used and where it acts (see the ports and registers chapter). The default 0 uses the edge that starts slot 1 of the pin crossing, 8.32 ns into it, and holds the level for one crossing, so it acts exactly where a sample at the edge that ends the pin crossing would act. That position is the one that ``ACCEPT_DELAY`` of the readout and the bunch-counter reset two crossings before crossing 0 assume. Settings 1 and 2 (3 acts as 2) use the edge that starts slot 1 or slot 2 and act one crossing earlier, so ``ACCEPT_LATENCY`` is then written one lower. No setting samples at the edge that ends the pin crossing, because that edge falls where the timing receiver changes its outputs.
+
+A ``clk_proc`` edge reaches the register a delay ``D`` after the bunch clock edge at its pin. The ADC PLL aligns ``CLKOP`` at its feedback input with the reference at ``CLKI``, so ``D`` is the input buffer of the bunch clock pair and the route to the PLL, less the feedback route, plus the edge clock, divider and primary tree delays from ``CLKOP`` to the register:
+
+``D = 0.437 + 0.250 - 0.718 + 0.40 + d_cell + t_PLL = 0.37 ns + d_cell + t_PLL``
+
+The input buffer (LVDS ``PAD`` to ``PADDI``, 0.437 ns) is from the Trellis timing database for speed 8. The route to the PLL (0.250 ns), the feedback route (0.718 ns) and the modelled part of the clock path (0.40 ns, see the clocks chapter, Skew bound) are the arc delays of the routed images of commit 7e392c5 (seeds 1 to 4, all equal, ``runs/pnr-18-7e392c5``). ``d_cell``, the ECLKSYNCB, CLKDIVF and primary tree delays that nextpnr does not model, is the 1.5 to 3.5 ns that the clocks chapter assumes, and ``t_PLL``, the static phase error of the PLL, is taken as plus or minus 0.5 ns (assumed). ``D`` therefore lies between 1.37 and 4.37 ns.
 
 .. list-table::
    :header-rows: 1
@@ -157,14 +163,44 @@ Timing receiver
    * - board skew between the bunch clock pair and the signal
      - plus or minus 0.5 ns
      - assumed
-   * - setup and hold of the I/O register
-     - 0.5 ns each
+   * - pin to the register's ``DI``
+     - 0.876 to 0.926 ns
+     - LVCMOS25 ``PAD`` to ``PADDI`` 0.826 to 0.876 ns (Trellis timing database, speed 8), plus the 0.05 ns pad route of the routed image
+   * - setup and hold of the I/O register (``IREG``, ``DI``)
+     - 0.317 ns and 0.258 ns
+     - Trellis timing database, speed 8
+   * - ``clk_proc`` jitter, taken from each side
+     - 0.1 ns
      - assumed
    * - ``D``
-     - 2.0 to 5.0 ns
-     - assumed, see above
+     - 1.37 to 4.37 ns
+     - see above, ``d_cell`` and ``t_PLL`` assumed
 
-With ``SAMPLE_SLOT`` 0 the level of a crossing is registered at the edge that starts the next crossing, 24.95 ns + ``D`` after the edge that launched it. The next level arrives 24.95 ns + 1.0 - 0.5 ns after that same edge at the earliest, so hold requires ``D`` + 0.5 ns <= 1.0 - 0.5 ns and fails by up to 5.0 ns with the assumed figures. The sample then takes the level of the following crossing, and every accept and bunch-counter reset is taken one crossing late, which shifts the event window and the crossing numbers by one. This setting is safe only if the timing receiver's minimum clock-to-output, less the board skew, exceeds ``D`` plus the hold time. With ``SAMPLE_SLOT`` 1 the sample is taken 8.32 ns + ``D`` into the crossing, which leaves 8.32 + 2.0 - 5.0 - 0.5 - 0.5 = 4.3 ns of setup and 24.95 + 1.0 - 0.5 - 8.32 - 5.0 - 0.5 = 11.6 ns of hold. ``SAMPLE_SLOT`` 2 leaves 12.6 ns of setup and 3.3 ns of hold. ``ACCEPT_LATENCY`` must be written one lower with either (see the ports and registers chapter).
+Counted from the bunch clock edge that launches a pin crossing, the level is valid at ``DI`` from 5.0 + 0.5 + 0.926 = 6.426 ns at the latest until 24.951 + 1.0 - 0.5 + 0.876 = 26.327 ns at the earliest, when the next level may arrive. The edge that starts slot ``k`` of the pin crossing arrives at 8.317 ``k`` + ``D``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Used by ``SAMPLE_SLOT``
+     - Setup (ns)
+     - Hold (ns)
+   * - slot 1, 9.69 to 12.69 ns
+     - 0 (default) and 1
+     - 9.687 - 6.426 - 0.317 - 0.1 = 2.84
+     - 26.327 - 12.687 - 0.258 - 0.1 = 13.28
+   * - slot 2, 18.00 to 21.00 ns
+     - 2 and 3
+     - 18.004 - 6.426 - 0.317 - 0.1 = 11.16
+     - 26.327 - 21.004 - 0.258 - 0.1 = 4.97
+   * - slot 0 of the next crossing, 26.32 to 29.32 ns
+     - none
+     - 19.48
+     - 26.327 - 29.321 - 0.258 - 0.1 = -3.35
+
+Every setting has positive setup and hold with these figures. The edge that ends the pin crossing would fail hold by up to 3.35 ns, because it falls within the receiver's own output change, and no setting uses it. A receiver whose clock-to-output exceeds 7.8 ns leaves no setup at the slot 1 edge and needs ``SAMPLE_SLOT`` 2.
+
+The budget holds only while the first register of each pin is the I/O cell register. If synthesis or placement moves it into the fabric, a general route is added (the routes from the I/O registers to their first loads are 2.6 to 3.4 ns in the routed images of commit 7e392c5, ``runs/pnr-18-7e392c5``) to the data path and a different branch of the primary tree to the clock, which can take up the whole setup margin of the slot 1 edge. Every routed image of a release must therefore show, for ``bcr`` and ``l1a``, the input register packed into the I/O logic in ``IREG`` mode (``INFF`` driving ``bcr_in`` and ``l1a_in``) with the pad routed to ``PADDI`` in 0.05 ns, on every seed that is reported. The routed images of commit 590a546 (seeds 1 to 3) and 7e392c5 (seeds 1 to 4) show this. The flow does not fail on it, and no run of the current capture has been placed and routed.
 
 ``cleaner_lock`` is asynchronous and goes through a two-register synchronizer in every domain that uses it. ``busy`` is asynchronous at the receiver. It is ``rst`` or a ``clk_proc`` register, formed in one LUT, and its route to the pin is 4.36, 4.54 and 4.55 ns on seeds 1, 2 and 3. The bunch clock pair is the reference of the ADC PLL and has no setup or hold. Its jitter passes to every edge clock, and the PLL's input jitter limit is not given here.
 

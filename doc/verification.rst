@@ -75,7 +75,7 @@ Crossing ``k`` of the testbench starts at the rising edge of the bunch clock, ``
 
 The lane phase is 7 ns, plus a fixed skew of up to 160 ps per lane (``(37 i) mod 160`` ps for lane ``i``), plus ``c`` times ``+adc_chip_skew_ps`` for the lanes of ADC chip ``c``, plus a slow triangular drift of 600 ps peak over six orbits. The drift moves the sampling point by 0.29 of a bit period, so an aligner that chooses its delay tap once must keep the eye through it. The first bit of the word of crossing ``k`` is taken at the fourth or fifth edge-clock edge after the bunch clock edge, by the tap that the aligner chooses, so it reaches ``adc_q`` at bit time 8 or 9 of local crossing ``k``. With the default reference offset of 0 the word therefore belongs to crossing ``k`` (window 0 to 11) and is clear of both margin positions.
 
-The bunch-counter reset is driven two crossings early because of the way ``proc_timing`` takes it. With the defaults (``SAMPLE_SLOT`` 0, ``BCR_OFFSET`` 0) the pin is registered at the edge that starts the next crossing and taken in its slot 0, and the crossing after next carries ``BCR_OFFSET`` plus one, which is the count that the crossing after the pin would have started from 0. Driven in crossing 3562, it makes the board number crossing ``k`` as ``k mod 3564``, which is the numbering of the model. Driven in crossing 0, it numbers every crossing two lower, and markers and data start two crossings late. The accept pin follows the requirement (500 crossings after the accepted crossing) and is taken in the same way, and ``ACCEPT_DELAY`` in the readout takes its three crossings back, so with ``ACCEPT_LATENCY`` at its default of 500 every record names crossing ``c``. The readout tests measure this offset on every record (``ro_accept_offset``).
+The bunch-counter reset is driven two crossings early because of the way ``proc_timing`` takes it. With the defaults (``SAMPLE_SLOT`` 0, ``BCR_OFFSET`` 0) the pin is sampled in slot 1 of its crossing and held for one crossing, so it is taken in the next crossing, and the crossing after next carries ``BCR_OFFSET`` plus one, which is the count that the crossing after the pin would have started from 0. Driven in crossing 3562, it makes the board number crossing ``k`` as ``k mod 3564``, which is the numbering of the model. Driven in crossing 0, it numbers every crossing two lower, and markers and data start two crossings late. The accept pin follows the requirement (500 crossings after the accepted crossing) and is taken in the same way, and ``ACCEPT_DELAY`` in the readout takes its three crossings back, so with ``ACCEPT_LATENCY`` at its default of 500 every record names crossing ``c``. The readout tests measure this offset on every record (``ro_accept_offset``).
 
 The trigger pins are sampled by a phase tracker that follows the edges of each pin and coasts through runs without edges. Data words on the trigger and halo links are mostly zero, so a pin can stay still for more than an orbit, and the period has to be known to far better than 0.1 ps. The tracker therefore divides the time from an anchor edge, 5,000 to 10,000 bits back, by the number of bits sampled since. The anchor moves on and is set again at a phase jump, so the 370 ppm of the holdover clock leave the estimate. The word boundary is taken from four idle words in a row at one bit offset. On trigger link 0 the marker is the idle word moved by one bit, so only idle words align there. A word belongs to the slot in which its first bit is sampled.
 

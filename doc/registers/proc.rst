@@ -29,7 +29,7 @@ Block 0x0100 is ``proc_timing`` on ``clk_proc``. It has no parameter set. ``BCR_
      - RW
      - config
      - 0
-     - Bits 1 to 0: slot at which the registered ``bcr`` and ``l1a`` pins are taken. 3 acts as 2.
+     - Bits 1 to 0: ``clk_proc`` edge at which the ``bcr`` and ``l1a`` pins are taken. 0: the edge that starts slot 1, acting one crossing later as though taken at the edge that ends the pin crossing. 1, 2: the edge that starts slot 1 or 2. 3 acts as 2.
    * - 0x00C
      - ``ORBIT``
      - RO
@@ -63,4 +63,4 @@ Block 0x0100 is ``proc_timing`` on ``clk_proc``. It has no parameter set. ``BCR_
 
 A write of ``BCR_OFFSET`` in the same cycle as a crossing start that takes a bunch-counter reset loads the old offset. Reads of the counters while they count return the value before the update, and the order is free.
 
-The pins are registered every cycle and the value of slot ``SAMPLE_SLOT`` acts on the crossing after next, whatever the slot, so that the timing that ``proc_timing`` hands to the units one cycle ahead (``tm_early``) comes from registers. A bunch-counter reset taken in crossing N makes crossing N + 2 carry ``BCR_OFFSET`` plus one (0 after 3563), which is the number that N + 2 would have had if N + 1 had carried ``BCR_OFFSET``, so the counting is the same as for a reset that acts on the next crossing. Crossing N + 1 counts on from N. The reset sets ``bcid_locked`` from crossing N + 2 when the counter would have reached ``BCR_OFFSET`` in crossing N + 1 anyway, and clears it otherwise. An accept taken in crossing N sets ``tm.l1a`` during crossing N + 2, whose ``tm.bcid`` is two more than the crossing in which the accept was sampled. The accept latency of the readout absorbs these crossings (``ACCEPT_DELAY`` 3, counted from the pin crossing).
+The pins are registered every cycle. With ``SAMPLE_SLOT`` 1 or 2 the value of that slot is taken in the pin crossing itself. With 0 the value of slot 1 is held for one crossing and taken in the crossing after the pin crossing, the position of a sample at the edge that ends the pin crossing, which itself is never used because the timing receiver changes its outputs there (interface timing chapter, Timing receiver). The value taken in a crossing acts on the crossing after next, whatever the slot, so that the timing that ``proc_timing`` hands to the units one cycle ahead (``tm_early``) comes from registers. A bunch-counter reset taken in crossing N makes crossing N + 2 carry ``BCR_OFFSET`` plus one (0 after 3563), which is the number that N + 2 would have had if N + 1 had carried ``BCR_OFFSET``, so the counting is the same as for a reset that acts on the next crossing. Crossing N + 1 counts on from N. The reset sets ``bcid_locked`` from crossing N + 2 when the counter would have reached ``BCR_OFFSET`` in crossing N + 1 anyway, and clears it otherwise. An accept taken in crossing N sets ``tm.l1a`` during crossing N + 2, whose ``tm.bcid`` is two more than the crossing in which the accept was sampled. The accept latency of the readout absorbs these crossings (``ACCEPT_DELAY`` 3, counted from the pin crossing).

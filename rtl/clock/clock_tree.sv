@@ -45,7 +45,7 @@ module clock_tree
   logic bridge_holdover;
 
   // ethernet pll, 125 MHz and 125 MHz at 90 degrees, vco 625 MHz
-  (* BEL = "X1/Y4/EHXPLL_UL" *)
+  (* BEL = "X1/Y4/EHXPLL_UL", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_FPHASE(0), .CLKOP_ENABLE("ENABLED"),
@@ -60,9 +60,11 @@ module clock_tree
 
   // adc pll on the dedicated bunch clock input, vco 480.95 MHz. CLKOS is the
   // crossing clock one vco period (a quarter of clk_proc) late for the phase check.
-  (* BEL = "X2/Y94/EHXPLL_LL" *)
+  // Every pll carries the loop filter settings of the Trellis PLL generator, because
+  // nextpnr writes zero charge pump current and filter resistance without them.
+  (* BEL = "X2/Y94/EHXPLL_LL", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(6), .FEEDBK_PATH("CLKOP"),
+    .CLKI_DIV(1), .CLKFB_DIV(6), .FEEDBK_PATH("CLKOP"), .PLLRST_ENA("ENABLED"),
     .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0), .CLKOP_ENABLE("ENABLED"),
     .CLKOS_DIV(12), .CLKOS_CPHASE(12), .CLKOS_FPHASE(0), .CLKOS_ENABLE("ENABLED")
   ) u_pll_adc (
@@ -74,9 +76,9 @@ module clock_tree
   );
 
   // link pll, bunch clock over a global net
-  (* BEL = "X124/Y94/EHXPLL_LR" *)
+  (* BEL = "X124/Y94/EHXPLL_LR", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(6), .FEEDBK_PATH("CLKOP"),
+    .CLKI_DIV(1), .CLKFB_DIV(6), .FEEDBK_PATH("CLKOP"), .PLLRST_ENA("ENABLED"),
     .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0), .CLKOP_ENABLE("ENABLED"),
     .CLKOS_DIV(12), .CLKOS_CPHASE(12), .CLKOS_FPHASE(0), .CLKOS_ENABLE("ENABLED")
   ) u_pll_link (
@@ -88,7 +90,7 @@ module clock_tree
   );
 
   // holdover pll, 125 x 25 / 13 = 240.38 MHz, vco 480.77 MHz
-  (* BEL = "X125/Y4/EHXPLL_UR" *)
+  (* BEL = "X125/Y4/EHXPLL_UR", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV(13), .CLKFB_DIV(25), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0), .CLKOP_ENABLE("ENABLED"),

@@ -19,7 +19,7 @@ module proc_timing
 
   // pins, one register each, then taken at the configured slot
   (* syn_useioff = 1 *) logic bcr_in, l1a_in;
-  logic bcr_taken, l1a_taken;
+  logic bcr_taken, l1a_taken, bcr_held, l1a_held;
   logic sample_now;
 
   always_ff @(posedge clk) begin
@@ -27,7 +27,7 @@ module proc_timing
     l1a_in <= l1a_pin;
   end
 
-  assign sample_now = slot_valid && slot_proc == ((sample_slot == 2'd3) ? 2'd2 : sample_slot);
+  assign sample_now = slot_valid && slot_proc == ((sample_slot == 2'd0) ? 2'd1 : (sample_slot == 2'd3) ? 2'd2 : sample_slot);
 
   // crossing counters
   logic        running;
@@ -103,14 +103,26 @@ module proc_timing
 
       // pins of this crossing, passed on at its last slot
       if (slot_valid && slot_proc == 2'd2) begin
-        bcr_prev  <= sample_now ? bcr_in : bcr_taken;
-        l1a_prev  <= sample_now ? l1a_in : l1a_taken;
+        bcr_prev  <= (sample_slot == 2'd0) ? bcr_held : sample_now ? bcr_in : bcr_taken;
+        l1a_prev  <= (sample_slot == 2'd0) ? l1a_held : sample_now ? l1a_in : l1a_taken;
         bcr_taken <= 1'b0;
         l1a_taken <= 1'b0;
       end else if (sample_now) begin
         bcr_taken <= bcr_in;
         l1a_taken <= l1a_in;
       end
+    end
+  end
+
+  // SAMPLE_SLOT 0 takes the level at the slot 1 edge, where setup and hold are both positive,
+  // and holds it one crossing, so that it acts where the edge that ends its crossing would put it
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bcr_held <= 1'b0;
+      l1a_held <= 1'b0;
+    end else if (slot_valid && slot_proc == 2'd2) begin
+      bcr_held <= bcr_taken;
+      l1a_held <= l1a_taken;
     end
   end
 

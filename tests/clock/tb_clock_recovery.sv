@@ -7,10 +7,11 @@ module tb_clock_recovery;
   localparam real RECOVERY_LIMIT_US = 70.0;
 
   logic osc = 1'b0;
+  logic osc_enable = 1'b1;
   logic bunch_enable = 1'b1;
   logic bunch = 1'b0;
   logic cleaner_lock = 1'b0;
-  always #4.0 osc = ~osc;
+  always #4.0 osc = osc_enable ? ~osc : 1'b0;
   always #(BUNCH_HALF) bunch = bunch_enable ? ~bunch : 1'b0;
 
   logic clk_eth, clk_eth90, clk_proc, clk_link, eclk_adc6, eclk_adc7, eclk_link;
@@ -95,11 +96,23 @@ module tb_clock_recovery;
   always @(posedge rst_link) link_resets++;
 
   initial begin
+    #5ms;
+    $display("FAIL tb_clock_recovery, simulation time limit reached");
+    $finish;
+  end
+
+  initial begin
     // start-up
     #10000 cleaner_lock = 1'b1;
     wait_running(200.0, took);
     $display("start-up: rst_proc released %0.1f us after the cleaner lock", took);
     if (rst_proc) fail("start-up did not release rst_proc");
+    if (rst_eth) begin
+      fail("rst_eth still asserted 210 us after power-up");
+      $display("FAIL tb_clock_recovery, %0d errors", errors);
+      $finish;
+      forever #1000;
+    end
     if (link_holdover) fail("link still on holdover after start-up");
     #2000;
     if (!slot_valid || !slot_link_valid) fail("slots not valid after start-up");
@@ -172,6 +185,21 @@ module tb_clock_recovery;
 
     $display("largest clk_link period seen %0.1f ns", max_link_gap);
     if (max_link_gap > 250.0) fail("clk_link stopped for more than 250 ns");
+    link_watch = 1'b0;
+
+    // oscillator stop: the ethernet pll unlocks and resets the clock units, which hold both
+    // dividers and both checks in reset, so no slot stays valid, then recover without a command
+    osc_enable = 1'b0;
+    #2000;
+    if (!rst_eth) fail("rst_eth not asserted 2 us after the oscillator stopped");
+    if (!rst_proc) fail("rst_proc not asserted 2 us after the oscillator stopped");
+    if (slot_valid || slot_link_valid) fail("slot still valid with the clock units in reset");
+    #20000 osc_enable = 1'b1;
+    wait_running(300.0, took);
+    $display("oscillator return: rst_proc released %0.1f us after it", took);
+    if (rst_proc) fail("no recovery after the oscillator returned");
+    #2000;
+    if (!slot_valid || !slot_link_valid) fail("slots not valid after the oscillator returned");
 
     if (errors == 0) $display("PASS tb_clock_recovery");
     else $display("FAIL tb_clock_recovery, %0d errors", errors);

@@ -8,7 +8,10 @@
 // after the first, default the same) and falls when the reference period
 // moves by more than 0.5 % or two reference periods pass without an edge. The
 // VCO then keeps running at its last period, as a real VCO would drift on.
-// RST stops every output and clears LOCK.
+// RST stops every output and clears LOCK, with PLLRST_ENA = "ENABLED" only, as
+// the PLL generators set it for a used RST. STDBY does the same whatever
+// STDBY_ENABLE says, so a design can rely on neither reading of the two fuses.
+// The outputs restart on the next reference edge after either is released.
 /* verilator lint_off ZERODLY */
 module EHXPLLL (
   input  CLKI,
@@ -102,6 +105,8 @@ module EHXPLLL (
     return longint'(now_ns * 1000.0);
   endfunction
 
+  wire halt = (RST === 1'b1 && PLLRST_ENA == "ENABLED") || STDBY === 1'b1;
+
   // reference measurement
   integer ref_count = 0;
   longint align_time = -1;
@@ -112,8 +117,8 @@ module EHXPLLL (
   bit     free_running = 1'b0;
   reg     lock_reg = 1'b0;
 
-  always @(posedge CLKI or posedge RST) begin
-    if (RST) begin
+  always @(posedge CLKI or posedge halt) begin
+    if (halt) begin
       ref_count = 0;
       align_time = -1;
       align_period = 0;
@@ -149,7 +154,7 @@ module EHXPLLL (
       #((align_period / 4) / 1000.0);
       if (align_time >= 0 && now_ps() - align_time > 2 * align_period) begin
         lock_reg = 1'b0;
-        if (RST !== 1'b1) free_running = 1'b1;
+        if (!halt) free_running = 1'b1;
       end
     end else begin
       #10;
@@ -175,13 +180,13 @@ module EHXPLLL (
     wait (align_pending || free_running);
     align_pending = 1'b0;
     period = align_period;
-    if (period == 0 || RST === 1'b1) begin
+    if (period == 0 || halt) begin
       {op, os, os2, os3} = 4'b0;
       free_running = 1'b0;
     end else begin
       tick = (tick + longint'(STEPS) - 1) / longint'(STEPS) * longint'(STEPS);
       for (step = 0; step < STEPS; step = step + 1) begin
-        if (align_pending || RST === 1'b1) break;
+        if (align_pending || halt) break;
         op  = high(tick, 0, CLKOP_DIV);
         os  = high(tick, OS_STEPS, CLKOS_DIV);
         os2 = high(tick, OS2_STEPS, CLKOS2_DIV);
@@ -189,7 +194,7 @@ module EHXPLLL (
         tick = tick + 1;
         #(((step + 1) * period / STEPS - step * period / STEPS) / 1000.0);
       end
-      if (RST === 1'b1) {op, os, os2, os3} = 4'b0;
+      if (halt) {op, os, os2, os3} = 4'b0;
     end
   end
 
@@ -197,7 +202,7 @@ module EHXPLLL (
   assign CLKOS  = os  & (CLKOS_ENABLE == "ENABLED");
   assign CLKOS2 = os2 & (CLKOS2_ENABLE == "ENABLED");
   assign CLKOS3 = os3 & (CLKOS3_ENABLE == "ENABLED");
-  assign LOCK = lock_reg & (RST !== 1'b1);
+  assign LOCK = lock_reg & !halt;
   assign INTLOCK = LOCK;
   assign REFCLK = CLKI;
   assign CLKINTFB = CLKOP;
