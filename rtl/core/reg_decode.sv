@@ -52,6 +52,7 @@ module reg_decode
 
   // one register per block on the way out and back, because the blocks lie across the die
   reg_rsp_t blk_rsp_q [NUM_BLOCKS];
+  logic     blk_picked [NUM_BLOCKS];
 
   for (genvar i = 0; i < NUM_BLOCKS; i++) begin : g_block
     reg_req_t request = '0;
@@ -63,20 +64,37 @@ module reg_decode
       request.req <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]) && !rst;
     end
 
+    // Each block keeps its own flag of the select, loaded with sel, so the answers meet
+    // in an and-or of ten instead of a multiplexer driven from one select register.
+    logic picked;
+
+    (* keep *) always_ff @(posedge clk)
+      if (req.req && hit && !busy)
+        picked <= hit_index == i[$clog2(NUM_BLOCKS)-1:0];
+
     always_ff @(posedge clk) begin
       blk_rsp_q[i]     <= blk_rsp[i];
       blk_rsp_q[i].ack <= blk_rsp[i].ack && !rst;
     end
 
-    assign blk_req_q[i] = request;
+    assign blk_req_q[i]  = request;
+    assign blk_picked[i] = picked;
   end
 
   // the answer of the selected block, registered before the answer register
   reg_rsp_t pick_q = '0;
+  reg_rsp_t pick_any;
+
+  always_comb begin
+    pick_any = '0;
+    for (int i = 0; i < NUM_BLOCKS; i++)
+      if (blk_picked[i])
+        pick_any = pick_any | blk_rsp_q[i];
+  end
 
   always_ff @(posedge clk) begin
-    pick_q     <= blk_rsp_q[sel];
-    pick_q.ack <= blk_rsp_q[sel].ack && busy && !rst;
+    pick_q     <= pick_any;
+    pick_q.ack <= pick_any.ack && busy && !rst;
   end
 
   // answer, or a decode error on a miss or a time-out

@@ -94,6 +94,7 @@ IMAGE_FAMILIES = {
         # the readout takes no slot from its copy
         "timing copy slot": (r"u_tm_[a-z]+\.g_stage\[\d+\]\.slot_q", 7, UNEQUAL),
         "register request per block": (r"u_reg_decode\.g_block\[\d+\]\.request", 10, UNEQUAL),
+        "register answer pick per block": (r"u_reg_decode\.g_block\[\d+\]\.picked", 10),
         # the reset tree, one synchronizer per unit of the core
         "unit reset synchronizer": (r"g_reset\[\d+\]\.u_reset\.rst_out", 11, UNEQUAL),
     },
