@@ -186,6 +186,7 @@ module adc_frontend
   logic [3:0]  phase          [FRAMES];
   logic        eye_ok;
   logic        phase_ok;
+  logic        phase_check;
 
   // the eye check is registered; ST_SCAN_WAIT gives it the cycle after the last update of
   // best_length
@@ -239,6 +240,7 @@ module adc_frontend
       fail_count          <= '0;
       error_realign_count <= '0;
       lock_loss_count     <= '0;
+      phase_check         <= 1'b0;
       for (int f = 0; f < FRAMES; f++) begin
         centre[f]         <= '0;
         phase[f]          <= '0;
@@ -249,6 +251,15 @@ module adc_frontend
     end else begin
       move_pulse  <= 1'b0;
       loadn_pulse <= 1'b0;
+      phase_check <= 1'b0;
+
+      // phase_check is high exactly in ST_PHASE_CHECK, so the result registers take one flag
+      // rather than a decode of the state
+      if (phase_check && phase_ok && cleaner_in && !realign_request)
+        for (int f = 0; f < FRAMES; f++) begin
+          locked_match[f] <= observe_first[f];
+          phase[f]        <= phase_found[f];
+        end
 
       if (observing && match_strobe) begin
         for (int f = 0; f < FRAMES; f++) begin
@@ -359,17 +370,14 @@ module adc_frontend
               crossing_count <= crossing_count + 11'd1;
               if (crossing_count == 11'(OBSERVE_CROSSINGS - 1)) begin
                 crossing_count <= '0;
-                state <= ST_PHASE_CHECK;
+                state       <= ST_PHASE_CHECK;
+                phase_check <= 1'b1;
               end
             end
           end
 
           ST_PHASE_CHECK: begin
             if (phase_ok) begin
-              for (int f = 0; f < FRAMES; f++) begin
-                locked_match[f] <= observe_first[f];
-                phase[f]        <= phase_found[f];
-              end
               state <= ST_FLUSH;
             end else begin
               fail_count <= fail_count + 16'd1;
