@@ -15,7 +15,7 @@ test: lint model-test flow-test unit-test tb fourstate synth copies pack mutants
 
 lint:
 	mkdir -p build
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module awash_top flow/lint.vlt $(RTL_SRC) rtl/sim/ecp5/*.v
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module awash_top flow/lint.vlt $(RTL_SRC) rtl/sim/bram_check.sv rtl/sim/ecp5/*.v
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model tests/pinplan

@@ -54,6 +54,8 @@ Design
 
 The port has no state per request. A request is received whole into the request buffer, executed, and answered from the same buffer. A request that arrives while the buffer is busy is dropped and counted, and the host repeats it after its time-out.
 
+Both block RAMs of the port are read at every edge, and some of those reads meet a write of the same word at that edge, which the DP16KD leaves undefined. None of them is used. The request buffer reads the entry at ``index`` in every state but ``SEND``. In ``FREE`` the parser writes entries while ``index`` is 0, and in ``WAIT`` the answer is written back to the entry at ``index``. The word read at those edges lands in ``mem_q`` in ``FETCH``, ``RESPOND`` or ``FREE``, and ``mem_q`` is taken only in ``ISSUE``, after a read in ``FETCH``, and in ``SEND``, neither of which has a write. The readout buffer reads the slot of the transmitter, which takes the word only while that slot is full, and a full slot is never written. The block RAM check of the readout chapter (Block RAM reads during a write) runs on both memories with these conditions.
+
 Ports
 -----
 

@@ -144,6 +144,28 @@ Pedestal writes, the bank copy and the default load of the pedestals pass one re
 
 The clear command writes zeros to entries 0 to 3563 of every table, one entry per cycle, and suspends learning for its 3,564 cycles.
 
+The blocks do not define a read of an entry that the other port writes at the same edge. The read port addresses the crossing of the sample in slot 2 and the entry of the table window (``table_read_addr``) in slots 0 and 1, in every cycle, so three kinds of read meet a write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Write at the same edge
+     - Outcome
+   * - window entry in slots 0 and 1, no table read in progress
+     - update or clear of that entry
+     - discarded, ``table_pick`` is taken only by a table read (the reads of entry 0 printed by the netlist smoke test)
+   * - window entry at the edge whose word a table read answers
+     - update of the window channel (members 0 and 3 in slot 0, 1 and 4 in slot 1) or clear
+     - answered with the word being written: each group registers the hit of its window member and the result of its unit, the group of ``TABLE_CHANNEL`` is selected in the next register, and four registers bring it to ``reg_rsp`` in place of ``table_group`` (``bypass_hit``, ``bypass_word``)
+   * - crossing of the sample in slot 2
+     - clear of that entry
+     - the group registers the address match of the clear write twice (``clear_hit``, ``clear_zero``) and ``table_pipe`` takes zero, the cleared value, in the same cycle as the block's word
+
+Both replacements compare the read and write addresses of a group one register ahead of the blocks (``same_entry``, from the first address stage), so the compare does not load the address nets of the block RAM row.
+
+An update writes the entry of crossing ``T`` in crossing ``T + 3``, so it meets the sample read of the same entry only if ``tm.bcid`` steps back by one to three crossings while updates are pending. That case is not handled and not driven by a test, and the block RAM check of the simulation fails a run in which it occurs. Member and group of a channel number are taken from constant tables (``MEMBER_OF``, ``GROUP_OF``), because division by five built a carry chain on the register path of ``TABLE_CHANNEL``, which was the slowest path of the unit alone.
+
 The orbit sums add the raw code of every valid crossing to a 24-bit accumulator per channel. In slot 0 after the crossing with ``bcid`` 3563 has entered, the accumulators are copied to the readable sums and cleared. The orbit of the sums is the orbit of that last crossing, taken from ``tm.orbit`` one lower when ``tm.bcid`` has already wrapped. The sums are flagged complete when they cover exactly 3,564 valid crossings since the previous latch.
 
 .. list-table:: Ports
@@ -288,9 +310,9 @@ The testbenches in ``tests/unit/frontend`` check each unit alone against a model
    * - ``tb_adc_frontend``
      - A board model drives the 23 lanes with per-lane skew, per-chip word offsets and 120 ps of random edge jitter through a behavioral delay line of 128 taps of 25 ps. Every output word and tag is compared with the word that the assignment rule gives for the delay that the receiver chose. Covered: first alignment, lane delays, four reference offsets and ``LATENCY``, realignment after persistent frame errors, ``rst_proc`` in mid-traffic with a register read in the cycle after it, loss and return of cleaner lock, the realign command after a drift of a third of a bit that moves the chosen eye and the phase of two chips, and the word assignment, which must not change across these alignments.
    * - ``tb_pedestal_baseline``
-     - Every sample and flag against the formats' arithmetic, with two parameter sets and a commit, fast averaging (``k`` = 2), saturation of the baseline state, table reads through the window, orbit sums with their orbit number, ``rst_proc`` in mid-traffic, learning off and the clear command.
+     - Every sample and flag against the formats' arithmetic, with two parameter sets and a commit, fast averaging (``k`` = 2), saturation of the baseline state, table reads through the window, table reads of the entries being updated in every channel at every slot (24 of them met the write of their entry and were answered with the written word), orbit sums with their orbit number, ``rst_proc`` in mid-traffic, learning off and the clear command (in 4 cycles the reads of a group met the clear of their entry). The block RAM check of the readout chapter (Block RAM reads during a write) runs on every table.
    * - ``tb_filter_bank``
-     - Every ``E``, ``Et``, ``Ed``, ``satw`` and tag against the formats' arithmetic, random coefficients in the shadow set and a commit, coefficient readback and the copy, output saturation, ``rst_proc`` in mid-traffic, load of defaults and a second commit.
+     - Every ``E``, ``Et``, ``Ed``, ``satw`` and tag against the formats' arithmetic, random coefficients in the shadow set and a commit, coefficient readback and the copy, output saturation, ``rst_proc`` in mid-traffic, load of defaults and a second commit. The block RAM check runs on the coefficient image, whose read is used by a register read or the bank copy, and no read met a write of its word.
    * - ``tb_filter_multiplier``
      - ``filter_multiplier`` alone: the low 32 bits of the product two cycles after its operands, for the 64 pairs of eight corner values (including -131072 and 131071) and 20,000 random pairs over the full 18-bit range.
 

@@ -174,6 +174,10 @@ The free-space count on ``clk_proc`` starts at ``C``, drops by each reservation 
 
 On ``clk_eth``, the first word of each event is its length. The read side counts the words that leave and raises ``ro_last`` with the last one.
 
+Every bank reads the address at the read pointer in every ``clk_eth`` cycle, and its output register takes the word only in the cycle after a read is issued. While the read side waits for data, that address is the next one that the builder writes, so a bank reads a word at the edge at which ``clk_proc`` writes it, about once per event. Such a read is never used: a word is issued only after its pointer has crossed, and the output register and the bank select take only issued reads. These reads are counted as discarded by the block RAM check below.
+
+The least distance from the write of a word to its first used read follows from the pointer path. The builder commits after the last write of an event, and ``commit`` passes the same pipeline register as the writes, so the commit reaches ``wr_commit`` one ``clk_proc`` edge after the last write at the earliest. The published pointer steps past the word one edge later and its Gray code is registered one edge after that, three ``clk_proc`` edges (24.95 ns) after the write. Any 24.95 ns holds at least three ``clk_eth`` edges. On ``clk_eth`` the code passes ``wr_gray_meta``, ``wr_gray_sync``, ``wr_raw_eth`` and ``wr_bin_eth``, the availability registers take one more edge, and the block reads at the edge after that, six edges from the first edge that can see the new code. A word is therefore read no sooner than 3 + 6 = 9 ``clk_eth`` cycles after its write. The check of each bank asserts this bound, and it also fails a used read of a word that was not written since its previous used read. The unit runs saw 16 cycles at least, because the header words are written last but read first.
+
 Reset of the derandomizer
 -------------------------
 
@@ -219,7 +223,7 @@ The capture takes the result bus, with the saturation flags that the latency buf
    * - 7
      - bits 9 to 0 ``xnum`` of the crossing
 
-The memory is two DP16KD of 1024 x 18 with their output registers, of which 512 rows of 32 bits are used, and it holds 64 records. A register read reaches the blocks with its request and leaves their output registers two cycles later. Writing a new value to ``CAPTURE_ARM`` clears the record count and the missed count and arms the capture, which stops when 64 records are stored. Capture state and records are kept through ``rst``.
+The memory is two DP16KD of 1024 x 18 with their output registers, of which 512 rows of 32 bits are used, and it holds 64 records. A register read reaches the blocks with its request and leaves their output registers two cycles later. The blocks leave a read undefined when the write port writes the same word at that edge, so a read that meets the write of its word answers the word being written. The capture compares the read and write addresses at the read edge and takes the written word through two registers (``bypass_hit``, ``bypass_out``), in step with the output registers, so the answer keeps its cycle. Writing a new value to ``CAPTURE_ARM`` clears the record count and the missed count and arms the capture, which stops when 64 records are stored. Capture state and records are kept through ``rst``.
 
 Sizes and rates
 ---------------
@@ -349,12 +353,58 @@ Before the last two changes the same runs for five samples gave 159.24, 175.62 a
 
 The block outputs of the latency buffer, the derandomizer and the capture memory are registered inside the DP16KD (``REGMODE`` ``OUTREG``), so a read takes the address register and the output register of the block. The routed cross-domain paths are at most 1.93 ns from ``clk_proc`` to ``clk_eth`` and 1.20 ns back. The logic paths between flip-flops vary by several hundred picoseconds from seed to seed.
 
+Block RAM reads during a write
+------------------------------
+
+In simulation every inferred dual-port block RAM of the image has a checker (``rtl/sim/bram_check.sv``, left out of synthesis). At each read edge it compares the read address with the write port, sampled at that edge. On one clock this finds the read of the word that the same edge writes, and across clocks a read while the write of the word is pending, as the DP16KD model of the netlist smoke test does. Each instance names the cycle and the condition in which the read data is used. A used read of a word in its write cycle is an error, so it stops the simulation and fails the unit and top-level runs. A read whose data is discarded is listed in the simulation output (the first eight per instance) and counted in a summary at the end of the run, in ``sim.log`` of each top-level test. The request and readout buffers of the Ethernet port, the coefficient image of ``filter_bank`` and the baseline tables have their own instances, described in their chapters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Reads that meet a write
+     - Outcome
+   * - derandomizer banks
+     - the parked read address of an idle read side
+     - discarded, see Derandomizer
+   * - latency buffer
+     - none in the unit runs, because the blocks read only on a grant and the age check keeps reads behind the writes
+     - error if seen
+   * - capture memory
+     - a register read of the word being written
+     - answered with the new word by the capture
+   * - capture memory, other readout registers
+     - every register request reads the capture memory at its address bits
+     - discarded, the answer takes the register value
+
+The derandomizer banks are the only block RAMs of the readout and the Ethernet port with their ports on two clocks. The table gives, for each memory whose reads can follow closely on a write, the least number of cycles of the reading clock from the write of a word to its first used read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Write, read clock
+     - Least distance
+     - Checked
+   * - derandomizer banks
+     - ``clk_proc``, ``clk_eth``
+     - 9 cycles, from the pointer path (Derandomizer)
+     - asserted by the check of every bank, 16 cycles seen in the unit runs
+   * - readout buffer of the Ethernet port
+     - ``clk_eth``, ``clk_eth``
+     - 1 cycle, because the transmitter reads a slot only while it is full, and ``full`` is set by the edge that writes the last word
+     - read from the RTL, not asserted
+   * - capture memory
+     - ``clk_proc``, ``clk_proc``
+     - 0 cycles, a read at the edge of the write answers the new word
+     - ``capture_race``
+
 Verification
 ------------
 
-``tests/unit/readout/run.sh`` builds the testbench ``tb_readout`` with Verilator for five and eight samples and for a derandomizer of 15 and of 3 banks, runs ten tests on each and checks every log with ``check_events.py``, which computes every expected word from the data formats document and the stimulus functions it shares with the testbench. The runs with 15 banks have the taps on time, those with 3 banks have the ADC, sample and result taps 3, 2 and 6 cycles late. A seventh build defines ``SYNTHESIS``, so that the DP16KD instances of ``readout_ram`` run on the model in ``rtl/sim/ecp5``, and runs three tests with the taps 1, 3 and 4 cycles late.
+``tests/unit/readout/run.sh`` builds the testbench ``tb_readout`` with Verilator for five and eight samples and for a derandomizer of 15 and of 3 banks, runs thirteen tests on each and checks every log with ``check_events.py``, which computes every expected word from the data formats document and the stimulus functions it shares with the testbench. The runs with 15 banks have the taps on time, those with 3 banks have the ADC, sample and result taps 3, 2 and 6 cycles late. A seventh build defines ``SYNTHESIS``, so that the DP16KD instances of ``readout_ram`` run on the model in ``rtl/sim/ecp5``, and runs three tests with the taps 1, 3 and 4 cycles late.
 
-The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself, takes ``tm.l1a`` from an instance of ``proc_timing`` at its default ``SAMPLE_SLOT``, and logs each accept with the pin crossing in which it drove the pin. The checker expects the samples of the pin crossing less ``ACCEPT_LATENCY``, so every test checks the accepted crossing as the pins define it. Monitors on the builder log the cycles from the age check to the last row, which the checker holds against ``3 READ_SPAN``, and the builder figures quoted above. In every test the checker requires busy to be high in every cycle of ``rst``, and to fall at the earliest ``L + ACCEPT_DELAY + WINDOW`` and at the latest 34 crossings later, counted from the first crossing after each reset whose rows are valid. The 34 crossings cover the result latency (12 crossings in the testbench, up to 31 allowed) and the registers of the count. ``tests/unit/readout/selftest.sh`` shows that the checker rejects a changed sample, a changed crossing number, a missing event, a run cut short and an unknown log line.
+The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself, takes ``tm.l1a`` from an instance of ``proc_timing`` at its default ``SAMPLE_SLOT``, and logs each accept with the pin crossing in which it drove the pin. The checker expects the samples of the pin crossing less ``ACCEPT_LATENCY``, so every test checks the accepted crossing as the pins define it. Monitors on the builder log the cycles from the age check to the last row, which the checker holds against ``3 READ_SPAN``, and the builder figures quoted above. In every test the checker requires busy to be high in every cycle of ``rst``, and to fall at the earliest ``L + ACCEPT_DELAY + WINDOW`` and at the latest 34 crossings later, counted from the first crossing after each reset whose rows are valid. The 34 crossings cover the result latency (12 crossings in the testbench, up to 31 allowed) and the registers of the count. A monitor on the reset handshake requires the echo of the ``clk_eth`` side to be low from configuration and high only after an edge at which that side saw the request with ``rst_eth`` low. ``tests/unit/readout/selftest.sh`` shows that the checker rejects a changed sample, a changed crossing number, a missing event, a run cut short and an unknown log line.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +439,15 @@ The testbench drives the ``l1a`` pin, not ``tm.l1a``. It generates ``tm`` itself
    * - ``slot_accept``
      - ``SAMPLE_SLOT`` 1 and ``ACCEPT_LATENCY`` 499, accepts on eight consecutive pin crossings across an orbit boundary and 20 more
      - every event carries the crossing 500 before its pin crossing, as with ``SAMPLE_SLOT`` 0 and 500
+   * - ``capture_race``
+     - capture armed, eight register reads of ``CAPTURE_DATA``, each in the write cycle of its word (words 0 to 7 of eight records)
+     - each read met its write and returned the word read again after the record was complete
+   * - ``stale_rows``
+     - the sample rows of three crossings written one row late, so their own rows keep the stamps of 1024 crossings before, and ``WINDOW + 2`` accepts whose windows take them
+     - those accepts give too-old records, the others full records with exact samples
+   * - ``first_cycle``
+     - a register read in the first ``clk_proc`` cycle after ``rst`` with events held, then ``rst_eth`` with events held and the receiver ready from the first ``clk_eth`` cycle after it
+     - the read in the first cycle is not answered (``rst_regs`` still holds the slave) and a read in the next cycles answers ``ACCEPT_LATENCY``; no word is offered in the first ``clk_eth`` cycle, the records after the reset are exact
    * - ``late_rows``
      - ``ACCEPT_LATENCY`` written above its limit, so the deadline is 16 crossings after the accept; accepts at the builder rate against a stalled receiver until the derandomizer is full and 20 more, 24 accepts on consecutive crossings while it is full, then 24 on consecutive crossings after it has drained, which wait in the accept queue until their rows have left the buffer
      - stored limit read back; every record full and exact, or header-only with a correct header, and each of full, lost and too-old records present; counters add up and the derandomizer ends empty
@@ -418,3 +477,15 @@ Faults planted one at a time in a copy of the unit or its testbench, each run on
    * - busy without the ``rst`` term
      - ``reset``
      - busy low during ``rst``
+   * - row stamp check removed (``stamp_miss`` never sets ``stale``)
+     - ``stale_rows``
+     - a full event with the samples of an older crossing, no too-old record
+   * - capture read during its write without the new-word path (``mem_data`` from the blocks alone)
+     - ``capture_race``
+     - six of eight reads answered the old word (zero)
+   * - derandomizer publishing one word ahead of the write pointer (``to_gray(wr_pub + 1)``)
+     - ``format``
+     - the bank check stops the run at the first used read of a word before its write
+   * - echo of the ``clk_eth`` side powering up high (``eth_echo = 1'b1``)
+     - every test
+     - the handshake monitor reports the echo at configuration

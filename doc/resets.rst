@@ -134,6 +134,9 @@ The latency of every unit is the same after each reset, because every unit resta
    * - readout stream to ``clk_eth``
      - The event being sent keeps its length, its words not yet sent are replaced by ``0xFFFF`` and it is counted as truncated. Both pointers are held by the handshake.
      - No event until the handshake has ended. Events restart with event number 0.
+   * - ``readout`` register slave, unit alone (readout test ``first_cycle``)
+     - Requests are dropped, because ``rst_regs`` holds the slave.
+     - A request in this cycle is dropped, since ``rst_regs`` falls one cycle after ``rst``. A request in the next cycle is answered.
    * - trigger and halo words to ``clk_link``
      - The link sides send idle within three ``clk_link`` cycles.
      - Idle and orbit markers. Trigger data starts at an orbit boundary once the lanes are aligned and the bunch counter is locked, halo data after the handshake with each neighbour.
@@ -186,7 +189,7 @@ clk_eth reset
      - Requests to ``clk_proc`` blocks are answered DOWN until both halves are out of reset.
    * - readout stream from ``clk_proc``
      - Events held in the port are lost. Both pointers of the derandomizer are held at zero by its handshake.
-     - No word until the handshake has ended. The records after the reset are exact.
+     - No word until the handshake has ended. The records after the reset are exact (readout test ``first_cycle``, receiver ready in this cycle).
    * - RGMII transmit
      - A frame in progress is cut and leaves the PHY as a short frame with a bad FCS.
      - idle until the next frame

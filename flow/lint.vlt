@@ -7,6 +7,8 @@ lint_off -rule UNUSEDPARAM -file "*rtl/sim/ecp5/*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sim/ecp5/*"
 lint_off -rule BLKSEQ -file "*rtl/sim/ecp5/*"
 lint_off -rule ZERODLY -file "*rtl/sim/ecp5/*"
+// the block RAM checker keeps its tallies in blocking assignments
+lint_off -rule BLKSEQ -file "*rtl/sim/bram_check.sv"
 // device primitives leave unused outputs open on purpose
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/awash_top.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/clock/clock_tree.sv"

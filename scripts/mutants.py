@@ -791,6 +791,7 @@ def builds(copy, row):
         # the whole image, on both branches of the cell instances
         sources = ["rtl/pkg/awash_pkg.sv", "rtl/pkg/awash_defaults_pkg.sv"]
         sources += [n for n in rtl_files(copy) if not n.startswith("rtl/pkg/")]
+        sources += ["rtl/sim/bram_check.sv"]
         sources += sorted(p.relative_to(copy).as_posix() for p in (copy / "rtl" / "sim" / "ecp5").glob("*.v"))
         top = lint + ["--timescale", "1ns/1ps", "--top-module", "awash_top"]
         commands = [top + sources, top + ["+define+SYNTHESIS"] + sources]

@@ -82,9 +82,9 @@ Block 0x0102 holds the pedestals, the saturation code and the averaging shift in
 Outcomes of colliding requests
 ------------------------------
 
-The update of crossing ``N`` is written in slot 0, 1 or 2 of the second crossing after the one in which ``N`` is at the input of the unit, for channels 0 to 6, 7 to 13 and 14 to 19 in turn. A ``BASELINE[n]`` read whose table access falls in the cycle of that write returns an undefined value, because the DP16KD does not define a read of a word that its other port writes on the same edge. A read in any other cycle returns the entry before or after the update, and the host can repeat a read that looks wrong. A ``rst_proc`` asserted between the end of crossing ``N`` in the unit and that write drops the update of ``N`` for the channels not yet written, and no other update is lost.
+The update of crossing ``N`` is written in the second crossing after the one in which ``N`` is at the input of the unit, in slot 0 for members 0 and 3 of each group of five channels, slot 1 for members 1 and 4 and slot 2 for member 2. A ``BASELINE[n]`` read whose table access falls in the cycle of that write returns the updated entry. The DP16KD does not define a read of a word that its other port writes on the same edge, so the unit answers with the word being written. A read in any other cycle returns the entry before or after the update. A ``rst_proc`` asserted between the end of crossing ``N`` in the unit and that write drops the update of ``N`` for the channels not yet written, and no other update is lost.
 
-The clear runs over 3,564 cycles (1,188 crossings). Learning is suspended while it runs, and samples corrected in that time use whichever value their entry holds, old or zero, except a sample whose entry is cleared in the cycle of its read, which is undefined for the same reason. A clear command while a clear runs starts it again from entry 0, so a repeated command ends in the same state.
+The clear runs over 3,564 cycles (1,188 crossings). Learning is suspended while it runs, and samples corrected in that time use whichever value their entry holds, old or zero. A sample or a ``BASELINE[n]`` read whose entry is cleared in the cycle of its table access uses zero, for the same reason. A clear command while a clear runs starts it again from entry 0, so a repeated command ends in the same state.
 
 ``ORBIT_SUM[i]`` and ``SUM_ORBIT`` change together, in slot 0 of the crossing after the last crossing of an orbit has been at the input. A read at that moment returns the old or the new sum, and bits 31 to 24 of each sum tell the host which orbit it belongs to, so a set of reads can be checked for one orbit.
 

@@ -160,7 +160,7 @@ Meeting requests
    * - Write of ``CAPTURE_ARM`` while a record is being written
      - The record in progress is abandoned and the count restarts at zero.
    * - Read of ``CAPTURE_DATA`` while that record is being written
-     - The word returned is the old or the new one, and it is not defined when the block reads the word in the cycle in which the other port writes it. A record is complete once ``CAPTURE_STATUS`` counts it.
+     - A word written before the read reaches the memory is returned new, a word written after it old, and a word written in the cycle in which the read reaches the memory is returned new. A record is complete once ``CAPTURE_STATUS`` counts it.
    * - Write of ``CAPTURE_MASK`` during a crossing
      - Takes effect from the next crossing that the capture examines.
    * - Request while ``rst`` is asserted

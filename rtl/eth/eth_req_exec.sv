@@ -49,6 +49,15 @@ module eth_req_exec
     mem_q <= mem[rd_addr];
   end
 
+`ifndef SYNTHESIS
+  // the entry is used in ISSUE and SEND; the reads that meet a write are made in FREE and WAIT
+  bram_check #(.ADDR_BITS(OP_INDEX_BITS), .USE_DELAY(1)) u_check (
+    .write_clk (clk), .write_en (wr_en), .write_addr (wr_addr),
+    .read_clk  (clk), .read_en  (1'b1),  .read_addr  (rd_addr),
+    .used      (state == ISSUE || state == SEND)
+  );
+`endif
+
   assign rd_addr   = state == SEND ? rsp_addr : index;
   assign rsp_entry = mem_q;
   assign req_free  = state == FREE;

@@ -38,6 +38,16 @@ module eth_ro_buffer
     read_data <= mem[{read_slot, read_addr}];
   end
 
+`ifndef SYNTHESIS
+  // the transmitter reads a slot only while it is full
+  bram_check #(.ADDR_BITS(RO_WORD_BITS+1), .USE_DELAY(1)) u_check (
+    .write_clk (clk), .write_en (take && write_count != RO_WORD_BITS'(RO_MAX_WORDS)),
+    .write_addr ({write_slot, write_count}),
+    .read_clk  (clk), .read_en  (1'b1), .read_addr ({read_slot, read_addr}),
+    .used      (full[read_slot])
+  );
+`endif
+
   assign packet_ready = full[read_slot];
   assign packet_words = words[read_slot];
 

@@ -405,6 +405,15 @@ module filter_bank
   assign image_raddr = reg_read ? {shadow, reg_channel, reg_index}
                                 : {seq_source, seq_channel, seq_index};
 
+`ifndef SYNTHESIS
+  // the image read is used by a register read or the bank copy that addresses it
+  bram_check #(.ADDR_BITS(10), .USE_DELAY(0)) u_image_check (
+    .write_clk (clk), .write_en (coef_we),   .write_addr ({coef_wbank, coef_wchannel, coef_windex}),
+    .read_clk  (clk), .read_en  (1'b1),      .read_addr  (image_raddr),
+    .used      (reg_read || copy_read)
+  );
+`endif
+
   // the image output is registered once more before it is written back
   logic       copy_rpending = 1'b0;
   logic [4:0] copy_rchannel;

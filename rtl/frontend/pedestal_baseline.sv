@@ -207,6 +207,9 @@ module pedestal_baseline
   logic signed [12:0] ap_hold   [NUM_CHANNELS];
   logic signed [17:0] base_hold [NUM_CHANNELS];
   logic signed [17:0] unit_result [UNITS];
+  logic               table_we_all [NUM_CHANNELS];
+  logic               table_zero [GROUPS];
+  logic               table_same [GROUPS];
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     localparam int GROUP = u / UNITS_PER_GROUP;
@@ -290,6 +293,28 @@ module pedestal_baseline
 
     assign raddr_group[g] = raddr_copy;
     assign waddr_group[g] = waddr2_copy;
+
+    // Read and write address of the blocks are equal, compared a stage ahead so that the
+    // compare does not load the address nets of the row. A read of the entry that the clear
+    // writes at the same edge is undefined in the block, so its word is replaced by the
+    // cleared value, zero, in table_pipe.
+    logic same_entry, clear_write, clear_hit, clear_zero;
+
+    initial begin
+      clear_write = 1'b0;
+      clear_hit   = 1'b0;
+      clear_zero  = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      same_entry  <= (ring[g][1] ? bcid_copy : read_copy) == waddr_copy;
+      clear_write <= clear_hold;
+      clear_hit   <= clear_write && same_entry;
+      clear_zero  <= clear_hit;
+    end
+
+    assign table_same[g] = same_entry;
+    assign table_zero[g] = clear_zero;
   end
 
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_channel
@@ -310,6 +335,7 @@ module pedestal_baseline
 
     assign table_raddr = raddr_group[GROUP];
     assign table_waddr = waddr_group[GROUP];
+    assign table_we_all[ch] = table_we;
 
 `ifdef SYNTHESIS
     // four DP16KD of 2K x 9, two halves by address bit 11. The output register of the block
@@ -390,7 +416,11 @@ module pedestal_baseline
 
     // The block outputs sit in the block RAM rows, so their data takes one more register before
     // the subtraction. That cycle is part of the crossing that the unit adds.
-    always_ff @(posedge clk) table_pipe[ch] <= table_rdata_q[ch];
+    always_ff @(posedge clk)
+      if (table_zero[GROUP])
+        table_pipe[ch] <= '0;
+      else
+        table_pipe[ch] <= table_rdata_q[ch];
 
     logic signed [12:0] ap_q, ap_wait;
     logic               sat_q, sat_wait;
@@ -470,6 +500,18 @@ module pedestal_baseline
   end
 
 
+  // member and group of a channel number by table, which avoids a divider on the register paths
+  function automatic logic [32*3-1:0] member_table();
+    for (int c = 0; c < 32; c++) member_table[3 * c +: 3] = 3'(c % GROUP_SIZE);
+  endfunction
+
+  function automatic logic [32*2-1:0] group_table();
+    for (int c = 0; c < 32; c++) group_table[2 * c +: 2] = 2'(c / GROUP_SIZE);
+  endfunction
+
+  localparam logic [32*3-1:0] MEMBER_OF = member_table();
+  localparam logic [32*2-1:0] GROUP_OF  = group_table();
+
   // register interface
   logic        req_q = 1'b0;
   logic        channel_in_range;
@@ -485,8 +527,8 @@ module pedestal_baseline
     we_q    <= req_in.we;
     word_q  <= req_in.addr[15:2];
     channel_in_range <= req_in.addr[6:2] < 5'(NUM_CHANNELS);
-    reg_member       <= 3'(req_in.addr[6:2] % 5'(GROUP_SIZE));
-    reg_group        <= 2'(req_in.addr[6:2] / 5'(GROUP_SIZE));
+    reg_member       <= MEMBER_OF[3 * req_in.addr[6:2] +: 3];
+    reg_group        <= GROUP_OF[2 * req_in.addr[6:2] +: 2];
     entry_in_range   <= req_in.addr[13:2] <= LAST_BCID;
     wdata_q <= req_in.wdata[11:0];
   end
@@ -702,8 +744,49 @@ module pedestal_baseline
   logic [1:0] table_group_index;
 
   always_ff @(posedge clk) begin
-    table_member      <= 3'(table_channel % 5'(GROUP_SIZE));
-    table_group_index <= 2'(table_channel / 5'(GROUP_SIZE));
+    table_member      <= MEMBER_OF[3 * table_channel +: 3];
+    table_group_index <= GROUP_OF[2 * table_channel +: 2];
+  end
+
+  // A table read that meets a write of its entry at the same edge is undefined in the block.
+  // Such a read of the window channel is answered with the word being written, which follows
+  // the read through the group registers and four single ones to the answer.
+  logic [GROUP_SIZE-1:0] table_member_hot;
+  logic                  table_member_late;
+  logic                  bypass_hit [1:4];
+  logic signed [17:0]    bypass_word [1:4];
+  logic                  bypass_group_hit [GROUPS];
+  logic signed [17:0]    bypass_group_word [GROUPS];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < GROUP_SIZE; m++)
+      table_member_hot[m] <= MEMBER_OF[3 * table_channel +: 3] == 3'(m);
+    table_member_late <= MEMBER_OF[3 * table_channel +: 3] >= 3'(3);
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_bypass
+    logic member_write;
+
+    always_comb begin
+      member_write = 1'b0;
+      for (int m = 0; m < GROUP_SIZE; m++)
+        member_write |= table_member_hot[m] && table_we_all[GROUP_SIZE * g + m];
+    end
+
+    always_ff @(posedge clk) begin
+      bypass_group_hit[g]  <= member_write && table_same[g];
+      bypass_group_word[g] <= table_member_late ? unit_result[UNITS_PER_GROUP * g + 1]
+                                                : unit_result[UNITS_PER_GROUP * g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bypass_hit[1]  <= bypass_group_hit[table_group_index];
+    bypass_word[1] <= bypass_group_word[table_group_index];
+    for (int i = 2; i <= 4; i++) begin
+      bypass_hit[i]  <= bypass_hit[i-1];
+      bypass_word[i] <= bypass_word[i-1];
+    end
   end
 
   logic signed [17:0] table_pick [NUM_CHANNELS];
@@ -777,7 +860,7 @@ module pedestal_baseline
       reg_rsp <= '0;
     end else if (table_read_final) begin
       reg_rsp.ack   <= 1'b1;
-      reg_rsp.rdata <= 32'(table_group[table_group_index]);
+      reg_rsp.rdata <= 32'(bypass_hit[4] ? bypass_word[4] : table_group[table_group_index]);
     end else if (answer_pending) begin
       reg_rsp.ack    <= 1'b1;
       reg_rsp.status <= answer_status;
@@ -788,5 +871,23 @@ module pedestal_baseline
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // a table read reaches table_pipe two edges later and is used at the third by the sample
+  // or by a register read of this channel, unless the clear zero or the bypass replaced it
+  logic table_zero_q [GROUPS];
+
+  always_ff @(posedge clk) table_zero_q <= table_zero;
+
+  for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_table_check
+    bram_check #(.ADDR_BITS(12), .USE_DELAY(3)) u_check (
+      .write_clk (clk), .write_en (g_channel[ch].table_we), .write_addr (g_channel[ch].table_waddr),
+      .read_clk  (clk), .read_en  (1'b1),                   .read_addr  (g_channel[ch].table_raddr),
+      .used      (!table_zero_q[ch / GROUP_SIZE]
+                  && (channel_ring[ch][2] || (table_read_take && table_member == 3'(ch % GROUP_SIZE)
+                                              && table_group_index == 2'(ch / GROUP_SIZE) && !bypass_hit[2])))
+    );
+  end
+`endif
 
 endmodule

@@ -252,8 +252,10 @@ module readout_capture
 
   // record memory, two blocks of 1024 x 18 with half of their rows used; a read
   // leaves the output register of the blocks two cycles after its request
+  logic [31:0] ram_data;
+
   for (genvar h = 0; h < 2; h++) begin : g_memory
-    readout_ram #(.WIDTH(16)) u_ram (
+    readout_ram #(.WIDTH(16), .CHECK(1'b0)) u_ram (
       .write_clk   (clk),
       .write_en    (mem_we),
       .write_addr  ({1'b0, mem_waddr}),
@@ -262,8 +264,32 @@ module readout_capture
       .read_addr   ({1'b0, mem_addr}),
       .read_strobe (mem_read),
       .read_enable (1'b1),
-      .read_data   (mem_data[h*16 +: 16])
+      .read_data   (ram_data[h*16 +: 16])
     );
   end
+
+  // The block leaves a read undefined when the other port writes the same word at that edge,
+  // so such a read answers the word being written, through the same two registers.
+  logic        bypass_hit = 1'b0, bypass_out = 1'b0;
+  logic [31:0] bypass_word, bypass_data;
+
+  always_ff @(posedge clk) begin
+    if (mem_read) begin
+      bypass_hit  <= mem_we && mem_waddr == mem_addr;
+      bypass_word <= mem_wdata;
+    end
+    bypass_out  <= bypass_hit;
+    bypass_data <= bypass_word;
+  end
+
+  assign mem_data = bypass_out ? bypass_data : ram_data;
+
+`ifndef SYNTHESIS
+  bram_check #(.ADDR_BITS(9), .USE_DELAY(1)) u_check (
+    .write_clk (clk), .write_en (mem_we),   .write_addr (mem_waddr),
+    .read_clk  (clk), .read_en  (mem_read), .read_addr  (mem_addr),
+    .used      (!bypass_hit)
+  );
+`endif
 
 endmodule

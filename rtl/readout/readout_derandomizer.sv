@@ -104,7 +104,7 @@ module readout_derandomizer #(
 
   // the output register of each block takes the word in the cycle after the read
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    readout_ram #(.WIDTH(16)) u_ram (
+    readout_ram #(.WIDTH(16), .CHECK(1'b0)) u_ram (
       .write_clk   (clk),
       .write_en    (bank_we_pipe[b]),
       .write_addr  (wr_addr_pipe),
@@ -115,6 +115,18 @@ module readout_derandomizer #(
       .read_enable (read_q),
       .read_data   (bank_r[b])
     );
+
+`ifndef SYNTHESIS
+    // least clk_eth cycles from the write of a word to its first read, by the pointer path
+    localparam int READ_GAP = 9;
+
+    // every bank reads the parked address; only the selected bank's word is used
+    bram_check #(.ADDR_BITS(10), .USE_DELAY(1), .MIN_GAP(READ_GAP)) u_check (
+      .write_clk (clk),     .write_en (bank_we_pipe[b]), .write_addr (wr_addr_pipe),
+      .read_clk  (clk_eth), .read_en  (1'b1),            .read_addr  (rd_addr[9:0]),
+      .used      (read_q && bank_sel == (ADDR_BITS-10)'(b))
+    );
+`endif
   end
 
   // reset handshake, clk_proc side

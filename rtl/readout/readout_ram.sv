@@ -1,5 +1,6 @@
 module readout_ram #(
-  parameter int WIDTH = 18
+  parameter int WIDTH = 18,
+  parameter bit CHECK = 1'b1
 ) (
   input  logic             write_clk,
   input  logic             write_en,
@@ -77,6 +78,15 @@ module readout_ram #(
       latch <= mem[read_addr];
     if (read_enable)
       read_data <= latch;
+  end
+
+  // a read is used when the output register takes it at the next edge
+  if (CHECK) begin : g_check
+    bram_check #(.ADDR_BITS(10), .USE_DELAY(1)) u_check (
+      .write_clk (write_clk), .write_en (write_en), .write_addr (write_addr),
+      .read_clk  (read_clk),  .read_en  (read_strobe), .read_addr (read_addr),
+      .used      (read_enable)
+    );
   end
 `endif
 

@@ -177,6 +177,7 @@ def image_sources(tree):
     names = ["rtl/pkg/awash_pkg.sv", "rtl/pkg/awash_defaults_pkg.sv"]
     names += [n for n in rtl_files(tree) if n.endswith("_pkg.sv") and n not in names]
     names += [n for n in rtl_files(tree) if not n.endswith("_pkg.sv")]
+    names += ["rtl/sim/bram_check.sv"]
     names += sorted(p.relative_to(tree).as_posix() for p in (tree / "rtl" / "sim" / "ecp5").glob("*.v"))
     return names
 

@@ -61,7 +61,7 @@ def rtl_sources():
         [p for p in files if not p.name.endswith("_pkg.sv")]
     files = [pkg / "awash_pkg.sv", pkg / "awash_defaults_pkg.sv"] + \
         [p for p in files if p.parent != pkg]
-    return files + sorted((RTL / "sim" / "ecp5").glob("*.v"))
+    return files + [RTL / "sim" / "bram_check.sv"] + sorted((RTL / "sim" / "ecp5").glob("*.v"))
 
 
 def build(selftest, mode):

@@ -7,3 +7,5 @@ lint_off -rule TIMESCALEMOD
 lint_off -file "*rtl/sim/ecp5/*"
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/awash_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/awash_pkg.sv"
+// the block RAM checker is linted with the image
+lint_off -file "*rtl/sim/bram_check.sv"

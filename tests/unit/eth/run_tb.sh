@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=build/eth/sim
 mkdir -p $out
 sources="rtl/pkg/awash_pkg.sv rtl/eth/eth_pkg.sv $(ls rtl/eth/*.sv | grep -v eth_pkg.sv | tr '\n' ' ')"
-cells="rtl/sim/ecp5/IDDRX1F.v rtl/sim/ecp5/ODDRX1F.v"
+cells="rtl/sim/bram_check.sv rtl/sim/ecp5/IDDRX1F.v rtl/sim/ecp5/ODDRX1F.v"
 status=0
 for tb in ${TESTBENCHES:-tb_eth_port tb_eth_reg_bridge tb_eth_rx_mac tb_eth_link tb_eth_async_fifo}; do
   verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --Mdir $out/obj_$tb \

@@ -19,7 +19,7 @@ for run in pedestal_baseline filter_bank adc_frontend filter_multiplier \
            pedestal_baseline:cells filter_bank:cells filter_multiplier:cells; do
   unit=${run%%:*}
   name=$(echo "$run" | tr : _)
-  sources="$rtl/$unit.sv"
+  sources="$root/rtl/sim/bram_check.sv $rtl/$unit.sv"
   [ "$unit" = filter_bank ] && sources="$rtl/filter_multiplier.sv $sources"
   defines=""
   case $run in

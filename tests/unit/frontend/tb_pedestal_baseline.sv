@@ -158,6 +158,16 @@ module tb_pedestal_baseline;
     end
   end
 
+  // table answers taken from the word being written, and samples whose entry the clear
+  // wrote in the cycle of their read
+  int bypassed_answers = 0, cleared_reads = 0;
+
+  always @(posedge clk) begin
+    if (u_dut.table_read_final && u_dut.bypass_hit[4]) bypassed_answers++;
+    for (int g = 0; g < 4; g++)
+      if (u_dut.table_zero[g]) cleared_reads++;
+  end
+
   logic [31:0] value;
 
   initial begin
@@ -221,6 +231,23 @@ module tb_pedestal_baseline;
       end
     end
 
+    // table reads of the entries being learned, so that reads meet the writes of their entry
+    // at every offset; the answer is the entry before or after its update
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      reg_write(BASE + 32'h00C, 32'(c));
+      for (int k = 0; k < 12; k++) begin
+        int e, old_base;
+        @(posedge clk);
+        while (slot != 2'(k % 3)) @(posedge clk);
+        e = (int'(bcid) + 3564 - k / 3) % 3564;
+        old_base = model_base[c][e];
+        reg_read(BASE + 32'h4000 + 4 * e, value);
+        check($signed(value) == old_base || $signed(value) == model_base[c][e],
+              $sformatf("table ch %0d entry %0d during its update %0d, expected %0d or %0d",
+                        c, e, $signed(value), old_base, model_base[c][e]));
+      end
+    end
+
     $display("phase reset at %0t", $time);
     // reset in mid-traffic keeps the tables
     @(posedge clk);
@@ -265,6 +292,10 @@ module tb_pedestal_baseline;
     check(value == 32'd0, "table cleared");
     wait_crossings(100);
 
+    check(bypassed_answers > 0, "no table read met the write of its entry");
+    check(cleared_reads > 0, "no table read met the clear of its entry");
+    $display("table reads in the write cycle of their entry: %0d answered with the new word, %0d cleared",
+             bypassed_answers, cleared_reads);
     $display("pedestal_baseline: %0d crossings compared, %0d errors", samples_checked, errors);
     if (errors == 0 && samples_checked > 15000) $display("PASS");
     else $display("FAIL");

@@ -229,6 +229,19 @@ class Checker:
             if edge == 0:
                 self.error("eth_edge: no accept in the cycle of the return to RUN")
             self.stats["edge"] = edge
+        if test == "stale_rows":
+            for kind in ("full", "too_old"):
+                if self.stats[kind] == 0:
+                    self.error(f"{test}: no {kind} record")
+        if test == "capture_race" and self.general.get("capture_race") != [8, 0]:
+            self.error(f"capture_race: {self.general.get('capture_race')}, expected 8 reads in the write "
+                       f"cycle of their word and no mismatch")
+        if test == "first_cycle":
+            if self.general.get("first_cycle_eth") != [1, 0]:
+                self.error(f"first_cycle: clk_eth releases and words in their first cycle "
+                           f"{self.general.get('first_cycle_eth')}, expected [1, 0]")
+            if "first_cycle_register" not in self.general:
+                self.error("first_cycle: no register read after rst")
         if test == "late_rows":
             window = self.params["window"]
             span = (3 + 24 * (window - 1) + 2) // 3 + 2
@@ -307,7 +320,7 @@ def main():
         checker.check_registers()
         checker.check_busy()
         checker.check_outcomes()
-        if checker.params.get("test") != "registers" and not checker.events:
+        if checker.params.get("test") not in ("registers", "capture_race") and not checker.events:
             checker.error("no events received")
     summary = " ".join(f"{k}={v}" for k, v in checker.stats.items())
     if checker.errors:

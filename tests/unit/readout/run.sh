@@ -19,10 +19,11 @@ for window in $windows; do
     dir=$out/w${window}_b${banks}
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -Mdir "$dir" \
       --top-module tb_readout -GWINDOW="$window" -GBANKS="$banks" \
-      "$root/rtl/pkg/awash_pkg.sv" "$root"/rtl/readout/*.sv "$root/rtl/clock/proc_timing.sv" \
+      "$root/rtl/pkg/awash_pkg.sv" "$root"/rtl/readout/*.sv "$root/rtl/clock/proc_timing.sv" "$root/rtl/sim/bram_check.sv" \
       "$root/tests/unit/readout/tb_readout.sv" -j 3 > "$dir.build.log" 2>&1 || {
         echo "FAIL build window $window banks $banks"; status=1; continue; }
-    for test in format burst reset eth_reset registers pin_accept slot_accept late_rows overrun eth_edge; do
+    for test in format burst reset eth_reset registers pin_accept slot_accept late_rows overrun eth_edge \
+                capture_race stale_rows first_cycle; do
       log=$dir/$test.log
       rm -f "$log"
       timeout 900 "$dir/Vtb_readout" +test=$test +seed=$window$banks +log="$log" $extra > "$dir/$test.out" 2>&1 || {
@@ -36,7 +37,7 @@ done
 dir=$out/cells
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -DSYNTHESIS -Mdir "$dir" \
   --top-module tb_readout -GWINDOW=5 -GBANKS=15 \
-  "$root/rtl/pkg/awash_pkg.sv" "$root"/rtl/readout/*.sv "$root/rtl/clock/proc_timing.sv" \
+  "$root/rtl/pkg/awash_pkg.sv" "$root"/rtl/readout/*.sv "$root/rtl/clock/proc_timing.sv" "$root/rtl/sim/bram_check.sv" \
   "$root/rtl/sim/ecp5/DP16KD.v" "$root/tests/unit/readout/tb_readout.sv" -j 3 > "$dir.build.log" 2>&1 || {
     echo "FAIL build cells"; exit 1; }
 for test in format reset registers; do

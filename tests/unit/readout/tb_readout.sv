@@ -151,10 +151,17 @@ module tb_readout
     return t;
   endfunction
 
+  // crossings whose sample rows go to the next row, so their own rows keep older stamps
+  longint hole_from = -1, hole_to = -1;
+
   task automatic drive_crossing(longint x);
     longint y;
+    xtag_t  adc_tag_next;
     y = x - D_ADC;
-    adc_line[0].tag <= tag_of(y);
+    adc_tag_next = tag_of(y);
+    if (y >= hole_from && y < hole_to)
+      adc_tag_next.xnum = adc_tag_next.xnum + 10'd1;
+    adc_line[0].tag <= adc_tag_next;
     for (int c = 0; c < NUM_CHANNELS; c++)
       adc_line[0].code[c] <= code_of(y, c);
     y = x - D_SAMPLE;
@@ -231,6 +238,8 @@ module tb_readout
 
   always @(posedge clk_eth) begin
     ro_ready <= !stall && !rst_eth && ($urandom_range(99) < ready_percent);
+    if (ready_at_release && rst_eth)
+      ro_ready <= 1'b1;
   end
 
   int event_epoch = 0;
@@ -253,6 +262,38 @@ module tb_readout
       $fdisplay(log_fd, "X %0d %0d", epoch, event_words.size());
       event_words.delete();
     end
+  end
+
+  // The clk_eth side of the derandomizer echoes only a request that it sees, with rst_eth
+  // low, so the echo is low from configuration and high only after an edge that saw both.
+  bit echo_allowed = 1'b0;
+
+  initial begin
+    #1;
+    if (dut.u_derandomizer.eth_echo !== 1'b0)
+      $fdisplay(log_fd, "F handshake echo %b at configuration, without a request", dut.u_derandomizer.eth_echo);
+  end
+
+  always @(posedge clk_eth)
+    echo_allowed <= dut.u_derandomizer.request_sync && !dut.u_derandomizer.rst_ro;
+
+  always @(negedge clk_eth)
+    if (dut.u_derandomizer.eth_echo && !echo_allowed)
+      $fdisplay(log_fd, "F handshake echo without a request at %0t", $time);
+
+  // words offered in the first clk_eth cycle after rst_eth falls, and in that cycle's
+  // handshake hold
+  bit rst_eth_q = 1'b1;
+  bit ready_at_release = 1'b0;
+  int eth_first_cycles = 0, eth_first_words = 0;
+
+  always @(posedge clk_eth) begin
+    if (rst_eth_q && !rst_eth && ready_at_release) begin
+      eth_first_cycles++;
+      if (ro_valid)
+        eth_first_words++;
+    end
+    rst_eth_q <= rst_eth;
   end
 
   // register access
@@ -639,6 +680,113 @@ module tb_readout
           accept_at(c + 500);
         wait (abs_x > CROSSINGS_PER_ORBIT + 600);
         crossings(200);
+      end
+
+      "capture_race": begin
+        // reads of a capture word at the edge that writes it answer the new word
+        int races, mismatches;
+        logic [31:0] first [8], again;
+        int          word_of [8];
+        reg_write(16'h40, 32'd3, st);
+        reg_write(16'h44, 32'd2, st);
+        races = 0;
+        mismatches = 0;
+        for (int k = 0; k < 8; k++) begin
+          do @(negedge clk); while (!(dut.u_capture.state == 2'd3 && dut.u_capture.word_index == 3'(k)));
+          word_of[k] = 8 * int'(dut.u_capture.count[5:0]) + k;
+          @(negedge clk);
+          reg_read(16'h1000 + 16'(4 * word_of[k]), first[k]);
+          // the capture flags a read that met the write of its word until its next read
+          if (dut.u_capture.bypass_hit)
+            races++;
+        end
+        crossings(50);
+        for (int k = 0; k < 8; k++) begin
+          reg_read(16'h1000 + 16'(4 * word_of[k]), again);
+          if (again !== first[k]) begin
+            mismatches++;
+            $fdisplay(log_fd, "F capture_race word %0d read %08x during its write, %08x after", word_of[k], first[k], again);
+          end
+        end
+        if (races != 8)
+          $fdisplay(log_fd, "F capture_race %0d of 8 reads met their write", races);
+        $fdisplay(log_fd, "G capture_race %0d %0d", races, mismatches);
+      end
+
+      "stale_rows": begin
+        // the rows of three crossings are written one row late; an accept whose window takes
+        // one of them passes the age check and must leave as a too-old record
+        crossings(1200);
+        hole_from = abs_x + 20;
+        hole_to   = abs_x + 23;
+        for (int i = 0; i < WINDOW + 2; i++)
+          accept_at(hole_from + PRE - WINDOW + 1 + i + 500);
+        crossings(600);
+        x0 = abs_x + 5;
+        for (int i = 0; i < 10; i++)
+          accept_at(x0 + i * (4 + 10 * WINDOW));
+        crossings(10 * (4 + 10 * WINDOW) + 300);
+      end
+
+      "first_cycle": begin
+        // a register read in the first clk_proc cycle after rst, which the register stage of
+        // rst drops, and the sink ready in the first clk_eth cycle after rst_eth, both with
+        // events held in the derandomizer
+        crossings(600);
+        stall = 1'b1;
+        x0 = abs_x + 5;
+        for (int i = 0; i < 6; i++)
+          accept_at(x0 + i * 20);
+        crossings(200);
+        @(posedge clk);
+        #1000;
+        rst <= 1'b1;
+        epoch++;
+        $fdisplay(log_fd, "R %0d %0d", epoch, abs_x);
+        repeat (3) @(posedge clk);
+        rst <= 1'b0;
+        xnum_origin = abs_x + 1;
+        valid_from  = abs_x + 1;
+        $fdisplay(log_fd, "V %0d %0d", epoch, valid_from);
+        reg_req.req   <= 1'b1;
+        reg_req.we    <= 1'b0;
+        reg_req.addr  <= {BLK_READOUT, 16'h0000};
+        @(posedge clk);
+        reg_req.req <= 1'b0;
+        begin
+          int waited;
+          waited = 0;
+          while (!reg_rsp.ack && waited < 12) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (reg_rsp.ack)
+            $fdisplay(log_fd, "F first_cycle register read answered in the first cycle after rst");
+          reg_read(16'h00, v);
+          if (v != 32'd500)
+            $fdisplay(log_fd, "F first_cycle register read %0d in the second cycle after rst", v);
+          $fdisplay(log_fd, "G first_cycle_register %0d", v);
+        end
+        stall = 1'b0;
+        crossings(1200);
+        x0 = abs_x + 5;
+        for (int i = 0; i < 12; i++)
+          accept_at(x0 + i * 20);
+        crossings(40);
+        stall = 1'b1;
+        ready_at_release = 1'b1;
+        @(posedge clk_eth);
+        rst_eth <= 1'b1;
+        repeat (5) @(posedge clk_eth);
+        rst_eth <= 1'b0;
+        repeat (3) @(posedge clk_eth);
+        ready_at_release = 1'b0;
+        stall = 1'b0;
+        crossings(12 * 20 + 600);
+        if (eth_first_cycles != 1 || eth_first_words != 0)
+          $fdisplay(log_fd, "F first_cycle %0d clk_eth releases, %0d words offered in their first cycle",
+                    eth_first_cycles, eth_first_words);
+        $fdisplay(log_fd, "G first_cycle_eth %0d %0d", eth_first_cycles, eth_first_words);
       end
 
       default: $fdisplay(log_fd, "F unknown_test %s", test);
