@@ -115,7 +115,7 @@ The read port is shared on a fixed schedule: the event builder may read in slots
 Accepts
 -------
 
-The accepted crossing is defined at the pins. The ``l1a`` pin is high for one crossing, ``L`` crossings after the crossing that it accepts, where ``L`` is the register ``ACCEPT_LATENCY`` (default 500, the specification's figure) and a crossing at the pins starts at the rising edge of the bunch clock. The pin is sampled as described for ``SAMPLE_SLOT`` in the ``proc_timing`` registers. With the default ``SAMPLE_SLOT`` 0, the level of pin crossing ``P`` is registered at the edge that starts crossing ``P + 1``, taken in its slot 0, and shown on ``tm.l1a`` during crossing ``P + 2``, which is ``ACCEPT_DELAY``. The accept of pin crossing ``c + L`` therefore reads the samples of crossing ``c``, the crossing whose ADC words are tagged with ``xnum`` and ``bcid`` of ``c``. With ``SAMPLE_SLOT`` 1 or 2 the same level reaches ``tm.l1a`` one crossing earlier, so ``ACCEPT_LATENCY`` must then be written as ``L - 1`` (shown for ``SAMPLE_SLOT`` 1 by the ``slot_accept`` test).
+The accepted crossing is defined at the pins. The ``l1a`` pin is high for one crossing, ``L`` crossings after the crossing that it accepts, where ``L`` is the register ``ACCEPT_LATENCY`` (default 500, the specification's figure) and a crossing at the pins starts at the rising edge of the bunch clock. The pin is sampled as described for ``SAMPLE_SLOT`` in the ``proc_timing`` registers. With the default ``SAMPLE_SLOT`` 0, the level of pin crossing ``P`` is sampled at the slot 1 edge of ``P``, held for one crossing, taken in crossing ``P + 1`` and shown on ``tm.l1a`` during crossing ``P + 3``, which is ``ACCEPT_DELAY``. The accept of pin crossing ``c + L`` therefore reads the samples of crossing ``c``, the crossing whose ADC words are tagged with ``xnum`` and ``bcid`` of ``c``. With ``SAMPLE_SLOT`` 1 or 2 the same level reaches ``tm.l1a`` one crossing earlier, so ``ACCEPT_LATENCY`` must then be written as ``L - 1`` (shown for ``SAMPLE_SLOT`` 1 by the ``slot_accept`` test).
 
 Inside the unit, an accept belongs to the crossing ``A`` in which ``tm_in.l1a`` is high in any cycle, and is taken in the cycle with ``tm_in.first``, so one crossing gives at most one accept. The accepted crossing is ``L + ACCEPT_DELAY`` crossings earlier: its row is ``xnum - L - ACCEPT_DELAY`` modulo 1,024, its crossing number ``bcid - L - ACCEPT_DELAY`` modulo 3,564, and its orbit count is ``orbit``, less one when the subtraction borrowed. ``L + ACCEPT_DELAY``, its complement to 3,564, the deadline offset and the hold count ``L + ACCEPT_DELAY + WINDOW`` are stored beside ``ACCEPT_LATENCY`` in the cycle in which it is written, so the accept path adds no sum of configuration values. The event number counts every accept taken after the release of ``rst``, starting at zero.
 

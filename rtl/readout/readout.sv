@@ -4,8 +4,8 @@ module readout
   parameter int WINDOW       = READOUT_WINDOW,
   parameter int PRE          = READOUT_PRE,
   parameter int DERAND_BANKS = 15,
-  // crossings from the crossing in which the l1a pin carries an accept to the crossing in
-  // which tm.l1a is high, two with the input registers of proc_timing at SAMPLE_SLOT 0
+  // crossings from the pin crossing of an accept to the crossing in which tm.l1a is high,
+  // with proc_timing at its default SAMPLE_SLOT 0
   parameter int ACCEPT_DELAY = 3
 ) (
   input  logic            clk,
