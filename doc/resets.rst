@@ -119,30 +119,39 @@ The latency of every unit is the same after each reset, because every unit resta
    * - Port
      - During the reset
      - First cycle after it
+     - Test of the first cycle
    * - register bus, blocks 0x0100 to 0x0109
      - The bridge answers DOWN from the second ``clk_eth`` cycle after ``rst_proc`` rises and passes no request. A request that the bridge passed in the three cycles before ``rst_proc`` rose can still be in the request registers of ``reg_decode`` and reach its unit in the reset. It is executed or not, and the order is free. Its answer is DOWN in either case, so the host reads the register back.
      - No request arrives. The ``clk_proc`` half of the bridge stays quiet for 32 cycles and the ``clk_eth`` half answers DOWN until both halves are out of reset (37 ``clk_eth`` cycles in the bridge testbench). The first request after that is executed normally.
+     -
    * - ADC lanes (``adc_q``) and DELAYF controls
      - Words are sampled and dropped, no move or load is issued.
      - The sequencer is idle and waits for the cleaner lock. ADC words carry invalid tags until the lanes are aligned again (1 ms allowance with the halo links, see the recovery budget of the clocks chapter).
+     - ``domain_resets``: lane words in every cycle, trigger and halo words after the restart compared with the model
    * - bunch-counter reset and accept pins
      - Sampled and dropped. An accept is neither counted nor read out.
      - The bunch counter is unlocked until the next bunch-counter reset. An accept becomes a lost record until the latency buffer holds the accept latency plus the window of valid rows.
+     -
    * - ``busy`` pin
      - high, from ``rst`` of ``readout`` without a clock edge
      - high until the derandomizer handshake has ended and the latency buffer has refilled
+     -
    * - readout stream to ``clk_eth``
      - The event being sent keeps its length, its words not yet sent are replaced by ``0xFFFF`` and it is counted as truncated. Both pointers are held by the handshake.
      - No event until the handshake has ended. Events restart with event number 0.
-   * - ``readout`` register slave, unit alone (readout test ``first_cycle``)
+     -
+   * - ``readout`` register slave
      - Requests are dropped, because ``rst_regs`` holds the slave.
      - A request in this cycle is dropped, since ``rst_regs`` falls one cycle after ``rst``. A request in the next cycle is answered.
+     - readout unit test ``first_cycle``
    * - trigger and halo words to ``clk_link``
      - The link sides send idle within three ``clk_link`` cycles.
      - Idle and orbit markers. Trigger data starts at an orbit boundary once the lanes are aligned and the bunch counter is locked, halo data after the handshake with each neighbour.
+     - ``domain_resets``: only control words from the command's window on, data again at an orbit boundary, compared with the model
    * - halo words from ``clk_link``
      - ignored by the receivers
      - Each receiver realigns and repeats the handshake.
+     -
 
 clk_link reset
 --------------
@@ -157,15 +166,19 @@ The halo and trigger transmitters in ``halo_links`` and ``trigger_out`` send idl
    * - Port
      - During the reset
      - First cycle after it
+     - Test of the first cycle
    * - halo and trigger output pins
      - all-zero bits (see Deviations below)
      - idle words, the slot counter restarting from ``slot_link``
+     - ``domain_resets``: every trigger word after the window of the command compared with the model
    * - words from ``clk_proc``
      - not taken
      - taken from the next link slot 0, idle while ``clk_proc`` is in reset or on holdover
+     -
    * - halo input pins, words to ``clk_proc``
      - passed on unframed in every cycle, because the receive path has no reset and the slot is held at 0
      - unchanged
+     -
 
 clk_eth reset
 -------------
@@ -178,24 +191,31 @@ clk_eth reset
    * - Port
      - During the reset
      - First cycle after it
+     - Test of the first cycle
    * - host register requests (UDP)
      - Not received. The answer to the ``COMMAND`` write that caused the reset is lost, so the host reads ``STATUS`` instead of repeating the command.
      - A request whose preamble starts in this cycle is received and answered.
+     - ``domain_resets``: a request whose preamble is sampled at the first RXC edge after ``rst_eth`` falls is answered
    * - board block (0x0000)
      - answers, but the register master is in reset and sends no request
      - served normally
+     -
    * - register bridge
      - Both halves restart together, and a request in flight is lost.
      - Requests to ``clk_proc`` blocks are answered DOWN until both halves are out of reset.
+     -
    * - readout stream from ``clk_proc``
      - Events held in the port are lost. Both pointers of the derandomizer are held at zero by its handshake.
-     - No word until the handshake has ended. The records after the reset are exact (readout test ``first_cycle``, receiver ready in this cycle).
+     - No word until the handshake has ended. The records after the reset are exact.
+     - readout unit test ``first_cycle``: receiver ready in this cycle
    * - RGMII transmit
      - A frame in progress is cut and leaves the PHY as a short frame with a bad FCS.
      - idle until the next frame
+     -
    * - MDIO (``mdc``, ``mdio``)
      - A transfer in progress is cut. ``mdc`` is low and ``mdio`` is released from the second ``clk_eth`` edge of the reset.
      - idle until a command with a new sequence number
+     - Ethernet port testbench: MDIO transfer cut by ``rst_eth``
 
 clk_rx reset
 ------------
@@ -208,12 +228,15 @@ clk_rx reset
    * - Port
      - During the reset
      - First cycle after it
+     - Test of the first cycle
    * - RGMII receive
      - Frames are dropped.
      - The receive path has left reset within the preamble, so a frame that starts here is received.
+     - ``domain_resets``: a request whose preamble is sampled at the first RXC edge after ``rst_rx`` falls is answered
    * - receive FIFO to ``clk_eth``
      - empty on both sides
      - empty, filled by the next frame
+     -
 
 Clock units
 -----------

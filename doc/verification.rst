@@ -124,6 +124,8 @@ The testbench reads and writes registers only through the Ethernet port, as a ho
      - send a request and repeat it unchanged after each time-out, as the register protocol tells a host to
    * - ``link``, ``inband``, ``phy_reg``, ``interrupt``
      - stop or restart ``rgmii_rxc``, set the in-band status, a PHY register or the PHY interrupt pin
+   * - ``release p``
+     - wait until ``rst_eth`` (0) or ``rst_rx`` (1) falls, so that the next frame starts at the first RXC edge after it; the two resets are the only internal signals the host reads, and only to aim the frame
 
 Every frame that the board sends is logged in ``host_rx.txt`` with its arrival time, its slot, the preamble length and its bytes from the destination address to the FCS, and the readout checks decode the readout packets from the same file. The PHY model answers clause 22 reads and writes at address 1 and logs them with every change of ``phy_reset_n`` in ``host_events.txt``.
 
@@ -162,7 +164,7 @@ The compare applies these rules to every captured slot from the first word bound
 - Trigger data must start within 15 orbits of the start of the run and resume within 300 orbits after a clock stop or a dead halo link.
 - Outside the orbit that leads into each data segment, the links may run on the holdover clock. There a slot may lack a word and a marker may sit anywhere, but every word must still be a control word, and during a clock stop at least 99 % of the slots must carry one.
 - Halo words follow the same rules per link, with the four halo control words, and a word whose first code is 7 but which is not a control word is a code error. A link that a test names as never aligning must carry control words only.
-- A host test that resets a domain names a window for each reset in which words are not compared. After a reset that restarts the data path, the window lasts until data begins again, which must be at an orbit boundary and within 300 orbits. In the other windows data may go on where it left off. While the status probe shows ``rst_proc`` asserted, only control words may appear, from the slot after it rises.
+- A host test that resets a domain names a window for each reset in which words are not compared. The window is taken from the pins and the figures of the reset chapter, not from the reset signals. The reset must start between the last byte of the command's frame and the first byte of its answer, and it starts the window at the first slot without trigger data. The ``COMMAND`` stretch of 16 ``clk_eth`` cycles (128 ns) and three edges of the reset's own clock (25 ns at the holdover frequency) give 7 slots, and one more slot is allowed for the next link slot 0, so the window is 8 slots long. Only control words may appear in its first 5 slots (128 ns). After a reset that restarts the data path, the window lasts until data begins again, which must be at an orbit boundary and within 300 orbits. In the other windows data must go on where it left off, so a ``clk_link`` reset that lasts longer than the chapter allows fails the compare.
 
 Tests
 -----
@@ -187,9 +189,9 @@ Tests
      - trigger pins carry only control words during the stop, aligned data again within 300 orbits, halo links handshake again; the register port answers throughout, ``clk_proc`` with the domain-down status while stopped; in the long run, a run that ends before 300 orbits after the clock's return fails
      - R7, R8
    * - ``cable_sweep_a``, ``cable_sweep_b``
-     - halo cable 1.000 ns to 1.865 ns and 2.040 ns to 2.905 ns in steps of 173 ps over the six links, plus one whole crossing in ``b`` with the halo ``TARGET`` 5 written by the host (9 orbits each, 20 long)
-     - halo alignment and every word, in ``b`` at ``TRIG_LATENCY`` + 1
-     - halo fine phase over a full bit period
+     - halo cable 1.000 ns to 1.865 ns and 2.040 ns to 2.905 ns in steps of 173 ps over the six links, plus one whole crossing in ``b`` with the halo ``TARGET`` 5 written by the host (9 orbits each, 20 long); in ``a`` a load of defaults and a commit 0.3 orbit after data starts, with ``ACTIVE_SEQ``, ``STATUS``, ``SWITCH_ORBIT`` and ``COMMIT_COUNT`` read one orbit later
+     - halo alignment and every word, in ``b`` at ``TRIG_LATENCY`` + 1; in ``a`` the commit complete (set 1 active, pending clear, one commit counted) and switched at the crossing 0 that ``commit_switch_orbit`` gives for the crossing and slot in which it reached the ``clk_proc`` bus
+     - halo fine phase over a full bit period, completion of a commit
    * - ``cleaner_never``
      - clock stop with the cleaner lock never returning (11 orbits, 255 long)
      - outputs stay idle; board ``STATUS`` shows the lock time-out, state 3 and ``clk_proc`` in reset, ``LOCK_TIMEOUT_COUNT`` and ``BUNCH_LOSS_COUNT`` read 1, a ``clk_proc`` read is answered domain down
@@ -203,15 +205,15 @@ Tests
      - retry while pending, the first set kept by the partial update, ``SWITCH_ORBIT`` of each sweep commit equal to the orbit that the model's ``commit_switch_orbit`` gives for the crossing and slot in which it reached the ``clk_proc`` bus, sweep commits on the bus in both crossing 3562 and crossing 3563, every trigger word against the model switched at that crossing; the model with every switch one crossing late must fail
      - R3, S4
    * - ``recovery_params``
-     - non-default pedestals, gains, thresholds, halo target 6, ADC reference offset and lane configuration, committed before data, then a bunch-clock stop (14 orbits, 336 long)
-     - every value read back before and after, the set still active, every trigger word against the model with that set at ``TRIG_LATENCY`` + 1 after the recovery, with no host action
+     - non-default pedestals, gains, thresholds, halo target 6, ADC reference offset and lane configuration, committed before data, then a bunch-clock stop (14 orbits, 336 long); the board block and a ``clk_proc`` register polled every 400 crossings up to 4 orbits after the clock's return, in the long run every 4,008 crossings up to 300 orbits after it
+     - every value read back before and after, the set still active, ``clk_proc`` answering at the last poll, every trigger word against the model with that set at ``TRIG_LATENCY`` + 1 after the recovery, with no host action
      - S3
    * - ``domain_resets``
-     - readout enabled, then ``COMMAND`` bit 2 (``clk_eth``), the link cut in the middle of a request (``clk_rx``), bit 1 (``clk_link``) and bit 0 (``clk_proc``) with 118 reads in the same request, about 0.4 to 1.7 orbits apart (14 orbits)
-     - each reset seen alone (``reset_log.txt``); configuration and a shadow set entry kept; ``TX_FRAMES`` and ``LINK_LOSSES`` restarted; the reads through the ``clk_proc`` reset answered ok, domain down, then ok with the right value; busy high and trigger and halo pins idle while ``rst_proc`` is asserted, trigger pins idle while ``rst_link`` is; every trigger word at the same latency before and after, data again at an orbit boundary
+     - readout enabled, then ``COMMAND`` bit 2 (``clk_eth``), the link cut in the middle of a request (``clk_rx``), bit 1 (``clk_link``) and bit 0 (``clk_proc``) with 118 reads in the same request, about 0.4 to 1.7 orbits apart (14 orbits); after the ``clk_eth`` and the ``clk_rx`` reset a request whose preamble is sampled at the first RXC edge after the reset falls
+     - each reset seen alone (``reset_log.txt``); both first-cycle requests answered; configuration and a shadow set entry kept; ``TX_FRAMES`` and ``LINK_LOSSES`` restarted; the reads through the ``clk_proc`` reset answered ok, domain down, then ok with the right value; busy high and trigger and halo pins idle while the command's timing holds ``rst_proc`` asserted, trigger pins idle while it holds ``rst_link``; every trigger word outside the windows of the commands at the same latency before and after, data again at an orbit boundary
      - R2, resets
    * - ``monitor_faults``
-     - as ``basic``, with one bit of the frame word inverted on ADC chips 0 and 2 in 7 crossings 997 apart between the two monitor reads; then ``ORBIT``, ``SUM_ORBIT``, ``SUM_STATUS`` and the 20 ``ORBIT_SUM`` read in mid-orbit, and a bunch-counter reset in crossing 2,790 of the last orbit with ``TIMING_STATUS``, ``BCR_COUNT`` and ``BCR_MISS_COUNT`` read before and after it (9 orbits)
+     - as ``basic``, with one bit of the frame word inverted on ADC chips 0 and 2 in 7 crossings 997 apart between the two monitor reads, from 1,526 crossings after the first read is sent; then ``ORBIT``, ``SUM_ORBIT``, ``SUM_STATUS`` and the 20 ``ORBIT_SUM`` read in crossing 2,300 of the last orbit, and a bunch-counter reset in crossing 2,790 of it with ``TIMING_STATUS``, ``BCR_COUNT`` and ``BCR_MISS_COUNT`` read before and after it (9 orbits, 20 long)
      - ``FRAME_ERRORS`` of chips 0 and 2 grow by exactly 7 and that of chip 1 not at all, every other monitor as in ``basic``; every orbit sum equal to the sum of the stimulus codes over the orbit before, tagged with ``SUM_ORBIT``, which is one less than ``ORBIT``, and flagged complete; across the wrong bunch-counter reset ``BCR_COUNT`` and ``BCR_MISS_COUNT`` grow by one and ``bcid_locked`` clears; every word up to that reset
      - frame-lane monitor, per-orbit ADC sums, bunch-counter lock
    * - ``adc_faults`` (long run)
@@ -405,6 +407,8 @@ In total 225,927 trigger words and 676,686 halo words were compared with the mod
 
 The same table ran again in ``make test`` of commit c417500, whose RTL is that of the landed image, on a machine shared with a full place-and-route run. The build took 704 s. Every test passed (74 lines, none listed as a miss), with 225,927 trigger words and 675,818 halo words compared with the model without a mismatch and 588 readout records named by their accepted crossing.
 
+With the compare windows of the reset commands, the first-cycle requests of ``domain_resets`` and the commit of ``cable_sweep_a``, the table was run as ``python3 tests/tb/run.py --short --jobs 2 --reuse`` on the RTL of commit 6f5f877, with a binary built from the same sources (754 s), on a machine at a load of about 30. It took 16 minutes 13 seconds and gave 77 passed and none failed, with 226,132 trigger words and 677,240 halo words compared without a mismatch. In ``domain_resets`` trigger data stopped 7 slots after the last byte of the ``clk_link`` command and came back after 6 slots of idle words, within the 8 slots of its window, and the two first-cycle requests were sampled 7.2 and 8.0 ns after ``rst_eth`` and ``rst_rx`` fell and answered. The tighter windows compare 28,948 trigger words in that test, against 28,924 with the windows taken from the reset signals. The same test on a copy of ``rtl/`` in which ``COMMAND`` bit 1 holds ``link_reset`` for 31 ``clk_eth`` cycles instead of 16 passed the compare with the windows of the earlier script, taken from the reset signals (``clk_link`` window of 213 slots), and failed it with these (``data stopped at crossing 26279 (orbit 7, bcid 1331) without a clock loss``), and a window three slots shorter than the chapter allows failed on the unchanged run folder. A first-cycle frame moved 11 ns later in a copy of the host log failed its check.
+
 Fault tests
 ~~~~~~~~~~~
 
@@ -508,6 +512,8 @@ The four tests were also run at their long length as ``python3 tests/tb/run.py -
      - fail, not simulated: the fault crossings are fixed for the short start-up and do not fit the run
 
 With the real waits the board sends trigger data from crossing 49,896 (orbit 14) and halo data from slot 60,601, three orbits later. After the 10 ms stop of ``clock_stop`` the supervisor released ``rst_proc`` 180.0 orbits after the clock's return, and trigger data followed 2.25 orbits later, well inside the 300 orbits of the specification. The failure of that run was a fault of the testbench, not of the design: the learning probe is sampled on ``clk_proc``, so it kept showing learning while the clock was stopped, and the model learned 440,000 crossings that the board never processed. ``run.py`` now takes the crossings with ``rst_proc`` asserted out of the learning window. With that window the model and the compare were run again on the finished run folder and no word differed, but the simulation itself has not been run again with the changed script. The short table passed with the changed script on the RTL of commit 7119a6a (``python3 tests/tb/run.py --short --reuse --jobs 3``, 74 passed, no failure, 17 minutes of wall time).
+
+``recovery_params`` and ``monitor_faults`` were run again on the RTL of commit 6f5f877 (``python3 tests/tb/run.py --long --only recovery_params monitor_faults --jobs 2``), with the poll window of ``recovery_params`` ending at the recovery bound and the faults of ``monitor_faults`` placed from the first data crossing and the last orbit, as the test table gives. ``monitor_faults`` (20 orbits, 212 s) passed: ``FRAME_ERRORS`` of chips 0 and 2 grew by 7, the orbit sums of crossings 64,152 to 67,715 matched the stimulus, the wrong bunch-counter reset at crossing 70,506 cleared the lock, and 20,589 trigger words and 9,903 words per halo link matched the model. ``recovery_params`` (336 orbits, 4,410 s) passed its host check, with trigger data again 239.14 orbits after the clock's return and every value kept, and failed the compare on 40 of 293,269 trigger words, all at crossing numbers 1,064 to 1,072 around the number of the stop (1,069), from orbit 293 on. The cause was not found (``runs/tb-long-recovery-params``).
 
 Host tests
 ~~~~~~~~~~
@@ -993,12 +999,14 @@ Every caught row failed on a failure line of its testbench. The 13 missed rows a
      - the crossing of ``proc_timing`` advances in the wrong slots
      - ``tb_proc_timing`` passes, the cause is not examined
 
+``cable_sweep_a`` has since been given a commit of the default set, and the trigger testbench waits for every ``copy_done`` at the table copy, at most 24 cycles, and requires that of ``gather_veto`` high. With these, ``python3 scripts/mutants.py --table tests/mutants/units.csv run --only M007 M067 --untracked`` caught both rows on the RTL of commit 6f5f877, without recording them in the table: M007 in ``cable_sweep_a``, whose commit never switched (``ACTIVE_SEQ`` 0, ``STATUS`` 5), and M067 at the copy (``copy_done of gather_veto low after copy_start``). The command itself exits 1, because a run of two rows meets neither the table's rule of three rows nor its constraint row, and because the table's history shows rows M040 and M045 leaving the status equivalent at commit c2df51f.
+
 Not judged: M056, drawn last for ``timing_copy.sv``, was not run, so that file has no row with a verdict. The halo testbench ran its two long-cable cases within minutes of its own limit of 1,800 s per case, so on a busier machine a ``halo`` row can end as not judged.
 
 Not run yet
 -----------
 
-R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``. The pin faults, the capture and the alignment status are tested only in the long run (``adc_faults``, ``halo_faults``, ``adc_crossing``, ``capture``), so CI reads those counters at zero only. No test drives a halo line held high or low in data mode, a frame lane that stays slipped (the alignment would then move the word start), bit errors that fill the frame bucket slowly or a halo cable beyond one crossing. ``capture`` reads back at most 16 records of each arm and does not fill the memory with every record read. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. The reset tests reach the first access after a reset only at the granularity of one register operation (``clk_proc``) or one frame (``clk_eth``, ``clk_rx``), and the access in the first cycle after the release is left to the bridge and port testbenches of the Ethernet chapter. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` was run on the design of commit 7119a6a and passed (``runs/tb-readout-rates``): 20.49 MB/s of event data at 93.0 kHz of accepts before the first stall, 17.92 MB/s over the whole run with 14% of the accepts withheld by busy during three stalls, a highest occupancy of 13,708 words, a busy fraction of 0.150 and no lost event. It shows the 21.6 MB/s of 100 kHz only by scaling. In the long run, ``monitor_faults`` cannot place its faults and ``recovery_params`` was run only at the length of the earlier table. The long ``clock_stop`` and ``cleaner_never`` (with its stop three orbits later) passed on the RTL of commit a78eb0e: trigger data 238.25 orbits after the clock returned, with one PLL retry, and no mismatch in 296,835 trigger words (``runs/tb-long-clock-stop``).
+R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``. The pin faults, the capture and the alignment status are tested only in the long run (``adc_faults``, ``halo_faults``, ``adc_crossing``, ``capture``), so CI reads those counters at zero only. No test drives a halo line held high or low in data mode, a frame lane that stays slipped (the alignment would then move the word start), bit errors that fill the frame bucket slowly or a halo cable beyond one crossing. ``capture`` reads back at most 16 records of each arm and does not fill the memory with every record read. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. ``domain_resets`` sends a request whose preamble is sampled at the first RXC edge after ``rst_eth`` falls and one after ``rst_rx`` falls. The host aims them by the two reset signals, and judges only the answers at the pins. The first ``clk_proc`` cycle after ``rst_proc`` cannot be reached from the pins, because the bridge stays quiet for 32 cycles, so it is left to the bridge testbench. ADC and halo words arrive in every cycle, so every reset test drives them in the first cycle after the release, but only their effect on the trigger and halo pins is judged. The window of a ``clk_proc`` reset lasts until data begins again, so a ``clk_proc`` reset that is some cycles too long is seen only if it moves the restart to a later orbit. The learning window of the model still drops the slots of ``rst_proc`` from the reset signal. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` was run on the design of commit 7119a6a and passed (``runs/tb-readout-rates``): 20.49 MB/s of event data at 93.0 kHz of accepts before the first stall, 17.92 MB/s over the whole run with 14% of the accepts withheld by busy during three stalls, a highest occupancy of 13,708 words, a busy fraction of 0.150 and no lost event. It shows the 21.6 MB/s of 100 kHz only by scaling. In the long run ``monitor_faults`` passes on the RTL of commit 6f5f877, and ``recovery_params`` fails on 40 trigger words at the crossing numbers of its clock stop, 38 orbits or more after the recovery (``runs/tb-long-recovery-params``). The long ``clock_stop`` and ``cleaner_never`` (with its stop three orbits later) passed on the RTL of commit a78eb0e: trigger data 238.25 orbits after the clock returned, with one PLL retry, and no mismatch in 296,835 trigger words (``runs/tb-long-clock-stop``).
 
 Simulator notes
 ~~~~~~~~~~~~~~~

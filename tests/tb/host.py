@@ -98,6 +98,10 @@ class Script:
     def link(self, up):
         self.lines.append(f"link {1 if up else 0}")
 
+    def release(self, probe, timeout_ns=100_000):
+        """The next frame starts at the first RXC edge after the reset falls (0 rst_eth, 1 rst_rx)."""
+        self.lines.append(f"release {probe} {int(timeout_ns)}")
+
     def phy_reg(self, index, value):
         self.lines.append(f"phy_reg {index} {value:04x}")
 

@@ -506,6 +506,34 @@ def param_sets_script(script, ctx):
     return check
 
 
+# a commit of the default set, whose switch and copy must complete
+
+def commit_script(script, ctx):
+    script.at(ctx.data + int(0.3 * ORBIT))
+    script.request([write(PARAM | 0x14, 1), write(PARAM, 1)], "default commit", expect=[(OK, None)] * 2)
+    script.at(ctx.data + int(1.3 * ORBIT))
+    script.request([read(PARAM | 0x04), read(PARAM | 0x08), read(PARAM | 0x0C), read(PARAM | 0x10)],
+                   "after the default commit", expect=[(OK, 1), (OK, 2), (OK, None), (OK, 1)])
+
+    def check(outcome, ctx):
+        verdict = Verdict()
+        answer = outcome.result(script, "after the default commit")
+        on_bus = [w for w in probe_commits(ctx.run_dir) if w[1] == 1]
+        if answer is None or not on_bus:
+            verdict.failures.append("default commit: no answer after it, or the commit never reached the clk_proc bus")
+            return verdict
+        _, _, bcid, slot, board_orbit = on_bus[0]
+        expected = awash_model.commit_switch_orbit(board_orbit, bcid, slot)
+        if answer.results[2].data != expected:
+            verdict.failures.append(f"default commit on the bus at crossing {bcid} slot {slot} of orbit {board_orbit} "
+                                    f"switched at crossing 0 of orbit {answer.results[2].data}, expected {expected}")
+        verdict.notes.append(f"default commit on the bus at crossing {bcid} slot {slot}, switched at crossing 0 of "
+                             f"orbit {answer.results[2].data}, STATUS {answer.results[1].data:#x}")
+        return verdict
+
+    return check
+
+
 def probe_commits(run_dir):
     """(time, number, bcid, slot, orbit) of every write of COMMIT logged on the clk_proc bus."""
     out = []
@@ -617,7 +645,7 @@ def poll_script(script, ctx, stop, every_ns, until, recovered=True):
 RECOVERY_TARGET = DEFAULT_TARGET + 1
 
 
-def recovery_params_script(script, ctx, stop, until):
+def recovery_params_script(script, ctx, stop, until, poll_until, poll_ns=10000):
     a = params_a()
     ops = set_writes(a, ["pedestal", "gain", "cand_threshold", "veto_threshold", "iso_ratio", "halo_threshold"])
     config = [write(HALO | 0x04, RECOVERY_TARGET), write(ADC | 0x04, 3)] + \
@@ -628,7 +656,7 @@ def recovery_params_script(script, ctx, stop, until):
     every = config + ops
     script.request([read(PARAM | 0x04), read(PARAM | 0x0C)] + [read(op.addr) for op in every], "before the stop",
                    expect=[(OK, 1), (OK, None)] + [(OK, op.data) for op in every])
-    polls = poll_script(script, ctx, stop, 10000, stop[0] + stop[1] + 4 * ORBIT)
+    polls = poll_script(script, ctx, stop, poll_ns, poll_until)
     script.at(until)
     script.request([read(PARAM | 0x04), read(PARAM | 0x10)] + [read(op.addr) for op in every], "after the recovery",
                    expect=[(OK, 1), (OK, 1)] + [(OK, op.data) for op in every])
@@ -793,6 +821,9 @@ def domain_resets_script(script, ctx):
     script.request([read(ETH | 0x5C)], "frames sent before the clk_eth reset", expect=[(OK, None)])
     script.request([write(BOARD | 0x2C, 4)], "clk_eth reset", answered=None, wait=False, expect=[(OK, None)])
     script.cuts.append((t0, t0 + 200))
+    script.release(0)
+    script.request([read(BOARD | 0x00), read(ETH | 0x40)], "first cycle after the clk_eth reset", wait=False,
+                   expect=[(OK, 0x41575348), (OK, None)])
     burst = []
     for n in range(6):
         burst.append(f"after the clk_eth reset {n}")
@@ -814,6 +845,8 @@ def domain_resets_script(script, ctx):
     script.next_tag += 1
     script.delay(20000)
     script.link(True)
+    script.release(1)
+    script.request([read(BOARD | 0x00)], "first cycle after the clk_rx reset", wait=False, expect=[(OK, 0x41575348)])
     for n in range(3):
         script.request([read(BOARD | 0x00)], f"after the clk_rx reset {n}", answered=None, wait=False,
                        expect=[(OK, 0x41575348)])
@@ -859,6 +892,7 @@ def domain_resets_script(script, ctx):
                              f"{'answered' if outcome.result(script, 'clk_eth reset') else 'lost'}")
         if not answered:
             verdict.failures.append("clk_eth reset: none of the requests sent right after it was answered")
+        first_cycle_check(ctx, outcome, script, verdict)
         answers = [outcome.result(script, f"after the clk_rx reset {n}") for n in range(3)]
         verdict.notes.append(f"clk_rx reset: {sum(a is not None for a in answers)} of 3 requests sent as the link "
                              f"returned answered")
@@ -895,24 +929,107 @@ def domain_resets_script(script, ctx):
         for name, at in (("clk_eth", t0), ("clk_link", at_link), ("clk_proc", at_proc)):
             if len(seen[name]) != 1 or seen[name][0][0] < at:
                 verdict.failures.append(f"{name} reset: expected one reset after crossing {at}, seen {seen[name]}")
+        # windows of the compare from the commands and the trigger words at the pins, and the
+        # reset chapter's figures
+        proc, link = (reset_windows_of(ctx, outcome, script, label, verdict)
+                      for label in ("clk_proc reset", "clk_link reset"))
+        if proc is None or link is None:
+            return verdict
         levels = busy_levels(ctx.run_dir)
-        # busy is a flip-flop that rises at the first clk_proc edge after rst, which can fall in
-        # the next slot, so it is judged from the second slot of the reset
-        for a, b in seen["clk_proc"]:
-            low = [s for s in range(a + 1, b) if level_at(levels, s) is False]
-            if low:
-                verdict.failures.append(f"busy low at slot {low[0]} while rst_proc was asserted ({a} to {b})")
-        # from the second slot of each reset, for the synchronizer and the serializer; the halo
-        # links are driven low during rst_link, which reads as zero data words
-        verdict.quiet = [dict(name="rst_proc", window=[a + 2, b]) for a, b in seen["clk_proc"]]
-        verdict.quiet += [dict(name="rst_link", window=[a + 2, b], outputs=["trigger"]) for a, b in seen["clk_link"]]
-        verdict.resets = [dict(name="clk_proc reset", window=[a - 2, a - 1], restart=True) for a, _ in seen["clk_proc"]]
-        for a, b in seen["clk_link"]:
-            verdict.resets += [dict(name="clk_link reset", window=[a - 2, b + 200], outputs=["trigger"]),
-                               dict(name="clk_link reset", window=[a - 2, b + 200], restart="any", outputs=["halo"])]
+        low = [s for s in range(*proc[0]) if level_at(levels, s) is False]
+        if low:
+            verdict.failures.append(f"busy low at slot {low[0]} while rst_proc must be asserted ({proc[0]})")
+        verdict.quiet = [dict(name="rst_proc", window=list(proc[0])),
+                         dict(name="rst_link", window=list(link[0]), outputs=["trigger"])]
+        verdict.resets = [dict(name="clk_proc reset", window=list(proc[1]), restart=True),
+                          dict(name="clk_link reset", window=list(link[1]), outputs=["trigger"]),
+                          dict(name="clk_link reset", window=list(link[1]), restart="any", outputs=["halo"])]
         return verdict
 
     return check
+
+
+# reset figures of the reset chapter: the command stretch of 16 clk_eth cycles, then three
+# clk_link or clk_proc edges to the release (8.32 ns each at the slowest, on the holdover PLL);
+# a link side sends idle within three clk_link cycles of its reset, finishes the word in flight
+# and takes the next word at link slot 0
+STRETCH_PS = 16 * 8000
+RELEASE_PS = 3 * 8320
+BYTE_PS = 8000
+CROSSING_PS = 24951
+
+
+def command_span(ctx, outcome, script, label):
+    """Times in ps between which the command write of a request takes effect: from the last
+    byte of its frame at the board's pins to the first byte of the answer."""
+    request = next(r for r in script.requests if r.label == label)
+    payload = rp.encode_request(request.tag, request.ops).hex()
+    sent = [line.split() for line in (ctx.run_dir / "host_tx.txt").read_text().split("\n")
+            if line and not line.startswith("#") and payload in line]
+    answer = outcome.result(script, label)
+    if not sent or answer is None:
+        return None
+    time_ps, _, body = sent[0]
+    return int(time_ps) + (8 + len(body) // 2) * BYTE_PS, answer.time_ps
+
+
+def first_idle(ctx, first):
+    """First slot from 'first' on in which the trigger pins carry no data word."""
+    import compare
+    links = [compare.read_link(ctx.run_dir / f"trig{k}.txt", compare.TRIG_CONTROL[k], compare.Report(), "")
+             for k in range(3)]
+    for slot in range(first, ctx.n_cross):
+        words = [link.get(slot) for link in links]
+        if None in words or words[0] | words[1] << 12 | words[2] << 24 in (compare.TRIG_IDLE, compare.TRIG_MARKER):
+            return slot
+    return None
+
+
+def reset_windows_of(ctx, outcome, script, label, verdict):
+    """Slots in which the reset of a command must hold the pins at control words, and slots in
+    which the words may differ from the model. The reset must start between the last byte of
+    the command and the first byte of its answer, and shows at the trigger pins as the first
+    slot without data."""
+    span = command_span(ctx, outcome, script, label)
+    if span is None:
+        verdict.failures.append(f"{label}: the command was not found on the pins or not answered")
+        return None
+    earliest, latest = (host.crossing_of(t) for t in span)
+    start = first_idle(ctx, earliest)
+    if start is None or start > latest + 1:
+        verdict.failures.append(f"{label}: trigger data went on from the command at slot {earliest} past its answer "
+                                f"at slot {latest}, first slot without data {start}")
+        return None
+    asserted = (start, start + STRETCH_PS // CROSSING_PS)
+    free = (start, start + -(-(STRETCH_PS + RELEASE_PS) // CROSSING_PS) + 1)
+    verdict.notes.append(f"{label}: command between slots {earliest} and {latest}, trigger data stops at slot "
+                         f"{start}; only control words in {asserted}, words free in {free}")
+    return asserted, free
+
+
+# the host times these frames from the reset probes; the outcome is read at the pins
+FIRST_CYCLE = [(0, "rst_eth", "first cycle after the clk_eth reset"),
+               (1, "rst_rx", "first cycle after the clk_rx reset")]
+# one RXC period and the 2 ns by which the PHY model sets its data ahead of RXC
+FIRST_EDGE_PS = 10_000
+
+
+def first_cycle_check(ctx, outcome, script, verdict):
+    notes = [text for _, _, text in host.events(ctx.run_dir)]
+    for probe, name, label in FIRST_CYCLE:
+        release = [int(t.split()[3]) for t in notes if t.startswith(f"release {probe} at ")]
+        index = notes.index(f"release {probe} at {release[0]}") if release else None
+        start = next((int(t.split()[2]) for t in notes[index + 1:] if t.startswith("preamble at ")), None) \
+            if index is not None else None
+        if start is None:
+            verdict.failures.append(f"{label}: the host saw no release of {name} or sent no frame after it")
+            continue
+        delay = start - release[0]
+        verdict.notes.append(f"{label}: preamble sampled {delay} ps after {name} fell")
+        if not 0 < delay <= FIRST_EDGE_PS:
+            verdict.failures.append(f"{label}: preamble {delay} ps after {name} fell, not at the first RXC edge")
+        if outcome.result(script, label) is None:
+            verdict.failures.append(f"{label}: the request whose preamble starts in the first cycle was not answered")
 
 
 # monitor counters against the words on the pins, the accepts and the bunch-counter resets
@@ -997,40 +1114,49 @@ def monitors_script(script, ctx, injected=None):
 # faults driven on the pins and the counters that must show them
 
 FAULT_SLACK = 8
-FRAME_FAULTS = dict(mask=0b101, at=14000, step=997, count=7)
-# The host reads, in this order, the monitors (answered at about 30,714), the bunch counter, the orbit
-# sums of the orbit before (23 reads, answered at about 31,232), and the bunch counter again after a
-# bunch-counter reset at a wrong crossing, 2790 of the last orbit. A clk_proc read takes about 18 crossings.
-SUMS_AT = 8 * ORBIT + 2300
-WRONG_BCR_AT = 8 * ORBIT + 2790
-AFTER_WRONG_BCR = 8 * ORBIT + 2900
+FRAME_FAULTS = dict(mask=0b101, step=997, count=7)
 
 
-def fault_plusargs():
-    frames = FRAME_FAULTS
-    return [f"+frame_error_mask={frames['mask']}", f"+frame_error_at={frames['at']}",
+def fault_places(n_cross, data):
+    # The frame errors start 1,526 crossings after the first monitor read is sent. In the last orbit the
+    # host reads the monitors (answered about 420 crossings after the send), the bunch counter, the orbit
+    # sums of the orbit before (23 reads, answered about 950 crossings after the send), and the bunch
+    # counter again after a bunch-counter reset at a wrong crossing, 2790 of that orbit.
+    last = (n_cross // ORBIT - 1) * ORBIT
+    return dict(frames_at=data + ORBIT // 2 + 1526, sums_at=last + 2300, wrong_bcr_at=last + 2790,
+                after_wrong_bcr=last + 2900)
+
+
+def fault_plusargs(n_cross, data):
+    frames, places = FRAME_FAULTS, fault_places(n_cross, data)
+    return [f"+frame_error_mask={frames['mask']}", f"+frame_error_at={places['frames_at']}",
             f"+frame_error_step={frames['step']}", f"+frame_error_count={frames['count']}",
-            f"+bcr_extra_at={WRONG_BCR_AT}"]
+            f"+bcr_extra_at={places['wrong_bcr_at']}"]
 
 
 def monitor_faults_script(script, ctx):
     """Frame-lane bit errors between the two monitor reads, each counted once in FRAME_ERRORS of its
     ADC chip, and a bunch-counter reset at a wrong crossing after them: BCR_COUNT and BCR_MISS_COUNT
     grow by one and bcid_locked clears."""
-    frames = FRAME_FAULTS
-    crossings = [frames["at"] + i * frames["step"] for i in range(frames["count"])]
+    frames, places = FRAME_FAULTS, fault_places(ctx.n_cross, ctx.data)
+    sums_at, wrong_bcr_at = places["sums_at"], places["wrong_bcr_at"]
+    crossings = [places["frames_at"] + i * frames["step"] for i in range(frames["count"])]
     injected = {f"FRAME_ERRORS[{chip}]": crossings for chip in range(3) if frames["mask"] >> chip & 1}
     monitors = monitors_script(script, ctx, injected)
-    if not ctx.n_cross - ORBIT // 2 < WRONG_BCR_AT < AFTER_WRONG_BCR < ctx.n_cross - 300:
-        raise ValueError(f"the wrong bunch-counter reset at {WRONG_BCR_AT} does not fit a run of {ctx.n_cross}")
+    sends = [ctx.data + ORBIT // 2, ctx.n_cross - ORBIT // 2]
+    if not sends[0] < crossings[0] < crossings[-1] + FAULT_SLACK < sends[1]:
+        raise ValueError(f"the frame errors at {crossings[0]} to {crossings[-1]} are not between the monitor "
+                         f"reads at {sends[0]} and {sends[1]}")
+    if not ctx.n_cross - ORBIT // 2 < wrong_bcr_at < places["after_wrong_bcr"] < ctx.n_cross - 300:
+        raise ValueError(f"the wrong bunch-counter reset at {wrong_bcr_at} does not fit a run of {ctx.n_cross}")
     ops = [read(PROC | 0x00), read(PROC | 0x14), read(PROC | 0x18)]
     script.at(ctx.n_cross - ORBIT // 2 + 200)
     script.request(ops, "bunch counter before", tries=2, timeout_us=100, expect=[(OK, None)] * 3)
     sums = [read(PROC | 0x0C), read(PEDESTAL | 0x18), read(PEDESTAL | 0x1C)] + \
         [read(PEDESTAL | 0x200 + 4 * i) for i in range(20)]
-    script.at(SUMS_AT)
+    script.at(sums_at)
     script.request(sums, "orbit sums", tries=2, timeout_us=100, expect=[(OK, None)] * len(sums))
-    script.at(AFTER_WRONG_BCR)
+    script.at(places["after_wrong_bcr"])
     script.request(ops, "bunch counter after", tries=2, timeout_us=100, expect=[(OK, None)] * 3)
 
     def check(outcome, ctx):
@@ -1040,40 +1166,40 @@ def monitor_faults_script(script, ctx):
             verdict.failures.append("wrong bunch-counter reset: a read around it was not answered")
             return verdict
         before, after = ([r.data for r in answer.results] for answer in answers)
-        if not answers[0].slot < WRONG_BCR_AT < answers[1].slot - FAULT_SLACK:
-            verdict.failures.append(f"wrong bunch-counter reset at crossing {WRONG_BCR_AT} is not between the "
+        if not answers[0].slot < wrong_bcr_at < answers[1].slot - FAULT_SLACK:
+            verdict.failures.append(f"wrong bunch-counter reset at crossing {wrong_bcr_at} is not between the "
                                     f"answers at crossings {answers[0].slot} and {answers[1].slot}")
         found = dict(locked_before=before[0] & 1, locked_after=after[0] & 1,
                      bcr_count=(after[1] - before[1]) & 0xFFFFFFFF, bcr_miss=(after[2] - before[2]) & 0xFFFFFFFF)
         wanted = dict(locked_before=1, locked_after=0, bcr_count=1, bcr_miss=1)
         wrong = {k: v for k, v in found.items() if v != wanted[k]}
         if wrong:
-            verdict.failures.append(f"wrong bunch-counter reset at crossing {WRONG_BCR_AT}: {wrong}, expected "
+            verdict.failures.append(f"wrong bunch-counter reset at crossing {wrong_bcr_at}: {wrong}, expected "
                                     f"{ {k: wanted[k] for k in wrong} }")
-        verdict.notes.append(f"wrong bunch-counter reset at crossing {WRONG_BCR_AT}: {found}")
-        orbit_sums_check(outcome.result(script, "orbit sums"), ctx, verdict)
+        verdict.notes.append(f"wrong bunch-counter reset at crossing {wrong_bcr_at}: {found}")
+        orbit_sums_check(outcome.result(script, "orbit sums"), ctx, verdict, sums_at, wrong_bcr_at)
         # the board numbers the crossings anew from it, so words are not compared after it
-        verdict.resets = [dict(name="bunch-counter reset at a wrong crossing", window=[WRONG_BCR_AT - 2, ctx.n_cross],
+        verdict.resets = [dict(name="bunch-counter reset at a wrong crossing", window=[wrong_bcr_at - 2, ctx.n_cross],
                                restart=False)]
         return verdict
 
     return check
 
 
-def orbit_sums_check(answer, ctx, verdict):
+def orbit_sums_check(answer, ctx, verdict, sums_at, wrong_bcr_at):
     """ORBIT_SUM of every channel against the raw codes of the stimulus over the last whole orbit."""
     import stimulus
     if answer is None:
         verdict.failures.append("orbit sums: no answer")
         return
-    if not SUMS_AT <= answer.slot < WRONG_BCR_AT:
-        verdict.failures.append(f"orbit sums: answered at crossing {answer.slot}, outside {SUMS_AT} to {WRONG_BCR_AT}")
+    if not sums_at <= answer.slot < wrong_bcr_at:
+        verdict.failures.append(f"orbit sums: answered at crossing {answer.slot}, outside {sums_at} to {wrong_bcr_at}")
         return
     board_orbit, sum_orbit, status, *sums = (r.data for r in answer.results)
     adc, _ = stimulus.read_stimulus(ctx.run_dir / "stim.txt")
     adc = np.asarray(adc[:ctx.n_cross], dtype=np.int64)
     # the testbench numbers crossing k as the board does, k mod 3564, so the last whole orbit is known
-    orbit = SUMS_AT // ORBIT - 1
+    orbit = sums_at // ORBIT - 1
     expected = adc[orbit * ORBIT:(orbit + 1) * ORBIT].sum(axis=0) & 0xFFFFFF
     failures = []
     if status & 3 != 3:

@@ -116,11 +116,16 @@ def tests(long_run, selftest):
         return -(-bound(stop) // ORBIT) + 20
 
     stop_orbits = past_bound(clock_stop) if long_run else base + 18
+    # the register port is polled until the recovery bound of the mode, and clk_proc must answer by then;
+    # the short waits (20 us stable, 50 us first lock wait) bring the whole recovery within 4 orbits
+    recovery_polls = (bound(recovery_stop), 100_000) if long_run else \
+        (recovery_stop[0] + recovery_stop[1] + 4 * ORBIT, 10_000)
     poll_until = bound(clock_stop) if long_run else clock_stop[0] + clock_stop[1] + 5 * ORBIT
     # the long run stops the clock after the halo links first reach data, as the short run does
     never_stop = (STARTUP + int((1.3 + tail) * ORBIT), stop_short)
     # the fault tests start three orbits after the first data, as start_of() in fault_tests
-    faults = (14 if long_run else 3) * ORBIT + 3 * ORBIT
+    data = (14 if long_run else 3) * ORBIT
+    faults = data + 3 * ORBIT
     table = [
         dict(name="basic", orbits=base + (40 if long_run else 3),
              covers="data path, bunch-counter reset, accepts, drift, monitor counters",
@@ -133,7 +138,8 @@ def tests(long_run, selftest):
              orbits=stop_orbits, stop=clock_stop, cleaner_relock=int(0.6 * ORBIT),
              host=lambda script, ctx: host_tests.poll_script(
                  script, ctx, clock_stop, 100_000 if long_run else 5_000, poll_until)),
-        dict(name="cable_sweep_a", orbits=base + 3 + tail, covers="halo fine phase", cable=(1000, 173)),
+        dict(name="cable_sweep_a", orbits=base + 3 + tail, covers="halo fine phase, a commit of the default set",
+             cable=(1000, 173), host=host_tests.commit_script),
         dict(name="cable_sweep_b", host_only=True, orbits=base + 3 + tail,
              covers="halo fine phase, halo target 6 from the host",
              cable=(2040, 173), extra_crossing=True, host=host_tests.target_script),
@@ -152,12 +158,13 @@ def tests(long_run, selftest):
              covers="S3, non-default values through a clock stop", stop=recovery_stop,
              cleaner_relock=int(0.6 * ORBIT),
              host=lambda script, ctx: host_tests.recovery_params_script(
-                 script, ctx, recovery_stop, ctx.n_cross - int(0.5 * ORBIT))),
+                 script, ctx, recovery_stop, ctx.n_cross - int(0.5 * ORBIT), *recovery_polls)),
         dict(name="domain_resets", host_only=True, orbits=base + 8, covers="R2, reset of each clock domain alone",
              host=host_tests.domain_resets_script),
-        dict(name="monitor_faults", host_only=True, orbits=base + 3,
+        dict(name="monitor_faults", host_only=True, orbits=base + 3 + tail,
              covers="frame-lane bit errors, bunch-counter reset at a wrong crossing, monitor counters",
-             plusargs=host_tests.fault_plusargs(), host=host_tests.monitor_faults_script),
+             plusargs=host_tests.fault_plusargs((base + 3 + tail) * ORBIT, data),
+             host=host_tests.monitor_faults_script),
         dict(name="adc_faults", host_only=True, ci=False, orbits=faults // ORBIT + 7,
              covers="ADC data-lane bit errors, a slipped frame lane, ADC alignment status",
              plusargs=fault_tests.adc_plusargs(faults),

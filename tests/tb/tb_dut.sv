@@ -28,7 +28,8 @@ module tb_dut #(
   input  logic        phy_int_n,
   output logic        probe_learning,
   output logic [11:0] probe_bcid,
-  output logic [31:0] probe_status
+  output logic [31:0] probe_status,
+  output logic [1:0]  probe_resets
 );
 
   awash_top #(
@@ -67,6 +68,9 @@ module tb_dut #(
 
   assign probe_learning = u_top.u_core.u_pedestal_baseline.learning;
   assign probe_bcid = u_top.u_core.adc_tag.bcid;
+
+  // rst_eth and rst_rx, for the host to time a frame right after their release
+  assign probe_resets = {u_top.u_eth.rst_rx, u_top.rst_eth};
 
   // supervisor state, rst_proc, holdover, adc aligned, trigger running, bcid locked, halo receiver states
   assign probe_status = {u_top.u_clocks.u_supervisor.state, u_top.rst_proc, u_top.u_clocks.bridge_holdover,

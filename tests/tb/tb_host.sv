@@ -12,7 +12,8 @@ module tb_host
   input  logic       mdc,
   inout  wire        mdio,
   input  logic       phy_reset_n,
-  output logic       phy_int_n
+  output logic       phy_int_n,
+  input  logic [1:0] reset_probe
 );
 
   typedef byte unsigned frame_t[$];
@@ -59,6 +60,7 @@ module tb_host
   logic [9:0] symbols [$];
   bit         link_on = 1'b1;
   longint     sent_bytes = 0;
+  bit         note_start = 1'b0;
 
   initial begin
     real ppm, phase, half;
@@ -81,6 +83,10 @@ module tb_host
       if (symbols.size() != 0) begin
         entry = symbols.pop_front();
         sent_bytes++;
+        if (note_start && entry[8]) begin
+          note($sformatf("preamble at %0d", $time + 2000));
+          note_start = 1'b0;
+        end
       end else begin
         entry = {2'b00, inband, inband};
       end
@@ -309,6 +315,20 @@ module tb_host
               if (index < 0) note($sformatf("no answer to try %0d of %s", n + 1, text));
             end
             note(index < 0 ? {"timeout ", text} : $sformatf("answer %s %0d", text, index));
+          end
+          "release": begin
+            // release <probe> <timeout ns>: the next frame starts at the first RXC edge after the
+            // probed reset falls (0 rst_eth, 1 rst_rx)
+            void'($fscanf(fd, "%d %d", index, value));
+            t = $time + value * 1000;
+            while (reset_probe[index] !== 1'b1 && $time < t) #(1000);
+            while (reset_probe[index] !== 1'b0 && $time < t) @(reset_probe);
+            if ($time >= t) begin
+              note($sformatf("timeout release %0d", index));
+            end else begin
+              note($sformatf("release %0d at %0d", index, $time));
+              note_start = 1'b1;
+            end
           end
           "link": begin
             void'($fscanf(fd, "%d", value));

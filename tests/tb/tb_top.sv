@@ -114,6 +114,7 @@ module tb_top
   logic        probe_learning;
   logic [11:0] probe_bcid;
   logic [31:0] probe_status;
+  logic [1:0]  probe_resets;
 
   tb_dut #(
     .STABLE_US       (STABLE_US),
@@ -141,7 +142,8 @@ module tb_top
     .phy_int_n    (phy_int_n),
     .probe_learning (probe_learning),
     .probe_bcid     (probe_bcid),
-    .probe_status   (probe_status)
+    .probe_status   (probe_status),
+    .probe_resets   (probe_resets)
   );
 
   // baseline learning window and board status, sampled mid-crossing
@@ -304,7 +306,8 @@ module tb_top
     .mdc         (mdc),
     .mdio        (mdio),
     .phy_reset_n (phy_reset_n),
-    .phy_int_n   (phy_int_n)
+    .phy_int_n   (phy_int_n),
+    .reset_probe (probe_resets)
   );
 
   // adc lanes, MSB first, frame word on lanes 20 to 22

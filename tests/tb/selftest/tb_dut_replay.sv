@@ -30,12 +30,14 @@ module tb_dut
   input  logic        phy_int_n,
   output logic        probe_learning,
   output logic [11:0] probe_bcid,
-  output logic [31:0] probe_status
+  output logic [31:0] probe_status,
+  output logic [1:0]  probe_resets
 );
 
   assign probe_learning = 1'b1;
   assign probe_bcid = 12'd0;
   assign probe_status = '0;
+  assign probe_resets = '0;
 
   string  trig_path = "", halo_path = "";
   int     trig_latency = 0, halo_latency = 0;
@@ -79,14 +81,15 @@ module tb_dut
     clock_lost = $time - last_edge > 2 * CROSSING_PS;
   end
 
-  // halo ring from the expected words
+  // halo ring from the expected words, which are already in the pin format that the
+  // neighbor end inverts once more
   initial begin
     longint t;
     for (longint k = 0; ; k++) begin
       t = crossing_start(k);
       if (t > $time) #(t - $time);
       for (int i = 0; i < 6; i++)
-        halo_ring[i][(k + 2) % RING] = halo_word.exists(k + 2) ? halo_word[k + 2][i] : 12'h000;
+        halo_ring[i][(k + 2) % RING] = halo_word.exists(k + 2) ? halo_word[k + 2][i] ^ HALO_DATA_INVERT : 12'h000;
     end
   end
 

@@ -4,6 +4,8 @@ module tb_trigger;
   import awash_pkg::*;
 
   localparam int MAX_CROSSINGS = 8192;
+  // cycles of copy_done low that the calibration store takes for its refill
+  localparam int COPY_LIMIT = 24;
 
   logic clk = 1'b0;
   logic clk_link = 1'b0;
@@ -247,7 +249,7 @@ module tb_trigger;
   int fo;
 
   initial begin
-    int fd, n, unit, we, addr, data, expect_status, compare, expect_data, status, rdata, when;
+    int fd, n, unit, we, addr, data, expect_status, compare, expect_data, status, rdata, when, copy_wait;
     req = '{default: '0};
     fo = $fopen(out_file, "w");
     repeat (10) @(posedge clk);
@@ -275,7 +277,15 @@ module tb_trigger;
         param_ctl.copy_start <= 1'b0;
         @(posedge clk);
         if (copy_done[0]) $fatal(1, "copy_done high during the table copy");
-        while (!copy_done[0]) @(posedge clk);
+        if (!copy_done[1]) $fatal(1, "copy_done of gather_veto low after copy_start");
+        // the commit ends when every store reports its copy done
+        copy_wait = 0;
+        while (!(copy_done[0] && copy_done[1] && copy_done[2])) begin
+          @(posedge clk);
+          copy_wait++;
+          if (copy_wait > COPY_LIMIT) $fatal(1, "commit not complete %0d cycles after copy_start", copy_wait + 2);
+        end
+        $display("copy done %0d cycles after copy_start", copy_wait + 2);
         param_ctl.pending <= 1'b0;
       end
       reg_access(unit, we, addr, data, status, rdata);
