@@ -169,13 +169,13 @@ Four changes that followed the first landing were reviewed the same way: the hal
    * - C1
      - major
      - A neighbour whose four edge crystals stay at codes 2, 2, 0 and 2 for four crossings sends a word that, with positions 1 to 3 inverted, repeats a control pattern at another bit offset. The slip check of the data state then restarts the receiver, which costs a scan and a handshake of two to three orbits with the link's codes invalid. 40 legal steady words do this, 24 of them with a zero code. The earlier format had 16 such words, none with a zero code.
-     - Open. The slip check must tell a partner back in idle from steady data, for example by code errors at the link's own offset. Until then a steady edge pattern can drop a halo link.
-     - Shown in a two-board halo testbench with 40 crossings of the pattern (state 1, ``ALIGN_FAILS`` 1 on the new format, data mode kept on the earlier one). The case is not yet in the committed halo testbench.
+     - The slip check restarts only when the partner's orbit marker shows at the other offset after 15 crossings of idle there (halo chapter, Slip check), so no steady word fires it. Code errors at the own offset cannot replace it, because the rotated idle of those 40 words is legal data. The format is unchanged. A slipped idle is now seen within an orbit and 17 crossings instead of four crossings, and not while the partner sends idle without the marker. A data sequence that holds a rotated idle for 15 crossings and then changes to the rotated marker still restarts the link.
+     - Halo testbench: ``steady edge pattern`` and ``steady words`` (every legal word held for 6 crossings, then 20,000 crossings of random codes) pass and failed on the earlier check (three restarts on each of links 0, 2 and 4), ``partner idle``, ``slipped line late`` and ``slipped line early`` pass; ``idle and marker pattern`` is a listed miss.
    * - C2
      - minor
      - A halo line that toggles every 17 crossings while the host reads ``TARGET`` at random gaps raised the loss flag 300 times and ``LOSSES`` read 272.
-     - Open. The sequencer of ``halo_links`` skips the pending counter when a register request takes its memory, so a second loss within the next visit merges with the first. The 1,024-crossing window of the earlier format hid this.
-     - Shown in the halo testbench with random polling gaps; fixed gaps over 150 events lost none.
+     - The sequencer of ``halo_links`` skipped the pending counter when a register request took its memory, so a second loss within the next visit merged with the first. It now waits on that counter for the cycle of the request, so every counter is visited within 32 cycles and the requests between, less than the 51 cycles between two losses. The 1,024-crossing window of the earlier format hid this.
+     - Halo testbench ``losses under polling``: 300 rises of the loss flag and ``LOSSES`` 300 (272 before the fix).
    * - C3
      - minor
      - The recovery allowance for lane alignment was 5 ms in the front-end and reset chapters against 1 ms in the budget of the clocks chapter, and the verification chapter held two versions of the supervisor waits.

@@ -147,7 +147,7 @@ The latency of every unit is the same after each reset, because every unit resta
    * - trigger and halo words to ``clk_link``
      - The link sides send idle within three ``clk_link`` cycles.
      - Idle and orbit markers. Trigger data starts at an orbit boundary once the lanes are aligned and the bunch counter is locked, halo data after the handshake with each neighbour.
-     - ``domain_resets``: only control words from the command's window on, data again at an orbit boundary, compared with the model
+     - ``domain_resets``: only control words from the command's window on, data again at an orbit boundary, compared with the model; the link sides of ``halo_links`` and ``trigger_out`` with ``rst`` ending in each slot (``tests/unit/halo/link_reset.sh``)
    * - halo words from ``clk_link``
      - ignored by the receivers
      - Each receiver realigns and repeats the handshake.
@@ -174,7 +174,7 @@ The halo and trigger transmitters in ``halo_links`` and ``trigger_out`` send idl
    * - words from ``clk_proc``
      - not taken
      - taken from the next link slot 0, idle while ``clk_proc`` is in reset or on holdover
-     -
+     - ``tests/unit/halo/link_reset.sh``: a word taken in the first cycle after ``rst_link`` is the ``clk_proc`` word, in ``halo_links`` and ``trigger_out``
    * - halo input pins, words to ``clk_proc``
      - passed on unframed in every cycle, because the receive path has no reset and the slot is held at 0
      - unchanged
@@ -429,9 +429,7 @@ The unit testbenches of the register path and the Ethernet port drive an access 
      - answered with the state held through the reset
      - ``tb_param_commit``, ``reset_idle``, ``reset_waiting``, ``reset_draining``, ``reset_copying``
 
-The top-level testbench reaches the first access after a reset only one register operation or frame after it.
-
-What is not yet covered: the recovery of the ADC lanes and halo links at the real waits (the long run has not been made), and the reset of each domain alone in mid-traffic with an access in the first cycle after it ends at the top level (the ``domain_resets`` test, a known miss until the top-level testbench has a register path). The port outcomes above for ``clk_eth`` and ``clk_rx`` are shown by the Ethernet port testbench. Those for ``clk_proc`` and ``clk_link`` are read from the RTL and not yet shown by a test. The PLL retry is shown only in the supervisor testbenches, because the top-level PLL model locks at every attempt.
+The top-level test ``domain_resets`` sends requests whose preamble is sampled at the first RXC edge after ``rst_eth`` and ``rst_rx`` fall, and takes the compare windows of every reset command from the command at the pins and the figures of this chapter. The first ``clk_proc`` cycle after ``rst_proc`` cannot be reached from the pins and is left to the unit testbenches above. ``tests/unit/halo/link_reset.sh`` checks the words that the link sides of ``halo_links`` and ``trigger_out`` send during and after ``rst_link`` and ``rst``, word by word, with each reset ending in every slot. The PLL retry is shown only in the supervisor testbenches, because the top-level PLL model locks at every attempt.
 
 Deviations
 ----------

@@ -13,11 +13,12 @@ module halo_link_io
   input  logic [7:0]  tx_tail [NUM_HALO_LINKS],
 
   // received word at the offset of each receiver, and the first offset of
-  // the last 23 bits that holds a control word
+  // the last 23 bits that holds a control word, with its marker bit
   input  logic [3:0]  rx_offset [NUM_HALO_LINKS],
   output logic [11:0] rx_word [NUM_HALO_LINKS],
   output logic        rx_found [NUM_HALO_LINKS],
   output logic [3:0]  rx_found_offset [NUM_HALO_LINKS],
+  output logic        rx_found_marker [NUM_HALO_LINKS],
   output logic        rx_moved [NUM_HALO_LINKS],
 
   input  logic [3:0]  halo_q [NUM_HALO_LINKS],
@@ -159,8 +160,10 @@ module halo_link_io
         rx_word[l]  <= align(window, offset_sync[l]);
         rx_found[l] <= |hit;
         for (int o = 11; o >= 0; o--)
-          if (hit[o])
+          if (hit[o]) begin
             rx_found_offset[l] <= 4'(o);
+            rx_found_marker[l] <= window[19 - o];
+          end
       end
     end
   end

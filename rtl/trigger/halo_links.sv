@@ -162,6 +162,7 @@ module halo_links
   logic [11:0] rx_word [NUM_HALO_LINKS];
   logic        rx_found [NUM_HALO_LINKS];
   logic [3:0]  rx_found_offset [NUM_HALO_LINKS];
+  logic        rx_found_marker [NUM_HALO_LINKS];
   logic        rx_moved [NUM_HALO_LINKS];
 
   halo_link_io u_link_io (
@@ -177,6 +178,7 @@ module halo_links
     .rx_word         (rx_word),
     .rx_found        (rx_found),
     .rx_found_offset (rx_found_offset),
+    .rx_found_marker (rx_found_marker),
     .rx_moved        (rx_moved),
     .halo_q          (halo_q),
     .halo_d          (halo_d)
@@ -239,6 +241,7 @@ module halo_links
       .rx_word         (rx_word[l]),
       .rx_found        (rx_found[l]),
       .rx_found_offset (rx_found_offset[l]),
+      .rx_found_marker (rx_found_marker[l]),
       .rx_moved        (rx_moved[l]),
       .offset        (rx_offset[l]),
       .dly_loadn     (dly_loadn[l]),
@@ -348,21 +351,24 @@ module halo_links
     end
   end
 
-  // the sequencer reads and bumps one counter per cycle, except in the cycle
-  // in which a register request reads the memory
+  // The sequencer reads and bumps one counter per cycle. A register request
+  // takes the memory for a cycle and the sequencer waits on the same counter,
+  // so every counter is visited within 32 cycles plus the requests between.
   assign count_index = request ? (index[6] ? loss_index(link) : index[4:0]) : visit;
   assign count_read  = counts[count_index];
 
+  // the visited bit is cleared whether it was set or not, which keeps the
+  // pending pick out of the path into pending
   always_ff @(posedge clk) begin
     logic [31:0] taken;
     taken = '0;
     bump  <= 1'b0;
-    visit <= visit + 5'd1;
-    if (pending[visit] && !request) begin
+    if (!request) begin
+      visit        <= visit + 5'd1;
       taken[visit] = 1'b1;
-      bump       <= 1'b1;
-      bump_index <= visit;
-      bump_value <= count_read;
+      bump         <= pending[visit];
+      bump_index   <= visit;
+      bump_value   <= count_read;
     end
     if (rst_q)
       pending <= '0;

@@ -23,6 +23,7 @@ module halo_receiver
   input  logic [11:0]  rx_word,
   input  logic         rx_found,
   input  logic [3:0]   rx_found_offset,
+  input  logic         rx_found_marker,
   input  logic         rx_moved,
   output logic [3:0]   offset,
   output logic         dly_loadn,
@@ -55,6 +56,7 @@ module halo_receiver
   logic [11:0] word;
   logic        det_any;
   logic [3:0]  det_offset;
+  logic        det_marker;
   logic        moved;
 
   always_ff @(posedge clk)
@@ -62,6 +64,7 @@ module halo_receiver
       word       <= rx_word;
       det_any    <= rx_found;
       det_offset <= rx_found_offset;
+      det_marker <= rx_found_marker;
       moved      <= rx_moved;
     end
 
@@ -195,7 +198,21 @@ module halo_receiver
 
   // handshake
   logic ready_armed, ready_full, data_sent, aligned;
-  logic [1:0] slipped;
+
+  // A slipped idle shows control words at another offset, and so do 40 steady
+  // data words, so only the marker seen there after 15 crossings of idle
+  // restarts the receiver. The finding acts a crossing later, to keep the
+  // offset compares out of the state decisions.
+  logic [3:0] slip_offset;
+  logic [3:0] slip_run;
+  logic       slip_full;
+  logic       slip_other, slip_seen, slip_found;
+
+  assign slip_other = det_any && det_offset != offset;
+  assign slip_seen  = slip_other && det_offset == slip_offset && det_marker && slip_full;
+
+  always_ff @(posedge clk)
+    slip_full <= slip_run == 4'd15;
 
   assign aligned       = state == READY || state == DATA;
   assign send_ready    = aligned;
@@ -238,7 +255,18 @@ module halo_receiver
       if (aligned && zero_r && ready_full)
         data_sent <= 1'b1;
 
-      slipped <= (state == DATA && det_any && det_offset != offset) ? slipped + 2'd1 : 2'd0;
+      slip_found <= state == DATA && slip_seen;
+
+      if (state != DATA || !slip_other) begin
+        slip_offset <= det_offset;
+        slip_run    <= '0;
+      end else if (det_offset != slip_offset) begin
+        slip_offset <= det_offset;
+        slip_run    <= {3'd0, !det_marker};
+      end else if (det_marker)
+        slip_run <= '0;
+      else if (!slip_full)
+        slip_run <= slip_run + 4'd1;
 
       case (state)
         OFF:
@@ -365,11 +393,8 @@ module halo_receiver
             start_scan();
           end
 
-        // a control word at another offset for four crossings means the
-        // partner went back to idle and the words slipped, which a link with
-        // one code cannot see in its data
         DATA:
-          if (det_any && det_offset != offset && slipped == 2'd3) begin
+          if (slip_found) begin
             ev_align_fail <= 1'b1;
             start_scan();
           end else if (!fits) begin

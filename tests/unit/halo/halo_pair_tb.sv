@@ -24,6 +24,10 @@ module halo_pair_tb
   int  dead_crossings = 1500;
   int  quiet = 0;
   int  pattern = 0;
+  int  pattern_marker = 0;
+  int  sweep = 0;
+  int  random_codes = 0;
+  int  slip = 0;
   int  toggle = 0;
   logic toggle_on = 1'b0, toggle_level = 1'b0;
   int  toggle_count = 0, lost_edges = 0;
@@ -83,6 +87,27 @@ module halo_pair_tb
     always @(posedge a.u_halo.g_rx[l].u_receiver.lost)
       if (dead_from >= 0)
         $display("LOST board 0 link %0d %0d crossings into the hold", l, crossing_a - dead_from);
+  end
+
+  // crossings from an event to each receiver of board a leaving data mode
+  int mark_from = -1;
+  logic [NUM_HALO_LINKS-1:0] left_data = '0;
+  int   left_latest = 0;
+
+  logic [NUM_HALO_LINKS-1:0] b_in_data;
+
+  for (genvar l = 0; l < NUM_HALO_LINKS; l++) begin : g_left
+    logic [2:0] last_state = 3'd0;
+    assign b_in_data[l] = b.u_halo.g_rx[l].u_receiver.state == 3'd6;
+    always @(posedge clk_a) begin
+      if (mark_from >= 0 && last_state == 3'd6 && a.u_halo.g_rx[l].u_receiver.state != 3'd6 && !left_data[l]) begin
+        $display("LEFT board 0 link %0d left data mode %0d crossings after the event", l, crossing_a - mark_from);
+        left_data[l] = 1'b1;
+        if (crossing_a - mark_from > left_latest)
+          left_latest = crossing_a - mark_from;
+      end
+      last_state <= a.u_halo.g_rx[l].u_receiver.state;
+    end
   end
 
   always @(posedge clk_a)
@@ -148,6 +173,8 @@ module halo_pair_tb
   // every valid code against the partner's energies
   int checked [2] = '{0, 0};
   int mismatches [2] = '{0, 0};
+  logic slip_window = 1'b0;
+  int   slip_wrong = 0;
   int all_valid_run [2] = '{0, 0};
 
   task automatic check_board(int board, int crossing, int target_now, const ref halo_code_t code [NUM_HALO_CODES],
@@ -190,6 +217,11 @@ module halo_pair_tb
         continue;
       end
       expected = code_of(ecal_value(1 - board, source_crossing, HALO_SOURCE[h]), set_of(source_crossing), wrong_set != 0);
+      // words read a bit off are counted, not judged, until the receivers have left data mode
+      if (slip_window) begin
+        slip_wrong += int'(code[h]) != expected;
+        continue;
+      end
       checked[board]++;
       if (int'(code[h]) != expected) begin
         if (mismatches[board] < 10)
@@ -319,6 +351,10 @@ module halo_pair_tb
     void'($value$plusargs("dead=%d", dead));
     void'($value$plusargs("quiet=%d", quiet));
     void'($value$plusargs("pattern=%d", pattern));
+    void'($value$plusargs("pattern_marker=%d", pattern_marker));
+    void'($value$plusargs("sweep=%d", sweep));
+    void'($value$plusargs("random_codes=%d", random_codes));
+    void'($value$plusargs("slip=%d", slip));
     void'($value$plusargs("toggle=%d", toggle));
     set_cables(0);
 
@@ -326,16 +362,28 @@ module halo_pair_tb
     rst_a = 1'b0;
     rst_b = 1'b0;
 
-    // set 1 thresholds and the target over the register bus
+    // set 1 thresholds, the target, the half width and the enables over the register
+    // bus, each read back, so that a wrong pick of the local read shows
     for (int board = 0; board < 2; board++) begin
+      logic [31:0] expected [9];
       for (int t = 0; t < 6; t++)
         write_reg(board, 16'h010 + 16'(4 * t), 32'(SET1_THRESHOLD[t]));
       if (target >= 0)
         write_reg(board, 16'h004, 32'(target));
-      read_reg(board, 16'h024, value);
-      if (value != 32'(SET1_THRESHOLD[5])) begin
-        $display("ERROR board %0d threshold 6 reads %0d", board, value);
-        failures++;
+      write_reg(board, 16'h008, 32'd42);
+      write_reg(board, 16'h000, 32'h3F);
+      expected[0] = 32'h3F;
+      expected[1] = target >= 0 ? 32'(target) : 32'd5;
+      expected[2] = 32'd42;
+      for (int t = 0; t < 6; t++)
+        expected[3 + t] = 32'(SET1_THRESHOLD[t]);
+      for (int k = 0; k < 9; k++) begin
+        read_reg(board, 16'(k < 3 ? 4 * k : 4 * k + 4), value);
+        if (value != expected[k]) begin
+          $display("ERROR board %0d local register 0x%03x reads %0d, written %0d", board,
+                   k < 3 ? 4 * k : 4 * k + 4, value, expected[k]);
+          failures++;
+        end
       end
     end
 
@@ -408,17 +456,25 @@ module halo_pair_tb
       $display("DATA kept through %0d quiet crossings", quiet);
     end
 
+    // codes 2, 2, 0, 2 held, or with pattern_marker codes 2, 2, 6, 1 held and codes 2, 2, 6, 0
+    // in one crossing, which repeat idle and then the orbit marker at offset 4 of link 2
     if (pattern != 0) begin
       logic [31:0] status, fails, drops;
       pattern_from = crossing_a + 10;
       pattern_until = pattern_from + pattern;
+      if (pattern_marker != 0) begin
+        pattern_codes = '{2, 2, 6, 1};
+        pattern_odd_codes = '{2, 2, 6, 0};
+        pattern_odd = pattern_until - 10;
+      end
       pattern_board = 1;
       wait (crossing_a >= pattern_until + int'(target_a) + 4);
       read_reg(0, 16'h040 + 16'(4 * 2), status);
       read_reg(0, 16'h0A0 + 16'(4 * 2), fails);
       read_reg(0, 16'h080 + 16'(4 * 2), drops);
-      $display("PATTERN board 0 link 2 after %0d crossings of codes 2,2,0,2: state %0d align_fails %0d drops %0d valid run %0d",
-               pattern, status[2:0], fails, drops, all_valid_run[0]);
+      $display("PATTERN board 0 link 2 after %0d crossings of codes %0d,%0d,%0d,%0d: state %0d align_fails %0d drops %0d valid run %0d",
+               pattern, pattern_codes[0], pattern_codes[1], pattern_codes[2], pattern_codes[3], status[2:0], fails, drops,
+               all_valid_run[0]);
       if (status[2:0] != 3'd6 || fails != 0 || all_valid_run[0] < pattern) begin
         $display("ERROR link dropped behind a steady neighbour pattern");
         failures++;
@@ -427,6 +483,38 @@ module halo_pair_tb
       report();
       $display("RESULT %s pattern", failures == 0 ? "PASS" : "FAIL");
       $finish;
+    end
+
+    // every legal word held, then random codes: no link of board a may leave data mode
+    if (sweep != 0) begin
+      logic [31:0] fails_before [NUM_HALO_LINKS], drops_before [NUM_HALO_LINKS];
+      logic [31:0] status, fails, drops;
+      for (int l = 0; l < NUM_HALO_LINKS; l++) begin
+        read_reg(0, 16'h0A0 + 16'(4 * l), fails_before[l]);
+        read_reg(0, 16'h080 + 16'(4 * l), drops_before[l]);
+      end
+      sweep_hold = sweep;
+      sweep_from = crossing_a + 10;
+      sweep_until = sweep_from + SWEEP_WORDS * sweep + random_codes;
+      sweep_board = 1;
+      wait (crossing_a >= sweep_until + int'(target_a) + 4);
+      for (int l = 0; l < NUM_HALO_LINKS; l++) begin
+        read_reg(0, 16'h040 + 16'(4 * l), status);
+        read_reg(0, 16'h0A0 + 16'(4 * l), fails);
+        read_reg(0, 16'h080 + 16'(4 * l), drops);
+        if (status[2:0] != 3'd6 || fails != fails_before[l] || drops != drops_before[l]) begin
+          $display("ERROR board 0 link %0d left data mode in the sweep: state %0d align_fails %0d drops %0d",
+                   l, status[2:0], fails - fails_before[l], drops - drops_before[l]);
+          failures++;
+        end
+      end
+      if (all_valid_run[0] < sweep_until - sweep_from) begin
+        $display("ERROR board 0 codes not all valid through the sweep (run %0d of %0d)", all_valid_run[0],
+                 sweep_until - sweep_from);
+        failures++;
+      end
+      $display("SWEEP %0d words held %0d crossings each and %0d crossings of random codes, board 0 valid run %0d",
+               SWEEP_WORDS, sweep, random_codes, all_valid_run[0]);
     end
 
     if (toggle != 0) begin
@@ -452,11 +540,65 @@ module halo_pair_tb
       $finish;
     end
 
+    // Both cables step by slip ps while board b is quiet, so board a reads the zero codes of
+    // board b rotated, which are legal data. Board b sees the data of board a rotated, drops
+    // and goes back to idle with the marker, which board a reads a bit off. Every receiver of
+    // board a must leave data mode within an orbit and 20 crossings of the last receiver of
+    // board b: an orbit and 17 crossings from the first rotated idle word, which arrives up to
+    // 3 crossings after it was sent. Board a's wrong codes until then are counted.
+    if (slip != 0) begin
+      logic [31:0] fails_before [NUM_HALO_LINKS], drops_before [NUM_HALO_LINKS];
+      logic [31:0] fails, drops;
+      int step, limit, b_left;
+      for (int l = 0; l < NUM_HALO_LINKS; l++) begin
+        read_reg(0, 16'h0A0 + 16'(4 * l), fails_before[l]);
+        read_reg(0, 16'h080 + 16'(4 * l), drops_before[l]);
+      end
+      quiet_from = crossing_a + 10;
+      quiet_until = quiet_from + 20 + 2 * orbit_length;
+      quiet_board = 1;
+      wait (crossing_a >= quiet_from + 10);
+      step = crossing_a;
+      mark_from = step;
+      slip_window = 1'b1;
+      set_cables(slip);
+      b_left = -1;
+      limit = step + 2 * orbit_length;
+      while (left_data != '1 && crossing_a <= limit) begin
+        @(posedge clk_a);
+        if (b_left < 0 && b_in_data == '0)
+          b_left = crossing_a;
+      end
+      // the counters are bumped within 32 cycles and the requests between
+      repeat (3 * 16) @(posedge clk_a);
+      for (int l = 0; l < NUM_HALO_LINKS; l++) begin
+        read_reg(0, 16'h0A0 + 16'(4 * l), fails);
+        read_reg(0, 16'h080 + 16'(4 * l), drops);
+        $display("SLIP board 0 link %0d %s, by %0d code errors and %0d slip checks", l,
+                 left_data[l] ? "left data mode" : "still in data mode", drops - drops_before[l], fails - fails_before[l]);
+      end
+      if (b_left < 0 || left_data != '1 || left_latest > b_left - step + orbit_length + 20) begin
+        $display("ERROR board 0 links %b in data mode %0d crossings after the step, board b out of data mode after %0d",
+                 ~left_data, left_latest, b_left - step);
+        failures++;
+      end
+      repeat (3 * (int'(target_a) + 4)) @(posedge clk_a);
+      slip_window = 1'b0;
+      mark_from = -1;
+      left_data = '0;
+      $display("SLIP step %0d ps: board b out of data mode %0d crossings after it, every receiver of board a %0d, %0d wrong valid codes meanwhile",
+               slip, b_left - step, left_latest, slip_wrong);
+      quiet_board = -1;
+      wait_all_valid("slip", 8000 + 6 * orbit_length, recovered);
+      $display("DATA again %0d crossings after the slip", recovered);
+    end
+
     // lines held low in data mode: lost within the bound, counted, and data again
     // after the handshake that follows their return
     if (dead != 0) begin
       logic [31:0] status, losses;
       dead_from = crossing_a;
+      mark_from = crossing_a;
       dead_mask = NUM_HALO_LINKS'(dead);
       wait (crossing_a >= dead_from + LOSS_BOUND);
       for (int l = 0; l < NUM_HALO_LINKS; l++) begin
@@ -479,6 +621,7 @@ module halo_pair_tb
       dead_mask = '0;
       @(posedge clk_a);
       dead_from = -1;
+      mark_from = -1;
       wait_all_valid("dead link", 8000 + 6 * orbit_length, recovered);
       for (int l = 0; l < NUM_HALO_LINKS; l++) begin
         read_reg(0, 16'h040 + 16'(4 * l), status);
@@ -495,11 +638,15 @@ module halo_pair_tb
       @(posedge clk_b);
       rst_b = 1'b1;
       holdover_b = 1'b1;
+      mark_from = crossing_a;
+      left_data = '0;
+      left_latest = 0;
       set_cables(shift_ps);
       repeat (3 * hold_crossings) @(posedge clk_b);
       @(posedge clk_b);
       rst_b = 1'b0;
       holdover_b = 1'b0;
+      mark_from = -1;
       wait_all_valid("dropout", 8000 + 6 * orbit_length, recovered);
       $display("DATA again %0d crossings after board b returned", recovered);
       check_eye();

@@ -61,7 +61,15 @@ def cases(full):
     out.append((short, "quiet neighbor", ["+cable_ps=600", "+quiet=1500", orbit], "PASS"))
     # the checker itself, with the wrong thresholds in the reference
     out.append((short, "checker on a bad reference", ["+cable_ps=300", "+wrong_set=1", orbit], "FAIL"))
+    # steady data that repeats a control pattern at another offset, every legal word held,
+    # random codes, and a held pattern that turns into the marker pattern for one crossing
     out.append((short, "steady edge pattern", ["+cable_ps=600", "+pattern=40", orbit], "PASS"))
+    out.append((short, "steady words", ["+cable_ps=600", "+sweep=6", "+random_codes=20000", orbit], "PASS"))
+    out.append((short, "idle and marker pattern", ["+cable_ps=600", "+pattern=40", "+pattern_marker=1", orbit], "PASS"))
+    # board b back in idle at the same phase, and a bit late after a short reset
+    out.append((short, "partner idle", ["+cable_ps=700", "+dropout=1", "+shift_ps=0", "+target=6", orbit], "PASS"))
+    out += [(short, f"slipped line {name}", [f"+cable_ps={ps}", f"+slip={step}", "+target=6", orbit], "PASS")
+            for name, ps, step in (("late", 700, 2079), ("early", 2800, -2079))]
     out.append((short, "losses under polling", ["+cable_ps=600", "+toggle=300", orbit], "PASS"))
     if full:
         out.append((short, "full orbit", ["+cable_ps=1000", "+target=6"], "PASS"))
@@ -72,19 +80,18 @@ def cases(full):
 # cases that fail today and stay in, with the reason; such a case is reported and does not fail
 # the run, and one that passes again fails it until its line here is removed
 LISTED_MISSES = {
-    "steady edge pattern": "codes 2, 2, 0 and 2 held for four crossings repeat a control pattern at another "
-                           "offset, and the slip check of the data state restarts the receiver (design review C1)",
-    "losses under polling": "the sequencer skips the pending loss counter when a register request takes its "
-                            "memory, so two losses within one visit count once (design review C2)",
+    "idle and marker pattern": "codes 2, 2, 6, 1 held for 30 crossings and then 2, 2, 6, 0 are idle and then the "
+                               "orbit marker at another offset, which the slip check takes for a partner back in "
+                               "idle a bit off, and the receiver restarts (design review C1)",
 }
 
 
-def build(sections):
+def build(sections, rtl_dir):
     BUILD.mkdir(parents=True, exist_ok=True)
     obj = BUILD / f"obj{sections}"
     cmd = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-           "--top-module", "halo_pair_tb", f"-GSECTIONS={sections}", "-Mdir", str(obj), "-j", "3"]
-    cmd += [str(ROOT / s) for s in SOURCES]
+           "--top-module", "halo_pair_tb", f"-GSECTIONS={sections}", "-Mdir", str(obj), "-j", "2"]
+    cmd += [str(rtl_dir / s[4:]) if s.startswith("rtl/") else str(ROOT / s) for s in SOURCES]
     log = BUILD / f"build{sections}.log"
     with open(log, "w") as handle:
         res = subprocess.run(cmd, stdout=handle, stderr=subprocess.STDOUT)
@@ -105,7 +112,7 @@ def run_case(binary, name, args, expect):
     result = re.findall(r"^RESULT (PASS|FAIL)(.*)$", text, re.M)
     if len(result) != 1:
         return name, expect, "NO RESULT", "", ""
-    extra = "; ".join(m for m in re.findall(r"^(DATA .*|EYE .*)$", text, re.M))
+    extra = "; ".join(m for m in re.findall(r"^((?:DATA|EYE|SWEEP|SLIP|PATTERN|TOGGLE|LEFT|LOST) .*)$", text, re.M))
     arrivals = sorted(set(re.findall(r"arrival (\d+)", text)))
     return name, expect, result[0][0], extra, ",".join(arrivals)
 
@@ -114,16 +121,18 @@ def main():
     global BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("--full", action="store_true", help="add the runs with a full 3,564-crossing orbit")
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--build", type=pathlib.Path, default=BUILD, help="folder for the simulator and logs")
-    parser.add_argument("--only", help="run only the cases whose name contains this text")
+    parser.add_argument("--only", help="run only the cases whose name contains this text (alternatives split by |)")
+    parser.add_argument("--rtl-dir", type=pathlib.Path, default=ROOT / "rtl", help="build a copy of rtl/ instead")
     args = parser.parse_args()
     BUILD = args.build.resolve()
 
-    selected = [case for case in cases(args.full) if not args.only or args.only in case[1]]
+    wanted = args.only.split("|") if args.only else []
+    selected = [case for case in cases(args.full) if not wanted or any(text in case[1] for text in wanted)]
     if not selected:
         sys.exit(f"halo tb: no case matches {args.only}")
-    binaries = {sections: build(sections) for sections in sorted({case[0] for case in selected})}
+    binaries = {sections: build(sections, args.rtl_dir.resolve()) for sections in sorted({case[0] for case in selected})}
     selected = [(binaries[case[0]],) + case[1:] for case in selected]
     misses = 0
     listed = 0
