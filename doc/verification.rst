@@ -240,7 +240,7 @@ The fault tests read everything through the register port, and the times of thei
 Readout tests
 ~~~~~~~~~~~~~
 
-The readout tests (``tests/tb/readout_run.py``) use the same binary and run in the same command. Each drives accept patterns on the accept pin, ``ACCEPT_LATENCY`` crossings after the accepted crossing, plays a host script that enables the readout, stops it, cuts the link or sends a reset command, and reads the readout counters at the end. ``readout_check.py`` decodes every readout packet that the host captured on the RGMII pins and holds it against the readout model (``awash_model.readout``), which runs the accept path, the derandomizer and busy from the same accepts and the reset and link times of the run. The short run takes every test below. ``ro_rates`` (120 orbits at 100 kHz, ``python3 tests/tb/readout_run.py --rates``) is left out of CI.
+The readout tests (``tests/tb/readout_run.py``) use the same binary and run in the same command. Each drives accept patterns on the accept pin, ``ACCEPT_LATENCY`` crossings after the accepted crossing, plays a host script that enables the readout, stops it, cuts the link or sends a reset command, and reads the readout counters at the end. ``readout_check.py`` decodes every readout packet that the host captured on the RGMII pins and holds it against the readout model (``awash_model.readout``), which runs the accept path, the derandomizer and busy from the same accepts and the reset and link times of the run. The short run takes every test below but ``ro_rates`` and ``ro_stalls``, which run for 120 orbits of data with ``python3 tests/tb/readout_run.py --rates`` outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +263,12 @@ The readout tests (``tests/tb/readout_run.py``) use the same binary and run in t
    * - ``ro_eth_reset``
      - ``COMMAND`` bit 2 in mid-traffic with events in the derandomizer and in the port (7.5 orbits)
      - ``clk_eth`` reset, flushed accepts
+   * - ``ro_rates``
+     - Poisson accepts at 100 kHz with the host reading throughout, 1,062 accepts drawn at random crossings of a 10.621 ms window, which is the count of 100 kHz (123.5 orbits)
+     - event data at 21.6 MB/s on the RGMII pins, derandomizer filled and drained by Poisson bursts
+   * - ``ro_stalls``
+     - Poisson accepts at 100 kHz that honour busy with a reaction of 20 crossings, readout disabled three times for 66,000 crossings (123.5 orbits)
+     - busy from free space, accepts withheld, recovery after each stall
 
 The checks, each a line of ``readout_check.txt`` in the run folder:
 
@@ -289,8 +295,16 @@ The checks, each a line of ``readout_check.txt`` in the run folder:
      - ``ACCEPTS``, ``LOST``, ``DROPPED``, ``TOO_OLD``, ``RECORDS``, ``SENT``, ``TRUNCATED``, ``RO_PACKETS``, ``FILL`` or ``HELD`` differ from the captured records, ``ACCEPTS`` is not ``RECORDS + FLUSHED + DROPPED``, or ``HELD_PEAK`` is outside the model's range
    * - accepts just after a reset give lost records, a reset truncated an event in progress, no lost record while the trigger honours busy, clk_eth reset seen
      - the test's own condition is not met
+   * - event data at the rate of the drawn accepts (``ro_rates``)
+     - fewer accepts are drawn than 100 kHz gives over the accept window, or the event data of the full records that reach the host between the first accept pin and 1,500 crossings after the window, divided by the window, is less than 216 bytes for every drawn accept
+   * - Poisson bursts queued and drained (``ro_rates``)
+     - fewer than five times do two or more events wait at once beyond the shortest pin-to-host time of the run and then all arrive
+   * - busy rises, withholds and recovers in every stall (``ro_stalls``)
+     - a stall raises no busy, busy does not fall before the next stall, no accept is withheld, or no full event follows the fall
 
 The accept offset is reported on a line of its own for each test. Where a test fails so that no record carries a locked crossing number, the offset cannot be judged and the line is reported under the test's known miss, or fails with it. The busy of the start-up and of each reset is left to the unit testbench and to ``domain_resets``, so the busy checks here judge only the spans after the data are valid.
+
+The rate bound of ``ro_rates`` follows from the event length of the Readout chapter (Sizes and rates). An event of 108 words carries 216 bytes, so 100 kHz of accepts carry 21.6 MB/s, the figure that the specification rounds to about 22 MB/s. The bound counts the accepts that were drawn, not those sent, so an accept withheld by busy fails it as well. The records of the last accepts may still be on their way when the window closes, so records count up to 1,500 crossings later, in which the link can send 16 events at its 443 kHz. A board or host that keeps a larger backlog at the end of the window fails the bound.
 
 Each readout check is shown to fail on a planted fault in a copy of a finished run folder (``readout_selftest.py``, run by ``run.py`` after the tests): the check must pass on the untouched copy and fail on the planted one. A plant whose check cannot pass on the untouched run of a listed test, or that cannot be placed there, is reported under that test's known miss.
 
@@ -1006,7 +1020,7 @@ Not judged: M056, drawn last for ``timing_copy.sv``, was not run, so that file h
 Not run yet
 -----------
 
-R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``. The pin faults, the capture and the alignment status are tested only in the long run (``adc_faults``, ``halo_faults``, ``adc_crossing``, ``capture``), so CI reads those counters at zero only. No test drives a halo line held high or low in data mode, a frame lane that stays slipped (the alignment would then move the word start), bit errors that fill the frame bucket slowly or a halo cable beyond one crossing. ``capture`` reads back at most 16 records of each arm and does not fill the memory with every record read. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. ``domain_resets`` sends a request whose preamble is sampled at the first RXC edge after ``rst_eth`` falls and one after ``rst_rx`` falls. The host aims them by the two reset signals, and judges only the answers at the pins. The first ``clk_proc`` cycle after ``rst_proc`` cannot be reached from the pins, because the bridge stays quiet for 32 cycles, so it is left to the bridge testbench. ADC and halo words arrive in every cycle, so every reset test drives them in the first cycle after the release, but only their effect on the trigger and halo pins is judged. The window of a ``clk_proc`` reset lasts until data begins again, so a ``clk_proc`` reset that is some cycles too long is seen only if it moves the restart to a later orbit. The learning window of the model still drops the slots of ``rst_proc`` from the reset signal. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` was run on the design of commit 7119a6a and passed (``runs/tb-readout-rates``): 20.49 MB/s of event data at 93.0 kHz of accepts before the first stall, 17.92 MB/s over the whole run with 14% of the accepts withheld by busy during three stalls, a highest occupancy of 13,708 words, a busy fraction of 0.150 and no lost event. It shows the 21.6 MB/s of 100 kHz only by scaling. In the long run ``monitor_faults`` passes on the RTL of commit 6f5f877, and ``recovery_params`` fails on 40 trigger words at the crossing numbers of its clock stop, 38 orbits or more after the recovery (``runs/tb-long-recovery-params``). The long ``clock_stop`` and ``cleaner_never`` (with its stop three orbits later) passed on the RTL of commit a78eb0e: trigger data 238.25 orbits after the clock returned, with one PLL retry, and no mismatch in 296,835 trigger words (``runs/tb-long-clock-stop``).
+R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``. The pin faults, the capture and the alignment status are tested only in the long run (``adc_faults``, ``halo_faults``, ``adc_crossing``, ``capture``), so CI reads those counters at zero only. No test drives a halo line held high or low in data mode, a frame lane that stays slipped (the alignment would then move the word start), bit errors that fill the frame bucket slowly or a halo cable beyond one crossing. ``capture`` reads back at most 16 records of each arm and does not fill the memory with every record read. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. ``domain_resets`` sends a request whose preamble is sampled at the first RXC edge after ``rst_eth`` falls and one after ``rst_rx`` falls. The host aims them by the two reset signals, and judges only the answers at the pins. The first ``clk_proc`` cycle after ``rst_proc`` cannot be reached from the pins, because the bridge stays quiet for 32 cycles, so it is left to the bridge testbench. ADC and halo words arrive in every cycle, so every reset test drives them in the first cycle after the release, but only their effect on the trigger and halo pins is judged. The window of a ``clk_proc`` reset lasts until data begins again, so a ``clk_proc`` reset that is some cycles too long is seen only if it moves the restart to a later orbit. The learning window of the model still drops the slots of ``rst_proc`` from the reset signal. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` and ``ro_stalls`` were run on the RTL of commit 81b24bb and passed (``runs/tb-readout-rates``, ``runs/tb-readout-stalls``). ``ro_rates`` measured 21.60 MB/s of event data on the RGMII pins for 1,062 accepts at 100.0 kHz, which is what the drawn accepts need, with a highest occupancy of 334 words, no busy and no lost event. ``ro_stalls`` raised busy in each of its three stalls, withheld 144 of 1,025 accepts and carried 17.92 MB/s over the whole run, with a highest occupancy of 13,708 words, a busy fraction of 0.150 and no lost event. In the long run ``monitor_faults`` passes on the RTL of commit 6f5f877, and ``recovery_params`` fails on 40 trigger words at the crossing numbers of its clock stop, 38 orbits or more after the recovery (``runs/tb-long-recovery-params``). The long ``clock_stop`` and ``cleaner_never`` (with its stop three orbits later) passed on the RTL of commit a78eb0e: trigger data 238.25 orbits after the clock returned, with one PLL retry, and no mismatch in 296,835 trigger words (``runs/tb-long-clock-stop``).
 
 Simulator notes
 ~~~~~~~~~~~~~~~

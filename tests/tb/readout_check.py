@@ -44,6 +44,15 @@ QUIET_BEFORE_FALL = 2000
 FALL_ARRIVAL = 300
 # crossing by which the Ethernet PLL of the testbench has locked
 PORT_UP = 1000
+# records of the last accepts of a rate window still count if they arrive this much later;
+# 1,500 crossings carry about 16 events at the gigabit line rate
+RATE_DRAIN = 1500
+# the event rate of the specification: 100 kHz of accepts
+ACCEPT_HZ = 100e3
+# a queue of this many events in the derandomizer, emptied again, is one burst, and a rate
+# run must show at least BURSTS of them
+BURST_EVENTS = 2
+BURSTS = 5
 NO_OFFSET = "no record with a locked crossing number"
 
 
@@ -509,6 +518,10 @@ def check_run(run_dir, config, report):
     check_counters(report, config, answers, seen, plan, timeline, nominal, variants, n_cross, truncated_unmatched,
                    flushed)
     rates(report, records, config)
+    if config.get("rate_bound"):
+        rate_bound(report, config, seen, plan, by_number, geometry)
+    if config.get("stalls"):
+        check_stalls(report, config, timeline, pins, seen, plan, by_number, geometry)
     return dict(plan=plan, seen=seen)
 
 
@@ -688,17 +701,90 @@ def rates(report, records, config):
     if not window or not records:
         return
     first, last = window
-    inside = [r for r in records if first <= r["slot"] < last]
+    drain = RATE_DRAIN if config.get("rate_bound") else 0
+    inside = [r for r in records if first <= r["slot"] < last + drain]
     seconds = (last - first) * CROSSING_PS * 1e-12
     payload = sum(r["payload"] for r in inside)
     wire = sum(r["wire"] for r in inside)
     report.figure("readout rate", f"{payload / seconds / 1e6:.2f} MB/s of event data, {wire / seconds / 1e6:.2f} MB/s "
-                                  f"on the wire, {len(inside)} packets in {seconds * 1e3:.3f} ms")
+                                  f"on the wire, {len(inside)} packets in {seconds * 1e3:.3f} ms"
+                                  + (f" (arrivals up to {drain} crossings after it)" if drain else ""))
     if "offered" in config:
         kept = config["offered"] - len(config.get("withheld", []))
         report.figure("accepts", f"{config['offered']} offered ({config['offered'] / seconds / 1e3:.1f} kHz), "
                                  f"{kept} sent to the board ({kept / seconds / 1e3:.1f} kHz), "
                                  f"{len(config.get('withheld', []))} withheld while busy")
+
+
+def rate_bound(report, config, seen, plan, by_number, geometry):
+    """Event data of the accepts of the window, counted as it reaches the host, against the
+    data that the drawn accepts carry at 216 bytes each."""
+    first, last = config["rate_window"]
+    seconds = (last - first) * CROSSING_PS * 1e-12
+    event_bytes = 2 * geometry.event_words
+    floor = int(ACCEPT_HZ * seconds)
+    offered = config.get("offered", 0)
+    full = [rec for rec in seen.values() if len(rec["words"]) == geometry.event_words and not rec["truncated"]]
+    inside = [rec for rec in full if first <= rec["slot"] < last + RATE_DRAIN]
+    measured = sum(rec["payload"] for rec in inside) / seconds
+    implied = offered * event_bytes / seconds
+    failures = []
+    if offered < floor:
+        failures.append(f"{offered} accepts drawn, 100 kHz over the window needs {floor}")
+    if measured < implied:
+        failures.append(f"{measured / 1e6:.3f} MB/s of event data, the {offered} drawn accepts need "
+                        f"{implied / 1e6:.3f} MB/s; {offered - len(inside)} events short by crossing "
+                        f"{last + RATE_DRAIN}")
+    report.check("event data at the rate of the drawn accepts", failures,
+                 f"{measured / 1e6:.3f} MB/s measured, {implied / 1e6:.3f} MB/s needed "
+                 f"({offered} accepts of {event_bytes} bytes in {seconds * 1e3:.3f} ms)")
+
+    # An event alone takes the shortest pin-to-host time of the run, so beyond that it waits
+    # behind other events in the derandomizer. Bursts are counted in that queue, because the
+    # pin-to-host time alone spans several accepts of a burst without any queue.
+    keys = [key for key, rec in seen.items() if len(rec["words"]) == geometry.event_words]
+    alone = min(seen[key]["slot"] - plan[by_number[key]].pin for key in keys)
+    steps = sorted([(plan[by_number[key]].pin + alone, 1) for key in keys] + [(seen[key]["slot"], -1) for key in keys])
+    queued = highest = top = bursts = 0
+    for _, step in steps:
+        queued += step
+        highest = max(highest, queued)
+        top = max(top, queued)
+        if queued == 0:
+            bursts += top >= BURST_EVENTS
+            top = 0
+    report.figure("queue behind the port", f"up to {highest} events waiting beyond the shortest pin-to-host time "
+                                           f"of {alone} crossings, {bursts} times {BURST_EVENTS} or more, "
+                                           f"each emptied again")
+    report.check("Poisson bursts queued and drained", [] if bursts >= BURSTS else
+                 [f"{bursts} queues of {BURST_EVENTS} or more events, the run needs {BURSTS}"])
+
+
+def check_stalls(report, config, timeline, pins, seen, plan, by_number, geometry):
+    """Every stall of the reader raises busy, accepts are withheld while it is high, and after
+    readout is enabled again busy falls and accepted events reach the host again."""
+    ends = [off for off, _ in config["stalls"][1:]] + [config["crossings"]]
+    withheld = [c + config["latency"] for c in config.get("withheld", [])]
+    arrived = sorted(plan[by_number[key]].pin for key, rec in seen.items()
+                     if len(rec["words"]) == geometry.event_words)
+    failures, shown = [], []
+    for (off, on), end in zip(config["stalls"], ends):
+        span = [(a, b) for a, b in timeline["busy"] if off <= a < on]
+        if not span:
+            failures.append(f"no busy rise while readout was disabled from crossing {off} to {on}")
+            continue
+        rise, fall = span[0]
+        if fall is None or not on <= fall < end:
+            failures.append(f"busy that rose at crossing {rise} does not fall between {on} and {end}")
+            continue
+        held_back = sum(1 for pin in withheld if off <= pin < end)
+        resumed = sum(1 for pin in arrived if fall <= pin < end)
+        if not held_back:
+            failures.append(f"no accept withheld between crossings {off} and {end}")
+        if not resumed:
+            failures.append(f"no full event accepted after busy fell at crossing {fall}")
+        shown.append(f"stall {off} to {on}: busy {rise} to {fall}, {held_back} withheld, {resumed} full events after")
+    report.check("busy rises, withholds and recovers in every stall", failures, "; ".join(shown))
 
 
 def main(argv=None):

@@ -138,7 +138,21 @@ def eth_reset_test(rng, n_cross):
     return accepts.merge(before, backlog, around, after), script, dict(eth_reset=True)
 
 
-def rates_test(rng, n_cross, stalls=3):
+def rates_test(rng, n_cross):
+    """Poisson accepts at 100 kHz with a host that keeps reading. The count is fixed at the
+    rate over the window and the crossings drawn at random, which keeps the Poisson bursts."""
+    first, last = STARTUP - LATENCY, n_cross - 2500
+    script = Script()
+    script.readout_enable(ENABLE_AT, True)
+    count = round(accepts.RATE_100K * (last - first))
+    offered = sorted((first + rng.choice(last - first, count, replace=False)).tolist())
+    kept, withheld = accepts.throttle(offered, reaction=20, reader=[(0, True)], data_from=[0])
+    script.read_counters(n_cross - 400)
+    return kept, script, dict(withheld=withheld, offered=len(offered), lossless=True,
+                              rate_window=[first + LATENCY, last + LATENCY], rate_bound=True)
+
+
+def stalls_test(rng, n_cross, stalls=3):
     """100 kHz Poisson accepts that honour busy, with the readout disabled long enough to
     fill the derandomizer, several times over."""
     first, last = STARTUP - LATENCY, n_cross - 2500
@@ -156,7 +170,8 @@ def rates_test(rng, n_cross, stalls=3):
     kept, withheld = accepts.throttle(offered, reaction=20, reader=reader, data_from=[0])
     script.read_counters(n_cross - 400)
     return kept, script, dict(withheld=withheld, offered=len(offered), lossless=True,
-                              rate_window=[first + LATENCY, last + LATENCY])
+                              rate_window=[first + LATENCY, last + LATENCY],
+                              stalls=[[off, on] for (off, _), (on, _) in zip(reader[1::2], reader[2::2])])
 
 
 SHORT = [
@@ -170,7 +185,8 @@ SHORT = [
          seed_shift=11),
 ]
 RATES = [
-    dict(name="ro_rates", orbits=3.5 + 120, make=rates_test, covers="100 kHz, 22 MB/s, fill and drain"),
+    dict(name="ro_stalls", orbits=3.5 + 120, make=stalls_test, covers="busy, accepts withheld, recovery"),
+    dict(name="ro_rates", orbits=3.5 + 120, make=rates_test, covers="100 kHz, 21.6 MB/s, Poisson bursts"),
 ]
 
 
@@ -262,7 +278,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--short", action="store_true", help="the CI tests")
-    mode.add_argument("--rates", action="store_true", help="the full-length 100 kHz run, outside CI")
+    mode.add_argument("--rates", action="store_true", help="the full-length 100 kHz and stall runs, outside CI")
     parser.add_argument("--build", dest="build_dir", type=pathlib.Path, default=ROOT / "build" / "tb-readout")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--seed", type=int, default=1)

@@ -1,45 +1,67 @@
 # Readout at 100 kHz, full-length Verilator run
 
-The readout path was run at the average accept rate of the specification for 120 orbits of data, with the host on the RGMII pins and every readout packet checked against the model. The RTL and testbench are those of commit 7119a6a. The command was
+The readout path was run at the average accept rate of the specification for 120 orbits of data, with a host on the RGMII pins that keeps reading, and every readout packet was checked against the model. The RTL and testbench are those of commit 81b24bb. The command was
 
 ```
-python3 tests/tb/readout_run.py --rates --jobs 1
+python3 tests/tb/readout_run.py --rates --jobs 2 --no-build
 ```
 
-which built the short testbench binary (`STABLE_US` 20) in 1,503 s and then ran the test. The test `ro_rates` draws Poisson accepts at 100 kHz (seed 100) from crossing 11,974 to 437,654 and disables readout three times for 66,000 crossings (1.65 ms), long enough to fill the derandomizer up to the busy level. The accepts honour busy as the readout model predicts it: an accept whose pin falls from 20 crossings after a rise of the model's busy to 20 crossings after its fall is withheld. The run simulated 440,154 crossings (10.98 ms) in 1,807 s of wall time, and the whole command took 3,420 s, on a machine shared with other simulations and place-and-route runs. The test passes.
+which runs `ro_rates` beside `ro_stalls` (`runs/tb-readout-stalls`). The short testbench binary (`STABLE_US` 20) had been built before by the build step of `run.py` with Verilator's `-j` lowered to 2, in 450 s. Without `--no-build` the command builds it first.
+
+`ro_rates` draws 1,062 accepts, the count that 100 kHz gives over the 10.621 ms window of accept pins from crossing 12,474 to 438,154, and places them at random crossings (seed 101). Fixing the count keeps the Poisson bursts, because the crossings of a Poisson process of known count are uniform, and makes the whole-run rate exactly 100 kHz. The accepts honour busy as the readout model predicts it, and with the reader on throughout the model withholds none. The host enables readout once and reads the counters at the end. The run simulated 440,154 crossings (10.98 ms) in 1,225 s of wall time, and the whole command took 1,327 s, on a machine shared with other simulations and place-and-route runs. The test passes.
 
 ```
-PASS ro_rates (100 kHz, 22 MB/s, fill and drain): 440154 crossings, 1735 pulses, 881 accepts, 1807 s wall
-      figure accept offset: +0 crossings: 881
-      figure busy fraction: 0.1502 of 432195 crossings after the data were valid (model 0.1043); 64914 busy crossings in the whole run
-      figure highest derandomizer occupancy: 13708 words (126.9 events) of 15360, model 13716
-      figure readout rate: 17.92 MB/s of event data, 23.39 MB/s on the wire, 881 packets in 10.621 ms
-      figure accepts: 1025 offered (96.5 kHz), 881 sent to the board (82.9 kHz), 144 withheld while busy
-PASS ro_accept_offset (ro_rates): records name the accepted crossing +0 crossings: 881 (offset of the crossing number against accept pin less ACCEPT_LATENCY)
-0 failed, 0 known misses, 3420 s wall
+PASS ro_rates (100 kHz, 21.6 MB/s, Poisson bursts): 440154 crossings, 1753 pulses, 1062 accepts, 1225 s wall
+      figure accept offset: +0 crossings: 1062
+      figure busy fraction: 0.0000 of 432195 crossings after the data were valid (model 0.0000); 0 busy crossings in the whole run
+      figure highest derandomizer occupancy: 334 words (3.1 events) of 15360, model 324
+      figure readout rate: 21.60 MB/s of event data, 28.20 MB/s on the wire, 1062 packets in 10.621 ms (arrivals up to 1500 crossings after it)
+      figure accepts: 1062 offered (100.0 kHz), 1062 sent to the board (100.0 kHz), 0 withheld while busy
+      figure queue behind the port: up to 3 events waiting beyond the shortest pin-to-host time of 179 crossings, 19 times 2 or more, each emptied again
+PASS ro_accept_offset (ro_rates): records name the accepted crossing +0 crossings: 1062 (offset of the crossing number against accept pin less ACCEPT_LATENCY)
+0 failed, 0 known misses, 1327 s wall
 ```
 
 ## Results
 
 | Figure | Value |
 |---|---|
-| Accepts drawn, sent to the board, withheld while busy | 1,025 (96.5 kHz), 881 (82.9 kHz), 144 |
-| Readout packets received, all full events of 216 bytes | 881 |
-| Event data on the RGMII pins, whole run | 17.92 MB/s (23.39 MB/s with headers, preamble and gap) |
-| Event data before the first stall, crossings 12,974 to 78,894 | 20.49 MB/s, 156 events, 153 accepts on the pin (93.0 kHz), 26.75 MB/s on the wire |
-| Shortest frame interval while the derandomizer drains | 2,264 ns per event (442 kHz) |
-| Highest derandomizer occupancy (`HELD_PEAK`) | 13,708 words, 126.9 events of 15,360 words, model 13,716 |
-| Busy spans (rise, fall) | 122,347 to 146,344; 232,846 to 252,764; 338,185 to 359,184 |
-| Busy fraction after the data were valid | 0.150 (model 0.104) |
+| Accepts drawn, sent to the board, withheld while busy | 1,062 (100.0 kHz), 1,062, 0 |
+| Readout packets received, all full events of 216 bytes | 1,062 |
+| Event data on the RGMII pins over the accept window | 21.598 MB/s, bound 21.598 MB/s |
+| Same with headers, preamble and gap | 28.20 MB/s |
+| Highest derandomizer occupancy (`HELD_PEAK`) | 334 words, 3.1 events, model 324 |
+| Accept pin to host, event alone and longest | 179 and 378 crossings |
+| Queues of two or more events behind the port, each emptied | 19, at most 3 events |
+| Busy fraction | 0 |
 | Lost records, dropped accepts, too-old records | 0, 0, 0 |
-| Accept offset | 0 on all 881 records |
+| Accept offset | 0 on all 1,062 records |
 
-The readout checker passed every line: 881 records matched to their accepts, 881 full events equal to the model word for word, every accept with a record, busy from the free space and the busy falls against the captured records, and the readout counters (`LOST`, `DROPPED`, `TOO_OLD`, `TRUNCATED` and `FLUSHED` at 0, `SENT` and `RO_PACKETS` at 881).
+The bound is the event data that the drawn accepts carry: 1,062 events of 216 bytes over the 10.621 ms window, which is 100 kHz times 216 bytes (21.6 MB/s). Every event arrived within the window and its 1,500 crossings of drain, so the measured figure equals the bound. The readout checker passed every other line: 1,062 records matched to their accepts and equal to the model word for word, and the readout counters (`LOST`, `DROPPED`, `TOO_OLD`, `TRUNCATED` and `FLUSHED` at 0, `SENT` and `RO_PACKETS` at 1,062).
 
-The data rate scales with the accepts. 100 kHz of five-sample events of 216 bytes carries 21.6 MB/s of event data, and the window before the first stall gave 20.49 MB/s at the 93.0 kHz that the Poisson draw put there. The figure of the whole run is lower because busy withheld 14% of the accepts during the three stalls. A draining derandomizer sends one event per 2,264 ns, so it drains about 4.4 times faster than events arrive at 100 kHz. Busy rose 43,453 to 47,532 crossings into each stall and fell 1,450 crossings after readout was enabled again, so the derandomizer was filled to the busy level and drained three times. The busy fraction reflects the stalls, not the accept rate. A host that keeps reading never raised busy in this run.
+A lone event reaches the host 179 crossings after its accept pin. Beyond that time it waits behind earlier events in the derandomizer, and up to three events waited at once. Busy never rose.
 
-The figures equal those of the earlier run on the RTL of commit f7d8602 except for the accept offset, which is now 0 where that run found +2 crossings, and the busy spans, which moved by the same 2 crossings. The window figures of the table (before the first stall, the shortest frame interval) were computed from the run folder with the decoder of `readout_check.py`.
+## Burst check, first run
+
+The first run of the same command (1,843 s), with the same simulation output byte for byte, failed `ro_rates` on its burst check. That check counted the events between accept pin and host, and needed five bursts of four or more. It found four, because a lone event already spends 179 crossings on that path, so the count measured how the accepts cluster rather than a queue in the derandomizer. The check now counts only the time beyond the shortest pin-to-host time of the run, which is the wait behind other events, and needs five queues of two or more. The checker was run again on the folder of the first run, and then the whole command again.
+
+```
+FAIL ro_rates (100 kHz, 21.6 MB/s, Poisson bursts): 440154 crossings, 1753 pulses, 1062 accepts, 1771 s wall
+      FAIL Poisson bursts filled and drained
+      4 backlogs of 4 or more events, the run needs 5
+```
+
+| Burst check | Counted | Found | Result |
+|---|---|---|---|
+| four or more events between pin and host, five times | pin to host | 4 | fail |
+| two or more events waiting beyond 179 crossings, five times | wait in the derandomizer | 19 | pass |
+
+## Planted faults
+
+Each new check was seen to fail on copies of the run folder. With every readout frame moved 2 crossings later than the one before (a host 2% slower than the port), the rate check failed with 21.557 MB/s against 21.598 MB/s and 2 events short at crossing 439,654. A copy of the checker that needs 1,000 queues failed the burst check with 19. The untouched copy passed both.
 
 ## What was not checked
 
-The 100 kHz rate is shown by the 93.0 kHz window before the first stall and by scaling, not by a window at exactly 100 kHz. The busy fraction of the model (0.104) is not a bound, because the model's frame time is uncertain by about 14% when register answers share the link. The run used the short supervisor waits. The accepts did not meet a full derandomizer, a `clk_proc` reset or a link loss; those cases are in the short tests `ro_overrun`, `ro_reset` and `ro_stall`. The orbit count of each record is checked only against the orbit count of the first record after each reset, because the specification gives no origin for it.
+The bound allows a backlog of up to 16 events at the end of the window, so a shortfall of fewer events is not seen. The rate is measured over the whole window, and a dip over a shorter span is not judged. The burst check takes the shortest pin-to-host time from the run itself. The host sent only two register requests, so no register answer shared the link during the window. The run used the short supervisor waits. Stalls, a full derandomizer, resets and link loss are left to `ro_stalls` and the short tests.
+
+The earlier record of this folder (RTL of commit 7119a6a) ran a single test with three stalls, which gave 17.92 MB/s over the whole run and 21.6 MB/s only by scaling from a 93.0 kHz window. That test is now `ro_stalls`.
