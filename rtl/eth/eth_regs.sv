@@ -134,7 +134,7 @@ module eth_regs
   logic        pick_req = 1'b0, pick_we, pick_config, pick_counter;
   logic [3:0]  pick_index;
   logic [31:0] pick_wdata;
-  logic        stage_req = 1'b0, stage_we, stage_config, stage_counter;
+  logic        stage_req = 1'b0, stage_mdio = 1'b0, stage_mdio_new, stage_we, stage_config, stage_counter;
   logic [10:0] stage_write = '0;
   logic [3:0]  stage_index;
   logic [31:0] stage_wdata;
@@ -206,6 +206,11 @@ module eth_regs
     // one write strobe per configuration register, so that no index decode sits on the enables
     for (int i = 0; i < 11; i++)
       stage_write[i] <= pick_req && !rst && pick_we && pick_config && pick_index == 4'(i);
+    // the MDIO command write and its sequence test are decoded here, a cycle ahead of the
+    // write; the master sends the next request only after this one is answered, so the
+    // stored command cannot change in between
+    stage_mdio    <= pick_req && !rst && pick_we && pick_config && pick_index == 4'hC;
+    stage_mdio_new <= pick_wdata[31:28] != mdio_command[31:28];
     stage_we      <= pick_we;
     stage_wdata   <= pick_wdata;
     stage_index   <= pick_index;
@@ -229,19 +234,16 @@ module eth_regs
       end else begin
         case (stage_index)
           4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA: ;
-          default: begin
+          default:
             // a new sequence number starts a transfer, the same one is a repeat
-            if (stage_wdata[31:28] != mdio_command[31:28]) begin
-              if (mdio_busy)
-                rsp.status <= REG_RETRY;
-              else begin
-                mdio_command <= stage_wdata;
-                mdio_start   <= 1'b1;
-              end
-            end
-          end
+            if (stage_mdio_new && mdio_busy)
+              rsp.status <= REG_RETRY;
         endcase
       end
+    end
+    if (stage_mdio && stage_mdio_new && !mdio_busy && !rst) begin
+      mdio_command <= stage_wdata;
+      mdio_start   <= 1'b1;
     end
   end
 
