@@ -211,3 +211,63 @@ The RTL changes of commits b6f78cf and 7c6a710, which took the failing path grou
      - Two testbench gaps: the frontend testbench does not check the frame error counters after a loss of cleaner lock, and no eye in it reaches the last tap, so the wait state before the registered eye check is not exercised. A ``monitor_on`` that is not cleared on cleaner loss passes it.
      - Open; listed in the README.
      - A check bound to the frontend testbench found ``monitor_on`` equal to the locked state in all 78,569 cycles.
+
+Review of the field defects and test gaps
+-----------------------------------------
+
+The behaviour that a board in the experiment would show, and the faults that the tests could not see, were taken out at their causes. Each item below was shown with a failing case on the RTL of commit a042d6b, and each fix has a test that fails on that RTL. The changed halo slip check was given to a reviewer with only the requirements and the halo chapter (C7 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - major
+     - ``param_commit`` answered and performed a ``COMMIT`` written while its ``rst`` was asserted, although no port may accept a transfer while the logic behind it is in reset.
+     - The request path and the answer take the unit's reset, and the commit state runs on through it.
+     - ``tb_param_commit`` case ``request_in_reset``, which failed before and is off the list of misses.
+   * - D2
+     - major
+     - A capture read that met the write of its word returned an undefined word on the device.
+     - Such a read answers the word being written, through two registers that keep the answer's cycle (readout chapter, capture).
+     - Readout test ``capture_race`` (6 of 8 reads took the old word with the bypass removed).
+   * - D3
+     - major
+     - The netlist run printed 364 reads of a block RAM word that the other port wrote on the same edge, and the RTL runs could not report them. One of them is used: a read of a baseline entry that meets its learn write or its clear.
+     - The used reads are defined (the written word, or zero for a clear). The derandomizer's parked reads, the baseline window reads and the request buffer reads in ``FREE`` and ``WAIT`` are discarded, as their chapters state. A simulation-only checker on every inferred dual-port block RAM stops a run on a used read and counts the discarded ones.
+     - The checker stopped the pedestal stress test on the RTL of a042d6b (channel 0, word 1566) and passes on the fixed RTL in every unit and top-level run.
+   * - D4
+     - major
+     - With the default ``SAMPLE_SLOT`` 0, ``bcr`` and ``l1a`` were registered at the bunch clock edge at which the timing receiver changes them, and hold failed by up to 3.35 ns with the figures of the interface timing chapter.
+     - The default samples at the slot 1 edge of the pin crossing and holds the level one crossing, so it acts in the same crossing as before (latency and accept position unchanged), with 2.84 ns of setup and 13.28 ns of hold.
+     - ``tb_proc_timing``: every setting with the pins 4.5 ns before and 3.5 ns after the sampling edge (the earlier capture fails it); top-level ``basic`` and the readout accept offset unchanged.
+   * - D5
+     - minor
+     - ``reg_decode`` lost an answer later than 16 cycles behind its decode error, and no block's answer time was bounded.
+     - The structure chapter bounds each block's answer (12 cycles at most, the baseline table read).
+     - A checker bound to ``reg_decode`` in the top-level testbench and ``block_bounds`` of ``tb_reg_decode``, each seen to fail on a block one cycle late.
+   * - D6
+     - major
+     - Found in the clock review of these fixes: nextpnr wrote zero charge pump current and loop filter resistance for all four PLLs, and the ADC and link PLLs ignored the supervisor's reset.
+     - The PLLs carry the loop filter settings of the Trellis PLL generator and enable their reset input. Neither setting was compared with the device.
+     - Synthesis and pack of the image; the PLL model honours ``RST`` and ``STDBY`` (``tests/clock``, planted fault M002).
+   * - D7
+     - major
+     - The clocks chapter assumed ``clk_link`` 3.0 ns behind ``clk_proc``. The routed clock paths give 5.5 to 5.75 ns, because the link PLL takes the bunch clock over general routing, which leaves the transfers from ``clk_link`` to ``clk_proc`` less time than the crossing check allows.
+     - Open. The largest arrivals of those transfers leave 0.42 to 0.96 ns for cell delays, phase error and jitter; a reference with a known delay for the link PLL would remove the difference.
+     - Clocks chapter (Phase of clk_link), from the routed arcs of ``runs/pnr-18-7e392c5``.
+   * - D8
+     - minor
+     - After a reset the bunch counter locks at the second bunch-counter reset, one orbit later than the recovery budget counts.
+     - None. The budget with one more orbit is 22.47 ms (252.7 orbits) with one PLL retry, inside 300 orbits.
+     - Shown by a simulation of ``proc_timing`` alone, not by a committed test.
+   * - D9
+     - minor
+     - The top-level compare took its reset windows from reset signals inside the design, so a reset that lasts too long or ends too early could not fail it.
+     - ``domain_resets`` takes the windows from the command at the pins and the reset chapter's figures.
+     - A link reset stretched to 31 ``clk_eth`` cycles in a copy of the RTL fails the new windows and passed the old ones.

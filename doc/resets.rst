@@ -123,7 +123,7 @@ The latency of every unit is the same after each reset, because every unit resta
    * - register bus, blocks 0x0100 to 0x0109
      - The bridge answers DOWN from the second ``clk_eth`` cycle after ``rst_proc`` rises and passes no request. A request that the bridge passed in the three cycles before ``rst_proc`` rose can still be in the request registers of ``reg_decode`` and reach its unit in the reset. It is executed or not, and the order is free. Its answer is DOWN in either case, so the host reads the register back.
      - No request arrives. The ``clk_proc`` half of the bridge stays quiet for 32 cycles and the ``clk_eth`` half answers DOWN until both halves are out of reset (37 ``clk_eth`` cycles in the bridge testbench). The first request after that is executed normally.
-     -
+     - ``tb_reg_decode`` ``after_reset`` and ``tb_param_commit`` (First cycle after a reset below); the pins cannot place a request there, because the bridge stays quiet for 32 cycles
    * - ADC lanes (``adc_q``) and DELAYF controls
      - Words are sampled and dropped, no move or load is issued.
      - The sequencer is idle and waits for the cleaner lock. ADC words carry invalid tags until the lanes are aligned again (1 ms allowance with the halo links, see the recovery budget of the clocks chapter).
@@ -131,15 +131,15 @@ The latency of every unit is the same after each reset, because every unit resta
    * - bunch-counter reset and accept pins
      - Sampled and dropped. An accept is neither counted nor read out.
      - The bunch counter is unlocked until the next bunch-counter reset. An accept becomes a lost record until the latency buffer holds the accept latency plus the window of valid rows.
-     -
+     - not driven in the first cycle; ``tb_proc_timing`` checks the crossing in which each setting acts, and the readout test ``reset`` drives accepts in the first crossings after ``rst``
    * - ``busy`` pin
      - high, from ``rst`` of ``readout`` without a clock edge
      - high until the derandomizer handshake has ended and the latency buffer has refilled
-     -
+     - readout unit tests: busy is checked in every cycle of ``rst`` and after it
    * - readout stream to ``clk_eth``
      - The event being sent keeps its length, its words not yet sent are replaced by ``0xFFFF`` and it is counted as truncated. Both pointers are held by the handshake.
      - No event until the handshake has ended. Events restart with event number 0.
-     -
+     - not driven in the first cycle; the readout tests ``reset`` and ``ro_reset`` check the events after it
    * - ``readout`` register slave
      - Requests are dropped, because ``rst_regs`` holds the slave.
      - A request in this cycle is dropped, since ``rst_regs`` falls one cycle after ``rst``. A request in the next cycle is answered.
@@ -151,7 +151,7 @@ The latency of every unit is the same after each reset, because every unit resta
    * - halo words from ``clk_link``
      - ignored by the receivers
      - Each receiver realigns and repeats the handshake.
-     -
+     - ``domain_resets``: words arrive in every cycle, and only their effect on the pins after the handshake is judged
 
 clk_link reset
 --------------
@@ -178,7 +178,7 @@ The halo and trigger transmitters in ``halo_links`` and ``trigger_out`` send idl
    * - halo input pins, words to ``clk_proc``
      - passed on unframed in every cycle, because the receive path has no reset and the slot is held at 0
      - unchanged
-     -
+     - ``domain_resets``: words arrive in every cycle, and only their effect on the pins is judged
 
 clk_eth reset
 -------------
@@ -199,11 +199,11 @@ clk_eth reset
    * - board block (0x0000)
      - answers, but the register master is in reset and sends no request
      - served normally
-     -
+     - not driven in the first cycle
    * - register bridge
      - Both halves restart together, and a request in flight is lost.
      - Requests to ``clk_proc`` blocks are answered DOWN until both halves are out of reset.
-     -
+     - ``tb_eth_reg_bridge``, write in the first cycle after a ``clk_eth`` reset (First cycle after a reset below)
    * - readout stream from ``clk_proc``
      - Events held in the port are lost. Both pointers of the derandomizer are held at zero by its handshake.
      - No word until the handshake has ended. The records after the reset are exact.
@@ -211,7 +211,7 @@ clk_eth reset
    * - RGMII transmit
      - A frame in progress is cut and leaves the PHY as a short frame with a bad FCS.
      - idle until the next frame
-     -
+     - not driven in the first cycle; ``domain_resets`` checks the answers after the reset
    * - MDIO (``mdc``, ``mdio``)
      - A transfer in progress is cut. ``mdc`` is low and ``mdio`` is released from the second ``clk_eth`` edge of the reset.
      - idle until a command with a new sequence number
@@ -236,7 +236,7 @@ clk_rx reset
    * - receive FIFO to ``clk_eth``
      - empty on both sides
      - empty, filled by the next frame
-     -
+     - ``tb_eth_async_fifo``, read in the first cycle (First cycle after a reset below)
 
 Clock units
 -----------
