@@ -277,8 +277,8 @@ Parameter sets
      - Parameter sets (block 0x0109), Timing and calibration (block 0x0104)
    * - ``COMMIT`` write and a ``clk_proc`` reset
      - ``param_commit``
-     - A commit armed before the reset is kept and switches at the first end of an orbit after it. A ``COMMIT`` write during the reset is answered DOWN by the bridge and not performed. A ``COMMIT`` write that reached the ``clk_proc`` bus in the three cycles before the reset can still be taken by ``param_commit``, which has no reset term, and is answered UNKNOWN.
-     - Parameter sets (block 0x0109), Resets (clk_proc reset, Deviations), RTL of ``reg_decode`` and ``eth_reg_bridge``
+     - A commit armed before the reset is kept and switches at the first end of an orbit after it. A ``COMMIT`` write during the reset is answered DOWN by the bridge and not performed. A ``COMMIT`` write that reached the ``clk_proc`` bus in the three cycles before the reset is performed only if it reaches ``param_commit`` before its ``rst`` rises, because the unit neither answers nor performs a request in reset, and it is answered UNKNOWN in either case.
+     - Parameter sets (block 0x0109), Resets (clk_proc reset), RTL of ``reg_decode`` and ``eth_reg_bridge``
 
 Registers and logic
 ~~~~~~~~~~~~~~~~~~~
@@ -305,7 +305,7 @@ Registers and logic
      - Pedestal and baseline (block 0x0102)
    * - read of ``BASELINE[n]`` and the learning write of that entry
      - baseline table
-     - The read returns an undefined value when its table access falls in the cycle of the write, because the block RAM does not define that read, and the entry before or after the update in any other cycle. The host repeats a read that looks wrong.
+     - The read returns the entry before or after the update. When its table access falls in the cycle of the write, it returns the word being written, which the unit passes around the block RAM because the block does not define that read.
      - Pedestal and baseline (block 0x0102)
    * - ``COMMAND`` clear of block 0x0102, and learning or a running clear
      - baseline tables
@@ -333,7 +333,7 @@ Registers and logic
      - Halo links (block 0x0105)
    * - read of a halo event counter (``DROPS`` to ``LOSSES``) and the counting sequencer
      - halo counter memory
-     - The read takes the memory for one cycle and returns the count of the events already written. An event raised in the same cycle is counted afterwards. A second event of the same counter within the next visit round can merge with the first, so a count read under register polling can be low (``LOSSES`` read 272 after 300 losses).
+     - The read takes the memory for one cycle and returns the count of the events already written. The sequencer waits on its counter while the read holds the memory, so an event raised in that cycle is counted afterwards and none is merged (300 of 300 losses under polling at random gaps).
      - Halo links (block 0x0105), Design review (C2)
    * - write of ``TARGET`` of block 0x0105 and the data of an aligned link
      - halo delay
@@ -361,7 +361,7 @@ Registers and logic
      - Readout (block 0x0108)
    * - read of ``CAPTURE_DATA`` while its record is written
      - capture memory
-     - The read returns the old or the new word, and an undefined word when it falls in the cycle of the write to that word. A record is complete once ``CAPTURE_STATUS`` counts it.
+     - The read returns the old or the new word, and the new word when it falls in the cycle of the write to that word. A record is complete once ``CAPTURE_STATUS`` counts it.
      - Readout (block 0x0108)
    * - write of ``CAPTURE_MASK``
      - capture
