@@ -215,7 +215,7 @@ The RTL changes of commits b6f78cf and 7c6a710, which took the failing path grou
 Review of the field defects and test gaps
 -----------------------------------------
 
-The behaviour that a board in the experiment would show, and the faults that the tests could not see, were taken out at their causes. Each item below was shown with a failing case on the RTL of commit a042d6b, and each fix has a test that fails on that RTL. The changed halo slip check was given to a reviewer with only the requirements and the halo chapter (C7 onwards).
+The behaviour that a board in the experiment would show, and the faults that the tests could not see, were taken out at their causes. Each item below was shown with a failing case on the RTL of commit a042d6b, and each fix has a test that fails on that RTL. The changed halo slip check was then reviewed with only the requirements and the halo chapter as input, by working word sequences, offsets and resets through it. Its findings are C7 to C13; the layout of the halo word had to be inferred from the figures of the chapter, which fit only one bit order.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,50 @@ The behaviour that a board in the experiment would show, and the faults that the
      - The top-level compare took its reset windows from reset signals inside the design, so a reset that lasts too long or ends too early could not fail it.
      - ``domain_resets`` takes the windows from the command at the pins and the reset chapter's figures.
      - A link reset stretched to 31 ``clk_eth`` cycles in a copy of the RTL fails the new windows and passed the old ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - C7
+     - major
+     - Two boards in data mode with quiet edge crystals send ``0x1FF`` on every link. A one-bit slip on one side reads as codes (1, 0, 0, 1) at one end and (4, 4, 0, 0) at the other, a two-bit slip as (3, 0, 0, 3) and (6, 6, 0, 0). Every word is legal and has edges, and no offset holds a control word, so neither the code check, the loss check nor the slip check fires while the boards stay quiet, and wrong valid codes up to 6 reach the veto. With 1% crystal occupancy the first code error came after about 300 crossings on average. This was so before the change of the slip check.
+     - Open. The proposed fix sends the orbit marker in place of the codes of one fixed crossing per orbit (a crossing of the abort gap) and restarts the receiver when it is not found at its own offset and arrival, which bounds every slip at an orbit and removes the listed miss. It changes the format, the handshake and the model, and was not made.
+     - Worked through on the inferred format; not in the halo testbench.
+   * - C8
+     - minor
+     - While a slipped idle waits for its marker (up to an orbit and 15 crossings), links 0, 2, 4 and 5 pass the rotated idle as valid codes, about 57,000 wrong codes in a 3,564-crossing orbit. The chapter quoted only the 2,554 of the 600-crossing testbench orbit.
+     - Open. Codes could be marked invalid while the slip count is 2 or more; the fix of C7 covers it.
+     - ``slipped line early`` counts the wrong codes at the testbench's orbit length.
+   * - C9
+     - minor
+     - The search takes any control word, so one code position may vary while the pattern is counted: (2, 2, 6, 1) and (2, 2, 4, 1) alternating for 15 crossings, then (2, 2, 4, 0), restarts the link. The listed miss is one of about 2^15 such sequences per rotation.
+     - Open. Accepting the marker only within a crossing of its recorded arrival, or requiring it twice an orbit apart, narrows it; the fix of C7 removes it.
+     - Listed miss ``idle and marker pattern`` (one sequence).
+   * - C10
+     - minor
+     - The halo testbench cannot see a slip check that ignores the marker: ``steady edge pattern`` shows the marker at the other offset in every crossing, and ``steady words`` holds each word for 6 crossings, fewer than 15.
+     - Open. Cases that hold a marker-free rotated idle for 40 crossings and then change to another word must not restart the link.
+     - None yet.
+   * - C11
+     - minor
+     - On links 1 and 3 a slip with the partner still in data gives a code error only for held codes 0 and 2; the other held codes read as other legal codes.
+     - The halo chapter's bound for links 1 and 3 holds only for a partner in idle; the chapter is to say so.
+     - Worked through on the inferred format.
+   * - C12
+     - note
+     - A line that toggles in a fixed pattern (``0x555``, ``0xAAA``, ``0x333``) reads as steady legal data with edges, and no check flags it.
+     - Open; the fix of C7 would catch it.
+     - Worked through on the inferred format.
+   * - C13
+     - minor
+     - ``rst_proc`` clears the pending counter events of ``halo_links``. A loss that rises while the sequencer waits for a register read, followed by ``rst_proc``, is never added to ``LOSSES``.
+     - Open. Pending events could be applied during the reset instead of cleared.
+     - Not in a testbench.
+
+The review also found the halo chapter silent on the bit order of a word on the wire, on whether the slip count saturates, on whether the search compares the ready bit, and on what ``rst_link`` and ``rst_proc`` do to the offset copy, the held search results and the loss flag. Its example of a steady word that repeats a rotated idle (codes 2, 2, 0 and 2) in fact repeats the rotated marker.
