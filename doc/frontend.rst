@@ -136,7 +136,7 @@ The unit takes two crossings from ``adc_tag`` to ``sample_tag``. ``adc_code`` an
    * - slot 2 of ``T + 1``
      - ``sample``, ``sample_sat``, ``sample_tag``
 
-Each channel has its own baseline table of 4,096 x 18 bits in four DP16KD (2K x 9 each), of which entries 0 to 3563 are used. Two blocks hold bits 8 to 0 and 17 to 9 of entries 0 to 2047, the other two those of entries 2048 to 4095. Port A reads, port B writes. The read and write addresses pass two registers per group of five channels. The flow fixes the 20 blocks of each group side by side in the left part of one block RAM row before placement (``flow/sites.py``): groups 0 to 3 in rows 46, 70, 82 and 22, the rows nearest to the ADC pins of their lanes, each channel's four blocks next to each other. No address net then leaves its row, and the placer no longer has to spread 80 blocks, which had stalled the static placer when every channel had its own address register (see the run records). The blocks are instantiated directly in synthesis with the output register of port A enabled (``REGMODE_A`` ``OUTREG``), so a read takes two cycles from the second group address register. Address bit 11 follows the read through two registers and selects the half after the blocks. Yosys never sets this register on an inferred memory, and the 4.3 ns clock-to-output of the block without it limited the unit to 149 MHz. Simulation without ``SYNTHESIS`` uses a behavioral memory with the same two cycles. The table contents are zero at device configuration and are never touched by ``rst_proc``.
+Each channel has its own baseline table of 4,096 x 18 bits in four DP16KD (2K x 9 each), of which entries 0 to 3563 are used. Two blocks hold bits 8 to 0 and 17 to 9 of entries 0 to 2047, the other two those of entries 2048 to 4095. Port A reads, port B writes. The read and write addresses pass two registers per group of five channels, the second in two copies, one for the blocks of members 0 to 2 and one for those of members 3 and 4, so that each copy drives half of the row. The flow fixes the 20 blocks of each group side by side in the left part of one block RAM row before placement (``flow/sites.py``): groups 0 to 3 in rows 46, 70, 82 and 22, the rows nearest to the ADC pins of their lanes, each channel's four blocks next to each other. No address net then leaves its row, and the placer no longer has to spread 80 blocks, which had stalled the static placer when every channel had its own address register (see the run records). The blocks are instantiated directly in synthesis with the output register of port A enabled (``REGMODE_A`` ``OUTREG``), so a read takes two cycles from the second group address register. Address bit 11 follows the read through two registers and selects the half after the blocks. Yosys never sets this register on an inferred memory, and the 4.3 ns clock-to-output of the block without it limited the unit to 149 MHz. Simulation without ``SYNTHESIS`` uses a behavioral memory with the same two cycles. The table contents are zero at device configuration and are never touched by ``rst_proc``.
 
 The update ``B + ((((a - p) << 10) - B) >>> k)``, saturated to 18 bits, runs in eight shared units after the sample is formed, two per group, so that the table data stays in the row of its group. Unit 0 of group ``g`` serves channels ``5 g``, ``5 g + 1`` and ``5 g + 2`` in slots 0, 1 and 2 of the following crossing, unit 1 channels ``5 g + 3`` and ``5 g + 4`` in slots 0 and 1, in four register stages (difference, shift, sum with saturation, result). The shift ``k`` of the crossing is registered once per unit in the cycle of the difference, so the shifter select stays local. A channel served in slot ``s`` is therefore written in slot ``s`` of crossing ``T + 3``. The write address passes the group and channel registers in the two cycles before the write, and the write enable of each channel is registered in the cycle before it. The next read of an entry comes one orbit later. A crossing is learned when learning is enabled, ``tm.bcid_locked`` is high and the input tag is valid, all evaluated in slot 2 of the crossing. The internal reset clears the pending write flags, so a crossing whose write enable has not been registered when the reset arrives is not learned.
 

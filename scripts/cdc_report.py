@@ -81,7 +81,7 @@ CATALOG = [
     # halo and trigger links
     (r"^u_core\.u_halo_links\.g_rx\[\d+\]\.u_receiver\.cflag_sync$", r"^clk_link$", "two-register synchronizer",
      None, None),
-    (r"^u_core\.u_halo_links\.g_rx\[\d+\]\.u_receiver\.(det_any|det_offset|word|moved)$", r"^clk_link$",
+    (r"^u_core\.u_halo_links\.g_rx\[\d+\]\.u_receiver\.(det_any|det_offset|det_marker|word|moved)$", r"^clk_link$",
      "held slot transfer", ("held",), None),
     (r"^u_core\.u_halo_links\.u_link_io\.(offset_meta\[\d+\]|holdover_sync|proc_reset_sync)$", r".",
      "two-register synchronizer", None, None),

@@ -643,10 +643,18 @@ module adc_frontend
   // frame monitor while locked, the comparison is registered before it reaches the counters
   logic monitor_strobe;
   logic frame_mismatch [FRAMES];
+  logic bucket_high [FRAMES];
+  logic bucket_empty [FRAMES];
 
+  // The bucket changes only at a strobe, once a crossing, and is held in reset for more than a
+  // cycle, so its tests are registered from the value of the cycle before.
   always_ff @(posedge clk) begin
     monitor_strobe <= match_strobe;
-    for (int f = 0; f < FRAMES; f++) frame_mismatch[f] <= frame_match_q[f] != locked_match[f];
+    for (int f = 0; f < FRAMES; f++) begin
+      frame_mismatch[f] <= frame_match_q[f] != locked_match[f];
+      bucket_high[f]    <= error_bucket[f] > 8'd239;
+      bucket_empty[f]   <= error_bucket[f] == '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -661,8 +669,8 @@ module adc_frontend
           error_bucket[f] <= '0;
         end else if (frame_mismatch[f]) begin
           frame_errors[f] <= frame_errors[f] + 32'd1;
-          error_bucket[f] <= (error_bucket[f] > 8'd239) ? 8'd255 : error_bucket[f] + 8'd16;
-        end else if (error_bucket[f] != '0) begin
+          error_bucket[f] <= bucket_high[f] ? 8'd255 : error_bucket[f] + 8'd16;
+        end else if (!bucket_empty[f]) begin
           error_bucket[f] <= error_bucket[f] - 8'd1;
         end
       end

@@ -269,8 +269,8 @@ module pedestal_baseline
   // The group copies of the crossing are input registers, which keeps the read at two cycles
   // from the first group register. Write addresses are known a crossing ahead and take both
   // stages in the cycles before the write.
-  logic [11:0] raddr_group [GROUPS];
-  logic [11:0] waddr_group [GROUPS];
+  logic [11:0] raddr_group [2*GROUPS];
+  logic [11:0] waddr_group [2*GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_address
     logic [11:0] bcid_copy;
@@ -283,16 +283,19 @@ module pedestal_baseline
       waddr_copy <= clearing ? clear_addr : ring[g][0] ? write_addr2 : write_addr1;
     end
 
-    // second stage, shared by the four channels of the group
-    logic [11:0] raddr_copy, waddr2_copy;
+    // second stage, one copy for the blocks of members 0 to 2 and one for those of members 3
+    // and 4, so that each copy drives half of the row
+    for (genvar h = 0; h < 2; h++) begin : g_half_address
+      logic [11:0] raddr_copy, waddr2_copy;
 
-    (* keep *) always_ff @(posedge clk) begin
-      raddr_copy  <= ring[g][1] ? bcid_copy : read_copy;
-      waddr2_copy <= waddr_copy;
+      (* keep *) always_ff @(posedge clk) begin
+        raddr_copy  <= ring[g][1] ? bcid_copy : read_copy;
+        waddr2_copy <= waddr_copy;
+      end
+
+      assign raddr_group[2*g+h] = raddr_copy;
+      assign waddr_group[2*g+h] = waddr2_copy;
     end
-
-    assign raddr_group[g] = raddr_copy;
-    assign waddr_group[g] = waddr2_copy;
 
     // Read and write address of the blocks are equal, compared a stage ahead so that the
     // compare does not load the address nets of the row. A read of the entry that the clear
@@ -333,8 +336,8 @@ module pedestal_baseline
 
     initial table_we = 1'b0;
 
-    assign table_raddr = raddr_group[GROUP];
-    assign table_waddr = waddr_group[GROUP];
+    assign table_raddr = raddr_group[2*GROUP + int'(ch % GROUP_SIZE >= 3)];
+    assign table_waddr = waddr_group[2*GROUP + int'(ch % GROUP_SIZE >= 3)];
     assign table_we_all[ch] = table_we;
 
 `ifdef SYNTHESIS

@@ -43,6 +43,7 @@ module readout_capture
   typedef enum logic [1:0] {IDLE, WAIT, READ, WRITE} state_t;
 
   state_t state;
+  logic   waiting = 1'b0;
 
   // capture state outlives rst_proc, so the host can still read what was caught
   logic [6:0]  count  = '0;
@@ -165,30 +166,38 @@ module readout_capture
     // restart follows rst and every arm
     if (restart) begin
       state   <= IDLE;
+      waiting <= 1'b0;
       pending <= 1'b0;
     end else begin
       // one look at every crossing
       take <= slot == 2'd1 && armed && !full && state == IDLE && match_q != '0;
       if (slot == 2'd2 && armed && !full) begin
         if (take) begin
-          took  <= 1'b1;
-          state <= WAIT;
+          took    <= 1'b1;
+          state   <= WAIT;
+          waiting <= 1'b1;
         end
         counted <= 1'b1;
       end
 
+      // waiting is high exactly in WAIT, so the wide loads of the wait take one flag
+      // rather than a decode of the state
+      if (waiting) begin
+        issued      <= '0;
+        loaded      <= '0;
+        addr        <= xnum - 10'(PRE);
+        stale       <= 1'b0;
+        expect_bcid <= bcid >= 12'(PRE) ? bcid - 12'(PRE) : bcid + 12'(CROSSINGS_PER_ORBIT - PRE);
+        for (int k = 0; k < 8; k++)
+          samples[k] <= '0;
+      end
+
       case (state)
-        WAIT: begin
-          issued      <= '0;
-          loaded      <= '0;
-          addr        <= xnum - 10'(PRE);
-          stale       <= 1'b0;
-          expect_bcid <= bcid >= 12'(PRE) ? bcid - 12'(PRE) : bcid + 12'(CROSSINGS_PER_ORBIT - PRE);
-          for (int k = 0; k < 8; k++)
-            samples[k] <= '0;
-          if (wait_done)
-            state <= READ;
-        end
+        WAIT:
+          if (wait_done) begin
+            state   <= READ;
+            waiting <= 1'b0;
+          end
 
         READ: begin
           if (req && grant) begin
