@@ -41,7 +41,7 @@ It lints all RTL with Verilator, runs the model and pin-plan tests and the flow'
 | `make lpf` | regenerate the LPF and the pin table from `constraints/pinmap.csv` |
 | `make defaults` | regenerate the default parameters from the model's noise study |
 
-Unit testbenches outside `make test` are run by their own scripts: `tests/unit/frontend/run.sh`, `tests/unit/readout/run.sh`, `tests/unit/eth/run_tb.sh`, `python3 tests/unit/halo/run.py`, and the power-up checks `tests/unit/eth/power_up.sh` and `tests/unit/halo/power_up.sh`.
+Unit testbenches outside `make test` are run by their own scripts: `tests/unit/frontend/run.sh`, `tests/unit/readout/run.sh`, `tests/unit/eth/run_tb.sh`, `python3 tests/unit/halo/run.py`, `tests/unit/halo/link_reset.sh`, and the power-up checks `tests/unit/eth/power_up.sh` and `tests/unit/halo/power_up.sh`. The full-length readout runs at 100 kHz, with and without host stalls, are `python3 tests/tb/readout_run.py --rates --jobs 2` (about 25 minutes each after the build).
 
 Stages of the flow are keyed on the hash of their inputs under `build/flow/`, so an unchanged stage is not run again.
 
@@ -52,21 +52,24 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Requirement | State | Figure | Source |
 |---|---|---|---|
 | Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-20-a042d6b` |
-| RTL equal to the bit-exact model on every testbench word | met on the runs made | 225,927 trigger words and 675,818 halo words compared with no mismatch, 588 readout records matched to their accepts with the accepted crossing; 74 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in `make test` of commit c417500, whose RTL is that of the landed commit; `doc/verification.rst` (Results) |
+| RTL equal to the bit-exact model on every testbench word | met on the runs made | 226,132 trigger words and 677,240 halo words compared with no mismatch, every readout record matched to its accept with the accepted crossing; 77 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in `make test` of commit a8f2541; `doc/verification.rst` (Results) |
 | At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
 | At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
 | Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
 | Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation for one PLL retry, open for two | long `clock_stop` (10 ms stop, real waits, PLL relock at 15 ms, so one PLL retry): control words in 400,541 of 400,690 slots during the stop (the others are single slots 2,690 apart, where the holdover clock runs 372 ppm slow), the register port answered every poll, trigger data back 238.25 orbits and halo data 241.25 orbits after the clock returned, 296,835 trigger words and 281,541 words per halo link then equal to the model at the same latency. `tests/clock`: 21.0 ms to the release with one retry (249.6 orbits to aligned output), two retries 477 orbits | `runs/tb-long-clock-stop` (RTL of commit a78eb0e), `tests/clock` (`tb_recovery_budget`) |
 | Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on the committed seed 1 and on seed 3, not on seeds 2 and 4 | seeds 1, 2, 3 and 4: `clk_proc` 120.35, 115.83, 122.59 and 114.56 MHz (seed 1 with 7 ps of slack), `clk_eth` 132.31, 145.73, 147.28 and 137.21 MHz, `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds; `make full` exits 0 | `make full` of commit a042d6b, `runs/pnr-20-a042d6b` |
 | 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,056 LUT4 and carry, 44,159 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-20-a042d6b` |
-| Readout event words compared with the model | met in simulation | 669 records matched to their accepts, 557 full events compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets | short top-level run on the RTL of commit 732b033 |
-| Readout at 100 kHz, about 22 MB/s | met in simulation by scaling | 881 of 881 events exact; 20.49 MB/s of event data at 93.0 kHz of accepts before the first stall (21.6 MB/s at 100 kHz), 17.92 MB/s over the whole run with 14% of the accepts withheld by busy in three planned stalls; highest derandomizer occupancy 13,708 of 15,360 words, busy fraction 0.150, no lost, dropped or too-old event | `runs/tb-readout-rates`, RTL of commit 7119a6a |
+| Readout event words compared with the model | met in simulation | every record of the short run matched to its accept and every full event compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets; the readout unit testbench adds a capture read during its write (`capture_race`), rows with stale stamps (`stale_rows`, which fails with the row stamp check removed) and accesses in the first cycle after each reset (`first_cycle`) | `make test` of commit a8f2541, `tests/unit/readout/run.sh` (55 passed on the RTL of commit 8e4d58e) |
+| Readout at 100 kHz, about 22 MB/s | met in simulation | 21.60 MB/s of event data measured on the RGMII pins for 1,062 Poisson accepts at 100.0 kHz (bound 21.598 MB/s from 216 bytes per drawn accept), 1,062 of 1,062 events exact, highest derandomizer occupancy 334 words, no busy; with three host stalls busy rose in each, 144 of 1,025 accepts were withheld, 881 of 881 events exact, occupancy 13,708 of 15,360 words, busy fraction 0.150; no lost, dropped or too-old event | `runs/tb-readout-rates`, `runs/tb-readout-stalls`, RTL of commit 81b24bb |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
 | 90% line coverage | met on the lines that are not waived | 4,268 of 4,372 lines (97.6%), 98.4% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 79.7%). Two halo cases timed out in the full run and passed when that suite was run again | `make coverage` on the RTL of commit 7119a6a (78 minutes), `--suites halo` and `--report-only` |
 | Planted faults on every RTL unit | run, 11 misses listed | 81 rows in the per-file table: 36 caught, 11 missed, 2 shown equivalent, 32 removed (line moved, no build, or lines of the earlier shown-equivalent rows gone); each of the 47 eligible RTL files has a caught or missed row. The CI table: 8 of 8 caught | `runs/mutants-units` (rows M001 to M047 on the files of commit 7119a6a, M048 to M076 on those of commit 1beb18e, M077 to M081 on those of commit c2df51f), CI run of commit 77c32cc |
-| Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit c417500, `doc/verification.rst` (Four-state run) |
+| Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit a8f2541, `doc/verification.rst` (Four-state run) |
 | Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of the working tree of commit 7119a6a, `runs/gate` |
-| Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table; most device and board figures are assumed, and the hold of `bcr` and `l1a` with `SAMPLE_SLOT` 0 fails with the assumed figures | `doc/interface_timing.rst` |
+| Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table, most device and board figures assumed; `bcr` and `l1a` at the default `SAMPLE_SLOT` 0 are sampled at the slot 1 edge and held one crossing: 2.84 ns of setup and 13.28 ns of hold (11.16 and 4.97 ns at `SAMPLE_SLOT` 2), latency and accept position unchanged | `doc/interface_timing.rst`, `tests/clock` (`tb_proc_timing`) |
+| Outcome specified wherever requests meet | written, checked by reading | five tables in the interface chapter (Requests that meet): the request buffer and transmit path, the register bridge against resets and its time-out, parameter sets and commits, registers against their logic, timing inputs and readout; each outcome taken from the register and unit chapters or from the RTL where they were silent | `doc/interface.rst` |
+| Access in the first cycle after each reset | met for the ports listed | the reset chapter names the test of every port: unit testbenches of the register bridge, both two-domain FIFOs, the receive reset handshake, the derandomizer and the readout register slave, the halo and trigger link sides (`tests/unit/halo/link_reset.sh`); the top-level `domain_resets` sends requests whose preamble is sampled at the first RXC edge after `rst_eth` and `rst_rx`, and takes its compare windows from the command at the pins | `doc/resets.rst`, `make test` of commit a8f2541 |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | written | pin chapter with the bank table, clocks and resets chapters, floorplan chapter (fixed sites with their reasons, regions tried, where each unit lands) | `doc/pins.rst`, `doc/clocks.rst`, `doc/resets.rst`, `doc/floorplan.rst` |
 
 ### Line coverage per RTL file
 
@@ -124,34 +127,35 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 ## Known issues
 
 - **Closure holds on two of four placements.** `make full` of commit a042d6b meets every clock on the committed seed 1 and on seed 3, which is the release condition of the flow, but the committed seed meets `clk_proc` by 7 ps only (120.35 MHz), and seeds 2 and 4 miss it by 0.32 and 0.41 ns (`runs/pnr-20-a042d6b`). Every seed is now limited by the rise and fall test of calibration group 2: the energy history compared through carry chains into `falling` and `early_next` (16 to 19 levels), and from those into the candidate line over one arc of 4.4 to 5.0 ns. `clk_eth` is met on all four seeds since the frame builder changes of commit 0f871fe. Over the seven full runs of the closing series the seeds meeting every clock were none, none, none, 1 and 4, 1 and 3, 3 and 4, then 1 and 3 (`runs/pnr-14-ec5d295` to `runs/pnr-20-a042d6b`), and each change moved the limit to another unit rather than leaving margin on every placement. A commit that changes the RTL can therefore fail on the committed seed and needs its own `make full`.
-- **Floorplan.** The flow fixes the 80 pedestal tables, the 100 filter multipliers and the three divider phase samples at sites before placement (`flow/sites.py`, structure chapter, Floorplan); all other cells are placed freely. The region constraints of `flow/floorplan.py` do not legalize under either placer as a full set, and the two small regions stalled the static placer on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`), so `make full` uses none of them. The fixed filter rows spread the channels along the whole width of the die, so every signal to them must go from a register to a register across it.
+- **Floorplan.** The flow fixes the 80 pedestal tables, the 100 filter multipliers and the three divider phase samples at sites before placement (`flow/sites.py`, floorplan chapter); all other cells are placed freely. The region constraints of `flow/floorplan.py` do not legalize under either placer as a full set, and the two small regions stalled the static placer on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`), so `make full` uses none of them. The fixed filter rows spread the channels along the whole width of the die, so every signal to them must go from a register to a register across it.
 - **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit a042d6b, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-20-a042d6b`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
-- **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link`, and block RAM crossings have no delay bound.
+- **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link` (see Phase of `clk_link`). The derandomizer's block RAM crossing is bounded in cycles (a word is read at the earliest 9 `clk_eth` cycles after its write, asserted in every simulation, 16 seen) and not in routed delay. The clocks chapter lists every path that no tool checks and where each is bounded instead.
 - **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives 20.9 crossings. The limit then holds only if that crossing counts as cable.
 - **Recovery after two PLL retries.** The first lock wait of a recovery is 5 ms, a quarter of the lock time-out, and every retry waits the full 20 ms. With the assumed PLL lock time of 15 ms (the family data sheet's figure, not checked against a copy of it), a recovery that needs one retry releases `rst_proc` 21.0 ms after the clock returns and reaches aligned output after 249.6 orbits (`tests/clock`, `tb_recovery_budget`). Two retries take 42.4 ms (477 orbits), which no choice of waits can bring under 300 orbits with two full lock times. A PLL that locks between 5 and 15 ms always takes one retry. After the last retry the supervisor waits without further PLL resets until the bunch clock is lost and found again or the host restarts it. The top-level PLL model locks at every attempt, so retries are shown only in `tests/clock`.
 - **Long run.** `make tb-long` has not been run as a whole on the landed RTL. On the RTL of commit a78eb0e the long `clock_stop` and `cleaner_never` passed (`runs/tb-long-clock-stop`, `runs/tb-long-cleaner-never`); on the RTL of commit 7119a6a `basic`, `halo_dropout`, `cable_sweep_a`, `cable_sweep_b`, `registers`, `param_sets` and `domain_resets` passed at the long length (`runs/tb-long-*`). `recovery_params` was run only at the length of the earlier table and its host script expects an OK answer 4 orbits after the clock returns, and `monitor_faults` cannot place its faults at the long length; both fail in the long run. In the long `clock_stop` and `domain_resets` the halo links are not yet in data when the stop or the resets come. A long test takes one to five hours on this machine.
-- **Halo line held at one level.** Halo data words carry code positions 1 to 3 inverted, so every word has both levels and a quiet neighbour is never counted lost. A line held at either level is a code error from its first word and is flagged lost within 20 crossings, but it then needs a rescan and a new handshake, 3,459 crossings in the two-board testbench. The inverted format has been worked through by a review of the changes of this release (design review table); it has not been run against a neighbouring board's firmware other than the testbench's model.
+- **Halo line held at one level.** Halo data words carry code positions 1 to 3 inverted, so every word has both levels and a quiet neighbour is never counted lost. A line held at either level is a code error from its first word and is flagged lost within 20 crossings, but it then needs a rescan and a new handshake, 3,457 crossings in the two-board testbench. The inverted format has been worked through by a review of the changes of this release (design review table); it has not been run against a neighbouring board's firmware other than the testbench's model.
 - **Saturation in the early case (F1).** A clipped shower can be placed one crossing early (the single scintillation miss of the efficiency run). Barring the early case on a clipped crossing keeps it, but moves 98 clipped deposits late by 12.5 to 14.5 ns to the next crossing (8,782 of 8,880 in the plus or minus 2 ns band), so it was not applied. F2 is fixed.
 - **Energy of a deposit late by half a crossing** reads 0.89 to 0.93 of its amplitude. It keeps its crossing and is never vetoed.
-- **Out-of-context figures below the aim of 160 MHz.** `filter_bank` reaches 141.44 and 152.23 MHz alone with its multipliers at the image's sites (seeds 1 and 2, `runs/ooc-closing`). Its worst path is the final adder, range check and saturation of each filter output, mostly route between the slices of a channel, and splitting it would move the filter outputs by a cycle, for which the latency has no margin. In the full image that path had more than 0.3 ns of slack on every seed of commits 7c6a710 and a95bf84. `pedestal_baseline` was last run alone at 148.2 MHz, before its regrouping, and not again. The other units changed for closure meet the aim on seed 1: `timing_calib` 181.69, `gather_veto` 211.69, `halo_links` 172.06 (`clk_link` 187.65), `adc_frontend` 174.67, `readout` 194.10 (`clk_eth` 221.34 before the last builder change) and `eth_port` 181.69 MHz on `clk_eth` against 166.72 asked (`runs/ooc-closing`). Each is one seed, and a second routing of one `eth_port` netlist differed by about 10 MHz. `halo_links`, `pedestal_baseline` and `filter_bank` were not run alone after their last register-path changes.
-- **Size against the unit table.** `halo_links` takes about 4,970 LUTs against 4,200 and `pedestal_baseline` 6,300 against 6,000; the readout packs to 4,699 against 4,500. The whole image is under the table's total.
-- **Halo link dropped by a steady edge pattern.** A neighbour whose four edge crystals stay at codes 2, 2, 0 and 2 for four crossings sends a word that repeats a control pattern at another bit offset, and the slip check of the receiver's data state restarts the link (two to three orbits with its codes invalid). 40 legal steady words do this with the inverted code positions, 24 of them with a zero code; the earlier format had 16 (design review C1). The case is in the halo testbench as a listed miss (`steady edge pattern`).
-- **Halo loss count under register polling.** The sequencer of `halo_links` skips the pending loss counter when a register request takes its memory, so a second loss within one visit is merged: 300 losses read as 272 while the host polled at random gaps (design review C2, listed miss `losses under polling`).
+- **Out-of-context figures below the aim of 160 MHz.** `filter_bank` reaches 153.40 and 135.15 MHz alone with its multipliers at the image's sites (seeds 1 and 2, RTL of commit 95f3906), and `pedestal_baseline` 154.37 and 154.32 MHz (`runs/ooc-release`). The filter's worst path is the final adder, range check and saturation of a filter output, mostly route between the slices of a channel, and splitting it would move the filter outputs by a cycle, for which the latency has no margin; the pedestal's are the update adder and the register decode, mostly route. Every other unit changed for this release meets the aim on its seeds: `timing_calib` 189.47, `gather_veto` 225.89, `adc_frontend` 170.30, `halo_links` 171.67 and 169.00 (`clk_link` 210.79 and 192.83), `readout` 191.57 (`clk_eth` 202.51), `param_commit` 185.29, `proc_timing` 233.75 (without its I/O register attribute) and `eth_port` 183.25 MHz on `clk_eth` against 166.72 asked. A second routing of one `eth_port` netlist differed by about 10 MHz in an earlier run. The pedestal address split and the capture and error-bucket changes of commit 8e4d58e were not run alone.
+- **Size against the unit table.** `halo_links` takes about 4,993 LUTs against 4,200 and `pedestal_baseline` 6,300 against 6,000; the readout packs to 4,699 against 4,500. The whole image is under the table's total.
+- **Halo slip check.** The receiver's data state restarts on a slip only when the partner's orbit marker shows at another bit offset after 15 crossings of the pattern there (halo chapter, Slip check; design review C1), so no steady data word restarts a link: every legal word held 6 crossings, then 20,000 crossings of random codes, kept every link in data (`steady words`). One data sequence still restarts a link, a rotated idle word held for 15 crossings and then the rotated marker (codes 2, 2, 6, 1, then 2, 2, 6, 0; listed miss `idle and marker pattern`), and the review of the change found it to be one of about 2^15 such sequences per rotation (C9). A slipped idle is now seen within an orbit and 17 crossings instead of four (164 crossings in the 600-crossing orbit of `slipped line early`, with 2,554 wrong valid codes meanwhile, about 57,000 in a full orbit, C8), and not while the partner sends idle without the marker. The review also showed that two boards with quiet edge crystals keep passing wrong valid codes after a slip of one or two bits, because every slipped word is legal and no check fires (C7, major, open since the format was introduced); its proposed fix, an orbit marker in one fixed crossing of data, changes the format and the model and was not made. The halo testbench cannot yet tell a slip check that ignores the marker (C10).
 - **Halo recovery.** After a retraining the board's halo transmitter starts data one orbit after the neighbour model, at the crossing 0 after the one in which the neighbour's first data arrives. The halo chapter does not say whether the orbit of ready runs from marker to marker. A slipped ADC frame lane takes every halo link down for the realignment, because words without a valid crossing tag go out as idle: halo data returns 4.53 orbits after the slip, trigger data 1.53 (`adc_faults`).
 - **Crossing-number checks.** A neighbour one crossing late is refused at delay target 5 and never enters data mode, a neighbour one crossing early is taken up by the delay line, and an ADC chip or frame lane one whole crossing late is not seen, because the frame word repeats every crossing; the host must set the lane delays (`halo_faults`, `adc_crossing`). `TAG_MISMATCH` cannot be raised from the pins. Bit errors on the ADC data lanes are counted nowhere, as specified, and pass into the trigger words and orbit sums.
-- **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. The first access after a reset is reached one register operation or frame after it, not in its first cycle. The reset windows of the compare come from reset signals inside the design. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
-- **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The row stamp check of the builder is not exercised by the readout testbench on its own (with the check removed, all its tests pass), so its two-step form of commit 0f871fe rests on a lockstep simulation against the earlier builder outside the repository. Likewise the halo testbench reads back only threshold 6 of the local halo registers, and the one-hot read pick of that commit was compared with the earlier unit only in such a simulation. A capture read during its write returns an undefined word on the device. The 100 kHz run was made on the design of commit f7d8602, before the accept-offset and overfill fixes.
+- **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. `domain_resets` sends requests whose preamble is sampled at the first RXC edge after `rst_eth` and after `rst_rx` fall, aimed by a probe of each reset; the first `clk_proc` cycle after `rst_proc` cannot be reached from the pins and is left to the unit testbenches. The compare windows of the reset commands come from the command at the pins and the reset chapter's figures, so a `clk_link` reset 15 `clk_eth` cycles too long fails; the window of a `clk_proc` reset lasts until data begins again, so such a reset a few cycles too long is seen only if it moves the restart to a later orbit, and the model's learning window still takes the `rst_proc` slots from the reset signal. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
+- **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The first-cycle test of the readout unit does not cover the readout buffer of the Ethernet port, and an accept is not driven in exactly the first `clk_proc` cycle after `rst`. `ro_rates` judges the rate over its whole 10.6 ms window and lets up to 16 events arrive in the 1,500 crossings after it, so a shorter dip, or a shortfall smaller than that backlog, is not seen; its burst criterion (2 events waiting, 5 times) was set after its first run. Both rate runs used the short supervisor waits.
 - **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (79.7% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine, so `make coverage` failed on them and the suite had to be run again alone. Continuous assignments and instances are not counted.
 - **Planted faults.** 11 rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): among them no parameter commit in the `top` and trigger checks (M007, M067), `tb_proc_timing` passing with the crossing advanced in the wrong slots (M053) and an EHXPLLL model that ignores `STDBY` (M002). Two rows of `rtl/core` are judged by the `top` check although the unit testbenches of `tests/unit/core` see them: M074 fails `tb_reg_decode` when that is run by hand on the fault, and M008, a power-up value of `param_commit`, was not tried there. Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the files of its run, and 32 of the 81 rows are removed. The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine. In the CI table ten rows were retired because their lines are gone and two because they do not build, and the eight rows in use were all caught in the CI run of commit 77c32cc.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
-- **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. With the default `SAMPLE_SLOT` 0, `bcr` and `l1a` are registered at the bunch clock edge at which the timing receiver changes them. Hold then rests on the receiver's clock-to-output exceeding the clock insertion delay (2.0 to 5.0 ns assumed), and it fails by up to 5.0 ns with the assumed figures. `SAMPLE_SLOT` 1 leaves 4.3 ns of setup and 11.6 ns of hold. Their input registers are in the I/O cells on the three routed seeds of commit 590a546. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
+- **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. `bcr` and `l1a` are taken at the slot 1 edge with the default `SAMPLE_SLOT` 0 and held one crossing, which leaves 2.84 ns of setup and 13.28 ns of hold with the chapter's assumed figures; a receiver with more than 7.8 ns clock-to-output needs `SAMPLE_SLOT` 2. The budget holds only while both inputs keep their first register in the I/O cell, which the routed images of commits 590a546 and 7e392c5 show and the flow does not check. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
 - **Four-state run.** Icarus cannot read the sources, so the run simulates the RTL as yosys-slang elaborates it, with each `if` and `case` multiplexer written to take the else branch on an unknown select (`runs/fourstate`). It covers power-up and the first reset of each domain only, without register access or traffic on the Ethernet port, and it took 4 to 15 minutes of wall time on the shared machine, by load.
-- **Netlist smoke test.** It runs outside CI, because the Verilator build of the netlist took 19 to 51 minutes on the shared machine, by load, and the whole command 24 minutes. It runs `basic` only, and its probes read the learning window and the crossing number through wire names that synthesis keeps, so a change of those names stops its build. The run printed 364 reads of a block RAM word that the other port wrote on the same edge (word 0 of the baseline tables, words 0 and 16 of the first derandomizer bank, and the entry memory of `eth_req_exec`), which the RTL runs on record do not print. The device does not define that read, and the cause was not traced. The netlist's DP16KD model (`tests/gate/DP16KD.v`) adds the 36-bit and asynchronous reset modes that synthesis infers for five memories, and it was checked only by writing and reading back 512 words in the 36-bit mode.
-- **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request. The readout buffer and the `clk_eth` side of the derandomizer take `rst_eth` through a register of their own, but the derandomizer's `ro_valid` still reaches the buffer's write enables through logic. The frame builder's changes of commit 0f871fe were checked cycle by cycle against the earlier builder only in a lockstep simulation that is not part of the repository (16 million cycles with random inputs, no difference). Its final-entry and final-word flags lag their index by one cycle, which is in time because each is read with the last byte of its entry or word, an argument without an assertion.
+- **Netlist smoke test.** It runs outside CI, because the Verilator build of the netlist took 19 to 51 minutes on the shared machine, by load, and the whole command 24 minutes. It runs `basic` only, and its probes read the learning window and the crossing number through wire names that synthesis keeps, so a change of those names stops its build. The run printed 364 reads of a block RAM word that the other port wrote on the same edge (word 0 of the baseline tables, words 0 and 16 of the first derandomizer bank, and the entry memory of `eth_req_exec`), The derandomizer reads of the parked address, the baseline window reads and the request buffer reads in `FREE` and `WAIT` are discarded, as their chapters state; the used cases (a baseline read that meets the update or clear of its entry, a capture read that meets its write) now answer the written word or zero. Every RTL run checks block RAM reads against a write of the same word with `rtl/sim/bram_check.sv` and stops on a used one. A baseline learn write that meets the sample's own read of its entry would need the crossing number to step back by one to three crossings; it is not handled and not driven. Across clocks the checker flags a read while the write is pending, as the netlist model does, and a read just after the write edge is caught only by the derandomizer's gap assertion. The netlist model cannot tell discarded reads from used ones. The netlist's DP16KD model (`tests/gate/DP16KD.v`) adds the 36-bit and asynchronous reset modes that synthesis infers for five memories, and it was checked only by writing and reading back 512 words in the 36-bit mode.
+- **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request. The readout buffer and the `clk_eth` side of the derandomizer take `rst_eth` through a register of their own, but the derandomizer's `ro_valid` still reaches the buffer's write enables through logic. The frame builder's final-entry and final-word flags lag their index by one cycle; `tb_eth_port` asserts them at the last byte of every entry and word, and a flag set one entry early or lagging two cycles fails it. A flag two cycles late on a final entry is in time and not caught.
 - **Capture** records one crystal per crossing and counts the others as missed.
-- **Register copies behind LUT-RAM read ports.** Synthesis folds the read-address register of a LUT RAM into its read port and creates it again without `keep`, so equal copies are merged. The set register of each calibration group's ratio read is kept apart since commit 0f871fe by giving its line a kept input of its own, which the copy check verifies. The read address of the gain tables is registered from inputs that all groups share, so one flip-flop per address bit still drives all seven gain tables (`runs/pnr-16-7c6a710` showed one 6 ns route from it on one seed).
+- **Register copies behind LUT-RAM read ports.** Synthesis folds the read-address register of a LUT RAM into its read port and creates it again without `keep`, so equal copies are merged. The set register of each calibration group's ratio read is kept apart by giving its line a kept input of its own, and the slot bits of each group's gain read address are decoded from the group's own `slot_out` through a LUT, so they cannot be folded; the copy check verifies both and fails on the netlist of commit a042d6b, whose seven gain tables shared one address register.
 - **Halo edge crystals without the pipeline register.** In `halo_links` the edge crystals of channels `3g + 2` bypass `ecal_pipe`, which the encoder does not need, because it reads them only in slots 0 and 1 of the next crossing. The bypass is kept so that both users of `ecal` follow one rule, and it leaves a route across the die from register to register without the pipeline register. No run has shown that route near its limit (design review table, C5).
 - **Frontend testbench gaps.** The frontend testbench does not check the frame error counters after a loss of cleaner lock, and no eye in it reaches the last tap, so the wait state before the registered eye check is not exercised. A `monitor_on` that is not cleared on cleaner loss passes it (design review table, C6).
-- **Commit written during reset.** `param_commit` has no reset term on its request path, so it answers and performs a commit written while `rst` is asserted. The unit testbench lists this as its one miss (`request_in_reset`, `tests/unit/core/known_misses.txt`), as the table of deviations of the reset chapter states.
-- **Register decoder window.** `reg_decode` takes a block's answer up to 16 cycles after the block's request and answers a silent block with a decode error after 21 cycles, as the structure chapter gives. The chapter does not bound a block's own answer time, and an answer later than 16 cycles is lost behind the decode error (`tb_reg_decode`).
+- **Register answer bounds.** Each block's answer bound is given in the structure chapter (12 cycles at most, the baseline table read, against the decoder's window of 16) and checked by a checker bound to `reg_decode` in the top-level testbench and by `block_bounds` of `tb_reg_decode`. The bounds are written in both testbenches and must be kept equal to the chapter by hand.
+- **Phase of `clk_link`.** The link PLL takes the bunch clock over general routing and the ADC PLL on its dedicated input, so `clk_link` lags `clk_proc` by 5.5 to 5.75 ns in the routed arcs, not the 3.0 ns that the crossing check assumes (clocks chapter, Phase of clk_link; design review D7). The transfers from `clk_link` to `clk_proc` then have at most 2.57 ns; the largest arrivals of commit a042d6b leave 0.42 to 0.96 ns for cell delays, phase error and jitter, which no tool checks.
+- **PLL settings.** The loop filter attributes and `PLLRST_ENA` of the four PLLs follow the Trellis PLL generator, as does the model's reading of `RST` and `STDBY`. Neither was compared with the device (design review D6).
+- **Bunch counter after a reset.** The count restarts from zero at the release of `rst_proc`, so the first bunch-counter reset moves it and the counter locks at the second, one orbit later than the recovery budget counts. With that orbit the budget is 22.47 ms (252.7 orbits) with one PLL retry, inside 300. Shown by a simulation of `proc_timing` alone, not by a committed test (design review D8).
 - **CI time** was 20 minutes 25 seconds for a run of `.ci/run` in a fresh clone of commit 77c32cc with an empty HOME, four jobs, on a machine shared with a planted-fault run of four jobs, so 25 s over the aim of 20 minutes under that load; it passed, with the copy check of the ten reset synchronizers and the CI table of planted faults (8 of 8 caught, M019 and M020 among them). An earlier run of commit ec5d295 beside one long simulation took 14 minutes 43 seconds. The commits after 77c32cc change the status columns of the planted-fault tables, run records and documents only.
