@@ -77,7 +77,7 @@ The copy of ``tm`` is cleared with its unit's reset, as the shared ``tm`` is, so
 Register bus
 ------------
 
-The register bus of each domain carries one request at a time. A request is a one-cycle ``req`` with ``we``, a 32-bit byte address and 32-bit write data. The addressed block answers with a one-cycle ``ack``, a 2-bit status and read data, at most 12 cycles after the request. ``reg_decode`` passes a request to the block selected by ``addr[31:16]`` (block ``i`` of ``clk_proc`` sits at ``0x0100 + i``) and answers a decode error itself for an unused block or a block that does not answer in time. ``addr[1:0]`` is ignored. On ``clk_proc``, ``reg_decode`` passes the request through two registers, the second one per block, and each block's answer through a register per block, a register after the select of the answering block and its own answer register, because the blocks lie across the die. This adds five cycles, so the decoder answers a decode error 21 cycles (``REG_ACK_TIMEOUT`` plus 5) after a request that no block acknowledges.
+The register bus of each domain carries one request at a time. A request is a one-cycle ``req`` with ``we``, a 32-bit byte address and 32-bit write data. The addressed block answers with a one-cycle ``ack``, a 2-bit status and read data, at most 12 cycles after the request. ``reg_decode`` passes a request to the block selected by ``addr[31:16]`` (block ``i`` of ``clk_proc`` sits at ``0x0100 + i``) and answers a decode error itself for an unused block or a block that does not answer in time. ``addr[1:0]`` is ignored. On ``clk_proc``, ``reg_decode`` passes the request through two registers, the second one per block, and each block's answer through a register per block, a register after the select of the answering block and its own answer register, because the blocks lie across the die. Each block keeps its own flag of the select, loaded with the select register, and the answers meet in an and-or of the flagged block's answer. This adds five cycles, so the decoder answers a decode error 21 cycles (``REG_ACK_TIMEOUT`` plus 5) after a request that no block acknowledges.
 
 .. list-table::
    :header-rows: 1
