@@ -64,7 +64,7 @@ Review of the plan
      - minor
      - Per-channel timing units would use 20 multipliers, and some RAM counts do not divide by 20.
      - Seven calibration groups with two multipliers each. Shared coefficient memories.
-     - Utilization of the full image against the unit table: 44,056 LUT4 and carry, 44,159 flip-flops, 901 LUT RAM, 121 DP16KD and 114 MULT18X18D against 52,200 LUTs, 142 RAMs and 114 multipliers (``runs/pnr-20-a042d6b``). The 80 pedestal tables and the 100 filter multipliers are placed at fixed sites by the flow.
+     - Utilization of the full image against the unit table: 44,727 LUT4 and carry, 44,622 flip-flops, 901 LUT RAM, 121 DP16KD and 114 MULT18X18D against 52,200 LUTs, 142 RAMs and 114 multipliers (``runs/pnr-24-8e4d58e``). The 80 pedestal tables and the 100 filter multipliers are placed at fixed sites by the flow.
 
 Second review of the plan
 -------------------------
@@ -150,7 +150,7 @@ Found during the specification work
      - major
      - nextpnr reports zero delay on the clock side of the divider phase-check path, because it does not model edge-clock and divider insertion delay, so the routed skew bound cannot be checked from its report.
      - The bound is derived by hand from the routed data and clock delays with an assumed figure for the unmodelled cells, and the flow fixes the three sampling registers beside their dividers before placement (``flow/sites.py``), which region constraints could not do without stalling the static placer.
-     - Bound derived in the clock chapter (Skew bound) from the routed delays, with an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, and checked on every routed seed by ``scripts/cdc_report.py``. With the fixed sites all three samples are inside their windows on all four seeds of commit a042d6b (2.66, 2.79 and 2.66 ns against windows of 2.40 to 3.40 and 2.55 to 3.55 ns, ``runs/pnr-20-a042d6b``). Met under the assumed insertion delay, which no tool of the flow checks.
+     - Bound derived in the clock chapter (Skew bound) from the routed delays, with an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, and checked on every routed seed by ``scripts/cdc_report.py``. With the fixed sites all three samples are inside their windows on all four seeds of commit 8e4d58e (2.66, 2.79 and 2.66 ns against windows of 2.40 to 3.40 and 2.55 to 3.55 ns, ``runs/pnr-24-8e4d58e``). Met under the assumed insertion delay, which no tool of the flow checks.
 
 Review of the changes for timing closure
 ----------------------------------------
