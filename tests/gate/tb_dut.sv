@@ -27,7 +27,8 @@ module tb_dut #(
   input  logic        phy_int_n,
   output logic        probe_learning,
   output logic [11:0] probe_bcid,
-  output logic [31:0] probe_status
+  output logic [31:0] probe_status,
+  output logic [1:0]  probe_resets
 );
 
   awash_top u_top (
@@ -62,6 +63,9 @@ module tb_dut #(
                          u_top.\u_core.u_halo_links.status [160 +: 3], u_top.\u_core.u_halo_links.status [128 +: 3],
                          u_top.\u_core.u_halo_links.status [96 +: 3], u_top.\u_core.u_halo_links.status [64 +: 3],
                          u_top.\u_core.u_halo_links.status [32 +: 3], u_top.\u_core.u_halo_links.status [0 +: 3]};
+
+  // only the reset tests aim requests by the reset probes, and the netlist runs basic alone
+  assign probe_resets = '0;
 
   int config_fd = 0;
   int reset_fd = 0;
