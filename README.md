@@ -62,7 +62,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Readout event words compared with the model | met in simulation | every record of the short run matched to its accept and every full event compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets; the readout unit testbench adds a capture read during its write (`capture_race`), rows with stale stamps (`stale_rows`, which fails with the row stamp check removed) and accesses in the first cycle after each reset (`first_cycle`) | `make test` of commit a8f2541, `tests/unit/readout/run.sh` (55 passed on the RTL of commit 8e4d58e) |
 | Readout at 100 kHz, about 22 MB/s | met in simulation | 21.60 MB/s of event data measured on the RGMII pins for 1,062 Poisson accepts at 100.0 kHz (bound 21.598 MB/s from 216 bytes per drawn accept), 1,062 of 1,062 events exact, highest derandomizer occupancy 334 words, no busy; with three host stalls busy rose in each, 144 of 1,025 accepts were withheld, 881 of 881 events exact, occupancy 13,708 of 15,360 words, busy fraction 0.150; no lost, dropped or too-old event | `runs/tb-readout-rates`, `runs/tb-readout-stalls`, RTL of commit 81b24bb |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
-| 90% line coverage | met on the lines that are not waived | 4,268 of 4,372 lines (97.6%), 98.4% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 79.7%). Two halo cases timed out in the full run and passed when that suite was run again | `make coverage` on the RTL of commit 7119a6a (78 minutes), `--suites halo` and `--report-only` |
+| 90% line coverage | met on the lines that are not waived | 4,535 of 4,628 lines (98.0%), 98.7% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 80.9%) | `make coverage` on the RTL of commit a8f2541 |
 | Planted faults on every RTL unit | run, 11 misses listed | 81 rows in the per-file table: 36 caught, 11 missed, 2 shown equivalent, 32 removed (line moved, no build, or lines of the earlier shown-equivalent rows gone); each of the 47 eligible RTL files has a caught or missed row. The CI table: 8 of 8 caught | `runs/mutants-units` (rows M001 to M047 on the files of commit 7119a6a, M048 to M076 on those of commit 1beb18e, M077 to M081 on those of commit c2df51f), CI run of commit 77c32cc |
 | Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit a8f2541, `doc/verification.rst` (Four-state run) |
 | Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of the working tree of commit 7119a6a, `runs/gate` |
@@ -73,56 +73,63 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 
 ### Line coverage per RTL file
 
-Verilator line coverage of the top-level testbench and every unit testbench, merged (`make coverage`, RTL of commit 7119a6a, 113 simulations, 78 minutes on a shared machine). Packages have no instrumented line. In that run the halo suite exited 1 because its 5 ns and 30 ns cable cases reached the testbench's limit of 1,800 s per case with coverage on a loaded machine. The suite was run again alone, all 37 cases passed, and the merged table below is unchanged by it. The lines of the five functions in `tests/coverage/waivers.csv` count as not covered in the first figure of the last column and are left out of the figure after the comma.
+Verilator line coverage of the top-level testbench and every unit testbench, merged (`make coverage`, RTL of commit a8f2541, 139 simulations of ten suites, every suite exited 0, 2,162 s for the longest suite on a shared machine). Packages have no instrumented line. The lines of the five functions in `tests/coverage/waivers.csv` count as not covered in the first figure of the last column and are left out of the figure after the comma. Commit 8e4d58e changed `pedestal_baseline`, `readout_capture` and `adc_frontend` after this run and was not measured.
 
 | File | Lines | Covered | Coverage |
 |---|---|---|---|
+| `clock` | 397 | 384 | 96.7 %, 96.7 % without the 0 waived lines |
+| `core` | 153 | 153 | 100.0 %, 100.0 % without the 0 waived lines |
+| `eth` | 1109 | 1101 | 99.3 %, 99.3 % without the 0 waived lines |
+| `frontend` | 984 | 960 | 97.6 %, 97.6 % without the 0 waived lines |
+| `readout` | 773 | 771 | 99.7 %, 99.7 % without the 0 waived lines |
+| `top` | 1 | 1 | 100.0 %, 100.0 % without the 0 waived lines |
+| `trigger` | 1211 | 1165 | 96.2 %, 99.0 % without the 34 waived lines |
 | `clock/bit_sync.sv` | 5 | 5 | 100.0 % |
-| `clock/clock_supervisor.sv` | 213 | 200 | 93.9 % |
+| `clock/clock_supervisor.sv` | 215 | 202 | 94.0 % |
 | `clock/clock_tree.sv` | 2 | 2 | 100.0 % |
 | `clock/divider_check.sv` | 24 | 24 | 100.0 % |
 | `clock/divider_sync.sv` | 52 | 52 | 100.0 % |
-| `clock/proc_timing.sv` | 88 | 88 | 100.0 % |
+| `clock/proc_timing.sv` | 95 | 95 | 100.0 % |
 | `clock/reset_sync.sv` | 4 | 4 | 100.0 % |
 | `core/awash_core.sv` | 4 | 4 | 100.0 % |
-| `core/param_commit.sv` | 71 | 68 | 95.8 % |
-| `core/reg_decode.sv` | 43 | 40 | 93.0 % |
-| `core/timing_copy.sv` | 16 | 16 | 100.0 % |
+| `core/param_commit.sv` | 85 | 85 | 100.0 % |
+| `core/reg_decode.sv` | 56 | 56 | 100.0 % |
+| `core/timing_copy.sv` | 8 | 8 | 100.0 % |
 | `eth/eth_async_fifo.sv` | 29 | 29 | 100.0 % |
-| `eth/eth_link.sv` | 72 | 69 | 95.8 % |
+| `eth/eth_link.sv` | 72 | 72 | 100.0 % |
 | `eth/eth_mdio.sv` | 35 | 35 | 100.0 % |
-| `eth/eth_port.sv` | 5 | 5 | 100.0 % |
+| `eth/eth_port.sv` | 10 | 10 | 100.0 % |
 | `eth/eth_reg_bridge.sv` | 138 | 136 | 98.6 % |
 | `eth/eth_reg_master.sv` | 52 | 49 | 94.2 % |
-| `eth/eth_regs.sv` | 116 | 115 | 99.1 % |
+| `eth/eth_regs.sv` | 120 | 119 | 99.2 % |
 | `eth/eth_req_exec.sv` | 46 | 45 | 97.8 % |
-| `eth/eth_ro_buffer.sv` | 27 | 27 | 100.0 % |
+| `eth/eth_ro_buffer.sv` | 34 | 34 | 100.0 % |
 | `eth/eth_rx_mac.sv` | 69 | 68 | 98.6 % |
-| `eth/eth_rx_parser.sv` | 200 | 190 | 95.0 % |
-| `eth/eth_tx_builder.sv` | 223 | 223 | 100.0 % |
+| `eth/eth_rx_parser.sv` | 191 | 191 | 100.0 % |
+| `eth/eth_tx_builder.sv` | 234 | 234 | 100.0 % |
 | `eth/eth_tx_mac.sv` | 79 | 79 | 100.0 % |
-| `frontend/adc_frontend.sv` | 393 | 377 | 95.9 % |
-| `frontend/filter_bank.sv` | 204 | 200 | 98.0 % |
+| `frontend/adc_frontend.sv` | 406 | 390 | 96.1 % |
+| `frontend/filter_bank.sv` | 231 | 227 | 98.3 % |
 | `frontend/filter_multiplier.sv` | 4 | 4 | 100.0 % |
-| `frontend/pedestal_baseline.sv` | 263 | 263 | 100.0 % |
-| `readout/readout.sv` | 203 | 203 | 100.0 % |
-| `readout/readout_builder.sv` | 135 | 133 | 98.5 % |
-| `readout/readout_capture.sv` | 111 | 111 | 100.0 % |
-| `readout/readout_derandomizer.sv` | 194 | 193 | 99.5 % |
+| `frontend/pedestal_baseline.sv` | 343 | 339 | 98.8 % |
+| `readout/readout.sv` | 211 | 211 | 100.0 % |
+| `readout/readout_builder.sv` | 138 | 137 | 99.3 % |
+| `readout/readout_capture.sv` | 119 | 119 | 100.0 % |
+| `readout/readout_derandomizer.sv` | 196 | 195 | 99.5 % |
 | `readout/readout_latency_buffer.sv` | 73 | 73 | 100.0 % |
 | `readout/readout_queue.sv` | 28 | 28 | 100.0 % |
 | `readout/readout_ram.sv` | 8 | 8 | 100.0 % |
 | `top/awash_top.sv` | 1 | 1 | 100.0 % |
-| `trigger/gather_veto.sv` | 143 | 114 | 79.7 %, 100.0 % without the 29 waived lines |
-| `trigger/gv_unit.sv` | 50 | 50 | 100.0 % |
-| `trigger/halo_encode.sv` | 51 | 51 | 100.0 % |
-| `trigger/halo_link_io.sv` | 81 | 81 | 100.0 % |
-| `trigger/halo_links.sv` | 174 | 173 | 99.4 % |
-| `trigger/halo_receiver.sv` | 217 | 214 | 98.6 % |
-| `trigger/tc_group.sv` | 154 | 154 | 100.0 % |
-| `trigger/timing_calib.sv` | 144 | 137 | 95.1 %, 98.6 % without the 5 waived lines |
+| `trigger/gather_veto.sv` | 152 | 123 | 80.9 %, 100.0 % without the 29 waived lines |
+| `trigger/gv_unit.sv` | 49 | 49 | 100.0 % |
+| `trigger/halo_encode.sv` | 55 | 52 | 94.5 % |
+| `trigger/halo_link_io.sv` | 82 | 82 | 100.0 % |
+| `trigger/halo_links.sv` | 181 | 180 | 99.4 % |
+| `trigger/halo_receiver.sv` | 231 | 231 | 100.0 % |
+| `trigger/tc_group.sv` | 164 | 159 | 97.0 % |
+| `trigger/timing_calib.sv` | 168 | 161 | 95.8 %, 98.8 % without the 5 waived lines |
 | `trigger/trig_param_bank.sv` | 20 | 19 | 95.0 % |
-| `trigger/trigger_out.sv` | 108 | 108 | 100.0 % |
+| `trigger/trigger_out.sv` | 109 | 109 | 100.0 % |
 
 ## Known issues
 
@@ -143,7 +150,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Crossing-number checks.** A neighbour one crossing late is refused at delay target 5 and never enters data mode, a neighbour one crossing early is taken up by the delay line, and an ADC chip or frame lane one whole crossing late is not seen, because the frame word repeats every crossing; the host must set the lane delays (`halo_faults`, `adc_crossing`). `TAG_MISMATCH` cannot be raised from the pins. Bit errors on the ADC data lanes are counted nowhere, as specified, and pass into the trigger words and orbit sums.
 - **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. `domain_resets` sends requests whose preamble is sampled at the first RXC edge after `rst_eth` and after `rst_rx` fall, aimed by a probe of each reset; the first `clk_proc` cycle after `rst_proc` cannot be reached from the pins and is left to the unit testbenches. The compare windows of the reset commands come from the command at the pins and the reset chapter's figures, so a `clk_link` reset 15 `clk_eth` cycles too long fails; the window of a `clk_proc` reset lasts until data begins again, so such a reset a few cycles too long is seen only if it moves the restart to a later orbit, and the model's learning window still takes the `rst_proc` slots from the reset signal. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
 - **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The first-cycle test of the readout unit does not cover the readout buffer of the Ethernet port, and an accept is not driven in exactly the first `clk_proc` cycle after `rst`. `ro_rates` judges the rate over its whole 10.6 ms window and lets up to 16 events arrive in the 1,500 crossings after it, so a shorter dip, or a shortfall smaller than that backlog, is not seen; its burst criterion (2 events waiting, 5 times) was set after its first run. Both rate runs used the short supervisor waits.
-- **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (79.7% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine, so `make coverage` failed on them and the suite had to be run again alone. Continuous assignments and instances are not counted.
+- **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (80.9% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine in an earlier run; in the run of commit a8f2541 every suite passed. `tests/unit/halo/link_reset.sh` and the new Ethernet testbenches of the first cycle are not part of the coverage suites except through `tests/unit/eth/run_tb.sh`. Continuous assignments and instances are not counted.
 - **Planted faults.** 11 rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): among them no parameter commit in the `top` and trigger checks (M007, M067), `tb_proc_timing` passing with the crossing advanced in the wrong slots (M053) and an EHXPLLL model that ignores `STDBY` (M002). Two rows of `rtl/core` are judged by the `top` check although the unit testbenches of `tests/unit/core` see them: M074 fails `tb_reg_decode` when that is run by hand on the fault, and M008, a power-up value of `param_commit`, was not tried there. Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the files of its run, and 32 of the 81 rows are removed. The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine. In the CI table ten rows were retired because their lines are gone and two because they do not build, and the eight rows in use were all caught in the CI run of commit 77c32cc.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. `bcr` and `l1a` are taken at the slot 1 edge with the default `SAMPLE_SLOT` 0 and held one crossing, which leaves 2.84 ns of setup and 13.28 ns of hold with the chapter's assumed figures; a receiver with more than 7.8 ns clock-to-output needs `SAMPLE_SLOT` 2. The budget holds only while both inputs keep their first register in the I/O cell, which the routed images of commits 590a546 and 7e392c5 show and the flow does not check. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
