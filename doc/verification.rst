@@ -828,7 +828,7 @@ The one line of ``eth_rx_mac`` that no test reaches is the ``default`` branch of
 Coverage run
 ~~~~~~~~~~~~
 
-``make coverage`` was run on the RTL of commit 7119a6a with the tests above. It merged 113 simulations and took 78 minutes on a shared machine. Every suite exited 0 except ``halo``, whose cases with cables of 5 ns and 30 ns reached the testbench's limit of 1,800 s per case with coverage on and wrote no data, so the command failed on that suite. The ``halo`` suite was then run again alone (``python3 tests/coverage/run.py --suites halo``, 1,528 s at a lower load), where all 37 cases passed and wrote data, and ``--report-only`` merged it with the data of the other suites (115 simulations) and exited 0 with the line counts below. With ``--no-waivers`` it exits 1 on ``gather_veto`` alone.
+``make coverage`` was run on the RTL of commit a8f2541 with the tests above. It merged 139 simulations of ten suites, every suite exited 0, and the longest suite (``halo``) took 2,162 s on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -840,37 +840,31 @@ Coverage run
      - Waived
      - Coverage of the rest
    * - ``gather_veto``
-     - 143
-     - 114
-     - 79.7 %
+     - 152
+     - 123
+     - 80.9 %
      - 29
      - 100.0 %
+   * - ``timing_calib``
+     - 168
+     - 161
+     - 95.8 %
+     - 5
+     - 98.8 %
    * - ``eth_rx_mac``
      - 69
      - 68
      - 98.6 %
      - 0
-     - 
-   * - ``timing_copy``
-     - 16
-     - 16
-     - 100.0 %
-     - 0
-     - 
-   * - ``timing_calib``
-     - 144
-     - 137
-     - 95.1 %
-     - 5
      - 98.6 %
    * - all files
-     - 4,372
-     - 4,268
-     - 97.6 %
+     - 4,628
+     - 4,535
+     - 98.0 %
      - 34
-     - 98.4 %
+     - 98.7 %
 
-Every file meets the bar on the lines that are not waived. On all lines ``gather_veto`` stays below it, and every other file meets it. The unit testbenches alone reach 114 lines of ``gather_veto`` (the top-level testbench 113), 68 of ``eth_rx_mac`` (60) and 16 of ``timing_copy`` (14). The table of every file is in the README.
+Every file meets the bar on the lines that are not waived. On all lines ``gather_veto`` stays below it, and every other file meets it. The table of every file is in the README. The changes of commit 8e4d58e to ``pedestal_baseline``, ``readout_capture`` and ``adc_frontend`` came after this run.
 
 Planted faults
 --------------

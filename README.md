@@ -77,13 +77,6 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 
 | File | Lines | Covered | Coverage |
 |---|---|---|---|
-| `clock` | 397 | 384 | 96.7 %, 96.7 % without the 0 waived lines |
-| `core` | 153 | 153 | 100.0 %, 100.0 % without the 0 waived lines |
-| `eth` | 1109 | 1101 | 99.3 %, 99.3 % without the 0 waived lines |
-| `frontend` | 984 | 960 | 97.6 %, 97.6 % without the 0 waived lines |
-| `readout` | 773 | 771 | 99.7 %, 99.7 % without the 0 waived lines |
-| `top` | 1 | 1 | 100.0 %, 100.0 % without the 0 waived lines |
-| `trigger` | 1211 | 1165 | 96.2 %, 99.0 % without the 34 waived lines |
 | `clock/bit_sync.sv` | 5 | 5 | 100.0 % |
 | `clock/clock_supervisor.sv` | 215 | 202 | 94.0 % |
 | `clock/clock_tree.sv` | 2 | 2 | 100.0 % |
@@ -150,7 +143,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Crossing-number checks.** A neighbour one crossing late is refused at delay target 5 and never enters data mode, a neighbour one crossing early is taken up by the delay line, and an ADC chip or frame lane one whole crossing late is not seen, because the frame word repeats every crossing; the host must set the lane delays (`halo_faults`, `adc_crossing`). `TAG_MISMATCH` cannot be raised from the pins. Bit errors on the ADC data lanes are counted nowhere, as specified, and pass into the trigger words and orbit sums.
 - **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. `domain_resets` sends requests whose preamble is sampled at the first RXC edge after `rst_eth` and after `rst_rx` fall, aimed by a probe of each reset; the first `clk_proc` cycle after `rst_proc` cannot be reached from the pins and is left to the unit testbenches. The compare windows of the reset commands come from the command at the pins and the reset chapter's figures, so a `clk_link` reset 15 `clk_eth` cycles too long fails; the window of a `clk_proc` reset lasts until data begins again, so such a reset a few cycles too long is seen only if it moves the restart to a later orbit, and the model's learning window still takes the `rst_proc` slots from the reset signal. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
 - **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The first-cycle test of the readout unit does not cover the readout buffer of the Ethernet port, and an accept is not driven in exactly the first `clk_proc` cycle after `rst`. `ro_rates` judges the rate over its whole 10.6 ms window and lets up to 16 events arrive in the 1,500 crossings after it, so a shorter dip, or a shortfall smaller than that backlog, is not seen; its burst criterion (2 events waiting, 5 times) was set after its first run. Both rate runs used the short supervisor waits.
-- **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (80.9% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine in an earlier run; in the run of commit a8f2541 every suite passed. `tests/unit/halo/link_reset.sh` and the new Ethernet testbenches of the first cycle are not part of the coverage suites except through `tests/unit/eth/run_tb.sh`. Continuous assignments and instances are not counted.
+- **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (80.9% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine in an earlier run; in the run of commit a8f2541 every suite passed. `tests/unit/halo/link_reset.sh` is not one of the coverage suites. Continuous assignments and instances are not counted.
 - **Planted faults.** 11 rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): among them no parameter commit in the `top` and trigger checks (M007, M067), `tb_proc_timing` passing with the crossing advanced in the wrong slots (M053) and an EHXPLLL model that ignores `STDBY` (M002). Two rows of `rtl/core` are judged by the `top` check although the unit testbenches of `tests/unit/core` see them: M074 fails `tb_reg_decode` when that is run by hand on the fault, and M008, a power-up value of `param_commit`, was not tried there. Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the files of its run, and 32 of the 81 rows are removed. The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine. In the CI table ten rows were retired because their lines are gone and two because they do not build, and the eight rows in use were all caught in the CI run of commit 77c32cc.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. `bcr` and `l1a` are taken at the slot 1 edge with the default `SAMPLE_SLOT` 0 and held one crossing, which leaves 2.84 ns of setup and 13.28 ns of hold with the chapter's assumed figures; a receiver with more than 7.8 ns clock-to-output needs `SAMPLE_SLOT` 2. The budget holds only while both inputs keep their first register in the I/O cell, which the routed images of commits 590a546 and 7e392c5 show and the flow does not check. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
