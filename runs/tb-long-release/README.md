@@ -29,4 +29,4 @@ on the RTL and testbench of commit a8f2541, with every supervisor wait at its re
 
 `capture` stopped at 1,042.347 us on the collision check of the latency buffer: `read of word 1016 in its write cycle is used` in `u_latency_buffer.g_sample[0].u_ram`. The capture reads its rows of the latency buffer in slot 2 and the sample rows are written once a crossing, so a capture read of the row that is being written in that cycle meets the write. The device leaves that read undefined. The capture's stamp check marks a record stale when a row's stamp differs from the crossing it expects, which such a read makes likely but not certain. The short runs do not run `capture`, and the earlier long runs (before the collision check) passed it. The collision was not fixed in this release.
 
-The failure of `recovery_params` is the one found on the RTL of commit 6f5f877 (`runs/tb-long-recovery-params`): the differences are confined to the baseline entries of the crossings around the stop, where the model's learning window and the board's differ for the few crossings between the loss of the bunch clock and the reset of `clk_proc`, and they grow visible only after about 38 orbits of averaging. The cause was not traced further.
+The failure of `recovery_params` is the one found on the RTL of commit 6f5f877 (`runs/tb-long-recovery-params`). The differences lie only at the crossing numbers around the stop and appear about 38 orbits after the recovery, which points at the baseline entries of those crossings, learned by the board and the model from different samples in the crossings between the loss of the bunch clock and the reset of `clk_proc`. That was not shown, and the cause was not traced further.
