@@ -65,7 +65,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | 90% line coverage | met on the lines that are not waived | 4,535 of 4,628 lines (98.0%), 98.7% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 80.9%) | `make coverage` on the RTL of commit a8f2541 |
 | Planted faults on every RTL unit | run, 11 misses listed | 81 rows in the per-file table: 36 caught, 11 missed, 2 shown equivalent, 32 removed (line moved, no build, or lines of the earlier shown-equivalent rows gone); each of the 47 eligible RTL files has a caught or missed row. The CI table: 8 of 8 caught | `runs/mutants-units` (rows M001 to M047 on the files of commit 7119a6a, M048 to M076 on those of commit 1beb18e, M077 to M081 on those of commit c2df51f), CI run of commit 77c32cc |
 | Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit a8f2541, `doc/verification.rst` (Four-state run) |
-| Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of the working tree of commit 7119a6a, `runs/gate` |
+| Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of commit 8e4d58e, `runs/gate` |
 | Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table, most device and board figures assumed; `bcr` and `l1a` at the default `SAMPLE_SLOT` 0 are sampled at the slot 1 edge and held one crossing: 2.84 ns of setup and 13.28 ns of hold (11.16 and 4.97 ns at `SAMPLE_SLOT` 2), latency and accept position unchanged | `doc/interface_timing.rst`, `tests/clock` (`tb_proc_timing`) |
 | Outcome specified wherever requests meet | written, checked by reading | five tables in the interface chapter (Requests that meet): the request buffer and transmit path, the register bridge against resets and its time-out, parameter sets and commits, registers against their logic, timing inputs and readout; each outcome taken from the register and unit chapters or from the RTL where they were silent | `doc/interface.rst` |
 | Access in the first cycle after each reset | met for the ports listed | the reset chapter names the test of every port: unit testbenches of the register bridge, both two-domain FIFOs, the receive reset handshake, the derandomizer and the readout register slave, the halo and trigger link sides (`tests/unit/halo/link_reset.sh`); the top-level `domain_resets` sends requests whose preamble is sampled at the first RXC edge after `rst_eth` and `rst_rx`, and takes its compare windows from the command at the pins | `doc/resets.rst`, `make test` of commit a8f2541 |
@@ -148,7 +148,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. `bcr` and `l1a` are taken at the slot 1 edge with the default `SAMPLE_SLOT` 0 and held one crossing, which leaves 2.84 ns of setup and 13.28 ns of hold with the chapter's assumed figures; a receiver with more than 7.8 ns clock-to-output needs `SAMPLE_SLOT` 2. The budget holds only while both inputs keep their first register in the I/O cell, which the routed images of commits 590a546 and 7e392c5 show and the flow does not check. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
 - **Four-state run.** Icarus cannot read the sources, so the run simulates the RTL as yosys-slang elaborates it, with each `if` and `case` multiplexer written to take the else branch on an unknown select (`runs/fourstate`). It covers power-up and the first reset of each domain only, without register access or traffic on the Ethernet port, and it took 4 to 15 minutes of wall time on the shared machine, by load.
-- **Netlist smoke test.** It runs outside CI, because the Verilator build of the netlist took 19 to 51 minutes on the shared machine, by load, and the whole command 24 minutes. It runs `basic` only, and its probes read the learning window and the crossing number through wire names that synthesis keeps, so a change of those names stops its build. The run printed 364 reads of a block RAM word that the other port wrote on the same edge (word 0 of the baseline tables, words 0 and 16 of the first derandomizer bank, and the entry memory of `eth_req_exec`), The derandomizer reads of the parked address, the baseline window reads and the request buffer reads in `FREE` and `WAIT` are discarded, as their chapters state; the used cases (a baseline read that meets the update or clear of its entry, a capture read that meets its write) now answer the written word or zero. Every RTL run checks block RAM reads against a write of the same word with `rtl/sim/bram_check.sv` and stops on a used one. A baseline learn write that meets the sample's own read of its entry would need the crossing number to step back by one to three crossings; it is not handled and not driven. Across clocks the checker flags a read while the write is pending, as the netlist model does, and a read just after the write edge is caught only by the derandomizer's gap assertion. The netlist model cannot tell discarded reads from used ones. The netlist's DP16KD model (`tests/gate/DP16KD.v`) adds the 36-bit and asynchronous reset modes that synthesis infers for five memories, and it was checked only by writing and reading back 512 words in the 36-bit mode.
+- **Netlist smoke test.** It runs outside CI, because the Verilator build of the netlist took 19 to 51 minutes on the shared machine, by load, and the whole command 24 minutes; because it runs outside CI, a port added to the top-level testbench broke its build unnoticed until the run of commit 8e4d58e (fixed in commit 376b6c1). It runs `basic` only, and its probes read the learning window and the crossing number through wire names that synthesis keeps, so a change of those names stops its build. The run of commit 8e4d58e printed 400 reads of a block RAM word that the other port wrote on the same edge (baseline tables, derandomizer banks and the entry memory of `eth_req_exec`). The derandomizer reads of the parked address, the baseline window reads and the request buffer reads in `FREE` and `WAIT` are discarded, as their chapters state; the used cases (a baseline read that meets the update or clear of its entry, a capture read that meets its write) now answer the written word or zero. Every RTL run checks block RAM reads against a write of the same word with `rtl/sim/bram_check.sv` and stops on a used one. A baseline learn write that meets the sample's own read of its entry would need the crossing number to step back by one to three crossings; it is not handled and not driven. Across clocks the checker flags a read while the write is pending, as the netlist model does, and a read just after the write edge is caught only by the derandomizer's gap assertion. The netlist model cannot tell discarded reads from used ones. The netlist's DP16KD model (`tests/gate/DP16KD.v`) adds the 36-bit and asynchronous reset modes that synthesis infers for five memories, and it was checked only by writing and reading back 512 words in the 36-bit mode.
 - **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request. The readout buffer and the `clk_eth` side of the derandomizer take `rst_eth` through a register of their own, but the derandomizer's `ro_valid` still reaches the buffer's write enables through logic. The frame builder's final-entry and final-word flags lag their index by one cycle; `tb_eth_port` asserts them at the last byte of every entry and word, and a flag set one entry early or lagging two cycles fails it. A flag two cycles late on a final entry is in time and not caught.
 - **Capture** records one crystal per crossing and counts the others as missed. It reads its rows of the latency buffer in slot 2, where the row of the current crossing can be written in the same cycle; the long `capture` test hit such a read (word 1016) and the collision check stopped it. The device leaves that read undefined, and the record is marked stale only if the undefined word's stamp differs from the expected one. Not fixed.
 - **Register copies behind LUT-RAM read ports.** Synthesis folds the read-address register of a LUT RAM into its read port and creates it again without `keep`, so equal copies are merged. The set register of each calibration group's ratio read is kept apart by giving its line a kept input of its own, and the slot bits of each group's gain read address are decoded from the group's own `slot_out` through a LUT, so they cannot be folded; the copy check verifies both and fails on the netlist of commit a042d6b, whose seven gain tables shared one address register.

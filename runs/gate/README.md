@@ -45,3 +45,14 @@ PASS bad input is caught (inverted LUT): run exit 1, 14235 wrong trigger words
 ## Not checked
 
 The readout tests, the host tests other than the monitor reads of `basic`, the resets of single domains and the bunch-clock stop were not run on the netlist. 364 reads of a block RAM word on the edge on which the other port writes it (252 on word 0 of the baseline tables, 12 on words 0 and 16 of the first derandomizer bank, 100 on the entry memory of `eth_req_exec`) were printed by the model in `make gate` and not traced. The first runs printed 325,050, because the model then counted a port of the 36-bit mode with no byte enabled as writing. The halo status fields of `status.txt` are read from the flattened `status` bus of `halo_links` in an order that was not checked against the RTL run.
+
+## Run of commit 8e4d58e
+
+`make gate` on the netlist of commit 8e4d58e (`synth-awash_top-b65399eecbdbc32a`, the synthesis of `runs/pnr-24-8e4d58e`), with `tests/gate/tb_dut.sv` of commit 376b6c1, which ties the new reset probe port to zero. The first attempt on the same netlist failed to build, because the top-level testbench had gained that port and the netlist's `tb_dut` had not. The netlist build took 1,213 s and the test 336 s, on a machine shared with the long testbench run and the planted-fault run.
+
+```
+PASS basic (data path, bunch-counter reset, accepts, drift, monitor counters, on the synthesized netlist): 1.601 ms simulated (18.0 orbits), 336 s wall, 69 pulses, 352 accepts
+5 passed, 0 failed
+```
+
+14,235 trigger words and 3,549 words on each halo link were compared with the model, none wrong. The DP16KD model printed 400 reads of a word that the other port wrote at the same edge: 288 in the baseline tables, 12 in the derandomizer banks and 100 in the request buffer of `eth_req_exec`. These are the reads that the RTL's collision check counts as discarded (their chapters give why); the netlist model cannot tell a discarded read from a used one, and the RTL runs of the same test stop on a used one.
