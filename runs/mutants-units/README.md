@@ -223,3 +223,36 @@ The frame builder, readout builder, calibration, halo read and reset changes of 
 | M081 | `trigger/tc_group.sv:395` | invert_condition | `trigger` | caught | 63 s |
 
 The table now holds 81 rows: 36 caught, 11 missed, 2 equivalent and 32 removed, and each of the 47 eligible RTL files has a caught or missed row. The misses M006 (reset synchronizer one stage early) and M072 (multiplier `CLK1`) left with their lines, so those two gaps are no longer judged by any row.
+
+## Rows after the field-defect fixes
+
+The changes of commits 81b24bb to a8f2541 moved the lines of M019, M020, M036, M063, M065, M069, M071, M074, M080 and M081, which were set to `removed`; M074, moved to the `core` check that sees it (commit 5199fd6), had been caught there in a run without `--record` before its line moved. `draw --per-file --seed 15` added M082 to M091. The rows whose testbench gaps were closed in this series (M002, M004, M007, M008, M012, M013, M049, M053, M066, M067) ran again with the new rows, on the files of commit f47802e, whose RTL is that of commit 8e4d58e:
+
+```
+python3 scripts/mutants.py --table tests/mutants/units.csv run --only M082 M083 M084 M085 M086 M087 M088 M089 M090 M091 M002 M004 M007 M008 M012 M013 M049 M053 M066 M067 --jobs 4 --record
+```
+
+| Row | File and line | Operator | Check | Result | Time |
+|---|---|---|---|---|---|
+| M002 | `clock/clock_tree.sv:54` | constant | `clock` | caught (`tb_clock_recovery`) | 850 s |
+| M004 | `clock/divider_sync.sv:31` | constant | `clock` | caught (`tb_clock_recovery`) | 857 s |
+| M007 | `core/awash_core.sv:214` | bit_index | `top` | caught (`cable_sweep_a`, the commit never switched) | 1,028 s |
+| M008 | `core/param_commit.sv:27` | constant | `core` | caught (`tb_param_commit`) | 133 s |
+| M012 | `eth/eth_link.sv:122` | constant | `eth` | caught (`tb_eth_link`) | 125 s |
+| M013 | `eth/eth_mdio.sv:39` | constant | `eth` | caught (`tb_eth_port`) | 68 s |
+| M049 | `eth/eth_regs.sv:155` | relational | `eth` | caught (`tb_eth_port`) | 71 s |
+| M053 | `clock/proc_timing.sv:88` | invert_condition | `clock` | caught (`tb_proc_timing`) | 83 s |
+| M066 | `readout/readout_derandomizer.sv:76` | constant | `readout` | caught (handshake monitor) | 57 s |
+| M067 | `trigger/gather_veto.sv:114` | constant | `trigger` | caught (`copy_done` check) | 44 s |
+| M082 | `core/reg_decode.sv:122` | constant | `core` | caught | 82 s |
+| M083 | `eth/eth_req_exec.sv:107` | constant | `eth` | caught | 96 s |
+| M084 | `eth/eth_ro_buffer.sv:46` | constant | `eth` | missed, then set to equivalent | 129 s |
+| M085 | `frontend/pedestal_baseline.sv:355` | constant | `frontend` | caught | 367 s |
+| M086 | `readout/readout_capture.sv:123` | bit_index | `readout` | missed | 113 s |
+| M087 | `readout/readout_ram.sv:79` | invert_condition | `readout` | caught | 54 s |
+| M088 | `trigger/halo_link_io.sv:75` | bit_index | `halo` | caught | 312 s |
+| M089 | `trigger/halo_links.sv:494` | arithmetic | `halo` | missed, then set to equivalent | 2,037 s |
+| M090 | `trigger/halo_receiver.sv:292` | constant | `halo` | missed | 2,092 s |
+| M091 | `trigger/tc_group.sv:437` | bit_index | `trigger` | caught | 42 s |
+
+Every miss of the earlier runs is now caught. M084 switches off the simulation-only collision check of the readout buffer, which leaves the image unchanged, and M089 widens a select that the assignment truncates back to the same six bits; both are set to `equivalent` and M092 and M093 were drawn for their files (`draw --per-file --seed 19`). The two misses are gaps of their testbenches. M086 drops the fourth crystal group from the count of crystals that a capture sees in a crossing, which feeds `CAPTURE_MISSED`: the readout unit testbench does not flag crystals of that group together with others, and the top-level `capture` test runs only in the long run. M090 keeps `observe_ok` set when the detected offset changes during the observation of a halo receiver's scan: the halo testbench's lines hold their offset through every observation, so no scan meets a moving offset.
