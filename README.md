@@ -63,7 +63,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Readout at 100 kHz, about 22 MB/s | met in simulation | 21.60 MB/s of event data measured on the RGMII pins for 1,062 Poisson accepts at 100.0 kHz (bound 21.598 MB/s from 216 bytes per drawn accept), 1,062 of 1,062 events exact, highest derandomizer occupancy 334 words, no busy; with three host stalls busy rose in each, 144 of 1,025 accepts were withheld, 881 of 881 events exact, occupancy 13,708 of 15,360 words, busy fraction 0.150; no lost, dropped or too-old event | `runs/tb-readout-rates`, `runs/tb-readout-stalls`, RTL of commit 81b24bb |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
 | 90% line coverage | met on the lines that are not waived | 4,535 of 4,628 lines (98.0%), 98.7% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 80.9%) | `make coverage` on the RTL of commit a8f2541 |
-| Planted faults on every RTL unit | run, 11 misses listed | 81 rows in the per-file table: 36 caught, 11 missed, 2 shown equivalent, 32 removed (line moved, no build, or lines of the earlier shown-equivalent rows gone); each of the 47 eligible RTL files has a caught or missed row. The CI table: 8 of 8 caught | `runs/mutants-units` (rows M001 to M047 on the files of commit 7119a6a, M048 to M076 on those of commit 1beb18e, M077 to M081 on those of commit c2df51f), CI run of commit 77c32cc |
+| Planted faults on every RTL unit | run, 2 misses listed | 93 rows in the per-file table: 43 caught, 2 missed, 4 shown equivalent, 42 removed (line moved, no build, or lines of earlier equivalent rows gone), M092 and M093 drawn last and run as below; every earlier miss (M002, M004, M007, M008, M012, M013, M049, M053, M066, M067) is now caught. The CI table: 8 rows in use, 2 set to equivalent in this series (M021, M022) | `runs/mutants-units` (the latest rows on the files of commit f47802e), CI run as below |
 | Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit a8f2541, `doc/verification.rst` (Four-state run) |
 | Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of commit 8e4d58e, `runs/gate` |
 | Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table, most device and board figures assumed; `bcr` and `l1a` at the default `SAMPLE_SLOT` 0 are sampled at the slot 1 edge and held one crossing: 2.84 ns of setup and 13.28 ns of hold (11.16 and 4.97 ns at `SAMPLE_SLOT` 2), latency and accept position unchanged | `doc/interface_timing.rst`, `tests/clock` (`tb_proc_timing`) |
@@ -144,7 +144,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. `domain_resets` sends requests whose preamble is sampled at the first RXC edge after `rst_eth` and after `rst_rx` fall, aimed by a probe of each reset; the first `clk_proc` cycle after `rst_proc` cannot be reached from the pins and is left to the unit testbenches. The compare windows of the reset commands come from the command at the pins and the reset chapter's figures, so a `clk_link` reset 15 `clk_eth` cycles too long fails; the window of a `clk_proc` reset lasts until data begins again, so such a reset a few cycles too long is seen only if it moves the restart to a later orbit, and the model's learning window still takes the `rst_proc` slots from the reset signal. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
 - **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The first-cycle test of the readout unit does not cover the readout buffer of the Ethernet port, and an accept is not driven in exactly the first `clk_proc` cycle after `rst`. `ro_rates` judges the rate over its whole 10.6 ms window and lets up to 16 events arrive in the 1,500 crossings after it, so a shorter dip, or a shortfall smaller than that backlog, is not seen; its burst criterion (2 events waiting, 5 times) was set after its first run. Both rate runs used the short supervisor waits.
 - **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (80.9% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine in an earlier run; in the run of commit a8f2541 every suite passed. `tests/unit/halo/link_reset.sh` is not one of the coverage suites. Continuous assignments and instances are not counted.
-- **Planted faults.** 11 rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): among them no parameter commit in the `top` and trigger checks (M007, M067), `tb_proc_timing` passing with the crossing advanced in the wrong slots (M053) and an EHXPLLL model that ignores `STDBY` (M002). Two rows of `rtl/core` are judged by the `top` check although the unit testbenches of `tests/unit/core` see them: M074 fails `tb_reg_decode` when that is run by hand on the fault, and M008, a power-up value of `param_commit`, was not tried there. Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the files of its run, and 32 of the 81 rows are removed. The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine. In the CI table ten rows were retired because their lines are gone and two because they do not build, and the eight rows in use were all caught in the CI run of commit 77c32cc.
+- **Planted faults.** Two rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): M086 (the fourth crystal group left out of the count that feeds `CAPTURE_MISSED`, whose top-level test runs only in the long run) and M090 (a halo receiver's observation that keeps `observe_ok` when the offset moves, which no halo case drives). Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the files of its run; 42 of the 93 rows are removed. The draw takes lines under `ifndef SYNTHESIS` too, so it can plant a fault in a simulation-only check (M084, set to equivalent). The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine, and a missed halo row takes about 35 minutes. In the CI table M021 (a multiplier reset input that resets no register) and M022 (a power-up value that is never read) were shown equivalent in this series and M023 drawn; the eight rows in use are judged by every CI run.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. `bcr` and `l1a` are taken at the slot 1 edge with the default `SAMPLE_SLOT` 0 and held one crossing, which leaves 2.84 ns of setup and 13.28 ns of hold with the chapter's assumed figures; a receiver with more than 7.8 ns clock-to-output needs `SAMPLE_SLOT` 2. The budget holds only while both inputs keep their first register in the I/O cell, which the routed images of commits 590a546 and 7e392c5 show and the flow does not check. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
 - **Four-state run.** Icarus cannot read the sources, so the run simulates the RTL as yosys-slang elaborates it, with each `if` and `case` multiplexer written to take the else branch on an unknown select (`runs/fourstate`). It covers power-up and the first reset of each domain only, without register access or traffic on the Ethernet port, and it took 4 to 15 minutes of wall time on the shared machine, by load.
