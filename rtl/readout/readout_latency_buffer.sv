@@ -134,7 +134,7 @@ module readout_latency_buffer
   logic [FLAG_COLUMNS*18-1:0]   flag_rdata;
 
   for (genvar i = 0; i < SAMPLE_COLUMNS; i++) begin : g_sample
-    readout_ram u_ram (
+    readout_ram #(.CHECK(1'b0)) u_ram (
       .write_clk   (clk),
       .write_en    (sample_we),
       .write_addr  (sample_waddr),
@@ -148,7 +148,7 @@ module readout_latency_buffer
   end
 
   for (genvar i = 0; i < FLAG_COLUMNS; i++) begin : g_flag
-    readout_ram u_ram (
+    readout_ram #(.CHECK(1'b0)) u_ram (
       .write_clk   (clk),
       .write_en    (flag_we),
       .write_addr  (flag_waddr),
@@ -185,6 +185,15 @@ module readout_latency_buffer
     capture_pipe <= {capture_pipe[2:0], capture_grant};
   end
 
+  // A capture read that meets the write of its row at the same edge is undefined in the
+  // blocks, so its flag stamp is replaced by BAD_STAMP, which makes the capture mark the
+  // record stale.
+  logic [1:0] collide_pipe = '0;
+
+  always_ff @(posedge clk)
+    collide_pipe <= {collide_pipe[0], capture_pipe[0] && ((sample_we && read_addr_sample == sample_waddr)
+                                                          || (flag_we && read_addr_flag == flag_waddr))};
+
   (* keep *) always_ff @(posedge clk)
     if (capture_grant)
       for (int c = 0; c < NUM_CHANNELS; c++)
@@ -207,7 +216,7 @@ module readout_latency_buffer
     end
     if (capture_pipe[2]) begin
       capture_sample_stamp_q <= sample_q[CODE_BITS +: 12];
-      capture_flag_stamp_q   <= flag_q[FLAG_BITS +: 10];
+      capture_flag_stamp_q   <= collide_pipe[1] ? BAD_STAMP : flag_q[FLAG_BITS +: 10];
     end
   end
 
@@ -235,5 +244,21 @@ module readout_latency_buffer
       capture_flag_stamp   <= capture_flag_stamp_q;
     end
   end
+
+`ifndef SYNTHESIS
+  // both memories are checked here rather than in readout_ram, so that a capture read
+  // replaced by BAD_STAMP counts as discarded
+  bram_check #(.ADDR_BITS(10), .USE_DELAY(1)) u_sample_check (
+    .write_clk (clk), .write_en (sample_we), .write_addr (sample_waddr),
+    .read_clk  (clk), .read_en  (read_sample), .read_addr (read_addr_sample),
+    .used      (!collide_pipe[0])
+  );
+
+  bram_check #(.ADDR_BITS(10), .USE_DELAY(1)) u_flag_check (
+    .write_clk (clk), .write_en (flag_we), .write_addr (flag_waddr),
+    .read_clk  (clk), .read_en  (read_flag), .read_addr (read_addr_flag),
+    .used      (!collide_pipe[0])
+  );
+`endif
 
 endmodule
