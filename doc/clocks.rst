@@ -400,7 +400,7 @@ Each crossing is then matched by destination register and launching clock to one
 
 Arrival is the routed delay plus 0.395 ns clock-to-output and 0.180 ns per logic level, the worst speed-8 figures of the Trellis timing database. The 3.0 ns taken from the held slot transfers is an assumed phase between ``clk_proc`` and ``clk_link``. The routed clock paths give a lag of ``clk_link`` of about 5.6 ns instead (see Phase of clk_link below), which leaves the transfers from ``clk_link`` to ``clk_proc`` less than the check allows. The check does not see the protocol around a crossing, such as the data of a handshake being held while the request travels, which the unit documents and testbenches cover.
 
-The routed images of commit 8e4d58e (``runs/pnr-24-8e4d58e``, four seeds, static placer, router2, no allow-fail option) give 159 crossings of 497 bits on every seed, all of them matched, and 93 checked against a bound, all inside it. The table gives, for each structure with an arrival bound, the largest arrival on each of seeds 1 to 4 and the register of the largest. ``scripts/cdc_report.py`` writes the full list for every run (``crossings-seed<N>.md`` of ``make full``).
+The routed images of commit 4350c6d, whose RTL is that of the landing (``runs/pnr-25-4350c6d``, four seeds, static placer, router2, no allow-fail option), give 159 crossings of 497 bits on every seed, all of them matched, and 93 checked against a bound, all inside it. The table gives, for each structure with an arrival bound, the largest arrival on each of seeds 1 to 4 and the register of the largest. ``scripts/cdc_report.py`` writes the full list for every run (``crossings-seed<N>.md`` of ``make full``).
 
 .. list-table::
    :header-rows: 1
@@ -410,30 +410,30 @@ The routed images of commit 8e4d58e (``runs/pnr-24-8e4d58e``, four seeds, static
      - Largest arrival on seeds 1 / 2 / 3 / 4 against its bound (ns)
    * - held slot transfer, ``clk_proc`` to ``clk_link``
      - 80
-     - 3.18 / 3.72 / 3.35 / 3.46 of 5.32 (trigger link word ``trig_d``)
+     - 3.31 / 3.32 / 3.01 / 4.10 of 5.32 (trigger link word ``trig_d``)
    * - held slot transfer, ``clk_link`` to ``clk_proc``
      - 114
-     - 1.73 / 1.77 / 1.62 / 1.54 of 5.32 (halo receiver ``det_offset``)
+     - 1.94 / 1.68 / 2.43 / 2.08 of 5.32 (halo receiver ``det_offset``)
    * - handshake, held data, ``clk_proc`` to ``clk_eth``
      - 35
-     - 2.39 / 1.91 / 2.21 / 2.47 of 8.00 (bridge ``tag_match``)
+     - 2.34 / 2.69 / 2.15 / 2.30 of 8.00 (bridge ``eth_rsp``)
    * - handshake, held data, ``clk_eth`` to ``clk_proc``
      - 69
-     - 1.74 / 1.61 / 1.62 / 1.54 of 8.32 (bridge ``answer_tag``)
+     - 1.46 / 1.69 / 1.80 / 1.64 of 8.32 (bridge ``proc_wdata``)
    * - Gray-coded FIFO pointers, derandomizer
      - 30
-     - 1.32 / 1.36 / 1.32 / 1.65 of 8.32 (read pointer into ``clk_proc``)
+     - 1.80 / 1.59 / 2.19 / 1.20 of 8.32 and 8.00
    * - Gray-coded FIFO pointers, receive FIFO
      - 10
-     - 1.12 / 1.13 / 1.33 / 1.31 of 8.00
+     - 1.13 / 1.42 / 1.28 / 1.38 of 8.00
    * - FIFO memory behind Gray-coded pointers, receive FIFO
      - 11
      - 0.51 on every seed, of 8.00
    * - gearing reset while the edge clock is stopped
      - 38
-     - 6.66 / 6.94 / 6.20 / 6.18 of 64.00 (ADC lane I/O cells)
+     - 6.57 / 6.38 / 6.86 / 5.68 of 64.00 (ADC lane I/O cells)
 
-The bound of the held slot transfers from ``clk_link`` to ``clk_proc`` assumes the phase of 3.0 ns. With the lag that the routed clock paths give (Phase of clk_link below) they have 2.57 ns, and the largest arrival above leaves 0.80 to 1.03 ns of it for the cell delays, phase error and jitter that no tool models.
+The bound of the held slot transfers from ``clk_link`` to ``clk_proc`` assumes the phase of 3.0 ns. With the lag that the routed clock paths give (Phase of clk_link below) they have 2.57 ns, and the largest arrival above leaves 0.14 ns of it on seed 3 and 0.49 to 0.89 ns on the other seeds for the cell delays, phase error and jitter that no tool models.
 
 Phase of clk_link
 ~~~~~~~~~~~~~~~~~

@@ -51,14 +51,14 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 
 | Requirement | State | Figure | Source |
 |---|---|---|---|
-| Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-24-8e4d58e` |
+| Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-25-4350c6d` |
 | RTL equal to the bit-exact model on every testbench word | met on the runs made | 226,132 trigger words and 677,240 halo words compared with no mismatch, every readout record matched to its accept with the accepted crossing; 77 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in `make test` of commit a8f2541; `doc/verification.rst` (Results) |
 | At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
 | At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
 | Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
 | Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation for one PLL retry, open for two | long `clock_stop` (10 ms stop, real waits, PLL relock at 15 ms, so one PLL retry): control words in 400,541 of 400,690 slots during the stop (the others are single slots 2,690 apart, where the holdover clock runs 372 ppm slow), the register port answered every poll, trigger data back 238.25 orbits and halo data 241.25 orbits after the clock returned, 296,835 trigger words and 281,541 words per halo link then equal to the model at the same latency. `tests/clock`: 21.0 ms to the release with one retry (249.6 orbits to aligned output), two retries 477 orbits | `runs/tb-long-clock-stop` (RTL of commit a78eb0e), `tests/clock` (`tb_recovery_budget`) |
-| Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on the committed seed 1 and on seeds 3 and 4, not on seed 2 | seeds 1, 2, 3 and 4: `clk_proc` 121.83, 124.56, 123.21 and 128.04 MHz (met on all four, seed 1 with 0.108 ns of slack), `clk_eth` 142.73, 122.26, 151.13 and 132.63 MHz (seed 2 misses by 0.179 ns), `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds (159 crossings, 93 against a bound); `make full` exits 0 | `make full` of commit 8e4d58e, `runs/pnr-24-8e4d58e` |
-| 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,727 LUT4 and carry, 44,622 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-24-8e4d58e` |
+| Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on all four seeds | seeds 1, 2, 3 and 4: `clk_proc` 122.01, 128.98, 132.05 and 120.66 MHz (committed seed 1 with 0.120 ns of slack, seed 4 with 0.028 ns), `clk_eth` 137.46, 125.99, 148.06 and 136.99 MHz, `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds (159 crossings, 93 against a bound); `make full` exits 0 | `make full` of commit 4350c6d, whose RTL is that of the landing, `runs/pnr-25-4350c6d` |
+| 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,756 LUT4 and carry, 44,624 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-25-4350c6d` |
 | Readout event words compared with the model | met in simulation | every record of the short run matched to its accept and every full event compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets; the readout unit testbench adds a capture read during its write (`capture_race`), rows with stale stamps (`stale_rows`, which fails with the row stamp check removed) and accesses in the first cycle after each reset (`first_cycle`) | `make test` of commit a8f2541, `tests/unit/readout/run.sh` (55 passed on the RTL of commit 8e4d58e) |
 | Readout at 100 kHz, about 22 MB/s | met in simulation | 21.60 MB/s of event data measured on the RGMII pins for 1,062 Poisson accepts at 100.0 kHz (bound 21.598 MB/s from 216 bytes per drawn accept), 1,062 of 1,062 events exact, highest derandomizer occupancy 334 words, no busy; with three host stalls busy rose in each, 144 of 1,025 accepts were withheld, 881 of 881 events exact, occupancy 13,708 of 15,360 words, busy fraction 0.150; no lost, dropped or too-old event | `runs/tb-readout-rates`, `runs/tb-readout-stalls`, RTL of commit 81b24bb |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
@@ -126,9 +126,9 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 
 ## Known issues
 
-- **Closure margin.** `make full` of commit 8e4d58e meets `clk_proc` on all four seeds and every clock on the committed seed 1 and on seeds 3 and 4, which is the release condition of the flow, but the committed seed meets `clk_proc` by 0.108 ns only (121.83 MHz), and seed 2 misses `clk_eth` by 0.179 ns (`runs/pnr-24-8e4d58e`). The worst paths left are spread over the ADC aligner's scan registers, the receive parser's clear, the request buffer's header load, the trigger veto counters and the filter's coefficient write strobes, mostly route and two of them single register-to-register routes of 7.6 to 7.7 ns. Over the eleven full runs of the closing series (`runs/pnr-14-ec5d295` to `runs/pnr-24-8e4d58e`) each change moved the limit to another unit, and the run of commit a8f2541 missed `clk_proc` on every seed (`runs/pnr-23-a8f2541`), so a commit that changes the RTL can fail on the committed seed and needs its own `make full`.
+- **Closure margin.** `make full` of commit 4350c6d, whose RTL is that of the landing, meets every clock on all four seeds (`runs/pnr-25-4350c6d`), but with little margin: the committed seed meets `clk_proc` by 0.120 ns (the capture's state register enabling the clearing of its samples, one 4.39 ns arc) and seed 4 by 0.028 ns (the output adder of a filter channel), and seed 2 meets `clk_eth` by 0.063 ns. Over the twelve full runs of the closing series (`runs/pnr-14-ec5d295` to `runs/pnr-25-4350c6d`) each change moved the limit to another unit, and the run of commit a8f2541 missed `clk_proc` on every seed (`runs/pnr-23-a8f2541`), so a commit that changes the RTL can fail on the committed seed and needs its own `make full`.
 - **Floorplan.** The flow fixes the 80 pedestal tables, the 100 filter multipliers and the three divider phase samples at sites before placement (`flow/sites.py`, floorplan chapter); all other cells are placed freely. The region constraints of `flow/floorplan.py` do not legalize under either placer as a full set, and the two small regions stalled the static placer on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`), so `make full` uses none of them. The fixed filter rows spread the channels along the whole width of the die, so every signal to them must go from a register to a register across it.
-- **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit 8e4d58e, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-24-8e4d58e`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
+- **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit 4350c6d, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-25-4350c6d`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
 - **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link` (see Phase of `clk_link`). The derandomizer's block RAM crossing is bounded in cycles (a word is read at the earliest 9 `clk_eth` cycles after its write, asserted in every simulation, 16 seen) and not in routed delay. The clocks chapter lists every path that no tool checks and where each is bounded instead.
 - **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives 20.9 crossings. The limit then holds only if that crossing counts as cable.
 - **Recovery after two PLL retries.** The first lock wait of a recovery is 5 ms, a quarter of the lock time-out, and every retry waits the full 20 ms. With the assumed PLL lock time of 15 ms (the family data sheet's figure, not checked against a copy of it), a recovery that needs one retry releases `rst_proc` 21.0 ms after the clock returns and reaches aligned output after 249.6 orbits (`tests/clock`, `tb_recovery_budget`). Two retries take 42.4 ms (477 orbits), which no choice of waits can bring under 300 orbits with two full lock times. A PLL that locks between 5 and 15 ms always takes one retry. After the last retry the supervisor waits without further PLL resets until the bunch clock is lost and found again or the host restarts it. The top-level PLL model locks at every attempt, so retries are shown only in `tests/clock`.
@@ -155,7 +155,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Halo edge crystals without the pipeline register.** In `halo_links` the edge crystals of channels `3g + 2` bypass `ecal_pipe`, which the encoder does not need, because it reads them only in slots 0 and 1 of the next crossing. The bypass is kept so that both users of `ecal` follow one rule, and it leaves a route across the die from register to register without the pipeline register. No run has shown that route near its limit (design review table, C5).
 - **Frontend testbench gaps.** The frontend testbench does not check the frame error counters after a loss of cleaner lock, and no eye in it reaches the last tap, so the wait state before the registered eye check is not exercised. A `monitor_on` that is not cleared on cleaner loss passes it (design review table, C6).
 - **Register answer bounds.** Each block's answer bound is given in the structure chapter (12 cycles at most, the baseline table read, against the decoder's window of 16) and checked by a checker bound to `reg_decode` in the top-level testbench and by `block_bounds` of `tb_reg_decode`. The bounds are written in both testbenches and must be kept equal to the chapter by hand.
-- **Phase of `clk_link`.** The link PLL takes the bunch clock over general routing and the ADC PLL on its dedicated input, so `clk_link` lags `clk_proc` by 5.5 to 5.75 ns in the routed arcs, not the 3.0 ns that the crossing check assumes (clocks chapter, Phase of clk_link; design review D7). The transfers from `clk_link` to `clk_proc` then have at most 2.57 ns; the largest arrivals of commit a042d6b leave 0.42 to 0.96 ns for cell delays, phase error and jitter, which no tool checks.
+- **Phase of `clk_link`.** The link PLL takes the bunch clock over general routing and the ADC PLL on its dedicated input, so `clk_link` lags `clk_proc` by 5.5 to 5.75 ns in the routed arcs, not the 3.0 ns that the crossing check assumes (clocks chapter, Phase of clk_link; design review D7). The transfers from `clk_link` to `clk_proc` then have at most 2.57 ns; the largest arrivals of commit 4350c6d leave 0.14 ns on seed 3 and 0.49 to 0.89 ns on the other seeds for cell delays, phase error and jitter, which no tool checks, while the crossing check, with the assumed phase, allows 5.32 ns.
 - **PLL settings.** The loop filter attributes and `PLLRST_ENA` of the four PLLs follow the Trellis PLL generator, as does the model's reading of `RST` and `STDBY`. Neither was compared with the device (design review D6).
 - **Bunch counter after a reset.** The count restarts from zero at the release of `rst_proc`, so the first bunch-counter reset moves it and the counter locks at the second, one orbit later than the recovery budget counts. With that orbit the budget is 22.47 ms (252.7 orbits) with one PLL retry, inside 300. Shown by a simulation of `proc_timing` alone, not by a committed test (design review D8).
 - **CI time** was 20 minutes 25 seconds for a run of `.ci/run` in a fresh clone of commit 77c32cc with an empty HOME, four jobs, on a machine shared with a planted-fault run of four jobs, so 25 s over the aim of 20 minutes under that load; it passed, with the copy check of the ten reset synchronizers and the CI table of planted faults (8 of 8 caught, M019 and M020 among them). An earlier run of commit ec5d295 beside one long simulation took 14 minutes 43 seconds. The commits after 77c32cc change the status columns of the planted-fault tables, run records and documents only.
