@@ -64,7 +64,7 @@ Review of the plan
      - minor
      - Per-channel timing units would use 20 multipliers, and some RAM counts do not divide by 20.
      - Seven calibration groups with two multipliers each. Shared coefficient memories.
-     - Utilization of the full image against the unit table: 44,727 LUT4 and carry, 44,622 flip-flops, 901 LUT RAM, 121 DP16KD and 114 MULT18X18D against 52,200 LUTs, 142 RAMs and 114 multipliers (``runs/pnr-24-8e4d58e``). The 80 pedestal tables and the 100 filter multipliers are placed at fixed sites by the flow.
+     - Utilization of the full image against the unit table: 44,756 LUT4 and carry, 44,624 flip-flops, 901 LUT RAM, 121 DP16KD and 114 MULT18X18D against 52,200 LUTs, 142 RAMs and 114 multipliers (``runs/pnr-25-4350c6d``). The 80 pedestal tables and the 100 filter multipliers are placed at fixed sites by the flow.
 
 Second review of the plan
 -------------------------
@@ -150,7 +150,7 @@ Found during the specification work
      - major
      - nextpnr reports zero delay on the clock side of the divider phase-check path, because it does not model edge-clock and divider insertion delay, so the routed skew bound cannot be checked from its report.
      - The bound is derived by hand from the routed data and clock delays with an assumed figure for the unmodelled cells, and the flow fixes the three sampling registers beside their dividers before placement (``flow/sites.py``), which region constraints could not do without stalling the static placer.
-     - Bound derived in the clock chapter (Skew bound) from the routed delays, with an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, and checked on every routed seed by ``scripts/cdc_report.py``. With the fixed sites all three samples are inside their windows on all four seeds of commit 8e4d58e (2.66, 2.79 and 2.66 ns against windows of 2.40 to 3.40 and 2.55 to 3.55 ns, ``runs/pnr-24-8e4d58e``). Met under the assumed insertion delay, which no tool of the flow checks.
+     - Bound derived in the clock chapter (Skew bound) from the routed delays, with an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, and checked on every routed seed by ``scripts/cdc_report.py``. With the fixed sites all three samples are inside their windows on all four seeds of commit 4350c6d (2.66, 2.79 and 2.66 ns against windows of 2.40 to 3.40 and 2.55 to 3.55 ns, ``runs/pnr-25-4350c6d``). Met under the assumed insertion delay, which no tool of the flow checks.
 
 Review of the changes for timing closure
 ----------------------------------------
@@ -259,7 +259,7 @@ The behaviour that a board in the experiment would show, and the faults that the
    * - D7
      - major
      - The clocks chapter assumed ``clk_link`` 3.0 ns behind ``clk_proc``. The routed clock paths give 5.5 to 5.75 ns, because the link PLL takes the bunch clock over general routing, which leaves the transfers from ``clk_link`` to ``clk_proc`` less time than the crossing check allows.
-     - Open. The largest arrivals of those transfers leave 0.42 to 0.96 ns for cell delays, phase error and jitter; a reference with a known delay for the link PLL would remove the difference.
+     - Open. The largest arrivals of those transfers leave 0.14 ns on one seed and 0.49 to 0.89 ns on the others of commit 4350c6d for cell delays, phase error and jitter (``runs/pnr-25-4350c6d``); a reference with a known delay for the link PLL would remove the difference.
      - Clocks chapter (Phase of clk_link), from the routed arcs of ``runs/pnr-18-7e392c5``.
    * - D8
      - minor

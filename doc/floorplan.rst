@@ -109,7 +109,7 @@ The unit regions fail because they overlap and are too full. The pedestal, filte
 Placement of the units
 ----------------------
 
-In the full run of commit a042d6b (``runs/pnr-20-a042d6b``, seed 1) the placer arranges the units along the data flow. For each unit the table gives the range of columns and the range of rows that hold its tiles in the placement picture once the outer tenth on either side is left out. Seed 1 of commit a95bf84 (``runs/pnr-17-a95bf84``) shows the same arrangement, every unit within six tiles of these bounds except the other core logic, which spreads further to the right, and seed 1 of commit 8e4d58e (``runs/pnr-24-8e4d58e``, the picture below) shows it too when the two pictures are compared by eye.
+In the full run of commit a042d6b (``runs/pnr-20-a042d6b``, seed 1) the placer arranges the units along the data flow. For each unit the table gives the range of columns and the range of rows that hold its tiles in the placement picture once the outer tenth on either side is left out. Seed 1 of commit a95bf84 (``runs/pnr-17-a95bf84``) shows the same arrangement, every unit within six tiles of these bounds except the other core logic, which spreads further to the right, and seeds 1 of commits 8e4d58e and 4350c6d (``runs/pnr-24-8e4d58e``, ``runs/pnr-25-4350c6d``, the latter below) show it too when the pictures are compared by eye.
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +163,8 @@ In the full run of commit a042d6b (``runs/pnr-20-a042d6b``, seed 1) the placer a
      - 27 to 65
      - in the middle of the die
 
-The two left corners stay almost empty, apart from the filter channels of row 10 and the pedestal tables of row 82. The worst paths of the last full run are spread over the ADC aligner, the Ethernet port, the trigger veto counters and the filter's coefficient write strobes (``runs/pnr-24-8e4d58e``).
+The two left corners stay almost empty, apart from the filter channels of row 10 and the pedestal tables of row 82. The worst paths of the last full run are the capture's state register, a filter channel's output adder and the derandomizer's handshake into the readout buffer (``runs/pnr-25-4350c6d``).
 
 .. figure:: floorplan-placement.png
 
-   Placement of seed 1 of the full run of commit 8e4d58e (``runs/pnr-24-8e4d58e``), one colour per unit: ADC receiver blue, pedestal orange, filter green, calibration red, halo links purple, gather and veto brown, trigger links pink, readout olive, Ethernet cyan, clock block black, other grey.
+   Placement of seed 1 of the full run of commit 4350c6d (``runs/pnr-25-4350c6d``), one colour per unit: ADC receiver blue, pedestal orange, filter green, calibration red, halo links purple, gather and veto brown, trigger links pink, readout olive, Ethernet cyan, clock block black, other grey.

@@ -864,7 +864,7 @@ Coverage run
      - 34
      - 98.7 %
 
-Every file meets the bar on the lines that are not waived. On all lines ``gather_veto`` stays below it, and every other file meets it. The table of every file is in the README. The changes of commit 8e4d58e to ``pedestal_baseline``, ``readout_capture`` and ``adc_frontend`` came after this run.
+Every file meets the bar on the lines that are not waived. On all lines ``gather_veto`` stays below it, and every other file meets it. The table of every file is in the README. The changes of commits 8e4d58e and cf89f4a to ``pedestal_baseline``, ``readout_capture``, ``adc_frontend`` and ``readout_latency_buffer`` came after this run.
 
 Planted faults
 --------------

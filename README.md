@@ -73,7 +73,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 
 ### Line coverage per RTL file
 
-Verilator line coverage of the top-level testbench and every unit testbench, merged (`make coverage`, RTL of commit a8f2541, 139 simulations of ten suites, every suite exited 0, 2,162 s for the longest suite on a shared machine). Packages have no instrumented line. The lines of the five functions in `tests/coverage/waivers.csv` count as not covered in the first figure of the last column and are left out of the figure after the comma. Commit 8e4d58e changed `pedestal_baseline`, `readout_capture` and `adc_frontend` after this run and was not measured.
+Verilator line coverage of the top-level testbench and every unit testbench, merged (`make coverage`, RTL of commit a8f2541, 139 simulations of ten suites, every suite exited 0, 2,162 s for the longest suite on a shared machine). Packages have no instrumented line. The lines of the five functions in `tests/coverage/waivers.csv` count as not covered in the first figure of the last column and are left out of the figure after the comma. Commits 8e4d58e and cf89f4a changed `pedestal_baseline`, `readout_capture`, `adc_frontend` and `readout_latency_buffer` after this run and were not measured.
 
 | File | Lines | Covered | Coverage |
 |---|---|---|---|
@@ -132,7 +132,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link` (see Phase of `clk_link`). The derandomizer's block RAM crossing is bounded in cycles (a word is read at the earliest 9 `clk_eth` cycles after its write, asserted in every simulation, 16 seen) and not in routed delay. The clocks chapter lists every path that no tool checks and where each is bounded instead.
 - **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives 20.9 crossings. The limit then holds only if that crossing counts as cable.
 - **Recovery after two PLL retries.** The first lock wait of a recovery is 5 ms, a quarter of the lock time-out, and every retry waits the full 20 ms. With the assumed PLL lock time of 15 ms (the family data sheet's figure, not checked against a copy of it), a recovery that needs one retry releases `rst_proc` 21.0 ms after the clock returns and reaches aligned output after 249.6 orbits (`tests/clock`, `tb_recovery_budget`). Two retries take 42.4 ms (477 orbits), which no choice of waits can bring under 300 orbits with two full lock times. A PLL that locks between 5 and 15 ms always takes one retry. After the last retry the supervisor waits without further PLL resets until the bunch clock is lost and found again or the host restarts it. The top-level PLL model locks at every attempt, so retries are shown only in `tests/clock`.
-- **Long run.** `make tb-long` was run as a whole on the RTL of commit a8f2541 (`runs/tb-long-release`): 74 passed and 2 failed. `clock_stop` passed with trigger data back 238.25 orbits after the clock returned, and every other long test passed except two. `recovery_params` recovers in time and passes its host check but fails the compare on 42 of 293,269 trigger words and on halo words, all at the crossing numbers around its clock stop from about 38 orbits after the recovery; the cause was not traced. `capture` was stopped by the block RAM collision check: a capture read of the latency buffer met the write of the same row (see Capture). The landed RTL of commit 8e4d58e differs from a8f2541 by register-path changes of three units and was not run long. A long test takes 3 to 85 minutes on this machine.
+- **Long run.** `make tb-long` was run as a whole on the RTL of commit a8f2541 (`runs/tb-long-release`): 74 passed and 2 failed. `clock_stop` passed with trigger data back 238.25 orbits after the clock returned, and every other long test passed except two. `recovery_params` recovers in time and passes its host check but fails the compare on 42 of 293,269 trigger words and on halo words, all at the crossing numbers around its clock stop from about 38 orbits after the recovery; the cause was not traced. `capture` was stopped by the block RAM collision check: a capture read of the latency buffer met the write of the same row (see Capture). The landed RTL differs from a8f2541 by the register-path changes of three units (commit 8e4d58e) and by the capture's handling of that collision (commit cf89f4a), and only the long `capture` test was run again on it (passed, 1.867 ms). A long test takes 3 to 85 minutes on this machine.
 - **Halo line held at one level.** Halo data words carry code positions 1 to 3 inverted, so every word has both levels and a quiet neighbour is never counted lost. A line held at either level is a code error from its first word and is flagged lost within 20 crossings, but it then needs a rescan and a new handshake, 3,457 crossings in the two-board testbench. The inverted format has been worked through by a review of the changes of this release (design review table); it has not been run against a neighbouring board's firmware other than the testbench's model.
 - **Saturation in the early case (F1).** A clipped shower can be placed one crossing early (the single scintillation miss of the efficiency run). Barring the early case on a clipped crossing keeps it, but moves 98 clipped deposits late by 12.5 to 14.5 ns to the next crossing (8,782 of 8,880 in the plus or minus 2 ns band), so it was not applied. F2 is fixed.
 - **Energy of a deposit late by half a crossing** reads 0.89 to 0.93 of its amplitude. It keeps its crossing and is never vetoed.
@@ -150,7 +150,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Four-state run.** Icarus cannot read the sources, so the run simulates the RTL as yosys-slang elaborates it, with each `if` and `case` multiplexer written to take the else branch on an unknown select (`runs/fourstate`). It covers power-up and the first reset of each domain only, without register access or traffic on the Ethernet port, and it took 4 to 15 minutes of wall time on the shared machine, by load.
 - **Netlist smoke test.** It runs outside CI, because the Verilator build of the netlist took 19 to 51 minutes on the shared machine, by load, and the whole command 24 minutes; because it runs outside CI, a port added to the top-level testbench broke its build unnoticed until the run of commit 8e4d58e (fixed in commit 376b6c1). It runs `basic` only, and its probes read the learning window and the crossing number through wire names that synthesis keeps, so a change of those names stops its build. The run of commit 8e4d58e printed 400 reads of a block RAM word that the other port wrote on the same edge (baseline tables, derandomizer banks and the entry memory of `eth_req_exec`). The derandomizer reads of the parked address, the baseline window reads and the request buffer reads in `FREE` and `WAIT` are discarded, as their chapters state; the used cases (a baseline read that meets the update or clear of its entry, a capture read that meets its write) now answer the written word or zero. Every RTL run checks block RAM reads against a write of the same word with `rtl/sim/bram_check.sv` and stops on a used one. A baseline learn write that meets the sample's own read of its entry would need the crossing number to step back by one to three crossings; it is not handled and not driven. Across clocks the checker flags a read while the write is pending, as the netlist model does, and a read just after the write edge is caught only by the derandomizer's gap assertion. The netlist model cannot tell discarded reads from used ones. The netlist's DP16KD model (`tests/gate/DP16KD.v`) adds the 36-bit and asynchronous reset modes that synthesis infers for five memories, and it was checked only by writing and reading back 512 words in the 36-bit mode.
 - **Ethernet port.** One register request at a time (a concurrent one is dropped and counted), no UDP checksum, ICMP or VLAN. The UNKNOWN answer is also given when the `clk_proc` half never took the request. The readout buffer and the `clk_eth` side of the derandomizer take `rst_eth` through a register of their own, but the derandomizer's `ro_valid` still reaches the buffer's write enables through logic. The frame builder's final-entry and final-word flags lag their index by one cycle; `tb_eth_port` asserts them at the last byte of every entry and word, and a flag set one entry early or lagging two cycles fails it. A flag two cycles late on a final entry is in time and not caught.
-- **Capture** records one crystal per crossing and counts the others as missed. It reads its rows of the latency buffer in slot 2, where the row of the current crossing can be written in the same cycle; the long `capture` test hit such a read (word 1016) and the collision check stopped it. The device leaves that read undefined, and the record is marked stale only if the undefined word's stamp differs from the expected one. Not fixed.
+- **Capture** records one crystal per crossing and counts the others as missed. A capture read of the latency buffer can meet the write of the same row; the long `capture` test hit one and the collision check stopped it on the RTL of commit a8f2541. Such a read is now marked stale (commit cf89f4a), so the record never carries the undefined word, and the long `capture` test passes; a record that met the collision is lost to the host as stale.
 - **Register copies behind LUT-RAM read ports.** Synthesis folds the read-address register of a LUT RAM into its read port and creates it again without `keep`, so equal copies are merged. The set register of each calibration group's ratio read is kept apart by giving its line a kept input of its own, and the slot bits of each group's gain read address are decoded from the group's own `slot_out` through a LUT, so they cannot be folded; the copy check verifies both and fails on the netlist of commit a042d6b, whose seven gain tables shared one address register.
 - **Halo edge crystals without the pipeline register.** In `halo_links` the edge crystals of channels `3g + 2` bypass `ecal_pipe`, which the encoder does not need, because it reads them only in slots 0 and 1 of the next crossing. The bypass is kept so that both users of `ecal` follow one rule, and it leaves a route across the die from register to register without the pipeline register. No run has shown that route near its limit (design review table, C5).
 - **Frontend testbench gaps.** The frontend testbench does not check the frame error counters after a loss of cleaner lock, and no eye in it reaches the last tap, so the wait state before the registered eye check is not exercised. A `monitor_on` that is not cleared on cleaner loss passes it (design review table, C6).
