@@ -110,7 +110,7 @@ Both memories have ``LATENCY_BUFFER_DEPTH`` (1,024) rows addressed by ``xnum``. 
 
 Sample rows are taken in slot 0 of ``slot_buffer`` from a valid ``adc_tag`` and written in the next cycle. The saturation flags arrive with ``sample_tag`` but ``sel``, ``veto`` and ``late`` arrive many crossings later with ``result_tag``, so the saturation flags wait in a 32-entry distributed memory indexed by ``xnum[4:0]`` and stamped with their ``bcid``, written from slot 0 as well. The entry of the result's ``xnum`` is read in every cycle into a register beside a copy of the result bus (``result_q``), and compared in the next cycle. If its stamp equals the result's ``bcid`` the flag row is written with the flags and ``bcid[11:2]``, and otherwise with the flags, saturation cleared, and the stamp ``0x3FF``, which no crossing number produces. The flag row is taken in slot 0 and written in the next cycle. This requires that the results of a crossing arrive 1 to 31 crossings after its saturation flags.
 
-The read port is shared on a fixed schedule: the event builder may read in slots 0 and 1, the capture in slot 2. The grant registers the read address once for each memory (``read_addr_sample``, ``read_addr_flag``), the block reads in the next cycle, and its output register holds the row from the cycle after that. The builder loads its row register and the capture its word three cycles after the grant. A block reads only on a grant. The granted reads never meet a write of the same row (the age check below keeps builder reads ahead of the overwrite, and capture reads rows that are at least two crossings old), so read-during-write behaviour of the memories is declared free.
+The read port is shared on a fixed schedule: the event builder may read in slots 0 and 1, the capture in slot 2. The grant registers the read address once for each memory (``read_addr_sample``, ``read_addr_flag``), the block reads in the next cycle, and its output register holds the row from the cycle after that. The builder loads its row register and the capture its word three cycles after the grant. A block reads only on a grant. A builder read never meets a write of the same row, because the age check below keeps builder reads ahead of the overwrite. A capture read normally takes rows that are at least two crossings old, but the long ``capture`` test on the RTL of commit a8f2541 met a capture read of a row in the cycle of its write, whose cause in the capture's timing was not traced. The latency buffer therefore compares each capture read with the write of both memories and, when they meet, gives the capture ``BAD_STAMP`` as the row's flag stamp, so the record is marked stale and never carries the undefined word. Both memories are checked for such reads in simulation, where a met capture read counts as discarded.
 
 Accepts
 -------
