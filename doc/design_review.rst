@@ -266,16 +266,16 @@ The behaviour that a board in the experiment would show, and the faults that the
      - After a reset the bunch counter locks at the second bunch-counter reset, one orbit later than the recovery budget counts.
      - None. The budget with one more orbit is 22.47 ms (252.7 orbits) with one PLL retry, inside 300 orbits.
      - Shown by a simulation of ``proc_timing`` alone, not by a committed test.
-   * - D10
-     - major
-     - Found by the collision check in the long ``capture`` test: a capture read of the latency buffer met the write of the same row, which the device leaves undefined, and the record would have carried the undefined word unless its stamp happened to differ.
-     - The latency buffer detects a capture read that meets a write of either memory and gives the capture ``BAD_STAMP`` as the flag stamp, so the record is marked stale. Why the capture read reached the row being written was not traced.
-     - Long ``capture`` test, stopped by the check on the RTL of a8f2541 and passing on that of cf89f4a.
    * - D9
      - minor
      - The top-level compare took its reset windows from reset signals inside the design, so a reset that lasts too long or ends too early could not fail it.
      - ``domain_resets`` takes the windows from the command at the pins and the reset chapter's figures.
      - A link reset stretched to 31 ``clk_eth`` cycles in a copy of the RTL fails the new windows and passed the old ones.
+   * - D10
+     - major
+     - Found by the collision check in the long ``capture`` test: a capture read of the latency buffer met the write of the same row, which the device leaves undefined, and the record would have carried the undefined word unless its stamp happened to differ.
+     - The latency buffer detects a capture read that meets a write of either memory and gives the capture ``BAD_STAMP`` as the flag stamp, so the record is marked stale. Why the capture read reached the row being written was not traced.
+     - Long ``capture`` test, stopped by the check on the RTL of a8f2541 and passing on that of cf89f4a.
 
 .. list-table::
    :header-rows: 1
