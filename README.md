@@ -136,7 +136,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Halo line held at one level.** Halo data words carry code positions 1 to 3 inverted, so every word has both levels and a quiet neighbour is never counted lost. A line held at either level is a code error from its first word and is flagged lost within 20 crossings, but it then needs a rescan and a new handshake, 3,457 crossings in the two-board testbench. The inverted format has been worked through by a review of the changes of this release (design review table); it has not been run against a neighbouring board's firmware other than the testbench's model.
 - **Saturation in the early case (F1).** A clipped shower can be placed one crossing early (the single scintillation miss of the efficiency run). Barring the early case on a clipped crossing keeps it, but moves 98 clipped deposits late by 12.5 to 14.5 ns to the next crossing (8,782 of 8,880 in the plus or minus 2 ns band), so it was not applied. F2 is fixed.
 - **Energy of a deposit late by half a crossing** reads 0.89 to 0.93 of its amplitude. It keeps its crossing and is never vetoed.
-- **Out-of-context figures below the aim of 160 MHz.** `filter_bank` reaches 153.40 and 135.15 MHz alone with its multipliers at the image's sites (seeds 1 and 2, RTL of commit 95f3906), and `pedestal_baseline` 154.37 and 154.32 MHz (`runs/ooc-release`). The filter's worst path is the final adder, range check and saturation of a filter output, mostly route between the slices of a channel, and splitting it would move the filter outputs by a cycle, for which the latency has no margin; the pedestal's are the update adder and the register decode, mostly route. Every other unit changed for this release meets the aim on its seeds: `timing_calib` 189.47, `gather_veto` 225.89, `adc_frontend` 170.30, `halo_links` 171.67 and 169.00 (`clk_link` 210.79 and 192.83), `readout` 191.57 (`clk_eth` 202.51), `param_commit` 185.29, `proc_timing` 233.75 (without its I/O register attribute) and `eth_port` 183.25 MHz on `clk_eth` against 166.72 asked. A second routing of one `eth_port` netlist differed by about 10 MHz in an earlier run. The pedestal address split and the capture and error-bucket changes of commit 8e4d58e were not run alone.
+- **Out-of-context figures below the aim of 160 MHz.** `filter_bank` reaches 153.40 and 135.15 MHz alone with its multipliers at the image's sites (seeds 1 and 2, RTL of commit 95f3906), and `pedestal_baseline` 154.37 and 154.32 MHz (`runs/ooc-release`). The filter's worst path is the final adder, range check and saturation of a filter output, mostly route between the slices of a channel, and splitting it would move the filter outputs by a cycle, for which the latency has no margin; the pedestal's are the update adder and the register decode, mostly route. Every other unit changed for this release meets the aim on its seeds: `timing_calib` 189.47, `gather_veto` 225.89, `adc_frontend` 170.30, `halo_links` 171.67 and 169.00 (`clk_link` 210.79 and 192.83), `readout` 191.13 (`clk_eth` 221.63, RTL of the landing), `param_commit` 185.29, `proc_timing` 233.75 (without its I/O register attribute) and `eth_port` 183.25 MHz on `clk_eth` against 166.72 asked. A second routing of one `eth_port` netlist differed by about 10 MHz in an earlier run. The pedestal address split and the capture and error-bucket changes of commit 8e4d58e were not run alone, apart from the readout with the latency buffer change of commit 4350c6d.
 - **Size against the unit table.** `halo_links` takes about 4,993 LUTs against 4,200 and `pedestal_baseline` 6,300 against 6,000; the readout packs to 4,699 against 4,500. The whole image is under the table's total.
 - **Halo slip check.** The receiver's data state restarts on a slip only when the partner's orbit marker shows at another bit offset after 15 crossings of the pattern there (halo chapter, Slip check; design review C1), so no steady data word restarts a link: every legal word held 6 crossings, then 20,000 crossings of random codes, kept every link in data (`steady words`). One data sequence still restarts a link, a rotated idle word held for 15 crossings and then the rotated marker (codes 2, 2, 6, 1, then 2, 2, 6, 0; listed miss `idle and marker pattern`), and the review of the change found it to be one of about 2^15 such sequences per rotation (C9). A slipped idle is now seen within an orbit and 17 crossings instead of four (164 crossings in the 600-crossing orbit of `slipped line early`, with 2,554 wrong valid codes meanwhile, about 57,000 in a full orbit, C8), and not while the partner sends idle without the marker. The review also showed that two boards with quiet edge crystals keep passing wrong valid codes after a slip of one or two bits, because every slipped word is legal and no check fires (C7, major, open since the format was introduced); its proposed fix, an orbit marker in one fixed crossing of data, changes the format and the model and was not made. The halo testbench cannot yet tell a slip check that ignores the marker (C10).
 - **Halo recovery.** After a retraining the board's halo transmitter starts data one orbit after the neighbour model, at the crossing 0 after the one in which the neighbour's first data arrives. The halo chapter does not say whether the orbit of ready runs from marker to marker. A slipped ADC frame lane takes every halo link down for the realignment, because words without a valid crossing tag go out as idle: halo data returns 4.53 orbits after the slip, trigger data 1.53 (`adc_faults`).

@@ -12,6 +12,7 @@ Every unit whose RTL changed after its last run alone was placed and routed alon
 | `pedestal_baseline` | working tree of ed7d01d | 154.37 (seed 1), 154.32 (seed 2) | | 133.03 (a042d6b, run for this record) | not met | `python3 scripts/flow.py ooc --top pedestal_baseline --seeds 1 2` |
 | `halo_links` | working tree of 340dbe3 | 171.67 (seed 1), 169.00 (seed 2) | `clk_link` 210.79, 192.83 | 172.06, `clk_link` 187.65 (b6f78cf) | met | `sh tests/unit/trigger/ooc.sh halo_links 1` and 2 |
 | `readout` | working tree of ed7d01d | 191.57 | `clk_eth` 202.51 | 194.10 (0f871fe) | met | `sh tests/unit/readout/ooc.sh 1` |
+| `readout` | 4350c6d (latency buffer collision handling) | 191.13 | `clk_eth` 221.63 | 191.57 (ed7d01d) | met | `sh tests/unit/readout/ooc.sh 1` |
 | `param_commit` | working tree of 5199fd6 | 185.29 | | 194.10 (6f5f877, run for this record) | met | `python3 scripts/flow.py ooc --top param_commit --seeds 1` |
 | `proc_timing` | working tree of 8e078d9, I/O register attribute removed | 233.75 | | 232.18 (the same, before the change) | met | by hand, as below |
 | `eth_port` | a8f2541 | | `clk_eth` 183.25 (166.72 asked), `clk_proc` 264.69, `rgmii_rxc` 228.78 | `clk_eth` 181.69 (0f871fe) | met | `SEEDS=1 sh tests/unit/eth/timing.sh` |
