@@ -52,19 +52,19 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Requirement | State | Figure | Source |
 |---|---|---|---|
 | Pin, bank and clock plan frozen, every port with pin and I/O standard | met | 60 ports, 99 pins checked against the Trellis database; LVDS inputs without termination and clocks off their specified frequency are rejected; every full run accepted every pin, the four PLLs, the edge-clock bridge and the edge clocks | `python3 scripts/pinplan.py`, `tests/pinplan`, `runs/pnr-25-4350c6d` |
-| RTL equal to the bit-exact model on every testbench word | met on the runs made | 226,132 trigger words and 677,240 halo words compared with no mismatch, every readout record matched to its accept with the accepted crossing; 77 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in `make test` of commit a8f2541; `doc/verification.rst` (Results) |
+| RTL equal to the bit-exact model on every testbench word | met on the runs made | 226,132 trigger words and 677,240 halo words compared with no mismatch, every readout record matched to its accept with the accepted crossing; 77 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in `make test` of commit a8f2541 and in the CI dry run of commit cf89f4a (the same figures); `doc/verification.rst` (Results) |
 | At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
 | At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
 | Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
 | Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation for one PLL retry, open for two | long `clock_stop` (10 ms stop, real waits, PLL relock at 15 ms, so one PLL retry): control words in 400,541 of 400,690 slots during the stop (the others are single slots 2,690 apart, where the holdover clock runs 372 ppm slow), the register port answered every poll, trigger data back 238.25 orbits and halo data 241.25 orbits after the clock returned, 296,835 trigger words and 281,541 words per halo link then equal to the model at the same latency. `tests/clock`: 21.0 ms to the release with one retry (249.6 orbits to aligned output), two retries 477 orbits | `runs/tb-long-clock-stop` (RTL of commit a78eb0e), `tests/clock` (`tb_recovery_budget`) |
 | Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on all four seeds | seeds 1, 2, 3 and 4: `clk_proc` 122.01, 128.98, 132.05 and 120.66 MHz (committed seed 1 with 0.120 ns of slack, seed 4 with 0.028 ns), `clk_eth` 137.46, 125.99, 148.06 and 136.99 MHz, `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds (159 crossings, 93 against a bound); `make full` exits 0 | `make full` of commit 4350c6d, whose RTL is that of the landing, `runs/pnr-25-4350c6d` |
 | 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,756 LUT4 and carry, 44,624 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-25-4350c6d` |
-| Readout event words compared with the model | met in simulation | every record of the short run matched to its accept and every full event compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets; the readout unit testbench adds a capture read during its write (`capture_race`), rows with stale stamps (`stale_rows`, which fails with the row stamp check removed) and accesses in the first cycle after each reset (`first_cycle`) | `make test` of commit a8f2541, `tests/unit/readout/run.sh` (55 passed on the RTL of commit 8e4d58e) |
+| Readout event words compared with the model | met in simulation | every record of the short run matched to its accept and every full event compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets; the readout unit testbench adds a capture read during its write (`capture_race`), rows with stale stamps (`stale_rows`, which fails with the row stamp check removed) and accesses in the first cycle after each reset (`first_cycle`) | `make test` of commit a8f2541 and the CI dry run of commit cf89f4a, `tests/unit/readout/run.sh` (55 passed on the RTL of commit 8e4d58e) |
 | Readout at 100 kHz, about 22 MB/s | met in simulation | 21.60 MB/s of event data measured on the RGMII pins for 1,062 Poisson accepts at 100.0 kHz (bound 21.598 MB/s from 216 bytes per drawn accept), 1,062 of 1,062 events exact, highest derandomizer occupancy 334 words, no busy; with three host stalls busy rose in each, 144 of 1,025 accepts were withheld, 881 of 881 events exact, occupancy 13,708 of 15,360 words, busy fraction 0.150; no lost, dropped or too-old event | `runs/tb-readout-rates`, `runs/tb-readout-stalls`, RTL of commit 81b24bb |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
 | 90% line coverage | met on the lines that are not waived | 4,535 of 4,628 lines (98.0%), 98.7% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 80.9%) | `make coverage` on the RTL of commit a8f2541 |
 | Planted faults on every RTL unit | run, 2 misses listed | 93 rows in the per-file table: 43 caught, 2 missed, 4 shown equivalent, 42 removed (line moved, no build, or lines of earlier equivalent rows gone), M092 and M093 drawn last and run as below; every earlier miss (M002, M004, M007, M008, M012, M013, M049, M053, M066, M067) is now caught. The CI table: 8 rows in use, 2 set to equivalent in this series (M021, M022) | `runs/mutants-units` (the latest rows on the files of commit f47802e), CI run as below |
-| Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit a8f2541, `doc/verification.rst` (Four-state run) |
+| Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit a8f2541 and in the CI dry run of commit cf89f4a, `doc/verification.rst` (Four-state run) |
 | Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of commit 8e4d58e, `runs/gate` |
 | Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table, most device and board figures assumed; `bcr` and `l1a` at the default `SAMPLE_SLOT` 0 are sampled at the slot 1 edge and held one crossing: 2.84 ns of setup and 13.28 ns of hold (11.16 and 4.97 ns at `SAMPLE_SLOT` 2), latency and accept position unchanged | `doc/interface_timing.rst`, `tests/clock` (`tb_proc_timing`) |
 | Outcome specified wherever requests meet | written, checked by reading | five tables in the interface chapter (Requests that meet): the request buffer and transmit path, the register bridge against resets and its time-out, parameter sets and commits, registers against their logic, timing inputs and readout; each outcome taken from the register and unit chapters or from the RTL where they were silent | `doc/interface.rst` |
@@ -158,4 +158,4 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Phase of `clk_link`.** The link PLL takes the bunch clock over general routing and the ADC PLL on its dedicated input, so `clk_link` lags `clk_proc` by 5.5 to 5.75 ns in the routed arcs, not the 3.0 ns that the crossing check assumes (clocks chapter, Phase of clk_link; design review D7). The transfers from `clk_link` to `clk_proc` then have at most 2.57 ns; the largest arrivals of commit 4350c6d leave 0.14 ns on seed 3 and 0.49 to 0.89 ns on the other seeds for cell delays, phase error and jitter, which no tool checks, while the crossing check, with the assumed phase, allows 5.32 ns.
 - **PLL settings.** The loop filter attributes and `PLLRST_ENA` of the four PLLs follow the Trellis PLL generator, as does the model's reading of `RST` and `STDBY`. Neither was compared with the device (design review D6).
 - **Bunch counter after a reset.** The count restarts from zero at the release of `rst_proc`, so the first bunch-counter reset moves it and the counter locks at the second, one orbit later than the recovery budget counts. With that orbit the budget is 22.47 ms (252.7 orbits) with one PLL retry, inside 300. Shown by a simulation of `proc_timing` alone, not by a committed test (design review D8).
-- **CI time** was 20 minutes 25 seconds for a run of `.ci/run` in a fresh clone of commit 77c32cc with an empty HOME, four jobs, on a machine shared with a planted-fault run of four jobs, so 25 s over the aim of 20 minutes under that load; it passed, with the copy check of the ten reset synchronizers and the CI table of planted faults (8 of 8 caught, M019 and M020 among them). An earlier run of commit ec5d295 beside one long simulation took 14 minutes 43 seconds. The commits after 77c32cc change the status columns of the planted-fault tables, run records and documents only.
+- **CI time** was 18 minutes 53 seconds for a run of `.ci/run` in a fresh clone of commit cf89f4a with an empty HOME, four jobs, on a machine shared with a planted-fault run; it passed, with 77 top-level results, the copy check of the image (eleven unit reset synchronizers) and the CI table of planted faults (8 of 8 caught, M023 among them). The dry run of commit 7254462 before it failed on the CI row M021, which was then shown equivalent (22 minutes 42 seconds). The commits after cf89f4a change documents, run records and the planted-fault tables only.
