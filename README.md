@@ -126,6 +126,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 
 ## Known issues
 
+- **Release checks on one commit.** No commit has yet had every check of the release list run on it from a clean checkout. On the RTL of the landing (commit cf89f4a, equal to 4350c6d): `make full` (`runs/pnr-25-4350c6d`), the CI test command, the readout unit testbench, the long `capture` test and the readout out of context. On earlier RTL that differs by register-path changes only: `make tb-long` and `make coverage` (a8f2541), `make gate` (8e4d58e), the 100 kHz readout runs (81b24bb) and the planted-fault rows (f47802e, the RTL of 8e4d58e). The bitstream is packed by the CI test command.
 - **Closure margin.** `make full` of commit 4350c6d, whose RTL is that of the landing, meets every clock on all four seeds (`runs/pnr-25-4350c6d`), but with little margin: the committed seed meets `clk_proc` by 0.120 ns (the capture's state register enabling the clearing of its samples, one 4.39 ns arc) and seed 4 by 0.028 ns (the output adder of a filter channel), and seed 2 meets `clk_eth` by 0.063 ns. Over the twelve full runs of the closing series (`runs/pnr-14-ec5d295` to `runs/pnr-25-4350c6d`) each change moved the limit to another unit, and the run of commit a8f2541 missed `clk_proc` on every seed (`runs/pnr-23-a8f2541`), so a commit that changes the RTL can fail on the committed seed and needs its own `make full`.
 - **Floorplan.** The flow fixes the 80 pedestal tables, the 100 filter multipliers and the three divider phase samples at sites before placement (`flow/sites.py`, floorplan chapter); all other cells are placed freely. The region constraints of `flow/floorplan.py` do not legalize under either placer as a full set, and the two small regions stalled the static placer on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`), so `make full` uses none of them. The fixed filter rows spread the channels along the whole width of the die, so every signal to them must go from a register to a register across it.
 - **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit 4350c6d, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-25-4350c6d`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
