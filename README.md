@@ -56,7 +56,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
 | At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
 | Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
-| Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation for one PLL retry, open for two | long `clock_stop` (10 ms stop, real waits, PLL relock at 15 ms, so one PLL retry): control words in 400,541 of 400,690 slots during the stop (the others are single slots 2,690 apart, where the holdover clock runs 372 ppm slow), the register port answered every poll, trigger data back 238.25 orbits and halo data 241.25 orbits after the clock returned, 296,835 trigger words and 281,541 words per halo link then equal to the model at the same latency. `tests/clock`: 21.0 ms to the release with one retry (249.6 orbits to aligned output), two retries 477 orbits | `runs/tb-long-clock-stop` (RTL of commit a78eb0e), `tests/clock` (`tb_recovery_budget`) |
+| Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation for one PLL retry, open for two | long `clock_stop` (10 ms stop, real waits, PLL relock at 15 ms, so one PLL retry): control words in 400,541 of 400,690 slots during the stop (the others are single slots 2,690 apart, where the holdover clock runs 372 ppm slow), the register port answered every poll, trigger data back 238.25 orbits and halo data 241.25 orbits after the clock returned, 296,835 trigger words and 281,541 words per halo link then equal to the model at the same latency. `tests/clock`: 21.0 ms to the release with one retry (249.6 orbits to aligned output), two retries 477 orbits | `runs/tb-long-clock-stop` (RTL of commit a78eb0e), the same figures of trigger and halo data again in `runs/tb-long-release` (RTL of commit a8f2541), `tests/clock` (`tb_recovery_budget`) |
 | Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on all four seeds | seeds 1, 2, 3 and 4: `clk_proc` 122.01, 128.98, 132.05 and 120.66 MHz (committed seed 1 with 0.120 ns of slack, seed 4 with 0.028 ns), `clk_eth` 137.46, 125.99, 148.06 and 136.99 MHz, `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds (159 crossings, 93 against a bound); `make full` exits 0 | `make full` of commit 4350c6d, whose RTL is that of the landing, `runs/pnr-25-4350c6d` |
 | 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,756 LUT4 and carry, 44,624 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-25-4350c6d` |
 | Readout event words compared with the model | met in simulation | every record of the short run matched to its accept and every full event compared word for word, with bursts, stalls, overfill, and `clk_proc` and `clk_eth` resets; the readout unit testbench adds a capture read during its write (`capture_race`), rows with stale stamps (`stale_rows`, which fails with the row stamp check removed) and accesses in the first cycle after each reset (`first_cycle`) | `make test` of commit a8f2541 and the CI dry run of commit cf89f4a, `tests/unit/readout/run.sh` (55 passed on the RTL of commit 8e4d58e) |
