@@ -63,7 +63,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | Readout at 100 kHz, about 22 MB/s | met in simulation | 21.60 MB/s of event data measured on the RGMII pins for 1,062 Poisson accepts at 100.0 kHz (bound 21.598 MB/s from 216 bytes per drawn accept), 1,062 of 1,062 events exact, highest derandomizer occupancy 334 words, no busy; with three host stalls busy rose in each, 144 of 1,025 accepts were withheld, 881 of 881 events exact, occupancy 13,708 of 15,360 words, busy fraction 0.150; no lost, dropped or too-old event | `runs/tb-readout-rates`, `runs/tb-readout-stalls`, RTL of commit 81b24bb |
 | Window of eight samples | open | the readout is parameterized and its unit testbench passes at eight; the image is built with five | `tests/unit/readout/run.sh` |
 | 90% line coverage | met on the lines that are not waived | 4,535 of 4,628 lines (98.0%), 98.7% without the 34 lines of five elaboration-only functions; 46 of 46 files at the bar without those lines, 45 of 46 with them (`gather_veto` 80.9%) | `make coverage` on the RTL of commit a8f2541 |
-| Planted faults on every RTL unit | run, 2 misses listed | 93 rows in the per-file table: 44 caught, 2 missed, 4 shown equivalent, 42 removed (line moved, no build, or lines of earlier equivalent rows gone) and M093 open, drawn last for `halo_links` and not judged by the time of the landing, so that file has no caught or missed row; every earlier miss (M002, M004, M007, M008, M012, M013, M049, M053, M066, M067) is now caught. The CI table: 8 rows in use, 2 set to equivalent in this series (M021, M022) | `runs/mutants-units` (the latest rows on the files of commit f47802e), CI run as below |
+| Planted faults on every RTL unit | run, 2 misses listed | 93 rows in the per-file table: 45 caught, 2 missed, 4 shown equivalent, 42 removed (line moved, no build, or lines of earlier equivalent rows gone); every eligible RTL file has a caught or missed row; every earlier miss (M002, M004, M007, M008, M012, M013, M049, M053, M066, M067) is now caught. The CI table: 8 rows in use, 2 set to equivalent in this series (M021, M022) | `runs/mutants-units` (the latest rows on the files of commit f47802e), CI run as below |
 | Four-state run after power-up and reset shows no unknown output | met on the run made | no unknown output after the release of `rst_eth` (20.06 us), `rst_link` (20.31 us) and `rst_proc` (64.11 us) in 3,200 crossings, at 8 of 8 sampled points; 3 of 3 planted unknowns caught | four-state run in `make test` of commit a8f2541 and in the CI dry run of commit cf89f4a, `doc/verification.rst` (Four-state run) |
 | Smoke test passes on the synthesized netlist | met on the run made | `basic` over 18 orbits with the release supervisor waits: 14,235 trigger words and 3,549 words on each halo link compared with the model without a mismatch, monitor counters as expected | `make gate` on the netlist of commit 8e4d58e, `runs/gate` |
 | Each external interface has a timing budget, assumed figures marked | written, not checked by a tool | every interface has a table, most device and board figures assumed; `bcr` and `l1a` at the default `SAMPLE_SLOT` 0 are sampled at the slot 1 edge and held one crossing: 2.84 ns of setup and 13.28 ns of hold (11.16 and 4.97 ns at `SAMPLE_SLOT` 2), latency and accept position unchanged | `doc/interface_timing.rst`, `tests/clock` (`tb_proc_timing`) |

@@ -257,4 +257,4 @@ python3 scripts/mutants.py --table tests/mutants/units.csv run --only M082 M083 
 
 Every miss of the earlier runs is now caught. M084 switches off the simulation-only collision check of the readout buffer, which leaves the image unchanged, and M089 widens a select that the assignment truncates back to the same six bits; both are set to `equivalent` and M092 and M093 were drawn for their files (`draw --per-file --seed 19`). The two misses are gaps of their testbenches; the gaps below were found by reading the rows and the testbenches, not by a run. M086 drops the fourth crystal group from the count of crystals that a capture sees in a crossing, which feeds `CAPTURE_MISSED`: the readout unit testbench does not flag crystals of that group together with others, and the top-level `capture` test runs only in the long run. M090 keeps `observe_ok` set when the detected offset changes during the observation of a halo receiver's scan: the halo testbench's lines hold their offset through every observation, so no scan meets a moving offset.
 
-M092 (`eth/eth_ro_buffer.sv:77`, arithmetic) was caught by `tb_eth_port` in 65 s (`run --only M092 M093 --jobs 2 --record` on the files of commit b04d053). M093 (`trigger/halo_links.sv:381`, arithmetic) was still running when this record was written; its status stays `open` until a run judges it, so `halo_links` has no caught or missed row at this commit.
+M092 (`eth/eth_ro_buffer.sv:77`, arithmetic) was caught by `tb_eth_port` in 65 s (`run --only M092 M093 --jobs 2 --record` on the files of commit b04d053). M093 (`trigger/halo_links.sv:381`, arithmetic) was caught by the halo case `dead link` in 1,922 s in the same run. The table now holds 93 rows: 45 caught, 2 missed, 4 equivalent and 42 removed, and every eligible RTL file has a caught or missed row.
