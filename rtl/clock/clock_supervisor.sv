@@ -193,6 +193,7 @@ module clock_supervisor
           link_sync_select <= 1'b1;
           state <= WAIT_BUNCH;
           timer <= TIMER_BITS'(STABLE_CYCLES);
+          recovery_cycles <= '0;
           timer_done <= 1'b0;
         end
 
@@ -202,9 +203,9 @@ module clock_supervisor
           pll_retries <= '0;
           lock_timeout <= 1'b0;
           lock_failed <= 1'b0;
-          recovery_cycles <= '0;
           if (!bunch_present) begin
             timer <= TIMER_BITS'(STABLE_CYCLES);
+            recovery_cycles <= '0;
             timer_done <= 1'b0;
           end else if (timer_done) begin
             state <= PLL_RESET;
@@ -217,6 +218,7 @@ module clock_supervisor
           if (!bunch_present) begin
             state <= WAIT_BUNCH;
             timer <= TIMER_BITS'(STABLE_CYCLES);
+            recovery_cycles <= '0;
             timer_done <= 1'b0;
           end else if (timer_done) begin
             pll_reset <= 1'b0;
@@ -235,6 +237,7 @@ module clock_supervisor
           if (!bunch_present) begin
             state <= WAIT_BUNCH;
             timer <= TIMER_BITS'(STABLE_CYCLES);
+            recovery_cycles <= '0;
             timer_done <= 1'b0;
           end else if (plls_locked && cleaner_lock_sync) begin
             state <= SWITCH_BACK;
@@ -258,6 +261,7 @@ module clock_supervisor
           if (!bunch_present) begin
             state <= WAIT_BUNCH;
             timer <= TIMER_BITS'(STABLE_CYCLES);
+            recovery_cycles <= '0;
             timer_done <= 1'b0;
           end else if (restart_command) begin
             pll_reset <= 1'b1;
@@ -372,9 +376,11 @@ module clock_supervisor
   end
 
   // register block
+  // aligned and running are clk_proc registers, which keep their last value
+  // while clk_proc has no clock, so the supervisor's own reset masks them
   logic [31:0] status;
   assign status = {13'd0, pll_retries, lock_failed,
-                   lock_timeout, trig_running_sync, adc_aligned_sync, !proc_reset,
+                   lock_timeout, trig_running_sync & !proc_reset, adc_aligned_sync & !proc_reset, !proc_reset,
                    link_sync_done, proc_sync_done, bridge_holdover, cleaner_lock_sync,
                    hold_lock_sync, link_lock_sync, adc_lock_sync, bunch_present,
                    1'b0, state};

@@ -127,8 +127,10 @@ module eth_rx_parser
   logic [31:0] ip_shift;
   logic [7:0]  mac_expect, ip_expect;
 
+  // reloaded while waiting for a frame, so that a write to the address takes
+  // effect at the next frame
   always_ff @(posedge clk)
-    if (restart)
+    if (restart || (at[0] && !in_valid))
       mac_shift <= board_mac;
     else if (in_valid)
       mac_shift <= {mac_shift[39:0], 8'd0};
