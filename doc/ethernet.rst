@@ -213,7 +213,7 @@ A request is one UDP datagram to ``REG_PORT`` (default 50000). All fields are bi
 
 The UDP length must be ``16 + 12 n`` and the IPv4 total length ``36 + 12 n``, or the request is malformed and not answered.
 
-The response goes to the source MAC, IP address and port of the request, from the address and port that the request was sent to. It has the same length as the request. The header carries type ``0x81`` and the tag and count of the request. Each operation is returned with byte 0 ``0x01`` for a write or ``0x00`` for a read, byte 1 the status, bytes 2 and 3 zero, the address, and the data: the read data for a read, the written data for a write. The IPv4 header has identification 0, don't-fragment set and TTL 64, and the UDP checksum is 0.
+The response goes to the source MAC, IP address and port of the request, from the address and port that the request was sent to. It has the same length as the request. The header carries the magic ``0x4157``, type ``0x81`` and the tag and count of the request. Each operation is returned with byte 0 ``0x01`` for a write or ``0x00`` for a read, byte 1 the status, bytes 2 and 3 zero, the address as received with bits 1:0 included, and the data: the read data for a read, the written data for a write. The IPv4 header has identification 0, don't-fragment set and TTL 64, and the UDP checksum is 0.
 
 .. list-table:: Status
    :header-rows: 1
@@ -257,7 +257,7 @@ In the bridge testbench an access to ``clk_proc`` took 30 ``clk_eth`` cycles wit
 Readout
 -------
 
-The readout stream delivers events as 16-bit words. The first word of an event is its length in words and ``ro_last`` marks its last word. ``ro_ready`` is high while ``RO_CONTROL.enable`` is set, the link is up, ``rst_eth`` is low and one of the two event buffers is free. Each event is stored whole, then sent as one UDP packet from ``BOARD_MAC``, ``BOARD_IP`` and ``RO_SRC_PORT`` to ``RO_DST_MAC``, ``RO_DST_IP`` and ``RO_DST_PORT``. The payload is the event exactly as received, big-endian. The packet length follows the words up to ``ro_last``, not the length word, so a truncated event is sent as it came.
+The readout stream delivers events as 16-bit words. The first word of an event is its length in words and ``ro_last`` marks its last word. ``ro_ready`` is high while ``RO_CONTROL.enable`` is set, the link is up, ``rst_eth`` is low and one of the two event buffers is free. Each event is stored whole, then sent as one UDP packet from ``BOARD_MAC``, ``BOARD_IP`` and ``RO_SRC_PORT`` to ``RO_DST_MAC``, ``RO_DST_IP`` and ``RO_DST_PORT``. Its IPv4 identification, flags and TTL and its UDP checksum are those of a register response. The payload is the event exactly as received, big-endian. The packet length follows the words up to ``ro_last``, not the length word, so a truncated event is sent as it came.
 
 An event longer than 736 words (the largest payload that fits in one frame) is sent as its first 736 words. The rest is read and discarded, and the event is counted in ``RO_OVERLENGTH``. A full five-sample event of 108 words takes 282 byte times on the wire (8 preamble, 42 header, 216 payload, 4 FCS and 12 gap), and an eight-sample event of 168 words takes 402. The port can therefore send 443,000 and 311,000 such events per second, against the average accept rate of 100 kHz. Register responses take their share of the same link.
 

@@ -22,7 +22,7 @@ Transmit
    * - data
      - the four codes, or one code and zeros on links 1 and 3, positions 1 to 3 inverted
 
-Data starts with the word of crossing 0 that follows a whole orbit of ready received from the partner, and a data word from the partner counts as ready. A word without a valid ``ecal_tag`` is sent as idle without the marker.
+Data starts with the word of crossing 0 that follows a whole orbit of ready received from the partner. That orbit runs from one orbit marker with the ready bit to the next, and every control word between them carries the ready bit. A data word from the partner counts as ready. A word without a valid ``ecal_tag`` is sent as idle without the marker.
 
 Bits 11 to 8 of each word (the head) are written at the end of slot 1 of the next crossing and bits 7 to 0 (the tail) at the end of slot 2, and each is held for a whole crossing. The eight codes of word positions 0 and 1 have been compared by then, so the head can leave, and the tail codes a slot later. The link side takes the head at the end of link slot 2 and the tail at the end of link slot 0, each one slot after it was written, and drives ``halo_d`` with bits 11 to 8 in link slot 0, bits 7 to 4 in slot 1 and bits 3 to 0 in slot 2, ``halo_d[l][0]`` first. While ``link_holdover`` or ``rst_proc`` is high (each through a two-register synchronizer), ``rst_link`` is high, ``slot_link_valid`` is low or ``slot_link`` disagrees with the link-side slot count, the link side sends idle and never reads the proc words. The choice is made when the head is taken and holds for the whole word.
 

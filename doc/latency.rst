@@ -36,7 +36,9 @@ A crossing ``c`` starts at the rising edge of the bunch clock at the FPGA pin. T
      - ``trigger_out``
      - 1 and one slot
 
-The ADC word of crossing ``c`` reaches the IDDRX2F outputs at bit time 8 or 9 of local crossing ``c`` when its first bit starts up to 7 ns after the bunch clock edge, and ``ecal`` of crossing ``c`` is on its bus during crossing ``c + 11``. Crossing selection runs in parallel with the halo path and its candidates wait in ``gather_veto`` for the halo codes of the same crossing. The trigger word of crossing ``c`` starts on ``trig_d`` in slot 1 of crossing ``c + 19`` and its first bit leaves the pin 20.8 ns into that crossing. The halo word of crossing ``c`` starts on ``halo_d`` in slot 0 of crossing ``c + 13``, because the halo encoder registers ``ecal`` twice on arrival and compares over the following three slots. These are the constants ``TRIG_LATENCY`` (19) and ``HALO_TX_LATENCY`` (13) of the package, against which the top-level testbench checks every word.
+Slot 0 starts at the bunch clock edge, and the edge clock samples a lane every 2.079 ns from it. The IDDRX2F presents the four bits of a ``clk_proc`` cycle in the next cycle, so the bit taken at edge ``n`` after the bunch clock edge lies at bit time ``n + 4`` at its outputs. The first edge at or after the first bit of a word follows it by ``a`` (0 to 2.079 ns). Over the 3.175 ns of the DELAYF the frame lane is stable at that edge for delays below ``a`` and at the next edge for delays from ``a`` to ``a + 2.079`` ns or the end of the line, and the aligner keeps the longer run, the first on a tie. It therefore keeps the first edge when ``a >= 3.175 - a``, and the sampling edge lies 1.59 to 3.67 ns after the first bit, to within a tap. A word whose first bit starts 0 to 7 ns after the bunch clock edge is taken at edge 1 to 5 and has its word start ``s`` at bit time 5 to 9 of local crossing ``c``, inside the window of the default reference offset and clear of its margin positions.
+
+``ecal`` of crossing ``c`` is on its bus during crossing ``c + 11``. Crossing selection runs in parallel with the halo path and its candidates wait in ``gather_veto`` for the halo codes of the same crossing. The trigger word of crossing ``c`` starts on ``trig_d`` in slot 1 of crossing ``c + 19`` and its first bit leaves the pin 20.8 ns into that crossing. The halo word of crossing ``c`` starts on ``halo_d`` in slot 0 of crossing ``c + 13``, because the halo encoder registers ``ecal`` twice on arrival and compares over the following three slots. These are the constants ``TRIG_LATENCY`` (19) and ``HALO_TX_LATENCY`` (13) of the package, against which the top-level testbench checks every word.
 
 From the first bit of an ADC word to the first bit of its trigger word the latency is therefore 19 crossings plus 20.8 ns less the phase of the ADC word, between 18.9 and 19.9 crossings for a word whose first bit falls within the crossing after the edge. Measured from the bunch clock edge it is 494.9 ns against the limit of 20 crossings (499.0 ns), a margin of 4.1 ns.
 

@@ -256,15 +256,15 @@ Sizes and rates
      - 1.42 ms
      - 0.91 ms
    * - Wait allowed before the deadline, ``1024 - L - ACCEPT_DELAY - PRE - READ_SPAN`` at ``L = 500``
-     - 485 crossings
-     - 461 crossings
+     - 484 crossings
+     - 460 crossings
    * - Accepts on consecutive crossings served in full
      - 13
      - 8
 
 The sustained rate is set by the gigabit link at 443 kHz and 311 kHz, four and three times the average accept rate of 100 kHz, while the builder and the read side are faster. The deadline limits bursts: accept ``k`` of a run on consecutive crossings waits ``k`` builder times less ``k`` crossings, ``39 k`` crossings for five samples and ``60 k`` for eight, so accepts 0 to 12 (0 to 7) are built in full and later ones become too-old records until the queue catches up. The accept queue holds 16 entries, and accepts beyond it in such a run become lost records. The burst testbench shows exactly this pattern, 13 (8) full events, 4 (9) too-old records and 7 lost records in every run of 24.
 
-The defaults of ``BUSY_ON`` and ``BUSY_OFF`` are 16 and 32 events of free space, ``min(16 E, C / 4)`` and ``min(32 E, C / 2)``, which is 1,728 and 3,456 words for five samples and 2,688 and 5,376 for eight. ``ACCEPT_LATENCY`` is clamped to 64 and ``1024 - ACCEPT_DELAY - PRE - READ_SPAN - 16`` (969 for five samples, 945 for eight), so the deadline always lies ahead of the accept and the results of the newest row of a window have arrived when it is read.
+The defaults of ``BUSY_ON`` and ``BUSY_OFF`` are 16 and 32 events of free space, ``min(16 E, C / 4)`` and ``min(32 E, C / 2)``, which is 1,728 and 3,456 words for five samples and 2,688 and 5,376 for eight. ``ACCEPT_LATENCY`` is clamped to 64 and ``1024 - ACCEPT_DELAY - PRE - READ_SPAN - 16`` (968 for five samples, 944 for eight), so the deadline always lies ahead of the accept and the results of the newest row of a window have arrived when it is read.
 
 Interface assumptions
 ---------------------

@@ -330,6 +330,8 @@ The supervisor watches a toggle register clocked by the bunch clock. No change f
 #. Both divider syncs run, the right one switching the bridge back to the link PLL. Both checks must pass.
 #. ``rst_proc`` is released. The time from the start of step 3 to here is kept in ``LAST_RECOVERY``.
 
+Until the loss is detected the halo and trigger links carry the words in flight. The lines then hold their level while the edge clock is stopped, and idle words follow on the holdover PLL, at most about 0.5 us after the last bunch clock edge. At each bridge switch the word boundary can move, so the receiver finds it again from idle.
+
 If the bunch clock is lost again during steps 3 to 5, the sequence returns to step 3 (from step 6 it restarts at step 1). ``proc_timing`` then waits for the next bunch-counter reset, and ``awash_core`` aligns the ADC lanes and the halo links and enables the trigger output at an orbit boundary.
 
 Recovery budget

@@ -73,7 +73,7 @@ Crossing ``k`` of the testbench starts at the rising edge of the bunch clock, ``
    * - ``phy_int_n``
      - high
 
-The lane phase is 7 ns, plus a fixed skew of up to 160 ps per lane (``(37 i) mod 160`` ps for lane ``i``), plus ``c`` times ``+adc_chip_skew_ps`` for the lanes of ADC chip ``c``, plus a slow triangular drift of 600 ps peak over six orbits. The drift moves the sampling point by 0.29 of a bit period, so an aligner that chooses its delay tap once must keep the eye through it. The first bit of the word of crossing ``k`` is taken at the fourth or fifth edge-clock edge after the bunch clock edge, by the tap that the aligner chooses, so it reaches ``adc_q`` at bit time 8 or 9 of local crossing ``k``. With the default reference offset of 0 the word therefore belongs to crossing ``k`` (window 0 to 11) and is clear of both margin positions.
+The lane phase is 7 ns, plus a fixed skew of up to 160 ps per lane (``(37 i) mod 160`` ps for lane ``i``), plus ``c`` times ``+adc_chip_skew_ps`` for the lanes of ADC chip ``c``, plus a slow triangular drift of 600 ps peak over six orbits. The drift moves the sampling point by 0.29 of a bit period, so an aligner that chooses its delay tap once must keep the eye through it. The aligner puts the sampling edge 1.59 to 3.67 ns after the first bit (see the latency chapter), so the first bit of the word of crossing ``k`` is taken at the fifth edge-clock edge after the bunch clock edge and reaches ``adc_q`` at bit time 9 of local crossing ``k``. With the default reference offset of 0 the word therefore belongs to crossing ``k`` (window 0 to 11) and is clear of both margin positions.
 
 The bunch-counter reset is driven two crossings early because of the way ``proc_timing`` takes it. With the defaults (``SAMPLE_SLOT`` 0, ``BCR_OFFSET`` 0) the pin is sampled in slot 1 of its crossing and held for one crossing, so it is taken in the next crossing, and the crossing after next carries ``BCR_OFFSET`` plus one, which is the count that the crossing after the pin would have started from 0. Driven in crossing 3562, it makes the board number crossing ``k`` as ``k mod 3564``, which is the numbering of the model. Driven in crossing 0, it numbers every crossing two lower, and markers and data start two crossings late. The accept pin follows the requirement (500 crossings after the accepted crossing) and is taken in the same way, and ``ACCEPT_DELAY`` in the readout takes its three crossings back, so with ``ACCEPT_LATENCY`` at its default of 500 every record names crossing ``c``. The readout tests measure this offset on every record (``ro_accept_offset``).
 
@@ -461,7 +461,7 @@ In ``adc_faults`` the three chips aligned at centre taps 78, 60 and 48 with an e
 
 In ``halo_faults`` links 0 to 3 arrive at ``m`` 4 with delay 0, link 4 (one crossing early) at ``m`` 3 with delay 1, and link 5 (one crossing late) at 5, which the target of 5 refuses, so that link stays in the marker state and counts one delay error per orbit marker. The arrival in bits less the cable and tap delay lies within 17 ps of link 0 on every link in data mode. The receivers of links 1 and 2 were in data mode again 12,269 crossings after the bad words, and their transmitters one orbit later. The model that keeps the codes after each bad word as valid leaves the spikes next to them unvetoed (crystals 4 and 16 at crossing 23,371), so the compare shows that the board gave those codes no energy. The model that takes the early neighbor as on time vetoes the spike beside its code (crystal 0 at crossing 23,471), which the board did not, so the board placed that code in its own crossing.
 
-In ``adc_faults`` and ``halo_faults`` the board's transmitter on a link that trained again started data one orbit after the neighbor model, at the crossing 0 after the one at which the neighbor's first data word reached the board. The neighbor model starts after 3,564 ready words. The halo chapter does not say whether the whole orbit of ready is counted from marker to marker, nor which crossing 0 follows it, so the tests accept either. The difference adds one orbit to the return of halo data after every drop.
+In ``adc_faults`` and ``halo_faults`` the board's transmitter on a link that trained again started data one orbit after the neighbor model, at the crossing 0 after the one at which the neighbor's first data word reached the board. The neighbor model starts after 3,564 ready words, while the board counts the orbit of ready from one marker with the ready bit to the next (halo chapter, Transmit). The tests accept either count and either crossing 0 after it. The difference adds one orbit to the return of halo data after every drop.
 
 The four tests were also run at their long length as ``python3 tests/tb/run.py --long --jobs 2 --only adc_faults halo_faults adc_crossing capture`` (build 772 s). ``adc_faults`` (24 orbits), ``halo_faults`` (23) and ``adc_crossing`` (20) passed with every planted fault caught. ``capture`` (21 orbits) failed on a flagged crossing 15 crossings after a record, which the allowance of that run took as passed over (see Runs that led here). With the allowance corrected it passed alone in the long run (``--long --reuse --only capture``, 9 lines passed), with the memory full after 64 late records, and ``adc_faults``, ``adc_crossing`` and ``capture`` passed again in the short form (26 lines passed).
 

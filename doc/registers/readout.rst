@@ -17,7 +17,7 @@ Block ``0x0108`` on ``clk_proc``. Every request is answered three cycles after i
      - RW
      - config
      - 500
-     - bits 9 to 0: crossings from the accepted crossing to the pin crossing of its accept, as defined in the readout chapter (section Accepts). A write below 64 stores 64, a write above ``1024 - ACCEPT_DELAY - PRE - READ_SPAN - 16`` (969 for five samples, 945 for eight) stores that limit, and the read returns the stored value.
+     - bits 9 to 0: crossings from the accepted crossing to the pin crossing of its accept, as defined in the readout chapter (section Accepts). A write below 64 stores 64, a write above ``1024 - ACCEPT_DELAY - PRE - READ_SPAN - 16`` (968 for five samples, 944 for eight) stores that limit, and the read returns the stored value.
    * - ``0x0004``
      - ``BUSY_ON``
      - RW

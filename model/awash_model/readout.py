@@ -11,6 +11,7 @@ HEADER_WORDS = 8
 MAIN_DEPTH = 16
 SIDE_DEPTH = 8
 LATENCY_MIN = 64
+ACCEPT_DELAY = 3
 
 FULL = "full"
 LOST = "lost"
@@ -46,7 +47,7 @@ class Geometry:
 
     @property
     def latency_max(self):
-        return LATENCY_BUFFER_DEPTH - self.pre - self.read_span - 16
+        return LATENCY_BUFFER_DEPTH - ACCEPT_DELAY - self.pre - self.read_span - 16
 
     @property
     def busy_on(self):

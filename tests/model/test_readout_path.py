@@ -22,8 +22,8 @@ def test_sizes_of_the_readout_chapter():
     assert (FIVE.read_span, EIGHT.read_span) == (35, 59)
     assert (FIVE.allowance(500), EIGHT.allowance(500)) == (487, 463)
     assert (FIVE.busy_on, FIVE.busy_off, EIGHT.busy_on, EIGHT.busy_off) == (1728, 3456, 2688, 5376)
-    assert (FIVE.latency_max, EIGHT.latency_max) == (971, 947)
-    assert FIVE.clamp_latency(10) == 64 and FIVE.clamp_latency(2000) == 971
+    assert (FIVE.latency_max, EIGHT.latency_max) == (968, 944)
+    assert FIVE.clamp_latency(10) == 64 and FIVE.clamp_latency(2000) == 968
 
 
 @pytest.mark.parametrize("geometry, full, old, lost", [(FIVE, 13, 4, 7), (EIGHT, 8, 9, 7)])

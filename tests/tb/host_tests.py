@@ -34,7 +34,7 @@ NOT_WRITTEN = {"COMMIT"}
 # halo delay target after reset
 DEFAULT_TARGET = 5
 # a target below the accepted arrival would refuse the links that are aligning
-RANGES = {"REF_OFFSET": (0, 35), "ACCEPT_LATENCY": (64, 971), "SAMPLE_SLOT": (0, 2), "TARGET": (5, 15)}
+RANGES = {"REF_OFFSET": (0, 35), "ACCEPT_LATENCY": (64, 968), "SAMPLE_SLOT": (0, 2), "TARGET": (5, 15)}
 
 
 @dataclass
