@@ -8,10 +8,10 @@ FLOORPLAN ?= none
 
 RTL_SRC := $(shell ls rtl/pkg/awash_pkg.sv rtl/pkg/awash_defaults_pkg.sv; find rtl -name '*.sv' -not -path 'rtl/pkg/*' -not -path 'rtl/sim/*' | sort)
 
-.PHONY: test lint model-test flow-test unit-test tb tb-long fourstate gate synth copies pack full lpf defaults efficiency mutants coverage mutants-units
+.PHONY: test lint model-test flow-test unit-test tb tb-long fourstate gate synth copies pack-cells full lpf defaults efficiency mutants coverage mutants-units
 
 # the test command of CI
-test: lint model-test flow-test unit-test tb fourstate synth copies pack mutants
+test: lint model-test flow-test unit-test tb fourstate synth copies pack-cells mutants
 
 lint:
 	mkdir -p build
@@ -53,11 +53,14 @@ synth:
 copies: synth
 	$(PYTHON) tests/unit/frontend/copies_check.py --image
 
-pack: synth
-	$(PYTHON) scripts/flow.py pack
+# nextpnr's packer alone: the image mapped onto device cells with the LPF applied, no placement,
+# so no configuration and no bitstream
+pack-cells: synth
+	$(PYTHON) scripts/flow.py pack-cells
 
 # full-size place and route, four seeds side by side, run outside CI
-# fails unless seed 1 and one other meet every clock and hold, summary in build/flow/full/summary.md
+# fails unless seed 1 and one other meet every clock and hold and ecppack packs the routed configuration
+# of seed 1, summary in build/flow/full/summary.md
 full:
 	$(if $(filter checks,$(FLOORPLAN)),AWASH_REGIONS=proc_check$(,)link_check) $(PYTHON) scripts/flow.py full --seeds $(SEEDS) --committed-seed 1 --jobs $(JOBS) $(if $(filter none,$(FLOORPLAN)),,--floorplan)
 

@@ -344,7 +344,7 @@ Crossing check
 
 ``scripts/cdc_report.py`` lists every crossing of a routed image from the routed netlist and the arc delays that the flow records after routing (``crossings.md`` in the run folder). It follows every register, block RAM and I/O cell input back through logic to the registers, pins or PLL outputs that launch it. A synchronous set or reset counts as data, and only an ``ASYNC`` reset counts as a reset input. A block RAM whose two ports run on different clocks is a crossing of its contents. What the netlist shows at the first register is the method: a two-register synchronizer (the first register drives only the second), a single register, logic before the first register, an asynchronous reset input, or a control input of an I/O cell.
 
-Each crossing is then matched by destination register and launching clock to one entry of a table in the script, which names the documented structure and its bound. A crossing that matches no entry fails, and so does one whose method does not fit its structure. Handshake data also fails when the two-register synchronizer of its request is missing.
+Each crossing is then matched by destination register and launching clock to one entry of a table in the script, which names the documented structure and its bound. An entry for block RAM or I/O cells also names the inputs that it accepts, and a crossing that reaches any other input of the same cell matches no entry. A crossing that matches no entry fails, and so does one whose method does not fit its structure. Handshake data also fails when the two-register synchronizer of its request is missing.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,7 @@ Each crossing is then matched by destination register and launching clock to one
    * - FIFO memory behind Gray-coded pointers
      - single register after LUT RAM, or a block RAM with its ports on two clocks
      - arrival within one period of the receiving clock (LUT RAM only)
-     - derandomizer banks, Ethernet receive FIFO
+     - contents of the derandomizer bank RAMs (``g_bank[i].u_ram.u_block``, no other input), Ethernet receive FIFO
    * - handshake, held data
      - any, with the request synchronizer present
      - arrival within one period of the receiving clock
@@ -392,11 +392,15 @@ Each crossing is then matched by destination register and launching clock to one
    * - gearing reset while the edge clock is stopped
      - I/O cell control
      - arrival within 64 ns (one sync step)
-     - ``RST`` of the ADC, halo and trigger gearing
+     - ``RST`` (``LSR`` of the I/O logic) of the ADC, halo and trigger gearing, no other input
    * - delay line step
      - I/O cell control
      - none, the DELAYF has no clock
-     - ``LOADN`` and ``MOVE`` of the halo inputs
+     - ``LOADN``, ``MOVE`` and ``DIRECTION`` of the six halo input cells from ``clk_proc``, no other input
+
+The check also fails on a reset net that is asserted asynchronously from another domain and reaches a register through logic. Such a net is the output of a register whose ``ASYNC`` reset is driven from another clock, a pin or a PLL, or of a reset synchronizer stage (set by its reset, fed by a constant or the stage before it) behind such a register. This covers every ``reset_sync`` stage and output, the unit resets inside ``awash_core`` included. The rising edge of the net can fall anywhere in the cycle of the register's own clock. A register of any clock other than the one that sets the net must therefore take it on an asynchronous reset input, on a data, enable or synchronous reset input with no logic before it, or through a register of its own clock first. A path through one or more LUTs into a data, enable or synchronous reset input fails, and ``crossings.md`` lists the net, its register, the domain that sets it and every destination register. Other registers that are reset asynchronously by such a net (the timing broadcast ``tm``, for example) are not followed, because that would reach most of the image.
+
+The routed image of the RTL of commit cf89f4a (seed 1) fails this rule at 85 destination registers (95 rows of the report). The nets are ``rst_link`` (trigger and halo link words), ``rst_proc`` (register decoder and the ``clk_proc`` side of the register bridge), the unit resets of the register decoder, the timing unit, the parameter commit, the readout and the halo links, and ``rst_rx`` (receive MAC on ``rgmii_rxc``).
 
 Arrival is the routed delay plus 0.395 ns clock-to-output and 0.180 ns per logic level, the worst speed-8 figures of the Trellis timing database. The 3.0 ns taken from the held slot transfers is an assumed phase between ``clk_proc`` and ``clk_link``. The routed clock paths give a lag of ``clk_link`` of about 5.6 ns instead (see Phase of clk_link below), which leaves the transfers from ``clk_link`` to ``clk_proc`` less than the check allows. The check does not see the protocol around a crossing, such as the data of a handshake being held while the request travels, which the unit documents and testbenches cover.
 

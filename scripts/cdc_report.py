@@ -43,16 +43,19 @@ STRUCTURES = {
     "delay line step, no clock in the delay cell": {"I/O cell control on the other clock"},
 }
 
-# every crossing of the image: destination register, launching domain, structure, bound and,
-# for handshake data, the synchronizer of the request that qualifies it
+# every crossing of the image: destination register, launching domain, structure, bound, for handshake
+# data the synchronizer of the request that qualifies it, and the inputs of the destination where a row
+# does not take every input
 CATALOG = [
     # clock unit
     (r"^u_clocks\.u_check_(proc|link)\.sample_", r"^EHXPLLL CLKOS", "divider phase sample", ("window",), None),
     (r"^u_clocks\.u_supervisor\.u_sync\.meta$", r".", "two-register synchronizer", None, None),
     (r"^u_clocks\.u_sync_holdover\.meta$", r"^clk_eth$", "two-register synchronizer", None, None),
     (r"^(rst_eth|rst_proc|rst_link|u_clocks\.(rst_\w+|u_rst_\w+\.chain))$", r".", "reset synchronizer", None, None),
-    (r"\$tr_io\$IOL$", r"^clk_eth$", "gearing reset while the edge clock is stopped", ("step", 64.0), None),
-    (r"\$tr_io\$IOL$", r"^clk_proc$", "delay line step, no clock in the delay cell", None, None),
+    (r"^(adc_lane_p|halo_in_p|halo_out_p|trig_out_p)\[\d+\]\$tr_io\$IOL$", r"^clk_eth$",
+     "gearing reset while the edge clock is stopped", ("step", 64.0), None, {"LSR"}),
+    (r"^halo_in_p\[\d+\]\$tr_io\$IOL$", r"^clk_proc$", "delay line step, no clock in the delay cell", None, None,
+     {"LOADN", "MOVE", "DIRECTION"}),
     (r"^u_core\.cleaner_locked_meta$", r"^pin cleaner_lock$", "two-register synchronizer", None, None),
     # register bridge
     (r"^u_eth\.u_reg_bridge\.(req_meta|erst_meta|ack_meta|rst_proc_meta)$", r".", "two-register synchronizer",
@@ -69,7 +72,8 @@ CATALOG = [
     (r"^u_core\.u_readout\.u_derandomizer\.(rd|wr)_gray_meta$", r"^clk_(eth|proc)$", "Gray-coded FIFO pointer",
      ("period",), None),
     # block RAM contents have no route to check, the pointers carry the bound
-    (r"^u_core\.u_readout\.u_derandomizer\.", r"^clk_proc$", "FIFO memory behind Gray-coded pointers", None, None),
+    (r"^u_core\.u_readout\.u_derandomizer\.g_bank\[\d+\]\.u_ram\.u_block$", r"^clk_proc$",
+     "FIFO memory behind Gray-coded pointers", None, None, {"contents"}),
     # Ethernet receive side and pins
     (r"^u_eth\.u_rx_fifo\.(rd|wr)_gray_meta$", r"^(clk_eth|rgmii_rxc)$", "Gray-coded FIFO pointer", ("period",), None),
     (r"^u_eth\.in_entry$", r"^rgmii_rxc$", "FIFO memory behind Gray-coded pointers", ("period",), None),
@@ -90,8 +94,9 @@ CATALOG = [
     (r"^u_core\.u_trigger_out\.(proc_reset_sync|holdover_sync)$", r".", "two-register synchronizer", None, None),
     (r"^u_core\.u_trigger_out\.(trig_d|rest\[\d+\])$", r"^clk_proc$", "held slot transfer", ("held",), None),
 ]
-CATALOG = [(re.compile(register), re.compile(source), structure, bound, re.compile(qualifier) if qualifier else None)
-           for register, source, structure, bound, qualifier in CATALOG]
+CATALOG = [(re.compile(register), re.compile(source), structure, bound, re.compile(qualifier) if qualifier else None,
+            frozenset(row[0]) if row else None)
+           for register, source, structure, bound, qualifier, *row in CATALOG]
 
 
 class CdcError(Exception):
@@ -120,6 +125,8 @@ class Netlist:
             for cell, port, value in arc["users"]:
                 self.delay[(cell, port)] = value
         self.memo = {}
+        self.reset_memo = {}
+        self.reset_set = None
 
     def net(self, cell, port):
         bits = self.cells[cell]["connections"].get(port, [])
@@ -157,6 +164,51 @@ class Netlist:
             return None
         return clock_name(clock) if clock else None
 
+    def asynchronous(self, cell, port="LSR"):
+        """True for a reset input that acts without the clock."""
+        info = self.cells[cell]
+        if info["type"] == "TRELLIS_FF":
+            return port == "LSR" and info.get("parameters", {}).get("SRMODE", "LSR_OVER_CE").strip() == "ASYNC"
+        if info["type"] == "DP16KD":
+            return port.startswith("RST") and info.get("parameters", {}).get("RESETMODE", "SYNC").strip() == "ASYNC"
+        # the reset of the gearing cells acts without the clock
+        return info["type"] in ("IOLOGIC", "SIOLOGIC") and port == "LSR"
+
+    def logic_inputs(self, cell, port):
+        """Inputs of a cell that reach its output port through logic, none for a register output."""
+        info = self.cells[cell]
+        kind = info["type"]
+        directions = info.get("port_directions", {})
+        if kind == "TRELLIS_COMB" and info.get("parameters", {}).get("MODE") == "DPRAM":
+            return ("A", "B", "C", "D")
+        if self.clock_of(cell, port) and directions.get(port) == "output":
+            return ()
+        if kind in COMBINATIONAL or kind == "MULT18X18D":
+            return tuple(pin for pin, direction in directions.items()
+                         if direction == "input" and pin not in ("WCK", "CLK", "CLK0", "CLK1", "CLK2", "CLK3"))
+        return ()
+
+    def resets(self, net, registers):
+        """Registers among `registers` whose output reaches a net: register -> most logic levels on the way."""
+        if registers is not self.reset_set:
+            self.reset_memo, self.reset_set = {}, registers
+        if net in self.reset_memo:
+            return self.reset_memo[net]
+        self.reset_memo[net] = {}
+        found = {}
+        driver = self.driver(net)
+        if driver is None or driver[0] not in self.cells or net.startswith("$PACKER_"):
+            return found
+        cell, port = driver
+        if cell in registers and self.clock_of(cell, port):
+            found[cell] = 0
+        for pin in self.logic_inputs(cell, port):
+            upstream = self.net(cell, pin)
+            for origin, depth in (self.resets(upstream, registers) if upstream else {}).items():
+                found[origin] = max(found.get(origin, 0), depth + 1)
+        self.reset_memo[net] = found
+        return found
+
     def sources(self, net):
         """Launching domains of a net: domain -> (route delay to the net's driver, logic depth, launching cell)."""
         if net in self.memo:
@@ -171,7 +223,6 @@ class Netlist:
         if info is None:
             return found
         kind = info["type"]
-        directions = info.get("port_directions", {})
 
         def merge(domain, delay, depth, origin):
             if domain not in found or delay > found[domain][0]:
@@ -190,14 +241,13 @@ class Netlist:
             write_clock = self.net(cell, "WCK")
             if write_clock:
                 merge(clock_name(write_clock), 0.0, 0, f"{cell} contents")
-            for pin in ("A", "B", "C", "D"):
+            for pin in self.logic_inputs(cell, port):
                 self.follow(cell, pin, merge)
-        elif self.clock_of(cell, port) and directions.get(port) == "output":
+        elif self.clock_of(cell, port) and info.get("port_directions", {}).get(port) == "output":
             merge(self.clock_of(cell, port), 0.0, 0, cell)
         elif kind in COMBINATIONAL or kind == "MULT18X18D":
-            for pin, direction in directions.items():
-                if direction == "input" and pin not in ("WCK", "CLK", "CLK0", "CLK1", "CLK2", "CLK3"):
-                    self.follow(cell, pin, merge)
+            for pin in self.logic_inputs(cell, port):
+                self.follow(cell, pin, merge)
         else:
             merge(f"{kind} {port}", 0.0, 0, cell)
         self.memo[net] = found
@@ -235,6 +285,25 @@ class Netlist:
         return [(cell, port) for cell, port, _ in arc["users"]] if arc else []
 
 
+def register_inputs(netlist):
+    """Every clocked input of a register, block RAM, multiplier, I/O cell or LUT RAM write port."""
+    for cell, info in netlist.cells.items():
+        kind = info["type"]
+        if kind not in ("TRELLIS_FF", "DP16KD", "IOLOGIC", "SIOLOGIC", "MULT18X18D", "TRELLIS_COMB"):
+            continue
+        for port, direction in info.get("port_directions", {}).items():
+            if direction != "input" or port.startswith("CLK") or port == "WCK":
+                continue
+            if kind == "TRELLIS_FF" and port not in DATA_PORTS_FF:
+                continue
+            if kind == "TRELLIS_COMB" and not (port in ("WD", "WRE") or port.startswith("WAD")):
+                continue
+            destination = netlist.clock_of(cell, port)
+            net = netlist.net(cell, port)
+            if destination is not None and net is not None:
+                yield cell, kind, port, destination, net
+
+
 def crossings(netlist):
     records = collections.defaultdict(lambda: {"bits": 0, "delay": 0.0, "depth": 0, "origins": set(), "cells": []})
 
@@ -248,56 +317,106 @@ def crossings(netlist):
         record.setdefault("ports", set()).add(port)
 
     for cell, info in netlist.cells.items():
-        kind = info["type"]
-        if kind not in ("TRELLIS_FF", "DP16KD", "IOLOGIC", "SIOLOGIC", "MULT18X18D", "TRELLIS_COMB"):
-            continue
-        if kind == "DP16KD":
+        if info["type"] == "DP16KD":
             # the contents cross when the two ports run on different clocks
             write, read = netlist.clock_of(cell, "DIA0"), netlist.clock_of(cell, "DOB0")
             if not netlist.driven(cell, "WEA") and netlist.driven(cell, "WEB"):
                 write, read = read, write
             if write and read and write != read:
                 add((write, read, cell, "DP16KD"), 0.0, 0, cell, cell, "contents")
-        for port, direction in info.get("port_directions", {}).items():
-            if direction != "input" or port.startswith("CLK") or port == "WCK":
+    for cell, kind, port, destination, net in register_inputs(netlist):
+        arc = netlist.delay.get((cell, port), 0.0)
+        for source, (delay, depth, origin) in netlist.sources(net).items():
+            if source == destination:
                 continue
-            if kind == "TRELLIS_FF" and port not in DATA_PORTS_FF:
+            # pins into the I/O registers are interface timing, and the edge clock feeds the gearing
+            if kind in ("IOLOGIC", "SIOLOGIC") and (source.startswith("pin ") or source.startswith("clock ")):
                 continue
-            if kind == "TRELLIS_COMB" and not (port in ("WD", "WRE") or port.startswith("WAD")):
-                continue
-            destination = netlist.clock_of(cell, port)
-            if destination is None:
-                continue
-            net = netlist.net(cell, port)
-            if net is None:
-                continue
-            arc = netlist.delay.get((cell, port), 0.0)
-            for source, (delay, depth, origin) in netlist.sources(net).items():
-                if source == destination:
-                    continue
-                # pins into the I/O registers are interface timing, and the edge clock feeds the gearing
-                if kind in ("IOLOGIC", "SIOLOGIC") and (source.startswith("pin ") or source.startswith("clock ")):
-                    continue
-                use = DATA_PORTS_FF.get(port, "data") if kind == "TRELLIS_FF" else kind
-                if use == "reset" and info.get("parameters", {}).get("SRMODE", "LSR_OVER_CE").strip() != "ASYNC":
-                    use = "data"
-                register = base_name(cell) if kind == "TRELLIS_FF" else cell
-                # yosys may name a reset_sync stage after a merged net, so its chain input names it
-                if kind == "TRELLIS_FF" and use == "reset":
-                    chain = re.match(r"^(.*\.u_rst_\w+\.chain)\[\d+\]$", netlist.net(cell, "M") or "")
-                    if chain:
-                        register = chain.group(1)
-                key = (source, destination, register, use)
-                add(key, delay + arc, depth, origin, cell, port)
+            use = DATA_PORTS_FF.get(port, "data") if kind == "TRELLIS_FF" else kind
+            if use == "reset" and not netlist.asynchronous(cell):
+                use = "data"
+            register = register_name(netlist, cell, use)
+            key = (source, destination, register, use)
+            add(key, delay + arc, depth, origin, cell, port)
     for (source, destination, register, use), record in records.items():
         record["method"] = method(netlist, record, use, destination)
     check(records, netlist)
     return records
 
 
-def match(source, register):
-    for pattern, launch, structure, bound, qualifier in CATALOG:
-        if pattern.search(register) and launch.search(source):
+def register_name(netlist, cell, use):
+    if netlist.cells[cell]["type"] != "TRELLIS_FF":
+        return cell
+    # yosys may name a reset_sync stage after a merged net, so its chain input names it
+    if use == "reset":
+        chain = re.match(r"^(.*\.u_rst_\w+\.chain)\[\d+\]$", netlist.net(cell, "M") or "")
+        if chain:
+            return chain.group(1)
+    return base_name(cell)
+
+
+def reset_registers(netlist):
+    """Registers set asynchronously from another clock, a pin or a PLL, with the domains that set them."""
+    found = {}
+    resets = [cell for cell, info in netlist.cells.items()
+              if info["type"] == "TRELLIS_FF" and netlist.asynchronous(cell) and netlist.driven(cell, "LSR")]
+    for cell in resets:
+        own = netlist.clock_of(cell, "LSR")
+        domains = {domain for domain in netlist.sources(netlist.net(cell, "LSR")) if domain != own}
+        if domains:
+            found[cell] = domains
+
+    # a reset synchronizer behind such a register is set at the same moment, so it takes over its domains
+    changed = True
+    while changed:
+        changed = False
+        for cell in resets:
+            driver = netlist.driver(netlist.net(cell, "LSR"))
+            if cell in found or driver is None or driver[0] not in found or not synchronizer_stage(netlist, cell):
+                continue
+            found[cell] = set(found[driver[0]])
+            changed = True
+    return found
+
+
+def synchronizer_stage(netlist, cell):
+    """A stage of a reset synchronizer: set by its reset, fed by a constant or by the stage before it."""
+    if netlist.cells[cell].get("parameters", {}).get("REGSET", "RESET").strip() != "SET":
+        return False
+    inputs = [netlist.net(cell, port) for port in ("DI", "M") if netlist.net(cell, port)]
+    if len(inputs) != 1:
+        return False
+    driver = netlist.driver(inputs[0])
+    if driver is None or inputs[0].startswith("$PACKER_") or netlist.cells[driver[0]]["type"] in ("VCC", "GND"):
+        return True
+    before = driver[0]
+    return (netlist.cells[before]["type"] == "TRELLIS_FF" and netlist.asynchronous(before)
+            and netlist.net(before, "LSR") == netlist.net(cell, "LSR") and synchronizer_stage(netlist, before))
+
+
+def resets_through_logic(netlist):
+    """Outputs of asynchronously set reset registers that reach a clocked input of another clock through logic."""
+    registers = reset_registers(netlist)
+    found = collections.defaultdict(lambda: {"bits": 0, "depth": 0, "ports": set()})
+    for cell, kind, port, destination, net in register_inputs(netlist):
+        if netlist.asynchronous(cell, port):
+            continue
+        for origin, depth in netlist.resets(net, registers).items():
+            if depth == 0 or destination in registers[origin]:
+                continue
+            use = DATA_PORTS_FF.get(port, "data") if kind == "TRELLIS_FF" else kind
+            key = (netlist.net(origin, "Q"), register_name(netlist, origin, "reset"),
+                   ", ".join(sorted(registers[origin])), destination, register_name(netlist, cell, use), use)
+            record = found[key]
+            record["bits"] += 1
+            record["depth"] = max(record["depth"], depth)
+            record["ports"].add(port)
+    return found
+
+
+def match(source, register, ports):
+    for pattern, launch, structure, bound, qualifier, inputs in CATALOG:
+        if pattern.search(register) and launch.search(source) and (inputs is None or ports <= inputs):
             return structure, bound, qualifier
     return None
 
@@ -305,7 +424,7 @@ def match(source, register):
 def check(records, netlist):
     """Structure, bound and verdict of every crossing; an unlisted one or a wrong structure fails."""
     for (source, destination, register, use), record in records.items():
-        found = match(source, register)
+        found = match(source, register, record["ports"])
         record["structure"], record["limit"], record["verdict"] = "-", None, "pass"
         if found is None:
             record["verdict"] = "fail: not a documented crossing"
@@ -371,7 +490,7 @@ def method(netlist, record, use, destination):
     return "two-register synchronizer"
 
 
-def markdown(records, source):
+def markdown(records, resets, source):
     failures = sum(1 for r in records.values() if r["verdict"] != "pass")
     out = [f"Generated by `scripts/cdc_report.py` from `{source}`. One row per destination register (all bits of "
            "a bus together) and launching clock. The method is what the routed netlist shows at the first "
@@ -397,6 +516,19 @@ def markdown(records, source):
                    f"| {record['delay']:.2f} | {record['method']} | {record['structure']} | {record['limit'] or '-'} "
                    f"| {record['verdict']} |")
     out.append("")
+    out += ["Reset nets set asynchronously from one clock, a pin or a PLL (the output of a register whose "
+            "asynchronous reset comes from there, or of a reset synchronizer behind it) that reach a clocked input "
+            "of another clock through logic. Such a "
+            "net changes at any time, so a register of another clock may take it only on an asynchronous reset "
+            "input, on another input with no logic before it, or through a register of its own clock first. "
+            f"{len(resets)} found, each failing.", ""]
+    if resets:
+        out.append("| Reset net | Register | Set from | To | Destination | Input | Bits | Logic levels | Result |")
+        out.append("|---|---|---|---|---|---|---|---|---|")
+        for (net, register, domains, destination, target, use), record in sorted(resets.items()):
+            out.append(f"| `{net}` | `{register}` | `{domains}` | `{destination}` | `{target}` | {use} "
+                       f"| {record['bits']} | {record['depth']} | fail: reset through logic |")
+        out.append("")
     return "\n".join(out)
 
 
@@ -416,14 +548,16 @@ def main(argv=None):
         routed = json.loads((run / "routed.json").read_text())
         top = next(m for m in routed["modules"].values() if m.get("attributes", {}).get("top"))
         arcs = json.loads((run / "arcs.json").read_text())
-        records = crossings(Netlist(top, arcs))
+        netlist = Netlist(top, arcs)
+        records = crossings(netlist)
+        resets = resets_through_logic(netlist)
     except (CdcError, StopIteration, KeyError, json.JSONDecodeError) as exc:
         print(f"cdc_report: {exc}", file=sys.stderr)
         return 1
     if not records:
         print("cdc_report: no clock crossing found, which an image with several clocks cannot have", file=sys.stderr)
         return 1
-    text = markdown(records, args.source or run.name)
+    text = markdown(records, resets, args.source or run.name)
     pathlib.Path(args.out or run / "crossings.md").write_text(text)
     failing = [(key, r) for key, r in sorted(records.items()) if r["verdict"] != "pass"]
     summary.write_text(json.dumps({
@@ -431,11 +565,15 @@ def main(argv=None):
         "bits": sum(r["bits"] for r in records.values()),
         "bounded": sum(1 for r in records.values() if r["limit"]),
         "failures": len(failing),
+        "resets": len(resets),
     }))
     for (src, dst, register, _), record in failing:
         print(f"cdc_report: {src} to {dst} at {register}: {record['verdict']}", file=sys.stderr)
-    print(f"cdc_report: {len(records)} crossings, {len(failing)} failing")
-    return 1 if failing else 0
+    for (net, register, domains, destination, target, use), record in sorted(resets.items()):
+        print(f"cdc_report: {net} of {register}, set from {domains}, reaches {destination} at {target} ({use}, "
+              f"{record['bits']} bits) through {record['depth']} logic levels", file=sys.stderr)
+    print(f"cdc_report: {len(records)} crossings, {len(failing)} failing, {len(resets)} resets through logic")
+    return 1 if failing or resets else 0
 
 
 if __name__ == "__main__":

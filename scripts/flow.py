@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Synthesis, packing and place-and-route of the image on LFE5U-85F-8BG756.
+"""Synthesis, place-and-route and bitstream of the image on LFE5U-85F-8BG756.
 
 Every stage writes into a folder named after the hash of its inputs, so a
 stage whose inputs have not changed is not run again.
@@ -271,7 +271,7 @@ def seed_passes(made):
     result = made["result"]
     if result is None or made["missing"]:
         return False
-    crossings_ok = made["crossings"] is None or made["crossings"]["failures"] == 0
+    crossings_ok = made["crossings"] is None or made["crossings"]["failures"] == made["crossings"]["resets"] == 0
     return (result["stage"] == "routed" and result["exit_code"] == 0 and not result["errors"]
             and result["hold_count"] == 0 and all(v["pass"] for v in result["clocks"].values())
             and all(v["pass"] for v in result["pairs"].values()) and crossings_ok)
@@ -296,8 +296,38 @@ CLK_TO_Q_MIN = 0.33
 HOLD_TIME = 0.23
 
 
+ECPPACK = "ecppack"
+
+
+def bitstream(out, top="awash_top"):
+    """ecppack on the routed configuration of one run; the bitstream stays in the run folder."""
+    config = out / "routed.config"
+    bit = out / f"{top}.bit"
+    cmd = [ECPPACK, "--input", config.name, "--bit", bit.name]
+    made = {"command": " ".join(cmd), "folder": out.name, "size": None, "error": None}
+    bit.unlink(missing_ok=True)
+    if not config.exists() or config.stat().st_size == 0:
+        made["error"] = "no routed configuration" if not config.exists() else "empty routed configuration"
+        return made
+    try:
+        with open(out / "ecppack.log", "w") as handle:
+            code = subprocess.run(cmd, stdout=handle, stderr=subprocess.STDOUT, cwd=out).returncode
+    except OSError as exc:
+        made["error"] = f"cannot run {ECPPACK}: {exc}"
+        return made
+    if code != 0:
+        made["error"] = f"{ECPPACK} exit code {code}, see {out / 'ecppack.log'}"
+    elif not bit.exists() or bit.stat().st_size == 0:
+        made["error"] = f"{ECPPACK} wrote no bitstream" if not bit.exists() else f"{ECPPACK} wrote an empty bitstream"
+    else:
+        made["size"] = bit.stat().st_size
+        made["sha256"] = hashlib.sha256(bit.read_bytes()).hexdigest()[:16]
+    return made
+
+
 def full(top, seeds, jobs, floorplan, committed):
-    """Release run: every seed without allow-fail, all reported, True when the committed seed and one other pass."""
+    """Release run: every seed without allow-fail, all reported, True when the committed seed and one other pass
+    and the configuration of the committed seed packs into a bitstream."""
     _, results = place_route(top, seeds, None, False, False, jobs, allow_fail=False, floorplan=floorplan,
                              report=False)
     target = BUILD / "full"
@@ -312,17 +342,20 @@ def full(top, seeds, jobs, floorplan, committed):
                            ("crossings.md", f"crossings-seed{seed}.md"), ("slack.md", f"slack-seed{seed}.md")):
             if (out / name).exists():
                 shutil.copy(out / name, target / copy)
+    packed = bitstream(results[committed], top)
+    print(f"bitstream of seed {committed}: " + (packed["error"] or f"{packed['size']:,} bytes"))
     passed = {seed: seed_passes(made) for seed, made in reports.items()}
     incomplete = [seed for seed, made in reports.items() if made["missing"]]
-    ok = passed.get(committed, False) and any(v for s, v in passed.items() if s != committed) and not incomplete
-    lines = summary(reports, results, passed, committed, floorplan, ok)
+    ok = passed.get(committed, False) and any(v for s, v in passed.items() if s != committed) and not incomplete \
+        and packed["error"] is None
+    lines = summary(reports, results, passed, committed, floorplan, ok, packed)
     (target / "summary.md").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"summary written to {target / 'summary.md'}")
     return ok
 
 
-def summary(reports, results, passed, committed, floorplan, ok):
+def summary(reports, results, passed, committed, floorplan, ok, packed):
     seeds = sorted(reports)
     clocks = sorted({c for made in reports.values() if made["result"] for c in made["result"]["clocks"]})
     regions = os.environ.get("AWASH_REGIONS", "") or "all"
@@ -360,9 +393,15 @@ def summary(reports, results, passed, committed, floorplan, ok):
             lines.append(f"| {seed} | `{launch}` | `{capture}` | {value['achieved']:.2f} | {value['constraint']:.2f} "
                          f"| {'met' if value['pass'] else 'fail'} |")
     others = sum(1 for seed in seeds if seed != committed and passed[seed])
+    if packed["error"] is None:
+        packing = (f"`{packed['command']}` in `{packed['folder']}` exited 0 and wrote {packed['size']:,} bytes "
+                   f"(SHA-256 {packed['sha256']}), which stay in the build folder")
+    else:
+        packing = f"`{packed['command']}` in `{packed['folder']}` failed: {packed['error']}"
     lines += ["", f"Committed seed {committed}: {'pass' if passed.get(committed) else 'fail'}. Other seeds passing: "
-              f"{others} of {len(seeds) - 1}. Release condition (committed seed and at least one other, every "
-              f"report made): {'met' if ok else 'not met'}.", ""]
+              f"{others} of {len(seeds) - 1}. Bitstream of the committed seed: {packing}. Release condition "
+              "(committed seed and at least one other, every report made, bitstream packed): "
+              f"{'met' if ok else 'not met'}.", ""]
 
     lines += ["Hold per capture clock. Violations are those of nextpnr's own check, which covers the same and "
               "related clocks with the routed clock arrival (zero on the global nets). The margin is the shortest "
@@ -411,16 +450,17 @@ def summary(reports, results, passed, committed, floorplan, ok):
         lines.append(f"| {seed} | most arcs over 4 ns | | | {groups} | | |")
 
     lines += ["", "Clock crossings found in the routed netlist by `scripts/cdc_report.py`, each matched to its "
-              "documented structure and its routed delay checked against the bound (`crossings-seed<N>.md`).", "",
-              "| Seed | Crossings | Bits | Checked against a bound | Unrecognised or over the bound |",
-              "|---|---|---|---|---|"]
+              "documented structure and its routed delay checked against the bound, and the reset nets set "
+              "asynchronously from another clock that reach a register through logic (`crossings-seed<N>.md`).", "",
+              "| Seed | Crossings | Bits | Checked against a bound | Unrecognised or over the bound "
+              "| Resets through logic |", "|---|---|---|---|---|---|"]
     for seed in seeds:
         crossings = reports[seed]["crossings"]
         if crossings is None:
-            lines.append(f"| {seed} | - | - | - | no crossing report |")
+            lines.append(f"| {seed} | - | - | - | no crossing report | - |")
             continue
         lines.append(f"| {seed} | {crossings['crossings']} | {crossings['bits']} | {crossings['bounded']} "
-                     f"| {crossings['failures']} |")
+                     f"| {crossings['failures']} | {crossings['resets']} |")
     lines += ["", "Endpoints with negative setup slack in each clock, from the SDF of the routed design "
               "(`scripts/sdf_slack.py`, checked against nextpnr's critical paths; the worst paths grouped by "
               "start and end register are in `slack-seed<N>.md`).", "",
@@ -457,7 +497,7 @@ def main():
     sub = parser.add_subparsers(dest="stage", required=True)
     p_synth = sub.add_parser("synth")
     p_synth.add_argument("--top", default="awash_top")
-    for name in ("pack", "pnr", "ooc", "full"):
+    for name in ("pack-cells", "pnr", "ooc", "full"):
         p = sub.add_parser(name)
         p.add_argument("--top", default="awash_top")
         p.add_argument("--seeds", type=int, nargs="+", default=[1])
@@ -472,7 +512,7 @@ def main():
     if args.stage == "synth":
         synth(args.top)
         return 0
-    if args.stage == "pack":
+    if args.stage == "pack-cells":
         ok, _ = place_route(args.top, [1], None, False, True, 1)
     elif args.stage == "full":
         if args.allow_fail:

@@ -123,7 +123,7 @@ CHECKS = {
     # a pin-map edit lands together with its regenerated LPF and pin table, as make lpf writes them
     "pinmap": {"steps": [{"cmd": ["python3", "scripts/pinplan.py"], "kind": "pinplan"},
                          pytest_step("tests/pinplan")], "timeout": 300},
-    "flow": {"steps": [{"cmd": ["python3", "scripts/flow.py", "pack"], "kind": "flow"}], "timeout": 5400},
+    "flow": {"steps": [{"cmd": ["python3", "scripts/flow.py", "pack-cells"], "kind": "flow"}], "timeout": 5400},
 }
 
 

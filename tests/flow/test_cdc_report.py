@@ -6,7 +6,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
 
 import cdc_report  # noqa: E402
 
-CLOCKS = {"$glbnet$clk_eth": 1, "$glbnet$clk_proc": 2}
+CLOCKS = {"$glbnet$clk_eth": 1, "$glbnet$clk_proc": 2, "$glbnet$clk_link": 3}
 BRIDGE = "u_eth.u_reg_bridge."
 
 
@@ -33,14 +33,20 @@ class Design:
         else:
             self.arcs[net]["users"].append([cell, port, delay])
 
-    def ff(self, name, clock, d, q, delay=0.8, reset=None, mode="LSR_OVER_CE"):
+    def ff(self, name, clock, d, q, delay=0.8, reset=None, mode="LSR_OVER_CE", value="RESET"):
         cell = f"{name}_TRELLIS_FF_Q"
-        self.cells[cell] = {"type": "TRELLIS_FF", "parameters": {"SRMODE": mode},
+        self.cells[cell] = {"type": "TRELLIS_FF", "parameters": {"SRMODE": mode, "REGSET": value},
                             "connections": {"CLK": [CLOCKS[clock]]}, "port_directions": {"CLK": "input"}}
         self.connect(cell, "DI", d, "input", delay)
         self.connect(cell, "Q", q, "output")
         if reset:
             self.connect(cell, "LSR", reset, "input")
+
+    def io_cell(self, name, clock, inputs):
+        self.cells[name] = {"type": "IOLOGIC", "parameters": {}, "connections": {"CLK": [CLOCKS[clock]]},
+                            "port_directions": {"CLK": "input"}}
+        for port, net in inputs.items():
+            self.connect(name, port, net, "input")
 
     def lut(self, name, inputs, output):
         self.cells[name] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"}, "connections": {},
@@ -102,7 +108,7 @@ def test_documented_crossings_pass(tmp_path):
     # second stages and same-clock registers are not crossings
     assert not [line for line in rows(tmp_path) if "req_sync" in line or BRIDGE + "rsp`" in line]
     summary = json.loads((tmp_path / "crossings.json").read_text())
-    assert summary == {"crossings": 5, "bits": 5, "bounded": 3, "failures": 0}
+    assert summary == {"crossings": 5, "bits": 5, "bounded": 3, "failures": 0, "resets": 0}
 
 
 def test_undocumented_crossing_fails(tmp_path):
@@ -161,14 +167,14 @@ def test_missing_arcs_fail(tmp_path):
 def test_block_ram_on_two_clocks(tmp_path):
     design = bridge()
     design.ff("u_core.u_readout.u_derandomizer.we", "$glbnet$clk_proc", "rsp", "ram_we")
-    for name in ("u_core.u_readout.u_derandomizer.g_bank[0].u_ram", "u_core.u_capture.u_ram"):
+    for name in ("u_core.u_readout.u_derandomizer.g_bank[0].u_ram.u_block", "u_core.u_capture.u_ram"):
         design.cells[name] = {"type": "DP16KD", "parameters": {}, "port_directions": {},
                               "connections": {"CLKA": [CLOCKS["$glbnet$clk_proc"]], "CLKB": [CLOCKS["$glbnet$clk_eth"]]}}
         design.connect(name, "WEA", "ram_we", "input")
     design.write(tmp_path)
     assert cdc_report.main([str(tmp_path)]) == 1
     assert "| DP16KD contents | 1 | 0 | 0.00 | block RAM port on the other clock | FIFO memory behind Gray-coded " \
-           "pointers | - | pass |" in row(tmp_path, "u_core.u_readout.u_derandomizer.g_bank[0].u_ram")
+           "pointers | - | pass |" in row(tmp_path, "u_core.u_readout.u_derandomizer.g_bank[0].u_ram.u_block")
     assert row(tmp_path, "u_core.u_capture.u_ram").endswith("| fail: not a documented crossing |")
 
 
@@ -205,3 +211,125 @@ def test_divider_sample_window(tmp_path):
     divider_check(4.79).write(tmp_path)
     assert cdc_report.main([str(tmp_path)]) == 1
     assert row(tmp_path, "u_clocks.u_check_proc.sample_main").endswith("| route 2.40 to 3.40 | fail: over the bound |")
+
+
+def test_derandomizer_row_takes_only_block_ram_contents(tmp_path):
+    design = bridge()
+    design.ff("u_core.u_readout.u_derandomizer.we", "$glbnet$clk_proc", "rsp", "ram_we")
+    name = "u_core.u_readout.u_derandomizer.g_bank[3].u_ram.u_block"
+    design.cells[name] = {"type": "DP16KD", "parameters": {}, "port_directions": {},
+                          "connections": {"CLKA": [CLOCKS["$glbnet$clk_proc"]], "CLKB": [CLOCKS["$glbnet$clk_eth"]]}}
+    design.connect(name, "WEA", "ram_we", "input")
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 0
+
+    # a register of the unit that takes a clk_proc count without a synchronizer
+    design.ff("u_core.u_readout.u_derandomizer.sent_count", "$glbnet$clk_proc", "sent_next", "sent_count")
+    design.ff("u_core.u_readout.u_derandomizer.sent_copy", "$glbnet$clk_eth", "sent_count", "sent_copy")
+    # the read address of the block RAM driven from the write side
+    design.connect(name, "ADB4", "ram_we", "input")
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert row(tmp_path, "u_core.u_readout.u_derandomizer.sent_copy").endswith("| fail: not a documented crossing |")
+    assert "| DP16KD ADB4, contents |" in row(tmp_path, name)
+    assert row(tmp_path, name).endswith("| fail: not a documented crossing |")
+
+
+def link_io_cells():
+    design = bridge()
+    for port in ("loadn", "move", "direction"):
+        design.ff(f"u_core.u_halo_links.dly_{port}", "$glbnet$clk_proc", f"{port}_next", f"dly_{port}")
+    design.ff("u_clocks.gearing_reset", "$glbnet$clk_eth", "gearing_next", "gearing_reset")
+    design.ff("u_core.u_trigger_out.trig_d", "$glbnet$clk_link", "trig_next", "trig_d")
+    design.io_cell("halo_in_p[0]$tr_io$IOL", "$glbnet$clk_link",
+                   {"LOADN": "dly_loadn", "MOVE": "dly_move", "DIRECTION": "dly_direction", "LSR": "gearing_reset"})
+    design.io_cell("trig_out_p[0]$tr_io$IOL", "$glbnet$clk_link", {"TXDATA0": "trig_d", "LSR": "gearing_reset"})
+    return design
+
+
+def test_delay_line_and_gearing_rows_take_only_their_inputs(tmp_path):
+    design = link_io_cells()
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 0
+    assert "| `clk_proc` | `clk_link` | `halo_in_p[0]$tr_io$IOL` | IOLOGIC DIRECTION, LOADN, MOVE | 3 | 0 | 0.80 " \
+           "| I/O cell control on the other clock | delay line step, no clock in the delay cell | - | pass |" in rows(tmp_path)
+
+    # a clk_proc register straight into the word of an output cell, and into the word alignment of an input
+    design.connect("trig_out_p[0]$tr_io$IOL", "TXDATA1", "dly_move", "input")
+    design.connect("halo_in_p[0]$tr_io$IOL", "SLIP", "dly_loadn", "input")
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    failing = [line for line in rows(tmp_path) if line.endswith("| fail: not a documented crossing |")]
+    assert len(failing) == 2
+    assert "| `clk_proc` | `clk_link` | `trig_out_p[0]$tr_io$IOL` | IOLOGIC TXDATA1 |" in failing[1]
+    assert "| `clk_proc` | `clk_link` | `halo_in_p[0]$tr_io$IOL` | IOLOGIC DIRECTION, LOADN, MOVE, SLIP |" \
+           in failing[0]
+
+    # a clk_eth register into an input other than the gearing reset
+    design = link_io_cells()
+    design.connect("halo_in_p[0]$tr_io$IOL", "SLIP", "gearing_reset", "input")
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert "| `clk_eth` | `clk_link` | `halo_in_p[0]$tr_io$IOL` | IOLOGIC LSR, SLIP |" in \
+        [line for line in rows(tmp_path) if line.endswith("| fail: not a documented crossing |")][0]
+
+
+def link_reset(select_through_register):
+    """rst_link set from a clk_eth register and released on clk_link, used by clk_link registers."""
+    design = bridge()
+    link = "$glbnet$clk_link"
+    design.ff("u_clocks.u_supervisor.link_reset", "$glbnet$clk_eth", "link_reset_next", "link_reset")
+    design.ff("rst_link", link, "chain_in", "rst_link", reset="link_reset", mode="ASYNC", value="SET")
+    design.ff("u_core.u_trigger_out.word", link, "word_next", "word")
+    select = "rst_link"
+    if select_through_register:
+        design.ff("u_core.u_trigger_out.rst_link_q", link, "rst_link", "rst_link_q")
+        select = "rst_link_q"
+    design.lut("u_core.u_trigger_out.link_word", ["word", select], "link_word")
+    design.ff("u_core.u_trigger_out.trig_d", link, "link_word", "trig_d")
+    # straight into a synchronous reset and into an asynchronous one through logic
+    design.ff("u_core.u_trigger_out.count", link, "count_next", "count", reset="rst_link")
+    design.lut("u_core.u_trigger_out.hold_reset", ["rst_link", "word"], "hold_reset")
+    design.ff("u_core.u_trigger_out.hold", link, "hold_next", "hold", reset="hold_reset", mode="ASYNC")
+    return design
+
+
+def test_reset_through_logic_fails(tmp_path):
+    link_reset(select_through_register=False).write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    summary = json.loads((tmp_path / "crossings.json").read_text())
+    assert summary["failures"] == 0 and summary["resets"] == 1
+    text = (tmp_path / "crossings.md").read_text()
+    assert "| `rst_link` | `rst_link` | `clk_eth` | `clk_link` | `u_core.u_trigger_out.trig_d` | data | 1 | 1 " \
+           "| fail: reset through logic |" in text
+    assert "`u_core.u_trigger_out.count` | reset" not in text and "`u_core.u_trigger_out.hold` | reset" not in text
+
+
+def test_reset_through_a_register_passes(tmp_path):
+    link_reset(select_through_register=True).write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 0
+    assert json.loads((tmp_path / "crossings.json").read_text())["resets"] == 0
+    assert "0 found, each failing." in (tmp_path / "crossings.md").read_text()
+
+
+def test_reset_synchronizer_behind_a_reset_is_followed(tmp_path):
+    design = link_reset(select_through_register=True)
+    link = "$glbnet$clk_link"
+    # a local two-stage synchronizer on rst_link is set whenever rst_link is, at any time
+    design.cells["$PACKER_GND"] = {"type": "GND", "parameters": {}, "connections": {}, "port_directions": {}}
+    design.connect("$PACKER_GND", "F", "$PACKER_GND_NET", "output")
+    design.ff("u_core.g_reset[0].u_reset.chain", link, "$PACKER_GND_NET", "unit_chain", reset="rst_link",
+              mode="ASYNC", value="SET")
+    design.ff("u_core.g_reset[0].u_reset.rst_out", link, "unit_chain", "rst_unit", reset="rst_link", mode="ASYNC",
+              value="SET")
+    design.lut("u_core.u_halo_links.idle_select", ["rst_unit", "word"], "idle_select")
+    design.ff("u_core.u_halo_links.halo_d", link, "idle_select", "halo_d")
+    # an ordinary register cleared by rst_link is not followed
+    design.ff("u_core.u_halo_links.enable", link, "enable_next", "enable", reset="rst_link", mode="ASYNC")
+    design.lut("u_core.u_halo_links.gate", ["enable", "word"], "gate")
+    design.ff("u_core.u_halo_links.gated", link, "gate", "gated")
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert json.loads((tmp_path / "crossings.json").read_text())["resets"] == 1
+    assert "| `rst_unit` | `u_core.g_reset[0].u_reset.rst_out` | `clk_eth` | `clk_link` | `u_core.u_halo_links.halo_d` " \
+           "| data | 1 | 1 | fail: reset through logic |" in (tmp_path / "crossings.md").read_text()

@@ -79,7 +79,7 @@ Comments, preprocessor lines, declarations of widths and ranges (also the packed
 | `model` | `python3 -m pytest -q tests/model`, with `AWASH_MODEL_DIR` pointing at the copy's model |
 | `pinplan` | `python3 -m pytest -q tests/pinplan` |
 | `pinmap` | `python3 scripts/pinplan.py`, then `python3 -m pytest -q tests/pinplan` |
-| `flow` | `python3 scripts/flow.py pack` |
+| `flow` | `python3 scripts/flow.py pack-cells` |
 
 The `top` check leaves out the top-level tests that are listed as known misses, because a test that fails without a fault cannot judge one. `halo_dropout` and `clock_stop` belong to the long run of the top-level testbench, so the check names `--with-moved`, without which a short run skips them. The `readout` check runs the window of five samples that the image is built with. `run_tb.sh` prints only the last three lines of each testbench log, which hold the simulator's closing report and not the testbench's verdict, so a failing testbench showed only as the exit code. The `eth` check therefore prints the verdict lines of the logs after it. The `halo` and `top` checks run two simulations side by side and count as two cores, every other check as one.
 
