@@ -311,7 +311,7 @@ Every crossing is made safe by structure, because nextpnr does not honour false-
    * - ``clk_eth``
      - ``clk_link``
      - ``rst_link``, check reset
-     - ``reset_sync`` fed by a supervisor register, which follows the synchronized lock of the selected PLL
+     - ``reset_sync`` fed by a supervisor register, which follows the synchronized lock of the selected PLL, and for ``rst_link`` one more register, so that it changes only at a ``clk_link`` edge
      - none
    * - ``clk_eth``
      - ``clk_link``

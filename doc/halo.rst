@@ -56,7 +56,7 @@ The receiver works through these states:
      - ``m < halo_target``; otherwise the marker is refused and counted
    * - ready
      - idle expected, the marker expected at arrival ``m``; the transmitter sends ready
-     - a data word where the marker is due gives data mode
+     - a data word where the marker is due gives data mode. A control word without the ready bit after data was sent restarts the receiver.
    * - data
      - every word, with positions 1 to 3 inverted back, must be data without code 7 (on links 1 and 3, with zero in the unused positions), and the slip check below must not fire
      - a control word, a code error or the slip check drops ready and restarts
@@ -66,7 +66,7 @@ The receiver works through these states:
 
 An edge of the eye is a change of the offset between two good taps. Its position is the mean of those taps, so a bad region between them (jitter, or a data edge on the sampling edge) is split evenly. Because the delay line spans more than one bit, every scan meets at least one edge, and a neighbor whose data edges sit on the local sampling edge at tap 0 is aligned like any other.
 
-A drop in data mode restarts the receiver, so its transmitter sends plain idle. The partner's receiver then sees control words in data mode and drops as well, and both ends run the handshake again without host action. Any failure outside data mode also restarts the receiver.
+A drop in data mode restarts the receiver, so its transmitter sends plain idle. The partner's receiver then sees control words in data mode and drops as well, and both ends run the handshake again without host action. A partner still in the ready state whose transmitter has already started data sees the plain idle and markers without the ready bit and restarts too, because the restarted end cannot align on data words. Any failure outside data mode also restarts the receiver.
 
 Slip check
 ----------

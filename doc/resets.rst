@@ -1,7 +1,7 @@
 Resets
 ======
 
-Each clock domain has its own reset, asserted asynchronously and released on its own clock. ``rst_proc``, ``rst_link`` and ``rst_eth`` leave a ``reset_sync`` of three registers, and ``rst_rx`` is made inside ``eth_port``. The clock supervisor (``clock_supervisor``, on ``clk_eth``) owns the sources of ``rst_proc``, ``rst_link`` and ``rst_eth`` and runs the recovery after a loss of the bunch clock without host action. Every one of these sources is a supervisor register computed from synchronized inputs, so no combinational path reaches a reset synchronizer and a reset cannot carry a glitch. The one exception is the inversion of the Ethernet PLL lock in front of the supervisor's own synchronizer, which has a single input.
+Each clock domain has its own reset, released on its own clock. ``rst_proc`` and ``rst_eth`` are asserted asynchronously and leave a ``reset_sync`` of three registers. ``rst_link`` leaves a ``reset_sync`` of two registers and then a register without a reset, so it rises at a ``clk_link`` edge, because the link sides use it to select their words. ``rst_rx`` is made inside ``eth_port``. The clock supervisor (``clock_supervisor``, on ``clk_eth``) owns the sources of ``rst_proc``, ``rst_link`` and ``rst_eth`` and runs the recovery after a loss of the bunch clock without host action. Every one of these sources is a supervisor register computed from synchronized inputs, so no combinational path reaches a reset synchronizer and a reset cannot carry a glitch. The one exception is the inversion of the Ethernet PLL lock in front of the supervisor's own synchronizer, which has a single input.
 
 Only control state is reset. Datapath registers carry no reset, and they hold stale values until new data has passed through them, which the crossing tags mark as invalid. Configuration registers and both parameter sets are never reset. They take their defaults at device configuration and keep their values through every reset of any domain.
 
@@ -86,7 +86,7 @@ The latency of every unit is the same after each reset, because every unit resta
      - busy flag and time-out, request and answer flags (which also start cleared at device configuration)
      - nothing else
    * - ``param_commit``
-     - nothing. A register request that arrives while ``rst`` is asserted is neither answered nor performed.
+     - nothing. A register request that arrives while ``rst`` is asserted is neither answered nor performed, except at the first edge of the reset (see Deviations).
      - active set, sequence numbers, commit state and counts. A commit armed before the reset switches at the first end of an orbit after it.
    * - ``adc_frontend``
      - alignment sequencer (idle, ``aligned`` low), DELAYF controls, frame-lane tap counts, crossing tags, alignment, failure, realignment, lock-loss and frame-error counts
@@ -156,7 +156,7 @@ The latency of every unit is the same after each reset, because every unit resta
 clk_link reset
 --------------
 
-The supervisor register ``link_reset`` is set while the PLL that the bridge selects reports no lock, and for 16 ``clk_eth`` cycles after ``COMMAND`` bit 1. The locks are synchronized in ``clk_eth`` first, so a lock loss reaches ``rst_link`` within three ``clk_eth`` cycles (24 ns). ``rst_link`` rises at once and falls three ``clk_link`` edges after ``link_reset``. On a loss of the bunch clock the link PLL unlocks, and the reset lasts until the supervisor has switched the bridge to the locked holdover PLL, about 0.2 us. A switch between two locked PLLs does not reset ``clk_link`` logic, although the edge clock stops for about 0.2 us during the switch and the right divider is synchronized again.
+The supervisor register ``link_reset`` is set while the PLL that the bridge selects reports no lock, and for 16 ``clk_eth`` cycles after ``COMMAND`` bit 1. The locks are synchronized in ``clk_eth`` first, so a lock loss reaches ``rst_link`` within three ``clk_eth`` cycles and one ``clk_link`` cycle (32 ns). ``rst_link`` rises at the first ``clk_link`` edge after ``link_reset`` rises and falls at the third edge after ``link_reset`` falls. On a loss of the bunch clock the link PLL unlocks, and the reset lasts until the supervisor has switched the bridge to the locked holdover PLL, about 0.2 us. A switch between two locked PLLs does not reset ``clk_link`` logic, although the edge clock stops for about 0.2 us during the switch and the right divider is synchronized again.
 
 The halo and trigger transmitters in ``halo_links`` and ``trigger_out`` send idle words while ``rst_link`` is asserted. The choice is made when a word is taken, so the word in flight when ``rst_link`` rises is completed, and the next word after the reset is taken from ``clk_proc`` as usual. The slot counts and the output shift registers are not reset, so the idle words keep their framing, and they have power-up values that give idle words from device configuration. The received bit history, the word offsets and the configuration are kept.
 
@@ -446,6 +446,9 @@ The RTL differs from the rules above in these places.
      - Expected
    * - ``adc_frontend`` (``do_write``), ``pedestal_baseline`` (``do_write``, ``clear_request``), ``filter_bank`` (``reg_write``)
      - A write whose request reached the unit in the last cycle before its reset is performed in the first reset cycle, without an answer.
+     - no write while in reset
+   * - ``halo_links`` (configuration and threshold writes), ``proc_timing`` (``BCR_OFFSET``, ``SAMPLE_SLOT``), ``param_commit`` (``COMMIT``)
+     - A write due at the first clock edge after ``rst`` rises is performed whole, without an answer. The write enables take ``rst`` only after a register, because ``rst`` rises between clock edges and could split a write between the bits of a register.
      - no write while in reset
    * - ``adc_frontend`` (frame-lane tap count)
      - The tap count of a frame lane reads 0 from the reset until the sequencer loads the DELAYF again, while the cell keeps its old tap.

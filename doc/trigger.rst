@@ -86,7 +86,7 @@ The result bus, its tag, ``adc_aligned`` and ``tm.bcid_locked`` are registered o
 
 The word is a control word until data mode begins. Data mode begins with the word of a result whose tag has ``bcid`` 0 while ``CONTROL.enable``, ``adc_aligned``, ``tm.bcid_locked`` and the tag valid bit all hold, and it ends as soon as one of them drops or ``rst_proc`` is asserted. Outside data mode the word is the orbit marker at every crossing 0 while the bunch counter is locked, whether or not the result tag is valid, and idle otherwise. Data mode starts only after at least one marker has been sent since the bunch counter locked, so a receiver always sees a marker before the first data word. ``running`` is high in data mode.
 
-On ``clk_link`` the held word is taken in link slot 0 and sent at once, four bits per cycle. ``trig_d[k]`` carries bits ``12k + 11`` to ``12k + 8`` in the link cycle of slot 1, the next four in slot 2 and the last four in slot 0 of the next crossing, with the earlier bit of each group in ``trig_d[k][0]``. The word is stable from one ``clk_proc`` edge to the next but two, so the transfer tolerates a lag of ``clk_link`` behind ``clk_proc`` of up to one ``clk_proc`` period. ``slot_link``, ``slot_link_valid`` and ``link_holdover`` are registered on arrival, and the link side sets its slot count, the strobe that takes the word and an idle flag one cycle ahead from these registers. The shift registers therefore see only registers of the unit and ``rst_link``. The word mux selects the constant idle word, and reads nothing from ``clk_proc``, when ``rst_link`` or the synchronized ``rst_proc`` is high in the cycle of the take, or when two cycles before it ``link_holdover`` was high or ``slot_link_valid`` low. The word mux acts when a word is taken, so a word in flight when ``rst_link`` rises is completed. With a valid link slot the count is ``slot_link`` of two cycles before plus two, so the count follows ``slot_link`` from the second cycle after ``slot_link_valid`` rises. Without a valid link slot the link side counts slots itself. Neither that count nor the shift register is reset by ``rst_link``, so the idle words of a ``clk_link`` reset keep their framing.
+On ``clk_link`` the held word is taken in link slot 0 and sent at once, four bits per cycle. ``trig_d[k]`` carries bits ``12k + 11`` to ``12k + 8`` in the link cycle of slot 1, the next four in slot 2 and the last four in slot 0 of the next crossing, with the earlier bit of each group in ``trig_d[k][0]``. The word is stable from one ``clk_proc`` edge to the next but two, so the transfer tolerates a lag of ``clk_link`` behind ``clk_proc`` of up to one ``clk_proc`` period. ``slot_link``, ``slot_link_valid`` and ``link_holdover`` are registered on arrival, and the link side sets its slot count, the strobe that takes the word and an idle flag one cycle ahead from these registers. The shift registers therefore see only registers of the unit and ``rst_link``, which leaves a ``clk_link`` register of ``clock_tree``. The word mux selects the constant idle word, and reads nothing from ``clk_proc``, when ``rst_link`` or the synchronized ``rst_proc`` is high in the cycle of the take, or when two cycles before it ``link_holdover`` was high or ``slot_link_valid`` low. The word mux acts when a word is taken, so a word in flight when ``rst_link`` rises is completed. With a valid link slot the count is ``slot_link`` of two cycles before plus two, so the count follows ``slot_link`` from the second cycle after ``slot_link_valid`` rises. Without a valid link slot the link side counts slots itself. Neither that count nor the shift register is reset by ``rst_link``, so the idle words of a ``clk_link`` reset keep their framing.
 
 Latency
 -------

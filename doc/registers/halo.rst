@@ -59,7 +59,7 @@ Per-link registers repeat every 4 bytes for links 0 to 5. An offset for link 6 o
      - RO
      - status
      - 0
-     - Scans without a usable tap, lock failures, and losses of alignment outside data mode. Saturates at 65535.
+     - Scans without a usable tap, lock failures, losses of alignment outside data mode, and restarts in the ready state on a control word without the ready bit after data was sent. Saturates at 65535.
    * - 0xC0 + 4l
      - ``DELAY_ERRORS``
      - RO

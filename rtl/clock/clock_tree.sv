@@ -116,14 +116,24 @@ module clock_tree
   // resets
   logic rst_eth_base, rst_proc_check, rst_link_check;
   logic proc_reset, link_reset, eth_reset;
+  logic link_reset_chain;
 
   // eth_reset is a supervisor register, set while the supervisor itself is in reset
   reset_sync u_rst_eth_base (.clk(clk_eth), .rst_in(!eth_lock), .rst_out(rst_eth_base));
   reset_sync u_rst_eth (.clk(clk_eth), .rst_in(eth_reset), .rst_out(rst_eth));
   reset_sync u_rst_proc (.clk(clk_proc), .rst_in(proc_reset), .rst_out(rst_proc));
-  reset_sync u_rst_link (.clk(clk_link), .rst_in(link_reset), .rst_out(rst_link));
+  reset_sync #(.STAGES(2)) u_rst_link (.clk(clk_link), .rst_in(link_reset), .rst_out(link_reset_chain));
   reset_sync u_rst_proc_check (.clk(clk_proc), .rst_in(proc_check_rst), .rst_out(rst_proc_check));
   reset_sync u_rst_link_check (.clk(clk_link), .rst_in(link_check_rst), .rst_out(rst_link_check));
+
+  // rst_link selects the idle words of the link sides, so it leaves a plain register and
+  // never rises between two clk_link edges; the release stays three edges after link_reset
+  logic rst_link_q = 1'b1;
+
+  always_ff @(posedge clk_link)
+    rst_link_q <= link_reset_chain;
+
+  assign rst_link = rst_link_q;
 
   // divider phase checks and slots
   logic proc_phase_good, proc_phase_bad, link_phase_good, link_phase_bad;

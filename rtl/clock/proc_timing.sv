@@ -143,9 +143,18 @@ module proc_timing
     tm.slot = slot_q;
   end
 
-  // register block
+  // register block. rst rises between clock edges and could split a write between the
+  // bits of a register, so writes are held only once rst_q has taken it.
+  logic rst_q = 1'b1;
+  logic write_held;
+
+  always_ff @(posedge clk)
+    rst_q <= rst;
+
+  assign write_held = rst && rst_q;
+
   always_ff @(posedge clk) begin
-    if (reg_req.req && reg_req.we && !rst) begin
+    if (reg_req.req && reg_req.we && !write_held) begin
       case (reg_req.addr[15:2])
         14'h01: bcr_offset <= reg_req.wdata[11:0];
         14'h02: sample_slot <= reg_req.wdata[1:0];

@@ -50,7 +50,16 @@ module param_commit
   logic commit_write;
   logic switch_point;
 
-  assign commit_write = reg_req.req && !rst && reg_req.we && reg_req.addr[15:2] == 14'h0 && state == IDLE
+  // rst rises between clock edges and could split a commit between the bits of the
+  // state and the sequence number, so it holds commits only once rst_q has taken it
+  logic rst_q = 1'b1;
+  logic commit_held;
+
+  always_ff @(posedge clk)
+    rst_q <= rst;
+
+  assign commit_held  = rst && rst_q;
+  assign commit_write = reg_req.req && !commit_held && reg_req.we && reg_req.addr[15:2] == 14'h0 && state == IDLE
                         && reg_req.wdata[15:0] != active_seq;
   assign switch_point = tm.first && tm.bcid == 12'(CROSSINGS_PER_ORBIT - 1) && all_done;
 

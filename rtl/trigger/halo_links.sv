@@ -480,16 +480,18 @@ module halo_links
   // parameter set, copy and defaults
   // A write lands with its answer. The bus carries one request at a time, so
   // no commit or load of defaults can fall between the decision and the write.
+  // The enables take rst_q rather than rst, which rises between clock edges and could
+  // split a write between the bits of a register. The flags were loaded under rst.
   always_ff @(posedge clk) begin
     copied <= !ctl.copy_start;
     if (ctl.copy_start)
       threshold[shadow] <= threshold[ctl.active];
     else if (ctl.load_defaults)
       threshold[shadow] <= DEF_HALO_THRESHOLD;
-    else if (write_threshold && !rst)
+    else if (write_threshold && !rst_q)
       threshold[shadow][write_index] <= write_data;
 
-    if (write_config && !rst) begin
+    if (write_config && !rst_q) begin
       case (write_index)
         3'd0: enable     <= write_data[NUM_HALO_LINKS-1:0];
         3'd1: target     <= write_data[3:0];

@@ -367,7 +367,9 @@ module halo_receiver
             end
           end
 
-        // aligned, waiting for data from the partner
+        // aligned, waiting for data from the partner. Once this end sends data, a
+        // control word without ready means that the partner has restarted and cannot
+        // align on data words, so this end restarts as well.
         READY:
           if (!fits) begin
             delay_error    <= 1'b1;
@@ -375,6 +377,9 @@ module halo_receiver
             data_sent      <= 1'b0;
             count          <= '0;
             state          <= MARKER;
+          end else if (data_sent && word_control && !word_ready) begin
+            ev_align_fail <= 1'b1;
+            start_scan();
           end else if (marker_due && word_marker) begin
             ready_armed <= word_ready;
             ready_full  <= ready_armed && word_ready;
