@@ -48,6 +48,8 @@ module timing_copy
   (* keep *)
   always_ff @(posedge clk) param_ctl <= param_ctl_early;
 
+  initial param_ctl = '0;
+
   always_comb begin
     tm      = tm_stage[DELAY];
     tm.slot = slot_stage[DELAY];

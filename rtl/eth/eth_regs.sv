@@ -31,7 +31,7 @@ module eth_regs
   input  logic [10:0] events,
 
   // phy management
-  output logic        phy_reset_n,
+  output logic        phy_reset_n = 1'b0,
   output logic        mdc,
   output logic        mdio_o,
   output logic        mdio_oe,

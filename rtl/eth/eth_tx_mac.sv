@@ -134,6 +134,8 @@ module eth_tx_mac
   end
 
   // crc and output stage
+  initial tx_en = 1'b0;
+
   always_ff @(posedge clk) begin
     if (s1_crc_init)
       crc <= '1;

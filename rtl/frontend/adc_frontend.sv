@@ -463,8 +463,8 @@ module adc_frontend
   // delay lines are only moved up from tap 0, every lane stops at its own target
   for (genvar l = 0; l < LANES; l++) begin : g_lane_delay
     logic wanted;
-    logic loadn_q;
-    logic move_q;
+    logic loadn_q = 1'b1;
+    logic move_q = 1'b0;
 
     if (l >= NUM_CHANNELS) begin : g_frame
       assign wanted = state == ST_SCAN_SETTLE
@@ -684,8 +684,8 @@ module adc_frontend
   end
 
   // register interface, decoded straight from the input register
-  logic        req_q;
-  logic        we_q;
+  logic        req_q = 1'b0;
+  logic        we_q = 1'b0;
   logic [13:0] word_q;
   logic [9:0]  wdata_q;
   logic        is_lane_config, is_lane_tap, is_chip_status, is_frame_errors;

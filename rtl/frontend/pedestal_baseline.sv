@@ -467,6 +467,11 @@ module pedestal_baseline
     else if (slot0) latch_pending <= 1'b0;
   end
 
+  initial begin
+    sum_acc   = '{default: '0};
+    sum_latch = '{default: '0};
+  end
+
   for (genvar ch = 0; ch < NUM_CHANNELS; ch++) begin : g_sum
     always_ff @(posedge clk) begin
       if (channel_ring[ch][0] && latch_pending) begin

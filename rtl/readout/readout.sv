@@ -62,7 +62,7 @@ module readout
   logic [PTR_BITS-1:0] busy_off     = PTR_BITS'(DEF_BUSY_OFF);
   logic [2:0]          capture_mask = 3'b111;
   logic [7:0]          capture_seq  = '0;
-  logic                capture_arm;
+  logic                capture_arm  = 1'b0;
   logic                capture_restart = 1'b1;
 
   // timing, one arrival register, then slot counters per group loaded from first
@@ -505,7 +505,7 @@ module readout
   assign busy = rst || busy_hold;
 
   // register slave, answers three cycles after the request
-  logic        req_q, req_q2, we_q, window_q;
+  logic        req_q = 1'b0, req_q2 = 1'b0, we_q, window_q;
   logic [13:0] index_q;
   logic [31:0] wdata_q;
   logic [31:0] read_value, window_data;
@@ -574,7 +574,7 @@ module readout
   end
 
   // writes are decoded and clamped in the cycle before they take effect
-  logic [4:0] write_q;
+  logic [4:0] write_q = '0;
 
   // the capture restarts on rst and on an arm, from one register that is set in the cycle of
   // the arm strobe, so that its state and sample enables start from it

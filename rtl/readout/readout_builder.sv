@@ -135,10 +135,12 @@ module readout_builder
   end
 
   // writes and commit leave through one more register, where the row words join
-  logic                 stage_en, stage_row, stage_commit, stage_too_old;
+  logic                 stage_en = 1'b0, stage_row, stage_commit, stage_too_old;
   logic [ADDR_BITS-1:0] stage_addr;
   logic [15:0]          stage_data;
   logic [7:0]           stage_length, stage_unused;
+
+  initial wr_en = 1'b0;
 
   always_ff @(posedge clk) begin
     wr_en         <= stage_en;

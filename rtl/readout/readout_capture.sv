@@ -71,10 +71,10 @@ module readout_capture
   logic [15:0] samples [8];
   logic [2:0]  word_index;
   logic [15:0] waited;
-  logic [4:0]  missed_add;
-  logic        took, counted, take;
+  logic [4:0]  missed_add = '0;
+  logic        took = 1'b0, counted = 1'b0, take;
 
-  logic        mem_we;
+  logic        mem_we = 1'b0;
   logic [8:0]  mem_waddr;
   logic [31:0] mem_wdata;
 

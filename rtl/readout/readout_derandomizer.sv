@@ -87,7 +87,7 @@ module readout_derandomizer #(
   logic [ADDR_BITS-1:0] rd_addr;
   logic                 issue;
   logic                 read_q;
-  logic [BANKS-1:0]     bank_we_pipe;
+  logic [BANKS-1:0]     bank_we_pipe = '0;
   logic [9:0]           wr_addr_pipe;
   logic [15:0]          wr_data_pipe;
   logic                 commit_pipe;
@@ -207,8 +207,15 @@ module readout_derandomizer #(
   end
 
   // counters of events leaving on clk_eth; an event has at least eight words, so each
-  // toggle changes at most every eight clk_eth cycles and is never missed
-  logic [2:0] sent_sync, truncated_sync, reset_seen;
+  // toggle changes at most every eight clk_eth cycles and is never missed. The clear runs
+  // on clk_proc, which has no clock while rst_eth is applied at power-up, so the counters
+  // and their synchronizers start at zero.
+  logic [2:0] sent_sync = '0, truncated_sync = '0, reset_seen;
+
+  initial begin
+    sent_count      = '0;
+    truncated_count = '0;
+  end
 
   always_ff @(posedge clk) begin
     sent_sync      <= {sent_sync[1:0], sent_toggle};

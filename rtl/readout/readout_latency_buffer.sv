@@ -59,7 +59,7 @@ module readout_latency_buffer
   logic [NUM_CHANNELS+11:0] hold [HOLD_DEPTH];
   logic [NUM_CHANNELS+11:0] hold_entry;
   logic                     hold_match;
-  logic                     hold_we;
+  logic                     hold_we = 1'b0;
   logic [HOLD_BITS-1:0]     hold_waddr;
   logic [NUM_CHANNELS+11:0] hold_wdata;
 

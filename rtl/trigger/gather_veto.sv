@@ -76,8 +76,8 @@ module gather_veto
   endfunction
 
   // parameter control, reset and target, registered on arrival
-  param_ctl_t ctl;
-  logic       rst_q;
+  param_ctl_t ctl = '0;
+  logic       rst_q = 1'b1;
   logic [3:0] target_in;
 
   always_ff @(posedge clk) begin
@@ -322,7 +322,7 @@ module gather_veto
   end
 
   // tag of the crossing in the units, two crossings to the result
-  xtag_t tag_line [3];
+  xtag_t tag_line [3] = '{default: '0};
 
   always_ff @(posedge clk)
     if (rst_q)
@@ -337,7 +337,7 @@ module gather_veto
 
   // halo tag check
   logic [31:0] mismatch_count = '0;
-  xtag_t       halo_tag_in;
+  xtag_t       halo_tag_in = '0;
 
   always_ff @(posedge clk) begin
     halo_tag_in <= halo_tag;
@@ -346,7 +346,7 @@ module gather_veto
   end
 
   // registers: latch, decode, read, answer
-  logic        request, decoded, picked, answer;
+  logic        request = 1'b0, decoded = 1'b0, picked = 1'b0, answer = 1'b0;
   logic        request_write;
   logic [13:0] request_index;
   logic [11:0] request_data;

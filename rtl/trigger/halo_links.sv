@@ -46,7 +46,7 @@ module halo_links
 
   // Inputs registered on arrival. The energies and the tag pass a pipeline
   // register, the energies a second register before the encoder.
-  param_ctl_t  ctl;
+  param_ctl_t  ctl = '0;
   ecal_t       ecal_pipe [NUM_CHANNELS];
   ecal_t       ecal_in [NUM_CHANNELS];
   xtag_t       tag_pipe;
@@ -77,7 +77,7 @@ module halo_links
 
   logic [1:0] slot_local;
   logic       first_local;
-  logic       rst_q;
+  logic       rst_q = 1'b1;
 
   (* keep *) always_ff @(posedge clk) begin
     slot_local  <= slot_after(slot_after(slot_in));
@@ -126,7 +126,7 @@ module halo_links
   // tag delayed by the target; a target of 0 gives no valid tag, because
   // the tag must leave from a register
   xtag_t      tag_line [16];
-  xtag_t      tag_late;
+  xtag_t      tag_late = '0;
   logic [3:0] filled;
 
   always_ff @(posedge clk)
@@ -218,7 +218,7 @@ module halo_links
     // slot, crossing edge and reset copies of the receiver
     logic [1:0] rx_slot;
     logic       rx_first;
-    logic       rx_rst;
+    logic       rx_rst = 1'b1;
 
     (* keep *) always_ff @(posedge clk) begin
       rx_slot  <= slot_after(slot_after(slot_in));
@@ -329,12 +329,12 @@ module halo_links
   endfunction
 
   logic [15:0] counts [32];
-  logic [31:0] pending;
+  logic [31:0] pending = '0;
   logic [31:0] raised;
   logic [4:0]  visit = '0;
   logic [4:0]  bump_index;
   logic [15:0] bump_value;
-  logic        bump;
+  logic        bump = 1'b0;
   logic [4:0]  count_index;
   logic [15:0] count_read;
 

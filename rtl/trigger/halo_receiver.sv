@@ -420,6 +420,12 @@ module halo_receiver
     end
   end
 
+  // delay line controls start idle
+  initial begin
+    dly_loadn = 1'b1;
+    dly_move  = 1'b0;
+  end
+
   // whole-crossing delay line, written at the end of each crossing
   localparam int WIDTH = 3 * CODES;
 

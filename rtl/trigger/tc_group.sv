@@ -95,7 +95,7 @@ module tc_group
   end
 
   // reset copy of the group
-  logic rst_q;
+  logic rst_q = 1'b1;
 
   (* keep *) always_ff @(posedge clk) rst_q <= rst;
 

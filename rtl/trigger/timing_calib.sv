@@ -50,8 +50,8 @@ module timing_calib
   endfunction
 
   // parameter control and reset, registered on arrival
-  param_ctl_t ctl;
-  logic       rst_q;
+  param_ctl_t ctl = '0;
+  logic       rst_q = 1'b1;
 
   always_ff @(posedge clk)
     ctl <= param_ctl;
@@ -128,7 +128,7 @@ module timing_calib
   assign ratio_value = ratio_store[ratio_read];
 
   // register access: latch, decode and read, write and answer
-  logic        request, decoded, picked, answer;
+  logic        request = 1'b0, decoded = 1'b0, picked = 1'b0, answer = 1'b0;
   logic        request_write;
   logic [13:0] request_index;
   logic [17:0] request_data;
@@ -287,6 +287,8 @@ module timing_calib
   always_ff @(posedge clk)
     copy_done <= !(fill_busy || fill_read || gain_write || ratio_write)
                  && !ctl.copy_start && !ctl.load_defaults;
+
+  initial copy_done = 1'b1;
 
   // an entry still waiting for its default reads as the default; the table reads, the
   // default flags and the scalar are registered before the answer multiplexer

@@ -7,7 +7,7 @@ module trigger_out
   input  logic            adc_aligned,
   input  crystal_result_t result [NUM_CHANNELS],
   input  xtag_t           result_tag,
-  output logic            running,
+  output logic            running = 1'b0,
 
   input  logic            clk_link,
   input  logic            rst_link,
@@ -32,7 +32,7 @@ module trigger_out
   xtag_t      tag_in;
   logic       aligned_in, locked_in;
   logic [1:0] slot_word;
-  logic       rst_q;
+  logic       rst_q = 1'b1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_CHANNELS; i++) begin
@@ -117,7 +117,7 @@ module trigger_out
   assign word = word_is_data ? word_data : (word_is_marker ? TRIG_MARKER : TRIG_IDLE);
 
   // counted from the word stage
-  logic counted;
+  logic counted = 1'b0;
 
   always_ff @(posedge clk) begin
     counted    <= !rst_q && slot_word == 2'd2 && send_data;
@@ -198,13 +198,13 @@ module trigger_out
 
   // registers: latch, decode, answer
   logic        request = 1'b0;
-  logic        decoded;
+  logic        decoded = 1'b0;
   logic        request_write;
   logic [13:0] request_index;
   logic        request_data;
   logic [6:0]  pick;
   logic        refused;
-  logic        answer;
+  logic        answer = 1'b0;
   logic [1:0]  answer_status;
   logic [31:0] answer_data;
 
