@@ -186,28 +186,28 @@ Tests
      - R1
    * - ``clock_stop`` (long run)
      - bunch clock stopped from 1.3 orbits after start-up for 2,000 crossings (50 us) with ``--with-moved`` and 400,790 crossings (10 ms) in the long run, cleaner lock back 0.6 orbit after the clock (24 orbits, 448 long); the host reads the board block and a ``clk_proc`` register every 200 crossings, in the long run every 4,008 crossings (100 us) up to 300 orbits after the clock's return
-     - trigger pins carry only control words during the stop, aligned data again within 300 orbits, halo links handshake again; the register port answers throughout, ``clk_proc`` with the domain-down status while stopped; in the long run, a run that ends before 300 orbits after the clock's return fails
+     - trigger pins carry only control words during the stop, aligned data again within 300 orbits, halo links handshake again; the register port answers throughout, ``clk_proc`` with the domain-down status while stopped; board ``STATUS`` bits 13 and 14 clear in every poll with bit 12 clear, and at least one such poll; in the long run, a run that ends before 300 orbits after the clock's return fails
      - R7, R8
    * - ``cable_sweep_a``, ``cable_sweep_b``
-     - halo cable 1.000 ns to 1.865 ns and 2.040 ns to 2.905 ns in steps of 173 ps over the six links, plus one whole crossing in ``b`` with the halo ``TARGET`` 5 written by the host (9 orbits each, 20 long); in ``a`` a load of defaults and a commit 0.3 orbit after data starts, with ``ACTIVE_SEQ``, ``STATUS``, ``SWITCH_ORBIT`` and ``COMMIT_COUNT`` read one orbit later
-     - halo alignment and every word, in ``b`` at ``TRIG_LATENCY`` + 1; in ``a`` the commit complete (set 1 active, pending clear, one commit counted) and switched at the crossing 0 that ``commit_switch_orbit`` gives for the crossing and slot in which it reached the ``clk_proc`` bus
-     - halo fine phase over a full bit period, completion of a commit
+     - halo cable 1.000 ns to 1.865 ns and 2.040 ns to 2.905 ns in steps of 173 ps over the six links, plus one whole crossing in ``b`` with the halo ``TARGET`` 5 written by the host (``a`` 11 orbits and 23 long, ``b`` 9 and 20); in ``a`` a load of defaults and a commit 0.3 orbit after data starts, with ``ACTIVE_SEQ``, ``STATUS``, ``SWITCH_ORBIT`` and ``COMMIT_COUNT`` read one orbit later, and the neighbor of link 2 held in ready until the board's first data word, at which its receiver restarts, so that it sends idle and the marker without the ready bit and waits for a marker again (``+halo_restart_mask``)
+     - halo alignment and every word, in ``b`` at ``TRIG_LATENCY`` + 1; in ``a`` the commit complete (set 1 active, pending clear, one commit counted) and switched at the crossing 0 that ``commit_switch_orbit`` gives for the crossing and slot in which it reached the ``clk_proc`` bus; on link 2 no data word from the board from 8 crossings after the neighbor's first word without the ready bit until the neighbor is in data again, both ends in data again within 8,000 crossings and six orbits of the restart with no register access, and at least 1,000 crossings of data compared after that
+     - halo fine phase over a full bit period, completion of a commit, a partner that restarts after the board has started data
    * - ``cleaner_never``
      - clock stop with the cleaner lock never returning (11 orbits, 255 long)
      - outputs stay idle; board ``STATUS`` shows the lock time-out, state 3 and ``clk_proc`` in reset, ``LOCK_TIMEOUT_COUNT`` and ``BUNCH_LOSS_COUNT`` read 1, a ``clk_proc`` read is answered domain down
      - R8
    * - ``registers``
-     - ARP, every register of the register chapters read after reset, every configuration and set register written and read back (filter coefficients of channels 0 and 19 only), load of defaults, decode errors, frames with a bad FCS, ``RX_ER``, fewer than 64 or more than 1,522 bytes, five malformed payloads, other port, address and IP, a 120-operation request with a second request during it, the link cut in the middle of a request, PHY reset and three MDIO transfers (11 orbits, 22 long)
-     - every answer and read value, the Ethernet counters after each group, the MDIO frames seen by the PHY model, ``phy_reset_n``
+     - ARP, every register of the register chapters read after reset, every configuration and set register written and read back (filter coefficients of channels 0 and 19 only), load of defaults, decode errors, frames with a bad FCS, ``RX_ER``, fewer than 64 or more than 1,522 bytes, five malformed payloads, other port, address and IP, a 120-operation request with a second request during it, the link cut in the middle of a request, PHY reset and three MDIO transfers; ``BOARD_MAC_LOW`` written to 02:41:57:00:00:6D and back, each write sent to the address that it replaces and followed, once it is answered, by a request to the new address, one to the old address and a second one to the new address (11 orbits, 22 long)
+     - every answer and read value, every register answer sent from the MAC address of its request, the Ethernet counters after each group, the MDIO frames seen by the PHY model, ``phy_reset_n``; after each ``BOARD_MAC_LOW`` write the first request to the new address answered and the one to the old address dropped
      - register map, Ethernet port
    * - ``param_sets``
      - two commits of a non-default set, the second a partial update, writes and commits while a commit is pending, four commits around the end of an orbit, a repeated commit (15 orbits)
      - retry while pending, the first set kept by the partial update, ``SWITCH_ORBIT`` of each sweep commit equal to the orbit that the model's ``commit_switch_orbit`` gives for the crossing and slot in which it reached the ``clk_proc`` bus, sweep commits on the bus in both crossing 3562 and crossing 3563, every trigger word against the model switched at that crossing; the model with every switch one crossing late must fail
      - R3, S4
    * - ``recovery_params``
-     - non-default pedestals, gains, thresholds, halo target 6, ADC reference offset and lane configuration, committed before data, then a bunch-clock stop (14 orbits, 336 long); the board block and a ``clk_proc`` register polled every 400 crossings up to 4 orbits after the clock's return, in the long run every 4,008 crossings up to 300 orbits after it
-     - every value read back before and after, the set still active, ``clk_proc`` answering at the last poll, every trigger word against the model with that set at ``TRIG_LATENCY`` + 1 after the recovery, with no host action
-     - S3
+     - non-default pedestals, gains, thresholds, halo target 6, ADC reference offset and lane configuration, committed before data, then a bunch-clock stop (16 orbits, 336 long); the board block and a ``clk_proc`` register polled every 400 crossings up to 4 orbits after the clock's return, in the long run every 4,008 crossings up to 300 orbits after it; in the short run, from crossing 200 of orbit 14, a bunch-clock gap of 6 crossings (150 ns, ``+gap_at``, ``+gap_len``), which unlocks the PLLs but is shorter than a loss, and 2,800 crossings after the gap ``COMMAND`` bit 3, with the board block polled every 200 crossings through both recoveries and ``LAST_RECOVERY`` read after each
+     - every value read back before and after, the set still active, ``clk_proc`` answering at the last poll, every trigger word against the model with that set at ``TRIG_LATENCY`` + 1 after the recovery, with no host action; board ``STATUS`` bits 13 and 14 clear in every poll with bit 12 clear, with at least one such poll in the stop, the gap and the restart; ``LAST_RECOVERY`` after power-up, the stop, the gap and the restart at least the stable-clock wait, the PLL reset and the PLL model's lock time, and at most the sum of the recovery budget with the waits of the run (5,250 to 36,750 cycles in the short run), and state 6 after the gap and the restart; no word compared from the gap on
+     - S3, supervisor status and recovery time
    * - ``domain_resets``
      - readout enabled, then ``COMMAND`` bit 2 (``clk_eth``), the link cut in the middle of a request (``clk_rx``), bit 1 (``clk_link``) and bit 0 (``clk_proc``) with 118 reads in the same request, about 0.4 to 1.7 orbits apart (14 orbits); after the ``clk_eth`` and the ``clk_rx`` reset a request whose preamble is sampled at the first RXC edge after the reset falls
      - each reset seen alone (``reset_log.txt``); both first-cycle requests answered; configuration and a shadow set entry kept; ``TX_FRAMES`` and ``LINK_LOSSES`` restarted; the reads through the ``clk_proc`` reset answered ok, domain down, then ok with the right value; busy high and trigger and halo pins idle while the command's timing holds ``rst_proc`` asserted, trigger pins idle while it holds ``rst_link``; every trigger word outside the windows of the commands at the same latency before and after, data again at an orbit boundary
@@ -216,6 +216,10 @@ Tests
      - as ``basic``, with one bit of the frame word inverted on ADC chips 0 and 2 in 7 crossings 997 apart between the two monitor reads, from 1,526 crossings after the first read is sent; then ``ORBIT``, ``SUM_ORBIT``, ``SUM_STATUS`` and the 20 ``ORBIT_SUM`` read in crossing 2,300 of the last orbit, and a bunch-counter reset in crossing 2,790 of it with ``TIMING_STATUS``, ``BCR_COUNT`` and ``BCR_MISS_COUNT`` read before and after it (9 orbits, 20 long)
      - ``FRAME_ERRORS`` of chips 0 and 2 grow by exactly 7 and that of chip 1 not at all, every other monitor as in ``basic``; every orbit sum equal to the sum of the stimulus codes over the orbit before, tagged with ``SUM_ORBIT``, which is one less than ``ORBIT``, and flagged complete; across the wrong bunch-counter reset ``BCR_COUNT`` and ``BCR_MISS_COUNT`` grow by one and ``bcid_locked`` clears; every word up to that reset
      - frame-lane monitor, per-orbit ADC sums, bunch-counter lock
+   * - ``power_up_state_1`` to ``power_up_state_4``
+     - start-up only, each from its own simulator seed, so every register without a power-up value in the RTL starts at another random value; ADC inputs at the pedestal until 2.5 orbits, then pulses at five times the rate of ``basic``, no accepts; blocks 0x0000 and 0x0001 read at crossing 1,200, every other register of the register chapters once the supervisor runs (filter coefficients of every channel, eight ``BASELINE`` entries, no ``CAPTURE_DATA``), the counters again 0.6 orbit before the end (7 orbits each, 18 long)
+     - every constant, configuration and set register and every counter at its documented default, ``LATENCY`` 3 and ``GEOMETRY`` as the readout chapter gives them; ``START_COUNT``, ``STOP_COUNT``, ``VETO_COUNT``, ``LATE_COUNT`` and ``SATURATION_COUNT`` equal to the words on the trigger pins, ``BCR_COUNT`` to the bunch-counter resets after ``rst_proc``, ``DATA_ENTRIES`` to the neighbors' first data, ``INVALID`` and ``ORBIT`` within the time since ``rst_proc``; board ``STATUS`` in the start-up sequence with bits 12 to 18 clear, then running; after data the lanes aligned once, every halo link in data mode and the trigger running; every trigger and halo word against the model with the default set from the first data crossing, and the models with ``GAIN[4]`` 10 % higher or ``SHAPE_RATIO[11]`` zero must fail; two data registers without a reset logged before the first clock edge, neither all zeros nor all ones, and different for every seed
+     - configuration state (resets chapter), register defaults
    * - ``adc_faults`` (long run)
      - one bit inverted on data lanes 3, 12 and 17 in 9 crossings 211 apart in the first orbit after start-up, the frame lane of chip 1 one bit late for 40 crossings 1.4 orbits after start-up, ADC chips 1 and 2 skewed by 450 and 900 ps; the ADC ``STATUS``, ``LATENCY``, counters, ``CHIP_STATUS`` and ``LANE_TAP`` read before the slip, during the realignment and after it, with the ``ORBIT_SUM`` of the orbit of the bit errors (13 orbits)
      - every trigger and halo word against the model fed with the inverted bits, every orbit sum equal to the sum of the codes with them; ``FRAME_ERRORS`` of chip 1 grows by exactly 16 and of chips 0 and 2 by 0, ``ALIGN_COUNT`` and ``REALIGN_COUNT`` by 1; not aligned during the realignment; only control words from the drop until the scan can have ended, trigger data again at an orbit boundary within two orbits of the slip, halo data again without host action; before and after the slip every chip aligned without margin flag, ``LATENCY`` 3, the word start equal to the frame phase, ``LANE_TAP`` equal to the centre tap of the chip, and the sampling phase (lane skew plus centre tap less word start) of chips 1 and 2 within 2 taps of chip 0

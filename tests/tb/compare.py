@@ -128,6 +128,62 @@ def check_recovery(report, name, segments, latency, after, limit_orbits, end_slo
     return orbits
 
 
+# A board in ready that has started data restarts at the crossing edge after its partner's first
+# control word without the ready bit, and the words in its encoder and transmit pipeline (two
+# crossings) still leave as data, so its last data word is due about four crossings after that
+# word. The limit leaves room for the cable and the sampling point.
+RESTART_SEEN = 8
+# a scan and a handshake of both ends, as the halo chapter bounds the return to data
+RESTART_BOUND = 8000 + 6 * ORBIT
+# crossings of data after the return in which every word must be judged
+RESTART_JUDGED = 1000
+
+
+def partner_restart(report, run_dir, name, link, segments, kinds, end):
+    """The neighbor restarts in ready at the board's first data word. The board must leave data
+    within RESTART_SEEN crossings of the neighbor's first word without ready, and both ends must be
+    in data again within RESTART_BOUND crossings with no register access."""
+    log = (run_dir / f"halo_tx{link}.txt").read_text().split("\n")
+    marks = [i for i, line in enumerate(log) if line.startswith("# restart")]
+    if not marks:
+        report.fail(f"{name}: the neighbor never restarted in ready at a data word of the board, so the "
+                    f"restart was not driven")
+        return
+    restart = int(log[marks[0]].split()[2])
+    sent = next((line.split() for line in log[marks[0] + 1:] if line and not line.startswith("#")), None)
+    if sent is None:
+        report.fail(f"{name}: the neighbor sent nothing after its restart at slot {restart}")
+        return
+    plain = int(sent[0])
+    again = [int(line.split()[2]) for line in log[marks[0] + 1:] if line.startswith("# data")]
+    back = again[0] if again else end
+    late = [slot for slot in range(plain + RESTART_SEEN, min(back, end)) if kinds.get(slot) == "data"]
+    report.note(f"{name}: neighbor restarted at the board's data word of slot {restart}, first word without "
+                f"ready at slot {plain} ({sent[1]}), neighbor in data again at "
+                f"{again[0] if again else 'no slot'}")
+    if late:
+        report.fail(f"{name}: the board sent {len(late)} data words from slot {late[0]} to {late[-1]} while its "
+                    f"partner had restarted and was not in data (first word without ready at slot {plain}), "
+                    f"limit {RESTART_SEEN} crossings")
+    last = max([slot for slot in range(plain, min(back, end)) if kinds.get(slot) == "data"], default=None)
+    if last is not None and not late:
+        report.note(f"{name}: board's last data word {last - plain} crossings after the first word without ready")
+    if not again or again[0] - restart > RESTART_BOUND:
+        report.fail(f"{name}: neighbor not in data again {again[0] - restart if again else end - restart} crossings "
+                    f"after its restart at slot {restart}{'' if again else ' (end of the run)'}, bound {RESTART_BOUND}")
+    resumed = [first for first, _ in segments if first > plain + RESTART_SEEN]
+    if not resumed or resumed[0] - restart > RESTART_BOUND:
+        report.fail(f"{name}: board not sending data again {resumed[0] - restart if resumed else end - restart} "
+                    f"crossings after the neighbor's restart at slot {restart}"
+                    f"{'' if resumed else ' (end of the run)'}, bound {RESTART_BOUND}")
+        return
+    report.note(f"{name}: board sending data again at slot {resumed[0]}, {resumed[0] - restart} crossings after the "
+                f"neighbor's restart")
+    if end - resumed[0] < RESTART_JUDGED:
+        report.fail(f"{name}: the run ends {end - resumed[0]} crossings after data returned at slot {resumed[0]}, "
+                    f"fewer than {RESTART_JUDGED}")
+
+
 def lead_in(segments):
     """Slots from one orbit before each data segment to its end. Outside them the
     links may run on the holdover clock, so words may be missing and markers
@@ -385,6 +441,8 @@ def check_halo(report, run_dir, config, expected, valid_range):
             continue
         report.note(f"{name}: data segments (slots) {segments}")
         check_resets(report, name, config, kinds, segments, latency, end, "halo")
+        if link in config.get("restart", {}).get("links", []):
+            partner_restart(report, run_dir, name, link, segments, kinds, end)
         if dead and link in dead["links"]:
             check_recovery(report, name, segments, latency, dead["window"][1],
                            config.get("recover_orbits", 300), end)

@@ -55,6 +55,8 @@ class Request:
     # per operation: (status, data) with None for either meaning any value
     expect: list = None
     tries: int = 1
+    # the answer comes from the address to which the request was sent
+    dst_mac: bytes = BOARD_MAC
 
 
 @dataclass
@@ -62,6 +64,7 @@ class Answer:
     time_ps: int
     slot: int
     results: list
+    src_mac: bytes = BOARD_MAC
 
 
 @dataclass
@@ -138,7 +141,7 @@ class Script:
             self.send(frame, **options)
             if wait:
                 self.wait(timeout_us * 1000, 44, pattern)
-        self.requests.append(Request(tag, label, list(ops), answered, expect, tries))
+        self.requests.append(Request(tag, label, list(ops), answered, expect, tries, dst_mac))
         return tag
 
     def arp(self, target_ip, wait=True, timeout_us=50):
@@ -216,7 +219,8 @@ class Outcome:
         except rp.ProtocolError as exc:
             self.failures.append(f"{where}: {exc}")
             return
-        if fields["src_mac"] != BOARD_MAC:
+        # a register answer is held against the address of its request in check()
+        if fields["src_mac"] != BOARD_MAC and fields.get("src_port") != REG_PORT:
             self.failures.append(f"{where}: source MAC {fields['src_mac'].hex()}")
         if fields["ethertype"] == rp.ETHERTYPE_ARP:
             self.arp_replies.append((frame, fields))
@@ -238,9 +242,10 @@ class Outcome:
                 self.failures.append(f"{where}: register answer: {exc}")
                 return
             if tag in self.answers:
-                self.repeats.setdefault(tag, []).append(Answer(frame.time_ps, frame.slot, results))
+                self.repeats.setdefault(tag, []).append(Answer(frame.time_ps, frame.slot, results,
+                                                               fields["src_mac"]))
                 return
-            self.answers[tag] = Answer(frame.time_ps, frame.slot, results)
+            self.answers[tag] = Answer(frame.time_ps, frame.slot, results, fields["src_mac"])
         elif fields["src_port"] == RO_SRC_PORT:
             self.readout.append((frame, fields))
         else:
@@ -264,6 +269,10 @@ class Outcome:
                 else:
                     self.failures.append(f"{name}: no answer")
                 continue
+            for reply in [answer] + self.repeats.get(request.tag, []):
+                if reply.src_mac != request.dst_mac:
+                    self.failures.append(f"{name}: answered at crossing {reply.slot} from MAC {reply.src_mac.hex()}, "
+                                         f"sent to {request.dst_mac.hex()}")
             for repeat in self.repeats.get(request.tag, []):
                 # a repeated request must get the same response, and only a repeated one may
                 if request.tries == 1:

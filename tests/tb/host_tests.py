@@ -46,6 +46,10 @@ class Context:
     # first crossing at which clk_proc registers answer, and the first data crossing
     ready: int = 2800
     data: int = 3 * ORBIT
+    # supervisor waits of the build and the PLL model's lock time after a PLL reset
+    waits: dict = field(default_factory=lambda: dict(STABLE_US=20, LOCK_TIMEOUT_US=200))
+    pll_lock_ns: int = 20_000
+    pll_relock_ns: int = 20_000
 
 
 @dataclass
@@ -180,6 +184,7 @@ def registers_script(script, ctx):
 
     errors_script(script, ctx)
     mdio_script(script, ctx)
+    mac_change_script(script, ctx)
 
     def check(outcome, ctx):
         verdict = Verdict()
@@ -199,6 +204,29 @@ def registers_script(script, ctx):
         return verdict
 
     return check
+
+
+# board address changed and changed back: each write is answered from the address it was sent
+# to, and the first request after it to the new address is answered, to the old one dropped
+
+NEW_MAC = bytes.fromhex("02415700006D")
+# eight times the time to the answer in the testbench
+MAC_TIMEOUT_US = 10
+
+
+def mac_change_script(script, ctx):
+    ident = [read(BOARD | 0x00), read(ETH | 0x00), read(ETH | 0x04)]
+    for old, new, low in ((host.BOARD_MAC, NEW_MAC, 0x5700_006D), (NEW_MAC, host.BOARD_MAC, 0x5700_0001)):
+        name = new.hex()
+        script.request([write(ETH | 0x04, low)], f"BOARD_MAC_LOW written for {name}", dst_mac=old,
+                       timeout_us=MAC_TIMEOUT_US, expect=[(OK, None)])
+        script.request(ident, f"first request to {name}", dst_mac=new, timeout_us=MAC_TIMEOUT_US,
+                       expect=[(OK, 0x41575348), (OK, 0x0241), (OK, low)])
+        script.request(ident, f"request to {old.hex()} after the change", dst_mac=old, answered=False,
+                       wait=False)
+        script.delay(3000)
+        script.request(ident, f"second request to {name}", dst_mac=new, timeout_us=MAC_TIMEOUT_US,
+                       expect=[(OK, 0x41575348), (OK, 0x0241), (OK, low)])
 
 
 # frames the port must drop, the largest request, a second request during execution, link loss
@@ -600,11 +628,11 @@ def cleaner_never_script(script, ctx, at):
 
 # register port polled through a clock stop
 
-def poll_script(script, ctx, stop, every_ns, until, recovered=True):
+def poll_script(script, ctx, stop, every_ns, until, recovered=True, first=None):
     """Reads of the board block and of clk_proc from before the stop to after the recovery."""
     start, length = stop
     labels = []
-    t = start - 400
+    t = start - 400 if first is None else first
     while t < until:
         script.at(t)
         label = f"poll {t}"
@@ -617,21 +645,33 @@ def poll_script(script, ctx, stop, every_ns, until, recovered=True):
         verdict = Verdict()
         down = ok = 0
         worst = 0
+        in_reset = []
         for t, label in labels:
             answer = outcome.result(script, label)
             if answer is None:
                 continue
             worst = max(worst, answer.slot - t)
             proc = answer.results[2].status
-            running = answer.results[0].data >> 12 & 1
+            status = answer.results[0].data
+            running = status >> 12 & 1
             if start + 20 <= t < start + length and (proc != DOWN or running):
                 verdict.failures.append(f"{label}: clk_proc read answered {rp.STATUS_NAMES[proc]} with board "
-                                        f"STATUS {answer.results[0].data:#06x} while the bunch clock is stopped")
+                                        f"STATUS {status:#06x} while the bunch clock is stopped")
+            # lanes aligned and trigger running only while clk_proc is out of reset
+            if not running:
+                in_reset.append(status)
+                if status >> 13 & 3:
+                    verdict.failures.append(f"{label}: board STATUS {status:#06x} read at crossing {answer.slot} "
+                                            f"shows bit 13 or 14 with bit 12 clear")
             down += proc == DOWN
             ok += proc == OK
         verdict.notes.append(f"register port polled {len(labels)} times from crossing {labels[0][0]} to "
                              f"{labels[-1][0]}: clk_proc answered ok {ok}, down {down}; slowest answer "
-                             f"{worst} crossings after its send time")
+                             f"{worst} crossings after its send time; board STATUS with clk_proc in reset "
+                             f"{sorted(set(f'{v:#06x}' for v in in_reset))}")
+        if not in_reset:
+            verdict.failures.append(f"no poll from crossing {labels[0][0]} to {labels[-1][0]} read board STATUS with "
+                                    f"bit 12 clear, so bits 13 and 14 were not judged in reset")
         last = outcome.result(script, labels[-1][1])
         if recovered and last is not None and last.results[2].status != OK:
             verdict.failures.append(f"last poll: clk_proc still answers {rp.STATUS_NAMES[last.results[2].status]}")
@@ -645,7 +685,37 @@ def poll_script(script, ctx, stop, every_ns, until, recovered=True):
 RECOVERY_TARGET = DEFAULT_TARGET + 1
 
 
-def recovery_params_script(script, ctx, stop, until, poll_until, poll_ns=10000):
+# LAST_RECOVERY counts from the start of the stable-clock wait, so it holds at least that wait,
+# the PLL reset and the PLL model's lock time; the most is the sum of the recovery budget rows
+# with the waits of the run (first lock wait a quarter of the time-out, 200 us for the bridge
+# switch and divider checks)
+PLL_RESET_US = 2
+SWITCH_US = 200
+LAST_RECOVERY = BOARD | 0x28
+
+
+def recovery_range(ctx, first):
+    stable = ctx.waits["STABLE_US"]
+    lock_us = (ctx.pll_lock_ns if first else ctx.pll_relock_ns) / 1000
+    low = (stable + PLL_RESET_US + lock_us) * 125
+    high = (stable + 2 * PLL_RESET_US + ctx.waits["LOCK_TIMEOUT_US"] / 4 + lock_us + SWITCH_US) * 125
+    return int(low), int(high)
+
+
+def recovery_time_check(answer, index, ctx, first, what, verdict):
+    low, high = recovery_range(ctx, first)
+    if answer is None:
+        verdict.failures.append(f"LAST_RECOVERY after {what}: no answer")
+        return
+    value = answer.results[index].data
+    text = f"LAST_RECOVERY after {what}: {value} clk_eth cycles ({value * 8 / 1000:.1f} us), from {low} to {high}"
+    if not low <= value <= high:
+        verdict.failures.append(f"{text} expected")
+    else:
+        verdict.notes.append(text)
+
+
+def recovery_params_script(script, ctx, stop, until, poll_until, poll_ns=10000, gap=None):
     a = params_a()
     ops = set_writes(a, ["pedestal", "gain", "cand_threshold", "veto_threshold", "iso_ratio", "halo_threshold"])
     config = [write(HALO | 0x04, RECOVERY_TARGET), write(ADC | 0x04, 3)] + \
@@ -654,12 +724,26 @@ def recovery_params_script(script, ctx, stop, until, poll_until, poll_ns=10000):
     script.at(ctx.data - 1500)
     script.request([read(PARAM | 0x04)], "set active before data", expect=[(OK, 1)])
     every = config + ops
-    script.request([read(PARAM | 0x04), read(PARAM | 0x0C)] + [read(op.addr) for op in every], "before the stop",
-                   expect=[(OK, 1), (OK, None)] + [(OK, op.data) for op in every])
+    script.request([read(LAST_RECOVERY), read(PARAM | 0x04), read(PARAM | 0x0C)] + [read(op.addr) for op in every],
+                   "before the stop", expect=[(OK, None), (OK, 1), (OK, None)] + [(OK, op.data) for op in every])
     polls = poll_script(script, ctx, stop, poll_ns, poll_until)
     script.at(until)
-    script.request([read(PARAM | 0x04), read(PARAM | 0x10)] + [read(op.addr) for op in every], "after the recovery",
-                   expect=[(OK, 1), (OK, 1)] + [(OK, op.data) for op in every])
+    script.request([read(LAST_RECOVERY), read(PARAM | 0x04), read(PARAM | 0x10)] + [read(op.addr) for op in every],
+                   "after the recovery", expect=[(OK, None), (OK, 1), (OK, 1)] + [(OK, op.data) for op in every])
+
+    # a bunch-clock gap that unlocks the PLLs, then a restart command, each a whole recovery;
+    # the board block is polled through both
+    if gap is not None:
+        gap_polls = poll_script(script, ctx, gap, 5000, gap[0] + 2400)
+        script.at(gap[0] + 2500)
+        script.request([read(LAST_RECOVERY), read(BOARD | 0x08)], "after the gap", expect=[(OK, None)] * 2)
+        command = gap[0] + 2800
+        script.at(command)
+        script.request([write(BOARD | 0x2C, 8)], "restart command", expect=[(OK, None)])
+        command_polls = poll_script(script, ctx, (command, 0), 5000, command + 2400, first=command)
+        script.at(command + 2500)
+        script.request([read(LAST_RECOVERY), read(BOARD | 0x08)], "after the restart command",
+                       expect=[(OK, None)] * 2)
 
     def check(outcome, ctx):
         verdict = polls(outcome, ctx)
@@ -668,6 +752,23 @@ def recovery_params_script(script, ctx, stop, until, poll_until, poll_ns=10000):
         answer = outcome.result(script, "set active before data")
         if answer is not None and answer.slot > ctx.data:
             verdict.failures.append(f"the commit was confirmed only at crossing {answer.slot}, after data began")
+        recovery_time_check(outcome.result(script, "before the stop"), 0, ctx, True, "power-up", verdict)
+        recovery_time_check(outcome.result(script, "after the recovery"), 0, ctx, False, "the clock stop", verdict)
+        if gap is not None:
+            for what, polled in (("gap", gap_polls), ("restart command", command_polls)):
+                tail = polled(outcome, ctx)
+                verdict.failures += [f"{what}: {text}" for text in tail.failures]
+                verdict.notes += [f"{what}: {text}" for text in tail.notes]
+            for label, what in (("after the gap", "the PLL unlock gap"),
+                                ("after the restart command", "the restart command")):
+                answer = outcome.result(script, label)
+                recovery_time_check(answer, 0, ctx, False, what, verdict)
+                if answer is not None and answer.results[1].data & 7 != 6:
+                    verdict.failures.append(f"{label}: board STATUS {answer.results[1].data:#06x}, the recovery "
+                                            f"has not ended (state 6 expected)")
+            # nothing is compared from the gap on
+            verdict.resets = [dict(name="bunch-clock gap and restart command", window=[gap[0] - 2, ctx.n_cross],
+                                   restart=False)]
         return verdict
 
     return check

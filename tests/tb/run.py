@@ -24,6 +24,7 @@ sys.path.insert(0, str(HERE))
 import fault_tests  # noqa: E402
 import host  # noqa: E402
 import host_tests  # noqa: E402
+import power_up_tests  # noqa: E402
 import readout_run  # noqa: E402
 import readout_selftest  # noqa: E402
 import stimulus  # noqa: E402
@@ -41,6 +42,10 @@ WAITS = {"short": dict(STABLE_US=20, LOCK_TIMEOUT_US=200),
 # crossings before the ADC inputs leave the pedestal; set by main() from the mode
 STARTUP_ORBITS = {"short": 6, "long": 14}
 STARTUP = STARTUP_ORBITS["short"] * ORBIT
+# seeds of the power-up test, less 100 times --seed, and its length; on RTL without the power-up
+# values these four together showed every kind of fault that a sweep of 32 seeds found
+POWER_UP_SEEDS = (116, 215, 316, 1315)
+POWER_UP_ORBITS = 7
 CROSSING_NS = 1e3 / 40.079
 TB_FILES = ["tb_pkg.sv", "tb_link_rx.sv", "tb_neighbor.sv", "tb_host.sv"]
 VERILATOR_FLAGS = ["--binary", "--timing", "-j", "3", "--timescale", "1ns/1ps",
@@ -107,6 +112,13 @@ def tests(long_run, selftest):
     # host scripts start 11 orbits later in the long run, but start-up grows by 8 only
     tail = 3 if long_run else 0
     recovery_stop = (STARTUP + int(1.3 * ORBIT), stop_short)
+    # The short recovery_params ends with a 150 ns gap of the bunch clock, which unlocks the PLLs,
+    # and a restart command, each a whole recovery of about 0.5 orbit. The long run leaves them
+    # out, because with its 15 ms relock each would take about 236 orbits.
+    recovery_end = (base + 8) * ORBIT
+    recovery_gap = None if long_run else (recovery_end + 200, 6)
+    # a neighbor restart and the handshake after it take about four orbits
+    restart_orbits = 0 if selftest else 3 if long_run else 2
 
     # long runs with a stop end 20 orbits past the recovery bound, polls stop at the bound
     def bound(stop):
@@ -138,7 +150,8 @@ def tests(long_run, selftest):
              orbits=stop_orbits, stop=clock_stop, cleaner_relock=int(0.6 * ORBIT),
              host=lambda script, ctx: host_tests.poll_script(
                  script, ctx, clock_stop, 100_000 if long_run else 5_000, poll_until)),
-        dict(name="cable_sweep_a", orbits=base + 3 + tail, covers="halo fine phase, a commit of the default set",
+        dict(name="cable_sweep_a", orbits=base + 3 + tail + restart_orbits,
+             covers="halo fine phase, a commit of the default set, a neighbor restart outside data mode",
              cable=(1000, 173), host=host_tests.commit_script),
         dict(name="cable_sweep_b", host_only=True, orbits=base + 3 + tail,
              covers="halo fine phase, halo target 6 from the host",
@@ -153,12 +166,13 @@ def tests(long_run, selftest):
              host=host_tests.registers_script),
         dict(name="param_sets", host_only=True, orbits=late // ORBIT + 15, quiet_orbits=2.5 + late / ORBIT,
              covers="R3 S4, commits compared with the model", host=host_tests.param_sets_script),
-        dict(name="recovery_params", host_only=True, orbits=past_bound(recovery_stop) if long_run else base + 8,
+        dict(name="recovery_params", host_only=True, orbits=past_bound(recovery_stop) if long_run else base + 10,
              quiet_orbits=2.5 + late / ORBIT,
-             covers="S3, non-default values through a clock stop", stop=recovery_stop,
-             cleaner_relock=int(0.6 * ORBIT),
+             covers="S3, non-default values through a clock stop, supervisor status and recovery time",
+             stop=recovery_stop, gap=recovery_gap, cleaner_relock=int(0.6 * ORBIT),
              host=lambda script, ctx: host_tests.recovery_params_script(
-                 script, ctx, recovery_stop, ctx.n_cross - int(0.5 * ORBIT), *recovery_polls)),
+                 script, ctx, recovery_stop, (ctx.n_cross if long_run else recovery_end) - int(0.5 * ORBIT),
+                 *recovery_polls, gap=recovery_gap)),
         dict(name="domain_resets", host_only=True, orbits=base + 8, covers="R2, reset of each clock domain alone",
              host=host_tests.domain_resets_script),
         dict(name="monitor_faults", host_only=True, orbits=base + 3 + tail,
@@ -195,6 +209,20 @@ def tests(long_run, selftest):
              covers="capture of flagged pulses read back and compared with the model",
              host=fault_tests.capture_script, plants=fault_tests.capture_plants()),
     ]
+    # the neighbor of link 2 restarts in ready at the board's first data word; the stand-in of
+    # the self-test only replays words
+    if not selftest:
+        next(test for test in table if test["name"] == "cable_sweep_a")["halo_restart"] = [2]
+    # start-up only, each with its own random power-up values; no accepts, so every readout count stays 0
+    for n, seed in enumerate(POWER_UP_SEEDS, 1):
+        table.append(dict(name=f"power_up_state_{n}", host_only=True, seed_index=seed,
+                          orbits=POWER_UP_ORBITS + (11 if long_run else 0),
+                          quiet_orbits=2.5 + late / ORBIT, pulse_rate=0.02, accepts=[],
+                          covers="random power-up values: every register against its documented default, "
+                                 "counters against the pins, words from the first data crossing",
+                          host=power_up_tests.power_up_script, plants=power_up_tests.plants(),
+                          plant_reads=power_up_tests.plant_reads,
+                          model_plants=power_up_tests.model_plants()))
     if long_run:
         for test in table:
             if test["name"] in ("clock_stop", "recovery_params"):
@@ -215,6 +243,8 @@ def make_config(test, latencies, n_cross):
         config["dead"] = dict(links=dead["links"], window=[dead["at"], dead["at"] + dead["length"]])
     if "idle_links" in test:
         config["idle_links"] = test["idle_links"]
+    if "halo_restart" in test:
+        config["restart"] = dict(links=test["halo_restart"])
     if "extra_latency" in test:
         # a crossing added ahead of the crossing numbering delays both outputs
         config["trig_latency"] += test["extra_latency"]
@@ -234,8 +264,12 @@ def plusargs(test, run_dir, latencies, n_cross, selftest):
     if "stop" in test:
         args += [f"+stop_at={test['stop'][0]}", f"+stop_len={test['stop'][1]}",
                  f"+cleaner_relock={test.get('cleaner_relock', 40)}"]
+    if test.get("gap"):
+        args += [f"+gap_at={test['gap'][0]}", f"+gap_len={test['gap'][1]}"]
     if test.get("cleaner_never"):
         args.append("+cleaner_never=1")
+    if "halo_restart" in test:
+        args.append(f"+halo_restart_mask={sum(1 << link for link in test['halo_restart'])}")
     if "dead" in test:
         dead = test["dead"]
         mask = sum(1 << link for link in dead["links"])
@@ -263,7 +297,8 @@ def run_test(test, binary, latencies, selftest, timeout):
 
     # stimulus
     quiet = int(test["quiet_orbits"] * ORBIT) if "quiet_orbits" in test else STARTUP - ORBIT
-    adc, pulses = stimulus.adc_codes(rng, n_cross, quiet_until=int(1.2 * ORBIT) if selftest else quiet)
+    adc, pulses = stimulus.adc_codes(rng, n_cross, quiet_until=int(1.2 * ORBIT) if selftest else quiet,
+                                     pulse_rate=test.get("pulse_rate", 0.004))
     halo = stimulus.halo_words(rng, n_cross)
     if "shape" in test:
         adc, halo = test["shape"](adc, halo)
@@ -292,7 +327,8 @@ def run_test(test, binary, latencies, selftest, timeout):
 
     # host script
     script = check = None
-    ctx = host_tests.Context(run_dir, n_cross, LONG, STARTUP)
+    ctx = host_tests.Context(run_dir, n_cross, LONG, STARTUP, waits=WAITS["long" if LONG else "short"],
+                             pll_relock_ns=test.get("pll_lock_ns", 20_000))
     if LONG:
         ctx.ready += 39_300
         ctx.data = 14 * ORBIT
@@ -374,13 +410,14 @@ def run_test(test, binary, latencies, selftest, timeout):
             planted = [("planted faults", False, f"could not run: {exc!r}")]
         if "plants" in test:
             try:
-                planted += fault_tests.plant_reads(run_dir, script, check, ctx, test["plants"])
+                planted += test.get("plant_reads", fault_tests.plant_reads)(run_dir, script, check, ctx, test["plants"])
             except (OSError, ValueError, KeyError, IndexError, StopIteration) as exc:
                 planted.append(("planted read values", False, f"could not run: {exc!r}"))
     if verdict.commits and not selftest:
         planted.append(schedule_shift_check(run_dir, adc, codes, valid, learn, verdict))
     for name, change in test.get("model_plants", []) if not selftest else []:
-        planted.append(model_plant_check(run_dir, name, *change(run_dir, clean_adc, adc, codes, valid), learn, verdict))
+        inputs = change(run_dir, clean_adc, adc, codes, valid)
+        planted.append(model_plant_check(run_dir, name, *inputs[:3], learn, verdict, *inputs[3:]))
     if not selftest:
         try:
             changes = host.power_up_changes(run_dir)
@@ -412,12 +449,12 @@ def schedule_shift_check(run_dir, adc, codes, valid, learn, verdict):
             hit[0] if hit else "compare passed")
 
 
-def model_plant_check(run_dir, name, adc, codes, valid, learn, verdict):
-    """The model run on inputs without the injected fault must fail the compare."""
+def model_plant_check(run_dir, name, adc, codes, valid, learn, verdict, params=None):
+    """The model run on inputs without the injected fault, or with other parameters, must fail the compare."""
     path = run_dir / "expect_trig.txt"
     backup = path.read_text()
     halo_backup = (run_dir / "expect_halo.txt").read_text()
-    trig, halo_out, _ = expected(adc, codes, valid, learn, params=verdict.params, commits=verdict.commits)
+    trig, halo_out, _ = expected(adc, codes, valid, learn, params=params or verdict.params, commits=verdict.commits)
     write_expected(run_dir, trig, halo_out)
     result = subprocess.run([sys.executable, str(HERE / "compare.py"), str(run_dir)], capture_output=True, text=True)
     path.write_text(backup)
@@ -545,7 +582,7 @@ def main():
     for index, test in enumerate(tests(args.long, args.selftest)):
         if args.only and test["name"] not in args.only:
             continue
-        test["seed"] = args.seed * 100 + index
+        test["seed"] = args.seed * 100 + test.get("seed_index", index)
         label = f"{test['name']} ({test['covers']})"
         if binary is None or None in latencies:
             record(label, False, "not run: no simulation binary or no documented latency")
@@ -590,6 +627,11 @@ def main():
             if test["name"] == "basic":
                 caught, detail = bad_input_check(BUILD / (("selftest-" if args.selftest else "") + test["name"]))
                 record("bad input is caught", caught, detail)
+
+        power_up_runs = [BUILD / test["name"] for _, test in jobs if test["name"].startswith("power_up_state")]
+        if len(power_up_runs) > 1:
+            caught, detail = power_up_tests.seeds_differ(power_up_runs)
+            record("power-up values differ from seed to seed", caught, detail)
 
         for future in readout:
             for label, ok, text, listed in future.result():

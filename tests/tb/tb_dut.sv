@@ -108,6 +108,21 @@ module tb_dut #(
                 u_top.u_core.u_halo_links.enable, u_top.u_core.u_halo_links.target,
                 u_top.u_core.u_proc_timing.bcr_offset, u_top.u_core.u_proc_timing.sample_slot);
 
+  // data registers without a reset, before the first clock edge, to show that the simulator
+  // started the design from random values (+verilator+rand+reset+2)
+  initial begin
+    string dir;
+    int fd;
+    #1;
+    if ($value$plusargs("out=%s", dir)) begin
+      fd = $fopen({dir, "/power_up_values.txt"}, "w");
+      $fwrite(fd, "adc_input ");
+      for (int i = 0; i < 23; i++) $fwrite(fd, "%h", u_top.u_core.u_adc_frontend.q1[i]);
+      $fwrite(fd, "\necal_pipe %h\n", u_top.u_core.u_gather_veto.ecal_pipe);
+      $fclose(fd);
+    end
+  end
+
   // domain resets, logged at every change
   int reset_fd = 0;
   initial begin

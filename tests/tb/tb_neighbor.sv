@@ -11,6 +11,7 @@ module tb_neighbor
   input  logic [11:0] data_word [RING],
   input  logic        dead,
   input  logic        force_idle,
+  input  logic        restart_on_data,
   input  longint      error_at,
   input  logic [11:0] error_word,
   input  longint      cable_ps,
@@ -29,6 +30,7 @@ module tb_neighbor
   int      ready_count = 0;
   int      holdoff = 0;
   int unsigned drops = 0;
+  bit      restarted = 1'b0;
   logic    rx_pin = 1'b0;
 
   logic        rx_locked;
@@ -90,6 +92,16 @@ module tb_neighbor
       end else begin
         ready_count = 0;
       end
+    end else if (restart_on_data && !restarted && mode == READY) begin
+      // a partner whose receiver fails in ready after the board has started data,
+      // so it sends plain idle and waits for a marker again
+      restarted = 1'b1;
+      mode = IDLE;
+      marker_seen = 1'b0;
+      rx_data = 1'b0;
+      ready_count = 0;
+      holdoff = 16;
+      if (tx_fd != 0) $fdisplay(tx_fd, "# restart %0d %03x", rx_slot, rx_word);
     end else if (mode != IDLE && marker_seen) begin
       // data from the partner implies its ready
       rx_data = 1'b1;
@@ -120,7 +132,8 @@ module tb_neighbor
         if (holdoff > 0) holdoff--;
         if (!rx_locked || !marker_seen || force_idle) mode = IDLE;
         else if (mode == IDLE && holdoff == 0) mode = READY;
-        if (mode == READY && crossing % ORBIT == 0 && ready_count >= ORBIT) begin
+        // an end that is to restart stays in ready until the board sends data
+        if (mode == READY && crossing % ORBIT == 0 && ready_count >= ORBIT && !(restart_on_data && !restarted)) begin
           mode = DATA;
           if (tx_fd != 0) $fdisplay(tx_fd, "# data %0d", k);
         end

@@ -17,9 +17,11 @@ module tb_top
   int     bcr_bcid = 0;
   longint timing_delay_ps = 2000;
   longint stop_at = -1, stop_len = 0;
+  longint gap_at = -1, gap_len = 0;
   longint cleaner_start = 40, cleaner_relock = 40;
   int     cleaner_never = 0;
   int     dead_mask = 0;
+  int     halo_restart_mask = 0;
   longint dead_at = -1, dead_len = 0;
   longint cable_ps = 3000, cable_step_ps = 0;
   longint halo_phase_ps = 5000;
@@ -55,12 +57,15 @@ module tb_top
     void'($value$plusargs("timing_delay_ps=%d", timing_delay_ps));
     void'($value$plusargs("stop_at=%d", stop_at));
     void'($value$plusargs("stop_len=%d", stop_len));
+    void'($value$plusargs("gap_at=%d", gap_at));
+    void'($value$plusargs("gap_len=%d", gap_len));
     void'($value$plusargs("cleaner_start=%d", cleaner_start));
     void'($value$plusargs("cleaner_relock=%d", cleaner_relock));
     void'($value$plusargs("cleaner_never=%d", cleaner_never));
     void'($value$plusargs("dead_mask=%d", dead_mask));
     void'($value$plusargs("dead_at=%d", dead_at));
     void'($value$plusargs("dead_len=%d", dead_len));
+    void'($value$plusargs("halo_restart_mask=%d", halo_restart_mask));
     void'($value$plusargs("cable_ps=%d", cable_ps));
     void'($value$plusargs("cable_step_ps=%d", cable_step_ps));
     void'($value$plusargs("halo_phase_ps=%d", halo_phase_ps));
@@ -210,8 +215,10 @@ module tb_top
     for (int i = 0; i < 6; i++) halo_ring[i][crossing % RING] = line_halo[i];
   endtask
 
+  // a gap is a short stop with the cleaner kept locked
   function automatic bit clock_running(longint k);
-    return !(stop_at >= 0 && k >= stop_at && k < stop_at + stop_len);
+    return !(stop_at >= 0 && k >= stop_at && k < stop_at + stop_len) &&
+           !(gap_at >= 0 && k >= gap_at && k < gap_at + gap_len);
   endfunction
 
   // crossing sequencer: bunch clock, bunch-counter reset, accept, stimulus
@@ -379,6 +386,7 @@ module tb_top
       .data_word (halo_ring[link]),
       .dead      (dead_now[link]),
       .force_idle(1'b0),
+      .restart_on_data(halo_restart_mask[link]),
       .error_at  (halo_error_mask[link] ? halo_error_at : -64'sd1),
       .error_word(12'(halo_error_word[link])),
       .cable_ps  (cable_ps + link * cable_step_ps),

@@ -133,6 +133,7 @@ module tb_dut
       .data_word (halo_ring[link]),
       .dead      (1'b0),
       .force_idle(clock_lost),
+      .restart_on_data(1'b0),
       .error_at  (-64'sd1),
       .error_word(12'h000),
       .cable_ps  (0),
