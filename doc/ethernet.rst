@@ -402,7 +402,7 @@ In the routed full images of commit 590a546, ``clk_eth`` failed on seeds 2 and 3
      - registered operand, folds in two later cycles, each with its own register
      - 4 to ``sum``, 2 after
 
-The LUT levels are counted in the synthesized netlist of ``eth_port`` (``synth_ecp5 -nowidelut``), with a carry chain counted as one level. These paths are checked here only out of context, not in a full place and route. In the synthesis of the whole image ``rst_eth`` still reaches the write enables of the readout buffer through five LUT levels, by way of ``ro_valid``, which the readout derandomizer forms from ``rst_eth`` without a register, and the handshake of the two units.
+The LUT levels are counted in the synthesized netlist of ``eth_port`` (``synth_ecp5 -nowidelut``), with a carry chain counted as one level. These paths are checked here only out of context, not in a full place and route. In the whole image the write enables of the readout buffer also depend on ``ro_valid``, which the readout derandomizer forms from its own registered copy of ``rst_eth`` (``rst_ro``) and the handshake of the two units, so ``rst_eth`` reaches them only through a register.
 
 In the routed full image of the landed code, the worst ``clk_eth`` path (8.23 ns, 121.5 MHz) ran from the address register of the own block through a decode that synthesis shared with the read multiplexer of the clock supervisor into the answer of the board block. The own block now registers its decode with the request, and the master registers the board answer on arrival, so the supervisor's answer is a path of its own from its answer register to that input register. The other ``clk_eth`` paths of the port above 7 ns in that run are registered too: the choice of the next frame in ``eth_tx_builder`` no longer drives the enables of the frame fields (7.88 ns), the request header is loaded from a registered commit (7.74 ns), each target of the master has its own request flip-flop, and the bridge registers its tag comparison (4.9 ns across the clock crossing, now about 2 ns to a flip-flop). These paths are checked here only out of context, not in a full place and route.
 

@@ -166,7 +166,7 @@ Both replacements compare the read and write addresses of a group one register a
 
 An update writes the entry of crossing ``T`` in crossing ``T + 3``, so it meets the sample read of the same entry only if ``tm.bcid`` steps back by one to three crossings while updates are pending. That case is not handled and not driven by a test, and the block RAM check of the simulation fails a run in which it occurs. Member and group of a channel number are taken from constant tables (``MEMBER_OF``, ``GROUP_OF``), because division by five built a carry chain on the register path of ``TABLE_CHANNEL``, which was the slowest path of the unit alone.
 
-The orbit sums add the raw code of every valid crossing to a 24-bit accumulator per channel. In slot 0 after the crossing with ``bcid`` 3563 has entered, the accumulators are copied to the readable sums and cleared. The orbit of the sums is the orbit of that last crossing, taken from ``tm.orbit`` one lower when ``tm.bcid`` has already wrapped. The sums are flagged complete when they cover exactly 3,564 valid crossings since the previous latch.
+The orbit sums add the raw code of every valid crossing to a 24-bit accumulator per channel. In slot 0 after the crossing with ``bcid`` 3563 has entered, the accumulators are copied to the readable sums and cleared. The orbit of the sums is the orbit of that last crossing, taken from ``tm.orbit`` one lower when ``tm.bcid`` has already wrapped. The sums are flagged complete when they cover exactly 3,564 valid crossings since the previous latch. The accumulators start at zero at device configuration and keep their contents through ``rst_proc``, which restarts only the count of valid crossings. The first sums latched after power-up therefore hold the codes of every valid crossing since configuration (zero if the lanes have not yet aligned), and the first sums after a ``rst_proc`` also hold those before it. Both are flagged incomplete, because the lanes align again after every release of ``rst_proc``.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -233,7 +233,7 @@ With a second table address register per channel, the static placer did not conv
    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
        --freq 160 --seed <seed> --json <unit>.json
 
-The files are ``rtl/frontend/<unit>.sv``, with ``rtl/frontend/filter_multiplier.sv`` for ``filter_bank`` and ``rtl/sim/ecp5/DP16KD.v`` for ``pedestal_baseline``. The yosys cell library declares DP16KD only in a file that ``read_slang`` cannot parse, so the model is read for its port and parameter list, which its ``blackbox`` attribute limits it to. The cell counts are those of the ``flow.py`` runs as nextpnr reports them (TRELLIS_COMB holds logic, carry and distributed RAM). All figures are for seed 1.
+The files are ``rtl/frontend/<unit>.sv``, with ``rtl/frontend/filter_multiplier.sv`` for ``filter_bank`` and ``rtl/sim/ecp5/DP16KD.v`` for ``pedestal_baseline``. The yosys cell library declares DP16KD only in a file that ``read_slang`` cannot parse, so the model is read for its port and parameter list, which its ``blackbox`` attribute limits it to. The cell counts are those of the ``flow.py`` runs as nextpnr reports them (TRELLIS_COMB holds logic, carry and distributed RAM). All figures are for seed 1 unless another seed is named.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +255,10 @@ The files are ``rtl/frontend/<unit>.sv``, with ``rtl/frontend/filter_multiplier.
      - 0
      - 5,000, 0, 0
    * - ``pedestal_baseline``
-     - 148.2 (second address register per group, static placer); 141.5 (per channel, heap placer)
+     - 158.2 (seed 1), 143.4 (seed 2), commit ef62359
      - not converged (per channel, static placer), not run (per group)
-     - 6,300
-     - 5,867
+     - 6,275
+     - 7,299
      - 80
      - 0
      - 6,000, 80, 0
@@ -271,7 +271,7 @@ The files are ``rtl/frontend/<unit>.sv``, with ``rtl/frontend/filter_multiplier.
      - 100
      - 12,000, 8, 100
 
-Every unit closes at ``clk_proc`` (120.24 MHz). ``adc_frontend`` meets the 160 MHz target in both runs and ``filter_bank`` in the plain one. ``pedestal_baseline`` misses it at 141.5 MHz, and ``filter_bank`` at 145.4 MHz with the ``flow.py`` settings. Both worst paths are sums with saturation that are more than three quarters routing: in ``pedestal_baseline`` the baseline update (``base_q2 + step_q``, saturated to 18 bits, into ``unit_result``, 1.80 ns logic and 5.27 ns routing), in ``filter_bank`` the split sum and range check into ``e_hold`` (1.62 ns logic and 5.26 ns routing). The ``pedestal_baseline`` count is 300 above its budget line. The largest single addition is the read address select of every channel between the crossing and the register read address (240 LUTs). The ``filter_bank`` count includes 2,000 LUTs of distributed RAM and 1,000 of their write ports (500 TRELLIS_DPR16X4 holding the coefficients).
+Every unit closes at ``clk_proc`` (120.24 MHz). ``adc_frontend`` meets the 160 MHz target in both runs and ``filter_bank`` in the plain one. ``pedestal_baseline`` misses it at 158.2 and 143.4 MHz on seeds 1 and 2, and ``filter_bank`` at 145.4 MHz with the ``flow.py`` settings. The worst paths are more than three quarters routing. In ``pedestal_baseline`` they run on seed 1 from a group copy of the crossing number through the compare that picks the orbit of the sums (``data_orbit``) into ``orbit_pending`` (1.56 ns logic, 4.79 ns routing), and on seed 2 from the member decode of a register read into the clear of a channel's read pick (``member_pick``, 0.87 ns logic, 6.11 ns routing). In ``filter_bank`` the worst path is the split sum and range check into ``e_hold`` (1.62 ns logic and 5.26 ns routing). The ``pedestal_baseline`` count is 275 above its budget line. The largest single addition is the read address select of every channel between the crossing and the register read address (240 LUTs). The ``filter_bank`` count includes 2,000 LUTs of distributed RAM and 1,000 of their write ports (500 TRELLIS_DPR16X4 holding the coefficients).
 
 .. list-table:: Closure of the 160 MHz target
    :header-rows: 1

@@ -117,7 +117,7 @@ Crossing timing
 
 ``ecal-time(N) + halo_target``
 
-through a 16-entry delay line of ``d = halo_target - m - 1`` crossings, with ``halo_tag`` equal to ``ecal_tag`` delayed by ``halo_target`` crossings. A target of 0 gives a tag that is never valid, because the tag leaves from a register. ``gather_veto`` relies on this relation. A write to ``TARGET`` is taken at the end of the next slot 0 and takes effect at the crossing edge that follows, where the ``halo_target`` port, ``halo_tag`` and the codes change together, so the relation holds in every crossing. An arrival with ``m >= halo_target`` would need a negative delay, and it is refused, flagged in ``STATUS`` and counted. Codes of a link that is not in data mode or is disabled read zero with ``halo_valid`` low, and the crossing is counted in ``INVALID``.
+through a 16-entry delay line of ``d = halo_target - m - 1`` crossings, with ``halo_tag`` equal to ``ecal_tag`` delayed by ``halo_target`` crossings. A target of 0 gives a tag that is never valid, because the tag leaves from a register. ``gather_veto`` relies on this relation. A write to ``TARGET`` is taken at the end of the next slot 0 and takes effect at the crossing edge that follows, where the ``halo_target`` port, ``halo_tag`` and the codes change together, so the relation holds in every crossing. An arrival with ``m >= halo_target`` would need a negative delay, and it is refused, flagged in ``STATUS`` and counted. Codes of a link that is not in data mode or is disabled read zero with ``halo_valid`` low, and every such crossing with a valid ``halo_tag`` is counted in ``INVALID``. The count starts at zero at device configuration and is never reset, so it includes the crossings from the first valid tag to the first data of the link as well as every later crossing out of data mode.
 
 Latency
 -------
@@ -307,7 +307,7 @@ In the run with held lines, every code of those links must read zero and not val
 Results
 -------
 
-Out of context (``tests/unit/trigger/ooc.sh halo_links <seed>``, which runs ``synth_ecp5 -nowidelut -top halo_links`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160``), the unit with its arrival registers and line-loss detection meets 160 MHz on both clocks on the three seeds run:
+Out of context (``tests/unit/trigger/ooc.sh halo_links <seed>``, which runs ``synth_ecp5 -nowidelut -top halo_links`` and then ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160``), the unit meets 160 MHz on both clocks on the three seeds run, seeds 1 and 2 on the RTL of commit ef62359 and seed 3 on an earlier version with the arrival registers and line-loss detection:
 
 .. list-table::
    :header-rows: 1
@@ -316,18 +316,18 @@ Out of context (``tests/unit/trigger/ooc.sh halo_links <seed>``, which runs ``sy
      - ``clk`` (MHz)
      - ``clk_link`` (MHz)
    * - 1
-     - 168.8
-     - 182.1
+     - 179.9
+     - 195.3
    * - 2
-     - 169.1
-     - 207.6
+     - 180.4
+     - 204.1
    * - 3
      - 164.4
      - 197.3
 
-With the power-up values of the register slave and the ``rst_link`` change of the link side, seed 1 gave 161.0 MHz on ``clk`` and 185.9 MHz on ``clk_link`` (4,967 LUTs, 2,371 flip-flops), and seeds 2 and 3 were not run again. Its worst ``clk`` path (6.2 ns) runs inside receiver 2, from its state through the end-of-scan decode into the reset of its edge count, which neither change touched. Seed 4 was not run for this version. On seed 1 the worst ``clk`` path (5.9 ns) runs inside one receiver, from its word offset through the slip and observation compares into the reset of its scan counter, as in the version before. The unit uses 4,972 LUTs (``TRELLIS_COMB``, comparators and LUT RAM included), 2,371 flip-flops and 48 LUT RAM write ports. The unit table of the specification estimates 4,200 LUTs for the 12 links, so the estimate is not met. In an earlier synthesis of each part alone, the six receivers (scan, centre, handshake and delay line) took about 300 LUTs each, the encoder about 860 of which its threshold comparators took 576, and the link side about 690, most of it word alignment and control-word search. The encoder now compares five codes at a time on 30 comparators, and the flip-flop count grew with the arrival registers and the slot and reset copies.
+On seed 1 the worst ``clk`` path (5.6 ns) runs inside receiver 2, from its state through the end-of-scan decode into the enable of its first-edge register. Seed 4 was not run. The unit uses 5,015 LUTs (``TRELLIS_COMB``, comparators and LUT RAM included), 2,423 flip-flops and 48 LUT RAM write ports. The unit table of the specification estimates 4,200 LUTs for the 12 links, so the estimate is not met. In an earlier synthesis of each part alone, the six receivers (scan, centre, handshake and delay line) took about 300 LUTs each, the encoder about 860 of which its threshold comparators took 576, and the link side about 690, most of it word alignment and control-word search. The encoder now compares five codes at a time on 30 comparators, and the flip-flop count grew with the arrival registers and the slot and reset copies.
 
-The current version, with the inverted data positions and the loss window of 16 crossings, gave 167.7 MHz on ``clk`` and 186.5 MHz on ``clk_link`` on seed 1 (4,863 ``TRELLIS_COMB``, 2,407 flip-flops), with its worst ``clk`` path (6.0 ns) inside receiver 5, from its state through the scan decodes into the reset of its tap register. Seeds 2 to 4 were not run for it.
+An earlier version, with the inverted data positions and the loss window of 16 crossings, gave 167.7 MHz on ``clk`` and 186.5 MHz on ``clk_link`` on seed 1 (4,863 ``TRELLIS_COMB``, 2,407 flip-flops), with its worst ``clk`` path (6.0 ns) inside receiver 5, from its state through the scan decodes into the reset of its tap register. Seeds 2 to 4 were not run for it.
 
 The version with the marker condition of the slip check, its extra marker bit from the link side and the event sequencer that waits for register reads gave 171.67 MHz on ``clk`` and 210.79 MHz on ``clk_link`` on seed 1 (4,993 ``TRELLIS_COMB``, 2,423 flip-flops, 48 LUT RAM write ports), in a run of the working tree on commit 6f5f877. Its worst ``clk`` path (5.8 ns) runs inside receiver 0, from the received word through the code check into ``data_sent``. Two earlier steps of the same change gave 165.37 and 164.55 MHz, with the slip compares in the state decisions and then the pending pick of the sequencer on their worst paths, and both were removed (the finding is registered for a crossing, and the visited pending bit is cleared whether set or not). Seed 2 gave 169.00 and 192.83 MHz. Seeds 3 and 4 were not run.
 

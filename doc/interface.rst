@@ -114,6 +114,8 @@ Addresses are 32-bit byte addresses of 32-bit registers. Bits 31 to 16 select a 
      - ``clk_proc``
      - parameter sets and commit
 
+A default given as a ``DEF_`` name (``DEF_COEF_E[k]``) is that constant of ``awash_defaults_pkg``. ``make defaults`` generates the package from the pulse shapes and a noise study (``model/defaults.py``), and the bit-exact model chapter gives the values and their derivation (Coefficients, Default parameters).
+
 Every access is idempotent, so a host may repeat any request after a time-out. No register clears on read, and a command register acts only when its value changes or is documented to repeat the same action.
 
 Every operation is answered with one status (the register protocol in the Ethernet chapter gives the codes). OK means the operation was performed. Decode error and retry mean that the target refused it. Domain down means that the operation never left the ``clk_eth`` half of the bridge, so it was not performed. Outcome unknown is given only for an operation on a ``clk_proc`` block that reached the ``clk_proc`` half of the bridge before that domain was reset or its clock stopped, or that got no answer within the bridge time-out. Such a write may or may not have been performed. The host reads the register back or repeats the write once the domain answers again, and both are safe because every access is idempotent. A read answered outcome unknown carries no data.

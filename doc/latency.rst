@@ -40,7 +40,7 @@ Slot 0 starts at the bunch clock edge, and the edge clock samples a lane every 2
 
 ``ecal`` of crossing ``c`` is on its bus during crossing ``c + 11``. Crossing selection runs in parallel with the halo path and its candidates wait in ``gather_veto`` for the halo codes of the same crossing. The trigger word of crossing ``c`` starts on ``trig_d`` in slot 1 of crossing ``c + 19`` and its first bit leaves the pin 20.8 ns into that crossing. The halo word of crossing ``c`` starts on ``halo_d`` in slot 0 of crossing ``c + 13``, because the halo encoder registers ``ecal`` twice on arrival and compares over the following three slots. These are the constants ``TRIG_LATENCY`` (19) and ``HALO_TX_LATENCY`` (13) of the package, against which the top-level testbench checks every word.
 
-From the first bit of an ADC word to the first bit of its trigger word the latency is therefore 19 crossings plus 20.8 ns less the phase of the ADC word, between 18.9 and 19.9 crossings for a word whose first bit falls within the crossing after the edge. Measured from the bunch clock edge it is 494.9 ns against the limit of 20 crossings (499.0 ns), a margin of 4.1 ns.
+From the first bit of an ADC word to the first bit of its trigger word the latency is therefore 19 crossings plus 20.8 ns less the phase of the ADC word. At the default reference offset a word whose first bit falls 0 to 12.9 ns after the edge is taken at edge 7 or earlier (at the margin position ``s = 11`` from about 10.9 ns) and stays in crossing ``c``, so its latency is 19.3 to 19.8 crossings. A word that starts later than about 13 ns has its word start at bit time 12 or later and belongs to crossing ``c + 1``. Measured from the bunch clock edge it is 494.9 ns against the limit of 20 crossings (499.0 ns), a margin of 4.1 ns.
 
 Front-end pipeline
 ------------------
@@ -101,7 +101,7 @@ The path from ``filt_*`` to ``trig_d`` grows by 3 cycles, one crossing, because 
 Cable and lane settings
 -----------------------
 
-The halo cable is excluded from the limit. The default target of 5 receives cables up to 1.6 ns (see the halo chapter). A longer cable needs a larger delay target, set by the host in whole crossings, and each crossing of target adds one crossing to the latency of every board and about 25 ns of cable. With the default target the latency is 19.9 crossings for the latest ADC phase, so a target of 6 gives 20.9 crossings and exceeds the limit by the crossing of cable delay that it takes up. The limit therefore holds for halo cables up to 1.6 ns, and it holds for longer ones only if the crossing of target that a cable takes up is counted as cable. This is listed as an open point. A lane delay (0 to 3 crossings) compensates an ADC lane that arrives earlier than the others and adds its value to that lane only. A reference offset of 10 or more moves the crossing boundary of the ADC words and adds one crossing per 12 bit times (see the front-end chapter).
+The halo cable is excluded from the limit. The default target of 5 receives cables up to 1.6 ns (see the halo chapter). A longer cable needs a larger delay target, set by the host in whole crossings, and each crossing of target adds one crossing to the latency of every board and about 25 ns of cable. With the default target the latency is at most 19.8 crossings, for an ADC word that starts at the bunch clock edge, so a target of 6 gives 20.8 crossings and exceeds the limit by the crossing of cable delay that it takes up. The limit therefore holds for halo cables up to 1.6 ns, and it holds for longer ones only if the crossing of target that a cable takes up is counted as cable. This is listed as an open point. A lane delay (0 to 3 crossings) compensates an ADC lane that arrives earlier than the others and adds its value to that lane only. A reference offset of 10 or more moves the crossing boundary of the ADC words and adds one crossing per 12 bit times (see the front-end chapter).
 
 What keeps the latency fixed
 ----------------------------

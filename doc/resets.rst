@@ -3,7 +3,7 @@ Resets
 
 Each clock domain has its own reset, released on its own clock. ``rst_proc`` and ``rst_eth`` are asserted asynchronously and leave a ``reset_sync`` of three registers. ``rst_link`` leaves a ``reset_sync`` of two registers and then a register without a reset, so it rises at a ``clk_link`` edge, because the link sides use it to select their words. ``rst_rx`` is made inside ``eth_port``. The clock supervisor (``clock_supervisor``, on ``clk_eth``) owns the sources of ``rst_proc``, ``rst_link`` and ``rst_eth`` and runs the recovery after a loss of the bunch clock without host action. Every one of these sources is a supervisor register computed from synchronized inputs, so no combinational path reaches a reset synchronizer and a reset cannot carry a glitch. The one exception is the inversion of the Ethernet PLL lock in front of the supervisor's own synchronizer, which has a single input.
 
-Only control state is reset. Datapath registers carry no reset, and they hold stale values until new data has passed through them, which the crossing tags mark as invalid. Configuration registers and both parameter sets are never reset. They take their defaults at device configuration and keep their values through every reset of any domain.
+Only control state is reset. Datapath registers carry no reset, and they hold stale values until new data has passed through them, which the crossing tags mark as invalid. Configuration registers and both parameter sets are never reset. They take their defaults at device configuration and keep their values through every reset of any domain. The register requests, write enables, count enables, strobes and counters of every unit start cleared at device configuration, by a power-up value or by a reset that powers up asserted, so none of them acts on a random value.
 
 Reset tree of clk_proc
 ----------------------
@@ -275,7 +275,7 @@ The reset commands are written to ``COMMAND`` in the board block. Each command i
 Reset inside the trigger units
 ------------------------------
 
-Each trigger unit takes ``rst`` through one register per group of loads (``rst_q`` in the unit, one copy in every calibration group and every halo receiver, each marked ``keep``), so its control state leaves reset one cycle after its ``rst`` port, the same in every unit. The register ports take ``rst`` directly, so a request in the first cycle after ``rst`` ends is answered. Data path registers have no reset. Their contents in the crossings after a reset are covered by tags that the reset cleared.
+Each trigger unit takes ``rst`` through one register per group of loads (``rst_q`` in the unit, one copy in every calibration group and every halo receiver, each marked ``keep``), so its control state leaves reset one cycle after its ``rst`` port, the same in every unit. These copies power up asserted, as those of the front end do. The register ports take ``rst`` directly, so a request in the first cycle after ``rst`` ends is answered. Data path registers have no reset. Their contents in the crossings after a reset are covered by tags that the reset cleared.
 
 .. list-table::
    :header-rows: 1

@@ -190,14 +190,14 @@ Each unit was synthesized and placed alone by ``tests/unit/trigger/ooc.sh <unit>
      - 0 (0)
      - 0 (0)
    * - ``trigger_out``
-     - ``clk`` 183.4, ``clk_link`` 397.9 (1), ``clk`` 180.1, ``clk_link`` 388.2 (2)
-     - 842 (2,500)
-     - 709
+     - ``clk`` 181.8, ``clk_link`` 328.1 (1), ``clk`` 184.7, ``clk_link`` 307.9 (2)
+     - 843 (2,500)
+     - 710
      - none
      - 0 (2)
      - 0 (0)
 
-Fmax is the routed figure of nextpnr in MHz, with the seed in parentheses. These runs are of the units with their arrival registers and with the candidate saturation of the early case. On seed 1 the worst path of ``timing_calib`` (5.66 ns) is in the refill control of the ratio table, from a default mark to its own next value, and that of ``gather_veto`` (4.99 ns) runs from the registered ``halo_tag`` into the enable of the mismatch counter. ``timing_calib`` is 1 LUT under its budget, so a further change to the groups can exceed it. Seed 3 was run for ``timing_calib`` only, and seed 4 for none of them. The ``trigger_out`` row is of the version with the ``clk_link`` arrival registers. The version before them, whose link side already sent idle through ``rst_link``, reached ``clk`` 189.6 and ``clk_link`` 246.7 MHz on seed 1 and 185.3 and 271.5 MHz on seed 2 with 832 LUTs and 703 FFs in the same runs of the script. Out of context the unit has no path from the clock block, so these figures do not show the change that matters in the full image. There, the worst ``clk_link`` path of seed 3 of commit 590a546 (8.62 ns, 116.0 MHz) ran from ``phase_bad`` of the right divider check through the gate of ``slot_link_valid``, the slot select of the link side, a 3.05 ns route across the die and the idle select into the shift registers, six LUT levels in all. In the synthesized unit (``synth_ecp5 -nowidelut``) ``slot_link``, ``slot_link_valid`` and ``link_holdover`` now reach only their arrival registers, three LUT levels lie between ``rst_link`` or the synchronized ``rst_proc`` and ``trig_d``, and two between the ``clk_proc`` word registers and ``trig_d``. The idle word is put in with an and-or rather than a select, because the select was mapped to a synchronous reset of the shift registers with an inverting LUT in front, one level more. In the synthesis of the whole image (``scripts/flow.py synth``) the arrival registers are the only loads of the three clock-block signals as well, but ABC maps the flattened idle logic with one more LUT, so four levels lie between ``rst_link``, the synchronized ``rst_proc`` or the idle flag and the shift registers, and three between the word registers and them. There the two synchronizer registers of ``rst_proc`` and the first holdover register of ``halo_link_io`` are merged into the kept copies of ``trigger_out``, because the process of ``halo_link_io`` carries no ``keep``, so one register drives both units.
+Fmax is the routed figure of nextpnr in MHz, with the seed in parentheses. These runs are of the units with their arrival registers and with the candidate saturation of the early case. On seed 1 the worst path of ``timing_calib`` (5.66 ns) is in the refill control of the ratio table, from a default mark to its own next value, and that of ``gather_veto`` (4.99 ns) runs from the registered ``halo_tag`` into the enable of the mismatch counter. ``timing_calib`` is 1 LUT under its budget, so a further change to the groups can exceed it. Seed 3 was run for ``timing_calib`` only, and seed 4 for none of them. The ``trigger_out`` row is of the RTL of commit ef62359, which has the ``clk_link`` arrival registers. The version before them, whose link side already sent idle through ``rst_link``, reached ``clk`` 189.6 and ``clk_link`` 246.7 MHz on seed 1 and 185.3 and 271.5 MHz on seed 2 with 832 LUTs and 703 FFs in the same runs of the script. Out of context the unit has no path from the clock block, so these figures do not show the change that matters in the full image. There, the worst ``clk_link`` path of seed 3 of commit 590a546 (8.62 ns, 116.0 MHz) ran from ``phase_bad`` of the right divider check through the gate of ``slot_link_valid``, the slot select of the link side, a 3.05 ns route across the die and the idle select into the shift registers, six LUT levels in all. In the synthesized unit (``synth_ecp5 -nowidelut``) ``slot_link``, ``slot_link_valid`` and ``link_holdover`` now reach only their arrival registers, three LUT levels lie between ``rst_link`` or the synchronized ``rst_proc`` and ``trig_d``, and two between the ``clk_proc`` word registers and ``trig_d``. The idle word is put in with an and-or rather than a select, because the select was mapped to a synchronous reset of the shift registers with an inverting LUT in front, one level more. In the synthesis of the whole image (``scripts/flow.py synth``) the arrival registers are the only loads of the three clock-block signals as well, but ABC maps the flattened idle logic with one more LUT, so four levels lie between ``rst_link``, the synchronized ``rst_proc`` or the idle flag and the shift registers, and three between the word registers and them. There the two synchronizer registers of ``rst_proc`` and the first holdover register of ``halo_link_io`` are merged into the kept copies of ``trigger_out``, because the process of ``halo_link_io`` carries no ``keep``, so one register drives both units.
 
 An earlier ``timing_calib`` reached 162.2, 156.5 and 155.3 MHz on seeds 1 to 3 with 5,196 LUTs and 5,507 FFs, and 158.3 MHz with 5,222 LUTs on seed 1 when run again from the present tree. Its critical path ran from a fabric register through a multiplier used without its internal registers (3.07 ns inside the MULT18X18D and about 3 ns of routing). Both multipliers now use their input and output registers, which also takes their operand registers out of the fabric, and the latency is unchanged. The LUT count came below the budget when the strict greater-than compares of the group pipeline (spike test, rising test, positive ``E``) were written as less-than with swapped operands. Yosys maps ``a > b`` onto a carry chain plus an equality test of every bit, 21 LUTs more than ``b < a`` for 24 bits, and the less-than onto the carry chain alone. That version reached 170.0, 168.3 and 173.1 MHz on seeds 1 to 3 with 4,937 LUTs, its worst paths being the last division step into the early-bin compare and the write address of the group gain tables, which the group now registers on arrival. The netlist holds 14 MULT18X18D, each with ``REG_INPUTA_CLK``, ``REG_INPUTB_CLK`` and ``REG_OUTPUT_CLK`` set to ``CLK0``.
 

@@ -22,7 +22,7 @@ Testbench
    * - ``tests/tb/tb_top.sv``
      - pin drivers, crossing sequencer, stimulus reader, ADC serializers, neighbor and trigger receivers
    * - ``tests/tb/tb_dut.sv``
-     - ``awash_top`` with its pins mapped to the testbench, the two probes of the baseline learning window, a status probe that is only logged, and an optional dump of the data-path buses (``+dump_adc_orbit=N +dump_adc_count=N``)
+     - ``awash_top`` with its pins mapped to the testbench, the two probes of the baseline learning window, a status probe that is only logged, a probe that writes the power-up values of data registers without a reset, the ADC input registers and ``ecal_pipe`` of ``gather_veto`` (``power_up_values.txt``), and an optional dump of the data-path buses (``+dump_adc_orbit=N +dump_adc_count=N``)
    * - ``tests/tb/tb_neighbor.sv``
      - neighbor end of one halo link: cable delay, receiver, handshake, transmitter
    * - ``tests/tb/tb_link_rx.sv``
@@ -39,6 +39,8 @@ Testbench
      - host scripts and the checks of their answers, and the register map read from the register chapters
    * - ``tests/tb/fault_tests.py``
      - host scripts, checks and planted read values of the tests with faults on the ADC and halo pins, the ADC lane delays and the capture
+   * - ``tests/tb/power_up_tests.py``
+     - host script and checks of the power-up tests: every register read right after configuration against its documented default, the counters that move during start-up against the pins, and the values of ``power_up_values.txt``, which must differ from seed to seed
    * - ``tests/tb/selftest/tb_dut_replay.sv``
      - stand-in for the board that replays expected words, used only to check the testbench
 
@@ -53,7 +55,7 @@ Crossing ``k`` of the testbench starts at the rising edge of the bunch clock, ``
    * - Pin
      - Drive
    * - ``bunch_clk_p``
-     - 40.079 MHz, 50 % duty, held low during a clock stop
+     - 40.079 MHz, 50 % duty, held low during a clock stop, and during a gap (``+gap_at``, ``+gap_len``, in crossings) that leaves ``cleaner_lock`` high
    * - ``osc_125``
      - 125 MHz + 30 ppm, free running
    * - ``rgmii_rxc``
@@ -103,6 +105,8 @@ Each of the six halo links has its own neighbor end, with its own receiver and h
      - a control word or a code error is received after data was received
 
 A data word from the partner counts as ready, because the partner can only be in data mode after its own handshake. While a link is dead its pin is held still and its state is cleared, like a board that restarts. Everything a neighbor sends is logged, and the words it sent in data mode are the halo input of the model. A link that sent control words for a crossing contributes zero energy. A bad word ends the board's data mode on its link, so the bad word and every later word of that neighbor count as not valid until the neighbor enters data mode again. A neighbor one crossing late or early sends the word of crossing ``k`` one slot later or earlier, and the model takes it as the word of ``k``.
+
+A neighbor whose bit is set in ``+halo_restart_mask`` stays in the ready state past its orbit of ready until the first data word from the board arrives, and then restarts once. It goes back to not aligned, sends plain idle and waits for a marker again, as a partner does whose receiver fails in the ready state after the board has started data. ``cable_sweep_a`` restarts the neighbor of link 2 in this way.
 
 Host
 ~~~~
@@ -1018,7 +1022,7 @@ Not judged: M056, drawn last for ``timing_copy.sv``, was not run, so that file h
 Not run yet
 -----------
 
-R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``. The pin faults, the capture and the alignment status are tested only in the long run (``adc_faults``, ``halo_faults``, ``adc_crossing``, ``capture``), so CI reads those counters at zero only. No test drives a halo line held high or low in data mode, a frame lane that stays slipped (the alignment would then move the word start), bit errors that fill the frame bucket slowly or a halo cable beyond one crossing. ``capture`` reads back at most 16 records of each arm and does not fill the memory with every record read. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. ``domain_resets`` sends a request whose preamble is sampled at the first RXC edge after ``rst_eth`` falls and one after ``rst_rx`` falls. The host aims them by the two reset signals, and judges only the answers at the pins. The first ``clk_proc`` cycle after ``rst_proc`` cannot be reached from the pins, because the bridge stays quiet for 32 cycles, so it is left to the bridge testbench. ADC and halo words arrive in every cycle, so every reset test drives them in the first cycle after the release, but only their effect on the trigger and halo pins is judged. The window of a ``clk_proc`` reset lasts until data begins again, so a ``clk_proc`` reset that is some cycles too long is seen only if it moves the restart to a later orbit. The learning window of the model still drops the slots of ``rst_proc`` from the reset signal. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` and ``ro_stalls`` were run on the RTL of commit 81b24bb and passed (``runs/tb-readout-rates``, ``runs/tb-readout-stalls``). ``ro_rates`` measured 21.60 MB/s of event data on the RGMII pins for 1,062 accepts at 100.0 kHz, which is what the drawn accepts need, with a highest occupancy of 334 words, no busy and no lost event. ``ro_stalls`` raised busy in each of its three stalls, withheld 144 of 1,025 accepts and carried 17.92 MB/s over the whole run, with a highest occupancy of 13,708 words, a busy fraction of 0.150 and no lost event. In the long run ``monitor_faults`` passes on the RTL of commit 6f5f877, and ``recovery_params`` fails on 40 trigger words at the crossing numbers of its clock stop, 38 orbits or more after the recovery (``runs/tb-long-recovery-params``). The long ``clock_stop`` and ``cleaner_never`` (with its stop three orbits later) passed on the RTL of commit a78eb0e: trigger data 238.25 orbits after the clock returned, with one PLL retry, and no mismatch in 296,835 trigger words (``runs/tb-long-clock-stop``).
+R9 (divider started on either edge) and R10 (utilization) are not covered by this testbench. R4 is covered by ``ro_stall`` and ``ro_overrun``. The pin faults, the capture and the alignment status are tested only in the long run (``adc_faults``, ``halo_faults``, ``adc_crossing``, ``capture``), so CI reads those counters at zero only. The receiver of the neighbor model (``tb_link_rx``) realigns on four control words in a row at a new bit offset, also in data mode, so four equal data words that read as a rotated control word move it. In ``recovery_params`` four words ``0x57D`` on link 2 (codes 2, 2, 0 and 2, the marker with ready rotated by six bits) did so, and the run passes only because the model follows the neighbor's log of the words it sent. No test drives a halo line held high or low in data mode, a frame lane that stays slipped (the alignment would then move the word start), bit errors that fill the frame bucket slowly or a halo cable beyond one crossing. ``capture`` reads back at most 16 records of each arm and does not fill the memory with every record read. ``monitor_faults`` does not check how soon trigger data stops after the wrong bunch-counter reset, nor the relock at the second correct one. ``domain_resets`` sends a request whose preamble is sampled at the first RXC edge after ``rst_eth`` falls and one after ``rst_rx`` falls. The host aims them by the two reset signals, and judges only the answers at the pins. The first ``clk_proc`` cycle after ``rst_proc`` cannot be reached from the pins, because the bridge stays quiet for 32 cycles, so it is left to the bridge testbench. ADC and halo words arrive in every cycle, so every reset test drives them in the first cycle after the release, but only their effect on the trigger and halo pins is judged. The window of a ``clk_proc`` reset lasts until data begins again, so a ``clk_proc`` reset that is some cycles too long is seen only if it moves the restart to a later orbit. The learning window of the model still drops the slots of ``rst_proc`` from the reset signal. The in-band status path, MDIO reads with ``phy_int_n`` asserted and an overflow of the receive FIFO are not driven by the host. ``ro_rates`` and ``ro_stalls`` were run on the RTL of commit 81b24bb and passed (``runs/tb-readout-rates``, ``runs/tb-readout-stalls``). ``ro_rates`` measured 21.60 MB/s of event data on the RGMII pins for 1,062 accepts at 100.0 kHz, which is what the drawn accepts need, with a highest occupancy of 334 words, no busy and no lost event. ``ro_stalls`` raised busy in each of its three stalls, withheld 144 of 1,025 accepts and carried 17.92 MB/s over the whole run, with a highest occupancy of 13,708 words, a busy fraction of 0.150 and no lost event. In the long run ``monitor_faults`` passes on the RTL of commit 6f5f877, and ``recovery_params`` fails on 40 trigger words at the crossing numbers of its clock stop, 38 orbits or more after the recovery (``runs/tb-long-recovery-params``). The long ``clock_stop`` and ``cleaner_never`` (with its stop three orbits later) passed on the RTL of commit a78eb0e: trigger data 238.25 orbits after the clock returned, with one PLL retry, and no mismatch in 296,835 trigger words (``runs/tb-long-clock-stop``).
 
 Simulator notes
 ~~~~~~~~~~~~~~~

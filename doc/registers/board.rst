@@ -29,7 +29,7 @@ Block 0x0000 is served by ``clock_supervisor`` on ``clk_eth``. It has no paramet
      - RO
      - status
      - 0
-     - Bits 2 to 0: recovery state (0 start, 1 waiting for a stable bunch clock, 2 PLL reset, 3 waiting for PLL and cleaner lock, 4 switching back, 5 divider syncs, 6 running, 7 lock failed). Bit 4: bunch clock present. Bits 5, 6, 7: ADC, link and holdover PLL locked. Bit 8: jitter cleaner locked. Bit 9: bridge on the holdover PLL. Bit 10: left divider sync done. Bit 11: right divider sync done. Bit 12: ``clk_proc`` logic out of reset. Bit 13: ADC lanes aligned. Bit 14: trigger output running. Bit 15: lock time-out, set when the PLLs or the cleaner have not locked 20 ms after a PLL reset, cleared when they have. Bit 16: lock failed, set when the PLLs are still unlocked after the last retry. Bits 18 and 17: PLL retries made in the current or last recovery.
+     - Bits 2 to 0: recovery state (0 start, 1 waiting for a stable bunch clock, 2 PLL reset, 3 waiting for PLL and cleaner lock, 4 switching back, 5 divider syncs, 6 running, 7 lock failed). Bit 4: bunch clock present. Bits 5, 6, 7: ADC, link and holdover PLL locked. Bit 8: jitter cleaner locked. Bit 9: bridge on the holdover PLL. Bit 10: left divider sync done. Bit 11: right divider sync done. Bit 12: ``clk_proc`` logic out of reset. Bit 13: ADC lanes aligned. Bit 14: trigger output running. Bits 13 and 14 read 0 while bit 12 is clear. Bit 15: lock time-out, set when the PLLs or the cleaner have not locked 20 ms after a PLL reset, cleared when they have. Bit 16: lock failed, set when the PLLs are still unlocked after the last retry. Bits 18 and 17: PLL retries made in the current or last recovery.
    * - 0x00C
      - ``BUNCH_LOSS_COUNT``
      - RO
@@ -41,7 +41,7 @@ Block 0x0000 is served by ``clock_supervisor`` on ``clk_eth``. It has no paramet
      - RO
      - counter
      - 0
-     - Falling edges of the ADC PLL lock, including those caused by the supervisor's own PLL reset.
+     - Falling edges of the ADC PLL lock, including those caused by the supervisor's own PLL reset. The PLL is held in reset from configuration until the first attempt of the start-up sequence, so start-up adds nothing unless it retries the PLL reset or loses the bunch clock after a lock.
    * - 0x014
      - ``LINK_UNLOCK_COUNT``
      - RO
@@ -77,7 +77,7 @@ Block 0x0000 is served by ``clock_supervisor`` on ``clk_eth``. It has no paramet
      - RO
      - status
      - 0
-     - ``clk_eth`` cycles (8 ns) from the start of the stable-clock wait to the release of ``rst_proc``, for the last completed recovery. Saturates.
+     - ``clk_eth`` cycles (8 ns) from the start of the stable-clock wait to the release of ``rst_proc``, for the last completed recovery. The start-up sequence counts as a recovery, so from the first release of ``rst_proc`` the register holds its duration. Saturates.
    * - 0x02C
      - ``COMMAND``
      - WO

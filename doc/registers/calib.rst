@@ -22,7 +22,7 @@ Block 0x0104 holds the parameter set of timing and calibration. Every register b
      - ``SHAPE_RATIO[b]``, b = 0 to 15
      - RW
      - set
-     - see ``awash_defaults_pkg``
+     - ``DEF_SHAPE_RATIO[b]``
      - Bits 17 to 0: spike ratio ``r[b]`` of timing bin ``b``, signed Q5.12. Reads return the value sign-extended to 32 bits.
    * - 0x0C0
      - ``CAND_THRESHOLD``

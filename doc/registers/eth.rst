@@ -85,7 +85,7 @@ The configuration registers are not parameter-set registers. They take their def
      - ``LINK_STATUS``
      - RO
      - status
-     - 
+     - ``0x0000_0080``
      - bit 0 ``link_up``; bit 1 ``rxc_ok``; bits 5:2 in-band status nibble (bit 2 link, bits 4:3 speed, ``10`` for 1000 Mb/s, bit 5 full duplex); bit 6 PHY interrupt asserted; bit 7 PHY reset asserted; bits 15:8 RXC edge count of the last window, 64 at exactly 125 MHz
    * - 0x30
      - ``MDIO_COMMAND``
@@ -97,8 +97,8 @@ The configuration registers are not parameter-set registers. They take their def
      - ``MDIO_STATUS``
      - RO
      - status
-     - 
-     - bit 31 ``busy``; bits 19:16 sequence of the last completed transfer; bits 15:0 data of the last completed read
+     - 0 in bits 31:16
+     - bit 31 ``busy``; bits 19:16 sequence of the last completed transfer; bits 15:0 data of the last completed read. Before the first read transfer bits 15:0 have no defined value. After ``rst_eth`` bits 19:16 hold the sequence of ``MDIO_COMMAND``, also when the reset cut that transfer.
    * - 0x40
      - ``RX_FRAMES``
      - RO

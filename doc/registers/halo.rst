@@ -34,7 +34,7 @@ Per-link registers repeat every 4 bytes for links 0 to 5. An offset for link 6 o
      - ``THRESHOLD1`` to ``THRESHOLD6``
      - RW
      - set
-     - ``DEF_HALO_THRESHOLD``
+     - 9, 18, 36, 72, 144, 288
      - Bits 11 to 0: ``halo_threshold[1..6]``. A write while a commit is pending is answered with retry.
    * - 0x40 + 4l
      - ``STATUS``
@@ -45,37 +45,37 @@ Per-link registers repeat every 4 bytes for links 0 to 5. An offset for link 6 o
    * - 0x60 + 4l
      - ``INVALID``
      - RO
-     - status
+     - counter
      - 0
      - Crossings with a valid ``halo_tag`` for which the link gave ``halo_valid`` low. Wraps at 2^32.
    * - 0x80 + 4l
      - ``DROPS``
      - RO
-     - status
+     - counter
      - 0
      - Exits from data mode on a control word or a code error (code 7, or on links 1 and 3 a nonzero unused position). Saturates at 65535.
    * - 0xA0 + 4l
      - ``ALIGN_FAILS``
      - RO
-     - status
+     - counter
      - 0
      - Scans without a usable tap, lock failures, losses of alignment outside data mode, and restarts in the ready state on a control word without the ready bit after data was sent. Saturates at 65535.
    * - 0xC0 + 4l
      - ``DELAY_ERRORS``
      - RO
-     - status
+     - counter
      - 0
      - Orbit markers whose arrival would need a negative delay, and target changes that made an aligned link fail. Saturates at 65535.
    * - 0xE0 + 4l
      - ``DATA_ENTRIES``
      - RO
-     - status
+     - counter
      - 0
      - Entries into data mode. Saturates at 65535.
    * - 0x100 + 4l
      - ``LOSSES``
      - RO
-     - status
+     - counter
      - 0
      - Losses of the line: times that bit 30 of ``STATUS`` was set. Saturates at 65535.
 

@@ -38,7 +38,7 @@ Parameter sets (block 0x0109)
      - ``LOAD_DEFAULTS``
      - WO
      - 
-     - Writing 1 loads the default values into the shadow set of every block. Answered with retry while a commit is pending. Repeating it repeats the same load.
+     - Writing 1 loads the default values into the shadow set of every block. Answered with retry while a commit is pending. Repeating it repeats the same load. A read is answered with a decode error.
 
 The set switches at the end of crossing 3563, and the first crossing that carries the new set is crossing 0 of the orbit given by ``SWITCH_ORBIT``. The crossing 0 that a commit reaches depends on when the write of ``COMMIT`` arrives at the ``clk_proc`` register bus (the request input of the block decoder in ``awash_core``), counted in the crossing and slot of ``tm``:
 

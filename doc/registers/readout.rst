@@ -33,79 +33,79 @@ Block ``0x0108`` on ``clk_proc``. Every request is answered three cycles after i
    * - ``0x000C``
      - ``STATUS``
      - RO
-     - none
-     - 
+     - status
+     - 5
      - bit 0 busy line; bit 1 busy from free space; bit 2 buffer without ``L + ACCEPT_DELAY + WINDOW`` valid rows; bit 3 derandomizer in its reset handshake; bits 12 to 8 accept-queue entries; bits 19 to 16 lost-record-queue entries
    * - ``0x0010``
      - ``FILL``
      - RO
-     - none
+     - status
      - 0
      - bits 14 to 0: words committed and not yet read
    * - ``0x0014``
      - ``HELD``
      - RO
-     - none
+     - status
      - 0
      - bits 14 to 0: words committed or reserved, ``C`` less the free space
    * - ``0x0018``
      - ``HELD_PEAK``
      - RO
-     - none
+     - status
      - 0
      - bits 14 to 0: highest ``HELD`` since ``rst``
    * - ``0x001C``
      - ``GEOMETRY``
      - RO
      - none
-     - 
-     - bits 15 to 0 ``C``; bits 23 to 16 ``E``
+     - ``0x006C_3C00``
+     - bits 15 to 0 ``C``; bits 23 to 16 ``E``; fixed by the build, ``0x00A8_3C00`` for eight samples
    * - ``0x0020``
      - ``ACCEPTS``
      - RO
-     - none
+     - counter
      - 0
      - accepts taken since ``rst``, which is also the next event number
    * - ``0x0024``
      - ``LOST``
      - RO
-     - none
+     - counter
      - 0
      - accepts that became lost records or were dropped
    * - ``0x0028``
      - ``DROPPED``
      - RO
-     - none
+     - counter
      - 0
      - lost accepts that found the lost-record queue full and left no record
    * - ``0x002C``
      - ``TOO_OLD``
      - RO
-     - none
+     - counter
      - 0
      - records with the too-old status
    * - ``0x0030``
      - ``RECORDS``
      - RO
-     - none
+     - counter
      - 0
      - records committed to the derandomizer, of every kind
    * - ``0x0034``
      - ``FLUSHED``
      - RO
-     - none
+     - counter
      - 0
      - accepts discarded from the accept queue and the builder by a ``clk_eth`` reset
    * - ``0x0038``
      - ``SENT``
      - RO
-     - none
+     - counter
      - 0
      - events whose last word left on ``clk_eth`` without filler; cleared by a ``clk_eth`` reset, not by ``rst``
    * - ``0x003C``
      - ``TRUNCATED``
      - RO
-     - none
+     - counter
      - 0
      - events completed with filler after a ``clk_proc`` reset; cleared by a ``clk_eth`` reset, not by ``rst``
    * - ``0x0040``
@@ -123,13 +123,13 @@ Block ``0x0108`` on ``clk_proc``. Every request is answered three cycles after i
    * - ``0x0048``
      - ``CAPTURE_STATUS``
      - RO
-     - none
+     - status
      - 0
      - bits 6 to 0 records stored (0 to 64); bit 8 armed; bit 9 full
    * - ``0x004C``
      - ``CAPTURE_MISSED``
      - RO
-     - none
+     - counter
      - 0
      - flagged candidates not recorded while armed and not full
    * - ``0x1000`` to ``0x17FC``

@@ -21,36 +21,36 @@ Block 0x0107 controls the trigger word builder and the three trigger links. It h
    * - 0x04
      - ``STATUS``
      - RO
-     - config
+     - status
      - 0
      - Bit 0 running (data mode), bit 1 ADC lanes aligned, bit 2 bunch counter locked, bit 3 tag of the result valid.
    * - 0x08
      - ``START_COUNT``
      - RO
-     - config
+     - counter
      - 0
      - Entries into data mode.
    * - 0x0C
      - ``STOP_COUNT``
      - RO
-     - config
+     - counter
      - 0
      - Exits from data mode, including those caused by ``rst_proc``.
    * - 0x10
      - ``VETO_COUNT``
      - RO
-     - config
+     - counter
      - 0
      - Data words with at least one veto bit set.
    * - 0x14
      - ``LATE_COUNT``
      - RO
-     - config
+     - counter
      - 0
      - Data words with the late flag set.
    * - 0x18
      - ``SATURATION_COUNT``
      - RO
-     - config
+     - counter
      - 0
      - Data words whose tile energy saturated at 32767.

@@ -33,12 +33,12 @@ Block 0x0106 holds the parameter set of the gather crossbar and veto and its sta
    * - 0x40
      - ``STATUS``
      - RO
-     - config
+     - status
      - 0
      - Bit 0: ``halo_target`` is below 4, the least delay that the own data can meet, and 4 is used.
    * - 0x44
      - ``TAG_MISMATCH``
      - RO
-     - config
+     - counter
      - 0
      - Crossings in which the halo tag and the own tag are both valid and name different crossings. Wraps at 2^32, not cleared by ``rst_proc``. A read returns the count at the cycle of the request, so a read during an increment returns the value before or after it.

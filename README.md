@@ -55,7 +55,7 @@ Each figure names the commit and the run that made it. Runs that decided somethi
 | RTL equal to the bit-exact model on every testbench word | met on the runs made | 226,132 trigger words and 677,240 halo words compared with no mismatch, every readout record matched to its accept with the accepted crossing; 77 result lines passed, none listed as a miss. The four fault tests of the long run (ADC bit errors, frame slip, halo code errors, crossing offsets, capture) passed on the RTL of commit 2dc2eb8 (38 passed) | short top-level run (`python3 tests/tb/run.py --short`) in `make test` of commit a8f2541 and in the CI dry run of commit cf89f4a (the same figures); `doc/verification.rst` (Results) |
 | At least 95% of isolated spikes above threshold vetoed | met | 99.74% (worst delay bin 99.29%) | `runs/efficiency`, model of commit c7edd75 |
 | At least 99% of scintillation deposits kept, late by up to half a crossing | met | 26,913 of 26,914 (worst bin 99.97%); 8,880 of 8,880 at 12.5 plus or minus 2 ns | `runs/efficiency`, model of commit c7edd75 |
-| Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 18.9 to 19.9 crossings from the first bit of the ADC word; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives 20.9 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
+| Latency at most 20 crossings, fixed | met in simulation for halo cables up to 1.6 ns | 19 crossings plus 20.8 ns (494.9 ns against 499.0 ns), 19.3 to 19.8 crossings from the first bit of an ADC word that starts 0 to 12.9 ns after the edge; identical after every reset in the top-level tests. A halo cable over 1.6 ns needs target 6 and gives up to 20.8 crossings | `doc/latency.rst`, `TRIG_LATENCY` in the top-level testbench |
 | Trigger outputs send idle while the bunch clock is lost, aligned output back within 300 orbits | met in simulation for one PLL retry, open for two | long `clock_stop` (10 ms stop, real waits, PLL relock at 15 ms, so one PLL retry): control words in 400,541 of 400,690 slots during the stop (the others are single slots 2,690 apart, where the holdover clock runs 372 ppm slow), the register port answered every poll, trigger data back 238.25 orbits and halo data 241.25 orbits after the clock returned, 296,835 trigger words and 281,541 words per halo link then equal to the model at the same latency. `tests/clock`: 21.0 ms to the release with one retry (249.6 orbits to aligned output), two retries 477 orbits | `runs/tb-long-clock-stop` (RTL of commit a78eb0e), the same figures of trigger and halo data again in `runs/tb-long-release` (RTL of commit a8f2541), `tests/clock` (`tb_recovery_budget`) |
 | Closure at 120.24 MHz on LFE5U-85F-8 CABGA756, every clock, hold too | met on all four seeds | seeds 1, 2, 3 and 4: `clk_proc` 122.01, 128.98, 132.05 and 120.66 MHz (committed seed 1 with 0.120 ns of slack, seed 4 with 0.028 ns), `clk_eth` 137.46, 125.99, 148.06 and 136.99 MHz, `clk_link` and `rgmii_rxc` met on all four; hold no violation in nextpnr's check on any seed, 0.41 ns left for unmodelled skew; crossing check passes on all four seeds (159 crossings, 93 against a bound); `make full` exits 0 | `make full` of commit 4350c6d, whose RTL is that of the landing, `runs/pnr-25-4350c6d` |
 | 52,200-LUT estimate, 142 RAMs, 114 multipliers | reported | 44,756 LUT4 and carry, 44,624 flip-flops, 901 LUT RAM, 121 DP16KD, 114 MULT18X18D | `runs/pnr-25-4350c6d` |
@@ -131,7 +131,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Floorplan.** The flow fixes the 80 pedestal tables, the 100 filter multipliers and the three divider phase samples at sites before placement (`flow/sites.py`, floorplan chapter); all other cells are placed freely. The region constraints of `flow/floorplan.py` do not legalize under either placer as a full set, and the two small regions stalled the static placer on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`), so `make full` uses none of them. The fixed filter rows spread the channels along the whole width of the die, so every signal to them must go from a register to a register across it.
 - **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit 4350c6d, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-25-4350c6d`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
 - **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link` (see Phase of `clk_link`). The derandomizer's block RAM crossing is bounded in cycles (a word is read at the earliest 9 `clk_eth` cycles after its write, asserted in every simulation, 16 seen) and not in routed delay. The clocks chapter lists every path that no tool checks and where each is bounded instead.
-- **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives 20.9 crossings. The limit then holds only if that crossing counts as cable.
+- **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives up to 20.8 crossings. The limit then holds only if that crossing counts as cable.
 - **Recovery after two PLL retries.** The first lock wait of a recovery is 5 ms, a quarter of the lock time-out, and every retry waits the full 20 ms. With the assumed PLL lock time of 15 ms (the family data sheet's figure, not checked against a copy of it), a recovery that needs one retry releases `rst_proc` 21.0 ms after the clock returns and reaches aligned output after 249.6 orbits (`tests/clock`, `tb_recovery_budget`). Two retries take 42.4 ms (477 orbits), which no choice of waits can bring under 300 orbits with two full lock times. A PLL that locks between 5 and 15 ms always takes one retry. After the last retry the supervisor waits without further PLL resets until the bunch clock is lost and found again or the host restarts it. The top-level PLL model locks at every attempt, so retries are shown only in `tests/clock`.
 - **Long run.** `make tb-long` was run as a whole on the RTL of commit a8f2541 (`runs/tb-long-release`): 74 passed and 2 failed. `clock_stop` passed with trigger data back 238.25 orbits after the clock returned, and every other long test passed except two. `recovery_params` recovers in time and passes its host check but fails the compare on 42 of 293,269 trigger words and on halo words, all at the crossing numbers around its clock stop from about 38 orbits after the recovery; the cause was not traced. `capture` was stopped by the block RAM collision check: a capture read of the latency buffer met the write of the same row (see Capture). The landed RTL differs from a8f2541 by the register-path changes of three units (commit 8e4d58e) and by the capture's handling of that collision (commit cf89f4a), and only the long `capture` test was run again on it (passed, 1.867 ms). A long test takes 3 to 85 minutes on this machine.
 - **Halo line held at one level.** Halo data words carry code positions 1 to 3 inverted, so every word has both levels and a quiet neighbour is never counted lost. A line held at either level is a code error from its first word and is flagged lost within 20 crossings, but it then needs a rescan and a new handshake, 3,457 crossings in the two-board testbench. The inverted format has been worked through by a review of the changes of this release (design review table); it has not been run against a neighbouring board's firmware other than the testbench's model.
