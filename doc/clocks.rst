@@ -398,9 +398,41 @@ Each crossing is then matched by destination register and launching clock to one
      - none, the DELAYF has no clock
      - ``LOADN``, ``MOVE`` and ``DIRECTION`` of the six halo input cells from ``clk_proc``, no other input
 
-The check also fails on a reset net that is asserted asynchronously from another domain and reaches a register through logic. Such a net is the output of a register whose ``ASYNC`` reset is driven from another clock, a pin or a PLL, or of a reset synchronizer stage (set by its reset, fed by a constant or the stage before it) behind such a register. This covers every ``reset_sync`` stage and output, the unit resets inside ``awash_core`` included. The rising edge of the net can fall anywhere in the cycle of the register's own clock. A register of any clock other than the one that sets the net must therefore take it on an asynchronous reset input, on a data, enable or synchronous reset input with no logic before it, or through a register of its own clock first. A path through one or more LUTs into a data, enable or synchronous reset input fails, and ``crossings.md`` lists the net, its register, the domain that sets it and every destination register. Other registers that are reset asynchronously by such a net (the timing broadcast ``tm``, for example) are not followed, because that would reach most of the image.
+The check also judges every reset net that is asserted asynchronously from another domain and reaches a register through logic. Such a net is the output of a register whose ``ASYNC`` reset is driven from another clock, a pin or a PLL, or of a reset synchronizer stage (set by its reset, fed by a constant or the stage before it) behind such a register. This covers every ``reset_sync`` stage and output, the unit resets inside ``awash_core`` included. The rising edge of the net can fall anywhere in the cycle of the register's own clock, so through logic it can split a take between the bits of a register or leave a flip-flop metastable. A register of any clock other than the one that sets the net may take it on an asynchronous reset input, or on a data, enable or synchronous reset input with no logic before it. A path through one or more LUTs into a data, enable or synchronous reset input passes only when it is masked or matches a row of the script's table, and ``crossings.md`` lists every such path with its net, the register of the net, the domain that sets it, the destination register and the verdict. Other registers that are reset asynchronously by such a net (the timing broadcast ``tm``, for example) are not followed, because that would reach most of the image.
 
-The routed image of the RTL of commit cf89f4a (seed 1) fails this rule at 85 destination registers (95 rows of the report). The nets are ``rst_link`` (trigger and halo link words), ``rst_proc`` (register decoder and the ``clk_proc`` side of the register bridge), the unit resets of the register decoder, the timing unit, the parameter commit, the readout and the halo links, and ``rst_rx`` (receive MAC on ``rgmii_rxc``).
+A path is masked when the destination input cannot follow the net while every plain register of the destination clock that takes the net (its data input is the net itself, with no logic, enable or reset) still holds 0, which is its value before the rise reaches it. The check evaluates the LUTs between the net, those registers and the input in three values, with the net unknown, the registers at 0 and the other inputs of the cone at every combination of 0 and 1, and the input must come out known in every combination. The three values also reject two paths of the net that cancel each other logically but can glitch while it rises. The register of the net must be clocked by the destination clock, so that the release falls at an edge of that clock. A cone with more than 16 other inputs, or with a cell that the check cannot evaluate (a carry chain, a LUT RAM or any other cell than a LUT), fails. The form that passes takes ``rst && rst_q`` where the logic took ``rst``, with ``rst_q <= rst``. The first edge after the rise then acts as if no reset had come, every later edge sees the reset, and the release still follows ``rst`` at its own edge (resets chapter, Deviations). The argument needs the net to stay low for a whole cycle of the destination clock before it rises again, and a reset asserted again within a cycle of its release is not covered.
+
+A row of the table names the reset net by the register that drives it, the destination registers by an exact name pattern and the inputs that it accepts (data, enable, synchronous reset), with a reason. Nothing else matches a row, and a row that matches no path fails. A row is allowed only for control state that the same reset clears, so that a torn or metastable value lasts at most one cycle, and whose value in that cycle can neither reach a register that the reset does not clear nor leave the domain. The script's table has no rows, because every such path of the present RTL is masked, as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset net
+     - Destination registers
+     - Masked by
+   * - ``rst_proc``
+     - the ``clk_proc`` half of the register bridge (state, quiet count, request, answer and wait registers), and through its request the request, select, busy and answer registers of ``reg_decode``
+     - ``rst_proc_q`` of the bridge
+   * - ``rst`` of ``reg_decode``
+     - request registers of the ten blocks, answer registers, busy flag and time-out
+     - ``rst_q`` of ``reg_decode``
+   * - ``rst`` of ``param_commit``
+     - commit state, sequence number, drain count, register answer and ``load_defaults``
+     - ``rst_q`` of ``param_commit``
+   * - ``rst`` of ``proc_timing``
+     - ``BCR_OFFSET`` and ``SAMPLE_SLOT``
+     - ``rst_q`` of ``proc_timing``
+   * - ``rst`` of ``halo_links``
+     - register request, answer and write flags, register answer
+     - ``rst_q`` of ``halo_links``
+   * - ``rst`` of ``readout``
+     - ``busy_hold``, ``capture_restart`` and the readback of ``STATUS``
+     - ``rst_accept`` and ``rst_regs``
+   * - ``rst_rx``
+     - frame state, held byte, FIFO write and entry of ``eth_rx_mac``
+     - ``rst_rx_q`` of ``eth_rx_mac``
+
+The routed image of seed 1 (static placer, router2, no allow-fail option) gives 87 such paths into 76 destination registers: 87 masked, none matched to a row, none failing. Its netlist was synthesized from a working tree that is not a commit: commit 0ac8c52 with the reset changes of ``eth_reg_bridge``, ``eth_rx_mac``, ``reg_decode``, ``param_commit``, ``halo_links`` and ``readout`` not yet committed (synthesis folder ``synth-awash_top-303ce1a47cb0985f`` of ``scripts/flow.py``, named after the hash of the RTL and the script). ``tests/flow/test_cdc_report.py`` plants a path of each input kind, an unmasked and a masked enable, a masking register with an enable and one of another clock, two cancelling paths, a cone of 17 other inputs and a carry chain in the cone on small netlists, and each fails or passes as above. A row for ``busy_hold`` of ``readout`` accepts that register there, and rejects ``busy_hold_copy`` on the same path, the enable of ``busy_hold``, and a second row that matches nothing.
 
 Arrival is the routed delay plus 0.395 ns clock-to-output and 0.180 ns per logic level, the worst speed-8 figures of the Trellis timing database. The 3.0 ns taken from the held slot transfers is an assumed phase between ``clk_proc`` and ``clk_link``. The routed clock paths give a lag of ``clk_link`` of about 5.6 ns instead (see Phase of clk_link below), which leaves the transfers from ``clk_link`` to ``clk_proc`` less than the check allows. The check does not see the protocol around a crossing, such as the data of a handshake being held while the request travels, which the unit documents and testbenches cover.
 

@@ -282,7 +282,7 @@ Resets
 
 ``rst_eth`` is synchronous to ``clk_eth``. ``eth_port`` registers it on arrival, in one register per unit, so the reset net from the clock block ends at these registers and every unit enters and leaves reset one cycle after ``rst_eth``. The readout buffer and the register of ``ro_allowed`` share a copy, and the ``clk_eth`` side of the readout derandomizer has its own copy with the same delay, so ``ro_ready`` is low from the first cycle in which that side sees the reset. The receive domain has its own reset, ``rst_rx``, which is asserted at once from ``clk_eth`` and released on ``clk_rx`` after two cycles, so it takes effect while RXC is absent. ``rst_rx`` is asserted while ``rst_eth`` is high or the link is down. The ``clk_eth`` side of the receive FIFO is held in reset until it has seen ``rst_rx`` asserted and then released, so both pointers restart together.
 
-The two bridge halves are reset together. The ``clk_eth`` half resets on ``rst_eth``, holds its reset flag high for at least 4 cycles and until the ``clk_proc`` half reports reset, and then waits for the ``clk_proc`` half to leave reset. The ``clk_proc`` half is in reset while ``rst_proc`` or the synchronized ``clk_eth`` flag is high, and for 32 further cycles, so that a late answer to an older request has passed. A ``clk_proc`` reset seen by the ``clk_eth`` half starts the same sequence on the ``clk_eth`` side. ``proc_req`` is masked by ``rst_proc`` directly, so no request reaches the ``clk_proc`` bus in a cycle in which ``rst_proc`` is high.
+The two bridge halves are reset together. The ``clk_eth`` half resets on ``rst_eth``, holds its reset flag high for at least 4 cycles and until the ``clk_proc`` half reports reset, and then waits for the ``clk_proc`` half to leave reset. The ``clk_proc`` half is in reset while ``rst_proc`` or the synchronized ``clk_eth`` flag is high, and for 32 further cycles, so that a late answer to an older request has passed. A ``clk_proc`` reset seen by the ``clk_eth`` half starts the same sequence on the ``clk_eth`` side. ``proc_req`` is masked from the second ``clk_proc`` edge after ``rst_proc`` rises, because the half takes ``rst_proc`` only together with a register of it (resets chapter, Deviations). A request issued at the edge before the rise can therefore reach the ``clk_proc`` bus in the cycle of the rise, and none reaches it later while ``rst_proc`` is high.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ Only control state is reset. Datapath registers carry no reset, and they hold st
 Reset tree of clk_proc
 ----------------------
 
-``rst_proc`` leaves ``reset_sync`` in ``clock_tree`` (three registers on ``clk_proc``). ``awash_core`` gives each of its eleven units its own ``reset_sync`` of two registers, whose output ``rst_unit`` drives that unit alone. The synchronizers all start from ``rst_proc``, so synthesis would merge them into one register with several hundred loads across the die. Each therefore keeps its process (``keep``), and ``tests/unit/frontend/copies_check.py --image`` checks that they stay apart. ``rst_unit`` rises together with ``rst_proc``, without a clock edge, and falls at the second ``clk_proc`` edge after ``rst_proc`` has fallen, so every unit leaves reset in the same cycle. The units take ``rst_unit`` without a further register stage. Their control registers clear at the first ``clk_proc`` edge after it rises, except those of ``proc_timing`` and of the timing copies, which have an asynchronous reset and clear at once. While ``clk_proc`` is stopped, ``rst_unit`` is already asserted and the synchronous registers clear on the first edge after the clock returns.
+``rst_proc`` leaves ``reset_sync`` in ``clock_tree`` (three registers on ``clk_proc``). ``awash_core`` gives each of its eleven units its own ``reset_sync`` of two registers, whose output ``rst_unit`` drives that unit alone. The synchronizers all start from ``rst_proc``, so synthesis would merge them into one register with several hundred loads across the die. Each therefore keeps its process (``keep``), and ``tests/unit/frontend/copies_check.py --image`` checks that they stay apart. ``rst_unit`` rises together with ``rst_proc``, without a clock edge, and falls at the second ``clk_proc`` edge after ``rst_proc`` has fallen, so every unit leaves reset in the same cycle. The units take ``rst_unit`` without a further register stage. Their control registers clear at the first ``clk_proc`` edge after it rises, except those of ``proc_timing`` and of the timing copies, which have an asynchronous reset and clear at once, and the register paths that take it only together with a register of it, which clear at the second edge (see Deviations). While ``clk_proc`` is stopped, ``rst_unit`` is already asserted and the synchronous registers clear on the first edge after the clock returns.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ Reset tree of clk_proc
 
 The units are ``proc_timing``, ``adc_frontend``, ``pedestal_baseline``, ``filter_bank``, ``timing_calib``, ``halo_links``, ``gather_veto``, ``trigger_out``, ``readout``, ``param_commit`` and ``reg_decode``. Inside a unit, ``readout`` passes its reset through one more register for each of three groups (accept path and counters, derandomizer, register slave) and one that also takes the capture's arm, and the link sides of ``halo_links`` and ``trigger_out`` synchronize the unit's ``rst_unit`` into ``clk_link`` with two registers. No unit adds a register stage per group of loads, so ``rst_unit`` reaches every group of its unit directly.
 
-The ``clk_proc`` half of the register bridge leaves reset with ``rst_proc``, two cycles before the units. It masks its request output while ``rst_proc`` is high and then stays quiet for 32 cycles, so no request reaches a unit that is still in reset.
+The ``clk_proc`` half of the register bridge leaves reset with ``rst_proc``, two cycles before the units. It masks its request output from the second ``clk_proc`` edge after ``rst_proc`` rises (see Deviations) and then stays quiet for 32 cycles, so no request reaches a unit that is still in reset.
 
 Domains
 -------
@@ -121,7 +121,7 @@ The latency of every unit is the same after each reset, because every unit resta
      - First cycle after it
      - Test of the first cycle
    * - register bus, blocks 0x0100 to 0x0109
-     - The bridge answers DOWN from the second ``clk_eth`` cycle after ``rst_proc`` rises and passes no request. A request that the bridge passed in the three cycles before ``rst_proc`` rose can still be in the request registers of ``reg_decode`` and reach its unit in the reset. It is executed or not, and the order is free. Its answer is DOWN in either case, so the host reads the register back.
+     - The bridge answers DOWN from the second ``clk_eth`` cycle after ``rst_proc`` rises and passes no request from the second ``clk_proc`` edge after the rise. A request that the bridge passed in the three cycles before ``rst_proc`` rose can still be in the request registers of ``reg_decode`` and reach its unit in the reset. It is executed or not, and the order is free. Its answer is DOWN in either case, so the host reads the register back.
      - No request arrives. The ``clk_proc`` half of the bridge stays quiet for 32 cycles and the ``clk_eth`` half answers DOWN until both halves are out of reset (37 ``clk_eth`` cycles in the bridge testbench). The first request after that is executed normally.
      - ``tb_reg_decode`` ``after_reset`` and ``tb_param_commit`` (First cycle after a reset below); the pins cannot place a request there, because the bridge stays quiet for 32 cycles
    * - ADC lanes (``adc_q``) and DELAYF controls
@@ -447,9 +447,12 @@ The RTL differs from the rules above in these places.
    * - ``adc_frontend`` (``do_write``), ``pedestal_baseline`` (``do_write``, ``clear_request``), ``filter_bank`` (``reg_write``)
      - A write whose request reached the unit in the last cycle before its reset is performed in the first reset cycle, without an answer.
      - no write while in reset
-   * - ``halo_links`` (configuration and threshold writes), ``proc_timing`` (``BCR_OFFSET``, ``SAMPLE_SLOT``), ``param_commit`` (``COMMIT``)
-     - A write due at the first clock edge after ``rst`` rises is performed whole, without an answer. The write enables take ``rst`` only after a register, because ``rst`` rises between clock edges and could split a write between the bits of a register.
+   * - ``proc_timing`` (``BCR_OFFSET``, ``SAMPLE_SLOT``)
+     - A write due at the first clock edge after ``rst`` rises is performed whole, without an answer. The write enables take ``rst`` only together with a register of it, because ``rst`` rises between clock edges and could split a write between the bits of a register.
      - no write while in reset
+   * - ``reg_decode``, ``param_commit`` and ``halo_links`` (register requests and answers), the ``clk_proc`` half of the register bridge, ``readout`` (``busy_hold``, capture restart, ``STATUS`` readback), ``eth_rx_mac`` (frame state)
+     - These take their reset (``rst``, ``rst_proc``, ``rst_rx``) only together with a register of it (``rst && rst_q``), because it rises between clock edges and through logic could split a request, an answer or a state between bits. The first edge after the rise acts as if no reset had come, and the reset acts from the second edge on. ``param_commit`` and ``halo_links`` answer a request due at that edge and perform its write whole (a commit, a load of defaults, a halo write), and ``reg_decode`` drops it at the second edge. The bridge's request output is still unmasked in the cycle of the rise, and ``reg_decode`` passes such a request no further. ``reg_decode`` and ``eth_rx_mac`` hold a request, an answer or a FIFO write that their first edge sets with the register of the reset, so their ports show the reset from the first edge as before. The capture restarts one edge later, and ``STATUS`` read in the first cycle of the reset shows ``busy_hold`` rather than 1, while the ``busy`` pin is high from the rise as before. A reset of one cycle, which no reset synchronizer gives, is not seen.
+     - no request or answer from the cycle in which the reset rises
    * - ``adc_frontend`` (frame-lane tap count)
      - The tap count of a frame lane reads 0 from the reset until the sequencer loads the DELAYF again, while the cell keeps its old tap.
      - the tap of the cell

@@ -98,6 +98,16 @@ CATALOG = [(re.compile(register), re.compile(source), structure, bound, re.compi
             frozenset(row[0]) if row else None)
            for register, source, structure, bound, qualifier, *row in CATALOG]
 
+# a reset net set from another clock may reach a register through logic when its rise is masked by a plain
+# register of the destination clock (see ResetCone), or when it matches a row here: reset register,
+# destination registers, inputs, reason
+RESET_ROWS = []
+RESET_ROWS = [(re.compile(source), re.compile(destination), frozenset(inputs), reason)
+              for source, destination, inputs, reason in RESET_ROWS]
+
+# a cone with more free inputs is not evaluated, and its finding fails
+FREE_INPUTS = 16
+
 
 class CdcError(Exception):
     pass
@@ -397,7 +407,7 @@ def synchronizer_stage(netlist, cell):
 def resets_through_logic(netlist):
     """Outputs of asynchronously set reset registers that reach a clocked input of another clock through logic."""
     registers = reset_registers(netlist)
-    found = collections.defaultdict(lambda: {"bits": 0, "depth": 0, "ports": set()})
+    found = collections.defaultdict(lambda: {"bits": 0, "depth": 0, "ports": set(), "inputs": set()})
     for cell, kind, port, destination, net in register_inputs(netlist):
         if netlist.asynchronous(cell, port):
             continue
@@ -411,7 +421,210 @@ def resets_through_logic(netlist):
             record["bits"] += 1
             record["depth"] = max(record["depth"], depth)
             record["ports"].add(port)
+            record["inputs"].add((origin, net))
+    judge_resets(netlist, found)
     return found
+
+
+def constant(netlist, cell, port):
+    """0 or 1 for a port tied to a constant, None for a port driven by logic or left open."""
+    bits = netlist.cells[cell]["connections"].get(port, [])
+    if bits and bits[0] in ("0", "1"):
+        return int(bits[0])
+    net = netlist.net(cell, port)
+    driver = netlist.driver(net) if net else None
+    kind = netlist.cells.get(driver[0], {}).get("type") if driver else None
+    if kind in ("VCC", "GND"):
+        return int(kind == "VCC")
+    return None
+
+
+def masking_registers(netlist, reset, clock):
+    """Plain registers of a clock that take the reset net itself: no logic, enable or reset in front."""
+
+    def control(cell, port, mux, unconnected):
+        value = constant(netlist, cell, port)
+        if value is None and netlist.net(cell, port) is not None:
+            return None
+        value = unconnected if value is None else value
+        return {"1": 1, "0": 0, "INV": 1 - value}.get(mux, value)
+
+    found = []
+    for cell, _ in netlist.loads(reset):
+        info = netlist.cells[cell]
+        parameters = {name: str(value).strip() for name, value in info.get("parameters", {}).items()}
+        if info["type"] != "TRELLIS_FF" or netlist.clock_of(cell, "DI") != clock:
+            continue
+        inputs = [netlist.net(cell, port) for port in ("DI", "M") if netlist.net(cell, port)]
+        if inputs == [reset] and control(cell, "CE", parameters.get("CEMUX", "CE"), 1) == 1 \
+                and control(cell, "LSR", parameters.get("LSRMUX", "LSR"), 0) == 0 \
+                and parameters.get("CLKMUX", "CLK") == "CLK":
+            found.append(cell)
+    return found
+
+
+def lut_init(netlist, cell, port):
+    """Truth table of a four-input LUT that drives a net, None for any other cell."""
+    info = netlist.cells[cell]
+    parameters = info.get("parameters", {})
+    if info["type"] == "TRELLIS_COMB" and str(parameters.get("MODE", "LOGIC")).strip() == "LOGIC" and port == "F":
+        value = parameters.get("INITVAL")
+    elif info["type"] == "LUT4" and port == "Z":
+        value = parameters.get("INIT")
+    else:
+        return None
+    if value is None:
+        return None
+    if isinstance(value, int):
+        return value
+    value = str(value).strip()
+    if re.fullmatch(r"[01]{16,32}", value):
+        return int(value, 2)
+    return int(value, 0)
+
+
+class ResetCone:
+    """The LUTs between a reset net, the registers that take it plainly and a register input.
+
+    Every net of the cone is evaluated in three values over every assignment of the cone's other
+    inputs, with the reset net unknown and the masking registers at 0. An input that comes out
+    known in every assignment cannot change, nor glitch, while the reset net rises."""
+
+    def __init__(self, netlist, reset, masks):
+        self.netlist, self.reset = netlist, reset
+        self.masks = {netlist.net(cell, "Q"): cell for cell in masks}
+        self.touch = {}
+
+    def touches(self, net):
+        """True for a net that the reset net or a masking register reaches through logic."""
+        if net is None:
+            return False
+        if net == self.reset or net in self.masks:
+            return True
+        if net in self.touch:
+            return self.touch[net]
+        self.touch[net] = False
+        driver = self.netlist.driver(net)
+        if driver is None or driver[0] not in self.netlist.cells or net.startswith("$PACKER_"):
+            return False
+        cell, port = driver
+        pins = self.netlist.logic_inputs(cell, port)
+        if lut_init(self.netlist, cell, port) is not None:
+            pins = ("A", "B", "C", "D")
+        result = any(self.touches(self.netlist.net(cell, pin)) for pin in pins)
+        self.touch[net] = result
+        return result
+
+    def judge(self, net):
+        """(masking registers used, None) when the net cannot follow the reset net, else (None, reason)."""
+        netlist = self.netlist
+        luts, free, order = {}, {}, []
+
+        def collect(node):
+            if node in luts or node == self.reset or node in self.masks:
+                return None
+            cell, port = netlist.driver(node)
+            init = lut_init(netlist, cell, port)
+            if init is None:
+                return f"{netlist.cells[cell]['type']} {port} of `{base_name(cell)}` in the cone"
+            pins = [netlist.net(cell, pin) for pin in "ABCD"]
+            luts[node] = (init, pins)
+            for pin, upstream in zip("ABCD", pins):
+                if upstream is None or constant(netlist, cell, pin) is not None:
+                    continue
+                if self.touches(upstream):
+                    reason = collect(upstream)
+                    if reason:
+                        return reason
+                elif upstream not in free:
+                    free[upstream] = len(free)
+            order.append(node)
+            return None
+
+        reason = collect(net)
+        if reason:
+            return None, reason
+        if len(free) > FREE_INPUTS:
+            return None, f"{len(free)} free inputs in the cone, more than {FREE_INPUTS}"
+
+        size = 1 << len(free)
+        every = (1 << size) - 1
+        values = {self.reset: (every, every)}
+        values.update({mask: (every, 0) for mask in self.masks})
+        for upstream, index in free.items():
+            pattern, width = (1 << (1 << index)) - 1 << (1 << index), 1 << (index + 1)
+            while width < size:
+                pattern |= pattern << width
+                width *= 2
+            values[upstream] = (every & ~pattern, pattern)
+        for node in order:
+            init, pins = luts[node]
+            cell, _ = netlist.driver(node)
+            inputs = []
+            for pin, upstream in zip("ABCD", pins):
+                tied = constant(netlist, cell, pin)
+                if tied is not None:
+                    inputs.append((0, every) if tied else (every, 0))
+                elif upstream is None:
+                    inputs.append((every, every))
+                else:
+                    inputs.append(values[upstream])
+            low = high = 0
+            for index in range(16):
+                term = every
+                for bit, (zero, one) in enumerate(inputs):
+                    term &= one if index >> bit & 1 else zero
+                if init >> index & 1:
+                    high |= term
+                else:
+                    low |= term
+            values[node] = (low, high)
+        if net not in values:
+            return None, "no logic in the cone"
+        low, high = values[net]
+        if low & high:
+            return None, "follows the reset net" + (" with " + ", ".join(
+                f"`{base_name(cell)}`" for cell in sorted(self.masks.values())) + " at 0" if self.masks else "")
+        used = sorted(base_name(cell) for mask, cell in self.masks.items()
+                      if any(mask in pins for _, pins in luts.values()))
+        return used, None
+
+
+def judge_resets(netlist, found):
+    """Masked, accepted by a row of RESET_ROWS, or failing, for every reset net that reaches a register through
+    logic."""
+    cones = {}
+    for (net, register, domains, destination, target, use), record in found.items():
+        masks, reasons = set(), set()
+        for origin, input_net in sorted(record["inputs"]):
+            if netlist.clock_of(origin, "DI") != destination:
+                reasons.add(f"released on `{netlist.clock_of(origin, 'DI')}`")
+                continue
+            key = (net, destination)
+            if key not in cones:
+                cones[key] = ResetCone(netlist, net, masking_registers(netlist, net, destination))
+            used, reason = cones[key].judge(input_net)
+            if reason:
+                reasons.add(reason)
+            else:
+                masks.update(used)
+        record["masks"] = sorted(masks)
+        record["row"] = None
+        if not reasons:
+            record["verdict"] = "masked by " + (", ".join(f"`{mask}`" for mask in sorted(masks)) or "no register")
+            continue
+        rows = [index for index, (source, destination_pattern, kinds, _) in enumerate(RESET_ROWS)
+                if source.search(register) and destination_pattern.search(target) and use in kinds]
+        if rows:
+            record["row"] = rows[0] + 1
+            record["verdict"] = f"accepted, row {rows[0] + 1}"
+        else:
+            record["verdict"] = "fail: " + "; ".join(sorted(reasons))
+
+
+def unused_rows(resets):
+    used = {record["row"] for record in resets.values()}
+    return [index + 1 for index in range(len(RESET_ROWS)) if index + 1 not in used]
 
 
 def match(source, register, ports):
@@ -516,18 +729,32 @@ def markdown(records, resets, source):
                    f"| {record['delay']:.2f} | {record['method']} | {record['structure']} | {record['limit'] or '-'} "
                    f"| {record['verdict']} |")
     out.append("")
+    masked = sum(1 for r in resets.values() if r["verdict"].startswith("masked"))
+    accepted = sum(1 for r in resets.values() if r["row"])
+    unused = unused_rows(resets)
     out += ["Reset nets set asynchronously from one clock, a pin or a PLL (the output of a register whose "
             "asynchronous reset comes from there, or of a reset synchronizer behind it) that reach a clocked input "
-            "of another clock through logic. Such a "
-            "net changes at any time, so a register of another clock may take it only on an asynchronous reset "
-            "input, on another input with no logic before it, or through a register of its own clock first. "
-            f"{len(resets)} found, each failing.", ""]
+            "of another clock through logic. Such a net rises at any time in the destination's cycle. A finding "
+            "passes when the input is masked (the cone of LUTs between the net, the plain registers of the "
+            "destination clock that take it and the input stays known, in three-valued evaluation over every "
+            f"assignment of its other inputs, while those registers hold 0) or when it matches a row of the "
+            f"script's table. {len(resets)} found: {masked} masked, {accepted} accepted by a row, "
+            f"{len(resets) - masked - accepted} failing.", ""]
     if resets:
         out.append("| Reset net | Register | Set from | To | Destination | Input | Bits | Logic levels | Result |")
         out.append("|---|---|---|---|---|---|---|---|---|")
         for (net, register, domains, destination, target, use), record in sorted(resets.items()):
             out.append(f"| `{net}` | `{register}` | `{domains}` | `{destination}` | `{target}` | {use} "
-                       f"| {record['bits']} | {record['depth']} | fail: reset through logic |")
+                       f"| {record['bits']} | {record['depth']} | {record['verdict']} |")
+        out.append("")
+    out += [f"Rows of the table: {len(RESET_ROWS)}, {len(unused)} matching no finding (each failing).", ""]
+    if RESET_ROWS:
+        out.append("| Row | Reset register | Destination | Inputs | Findings | Reason |")
+        out.append("|---|---|---|---|---|---|")
+        for index, (source, destination, kinds, reason) in enumerate(RESET_ROWS, 1):
+            count = sum(1 for r in resets.values() if r["row"] == index)
+            out.append(f"| {index} | `{source.pattern}` | `{destination.pattern}` | {', '.join(sorted(kinds))} "
+                       f"| {count or 'fail: matches nothing'} | {reason} |")
         out.append("")
     return "\n".join(out)
 
@@ -560,20 +787,27 @@ def main(argv=None):
     text = markdown(records, resets, args.source or run.name)
     pathlib.Path(args.out or run / "crossings.md").write_text(text)
     failing = [(key, r) for key, r in sorted(records.items()) if r["verdict"] != "pass"]
+    reset_failing = [(key, r) for key, r in sorted(resets.items()) if r["verdict"].startswith("fail")]
+    unused = unused_rows(resets)
     summary.write_text(json.dumps({
         "crossings": len(records),
         "bits": sum(r["bits"] for r in records.values()),
         "bounded": sum(1 for r in records.values() if r["limit"]),
         "failures": len(failing),
-        "resets": len(resets),
+        "resets": len(reset_failing) + len(unused),
+        "resets_masked": sum(1 for r in resets.values() if r["verdict"].startswith("masked")),
+        "resets_accepted": sum(1 for r in resets.values() if r["row"]),
     }))
     for (src, dst, register, _), record in failing:
         print(f"cdc_report: {src} to {dst} at {register}: {record['verdict']}", file=sys.stderr)
-    for (net, register, domains, destination, target, use), record in sorted(resets.items()):
+    for (net, register, domains, destination, target, use), record in reset_failing:
         print(f"cdc_report: {net} of {register}, set from {domains}, reaches {destination} at {target} ({use}, "
-              f"{record['bits']} bits) through {record['depth']} logic levels", file=sys.stderr)
-    print(f"cdc_report: {len(records)} crossings, {len(failing)} failing, {len(resets)} resets through logic")
-    return 1 if failing or resets else 0
+              f"{record['bits']} bits) through {record['depth']} logic levels: {record['verdict']}", file=sys.stderr)
+    for index in unused:
+        print(f"cdc_report: reset row {index} matches no finding", file=sys.stderr)
+    print(f"cdc_report: {len(records)} crossings, {len(failing)} failing, {len(resets)} resets through logic, "
+          f"{len(reset_failing)} failing, {len(unused)} rows unused")
+    return 1 if failing or reset_failing or unused else 0
 
 
 if __name__ == "__main__":

@@ -451,9 +451,10 @@ def summary(reports, results, passed, committed, floorplan, ok, packed):
 
     lines += ["", "Clock crossings found in the routed netlist by `scripts/cdc_report.py`, each matched to its "
               "documented structure and its routed delay checked against the bound, and the reset nets set "
-              "asynchronously from another clock that reach a register through logic (`crossings-seed<N>.md`).", "",
+              "asynchronously from another clock that reach a register through logic, neither masked nor matched to "
+              "a row, with the rows that match nothing (`crossings-seed<N>.md`).", "",
               "| Seed | Crossings | Bits | Checked against a bound | Unrecognised or over the bound "
-              "| Resets through logic |", "|---|---|---|---|---|---|"]
+              "| Resets through logic failing |", "|---|---|---|---|---|---|"]
     for seed in seeds:
         crossings = reports[seed]["crossings"]
         if crossings is None:

@@ -51,7 +51,8 @@ module param_commit
   logic switch_point;
 
   // rst rises between clock edges and could split a commit between the bits of the
-  // state and the sequence number, so it holds commits only once rst_q has taken it
+  // state and the sequence number, or an answer, so commits and requests are held only
+  // once rst_q has taken it
   logic rst_q = 1'b1;
   logic commit_held;
 
@@ -130,7 +131,7 @@ module param_commit
   always_ff @(posedge clk) begin
     reg_rsp       <= '0;
     load_defaults <= 1'b0;
-    if (rst) begin
+    if (commit_held) begin
       reg_rsp <= '0;
     end else if (reg_req.req) begin
       reg_rsp.ack <= 1'b1;

@@ -26,10 +26,25 @@ module reg_decode
   reg_req_t                      blk_req_q [NUM_BLOCKS];
   reg_rsp_t                      rsp_q = '0;
 
+  // rst rises between clock edges and could split a request or an answer between bits,
+  // so they are dropped only once rst_q has taken it; the release still follows rst
+  logic rst_q = 1'b1;
+  logic held;
+
+  always_ff @(posedge clk)
+    rst_q <= rst;
+
+  assign held = rst && rst_q;
+
   // every request and answer register has a power-up value and is cleared by rst, so
-  // that the first clock edges carry no request to a block
+  // that the first clock edges carry no request to a block; one set at the first edge
+  // of rst is not passed on, because rst_q holds it
   assign blk_req = blk_req_q;
-  assign rsp     = rsp_q;
+
+  always_comb begin
+    rsp     = rsp_q;
+    rsp.ack = rsp_q.ack && !rst_q;
+  end
 
   // block select
   always_comb begin
@@ -45,7 +60,7 @@ module reg_decode
 
   always_ff @(posedge clk) begin
     req_q     <= req;
-    req_q.req <= req.req && hit && !busy && !rst;
+    req_q.req <= req.req && hit && !busy && !held;
     if (req.req && hit && !busy)
       sel <= hit_index;
   end
@@ -61,7 +76,7 @@ module reg_decode
     (* keep *)
     always_ff @(posedge clk) begin
       request     <= req_q;
-      request.req <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]) && !rst;
+      request.req <= req_q.req && (sel == i[$clog2(NUM_BLOCKS)-1:0]) && !held;
     end
 
     // Each block keeps its own flag of the select, loaded with sel, so the answers meet
@@ -74,10 +89,14 @@ module reg_decode
 
     always_ff @(posedge clk) begin
       blk_rsp_q[i]     <= blk_rsp[i];
-      blk_rsp_q[i].ack <= blk_rsp[i].ack && !rst;
+      blk_rsp_q[i].ack <= blk_rsp[i].ack && !held;
     end
 
-    assign blk_req_q[i]  = request;
+    always_comb begin
+      blk_req_q[i]     = request;
+      blk_req_q[i].req = request.req && !rst_q;
+    end
+
     assign blk_picked[i] = picked;
   end
 
@@ -94,13 +113,13 @@ module reg_decode
 
   always_ff @(posedge clk) begin
     pick_q     <= pick_any;
-    pick_q.ack <= pick_any.ack && busy && !rst;
+    pick_q.ack <= pick_any.ack && busy && !held;
   end
 
   // answer, or a decode error on a miss or a time-out
   always_ff @(posedge clk) begin
     rsp_q <= '0;
-    if (rst) begin
+    if (held) begin
       busy <= 1'b0;
       age  <= '0;
     end else if (!busy) begin

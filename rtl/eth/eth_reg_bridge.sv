@@ -196,9 +196,18 @@ module eth_reg_bridge
 
   assign answer_proc_rst = !proc_ready;
 
-  // the request is masked at once by rst_proc, which is synchronous to clk_proc
-  // and would otherwise let a request through in the cycle it rises
-  assign proc_req.req   = proc_issue && !rst_proc;
+  // rst_proc rises between clk_proc edges and could split an update between bits, so
+  // the half is held only once rst_proc_q has taken it; the release still follows rst_proc
+  logic rst_proc_q = 1'b1;
+  logic proc_held;
+
+  always_ff @(posedge clk_proc)
+    rst_proc_q <= rst_proc;
+
+  assign proc_held = rst_proc && rst_proc_q;
+
+  // the request is masked from the second edge of rst_proc on
+  assign proc_req.req   = proc_issue && !proc_held;
   assign proc_req.we    = proc_we;
   assign proc_req.addr  = proc_addr;
   assign proc_req.wdata = proc_wdata;
@@ -208,7 +217,7 @@ module eth_reg_bridge
 
     // held in reset until the eth half has let go, then quiet long enough for
     // any answer of an older request to have passed
-    if (rst_proc || erst_sync) begin
+    if (proc_held || erst_sync) begin
       quiet      <= 6'(QUIET);
       proc_ready <= 1'b0;
       p_state    <= P_IDLE;

@@ -28,6 +28,19 @@ module eth_rx_mac
   logic        had_error;
   logic        overflow;
   logic        flush_crc_error;
+  logic        write;
+
+  // rst_rx rises between clk_rx edges and could split a byte or an entry between bits,
+  // so the frame state takes it only once rst_rx_q has; the release still follows rst_rx.
+  // A write set at the first edge of rst_rx is dropped by rst_rx_q, so none reaches the FIFO.
+  logic rst_rx_q = 1'b1;
+  logic rx_held;
+
+  always_ff @(posedge clk_rx)
+    rst_rx_q <= rst_rx;
+
+  assign rx_held = rst_rx && rst_rx_q;
+  assign fifo_we = write && !rst_rx_q;
 
   // byte assembly, first nibble on the rising edge
   always_ff @(posedge clk_rx) begin
@@ -38,10 +51,10 @@ module eth_rx_mac
 
   // frame state
   always_ff @(posedge clk_rx) begin
-    fifo_we    <= 1'b0;
+    write      <= 1'b0;
     fifo_entry <= '0;
 
-    if (rst_rx) begin
+    if (rx_held) begin
       state      <= IDLE;
       held_valid <= 1'b0;
       had_error  <= 1'b0;
@@ -88,7 +101,7 @@ module eth_rx_mac
               if (fifo_full)
                 overflow <= 1'b1;
               else begin
-                fifo_we         <= 1'b1;
+                write           <= 1'b1;
                 fifo_entry.data <= held;
               end
             end
@@ -103,7 +116,7 @@ module eth_rx_mac
         // the last entry carries the frame status, and waits for space
         FLUSH: begin
           if (!fifo_full) begin
-            fifo_we                <= 1'b1;
+            write                  <= 1'b1;
             fifo_entry.data        <= held;
             fifo_entry.last        <= 1'b1;
             fifo_entry.crc_error   <= flush_crc_error;

@@ -496,11 +496,12 @@ module readout
   end
 
   // busy rises with rst, which is asserted asynchronously, so that it is high in the
-  // crossing in which the reset starts; the flip-flop holds it from the next edge on
+  // crossing in which the reset starts; the flip-flop holds it from the second edge on,
+  // because rst through logic could leave it metastable at the first
   logic busy_hold = 1'b1;
 
   always_ff @(posedge clk)
-    busy_hold <= rst || busy_q;
+    busy_hold <= (rst && rst_accept) || busy_q;
 
   assign busy = rst || busy_hold;
 
@@ -537,7 +538,8 @@ module readout
     reg_value[0]  = 32'(latency);
     reg_value[1]  = 32'(busy_on);
     reg_value[2]  = 32'(busy_off);
-    reg_value[3]  = {12'd0, side_count, 3'd0, main_count, 4'd0, !run, !data_ready, space_busy, busy};
+    reg_value[3]  = {12'd0, side_count, 3'd0, main_count, 4'd0, !run, !data_ready, space_busy,
+                     busy_hold || (rst && rst_regs)};
     reg_value[4]  = 32'(used_words);
     reg_value[5]  = 32'(held);
     reg_value[6]  = 32'(peak);
@@ -578,7 +580,7 @@ module readout
 
   // the capture restarts on rst and on an arm, from one register that is set in the cycle of
   // the arm strobe, so that its state and sample enables start from it
-  always_ff @(posedge clk) capture_restart <= rst || (!rst_regs && write_q[4]);
+  always_ff @(posedge clk) capture_restart <= (rst && rst_regs) || (!rst_regs && write_q[4]);
 
   logic [9:0] latency_write;
   logic       decode_error;

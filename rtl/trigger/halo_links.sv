@@ -292,7 +292,9 @@ module halo_links
   end
 
   // register request, held until the next one; the request, answer and write flags
-  // start cleared and are masked by rst, so that no write comes from power-up or reset
+  // start cleared and are masked by rst, so that no write comes from power-up or reset.
+  // They take rst only with rst_q, because rst rises between clock edges.
+  logic        held;
   logic        request = 1'b0;
   logic        request_write;
   logic [13:0] index;
@@ -309,8 +311,10 @@ module halo_links
     return hot;
   endfunction
 
+  assign held = rst && rst_q;
+
   always_ff @(posedge clk) begin
-    request <= reg_req.req && !rst;
+    request <= reg_req.req && !held;
     if (reg_req.req) begin
       request_write <= reg_req.we;
       index         <= reg_req.addr[15:2];
@@ -435,7 +439,7 @@ module halo_links
   logic [11:0] write_data;
 
   always_ff @(posedge clk) begin
-    answer          <= request && !rst;
+    answer          <= request && !held;
     write_config    <= 1'b0;
     write_threshold <= 1'b0;
     answer_status   <= REG_OK;
@@ -443,7 +447,7 @@ module halo_links
       answer_status <= REG_DECODE;
     else if (request_write && write_set && ctl.pending)
       answer_status <= REG_RETRY;
-    else if (request && request_write && !rst) begin
+    else if (request && request_write && !held) begin
       write_config    <= !write_set;
       write_threshold <= write_set;
     end
@@ -464,7 +468,7 @@ module halo_links
 
   always_ff @(posedge clk) begin
     reg_rsp <= '0;
-    if (answer && !rst) begin
+    if (answer && !held) begin
       reg_rsp.ack    <= 1'b1;
       reg_rsp.status <= answer_status;
       if (answer_status != REG_DECODE)

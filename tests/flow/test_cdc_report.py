@@ -1,4 +1,5 @@
 import json
+import re
 import pathlib
 import sys
 
@@ -48,9 +49,12 @@ class Design:
         for port, net in inputs.items():
             self.connect(name, port, net, "input")
 
-    def lut(self, name, inputs, output):
-        self.cells[name] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"}, "connections": {},
-                            "port_directions": {}}
+    def lut(self, name, inputs, output, function=all):
+        """A LUT4 whose truth table is function(values of inputs), written as nextpnr writes INITVAL."""
+        table = "".join("1" if function([index >> pin & 1 for pin in range(len(inputs))]) else "0"
+                        for index in reversed(range(16)))
+        self.cells[name] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC", "INITVAL": table},
+                            "connections": {}, "port_directions": {}}
         for pin, net in zip("ABCD", inputs):
             self.connect(name, pin, net, "input")
         self.connect(name, "F", output, "output")
@@ -108,7 +112,8 @@ def test_documented_crossings_pass(tmp_path):
     # second stages and same-clock registers are not crossings
     assert not [line for line in rows(tmp_path) if "req_sync" in line or BRIDGE + "rsp`" in line]
     summary = json.loads((tmp_path / "crossings.json").read_text())
-    assert summary == {"crossings": 5, "bits": 5, "bounded": 3, "failures": 0, "resets": 0}
+    assert summary == {"crossings": 5, "bits": 5, "bounded": 3, "failures": 0, "resets": 0, "resets_masked": 0,
+                       "resets_accepted": 0}
 
 
 def test_undocumented_crossing_fails(tmp_path):
@@ -285,7 +290,7 @@ def link_reset(select_through_register):
     if select_through_register:
         design.ff("u_core.u_trigger_out.rst_link_q", link, "rst_link", "rst_link_q")
         select = "rst_link_q"
-    design.lut("u_core.u_trigger_out.link_word", ["word", select], "link_word")
+    design.lut("u_core.u_trigger_out.link_word", ["word", select], "link_word", lambda v: v[0] and not v[1])
     design.ff("u_core.u_trigger_out.trig_d", link, "link_word", "trig_d")
     # straight into a synchronous reset and into an asynchronous one through logic
     design.ff("u_core.u_trigger_out.count", link, "count_next", "count", reset="rst_link")
@@ -301,7 +306,7 @@ def test_reset_through_logic_fails(tmp_path):
     assert summary["failures"] == 0 and summary["resets"] == 1
     text = (tmp_path / "crossings.md").read_text()
     assert "| `rst_link` | `rst_link` | `clk_eth` | `clk_link` | `u_core.u_trigger_out.trig_d` | data | 1 | 1 " \
-           "| fail: reset through logic |" in text
+           "| fail: follows the reset net |" in text
     assert "`u_core.u_trigger_out.count` | reset" not in text and "`u_core.u_trigger_out.hold` | reset" not in text
 
 
@@ -309,7 +314,7 @@ def test_reset_through_a_register_passes(tmp_path):
     link_reset(select_through_register=True).write(tmp_path)
     assert cdc_report.main([str(tmp_path)]) == 0
     assert json.loads((tmp_path / "crossings.json").read_text())["resets"] == 0
-    assert "0 found, each failing." in (tmp_path / "crossings.md").read_text()
+    assert "0 found: 0 masked, 0 accepted by a row, 0 failing." in (tmp_path / "crossings.md").read_text()
 
 
 def test_reset_synchronizer_behind_a_reset_is_followed(tmp_path):
@@ -322,7 +327,7 @@ def test_reset_synchronizer_behind_a_reset_is_followed(tmp_path):
               mode="ASYNC", value="SET")
     design.ff("u_core.g_reset[0].u_reset.rst_out", link, "unit_chain", "rst_unit", reset="rst_link", mode="ASYNC",
               value="SET")
-    design.lut("u_core.u_halo_links.idle_select", ["rst_unit", "word"], "idle_select")
+    design.lut("u_core.u_halo_links.idle_select", ["rst_unit", "word"], "idle_select", lambda v: v[1] and not v[0])
     design.ff("u_core.u_halo_links.halo_d", link, "idle_select", "halo_d")
     # an ordinary register cleared by rst_link is not followed
     design.ff("u_core.u_halo_links.enable", link, "enable_next", "enable", reset="rst_link", mode="ASYNC")
@@ -332,4 +337,190 @@ def test_reset_synchronizer_behind_a_reset_is_followed(tmp_path):
     assert cdc_report.main([str(tmp_path)]) == 1
     assert json.loads((tmp_path / "crossings.json").read_text())["resets"] == 1
     assert "| `rst_unit` | `u_core.g_reset[0].u_reset.rst_out` | `clk_eth` | `clk_link` | `u_core.u_halo_links.halo_d` " \
-           "| data | 1 | 1 | fail: reset through logic |" in (tmp_path / "crossings.md").read_text()
+           "| data | 1 | 1 | fail: follows the reset net |" in (tmp_path / "crossings.md").read_text()
+
+
+PROC = "$glbnet$clk_proc"
+COMMIT = "u_core.u_param_commit."
+READOUT = "u_core.u_readout."
+
+
+def unit_reset(unit=9):
+    """rst_proc set from a clk_eth supervisor register, and the reset_sync of one unit behind it."""
+    design = bridge()
+    design.ff("u_clocks.u_supervisor.proc_reset", "$glbnet$clk_eth", "proc_reset_next", "proc_reset")
+    design.ff("rst_proc", PROC, "rst_next", "rst_proc", reset="proc_reset", mode="ASYNC", value="SET")
+    design.cells["$PACKER_GND"] = {"type": "GND", "parameters": {}, "connections": {}, "port_directions": {}}
+    design.connect("$PACKER_GND", "F", "$PACKER_GND_NET", "output")
+    design.ff(f"u_core.g_reset[{unit}].u_reset.rst_out", PROC, "$PACKER_GND_NET", f"rst_unit_{unit}", reset="rst_proc",
+              mode="ASYNC", value="SET")
+    for name in ("req", "we", "x"):
+        design.ff(COMMIT + name, PROC, f"commit_{name}_next", f"commit_{name}")
+    design.ff(COMMIT + "pending_seq", PROC, "wdata", "pending_seq")
+    return design
+
+
+def commit_enable(function, inputs=("rst_unit_9", "rst_q", "commit_req", "commit_we"), masking_clock=PROC,
+                  masking_enable=None):
+    design = unit_reset()
+    design.ff(COMMIT + "rst_q", masking_clock, "rst_unit_9", "rst_q")
+    if masking_enable:
+        design.connect(COMMIT + "rst_q_TRELLIS_FF_Q", "CE", masking_enable, "input")
+    design.lut(COMMIT + "commit_write", list(inputs), "commit_write", function)
+    design.connect(COMMIT + "pending_seq_TRELLIS_FF_Q", "CE", "commit_write", "input")
+    return design
+
+
+def reset_rows(tmp_path):
+    text = (tmp_path / "crossings.md").read_text()
+    return [line for line in text.split("Reset nets set asynchronously")[1].splitlines() if line.startswith("| `")]
+
+
+def test_reset_masked_by_a_register(tmp_path):
+    # (rst && rst_q) into an enable: while rst_q holds 0 the write enable is req && we
+    commit_enable(lambda v: v[2] and v[3] and not (v[0] and v[1])).write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 0
+    assert reset_rows(tmp_path) == [
+        "| `rst_unit_9` | `u_core.g_reset[9].u_reset.rst_out` | `clk_eth` | `clk_proc` | `u_core.u_param_commit."
+        "pending_seq` | enable | 1 | 1 | masked by `u_core.u_param_commit.rst_q` |"]
+    summary = json.loads((tmp_path / "crossings.json").read_text())
+    assert (summary["resets"], summary["resets_masked"], summary["resets_accepted"]) == (0, 1, 0)
+
+
+def test_reset_or_into_an_enable_fails(tmp_path):
+    # (rst || x) into an enable follows rst whatever rst_q holds
+    commit_enable(lambda v: v[0] or v[2], inputs=("rst_unit_9", "rst_q", "commit_x")).write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert reset_rows(tmp_path)[0].endswith("| enable | 1 | 1 | fail: follows the reset net with "
+                                            "`u_core.u_param_commit.rst_q` at 0 |")
+    assert json.loads((tmp_path / "crossings.json").read_text())["resets"] == 1
+
+
+def test_masking_needs_a_plain_register_of_the_destination_clock(tmp_path):
+    masked = lambda v: v[2] and v[3] and not (v[0] and v[1])  # noqa: E731
+    # a register with an enable can still hold 1 when rst rises, and so can one of another clock
+    for design in (commit_enable(masked, masking_enable="commit_x"),
+                   commit_enable(masked, masking_clock="$glbnet$clk_eth")):
+        design.write(tmp_path)
+        assert cdc_report.main([str(tmp_path)]) == 1
+        assert reset_rows(tmp_path)[0].endswith("| enable | 1 | 1 | fail: follows the reset net |")
+
+
+def test_reconvergent_cancellation_is_not_masking(tmp_path):
+    # (rst && x) || (!rst && x) is x, but the two paths can glitch while rst rises
+    design = unit_reset()
+    design.lut(COMMIT + "high", ["rst_unit_9", "commit_x"], "high", lambda v: v[0] and v[1])
+    design.lut(COMMIT + "low", ["rst_unit_9", "commit_x"], "low", lambda v: not v[0] and v[1])
+    design.lut(COMMIT + "either", ["high", "low"], "either", any)
+    design.connect(COMMIT + "pending_seq_TRELLIS_FF_Q", "CE", "either", "input")
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert reset_rows(tmp_path)[0].endswith("| enable | 1 | 2 | fail: follows the reset net |")
+
+
+def wide_cone(free):
+    """(rst && rst_q) masked in a chain of LUTs with a given number of other inputs."""
+    design = unit_reset()
+    design.ff(COMMIT + "rst_q", PROC, "rst_unit_9", "rst_q")
+    names = [f"in{k}" for k in range(free)]
+    for name in names:
+        design.ff(COMMIT + name, PROC, f"commit_{name}_next", f"commit_{name}")
+    design.lut(COMMIT + "stage0", ["rst_unit_9", "rst_q"] + names[:2], "stage0",
+               lambda v: not (v[0] and v[1]) and all(v[2:]))
+    previous, rest, stage = "stage0", names[2:], 1
+    while rest:
+        design.lut(COMMIT + f"stage{stage}", [previous] + rest[:3], f"stage{stage}", all)
+        previous, rest, stage = f"stage{stage}", rest[3:], stage + 1
+    design.connect(COMMIT + "pending_seq_TRELLIS_FF_Q", "CE", previous, "input")
+    return design
+
+
+def test_cone_limit_and_cells_that_cannot_be_evaluated(tmp_path):
+    wide_cone(16).write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 0
+    wide_cone(17).write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert reset_rows(tmp_path)[0].endswith("| fail: 17 free inputs in the cone, more than 16 |")
+
+    # a carry chain between rst and the enable, masked or not, is not evaluated
+    design = commit_enable(lambda v: v[2] and v[3] and not (v[0] and v[1]))
+    carry = COMMIT + "count_CCU2C"
+    design.cells[carry] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "CCU2", "INITVAL": "0" * 16},
+                           "connections": {}, "port_directions": {}}
+    design.connect(carry, "A", "commit_write", "input")
+    design.connect(carry, "F", "count_sum", "output")
+    design.ff(COMMIT + "drain_count", PROC, "count_sum", "drain_count")
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert reset_rows(tmp_path)[0].endswith("| data | 1 | 2 | fail: TRELLIS_COMB F of "
+                                            "`u_core.u_param_commit.count_CCU2C` in the cone |")
+
+
+def test_planted_reset_of_each_kind_fails(tmp_path):
+    for port, use in (("DI", "data"), ("CE", "enable"), ("LSR", "reset")):
+        design = unit_reset()
+        design.ff(COMMIT + "rst_q", PROC, "rst_unit_9", "rst_q")
+        design.lut(COMMIT + "planted", ["rst_unit_9", "rst_q", "commit_x"], "planted", lambda v: v[2] and not v[0])
+        cell = COMMIT + "state_TRELLIS_FF_Q"
+        design.ff(COMMIT + "state", PROC, "state_next", "state")
+        if port == "DI":
+            design.cells[cell]["connections"].pop("DI")
+            design.arcs["state_next"]["users"].clear()
+        design.connect(cell, port, "planted", "input")
+        design.write(tmp_path)
+        assert cdc_report.main([str(tmp_path)]) == 1
+        assert reset_rows(tmp_path) == [
+            "| `rst_unit_9` | `u_core.g_reset[9].u_reset.rst_out` | `clk_eth` | `clk_proc` | `u_core.u_param_commit."
+            f"state` | {use} | 1 | 1 | fail: follows the reset net with `u_core.u_param_commit.rst_q` at 0 |"]
+
+
+def readout_busy(monkeypatch, rows):
+    monkeypatch.setattr(cdc_report, "RESET_ROWS", [
+        (re.compile(source), re.compile(destination), frozenset(inputs), reason)
+        for source, destination, inputs, reason in rows])
+    design = unit_reset(unit=8)
+    design.ff(READOUT + "busy_q", PROC, "busy_next", "busy_q")
+    design.lut(READOUT + "busy_set", ["rst_unit_8", "busy_q"], "busy_set", any)
+    design.ff(READOUT + "busy_hold", PROC, "busy_set", "busy_hold")
+    return design
+
+
+BUSY_ROW = (r"^u_core\.g_reset\[8\]\.u_reset\.rst_out$", r"^u_core\.u_readout\.busy_hold$", {"data"},
+            "set by rst, read only behind rst")
+
+
+def test_reset_row_accepts_only_its_registers(tmp_path, monkeypatch):
+    design = readout_busy(monkeypatch, [BUSY_ROW])
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 0
+    assert reset_rows(tmp_path)[0].endswith("| `u_core.u_readout.busy_hold` | data | 1 | 1 | accepted, row 1 |")
+    assert json.loads((tmp_path / "crossings.json").read_text())["resets_accepted"] == 1
+
+    # a register with a similar name, the same register on its enable, and a row that matches nothing
+    planted = [("busy_hold_copy", "DI", "data"), ("busy_hold", "CE", "enable")]
+    for name, port, use in planted:
+        design = readout_busy(monkeypatch, [BUSY_ROW])
+        if name != "busy_hold":
+            design.ff(READOUT + name, PROC, "busy_set", name)
+        else:
+            design.connect(READOUT + "busy_hold_TRELLIS_FF_Q", "CE", "busy_set", "input")
+        design.write(tmp_path)
+        assert cdc_report.main([str(tmp_path)]) == 1
+        assert [line for line in reset_rows(tmp_path) if "fail" in line] == [
+            f"| `rst_unit_8` | `u_core.g_reset[8].u_reset.rst_out` | `clk_eth` | `clk_proc` | `{READOUT}{name}` "
+            f"| {use} "
+            "| 1 | 1 | fail: follows the reset net |"]
+    design = readout_busy(monkeypatch, [BUSY_ROW, (r"^u_core\.g_reset\[8\]\.u_reset\.rst_out$",
+                                                   r"^u_core\.u_readout\.capture_restart$", {"data"}, "unused")])
+    design.write(tmp_path)
+    assert cdc_report.main([str(tmp_path)]) == 1
+    assert "| 2 | `^u_core\\.g_reset\\[8\\]\\.u_reset\\.rst_out$` | `^u_core\\.u_readout\\.capture_restart$` | data " \
+           "| fail: matches nothing | unused |" in (tmp_path / "crossings.md").read_text()
+    assert json.loads((tmp_path / "crossings.json").read_text())["resets"] == 1
+
+
+def test_reset_rows_are_exact():
+    for source, destination, inputs, reason in cdc_report.RESET_ROWS:
+        for pattern in (source.pattern, destination.pattern):
+            assert pattern.startswith("^") and pattern.endswith("$") and ".*" not in pattern and ".+" not in pattern
+        assert inputs <= {"data", "enable", "reset"} and reason
