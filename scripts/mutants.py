@@ -831,8 +831,8 @@ VERDICTS = {
     "frontend": (r"^\w+: PASS \(", r"^\w+: FAIL \(", r"^\w+: build failed"),
     "readout": (r"^PASS \S+: ", r"^FAIL (?!build )", r"^FAIL build "),
     "halo": (r"^halo tb: (\d+) of \1 as expected, \d+ listed misses$", r"^MISS ", r"^halo tb: build failed"),
-    "eth": (r"^PASS$", r"\bFAIL\b", None),
-    "core": (r"^PASS tb_param_commit$", r"^FAIL ", r"^FAIL \S+: build failed"),
+    "eth": (r"^PASS$", r"\bFAIL\b(?! \S+: build failed)", r"^FAIL \S+: build failed"),
+    "core": (r"^PASS tb_param_commit$", r"^FAIL (?!\S+: build failed)", r"^FAIL \S+: build failed"),
     "top": (r"^[1-9]\d* passed, 0 failed$", r"^FAIL (?!build:)", r"^FAIL build:"),
 }
 # a failure that is only a time-out of the testbench's own judges nothing, like a time-out of the row

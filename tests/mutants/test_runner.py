@@ -1,6 +1,7 @@
 import csv
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import threading
@@ -99,6 +100,41 @@ def test_verdicts(repo, capsys):
     assert results["M005"]["result"] == "error"
     assert results["baseline fake"]["result"] == "passed"
     assert out.strip().endswith("2 passed, 2 failed")
+
+
+# closing lines of tests/unit/eth/run_tb.sh and tests/unit/core/run.sh
+ETH_PASS = """PASS
+info: 1 clk_proc requests while rst_proc was high, 1 of them at the first edge after the rise
+tb_eth_reg_bridge: 2227 checks, 1 cases failed
+KNOWN MISS tb_eth_reg_bridge request_in_reset: no clk_proc request while in reset
+PASS tb_eth_reg_bridge
+build/eth/sim/tb_eth_port.log:PASS
+"""
+CORE_PASS = """PASS tb_timing_copy
+KNOWN MISS tb_reg_decode reset_mid_request: block 8: request of cycle 11894 passed 0 times
+PASS tb_reg_decode
+PASS tb_param_commit
+"""
+
+
+@pytest.mark.parametrize("kind, code, out, verdict", [
+    ("eth", 0, ETH_PASS, "passed"),
+    ("eth", 1, "PASS\nfailed, not listed: request_mask: 1 clk_proc requests\nFAIL tb_eth_reg_bridge, see x.log\n",
+     "failed"),
+    ("eth", 1, "PASS\nlisted, not seen: request_in_reset: no clk_proc request while in reset\n"
+     "FAIL tb_eth_reg_bridge, see x.log\n", "failed"),
+    ("eth", 1, "PASS\nFAIL tb_eth_reg_bridge: no end of run in x.log\n", "failed"),
+    ("eth", 1, "FAIL tb_eth_reg_bridge: build failed, see x.log\n", "error"),
+    ("core", 0, CORE_PASS, "passed"),
+    ("core", 1, "PASS tb_timing_copy\nfailed, not listed: unit_reset_mid_request: block 7\nFAIL tb_reg_decode\n",
+     "failed"),
+    ("core", 1, "FAIL tb_reg_decode: build failed, see x.log\n", "error"),
+])
+def test_unit_runner_lines(kind, code, out, verdict):
+    assert mutants.judge_step({"kind": kind}, code, out) == verdict
+    # a build failure is never the line that stops a row as caught
+    stops = [line for line in out.splitlines() if re.match(mutants.STOP_AT[kind], line)]
+    assert bool(stops) == (verdict == "failed")
 
 
 def test_time_out_is_not_judged(repo, capsys):

@@ -381,6 +381,38 @@ module tb_reg_decode;
         delay[victim] = 3;
       end
 
+    // the same with resets of two and three cycles, the shortest that rst_unit gives; the first
+    // edge after the rise acts as if no reset had come, the reset acts from the second, and the
+    // ports show it from the first
+    start_case("unit_reset_mid_request");
+    for (int at = 0; at <= 18; at++)
+      for (int length = 2; length <= 3; length++) begin
+        int victim, next, rise;
+        victim = $urandom_range(BLOCKS - 1, 0);
+        next = (victim + 1 + $urandom_range(BLOCKS - 2, 0)) % BLOCKS;
+        delay[victim] = 10;
+        clear_logs();
+        issue(1'b1, block_addr(victim, 16'h0038), $urandom);
+        idle(at);
+        rst = 1'b1;
+        rise = cycle;
+        idle(length);
+        rst = 1'b0;
+        foreach (passed_cycle[k])
+          check(passed_cycle[k] <= rise && passed_block[k] == victim,
+                $sformatf("reset of %0d cycles %0d cycles after the request: block %0d got a request %0d cycles after the rise",
+                          length, rise - request_cycle, passed_block[k], passed_cycle[k] - rise));
+        foreach (ack_cycle[k])
+          check(ack_cycle[k] <= rise,
+                $sformatf("reset of %0d cycles %0d cycles after the request: answered %0d cycles after the rise", length,
+                          rise - request_cycle, ack_cycle[k] - rise));
+        access_block(next, 3 + (at % 9), 16'h003C, 1'b0, $urandom);
+        idle(12);
+        check(ack_cycle.size() == 1, $sformatf("reset of %0d cycles %0d cycles after the request: %0d answers after it",
+                                                length, rise - request_cycle, ack_cycle.size()));
+        delay[victim] = 3;
+      end
+
     // a request during rst is neither passed nor answered
     start_case("request_in_reset");
     for (int at = 0; at < 3; at++) begin

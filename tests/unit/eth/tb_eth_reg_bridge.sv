@@ -3,15 +3,32 @@
 module tb_eth_reg_bridge;
   import awash_pkg::*;
 
-  int errors = 0;
-  int checks = 0;
+  // results per case, a listed case must fail
+  string case_name = "plain";
+  int    case_errors [string];
+  string case_first [string];
+  int    checks = 0;
+  int    printed = 0;
 
   task automatic check(input bit ok, input string what);
     checks++;
+    if (!case_errors.exists(case_name))
+      case_errors[case_name] = 0;
     if (!ok) begin
-      errors++;
-      $display("%t FAIL %s", $realtime, what);
+      if (case_errors[case_name] == 0)
+        case_first[case_name] = what;
+      case_errors[case_name]++;
+      if (printed < 40) begin
+        printed++;
+        $display("%t %s: %s", $realtime, case_name, what);
+      end
     end
+  endtask
+
+  task automatic start_case(input string name);
+    case_name = name;
+    if (!case_errors.exists(name))
+      case_errors[name] = 0;
   endtask
 
   logic clk_eth = 1'b0, clk_proc = 1'b0;
@@ -49,6 +66,8 @@ module tb_eth_reg_bridge;
   logic [31:0] mem [256];
   int          delay = 0;
   int          req_in_reset = 0;
+  int          req_at_rise = 0;
+  int          reset_edges = 0;
   int          proc_requests = 0;
   reg_req_t    held;
 
@@ -58,6 +77,8 @@ module tb_eth_reg_bridge;
       delay = 0;
       if (proc_req.req)
         req_in_reset++;
+      if (proc_req.req && reset_edges == 0)
+        req_at_rise++;
     end else if (proc_req.req) begin
       proc_requests++;
       held  = proc_req;
@@ -83,6 +104,22 @@ module tb_eth_reg_bridge;
     since_proc_reset <= rst_proc ? 0 : since_proc_reset + 1;
     if (!rst_proc && proc_req.req && since_proc_reset < 32)
       quiet_requests++;
+  end
+
+  // the first clk_proc edge after rst_proc rises acts as if no reset had come, so a request
+  // issued at the edge before the rise can still be taken there; from the second edge until
+  // the quiet time after the fall has passed none may be taken
+  int    masked_requests = 0;
+  string first_masked;
+
+  always @(posedge clk_proc) begin
+    reset_edges <= rst_proc ? reset_edges + 1 : 0;
+    if (proc_req.req && (rst_proc ? reset_edges >= 1 : since_proc_reset < 32)) begin
+      if (masked_requests == 0)
+        first_masked = rst_proc ? $sformatf("edge %0d after the rise at %0.3f us", reset_edges + 1, $realtime / 1000.0)
+                                : $sformatf("cycle %0d after the fall at %0.3f us", since_proc_reset + 1, $realtime / 1000.0);
+      masked_requests++;
+    end
   end
 
   // eth master; every request must be answered within the time-out
@@ -146,7 +183,7 @@ module tb_eth_reg_bridge;
     rst_proc = 1'b0;
     repeat (100) @(posedge clk_eth);
 
-    // plain accesses
+    start_case("plain");
     for (int i = 0; i < 50; i++) begin
       access(1'b1, addr_of(i), 32'hA000_0000 + i, status, rdata, latency);
       check(status == REG_OK, "write");
@@ -158,6 +195,7 @@ module tb_eth_reg_bridge;
 
     // a silent block is answered with a decode error by the clk_proc half, and the next
     // access is served
+    start_case("silent_block");
     access(1'b1, 32'h0100_1004, 32'hD000_0000, status, rdata, latency);
     check(status == REG_DECODE && !unknown, "write to a silent block gives a decode error");
     silent_latency = latency;
@@ -167,6 +205,7 @@ module tb_eth_reg_bridge;
     check(status == REG_OK && rdata == 32'hA000_0003, "access after a silent block");
 
     // an access in each cycle after a clk_proc reset ends
+    start_case("after_proc_reset");
     for (int offset = 0; offset < 80; offset++) begin
       @(negedge clk_proc);
       rst_proc = 1'b1;
@@ -185,6 +224,7 @@ module tb_eth_reg_bridge;
     check(first_ok_proc >= 0, "clk_proc side returns after its reset");
 
     // an access in each cycle after a clk_eth reset ends
+    start_case("after_eth_reset");
     for (int offset = 0; offset < 80; offset++) begin
       @(negedge clk_eth);
       rst_eth = 1'b1;
@@ -201,6 +241,7 @@ module tb_eth_reg_bridge;
 
     // a write in the first clk_eth cycle after a clk_eth reset is answered DOWN and not performed,
     // the next access after both halves are out of reset is performed
+    start_case("write_after_eth_reset");
     for (int k = 0; k < 8; k++) begin
       int requests;
       @(negedge clk_eth);
@@ -220,6 +261,7 @@ module tb_eth_reg_bridge;
 
     // an answer on the clk_proc bus in the first clk_proc cycle after rst_proc falls, while a
     // request waits on the clk_eth side: it is not taken, the request is answered DOWN
+    start_case("stray_answer");
     for (int k = 0; k < 8; k++) begin
       @(negedge clk_proc);
       rst_proc = 1'b1;
@@ -248,6 +290,7 @@ module tb_eth_reg_bridge;
 
     // clk_proc reset in the middle of a write: OK means written, domain down means not
     // written, and only the outcome-unknown answer leaves either value
+    start_case("proc_reset_mid_write");
     for (int k = 0; k < 40; k++) begin
       int         index;
       logic [1:0] write_status;
@@ -277,6 +320,7 @@ module tb_eth_reg_bridge;
     end
 
     // clk_proc stops during a write, the same rule
+    start_case("proc_stop_mid_write");
     for (int k = 0; k < 30; k++) begin
       int         index;
       logic [1:0] write_status;
@@ -302,9 +346,11 @@ module tb_eth_reg_bridge;
         check(rdata == addr_of(index), $sformatf("write answered domain down as clk_proc stops at %0d was performed", k));
       outcome[write_status == REG_OK ? 0 : write_unknown ? 2 : 1]++;
     end
+    start_case("every_outcome");
     check(outcome[0] != 0 && outcome[1] != 0 && outcome[2] != 0, "writes across resets and stops give every answer");
 
     // clk_eth reset in the middle of a read: no answer expected, the next one is right
+    start_case("eth_reset_mid_read");
     for (int k = 0; k < 40; k++) begin
       @(negedge clk_eth);
       eth_req.req   = 1'b1;
@@ -322,6 +368,7 @@ module tb_eth_reg_bridge;
     end
 
     // clk_proc stops while a read is held; a later request must not take its answer
+    start_case("proc_stop_mid_read");
     for (int k = 0; k < 30; k++) begin
       fork
         access(1'b0, addr_of(1), 0, status, rdata, latency);
@@ -348,6 +395,7 @@ module tb_eth_reg_bridge;
     end
 
     // clk_proc stopped with a request held, then more requests than tags
+    start_case("proc_stop_held");
     for (int k = 0; k < 8; k++) begin
       @(posedge clk_eth);
       fork
@@ -367,23 +415,42 @@ module tb_eth_reg_bridge;
       check(status == REG_OK && rdata == 32'hA000_0007, $sformatf("right answer after a long stop, case %0d: %0d %h", k, status, rdata));
     end
 
+    start_case("request_in_reset");
     check(req_in_reset == 0, "no clk_proc request while in reset");
+    start_case("quiet_after_reset");
     check(quiet_requests == 0, $sformatf("%0d clk_proc requests within 32 cycles after rst_proc fell", quiet_requests));
-    $display("tb_eth_reg_bridge: %0d checks, %0d errors, plain latency %0d clk_eth cycles, silent block %0d, first answer %0d cycles after clk_proc reset, %0d after clk_eth reset",
-             checks, errors, max_latency, silent_latency, first_ok_proc, first_ok_eth);
+    start_case("request_mask");
+    check(masked_requests == 0,
+          $sformatf("%0d clk_proc requests from the second edge after rst_proc rose to 32 cycles after it fell, first at %s",
+                    masked_requests, first_masked));
+    $display("info: %0d clk_proc requests while rst_proc was high, %0d of them at the first edge after the rise",
+             req_in_reset, req_at_rise);
+    $display("tb_eth_reg_bridge: plain latency %0d clk_eth cycles, silent block %0d, first answer %0d cycles after clk_proc reset, %0d after clk_eth reset",
+             max_latency, silent_latency, first_ok_proc, first_ok_eth);
     $display("tb_eth_reg_bridge: writes across a clk_proc reset or stop answered OK %0d, domain down %0d, outcome unknown %0d",
              outcome[0], outcome[1], outcome[2]);
-    if (errors == 0)
-      $display("PASS");
-    else
-      $display("FAIL");
+    finish();
+  end
+
+  // no DONE line, so that run_tb.sh reports a run without an end
+  initial begin
+    #50ms;
+    $display("time-out in case %s", case_name);
     $finish;
   end
 
-  initial begin
-    #50ms;
-    $display("FAIL time-out");
+  // run_tb.sh compares the misses with the listed ones
+  task automatic finish();
+    int failed = 0;
+    foreach (case_errors[name])
+      if (case_errors[name] != 0) begin
+        $display("MISS %s: %s", name, case_first[name]);
+        failed++;
+      end else
+        $display("ok %s", name);
+    $display("tb_eth_reg_bridge: %0d checks, %0d cases failed", checks, failed);
+    $display("DONE");
     $finish;
-  end
+  endtask
 
 endmodule
