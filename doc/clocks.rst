@@ -432,11 +432,11 @@ A row of the table names the reset net by the register that drives it, the desti
      - frame state, held byte, FIFO write and entry of ``eth_rx_mac``
      - ``rst_rx_q`` of ``eth_rx_mac``
 
-The routed image of seed 1 (static placer, router2, no allow-fail option) gives 87 such paths into 76 destination registers: 87 masked, none matched to a row, none failing. Its netlist was synthesized from a working tree that is not a commit: commit 0ac8c52 with the reset changes of ``eth_reg_bridge``, ``eth_rx_mac``, ``reg_decode``, ``param_commit``, ``halo_links`` and ``readout`` not yet committed (synthesis folder ``synth-awash_top-303ce1a47cb0985f`` of ``scripts/flow.py``, named after the hash of the RTL and the script). ``tests/flow/test_cdc_report.py`` plants a path of each input kind, an unmasked and a masked enable, a masking register with an enable and one of another clock, two cancelling paths, a cone of 17 other inputs and a carry chain in the cone on small netlists, and each fails or passes as above. A row for ``busy_hold`` of ``readout`` accepts that register there, and rejects ``busy_hold_copy`` on the same path, the enable of ``busy_hold``, and a second row that matches nothing.
+The routed images of commit ed53029 (``runs/pnr-27-ed53029``, four seeds, static placer, router2, no allow-fail option) give 87 such paths into 76 destination registers on every seed: 87 masked, none matched to a row, none failing. ``tests/flow/test_cdc_report.py`` plants a path of each input kind, an unmasked and a masked enable, a masking register with an enable and one of another clock, two cancelling paths, a cone of 17 other inputs and a carry chain in the cone on small netlists, and each fails or passes as above. A row for ``busy_hold`` of ``readout`` accepts that register there, and rejects ``busy_hold_copy`` on the same path, the enable of ``busy_hold``, and a second row that matches nothing.
 
 Arrival is the routed delay plus 0.395 ns clock-to-output and 0.180 ns per logic level, the worst speed-8 figures of the Trellis timing database. The 3.0 ns taken from the held slot transfers is an assumed phase between ``clk_proc`` and ``clk_link``. The routed clock paths give a lag of ``clk_link`` of about 5.6 ns instead (see Phase of clk_link below), which leaves the transfers from ``clk_link`` to ``clk_proc`` less than the check allows. The check does not see the protocol around a crossing, such as the data of a handshake being held while the request travels, which the unit documents and testbenches cover.
 
-The routed images of commit 4350c6d, whose RTL is that of the landing (``runs/pnr-25-4350c6d``, four seeds, static placer, router2, no allow-fail option), give 159 crossings of 497 bits on every seed, all of them matched, and 93 checked against a bound, all inside it. The table gives, for each structure with an arrival bound, the largest arrival on each of seeds 1 to 4 and the register of the largest. ``scripts/cdc_report.py`` writes the full list for every run (``crossings-seed<N>.md`` of ``make full``).
+The routed images of commit ed53029 (``runs/pnr-27-ed53029``, four seeds, static placer, router2, no allow-fail option) give 159 crossings of 496 bits on every seed, all of them matched, and 93 checked against a bound, all inside it. The table gives, for each structure with an arrival bound, the largest arrival on each of seeds 1 to 4 and the register of the largest. ``scripts/cdc_report.py`` writes the full list for every run (``crossings-seed<N>.md`` of ``make full``).
 
 .. list-table::
    :header-rows: 1
@@ -446,30 +446,30 @@ The routed images of commit 4350c6d, whose RTL is that of the landing (``runs/pn
      - Largest arrival on seeds 1 / 2 / 3 / 4 against its bound (ns)
    * - held slot transfer, ``clk_proc`` to ``clk_link``
      - 80
-     - 3.31 / 3.32 / 3.01 / 4.10 of 5.32 (trigger link word ``trig_d``)
+     - 3.87 / 3.71 / 2.84 / 2.90 of 5.32 (trigger link word ``rest``)
    * - held slot transfer, ``clk_link`` to ``clk_proc``
      - 114
-     - 1.94 / 1.68 / 2.43 / 2.08 of 5.32 (halo receiver ``det_offset``)
+     - 2.13 / 1.53 / 2.14 / 1.65 of 5.32 (halo receiver ``word``)
    * - handshake, held data, ``clk_proc`` to ``clk_eth``
      - 35
-     - 2.34 / 2.69 / 2.15 / 2.30 of 8.00 (bridge ``eth_rsp``)
+     - 2.23 / 2.23 / 2.44 / 2.10 of 8.00 (bridge ``tag_match``)
    * - handshake, held data, ``clk_eth`` to ``clk_proc``
      - 69
-     - 1.46 / 1.69 / 1.80 / 1.64 of 8.32 (bridge ``proc_wdata``)
+     - 1.64 / 1.82 / 1.54 / 1.80 of 8.32 (bridge ``proc_wdata``)
    * - Gray-coded FIFO pointers, derandomizer
      - 30
-     - 1.80 / 1.59 / 2.19 / 1.20 of 8.32 and 8.00
+     - 1.57 / 1.18 / 1.58 / 1.16 of 8.32 and 8.00
    * - Gray-coded FIFO pointers, receive FIFO
      - 10
-     - 1.13 / 1.42 / 1.28 / 1.38 of 8.00
+     - 1.36 / 1.86 / 1.39 / 1.33 of 8.00
    * - FIFO memory behind Gray-coded pointers, receive FIFO
      - 11
      - 0.51 on every seed, of 8.00
    * - gearing reset while the edge clock is stopped
      - 38
-     - 6.57 / 6.38 / 6.86 / 5.68 of 64.00 (ADC lane I/O cells)
+     - 6.35 / 6.18 / 6.70 / 6.47 of 64.00 (ADC lane I/O cells)
 
-The bound of the held slot transfers from ``clk_link`` to ``clk_proc`` assumes the phase of 3.0 ns. With the lag that the routed clock paths give (Phase of clk_link below) they have 2.57 ns, and the largest arrival above leaves 0.14 ns of it on seed 3 and 0.49 to 0.89 ns on the other seeds for the cell delays, phase error and jitter that no tool models.
+The bound of the held slot transfers from ``clk_link`` to ``clk_proc`` assumes the phase of 3.0 ns. With the lag that the routed clock paths give (Phase of clk_link below) they have 2.57 ns, and the largest arrival above leaves 0.43 ns of it on seed 3 and 0.44 to 1.04 ns on the other seeds for the cell delays, phase error and jitter that no tool models.
 
 Phase of clk_link
 ~~~~~~~~~~~~~~~~~

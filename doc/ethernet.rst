@@ -477,7 +477,7 @@ Verification
 
 At every pull of the last byte of an entry or of an event word, ``tb_eth_port`` also checks that the final-entry or final-word flag of ``eth_tx_builder``, which lags its index by one cycle, already equals the comparison of the index with the count (296 entries and 12,797 words in the last run). A copy whose final-word flag lags by two cycles fails it at the last word of every readout packet, and a copy whose final-entry flag is also set one entry early fails it and the frame checks. A final-entry flag two cycles late still passes, because the index of an entry changes 12 bytes before its last byte is read.
 
-``tb_eth_reg_bridge`` tests the bridge alone: a write and a read to a block that never answers (DECODE, no data, the next access served), an access in each of the first 80 cycles after a ``rst_proc`` and after a ``rst_eth``, a write in the first cycle after a ``rst_eth`` (DOWN, not performed), an acknowledge on ``proc_rsp`` that no request asked for in the first cycle after a ``rst_proc`` (not taken, the waiting read answered DOWN), no ``proc_req`` in the 32 cycles after any ``rst_proc``, ``rst_proc`` at 40 points of a write and ``clk_proc`` stopping at 30 points of a write, where OK must leave the new value, DOWN the old one, and only UNKNOWN either (OK 24, DOWN 11, UNKNOWN 35 in the last run, and every answer must occur at least once), ``rst_eth`` at 40 points of a read, ``clk_proc`` stopping at 30 points of a read while a second request is pending when it returns (no stale answer is taken), and ``clk_proc`` stopping with a request held while 20 more requests arrive (all answered DOWN, the next one after the clock returns is right).
+``tb_eth_reg_bridge`` tests the bridge alone: a write and a read to a block that never answers (DECODE, no data, the next access served), an access in each of the first 80 cycles after a ``rst_proc`` and after a ``rst_eth``, a write in the first cycle after a ``rst_eth`` (DOWN, not performed), an acknowledge on ``proc_rsp`` that no request asked for in the first cycle after a ``rst_proc`` (not taken, the waiting read answered DOWN), no ``proc_req`` from the second ``clk_proc`` edge after ``rst_proc`` rises to 32 cycles after it falls (``request_mask``; ``request_in_reset``, which also forbids the cycle of the rise, is a listed miss of ``tests/unit/eth/known_misses.txt``), ``rst_proc`` at 40 points of a write and ``clk_proc`` stopping at 30 points of a write, where OK must leave the new value, DOWN the old one, and only UNKNOWN either (OK 24, DOWN 11, UNKNOWN 35 in the last run, and every answer must occur at least once), ``rst_eth`` at 40 points of a read, ``clk_proc`` stopping at 30 points of a read while a second request is pending when it returns (no stale answer is taken), and ``clk_proc`` stopping with a request held while 20 more requests arrive (all answered DOWN, the next one after the clock returns is right).
 
 ``tests/unit/eth/power_up.sh`` builds ``tb_eth_regs_power`` with ``--x-initial unique`` and runs it with ``+verilator+rand+reset+2`` for seeds 1 to 60. ``eth_regs`` starts from random values in every register without a power-up value, a write to ``BOARD_MAC_HIGH`` and one to ``BOARD_IP`` arrive while ``rst`` is asserted, and a write to ``BOARD_IP`` arrives in the first cycle after ``rst``. Every configuration register must keep its default, no answer may come during ``rst``, and the first write after it must be answered OK and performed. The version without power-up values and without the ``rst`` terms in the request stages failed on all 60 seeds (a changed ``BOARD_MAC_HIGH`` or an answer during ``rst``).
 

@@ -57,7 +57,7 @@ No port accepts a transfer while the logic behind it is in reset. The tables bel
 clk_proc reset
 --------------
 
-The supervisor register ``proc_reset`` starts it. ``rst_proc`` and every ``rst_unit`` rise at once, asynchronously to ``clk_proc``, and the units clear their control state at the next ``clk_proc`` edge. ``rst_proc`` falls at the third ``clk_proc`` edge after ``proc_reset`` has fallen, and the units leave reset two edges after that.
+The supervisor register ``proc_reset`` starts it. ``rst_proc`` and every ``rst_unit`` rise at once, asynchronously to ``clk_proc``, and the units clear their control state at the next ``clk_proc`` edge, except the register paths of the Deviations table, which act from the second edge. ``rst_proc`` falls at the third ``clk_proc`` edge after ``proc_reset`` has fallen, and the units leave reset two edges after that.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +388,8 @@ The unit testbenches of the register path and the Ethernet port drive an access 
    * - register bridge, ``clk_proc`` half
      - ``rst_proc``
      - an acknowledge on ``proc_rsp`` that no request asked for, while a read waits on the ``clk_eth`` side
-     - the acknowledge is not taken, the read is answered DOWN and the next read returns its own value; no ``proc_req`` in the 32 cycles after any ``rst_proc``
-     - ``tb_eth_reg_bridge``, stray answer in the first cycle after a ``clk_proc`` reset
+     - the acknowledge is not taken, the read is answered DOWN and the next read returns its own value; no ``proc_req`` from the second ``clk_proc`` edge after ``rst_proc`` rises to 32 cycles after it falls
+     - ``tb_eth_reg_bridge``, stray answer in the first cycle after a ``clk_proc`` reset, ``request_mask``
    * - receive FIFO (``eth_async_fifo``), write side
      - ``rst_rx``
      - a write in the first cycle and the two after it
