@@ -996,8 +996,18 @@ def run_check(copy, name, log, deselect=(), first_failure=True, timeout=None):
                 return "error", f"cannot run {cmd[0]}: {error}", failing, step["kind"]
             handle.write(out + (f"\n[exit {code}]\n" if how == "exit" else f"\n[{how}]\n"))
             if how != "exit":
-                # a testbench that has already reported a failure has caught the fault
-                if judge_step(step, 1, out) == "failed":
+                # a testbench that has already reported a failure has caught the fault; a stopped
+                # check is judged on its output up to the stop line, because the stop can cut a
+                # later build short and make it look broken
+                judged = out
+                if how == "stopped" and stop_at:
+                    kept = []
+                    for line in out.splitlines(keepends=True):
+                        kept.append(line)
+                        if re.match(stop_at, line):
+                            break
+                    judged = "".join(kept)
+                if judge_step(step, 1, judged) == "failed":
                     lines = [l for l in out.splitlines() if re.search(STOP_AT.get(step["kind"], r"^(FAIL|MISS)\b"), l)]
                     why = "stopped at the first failure" if how == "stopped" else f"time-out after {limit:.0f} s"
                     return "failed", f"{why}: {lines[0][:150] if lines else ''}", failing, step["kind"]

@@ -56,3 +56,14 @@ PASS basic (data path, bunch-counter reset, accepts, drift, monitor counters, on
 ```
 
 14,235 trigger words and 3,549 words on each halo link were compared with the model, none wrong. The DP16KD model printed 400 reads of a word that the other port wrote at the same edge: 288 in the baseline tables, 12 in the derandomizer banks and 100 in the request buffer of `eth_req_exec`. These are the reads that the RTL's collision check counts as discarded (their chapters give why); the netlist model cannot tell a discarded read from a used one, and the RTL runs of the same test stop on a used one.
+
+## Run of commit ed53029
+
+`make gate` in a fresh clone of commit ed53029, the RTL of the landing, beside `make full`, the long run and the coverage run of the same commit. The netlist build took 484 s and the test 131 s; the whole command 807 s.
+
+```
+PASS basic (data path, bunch-counter reset, accepts, drift, monitor counters, on the synthesized netlist): 1.601 ms simulated (18.0 orbits), 131 s wall, 69 pulses, 352 accepts
+5 passed, 0 failed
+```
+
+14,235 trigger words and 3,549 words on each halo link were compared with the model, none wrong. The planted LUT was not run again on this netlist.

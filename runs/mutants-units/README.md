@@ -258,3 +258,15 @@ python3 scripts/mutants.py --table tests/mutants/units.csv run --only M082 M083 
 Every miss of the earlier runs is now caught. M084 switches off the simulation-only collision check of the readout buffer, which leaves the image unchanged, and M089 widens a select that the assignment truncates back to the same six bits; both are set to `equivalent` and M092 and M093 were drawn for their files (`draw --per-file --seed 19`). The two misses are gaps of their testbenches; the gaps below were found by reading the rows and the testbenches, not by a run. M086 drops the fourth crystal group from the count of crystals that a capture sees in a crossing, which feeds `CAPTURE_MISSED`: the readout unit testbench does not flag crystals of that group together with others, and the top-level `capture` test runs only in the long run. M090 keeps `observe_ok` set when the detected offset changes during the observation of a halo receiver's scan: the halo testbench's lines hold their offset through every observation, so no scan meets a moving offset.
 
 M092 (`eth/eth_ro_buffer.sv:77`, arithmetic) was caught by `tb_eth_port` in 65 s (`run --only M092 M093 --jobs 2 --record` on the files of commit b04d053). M093 (`trigger/halo_links.sv:381`, arithmetic) was caught by the halo case `dead link` in 1,922 s in the same run. The table now holds 93 rows: 45 caught, 2 missed, 4 equivalent and 42 removed, and every eligible RTL file has a caught or missed row.
+
+## Rows on the files of commit 4a1d72a (RTL of ed53029)
+
+Seven rows lost their lines to the changes of this release and were retired (M021, M022, M057, M082, M093 caught before; M034, M089 equivalent). M094 to M098 were drawn with seed 20 for the five files left without a row and committed before their run. Every live row on an RTL file that changed since commit 71b2310 was run again: `run --only M094 M095 M098 M008 M053 M064 M086 M090 M047 M002 M073 M067 M062 M085 M066 M079 M051 M091 M076 --jobs 3 --record` on commit 4a1d72a (3,365 s), and the eth rows `M096 M097 M016 M024 M049` on commit 99c71f8, whose eth suite judges `tb_eth_reg_bridge` against its list of known misses.
+
+| Rows | Result |
+|---|---|
+| M094 (`clock_supervisor`), M095 (`reg_decode`), M098 (`halo_links`), M096 (`eth_rx_mac`), M097 (`eth_rx_parser`) | caught |
+| M002, M008, M016, M024, M047, M049, M051, M053, M062, M064, M066, M067, M073, M076, M079, M085, M091 | caught again |
+| M086 (`readout_capture`), M090 (`halo_receiver`) | missed again, the gaps listed before |
+
+The first run of M097 was reported as a time-out: the runner stopped the check at the first failure of `tb_eth_port`, which cut the build of the next testbench short, and that build's failure line made the output look broken. The runner now judges a stopped check on its output up to the stop line, and M097 is caught (41 s). Table: 98 rows, 45 caught, 2 missed, 2 equivalent, 49 removed.
