@@ -129,7 +129,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Release checks on one commit.** Every check of the release list ran on the RTL of commit ed53029 from a fresh clone: `make full` (`runs/pnr-27-ed53029`, release condition met, bitstream packed), `make tb-long` (`runs/tb-long-release`, 144 passed, 5 failed), `make gate` (`runs/gate`), `make coverage` (ed53029, and again on 9cd1aad after the eth suite gained its list of known misses, the same RTL) and the planted-fault rows of every changed file (`runs/mutants-units`, commits 4a1d72a and 99c71f8, the same RTL). The CI test command ran on commit 9cd1aad. The commits after ed53029 change tests, the planted-fault runner and tables, documents and run records only. The 100 kHz readout runs (`runs/tb-readout-rates`, `runs/tb-readout-stalls`) are of the RTL of commit 81b24bb and were not run again.
 - **Closure margin.** `make full` of commit ed53029, whose RTL is that of the landing, meets every clock on seeds 1, 2 and 3 (`runs/pnr-27-ed53029`): the committed seed by 0.408 ns on `clk_proc`, seed 3 by 0.252 ns (the frontend's eye centre step into its crossing count). Seed 4 misses `clk_proc` by 0.113 ns on three endpoints of one halo receiver, from its registered link enable through the end-of-scan decode into the eye centre (6 logic levels, 6.67 ns of route), a path that the changes of this release did not touch. The run of commit ef62359, one step earlier, met every clock on all four seeds (`runs/pnr-26-ef62359`). Each change of the RTL moves the limit to another unit, so a commit that changes the RTL needs its own `make full`.
 - **Floorplan.** The flow fixes the 80 pedestal tables, the 100 filter multipliers and the three divider phase samples at sites before placement (`flow/sites.py`, floorplan chapter); all other cells are placed freely. The region constraints of `flow/floorplan.py` do not legalize under either placer as a full set, and the two small regions stalled the static placer on two of four seeds (`runs/pnr-05-floorplan`, `runs/pnr-08-732b033`), so `make full` uses none of them. The fixed filter rows spread the channels along the whole width of the die, so every signal to them must go from a register to a register across it.
-- **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit ed53029, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-25-4350c6d`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
+- **Divider phase-check skew (F7).** With the samples at fixed sites their routes are 2.66, 2.79 and 2.66 ns on every seed of commit ed53029, inside their windows of 2.40 to 3.40 and 2.55 to 3.55 ns (`runs/pnr-27-ed53029`, crossing reports), but the windows rest on an assumed insertion delay of 1.5 to 3.5 ns for the cells that nextpnr does not model, which no tool of the flow checks.
 - **Hold.** nextpnr checks hold only between registers of the same or related clocks, with zero skew on the global nets. Its count is zero on every routed seed and the shortest route leaves 0.41 ns for skew. Hold between clocks and at the I/O registers is not checked. The crossing check's bounds for the held slot transfers assume 3.0 ns of phase between `clk_proc` and `clk_link` (see Phase of `clk_link`). The derandomizer's block RAM crossing is bounded in cycles (a word is read at the earliest 9 `clk_eth` cycles after its write, asserted in every simulation, 16 seen) and not in routed delay. The clocks chapter lists every path that no tool checks and where each is bounded instead.
 - **Latency margin.** The pin latency is 19 crossings plus 20.8 ns, 4.1 ns inside the limit. Each pipeline stage added for timing closure took a whole crossing (front group and halo encode one each). A halo cable longer than 1.6 ns needs the delay target 6, which gives up to 20.8 crossings. The limit then holds only if that crossing counts as cable.
 - **Recovery after two PLL retries.** The first lock wait of a recovery is 5 ms, a quarter of the lock time-out, and every retry waits the full 20 ms. With the assumed PLL lock time of 15 ms (the family data sheet's figure, not checked against a copy of it), a recovery that needs one retry releases `rst_proc` 21.0 ms after the clock returns and reaches aligned output after 249.6 orbits (`tests/clock`, `tb_recovery_budget`). Two retries take 42.4 ms (477 orbits), which no choice of waits can bring under 300 orbits with two full lock times. A PLL that locks between 5 and 15 ms always takes one retry. After the last retry the supervisor waits without further PLL resets until the bunch clock is lost and found again or the host restarts it. The top-level PLL model locks at every attempt, so retries are shown only in `tests/clock`.
@@ -144,7 +144,7 @@ Verilator line coverage of the top-level testbench and every unit testbench, mer
 - **Crossing-number checks.** A neighbour one crossing late is refused at delay target 5 and never enters data mode, a neighbour one crossing early is taken up by the delay line, and an ADC chip or frame lane one whole crossing late is not seen, because the frame word repeats every crossing; the host must set the lane delays (`halo_faults`, `adc_crossing`). `TAG_MISMATCH` cannot be raised from the pins. Bit errors on the ADC data lanes are counted nowhere, as specified, and pass into the trigger words and orbit sums.
 - **Top-level testbench limits.** ADC bit errors, a slipped frame lane, halo code errors, crossing offsets, capture and the alignment status are tested only in the long run (`adc_faults`, `halo_faults`, `adc_crossing`, `capture`, 1.5 to 4.5 minutes each), not in CI. A halo line held in data mode, a frame slip that stays and a halo cable longer than a crossing are not driven. The idle time of the capture after a record is not specified (the test allows 16 crossings, 15 were seen), and reading 64 records takes about 2.6 orbits, so the test reads 8 and 16 and its bound on `CAPTURE_MISSED` is loose. `domain_resets` sends requests whose preamble is sampled at the first RXC edge after `rst_eth` and after `rst_rx` fall, aimed by a probe of each reset; the first `clk_proc` cycle after `rst_proc` cannot be reached from the pins and is left to the unit testbenches. The compare windows of the reset commands come from the command at the pins and the reset chapter's figures, so a `clk_link` reset 15 `clk_eth` cycles too long fails; the window of a `clk_proc` reset lasts until data begins again, so such a reset a few cycles too long is seen only if it moves the restart to a later orbit, and the model's learning window still takes the `rst_proc` slots from the reset signal. The in-band PHY status, the PHY interrupt and a receive FIFO overflow are not driven.
 - **Readout.** Busy after a reset is conservative by the result latency (about 12 crossings), so some accepts with valid rows become lost records. The first-cycle test of the readout unit does not cover the readout buffer of the Ethernet port, and an accept is not driven in exactly the first `clk_proc` cycle after `rst`. `ro_rates` judges the rate over its whole 10.6 ms window and lets up to 16 events arrive in the 1,500 crossings after it, so a shorter dip, or a shortfall smaller than that backlog, is not seen; its burst criterion (2 events waiting, 5 times) was set after its first run. Both rate runs used the short supervisor waits.
-- **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (81.5% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine in an earlier run; in the run of commit a8f2541 every suite passed. `tests/unit/halo/link_reset.sh` is not one of the coverage suites. Continuous assignments and instances are not counted.
+- **Coverage.** `gather_veto` meets the bar of 90% only without the 29 waived lines of its elaboration-only functions (81.5% with them, 100% without). Those functions are checked only through the crossbar, the defaults and the mask that they set up. The `default` branch of the frame state in `eth_rx_mac` cannot be reached. The halo testbench gives each case 1,800 s, which its 5 ns and 30 ns cable cases exceeded with coverage on a loaded machine in an earlier run; in the run of commit 9cd1aad every suite passed. `tests/unit/halo/link_reset.sh` is not one of the coverage suites. Continuous assignments and instances are not counted.
 - **Planted faults.** Two rows of the per-file table are missed, each a gap of its testbench (`runs/mutants-units`): M086 (the fourth crystal group left out of the count that feeds `CAPTURE_MISSED`, whose top-level test runs only in the long run) and M090 (a halo receiver's observation that keeps `observe_ok` when the offset moves, which no halo case drives). Rows whose lines move are marked removed and drawn again, so a row's verdict holds for the files of its run; 49 of the 98 rows are removed. A check stopped at its first failure is judged on its output up to the stop line (M097 was first reported as a time-out). The draw takes lines under `ifndef SYNTHESIS` too, so it can plant a fault in a simulation-only check (M084, set to equivalent). The halo testbench's long-cable cases run within minutes of its own 1,800 s limit on a loaded machine, and a missed halo row takes about 35 minutes. In the CI table M021 (a multiplier reset input that resets no register) and M022 (a power-up value that is never read) were shown equivalent in this series and M023 drawn; the eight rows in use are judged by every CI run.
 - **Primitive models.** The ECP5 models in `rtl/sim/ecp5` use assumed figures (25 ps per DELAYF tap, PLL lock and relock times, bridge switching) that were not compared with a vendor model or silicon. The MULT18X18D branch of the filter and calibration multipliers was checked only against the project's own behavioral model.
 - **Interface timing.** The budgets of the interface timing chapter rest on assumed figures for the device, the ADCs, the PHY's pins and the board. The only device figures found are the generic DDR X2 figures that the high-speed I/O technical note quotes for the maximum rate, without a speed grade. No tool checks the budgets, because the LPF has no input or output delay constraints. `bcr` and `l1a` are taken at the slot 1 edge with the default `SAMPLE_SLOT` 0 and held one crossing, which leaves 2.84 ns of setup and 13.28 ns of hold with the chapter's assumed figures; a receiver with more than 7.8 ns clock-to-output needs `SAMPLE_SLOT` 2. The budget holds only while both inputs keep their first register in the I/O cell, which the routed images of commits 590a546 and 7e392c5 show and the flow does not check. The busy pin passes one LUT after `rst`, with 4.36 to 4.55 ns of route.
